@@ -12,12 +12,17 @@ package fru_pkg;
   localparam int OFF8_BITS = 13;
   localparam int KEY_BITS = 288;
   localparam int TIME_BITS = 12;
+  localparam int MAX_PACKET_BYTES = 9600;
+  localparam int GATHER_LATENCY = 4;
+  localparam int INSERT_QUEUE = 16;
 
   // Egress user flags
   localparam int USER_PASS = 0;
   localparam int USER_UNSUPPORTED = 1;
 
   // Header fields as the extractor reports them
+  // IPv4 key: {source, destination, protocol, identification} in bits 87:0.
+  // IPv6 key: {source, destination, identification}.
   typedef struct packed {
     logic                  ipv6;
     logic [KEY_BITS-1:0]   key;
@@ -27,10 +32,22 @@ package fru_pkg;
     logic [15:0]           payload_bytes;
     logic [6:0]            frag_header_at;
     logic [7:0]            frag_next_header;
-    logic [6:0]            prev_next_header_at;
+    logic [6:0]            next_header_at;
     logic                  unsupported;
     logic                  malformed;
   } header_t;
+
+  // What the cell writer needs of a fragment
+  typedef struct packed {
+    logic                  ipv6;
+    logic [OFF8_BITS-1:0]  offset8;
+    logic                  more;
+    logic [7:0]            header_bytes;
+    logic [15:0]           payload_bytes;
+    logic [6:0]            frag_header_at;
+    logic [7:0]            frag_next_header;
+    logic [6:0]            next_header_at;
+  } fragment_t;
 
   // Lookup verdicts
   typedef enum logic [2:0] {
@@ -50,17 +67,24 @@ package fru_pkg;
     DROP_RX_ERROR    = 4'd5,
     DROP_QUEUE_FULL  = 4'd6,
     DROP_DISABLED    = 4'd7,
-    DROP_TOO_LONG    = 4'd8
+    DROP_TOO_LONG    = 4'd8,
+    DROP_OVERFLOW    = 4'd9,
+    DROP_LIMIT       = 4'd10
   } drop_reason_t;
+
+  // Cell sources: the two free lists and the never-used counter
+  localparam logic [1:0] SOURCE_LIST0 = 2'd0;
+  localparam logic [1:0] SOURCE_LIST1 = 2'd1;
+  localparam logic [1:0] SOURCE_FRESH = 2'd2;
 
   typedef struct packed {
     verdict_kind_t          kind;
     drop_reason_t           drop;
     logic [CTX_BITS-1:0]    context_id;
     logic [DESC_BITS-1:0]   descriptor;
-    logic                   list;
-    logic                   from_counter;
-    logic [5:0]             cells;
+    logic [1:0]             source;
+    logic [7:0]             cells;
+    fragment_t              fragment;
   } verdict_t;
 
   // Insert job, built by the cell writer at the fragment's last beat
@@ -138,5 +162,36 @@ package fru_pkg;
     logic [15:0]            stored_bytes;
     logic [1:0]             user;
   } gather_job_t;
+
+  // Event counters, one pulse input each; register address 0x100 + 4 * index
+  localparam int COUNT_FRAGMENTS_IN      = 0;
+  localparam int COUNT_INSERTED          = 1;
+  localparam int COUNT_DATAGRAMS_OUT     = 2;
+  localparam int COUNT_PASS_ROOM         = 3;
+  localparam int COUNT_PASS_REFUSED      = 4;
+  localparam int COUNT_PASS_UNSUPPORTED  = 5;
+  localparam int COUNT_PASS_DISABLED     = 6;
+  localparam int COUNT_DROP_NO_CELLS     = 7;
+  localparam int COUNT_DROP_NO_DESC      = 8;
+  localparam int COUNT_DROP_QUEUE_FULL   = 9;
+  localparam int COUNT_DROP_LATE         = 10;
+  localparam int COUNT_DROP_ERROR        = 11;
+  localparam int COUNT_DROP_OVERFLOW     = 12;
+  localparam int COUNT_DROP_LIMIT        = 13;
+  localparam int COUNT_DUPLICATES        = 14;
+  localparam int COUNT_TRIMMED           = 15;
+  localparam int COUNT_DISCARD_OVERLAP   = 16;
+  localparam int COUNT_DISCARD_INVALID   = 17;
+  localparam int COUNT_TIMEOUTS          = 18;
+  localparam int COUNT_PASS_OUT          = 19;
+  localparam int COUNTERS                = 20;
+
+  // Configuration, from the register domain
+  typedef struct packed {
+    logic                   enable;
+    logic [TIME_BITS-1:0]   timeout;
+    logic [23:0]            tick_cycles;
+    logic [6:0]             fragment_limit;
+  } settings_t;
 
 endpackage

@@ -1,0 +1,124 @@
+Unit interfaces
+===============
+
+This is the contract between the units inside ``fru``. Port names are those
+of the modules in ``rtl/``, and field layouts those of ``rtl/fru_pkg.sv``.
+Every unit is clocked by ``clk`` and reset by the synchronous core reset
+``reset_n`` (active low), except the register domain of ``fru_registers``.
+A ``*_valid`` pulse without a ``*_ready`` is taken in the cycle it is high.
+Where a ``*_ready`` exists, a transfer happens in a cycle with both high, and
+``*_valid`` and its payload hold until then.
+
+Data flow
+---------
+
+The top registers the ingress port and hands each accepted beat, in the next
+cycle, to the header extractor and the cell writer together (``beat_*``).
+
+1. ``fru_header_extract`` gives one ``header_valid`` pulse for every packet,
+   in packet order, no later than the cycle after the packet's fourth beat
+   or its last beat, whichever comes first. Unsupported and malformed
+   packets get a pulse too, with the flag set. ``header_bytes`` is the number
+   of bytes to strip in front of the payload (IPv4: IHL times 4; IPv6:
+   everything up to and including the Fragment header). ``frag_header_at``
+   is the Fragment header's byte offset (a multiple of 8), ``next_header_at``
+   the byte offset of the Next Header field that holds 44, and
+   ``frag_next_header`` the Fragment header's own Next Header.
+   ``payload_bytes`` is the fragment's payload by the header's length fields.
+   ``malformed`` covers every drop condition of the specification that the
+   header shows (length fields, multiple of 8, end past 65,535, packet over
+   9,600 bytes by its stated length). A packet shorter than its stated length
+   is found by the writer at its last beat.
+
+2. ``fru_context_lookup`` turns each header into one ``verdict`` (pulse
+   ``verdict_valid``), in packet order. It does admission (``cell_reserve_*``,
+   ``descriptor_take``, ``queue_reserve``, all pulsed in the verdict's cycle
+   or before it, only for an admitted packet), allocation, the refused-key
+   table and the timeout scanner. For an insert verdict it adds one to the
+   context's pending count, and ``pending_release`` from the insert engine
+   takes one off. The verdict carries the reserved descriptor, the cell
+   source and the cell count. Verdict kinds: insert, pass (room, refused,
+   unsupported, which includes a disabled block with ``drop`` =
+   ``DROP_DISABLED``), and drop (``drop`` gives the reason).
+
+   Bank C belongs to the lookup. The insert engine reaches it through the
+   ``context_*`` port: a request is granted in the same cycle (``context_grant``
+   depends only on registered state of the lookup), a granted write is done,
+   and a granted read returns ``context_read_valid`` with the word exactly 2
+   cycles after the grant.
+
+   A context can be freed only when the gather has sent ``context_free`` for
+   it and its pending count is 0. ``close`` from the insert engine marks a
+   context closing. The scanner sends ``expire`` for a live, not closing
+   context with a pending count of 0 whose age has reached the timeout.
+
+3. ``fru_cell_writer`` holds beats (32 in its buffer) until the packet's
+   verdict arrives. For every insert or pass verdict it pops exactly the
+   reserved number of cells from the named source, whatever happens to the
+   packet later, and sends exactly one job to the insert engine at the end of
+   the packet: ``JOB_INSERT``, ``JOB_PASS`` or ``JOB_DROP`` (receive error,
+   short packet or overflow after admission). A drop verdict produces no job.
+   For a stored fragment it removes ``header_bytes`` in front of the payload
+   and writes the payload from byte 0 of its first cell, except at offset 0,
+   where the header is kept (IPv6: without the Fragment header, and with the
+   Next Header at ``next_header_at`` replaced by ``frag_next_header``). A
+   pass-through packet is written whole. Cell words go out as
+   ``write_cell``/``write_word`` (0: bytes 0 to 31 of the cell, 1: bytes 32 to
+   63), and a word that carries no byte is not written. The job's
+   ``stored_bytes`` counts the bytes written into the run, ``header_units``
+   is IHL (IPv4) or stored header bytes / 8 - 1 (IPv6) at offset 0, else 0.
+   The writer counts ``FRAGMENTS_IN`` and every pass and drop that it learns
+   of from the verdict or at the last beat.
+
+4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,535) holds the
+   cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
+   list 1 or the never-used counter. ``cells_available_*`` count cells not
+   yet reserved. A reserve takes cells off the count at once. Pops then take
+   them in order: ``pop_first`` marks the first pop of a run, and a run's
+   cells are always linked in pop order when its last cell is popped (for
+   counter cells the free list writes the links). A released run (first,
+   last) goes back onto a list's tail in one write. A walk read returns the
+   entry's next cell, in order, 2 cycles or more after it is taken; walks of
+   the gather come first.
+
+5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
+   queue, the oldest first whose context is not busy, and expiries from the
+   scanner. It gives ``pending_release`` exactly once for each job that had
+   an insert verdict, when the job is linked or dropped. For a pass job it
+   sends a ``GATHER_PASS`` entry at once. For a job of a closing context it
+   drops the job, frees its run and descriptor, and counts ``DROP_LATE``. It
+   marks contexts closing (``close``) when it queues a completion or a
+   discard. It frees the cells of duplicates and dropped jobs itself
+   (``release_*``) and their descriptors (``free_*``, level 0).
+
+   Level-0 node ``d`` is entry ``d[8:1]`` of bank ``d[0]``. ``start8`` is the
+   offset in 8-byte units at which the node's bytes would begin if nothing
+   came before them, ``end8`` its end rounded up to 8 bytes (the exact end of
+   the last fragment is the total length), ``first_cell`` the cell at which
+   the node's stored bytes begin, ``header_units`` either the header length
+   (node at offset 0) or the number of 4-byte words to skip in the first cell
+   (a split piece), ``last_cell`` the last cell of the run that the node frees
+   (``CELL_NONE`` when it frees none) and ``level`` its top level. The gather
+   emits a node's bytes from ``max(position, start8 * 8)`` to
+   ``min(end8 * 8, total)``: its head is trimmed implicitly by the bytes
+   already sent.
+
+6. ``fru_gather_engine`` takes gather jobs in order. For a completion it
+   walks level 0 from the head (``level0_read_*`` through the insert engine,
+   whose own use comes first), walks each node's cell chain
+   (``walk_*``), reads cells (``read_*``, one 64-byte cell a cycle at most,
+   data after exactly ``GATHER_LATENCY`` cycles), rewrites the header,
+   streams the datagram, then releases each node's run, frees each
+   descriptor with its level, and frees the context. A discard does the same
+   without output. A pass job streams ``stored_bytes`` from its run and
+   releases it. It counts ``DATAGRAMS_OUT`` and ``PASS_OUT``.
+
+7. ``fru_crossbar`` stripes cell ``c`` over bank pair ``p = c[10:8]``: word 0 in
+   bank ``p`` (north row), word 1 in bank ``p + BANKS/2`` (south row), both at
+   address ``c[7:0]``. Reads always win a bank. A write waits
+   (``write_ready`` low) only while its bank is being read.
+
+8. ``fru_registers`` holds the settings in the register domain and the
+   counters in the core domain. ``events`` has one vector per unit (lookup,
+   writer, insert, gather), so a counter can take more than one event a
+   cycle.
