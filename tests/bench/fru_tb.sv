@@ -1,0 +1,916 @@
+// Self-checking top-level testbench, driven by a case script from tests/cases
+`timescale 1ns / 1ps
+
+module fru_tb;
+
+  // Script record opcodes, as in tests/gen/case.py
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_EXPECT = 8'h02;
+  localparam logic [7:0] OP_WAIT = 8'h10;
+  localparam logic [7:0] OP_WAIT_INGRESS = 8'h11;
+  localparam logic [7:0] OP_WAIT_SENT = 8'h12;
+  localparam logic [7:0] OP_CHECK = 8'h13;
+  localparam logic [7:0] OP_WRITE = 8'h20;
+  localparam logic [7:0] OP_READ = 8'h21;
+  localparam logic [7:0] OP_COUNTER = 8'h22;
+  localparam logic [7:0] OP_COUNTERS = 8'h23;
+  localparam logic [7:0] OP_TREADY = 8'h30;
+  localparam logic [7:0] OP_RESET_CORE = 8'h40;
+  localparam logic [7:0] OP_RESET_AXIL = 8'h41;
+  localparam logic [7:0] OP_ALIGN = 8'h42;
+  localparam logic [7:0] OP_WAIT_AXI = 8'h43;
+  localparam logic [7:0] OP_WINDOW_START = 8'h50;
+  localparam logic [7:0] OP_WINDOW_END = 8'h51;
+  localparam logic [7:0] OP_FIGURES = 8'h52;
+  localparam logic [7:0] OP_MEASURE = 8'h53;
+  localparam logic [7:0] OP_LIMIT = 8'h60;
+  localparam logic [7:0] OP_SCENARIO = 8'h61;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  localparam int RECORDS = 65536;
+  localparam int COUNTERS = 20;
+  localparam int MAX_ERRORS = 20;
+  localparam int AXI_TIMEOUT = 64;
+
+  // Counters that take a packet's final outcome
+  localparam logic [COUNTERS-1:0] OUTCOME_MASK = 20'b0111_1111_1111_1111_1010;
+
+  // Clocks
+  real period_ns;
+  logic clk;
+  logic axil_clk;
+  longint unsigned cycle;
+
+  initial begin
+    clk = 1'b0;
+    axil_clk = 1'b0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+      // Both edges in one step, so neither domain sees the other's update early
+      axil_clk = ~axil_clk;
+      clk = 1'b1;
+    end
+  end
+
+  // Ports
+  logic         rst_n;
+  logic [255:0] s_axis_tdata;
+  logic [31:0]  s_axis_tkeep;
+  logic         s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [31:0]  m_axis_tkeep;
+  logic [1:0]   m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic         s_axil_aresetn;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  fru dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_aclk    (axil_clk),
+    .s_axil_aresetn (s_axil_aresetn),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Error reporting
+  int errors;
+  string test;
+  int scenario;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR %s: cycle %0d, scenario %0d: %s", test, cycle, scenario, text);
+    end
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endtask
+
+  // Watchdog
+  longint unsigned cycle_limit;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle_limit != 0 && cycle > cycle_limit) begin
+      $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+      $finish;
+    end
+  end
+
+  // Ingress driver: beats from the script, each after its idle gap, held until taken
+  typedef struct packed {
+    logic [15:0]  gap;
+    logic         user;
+    logic         last;
+    logic [31:0]  keep;
+    logic [255:0] data;
+  } beat_t;
+
+  beat_t ingress_queue[$];
+  beat_t ingress_beat;
+  logic ingress_have;
+  logic [15:0] ingress_gap;
+  logic ingress_abort;
+  int packets_sent;
+  logic measure_on;
+  longint unsigned measure_bytes;
+  longint unsigned measure_first;
+  longint unsigned measure_last;
+  logic measure_started;
+
+  logic packet_open;
+
+  always @(posedge clk) begin
+    if (ingress_abort) begin
+      // The script flushed the queue at a core reset, so the packet in progress is lost
+      if (packet_open) begin
+        packets_sent++;
+      end
+      packet_open = 1'b0;
+      ingress_have = 1'b0;
+      ingress_abort <= 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      if (measure_on) begin
+        measure_bytes <= measure_bytes + longint'($countones(ingress_beat.keep));
+        if (!measure_started) begin
+          measure_first <= cycle;
+          measure_started <= 1'b1;
+        end
+        measure_last <= cycle;
+      end
+      if (ingress_beat.last) begin
+        packets_sent++;
+        packet_open = 1'b0;
+      end
+      ingress_have = 1'b0;
+    end
+    if (!ingress_have && ingress_queue.size() > 0) begin
+      ingress_beat = ingress_queue.pop_front();
+      ingress_have = 1'b1;
+      ingress_gap = ingress_beat.gap;
+      packet_open = 1'b1;
+    end
+    if (ingress_have && ingress_gap == 0) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= ingress_beat.data;
+      s_axis_tkeep <= ingress_beat.keep;
+      s_axis_tlast <= ingress_beat.last;
+      s_axis_tuser <= ingress_beat.user;
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      if (ingress_have) begin
+        ingress_gap = ingress_gap - 1;
+      end
+    end
+  end
+
+  // Egress ready
+  logic [1:0] ready_mode;
+  int ready_percent;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      2'd0: m_axis_tready <= 1'b0;
+      2'd1: m_axis_tready <= 1'b1;
+      default: m_axis_tready <= ($urandom_range(99) < ready_percent);
+    endcase
+  end
+
+  // Expected packets
+  typedef struct packed {
+    logic [31:0] first;
+    logic [31:0] beats;
+    logic [31:0] hash;
+    logic [31:0] sequence_number;
+    logic [7:0]  fragments;
+    logic [1:0]  user;
+    logic        optional_packet;
+    logic        ordered;
+    logic        gap_free;
+    logic        used;
+  } expected_t;
+
+  logic [287:0] expected_beats[$];
+  expected_t expected[$];
+  int expected_first;
+  int expected_count;
+  logic [31:0] expected_hash;
+  int ordered_next;
+  int ordered_last;
+  int required_left;
+
+  function automatic logic [31:0] fold_beat(input logic [31:0] hash, input logic [287:0] beat);
+    logic [31:0] value;
+    value = {hash[26:0], hash[31:27]} ^ hash;
+    for (int word = 0; word < 9; word++) begin
+      value = value ^ beat[32*word +: 32];
+      value = {value[30:0], value[31]} + 32'h9E37_79B9;
+    end
+    return value;
+  endfunction
+
+  // Egress monitor
+  logic [287:0] received_beats[$];
+  logic [31:0] received_hash;
+  logic [1:0] received_user;
+  int received_gaps;
+  logic in_packet;
+  longint unsigned egress_gaps;
+  longint unsigned datagram_fragments;
+  int datagrams_received;
+  int packets_received;
+  logic stall_seen;
+  logic [255:0] stall_data;
+  logic [31:0] stall_keep;
+  logic [1:0] stall_user;
+  logic stall_last;
+
+  task automatic match_packet();
+    int found;
+    found = -1;
+    for (int pass = 0; pass < 2 && found < 0; pass++) begin
+      for (int index = 0; index < expected.size() && found < 0; index++) begin
+        if (!expected[index].used && expected[index].optional_packet == (pass == 1)
+            && expected[index].user == received_user
+            && expected[index].beats == received_beats.size()
+            && expected[index].hash == received_hash) begin
+          logic same;
+          same = 1'b1;
+          for (int beat = 0; beat < received_beats.size(); beat++) begin
+            if (expected_beats[expected[index].first + beat] != received_beats[beat]) begin
+              same = 1'b0;
+            end
+          end
+          if (same) begin
+            found = index;
+          end
+        end
+      end
+    end
+    packets_received++;
+    if (found < 0) begin
+      fail($sformatf("unexpected egress packet: %0d beats, tuser %b, first beat %h",
+                     received_beats.size(), received_user, received_beats[0][255:0]));
+      return;
+    end
+    expected[found].used = 1'b1;
+    if (!expected[found].optional_packet) begin
+      required_left--;
+    end
+    if (expected[found].ordered) begin
+      if (int'(expected[found].sequence_number) < ordered_last) begin
+        fail($sformatf("pass-through packet %0d left after packet %0d",
+                       expected[found].sequence_number, ordered_last));
+      end
+      ordered_last = int'(expected[found].sequence_number);
+    end
+    if (received_gaps != 0 && expected[found].gap_free) begin
+      fail($sformatf("%0d idle cycles inside a %0d-beat packet", received_gaps, received_beats.size()));
+    end
+    if (received_user == 2'b00) begin
+      datagrams_received++;
+      datagram_fragments += longint'(expected[found].fragments);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      // A core reset cuts the packet in progress
+      received_beats.delete();
+      in_packet <= 1'b0;
+      stall_seen <= 1'b0;
+    end else if (checks_on) begin
+      if (stall_seen) begin
+        if (!m_axis_tvalid || m_axis_tdata != stall_data || m_axis_tkeep != stall_keep
+            || m_axis_tuser != stall_user || m_axis_tlast != stall_last) begin
+          fail("egress changed while m_axis_tvalid was high and m_axis_tready low");
+        end
+      end
+      stall_seen <= m_axis_tvalid && !m_axis_tready;
+      stall_data <= m_axis_tdata;
+      stall_keep <= m_axis_tkeep;
+      stall_user <= m_axis_tuser;
+      stall_last <= m_axis_tlast;
+      if (in_packet && !m_axis_tvalid && m_axis_tready) begin
+        egress_gaps <= egress_gaps + 1;
+        received_gaps = received_gaps + 1;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (received_beats.size() == 0) begin
+          received_hash = 32'h1234_5678;
+          received_user = m_axis_tuser;
+          received_gaps = 0;
+        end else if (m_axis_tuser != received_user) begin
+          fail("m_axis_tuser changed inside a packet");
+        end
+        received_hash = fold_beat(received_hash, {m_axis_tkeep, m_axis_tdata});
+        received_beats.push_back({m_axis_tkeep, m_axis_tdata});
+        in_packet <= !m_axis_tlast;
+        if (m_axis_tlast) begin
+          match_packet();
+          received_beats.delete();
+        end
+      end
+    end
+  end
+
+  // Reset behaviour at the ports
+  logic [4:0] core_history;
+  logic [3:0] axil_history;
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (s_axis_tready !== &core_history) begin
+        fail($sformatf("s_axis_tready %b with rst_n samples %b", s_axis_tready, core_history));
+      end
+      if (!core_history[3] && !core_history[2] && m_axis_tvalid !== 1'b0) begin
+        fail("m_axis_tvalid high while the core is in reset");
+      end
+    end
+    core_history <= {core_history[3:0], rst_n};
+  end
+
+  always @(posedge axil_clk) begin
+    if (checks_on && !(&axil_history)) begin
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+        fail($sformatf("AXI4-Lite ready or valid high in register reset (aw %b w %b ar %b b %b r %b)",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end
+    end
+    axil_history <= {axil_history[2:0], s_axil_aresetn};
+  end
+
+  // Register port master; a register reset abandons the access
+  int axi_outstanding;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, output logic abandoned);
+    logic address_done;
+    logic data_done;
+    int waited;
+    abandoned = 1'b0;
+    resp = 2'bxx;
+    @(posedge axil_clk);
+    if (!s_axil_aresetn) begin
+      abandoned = 1'b1;
+      return;
+    end
+    s_axil_awaddr <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= strobe;
+    s_axil_wvalid <= 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge axil_clk);
+      if (!s_axil_aresetn) begin
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        abandoned = 1'b1;
+        return;
+      end
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write of 0x%03h not accepted", address));
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        return;
+      end
+    end
+    s_axil_bready <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axil_clk);
+      if (!s_axil_aresetn) begin
+        s_axil_bready <= 1'b0;
+        abandoned = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no write response for 0x%03h", address));
+        s_axil_bready <= 1'b0;
+        return;
+      end
+    end while (!(s_axil_bvalid && s_axil_bready));
+    resp = s_axil_bresp;
+    s_axil_bready <= 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          output logic abandoned);
+    int waited;
+    abandoned = 1'b0;
+    resp = 2'bxx;
+    data = 32'hxxxx_xxxx;
+    @(posedge axil_clk);
+    if (!s_axil_aresetn) begin
+      abandoned = 1'b1;
+      return;
+    end
+    s_axil_araddr <= address;
+    s_axil_arvalid <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axil_clk);
+      if (!s_axil_aresetn) begin
+        s_axil_arvalid <= 1'b0;
+        abandoned = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of 0x%03h not accepted", address));
+        s_axil_arvalid <= 1'b0;
+        return;
+      end
+    end while (!(s_axil_arvalid && s_axil_arready));
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axil_clk);
+      if (!s_axil_aresetn) begin
+        s_axil_rready <= 1'b0;
+        abandoned = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no read data for 0x%03h", address));
+        s_axil_rready <= 1'b0;
+        return;
+      end
+    end while (!(s_axil_rvalid && s_axil_rready));
+    data = s_axil_rdata;
+    resp = s_axil_rresp;
+    s_axil_rready <= 1'b0;
+  endtask
+
+  // Script operations on the register port
+  task automatic do_write(input logic [319:0] entry);
+    logic [1:0] resp;
+    logic abandoned;
+    axi_write(entry[11:0], entry[63:32], entry[67:64], resp, abandoned);
+    if (abandoned) begin
+      if (!entry[130]) begin
+        fail($sformatf("write of 0x%03h abandoned", entry[11:0]));
+      end
+    end else if (resp !== entry[97:96]) begin
+      fail($sformatf("write of 0x%03h: response %b, expected %b", entry[11:0], resp, entry[97:96]));
+    end
+    axi_outstanding--;
+  endtask
+
+  task automatic do_read(input logic [319:0] entry);
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [1:0] resp;
+    logic abandoned;
+    axi_read(entry[11:0], data, resp, abandoned);
+    mask = entry[95:64];
+    if (abandoned) begin
+      if (!entry[130]) begin
+        fail($sformatf("read of 0x%03h abandoned", entry[11:0]));
+      end
+    end else if (resp !== entry[97:96]) begin
+      fail($sformatf("read of 0x%03h: response %b, expected %b", entry[11:0], resp, entry[97:96]));
+    end else if ((data & mask) !== (entry[63:32] & mask)
+                 && !(entry[129] && (data & mask) === (entry[191:160] & mask))) begin
+      fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h", entry[11:0], data, entry[63:32] & mask));
+    end
+    axi_outstanding--;
+  endtask
+
+  // Counter expectations: value and mode (0 exact, 1 any, 2 at least)
+  logic [31:0] counter_value[COUNTERS];
+  logic [1:0] counter_mode[COUNTERS];
+  logic [31:0] counter_read[COUNTERS];
+
+  task automatic check_counters(input logic identity);
+    logic [1:0] resp;
+    logic abandoned;
+    longint unsigned outcomes;
+    for (int index = 0; index < COUNTERS; index++) begin
+      axi_read(12'h100 + 12'(4 * index), counter_read[index], resp, abandoned);
+      if (abandoned || resp !== 2'b00) begin
+        fail($sformatf("counter %0d read failed", index));
+      end
+    end
+    outcomes = 0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (OUTCOME_MASK[index]) begin
+        outcomes += longint'(counter_read[index]);
+      end
+      case (counter_mode[index])
+        2'd0: if (counter_read[index] !== counter_value[index]) begin
+          fail($sformatf("counter %0d is %0d, expected %0d", index, counter_read[index], counter_value[index]));
+        end
+        2'd2: if (counter_read[index] < counter_value[index]) begin
+          fail($sformatf("counter %0d is %0d, expected at least %0d", index, counter_read[index], counter_value[index]));
+        end
+        default: ;
+      endcase
+    end
+    if (identity && outcomes != longint'(counter_read[0])) begin
+      fail($sformatf("FRAGMENTS_IN %0d but outcome counters add up to %0d", counter_read[0], outcomes));
+    end
+  endtask
+
+  // Expected packets arrive until every required one has matched
+  task automatic check_packets(input int timeout, input int quiet);
+    int waited;
+    waited = 0;
+    while (required_left > 0 && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (quiet) @(posedge clk);
+    if (required_left > 0) begin
+      for (int index = 0; index < expected.size(); index++) begin
+        if (!expected[index].used && !expected[index].optional_packet) begin
+          fail($sformatf("missing egress packet: %0d beats, tuser %b, first beat %h",
+                         expected[index].beats, expected[index].user,
+                         expected_beats[expected[index].first][255:0]));
+        end
+      end
+    end
+    expected.delete();
+    expected_beats.delete();
+    required_left = 0;
+  endtask
+
+  // Script
+  logic [319:0] script[RECORDS];
+  string case_file;
+  longint unsigned window_cycle;
+  logic [31:0] window_count;
+  real insert_interval;
+
+  task automatic load_expected(input logic [319:0] entry);
+    expected_t record;
+    if (expected_count == 0) begin
+      expected_first = expected_beats.size();
+      expected_hash = 32'h1234_5678;
+    end
+    expected_beats.push_back(entry[287:0]);
+    expected_hash = fold_beat(expected_hash, entry[287:0]);
+    expected_count++;
+    if (entry[288]) begin
+      record.first = expected_first;
+      record.beats = expected_count;
+      record.hash = expected_hash;
+      record.user = entry[290:289];
+      record.optional_packet = entry[291];
+      record.ordered = entry[292];
+      record.gap_free = entry[293];
+      record.fragments = entry[301:294];
+      record.used = 1'b0;
+      record.sequence_number = 0;
+      if (entry[292]) begin
+        record.sequence_number = ordered_next;
+        ordered_next++;
+      end
+      expected.push_back(record);
+      if (!entry[291]) begin
+        required_left++;
+      end
+      expected_count = 0;
+    end
+  endtask
+
+  task automatic flush_ingress();
+    foreach (ingress_queue[index]) begin
+      if (ingress_queue[index].last) begin
+        packets_sent++;
+      end
+    end
+    ingress_queue.delete();
+    ingress_abort <= 1'b1;
+  endtask
+
+  task automatic run_script();
+    int pc;
+    logic [319:0] entry;
+    logic [7:0] op;
+    int waited;
+    logic [1:0] resp;
+    logic abandoned;
+    logic [31:0] value;
+    pc = 0;
+    forever begin
+      entry = script[pc];
+      op = entry[319:312];
+      pc++;
+      case (op)
+        OP_BEAT: begin
+          beat_t beat;
+          beat.data = entry[255:0];
+          beat.keep = entry[287:256];
+          beat.last = entry[288];
+          beat.user = entry[289];
+          beat.gap = entry[305:290];
+          ingress_queue.push_back(beat);
+        end
+        OP_EXPECT: load_expected(entry);
+        OP_WAIT: repeat (int'(entry[31:0])) @(posedge clk);
+        OP_WAIT_INGRESS: begin
+          waited = 0;
+          while ((ingress_queue.size() > 0 || ingress_have) && waited < int'(entry[31:0])) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (ingress_queue.size() > 0 || ingress_have) begin
+            fail("ingress did not take every beat");
+          end
+        end
+        OP_WAIT_SENT: begin
+          while (packets_sent < int'(entry[31:0])) @(posedge clk);
+        end
+        OP_CHECK: check_packets(int'(entry[31:0]), int'(entry[63:32]));
+        OP_WRITE: begin
+          while (axi_outstanding > 0) @(posedge clk);
+          axi_outstanding++;
+          if (entry[128]) begin
+            fork
+              automatic logic [319:0] copy = entry;
+              do_write(copy);
+            join_none
+          end else begin
+            do_write(entry);
+            @(posedge clk);
+          end
+        end
+        OP_READ: begin
+          while (axi_outstanding > 0) @(posedge clk);
+          axi_outstanding++;
+          if (entry[128]) begin
+            fork
+              automatic logic [319:0] copy = entry;
+              do_read(copy);
+            join_none
+          end else begin
+            do_read(entry);
+            @(posedge clk);
+          end
+        end
+        OP_WAIT_AXI: begin
+          while (axi_outstanding > 0) @(posedge clk);
+        end
+        OP_COUNTER: begin
+          counter_value[entry[4:0]] = entry[63:32];
+          counter_mode[entry[4:0]] = entry[65:64];
+        end
+        OP_COUNTERS: begin
+          while (axi_outstanding > 0) @(posedge clk);
+          check_counters(entry[0]);
+          @(posedge clk);
+        end
+        OP_TREADY: begin
+          ready_mode <= entry[1:0];
+          ready_percent = int'(entry[63:32]);
+        end
+        OP_RESET_CORE: begin
+          flush_ingress();
+          fork
+            automatic int length = int'(entry[31:0]);
+            begin
+              rst_n <= 1'b0;
+              repeat (length) @(posedge clk);
+              rst_n <= 1'b1;
+            end
+          join_none
+          @(posedge clk);
+        end
+        OP_RESET_AXIL: begin
+          fork
+            automatic int length = int'(entry[31:0]);
+            begin
+              s_axil_aresetn <= 1'b0;
+              repeat (length) @(posedge clk);
+              s_axil_aresetn <= 1'b1;
+            end
+          join_none
+        end
+        OP_ALIGN: begin
+          do @(posedge clk); while (!axil_clk);
+          repeat (int'(entry[31:0])) @(posedge clk);
+        end
+        OP_MEASURE: measure_on <= entry[0];
+        OP_WINDOW_START: begin
+          axi_read(12'h104, window_count, resp, abandoned);
+          window_cycle = cycle;
+          @(posedge clk);
+        end
+        OP_WINDOW_END: begin
+          axi_read(12'h104, value, resp, abandoned);
+          if (value == window_count) begin
+            fail("INSERTED did not move in the window");
+            insert_interval = 1.0e9;
+          end else begin
+            insert_interval = real'(cycle - window_cycle) / real'(value - window_count);
+          end
+          @(posedge clk);
+        end
+        OP_FIGURES: begin
+          real gbps;
+          gbps = 0.0;
+          if (measure_started) begin
+            gbps = real'(measure_bytes) * 8.0 / (real'(measure_last - measure_first + 1) * period_ns);
+          end
+          $display("FIGURE ingress_gbps %0.2f", gbps);
+          $display("FIGURE insert_interval_cycles %0.3f", insert_interval);
+          $display("FIGURE egress_gaps %0d", egress_gaps);
+          $display("FIGURE fragments_lost %0d", longint'(entry[31:0]) - longint'(datagram_fragments));
+          $display("FIGURE cycles %0d", cycle);
+        end
+        OP_LIMIT: cycle_limit = longint'(entry[31:0]);
+        OP_SCENARIO: begin
+          scenario = int'(entry[31:0]);
+          $display("%s: scenario %0d at cycle %0d", test, scenario, cycle);
+        end
+        OP_END: return;
+        default: begin
+          fail($sformatf("bad script record %0d (op %02h)", pc - 1, op));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // Main
+  initial begin
+    errors = 0;
+    scenario = 0;
+    cycle = 0;
+    cycle_limit = 0;
+    checks_on = 1'b0;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    ready_mode = 2'd1;
+    ready_percent = 100;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ingress_have = 1'b0;
+    ingress_gap = '0;
+    ingress_abort = 1'b0;
+    ingress_beat = '0;
+    packet_open = 1'b0;
+    packets_sent = 0;
+    measure_on = 1'b0;
+    measure_bytes = 0;
+    measure_first = 0;
+    measure_last = 0;
+    measure_started = 1'b0;
+    expected_first = 0;
+    expected_count = 0;
+    expected_hash = '0;
+    ordered_next = 0;
+    ordered_last = -1;
+    required_left = 0;
+    received_hash = '0;
+    received_user = '0;
+    received_gaps = 0;
+    in_packet = 1'b0;
+    egress_gaps = 0;
+    datagram_fragments = 0;
+    datagrams_received = 0;
+    packets_received = 0;
+    stall_seen = 1'b0;
+    stall_data = '0;
+    stall_keep = '0;
+    stall_user = '0;
+    stall_last = 1'b0;
+    core_history = '0;
+    axil_history = '0;
+    axi_outstanding = 0;
+    window_cycle = 0;
+    window_count = '0;
+    insert_interval = 0.0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_value[index] = '0;
+      counter_mode[index] = 2'd1;
+    end
+    for (int index = 0; index < RECORDS; index++) begin
+      script[index] = '0;
+    end
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "ordered";
+    end
+    case_file = {"tests/cases/", test, ".hex"};
+    $readmemh(case_file, script);
+    if (script[0][319:312] != OP_LIMIT) begin
+      $display("BENCH FAIL: no case file %s", case_file);
+      $finish;
+    end
+
+    // Both resets from power-up; port checks start once the reset pipelines are full
+    repeat (8) @(posedge clk);
+    checks_on = 1'b1;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    s_axil_aresetn <= 1'b1;
+    repeat (8) @(posedge clk);
+
+    run_script();
+
+    repeat (4) @(posedge clk);
+    $display("%s: %0d packets out, %0d datagrams, %0d egress gaps, %0d cycles",
+             test, packets_received, datagrams_received, egress_gaps, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
