@@ -1,0 +1,772 @@
+Shantou-FRU design
+==================
+
+Shantou-FRU puts IPv4 and IPv6 fragments back together for one 200GbE ingress
+port. Fragments come in on a 256-bit stream on the west edge. We store each
+fragment's payload in 64-byte cells of a 12-bank buffer, keep one context per
+datagram, and keep the fragments of each datagram sorted by offset in a skip
+list. When a datagram is complete we walk its list, read its cells back and
+send it out on the east edge, one full beat per cycle. A fragment that we
+can't or won't reassemble leaves unchanged and flagged.
+
+The block is flat, in ASAP7, at 1.0 GHz, with about 50,000 cells (estimate)
+and 21 SRAM macros. The top module and the sign-off level are both ``fru``.
+What the ports and registers show is specified in ``interface.rst``, and the
+contracts between units in ``units.rst``. This document explains how the
+design meets them, and how it is laid out and clocked.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Unit
+     - Module
+     - Zone
+     - Job
+   * - Header extractor
+     - ``fru_header_extract``
+     - west
+     - Parses the first 128 bytes into version, key, offset, more-fragments
+       flag, header length and payload length, or flags the packet
+       unsupported or malformed.
+   * - Context lookup
+     - ``fru_context_lookup``
+     - west
+     - Hashes the key into a set of 4 contexts, matches or allocates, admits
+       the packet and gives its verdict. Owns context bank C, the refused-key
+       table and the timeout scanner.
+   * - Cell writer
+     - ``fru_cell_writer``
+     - west
+     - Holds beats until the verdict, strips the header, writes cell words
+       into the crossbar and builds the insert job.
+   * - Free lists
+     - ``fru_free_list``
+     - east
+     - Owns the link memory, the two free lists and the never-used counter.
+   * - Descriptor pool
+     - ``fru_descriptor_pool``
+     - east
+     - Free descriptors and level entries, as bitmaps in flip-flops.
+   * - Crossbar
+     - ``fru_crossbar``
+     - centre
+     - One 256-bit write path to the 12 banks and a read path that returns a
+       whole 512-bit cell per cycle, with a fixed latency.
+   * - Insert engine
+     - ``fru_insert_engine``
+     - east
+     - Owns the level memories. Appends or searches, trims and splits,
+       counts bytes, detects completion and issues discards.
+   * - Gather engine
+     - ``fru_gather_engine``
+     - east
+     - Walks level 0 and the cell chains, reads cells, aligns bytes, rewrites
+       the header, drives the egress stream and frees what the datagram held.
+   * - Registers
+     - ``fru_registers``
+     - north
+     - AXI4-Lite slave, settings in the register domain, counters in the core
+       domain.
+
+SRAMs, clock gates and lock-up latches sit behind wrappers (``fru_sram``,
+``fru_clock_gate``). The bank count is the parameter ``BANKS``, 12 by default.
+Even values from 8 to 14 are accepted, and capacity follows at 128 cells per
+bank.
+
+Memories
+--------
+
+Every macro is a single-port fakeram of the kit. It reads in 218 ps, needs
+50 ps of setup and hold on its inputs, and has no write mask. It has a typical
+view only, so its delays are derated by 10% at sign-off. Because writes are
+whole words, each word has one owner, and every field update is a
+read-modify-write by that owner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 6 14 14 24
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Owner
+     - Load at the design point (estimate)
+   * - Fragment buffer, 1,536 cells
+     - ``fakeram7_256x256``
+     - 12
+     - 33.25 x 84.0
+     - crossbar
+     - 0.75 word writes and up to one cell read a cycle, over 12 banks
+   * - Cell links and free lists
+     - ``fakeram7_2048x39``
+     - 1
+     - 20.33 x 166.6
+     - free lists
+     - about 0.8, gather walk first
+   * - Contexts, banks A and B (key)
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - lookup
+     - 0.25 each
+   * - Contexts, bank C
+     - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.0
+     - lookup
+     - about 0.8
+   * - Level 0, 512 nodes
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - insert engine
+     - about 0.7 per bank
+   * - Level 1, 256 nodes
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - insert engine
+     - under 1
+   * - Level 2, 128 nodes
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - insert engine
+     - under 1
+   * - Level 3, 64 nodes
+     - ``fakeram7_64x28``
+     - 1
+     - 14.63 x 6.0
+     - insert engine
+     - under 1
+
+Fragment buffer
+~~~~~~~~~~~~~~~
+
+A cell is striped over a bank pair, so one read returns all 64 bytes. Cell
+``c`` lives in pair ``p = c[10:8]`` at address ``c[7:0]``. Word 0 (bytes 0 to
+31) is in bank ``p`` of the north row and word 1 in its south partner, bank
+``p + BANKS/2``. A pair holds 256 cells, and the 6 pairs hold 1,536. Cell
+number 2,047 (``CELL_NONE``) means no cell.
+
+Link memory
+~~~~~~~~~~~
+
+Entry ``c`` holds, in bits 10:0, the cell after ``c`` in its run or free list.
+Entries 1,536 to 2,047 and bits 38:11 are not used. We take the 2048x39 macro
+because it is the only one in the kit deep enough for 1,536 entries.
+
+Skip-list nodes
+~~~~~~~~~~~~~~~
+
+Descriptor ``d`` (0 to 511) is one fragment, or one piece of a split fragment.
+Its level-0 node is entry ``d[8:1]`` of level-0 bank ``d[0]``, and its node on
+level 1, 2 or 3 is entry ``d >> L`` of that level's memory. Nodes therefore
+need no pools of their own. Descriptors that share an entry on a level can't
+both be on it, so the level drawn for a new descriptor (one half per level) is
+capped by the pool at the first level whose entry is taken. For example,
+descriptor 37 draws level 2, but descriptor 36 holds level-1 entry 18, so 37
+goes in on level 0 only.
+
+The level-0 node fills its 64-bit word exactly (``level0_node_t``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``next_valid``
+     - 63
+     - A successor exists
+   * - ``next``
+     - 62:54
+     - Successor descriptor
+   * - ``start8``
+     - 53:41
+     - Offset where the node's bytes would begin, in 8-byte units
+   * - ``end8``
+     - 40:28
+     - End of the node's bytes, rounded up to 8 bytes
+   * - ``first_cell``
+     - 27:17
+     - Cell where the node's stored bytes begin
+   * - ``last_cell``
+     - 16:6
+     - Last cell of the run that this node frees, or ``CELL_NONE``
+   * - ``header_units``
+     - 5:2
+     - Header length at offset 0, or 4-byte words to skip in the first cell
+       of a split piece
+   * - ``level``
+     - 1:0
+     - Top level of the node
+
+A node on levels 1 to 3 (``level_node_t``) is 23 bits: ``next_valid`` (22),
+``next`` (21:13) and ``start8`` (12:0). It fits the 32-bit and 28-bit words of
+levels 1 and 3. Level 2 uses 23 of 64 bits because the kit has no narrower
+macro of 128 words.
+
+Context word
+~~~~~~~~~~~~
+
+A context is 384 bits over three banks at the same address. Banks A and B hold
+256 of the key's 288 bits and only change at allocation. Bank C holds the rest
+of the key and everything that changes while the datagram is built
+(``context_word_t``), in 125 of its 128 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Field
+     - Bits
+     - Meaning
+   * - (spare)
+     - 127:125
+     -
+   * - ``discard``
+     - 124
+     - Datagram marked for discard
+   * - ``fragments``
+     - 123:117
+     - Fragments inserted, checked against ``FRAGMENT_LIMIT``
+   * - ``arrival``
+     - 116:105
+     - Tick of the first fragment
+   * - ``byte_count``
+     - 104:89
+     - Payload bytes kept so far
+   * - ``total_known``
+     - 88
+     - The last fragment has been seen
+   * - ``total_bytes``
+     - 87:72
+     - Total payload length
+   * - ``head_valid``
+     - 71:68
+     - One bit per level
+   * - ``heads``
+     - 67:32
+     - First descriptor on each level, 9 bits each
+   * - ``key_rest``
+     - 31:0
+     - Key bits not held in banks A and B
+
+The signature, valid, busy, closing and complete flags and the pending count
+of every context are flip-flops in the lookup, so a lookup reads one way only.
+
+How a fragment moves
+--------------------
+
+1. The extractor finds the key within the first beat for IPv4 and within four
+   beats for IPv6. It follows Hop-by-Hop, Routing and Destination Options
+   headers to the Fragment header. A packet with no Fragment header in its
+   first 128 bytes is unsupported and passes through.
+
+2. The lookup folds the key to 32 bits and takes a set (one of 64) and an
+   8-bit signature from it, as ``interface.rst`` gives. Only the way whose
+   signature matches is read and its full key compared. A signature that
+   matches another key costs a second read. A new key takes a free way, or,
+   when all four ways are live, passes through and enters the refused-key
+   table.
+
+3. Admission is decided at the verdict, within the first four beats, when the
+   payload length is known. The fragment needs its cells, a descriptor and a
+   place in the 16-job insert queue, and it is dropped whole and counted when
+   any of them is missing. Four descriptors are kept back for splits. The
+   block never stalls the port in operation, and ``s_axis_tready`` is low
+   only around a core reset.
+
+4. The writer holds beats in a 32-beat buffer until the verdict. For a stored
+   fragment it strips the IP header and packs the payload from byte 0 of its
+   first cell. A fragment at offset 0 keeps its header (IPv6 without the
+   Fragment header), and a pass-through packet is written whole. A word that
+   holds no byte is not written.
+
+5. The fragment's cells are a run popped from one free list that can supply
+   it, so they are already linked. Each list keeps its next cells prefetched,
+   so the two-cycle read of a list head never stalls the writer. After reset,
+   cells that were never used come from a counter, so nothing waits for the
+   lists to be threaded. A run goes back on a list's tail in one write.
+
+6. At the last beat the writer queues the insert job (context, descriptor,
+   offset, end, more-fragments flag, first and last cell, header units). The
+   engine takes the oldest job whose context is not busy.
+
+7. The engine keeps, for its 8 most recent contexts, the bank C word and the
+   last node on every level. A job that starts at or past its context's tail
+   is linked after the tail with writes alone, and the next job of that
+   context can follow at once. This append path carries fragments that arrive
+   in order, which is the common case. Any other job reads bank C (or takes
+   the cached word), searches levels 3 to 0, settles the trim at level 0 and
+   links the new node on each of its levels. Only one such search per context
+   is in flight.
+
+8. When the byte count reaches the total and the last fragment has been seen,
+   the engine marks the context closing and sends a completion (context,
+   level-0 head, total length, version) to the gather queue. Pass-through and
+   discard jobs use the same queue.
+
+9. The gather walks level 0 and each node's cell chain ahead of its reads,
+   into a queue of nodes and cells, and starts a datagram only once the walk
+   can't run dry. It reads one cell a cycle, aligns bytes on 4-byte lanes and
+   emits a full beat every cycle. It rewrites the header of the offset-0
+   fragment (IPv4 total length, flags, offset and checksum, IPv6 payload
+   length and the Next Header ahead of the removed Fragment header). After a
+   node's last read it frees its cells, then its descriptor, and at the end
+   the context.
+
+Overlaps and trims
+~~~~~~~~~~~~~~~~~~
+
+The search gives the new fragment's level-0 predecessor and successor, and
+both arrived earlier. For IPv4 the first arrival is kept, so the new fragment
+loses any bytes that they already hold, in whole 8-byte blocks.
+
+The head trim is implicit. The node keeps its own ``start8``, and the gather
+emits a node's bytes from ``max(position, start8 * 8)`` to
+``min(end8 * 8, total)``, where ``position`` is the number of payload bytes
+already sent. So a head that the predecessor already covered is skipped at
+output, and the node never has to be rewritten. The tail trim sets ``end8`` to
+the successor's start. The byte count adds only the bytes kept, so completion
+stays exact.
+
+For example, with [0, 96) stored, a new fragment [64, 160) is linked with
+``start8`` = 8 and ``end8`` = 20 and adds 64 bytes. The gather sends [0, 96)
+from the first fragment, then skips 32 bytes of the second and sends
+[96, 160).
+
+For IPv6 any overlap marks the context for discard.
+
+Splits and cell ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new IPv4 fragment that covers a stored one whole is split around it. The
+earlier piece keeps the new fragment's descriptor. The remainder gets one from
+the split reserve, stays in the engine and is inserted next, ahead of the
+queue, with the context still busy. Its ``first_cell`` is found by walking the
+run, and its ``header_units`` gives the 4-byte words to skip in that cell.
+
+Each piece frees only its own cells, from its ``first_cell`` to its
+``last_cell``. The remainder owns the run from the cell where its bytes begin
+to the end, and the earlier piece owns the cells before that, covered bytes
+included. A cell shared by the two pieces therefore belongs to the later
+piece, which the gather reads last, and an earlier piece that lies wholly in
+that cell frees nothing (``CELL_NONE``). A remainder with nothing left after
+its own trims hands its cells to the earlier piece, whose ``last_cell`` then
+covers the whole run, and they are freed after the gather has read them. For example, with [80, 88) and
+[88, 128) stored, a new fragment [64, 128) in one cell splits into [64, 80)
+and a remainder [88, 128) that is a duplicate. The one cell then stays with
+[64, 80) until the gather has read it.
+
+A fragment with nothing left is a duplicate. Its cells and descriptor are
+freed by the engine, and it is counted in ``DUPLICATES``.
+
+Completion and discards
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A datagram completes when its last fragment has been seen and the bytes kept
+equal the total. It is marked for discard instead when:
+
+* an IPv6 fragment overlaps another;
+* a fragment ends past the total, once the total is known;
+* a last fragment arrives while a stored fragment ends past its end (a stored
+  fragment that merely overlaps it is trimmed or split as usual), or a second
+  last fragment gives a different total;
+* the rewritten datagram would pass 65,535 bytes;
+* a fragment beyond ``FRAGMENT_LIMIT`` arrives.
+
+A marked datagram is still collected at completion or timeout. The gather
+walks it the same way, without output, and frees everything. A fragment that
+meets a closing or complete context is a late duplicate and is dropped.
+
+Timeouts and refused keys
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scanner reads one context's arrival time every 64 cycles, so it visits all
+256 contexts in 16,384 cycles. It skips a context that is busy, closing, or
+has a non-zero pending count. The pending count goes up at every insert
+verdict of the context and down when the engine links or drops that job, so
+it covers fragments still being written. An expired context goes to the
+insert engine as a job. The engine issues the discard from its current bank C
+word, which may be newer than the copy in the memory, and drops that context
+from its cache, as it does at every completion. A context is freed only by its
+own completion or discard, and only at a pending count of 0.
+
+A refused key stays in the 16-entry table until one timeout after its last
+fragment. When the table is full, the set of the key that could not be
+recorded is marked refusing, and every new key of that set passes through
+until one timeout after the last such refusal. Either way a datagram leaves
+whole or entirely as flagged fragments.
+
+Budgets
+-------
+
+Figures marked as estimates come from planning or rest on the typical-only
+SRAM views. Measured figures are kept in ``runs/`` and the README.
+
+Throughput
+~~~~~~~~~~
+
+200 Gb/s at 1.0 GHz is 200 bits, or 25 bytes, a cycle. The 256-bit bus needs
+781 MHz for that rate, and the 1.28 times in hand absorb partly filled cells
+and beats. One insert every 4 cycles matches fragments of 100 bytes at line
+rate, and that is our design point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Path
+     - Demand at the design point
+     - Capacity
+   * - Ingress
+     - 100 bytes in 4 beats every 4 cycles
+     - 1 beat a cycle
+   * - Buffer writes
+     - 80 bytes of IPv4 payload, 3 word writes every 4 cycles (0.75)
+     - 1 word a cycle, a write waits only while its bank is read
+   * - Buffer reads
+     - 32 bytes a cycle for the egress beat
+     - 64 bytes a cycle (one cell)
+   * - Link walk
+     - middle cells of a fragment, 64 bytes every 2 cycles at full rate
+     - 1 read every 2 cycles for one chain, walk reads first
+   * - Level-0 walk
+     - one node per fragment
+     - 1 node every 2 cycles
+   * - Insert engine
+     - 1 job every 4 cycles
+     - append with writes only, the next job of the context at once, or a
+       search of about 16 to 20 cycles (estimate) with two searches per stage
+
+A fragment costs one word write for every started 32 bytes that we store,
+never more than the beats it took to arrive. So the write path keeps a quarter
+of its cycles in hand at the design point, which covers waits for bank reads.
+On the read side a cell gives the aligner up to 64 bytes, so a fragment with
+more than 32 bytes of payload supplies at least a beat per read. First and
+last cells come from the node, and middle cells from the link walk. The walk
+gives one cell per 2 cycles, which is one beat a cycle for full cells. The
+level-0 walk gives one node per 2 cycles, so for short fragments it has to run
+ahead of the stream, which is why the gather waits until it can't run dry.
+
+Search
+~~~~~~
+
+With one half per level, a search takes about two steps on each of levels 0
+to 2 and, on level 3, about one step for every eight fragments already
+stored. Each level has its own memory and search stage. Two searches of
+different datagrams alternate in each stage's two-cycle step, which hides the
+dependent read chain as fine-grained round-robin interleaving of hardware
+threads does (B. Lavigueur, "Multitraitement et processeurs configurables sur
+une plate-forme de haut niveau", section 1.2.3).
+
+Gather read latency
+~~~~~~~~~~~~~~~~~~~
+
+The bound is 8 cycles from issue to the output-side register, for every bank.
+Our path is 4 cycles (``GATHER_LATENCY``), and every bank gets the same depth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Register
+   * - 0
+     - Read request issued by the gather
+   * - 1
+     - Station flop in the bank pair's channel
+   * - 2
+     - SRAM address and enable taken by both banks of the pair
+   * - 3
+     - Channel register after the read mux (512 bits)
+   * - 4
+     - Output-side register after the 3-to-1 mux in the east zone
+
+The 4 cycles of margin leave room for another station if the routed design
+needs one, as long as every bank gets it.
+
+Level step
+~~~~~~~~~~
+
+The bound is 2 cycles from read address to next address. On each level the
+address goes into the memory at edge 0, the node is taken by a read register
+at edge 1, and the offset compare and next-address select reach the memory's
+address pins by edge 2. The compare is 13 bits wide, and about 700 ps of the
+second cycle are left at SS (estimate). The loop only closes if each level's
+memory sits beside its compare logic, so they are placed together.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have about 4,000 input pins. With their clocks arriving with the
+flip-flops, the 50 ps hold plus 8 ps uncertainty at FF would take about five
+buffers per pin, some 20,000 cells. We tap the SRAM clocks from the tree about
+60 ps ahead of the flip-flops instead, and drive every SRAM input from a flop
+beside the macro, so the clock-to-output of that flop covers the hold. The
+setup paths into the macros lose those 60 ps, and the paths out of them gain
+the same.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``axil_clk``
+     - ``s_axil_aclk``
+     - 2.0 ns, rising with every other ``clk`` rising edge
+     - 10 ns
+
+Both clocks come from the chip's core root, and ``axil_clk`` is divided from
+it synchronously. Nothing in the block is asynchronous. Paths between the two
+clocks are timed like any other, and there are no synchronizers. The settings
+live in the register domain and the core reads them directly. The counters
+live in the core domain and the AXI4-Lite side reads them directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Shortest pulse
+     - Domain out of reset
+   * - ``rst_n``
+     - core (``clk``)
+     - 4 cycles (4 ns)
+     - 3 cycles after the pin rises
+   * - ``s_axil_aresetn``
+     - register (``axil_clk``)
+     - 4 cycles (8 ns)
+     - 3 cycles after the pin rises
+
+Both resets are synchronous and active low. Each is taken by a register at
+its pin and spread through a registered tree (``fru_reset_pipe``). What each
+reset alone does, and what the ports show meanwhile, is in ``interface.rst``.
+
+The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
+clocks at 100 MHz). Scan is full scan over 8 balanced chains, on ``scan_en``,
+``scan_in[7:0]`` and ``scan_out[7:0]``. The scan ports stand in the RTL with
+``scan_out`` tied low, and the flow replaces every flop by its scan twin and
+stitches the chains by placement, west to east. A chain runs through its core
+flops first and then its register-domain flops, behind a lock-up latch. Each
+``scan_out`` is gated by ``scan_en``, so in ``func`` no register reaches it.
+Clock gates are ICG cells with their test enable on ``scan_en``, and the SRAM
+wrapper holds the chip enable off while ``scan_en`` is high.
+
+Interfaces
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 14 8 12 12 26
+
+   * - Edge
+     - Interface
+     - Clock
+     - Pins
+     - Input budget
+     - Output budget
+     - Left in the cycle after uncertainty
+   * - West
+     - Ingress AXI4-Stream (``s_axis_*``)
+     - ``clk``
+     - 292
+     - 400 ps
+     - 400 ps (``tready``)
+     - 570 ps
+   * - East
+     - Egress AXI4-Stream (``m_axis_*``)
+     - ``clk``
+     - 293
+     - 500 ps (``tready``)
+     - 500 ps
+     - 470 ps
+   * - North
+     - AXI4-Lite (``s_axil_*``)
+     - ``axil_clk``
+     - 108
+     - 900 ps
+     - 900 ps
+     - 1,070 ps
+   * - North
+     - Scan (``scan_*``)
+     - ``clk``
+     - 17
+     - 900 ps
+     - 900 ps
+     - 70 ps in ``func``, 9,070 ps in ``shift``
+   * - North
+     - ``clk``, ``rst_n``
+     - ``clk``
+     - 2
+     - 900 ps
+     -
+     - 70 ps
+
+Budgets count from the mean clock arrival at the registers. Port drivers are
+``BUFx4_ASAP7_75t_L`` and output loads are 10 fF. Every stream port is
+registered at the edge, and ``s_axis_tready`` comes from a register.
+
+The north pins on ``clk`` have almost nothing left in ``func``. The
+``scan_out`` pins are gated by ``scan_en``, so no ``func`` path reaches them.
+``scan_en`` is held at 0 in ``func``, and ``scan_in`` feeds only the scan
+inputs of the first flops of the chains. ``rst_n`` has 70 ps for the input
+wire and the setup of its first reset flop, so that flop must be placed at the
+pin.
+
+Floorplan
+---------
+
+::
+
+                    north: s_axil_*, scan_*, clk, rst_n
+   +---------------+--------------------------------------------+------------------+
+   | ctx A  ctx B  | B0 >|ch|< B1  B2 >|ch|< B3  B4 >|ch|< B5   | L1      L0   e   |
+   |               |                                            | L2      L0   g   |
+   |               | ------------------------------------------ | L3  search   r   |
+   | extract       |  write path east --->                      | insert  link e   |
+   | lookup        |  channel stations    read paths east --->  | gather  mem  s   |
+   | writer        | ------------------------------------------ |         mem  s   |
+   | ctx C         | B6 >|ch|< B7  B8 >|ch|< B9 B10 >|ch|< B11  |         mem      |
+   +---------------+--------------------------------------------+------------------+
+   west: s_axis_*                                                     east: m_axis_*
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized area at 50% starting utilization and
+about 1.5:1. It is fixed at RTL freeze. Until synthesis of the full RTL gives
+the logic area, we use the planning estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+     - Source
+   * - 12 buffer banks
+     - 33,516
+     - macro LEF
+   * - Link, context and level memories
+     - 9,805
+     - macro LEF
+   * - Standard cells
+     - about 8,000
+     - planning estimate
+   * - Total
+     - about 51,321
+     -
+   * - Core at 50%
+     - about 102,642
+     -
+
+At 1.5:1 that is a core of about 392 x 262 um, which we rounded to
+390 x 260 um (50.6%) for planning. These figures will be replaced by the
+synthesized ones.
+
+The macros and their channels also set a floor. Across the core we need the
+west zone (two context banks, their 10 um channel and a 10 um strip of west
+logic, 53.4 um), three bank pairs with their 24 um channels and 4 um gaps
+(279.5 um), the east zone (level 1 to 3 column, 14 um search channel and
+level 0, 47.4 um) and a 10 um strip for the egress registers, 390.4 um in
+all. The height is set by the east column, where two level-0 banks stand over
+the link memory (262.6 um with halos). The floorplan settings
+(``flow/settings.mk``) take a core of 402.0 x 264.6 um from these, which is
+about 48% utilization with the planning estimate of the logic.
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+The banks stand in a north row (banks 0 to 5) and a south row (banks 6 to 11)
+of three facing pairs, and bank ``b`` of the north row sits over its partner
+``b + 6``. Every fakeram has its pins on its left edge on M4, with data out in
+the lower half. The left bank of each pair is mirrored, so both banks face a
+shared vertical channel, and the south row is flipped so its data outputs also
+face the middle band. Each channel serves four banks (two pairs) and holds
+their station flops, the read mux and the 512-bit channel register. The
+middle band carries the write path east from the writer and the three channel
+read paths east to the gather. Bank rows sit flush with the core edge,
+because a short row beside a macro gets no taps.
+
+Zones
+~~~~~
+
+The west zone holds context banks A and B at the north-west corner, facing
+each other, and bank C at the south-west corner, with the extractor, lookup
+and writer between them. The east zone holds the level memories at the
+north-east, level 0 against the egress strip and levels 1 to 3 opposite it,
+facing the search stages between. The link memory sits at the south-east with
+the gather's chain walk and the free-list heads. Scripts find macros and pins
+by query, never by instance lists.
+
+Pins
+~~~~
+
+The ingress pins are on the west edge and the egress pins on the east edge,
+both on M4 and within the middle band, next to their port registers. The
+AXI4-Lite, scan, clock and reset pins are on the north edge on M5.
+
+Routing and the reserved M7 bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M2 to M7, and clocks M4 to M7. The chip reserves a third of the
+M7 tracks for its own buses. We give them up as vertical bands, the first 32
+tracks of every 96 on the kit's M7 grid (pitch 64 nm, first track 16 nm from
+the die origin), counted from the die origin. A band is 2.048 um wide and
+repeats every 6.144 um. The block's routing and via pads are blocked there,
+and the LEF leaves the bands free of obstructions, so that the chip's router
+can use them.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails along the standard-cell rows
+   * - M5, M6
+     - Straps. The M5 pairs repeat with the M7 bands, in the free part of each
+       period, and also reach the macros' M4 supply pins.
+   * - M7
+     - No straps, only the via stacks from M6 to M8, outside the bands
+   * - M8, M9
+     - Mesh. The block's supply pins are on M9.
+
+Static IR drop is held to 3% per rail with the SRAM powers of the
+specification (4.0 mW per 256x256, 2.5 mW for the 2048x39, 2.0 mW per
+256x128, 1.0 mW for each other macro, 61.5 mW in all).
+
+Limits
+------
+
+These are known limits of the design:
+
+* Fragments with 32 bytes of payload or less can leave gaps in the egress of
+  their datagram.
+* Fragments under 100 bytes at line rate ask for more than one insert every 4
+  cycles. They wait in the insert queue and, once it is full, are dropped and
+  counted.
+* A long train of one datagram's fragments, shuffled and back to back, waits
+  on one search at a time. A train of 64 fragments at line rate can overflow
+  the 16-job queue, and the excess is dropped. This stays open until the
+  train run shows otherwise.
