@@ -1,3 +1,9 @@
+// Free descriptors and free level entries, as bitmaps in flip-flops.
+// A two-stage search hands free descriptors to a small admission queue and to a
+// spare slot, so both offers are registers and always name different descriptors.
+// The first stage picks a 32-bit group with a free bit, the second picks the bit
+// and clears it, and the group being searched is masked from the next first stage.
+// Level entries are claimed combinationally and return with the descriptor's free.
 module fru_descriptor_pool
   import fru_pkg::*;
 (
@@ -30,4 +36,209 @@ module fru_descriptor_pool
 
   output logic [9:0]            descriptors_free
 );
+
+  localparam int GROUPS = DESCRIPTORS / 32;
+
+  // Bitmaps, one bit per free descriptor or entry
+  logic [DESCRIPTORS-1:0]   free_map;
+  logic [DESCRIPTORS/2-1:0] level1_free;
+  logic [DESCRIPTORS/4-1:0] level2_free;
+  logic [DESCRIPTORS/8-1:0] level3_free;
+  logic [9:0]               free_count;
+
+  // Offers
+  logic                     spare_full;
+  logic [DESC_BITS-1:0]     spare_entry;
+  logic [1:0]               admit_count;
+  logic [DESC_BITS-1:0]     admit_entry [2];
+
+  assign admit_valid = (admit_count != 2'd0) && (free_count > 10'(DESC_RESERVE));
+  assign admit_descriptor = admit_entry[0];
+  assign spare_valid = spare_full;
+  assign spare_descriptor = spare_entry;
+  assign descriptors_free = free_count;
+
+  logic admit_taken;
+  logic spare_taken;
+
+  assign admit_taken = admit_valid & admit_take;
+  assign spare_taken = spare_valid & spare_take;
+
+  // Search, first stage: a group with a free descriptor
+  logic                      search_busy;
+  logic [$clog2(GROUPS)-1:0] search_group;
+  logic [GROUPS-1:0]         group_free;
+  logic [GROUPS-1:0]         group_candidates;
+  logic                      group_found;
+  logic [$clog2(GROUPS)-1:0] group_first;
+  logic [1:0]                slots_empty;
+  logic                      search_start;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free[g] = |free_map[g*32 +: 32];
+    end
+    group_candidates = group_free;
+    if (search_busy) begin
+      group_candidates[search_group] = 1'b0;
+    end
+    group_found = |group_candidates;
+    group_first = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_candidates[g]) begin
+        group_first = g[$clog2(GROUPS)-1:0];
+      end
+    end
+  end
+
+  // A search starts only when a slot will still be empty as it finishes
+  assign slots_empty = 2'(!spare_full) + (2'd2 - admit_count);
+  assign search_start = group_found && (slots_empty > {1'b0, search_busy});
+
+  // Search, second stage: the first free bit of the group
+  logic [31:0]          group_bits;
+  logic [4:0]           bit_first;
+  logic [DESC_BITS-1:0] found;
+
+  always_comb begin
+    group_bits = free_map[search_group*32 +: 32];
+    bit_first = '0;
+    for (int b = 31; b >= 0; b--) begin
+      if (group_bits[b]) begin
+        bit_first = b[4:0];
+      end
+    end
+  end
+
+  assign found = {search_group, bit_first};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      search_busy <= 1'b0;
+      search_group <= '0;
+    end else begin
+      search_busy <= search_start;
+      if (search_start) begin
+        search_group <= group_first;
+      end
+    end
+  end
+
+  // Offer slots
+  logic deliver_spare;
+  logic deliver_admit;
+  logic move_to_spare;
+
+  assign deliver_spare = search_busy && !spare_full;
+  assign deliver_admit = search_busy && spare_full;
+
+  // Descriptors held for admission move to the spare slot once admission
+  // stops, so the last free descriptors still reach a split.
+  assign move_to_spare = !spare_full && !search_busy && (admit_count != 2'd0) && !admit_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      spare_full <= 1'b0;
+      admit_count <= 2'd0;
+    end else begin
+      spare_full <= (spare_full && !spare_taken) || deliver_spare || move_to_spare;
+      admit_count <= admit_count - 2'(admit_taken) - 2'(move_to_spare) + 2'(deliver_admit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deliver_spare) begin
+      spare_entry <= found;
+    end else if (move_to_spare) begin
+      spare_entry <= admit_entry[0];
+    end
+
+    if (admit_taken || move_to_spare) begin
+      admit_entry[0] <= admit_entry[1];
+    end
+    if (deliver_admit) begin
+      if (admit_count == 2'd0 || (admit_count == 2'd1 && admit_taken)) begin
+        admit_entry[0] <= found;
+      end else begin
+        admit_entry[1] <= found;
+      end
+    end
+  end
+
+  // Level entries
+  logic level1_hit;
+  logic level2_hit;
+  logic level3_hit;
+
+  assign level1_hit = level1_free[claim_descriptor[DESC_BITS-1:1]];
+  assign level2_hit = level2_free[claim_descriptor[DESC_BITS-1:2]];
+  assign level3_hit = level3_free[claim_descriptor[DESC_BITS-1:3]];
+
+  always_comb begin
+    claim_granted_level = 2'd0;
+    if (claim_level >= 2'd1 && level1_hit) begin
+      claim_granted_level = 2'd1;
+      if (claim_level >= 2'd2 && level2_hit) begin
+        claim_granted_level = 2'd2;
+        if (claim_level == 2'd3 && level3_hit) begin
+          claim_granted_level = 2'd3;
+        end
+      end
+    end
+  end
+
+  // Bitmap updates
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_map <= '1;
+      level1_free <= '1;
+      level2_free <= '1;
+      level3_free <= '1;
+      free_count <= 10'(DESCRIPTORS);
+    end else begin
+      if (search_busy) begin
+        free_map[found] <= 1'b0;
+      end
+
+      if (claim_valid && claim_granted_level >= 2'd1) begin
+        level1_free[claim_descriptor[DESC_BITS-1:1]] <= 1'b0;
+      end
+      if (claim_valid && claim_granted_level >= 2'd2) begin
+        level2_free[claim_descriptor[DESC_BITS-1:2]] <= 1'b0;
+      end
+      if (claim_valid && claim_granted_level == 2'd3) begin
+        level3_free[claim_descriptor[DESC_BITS-1:3]] <= 1'b0;
+      end
+
+      if (free_gather_valid) begin
+        free_map[free_gather_descriptor] <= 1'b1;
+        if (free_gather_level >= 2'd1) begin
+          level1_free[free_gather_descriptor[DESC_BITS-1:1]] <= 1'b1;
+        end
+        if (free_gather_level >= 2'd2) begin
+          level2_free[free_gather_descriptor[DESC_BITS-1:2]] <= 1'b1;
+        end
+        if (free_gather_level == 2'd3) begin
+          level3_free[free_gather_descriptor[DESC_BITS-1:3]] <= 1'b1;
+        end
+      end
+
+      if (free_insert_valid) begin
+        free_map[free_insert_descriptor] <= 1'b1;
+        if (free_insert_level >= 2'd1) begin
+          level1_free[free_insert_descriptor[DESC_BITS-1:1]] <= 1'b1;
+        end
+        if (free_insert_level >= 2'd2) begin
+          level2_free[free_insert_descriptor[DESC_BITS-1:2]] <= 1'b1;
+        end
+        if (free_insert_level == 2'd3) begin
+          level3_free[free_insert_descriptor[DESC_BITS-1:3]] <= 1'b1;
+        end
+      end
+
+      free_count <= free_count + 10'(free_gather_valid) + 10'(free_insert_valid)
+                    - 10'(admit_taken) - 10'(spare_taken);
+    end
+  end
+
 endmodule
