@@ -1,0 +1,194 @@
+Shantou-FRU design review
+=========================
+
+Before design work began, the plan was worked through with concrete cases for
+ordinary operation, for limits, errors and mode changes, and for its budgets.
+Only faults that could be shown with a failing case were kept. Rows R1 to R11
+come from that review. Rows S1 to S6 come from a second reading of the plan
+against the decisions taken in the specification and the unit contracts. Each
+fix is in the design as ``plan.rst``, ``interface.rst`` and ``units.rst``
+describe it.
+
+Each row names the test that covers it. Bench tests are runs of the top-level
+testbench ``tests/bench/fru_tb.sv`` with ``+test=NAME``. The gather latency of
+every bank and the level step have their own simulations under
+``tests/latency/``. M7 use by track will be measured by a sign-off script of
+our own, which is not yet written, and port timing comes from the placed and
+signed-off runs. This table records no results. They are kept in ``runs/``
+and the README, because the RTL and the bench are still being integrated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A 24-fragment IPv4 datagram of 100-byte fragments arrives in order,
+       back to back. Each insert holds the context for 16 to 20 cycles, so
+       the 16-job insert queue fills near the 22nd fragment and the rest are
+       dropped.
+     - Serious
+     - Append path. The insert engine caches the bank C word and the last
+       node on every level for its 8 most recent contexts, and links a
+       fragment that starts at or past the tail with writes alone.
+     - ``train``, ``ordered``, and ``workload`` with
+       ``insert_interval_cycles`` at most 4 and ``fragments_lost`` 0
+   * - R2
+     - A second datagram meets a full set, and its first fragments pass
+       through. A way then frees, its later fragments get a context, wait for
+       bytes that have already left, and time out.
+     - Serious
+     - Sets of 4 ways chosen by an 8-bit signature, and a 16-entry table of
+       refused keys aged by the scanner, so a refused datagram passes
+       through whole.
+     - ``collision`` (five keys in one set, a way freed during the fifth
+       datagram)
+   * - R3
+     - A datagram of eight 100-byte fragments is 21 beats but 25 stored
+       words. Reading one word a cycle leaves 4 idle cycles inside it, and
+       120-byte IPv6 fragments do worse.
+     - Serious
+     - A cell is striped over a north bank and its south partner, so a read
+       returns 64 bytes. The walks run ahead, and a datagram starts only once
+       they can't run dry. ``egress_gaps`` of 0 is a locked goal.
+     - ``workload`` (``egress_gaps``), gather latency simulation of every
+       bank
+   * - R4
+     - A = [800, 840) is stored, then B = [720, 960) covers it. Both pieces
+       of B list cell c1, the second free writes link[c1] = c1, and cells c2
+       and c3 leak. A remainder queued behind a later fragment C also lets C
+       win over B.
+     - Serious
+     - The remainder is inserted next, ahead of the queue, with a descriptor
+       from a reserve of 4. Each piece frees only its own cells (as refined
+       in S3).
+     - ``overlap`` (inside, covering and chained covers), each ending with
+       ``CELLS_FREE`` and ``DESCRIPTORS_FREE`` back at their reset values
+   * - R5
+     - The last fragment [1480, 2000) sets 2,000 bytes. [2000, 3480) with MF
+       set brings the count to 2,000 while [0, 1480) is missing, and a
+       datagram without its header leaves. A 65,628-byte IPv4 total wraps to
+       112.
+     - Serious
+     - The datagram is discarded when a fragment ends past a known total,
+       when a last fragment finds a stored fragment ending past its end (as
+       changed in S4), or when the rewritten datagram would pass 65,535
+       bytes.
+     - ``invalid``, one case for each rule, with ``DISCARD_INVALID`` checked
+   * - R6
+     - ``m_axis_tready`` is held low past the timeout. The scanner queues a
+       discard for a context whose completion waits in the gather queue, and
+       the discard frees cells twice or destroys the next datagram in that
+       context.
+     - Serious
+     - Closing flag per context. The scanner skips busy, closing and pending
+       contexts, the engine drops jobs of a closing context, and only a
+       context's own completion or discard frees it (with S1 and S2).
+     - ``timeout`` (egress held low past the timeout with completions
+       pending, a duplicate just behind a completing fragment)
+   * - R7
+     - ``rst_n`` falls in the middle of a 47-beat fragment. With no ready
+       signal every beat counts as taken.
+     - Serious
+     - ``s_axis_tready``, from a register, low while the core domain is in
+       reset. Cells that were never used come from a counter after reset.
+     - ``reset_core``, ``reset_axil``, ``reset_both`` (mid-traffic, beat or
+       access offered in the first cycle after reset)
+   * - R8
+     - Blocking every third M7 track and writing that into the LEF hides
+       exactly the chip's third from the top-level router. Counting from the
+       core origin also misses the die's track grid.
+     - Serious
+     - Bands of 32 tracks in every 96 on the M7 grid from the die origin. The
+       block's routing and via pads stay out, and the LEF leaves the bands
+       clear.
+     - M7 use by track on the routed design and the LEF (script not yet
+       written)
+   * - R9
+     - In ``func`` a working flop driving ``scan_out`` has 70 ps after the
+       900 ps budget and the uncertainty, and a DFFHQNx1 alone takes about
+       105 ps into 10 fF at SS.
+     - Minor
+     - Each ``scan_out`` is gated by ``scan_en``, so in ``func`` no register
+       reaches it.
+     - ``func`` timing of the scan ports in the placed and signed-off runs
+   * - R10
+     - With two free lists used in turn and long first fragments, one list
+       runs dry at 832 cells in use while the other still holds about 700.
+     - Minor
+     - Each run is taken from a list that can supply it.
+     - ``exhaust`` (long and short fragments under egress back-pressure
+       until the buffer is full, with ``DROP_NO_CELLS`` checked)
+   * - R11
+     - A direct-mapped table with 20 live datagrams puts two of them on one
+       index 53% of the time, while 236 contexts are free.
+     - Minor
+     - 64 sets of 4 ways, with one read per fragment chosen by an 8-bit
+       signature held in flip-flops.
+     - ``workload`` with 64 datagrams in flight and ``PASS_ROOM`` at 0
+   * - S1
+     - A timeout discard was built from bank C while the insert engine's
+       cache held newer level heads. Descriptors and cells leaked, and the
+       reused context mixed two datagrams.
+     - Serious
+     - Expiries go to the insert engine as jobs. It issues the discard from
+       its current word, and drops the context from its cache there and at
+       every completion.
+     - ``timeout``
+   * - S2
+     - A context could be freed and reused while a fragment accepted for it
+       was still being written, before its job was queued.
+     - Serious
+     - A pending count per context, raised by the lookup at the insert
+       verdict and lowered when the engine links or drops the job. The
+       scanner skips a context with a non-zero count, and a context is freed
+       only at zero.
+     - ``timeout`` (a long fragment of a context about to expire, a duplicate
+       behind a completing fragment)
+   * - S3
+     - After a split, the remainder turned out to be a duplicate and freed a
+       cell that the earlier piece still used. Example: [80, 88) and
+       [88, 128) stored, then [64, 128) in one cell.
+     - Serious
+     - Each piece frees only its own cells. A remainder with nothing left
+       hands its cells to the earlier piece, which frees the whole run after
+       the gather has read it.
+     - ``overlap`` (the example above)
+   * - S4
+     - The last-fragment rule (discard when a successor exists) discarded
+       valid IPv4 overlaps, such as [1400, 1480) stored before the last
+       fragment [1000, 1480). It also missed a last fragment that is a
+       duplicate, so [0, 600) and [1000, 1880) followed by the last fragment
+       [1000, 1480) completed at 1,480 bytes with a hole.
+     - Serious
+     - When a last fragment arrives, the datagram is marked for discard
+       exactly when a stored fragment ends past the new total. Otherwise the
+       fragment is trimmed or split as usual.
+     - ``invalid`` (both examples)
+   * - S5
+     - A shuffled train of 64 fragments of one datagram at line rate
+       overflows the 16-job insert queue, because only one search per context
+       is in flight.
+     - Serious
+     - None yet. It stays open until the train run shows otherwise, and it is
+       listed as a limit in the specification.
+     - ``train``
+   * - S6
+     - With the refused-key table full, a seventeenth refused key got a
+       context once a way freed, so its datagram was split between pass
+       through and reassembly.
+     - Serious
+     - With the table full, the key's set is marked refusing, and every new
+       key of that set passes through until one timeout after the last such
+       refusal.
+     - ``collision``
+
+The budgets were recomputed in the same review and held: the outline (50.6%
+of 390 x 260 um with the planning estimate of the logic), the cell estimate,
+the 4-cycle gather latency, the 2-cycle level step at SS with about 700 ps in
+hand, hold at the SRAM inputs with the early clock tap, the memory port
+loads, the edge pin pitch and the bank channels.
