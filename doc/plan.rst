@@ -83,7 +83,7 @@ Memories
 Every macro is a single-port fakeram of the kit. It reads in 218 ps, needs
 50 ps of setup and hold on its inputs, and has no write mask. It has a typical
 view only, so its delays are derated by 10% at sign-off. Because writes are
-whole words, each word has one owner, and every field update is a
+whole words, each word has one owner, and a field update is a
 read-modify-write by that owner.
 
 .. list-table::
@@ -281,7 +281,7 @@ How a fragment moves
    payload length is known. The fragment needs its cells, a descriptor and a
    place in the 16-job insert queue, and it is dropped whole and counted when
    any of them is missing. Four descriptors are kept back for splits. The
-   block never stalls the port in operation, and ``s_axis_tready`` is low
+   block doesn't stall the port in operation, and ``s_axis_tready`` is low
    only around a core reset.
 
 4. The writer holds beats in a 32-beat buffer until the verdict. For a stored
@@ -292,7 +292,7 @@ How a fragment moves
 
 5. The fragment's cells are a run popped from one free list that can supply
    it, so they are already linked. Each list keeps its next cells prefetched,
-   so the two-cycle read of a list head never stalls the writer. After reset,
+   so the two-cycle read of a list head doesn't stall the writer. After reset,
    cells that were never used come from a counter, so nothing waits for the
    lists to be threaded. A run goes back on a list's tail in one write.
 
@@ -301,7 +301,7 @@ How a fragment moves
    engine takes the oldest job whose context is not busy.
 
 7. The engine keeps, for its 8 most recent contexts, the bank C word and the
-   last node on every level. A job that starts at or past its context's tail
+   last node on each level. A job that starts at or past its context's tail
    is linked after the tail with writes alone, and the next job of that
    context can follow at once. This append path carries fragments that arrive
    in order, which is the common case. Any other job reads bank C (or takes
@@ -330,11 +330,11 @@ The search gives the new fragment's level-0 predecessor and successor, and
 both arrived earlier. For IPv4 the first arrival is kept, so the new fragment
 loses any bytes that they already hold, in whole 8-byte blocks.
 
-The head trim is implicit. The node keeps its own ``start8``, and the gather
+The head trim is implicit. The node keeps its ``start8``, and the gather
 emits a node's bytes from ``max(position, start8 * 8)`` to
 ``min(end8 * 8, total)``, where ``position`` is the number of payload bytes
 already sent. So a head that the predecessor already covered is skipped at
-output, and the node never has to be rewritten. The tail trim sets ``end8`` to
+output, and the node is not rewritten. The tail trim sets ``end8`` to
 the successor's start. The byte count adds only the bytes kept, so completion
 stays exact.
 
@@ -360,7 +360,7 @@ to the end, and the earlier piece owns the cells before that, covered bytes
 included. A cell shared by the two pieces therefore belongs to the later
 piece, which the gather reads last, and an earlier piece that lies wholly in
 that cell frees nothing (``CELL_NONE``). A remainder with nothing left after
-its own trims hands its cells to the earlier piece, whose ``last_cell`` then
+its trims hands its cells to the earlier piece, whose ``last_cell`` then
 covers the whole run, and they are freed after the gather has read them. For example, with [80, 88) and
 [88, 128) stored, a new fragment [64, 128) in one cell splits into [64, 80)
 and a remainder [88, 128) that is a duplicate. The one cell then stays with
@@ -375,13 +375,13 @@ Completion and discards
 A datagram completes when its last fragment has been seen and the bytes kept
 equal the total. It is marked for discard instead when:
 
-* an IPv6 fragment overlaps another;
-* a fragment ends past the total, once the total is known;
+* an IPv6 fragment overlaps another
+* a fragment ends past the total, once the total is known
 * a last fragment arrives while a stored fragment ends past its end (a stored
   fragment that merely overlaps it is trimmed or split as usual), or a second
-  last fragment gives a different total;
-* the rewritten datagram would pass 65,535 bytes;
-* a fragment beyond ``FRAGMENT_LIMIT`` arrives.
+  last fragment gives a different total
+* the rewritten datagram would pass 65,535 bytes
+* a fragment beyond ``FRAGMENT_LIMIT`` arrives
 
 A marked datagram is still collected at completion or timeout. The gather
 walks it the same way, without output, and frees everything. A fragment that
@@ -392,17 +392,17 @@ Timeouts and refused keys
 
 The scanner reads one context's arrival time every 64 cycles, so it visits all
 256 contexts in 16,384 cycles. It skips a context that is busy, closing, or
-has a non-zero pending count. The pending count goes up at every insert
+has a non-zero pending count. The pending count goes up at each insert
 verdict of the context and down when the engine links or drops that job, so
 it covers fragments still being written. An expired context goes to the
 insert engine as a job. The engine issues the discard from its current bank C
 word, which may be newer than the copy in the memory, and drops that context
-from its cache, as it does at every completion. A context is freed only by its
-own completion or discard, and only at a pending count of 0.
+from its cache, as it also does at a completion. A context is freed only by its
+completion or discard job, and only at a pending count of 0.
 
 A refused key stays in the 16-entry table until one timeout after its last
 fragment. When the table is full, the set of the key that could not be
-recorded is marked refusing, and every new key of that set passes through
+recorded is marked refusing, and each new key of that set passes through
 until one timeout after the last such refusal. Either way a datagram leaves
 whole or entirely as flagged fragments.
 
@@ -447,7 +447,7 @@ rate, and that is our design point.
      - append with writes only, the next job of the context at once, or a
        search of about 16 to 20 cycles (estimate) with two searches per stage
 
-A fragment costs one word write for every started 32 bytes that we store,
+A fragment costs one word write for each started 32 bytes that we store,
 never more than the beats it took to arrive. So the write path keeps a quarter
 of its cycles in hand at the design point, which covers waits for bank reads.
 On the read side a cell gives the aligner up to 64 bytes, so a fragment with
@@ -472,7 +472,7 @@ Gather read latency
 ~~~~~~~~~~~~~~~~~~~
 
 The bound is 8 cycles from issue to the output-side register, for every bank.
-Our path is 4 cycles (``GATHER_LATENCY``), and every bank gets the same depth:
+Our path is 4 cycles (``GATHER_LATENCY``), and all banks get the same depth:
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +492,7 @@ Our path is 4 cycles (``GATHER_LATENCY``), and every bank gets the same depth:
      - Output-side register after the 3-to-1 mux in the east zone
 
 The 4 cycles of margin leave room for another station if the routed design
-needs one, as long as every bank gets it.
+needs one, as long as all banks get it.
 
 Level step
 ~~~~~~~~~~
@@ -510,8 +510,9 @@ Hold at the SRAM inputs
 The macros have about 4,000 input pins. With their clocks arriving with the
 flip-flops, the 50 ps hold plus 8 ps uncertainty at FF would take about five
 buffers per pin, some 20,000 cells. We tap the SRAM clocks from the tree about
-60 ps ahead of the flip-flops instead, and drive every SRAM input from a flop
-beside the macro, so the clock-to-output of that flop covers the hold. The
+60 ps ahead of the flip-flops instead, and keep each SRAM input path short,
+starting from a flop beside the macro. The clock-to-output of that flop then
+covers the hold. The
 setup paths into the macros lose those 60 ps, and the paths out of them gain
 the same.
 
@@ -563,7 +564,7 @@ reset alone does, and what the ports show meanwhile, is in ``interface.rst``.
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
 clocks at 100 MHz). Scan is full scan over 8 balanced chains, on ``scan_en``,
 ``scan_in[7:0]`` and ``scan_out[7:0]``. The scan ports stand in the RTL with
-``scan_out`` tied low, and the flow replaces every flop by its scan twin and
+``scan_out`` tied low, and the flow replaces each flop by its scan twin and
 stitches the chains by placement, west to east. A chain runs through its core
 flops first and then its register-domain flops, behind a lock-up latch. Each
 ``scan_out`` is gated by ``scan_en``, so in ``func`` no register reaches it.
@@ -714,7 +715,7 @@ and writer between them. The east zone holds the level memories at the
 north-east, level 0 against the egress strip and levels 1 to 3 opposite it,
 facing the search stages between. The link memory sits at the south-east with
 the gather's chain walk and the free-list heads. Scripts find macros and pins
-by query, never by instance lists.
+by query, not by instance lists.
 
 Pins
 ~~~~
