@@ -10,11 +10,12 @@ fix is in the design as ``plan.rst``, ``interface.rst`` and ``units.rst``
 describe it.
 
 Each row names the test that covers it. Bench tests are runs of the top-level
-testbench ``tests/bench/fru_tb.sv`` with ``+test=NAME``. The gather latency of
-every bank and the level step have their own simulations under
-``tests/latency/``. M7 use by track will be measured by a sign-off script of
-our own, which is not yet written, and port timing comes from the placed and
-signed-off runs. This table records no results. They are kept in ``runs/``
+testbench ``tests/bench/fru_tb.sv`` with ``+test=NAME``, on the case files
+in ``tests/cases/``. The gather latency of every bank and the level step are
+measured by separate simulations in ``tests/latency/``. M7 use by track will
+be measured by a sign-off script of our own, which is not yet written, and
+port timing comes from the placed and signed-off runs. Some of these tests
+are still being written. This table records no results. They are kept in ``runs/``
 and the README, because the RTL and the bench are still being integrated.
 
 .. list-table::
