@@ -102,6 +102,7 @@ module fru
   fru_registers u_registers (
     .axil_clk         (s_axil_aclk),
     .axil_reset_n     (axil_reset_n),
+    .axil_ready       (axil_ready),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
