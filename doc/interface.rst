@@ -105,8 +105,8 @@ Ports
      - Register reset, synchronous, active low
    * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``,
        ``s_axil_r*``
-     - 
-     - 
+     - in, out
+     - 12, 32
      - ``s_axil_aclk``
      - AXI4-Lite slave with 12-bit addresses and 32-bit data
        (``awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``,
@@ -164,7 +164,7 @@ A supported fragment is dropped whole, and counted in ``DROP_ERROR``, when:
   header length;
 * it is not the last fragment (MF or M set) and its payload is empty or not a
   multiple of 8 bytes;
-* its end (offset plus payload) passes 65,535 bytes;
+* its end (offset plus payload) passes 65,528 bytes;
 * the packet is longer than 9,600 bytes.
 
 The fragment's key is its version with, for IPv4, the source, destination,
@@ -309,6 +309,8 @@ Limits
 * Fragments under 100 bytes at line rate ask for more than one insert per 4
   cycles. They wait in the insert queue and, when it is full, are dropped
   and counted in ``DROP_QUEUE_FULL``.
+* Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
+  ends between 65,529 and 65,535 bytes is dropped as malformed.
 * A datagram of many fragments that arrive out of order back to back waits on
   the insert engine's searches, one at a time for each datagram. Past the
   insert queue's 16 jobs its fragments are dropped.
