@@ -344,9 +344,10 @@ module fru_header_extract
                           ipv6_stated > 17'(MAX_PACKET_BYTES);
 
   // An unsupported packet is stored as it stands, so the lookup reserves for
-  // its stated length, or for the largest packet when that can't be read.
+  // its stated length, or for the largest packet when that is unreadable or
+  // shorter than any IP header.
   always_comb begin
-    if (is_ipv4 && length_ipv4_read) begin
+    if (is_ipv4 && length_ipv4_read && total_length >= 16'd20) begin
       stated_length = {1'b0, total_length};
     end else if (is_ipv6 && length_ipv6_read) begin
       stated_length = ipv6_stated;

@@ -64,7 +64,7 @@ Expected model(const Packet& packet) {
     unsigned total = (b[2] << 8) | b[3];
     bool mf = (b[6] >> 5) & 1;
     unsigned offset = ((b[6] & 31) << 8) | b[7];
-    if (n >= 4) stated = total;
+    if (n >= 4 && total >= 20) stated = total;
     supported = n >= 20 && ihl >= 5 && (mf || offset != 0);
     if (supported) {
       int payload = static_cast<int>(total) - static_cast<int>(ihl * 4);
