@@ -1,0 +1,284 @@
+// Skip-list level memories with their write queues and the gather's level-0 port
+module fru_insert_levels
+  import fru_pkg::*;
+#(
+  parameter int LANES = 2,
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic                              scan_en,
+  output logic                              phase,
+
+  // Lane reads, each lane only in cycles of its own phase
+  input  logic [LANES-1:0]                  read_valid,
+  input  logic [LANES-1:0][1:0]             read_level,
+  input  logic [LANES-1:0][DESC_BITS-1:0]   read_descriptor,
+  output logic [LANES-1:0]                  result_valid,
+  output logic [63:0]                       result_data,
+
+  // Node writes of one commit: slots 2L and 2L+1 are level L
+  input  logic [7:0]                        write_valid,
+  input  logic [7:0][DESC_BITS-1:0]         write_descriptor,
+  input  logic [7:0][63:0]                  write_data,
+  input  logic [2:0]                        write_tag,
+  output logic                              write_space,
+  output logic [7:0]                        tag_pending,
+
+  // Level-0 reads of the gather
+  input  logic                              level0_read_valid,
+  input  logic [DESC_BITS-1:0]              level0_read_descriptor,
+  output logic                              level0_read_ready,
+  output logic                              level0_result_valid,
+  output level0_node_t                      level0_result
+);
+
+  // Memories: 0 and 1 are the level-0 banks, 2 to 4 levels 1 to 3
+  localparam int MEMORIES = 5;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  function automatic logic [2:0] memory_of(input logic [1:0] level, input logic [DESC_BITS-1:0] descriptor);
+    return level == 2'd0 ? {2'b00, descriptor[0]} : 3'(level) + 3'd1;
+  endfunction
+
+  function automatic logic [7:0] address_of(input logic [1:0] level, input logic [DESC_BITS-1:0] descriptor);
+    case (level)
+      2'd0: return descriptor[8:1];
+      2'd1: return descriptor[8:1];
+      2'd2: return {1'b0, descriptor[8:2]};
+      default: return {2'b00, descriptor[8:3]};
+    endcase
+  endfunction
+
+  // Lane read of this cycle
+  logic [LANES-1:0] lane_active;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_active[lane] = read_valid[lane] && phase == lane[0];
+    end
+  end
+
+  logic [MEMORIES-1:0]      lane_here;
+  logic [MEMORIES-1:0][7:0] lane_address;
+  logic [LANES-1:0]         lane_served;
+
+  always_comb begin
+    lane_here = '0;
+    lane_address = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        if (lane_active[lane] && memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory)) begin
+          lane_here[memory] = 1'b1;
+          lane_address[memory] = address_of(read_level[lane], read_descriptor[lane]);
+        end
+      end
+    end
+    lane_served = lane_active;
+  end
+
+  // Write queues
+  logic [MEMORIES-1:0]       queue_valid;
+  logic [MEMORIES-1:0][7:0]  queue_address;
+  logic [MEMORIES-1:0][63:0] queue_data;
+  logic [MEMORIES-1:0]       queue_pop;
+  logic [MEMORIES-1:0]       queue_nearly_full;
+  logic [MEMORIES-1:0]       queue_half_full;
+  logic [MEMORIES-1:0][7:0]  queue_tags;
+
+  for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_queue
+    logic       first_valid;
+    logic [7:0] first_address;
+    logic [63:0] first_data;
+    logic       second_valid;
+    logic [7:0] second_address;
+    logic [63:0] second_data;
+
+    if (memory < 2) begin : g_bank
+      assign first_valid = write_valid[0] && write_descriptor[0][0] == memory[0];
+      assign first_address = write_descriptor[0][8:1];
+      assign first_data = write_data[0];
+      assign second_valid = write_valid[1] && write_descriptor[1][0] == memory[0];
+      assign second_address = write_descriptor[1][8:1];
+      assign second_data = write_data[1];
+    end else begin : g_upper
+      assign first_valid = write_valid[2*(memory-1)];
+      assign first_address = address_of(2'(memory-1), write_descriptor[2*(memory-1)]);
+      assign first_data = write_data[2*(memory-1)];
+      assign second_valid = write_valid[2*(memory-1)+1];
+      assign second_address = address_of(2'(memory-1), write_descriptor[2*(memory-1)+1]);
+      assign second_data = write_data[2*(memory-1)+1];
+    end
+
+    fru_insert_write_queue #(
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk            (clk),
+      .reset_n        (reset_n),
+      .first_valid    (first_valid),
+      .first_address  (first_address),
+      .first_data     (first_data),
+      .second_valid   (second_valid),
+      .second_address (second_address),
+      .second_data    (second_data),
+      .tag            (write_tag),
+      .head_valid     (queue_valid[memory]),
+      .head_address   (queue_address[memory]),
+      .head_data      (queue_data[memory]),
+      .pop            (queue_pop[memory]),
+      .nearly_full    (queue_nearly_full[memory]),
+      .half_full      (queue_half_full[memory]),
+      .tag_pending    (queue_tags[memory])
+    );
+  end
+
+  assign write_space = ~|queue_nearly_full;
+
+  always_comb begin
+    tag_pending = '0;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      tag_pending = tag_pending | queue_tags[memory];
+    end
+  end
+
+  // Port of each memory: lane read, then the gather, then a queued write. The
+  // gather yields to writes once a queue is half full.
+  logic [MEMORIES-1:0]       use_gather;
+  logic [MEMORIES-1:0]       use_write;
+  logic [MEMORIES-1:0]       enable;
+  logic [MEMORIES-1:0][7:0]  address;
+  logic [MEMORIES-1:0][63:0] read_data;
+
+  always_comb begin
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      logic gather_here;
+      gather_here = memory < 2 && level0_read_valid && level0_read_descriptor[0] == memory[0];
+      use_gather[memory] = !lane_here[memory] && gather_here
+          && (!queue_valid[memory] || !queue_half_full[memory]);
+      use_write[memory] = !lane_here[memory] && !use_gather[memory] && queue_valid[memory];
+      enable[memory] = lane_here[memory] || use_gather[memory] || use_write[memory];
+      if (lane_here[memory]) begin
+        address[memory] = lane_address[memory];
+      end else if (use_gather[memory]) begin
+        address[memory] = level0_read_descriptor[8:1];
+      end else begin
+        address[memory] = queue_address[memory];
+      end
+    end
+  end
+
+  assign queue_pop = use_write;
+  assign level0_read_ready = use_gather[0] || use_gather[1];
+
+  // Macros
+  fru_sram #(
+    .DEPTH (256),
+    .WIDTH (64)
+  ) u_level0_bank0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable[0]),
+    .write      (use_write[0]),
+    .address    (address[0]),
+    .write_data (queue_data[0]),
+    .read_data  (read_data[0])
+  );
+
+  fru_sram #(
+    .DEPTH (256),
+    .WIDTH (64)
+  ) u_level0_bank1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable[1]),
+    .write      (use_write[1]),
+    .address    (address[1]),
+    .write_data (queue_data[1]),
+    .read_data  (read_data[1])
+  );
+
+  logic [31:0] level1_read;
+  logic [63:0] level2_read;
+  logic [27:0] level3_read;
+
+  fru_sram #(
+    .DEPTH (256),
+    .WIDTH (32)
+  ) u_level1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable[2]),
+    .write      (use_write[2]),
+    .address    (address[2]),
+    .write_data (queue_data[2][31:0]),
+    .read_data  (level1_read)
+  );
+
+  fru_sram #(
+    .DEPTH (128),
+    .WIDTH (64)
+  ) u_level2 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable[3]),
+    .write      (use_write[3]),
+    .address    (address[3][6:0]),
+    .write_data (queue_data[3]),
+    .read_data  (level2_read)
+  );
+
+  fru_sram #(
+    .DEPTH (64),
+    .WIDTH (28)
+  ) u_level3 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable[4]),
+    .write      (use_write[4]),
+    .address    (address[4][5:0]),
+    .write_data (queue_data[4][27:0]),
+    .read_data  (level3_read)
+  );
+
+  assign read_data[2] = {32'd0, level1_read};
+  assign read_data[3] = level2_read;
+  assign read_data[4] = {36'd0, level3_read};
+
+  // Read results, one cycle after the access
+  logic [LANES-1:0] lane_read_last;
+  logic [2:0]       lane_memory_last;
+  logic             gather_last;
+  logic             gather_bank_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_read_last <= '0;
+      gather_last <= 1'b0;
+    end else begin
+      lane_read_last <= lane_served;
+      gather_last <= level0_read_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_active[lane]) begin
+        lane_memory_last <= memory_of(read_level[lane], read_descriptor[lane]);
+      end
+    end
+    gather_bank_last <= level0_read_descriptor[0];
+  end
+
+  assign result_valid = lane_read_last;
+  assign result_data = read_data[lane_memory_last];
+  assign level0_result_valid = gather_last;
+  assign level0_result = read_data[gather_bank_last];
+
+endmodule
