@@ -55,12 +55,8 @@ module fru_registers
   localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
-  localparam settings_t SETTINGS_RESET = '{
-    enable:         1'b1,
-    timeout:        12'd1000,
-    tick_cycles:    24'd999999,
-    fragment_limit: 7'd64
-  };
+  // Enable, timeout, tick cycles and fragment limit
+  localparam settings_t SETTINGS_RESET = {1'b1, 12'd1000, 24'd999999, 7'd64};
 
   // Address decode
   function automatic logic is_counter(input logic [11:0] address);
