@@ -1,3 +1,10 @@
+// Fragment buffer crossbar. A cell is striped over a bank pair, word 0 in the
+// north bank and word 1 in its south partner, so one read returns all 64
+// bytes. Two pairs share a channel with its station flops, read mux and
+// channel register, and the channel registers meet in one 3-to-1 mux at the
+// output register. Every bank sees the same four stages, so a read returns
+// exactly GATHER_LATENCY cycles after it is issued, and a read always wins
+// its pair: a write to that pair waits a cycle with write_ready low.
 module fru_crossbar
   import fru_pkg::*;
 #(
@@ -20,4 +27,175 @@ module fru_crossbar
   output logic                  read_data_valid,
   output logic [511:0]          read_data
 );
+
+  localparam int PAIRS = BANKS / 2;
+  localparam int CHANNELS = (PAIRS + 1) / 2;
+
+  logic [2:0] read_pair;
+  logic [2:0] write_pair;
+  logic       write_accept;
+
+  assign read_pair = read_cell[10:8];
+  assign write_pair = write_cell[10:8];
+  assign write_ready = ~(read_valid & (read_pair == write_pair));
+  assign write_accept = write_valid & write_ready;
+
+  // Channels
+  logic [CHANNELS-1:0][511:0] channel_data;
+  logic [CHANNELS-1:0]        channel_read_late;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    localparam int PAIRS_HERE = (2 * channel + 1 < PAIRS) ? 2 : 1;
+    localparam logic [1:0] CHANNEL_ID = channel;
+
+    // Write data station
+    logic         write_here;
+    logic         write_data_clk;
+    logic [255:0] write_station;
+
+    assign write_here = write_accept & (write_pair[2:1] == CHANNEL_ID);
+
+    fru_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
+      write_station <= write_data;
+    end
+
+    // Banks, each driven from its own station flops
+    logic [1:0][1:0][255:0] bank_data;
+
+    for (genvar slot = 0; slot < PAIRS_HERE; slot++) begin : g_pair
+      localparam logic [2:0] PAIR = 2 * channel + slot;
+
+      logic read_hit;
+
+      assign read_hit = read_valid & (read_pair == PAIR);
+
+      for (genvar row = 0; row < 2; row++) begin : g_bank
+        logic       write_hit;
+        logic       enable;
+        logic       write;
+        logic [7:0] address;
+
+        assign write_hit = write_accept & (write_pair == PAIR) & (write_word == row[0]);
+
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            enable <= 1'b0;
+            write <= 1'b0;
+          end else begin
+            enable <= read_hit | write_hit;
+            write <= write_hit;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          address <= read_hit ? read_cell[7:0] : write_cell[7:0];
+        end
+
+        fru_sram #(
+          .DEPTH (256),
+          .WIDTH (256)
+        ) u_bank (
+          .clk        (clk),
+          .scan_en    (scan_en),
+          .enable     (enable),
+          .write      (write),
+          .address    (address),
+          .write_data (write_station),
+          .read_data  (bank_data[slot][row])
+        );
+      end
+    end
+
+    if (PAIRS_HERE == 1) begin : g_single
+      assign bank_data[1] = '0;
+    end
+
+    // Read control: station, then the SRAM cycle
+    logic read_station;
+    logic read_sram;
+    logic slot_station;
+    logic slot_sram;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_station <= 1'b0;
+        read_sram <= 1'b0;
+      end else begin
+        read_station <= read_valid & (read_pair[2:1] == CHANNEL_ID);
+        read_sram <= read_station;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_station <= read_pair[0];
+      slot_sram <= slot_station;
+    end
+
+    // Channel register after the pair mux
+    logic         channel_clk;
+    logic [511:0] channel_register;
+
+    fru_clock_gate u_channel_gate (
+      .clk         (clk),
+      .enable      (read_sram),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      channel_register <= slot_sram ? {bank_data[1][1], bank_data[1][0]}
+                                    : {bank_data[0][1], bank_data[0][0]};
+    end
+
+    assign channel_data[channel] = channel_register;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        channel_read_late[channel] <= 1'b0;
+      end else begin
+        channel_read_late[channel] <= read_sram;
+      end
+    end
+  end
+
+  // Output register after the channel mux
+  logic [511:0] channel_pick;
+  logic         output_clk;
+  logic         output_load;
+
+  assign output_load = |channel_read_late;
+
+  always_comb begin
+    channel_pick = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_pick = channel_pick | ({512{channel_read_late[channel]}} & channel_data[channel]);
+    end
+  end
+
+  fru_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    read_data <= channel_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_data_valid <= 1'b0;
+    end else begin
+      read_data_valid <= output_load;
+    end
+  end
+
 endmodule
