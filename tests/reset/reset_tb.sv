@@ -174,36 +174,51 @@ module reset_tb;
   end
 
   // Checks, in the middle of every clk cycle from each domain's release on
+  // Each output is reported at its first unknown cycle and counted after that.
   int failures;
+  logic [8:0] reported;
 
-  task automatic expect_known(input string name, input logic [7:0] value, input logic active);
-    if (active && ((^value) === 1'bx)) begin
+  task automatic expect_known(input int index, input string name, input logic [7:0] value, input int width, input logic active, input logic core_domain);
+    logic [7:0] mask;
+    mask = 8'hFF >> (8 - width);
+    if (active && ((^(value & mask)) === 1'bx)) begin
       failures++;
-      if (failures <= 20) begin
-        $display("reset check: %s is %b at %0t ps, %0d clk edges after rst_n and %0d s_axil_aclk edges after s_axil_aresetn were released", name, value, $time, core_edges - CORE_HOLD, axil_edges - AXIL_HOLD);
+      if (!reported[index]) begin
+        reported[index] = 1'b1;
+        if (width == 1) begin
+          $write("reset check: %s is %b at %0t ps, ", name, value[0], $time);
+        end else begin
+          $write("reset check: %s is %b at %0t ps, ", name, value, $time);
+        end
+        if (core_domain) begin
+          $display("%0d clk cycles after rst_n was released", core_edges - CORE_HOLD);
+        end else begin
+          $display("%0d s_axil_aclk cycles after s_axil_aresetn was released", axil_edges - AXIL_HOLD);
+        end
       end
     end
   endtask
 
   initial begin
     failures = 0;
+    reported = '0;
     repeat (2 * AXIL_HOLD + CYCLES_AFTER) begin
       @(negedge clk);
-      expect_known("s_axis_tready", {7'd0, s_axis_tready}, core_released);
-      expect_known("m_axis_tvalid", {7'd0, m_axis_tvalid}, core_released);
-      expect_known("m_axis_tlast", {7'd0, m_axis_tlast}, core_released && m_axis_tvalid !== 1'b0);
-      expect_known("scan_out", scan_out, core_released);
-      expect_known("s_axil_awready", {7'd0, s_axil_awready}, axil_released);
-      expect_known("s_axil_wready", {7'd0, s_axil_wready}, axil_released);
-      expect_known("s_axil_bvalid", {7'd0, s_axil_bvalid}, axil_released);
-      expect_known("s_axil_arready", {7'd0, s_axil_arready}, axil_released);
-      expect_known("s_axil_rvalid", {7'd0, s_axil_rvalid}, axil_released);
+      expect_known(0, "s_axis_tready", {7'd0, s_axis_tready}, 1, core_released, 1'b1);
+      expect_known(1, "m_axis_tvalid", {7'd0, m_axis_tvalid}, 1, core_released, 1'b1);
+      expect_known(2, "m_axis_tlast", {7'd0, m_axis_tlast}, 1, core_released && m_axis_tvalid !== 1'b0, 1'b1);
+      expect_known(3, "scan_out", scan_out, 8, core_released, 1'b1);
+      expect_known(4, "s_axil_awready", {7'd0, s_axil_awready}, 1, axil_released, 1'b0);
+      expect_known(5, "s_axil_wready", {7'd0, s_axil_wready}, 1, axil_released, 1'b0);
+      expect_known(6, "s_axil_bvalid", {7'd0, s_axil_bvalid}, 1, axil_released, 1'b0);
+      expect_known(7, "s_axil_arready", {7'd0, s_axil_arready}, 1, axil_released, 1'b0);
+      expect_known(8, "s_axil_rvalid", {7'd0, s_axil_rvalid}, 1, axil_released, 1'b0);
     end
     if (!core_released || !axil_released) begin
       $fatal(1, "reset check: FAIL, a reset was never released");
     end
     if (failures != 0) begin
-      $fatal(1, "reset check: FAIL, %0d unknown control outputs after reset", failures);
+      $fatal(1, "reset check: FAIL, %0d output cycles unknown after reset", failures);
     end
     $display("reset check: PASS, every control output known for %0d clk cycles after reset", CYCLES_AFTER);
     $finish;
