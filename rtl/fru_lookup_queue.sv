@@ -1,0 +1,67 @@
+// Header queue of the lookup: a shift register, so the two oldest entries need no read mux
+module fru_lookup_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 8,
+  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+
+  output logic [COUNT_BITS-1:0] count,
+  output logic [WIDTH-1:0]      oldest,
+  output logic [WIDTH-1:0]      second
+);
+
+  logic [WIDTH-1:0]            entry [DEPTH];
+  logic [COUNT_BITS-1:0]       fill;
+
+  // Where the pushed header lands after this cycle's pop
+  assign fill = pop ? count - COUNT_BITS'(1) : count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= '0;
+    end else begin
+      count <= fill + COUNT_BITS'(push);
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic       load;
+    logic       take_push;
+    logic       gated_clk;
+    logic [WIDTH-1:0] next;
+    logic [WIDTH-1:0] value;
+
+    assign take_push = push && fill == COUNT_BITS'(index);
+    assign load = take_push || (pop && COUNT_BITS'(index) < count);
+
+    if (index == DEPTH - 1) begin : g_last
+      assign next = push_data;
+    end else begin : g_inner
+      assign next = take_push ? push_data : entry[index + 1];
+    end
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= next;
+    end
+
+    assign entry[index] = value;
+  end
+
+  assign oldest = entry[0];
+  assign second = entry[1];
+
+endmodule

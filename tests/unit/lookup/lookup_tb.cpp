@@ -1,0 +1,848 @@
+// Context lookup against a sequential model of the table, with the insert
+// engine, free lists, descriptor pool and gather around it as simple models.
+// Table state only changes from outside between bursts of headers, so every
+// verdict in a burst can be predicted exactly.
+#include "Vlookup_harness.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <array>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace {
+
+enum Kind { INSERT = 0, PASS_ROOM = 1, PASS_REFUSED = 2, PASS_UNSUPPORTED = 3, DROP = 4 };
+enum Drop {
+  NONE = 0, LATE = 1, NO_CELLS = 2, NO_DESC = 3, MALFORMED = 4, QUEUE_FULL = 6,
+  DISABLED = 7, OVERFLOW = 9
+};
+enum Source { LIST0 = 0, LIST1 = 1, FRESH = 2 };
+
+constexpr int kContexts = 256;
+constexpr int kRefused = 16;
+constexpr int kQueue = 16;
+constexpr int kReserve = 4;
+
+std::mt19937_64 rng(7);
+unsigned pick(unsigned low, unsigned high) {
+  return low + static_cast<unsigned>(rng() % (high - low + 1));
+}
+bool chance(unsigned percent) { return pick(1, 100) <= percent; }
+
+struct Key {
+  bool ipv6 = false;
+  std::array<uint32_t, 9> word{};  // word[0] is bits 31:0
+  bool operator==(const Key& other) const { return ipv6 == other.ipv6 && word == other.word; }
+  bool operator<(const Key& other) const {
+    if (ipv6 != other.ipv6) return ipv6 < other.ipv6;
+    return word < other.word;
+  }
+  uint32_t fold() const {
+    uint32_t h = 0;
+    for (uint32_t w : word) h ^= w;
+    return h;
+  }
+  unsigned set() const {
+    uint32_t h = fold();
+    return (h & 63) ^ ((h >> 16) & 63);
+  }
+  unsigned signature() const {
+    uint32_t h = fold();
+    return ((h >> 8) & 255) ^ ((h >> 24) & 255);
+  }
+};
+
+Key random_key(bool ipv6) {
+  Key key;
+  key.ipv6 = ipv6;
+  if (ipv6) {
+    for (auto& w : key.word) w = static_cast<uint32_t>(rng());
+  } else {
+    key.word[0] = static_cast<uint32_t>(rng());
+    key.word[1] = static_cast<uint32_t>(rng());
+    key.word[2] = static_cast<uint32_t>(rng()) & 0xffffff;
+  }
+  return key;
+}
+
+struct Header {
+  Key key;
+  unsigned offset8 = 0;
+  bool more = true;
+  unsigned header_bytes = 20;
+  unsigned payload_bytes = 0;
+  unsigned frag_header_at = 0;
+  bool unsupported = false;
+  bool malformed = false;
+  uint64_t sent = 0;
+};
+
+unsigned cells_for(unsigned bytes) { return std::min(255u, (bytes + 63) / 64); }
+
+Header fragment(const Key& key) {
+  Header h;
+  h.key = key;
+  h.offset8 = chance(20) ? 0 : pick(1, 8000);
+  h.more = chance(80);
+  if (key.ipv6) {
+    h.frag_header_at = 8 * pick(5, 15);
+    h.header_bytes = h.frag_header_at + 8;
+  } else {
+    h.header_bytes = 4 * pick(5, 15);
+  }
+  h.payload_bytes = chance(10) ? pick(0, 9000) : 8 * pick(1, 180);
+  return h;
+}
+
+struct Expected {
+  int kind;
+  int drop;
+  int context = -1;
+  unsigned cells = 0;
+  int source = -1;
+  unsigned descriptor = 0;
+  bool take_descriptor = false;
+};
+
+struct Context {
+  bool live = false;
+  bool closing = false;
+  bool free_wanted = false;
+  int pending = 0;
+  Key key;
+  std::array<uint32_t, 4> word{};
+  bool expired = false;
+};
+
+class Bench {
+ public:
+  Vlookup_harness dut;
+  uint64_t cycle = 0;
+  unsigned long failures = 0;
+  unsigned long verdicts = 0;
+  std::map<std::string, unsigned long> tally;
+
+  // Model
+  Context context[kContexts];
+  bool refused_live[kRefused] = {};
+  Key refused_key[kRefused];
+  bool refusing[64] = {};
+  unsigned fresh = 1536, list0 = 0, list1 = 0;
+  std::vector<unsigned> descriptors;
+  int queue_used = 0;
+  bool enable = true;
+  bool forget_refused = false;
+  unsigned timeout = 4000;
+  unsigned tick_cycles = 1000;
+  unsigned now = 0;
+  unsigned tick_count = 0;
+
+  // Traffic
+  std::deque<Header> to_send;
+  std::deque<Header> in_flight;
+  int gap = 0;
+  int max_gap = 0;
+  bool fixed_gap = false;
+  unsigned max_latency = 0;
+  uint64_t last_verdict = 0;
+  unsigned long back_to_back_verdicts = 0;
+  unsigned long interval_sum = 0;
+
+  // Events toward the lookup, one of each kind per cycle
+  std::deque<int> releases, closes, frees;
+  bool accept_expires = true;
+  std::vector<int> expired_list;
+
+  // Bank C traffic of the engine model
+  bool engine_traffic = true;
+  struct Read { int context; std::array<uint32_t, 4> word; uint64_t due; };
+  std::deque<Read> reads;
+  unsigned long engine_reads = 0, engine_writes = 0;
+
+  void miss(const char* format, ...) __attribute__((format(printf, 2, 3))) {
+    if (failures < 20) {
+      va_list args;
+      va_start(args, format);
+      printf("MISS cycle %lu: ", static_cast<unsigned long>(cycle));
+      vprintf(format, args);
+      printf("\n");
+      va_end(args);
+    }
+    failures++;
+  }
+
+  void reset_model() {
+    for (auto& c : context) c = Context();
+    for (auto& r : refused_live) r = false;
+    for (auto& r : refusing) r = false;
+    fresh = 1536;
+    list0 = list1 = 0;
+    descriptors.clear();
+    for (unsigned d = 0; d < 512; d++) descriptors.push_back(511 - d);
+    queue_used = 0;
+    now = 0;
+    tick_count = 0;
+    releases.clear();
+    closes.clear();
+    frees.clear();
+    reads.clear();
+    in_flight.clear();
+    to_send.clear();
+  }
+
+  void reset() {
+    dut.reset_n = 0;
+    dut.header_valid = 0;
+    dut.context_request = 0;
+    dut.close_valid = 0;
+    dut.pending_release_valid = 0;
+    dut.context_free_valid = 0;
+    dut.expire_ready = 0;
+    for (int i = 0; i < 5; i++) edge();
+    dut.reset_n = 1;
+    reset_model();
+    drive();
+  }
+
+  void edge() {
+    // Settle the inputs with the clock low first, so the clock gates see them
+    dut.clk = 0;
+    dut.eval();
+    dut.clk = 1;
+    dut.eval();
+    cycle++;
+    if (dut.reset_n) {
+      if (tick_count >= tick_cycles) {
+        tick_count = 0;
+        now = (now + 1) & 4095;
+      } else {
+        tick_count++;
+      }
+    }
+  }
+
+  // Model of one decision, applied in verdict order
+  Expected decide(const Header& h) {
+    Expected e;
+    unsigned set = h.key.set();
+    bool stores = false, inserts = false, allocating = false, records = false;
+    int target = -1;
+    e.kind = DROP;
+    e.drop = NONE;
+    if (!enable) {
+      e.kind = PASS_UNSUPPORTED;
+      e.drop = h.unsupported ? NONE : DISABLED;
+      stores = true;
+    } else if (h.unsupported) {
+      e.kind = PASS_UNSUPPORTED;
+      stores = true;
+    } else if (h.malformed) {
+      e.drop = MALFORMED;
+    } else {
+      for (int way = 0; way < 4; way++) {
+        const Context& c = context[4 * set + way];
+        if (c.live && c.key == h.key) target = 4 * set + way;
+      }
+      bool refused = false;
+      for (int i = 0; i < kRefused; i++) refused |= refused_live[i] && refused_key[i] == h.key;
+      refused &= !forget_refused;
+      bool room = false;
+      int free_way = -1;
+      for (int way = 3; way >= 0; way--) {
+        if (!context[4 * set + way].live) {
+          room = true;
+          free_way = way;
+        }
+      }
+      if (target >= 0) {
+        if (context[target].closing) {
+          e.drop = LATE;
+        } else {
+          e.kind = INSERT;
+          stores = inserts = true;
+        }
+      } else if (refused) {
+        e.kind = PASS_REFUSED;
+        stores = true;
+      } else if (refusing[set] || !room) {
+        e.kind = PASS_ROOM;
+        stores = records = true;
+      } else {
+        e.kind = INSERT;
+        stores = inserts = allocating = true;
+        target = 4 * set + free_way;
+      }
+    }
+
+    if (records) {
+      int slot = -1;
+      for (int i = kRefused - 1; i >= 0; i--) {
+        if (!refused_live[i]) slot = i;
+      }
+      if (slot >= 0) {
+        refused_live[slot] = true;
+        refused_key[slot] = h.key;
+      } else {
+        refusing[set] = true;
+      }
+    }
+
+    if (stores) {
+      unsigned stored_header = h.key.ipv6 ? h.frag_header_at : h.header_bytes;
+      unsigned bytes = inserts ? h.payload_bytes + (h.offset8 == 0 ? stored_header : 0)
+                               : h.payload_bytes + h.header_bytes;
+      unsigned cells = cells_for(bytes);
+      int source = -1;
+      unsigned larger = list1 > list0 ? list1 : list0;
+      if (fresh >= cells) {
+        source = FRESH;
+      } else if (larger >= cells) {
+        source = list1 > list0 ? LIST1 : LIST0;
+      }
+      bool descriptor_ok = descriptors.size() > kReserve;
+      if (source < 0) {
+        e.kind = DROP;
+        e.drop = NO_CELLS;
+      } else if (inserts && !descriptor_ok) {
+        e.kind = DROP;
+        e.drop = NO_DESC;
+      } else if (queue_used >= kQueue) {
+        e.kind = DROP;
+        e.drop = QUEUE_FULL;
+      } else {
+        e.cells = cells;
+        e.source = source;
+        if (source == FRESH) fresh -= cells;
+        if (source == LIST0) list0 -= cells;
+        if (source == LIST1) list1 -= cells;
+        queue_used++;
+        if (inserts) {
+          e.take_descriptor = true;
+          e.descriptor = descriptors.back();
+          descriptors.pop_back();
+          e.context = target;
+          Context& c = context[target];
+          if (allocating) {
+            c = Context();
+            c.live = true;
+            c.key = h.key;
+            c.word = {h.key.ipv6 ? h.key.word[0] : 0u, 0u, 0u, 0u};
+            c.word[3] = (now & 4095) << (105 - 96);
+          }
+          c.pending++;
+        }
+      }
+    }
+    return e;
+  }
+
+  void check_verdict() {
+    if (in_flight.empty()) {
+      miss("verdict with no header");
+      return;
+    }
+    Header h = in_flight.front();
+    in_flight.pop_front();
+    verdicts++;
+    unsigned latency = static_cast<unsigned>(cycle - h.sent);
+    max_latency = std::max(max_latency, latency);
+    if (last_verdict && cycle - last_verdict <= 6) {
+      interval_sum += cycle - last_verdict;
+      back_to_back_verdicts++;
+    }
+    last_verdict = cycle;
+    if (dut.v_kind == DROP && dut.v_drop == OVERFLOW) {
+      tally["drop overflow"]++;
+      if (dut.cell_reserve_valid || dut.descriptor_take || dut.queue_reserve) {
+        miss("reservation with an overflow drop");
+      }
+      return;
+    }
+    Expected e = decide(h);
+    static const char* kinds[] = {"insert", "pass room", "pass refused", "pass unsupported", "drop"};
+    std::string name = kinds[e.kind];
+    if (e.kind == DROP) name += " " + std::to_string(e.drop);
+    tally[name]++;
+    if (dut.v_kind != e.kind || dut.v_drop != e.drop) {
+      miss("verdict %d/%d, expected %d/%d (set %u)", dut.v_kind, dut.v_drop, e.kind, e.drop,
+           h.key.set());
+      return;
+    }
+    bool admitted = e.source >= 0;
+    if (dut.cell_reserve_valid != admitted || dut.queue_reserve != admitted) {
+      miss("reservation %d/%d for admitted %d", dut.cell_reserve_valid, dut.queue_reserve,
+           admitted);
+    }
+    if (admitted && (dut.cell_reserve_cells != e.cells || dut.cell_reserve_source != e.source ||
+                     dut.v_cells != e.cells || dut.v_source != e.source)) {
+      miss("cells %u from %u, expected %u from %d", dut.cell_reserve_cells,
+           dut.cell_reserve_source, e.cells, e.source);
+    }
+    if (dut.descriptor_take != e.take_descriptor) miss("descriptor take %d", dut.descriptor_take);
+    if (e.take_descriptor && dut.v_descriptor != e.descriptor) {
+      miss("descriptor %u, expected %u", dut.v_descriptor, e.descriptor);
+    }
+    if (e.kind == INSERT && dut.v_context != e.context) {
+      miss("context %u, expected %d", dut.v_context, e.context);
+    }
+    if (dut.v_payload_bytes != h.payload_bytes) miss("fragment fields not carried");
+  }
+
+  void check_outputs() {
+    if (!dut.events_quiet) miss("events driven");
+    if (dut.verdict_valid) {
+      check_verdict();
+    } else if (dut.cell_reserve_valid || dut.descriptor_take || dut.queue_reserve) {
+      miss("reservation without a verdict");
+    }
+    if (dut.context_read_valid) {
+      if (reads.empty() || reads.front().due != cycle) {
+        miss("unexpected bank C read data");
+      } else {
+        const Read& r = reads.front();
+        for (int i = 0; i < 4; i++) {
+          if (dut.context_read_data[i] != r.word[i]) {
+            miss("bank C word %d of context %d: %08x, expected %08x", i, r.context,
+                 dut.context_read_data[i], r.word[i]);
+            break;
+          }
+        }
+        reads.pop_front();
+      }
+    }
+    if (!reads.empty() && reads.front().due < cycle) {
+      miss("bank C read lost");
+      reads.pop_front();
+    }
+  }
+
+  // Inputs for the cycle that follows the last edge
+  void drive() {
+    dut.enable = enable;
+    dut.timeout = timeout;
+    dut.tick_cycles = tick_cycles;
+    dut.cells_available_fresh = fresh;
+    dut.cells_available_list0 = list0;
+    dut.cells_available_list1 = list1;
+    dut.descriptor_offer_valid = descriptors.size() > kReserve;
+    dut.descriptor_offer = descriptors.empty() ? 0 : descriptors.back();
+    dut.queue_space = queue_used < kQueue;
+
+    dut.header_valid = 0;
+    if (!to_send.empty() && gap <= 0) {
+      Header& h = to_send.front();
+      dut.header_valid = 1;
+      dut.h_ipv6 = h.key.ipv6;
+      for (int i = 0; i < 9; i++) dut.h_key[i] = h.key.word[i];
+      dut.h_offset8 = h.offset8;
+      dut.h_more = h.more;
+      dut.h_header_bytes = h.header_bytes;
+      dut.h_payload_bytes = h.payload_bytes;
+      dut.h_frag_header_at = h.frag_header_at;
+      dut.h_unsupported = h.unsupported;
+      dut.h_malformed = h.malformed;
+      h.sent = cycle;
+      in_flight.push_back(h);
+      to_send.pop_front();
+      gap = fixed_gap ? max_gap : max_gap ? static_cast<int>(pick(0, max_gap)) : 0;
+    } else {
+      gap--;
+    }
+
+    dut.pending_release_valid = 0;
+    if (!releases.empty()) {
+      int id = releases.front();
+      releases.pop_front();
+      dut.pending_release_valid = 1;
+      dut.pending_release_context = id;
+      context[id].pending--;
+      queue_used--;
+    }
+    dut.close_valid = 0;
+    if (!closes.empty()) {
+      int id = closes.front();
+      closes.pop_front();
+      dut.close_valid = 1;
+      dut.close_context = id;
+      context[id].closing = true;
+    }
+    dut.context_free_valid = 0;
+    if (!frees.empty()) {
+      int id = frees.front();
+      frees.pop_front();
+      dut.context_free_valid = 1;
+      dut.context_free_id = id;
+      context[id].free_wanted = true;
+    }
+    for (auto& c : context) {
+      if (c.live && c.free_wanted && c.pending == 0) c.live = false;
+    }
+    dut.expire_ready = accept_expires && chance(60);
+    if (dut.expire_valid && dut.expire_ready) {
+      int id = dut.expire_context;
+      Context& c = context[id];
+      unsigned arrival = (c.word[3] >> 9) & 4095;
+      unsigned age = (now - arrival) & 4095;
+      if (!c.live || c.closing || c.pending != 0 || c.free_wanted || age < timeout) {
+        miss("expire of context %d (live %d closing %d pending %d age %u)", id, c.live, c.closing,
+             c.pending, age);
+      }
+      if (c.expired) miss("second expire of context %d", id);
+      c.expired = true;
+      expired_list.push_back(id);
+    }
+
+    // Engine traffic on bank C: reads anywhere live, writes keep the key and arrival
+    dut.context_request = 0;
+    if (engine_traffic && chance(60)) {
+      int id = static_cast<int>(pick(0, kContexts - 1));
+      if (context[id].live) {
+        bool write = chance(40);
+        dut.context_request = 1;
+        dut.context_write = write;
+        dut.context_address = id;
+        std::array<uint32_t, 4> word = context[id].word;
+        if (write) {
+          word[1] = static_cast<uint32_t>(rng());
+          word[2] = static_cast<uint32_t>(rng());
+          word[3] = (word[3] & (4095u << 9)) | (static_cast<uint32_t>(rng()) & 0x1ff);
+        }
+        for (int i = 0; i < 4; i++) dut.context_write_data[i] = word[i];
+        if (dut.context_grant) {
+          if (write) {
+            context[id].word = word;
+            engine_writes++;
+          } else {
+            reads.push_back({id, word, cycle + 2});
+            engine_reads++;
+          }
+        }
+      }
+    }
+  }
+
+  void step() {
+    edge();
+    check_outputs();
+    drive();
+  }
+
+  void run(int cycles) {
+    for (int i = 0; i < cycles; i++) step();
+  }
+
+  void drain() {
+    int guard = 0;
+    while ((!to_send.empty() || !in_flight.empty()) && guard++ < 2000) step();
+    if (!in_flight.empty()) {
+      miss("%zu headers without a verdict", in_flight.size());
+      in_flight.clear();
+    }
+    run(8);
+  }
+
+  // What the insert engine and the gather would do between bursts
+  void settle(bool complete_some) {
+    for (int id = 0; id < kContexts; id++) {
+      Context& c = context[id];
+      for (int i = 0; i < c.pending; i++) {
+        if (chance(85)) releases.push_back(id);
+      }
+      if (complete_some && c.live && !c.closing && chance(25)) {
+        closes.push_back(id);
+        frees.push_back(id);
+      }
+    }
+    std::shuffle(releases.begin(), releases.end(), rng);
+    // Frees must follow the close of the same context
+    while (!releases.empty() || !closes.empty() || !frees.empty()) step();
+    run(300);
+    if (chance(30)) queue_used = static_cast<int>(pick(0, kQueue));
+    if (chance(20)) fresh = pick(0, 200), list0 = pick(0, 300), list1 = pick(0, 300);
+    else if (chance(30)) fresh = 1536, list0 = list1 = 0;
+    while (descriptors.size() < 512 && chance(90)) {
+      unsigned d = pick(0, 511);
+      if (std::find(descriptors.begin(), descriptors.end(), d) == descriptors.end()) {
+        descriptors.push_back(d);
+      }
+    }
+    if (chance(5)) {
+      while (descriptors.size() > kReserve + pick(0, 1)) descriptors.pop_back();
+    }
+    run(2);
+    int live = 0;
+    for (auto& c : context) live += c.live;
+    if (dut.contexts_live != static_cast<unsigned>(live)) {
+      miss("contexts_live %u, model %d", dut.contexts_live, live);
+    }
+  }
+
+  void send(const Header& h) { to_send.push_back(h); }
+
+  void replenish() {
+    queue_used = 0;
+    fresh = 1536;
+    while (descriptors.size() < 512) {
+      unsigned d = pick(0, 511);
+      if (std::find(descriptors.begin(), descriptors.end(), d) == descriptors.end()) {
+        descriptors.push_back(d);
+      }
+    }
+  }
+
+  // Small fragments sent a few at a time, so admission never fails
+  void send_all(const std::vector<Key>& keys) {
+    for (size_t i = 0; i < keys.size(); i++) {
+      Header h = fragment(keys[i]);
+      h.payload_bytes = 64;
+      send(h);
+      if (i % 8 == 7) {
+        drain();
+        replenish();
+      }
+    }
+    drain();
+    replenish();
+  }
+};
+
+// Keys that crowd a few sets, with pairs that share a set and signature
+std::vector<Key> make_pool(int crowded_sets, int per_set, int twins, int scattered) {
+  std::vector<Key> pool;
+  for (int s = 0; s < crowded_sets; s++) {
+    unsigned set = pick(0, 63);
+    int found = 0;
+    while (found < per_set) {
+      Key key = random_key(chance(50));
+      if (key.set() == set) {
+        pool.push_back(key);
+        found++;
+      }
+    }
+  }
+  for (int t = 0; t < twins && !pool.empty(); t++) {
+    Key base = pool[pick(0, static_cast<unsigned>(pool.size() - 1))];
+    for (int attempt = 0; attempt < 2000000; attempt++) {
+      Key other = base;
+      if (base.ipv6) {
+        other.word[0] = static_cast<uint32_t>(rng());
+      } else {
+        other.word[0] = (base.word[0] & 0xffff0000u) | (rng() & 0xffff);
+        other.word[1] = static_cast<uint32_t>(rng());
+      }
+      if (!(other == base) && other.set() == base.set() && other.signature() == base.signature()) {
+        pool.push_back(other);
+        break;
+      }
+    }
+  }
+  for (int i = 0; i < scattered; i++) pool.push_back(random_key(chance(50)));
+  return pool;
+}
+
+void random_episode(Bench& bench, int bursts) {
+  std::vector<Key> pool = make_pool(6, 8, 6, 60);
+  bench.reset();
+  bench.timeout = 4000;
+  bench.tick_cycles = 100000;
+  size_t previous = 0;
+  for (int burst = 0; burst < bursts; burst++) {
+    bench.enable = !chance(5);
+    bench.max_gap = chance(30) ? 0 : static_cast<int>(pick(1, 6));
+    int count = static_cast<int>(pick(1, bench.max_gap == 0 ? 12 : 30));
+    for (int i = 0; i < count; i++) {
+      size_t index = chance(50) ? previous : pick(0, static_cast<unsigned>(pool.size() - 1));
+      previous = index;
+      Header h = fragment(pool[index]);
+      if (chance(4)) h.unsupported = true;
+      else if (chance(4)) h.malformed = true;
+      bench.send(h);
+    }
+    bench.drain();
+    bench.settle(chance(60));
+  }
+}
+
+// Back-to-back headers: one verdict per period and nothing lost within the queue
+void throughput_case(Bench& bench) {
+  bench.reset();
+  bench.engine_traffic = true;
+  bench.max_gap = 0;
+  std::vector<Key> pool = make_pool(0, 0, 0, 40);
+  for (int i = 0; i < 8; i++) bench.send(fragment(pool[i % pool.size()]));
+  bench.back_to_back_verdicts = 0;
+  bench.interval_sum = 0;
+  bench.last_verdict = 0;
+  bench.drain();
+  double interval = bench.back_to_back_verdicts
+                        ? static_cast<double>(bench.interval_sum) / bench.back_to_back_verdicts
+                        : 0;
+  printf("lookup: 8 back-to-back headers, verdict every %.2f cycles, latency up to %u\n",
+         interval, bench.max_latency);
+  if (interval > 3.01 || interval == 0) bench.miss("verdict interval %.2f", interval);
+  bench.settle(true);
+
+  // Headers three cycles apart never overflow the queue, and one alone is quick
+  bench.max_gap = 2;
+  bench.fixed_gap = true;
+  unsigned long before = bench.tally["drop overflow"];
+  for (int i = 0; i < 200; i++) bench.send(fragment(pool[pick(0, 39)]));
+  bench.drain();
+  bench.fixed_gap = false;
+  if (bench.tally["drop overflow"] != before) bench.miss("overflow at one header per period");
+  bench.settle(true);
+  bench.max_latency = 0;
+  bench.send(fragment(pool[0]));
+  bench.drain();
+  printf("lookup: one header alone, verdict after %u cycles\n", bench.max_latency);
+  if (bench.max_latency > 12) bench.miss("latency %u", bench.max_latency);
+  bench.settle(true);
+}
+
+// Queue overflow: a long burst of headers every cycle
+void overflow_case(Bench& bench) {
+  bench.reset();
+  bench.max_gap = 0;
+  std::vector<Key> pool = make_pool(0, 0, 0, 40);
+  unsigned long before = bench.tally["drop overflow"];
+  for (int i = 0; i < 40; i++) bench.send(fragment(pool[i % pool.size()]));
+  bench.drain();
+  unsigned long lost = bench.tally["drop overflow"] - before;
+  printf("lookup: 40 headers on consecutive cycles, %lu dropped for overflow\n", lost);
+  if (lost == 0) bench.miss("no overflow with 40 headers back to back");
+  bench.settle(false);
+}
+
+// Timeouts: idle contexts expire once, busy or closing ones never
+void timeout_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 3;
+  bench.timeout = 300;
+  bench.max_gap = 4;
+  bench.expired_list.clear();
+  std::vector<Key> pool = make_pool(0, 0, 0, 30);
+  bench.send_all(pool);
+  std::vector<int> held;
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    if (!c.live) continue;
+    if (held.size() < 3) {
+      held.push_back(id);
+      continue;
+    }
+    for (int i = 0; i < c.pending; i++) bench.releases.push_back(id);
+  }
+  int closed = -1;
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    if (c.live && std::find(held.begin(), held.end(), id) == held.end()) {
+      closed = id;
+      bench.closes.push_back(id);
+      break;
+    }
+  }
+  // Wait the timeout plus a full scan round and a tick of slack
+  bench.run(300 * 4 + 16384 + 200);
+  int idle = 0;
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    bool is_held = std::find(held.begin(), held.end(), id) != held.end();
+    if (!c.live) continue;
+    if (is_held || id == closed) {
+      if (c.expired) bench.miss("context %d expired while busy or closing", id);
+    } else {
+      idle++;
+      if (!c.expired) bench.miss("idle context %d not expired", id);
+    }
+  }
+  printf("lookup: %d idle contexts, %zu expired, %zu held back\n", idle,
+         bench.expired_list.size(), held.size());
+}
+
+// Refused keys and refusing sets, with ageing
+void refusal_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 3;
+  bench.timeout = 500;
+  bench.max_gap = 3;
+  bench.accept_expires = false;
+  // 5 sets of 8 keys: 4 live and 4 refused in each, so the table overflows by 4
+  std::vector<Key> pool = make_pool(5, 8, 0, 0);
+  bench.send_all(pool);
+  int refusing_sets = 0;
+  for (bool r : bench.refusing) refusing_sets += r;
+  printf("lookup: refused table full, %d sets refusing\n", refusing_sets);
+  if (refusing_sets == 0) bench.miss("no refusing set");
+  // Complete every datagram so the ways free, then a refused key still passes
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    if (!c.live) continue;
+    for (int i = 0; i < c.pending; i++) bench.releases.push_back(id);
+    bench.closes.push_back(id);
+    bench.frees.push_back(id);
+  }
+  while (!bench.releases.empty() || !bench.closes.empty() || !bench.frees.empty()) bench.step();
+  bench.run(300);
+  unsigned long refused_before = bench.tally["pass refused"] + bench.tally["pass room"];
+  bench.send_all(pool);
+  printf("lookup: with every way free, %lu of %zu keys still passed\n",
+         bench.tally["pass refused"] + bench.tally["pass room"] - refused_before, pool.size());
+  // After the timeout and one ageing round everything is new again
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    if (!c.live) continue;
+    for (int i = 0; i < c.pending; i++) bench.releases.push_back(id);
+    bench.closes.push_back(id);
+    bench.frees.push_back(id);
+  }
+  while (!bench.releases.empty() || !bench.closes.empty() || !bench.frees.empty()) bench.step();
+  bench.run(500 * 4 + 1024 + 200);
+  for (auto& r : bench.refused_live) r = false;
+  for (auto& r : bench.refusing) r = false;
+  unsigned long inserts_before = bench.tally["insert"];
+  bench.send_all(pool);
+  printf("lookup: after ageing, %lu of %zu keys allocated again\n",
+         bench.tally["insert"] - inserts_before, pool.size());
+  bench.accept_expires = true;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  int episodes = 6;
+  bool corrupt = false;
+  for (int i = 1; i < argc; i++) {
+    if (!strncmp(argv[i], "--episodes=", 11)) episodes = atoi(argv[i] + 11);
+    if (!strncmp(argv[i], "--seed=", 7)) rng.seed(strtoull(argv[i] + 7, nullptr, 10));
+    if (!strcmp(argv[i], "--corrupt")) corrupt = true;
+  }
+  Bench bench;
+  if (corrupt) {
+    // A model that forgets every refused key must be caught
+    bench.forget_refused = true;
+    refusal_case(bench);
+  } else {
+    throughput_case(bench);
+    overflow_case(bench);
+    timeout_case(bench);
+    refusal_case(bench);
+    for (int e = 0; e < episodes; e++) random_episode(bench, 150);
+  }
+
+  printf("lookup: %lu verdicts, %lu engine reads and %lu writes on bank C\n", bench.verdicts,
+         bench.engine_reads, bench.engine_writes);
+  for (auto& [name, count] : bench.tally) printf("lookup:   %-20s %lu\n", name.c_str(), count);
+  printf("lookup: %lu passed, %lu failed\n", bench.verdicts - std::min(bench.verdicts, bench.failures),
+         bench.failures);
+  return bench.failures ? 1 : 0;
+}
