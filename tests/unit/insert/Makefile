@@ -25,3 +25,11 @@ run: build
 
 clean:
 	rm -rf $(BUILD)
+
+# Level step measurement, and its demonstration on a copy with an extra stage
+.PHONY: level-step level-step-broken
+level-step:
+	$(ROOT)/tests/latency/level_step.sh rtl
+
+level-step-broken:
+	! $(ROOT)/tests/latency/level_step.sh broken

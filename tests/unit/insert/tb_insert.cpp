@@ -165,7 +165,10 @@ class Bench {
     cell_index_.assign(2048, -1);
   }
 
-  ~Bench() { delete top_; }
+  ~Bench() {
+    top_->final();
+    delete top_;
+  }
 
   bool chance(double probability) { return std::uniform_real_distribution<double>(0, 1)(random_) < probability; }
   int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random_); }
@@ -601,6 +604,7 @@ class Bench {
             send_order.pop_front();
             datagram.fragments.pop_front();
             top_->queue_reserve = 1;
+            if (sent_ == 0) first_send_ = cycle_;
             reserved_.push_back(job.id);
             reserve_delay_ = pick(0, 1);
             sent_++;
@@ -640,6 +644,7 @@ class Bench {
       Datagram& datagram = datagrams[context_datagram_[context]];
       if (datagram.pending <= 0) fail("pending release for context %d with none pending", context);
       datagram.pending--;
+      last_release_ = cycle_;
     }
 
     if (top_->spare_take) {
@@ -831,6 +836,7 @@ class Bench {
   }
 
   uint64_t cycles() const { return cycle_; }
+  uint64_t busy_cycles() const { return last_release_ - first_send_; }
   uint64_t sent() const { return sent_; }
   uint64_t counted(int index) const { return counted_[index]; }
   int completed() const { return completed_; }
@@ -867,6 +873,8 @@ class Bench {
   uint64_t expected_[COUNTERS] = {};
   uint64_t counted_[COUNTERS] = {};
   uint64_t sent_ = 0;
+  uint64_t first_send_ = 0;
+  uint64_t last_release_ = 0;
   uint64_t skipped_ = 0;
   size_t rotate_ = 0;
   // Gather state
@@ -967,6 +975,28 @@ int run_case(const std::string& name, uint32_t seed) {
       bench.add_raw(false, list, index % 2 == 1);
     }
     bench.schedule(3, false);
+  } else if (name == "rate_train" || name == "rate_ordered" || name == "rate_mixed") {
+    // Insert rate with ideal neighbours: cycles per insert job
+    Bench rate(seed, 127);
+    rate.grant_rate = 1.0;
+    rate.release_rate = 1.0;
+    rate.gather_rate = 1.0;
+    rate.walk_rate = 1.0;
+    if (name == "rate_train") {
+      for (int index = 0; index < 8; index++) rate.add_datagram(false, 100 * 60 + 20, 60, false, 0, false);
+      rate.schedule(1, true);
+    } else {
+      for (int index = 0; index < 96; index++)
+        rate.add_datagram(index % 3 == 0, 80 * 12 + 8 * (index % 7), 4 + index % 21,
+                          name == "rate_mixed" && index % 3 == 1, 0, false);
+      rate.schedule(32, name == "rate_ordered");
+    }
+    rate.reset();
+    int errors = rate.run(2000000);
+    double interval = double(rate.busy_cycles()) / double(rate.sent());
+    std::printf("%-12s %s (%lu jobs in %lu cycles: %.2f cycles per insert)\n", name.c_str(), errors ? "FAIL" : "pass",
+                (unsigned long)rate.sent(), (unsigned long)rate.busy_cycles(), interval);
+    return errors;
   } else if (name == "stress") {
     bench.grant_rate = 0.5;
     bench.release_rate = 0.5;
@@ -993,7 +1023,8 @@ int main(int argc, char** argv) {
   std::string which = argc > 1 ? argv[1] : "all";
   uint32_t seed = argc > 2 ? std::atoi(argv[2]) : 1;
   std::vector<std::string> cases = {"in_order", "shuffled",  "interleaved", "overlap_v4", "overlap_v6", "split",
-                                    "invalid",  "limit",     "expire_late", "pass_drop",  "stress"};
+                                    "invalid",  "limit",     "expire_late", "pass_drop",  "stress",
+                                    "rate_train", "rate_ordered", "rate_mixed"};
   if (which != "all") cases = {which};
   int passed = 0;
   int failed = 0;

@@ -1,0 +1,60 @@
+// Level step monitor, bound into every search lane: cycles from one level
+// memory read of a search to the next read of the same search, by level
+module level_step_monitor
+  import fru_pkg::*;
+(
+  input logic                 clk,
+  input logic                 reset_n,
+  input logic                 read_valid,
+  input logic [1:0]           read_level,
+  input logic                 outstanding,
+  input insert_job_t          job,
+  input logic [OFF8_BITS-1:0] piece_start8
+);
+
+  longint unsigned      cycle;
+  longint unsigned      last_cycle;
+  logic                 last_valid;
+  logic [1:0]           last_level;
+  logic [DESC_BITS-1:0] last_descriptor;
+  logic [OFF8_BITS-1:0] last_start8;
+  longint unsigned      steps [4];
+  longint unsigned      worst [4];
+
+  initial begin
+    cycle = 0;
+    last_valid = 1'b0;
+    for (int level = 0; level < 4; level++) begin
+      steps[level] = 0;
+      worst[level] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!reset_n || !outstanding) begin
+      last_valid <= 1'b0;
+    end else if (read_valid) begin
+      if (last_valid && last_descriptor == job.descriptor && last_start8 == piece_start8) begin
+        steps[last_level] <= steps[last_level] + 1;
+        if (cycle - last_cycle > worst[last_level]) begin
+          worst[last_level] <= cycle - last_cycle;
+        end
+      end
+      last_valid <= 1'b1;
+      last_cycle <= cycle;
+      last_level <= read_level;
+      last_descriptor <= job.descriptor;
+      last_start8 <= piece_start8;
+    end
+  end
+
+  final begin
+    for (int level = 0; level < 4; level++) begin
+      $display("level step: level %0d steps %0d worst %0d", level, steps[level], worst[level]);
+    end
+  end
+
+endmodule
+
+bind fru_insert_lane level_step_monitor u_level_step (.*);
