@@ -744,6 +744,117 @@ module registers_tb;
     expect_defaults();
     quiet_and_compare();
 
+    // Core reset in each core cycle of a counter read
+    for (int offset = 0; offset < 8; offset++) begin
+      test_name = $sformatf("core reset sweep %0d", offset);
+      traffic = 1'b1;
+      core_steps(30);
+      step();
+      fork
+        read_during_traffic(offset % COUNTERS);
+        begin
+          repeat (offset) begin
+            @(posedge clk);
+          end
+          #250;
+          rst_n = 1'b0;
+          repeat (4) begin
+            @(posedge clk);
+          end
+          #250;
+          rst_n = 1'b1;
+        end
+      join
+      core_steps(10);
+      quiet_and_compare();
+    end
+
+    // Register reset in each cycle of a write and a read
+    // Edge offset + 1 samples the pin low. An access taken on or before that
+    // edge gets no response after it, and one still waiting is taken on the
+    // first edge after the window and answered.
+    for (int offset = 0; offset < 7; offset++) begin
+      logic address_fire;
+      logic data_fire;
+      logic read_fire;
+      logic response_fire;
+      logic data_response_fire;
+      int   write_taken;
+      int   read_taken;
+      int   write_answered;
+      int   read_answered;
+      test_name = $sformatf("register reset sweep %0d", offset);
+      traffic = 1'b1;
+      write_taken = -1;
+      read_taken = -1;
+      write_answered = -1;
+      read_answered = -1;
+      s_axil_awaddr = 12'h008;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = 32'h00000ABC;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      s_axil_araddr = 12'h104;
+      s_axil_arvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      for (int cycle = 0; cycle < 20; cycle++) begin
+        if (cycle == offset) begin
+          s_axil_aresetn = 1'b0;
+        end
+        if (cycle == offset + 4) begin
+          s_axil_aresetn = 1'b1;
+        end
+        address_fire = s_axil_awvalid & s_axil_awready;
+        data_fire = s_axil_wvalid & s_axil_wready;
+        read_fire = s_axil_arvalid & s_axil_arready;
+        response_fire = s_axil_bvalid & s_axil_bready;
+        data_response_fire = s_axil_rvalid & s_axil_rready;
+        step();
+        if (address_fire) begin
+          s_axil_awvalid = 1'b0;
+        end
+        if (data_fire) begin
+          s_axil_wvalid = 1'b0;
+          write_taken = cycle + 1;
+        end
+        if (read_fire) begin
+          s_axil_arvalid = 1'b0;
+          read_taken = cycle + 1;
+        end
+        if (response_fire) begin
+          check(write_answered < 0, "second write response");
+          write_answered = cycle + 1;
+        end
+        if (data_response_fire) begin
+          check(read_answered < 0, "second read response");
+          read_answered = cycle + 1;
+        end
+      end
+      check(write_taken >= 0 && read_taken >= 0, "access not taken");
+      if (write_taken <= offset + 1 && write_answered > offset + 1) begin
+        check(1'b0, "write taken before the reset answered after it");
+      end
+      if (read_taken <= offset + 1 && read_answered > offset + 1) begin
+        check(1'b0, "read taken before the reset answered after it");
+      end
+      if (write_taken > offset + 1) begin
+        check(write_taken == offset + 9 && write_answered > write_taken, "write after the reset window not answered");
+      end
+      if (read_taken > offset + 1) begin
+        check(read_taken == offset + 9 && read_answered > read_taken, "read after the reset window not answered");
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      expect_read(12'h008, (write_taken > offset + 1) ? 32'h00000ABC : TIMEOUT_RESET, OKAY);
+      expect_write(12'h008, 32'h00000DEF, 4'hF, OKAY);
+      expect_read(12'h008, 32'h00000DEF, OKAY);
+      quiet_and_compare();
+    end
+
     // Scan shift keeps every counter clock running
     test_name = "scan clock";
     scan_en = 1'b1;
