@@ -1,6 +1,15 @@
+// Cell links, the two free lists threaded through them and the never-used counter.
+// Each list keeps up to four of its front cells in a prefetch queue, chasing the
+// links one read at a time, so pops are answered from registers. Released runs are
+// appended at a list's tail with one write, and we credit their first and last
+// cells at once. The cells in between are credited as a low-priority count walk,
+// or the prefetch chase, first reaches them, because a release does not say how
+// long its run is.
 module fru_free_list
   import fru_pkg::*;
-(
+#(
+  parameter int BANKS = BANKS_DEFAULT
+) (
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  scan_en,
@@ -46,4 +55,436 @@ module fru_free_list
 
   output logic [CELL_BITS-1:0]  cells_free
 );
+
+  localparam int CELLS = BANKS * 128;
+  localparam int PREFETCH = 4;
+
+  typedef enum logic [2:0] {
+    TAG_NONE,
+    TAG_WALK,
+    TAG_SPLIT,
+    TAG_CHASE0,
+    TAG_CHASE1,
+    TAG_COUNT0,
+    TAG_COUNT1
+  } tag_t;
+
+  // List state
+  logic [CELL_BITS-1:0] prefetch [2][PREFETCH];
+  logic [2:0]           prefetch_count [2];
+  logic [CELL_BITS-1:0] last [2];
+  logic                 at_tail [2];
+  logic                 next_known [2];
+  logic [CELL_BITS-1:0] next_cell [2];
+  logic                 chase_busy [2];
+  logic [CELL_BITS-1:0] tail [2];
+  logic [CELL_BITS-1:0] cursor [2];
+  logic                 cursor_busy [2];
+  logic [11:0]          counted [2];
+  logic [11:0]          reserved [2];
+
+  // Link memory port, driven from flip-flops
+  logic                 memory_enable;
+  logic                 memory_write;
+  logic [10:0]          memory_address;
+  logic [38:0]          memory_write_data;
+  logic [38:0]          memory_read_data;
+  tag_t                 tag_issue;
+  tag_t                 tag_access;
+  tag_t                 tag_result;
+  logic                 append [2];
+
+  // Never-used cells
+  logic [11:0]          fresh_next;
+  logic [11:0]          fresh_available;
+
+  // First and last cells of released runs that are credited but not yet reached
+  logic [CELLS-1:0]     marked;
+
+  // Fresh link writes, link[c - 1] = c for every pop after the first of a run
+  logic [CELL_BITS-1:0] fresh_write [2];
+  logic [1:0]           fresh_write_count;
+
+  assign cells_available_list0 = counted[0] - reserved[0];
+  assign cells_available_list1 = counted[1] - reserved[1];
+  assign cells_available_fresh = fresh_available;
+
+  // Pops
+  logic                 pop_list [2];
+  logic                 pop_fresh;
+
+  always_comb begin
+    pop_ready = 1'b0;
+    pop_cell = fresh_next[CELL_BITS-1:0];
+    case (pop_source)
+      SOURCE_LIST0: begin
+        pop_ready = prefetch_count[0] != 3'd0;
+        pop_cell = prefetch[0][0];
+      end
+      SOURCE_LIST1: begin
+        pop_ready = prefetch_count[1] != 3'd0;
+        pop_cell = prefetch[1][0];
+      end
+      default: begin
+        pop_ready = fresh_write_count != 2'd2;
+      end
+    endcase
+  end
+
+  assign pop_list[0] = pop_valid && pop_ready && pop_source == SOURCE_LIST0;
+  assign pop_list[1] = pop_valid && pop_ready && pop_source == SOURCE_LIST1;
+  assign pop_fresh = pop_valid && pop_ready && pop_source == SOURCE_FRESH;
+
+  // Requests for the link memory
+  logic chase_request [2];
+  logic count_request [2];
+  logic writer_request;
+
+  logic chase_waiting [2];
+  logic chase_follow [2];
+  logic [CELL_BITS-1:0] result_next;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      chase_waiting[i] = !at_tail[i] && !next_known[i] && !chase_busy[i]
+                         && prefetch_count[i] != 3'(PREFETCH);
+
+      // Chase on from the read data itself, so a step takes 2 cycles, not 3
+      chase_follow[i] = tag_result == (i == 0 ? TAG_CHASE0 : TAG_CHASE1)
+                        && result_next != tail[i]
+                        && prefetch_count[i] < 3'(PREFETCH - 1);
+      chase_request[i] = chase_waiting[i] || chase_follow[i];
+
+      // The count walk runs ahead of the chase; at the chase point it reads
+      // only while the chase itself is waiting for room.
+      count_request[i] = !cursor_busy[i] && cursor[i] != tail[i]
+                         && (cursor[i] != last[i]
+                             || (!chase_request[i] && !chase_busy[i] && !next_known[i]));
+    end
+  end
+
+  assign writer_request = fresh_write_count != 2'd0 || chase_waiting[0] || chase_waiting[1];
+
+  // Arbitration: gather walk, writer needs, releases, split walks, count walks.
+  // The gather yields one cycle after it has won if the writer is waiting, so
+  // pops are never starved; its own chain needs only one read every 2 cycles.
+  logic walk_won_last;
+  logic grant_walk;
+  logic grant_fresh;
+  logic grant_chase [2];
+  logic grant_release_gather;
+  logic grant_release_insert;
+  logic grant_split;
+  logic grant_count [2];
+
+  always_comb begin
+    grant_walk = 1'b0;
+    grant_fresh = 1'b0;
+    grant_chase[0] = 1'b0;
+    grant_chase[1] = 1'b0;
+    grant_release_gather = 1'b0;
+    grant_release_insert = 1'b0;
+    grant_split = 1'b0;
+    grant_count[0] = 1'b0;
+    grant_count[1] = 1'b0;
+    if (walk_valid && !(walk_won_last && writer_request)) begin
+      grant_walk = 1'b1;
+    end else if (fresh_write_count != 2'd0) begin
+      grant_fresh = 1'b1;
+    end else if (chase_request[0]) begin
+      grant_chase[0] = 1'b1;
+    end else if (chase_request[1]) begin
+      grant_chase[1] = 1'b1;
+    end else if (release_gather_valid) begin
+      grant_release_gather = 1'b1;
+    end else if (release_insert_valid) begin
+      grant_release_insert = 1'b1;
+    end else if (split_walk_valid) begin
+      grant_split = 1'b1;
+    end else if (count_request[0]) begin
+      grant_count[0] = 1'b1;
+    end else if (count_request[1]) begin
+      grant_count[1] = 1'b1;
+    end
+  end
+
+  assign walk_ready = grant_walk;
+  assign split_walk_ready = grant_split;
+  assign release_gather_ready = grant_release_gather;
+  assign release_insert_ready = grant_release_insert;
+
+  // Release bookkeeping: the list with fewer credited cells takes the run
+  logic                 release_now;
+  logic [CELL_BITS-1:0] release_first;
+  logic [CELL_BITS-1:0] release_last;
+  logic                 release_list;
+  logic                 release_empty;
+  logic                 release_direct;
+
+  assign release_now = grant_release_gather || grant_release_insert;
+  assign release_first = grant_release_gather ? release_gather_first : release_insert_first;
+  assign release_last = grant_release_gather ? release_gather_last : release_insert_last;
+  assign release_list = counted[1] < counted[0];
+
+  // A list whose chase waits at its tail learns the first cell directly. When
+  // the list is empty its old tail may already be back in use, so that tail's
+  // link must not be written.
+  assign release_direct = at_tail[release_list];
+  assign release_empty = at_tail[release_list] && prefetch_count[release_list] == 3'd0;
+  assign append[0] = release_now && !release_list;
+  assign append[1] = release_now && release_list;
+
+  always_comb begin
+    tag_issue = TAG_NONE;
+    if (grant_walk) begin
+      tag_issue = TAG_WALK;
+    end else if (grant_split) begin
+      tag_issue = TAG_SPLIT;
+    end else if (grant_chase[0]) begin
+      tag_issue = TAG_CHASE0;
+    end else if (grant_chase[1]) begin
+      tag_issue = TAG_CHASE1;
+    end else if (grant_count[0]) begin
+      tag_issue = TAG_COUNT0;
+    end else if (grant_count[1]) begin
+      tag_issue = TAG_COUNT1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+      tag_access <= TAG_NONE;
+      tag_result <= TAG_NONE;
+      walk_won_last <= 1'b0;
+    end else begin
+      memory_enable <= (tag_issue != TAG_NONE) || grant_fresh || (release_now && !release_empty);
+      memory_write <= grant_fresh || release_now;
+      tag_access <= tag_issue;
+      tag_result <= tag_access;
+      walk_won_last <= grant_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    memory_write_data <= '0;
+    if (grant_walk) begin
+      memory_address <= walk_cell;
+    end else if (grant_fresh) begin
+      memory_address <= fresh_write[0] - 11'd1;
+      memory_write_data[CELL_BITS-1:0] <= fresh_write[0];
+    end else if (grant_chase[0]) begin
+      memory_address <= chase_follow[0] ? result_next : last[0];
+    end else if (grant_chase[1]) begin
+      memory_address <= chase_follow[1] ? result_next : last[1];
+    end else if (release_now) begin
+      memory_address <= tail[release_list];
+      memory_write_data[CELL_BITS-1:0] <= release_first;
+    end else if (grant_split) begin
+      memory_address <= split_walk_cell;
+    end else if (grant_count[0]) begin
+      memory_address <= cursor[0];
+    end else begin
+      memory_address <= cursor[1];
+    end
+  end
+
+  fru_sram #(
+    .DEPTH (2048),
+    .WIDTH (39)
+  ) u_links (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_write_data),
+    .read_data  (memory_read_data)
+  );
+
+  // Read results
+  logic                 chase_result [2];
+  logic                 count_result [2];
+
+  assign result_next = memory_read_data[CELL_BITS-1:0];
+  assign walk_result_valid = tag_result == TAG_WALK;
+  assign walk_result_next = result_next;
+  assign split_walk_result_valid = tag_result == TAG_SPLIT;
+  assign split_walk_result_next = result_next;
+  assign chase_result[0] = tag_result == TAG_CHASE0;
+  assign chase_result[1] = tag_result == TAG_CHASE1;
+  assign count_result[0] = tag_result == TAG_COUNT0;
+  assign count_result[1] = tag_result == TAG_COUNT1;
+
+  // Cells reached beyond the counted region are checked against the marks a
+  // cycle later; unmarked ones are credited then.
+  logic                 check_valid;
+  logic                 check_list;
+  logic [CELL_BITS-1:0] check_cell;
+  logic                 check_marked;
+  logic                 learn_beyond [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      learn_beyond[i] = count_result[i] || (chase_result[i] && cursor[i] == last[i]);
+    end
+  end
+
+  assign check_marked = marked[check_cell];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      check_valid <= 1'b0;
+      check_list <= 1'b0;
+      check_cell <= '0;
+    end else begin
+      check_valid <= learn_beyond[0] || learn_beyond[1];
+      check_list <= learn_beyond[1];
+      check_cell <= result_next;
+    end
+  end
+
+  // Marks
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      marked <= '0;
+    end else begin
+      if (check_valid && check_marked) begin
+        marked[check_cell] <= 1'b0;
+      end
+      if (release_now && !release_direct) begin
+        marked[release_first] <= 1'b1;
+      end
+      if (release_now && release_last != release_first) begin
+        marked[release_last] <= 1'b1;
+      end
+    end
+  end
+
+  // Lists
+  logic                 push [2];
+  logic [CELL_BITS-1:0] push_cell [2];
+  logic [2:0]           count_after_pop [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      push[i] = chase_result[i] || (next_known[i] && prefetch_count[i] != 3'(PREFETCH));
+      push_cell[i] = chase_result[i] ? result_next : next_cell[i];
+      count_after_pop[i] = prefetch_count[i] - 3'(pop_list[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int i = 0; i < 2; i++) begin
+        prefetch_count[i] <= 3'd0;
+        last[i] <= '0;
+        at_tail[i] <= 1'b1;
+        next_known[i] <= 1'b0;
+        next_cell[i] <= '0;
+        chase_busy[i] <= 1'b0;
+        tail[i] <= '0;
+        cursor[i] <= '0;
+        cursor_busy[i] <= 1'b0;
+        counted[i] <= '0;
+        reserved[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        // Prefetch queue
+        if (pop_list[i]) begin
+          for (int e = 0; e < PREFETCH - 1; e++) begin
+            prefetch[i][e] <= prefetch[i][e+1];
+          end
+        end
+        if (push[i]) begin
+          prefetch[i][count_after_pop[i][1:0]] <= push_cell[i];
+        end
+        prefetch_count[i] <= count_after_pop[i] + 3'(push[i]);
+
+        // Chase
+        if (grant_chase[i]) begin
+          chase_busy[i] <= 1'b1;
+        end else if (chase_result[i]) begin
+          chase_busy[i] <= 1'b0;
+        end
+
+        if (push[i]) begin
+          last[i] <= push_cell[i];
+          at_tail[i] <= push_cell[i] == tail[i] && !append[i];
+          if (!chase_result[i]) begin
+            next_known[i] <= 1'b0;
+          end
+        end else if (append[i] && !release_direct) begin
+          at_tail[i] <= 1'b0;
+        end
+
+        if (append[i]) begin
+          tail[i] <= release_last;
+          if (release_direct) begin
+            at_tail[i] <= 1'b0;
+            next_known[i] <= 1'b1;
+            next_cell[i] <= release_first;
+          end
+        end
+
+        // Count walk cursor
+        if (grant_count[i]) begin
+          cursor_busy[i] <= 1'b1;
+        end else if (count_result[i]) begin
+          cursor_busy[i] <= 1'b0;
+        end
+
+        if (count_result[i]) begin
+          cursor[i] <= result_next;
+        end else if (push[i] && cursor[i] == last[i]) begin
+          cursor[i] <= push_cell[i];
+        end
+
+        // Credits
+        counted[i] <= counted[i]
+                      + (append[i] ? (release_first == release_last ? 12'd1 : 12'd2) : 12'd0)
+                      + 12'(check_valid && check_list == 1'(i) && !check_marked)
+                      - 12'(pop_list[i]);
+        reserved[i] <= reserved[i]
+                       + ((reserve_valid && reserve_source == 2'(i)) ? 12'(reserve_cells) : 12'd0)
+                       - 12'(pop_list[i]);
+      end
+    end
+  end
+
+  // Never-used cells
+  logic fresh_queue;
+
+  assign fresh_queue = pop_fresh && !pop_first;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fresh_next <= '0;
+      fresh_available <= 12'(CELLS);
+      fresh_write_count <= 2'd0;
+    end else begin
+      fresh_next <= fresh_next + 12'(pop_fresh);
+      fresh_available <= fresh_available
+                         - ((reserve_valid && reserve_source == SOURCE_FRESH) ? 12'(reserve_cells) : 12'd0);
+      fresh_write_count <= fresh_write_count + 2'(fresh_queue) - 2'(grant_fresh);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_fresh) begin
+      fresh_write[0] <= fresh_write[1];
+    end
+    if (fresh_queue) begin
+      if (fresh_write_count == 2'd0 || (fresh_write_count == 2'd1 && grant_fresh)) begin
+        fresh_write[0] <= fresh_next[CELL_BITS-1:0];
+      end else begin
+        fresh_write[1] <= fresh_next[CELL_BITS-1:0];
+      end
+    end
+  end
+
+  assign cells_free = CELL_BITS'(counted[0] + counted[1] + (12'(CELLS) - fresh_next));
+
 endmodule
