@@ -86,7 +86,6 @@ module tb_free_list;
   int    hold_cycles = 40;
   int    walk_pressure = 0;
   bit    admitting = 1'b1;
-  bit    trace = 1'b0;
 
   task automatic fail(string what);
     errors++;
@@ -250,17 +249,6 @@ module tb_free_list;
     end
 
     #0.1;
-    if (trace && cycle < 381 && dut.release_now) $display("   g %0d/%0d i %0d/%0d gi %0d ii %0d n %0d", release_gather_valid, release_gather_ready, release_insert_valid, release_insert_ready, release_gather_index, release_insert_index, pieces.size());
-    if (trace && cycle < 381 && (dut.release_now || (popped && pop_ready && (pop_cell == 64 || pop_cell == 65)) || (walked && walk_ready && walk_cell == 57)))
-      $display("c%0d release %0d list %0d f %0d l %0d tail %0d empty %0d direct %0d | pop %0d src %0d cell %0d first %0d",
-        cycle, dut.release_now, dut.release_list, dut.release_first, dut.release_last, dut.tail[dut.release_list], dut.release_empty, dut.release_direct,
-        popped && pop_ready, pop_source, pop_cell, pop_first);
-    if (trace && cycle > 1330 && cycle < 381)
-      $display("c%0d cnt %0d/%0d rel %0d/%0d list %0d dir %0d empty %0d f %0d l %0d | res %0d nx %0d | chk %0d cell %0d mk %0d | last %0d/%0d cur %0d/%0d tail %0d/%0d at %0d/%0d nk %0d/%0d pf %0d/%0d | pop %0d src %0d cell %0d used %0d free %0d",
-        cycle, dut.counted[0], dut.counted[1], dut.release_now, dut.grant_release_insert, dut.release_list, dut.release_direct, dut.release_empty,
-        dut.release_first, dut.release_last, dut.tag_result, dut.result_next, dut.check_valid, dut.check_cell, dut.check_marked,
-        dut.last[0], dut.last[1], dut.cursor[0], dut.cursor[1], dut.tail[0], dut.tail[1], dut.at_tail[0], dut.at_tail[1],
-        dut.next_known[0], dut.next_known[1], dut.prefetch_count[0], dut.prefetch_count[1], popped && pop_ready, pop_source, pop_cell, used_count, cells_free);
 
     // Transfers at the coming edge
     if (popped) begin
@@ -339,8 +327,6 @@ module tb_free_list;
           && expect_next.size() == 0 && expect_split.size() == 0) break;
     end
     admitting = 1'b1;
-    if (trace) $display("drain end cycle %0d: jobs %0d runs %0d walking %0d pieces %0d expect %0d/%0d used %0d",
-      cycle, job_source.size(), runs.size(), walking.size(), pieces.size(), expect_next.size(), expect_split.size(), used_count);
   endtask
 
   task automatic settle(string phase);
@@ -355,7 +341,6 @@ module tb_free_list;
   endtask
 
   initial begin
-    trace = $test$plusargs("trace");
     repeat (4) @(posedge clk);
     @(negedge clk);
     reset_n = 1'b1;
