@@ -96,7 +96,6 @@ module fru_insert_lane
     STATE_CHECK,
     STATE_WAIT_WRITES,
     STATE_SEARCH,
-    STATE_SETTLE,
     STATE_WALK,
     STATE_WALK_WAIT,
     STATE_COMMIT
@@ -141,10 +140,12 @@ module fru_insert_lane
   assign fetch_request = state == STATE_FETCH;
   assign walk_request = state == STATE_WALK;
   assign walking = state == STATE_WALK || state == STATE_WALK_WAIT;
-  assign commit_request = state == STATE_COMMIT && !(settle_split && settle_linked && !spare_valid);
+  assign walk_needed = commit_kind == COMMIT_PIECE && settle_split && walk_cells != '0 && !walked;
+  assign commit_request = state == STATE_COMMIT && !walk_needed && !(settle_split && settle_linked && !spare_valid);
 
   // Settle
   logic [7:0]           walk_cells;
+  logic                 walk_needed;
   logic                 limit_drop;
   logic [3:0]           tail_known_next;
   logic                 owner_valid_next;
@@ -311,18 +312,26 @@ module fru_insert_lane
         end
 
         STATE_CHECK: begin
-          if (expire || word.spare[0]) begin
+          if (expire || word.spare[0] || word.fragments >= fragment_limit || !word.head_valid[0]) begin
             state <= STATE_COMMIT;
-          end else if (word.fragments >= fragment_limit || !word.head_valid[0]) begin
-            state <= STATE_SETTLE;
-          end else begin
+          end else if (writes_pending) begin
             state <= STATE_WAIT_WRITES;
+          end else begin
+            state <= STATE_SEARCH;
+            if (phase != PARITY) begin
+              read_valid <= 1'b1;
+              outstanding <= 1'b1;
+            end
           end
         end
 
         STATE_WAIT_WRITES: begin
           if (!writes_pending) begin
-            state <= word.head_valid[0] ? STATE_SEARCH : STATE_SETTLE;
+            state <= STATE_SEARCH;
+            if (phase != PARITY) begin
+              read_valid <= 1'b1;
+              outstanding <= 1'b1;
+            end
           end
         end
 
@@ -341,16 +350,8 @@ module fru_insert_lane
               read_valid <= 1'b1;
             end else begin
               outstanding <= 1'b0;
-              state <= STATE_SETTLE;
+              state <= STATE_COMMIT;
             end
-          end
-        end
-
-        STATE_SETTLE: begin
-          if (settle_split && walk_cells != '0 && !walked) begin
-            state <= STATE_WALK;
-          end else begin
-            state <= STATE_COMMIT;
           end
         end
 
@@ -367,7 +368,9 @@ module fru_insert_lane
         end
 
         STATE_COMMIT: begin
-          if (commit_grant) begin
+          if (walk_needed) begin
+            state <= STATE_WALK;
+          end else if (commit_grant) begin
             if (commit_kind != COMMIT_PIECE || settle_finished) begin
               state <= STATE_IDLE;
             end else begin
@@ -415,7 +418,7 @@ module fru_insert_lane
     end
 
     // Split walk
-    if (state == STATE_SETTLE) begin
+    if (state == STATE_COMMIT && walk_needed) begin
       walk_count <= walk_cells;
       walk_cell <= piece_first_cell;
     end
