@@ -346,6 +346,7 @@ class Model:
     def core_reset(self):
         self.counters = {name: 0 for name in COUNTER_NAMES}
         self.contexts = {}
+        self.closed = {}
         self.refused = []
         self.refusing = set()
         self.cells_free = CELLS
@@ -436,6 +437,8 @@ class Model:
 
         key = (header.ipv6, header.key)
         context = self.contexts.get(key)
+        if context is None and key in self.closed:
+            return self._count("DROP_LATE")
         if context is None:
             if key in self.refused:
                 self.refused.remove(key)
@@ -561,6 +564,9 @@ class Model:
     def _complete(self, context):
         context.closing = True
         del self.contexts[context.key]
+        self.closed[context.key] = context
+        if context.uncertain:
+            self.uncertain.add("TIMEOUTS")
         if context.marked is not None:
             self.cells_free += context.cells
             self.descriptors_free += context.descriptors
@@ -573,6 +579,10 @@ class Model:
         self._emit(Output(packet, USER_DATAGRAM, context.fragments, gap_free,
                           context.cells, context.descriptors))
 
+    def forget_closed(self):
+        """Closing contexts are gone once their output has had time to leave."""
+        self.closed = {}
+
     # Timeouts
 
     def expire(self):
@@ -584,6 +594,7 @@ class Model:
             self.cells_free += context.cells
             self.descriptors_free += context.descriptors
         self.contexts = {}
+        self.closed = {}
         self.refused = []
         self.refusing = set()
 

@@ -382,8 +382,9 @@ module fru_tb;
 
   always @(posedge clk) begin
     if (checks_on) begin
-      if (s_axis_tready !== &core_history) begin
-        fail($sformatf("s_axis_tready %b with rst_n samples %b", s_axis_tready, core_history));
+      // Cycle 1 is the one that starts at the sampling edge, so ready may rise in the fourth
+      if (s_axis_tready !== &core_history[3:0]) begin
+        fail($sformatf("s_axis_tready %b with rst_n samples %b", s_axis_tready, core_history[3:0]));
       end
       if (!core_history[3] && !core_history[2] && m_axis_tvalid !== 1'b0) begin
         fail("m_axis_tvalid high while the core is in reset");
@@ -393,7 +394,7 @@ module fru_tb;
   end
 
   always @(posedge axil_clk) begin
-    if (checks_on && !(&axil_history)) begin
+    if (checks_on && !(&axil_history[2:0])) begin
       if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
         fail($sformatf("AXI4-Lite ready or valid high in register reset (aw %b w %b ar %b b %b r %b)",
                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
@@ -402,129 +403,136 @@ module fru_tb;
     axil_history <= {axil_history[2:0], s_axil_aresetn};
   end
 
-  // Register port master; a register reset abandons the access
+  // Register port master; a register reset abandons the access. Verilator
+  // lets a process resumed by a clock edge update signals before the design's
+  // flip-flops have sampled that edge, so every drive from a task waits a
+  // tenth of a period after the edge.
   int axi_outstanding;
 
+  task automatic settle_after_edge();
+    #(period_ns / 10.0);
+  endtask
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] resp, output logic abandoned);
+                           output logic [1:0] resp, output logic [1:0] status);
     logic address_done;
     logic data_done;
+    logic response_done;
     int waited;
-    abandoned = 1'b0;
-    resp = 2'bxx;
+    status = 2'd0;
+    resp = 2'b00;
     @(posedge axil_clk);
     if (!s_axil_aresetn) begin
-      abandoned = 1'b1;
+      status = 2'd1;
       return;
     end
-    s_axil_awaddr <= address;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wdata <= data;
-    s_axil_wstrb <= strobe;
-    s_axil_wvalid <= 1'b1;
+    settle_after_edge();
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
     address_done = 1'b0;
     data_done = 1'b0;
+    response_done = 1'b0;
     waited = 0;
-    while (!(address_done && data_done)) begin
+    while (!response_done) begin
       @(posedge axil_clk);
       if (!s_axil_aresetn) begin
-        s_axil_awvalid <= 1'b0;
-        s_axil_wvalid <= 1'b0;
-        abandoned = 1'b1;
-        return;
-      end
-      if (s_axil_awvalid && s_axil_awready) begin
-        address_done = 1'b1;
-        s_axil_awvalid <= 1'b0;
-      end
-      if (s_axil_wvalid && s_axil_wready) begin
-        data_done = 1'b1;
-        s_axil_wvalid <= 1'b0;
+        status = 2'd1;
+      end else begin
+        if (s_axil_awvalid && s_axil_awready) begin
+          address_done = 1'b1;
+        end
+        if (s_axil_wvalid && s_axil_wready) begin
+          data_done = 1'b1;
+        end
+        if (s_axil_bvalid && s_axil_bready) begin
+          response_done = 1'b1;
+          resp = s_axil_bresp;
+        end
       end
       waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("write of 0x%03h not accepted", address));
-        s_axil_awvalid <= 1'b0;
-        s_axil_wvalid <= 1'b0;
+      if (waited > AXI_TIMEOUT && status == 2'd0) begin
+        fail($sformatf("write of 0x%03h not completed (address %b, data %b)", address, address_done, data_done));
+        status = 2'd2;
+      end
+      settle_after_edge();
+      if (address_done) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_done) begin
+        s_axil_wvalid = 1'b0;
+      end
+      s_axil_bready = address_done && data_done && !response_done;
+      if (status != 2'd0) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
         return;
       end
     end
-    s_axil_bready <= 1'b1;
-    waited = 0;
-    do begin
-      @(posedge axil_clk);
-      if (!s_axil_aresetn) begin
-        s_axil_bready <= 1'b0;
-        abandoned = 1'b1;
-        return;
-      end
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("no write response for 0x%03h", address));
-        s_axil_bready <= 1'b0;
-        return;
-      end
-    end while (!(s_axil_bvalid && s_axil_bready));
-    resp = s_axil_bresp;
-    s_axil_bready <= 1'b0;
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
-                          output logic abandoned);
+                          output logic [1:0] status);
+    logic address_done;
+    logic data_done;
     int waited;
-    abandoned = 1'b0;
-    resp = 2'bxx;
-    data = 32'hxxxx_xxxx;
+    status = 2'd0;
+    resp = 2'b00;
+    data = '0;
     @(posedge axil_clk);
     if (!s_axil_aresetn) begin
-      abandoned = 1'b1;
+      status = 2'd1;
       return;
     end
-    s_axil_araddr <= address;
-    s_axil_arvalid <= 1'b1;
+    settle_after_edge();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
     waited = 0;
-    do begin
+    while (!data_done) begin
       @(posedge axil_clk);
       if (!s_axil_aresetn) begin
-        s_axil_arvalid <= 1'b0;
-        abandoned = 1'b1;
-        return;
+        status = 2'd1;
+      end else begin
+        if (s_axil_arvalid && s_axil_arready) begin
+          address_done = 1'b1;
+        end
+        if (s_axil_rvalid && s_axil_rready) begin
+          data_done = 1'b1;
+          data = s_axil_rdata;
+          resp = s_axil_rresp;
+        end
       end
       waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("read of 0x%03h not accepted", address));
-        s_axil_arvalid <= 1'b0;
+      if (waited > AXI_TIMEOUT && status == 2'd0) begin
+        fail($sformatf("read of 0x%03h not completed (address %b)", address, address_done));
+        status = 2'd2;
+      end
+      settle_after_edge();
+      if (address_done) begin
+        s_axil_arvalid = 1'b0;
+      end
+      s_axil_rready = address_done && !data_done;
+      if (status != 2'd0) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
         return;
       end
-    end while (!(s_axil_arvalid && s_axil_arready));
-    s_axil_arvalid <= 1'b0;
-    s_axil_rready <= 1'b1;
-    waited = 0;
-    do begin
-      @(posedge axil_clk);
-      if (!s_axil_aresetn) begin
-        s_axil_rready <= 1'b0;
-        abandoned = 1'b1;
-        return;
-      end
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("no read data for 0x%03h", address));
-        s_axil_rready <= 1'b0;
-        return;
-      end
-    end while (!(s_axil_rvalid && s_axil_rready));
-    data = s_axil_rdata;
-    resp = s_axil_rresp;
-    s_axil_rready <= 1'b0;
+    end
   endtask
 
   // Script operations on the register port
   task automatic do_write(input logic [319:0] entry);
     logic [1:0] resp;
-    logic abandoned;
-    axi_write(entry[11:0], entry[63:32], entry[67:64], resp, abandoned);
-    if (abandoned) begin
+    logic [1:0] status;
+    axi_write(entry[11:0], entry[63:32], entry[67:64], resp, status);
+    if (status == 2'd2) begin
+      // already reported
+    end else if (status == 2'd1) begin
       if (!entry[130]) begin
         fail($sformatf("write of 0x%03h abandoned", entry[11:0]));
       end
@@ -538,10 +546,12 @@ module fru_tb;
     logic [31:0] data;
     logic [31:0] mask;
     logic [1:0] resp;
-    logic abandoned;
-    axi_read(entry[11:0], data, resp, abandoned);
+    logic [1:0] status;
+    axi_read(entry[11:0], data, resp, status);
     mask = entry[95:64];
-    if (abandoned) begin
+    if (status == 2'd2) begin
+      // already reported
+    end else if (status == 2'd1) begin
       if (!entry[130]) begin
         fail($sformatf("read of 0x%03h abandoned", entry[11:0]));
       end
@@ -561,11 +571,11 @@ module fru_tb;
 
   task automatic check_counters(input logic identity);
     logic [1:0] resp;
-    logic abandoned;
+    logic [1:0] status;
     longint unsigned outcomes;
     for (int index = 0; index < COUNTERS; index++) begin
-      axi_read(12'h100 + 12'(4 * index), counter_read[index], resp, abandoned);
-      if (abandoned || resp !== 2'b00) begin
+      axi_read(12'h100 + 12'(4 * index), counter_read[index], resp, status);
+      if (status != 2'd0 || resp !== 2'b00) begin
         fail($sformatf("counter %0d read failed", index));
       end
     end
@@ -658,7 +668,7 @@ module fru_tb;
       end
     end
     ingress_queue.delete();
-    ingress_abort <= 1'b1;
+    ingress_abort = 1'b1;
   endtask
 
   task automatic run_script();
@@ -667,7 +677,7 @@ module fru_tb;
     logic [7:0] op;
     int waited;
     logic [1:0] resp;
-    logic abandoned;
+    logic [1:0] status;
     logic [31:0] value;
     pc = 0;
     forever begin
@@ -743,24 +753,28 @@ module fru_tb;
           ready_percent = int'(entry[63:32]);
         end
         OP_RESET_CORE: begin
+          settle_after_edge();
           flush_ingress();
+          rst_n = 1'b0;
           fork
             automatic int length = int'(entry[31:0]);
             begin
-              rst_n <= 1'b0;
               repeat (length) @(posedge clk);
-              rst_n <= 1'b1;
+              settle_after_edge();
+              rst_n = 1'b1;
             end
           join_none
           @(posedge clk);
         end
         OP_RESET_AXIL: begin
+          settle_after_edge();
+          s_axil_aresetn = 1'b0;
           fork
             automatic int length = int'(entry[31:0]);
             begin
-              s_axil_aresetn <= 1'b0;
               repeat (length) @(posedge clk);
-              s_axil_aresetn <= 1'b1;
+              settle_after_edge();
+              s_axil_aresetn = 1'b1;
             end
           join_none
         end
@@ -770,12 +784,12 @@ module fru_tb;
         end
         OP_MEASURE: measure_on <= entry[0];
         OP_WINDOW_START: begin
-          axi_read(12'h104, window_count, resp, abandoned);
+          axi_read(12'h104, window_count, resp, status);
           window_cycle = cycle;
           @(posedge clk);
         end
         OP_WINDOW_END: begin
-          axi_read(12'h104, value, resp, abandoned);
+          axi_read(12'h104, value, resp, status);
           if (value == window_count) begin
             fail("INSERTED did not move in the window");
             insert_interval = 1.0e9;
@@ -896,8 +910,9 @@ module fru_tb;
     repeat (8) @(posedge clk);
     checks_on = 1'b1;
     repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
-    s_axil_aresetn <= 1'b1;
+    settle_after_edge();
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
     repeat (8) @(posedge clk);
 
     run_script();

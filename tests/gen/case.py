@@ -115,6 +115,8 @@ class Case:
 
     def wait(self, cycles):
         self.records.append(record(OP_WAIT, cycles))
+        if cycles >= 200:
+            self.model.forget_closed()
 
     def wait_ingress(self, timeout=200000):
         self.records.append(record(OP_WAIT_INGRESS, timeout))
@@ -124,6 +126,7 @@ class Case:
 
     def check(self, timeout=20000, quiet=200):
         self.records.append(record(OP_CHECK, timeout, quiet))
+        self.model.forget_closed()
 
     def settle(self, timeout=20000, quiet=200):
         self.wait_ingress()
@@ -133,7 +136,7 @@ class Case:
 
     def write(self, address, value, strobe=0xF, resp=None, flags=0, model=True):
         if resp is None:
-            resp = fm.RESP_OKAY if fm.REGISTER_RESET.get(address) is not None or self._mapped(address) else RESP_SLVERR
+            resp = RESP_OKAY if self._mapped(address) else RESP_SLVERR
         if model:
             self.model.write(address, value, strobe)
         self.records.append(record(OP_WRITE, address, value, strobe, resp, flags))

@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+import zlib
 
 from case import (Case, Flow, new_flow, fragment_packet, split_sizes, datagram, fm,
                   BACKGROUND, TOLERANT, ABANDON_OK, RESP_OKAY, RESP_SLVERR)
@@ -144,8 +145,868 @@ def run_ordered(case):
     case.idle_state()
 
 
+def line_rate_sizes(case, ipv6, count, short_share):
+    """Payloads of 4-beat fragments (100 to 128 bytes), a share of them 3 beats."""
+    header = 48 if ipv6 else 20
+    sizes = []
+    for index in range(count):
+        if case.random.random() < short_share:
+            sizes.append(8 * ((96 - header) // 8))
+        elif index == count - 1:
+            sizes.append(case.random.randint(100 - header, 128 - header))
+        else:
+            sizes.append(8 * case.random.randint((100 - header + 7) // 8, (128 - header) // 8))
+    return sizes
+
+
+def configure_timeout(case, tick_cycles, timeout):
+    """Settings change only while the block is disabled and empty."""
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.write(fm.ADDRESS_TICK_CYCLES, tick_cycles)
+    case.write(fm.ADDRESS_TIMEOUT, timeout)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+
+
+def expiry_wait(tick_cycles, timeout):
+    """Cycles after a first fragment by which its datagram has surely timed out."""
+    return timeout * (tick_cycles + 1) + 16384 + (tick_cycles + 1) + 2000
+
+
+class Slots:
+    """Set occupancy, with a completed datagram's way held a while after it leaves."""
+
+    def __init__(self, case, linger):
+        self.case = case
+        self.linger = linger
+        self.busy = {}
+
+    def pick(self, ipv6, now, limit=2):
+        def crowded(set_index):
+            ends = self.busy.get(set_index, [])
+            return sum(1 for end in ends if end is None or end > now) >= limit
+        flow = new_flow(self.case.random, ipv6, avoid=crowded)
+        self.busy.setdefault(flow.set_index, []).append(None)
+        return flow
+
+    def release(self, flow, now):
+        ends = self.busy[flow.set_index]
+        ends[ends.index(None)] = now + self.linger
+
+
+def run_workload(case):
+    rng = case.random
+    in_flight = 32
+    datagrams_total = 150
+    slots = Slots(case, linger=96)
+
+    case.scenario("sustained workload, 32 datagrams in flight, trains")
+    case.measure(1)
+
+    def new_datagram(now):
+        ipv6 = rng.random() < 0.5
+        flow = slots.pick(ipv6, now)
+        count = rng.randint(4, 24)
+        sizes = line_rate_sizes(case, ipv6, count, short_share=0.06)
+        fragments = datagram(flow, sizes, rng.getrandbits(16))
+        if rng.random() < 0.5:
+            fragments = shuffled(case, fragments)
+        return [flow, fragments]
+
+    active = []
+    started = 0
+    sent = 0
+    peak_cells = 0
+    peak_descriptors = 0
+    window = []
+    while started < datagrams_total or active:
+        while len(active) < in_flight and started < datagrams_total:
+            active.append(new_datagram(sent))
+            started += 1
+            if started % 10 == 0 and started < datagrams_total:
+                # A train: one datagram in order, back to back
+                flow, fragments = new_datagram(sent)
+                started += 1
+                fragments.sort(key=lambda item: item[0])
+                for _, _, packet in fragments:
+                    outcome = case.send(packet)
+                    assert outcome == "INSERTED", outcome
+                    sent += 1
+                slots.release(flow, sent)
+        entry = rng.choice(active)
+        flow, fragments = entry
+        _, _, packet = fragments.pop(0)
+        outcome = case.send(packet)
+        assert outcome == "INSERTED", outcome
+        sent += 1
+        if not fragments:
+            active.remove(entry)
+            slots.release(flow, sent)
+        peak_cells = max(peak_cells, fm.CELLS - case.model.cells_free)
+        peak_descriptors = max(peak_descriptors, fm.DESCRIPTORS - case.model.descriptors_free)
+    assert peak_cells < 1100 and peak_descriptors < 400, (peak_cells, peak_descriptors)
+    case.comments.append("fragments %d, peak cells %d, peak descriptors %d" % (sent, peak_cells, peak_descriptors))
+
+    # Insert rate over the middle of the traffic
+    case.wait_sent(sent // 5)
+    case.window_start()
+    case.wait_sent(sent * 4 // 5)
+    case.window_end()
+    case.wait_ingress()
+    case.measure(0)
+    case.check(timeout=20000, quiet=300)
+    case.counters()
+    case.idle_state()
+    case.figures(sent)
+    case.fragments_offered = sent
+
+
+def run_train(case):
+    rng = case.random
+
+    case.scenario("trains of one datagram, 24 fragments of 100 bytes in order at line rate")
+    for index in range(8):
+        ipv6 = index % 4 == 3
+        flow = new_flow(rng, ipv6)
+        # 100-byte packets; an IPv6 fragment's payload must stay a multiple of 8
+        sizes = [56] * 23 + [52] if ipv6 else [80] * 24
+        for _, _, packet in datagram(flow, sizes, rng.getrandbits(16)):
+            outcome = case.send(packet)
+            assert outcome == "INSERTED", outcome
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("shuffled train of 64 fragments of one datagram at line rate")
+    configure_timeout(case, 63, 20)
+    flow = new_flow(rng, False)
+    fragments = shuffled(case, datagram(flow, [80] * 63 + [80], rng.getrandbits(16)))
+    case.optional = True
+    for _, _, packet in fragments:
+        case.send(packet)
+    case.optional = False
+    case.wait_ingress()
+    case.wait(expiry_wait(63, 20))
+    case.check(timeout=100, quiet=100)
+    case.model.expire()
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_QUEUE_FULL", "DROP_OVERFLOW", "TIMEOUTS"))
+    case.idle_state()
+
+    case.scenario("traffic after the shuffled train")
+    flow = new_flow(rng, True)
+    for _, _, packet in datagram(flow, [56] * 10 + [60], rng.getrandbits(16)):
+        case.send(packet)
+    case.settle()
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 0)
+
+
+def piece_packet(flow, start, end, more, seed, **options):
+    return fragment_packet(flow, start, more, fm.pattern(end - start, seed), **options)
+
+
+def send_pieces(case, flow, pieces, gap=(0, 2), **options):
+    """pieces: (start, end, more) in arrival order, each with its own bytes."""
+    outcomes = []
+    for start, end, more in pieces:
+        seed = case.random.getrandbits(16)
+        outcomes.append(case.send(piece_packet(flow, start, end, more, seed, **options),
+                                  gap=case.random.randint(*gap)))
+    return outcomes
+
+
+def run_overlap(case):
+    rng = case.random
+    configure_timeout(case, 63, 20)
+
+    case.scenario("IPv4 overlaps, first arrival kept")
+    shapes = [
+        # inside an earlier fragment
+        [(0, 96, True), (96, 296, True), (120, 200, True), (296, 340, False)],
+        # stored [80,88) and [88,128), then [64,128) keeps one piece in one cell
+        [(80, 88, True), (88, 128, True), (64, 128, True), (0, 64, True), (128, 170, False)],
+        # covering fragment split around an earlier one
+        [(800, 840, True), (720, 960, True), (0, 360, True), (360, 720, True), (960, 1000, False)],
+        # chained covers
+        [(200, 240, True), (320, 360, True), (440, 480, True), (160, 520, True), (120, 560, True),
+         (0, 120, True), (560, 600, False)],
+        # exact duplicates, of a middle and of the last fragment
+        [(0, 128, True), (256, 300, False), (256, 300, False), (128, 192, True), (128, 192, True),
+         (192, 256, True)],
+        # head and tail trims
+        [(64, 128, True), (32, 96, True), (96, 160, True), (0, 32, True), (160, 237, False)],
+        # trim against the odd end of the last fragment
+        [(160, 237, False), (152, 200, True), (0, 152, True)],
+        # covering fragment whose pieces meet in one cell
+        [(16, 24, True), (40, 48, True), (8, 64, True), (0, 8, True), (64, 99, False)],
+    ]
+    for pieces in shapes:
+        send_pieces(case, new_flow(rng, False), pieces)
+    case.settle()
+
+    case.scenario("offset-0 duplicates keep the first header")
+    flow = new_flow(rng, False)
+    case.send(piece_packet(flow, 0, 128, True, 1, ttl=64))
+    case.send(piece_packet(flow, 0, 128, True, 2, ttl=99, options=bytes([1, 1, 1, 0])))
+    case.send(piece_packet(flow, 0, 64, True, 3, ttl=7))
+    case.send(piece_packet(flow, 128, 200, False, 4, ttl=5))
+    flow = new_flow(rng, False)
+    case.send(piece_packet(flow, 0, 64, True, 5, ttl=11))
+    case.send(piece_packet(flow, 0, 160, True, 6, ttl=12))
+    case.send(piece_packet(flow, 160, 211, False, 7, ttl=13))
+    case.settle()
+
+    case.scenario("random IPv4 overlaps under egress back-pressure")
+    case.tready(2, 50)
+    for _ in range(12):
+        flow = new_flow(rng, False)
+        total = 8 * rng.randint(20, 120)
+        pieces = []
+        for _ in range(rng.randint(3, 8)):
+            start = 8 * rng.randint(0, total // 8 - 1)
+            end = min(total, start + 8 * rng.randint(1, 30))
+            pieces.append((start, end, True))
+        # then cover everything, so the datagram completes
+        step = 8 * rng.randint(4, 20)
+        cover = [(start, min(total, start + step), True) for start in range(0, total, step)]
+        pieces += shuffled(case, cover)
+        pieces.append((total, total + rng.randint(1, 60), False))
+        send_pieces(case, flow, pieces)
+    case.settle(timeout=40000)
+    case.tready(1)
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv6 overlaps discard the datagram")
+    chain = [(0, b"")]
+    flow = new_flow(rng, True)
+    send_pieces(case, flow, [(0, 64, True), (32, 96, True)])
+    flow = new_flow(rng, True)
+    send_pieces(case, flow, [(0, 64, True), (0, 64, True)], extensions=chain)
+    flow = new_flow(rng, True)
+    send_pieces(case, flow, [(64, 128, True), (0, 72, True), (128, 160, False)])
+    flow = new_flow(rng, True)
+    send_pieces(case, flow, [(0, 64, True), (64, 128, True), (64, 128, True), (128, 160, False)])
+    flow = new_flow(rng, True)
+    send_pieces(case, flow, [(0, 64, True), (64, 128, True), (128, 160, False)])
+    case.settle()
+    case.wait(expiry_wait(63, 20))
+    case.check(timeout=100, quiet=100)
+    case.model.expire()
+    case.counters()
+    case.idle_state()
+
+
+def run_invalid(case):
+    rng = case.random
+    configure_timeout(case, 63, 20)
+
+    case.scenario("discard conditions")
+    flow = new_flow(rng, False)
+    send_pieces(case, flow, [(80, 120, False), (120, 160, True), (0, 80, True)])
+    flow = new_flow(rng, False)
+    send_pieces(case, flow, [(80, 160, True), (104, 120, False), (0, 40, True)])
+    flow = new_flow(rng, False)
+    send_pieces(case, flow, [(0, 104, True), (152, 184, True), (104, 200, False)])
+    flow = new_flow(rng, False)
+    send_pieces(case, flow, [(40, 80, False), (80, 120, False), (0, 40, True)])
+    flow = new_flow(rng, False)
+    send_pieces(case, flow, [(0, 64, True), (65512, 65520, False)])
+    flow = new_flow(rng, True)
+    send_pieces(case, flow, [(0, 64, True), (65528, 65530, False)], extensions=[(0, b"")])
+    case.settle()
+    before = dict(case.model.counters)
+    assert case.model.counters["DISCARD_INVALID"] == 5, case.model.counters
+
+    case.scenario("malformed headers and receive errors among good fragments")
+    flow = new_flow(rng, False)
+    good = [piece_packet(flow, start, end, more, rng.getrandbits(16)) for start, end, more in
+            [(0, 200, True), (200, 400, True), (400, 9980, False)]]
+    source, destination = flow.source, flow.destination
+    bad = [
+        fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 200, True,
+                       fm.pattern(200, 1), total_length=16),
+        good[1][:150],
+        fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 200, True, fm.pattern(44, 2)),
+        fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 200, True, b""),
+        fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 65528, True, fm.pattern(16, 3)),
+        fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 200, True, fm.pattern(9600, 4)),
+    ]
+    case.send(good[0])
+    for packet in bad:
+        assert case.send(packet, gap=1) == "DROP_ERROR"
+    assert case.send(good[1], rx_error=True) == "DROP_ERROR"
+    case.send(good[1], gap=2)
+    case.send(good[2], gap=2)
+    flow6 = new_flow(rng, True)
+    good6 = [piece_packet(flow6, start, end, more, rng.getrandbits(16)) for start, end, more in
+             [(0, 96, True), (96, 200, False)]]
+    assert case.send(good6[0][:100]) == "DROP_ERROR"
+    assert case.send(fm.ipv6_packet(flow6.source, flow6.destination, flow6.identification, 96, True, b"")) == "DROP_ERROR"
+    assert case.send(good6[0], rx_error=True) == "DROP_ERROR"
+    case.send(good6[0])
+    case.send(good6[1])
+    case.settle()
+
+    case.scenario("fragment limit")
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 4)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    flow = new_flow(rng, False)
+    send_pieces(case, flow, [(0, 64, True), (64, 128, True), (128, 192, True), (192, 256, False)])
+    flow = new_flow(rng, True)
+    outcomes = send_pieces(case, flow, [(0, 64, True), (64, 128, True), (128, 192, True), (192, 256, True),
+                                        (256, 300, False)])
+    assert outcomes[-1] == "DROP_LIMIT", outcomes
+    case.settle()
+    case.wait(expiry_wait(63, 20))
+    case.check(timeout=100, quiet=100)
+    case.model.expire()
+    case.counters()
+    case.idle_state()
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 64)
+    case.write(fm.ADDRESS_CONTROL, 1)
+
+
+def run_collision(case):
+    rng = case.random
+
+    case.scenario("five keys in one set, a way freed in the middle of the fifth")
+    target = rng.randrange(fm.SETS)
+    flows = [new_flow(rng, index % 2 == 1, set_index=target) for index in range(6)]
+    fragments = [datagram(flow, random_sizes(case, 600, 5), rng.getrandbits(16)) for flow in flows]
+    for index in range(4):
+        for _, _, packet in fragments[index][:2]:
+            assert case.send(packet, gap=1) == "INSERTED"
+    assert case.send(fragments[4][0][2]) == "PASS_ROOM"
+    assert case.send(fragments[4][1][2]) == "PASS_REFUSED"
+    for _, _, packet in fragments[0][2:]:
+        case.send(packet, gap=1)
+    case.wait(600)
+    for _, _, packet in fragments[4][2:]:
+        assert case.send(packet, gap=1) == "PASS_REFUSED"
+    for _, _, packet in fragments[5]:
+        assert case.send(packet, gap=1) == "INSERTED"
+    for index in (1, 2, 3):
+        for _, _, packet in fragments[index][2:]:
+            case.send(packet, gap=1)
+    case.settle()
+    case.counters()
+
+    case.scenario("seventeen refused keys with the table full")
+    target = rng.choice([index for index in range(fm.SETS) if index != flows[0].set_index])
+    live = [new_flow(rng, False, set_index=target) for _ in range(4)]
+    live_fragments = [datagram(flow, [64, 64, 40], rng.getrandbits(16)) for flow in live]
+    for fragments_of_one in live_fragments:
+        case.send(fragments_of_one[0][2], gap=1)
+    refused = [new_flow(rng, rng.random() < 0.5, set_index=target) for _ in range(16)]
+    refused_fragments = [datagram(flow, [64, 64, 48], rng.getrandbits(16)) for flow in refused]
+    for fragments_of_one in refused_fragments:
+        assert case.send(fragments_of_one[0][2], gap=1) == "PASS_ROOM"
+    assert target in case.model.refusing
+    other = new_flow(rng, False, avoid=lambda index: index == target)
+    for _, _, packet in datagram(other, [64, 64, 40], rng.getrandbits(16)):
+        assert case.send(packet, gap=1) == "INSERTED"
+    for _, _, packet in live_fragments[0][1:]:
+        assert case.send(packet, gap=1) == "INSERTED"
+    case.wait(600)
+    for fragments_of_one in refused_fragments[:15]:
+        for _, _, packet in fragments_of_one[1:]:
+            assert case.send(packet, gap=1) == "PASS_REFUSED"
+    for _, _, packet in refused_fragments[15][1:]:
+        assert case.send(packet, gap=1) == "PASS_ROOM"
+    newcomer = new_flow(rng, True, set_index=target)
+    for _, _, packet in datagram(newcomer, [64, 40], rng.getrandbits(16)):
+        assert case.send(packet, gap=1) == "PASS_ROOM"
+    for fragments_of_one in live_fragments[1:]:
+        for _, _, packet in fragments_of_one[1:]:
+            assert case.send(packet, gap=1) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 0)
+
+    case.scenario("64 datagrams in flight after a core reset")
+    case.reset_core(4)
+    case.wait(20)
+    count = {}
+    flows = []
+    for index in range(64):
+        flow = new_flow(rng, index % 3 == 0, avoid=lambda set_index: count.get(set_index, 0) >= 3)
+        count[flow.set_index] = count.get(flow.set_index, 0) + 1
+        flows.append(flow)
+    datagrams = []
+    for flow in flows:
+        number = rng.randint(3, 6)
+        datagrams.append(datagram(flow, random_sizes(case, number * rng.randint(80, 160), number, minimum=64),
+                                  rng.getrandbits(16)))
+    for fragments_of_one in datagrams:
+        assert case.send(fragments_of_one[0][2]) == "INSERTED"
+    assert len(case.model.contexts) == 64
+    case.wait_ingress()
+    case.wait(100)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 64)
+    rest = interleave(case, [fragments_of_one[1:] for fragments_of_one in datagrams])
+    for _, _, packet in rest:
+        assert case.send(packet) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def run_timeout(case):
+    rng = case.random
+    tick_cycles, timeout = 63, 40
+    configure_timeout(case, tick_cycles, timeout)
+    wait = expiry_wait(tick_cycles, timeout)
+
+    case.scenario("datagrams that time out free everything")
+    stale = []
+    for index in range(6):
+        flow = new_flow(rng, index % 2 == 1)
+        pieces = [(0, 200, True), (200, 400, True), (600, 1600, True)]
+        if index >= 3:
+            pieces = [(200, 400, True), (400, 600, True), (600, 700, False)]
+        send_pieces(case, flow, pieces)
+        stale.append(flow)
+    case.wait_ingress()
+    case.wait(100)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 6)
+    case.wait(wait)
+    case.model.expire()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("a context allocated again after a timeout starts empty")
+    for flow in stale:
+        send_pieces(case, flow, [(0, 200, True), (200, 400, True), (400, 480, False)])
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("a long fragment of a context that is about to expire")
+    flow = new_flow(rng, False)
+    case.optional = True
+    send_pieces(case, flow, [(0, 1000, True)])
+    case.wait(timeout * (tick_cycles + 1) + 8000)
+    send_pieces(case, flow, [(1000, 8000, False)])
+    flow = new_flow(rng, True)
+    send_pieces(case, flow, [(0, 1000, True)])
+    case.wait(timeout * (tick_cycles + 1) + 4000)
+    send_pieces(case, flow, [(1000, 8000, True)])
+    case.optional = False
+    case.wait_ingress()
+    case.wait(wait)
+    case.check(timeout=100, quiet=100)
+    case.model.expire()
+    case.counters(any_of=("DATAGRAMS_OUT", "TIMEOUTS", "INSERTED", "DROP_LATE"))
+    case.idle_state()
+
+    case.scenario("m_axis_tready low past the timeout with completions pending")
+    case.tready(0)
+    for index in range(3):
+        flow = new_flow(rng, index == 1)
+        send_pieces(case, flow, [(0, 400, True), (400, 800, True), (800, 900, False)], gap=(4, 8))
+    case.send(fm.ipv4_packet(1, 2, 17, 3, 0, False, fm.pattern(300, 9)))
+    case.wait_ingress()
+    case.wait(wait)
+    case.tready(1)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("a duplicate just behind a completing fragment")
+    for index in range(4):
+        flow = new_flow(rng, index % 2 == 1)
+        last = piece_packet(flow, 128, 200, False, rng.getrandbits(16))
+        send_pieces(case, flow, [(0, 128, True)])
+        case.send(last)
+        assert case.send(last) == "DROP_LATE"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def run_exhaust(case):
+    rng = case.random
+    tick_cycles, timeout = 63, 100
+    configure_timeout(case, tick_cycles, timeout)
+    wait = expiry_wait(tick_cycles, timeout)
+
+    def spread_flows(number, ipv6_share=0.0, per_set=2):
+        count = {}
+        flows = []
+        for _ in range(number):
+            flow = new_flow(rng, rng.random() < ipv6_share,
+                            avoid=lambda set_index: count.get(set_index, 0) >= per_set)
+            count[flow.set_index] = count.get(flow.set_index, 0) + 1
+            flows.append(flow)
+        return flows
+
+    case.scenario("cell buffer exhaustion with nothing draining")
+    case.tready(0)
+    flows = spread_flows(63)
+    for flow in flows:
+        assert case.send(piece_packet(flow, 0, 1480, True, rng.getrandbits(16))) == "INSERTED"
+    for flow in flows[:24]:
+        assert case.send(piece_packet(flow, 1480, 1520, True, rng.getrandbits(16)), gap=2) == "INSERTED"
+    assert case.model.cells_free == 0
+    assert case.send(piece_packet(flows[30], 1480, 1520, True, 5), gap=2) == "DROP_NO_CELLS"
+    extra = new_flow(rng, True, avoid=lambda set_index: set_index in {flow.set_index for flow in flows})
+    assert case.send(piece_packet(extra, 0, 1480, True, 6), gap=2) == "DROP_NO_CELLS"
+    assert case.send(fm.ipv4_packet(1, 2, 17, 3, 0, False, fm.pattern(40, 7)), gap=2) == "DROP_NO_CELLS"
+    case.wait_ingress()
+    case.wait(100)
+    case.read(fm.ADDRESS_CELLS_FREE, 0)
+    case.read(fm.ADDRESS_DESCRIPTORS_FREE, fm.DESCRIPTORS - 87)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 63)
+    case.counters()
+    case.tready(1)
+    case.wait(wait)
+    case.model.expire()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("descriptor exhaustion")
+    flows = spread_flows(127, ipv6_share=0.3)
+    for step in range(4):
+        for flow in flows:
+            offset = 8 * (step + 1)
+            assert case.send(piece_packet(flow, offset, offset + 8, True, rng.getrandbits(16)), gap=7) == "INSERTED"
+    assert case.model.descriptors_free == fm.DESCRIPTOR_RESERVE
+    assert case.send(piece_packet(flows[0], 40, 48, True, 1), gap=7) == "DROP_NO_DESC"
+    assert case.send(piece_packet(flows[1], 40, 48, True, 2), gap=7) == "DROP_NO_DESC"
+    case.wait_ingress()
+    case.wait(100)
+    case.read(fm.ADDRESS_DESCRIPTORS_FREE, fm.DESCRIPTOR_RESERVE)
+    case.read(fm.ADDRESS_CELLS_FREE, fm.CELLS - 508)
+    case.counters()
+    case.wait(wait)
+    case.model.expire()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("insert queue full: a long shuffled train of one datagram")
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 127)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    flow = new_flow(rng, False)
+    case.optional = True
+    for _, _, packet in shuffled(case, datagram(flow, [80] * 119 + [80], rng.getrandbits(16))):
+        case.send(packet)
+    case.optional = False
+    case.wait_ingress()
+    case.wait(wait)
+    case.check(timeout=100, quiet=100)
+    case.model.expire()
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "TIMEOUTS", "DROP_OVERFLOW"),
+                  at_least={"DROP_QUEUE_FULL": 1})
+    case.idle_state()
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 64)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+
+    case.scenario("long egress back-pressure and recovery")
+    case.reset_core(4)
+    case.wait(20)
+    case.tready(0)
+    for index in range(3):
+        flow = new_flow(rng, index == 2)
+        send_pieces(case, flow, [(0, 600, True), (600, 1200, True), (1200, 1300, False)], gap=(4, 8))
+    case.send(fm.ipv6_packet(1, 2, 3, 0, False, fm.pattern(500, 3), fragment=False))
+    case.wait_ingress()
+    case.wait(3000)
+    case.tready(1)
+    case.settle()
+    case.tready(2, 30)
+    for index in range(8):
+        flow = new_flow(rng, index % 2 == 0)
+        send_pieces(case, flow, [(0, 300, True), (300, 600, True), (600, 700, False)], gap=(2, 6))
+    case.settle(timeout=40000)
+    case.tready(1)
+    case.counters()
+    case.idle_state()
+
+
+def mixed_traffic(case, datagrams, ipv6_share=0.5, passes=3, optional=False):
+    rng = case.random
+    items = []
+    for _ in range(datagrams):
+        flow = new_flow(rng, rng.random() < ipv6_share)
+        number = rng.randint(3, 8)
+        items.append(datagram(flow, random_sizes(case, number * rng.randint(64, 200), number, minimum=64),
+                              rng.getrandbits(16)))
+    for index in range(passes):
+        items.append([(0, False, fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 17, index, 0, False,
+                                                fm.pattern(rng.randint(40, 300), index)))])
+    previous = case.optional
+    case.optional = optional
+    for _, _, packet in interleave(case, items):
+        case.send(packet, gap=rng.randint(0, 2))
+    case.optional = previous
+
+
+def run_reset_core(case):
+    rng = case.random
+
+    case.scenario("core reset in mid-traffic at its minimum length")
+    case.write(fm.ADDRESS_TIMEOUT, 0x123)
+    mixed_traffic(case, 10, optional=True)
+    case.wait_sent(40)
+    case.reset_core(4)
+    mixed_traffic(case, 6)
+    case.settle()
+    case.counters()
+    case.idle_state()
+    case.read(fm.ADDRESS_TIMEOUT, 0x123)
+
+    case.scenario("register port during a long core reset and in the first cycle after it")
+    case.send(fm.ipv4_packet(5, 6, 17, 7, 0, False, fm.pattern(100, 1)))
+    case.settle()
+    case.reset_core(40)
+    case.read(fm.ADDRESS_COUNTERS, 0)
+    case.read(fm.ADDRESS_COUNTERS + 4 * fm.COUNTER_INDEX["PASS_OUT"], 0)
+    case.read(fm.ADDRESS_ID)
+    case.write(fm.ADDRESS_TIMEOUT, 0x321)
+    case.read(fm.ADDRESS_TIMEOUT, 0x321)
+    case.wait(30)
+    case.read(fm.ADDRESS_COUNTERS, 0)
+    case.read(fm.ADDRESS_CELLS_FREE, fm.CELLS)
+    case.write(fm.ADDRESS_TIMEOUT, 0x3E8)
+    for offset in range(8):
+        case.send(fm.ipv4_packet(5, 6, 17, offset, 0, False, fm.pattern(50, offset)))
+        case.settle(quiet=20)
+        case.align(offset % 2)
+        case.reset_core(4)
+        case.wait(offset)
+        # The first reads may start before the counters have been cleared
+        case.read(fm.ADDRESS_COUNTERS + 4 * fm.COUNTER_INDEX["PASS_OUT"], 0, flags=TOLERANT,
+                  alternative=1 if offset < 3 else 0)
+        case.wait(10)
+    case.counters()
+
+    case.scenario("an egress packet cut by a core reset")
+    case.tready(0)
+    flow = new_flow(rng, False)
+    case.optional = True
+    send_pieces(case, flow, [(0, 1000, True), (1000, 2000, True), (2000, 2100, False)])
+    case.optional = False
+    case.wait_ingress()
+    case.wait(300)
+    case.tready(1)
+    case.wait(20)
+    case.reset_core(4)
+    case.wait(10)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 0)
+    mixed_traffic(case, 4)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def run_reset_axil(case):
+    rng = case.random
+
+    case.scenario("register reset in mid-traffic and mid-access")
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 100)
+    case.write(fm.ADDRESS_TIMEOUT, 0x7FF)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    mixed_traffic(case, 10)
+    case.wait_sent(20)
+    case.read(fm.ADDRESS_COUNTERS + 4 * fm.COUNTER_INDEX["PASS_OUT"], 0, mask=0, flags=BACKGROUND | ABANDON_OK)
+    case.wait(2)
+    case.reset_axil(8)
+    case.wait_axi()
+    case.wait(8)
+    case.read(fm.ADDRESS_FRAGMENT_LIMIT, 0x40)
+    case.read(fm.ADDRESS_TIMEOUT, 0x3E8)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("register reset during a write, in each cycle of it")
+    for offset in range(8):
+        case.align(offset % 2)
+        case.write(fm.ADDRESS_TICK_CYCLES, 0x1234, flags=BACKGROUND | ABANDON_OK, model=False)
+        case.wait(offset)
+        case.reset_axil(8)
+        case.wait_axi()
+        case.wait(8)
+        case.read(fm.ADDRESS_TICK_CYCLES, 0xF423F)
+
+    case.scenario("an access in the first cycles after a register reset")
+    for offset in range(8):
+        case.write(fm.ADDRESS_FRAGMENT_LIMIT, 0x22)
+        case.align(offset % 2)
+        case.reset_axil(8)
+        case.model.register_reset()
+        case.wait(8 + offset)
+        case.read(fm.ADDRESS_FRAGMENT_LIMIT, 0x40)
+        case.write(fm.ADDRESS_CONTROL, 1)
+    case.read(fm.ADDRESS_ID)
+
+    case.scenario("traffic after register resets")
+    mixed_traffic(case, 6)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def run_reset_both(case):
+    rng = case.random
+
+    case.scenario("both resets from a random state")
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 9)
+    case.write(fm.ADDRESS_TIMEOUT, 0x55)
+    case.write(fm.ADDRESS_TICK_CYCLES, 0x3FF)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    case.tready(2, 50)
+    case.optional = True
+    for _ in range(8):
+        flow = new_flow(rng, rng.random() < 0.5)
+        pieces = []
+        for _ in range(rng.randint(2, 6)):
+            start = 8 * rng.randint(0, 60)
+            pieces.append((start, start + 8 * rng.randint(5, 40), rng.random() < 0.8))
+        send_pieces(case, flow, pieces)
+    case.send(fm.ipv4_packet(1, 2, 17, 3, 0, False, fm.pattern(900, 3)))
+    mixed_traffic(case, 6, optional=True)
+    case.optional = False
+    case.wait_sent(30)
+    case.reset_axil(8)
+    case.reset_core(4)
+    case.tready(1)
+    case.wait(20)
+    case.counters()
+    case.idle_state()
+    for address in (fm.ADDRESS_CONTROL, fm.ADDRESS_TIMEOUT, fm.ADDRESS_TICK_CYCLES, fm.ADDRESS_FRAGMENT_LIMIT):
+        case.read(address)
+    mixed_traffic(case, 6)
+    case.settle()
+    case.counters()
+
+    case.scenario("both resets in each cycle of a setting write")
+    for offset in range(10):
+        case.align(0)
+        case.write(fm.ADDRESS_FRAGMENT_LIMIT, 0x11, flags=BACKGROUND | ABANDON_OK, model=False)
+        case.wait(offset)
+        case.reset_axil(8)
+        case.reset_core(4)
+        case.wait_axi()
+        case.wait(12)
+        case.read(fm.ADDRESS_FRAGMENT_LIMIT, 0x40)
+
+    case.scenario("both resets in each cycle of a counter read")
+    for offset in range(10):
+        case.send(fm.ipv4_packet(1, 2, 17, offset, 0, False, fm.pattern(60, offset)))
+        case.settle(quiet=20)
+        case.align(0)
+        case.read(fm.ADDRESS_COUNTERS, 0, flags=BACKGROUND | ABANDON_OK | TOLERANT, alternative=1)
+        case.wait(offset)
+        case.reset_axil(8)
+        case.reset_core(4)
+        case.wait_axi()
+        case.wait(12)
+        case.read(fm.ADDRESS_COUNTERS, 0)
+
+    case.scenario("core reset alone in each cycle of a counter read")
+    for offset in range(10):
+        case.send(fm.ipv4_packet(1, 2, 17, offset, 0, False, fm.pattern(60, offset)))
+        case.settle(quiet=20)
+        case.align(0)
+        case.read(fm.ADDRESS_COUNTERS, 0, flags=BACKGROUND | TOLERANT, alternative=1)
+        case.wait(offset)
+        case.reset_core(4)
+        case.wait_axi()
+        case.wait(12)
+        case.read(fm.ADDRESS_COUNTERS, 0)
+
+    case.scenario("traffic after the resets")
+    mixed_traffic(case, 6)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def run_registers(case):
+    rng = case.random
+
+    case.scenario("reset values")
+    for address in (0x000, 0x004, 0x008, 0x00C, 0x010):
+        case.read(address)
+    case.idle_state()
+    case.counters()
+
+    case.scenario("settings, field widths and write strobes")
+    for address in (fm.ADDRESS_TIMEOUT, fm.ADDRESS_TICK_CYCLES, fm.ADDRESS_FRAGMENT_LIMIT, fm.ADDRESS_CONTROL):
+        field = fm.REGISTER_FIELDS[address]
+        for value in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A):
+            case.write(address, value)
+            case.read(address, mask=field)
+        for strobe in range(1, 16):
+            case.write(address, 0xFFFFFFFF)
+            case.write(address, 0x00000000, strobe=strobe)
+            case.read(address, mask=field)
+        case.write(address, fm.REGISTER_RESET[address])
+        case.read(address)
+
+    case.scenario("unmapped addresses and read-only registers")
+    for address in (0x020, 0x024, 0x040, 0x0FC, 0x150, 0x154, 0x1FC, 0x200, 0x800, 0xFFC):
+        case.read(address, 0, resp=RESP_SLVERR)
+        case.write(address, 0xFFFFFFFF, resp=RESP_SLVERR)
+    for address in (0x000, 0x014, 0x018, 0x01C, 0x100, 0x104, 0x14C):
+        case.write(address, 0x12345678, resp=RESP_OKAY, model=False)
+        case.read(address)
+    for address in (0x004, 0x008, 0x00C, 0x010):
+        case.read(address)
+    case.counters()
+
+    case.scenario("disabled block")
+    old = new_flow(rng, False)
+    old_fragments = datagram(old, [200, 200, 100], rng.getrandbits(16))
+    for _, _, packet in old_fragments[:2]:
+        case.send(packet, gap=2)
+    case.wait_ingress()
+    case.wait(100)
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.wait(4)
+    assert case.send(old_fragments[2][2]) == "PASS_DISABLED"
+    flow = new_flow(rng, True)
+    for _, _, packet in datagram(flow, [64, 64, 30], rng.getrandbits(16)):
+        assert case.send(packet, gap=1) == "PASS_DISABLED"
+    assert case.send(fm.ipv4_packet(1, 2, 6, 9, 0, False, fm.pattern(77, 1))) == "PASS_UNSUPPORTED"
+    case.settle()
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 1)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    assert case.send(old_fragments[2][2]) == "INSERTED"
+    flow = new_flow(rng, False)
+    for _, _, packet in datagram(flow, [64, 64, 30], rng.getrandbits(16)):
+        case.send(packet, gap=1)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
 RUNS = {
+    "workload": (run_workload, 120000),
     "ordered": (run_ordered, 200000),
+    "overlap": (run_overlap, 200000),
+    "invalid": (run_invalid, 200000),
+    "collision": (run_collision, 200000),
+    "timeout": (run_timeout, 300000),
+    "exhaust": (run_exhaust, 300000),
+    "reset_core": (run_reset_core, 200000),
+    "reset_axil": (run_reset_axil, 200000),
+    "reset_both": (run_reset_both, 200000),
+    "train": (run_train, 120000),
+    "registers": (run_registers, 100000),
 }
 
 
@@ -158,7 +1019,7 @@ def main():
     names = arguments.runs or list(RUNS)
     for index, name in enumerate(names):
         builder, limit = RUNS[name]
-        case = Case(name, seed=1000 + list(RUNS).index(name), cycle_limit=limit)
+        case = Case(name, seed=zlib.crc32(name.encode()), cycle_limit=limit)
         builder(case)
         path = case.save(arguments.out, GENERATOR)
         print("%s: %d records, %d packets" % (path, len(case.records), case.sent))
