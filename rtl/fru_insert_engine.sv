@@ -77,7 +77,7 @@ module fru_insert_engine
   output logic [COUNTERS-1:0]   events
 );
 
-  localparam int LANES = 2;
+  localparam int LANES = 4;
   localparam int ENTRIES = 8;
   localparam int RETIRE_DEPTH = 4;
   localparam logic [CELL_BITS-1:0] NO_CELL = CELL_BITS'(CELL_NONE);
@@ -368,14 +368,22 @@ module fru_insert_engine
   // Lanes and victim for jobs that need one
   logic [LANES-1:0] lane_idle;
   logic             lane_free;
-  logic             lane_pick;
+  logic [1:0]       lane_pick;
   logic [ENTRIES-1:0] victim_candidate;
   logic             victim_found;
   logic [2:0]       victim;
   logic             victim_write;
 
   assign lane_free = |lane_idle;
-  assign lane_pick = lane_idle[0] ? 1'b0 : 1'b1;
+
+  always_comb begin
+    lane_pick = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_idle[lane]) begin
+        lane_pick = 2'(lane);
+      end
+    end
+  end
 
   always_comb begin
     logic [ENTRIES-1:0] unused;
@@ -443,7 +451,11 @@ module fru_insert_engine
   logic [LANES-1:0][1:0]                   lane_read_level;
   logic [LANES-1:0][DESC_BITS-1:0]         lane_read_descriptor;
   logic [LANES-1:0]                        lane_result_valid;
-  logic [63:0]                             lane_result_data;
+  logic [LANES-1:0][63:0]                  lane_result_data;
+  logic [LANES-1:0]                        lane_held_valid;
+  logic [LANES-1:0][1:0]                   lane_held_level;
+  logic [LANES-1:0]                        lane_issue_valid;
+  logic [LANES-1:0][1:0]                   lane_issue_level;
   logic [LANES-1:0]                        lane_walking;
   logic [LANES-1:0]                        lane_walk_request;
   logic [LANES-1:0][CELL_BITS-1:0]         lane_walk_cell;
@@ -474,7 +486,10 @@ module fru_insert_engine
   logic                                    phase;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_start[lane] = d2_lane_start && lane_pick == lane[0];
+    assign lane_start[lane] = d2_lane_start && lane_pick == 2'(lane);
+
+    // Lanes 0 and 1 come first in their phase, lanes 2 and 3 yield to them
+    localparam int PARTNER = lane ^ 2;
 
     fru_insert_lane #(
       .PARITY (lane[0])
@@ -501,11 +516,19 @@ module fru_insert_engine
       .fetch_request           (lane_fetch_request[lane]),
       .fetch_grant             (lane_fetch_grant[lane]),
       .fetch_valid             (lane_fetch_valid[lane]),
+      .held_valid              (lane_held_valid[lane]),
+      .held_level              (lane_held_level[lane]),
+      .issue_valid             (lane_issue_valid[lane]),
+      .issue_level             (lane_issue_level[lane]),
+      .partner_held_valid      (lane_held_valid[PARTNER]),
+      .partner_held_level      (lane_held_level[PARTNER]),
+      .partner_issue_valid     (lane >= 2 && lane_issue_valid[PARTNER]),
+      .partner_issue_level     (lane_issue_level[PARTNER]),
       .read_valid              (lane_read_valid[lane]),
       .read_level              (lane_read_level[lane]),
       .read_descriptor         (lane_read_descriptor[lane]),
       .result_valid            (lane_result_valid[lane]),
-      .result_data             (lane_result_data),
+      .result_data             (lane_result_data[lane]),
       .walking                 (lane_walking[lane]),
       .walk_request            (lane_walk_request[lane]),
       .walk_cell               (lane_walk_cell[lane]),
@@ -541,17 +564,27 @@ module fru_insert_engine
   end
 
   // Split walks, one lane at a time
-  logic walk_locked;
-  logic walk_owner;
+  logic       walk_locked;
+  logic [1:0] walk_owner;
+  logic [1:0] walk_first;
+
+  always_comb begin
+    walk_first = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_walking[lane]) begin
+        walk_first = 2'(lane);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_locked <= 1'b0;
-      walk_owner <= 1'b0;
+      walk_owner <= '0;
     end else if (!walk_locked) begin
       if (|lane_walking) begin
         walk_locked <= 1'b1;
-        walk_owner <= lane_walking[0] ? 1'b0 : 1'b1;
+        walk_owner <= walk_first;
       end
     end else if (!lane_walking[walk_owner]) begin
       walk_locked <= 1'b0;
@@ -563,8 +596,8 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_walk_ready[lane] = walk_locked && walk_owner == lane[0] && split_walk_ready;
-      lane_walk_result_valid[lane] = walk_locked && walk_owner == lane[0] && split_walk_result_valid;
+      lane_walk_ready[lane] = walk_locked && walk_owner == 2'(lane) && split_walk_ready;
+      lane_walk_result_valid[lane] = walk_locked && walk_owner == 2'(lane) && split_walk_result_valid;
     end
   end
 
@@ -575,7 +608,7 @@ module fru_insert_engine
   logic                       write_space;
   logic                       retire_space;
   logic                       commit_lane_valid;
-  logic                       commit_lane;
+  logic [1:0]                 commit_lane;
 
   assign commit_ready = write_space && retire_space;
 
@@ -585,11 +618,11 @@ module fru_insert_engine
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_commit_request[lane]) begin
         commit_lane_valid = 1'b1;
-        commit_lane = lane[0];
+        commit_lane = 2'(lane);
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_commit_grant[lane] = commit_lane_valid && commit_lane == lane[0]
+      lane_commit_grant[lane] = commit_lane_valid && commit_lane == 2'(lane)
           && commit_ready && !d2_route_commit;
     end
   end
@@ -804,8 +837,8 @@ module fru_insert_engine
   retire_t                    retire_head;
   logic [REQUESTERS-1:0]      bank_requests;
   logic                       bank_locked;
-  logic [1:0]                 bank_owner;
-  logic [1:0]                 bank_current;
+  logic [2:0]                 bank_owner;
+  logic [2:0]                 bank_current;
   logic [REQUESTERS-1:0]      bank_grant;
 
   // A closing word goes to bank C before the gather sees the job, so that a
@@ -816,7 +849,7 @@ module fru_insert_engine
     bank_current = '0;
     for (int requester = REQUESTERS - 1; requester >= 0; requester--) begin
       if (bank_requests[requester]) begin
-        bank_current = 2'(requester);
+        bank_current = 3'(requester);
       end
     end
     if (bank_locked) begin
@@ -831,18 +864,18 @@ module fru_insert_engine
     context_address = '0;
     context_write_data = '0;
     case (bank_current)
-      2'd0: begin
+      3'd0: begin
         context_write = 1'b1;
         context_address = retire_head.context_id;
         context_write_data = retire_head.bank_word;
       end
-      2'd1: begin
+      3'd1: begin
         context_write = 1'b1;
         context_address = cache_context[victim];
         context_write_data = cache_word[victim];
       end
       default: begin
-        context_address = lane_job[bank_current[0]].context_id;
+        context_address = lane_job[2'(bank_current - 3'd2)].context_id;
       end
     endcase
     bank_grant = '0;
@@ -864,8 +897,11 @@ module fru_insert_engine
 
   // Read data returns 2 cycles after the grant
   logic [1:0]       fetch_pending;
-  logic [1:0]       fetch_lane;
+  logic [1:0][1:0]  fetch_lane;
   logic [1:0][2:0]  fetch_entry;
+  logic [1:0]       fetch_granted_lane;
+
+  assign fetch_granted_lane = 2'(bank_current - 3'd2);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -876,13 +912,13 @@ module fru_insert_engine
   end
 
   always_ff @(posedge clk) begin
-    fetch_lane <= {fetch_lane[0], lane_fetch_grant[1]};
-    fetch_entry <= {fetch_entry[0], lane_entry[lane_fetch_grant[1]]};
+    fetch_lane <= {fetch_lane[0], fetch_granted_lane};
+    fetch_entry <= {fetch_entry[0], lane_entry[fetch_granted_lane]};
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_fetch_valid[lane] = fetch_pending[1] && context_read_valid && fetch_lane[1] == lane[0];
+      lane_fetch_valid[lane] = fetch_pending[1] && context_read_valid && fetch_lane[1] == 2'(lane);
     end
   end
 

@@ -38,6 +38,16 @@ module fru_insert_lane
   input  logic                       fetch_grant,
   input  logic                       fetch_valid,
 
+  // Level stage shared with the other lane of this phase
+  output logic                       held_valid,
+  output logic [1:0]                 held_level,
+  output logic                       issue_valid,
+  output logic [1:0]                 issue_level,
+  input  logic                       partner_held_valid,
+  input  logic [1:0]                 partner_held_level,
+  input  logic                       partner_issue_valid,
+  input  logic [1:0]                 partner_issue_level,
+
   // Level memory reads
   output logic                       read_valid,
   output logic [1:0]                 read_level,
@@ -286,6 +296,51 @@ module fru_insert_lane
     end
   end
 
+  // Next read: a lane may not enter the level that its partner holds, and the
+  // second lane of a phase also yields to the first lane's read of this cycle.
+  logic       search_ready;
+  logic       continuing;
+  logic       want_read;
+  logic [1:0] want_level;
+  logic       blocked;
+  logic       issue;
+
+  assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
+      || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
+      || (state == STATE_WAIT_WRITES && !writes_pending);
+  assign continuing = (node_before && node_next_valid) || level != 2'd0;
+
+  always_comb begin
+    want_read = 1'b0;
+    want_level = level;
+    if (search_ready) begin
+      want_read = phase != PARITY;
+      want_level = top_level;
+    end else if (state == STATE_SEARCH && !outstanding) begin
+      want_read = phase != PARITY;
+    end else if (state == STATE_SEARCH && !read_valid && result_valid && continuing) begin
+      want_read = 1'b1;
+      want_level = node_before && node_next_valid ? level : level - 2'd1;
+    end
+  end
+
+  assign blocked = (partner_held_valid && partner_held_level == want_level)
+      || (partner_issue_valid && partner_issue_level == want_level);
+  assign issue = want_read && !blocked;
+  assign issue_valid = issue;
+  assign issue_level = want_level;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+    end else if (issue) begin
+      held_valid <= 1'b1;
+      held_level <= want_level;
+    end else if (state != STATE_SEARCH) begin
+      held_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
@@ -318,36 +373,29 @@ module fru_insert_lane
             state <= STATE_WAIT_WRITES;
           end else begin
             state <= STATE_SEARCH;
-            if (phase != PARITY) begin
-              read_valid <= 1'b1;
-              outstanding <= 1'b1;
-            end
+            read_valid <= issue;
+            outstanding <= issue;
           end
         end
 
         STATE_WAIT_WRITES: begin
           if (!writes_pending) begin
             state <= STATE_SEARCH;
-            if (phase != PARITY) begin
-              read_valid <= 1'b1;
-              outstanding <= 1'b1;
-            end
+            read_valid <= issue;
+            outstanding <= issue;
           end
         end
 
         STATE_SEARCH: begin
           if (!outstanding) begin
-            if (phase != PARITY) begin
-              read_valid <= 1'b1;
-              outstanding <= 1'b1;
-            end
+            read_valid <= issue;
+            outstanding <= issue;
           end else if (read_valid) begin
             read_valid <= 1'b0;
           end else if (result_valid) begin
-            if (node_before && node_next_valid) begin
-              read_valid <= 1'b1;
-            end else if (level != 2'd0) begin
-              read_valid <= 1'b1;
+            if (continuing) begin
+              read_valid <= issue;
+              outstanding <= issue;
             end else begin
               outstanding <= 1'b0;
               state <= STATE_COMMIT;

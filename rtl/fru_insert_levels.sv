@@ -15,7 +15,7 @@ module fru_insert_levels
   input  logic [LANES-1:0][1:0]             read_level,
   input  logic [LANES-1:0][DESC_BITS-1:0]   read_descriptor,
   output logic [LANES-1:0]                  result_valid,
-  output logic [63:0]                       result_data,
+  output logic [LANES-1:0][63:0]            result_data,
 
   // Node writes of one commit: slots 2L and 2L+1 are level L
   input  logic [7:0]                        write_valid,
@@ -57,7 +57,7 @@ module fru_insert_levels
     endcase
   endfunction
 
-  // Lane read of this cycle
+  // Lane reads of this cycle; lanes that share a phase never share a memory
   logic [LANES-1:0] lane_active;
 
   always_comb begin
@@ -252,8 +252,8 @@ module fru_insert_levels
   assign read_data[4] = {36'd0, level3_read};
 
   // Read results, one cycle after the access
-  logic [LANES-1:0] lane_read_last;
-  logic [2:0]       lane_memory_last;
+  logic [LANES-1:0]      lane_read_last;
+  logic [LANES-1:0][2:0] lane_memory_last;
   logic             gather_last;
   logic             gather_bank_last;
 
@@ -270,14 +270,18 @@ module fru_insert_levels
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_active[lane]) begin
-        lane_memory_last <= memory_of(read_level[lane], read_descriptor[lane]);
+        lane_memory_last[lane] <= memory_of(read_level[lane], read_descriptor[lane]);
       end
     end
     gather_bank_last <= level0_read_descriptor[0];
   end
 
   assign result_valid = lane_read_last;
-  assign result_data = read_data[lane_memory_last];
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_data[lane] = read_data[lane_memory_last[lane]];
+    end
+  end
   assign level0_result_valid = gather_last;
   assign level0_result = read_data[gather_bank_last];
 

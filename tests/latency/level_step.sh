@@ -47,11 +47,16 @@ for case in shuffled interleaved overlap_v4; do
 done
 
 awk '
-  /^level step:/ { level = $4; steps[level] += $6; if ($8 > worst[level]) worst[level] = $8 }
+  /^level step:/ {
+    level = $4; steps[level] += $6; if ($8 > worst[level]) worst[level] = $8
+    down[level] += $10; if ($12 > down_worst[level]) down_worst[level] = $12
+  }
   END {
     status = 0
     for (level = 0; level < 4; level++) {
-      printf "level %d: %d steps, at most %d cycles from read address to next address\n", level, steps[level], worst[level]
+      printf "level %d: %d steps, at most %d cycles from read address to next address", level, steps[level], worst[level]
+      if (level > 0) printf " (%d moves down, at most %d cycles)", down[level], down_worst[level]
+      printf "\n"
       if (steps[level] == 0) { print "FAIL: no search step measured on level " level; status = 1 }
       else if (worst[level] > 2) { print "FAIL: a level " level " step takes " worst[level] " cycles, over the 2-cycle bound"; status = 1 }
     }

@@ -1,5 +1,7 @@
-// Level step monitor, bound into every search lane: cycles from one level
-// memory read of a search to the next read of the same search, by level
+// Level step monitor, bound into every search lane: cycles from one read of a
+// level memory to the next read of that memory for the same insert, by level.
+// A move down to the next level is counted apart, because it may wait for the
+// lane of the same phase to leave that level.
 module level_step_monitor
   import fru_pkg::*;
 (
@@ -7,7 +9,7 @@ module level_step_monitor
   input logic                 reset_n,
   input logic                 read_valid,
   input logic [1:0]           read_level,
-  input logic                 outstanding,
+  input logic                 idle,
   input insert_job_t          job,
   input logic [OFF8_BITS-1:0] piece_start8
 );
@@ -20,6 +22,8 @@ module level_step_monitor
   logic [OFF8_BITS-1:0] last_start8;
   longint unsigned      steps [4];
   longint unsigned      worst [4];
+  longint unsigned      descents [4];
+  longint unsigned      descent_worst [4];
 
   initial begin
     cycle = 0;
@@ -27,18 +31,27 @@ module level_step_monitor
     for (int level = 0; level < 4; level++) begin
       steps[level] = 0;
       worst[level] = 0;
+      descents[level] = 0;
+      descent_worst[level] = 0;
     end
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!reset_n || !outstanding) begin
+    if (!reset_n || idle) begin
       last_valid <= 1'b0;
     end else if (read_valid) begin
       if (last_valid && last_descriptor == job.descriptor && last_start8 == piece_start8) begin
-        steps[last_level] <= steps[last_level] + 1;
-        if (cycle - last_cycle > worst[last_level]) begin
-          worst[last_level] <= cycle - last_cycle;
+        if (read_level == last_level) begin
+          steps[last_level] <= steps[last_level] + 1;
+          if (cycle - last_cycle > worst[last_level]) begin
+            worst[last_level] <= cycle - last_cycle;
+          end
+        end else begin
+          descents[last_level] <= descents[last_level] + 1;
+          if (cycle - last_cycle > descent_worst[last_level]) begin
+            descent_worst[last_level] <= cycle - last_cycle;
+          end
         end
       end
       last_valid <= 1'b1;
@@ -51,7 +64,8 @@ module level_step_monitor
 
   final begin
     for (int level = 0; level < 4; level++) begin
-      $display("level step: level %0d steps %0d worst %0d", level, steps[level], worst[level]);
+      $display("level step: level %0d steps %0d worst %0d descents %0d worst %0d", level, steps[level],
+               worst[level], descents[level], descent_worst[level]);
     end
   end
 
