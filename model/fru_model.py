@@ -53,6 +53,7 @@ WAYS = 4
 REFUSED_KEYS = 16
 MAX_PACKET_BYTES = 9600
 MAX_IP_BYTES = 65535
+MAX_FRAGMENT_END = 65528
 IPV6_SCAN_BYTES = 128
 
 # Egress user flags
@@ -255,7 +256,7 @@ def _common_checks(packet, header):
         header.malformed = True
     if header.more and (header.payload_bytes <= 0 or header.payload_bytes % 8):
         header.malformed = True
-    if header.offset + max(header.payload_bytes, 0) > MAX_IP_BYTES:
+    if header.offset + max(header.payload_bytes, 0) > MAX_FRAGMENT_END:
         header.malformed = True
     if len(packet) > MAX_PACKET_BYTES:
         header.malformed = True

@@ -160,6 +160,8 @@ class Discards(unittest.TestCase):
         self.assertEqual(model.receive(ipv4(8, 44, True, 1)), "DROP_ERROR")
         self.assertEqual(model.receive(good, rx_error=True), "DROP_ERROR")
         self.assertEqual(model.receive(ipv4(65528, 65536, True, 1)), "DROP_ERROR")
+        self.assertEqual(model.receive(ipv4(65520, 65529, False, 1)), "DROP_ERROR")
+        self.assertEqual(model.receive(ipv4(65520, 65528, False, 1)), "INSERTED")
         fm.check_identity(model.counters)
 
     def test_fragment_limit(self):

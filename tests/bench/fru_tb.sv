@@ -33,7 +33,7 @@ module fru_tb;
   localparam int AXI_TIMEOUT = 64;
 
   // Counters that take a packet's final outcome
-  localparam logic [COUNTERS-1:0] OUTCOME_MASK = 20'b0111_1111_1111_1111_1010;
+  localparam logic [COUNTERS-1:0] OUTCOME_MASK = 20'h07FFA;
 
   // Clocks
   real period_ns;
@@ -569,7 +569,7 @@ module fru_tb;
   logic [1:0] counter_mode[COUNTERS];
   logic [31:0] counter_read[COUNTERS];
 
-  task automatic check_counters(input logic identity);
+  task automatic check_counters(input logic identity, input logic show);
     logic [1:0] resp;
     logic [1:0] status;
     longint unsigned outcomes;
@@ -581,6 +581,9 @@ module fru_tb;
     end
     outcomes = 0;
     for (int index = 0; index < COUNTERS; index++) begin
+      if (show && counter_read[index] != 0) begin
+        $display("%s: counter %0d = %0d", test, index, counter_read[index]);
+      end
       if (OUTCOME_MASK[index]) begin
         outcomes += longint'(counter_read[index]);
       end
@@ -745,7 +748,7 @@ module fru_tb;
         end
         OP_COUNTERS: begin
           while (axi_outstanding > 0) @(posedge clk);
-          check_counters(entry[0]);
+          check_counters(entry[0], entry[1]);
           @(posedge clk);
         end
         OP_TREADY: begin

@@ -161,7 +161,7 @@ class Case:
             return True
         return 0x100 <= address < 0x100 + 4 * len(fm.COUNTER_NAMES) and address % 4 == 0
 
-    def counters(self, any_of=(), at_least=None, identity=True, values=None):
+    def counters(self, any_of=(), at_least=None, identity=True, values=None, show=False):
         """Read all counters; the model gives the values unless overridden."""
         at_least = at_least or {}
         values = values or {}
@@ -175,7 +175,7 @@ class Case:
                 mode = AT_LEAST
                 value = at_least[name]
             self.records.append(record(OP_COUNTER, index, value, mode))
-        self.records.append(record(OP_COUNTERS, int(identity)))
+        self.records.append(record(OP_COUNTERS, int(identity) | (int(show) << 1)))
         if identity:
             check = dict(current)
             check.update(values)

@@ -289,7 +289,8 @@ def run_train(case):
     case.wait(expiry_wait(63, 20))
     case.check(timeout=100, quiet=100)
     case.model.expire()
-    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_QUEUE_FULL", "DROP_OVERFLOW", "TIMEOUTS"))
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_QUEUE_FULL", "DROP_OVERFLOW", "TIMEOUTS"),
+                  show=True)
     case.idle_state()
 
     case.scenario("traffic after the shuffled train")
@@ -410,12 +411,16 @@ def run_invalid(case):
     flow = new_flow(rng, False)
     send_pieces(case, flow, [(40, 80, False), (80, 120, False), (0, 40, True)])
     flow = new_flow(rng, False)
+    send_pieces(case, flow, [(0, 600, True), (1000, 1880, True), (1000, 1480, False), (600, 1000, True)])
+    flow = new_flow(rng, False)
+    send_pieces(case, flow, [(1400, 1480, True), (1000, 1480, False), (0, 1000, True)])
+    flow = new_flow(rng, False)
     send_pieces(case, flow, [(0, 64, True), (65512, 65520, False)])
     flow = new_flow(rng, True)
-    send_pieces(case, flow, [(0, 64, True), (65528, 65530, False)], extensions=[(0, b"")])
+    send_pieces(case, flow, [(0, 64, True), (65520, 65528, False)], extensions=[(0, bytes(14))])
     case.settle()
     before = dict(case.model.counters)
-    assert case.model.counters["DISCARD_INVALID"] == 5, case.model.counters
+    assert case.model.counters["DISCARD_INVALID"] == 6, case.model.counters
 
     case.scenario("malformed headers and receive errors among good fragments")
     flow = new_flow(rng, False)
@@ -440,6 +445,7 @@ def run_invalid(case):
     flow6 = new_flow(rng, True)
     good6 = [piece_packet(flow6, start, end, more, rng.getrandbits(16)) for start, end, more in
              [(0, 96, True), (96, 200, False)]]
+    assert case.send(piece_packet(flow6, 65528, 65530, False, 9)) == "DROP_ERROR"
     assert case.send(good6[0][:100]) == "DROP_ERROR"
     assert case.send(fm.ipv6_packet(flow6.source, flow6.destination, flow6.identification, 96, True, b"")) == "DROP_ERROR"
     assert case.send(good6[0], rx_error=True) == "DROP_ERROR"
@@ -701,7 +707,7 @@ def run_exhaust(case):
     case.check(timeout=100, quiet=100)
     case.model.expire()
     case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "TIMEOUTS", "DROP_OVERFLOW"),
-                  at_least={"DROP_QUEUE_FULL": 1})
+                  at_least={"DROP_QUEUE_FULL": 1}, show=True)
     case.idle_state()
     case.write(fm.ADDRESS_CONTROL, 0)
     case.write(fm.ADDRESS_FRAGMENT_LIMIT, 64)
