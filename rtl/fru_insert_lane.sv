@@ -150,8 +150,6 @@ module fru_insert_lane
   assign fetch_request = state == STATE_FETCH;
   assign walk_request = state == STATE_WALK;
   assign walking = state == STATE_WALK || state == STATE_WALK_WAIT;
-  assign walk_needed = commit_kind == COMMIT_PIECE && settle_split && walk_cells != '0 && !walked;
-  assign commit_request = state == STATE_COMMIT && !walk_needed && !(settle_split && settle_linked && !spare_valid);
 
   // Settle
   logic [7:0]           walk_cells;
@@ -238,6 +236,8 @@ module fru_insert_lane
   );
 
   assign settle_tail_known = tail_known_next;
+  assign walk_needed = commit_kind == COMMIT_PIECE && settle_split && walk_cells != '0 && !walked;
+  assign commit_request = state == STATE_COMMIT && !walk_needed && !(settle_split && settle_linked && !spare_valid);
 
   // Commit kind from the fetched word
   always_comb begin

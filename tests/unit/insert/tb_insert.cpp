@@ -975,15 +975,16 @@ int run_case(const std::string& name, uint32_t seed) {
       bench.add_raw(false, list, index % 2 == 1);
     }
     bench.schedule(3, false);
-  } else if (name == "rate_train" || name == "rate_ordered" || name == "rate_mixed") {
+  } else if (name == "rate_train" || name == "rate_shuffled" || name == "rate_ordered" || name == "rate_mixed") {
     // Insert rate with ideal neighbours: cycles per insert job
     Bench rate(seed, 127);
     rate.grant_rate = 1.0;
     rate.release_rate = 1.0;
     rate.gather_rate = 1.0;
     rate.walk_rate = 1.0;
-    if (name == "rate_train") {
-      for (int index = 0; index < 8; index++) rate.add_datagram(false, 100 * 60 + 20, 60, false, 0, false);
+    if (name == "rate_train" || name == "rate_shuffled") {
+      for (int index = 0; index < 8; index++)
+        rate.add_datagram(false, 100 * 60 + 20, 60, name == "rate_shuffled", 0, false);
       rate.schedule(1, true);
     } else {
       for (int index = 0; index < 96; index++)
@@ -1024,7 +1025,7 @@ int main(int argc, char** argv) {
   uint32_t seed = argc > 2 ? std::atoi(argv[2]) : 1;
   std::vector<std::string> cases = {"in_order", "shuffled",  "interleaved", "overlap_v4", "overlap_v6", "split",
                                     "invalid",  "limit",     "expire_late", "pass_drop",  "stress",
-                                    "rate_train", "rate_ordered", "rate_mixed"};
+                                    "rate_train", "rate_shuffled", "rate_ordered", "rate_mixed"};
   if (which != "all") cases = {which};
   int passed = 0;
   int failed = 0;
