@@ -443,7 +443,7 @@ module fru_context_lookup
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       set_live[way] = live[{oldest.set, 2'(way)}];
-      set_closing[way] = closing[{oldest.set, 2'(way)}];
+      set_closing[way] = closing[{oldest.set, 2'(way)}] || free_wanted[{oldest.set, 2'(way)}];
     end
     free_way = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
@@ -814,29 +814,54 @@ module fru_context_lookup
     end
   end
 
-  // Context state: allocation and pending counts, closes, frees one at a time
+  // Context state. A context is freed when the gather's free meets a pending
+  // count of 0, so a free can only happen at the context named by the free or
+  // by the release in this cycle. A context waiting to be freed counts as
+  // closing at the verdict.
+  function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index);
+    logic [15:0] high;
+    logic [15:0] low;
+    high = 16'd1 << index[7:4];
+    low = 16'd1 << index[3:0];
+    for (int bit_index = 0; bit_index < CONTEXTS; bit_index++) begin
+      decode[bit_index] = high[bit_index / 16] && low[bit_index % 16];
+    end
+  endfunction
+
   logic                 count_up;
   logic                 allocate_now;
-  logic [CONTEXTS-1:0]  may_free;
-  logic                 free_now;
-  logic [CTX_BITS-1:0]  free_context;
+  logic [CONTEXTS-1:0]  chosen_hot;
+  logic [CONTEXTS-1:0]  request_hot;
+  logic [CONTEXTS-1:0]  release_hot;
+  logic [CONTEXTS-1:0]  close_hot;
+  logic                 request_counted;
+  logic                 release_counted;
+  logic                 request_idle;
+  logic                 release_idle;
+  logic                 free_by_request;
+  logic                 free_by_release;
+  logic [CONTEXTS-1:0]  freed;
 
   assign count_up = decide && !retry && admit && inserts;
   assign allocate_now = count_up && allocating;
+  assign chosen_hot = decode(chosen_context);
+  assign request_hot = decode(context_free_id);
+  assign release_hot = decode(pending_release_context);
+  assign close_hot = decode(close_context);
 
-  always_comb begin
-    for (int index = 0; index < CONTEXTS; index++) begin
-      may_free[index] = live[index] && free_wanted[index] && pending[index] == '0 &&
-                        !(count_up && chosen_context == CTX_BITS'(index));
-    end
-    free_now = |may_free;
-    free_context = '0;
-    for (int index = CONTEXTS - 1; index >= 0; index--) begin
-      if (may_free[index]) begin
-        free_context = CTX_BITS'(index);
-      end
-    end
-  end
+  assign request_counted = count_up && chosen_context == context_free_id;
+  assign release_counted = count_up && chosen_context == pending_release_context;
+  assign request_idle = !request_counted &&
+                        (pending[context_free_id] == '0 ||
+                         (pending[context_free_id] == PENDING_BITS'(1) && pending_release_valid &&
+                          pending_release_context == context_free_id));
+  assign release_idle = !release_counted && pending[pending_release_context] == PENDING_BITS'(1);
+  assign free_by_request = context_free_valid && live[context_free_id] && request_idle;
+  assign free_by_release = pending_release_valid && live[pending_release_context] &&
+                           free_wanted[pending_release_context] && release_idle &&
+                           !(free_by_request && context_free_id == pending_release_context);
+  assign freed = (request_hot & {CONTEXTS{free_by_request}}) |
+                 (release_hot & {CONTEXTS{free_by_release}});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -846,25 +871,25 @@ module fru_context_lookup
       contexts_live <= '0;
     end else begin
       for (int index = 0; index < CONTEXTS; index++) begin
-        if (allocate_now && chosen_context == CTX_BITS'(index)) begin
+        if (allocate_now && chosen_hot[index]) begin
           live[index] <= 1'b1;
           closing[index] <= 1'b0;
           free_wanted[index] <= 1'b0;
+        end else if (freed[index]) begin
+          live[index] <= 1'b0;
+          closing[index] <= 1'b0;
+          free_wanted[index] <= 1'b0;
         end else begin
-          if (free_now && free_context == CTX_BITS'(index)) begin
-            live[index] <= 1'b0;
-            closing[index] <= 1'b0;
-            free_wanted[index] <= 1'b0;
-          end else if (context_free_valid && context_free_id == CTX_BITS'(index)) begin
+          if (context_free_valid && request_hot[index]) begin
             free_wanted[index] <= 1'b1;
           end
-          if (close_valid && close_context == CTX_BITS'(index) &&
-              !(free_now && free_context == CTX_BITS'(index))) begin
+          if (close_valid && close_hot[index]) begin
             closing[index] <= 1'b1;
           end
         end
       end
-      contexts_live <= contexts_live + 9'(allocate_now) - 9'(free_now);
+      contexts_live <= contexts_live + 9'(allocate_now) - 9'(free_by_request) -
+                       9'(free_by_release);
     end
   end
 
@@ -873,11 +898,11 @@ module fru_context_lookup
       pending <= '0;
     end else begin
       for (int index = 0; index < CONTEXTS; index++) begin
-        if (count_up && chosen_context == CTX_BITS'(index)) begin
-          if (!(pending_release_valid && pending_release_context == CTX_BITS'(index))) begin
+        if (count_up && chosen_hot[index]) begin
+          if (!(pending_release_valid && release_hot[index])) begin
             pending[index] <= pending[index] + PENDING_BITS'(1);
           end
-        end else if (pending_release_valid && pending_release_context == CTX_BITS'(index)) begin
+        end else if (pending_release_valid && release_hot[index]) begin
           pending[index] <= pending[index] - PENDING_BITS'(1);
         end
       end
@@ -885,9 +910,11 @@ module fru_context_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (allocate_now) begin
-      signature[chosen_context] <= oldest.signature;
-      version6[chosen_context] <= subject.ipv6;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (allocate_now && chosen_hot[index]) begin
+        signature[index] <= oldest.signature;
+        version6[index] <= subject.ipv6;
+      end
     end
   end
 
