@@ -123,9 +123,7 @@ module fru_insert_engine
 
   logic [7:0] tag_pending;
 
-  // ------------------------------------------------------------------
   // Select stage
-  // ------------------------------------------------------------------
 
   logic                 take_valid;
   insert_job_t          take_job;
@@ -206,9 +204,7 @@ module fru_insert_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // Lookup stage
-  // ------------------------------------------------------------------
 
   logic                 d1_hit;
   logic [2:0]           d1_index;
@@ -258,9 +254,7 @@ module fru_insert_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // Decision stage
-  // ------------------------------------------------------------------
 
   logic [1:0] granted_level;
 
@@ -436,9 +430,7 @@ module fru_insert_engine
 
   assign d2_lane_entry = d2_needs_entry ? victim : d2_index;
 
-  // ------------------------------------------------------------------
   // Search lanes
-  // ------------------------------------------------------------------
 
   logic [LANES-1:0]                        lane_start;
   logic [LANES-1:0][2:0]                   lane_entry;
@@ -601,9 +593,7 @@ module fru_insert_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // Commit port: one job's writes, cache update and retire work a cycle
-  // ------------------------------------------------------------------
 
   logic                       write_space;
   logic                       retire_space;
@@ -614,7 +604,7 @@ module fru_insert_engine
 
   always_comb begin
     commit_lane_valid = 1'b0;
-    commit_lane = 1'b0;
+    commit_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_commit_request[lane]) begin
         commit_lane_valid = 1'b1;
@@ -827,9 +817,7 @@ module fru_insert_engine
   assign commit_record_valid = commit_valid && !commit_closed
       && (!commit_piece || commit_finished || commit_release_valid || |commit_events);
 
-  // ------------------------------------------------------------------
   // Bank C port: held until granted
-  // ------------------------------------------------------------------
 
   localparam int REQUESTERS = 2 + LANES;
 
@@ -922,9 +910,7 @@ module fru_insert_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // Retire stage
-  // ------------------------------------------------------------------
 
   retire_t                             retire_slot [RETIRE_DEPTH];
   logic [$clog2(RETIRE_DEPTH)-1:0]     retire_read;
@@ -1021,9 +1007,7 @@ module fru_insert_engine
   assign entry_free_valid = retire_go && retire_head.entry_release;
   assign entry_free = retire_head.entry;
 
-  // ------------------------------------------------------------------
   // Cache updates
-  // ------------------------------------------------------------------
 
   logic       load_valid;
   logic [2:0] load_entry;
@@ -1108,9 +1092,7 @@ module fru_insert_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // Level memories
-  // ------------------------------------------------------------------
 
   logic [7:0] level_write_valid;
 

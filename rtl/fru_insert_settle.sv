@@ -141,11 +141,11 @@ module fru_insert_settle
   // Header bytes kept in front of the payload (IPv6: extension headers only)
   always_comb begin
     if (ipv6) begin
-      header_extra = header_units >= 4'd4 ? 17'((header_units + 5'd1) * 8 - 40) : '0;
-      stash_extra = word.total_bytes[3:0] >= 4'd4 ? 17'((word.total_bytes[3:0] + 5'd1) * 8 - 40) : '0;
+      header_extra = header_units >= 4'd4 ? (17'(header_units) + 17'd1) * 17'd8 - 17'd40 : '0;
+      stash_extra = word.total_bytes[3:0] >= 4'd4 ? (17'(word.total_bytes[3:0]) + 17'd1) * 17'd8 - 17'd40 : '0;
     end else begin
-      header_extra = 17'(header_units * 4);
-      stash_extra = 17'(word.total_bytes[3:0] * 4);
+      header_extra = 17'(header_units) * 17'd4;
+      stash_extra = 17'(word.total_bytes[3:0]) * 17'd4;
     end
   end
 
@@ -187,9 +187,9 @@ module fru_insert_settle
 
   always_comb begin
     if (start8 == '0 && ipv6) begin
-      lead_bytes = 17'((header_units + 5'd1) * 8);
+      lead_bytes = (17'(header_units) + 17'd1) * 17'd8;
     end else begin
-      lead_bytes = 17'(header_units * 4);
+      lead_bytes = 17'(header_units) * 17'd4;
     end
   end
 
