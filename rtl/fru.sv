@@ -438,6 +438,7 @@ module fru
   fru_gather_engine u_gather (
     .clk                    (clk),
     .reset_n                (core_reset_n),
+    .scan_en                (scan_en),
     .gather_valid           (gather_valid),
     .gather_job             (gather_job),
     .gather_ready           (gather_ready),

@@ -1,8 +1,20 @@
+// Gather engine. Jobs wait in the gather queue while the level-0 walk runs
+// ahead of everything else, one node every 2 cycles, into a node queue. A
+// planner turns each node into a segment of stored bytes (where it starts in
+// the node's first cell and how long it is), and two chain lanes take
+// alternate segments and walk their cell chains, so one long node never
+// waits on the link memory for another. Reads go out in node order, at most
+// one a cycle, and a datagram's first read waits until its level-0 walk is
+// done, so that the stream can't run dry once it has started. The aligner
+// packs the returning cells into full beats. Each node's cells and
+// descriptor are freed once its last cell is back, and the context after the
+// job's last node.
 module fru_gather_engine
   import fru_pkg::*;
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   // Gather queue
   input  logic                  gather_valid,
@@ -50,4 +62,811 @@ module fru_gather_engine
 
   output logic [COUNTERS-1:0]   events
 );
+
+  localparam int JOBS = 8;
+  localparam int NODES = 32;
+  localparam int SEGMENTS = 2;
+  localparam int CELL_QUEUE = 8;
+  localparam int RETIRE_QUEUE = 16;
+
+  typedef struct packed {
+    logic                  marker;
+    logic                  job_last;
+    logic [DESC_BITS-1:0]  descriptor;
+    logic [OFF8_BITS-1:0]  start8;
+    logic [OFF8_BITS-1:0]  end8;
+    logic [CELL_BITS-1:0]  first_cell;
+    logic [CELL_BITS-1:0]  last_cell;
+    logic [3:0]            header_units;
+    logic [1:0]            level;
+  } node_entry_t;
+
+  typedef struct packed {
+    logic [CELL_BITS-1:0]  first_cell;
+    logic [10:0]           first_index;
+    logic [10:0]           last_index;
+    logic [3:0]            lane_first;
+    logic [3:0]            lane_last;
+    logic [1:0]            end_bytes;
+    logic                  packet_start;
+    logic                  packet_end;
+    logic                  rewrite;
+    logic                  ipv6;
+    logic [15:0]           length;
+    logic [1:0]            user;
+    logic [3:0]            sequence_id;
+  } segment_t;
+
+  typedef struct packed {
+    logic [CELL_BITS-1:0]  address;
+    logic [3:0]            lane_low;
+    logic [3:0]            lane_high;
+    logic                  node_end;
+    logic [1:0]            end_bytes;
+    logic                  packet_start;
+    logic                  packet_end;
+    logic                  rewrite;
+    logic                  ipv6;
+    logic [15:0]           length;
+    logic [1:0]            user;
+    logic [3:0]            sequence_id;
+  } cell_entry_t;
+
+  typedef struct packed {
+    logic                  wait_read;
+    logic                  release_run;
+    logic [CELL_BITS-1:0]  first_cell;
+    logic [CELL_BITS-1:0]  last_cell;
+    logic                  free_node;
+    logic [DESC_BITS-1:0]  descriptor;
+    logic [1:0]            level;
+    logic                  free_context;
+    logic [CTX_BITS-1:0]   context_id;
+  } retire_entry_t;
+
+  // Gather queue: the walk pointer runs ahead, the plan pointer frees slots
+  gather_job_t [JOBS-1:0] jobs;
+  logic [3:0]             job_write;
+  logic [3:0]             job_walk;
+  logic [3:0]             job_plan;
+  logic                   job_push;
+  logic                   job_walk_done;
+  logic                   job_plan_done;
+  gather_job_t            walk_job;
+  gather_job_t            plan_job;
+
+  assign gather_ready = (job_write - job_plan) != 4'(JOBS);
+  assign job_push = gather_valid & gather_ready;
+  assign walk_job = jobs[job_walk[2:0]];
+  assign plan_job = jobs[job_plan[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      job_write <= '0;
+      job_walk <= '0;
+      job_plan <= '0;
+    end else begin
+      job_write <= job_write + 4'(job_push);
+      job_walk <= job_walk + 4'(job_walk_done);
+      job_plan <= job_plan + 4'(job_plan_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_push) begin
+      jobs[job_write[2:0]] <= gather_job;
+    end
+  end
+
+  // Level-0 walk
+  logic                 node_push;
+  node_entry_t          node_in;
+  node_entry_t          node_head;
+  logic                 node_ready;
+  logic                 node_pop;
+  logic [5:0]           node_count;
+  logic                 node_room;
+  logic                 node_room_next;
+  logic                 walk_active;
+  logic                 walk_pending;
+  logic [DESC_BITS-1:0] walk_descriptor;
+  logic [3:0]           walk_sequence;
+  logic                 job_available;
+  logic                 job_start;
+  logic                 level0_accept;
+
+  // A request is only made with room for its node; a request made in the
+  // cycle of a push needs room for one more, or it could drop while waiting.
+  assign node_room = node_count < 6'(NODES - 1);
+  assign node_room_next = node_count < 6'(NODES - 2);
+  assign job_available = job_walk != job_write;
+  assign job_start = ~walk_active & job_available & node_room;
+
+  assign level0_read_valid = (walk_pending & node_room)
+                           | (level0_result_valid & level0_result.next_valid & node_room_next);
+  assign level0_read_descriptor = walk_pending ? walk_descriptor : level0_result.next;
+  assign level0_accept = level0_read_valid & level0_read_ready;
+
+  always_comb begin
+    node_push = 1'b0;
+    node_in = '0;
+    job_walk_done = 1'b0;
+    if (walk_active && level0_result_valid) begin
+      node_push = 1'b1;
+      node_in.job_last = ~level0_result.next_valid;
+      node_in.descriptor = walk_descriptor;
+      node_in.start8 = level0_result.start8;
+      node_in.end8 = level0_result.end8;
+      node_in.first_cell = level0_result.first_cell;
+      node_in.last_cell = level0_result.last_cell;
+      node_in.header_units = level0_result.header_units;
+      node_in.level = level0_result.level;
+      job_walk_done = ~level0_result.next_valid;
+    end else if (job_start && (walk_job.kind == GATHER_PASS || !walk_job.head_valid)) begin
+      node_push = 1'b1;
+      node_in.marker = walk_job.kind != GATHER_PASS;
+      node_in.job_last = 1'b1;
+      node_in.first_cell = walk_job.first_cell;
+      node_in.last_cell = walk_job.last_cell;
+      job_walk_done = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_active <= 1'b0;
+      walk_pending <= 1'b0;
+      walk_sequence <= '0;
+    end else begin
+      if (job_start && walk_job.kind != GATHER_PASS && walk_job.head_valid) begin
+        walk_active <= 1'b1;
+        walk_pending <= 1'b1;
+      end else if (walk_active && level0_result_valid) begin
+        walk_active <= level0_result.next_valid;
+        walk_pending <= level0_result.next_valid & ~level0_accept;
+      end else if (level0_accept) begin
+        walk_pending <= 1'b0;
+      end
+      if (job_walk_done) begin
+        walk_sequence <= walk_sequence + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      walk_descriptor <= walk_job.head;
+    end else if (walk_active && level0_result_valid) begin
+      walk_descriptor <= level0_result.next;
+    end
+  end
+
+  fru_gather_fifo #(
+    .WIDTH ($bits(node_entry_t)),
+    .DEPTH (NODES),
+    .GATED (1'b1)
+  ) u_nodes (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (node_push),
+    .push_data (node_in),
+    .pop       (node_pop),
+    .pop_data  (node_head),
+    .not_empty (node_ready),
+    .full      (),
+    .count     (node_count)
+  );
+
+  // Planner, four stages that advance together
+  logic          plan_stall;
+  logic [15:0]   position;
+  logic          first_node;
+  logic          packet_open;
+  logic [3:0]    plan_sequence;
+
+  // Stage 1: node and job fields
+  logic          one_valid;
+  node_entry_t   one_node;
+  gather_kind_t  one_kind;
+  logic          one_ipv6;
+  logic [15:0]   one_total;
+  logic [1:0]    one_user;
+  logic [CTX_BITS-1:0] one_context;
+  logic          one_head;
+  logic [15:0]   one_start;
+  logic [15:0]   one_high;
+  logic [7:0]    one_prefix;
+  logic [16:0]   one_base;
+  logic [15:0]   one_length;
+  logic [3:0]    one_sequence;
+
+  logic [15:0]   node_start;
+  logic [15:0]   node_end;
+  logic [7:0]    node_prefix;
+
+  assign node_pop = node_ready & ~plan_stall;
+  assign job_plan_done = node_pop & node_head.job_last;
+  assign node_start = {node_head.start8, 3'b000};
+  assign node_end = {node_head.end8, 3'b000};
+
+  always_comb begin
+    node_prefix = {2'b00, node_head.header_units, 2'b00};
+    if (node_head.start8 == '0 && plan_job.ipv6) begin
+      node_prefix = {5'(node_head.header_units) + 5'd1, 3'b000};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      one_valid <= 1'b0;
+      first_node <= 1'b1;
+      plan_sequence <= '0;
+    end else if (!plan_stall) begin
+      one_valid <= node_ready;
+      if (node_pop) begin
+        first_node <= node_head.job_last;
+        plan_sequence <= plan_sequence + 4'(node_head.job_last);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!plan_stall) begin
+      one_node <= node_head;
+      one_kind <= plan_job.kind;
+      one_ipv6 <= plan_job.ipv6;
+      one_total <= plan_job.total_bytes;
+      one_user <= plan_job.kind == GATHER_PASS ? plan_job.user : 2'b00;
+      one_context <= plan_job.context_id;
+      one_head <= first_node && node_head.start8 == '0 && plan_job.kind == GATHER_COMPLETE;
+      one_start <= node_start;
+      one_prefix <= node_prefix;
+      one_base <= 17'(node_prefix) - 17'(node_start);
+      one_sequence <= plan_sequence;
+      if (plan_job.kind == GATHER_PASS) begin
+        one_high <= plan_job.stored_bytes;
+      end else begin
+        one_high <= node_end < plan_job.total_bytes ? node_end : plan_job.total_bytes;
+      end
+      if (plan_job.ipv6) begin
+        one_length <= 16'(node_prefix) - 16'd40 + plan_job.total_bytes;
+      end else begin
+        one_length <= 16'(node_prefix) + plan_job.total_bytes;
+      end
+    end
+  end
+
+  // Stage 2: where the node's bytes begin after what has been sent
+  logic          two_valid;
+  node_entry_t   two_node;
+  gather_kind_t  two_kind;
+  logic          two_ipv6;
+  logic [15:0]   two_total;
+  logic [1:0]    two_user;
+  logic [CTX_BITS-1:0] two_context;
+  logic          two_head;
+  logic [15:0]   two_low;
+  logic [15:0]   two_high;
+  logic [7:0]    two_prefix;
+  logic [16:0]   two_base;
+  logic [15:0]   two_length;
+  logic [3:0]    two_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      two_valid <= 1'b0;
+      position <= '0;
+    end else if (!plan_stall) begin
+      two_valid <= one_valid;
+      if (one_valid) begin
+        if (one_node.job_last) begin
+          position <= '0;
+        end else if (one_high > position) begin
+          position <= one_high;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!plan_stall) begin
+      two_node <= one_node;
+      two_kind <= one_kind;
+      two_ipv6 <= one_ipv6;
+      two_total <= one_total;
+      two_user <= one_user;
+      two_context <= one_context;
+      two_head <= one_head;
+      two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
+      two_high <= one_high;
+      two_prefix <= one_prefix;
+      two_base <= one_base;
+      two_length <= one_length;
+      two_sequence <= one_sequence;
+    end
+  end
+
+  // Stage 3: skip and length in stored bytes
+  logic          three_valid;
+  node_entry_t   three_node;
+  gather_kind_t  three_kind;
+  logic          three_ipv6;
+  logic [1:0]    three_user;
+  logic [CTX_BITS-1:0] three_context;
+  logic          three_head;
+  logic          three_data;
+  logic          three_packet_start;
+  logic          three_packet_end;
+  logic [16:0]   three_skip;
+  logic [16:0]   three_bytes;
+  logic [15:0]   three_length;
+  logic [3:0]    three_sequence;
+  logic          two_data;
+  logic          two_packet_end;
+
+  always_comb begin
+    case (two_kind)
+      GATHER_COMPLETE: begin
+        two_data = two_head | (two_high > two_low);
+        two_packet_end = two_high >= two_total || two_node.job_last;
+      end
+      GATHER_PASS: begin
+        two_data = two_high != '0;
+        two_packet_end = 1'b1;
+      end
+      default: begin
+        two_data = 1'b0;
+        two_packet_end = 1'b0;
+      end
+    endcase
+    if (two_node.marker) begin
+      two_data = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      three_valid <= 1'b0;
+      packet_open <= 1'b0;
+    end else if (!plan_stall) begin
+      three_valid <= two_valid;
+      if (two_valid) begin
+        if (two_node.job_last) begin
+          packet_open <= 1'b0;
+        end else if (two_data) begin
+          packet_open <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!plan_stall) begin
+      three_node <= two_node;
+      three_kind <= two_kind;
+      three_ipv6 <= two_ipv6;
+      three_user <= two_user;
+      three_context <= two_context;
+      three_head <= two_head;
+      three_data <= two_data;
+      three_packet_start <= two_data & ~packet_open;
+      three_packet_end <= two_data & two_packet_end;
+      three_length <= two_length;
+      three_sequence <= two_sequence;
+      if (two_kind == GATHER_PASS || two_head) begin
+        three_skip <= '0;
+      end else begin
+        three_skip <= 17'(two_low) + two_base;
+      end
+      if (two_head) begin
+        three_bytes <= 17'(two_prefix) + 17'(two_high);
+      end else begin
+        three_bytes <= 17'(two_high) - 17'(two_low);
+      end
+    end
+  end
+
+  // Stage 4: cells and lanes, then out to a chain lane and the retire queue
+  logic          four_valid;
+  logic          four_data;
+  segment_t      four_segment;
+  retire_entry_t four_retire;
+  logic [16:0]   three_last_byte;
+  logic          lane_turn;
+  logic [1:0]    segment_full;
+  logic          retire_full;
+  logic          four_push;
+
+  assign three_last_byte = three_skip + three_bytes - 17'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      four_valid <= 1'b0;
+    end else if (!plan_stall) begin
+      four_valid <= three_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!plan_stall) begin
+      four_data <= three_data;
+      four_segment.first_cell <= three_node.first_cell;
+      four_segment.first_index <= three_skip[16:6];
+      four_segment.last_index <= three_last_byte[16:6];
+      four_segment.lane_first <= three_skip[5:2];
+      four_segment.lane_last <= three_last_byte[5:2];
+      four_segment.end_bytes <= three_last_byte[1:0];
+      four_segment.packet_start <= three_packet_start;
+      four_segment.packet_end <= three_packet_end;
+      four_segment.rewrite <= three_head;
+      four_segment.ipv6 <= three_ipv6;
+      four_segment.length <= three_length;
+      four_segment.user <= three_user;
+      four_segment.sequence_id <= three_sequence;
+      four_retire.wait_read <= three_data;
+      four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
+      four_retire.first_cell <= three_node.first_cell;
+      four_retire.last_cell <= three_node.last_cell;
+      four_retire.free_node <= !three_node.marker && three_kind != GATHER_PASS;
+      four_retire.descriptor <= three_node.descriptor;
+      four_retire.level <= three_node.level;
+      four_retire.free_context <= three_node.job_last && three_kind != GATHER_PASS;
+      four_retire.context_id <= three_context;
+    end
+  end
+
+  assign plan_stall = four_valid & (retire_full | (four_data & segment_full[lane_turn]));
+  assign four_push = four_valid & ~plan_stall;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_turn <= 1'b0;
+    end else if (four_push && four_data) begin
+      lane_turn <= ~lane_turn;
+    end
+  end
+
+  // Chain lanes
+  logic [1:0]                  lane_request;
+  logic [1:0][CELL_BITS-1:0]   lane_walk_cell;
+  logic [1:0]                  lane_grant;
+  logic [1:0]                  lane_result;
+  logic [1:0]                  cell_push;
+  cell_entry_t [1:0]           cell_in;
+  cell_entry_t [1:0]           cell_head;
+  logic [1:0]                  cell_ready;
+  logic [1:0]                  cell_pop;
+  logic [1:0]                  cell_full;
+  logic                        walk_accept;
+  logic                        walk_owner;
+  logic                        hold_valid;
+  logic                        hold_lane;
+  logic                        issue_lane;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    segment_t             segment_head;
+    logic                 segment_ready;
+    logic                 segment_take;
+    logic                 active;
+    logic                 waiting;
+    logic                 pushed;
+    segment_t             segment;
+    logic [CELL_BITS-1:0] current;
+    logic [10:0]          index;
+    logic [CELL_BITS-1:0] cell_now;
+    logic                 known;
+    logic                 need_push;
+    logic                 need_walk;
+    logic                 push_done;
+    logic                 finish;
+
+    fru_gather_fifo #(
+      .WIDTH ($bits(segment_t)),
+      .DEPTH (SEGMENTS)
+    ) u_segments (
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .scan_en   (scan_en),
+      .push      (four_push & four_data & (lane_turn == 1'(lane))),
+      .push_data (four_segment),
+      .pop       (segment_take),
+      .pop_data  (segment_head),
+      .not_empty (segment_ready),
+      .full      (segment_full[lane]),
+      .count     ()
+    );
+
+    // The walk result for this lane is used in the cycle it arrives
+    assign cell_now = lane_result[lane] ? walk_result_next : current;
+    assign known = active & (~waiting | lane_result[lane]);
+    assign need_push = known & ~pushed & (index >= segment.first_index);
+    assign need_walk = known & (index < segment.last_index);
+    assign push_done = ~need_push | ~cell_full[lane];
+    assign lane_request[lane] = need_walk & push_done;
+    assign lane_walk_cell[lane] = cell_now;
+    assign finish = known & push_done & ~need_walk;
+    assign segment_take = segment_ready & (~active | finish);
+
+    assign cell_push[lane] = need_push & ~cell_full[lane];
+    always_comb begin
+      cell_in[lane].address = cell_now;
+      cell_in[lane].lane_low = index == segment.first_index ? segment.lane_first : 4'd0;
+      cell_in[lane].lane_high = index == segment.last_index ? segment.lane_last : 4'd15;
+      cell_in[lane].node_end = index == segment.last_index;
+      cell_in[lane].end_bytes = segment.end_bytes;
+      cell_in[lane].packet_start = segment.packet_start && index == segment.first_index;
+      cell_in[lane].packet_end = segment.packet_end && index == segment.last_index;
+      cell_in[lane].rewrite = segment.rewrite && index == segment.first_index;
+      cell_in[lane].ipv6 = segment.ipv6;
+      cell_in[lane].length = segment.length;
+      cell_in[lane].user = segment.user;
+      cell_in[lane].sequence_id = segment.sequence_id;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        active <= 1'b0;
+        waiting <= 1'b0;
+        pushed <= 1'b0;
+      end else if (segment_take) begin
+        active <= 1'b1;
+        waiting <= 1'b0;
+        pushed <= 1'b0;
+      end else if (finish) begin
+        active <= 1'b0;
+      end else if (lane_grant[lane]) begin
+        waiting <= 1'b1;
+        pushed <= 1'b0;
+      end else begin
+        if (lane_result[lane]) begin
+          waiting <= 1'b0;
+        end
+        if (cell_push[lane]) begin
+          pushed <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (segment_take) begin
+        segment <= segment_head;
+        current <= segment_head.first_cell;
+        index <= '0;
+      end else begin
+        if (lane_result[lane]) begin
+          current <= walk_result_next;
+        end
+        if (lane_grant[lane]) begin
+          index <= index + 1'b1;
+        end
+      end
+    end
+
+    fru_gather_fifo #(
+      .WIDTH ($bits(cell_entry_t)),
+      .DEPTH (CELL_QUEUE)
+    ) u_cells (
+      .clk       (clk),
+      .reset_n   (reset_n),
+      .scan_en   (scan_en),
+      .push      (cell_push[lane]),
+      .push_data (cell_in[lane]),
+      .pop       (cell_pop[lane]),
+      .pop_data  (cell_head[lane]),
+      .not_empty (cell_ready[lane]),
+      .full      (cell_full[lane]),
+      .count     ()
+    );
+  end
+
+  // Walk port: a request that was not taken is held, else the lane that is
+  // being read goes first
+  always_comb begin
+    lane_grant = 2'b00;
+    if (hold_valid) begin
+      lane_grant[hold_lane] = walk_ready;
+    end else if (lane_request[issue_lane]) begin
+      lane_grant[issue_lane] = walk_ready;
+    end else if (lane_request[~issue_lane]) begin
+      lane_grant[~issue_lane] = walk_ready;
+    end
+  end
+
+  always_comb begin
+    walk_valid = |lane_request;
+    walk_cell = lane_request[issue_lane] ? lane_walk_cell[issue_lane] : lane_walk_cell[~issue_lane];
+    if (hold_valid) begin
+      walk_cell = lane_walk_cell[hold_lane];
+    end
+  end
+
+  assign walk_accept = walk_valid & walk_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_valid <= 1'b0;
+      hold_lane <= 1'b0;
+    end else begin
+      hold_valid <= walk_valid & ~walk_ready;
+      if (!hold_valid) begin
+        hold_lane <= lane_request[issue_lane] ? issue_lane : ~issue_lane;
+      end
+    end
+  end
+
+  // Owners of the walks in flight, one at most per lane
+  logic owner_ready;
+
+  fru_gather_fifo #(
+    .WIDTH (1),
+    .DEPTH (2)
+  ) u_owners (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (walk_accept),
+    .push_data (lane_grant[1]),
+    .pop       (walk_result_valid),
+    .pop_data  (walk_owner),
+    .not_empty (owner_ready),
+    .full      (),
+    .count     ()
+  );
+
+  assign lane_result[0] = walk_result_valid & owner_ready & ~walk_owner;
+  assign lane_result[1] = walk_result_valid & owner_ready & walk_owner;
+
+  // Read issue, in node order
+  cell_entry_t issue_entry;
+  logic        read_credit;
+  logic        gate_closed;
+  logic        issue;
+  logic [2:0]  destination;
+  logic [4:0]  issue_lanes;
+  logic [3:0]  issue_rotate;
+  logic [2:0]  issue_end_lane;
+
+  assign issue_entry = cell_head[issue_lane];
+  assign gate_closed = issue_entry.packet_start & walk_active & (walk_sequence == issue_entry.sequence_id)
+                     & node_room;
+  assign issue = cell_ready[issue_lane] & read_credit & ~gate_closed;
+  assign cell_pop[0] = issue & ~issue_lane;
+  assign cell_pop[1] = issue & issue_lane;
+
+  assign issue_lanes = 5'(issue_entry.lane_high) - 5'(issue_entry.lane_low) + 5'd1;
+  assign issue_rotate = 4'(destination) - issue_entry.lane_low;
+  assign issue_end_lane = destination + 3'(issue_lanes) - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_lane <= 1'b0;
+      destination <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+      if (issue) begin
+        if (issue_entry.node_end) begin
+          issue_lane <= ~issue_lane;
+        end
+        destination <= issue_entry.packet_end ? 3'd0 : destination + 3'(issue_lanes);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_cell <= issue_entry.address;
+    end
+  end
+
+  // Return path and egress
+  logic node_returned;
+  logic datagram_sent;
+  logic pass_sent;
+
+  fru_gather_align u_align (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .tag_push          (issue),
+    .tag_rotate        (issue_rotate),
+    .tag_lanes         (issue_lanes),
+    .tag_node_end      (issue_entry.node_end),
+    .tag_packet_end    (issue_entry.packet_end),
+    .tag_last_bytes    ({issue_end_lane, 2'b00} + 6'(issue_entry.end_bytes) + 6'd1),
+    .tag_rewrite       (issue_entry.rewrite),
+    .tag_ipv6          (issue_entry.ipv6),
+    .tag_length        (issue_entry.length),
+    .tag_user          (issue_entry.user),
+    .read_credit       (read_credit),
+    .read_data_valid   (read_data_valid),
+    .read_data         (read_data),
+    .node_returned     (node_returned),
+    .m_axis_tdata      (m_axis_tdata),
+    .m_axis_tkeep      (m_axis_tkeep),
+    .m_axis_tuser      (m_axis_tuser),
+    .m_axis_tlast      (m_axis_tlast),
+    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tready     (m_axis_tready),
+    .datagram_sent     (datagram_sent),
+    .pass_sent         (pass_sent)
+  );
+
+  // Retire queue: frees in node order, each after its node's last cell is back
+  retire_entry_t retire_head;
+  logic          retire_ready;
+  logic          retire_pop;
+  logic [5:0]    returned;
+  logic          retire_wait;
+  logic          output_busy;
+  logic          context_pending;
+  logic [CTX_BITS-1:0] context_next;
+
+  fru_gather_fifo #(
+    .WIDTH ($bits(retire_entry_t)),
+    .DEPTH (RETIRE_QUEUE)
+  ) u_retire (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (four_push),
+    .push_data (four_retire),
+    .pop       (retire_pop),
+    .pop_data  (retire_head),
+    .not_empty (retire_ready),
+    .full      (retire_full),
+    .count     ()
+  );
+
+  assign retire_wait = retire_head.wait_read & (returned == '0);
+  assign output_busy = (release_valid & ~release_ready) | context_pending;
+  assign retire_pop = retire_ready & ~retire_wait & ~output_busy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      returned <= '0;
+      release_valid <= 1'b0;
+      free_valid <= 1'b0;
+      context_free_valid <= 1'b0;
+      context_pending <= 1'b0;
+    end else begin
+      returned <= returned + 6'(node_returned) - 6'(retire_pop & retire_head.wait_read);
+      free_valid <= retire_pop & retire_head.free_node;
+      context_free_valid <= 1'b0;
+      if (retire_pop) begin
+        release_valid <= retire_head.release_run;
+        context_pending <= retire_head.free_context;
+      end else begin
+        if (release_ready) begin
+          release_valid <= 1'b0;
+        end
+        if (context_pending && !(release_valid && !release_ready)) begin
+          context_pending <= 1'b0;
+          context_free_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_pop) begin
+      release_first <= retire_head.first_cell;
+      release_last <= retire_head.last_cell;
+      free_descriptor <= retire_head.descriptor;
+      free_level <= retire_head.level;
+      context_next <= retire_head.context_id;
+    end
+    if (context_pending) begin
+      context_free_id <= context_next;
+    end
+  end
+
+  // Counters
+  always_comb begin
+    events = '0;
+    events[COUNT_DATAGRAMS_OUT] = datagram_sent;
+    events[COUNT_PASS_OUT] = pass_sent;
+  end
+
 endmodule
