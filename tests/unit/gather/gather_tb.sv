@@ -7,6 +7,9 @@ module gather_tb;
   // MODE 0: ideal ports and egress always ready, design-point fragments, gaps counted
   // MODE 1: random waits on every port and random egress back-pressure
   // MODE 2: overlaps, splits and short fragments, random waits
+  // MODE 3: design-point fragments, egress always ready, level-0 port mostly
+  //         taken by the insert engine, gaps counted
+  // MODE 4: as 3 with 100-byte fragments only (80 or 56 bytes of payload)
   int SEED = 1;
   int JOBS = 300;
   int MODE = 1;
@@ -436,10 +439,11 @@ module gather_tb;
     byte unsigned stored [$];
   } node_t;
 
-  function automatic int payload_size(bit last);
+  function automatic int payload_size(bit last, bit ipv6);
     int size;
     case (MODE)
-      0: size = 8 * $urandom_range(10, 185);
+      4: size = ipv6 ? 56 : 80;
+      0, 3: size = 8 * $urandom_range(10, 185);
       1: size = chance(20) ? 8 * $urandom_range(5, 40) : 8 * $urandom_range(5, 185);
       default: size = 8 * $urandom_range(1, 40);
     endcase
@@ -475,7 +479,7 @@ module gather_tb;
 
     // Header of the offset-0 fragment
     if (ipv6) begin
-      header_units = $urandom_range(4, MODE == 0 ? 6 : 15);
+      header_units = $urandom_range(4, (MODE == 0 || MODE >= 3) ? 6 : 15);
       header_bytes = 8 * (header_units + 1);
     end else begin
       header_units = $urandom_range(5, 15);
@@ -491,10 +495,11 @@ module gather_tb;
     end
 
     // Fragments end to end, then the tricky cases on top
-    count = $urandom_range(1, MODE == 0 ? 24 : 12);
+    count = $urandom_range(1, (MODE == 0 || MODE >= 3) ? 24 : 12);
+    if (MODE == 1 && chance(10)) count = $urandom_range(30, 64);
     for (int i = 0; i < count; i++) begin
       node_t node;
-      automatic int size = payload_size(i == count - 1);
+      automatic int size = payload_size(i == count - 1, ipv6);
       node.start = total;
       node.finish = total + size;
       node.header_units = 0;
@@ -723,7 +728,13 @@ module gather_tb;
     for (int c = 0; c < 256; c++) context_pool.push_back(c);
     for (int c = 0; c < CELLS; c++) last_read[c] = -100;
 
-    if (MODE == 0) begin
+    if (MODE >= 3) begin
+      level0_ready_percent = 30;
+      walk_ready_percent = 100;
+      release_ready_percent = 50;
+      egress_ready_percent = 100;
+      extra_latency_percent = 0;
+    end else if (MODE == 0) begin
       level0_ready_percent = 100;
       walk_ready_percent = 100;
       release_ready_percent = 100;
@@ -743,7 +754,7 @@ module gather_tb;
 
     for (int j = 0; j < JOBS; j++) begin
       automatic int pick = $urandom_range(99);
-      if (MODE == 0) begin
+      if (MODE == 0 || MODE >= 3) begin
         make_datagram(GATHER_COMPLETE, chance(40), 1'b0);
         datagrams++;
       end else if (pick < 55) begin
@@ -772,7 +783,7 @@ module gather_tb;
     if (open_contexts != 0) fail($sformatf("%0d contexts never freed", open_contexts));
     if (datagrams_counted != datagrams) fail($sformatf("DATAGRAMS_OUT %0d, expected %0d", datagrams_counted, datagrams));
     if (passes != pass_jobs) fail($sformatf("PASS_OUT %0d, expected %0d", passes, pass_jobs));
-    if (MODE == 0 && gaps != 0) fail($sformatf("%0d idle cycles in_packet datagrams", gaps));
+    if ((MODE == 0 || MODE >= 3) && gaps != 0) fail($sformatf("%0d idle cycles inside datagrams", gaps));
 
     $display("mode %0d seed %0d: %0d jobs, %0d packets, %0d beats in %0d cycles, %0d gaps",
              MODE, SEED, JOBS, packets_seen, beats, cycle, gaps);

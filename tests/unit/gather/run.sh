@@ -14,7 +14,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root/tests/unit/gather/gather_tb.sv" > "$build/build.log" 2>&1 ||
   { tail -30 "$build/build.log"; exit 1; }
 status=0
-for run in "0 1" "1 1" "1 2" "2 1" "2 2"; do
+for run in "0 1" "0 2" "3 1" "4 1" "1 1" "1 2" "2 1" "2 2"; do
   set -- $run
   "$build/obj/tb" "+MODE=$1" "+SEED=$2" "+JOBS=$jobs" > "$build/mode$1_seed$2.log" 2>&1 || true
   grep -v '^- ' "$build/mode$1_seed$2.log" | tail -12
