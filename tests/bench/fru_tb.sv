@@ -286,6 +286,35 @@ module fru_tb;
   logic [31:0] stall_keep;
   logic [1:0] stall_user;
   logic stall_last;
+  logic [255:0] kept_data;
+
+  // The expected packet that shares the most leading beats, for the log
+  task automatic show_nearest();
+    int best;
+    int best_beats;
+    best = -1;
+    best_beats = -1;
+    for (int index = 0; index < expected.size(); index++) begin
+      int same;
+      same = 0;
+      while (same < int'(expected[index].beats) && same < received_beats.size()
+             && expected_beats[expected[index].first + same] == received_beats[same]) begin
+        same++;
+      end
+      if (!expected[index].used && same > best_beats) begin
+        best = index;
+        best_beats = same;
+      end
+    end
+    if (best >= 0 && errors <= MAX_ERRORS) begin
+      $display("  nearest expected: %0d beats, tuser %b, first %0d beats equal",
+               expected[best].beats, expected[best].user, best_beats);
+      if (best_beats < int'(expected[best].beats) && best_beats < received_beats.size()) begin
+        $display("  beat %0d expected %h", best_beats, expected_beats[expected[best].first + best_beats]);
+        $display("  beat %0d received %h", best_beats, received_beats[best_beats]);
+      end
+    end
+  endtask
 
   task automatic match_packet();
     int found;
@@ -313,6 +342,7 @@ module fru_tb;
     if (found < 0) begin
       fail($sformatf("unexpected egress packet: %0d beats, tuser %b, first beat %h",
                      received_beats.size(), received_user, received_beats[0][255:0]));
+      show_nearest();
       return;
     end
     expected[found].used = 1'b1;
@@ -365,8 +395,12 @@ module fru_tb;
         end else if (m_axis_tuser != received_user) begin
           fail("m_axis_tuser changed inside a packet");
         end
-        received_hash = fold_beat(received_hash, {m_axis_tkeep, m_axis_tdata});
-        received_beats.push_back({m_axis_tkeep, m_axis_tdata});
+        // Bytes outside tkeep carry no data, so they are left out of the compare
+        for (int lane = 0; lane < 32; lane++) begin
+          kept_data[8*lane +: 8] = m_axis_tkeep[lane] ? m_axis_tdata[8*lane +: 8] : 8'h00;
+        end
+        received_hash = fold_beat(received_hash, {m_axis_tkeep, kept_data});
+        received_beats.push_back({m_axis_tkeep, kept_data});
         in_packet <= !m_axis_tlast;
         if (m_axis_tlast) begin
           match_packet();
@@ -408,6 +442,8 @@ module fru_tb;
   // flip-flops have sampled that edge, so every drive from a task waits a
   // tenth of a period after the edge.
   int axi_outstanding;
+  longint unsigned response_cycle;
+  longint unsigned read_address_cycle;
 
   task automatic settle_after_edge();
     #(period_ns / 10.0);
@@ -450,6 +486,7 @@ module fru_tb;
         if (s_axil_bvalid && s_axil_bready) begin
           response_done = 1'b1;
           resp = s_axil_bresp;
+          response_cycle = cycle;
         end
       end
       waited++;
@@ -500,6 +537,7 @@ module fru_tb;
       end else begin
         if (s_axil_arvalid && s_axil_arready) begin
           address_done = 1'b1;
+          read_address_cycle = cycle;
         end
         if (s_axil_rvalid && s_axil_rready) begin
           data_done = 1'b1;
@@ -547,8 +585,16 @@ module fru_tb;
     logic [31:0] mask;
     logic [1:0] resp;
     logic [1:0] status;
+    response_cycle = 0;
     axi_read(entry[11:0], data, resp, status);
     mask = entry[95:64];
+    if (entry[132] && status == 2'd0) begin
+      // Against a write in flight: the new value only if its response came before the read address was taken
+      if (response_cycle == 0 || response_cycle >= read_address_cycle) begin
+        entry[63:32] = entry[191:160];
+      end
+      entry[129] = 1'b0;
+    end
     if (status == 2'd2) begin
       // already reported
     end else if (status == 2'd1) begin
@@ -727,7 +773,7 @@ module fru_tb;
           end
         end
         OP_READ: begin
-          while (axi_outstanding > 0) @(posedge clk);
+          while (axi_outstanding > 0 && !entry[131]) @(posedge clk);
           axi_outstanding++;
           if (entry[128]) begin
             fork

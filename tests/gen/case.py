@@ -38,6 +38,8 @@ OP_END = 0xFF
 BACKGROUND = 1
 TOLERANT = 2
 ABANDON_OK = 4
+CONCURRENT = 8
+WRITE_ORDER = 16
 
 # Counter check modes
 EXACT = 0

@@ -7,7 +7,7 @@ import sys
 import zlib
 
 from case import (Case, Flow, new_flow, fragment_packet, split_sizes, datagram, fm,
-                  BACKGROUND, TOLERANT, ABANDON_OK, RESP_OKAY, RESP_SLVERR)
+                  BACKGROUND, TOLERANT, ABANDON_OK, CONCURRENT, WRITE_ORDER, RESP_OKAY, RESP_SLVERR)
 
 GENERATOR = "tests/gen/gen_cases.py"
 
@@ -971,6 +971,26 @@ def run_registers(case):
         case.read(address)
     for address in (0x004, 0x008, 0x00C, 0x010):
         case.read(address)
+    case.counters()
+
+    case.scenario("a read of a register while a write to it is in flight")
+    for offset in range(8):
+        case.write(fm.ADDRESS_TIMEOUT, 0x111 + offset)
+        case.write(fm.ADDRESS_TIMEOUT, 0x222 + offset, flags=BACKGROUND)
+        case.wait(offset)
+        case.read(fm.ADDRESS_TIMEOUT, 0x222 + offset, flags=CONCURRENT | WRITE_ORDER, alternative=0x111 + offset)
+        case.wait_axi()
+        case.read(fm.ADDRESS_TIMEOUT, 0x222 + offset)
+    case.write(fm.ADDRESS_TIMEOUT, 0x3E8)
+
+    case.scenario("settings take effect within 2 cycles of the write response")
+    for enable in (0, 1, 0, 1):
+        case.write(fm.ADDRESS_CONTROL, enable)
+        case.wait(2)
+        flow = new_flow(rng, enable == 1)
+        outcomes = [case.send(packet) for _, _, packet in datagram(flow, [64, 40], rng.getrandbits(16))]
+        assert outcomes == (["INSERTED"] * 2 if enable else ["PASS_DISABLED"] * 2), outcomes
+        case.settle()
     case.counters()
 
     case.scenario("disabled block")
