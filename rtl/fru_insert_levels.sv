@@ -117,21 +117,28 @@ module fru_insert_levels
       assign second_data = write_data[2*(memory-1)+1];
     end
 
+    // Upper levels queue only the 23 bits of a level node
+    localparam int DATA_BITS = memory < 2 ? 64 : 23;
+    logic [DATA_BITS-1:0] head_data;
+
+    assign queue_data[memory] = 64'(head_data);
+
     fru_insert_write_queue #(
-      .DEPTH (QUEUE_DEPTH)
+      .DEPTH     (QUEUE_DEPTH),
+      .DATA_BITS (DATA_BITS)
     ) u_queue (
       .clk            (clk),
       .reset_n        (reset_n),
       .first_valid    (first_valid),
       .first_address  (first_address),
-      .first_data     (first_data),
+      .first_data     (first_data[DATA_BITS-1:0]),
       .second_valid   (second_valid),
       .second_address (second_address),
-      .second_data    (second_data),
+      .second_data    (second_data[DATA_BITS-1:0]),
       .tag            (write_tag),
       .head_valid     (queue_valid[memory]),
       .head_address   (queue_address[memory]),
-      .head_data      (queue_data[memory]),
+      .head_data      (head_data),
       .pop            (queue_pop[memory]),
       .nearly_full    (queue_nearly_full[memory]),
       .half_full      (queue_half_full[memory]),
