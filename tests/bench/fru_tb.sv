@@ -665,6 +665,9 @@ module fru_tb;
                          expected_beats[expected[index].first][255:0]));
         end
       end
+      // Later checks would only wait for the same packets, so stop here
+      $display("BENCH FAIL: %0d errors, egress packets missing", errors);
+      $finish;
     end
     expected.delete();
     expected_beats.delete();

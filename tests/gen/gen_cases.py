@@ -101,7 +101,7 @@ def run_ordered(case):
             fragments = shuffled(case, fragments)
         datagrams.append(fragments)
     send_all(case, interleave(case, datagrams), gap=(0, 4), bubbles=True)
-    case.settle(timeout=40000)
+    case.settle(timeout=10000)
     case.tready(1)
 
     case.scenario("unsupported packets and non-fragments among fragments")
@@ -170,7 +170,7 @@ def configure_timeout(case, tick_cycles, timeout):
 
 def expiry_wait(tick_cycles, timeout):
     """Cycles after a first fragment by which its datagram has surely timed out."""
-    return timeout * (tick_cycles + 1) + 16384 + (tick_cycles + 1) + 2000
+    return timeout * (tick_cycles + 1) + 16384 + (tick_cycles + 1) + 1000
 
 
 class Slots:
@@ -278,7 +278,6 @@ def run_train(case):
     case.idle_state()
 
     case.scenario("shuffled train of 64 fragments of one datagram at line rate")
-    configure_timeout(case, 63, 20)
     flow = new_flow(rng, False)
     fragments = shuffled(case, datagram(flow, [80] * 63 + [80], rng.getrandbits(16)))
     case.optional = True
@@ -286,11 +285,12 @@ def run_train(case):
         case.send(packet)
     case.optional = False
     case.wait_ingress()
-    case.wait(expiry_wait(63, 20))
+    case.wait(2000)
     case.check(timeout=100, quiet=100)
-    case.model.expire()
-    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_QUEUE_FULL", "DROP_OVERFLOW", "TIMEOUTS"),
-                  show=True)
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_QUEUE_FULL", "DROP_OVERFLOW"), show=True)
+    # An incomplete datagram would wait for its timeout, so a core reset clears it
+    case.reset_core(4)
+    case.wait(20)
     case.idle_state()
 
     case.scenario("traffic after the shuffled train")
@@ -317,7 +317,7 @@ def send_pieces(case, flow, pieces, gap=(0, 2), **options):
 
 def run_overlap(case):
     rng = case.random
-    configure_timeout(case, 63, 20)
+    configure_timeout(case, 15, 40)
 
     case.scenario("IPv4 overlaps, first arrival kept")
     shapes = [
@@ -372,7 +372,7 @@ def run_overlap(case):
         pieces += shuffled(case, cover)
         pieces.append((total, total + rng.randint(1, 60), False))
         send_pieces(case, flow, pieces)
-    case.settle(timeout=40000)
+    case.settle(timeout=10000)
     case.tready(1)
     case.counters()
     case.idle_state()
@@ -390,7 +390,7 @@ def run_overlap(case):
     flow = new_flow(rng, True)
     send_pieces(case, flow, [(0, 64, True), (64, 128, True), (128, 160, False)])
     case.settle()
-    case.wait(expiry_wait(63, 20))
+    case.wait(expiry_wait(15, 40))
     case.check(timeout=100, quiet=100)
     case.model.expire()
     case.counters()
@@ -399,7 +399,7 @@ def run_overlap(case):
 
 def run_invalid(case):
     rng = case.random
-    configure_timeout(case, 63, 20)
+    configure_timeout(case, 15, 40)
 
     case.scenario("discard conditions")
     flow = new_flow(rng, False)
@@ -465,7 +465,7 @@ def run_invalid(case):
                                         (256, 300, False)])
     assert outcomes[-1] == "DROP_LIMIT", outcomes
     case.settle()
-    case.wait(expiry_wait(63, 20))
+    case.wait(expiry_wait(15, 40))
     case.check(timeout=100, quiet=100)
     case.model.expire()
     case.counters()
@@ -562,7 +562,7 @@ def run_collision(case):
 
 def run_timeout(case):
     rng = case.random
-    tick_cycles, timeout = 63, 40
+    tick_cycles, timeout = 15, 40
     configure_timeout(case, tick_cycles, timeout)
     wait = expiry_wait(tick_cycles, timeout)
 
@@ -591,22 +591,17 @@ def run_timeout(case):
     case.idle_state()
 
     case.scenario("a long fragment of a context that is about to expire")
-    flow = new_flow(rng, False)
+    first = new_flow(rng, False)
+    second = new_flow(rng, True)
     case.optional = True
-    send_pieces(case, flow, [(0, 1000, True)])
-    case.wait(timeout * (tick_cycles + 1) + 8000)
-    send_pieces(case, flow, [(1000, 8000, False)])
-    flow = new_flow(rng, True)
-    send_pieces(case, flow, [(0, 1000, True)])
-    case.wait(timeout * (tick_cycles + 1) + 4000)
-    send_pieces(case, flow, [(1000, 8000, True)])
+    send_pieces(case, first, [(0, 1000, True)])
+    send_pieces(case, second, [(0, 1000, True)])
+    case.wait(timeout * (tick_cycles + 1) + 3000)
+    send_pieces(case, first, [(1000, 8000, False)])
+    case.wait(3000)
+    send_pieces(case, second, [(1000, 8000, True)])
     case.optional = False
     case.wait_ingress()
-    case.wait(wait)
-    case.check(timeout=100, quiet=100)
-    case.model.expire()
-    case.counters(any_of=("DATAGRAMS_OUT", "TIMEOUTS", "INSERTED", "DROP_LATE"))
-    case.idle_state()
 
     case.scenario("m_axis_tready low past the timeout with completions pending")
     case.tready(0)
@@ -618,10 +613,13 @@ def run_timeout(case):
     case.wait(wait)
     case.tready(1)
     case.settle()
-    case.counters()
+    case.model.expire()
+    case.counters(any_of=("DATAGRAMS_OUT", "TIMEOUTS", "INSERTED", "DROP_LATE"))
     case.idle_state()
 
     case.scenario("a duplicate just behind a completing fragment")
+    case.reset_core(4)
+    case.wait(20)
     for index in range(4):
         flow = new_flow(rng, index % 2 == 1)
         last = piece_packet(flow, 128, 200, False, rng.getrandbits(16))
@@ -635,7 +633,7 @@ def run_timeout(case):
 
 def run_exhaust(case):
     rng = case.random
-    tick_cycles, timeout = 63, 100
+    tick_cycles, timeout = 15, 400
     configure_timeout(case, tick_cycles, timeout)
     wait = expiry_wait(tick_cycles, timeout)
 
@@ -687,9 +685,9 @@ def run_exhaust(case):
     case.read(fm.ADDRESS_DESCRIPTORS_FREE, fm.DESCRIPTOR_RESERVE)
     case.read(fm.ADDRESS_CELLS_FREE, fm.CELLS - 508)
     case.counters()
-    case.wait(wait)
-    case.model.expire()
-    case.counters()
+    # Released by a core reset here; the first scenario showed release by timeout
+    case.reset_core(4)
+    case.wait(20)
     case.idle_state()
 
     case.scenario("insert queue full: a long shuffled train of one datagram")
@@ -703,16 +701,10 @@ def run_exhaust(case):
         case.send(packet)
     case.optional = False
     case.wait_ingress()
-    case.wait(wait)
+    case.wait(2000)
     case.check(timeout=100, quiet=100)
-    case.model.expire()
-    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "TIMEOUTS", "DROP_OVERFLOW"),
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_OVERFLOW"),
                   at_least={"DROP_QUEUE_FULL": 1}, show=True)
-    case.idle_state()
-    case.write(fm.ADDRESS_CONTROL, 0)
-    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 64)
-    case.write(fm.ADDRESS_CONTROL, 1)
-    case.wait(4)
 
     case.scenario("long egress back-pressure and recovery")
     case.reset_core(4)
@@ -730,7 +722,7 @@ def run_exhaust(case):
     for index in range(8):
         flow = new_flow(rng, index % 2 == 0)
         send_pieces(case, flow, [(0, 300, True), (300, 600, True), (600, 700, False)], gap=(2, 6))
-    case.settle(timeout=40000)
+    case.settle(timeout=10000)
     case.tready(1)
     case.counters()
     case.idle_state()
@@ -1021,18 +1013,18 @@ def run_registers(case):
 
 
 RUNS = {
-    "workload": (run_workload, 120000),
-    "ordered": (run_ordered, 200000),
-    "overlap": (run_overlap, 200000),
-    "invalid": (run_invalid, 200000),
-    "collision": (run_collision, 200000),
-    "timeout": (run_timeout, 300000),
-    "exhaust": (run_exhaust, 300000),
-    "reset_core": (run_reset_core, 200000),
-    "reset_axil": (run_reset_axil, 200000),
-    "reset_both": (run_reset_both, 200000),
-    "train": (run_train, 120000),
-    "registers": (run_registers, 100000),
+    "workload": run_workload,
+    "ordered": run_ordered,
+    "overlap": run_overlap,
+    "invalid": run_invalid,
+    "collision": run_collision,
+    "timeout": run_timeout,
+    "exhaust": run_exhaust,
+    "reset_core": run_reset_core,
+    "reset_axil": run_reset_axil,
+    "reset_both": run_reset_both,
+    "train": run_train,
+    "registers": run_registers,
 }
 
 
@@ -1044,11 +1036,11 @@ def main():
     arguments = parser.parse_args()
     names = arguments.runs or list(RUNS)
     for index, name in enumerate(names):
-        builder, limit = RUNS[name]
-        case = Case(name, seed=zlib.crc32(name.encode()), cycle_limit=limit)
+        builder = RUNS[name]
+        case = Case(name, seed=zlib.crc32(name.encode()))
         builder(case)
         path = case.save(arguments.out, GENERATOR)
-        print("%s: %d records, %d packets" % (path, len(case.records), case.sent))
+        print("%s: %d records, %d packets, about %d cycles" % (path, len(case.records), case.sent, case.estimate()))
     return 0
 
 

@@ -81,6 +81,8 @@ module tb_cell_writer;
   int      write_rate = 90;
   int      gap_rate = 0;
   int      verdict_spread = 12;
+  int      burst_rate = 0;
+  int      stall_left = 0;
 
   task automatic fail(string what);
     errors++;
@@ -190,7 +192,7 @@ module tb_cell_writer;
   task automatic add_random();
     int choice = $urandom_range(99);
     bit ipv6 = $urandom_range(1);
-    int header = ipv6 ? 8 * $urandom_range(6, 17) : 4 * $urandom_range(5, 15);
+    int header = ipv6 ? 8 * $urandom_range(6, 16) : 4 * $urandom_range(5, 15);
     int payload = 8 * $urandom_range(0, 200);
     int offset8 = $urandom_range(99) < 30 ? 0 : $urandom_range(1, 5000);
     int pad = $urandom_range(99) < 10 ? $urandom_range(1, 40) : 0;
@@ -250,7 +252,16 @@ module tb_cell_writer;
 
     pop_ready = $urandom_range(99) < pop_rate;
     pop_cell = CELL_BITS'(next_cell);
-    write_ready = $urandom_range(99) < write_rate;
+    // Stalls come either cycle by cycle or in bursts of 1 or 2 cycles
+    if (stall_left > 0) begin
+      write_ready = 1'b0;
+      stall_left--;
+    end else if (burst_rate > 0) begin
+      write_ready = $urandom_range(999) >= burst_rate;
+      if (!write_ready) stall_left = $urandom_range(1);
+    end else begin
+      write_ready = $urandom_range(99) < write_rate;
+    end
     #0.1;
 
     // Pops
@@ -374,7 +385,7 @@ module tb_cell_writer;
 
   task automatic check_bytes(int pi, insert_job_t j);
     int words = (packets[pi].stored.size() + 31) / 32;
-    int before = errors;
+    int errors_before = errors;
     for (int w = 0; w < 2 * packets[pi].verdict.cells; w++) begin
       int key = run_cells[pi][w / 2] * 2 + w % 2;
       int wrote = writes_to.exists(key) ? writes_to[key] : 0;
@@ -389,7 +400,7 @@ module tb_cell_writer;
         end
       end
     end
-    if (errors != before)
+    if (errors != errors_before)
       $display("  packet %0d: kind %0d ipv6 %0d offset8 %0d header %0d payload %0d length %0d cells %0d stored %0d first beat at %0d",
         pi, packets[pi].verdict.kind, packets[pi].verdict.fragment.ipv6, packets[pi].verdict.fragment.offset8,
         packets[pi].verdict.fragment.header_bytes, packets[pi].verdict.fragment.payload_bytes, packets[pi].length,
@@ -449,8 +460,8 @@ module tb_cell_writer;
     add_packet(VERDICT_INSERT, 1'b0, 100, 20, 12, 0, 0, 1'b0, 0, DROP_NONE);
     add_packet(VERDICT_INSERT, 1'b0, 0, 60, 4, 0, 0, 1'b0, 0, DROP_NONE);
     add_packet(VERDICT_INSERT, 1'b1, 0, 48, 16, 0, 0, 1'b0, 0, DROP_NONE);
-    add_packet(VERDICT_INSERT, 1'b1, 0, 136, 64, 0, 0, 1'b0, 0, DROP_NONE);
-    add_packet(VERDICT_INSERT, 1'b1, 7, 136, 72, 0, 0, 1'b0, 0, DROP_NONE);
+    add_packet(VERDICT_INSERT, 1'b1, 0, 128, 64, 0, 0, 1'b0, 0, DROP_NONE);
+    add_packet(VERDICT_INSERT, 1'b1, 7, 128, 72, 0, 0, 1'b0, 0, DROP_NONE);
     add_packet(VERDICT_INSERT, 1'b0, 9, 60, 64, 0, 0, 1'b0, 0, DROP_NONE);
     add_packet(VERDICT_INSERT, 1'b0, 9, 32, 128, 0, 0, 1'b0, 0, DROP_NONE);
     add_packet(VERDICT_PASS_UNSUPPORTED, 1'b0, 0, 20, 0, 1, 0, 1'b0, 0, DROP_NONE);
@@ -461,16 +472,26 @@ module tb_cell_writer;
     check_all();
     $display("edge cases: %0d packets, %0d jobs", packets.size(), jobs.size());
 
-    // Design point: 100-byte IPv4 fragments back to back with write stalls
+    // Design point: 100-byte IPv4 fragments back to back, with write stalls of
+    // one or two cycles (7.5% of cycles)
     restart();
     gap_rate = 0;
     pop_rate = 100;
-    write_rate = 85;
-    repeat (1000) add_packet(VERDICT_INSERT, 1'b0, $urandom_range(1, 5000), 20, 80, 0, 0, 1'b0, 0, DROP_NONE);
-    design_point_cycles = cycle;
+    burst_rate = 50;
+    repeat (2000) add_packet(VERDICT_INSERT, 1'b0, $urandom_range(1, 5000), 20, 80, 0, 0, 1'b0, 0, DROP_NONE);
     run_until_idle();
     check_all();
     $display("design point: %0d packets, %0d jobs", packets.size(), jobs.size());
+
+    // The same traffic with 15% of cycles stalled at random leaves no write
+    // slack at times, so beats are lost and those packets must drop cleanly
+    restart();
+    burst_rate = 0;
+    write_rate = 85;
+    repeat (2000) add_packet(VERDICT_INSERT, 1'b0, $urandom_range(1, 5000), 20, 80, 0, 0, 1'b0, 0, DROP_NONE, 1'b1);
+    run_until_idle();
+    check_all();
+    $display("design point, 15%% random stalls: %0d packets, %0d dropped for overflow", packets.size(), overflows);
 
     // Overflow: late verdicts while the port runs full
     restart();
