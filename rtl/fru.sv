@@ -278,7 +278,9 @@ module fru
   logic [CELL_BITS-1:0] insert_release_last;
   logic                 insert_release_ready;
 
-  fru_free_list u_free_list (
+  fru_free_list #(
+    .BANKS (BANKS)
+  ) u_free_list (
     .clk                     (clk),
     .reset_n                 (core_reset_n),
     .scan_en                 (scan_en),
@@ -326,6 +328,7 @@ module fru
   fru_cell_writer u_writer (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_keep     (beat_keep),

@@ -1,8 +1,16 @@
+// Holds each packet's beats until its verdict, then writes the stored bytes into
+// the cells popped for it and sends one job at the end of the packet.
+// Beats pass through a two-beat window, and every output word is cut from the
+// window with a per-lane shift of 4-byte lanes, so header strips, the IPv6
+// Fragment header removal and whole pass-through packets all take one beat a
+// cycle. Words, cells and job details meet in small queues in front of the
+// crossbar port, so write_ready stalls never reach the ingress.
 module fru_cell_writer
   import fru_pkg::*;
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   // Ingress beats after the port register
   input  logic                  beat_valid,
@@ -35,4 +43,667 @@ module fru_cell_writer
 
   output logic [COUNTERS-1:0]   events
 );
+
+  localparam int BUFFER_BEATS = 32;
+  localparam int VERDICTS = 16;
+  localparam int QUEUE = 4;
+  localparam int WORDS = 8;
+
+  // What a verdict means for the writer, worked out as it arrives
+  typedef struct packed {
+    logic                 store;
+    logic                 pass;
+    logic                 check_length;
+    logic [2:0]           skip_beats;
+    logic [2:0]           lane_shift;
+    logic [5:0]           split_lane;
+    logic [9:0]           word_limit;
+    logic                 too_long;
+    logic [16:0]          stored_bytes;
+    logic [16:0]          stated_bytes;
+    logic                 next_header_enable;
+    logic [1:0]           next_header_word;
+    logic [4:0]           next_header_byte;
+    logic [7:0]           next_header_value;
+    logic [7:0]           cells;
+    logic [1:0]           source;
+    logic [4:0]           counter;
+    logic                 count;
+    job_kind_t            kind;
+    logic [CTX_BITS-1:0]  context_id;
+    logic [DESC_BITS-1:0] descriptor;
+    logic                 ipv6;
+    logic [OFF8_BITS-1:0] start8;
+    logic [15:0]          end_bytes;
+    logic                 more;
+    logic [3:0]           header_units;
+    logic [1:0]           user;
+    drop_reason_t         drop;
+  } plan_t;
+
+  // Job details that wait for the run's first and last cell
+  typedef struct packed {
+    logic                 has_job;
+    logic [7:0]           cells;
+    logic                 count;
+    logic [4:0]           counter;
+    job_kind_t            kind;
+    logic [CTX_BITS-1:0]  context_id;
+    logic [DESC_BITS-1:0] descriptor;
+    logic                 ipv6;
+    logic [OFF8_BITS-1:0] start8;
+    logic [15:0]          end_bytes;
+    logic                 more;
+    logic [3:0]           header_units;
+    logic [15:0]          stored_bytes;
+    logic [1:0]           user;
+    drop_reason_t         drop;
+  } ending_t;
+
+  // Emission controls of a window beat, for the word whose low beat it is
+  typedef struct packed {
+    logic                 valid;
+    logic [7:0]           packet;
+    logic                 final_beat;
+    logic                 word;
+    logic                 even;
+    logic                 end_here;
+    logic [2:0]           lane_shift;
+    logic [7:0]           shifted_lanes;
+    logic                 next_header_enable;
+    logic [4:0]           next_header_byte;
+    logic [7:0]           next_header_value;
+  } slot_t;
+
+  // Verdict plan
+  plan_t   incoming;
+  logic    incoming_zero_offset;
+  logic    incoming_insert;
+  logic    incoming_pass;
+  logic    incoming_unsupported;
+  logic [16:0] incoming_header;
+  logic [16:0] incoming_payload;
+  logic [16:0] incoming_strip;
+  logic [11:0] incoming_words;
+  logic [9:0]  incoming_capacity;
+
+  always_comb begin
+    incoming_insert = verdict.kind == VERDICT_INSERT;
+    incoming_pass = verdict.kind == VERDICT_PASS_ROOM || verdict.kind == VERDICT_PASS_REFUSED
+                    || verdict.kind == VERDICT_PASS_UNSUPPORTED;
+    incoming_unsupported = verdict.kind == VERDICT_PASS_UNSUPPORTED;
+    incoming_zero_offset = verdict.fragment.offset8 == '0;
+    incoming_header = 17'(verdict.fragment.header_bytes);
+    incoming_payload = 17'(verdict.fragment.payload_bytes);
+    incoming_capacity = {verdict.cells, 1'b0} + 10'd0;
+
+    incoming = '0;
+    incoming.store = incoming_insert || incoming_pass;
+    incoming.pass = incoming_pass;
+    incoming.check_length = incoming_insert || (incoming_pass && !incoming_unsupported);
+    incoming.stated_bytes = incoming_header + incoming_payload;
+    incoming.cells = verdict.cells;
+    incoming.source = verdict.source;
+
+    // Bytes stripped in front of the stored bytes
+    incoming_strip = '0;
+    if (incoming_insert && !incoming_zero_offset) begin
+      incoming_strip = incoming_header;
+      incoming.stored_bytes = incoming_payload;
+    end else if (incoming_insert && verdict.fragment.ipv6) begin
+      incoming_strip = 17'd8;
+      incoming.split_lane = 6'(verdict.fragment.frag_header_at[6:2]);
+      incoming.stored_bytes = incoming_header - 17'd8 + incoming_payload;
+      incoming.next_header_enable = 1'b1;
+    end else begin
+      incoming.stored_bytes = incoming_header + incoming_payload;
+    end
+    incoming.skip_beats = incoming_strip[7:5];
+    incoming.lane_shift = incoming_strip[4:2];
+
+    incoming.next_header_word = verdict.fragment.next_header_at[6:5];
+    incoming.next_header_byte = verdict.fragment.next_header_at[4:0];
+    incoming.next_header_value = verdict.fragment.frag_next_header;
+
+    incoming_words = 12'((incoming.stored_bytes + 17'd31) >> 5);
+    if (incoming_pass) begin
+      incoming.word_limit = incoming_capacity;
+    end else if (incoming_words > 12'(incoming_capacity)) begin
+      incoming.word_limit = incoming_capacity;
+      incoming.too_long = 1'b1;
+    end else begin
+      incoming.word_limit = incoming_words[9:0];
+    end
+
+    // Outcome when nothing goes wrong later
+    incoming.count = 1'b1;
+    incoming.kind = JOB_PASS;
+    incoming.drop = verdict.drop;
+    if (incoming_insert) begin
+      incoming.kind = JOB_INSERT;
+      incoming.count = 1'b0;
+      incoming.drop = DROP_NONE;
+    end else if (incoming_pass && verdict.drop == DROP_DISABLED) begin
+      incoming.counter = 5'(COUNT_PASS_DISABLED);
+    end else if (verdict.kind == VERDICT_PASS_ROOM) begin
+      incoming.counter = 5'(COUNT_PASS_ROOM);
+    end else if (verdict.kind == VERDICT_PASS_REFUSED) begin
+      incoming.counter = 5'(COUNT_PASS_REFUSED);
+    end else if (incoming_unsupported) begin
+      incoming.counter = 5'(COUNT_PASS_UNSUPPORTED);
+    end else begin
+      incoming.kind = JOB_DROP;
+      case (verdict.drop)
+        DROP_LATE:       incoming.counter = 5'(COUNT_DROP_LATE);
+        DROP_NO_CELLS:   incoming.counter = 5'(COUNT_DROP_NO_CELLS);
+        DROP_NO_DESC:    incoming.counter = 5'(COUNT_DROP_NO_DESC);
+        DROP_QUEUE_FULL: incoming.counter = 5'(COUNT_DROP_QUEUE_FULL);
+        DROP_OVERFLOW:   incoming.counter = 5'(COUNT_DROP_OVERFLOW);
+        DROP_LIMIT:      incoming.counter = 5'(COUNT_DROP_LIMIT);
+        default:         incoming.counter = 5'(COUNT_DROP_ERROR);
+      endcase
+    end
+
+    incoming.context_id = verdict.context_id;
+    incoming.descriptor = verdict.descriptor;
+    incoming.ipv6 = verdict.fragment.ipv6;
+    incoming.start8 = verdict.fragment.offset8;
+    incoming.end_bytes = {verdict.fragment.offset8, 3'b000} + verdict.fragment.payload_bytes;
+    incoming.more = verdict.fragment.more;
+    if (incoming_insert && incoming_zero_offset) begin
+      incoming.header_units = verdict.fragment.ipv6 ? 4'(verdict.fragment.frag_header_at[6:3] - 4'd1)
+                                                    : verdict.fragment.header_bytes[5:2];
+    end
+    incoming.user = incoming_pass ? {incoming_unsupported, 1'b1} : 2'b00;
+  end
+
+  // Verdict queue, read by the popper and by the sequencer
+  plan_t      plans [VERDICTS];
+  logic [4:0] plan_write;
+  logic [4:0] plan_pop;
+  logic [4:0] plan_read;
+
+  always_ff @(posedge clk) begin
+    if (verdict_valid) begin
+      plans[plan_write[3:0]] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      plan_write <= '0;
+    end else begin
+      plan_write <= plan_write + 5'(verdict_valid);
+    end
+  end
+
+  // Ingress
+  logic [7:0]  ingress_sequence;
+  logic        in_packet;
+  logic        ingress_lost;
+  logic [5:0]  buffer_write;
+  logic [5:0]  buffer_read;
+  logic        buffer_full;
+  logic        beat_first;
+  logic        beat_lost;
+  logic        beat_store;
+  logic [7:0]  beat_sequence;
+  logic [5:0]  beat_bytes;
+  logic        buffer_take;
+
+  assign buffer_full = (buffer_write - buffer_read) == 6'(BUFFER_BEATS);
+  assign beat_first = !in_packet;
+  assign beat_lost = beat_first ? buffer_full : (ingress_lost || buffer_full);
+  assign beat_store = beat_valid && !beat_lost;
+  assign beat_sequence = beat_first ? ingress_sequence + 8'd1 : ingress_sequence;
+
+  // tkeep is contiguous from lane 0
+  always_comb begin
+    beat_bytes = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (beat_keep[i]) begin
+        beat_bytes = 6'(i + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ingress_sequence <= '0;
+      in_packet <= 1'b0;
+      ingress_lost <= 1'b0;
+      buffer_write <= '0;
+    end else begin
+      if (beat_valid) begin
+        ingress_sequence <= beat_sequence;
+        in_packet <= !beat_last;
+        ingress_lost <= beat_lost;
+      end
+      buffer_write <= buffer_write + 6'(beat_store);
+    end
+  end
+
+  // Beat buffer: {sequence, user, last, bytes, data}
+  localparam int BEAT_WIDTH = 8 + 1 + 1 + 6 + 256;
+
+  logic [BEAT_WIDTH-1:0] head;
+  logic [7:0]            head_sequence;
+  logic                  head_user;
+  logic                  head_last;
+  logic [5:0]            head_bytes;
+  logic [255:0]          head_data;
+  logic                  head_valid;
+
+  fru_writer_beat_buffer #(
+    .DEPTH (BUFFER_BEATS),
+    .WIDTH (BEAT_WIDTH)
+  ) u_beats (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (beat_store),
+    .write_index  (buffer_write[4:0]),
+    .write_data   ({beat_sequence, beat_user, beat_last, beat_bytes, beat_data}),
+    .read_index   (buffer_read[4:0]),
+    .read_data    (head)
+  );
+
+  assign {head_sequence, head_user, head_last, head_bytes, head_data} = head;
+  assign head_valid = buffer_write != buffer_read;
+
+  // Sequencer: the packet whose beats are read next
+  plan_t       plan;
+  logic        plan_valid;
+  logic [7:0]  packet_sequence;
+  logic [11:0] beat_index;
+  logic [16:0] received;
+  logic        packet_done;
+  logic [4:0]  plan_read_next;
+
+  // Window
+  slot_t        current;
+  slot_t        previous;
+  logic [255:0] current_data;
+  logic [255:0] previous_data;
+  logic         emit_word;
+  logic         emit_end;
+
+  // Queues towards the port
+  logic [3:0]   word_count;
+  logic [2:0]   ending_count;
+  logic         ending_push;
+  ending_t      ending_new;
+
+  logic         room;
+  logic         head_ours;
+  logic         more_coming;
+  logic         load_beat;
+  logic         load_ghost;
+  logic         load_bubble;
+  logic         advance;
+
+  // Counts lag by the word being cut, so two places are kept for the pipeline
+  assign room = word_count <= 4'(WORDS - 2) && ending_count <= 3'(QUEUE - 2);
+  assign head_ours = head_valid && head_sequence == packet_sequence;
+  assign more_coming = in_packet && ingress_sequence == packet_sequence && !ingress_lost;
+  assign load_beat = plan_valid && head_ours && room;
+
+  // A packet that lost beats ends with a ghost beat that carries no data
+  assign load_ghost = plan_valid && !head_ours && !more_coming && room;
+
+  // A pending last word is flushed with an empty beat when nothing follows
+  assign load_bubble = !load_beat && !load_ghost && room && current.valid && current.final_beat
+                       && (current.word || current.end_here);
+  assign advance = load_beat || load_ghost || load_bubble;
+  assign buffer_take = load_beat;
+  assign packet_done = (load_beat && head_last) || load_ghost;
+
+  // Controls of the beat being loaded
+  logic [11:0] load_word_index;
+  logic        load_word;
+  logic        load_final;
+  logic        load_merge;
+  logic [16:0] load_received;
+  slot_t       load_slot;
+
+  assign load_word_index = beat_index - 12'(plan.skip_beats);
+  assign load_word = plan.store && beat_index >= 12'(plan.skip_beats)
+                     && load_word_index < 12'(plan.word_limit);
+  assign load_final = packet_done;
+
+  // A last beat that has no word of its own hands its end to the word before it
+  assign load_merge = load_final && !load_word && current.valid && current.packet == packet_sequence;
+  assign load_received = received + (load_beat ? 17'(head_bytes) : 17'd0);
+
+  always_comb begin
+    load_slot = '0;
+    load_slot.valid = load_beat || load_ghost;
+    load_slot.packet = packet_sequence;
+    load_slot.final_beat = load_final;
+    load_slot.word = load_word;
+    load_slot.even = !load_word_index[0];
+    load_slot.end_here = load_final && !load_merge;
+    load_slot.lane_shift = plan.lane_shift;
+    for (int l = 0; l < 8; l++) begin
+      load_slot.shifted_lanes[l] = {load_word_index, 3'(l)} >= 15'(plan.split_lane);
+    end
+    load_slot.next_header_enable = plan.next_header_enable && load_word_index == 12'(plan.next_header_word);
+    load_slot.next_header_byte = plan.next_header_byte;
+    load_slot.next_header_value = plan.next_header_value;
+  end
+
+  // Outcome, settled when the last beat is loaded
+  logic short_packet;
+  logic long_packet;
+
+  assign short_packet = plan.check_length && load_received < plan.stated_bytes;
+  assign long_packet = plan.too_long || (plan.pass && load_received > {3'b000, plan.cells, 6'b000000});
+
+  always_comb begin
+    ending_new = '0;
+    ending_new.has_job = plan.store;
+    ending_new.cells = plan.store ? plan.cells : 8'd0;
+    ending_new.count = plan.count;
+    ending_new.counter = plan.counter;
+    ending_new.kind = plan.kind;
+    ending_new.context_id = plan.context_id;
+    ending_new.descriptor = plan.descriptor;
+    ending_new.ipv6 = plan.ipv6;
+    ending_new.start8 = plan.start8;
+    ending_new.end_bytes = plan.end_bytes;
+    ending_new.more = plan.more;
+    ending_new.header_units = plan.header_units;
+    ending_new.stored_bytes = plan.pass ? load_received[15:0] : plan.stored_bytes[15:0];
+    ending_new.user = plan.user;
+    ending_new.drop = plan.drop;
+    if (plan.store && (load_ghost || (load_beat && head_user) || short_packet || long_packet)) begin
+      ending_new.kind = JOB_DROP;
+      ending_new.stored_bytes = '0;
+      ending_new.header_units = '0;
+      ending_new.user = '0;
+      ending_new.count = 1'b1;
+      ending_new.counter = 5'(COUNT_DROP_ERROR);
+      if (load_ghost) begin
+        ending_new.drop = DROP_OVERFLOW;
+        ending_new.counter = 5'(COUNT_DROP_OVERFLOW);
+      end else if (head_user) begin
+        ending_new.drop = DROP_RX_ERROR;
+      end else if (short_packet) begin
+        ending_new.drop = DROP_MALFORMED;
+      end else begin
+        ending_new.drop = DROP_TOO_LONG;
+      end
+    end
+  end
+
+  assign ending_push = packet_done;
+
+  // Sequencer state
+  assign plan_read_next = plan_read + 5'(packet_done);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      plan_valid <= 1'b0;
+      plan_read <= '0;
+      packet_sequence <= 8'd1;
+      beat_index <= '0;
+      received <= '0;
+      buffer_read <= '0;
+    end else begin
+      plan_read <= plan_read_next;
+      plan_valid <= plan_read_next != plan_write;
+      buffer_read <= buffer_read + 6'(buffer_take);
+      if (packet_done) begin
+        packet_sequence <= packet_sequence + 8'd1;
+        beat_index <= '0;
+        received <= '0;
+      end else if (load_beat) begin
+        beat_index <= beat_index + 12'd1;
+        received <= load_received;
+      end
+    end
+  end
+
+  // The plan register is refilled every cycle, so an entry written now is seen
+  // one cycle later; plan_valid above waits for it.
+  always_ff @(posedge clk) begin
+    plan <= plans[plan_read_next[3:0]];
+  end
+
+  // Window
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      current <= '0;
+      previous <= '0;
+      emit_word <= 1'b0;
+      emit_end <= 1'b0;
+    end else if (advance) begin
+      previous <= current;
+      current <= load_slot;
+      emit_word <= current.valid && current.word;
+      emit_end <= current.valid && (current.end_here || load_merge);
+    end else begin
+      emit_word <= 1'b0;
+      emit_end <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      previous_data <= current_data;
+    end
+    if (load_beat) begin
+      current_data <= head_data;
+    end
+  end
+
+  // Word cut: lane l of the word is lane l + shift of {current, previous}
+  logic [511:0] window;
+  logic [255:0] cut;
+
+  assign window = {current_data, previous_data};
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      if (previous.shifted_lanes[l]) begin
+        cut[l*32 +: 32] = window[(l + 32'(previous.lane_shift)) * 32 +: 32];
+      end else begin
+        cut[l*32 +: 32] = previous_data[l*32 +: 32];
+      end
+    end
+    if (previous.next_header_enable) begin
+      cut[previous.next_header_byte*8 +: 8] = previous.next_header_value;
+    end
+  end
+
+  // Word queue
+  logic [255:0] word_data [WORDS];
+  logic         word_has_word [WORDS];
+  logic         word_even [WORDS];
+  logic         word_end [WORDS];
+  logic [2:0]   word_write;
+  logic [2:0]   word_read;
+  logic         word_push;
+  logic         word_pop;
+
+  assign word_push = emit_word || emit_end;
+
+  // A word that has been written but ends a run with cells still to take
+  // stays at the head as an end marker only.
+  logic word_spent;
+
+  always_ff @(posedge clk) begin
+    if (word_spent) begin
+      word_has_word[word_read] <= 1'b0;
+    end
+    if (word_push) begin
+      word_data[word_write] <= cut;
+      word_has_word[word_write] <= emit_word;
+      word_even[word_write] <= previous.even;
+      word_end[word_write] <= emit_end;
+    end
+  end
+
+  // Ending queue
+  ending_t      endings [QUEUE];
+  logic [1:0]   ending_write;
+  logic [1:0]   ending_read;
+  logic         ending_pop;
+
+  always_ff @(posedge clk) begin
+    if (ending_push) begin
+      endings[ending_write] <= ending_new;
+    end
+  end
+
+  // Popper: takes every reserved cell of each stored packet in order
+  logic [CELL_BITS-1:0] cell_queue [QUEUE];
+  logic [2:0]           cell_count;
+  logic [1:0]           cell_write;
+  logic [1:0]           cell_read;
+  logic [7:0]           popped;
+  plan_t                pop_plan;
+  logic                 pop_plan_valid;
+  logic                 pop_take;
+  logic                 pop_skip;
+  logic                 pop_done;
+  logic                 cell_pop;
+
+  assign pop_plan = plans[plan_pop[3:0]];
+  assign pop_plan_valid = plan_pop != plan_write;
+  assign pop_skip = pop_plan_valid && (!pop_plan.store || pop_plan.cells == 8'd0);
+  assign pop_valid = pop_plan_valid && pop_plan.store && pop_plan.cells != 8'd0 && cell_count != 3'(QUEUE);
+  assign pop_source = pop_plan.source;
+  assign pop_first = popped == 8'd0;
+  assign pop_take = pop_valid && pop_ready;
+  assign pop_done = pop_skip || (pop_take && popped + 8'd1 == pop_plan.cells);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      plan_pop <= '0;
+      popped <= '0;
+      cell_write <= '0;
+    end else begin
+      if (pop_done) begin
+        plan_pop <= plan_pop + 5'd1;
+        popped <= '0;
+      end else if (pop_take) begin
+        popped <= popped + 8'd1;
+      end
+      cell_write <= cell_write + 2'(pop_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_take) begin
+      cell_queue[cell_write] <= pop_cell;
+    end
+  end
+
+  // Port side: each even word opens the next cell of the run
+  logic                 port_free;
+  logic                 head_word;
+  logic                 head_end;
+  logic                 cell_ready;
+  logic                 write_take;
+  logic                 drain_take;
+  logic                 finish;
+  logic [7:0]           run_taken;
+  logic [CELL_BITS-1:0] run_first;
+  logic [CELL_BITS-1:0] run_last;
+  logic [CELL_BITS-1:0] cell_now;
+  logic [7:0]           taken_after;
+  logic [CELL_BITS-1:0] first_after;
+  logic [CELL_BITS-1:0] last_after;
+  ending_t              ending_head;
+  logic                 word_valid;
+
+  assign word_valid = word_count != 4'd0;
+  assign port_free = !write_valid || write_ready;
+  assign head_word = word_valid && word_has_word[word_read];
+  assign head_end = word_valid && word_end[word_read];
+  assign ending_head = endings[ending_read];
+  assign cell_ready = cell_count != 3'd0;
+  assign write_take = head_word && port_free && (!word_even[word_read] || cell_ready);
+
+  // After the last word of a run, cells that got no bytes are still taken so
+  // the job names the whole run
+  assign drain_take = head_end && !head_word && cell_ready && run_taken != ending_head.cells;
+  assign cell_pop = (write_take && word_even[word_read]) || drain_take;
+  assign taken_after = run_taken + 8'(cell_pop);
+  assign first_after = (cell_pop && run_taken == 8'd0) ? cell_queue[cell_read] : run_first;
+  assign last_after = cell_pop ? cell_queue[cell_read] : run_last;
+  assign finish = head_end && (write_take || !head_word) && taken_after == ending_head.cells;
+  assign word_pop = finish || (write_take && !head_end);
+  assign word_spent = write_take && head_end && !finish;
+  assign ending_pop = finish;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_write <= '0;
+      word_read <= '0;
+      word_count <= '0;
+      ending_write <= '0;
+      ending_read <= '0;
+      ending_count <= '0;
+      cell_read <= '0;
+      cell_count <= '0;
+      run_taken <= '0;
+      write_valid <= 1'b0;
+      job_valid <= 1'b0;
+      events <= '0;
+    end else begin
+      word_write <= word_write + 3'(word_push);
+      word_read <= word_read + 3'(word_pop);
+      word_count <= word_count + 4'(word_push) - 4'(word_pop);
+      ending_write <= ending_write + 2'(ending_push);
+      ending_read <= ending_read + 2'(ending_pop);
+      ending_count <= ending_count + 3'(ending_push) - 3'(ending_pop);
+      cell_read <= cell_read + 2'(cell_pop);
+      cell_count <= cell_count + 3'(pop_take) - 3'(cell_pop);
+      run_taken <= finish ? 8'd0 : taken_after;
+
+      if (write_take) begin
+        write_valid <= 1'b1;
+      end else if (write_ready) begin
+        write_valid <= 1'b0;
+      end
+
+      job_valid <= finish && ending_head.has_job;
+
+      events <= '0;
+      events[COUNT_FRAGMENTS_IN] <= beat_valid && beat_first;
+      if (finish && ending_head.count) begin
+        events[ending_head.counter] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_first <= first_after;
+    run_last <= last_after;
+    if (write_take) begin
+      write_cell <= word_even[word_read] ? cell_queue[cell_read] : cell_now;
+      write_word <= !word_even[word_read];
+      write_data <= word_data[word_read];
+      if (word_even[word_read]) begin
+        cell_now <= cell_queue[cell_read];
+      end
+    end
+    if (finish) begin
+      job.kind <= ending_head.kind;
+      job.context_id <= ending_head.context_id;
+      job.descriptor <= ending_head.descriptor;
+      job.ipv6 <= ending_head.ipv6;
+      job.start8 <= ending_head.start8;
+      job.end_bytes <= ending_head.end_bytes;
+      job.more <= ending_head.more;
+      job.first_cell <= ending_head.cells == 8'd0 ? CELL_BITS'(CELL_NONE) : first_after;
+      job.last_cell <= ending_head.cells == 8'd0 ? CELL_BITS'(CELL_NONE) : last_after;
+      job.header_units <= ending_head.header_units;
+      job.stored_bytes <= ending_head.stored_bytes;
+      job.user <= ending_head.user;
+      job.drop <= ending_head.drop;
+    end
+  end
+
 endmodule
