@@ -83,9 +83,16 @@ class Case:
         self.comments.append("scenario %d: %s" % (self.scenarios, text))
         self.records.append(record(OP_SCENARIO, self.scenarios))
 
-    def send(self, packet, rx_error=False, gap=0, bubbles=None, model=True):
-        """Offer a packet; gap idle cycles before it, bubbles maps beat to idle cycles."""
+    def send(self, packet, rx_error=False, gap=0, bubbles=None, model=True, pace=True):
+        """Offer a packet; gap idle cycles before it, bubbles maps beat to idle cycles.
+
+        A paced packet takes at least 4 cycles with its gap, the design point
+        of one fragment every 4 cycles. Below it the block may drop fragments
+        for a full insert queue or ingress buffer.
+        """
         beats = fm.to_beats(packet)
+        if pace:
+            gap = max(gap, 4 - len(beats))
         for index, (data, keep, last) in enumerate(beats):
             idle = gap if index == 0 else (bubbles or {}).get(index, 0)
             fields = data | (keep << 256) | (int(last) << 288)

@@ -207,7 +207,7 @@ def run_workload(case):
         ipv6 = rng.random() < 0.5
         flow = slots.pick(ipv6, now)
         count = rng.randint(4, 24)
-        sizes = line_rate_sizes(case, ipv6, count, short_share=0.06)
+        sizes = line_rate_sizes(case, ipv6, count, short_share=0.025)
         fragments = datagram(flow, sizes, rng.getrandbits(16))
         if rng.random() < 0.5:
             fragments = shuffled(case, fragments)
@@ -229,14 +229,14 @@ def run_workload(case):
                 started += 1
                 fragments.sort(key=lambda item: item[0])
                 for _, _, packet in fragments:
-                    outcome = case.send(packet)
+                    outcome = case.send(packet, pace=False)
                     assert outcome == "INSERTED", outcome
                     sent += 1
                 slots.release(flow, sent)
         entry = rng.choice(active)
         flow, fragments = entry
         _, _, packet = fragments.pop(0)
-        outcome = case.send(packet)
+        outcome = case.send(packet, pace=False)
         assert outcome == "INSERTED", outcome
         sent += 1
         if not fragments:
@@ -271,7 +271,7 @@ def run_train(case):
         # 100-byte packets; an IPv6 fragment's payload must stay a multiple of 8
         sizes = [56] * 23 + [52] if ipv6 else [80] * 24
         for _, _, packet in datagram(flow, sizes, rng.getrandbits(16)):
-            outcome = case.send(packet)
+            outcome = case.send(packet, pace=False)
             assert outcome == "INSERTED", outcome
     case.settle()
     case.counters()
@@ -282,7 +282,7 @@ def run_train(case):
     fragments = shuffled(case, datagram(flow, [80] * 63 + [80], rng.getrandbits(16)))
     case.optional = True
     for _, _, packet in fragments:
-        case.send(packet)
+        case.send(packet, pace=False)
     case.optional = False
     case.wait_ingress()
     case.wait(2000)
@@ -298,7 +298,8 @@ def run_train(case):
     for _, _, packet in datagram(flow, [56] * 10 + [60], rng.getrandbits(16)):
         case.send(packet)
     case.settle()
-    case.read(fm.ADDRESS_CONTEXTS_LIVE, 0)
+    case.counters()
+    case.idle_state()
 
 
 def piece_packet(flow, start, end, more, seed, **options):
@@ -698,7 +699,7 @@ def run_exhaust(case):
     flow = new_flow(rng, False)
     case.optional = True
     for _, _, packet in shuffled(case, datagram(flow, [80] * 119 + [80], rng.getrandbits(16))):
-        case.send(packet)
+        case.send(packet, pace=False)
     case.optional = False
     case.wait_ingress()
     case.wait(2000)

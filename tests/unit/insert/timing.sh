@@ -43,10 +43,7 @@ done
   done
   echo "read_slang $sources --top fru_insert_engine"
   echo "hierarchy -top fru_insert_engine"
-  echo "synth -flatten -top fru_insert_engine -run :fine"
-  echo "opt -full"
-  echo "techmap"
-  echo "opt -fast"
+  echo "synth -flatten -top fru_insert_engine -noabc"
   dff_libraries=""
   abc_libraries=""
   for library in $libraries; do
