@@ -499,6 +499,8 @@ class Bench {
       if (c.expired) miss("second expire of context %d", id);
       c.expired = true;
       expired_list.push_back(id);
+      // The engine queues the discard and closes the context
+      closes.push_back(id);
     }
 
     // Engine traffic on bank C: reads anywhere live, writes keep the key and arrival
