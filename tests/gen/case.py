@@ -86,13 +86,14 @@ class Case:
     def send(self, packet, rx_error=False, gap=0, bubbles=None, model=True, pace=True):
         """Offer a packet; gap idle cycles before it, bubbles maps beat to idle cycles.
 
-        A paced packet takes at least 4 cycles with its gap, the design point
-        of one fragment every 4 cycles. Below it the block may drop fragments
-        for a full insert queue or ingress buffer.
+        A paced packet takes, with its gap, at least 4 cycles and one cycle
+        for every 25 bytes, the design point of 200 Gb/s and one fragment
+        every 4 cycles. Past it the block may drop fragments for a full
+        insert queue or ingress buffer.
         """
         beats = fm.to_beats(packet)
         if pace:
-            gap = max(gap, 4 - len(beats))
+            gap = max(gap, 4 - len(beats), -(-len(packet) // 25) - len(beats))
         for index, (data, keep, last) in enumerate(beats):
             idle = gap if index == 0 else (bubbles or {}).get(index, 0)
             fields = data | (keep << 256) | (int(last) << 288)
