@@ -14,3 +14,53 @@ reset-check-demo:
 
 registers-test:
 	tests/unit/registers/run.sh
+
+# ----------------------------------------------------------------------------
+# Top-level testbench
+# ----------------------------------------------------------------------------
+
+BENCH_BUILD := build/bench
+BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RUNS := workload ordered overlap invalid collision timeout exhaust \
+  reset_core reset_axil reset_both train registers
+BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
+BENCH_FILES := tests/bench/fru_tb.sv
+BENCH_BIN := $(BENCH_BUILD)/obj/fru_tb
+BENCH_PERIOD_NS ?= 1
+
+.PHONY: bench bench-one bench-cases bench-model
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module fru_tb -Mdir $(BENCH_BUILD)/obj -o fru_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || \
+	  { grep -E '^%Error' $(BENCH_BUILD)/build.log | head -20; exit 1; }
+
+# A run passes when its last line is BENCH PASS and nothing failed before it
+bench: $(BENCH_BIN)
+	@passed=0; failed=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/$$run.log; \
+	  timeout 120 $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); echo "pass $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; \
+	  fi; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	echo "bench: $$(echo "$$(date +%s.%N) - $$start" | bc) s for all runs"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+bench-one: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_BUILD)/$(TEST).log
+	@[ "$$(tail -n 1 $(BENCH_BUILD)/$(TEST).log)" = "BENCH PASS" ]
+
+# Case files are committed; this rewrites them from the model
+bench-cases:
+	python3 tests/gen/gen_cases.py
+
+bench-model:
+	python3 -m unittest discover -s model -t model -v
