@@ -28,7 +28,7 @@ BENCH_FILES := tests/bench/fru_tb.sv
 BENCH_BIN := $(BENCH_BUILD)/obj/fru_tb
 BENCH_PERIOD_NS ?= 1
 
-.PHONY: bench bench-one bench-cases bench-model
+.PHONY: bench bench-one bench-cases bench-cases-check bench-model
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_BUILD)
@@ -58,9 +58,15 @@ bench-one: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_BUILD)/$(TEST).log
 	@[ "$$(tail -n 1 $(BENCH_BUILD)/$(TEST).log)" = "BENCH PASS" ]
 
-# Case files are committed; this rewrites them from the model
+# Case files are committed; bench-cases rewrites them from the model, and
+# bench-cases-check fails when the committed ones are out of date
 bench-cases:
 	python3 tests/gen/gen_cases.py
+
+bench-cases-check:
+	@mkdir -p $(BENCH_BUILD)/cases
+	python3 tests/gen/gen_cases.py --out $(BENCH_BUILD)/cases > /dev/null
+	diff -rq tests/cases $(BENCH_BUILD)/cases
 
 bench-model:
 	python3 -m unittest discover -s model -t model -v
