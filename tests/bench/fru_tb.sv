@@ -648,6 +648,24 @@ module fru_tb;
     end
   endtask
 
+  // Workload figures; a run that stops early prints them too
+  logic figures_armed;
+  longint unsigned figures_offered;
+
+  task automatic print_figures(input longint unsigned offered);
+    real gbps;
+    gbps = 0.0;
+    if (measure_started) begin
+      gbps = real'(measure_bytes) * 8.0 / (real'(measure_last - measure_first + 1) * period_ns);
+    end
+    $display("FIGURE ingress_gbps %0.2f", gbps);
+    $display("FIGURE insert_interval_cycles %0.3f", insert_interval);
+    $display("FIGURE egress_gaps %0d", egress_gaps);
+    $display("FIGURE fragments_lost %0d", longint'(offered) - longint'(datagram_fragments));
+    $display("FIGURE cycles %0d", cycle);
+    figures_armed = 1'b0;
+  endtask
+
   // Expected packets arrive until every required one has matched
   task automatic check_packets(input int timeout, input int quiet);
     int waited;
@@ -666,6 +684,9 @@ module fru_tb;
         end
       end
       // Later checks would only wait for the same packets, so stop here
+      if (figures_armed) begin
+        print_figures(figures_offered);
+      end
       $display("BENCH FAIL: %0d errors, egress packets missing", errors);
       $finish;
     end
@@ -848,20 +869,11 @@ module fru_tb;
           end else begin
             insert_interval = real'(cycle - window_cycle) / real'(value - window_count);
           end
+          figures_armed = 1'b1;
+          figures_offered = longint'(entry[31:0]);
           @(posedge clk);
         end
-        OP_FIGURES: begin
-          real gbps;
-          gbps = 0.0;
-          if (measure_started) begin
-            gbps = real'(measure_bytes) * 8.0 / (real'(measure_last - measure_first + 1) * period_ns);
-          end
-          $display("FIGURE ingress_gbps %0.2f", gbps);
-          $display("FIGURE insert_interval_cycles %0.3f", insert_interval);
-          $display("FIGURE egress_gaps %0d", egress_gaps);
-          $display("FIGURE fragments_lost %0d", longint'(entry[31:0]) - longint'(datagram_fragments));
-          $display("FIGURE cycles %0d", cycle);
-        end
+        OP_FIGURES: print_figures(longint'(entry[31:0]));
         OP_LIMIT: cycle_limit = longint'(entry[31:0]);
         OP_SCENARIO: begin
           scenario = int'(entry[31:0]);
@@ -940,6 +952,8 @@ module fru_tb;
     window_cycle = 0;
     window_count = '0;
     insert_interval = 0.0;
+    figures_armed = 1'b0;
+    figures_offered = 0;
     for (int index = 0; index < COUNTERS; index++) begin
       counter_value[index] = '0;
       counter_mode[index] = 2'd1;

@@ -222,8 +222,8 @@ class Case:
     def window_start(self):
         self.records.append(record(OP_WINDOW_START))
 
-    def window_end(self):
-        self.records.append(record(OP_WINDOW_END))
+    def window_end(self, offered):
+        self.records.append(record(OP_WINDOW_END, offered))
 
     def figures(self, offered):
         self.records.append(record(OP_FIGURES, offered))

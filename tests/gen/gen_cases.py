@@ -251,7 +251,7 @@ def run_workload(case):
     case.wait_sent(sent // 5)
     case.window_start()
     case.wait_sent(sent * 4 // 5)
-    case.window_end()
+    case.window_end(sent)
     case.wait_ingress()
     case.measure(0)
     case.check(timeout=20000, quiet=300)

@@ -36,6 +36,29 @@ for file in "$root"/rtl/fru_insert_*.sv; do
   sources="$sources $file"
 done
 
+# Mapping for delay, with buffering and sizing against the clock period
+cat > "$build/abc.script" <<EOF
+&get -n
+&st
+&dch
+&nf
+&st
+&syn2
+&if -g -K 6
+&synch2
+&nf
+&put
+buffer -c
+topo
+stime -c
+upsize -c
+dnsize -c
+EOF
+cat > "$build/abc.constr" <<EOF
+set_driving_cell BUFx2_ASAP7_75t_R
+set_load 2.0
+EOF
+
 # Synthesis
 {
   for library in $libraries $macros; do
@@ -54,7 +77,7 @@ done
   done
   echo "dfflibmap $dff_libraries -dont_use *DFFHQx4* -dont_use *ASYNC* -dont_use SDF*"
   echo "opt_clean"
-  echo "abc -D 1000 $abc_libraries -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*"
+  echo "abc -D 1000 -script $build/abc.script -constr $build/abc.constr $abc_libraries -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*"
   echo "setundef -zero"
   echo "hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L"
   echo "opt_clean -purge"
@@ -96,7 +119,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 -endpoint_path_count 1 -digits 1 > $build/register_paths.txt
 report_tns
 report_wns
-puts "worst slack [format %.1f [sta::worst_slack_cmd max]]"
+puts "worst slack [format %.1f [sta::worst_slack -max]]"
 report_check_types -max_slew -max_capacitance -violators
 exit
 EOF
