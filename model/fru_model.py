@@ -312,6 +312,7 @@ class Context:
         self.marked = None
         self.uncertain = False
         self.closing = False
+        self.first_cycle = None
         self.cells = 0
         self.descriptors = 0
         self.small = False
@@ -350,6 +351,9 @@ class Model:
         self.closed = {}
         self.refused = []
         self.refusing = set()
+        self.refused_since = {}
+        self.refusing_since = {}
+        self.now = None
         self.cells_free = CELLS
         self.descriptors_free = DESCRIPTORS
         self.outputs = []
@@ -425,8 +429,11 @@ class Model:
 
     # Ingress
 
-    def receive(self, packet, rx_error=False):
-        """Take one packet; returns the counter it ended in."""
+    def receive(self, packet, rx_error=False, cycle=None):
+        """Take one packet, arriving at a core cycle when given; returns its counter."""
+        if cycle is not None:
+            self.advance(cycle)
+        self.now = cycle
         self.counters["FRAGMENTS_IN"] += 1
         header = parse(packet)
         if not header.supported:
@@ -440,6 +447,8 @@ class Model:
         context = self.contexts.get(key)
         if context is None and key in self.closed:
             return self._count("DROP_LATE")
+        if key in self.refused:
+            self.refused_since[key] = self.now
         if context is None:
             if key in self.refused:
                 self.refused.remove(key)
@@ -452,8 +461,10 @@ class Model:
             if live >= WAYS:
                 if len(self.refused) < REFUSED_KEYS:
                     self.refused.append(key)
+                    self.refused_since[key] = self.now
                 else:
                     self.refusing.add(set_index)
+                    self.refusing_since[set_index] = self.now
                 return self._pass(packet, USER_PASS, "PASS_ROOM")
         elif context.closing:
             return self._count("DROP_LATE")
@@ -469,6 +480,7 @@ class Model:
 
         if context is None:
             context = Context(key, header.ipv6)
+            context.first_cycle = self.now
             self.contexts[key] = context
         if context.fragments >= self.fragment_limit:
             self._mark(context, "DISCARD_INVALID")
@@ -598,6 +610,37 @@ class Model:
         self.closed = {}
         self.refused = []
         self.refusing = set()
+
+    def advance(self, cycle):
+        """Time out what has surely expired by this core cycle.
+
+        A discard comes between TIMEOUT ticks and TIMEOUT ticks plus 16,384
+        cycles plus one tick after the first fragment. A datagram inside that
+        window makes TIMEOUTS uncertain; refused keys and refusing sets age
+        the same way from their last fragment or refusal.
+        """
+        tick = (self.registers[ADDRESS_TICK_CYCLES] & 0xFFFFFF) + 1
+        earliest = (self.registers[ADDRESS_TIMEOUT] & 0xFFF) * tick
+        latest = earliest + 16384 + tick
+        for context in list(self.contexts.values()):
+            if context.first_cycle is None:
+                continue
+            age = cycle - context.first_cycle
+            if age >= latest:
+                self.counters["TIMEOUTS"] += 1
+                self.cells_free += context.cells
+                self.descriptors_free += context.descriptors
+                del self.contexts[context.key]
+            elif age >= earliest:
+                self.uncertain.add("TIMEOUTS")
+        for key in list(self.refused):
+            since = self.refused_since.get(key)
+            if since is not None and cycle - since >= latest:
+                self.refused.remove(key)
+        for set_index in list(self.refusing):
+            since = self.refusing_since.get(set_index)
+            if since is not None and cycle - since >= latest:
+                self.refusing.discard(set_index)
 
     def uncertain_completion(self):
         """True when a marked datagram may complete or time out by reading."""

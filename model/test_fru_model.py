@@ -203,6 +203,27 @@ class Resources(unittest.TestCase):
         self.assertEqual(model.cells_free, fm.CELLS)
 
 
+class Timeouts(unittest.TestCase):
+
+    def test_expiry_window(self):
+        model = fm.Model()
+        model.write(fm.ADDRESS_TICK_CYCLES, 15)
+        model.write(fm.ADDRESS_TIMEOUT, 40)
+        model.receive(ipv4(0, 64, True, 1), cycle=0)
+        model.advance(639)
+        self.assertEqual(len(model.contexts), 1)
+        self.assertNotIn("TIMEOUTS", model.uncertain)
+        model.advance(640)
+        self.assertIn("TIMEOUTS", model.uncertain)
+        self.assertEqual(len(model.contexts), 1)
+        model.advance(640 + 16384 + 16)
+        self.assertEqual(len(model.contexts), 0)
+        self.assertEqual(model.counters["TIMEOUTS"], 1)
+        self.assertEqual(model.cells_free, fm.CELLS)
+        self.assertEqual(model.receive(ipv4(64, 100, False, 2), cycle=20000), "INSERTED")
+        self.assertEqual(len(model.contexts), 1)
+
+
 class Invariants(unittest.TestCase):
 
     def test_checks_fail_on_bad_input(self):
