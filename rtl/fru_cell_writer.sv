@@ -49,7 +49,7 @@ module fru_cell_writer
   localparam int QUEUE = 4;
   localparam int WORDS = 8;
 
-  // What a verdict means for the writer, worked out as it arrives
+  // What a verdict means for the writer
   typedef struct packed {
     logic                 store;
     logic                 pass;
@@ -115,7 +115,17 @@ module fru_cell_writer
     logic [7:0]           next_header_value;
   } slot_t;
 
-  // Verdict plan
+  // Verdicts are queued as they arrive and turned into a plan as the
+  // sequencer reaches them
+  verdict_t   verdicts [VERDICTS];
+  logic [4:0] plan_write;
+  logic [4:0] plan_pop;
+  logic [4:0] plan_read;
+  logic [4:0] plan_read_next;
+  verdict_t   arriving;
+
+  assign arriving = verdicts[plan_read_next[3:0]];
+
   plan_t   incoming;
   logic    incoming_zero_offset;
   logic    incoming_insert;
@@ -128,31 +138,31 @@ module fru_cell_writer
   logic [9:0]  incoming_capacity;
 
   always_comb begin
-    incoming_insert = verdict.kind == VERDICT_INSERT;
-    incoming_pass = verdict.kind == VERDICT_PASS_ROOM || verdict.kind == VERDICT_PASS_REFUSED
-                    || verdict.kind == VERDICT_PASS_UNSUPPORTED;
-    incoming_unsupported = verdict.kind == VERDICT_PASS_UNSUPPORTED;
-    incoming_zero_offset = verdict.fragment.offset8 == '0;
-    incoming_header = 17'(verdict.fragment.header_bytes);
-    incoming_payload = 17'(verdict.fragment.payload_bytes);
-    incoming_capacity = {verdict.cells, 1'b0} + 10'd0;
+    incoming_insert = arriving.kind == VERDICT_INSERT;
+    incoming_pass = arriving.kind == VERDICT_PASS_ROOM || arriving.kind == VERDICT_PASS_REFUSED
+                    || arriving.kind == VERDICT_PASS_UNSUPPORTED;
+    incoming_unsupported = arriving.kind == VERDICT_PASS_UNSUPPORTED;
+    incoming_zero_offset = arriving.fragment.offset8 == '0;
+    incoming_header = 17'(arriving.fragment.header_bytes);
+    incoming_payload = 17'(arriving.fragment.payload_bytes);
+    incoming_capacity = {arriving.cells, 1'b0} + 10'd0;
 
     incoming = '0;
     incoming.store = incoming_insert || incoming_pass;
     incoming.pass = incoming_pass;
     incoming.check_length = incoming_insert || (incoming_pass && !incoming_unsupported);
     incoming.stated_bytes = incoming_header + incoming_payload;
-    incoming.cells = verdict.cells;
-    incoming.source = verdict.source;
+    incoming.cells = arriving.cells;
+    incoming.source = arriving.source;
 
     // Bytes stripped in front of the stored bytes
     incoming_strip = '0;
     if (incoming_insert && !incoming_zero_offset) begin
       incoming_strip = incoming_header;
       incoming.stored_bytes = incoming_payload;
-    end else if (incoming_insert && verdict.fragment.ipv6) begin
+    end else if (incoming_insert && arriving.fragment.ipv6) begin
       incoming_strip = 17'd8;
-      incoming.split_lane = 6'(verdict.fragment.frag_header_at[6:2]);
+      incoming.split_lane = 6'(arriving.fragment.frag_header_at[6:2]);
       incoming.stored_bytes = incoming_header - 17'd8 + incoming_payload;
       incoming.next_header_enable = 1'b1;
     end else begin
@@ -161,9 +171,9 @@ module fru_cell_writer
     incoming.skip_beats = incoming_strip[7:5];
     incoming.lane_shift = incoming_strip[4:2];
 
-    incoming.next_header_word = verdict.fragment.next_header_at[6:5];
-    incoming.next_header_byte = verdict.fragment.next_header_at[4:0];
-    incoming.next_header_value = verdict.fragment.frag_next_header;
+    incoming.next_header_word = arriving.fragment.next_header_at[6:5];
+    incoming.next_header_byte = arriving.fragment.next_header_at[4:0];
+    incoming.next_header_value = arriving.fragment.frag_next_header;
 
     incoming_words = 12'((incoming.stored_bytes + 17'd31) >> 5);
     if (incoming_pass) begin
@@ -178,22 +188,22 @@ module fru_cell_writer
     // Outcome when nothing goes wrong later
     incoming.count = 1'b1;
     incoming.kind = JOB_PASS;
-    incoming.drop = verdict.drop;
+    incoming.drop = arriving.drop;
     if (incoming_insert) begin
       incoming.kind = JOB_INSERT;
       incoming.count = 1'b0;
       incoming.drop = DROP_NONE;
-    end else if (incoming_pass && verdict.drop == DROP_DISABLED) begin
+    end else if (incoming_pass && arriving.drop == DROP_DISABLED) begin
       incoming.counter = 5'(COUNT_PASS_DISABLED);
-    end else if (verdict.kind == VERDICT_PASS_ROOM) begin
+    end else if (arriving.kind == VERDICT_PASS_ROOM) begin
       incoming.counter = 5'(COUNT_PASS_ROOM);
-    end else if (verdict.kind == VERDICT_PASS_REFUSED) begin
+    end else if (arriving.kind == VERDICT_PASS_REFUSED) begin
       incoming.counter = 5'(COUNT_PASS_REFUSED);
     end else if (incoming_unsupported) begin
       incoming.counter = 5'(COUNT_PASS_UNSUPPORTED);
     end else begin
       incoming.kind = JOB_DROP;
-      case (verdict.drop)
+      case (arriving.drop)
         DROP_LATE:       incoming.counter = 5'(COUNT_DROP_LATE);
         DROP_NO_CELLS:   incoming.counter = 5'(COUNT_DROP_NO_CELLS);
         DROP_NO_DESC:    incoming.counter = 5'(COUNT_DROP_NO_DESC);
@@ -204,28 +214,22 @@ module fru_cell_writer
       endcase
     end
 
-    incoming.context_id = verdict.context_id;
-    incoming.descriptor = verdict.descriptor;
-    incoming.ipv6 = verdict.fragment.ipv6;
-    incoming.start8 = verdict.fragment.offset8;
-    incoming.end_bytes = {verdict.fragment.offset8, 3'b000} + verdict.fragment.payload_bytes;
-    incoming.more = verdict.fragment.more;
+    incoming.context_id = arriving.context_id;
+    incoming.descriptor = arriving.descriptor;
+    incoming.ipv6 = arriving.fragment.ipv6;
+    incoming.start8 = arriving.fragment.offset8;
+    incoming.end_bytes = {arriving.fragment.offset8, 3'b000} + arriving.fragment.payload_bytes;
+    incoming.more = arriving.fragment.more;
     if (incoming_insert && incoming_zero_offset) begin
-      incoming.header_units = verdict.fragment.ipv6 ? 4'(verdict.fragment.frag_header_at[6:3] - 4'd1)
-                                                    : verdict.fragment.header_bytes[5:2];
+      incoming.header_units = arriving.fragment.ipv6 ? 4'(arriving.fragment.frag_header_at[6:3] - 4'd1)
+                                                    : arriving.fragment.header_bytes[5:2];
     end
     incoming.user = incoming_pass ? {incoming_unsupported, 1'b1} : 2'b00;
   end
 
-  // Verdict queue, read by the popper and by the sequencer
-  plan_t      plans [VERDICTS];
-  logic [4:0] plan_write;
-  logic [4:0] plan_pop;
-  logic [4:0] plan_read;
-
   always_ff @(posedge clk) begin
     if (verdict_valid) begin
-      plans[plan_write[3:0]] <= incoming;
+      verdicts[plan_write[3:0]] <= verdict;
     end
   end
 
@@ -317,7 +321,6 @@ module fru_cell_writer
   logic [11:0] beat_index;
   logic [16:0] received;
   logic        packet_done;
-  logic [4:0]  plan_read_next;
 
   // Window
   slot_t        current;
@@ -466,7 +469,7 @@ module fru_cell_writer
   // The plan register is refilled every cycle, so an entry written now is seen
   // one cycle later; plan_valid above waits for it.
   always_ff @(posedge clk) begin
-    plan <= plans[plan_read_next[3:0]];
+    plan <= incoming;
   end
 
   // Window
@@ -561,21 +564,23 @@ module fru_cell_writer
   logic [1:0]           cell_write;
   logic [1:0]           cell_read;
   logic [7:0]           popped;
-  plan_t                pop_plan;
+  verdict_t             pop_verdict;
+  logic                 pop_store;
   logic                 pop_plan_valid;
   logic                 pop_take;
   logic                 pop_skip;
   logic                 pop_done;
   logic                 cell_pop;
 
-  assign pop_plan = plans[plan_pop[3:0]];
+  assign pop_verdict = verdicts[plan_pop[3:0]];
+  assign pop_store = pop_verdict.kind != VERDICT_DROP;
   assign pop_plan_valid = plan_pop != plan_write;
-  assign pop_skip = pop_plan_valid && (!pop_plan.store || pop_plan.cells == 8'd0);
-  assign pop_valid = pop_plan_valid && pop_plan.store && pop_plan.cells != 8'd0 && cell_count != 3'(QUEUE);
-  assign pop_source = pop_plan.source;
+  assign pop_skip = pop_plan_valid && (!pop_store || pop_verdict.cells == 8'd0);
+  assign pop_valid = pop_plan_valid && pop_store && pop_verdict.cells != 8'd0 && cell_count != 3'(QUEUE);
+  assign pop_source = pop_verdict.source;
   assign pop_first = popped == 8'd0;
   assign pop_take = pop_valid && pop_ready;
-  assign pop_done = pop_skip || (pop_take && popped + 8'd1 == pop_plan.cells);
+  assign pop_done = pop_skip || (pop_take && popped + 8'd1 == pop_verdict.cells);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
