@@ -786,6 +786,14 @@ def run_reset_core(case):
         case.wait(10)
     case.counters()
 
+    case.scenario("a packet offered in each cycle around the end of a core reset")
+    for gap in range(10):
+        case.reset_core(4)
+        case.send(fm.ipv4_packet(7, 8, 17, gap, 0, False, fm.pattern(90, gap)), gap=gap, pace=False)
+        case.settle(quiet=20)
+    case.counters()
+    case.idle_state()
+
     case.scenario("an egress packet cut by a core reset")
     case.tready(0)
     flow = new_flow(rng, False)
