@@ -153,8 +153,9 @@ A packet is a supported fragment when:
   Routing (43) and Destination Options (60) headers, with its M flag set or a
   non-zero offset.
 
-Any other packet is unsupported. It leaves unchanged with ``m_axis_tuser`` =
-``11``.
+Any other packet is unsupported, and so is a packet that ends inside its
+base header or inside the extension headers ahead of its Fragment header. It
+leaves unchanged with ``m_axis_tuser`` = ``11``.
 
 A supported fragment is dropped whole, and counted in ``DROP_ERROR``, when:
 
@@ -254,8 +255,11 @@ fragment.
 
 When the table is full, the set of the key that could not be recorded is
 marked refusing. Every new key of a refusing set is then passed through
-(counted in ``PASS_ROOM``) until one timeout has passed since the last such
-refusal. Keys with a live context in that set are not affected.
+(counted in ``PASS_ROOM``) and recorded if the table has room again. All
+refusing marks clear together, one timeout after the last refusal that could
+not be recorded. Keys with a live context in that set are not affected. A key
+refused for lack of room is recorded even when its fragment is then dropped
+for lack of cells or a queue place.
 
 Admission
 ~~~~~~~~~
@@ -338,7 +342,7 @@ Core reset alone:
   engine is reset with the port;
 * the register domain carries on. Settings keep their values, AXI4-Lite
   accesses complete normally, and counters read as 0 while the core is in
-  reset.
+  reset. The status registers read whatever the core holds at that time.
 
 Register reset alone:
 
@@ -355,14 +359,18 @@ ends is served normally.
 Registers
 ---------
 
-Addresses are byte addresses, each register 32 bits wide. Write strobes are
-honoured byte by byte on settings. A read or write of an address that is not
-listed gets ``SLVERR``, reads as 0 and changes nothing. A write to a
-read-only register gets ``OKAY`` and changes nothing. The slave takes one
-write and one read at a time. A write and a read of the same register in the
-same cycle are ordered write first only if the write's response has been
-given before the read address is taken; otherwise the read returns the value
-before the write.
+Addresses are byte addresses, each register 32 bits wide, decoded on all 12
+bits. Write strobes are honoured byte by byte on settings, and bits outside a
+field read as 0. A read or write of an address that is not listed (an
+unaligned one too) gets ``SLVERR``, reads as 0 and changes nothing. A write
+to a read-only register gets ``OKAY`` and changes nothing. The slave takes one
+write and one read at a time, and the write address and data may come in
+either order. A write takes effect in the cycle its response is accepted
+(``bvalid`` and ``bready`` high). A read samples its register when its
+address is accepted, so a read whose address is taken in or before that
+cycle returns the value before the write. Read data comes 2 ``s_axil_aclk``
+cycles after the address. A counter counts an event one core cycle after it
+happens, and a read never sees half an update.
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,8 @@ The top registers the ingress port and hands each accepted beat, in the next
 cycle, to the header extractor and the cell writer together (``beat_*``).
 
 1. ``fru_header_extract`` gives one ``header_valid`` pulse for every packet,
-   in packet order, no later than the cycle after the packet's fourth beat
-   or its last beat, whichever comes first. Unsupported and malformed
+   in packet order, 3 cycles after its deciding beat: the first beat for
+   IPv4 and other versions, the fourth or last beat for IPv6. Unsupported and malformed
    packets get a pulse too, with the flag set. ``header_bytes`` is the number
    of bytes to strip in front of the payload (IPv4: IHL times 4; IPv6:
    everything up to and including the Fragment header). ``frag_header_at``
@@ -25,6 +25,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    the byte offset of the Next Header field that holds 44, and
    ``frag_next_header`` the Fragment header's own Next Header.
    ``payload_bytes`` is the fragment's payload by the header's length fields.
+   For an unsupported packet ``header_bytes`` is 0 and ``payload_bytes`` the
+   bytes to reserve (the stated length capped at 9,600, or 9,600 when it
+   can't be read).
    ``malformed`` covers every drop condition of the specification that the
    header shows (length fields, multiple of 8, end past 65,535, packet over
    9,600 bytes by its stated length). A packet shorter than its stated length
@@ -39,7 +42,14 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    takes one off. The verdict carries the reserved descriptor, the cell
    source and the cell count. Verdict kinds: insert, pass (room, refused,
    unsupported, which includes a disabled block with ``drop`` =
-   ``DROP_DISABLED``), and drop (``drop`` gives the reason).
+   ``DROP_DISABLED`` for a supported packet), and drop (``drop`` gives the
+   reason). Cells come from the never-used counter while it has enough, else
+   from the list with more cells if that is enough. The lookup gives at most
+   one verdict every 3 cycles and claims bank C in fixed phases of that
+   period (scanner reads, IPv6 identification reads, allocation writes); the
+   engine has the port otherwise. An allocation writes the whole word of bank
+   C, zero but for ``key_rest`` and ``arrival``. ``expire`` is held until
+   taken, and the engine sends ``close`` for it.
 
    Bank C belongs to the lookup. The insert engine reaches it through the
    ``context_*`` port: a request is granted in the same cycle (``context_grant``
@@ -98,7 +108,14 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    the node's stored bytes begin, ``header_units`` either the header length
    (node at offset 0) or the number of 4-byte words to skip in the first cell
    (a split piece), ``last_cell`` the last cell of the run that the node frees
-   (``CELL_NONE`` when it frees none) and ``level`` its top level. The gather
+   (``CELL_NONE`` when it frees none) and ``level`` its top level.
+   ``context_word_t.spare[0]`` marks a context closed, so that a job read
+   after its completion is dropped as late. While ``total_known`` is 0,
+   ``total_bytes`` holds the header units of the first offset-0 fragment
+   (bit 15 set, units in bits 3:0), so that the header-plus-total limit is
+   checked in either arrival order. A ``JOB_DROP`` with ``user`` non-zero
+   comes from a pass verdict: its run is released, with no descriptor and no
+   pending count. The gather
    emits a node's bytes from ``max(position, start8 * 8)`` to
    ``min(end8 * 8, total)``: its head is trimmed implicitly by the bytes
    already sent.
