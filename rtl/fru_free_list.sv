@@ -89,7 +89,7 @@ module fru_free_list
   logic [10:0]          memory_address;
   logic [38:0]          memory_write_data;
   logic [38:0]          memory_read_data;
-  tag_t                 tag_issue;
+  tag_t                 tag_granted;
   tag_t                 tag_access;
   tag_t                 tag_result;
   logic                 append [2];
@@ -235,19 +235,19 @@ module fru_free_list
   assign append[1] = release_now && release_list;
 
   always_comb begin
-    tag_issue = TAG_NONE;
+    tag_granted = TAG_NONE;
     if (grant_walk) begin
-      tag_issue = TAG_WALK;
+      tag_granted = TAG_WALK;
     end else if (grant_split) begin
-      tag_issue = TAG_SPLIT;
+      tag_granted = TAG_SPLIT;
     end else if (grant_chase[0]) begin
-      tag_issue = TAG_CHASE0;
+      tag_granted = TAG_CHASE0;
     end else if (grant_chase[1]) begin
-      tag_issue = TAG_CHASE1;
+      tag_granted = TAG_CHASE1;
     end else if (grant_count[0]) begin
-      tag_issue = TAG_COUNT0;
+      tag_granted = TAG_COUNT0;
     end else if (grant_count[1]) begin
-      tag_issue = TAG_COUNT1;
+      tag_granted = TAG_COUNT1;
     end
   end
 
@@ -259,9 +259,9 @@ module fru_free_list
       tag_result <= TAG_NONE;
       walk_won_last <= 1'b0;
     end else begin
-      memory_enable <= (tag_issue != TAG_NONE) || grant_fresh || (release_now && !release_empty);
+      memory_enable <= (tag_granted != TAG_NONE) || grant_fresh || (release_now && !release_empty);
       memory_write <= grant_fresh || release_now;
-      tag_access <= tag_issue;
+      tag_access <= tag_granted;
       tag_result <= tag_access;
       walk_won_last <= grant_walk;
     end
