@@ -352,7 +352,7 @@ class Model:
         self.refused = []
         self.refusing = set()
         self.refused_since = {}
-        self.refusing_since = {}
+        self.refusing_since = None
         self.now = None
         self.cells_free = CELLS
         self.descriptors_free = DESCRIPTORS
@@ -456,6 +456,11 @@ class Model:
                 return self._pass(packet, USER_PASS, "PASS_REFUSED")
             set_index = key_set(header.key)
             if set_index in self.refusing:
+                if len(self.refused) < REFUSED_KEYS:
+                    self.refused.append(key)
+                    self.refused_since[key] = self.now
+                else:
+                    self.refusing_since = self.now
                 return self._pass(packet, USER_PASS, "PASS_ROOM")
             live = sum(1 for other in self.contexts if key_set(other[1]) == set_index)
             if live >= WAYS:
@@ -464,7 +469,7 @@ class Model:
                     self.refused_since[key] = self.now
                 else:
                     self.refusing.add(set_index)
-                    self.refusing_since[set_index] = self.now
+                    self.refusing_since = self.now
                 return self._pass(packet, USER_PASS, "PASS_ROOM")
         elif context.closing:
             return self._count("DROP_LATE")
@@ -616,8 +621,9 @@ class Model:
 
         A discard comes between TIMEOUT ticks and TIMEOUT ticks plus 16,384
         cycles plus one tick after the first fragment. A datagram inside that
-        window makes TIMEOUTS uncertain; refused keys and refusing sets age
-        the same way from their last fragment or refusal.
+        window makes TIMEOUTS uncertain. Refused keys age the same way from
+        their last fragment, and every refusing mark clears together one
+        timeout after the last refusal that could not be recorded.
         """
         tick = (self.registers[ADDRESS_TICK_CYCLES] & 0xFFFFFF) + 1
         earliest = (self.registers[ADDRESS_TIMEOUT] & 0xFFF) * tick
@@ -637,10 +643,9 @@ class Model:
             since = self.refused_since.get(key)
             if since is not None and cycle - since >= latest:
                 self.refused.remove(key)
-        for set_index in list(self.refusing):
-            since = self.refusing_since.get(set_index)
-            if since is not None and cycle - since >= latest:
-                self.refusing.discard(set_index)
+        if self.refusing_since is not None and cycle - self.refusing_since >= latest:
+            self.refusing = set()
+            self.refusing_since = None
 
     def uncertain_completion(self):
         """True when a marked datagram may complete or time out by reading."""

@@ -450,7 +450,7 @@ module fru_tb;
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] resp, output logic [1:0] status);
+                           input logic [1:0] order, output logic [1:0] resp, output logic [1:0] status);
     logic address_done;
     logic data_done;
     logic response_done;
@@ -464,10 +464,11 @@ module fru_tb;
     end
     settle_after_edge();
     s_axil_awaddr = address;
-    s_axil_awvalid = 1'b1;
     s_axil_wdata = data;
     s_axil_wstrb = strobe;
-    s_axil_wvalid = 1'b1;
+    // Order 1 sends the address two cycles ahead of the data, order 2 the data ahead
+    s_axil_awvalid = order != 2'd2;
+    s_axil_wvalid = order != 2'd1;
     address_done = 1'b0;
     data_done = 1'b0;
     response_done = 1'b0;
@@ -495,6 +496,10 @@ module fru_tb;
         status = 2'd2;
       end
       settle_after_edge();
+      if (waited == 2) begin
+        s_axil_awvalid = !address_done;
+        s_axil_wvalid = !data_done;
+      end
       if (address_done) begin
         s_axil_awvalid = 1'b0;
       end
@@ -545,6 +550,10 @@ module fru_tb;
           resp = s_axil_rresp;
         end
       end
+      if (data_done && cycle - read_address_cycle != 4) begin
+        fail($sformatf("read data of 0x%03h %0d core cycles after its address, not 2 register cycles",
+                       address, cycle - read_address_cycle));
+      end
       waited++;
       if (waited > AXI_TIMEOUT && status == 2'd0) begin
         fail($sformatf("read of 0x%03h not completed (address %b)", address, address_done));
@@ -567,7 +576,7 @@ module fru_tb;
   task automatic do_write(input logic [319:0] entry);
     logic [1:0] resp;
     logic [1:0] status;
-    axi_write(entry[11:0], entry[63:32], entry[67:64], resp, status);
+    axi_write(entry[11:0], entry[63:32], entry[67:64], entry[134:133], resp, status);
     if (status == 2'd2) begin
       // already reported
     end else if (status == 2'd1) begin

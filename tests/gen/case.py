@@ -10,7 +10,10 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import fru_model as fm  # noqa: E402
 
-# Record opcodes, bits 319:312; the bench decodes the same values
+# Record opcodes, bits 319:312; the bench decodes the same values. A beat
+# record holds data in 255:0, tkeep in 287:256, tlast in 288, and then tuser
+# and the idle cycles before it (ingress) or tuser and the match flags
+# (egress). Other records hold 32-bit fields from bit 0 up.
 OP_BEAT = 0x01
 OP_EXPECT = 0x02
 OP_WAIT = 0x10
@@ -40,6 +43,8 @@ TOLERANT = 2
 ABANDON_OK = 4
 CONCURRENT = 8
 WRITE_ORDER = 16
+ADDRESS_FIRST = 32
+DATA_FIRST = 64
 
 # Counter check modes
 EXACT = 0

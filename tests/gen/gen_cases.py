@@ -7,7 +7,8 @@ import sys
 import zlib
 
 from case import (Case, Flow, new_flow, fragment_packet, split_sizes, datagram, fm,
-                  BACKGROUND, TOLERANT, ABANDON_OK, CONCURRENT, WRITE_ORDER, RESP_OKAY, RESP_SLVERR)
+                  BACKGROUND, TOLERANT, ABANDON_OK, CONCURRENT, WRITE_ORDER, ADDRESS_FIRST, DATA_FIRST,
+                  RESP_OKAY, RESP_SLVERR)
 
 GENERATOR = "tests/gen/gen_cases.py"
 
@@ -122,6 +123,10 @@ def run_ordered(case):
                        extensions=[(0, bytes(86))]),
         fm.ipv6_packet(v6source, v6destination, 9, 0, False, fm.pattern(33, 9),
                        extensions=[(0, b""), (60, b"")], fragment=False),
+        fm.ipv4_packet(source, destination, 17, 10, 8, True, fm.pattern(64, 10))[:17],
+        fm.ipv6_packet(v6source, v6destination, 11, 8, True, fm.pattern(64, 11))[:36],
+        fm.ipv6_packet(v6source, v6destination, 12, 8, True, fm.pattern(64, 12),
+                       extensions=[(0, bytes(30))])[:60],
     ]
     mixed = []
     for index, packet in enumerate(unsupported):
@@ -952,19 +957,23 @@ def run_registers(case):
 
     case.scenario("settings, field widths and write strobes")
     for address in (fm.ADDRESS_TIMEOUT, fm.ADDRESS_TICK_CYCLES, fm.ADDRESS_FRAGMENT_LIMIT, fm.ADDRESS_CONTROL):
-        field = fm.REGISTER_FIELDS[address]
         for value in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A):
             case.write(address, value)
-            case.read(address, mask=field)
+            case.read(address)
         for strobe in range(1, 16):
             case.write(address, 0xFFFFFFFF)
             case.write(address, 0x00000000, strobe=strobe)
-            case.read(address, mask=field)
+            case.read(address)
+        case.write(address, 0x12345678, flags=ADDRESS_FIRST)
+        case.read(address)
+        case.write(address, 0x87654321, flags=DATA_FIRST)
+        case.read(address)
         case.write(address, fm.REGISTER_RESET[address])
         case.read(address)
 
     case.scenario("unmapped addresses and read-only registers")
-    for address in (0x020, 0x024, 0x040, 0x0FC, 0x150, 0x154, 0x1FC, 0x200, 0x800, 0xFFC):
+    for address in (0x001, 0x006, 0x00B, 0x020, 0x024, 0x040, 0x0FC, 0x102, 0x14F, 0x150, 0x154, 0x1FC,
+                    0x200, 0x404, 0x800, 0x804, 0xFFC):
         case.read(address, 0, resp=RESP_SLVERR)
         case.write(address, 0xFFFFFFFF, resp=RESP_SLVERR)
     for address in (0x000, 0x014, 0x018, 0x01C, 0x100, 0x104, 0x14C):
