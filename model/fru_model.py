@@ -320,7 +320,8 @@ class Context:
 
 
 class Output:
-    def __init__(self, packet, user, fragments, gap_free, cells, descriptors):
+    def __init__(self, packet, user, fragments, gap_free, cells, descriptors, key=None):
+        self.key = key
         self.packet = packet
         self.user = user
         self.fragments = fragments
@@ -595,11 +596,12 @@ class Model:
         packet = rewrite(context.header, context.total) + bytes(payload)
         gap_free = not context.small and not context.trimmed
         self._emit(Output(packet, USER_DATAGRAM, context.fragments, gap_free,
-                          context.cells, context.descriptors))
+                          context.cells, context.descriptors, context.key))
 
     def forget_closed(self):
         """Closing contexts are gone once their output has had time to leave."""
-        self.closed = {}
+        held = {output.key for output in self.held}
+        self.closed = {key: context for key, context in self.closed.items() if key in held}
 
     # Timeouts
 

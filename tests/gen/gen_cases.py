@@ -441,6 +441,8 @@ def run_invalid(case):
         fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 200, True, b""),
         fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 65528, True, fm.pattern(16, 3)),
         fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 200, True, fm.pattern(9600, 4)),
+        fm.ipv4_packet(source, destination, flow.protocol, flow.identification, 200, True, fm.pattern(200, 5),
+                       padding=bytes(9500)),
     ]
     case.send(good[0])
     for packet in bad:
@@ -503,6 +505,19 @@ def run_collision(case):
     for index in (1, 2, 3):
         for _, _, packet in fragments[index][2:]:
             case.send(packet, gap=1)
+    case.settle()
+    case.counters()
+
+    case.scenario("two live keys with the same set and signature")
+    first = new_flow(rng, False)
+    while True:
+        second = new_flow(rng, False, set_index=first.set_index)
+        if fm.key_signature(second.key) == fm.key_signature(first.key):
+            break
+    pair = [datagram(flow, random_sizes(case, 640, 6), rng.getrandbits(16)) for flow in (first, second)]
+    for one, two in zip(*pair):
+        assert case.send(one[2]) == "INSERTED"
+        assert case.send(two[2]) == "INSERTED"
     case.settle()
     case.counters()
 
@@ -572,7 +587,7 @@ def run_timeout(case):
     configure_timeout(case, tick_cycles, timeout)
     wait = expiry_wait(tick_cycles, timeout)
 
-    case.scenario("datagrams that time out free everything")
+    case.scenario("datagrams, refused keys and a refusing set time out")
     stale = []
     for index in range(6):
         flow = new_flow(rng, index % 2 == 1)
@@ -581,17 +596,28 @@ def run_timeout(case):
             pieces = [(200, 400, True), (400, 600, True), (600, 700, False)]
         send_pieces(case, flow, pieces)
         stale.append(flow)
+    target = rng.choice([index for index in range(fm.SETS)
+                         if index not in {flow.set_index for flow in stale}])
+    for _ in range(4):
+        send_pieces(case, new_flow(rng, False, set_index=target), [(0, 64, True)])
+    refused = [new_flow(rng, rng.random() < 0.5, set_index=target) for _ in range(17)]
+    for flow in refused:
+        assert send_pieces(case, flow, [(0, 64, True)]) == ["PASS_ROOM"]
+    assert target in case.model.refusing
     case.wait_ingress()
     case.wait(100)
-    case.read(fm.ADDRESS_CONTEXTS_LIVE, 6)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 10)
     case.wait(wait)
     case.model.expire()
+    case.check()
     case.counters()
     case.idle_state()
 
     case.scenario("a context allocated again after a timeout starts empty")
     for flow in stale:
         send_pieces(case, flow, [(0, 200, True), (200, 400, True), (400, 480, False)])
+    for flow in refused[15:]:
+        assert send_pieces(case, flow, [(0, 64, True), (64, 100, False)]) == ["INSERTED", "INSERTED"]
     case.settle()
     case.counters()
     case.idle_state()
@@ -721,7 +747,10 @@ def run_exhaust(case):
         send_pieces(case, flow, [(0, 600, True), (600, 1200, True), (1200, 1300, False)], gap=(4, 8))
     case.send(fm.ipv6_packet(1, 2, 3, 0, False, fm.pattern(500, 3), fragment=False))
     case.wait_ingress()
-    case.wait(3000)
+    case.wait(1000)
+    # The last datagram is complete but can't leave, so its context is still closing
+    assert send_pieces(case, flow, [(600, 1200, True), (0, 64, True)]) == ["DROP_LATE", "DROP_LATE"]
+    case.wait(2000)
     case.tready(1)
     case.settle()
     case.tready(2, 30)
