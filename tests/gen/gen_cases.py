@@ -738,6 +738,17 @@ def run_exhaust(case):
     case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_OVERFLOW"),
                   at_least={"DROP_QUEUE_FULL": 1}, show=True)
 
+    case.scenario("one-beat fragments back to back")
+    case.optional = True
+    floods = [datagram(new_flow(rng, False), [8] * 39 + [4], rng.getrandbits(16)) for _ in range(8)]
+    for _, _, packet in interleave(case, floods):
+        case.send(packet, pace=False)
+    case.optional = False
+    case.wait_ingress()
+    case.wait(2000)
+    case.check(timeout=100, quiet=100)
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "DROP_OVERFLOW", "DROP_QUEUE_FULL"), show=True)
+
     case.scenario("long egress back-pressure and recovery")
     case.reset_core(4)
     case.wait(20)
