@@ -1,9 +1,10 @@
 // Read return path and egress of the gather. Each returning cell is rotated in
 // two steps so that its first wanted lane lands on the output lane it is
 // destined for, and the head cell of a datagram gets its IPv4 or IPv6 length
-// fields patched on the way. Cells then wait in a FIFO whose space is the read
-// credit of the gather. The accumulator merges them into 32 lanes of 4 bytes
-// and hands a full beat to the egress registers every cycle that they are free.
+// fields patched on the way. Cells then wait in a FIFO whose free places are
+// the read credit of the gather. The accumulator merges them into 4-byte
+// lanes and hands a full beat to the egress registers, which have a skid
+// register so that m_axis_tready never reaches the accumulator.
 module fru_gather_align
   import fru_pkg::*;
 #(
@@ -44,33 +45,25 @@ module fru_gather_align
 );
 
   localparam int TAG_BITS = 4 + 5 + 1 + 1 + 6 + 1 + 1 + 16 + 2;
-  localparam int PIECE_BITS = 5 + 1 + 6 + 2;
+  localparam int PIECE_BITS = 2 + 6 + 1 + 5;
   localparam int DATA_COUNT_BITS = $clog2(DATA_DEPTH + 1);
+  localparam int FLIGHT = GATHER_LATENCY + 1;
+  localparam int LANES = 32;
+  localparam int SLOTS = LANES / 8;
 
-  // Tags in flight
-  logic [TAG_BITS-1:0] tag_in;
-  logic [TAG_BITS-1:0] tag_out;
-  logic                tag_waiting;
-  logic [DATA_COUNT_BITS-1:0] tag_count;
+  // Tags ride along with their reads, whose latency is fixed
+  logic [TAG_BITS-1:0]              tag_in;
+  logic [FLIGHT-1:0][TAG_BITS-1:0]  tag_pipe;
+  logic [TAG_BITS-1:0]              tag_out;
 
   assign tag_in = {tag_rotate, tag_lanes, tag_node_end, tag_packet_end,
                    tag_last_bytes, tag_rewrite, tag_ipv6, tag_length, tag_user};
 
-  fru_gather_fifo #(
-    .WIDTH (TAG_BITS),
-    .DEPTH (DATA_DEPTH)
-  ) u_tags (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .push      (tag_push),
-    .push_data (tag_in),
-    .pop       (read_data_valid),
-    .pop_data  (tag_out),
-    .not_empty (tag_waiting),
-    .full      (),
-    .count     (tag_count)
-  );
+  always_ff @(posedge clk) begin
+    tag_pipe <= {tag_pipe[FLIGHT-2:0], tag_in};
+  end
+
+  assign tag_out = tag_pipe[FLIGHT-1];
 
   logic [3:0]  return_rotate;
   logic [4:0]  return_lanes;
@@ -150,7 +143,7 @@ module fru_gather_align
   always_ff @(posedge stage_clk) begin
     stage_data <= step_one;
     stage_rotate <= return_rotate[3:2];
-    stage_piece <= {return_lanes, return_packet_end, return_last_bytes, return_user};
+    stage_piece <= {return_user, return_last_bytes, return_packet_end, return_lanes};
     stage_rewrite <= return_rewrite;
     stage_ipv6 <= return_ipv6;
     stage_length <= return_length;
@@ -188,29 +181,41 @@ module fru_gather_align
 
   // Cells waiting for the accumulator
   logic [511+PIECE_BITS:0]     piece_head;
+  logic [5:0]                  piece_fast;
   logic                        piece_ready;
   logic                        piece_take;
   logic [DATA_COUNT_BITS-1:0]  data_count;
+  logic [3:0]                  in_flight;
 
   fru_gather_fifo #(
-    .WIDTH (512 + PIECE_BITS),
-    .DEPTH (DATA_DEPTH),
-    .GATED (1'b1)
+    .WIDTH     (512 + PIECE_BITS),
+    .DEPTH     (DATA_DEPTH),
+    .GATED     (1'b1),
+    .FAST_BITS (6)
   ) u_data (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
     .push      (stage_valid),
-    .push_data ({stage_piece, step_two}),
+    .push_data ({step_two, stage_piece}),
     .pop       (piece_take),
     .pop_data  (piece_head),
+    .fast_data (piece_fast),
     .not_empty (piece_ready),
     .full      (),
     .count     (data_count)
   );
 
   // A read may issue while its cell is sure of a place in the FIFO
-  assign read_credit = (32'(data_count) + 32'(tag_count) + 32'(stage_valid)) < DATA_DEPTH;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 4'(tag_push) - 4'(stage_valid);
+    end
+  end
+
+  assign read_credit = 5'(data_count) + 5'(in_flight) < 5'(DATA_DEPTH);
 
   logic [15:0][31:0] piece_data;
   logic [4:0]        piece_lanes;
@@ -218,46 +223,49 @@ module fru_gather_align
   logic [5:0]        piece_last_bytes;
   logic [1:0]        piece_user;
 
-  assign {piece_lanes, piece_packet_end, piece_last_bytes, piece_user, piece_data} = piece_head;
+  assign piece_data = piece_head[511+PIECE_BITS:PIECE_BITS];
+  assign {piece_user, piece_last_bytes} = piece_head[PIECE_BITS-1:6];
+  assign {piece_packet_end, piece_lanes} = piece_fast;
 
-  // Accumulator: 32 lanes, 4 beat slots, filled from lane 0
-  logic [31:0][31:0] lanes;
-  logic [5:0]        fill;
-  logic [3:0]        slot_last;
-  logic [3:0][5:0]   slot_bytes;
-  logic [3:0][1:0]   slot_user;
-  logic              emit;
-  logic [5:0]        fill_after;
-  logic [5:0]        fill_end;
-  logic              half;
+  // Accumulator: lanes filled from lane 0, one beat slot per 8 lanes
+  logic [LANES-1:0][31:0] lanes;
+  logic [5:0]             fill;
+  logic [SLOTS-1:0]       slot_last;
+  logic [SLOTS-1:0][5:0]  slot_bytes;
+  logic [SLOTS-1:0][1:0]  slot_user;
+  logic                   emit;
+  logic                   skid_valid;
+  logic [5:0]             fill_after;
+  logic [5:0]             fill_end;
+  logic                   half;
 
-  assign emit = (fill >= 6'd8) & (~m_axis_tvalid | m_axis_tready);
+  assign emit = (fill >= 6'd8) & ~skid_valid;
   assign fill_after = emit ? fill - 6'd8 : fill;
   assign fill_end = fill_after + 6'(piece_lanes);
-  assign piece_take = piece_ready & (fill_end <= 6'd32);
+  assign piece_take = piece_ready & (fill_end <= 6'(LANES));
   assign half = fill_after[3];
 
-  logic [31:0][31:0] lanes_next;
-  logic [5:0]        fill_next;
-  logic [3:0]        slot_last_next;
-  logic [3:0][5:0]   slot_bytes_next;
-  logic [3:0][1:0]   slot_user_next;
-  logic              lanes_load;
-  logic              lanes_clk;
+  logic [LANES-1:0][31:0] lanes_next;
+  logic [5:0]             fill_next;
+  logic [SLOTS-1:0]       slot_last_next;
+  logic [SLOTS-1:0][5:0]  slot_bytes_next;
+  logic [SLOTS-1:0][1:0]  slot_user_next;
+  logic                   lanes_load;
+  logic                   lanes_clk;
 
   always_comb begin
-    for (int lane = 0; lane < 32; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (piece_take && lane >= int'(fill_after) && lane < int'(fill_end)) begin
         lanes_next[lane] = half ? piece_data[(lane + 8) & 15] : piece_data[lane & 15];
-      end else if (emit && lane < 24) begin
+      end else if (emit && lane < LANES - 8) begin
         lanes_next[lane] = lanes[lane + 8];
       end else begin
         lanes_next[lane] = lanes[lane];
       end
     end
 
-    for (int slot = 0; slot < 4; slot++) begin
-      if (emit && slot < 3) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (emit && slot < SLOTS - 1) begin
         slot_last_next[slot] = slot_last[slot + 1];
         slot_bytes_next[slot] = slot_bytes[slot + 1];
         slot_user_next[slot] = slot_user[slot + 1];
@@ -303,37 +311,75 @@ module fru_gather_align
     end
   end
 
-  // Egress registers
-  logic        egress_clk;
-  logic [31:0] last_keep;
+  // Egress registers with a skid register, so that m_axis_tready only
+  // steers these and never the accumulator
+  logic [255:0] beat_data;
+  logic [31:0]  beat_keep;
+  logic [1:0]   beat_user;
+  logic         beat_last;
+  logic [255:0] skid_data;
+  logic [31:0]  skid_keep;
+  logic [1:0]   skid_user;
+  logic         skid_last;
+  logic         egress_free;
+  logic         egress_load;
+  logic         skid_load;
+  logic         egress_clk;
+  logic         skid_clk;
 
-  assign last_keep = slot_bytes[0] == 6'd32 ? '1 : (32'd1 << slot_bytes[0]) - 32'd1;
+  assign beat_data = lanes[7:0];
+  assign beat_keep = !slot_last[0] ? '1
+                   : slot_bytes[0] == 6'd32 ? '1 : (32'd1 << slot_bytes[0]) - 32'd1;
+  assign beat_user = slot_user[0];
+  assign beat_last = slot_last[0];
+
+  assign egress_free = ~m_axis_tvalid | m_axis_tready;
+  assign egress_load = egress_free & (skid_valid | emit);
+  assign skid_load = ~egress_free & emit;
 
   fru_clock_gate u_egress_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (egress_load),
     .test_enable (scan_en),
     .gated_clk   (egress_clk)
   );
 
+  fru_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge egress_clk) begin
-    m_axis_tdata <= lanes[7:0];
-    m_axis_tkeep <= slot_last[0] ? last_keep : '1;
-    m_axis_tuser <= slot_user[0];
+    m_axis_tdata <= skid_valid ? skid_data : beat_data;
+    m_axis_tkeep <= skid_valid ? skid_keep : beat_keep;
+    m_axis_tuser <= skid_valid ? skid_user : beat_user;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_keep <= beat_keep;
+    skid_user <= beat_user;
+    skid_last <= beat_last;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
+      skid_valid <= 1'b0;
       datagram_sent <= 1'b0;
       pass_sent <= 1'b0;
     end else begin
-      if (emit) begin
-        m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= slot_last[0];
-      end else if (m_axis_tready) begin
-        m_axis_tvalid <= 1'b0;
+      if (egress_free) begin
+        m_axis_tvalid <= skid_valid | emit;
+        if (skid_valid | emit) begin
+          m_axis_tlast <= skid_valid ? skid_last : beat_last;
+        end
+        skid_valid <= 1'b0;
+      end else if (emit) begin
+        skid_valid <= 1'b1;
       end
       datagram_sent <= m_axis_tvalid & m_axis_tready & m_axis_tlast & ~m_axis_tuser[USER_PASS];
       pass_sent <= m_axis_tvalid & m_axis_tready & m_axis_tlast & m_axis_tuser[USER_PASS];

@@ -94,7 +94,7 @@ module fru_gather_engine
     logic                  ipv6;
     logic [15:0]           length;
     logic [1:0]            user;
-    logic [3:0]            sequence_id;
+    logic [4:0]            sequence_id;
   } segment_t;
 
   typedef struct packed {
@@ -109,7 +109,7 @@ module fru_gather_engine
     logic                  ipv6;
     logic [15:0]           length;
     logic [1:0]            user;
-    logic [3:0]            sequence_id;
+    logic [4:0]            sequence_id;
   } cell_entry_t;
 
   typedef struct packed {
@@ -170,7 +170,7 @@ module fru_gather_engine
   logic                 walk_active;
   logic                 walk_pending;
   logic [DESC_BITS-1:0] walk_descriptor;
-  logic [3:0]           walk_sequence;
+  logic [4:0]           walk_sequence;
   logic                 job_available;
   logic                 job_start;
   logic                 level0_accept;
@@ -253,19 +253,53 @@ module fru_gather_engine
     .push_data (node_in),
     .pop       (node_pop),
     .pop_data  (node_head),
+    .fast_data (),
     .not_empty (node_ready),
     .full      (),
     .count     (node_count)
   );
 
-  // Planner, four stages that advance together
+  // Planner, five stages that advance together
   logic          plan_stall;
   logic [15:0]   position;
   logic          first_node;
   logic          packet_open;
-  logic [3:0]    plan_sequence;
+  logic [4:0]    plan_sequence;
 
-  // Stage 1: node and job fields
+  assign node_pop = node_ready & ~plan_stall;
+  assign job_plan_done = node_pop & node_head.job_last;
+
+  // Stage 0: the node and its job as they leave the queues
+  logic          zero_valid;
+  node_entry_t   zero_node;
+  gather_job_t   zero_job;
+  logic          zero_first;
+  logic [4:0]    zero_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      zero_valid <= 1'b0;
+      first_node <= 1'b1;
+      plan_sequence <= '0;
+    end else if (!plan_stall) begin
+      zero_valid <= node_ready;
+      if (node_pop) begin
+        first_node <= node_head.job_last;
+        plan_sequence <= plan_sequence + 5'(node_head.job_last);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!plan_stall) begin
+      zero_node <= node_head;
+      zero_job <= plan_job;
+      zero_first <= first_node;
+      zero_sequence <= plan_sequence;
+    end
+  end
+
+  // Stage 1: byte offsets of the node and the length of the header
   logic          one_valid;
   node_entry_t   one_node;
   gather_kind_t  one_kind;
@@ -279,60 +313,52 @@ module fru_gather_engine
   logic [7:0]    one_prefix;
   logic [16:0]   one_base;
   logic [15:0]   one_length;
-  logic [3:0]    one_sequence;
+  logic [4:0]    one_sequence;
 
   logic [15:0]   node_start;
   logic [15:0]   node_end;
   logic [7:0]    node_prefix;
 
-  assign node_pop = node_ready & ~plan_stall;
-  assign job_plan_done = node_pop & node_head.job_last;
-  assign node_start = {node_head.start8, 3'b000};
-  assign node_end = {node_head.end8, 3'b000};
+  assign node_start = {zero_node.start8, 3'b000};
+  assign node_end = {zero_node.end8, 3'b000};
 
   always_comb begin
-    node_prefix = {2'b00, node_head.header_units, 2'b00};
-    if (node_head.start8 == '0 && plan_job.ipv6) begin
-      node_prefix = {5'(node_head.header_units) + 5'd1, 3'b000};
+    node_prefix = {2'b00, zero_node.header_units, 2'b00};
+    if (zero_node.start8 == '0 && zero_job.ipv6) begin
+      node_prefix = {5'(zero_node.header_units) + 5'd1, 3'b000};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       one_valid <= 1'b0;
-      first_node <= 1'b1;
-      plan_sequence <= '0;
     end else if (!plan_stall) begin
-      one_valid <= node_ready;
-      if (node_pop) begin
-        first_node <= node_head.job_last;
-        plan_sequence <= plan_sequence + 4'(node_head.job_last);
-      end
+      one_valid <= zero_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!plan_stall) begin
-      one_node <= node_head;
-      one_kind <= plan_job.kind;
-      one_ipv6 <= plan_job.ipv6;
-      one_total <= plan_job.total_bytes;
-      one_user <= plan_job.kind == GATHER_PASS ? plan_job.user : 2'b00;
-      one_context <= plan_job.context_id;
-      one_head <= first_node && node_head.start8 == '0 && plan_job.kind == GATHER_COMPLETE;
+      one_node <= zero_node;
+      one_kind <= zero_job.kind;
+      one_ipv6 <= zero_job.ipv6;
+      one_total <= zero_job.total_bytes;
+      one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
+      one_context <= zero_job.context_id;
+      one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
       one_start <= node_start;
       one_prefix <= node_prefix;
       one_base <= 17'(node_prefix) - 17'(node_start);
-      one_sequence <= plan_sequence;
-      if (plan_job.kind == GATHER_PASS) begin
-        one_high <= plan_job.stored_bytes;
+      one_sequence <= zero_sequence;
+      if (zero_job.kind == GATHER_PASS) begin
+        one_high <= zero_job.stored_bytes;
       end else begin
-        one_high <= node_end < plan_job.total_bytes ? node_end : plan_job.total_bytes;
+        one_high <= node_end < zero_job.total_bytes ? node_end : zero_job.total_bytes;
       end
-      if (plan_job.ipv6) begin
-        one_length <= 16'(node_prefix) - 16'd40 + plan_job.total_bytes;
+      if (zero_job.ipv6) begin
+        one_length <= 16'(node_prefix) - 16'd40 + zero_job.total_bytes;
       end else begin
-        one_length <= 16'(node_prefix) + plan_job.total_bytes;
+        one_length <= 16'(node_prefix) + zero_job.total_bytes;
       end
     end
   end
@@ -351,7 +377,7 @@ module fru_gather_engine
   logic [7:0]    two_prefix;
   logic [16:0]   two_base;
   logic [15:0]   two_length;
-  logic [3:0]    two_sequence;
+  logic [4:0]    two_sequence;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -401,7 +427,7 @@ module fru_gather_engine
   logic [16:0]   three_skip;
   logic [16:0]   three_bytes;
   logic [15:0]   three_length;
-  logic [3:0]    three_sequence;
+  logic [4:0]    three_sequence;
   logic          two_data;
   logic          two_packet_end;
 
@@ -470,6 +496,8 @@ module fru_gather_engine
   // Stage 4: cells and lanes, then out to a chain lane and the retire queue
   logic          four_valid;
   logic          four_data;
+  logic          four_job_last;
+  logic [4:0]    planned_jobs;
   segment_t      four_segment;
   retire_entry_t four_retire;
   logic [16:0]   three_last_byte;
@@ -491,6 +519,7 @@ module fru_gather_engine
   always_ff @(posedge clk) begin
     if (!plan_stall) begin
       four_data <= three_data;
+      four_job_last <= three_node.job_last;
       four_segment.first_cell <= three_node.first_cell;
       four_segment.first_index <= three_skip[16:6];
       four_segment.last_index <= three_last_byte[16:6];
@@ -522,8 +551,14 @@ module fru_gather_engine
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_turn <= 1'b0;
-    end else if (four_push && four_data) begin
-      lane_turn <= ~lane_turn;
+      planned_jobs <= '0;
+    end else begin
+      if (four_push && four_data) begin
+        lane_turn <= ~lane_turn;
+      end
+      if (four_push && four_job_last) begin
+        planned_jobs <= planned_jobs + 1'b1;
+      end
     end
   end
 
@@ -572,6 +607,7 @@ module fru_gather_engine
       .push_data (four_segment),
       .pop       (segment_take),
       .pop_data  (segment_head),
+      .fast_data (),
       .not_empty (segment_ready),
       .full      (segment_full[lane]),
       .count     ()
@@ -654,6 +690,7 @@ module fru_gather_engine
       .push_data (cell_in[lane]),
       .pop       (cell_pop[lane]),
       .pop_data  (cell_head[lane]),
+      .fast_data (),
       .not_empty (cell_ready[lane]),
       .full      (cell_full[lane]),
       .count     ()
@@ -709,6 +746,7 @@ module fru_gather_engine
     .push_data (lane_grant[1]),
     .pop       (walk_result_valid),
     .pop_data  (walk_owner),
+    .fast_data (),
     .not_empty (owner_ready),
     .full      (),
     .count     ()
@@ -728,8 +766,14 @@ module fru_gather_engine
   logic [2:0]  issue_end_lane;
 
   assign issue_entry = cell_head[issue_lane];
-  assign gate_closed = issue_entry.packet_start & walk_active & (walk_sequence == issue_entry.sequence_id)
-                     & node_room;
+  // A datagram's first read waits until all of its nodes have left the
+  // planner. The planner can be blocked by this very wait, so the read also
+  // goes once the planner is blocked and the walk is done or can't go on.
+  logic walk_ahead;
+
+  assign walk_ahead = ~(walk_active & (walk_sequence == issue_entry.sequence_id)) | ~node_room;
+  assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
+                     & ~(plan_stall & walk_ahead);
   assign issue = cell_ready[issue_lane] & read_credit & ~gate_closed;
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
@@ -814,6 +858,7 @@ module fru_gather_engine
     .push_data (four_retire),
     .pop       (retire_pop),
     .pop_data  (retire_head),
+    .fast_data (),
     .not_empty (retire_ready),
     .full      (retire_full),
     .count     ()

@@ -1,9 +1,12 @@
-// Register FIFO of the gather; wide entries are clock gated
+// Register FIFO of the gather. Wide entries are clock gated, and the low
+// FAST_BITS of the head entry are also kept in a register of their own, for
+// consumers whose pop decision depends on them.
 module fru_gather_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
   parameter bit GATED = 1'b0,
-  localparam int POINTER_BITS = $clog2(DEPTH),
+  parameter int FAST_BITS = 1,
+  localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1,
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                  clk,
@@ -14,6 +17,7 @@ module fru_gather_fifo #(
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
   output logic [WIDTH-1:0]      pop_data,
+  output logic [FAST_BITS-1:0]  fast_data,
   output logic                  not_empty,
   output logic                  full,
   output logic [COUNT_BITS-1:0] count
@@ -21,9 +25,16 @@ module fru_gather_fifo #(
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_next;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
+  function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer);
+    return pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
   // Pointers
+  assign read_pointer_next = pop ? advance(read_pointer) : read_pointer;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
@@ -31,11 +42,9 @@ module fru_gather_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      read_pointer <= read_pointer_next;
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
@@ -43,6 +52,15 @@ module fru_gather_fifo #(
   assign not_empty = count != '0;
   assign full = count == COUNT_BITS'(DEPTH);
   assign pop_data = entries[read_pointer];
+
+  // Registered copy of the head's low bits
+  always_ff @(posedge clk) begin
+    if (push && write_pointer == read_pointer_next) begin
+      fast_data <= push_data[FAST_BITS-1:0];
+    end else begin
+      fast_data <= entries[read_pointer_next][FAST_BITS-1:0];
+    end
+  end
 
   // Entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry

@@ -244,6 +244,10 @@ module gather_tb;
     if (reset_n) begin
       if (in_packet && !m_axis_tvalid && m_axis_tready) begin
         gaps++;
+        if ($test$plusargs("gaps")) begin
+          $display("gap at cycle %0d in packet %0d after %0d bytes", cycle, packets_seen + 1,
+                   received.size());
+        end
       end
       if (m_axis_tvalid && m_axis_tready) begin
         beats++;

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Gather engine unit test in its three modes; exits non-zero on any failure
+# Gather engine unit test, each mode and seed a run (RUNS="mode:seed ...");
+# exits non-zero on any failure
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/gather/unit/gather}
@@ -14,8 +15,9 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root/tests/unit/gather/gather_tb.sv" > "$build/build.log" 2>&1 ||
   { tail -30 "$build/build.log"; exit 1; }
 status=0
-for run in "0 1" "0 2" "3 1" "4 1" "1 1" "1 2" "2 1" "2 2"; do
-  set -- $run
+runs=${RUNS:-"0:1 0:2 3:1 4:1 4:2 1:1 1:2 2:1 2:2"}
+for run in $runs; do
+  set -- $(echo "$run" | tr ':' ' ')
   "$build/obj/tb" "+MODE=$1" "+SEED=$2" "+JOBS=$jobs" > "$build/mode$1_seed$2.log" 2>&1 || true
   grep -v '^- ' "$build/mode$1_seed$2.log" | tail -12
   grep -q "gather mode $1 seed $2: 1 passed, 0 failed" "$build/mode$1_seed$2.log" || status=1
