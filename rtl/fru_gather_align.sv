@@ -26,6 +26,7 @@ module fru_gather_align
   input  logic [15:0]         tag_length,
   input  logic [1:0]          tag_user,
   output logic                read_credit,
+  output logic                rewrite_busy,
 
   // Crossbar return
   input  logic                read_data_valid,
@@ -45,7 +46,7 @@ module fru_gather_align
 );
 
   localparam int TAG_BITS = 4 + 5 + 1 + 1 + 6 + 1 + 1 + 16 + 2;
-  localparam int PIECE_BITS = 2 + 6 + 1 + 5;
+  localparam int PIECE_BITS = 1 + 2 + 6 + 1 + 5;
   localparam int DATA_COUNT_BITS = $clog2(DATA_DEPTH + 1);
   localparam int FLIGHT = GATHER_LATENCY + 1;
   localparam int LANES = 32;
@@ -80,28 +81,6 @@ module fru_gather_align
 
   assign node_returned = read_data_valid & return_node_end;
 
-  // Header fields of the head cell, in network byte order
-  logic [15:0] old_total;
-  logic [15:0] old_flags;
-  logic [15:0] old_checksum;
-  logic [15:0] new_flags;
-  logic [15:0] inverted_checksum;
-  logic [15:0] inverted_total;
-  logic [15:0] inverted_flags;
-  logic [18:0] checksum_sum;
-
-  assign old_total = {read_data[23:16], read_data[31:24]};
-  assign old_flags = {read_data[55:48], read_data[63:56]};
-  assign old_checksum = {read_data[87:80], read_data[95:88]};
-  assign new_flags = old_flags & 16'hC000;
-
-  // Incremental checksum update: sum of ~HC, ~m and m' for both changed words
-  assign inverted_checksum = ~old_checksum;
-  assign inverted_total = ~old_total;
-  assign inverted_flags = ~old_flags;
-  assign checksum_sum = 19'(inverted_checksum) + 19'(inverted_total) + 19'(return_length)
-                      + 19'(inverted_flags) + 19'(new_flags);
-
   // First rotation step, by 0 to 3 lanes
   logic [15:0][31:0] return_lanes_in;
   logic [15:0][31:0] step_one;
@@ -121,8 +100,6 @@ module fru_gather_align
   logic              stage_rewrite;
   logic              stage_ipv6;
   logic [15:0]       stage_length;
-  logic [15:0]       stage_flags;
-  logic [18:0]       stage_sum;
   logic              stage_clk;
 
   always_ff @(posedge clk) begin
@@ -143,41 +120,86 @@ module fru_gather_align
   always_ff @(posedge stage_clk) begin
     stage_data <= step_one;
     stage_rotate <= return_rotate[3:2];
-    stage_piece <= {return_user, return_last_bytes, return_packet_end, return_lanes};
+    stage_piece <= {return_rewrite, return_user, return_last_bytes, return_packet_end, return_lanes};
     stage_rewrite <= return_rewrite;
     stage_ipv6 <= return_ipv6;
     stage_length <= return_length;
-    stage_flags <= new_flags;
-    stage_sum <= checksum_sum;
   end
 
-  // Second rotation step, by 0, 4, 8 or 12 lanes, then the header patch
+  // Second rotation step, by 0, 4, 8 or 12 lanes
   logic [15:0][31:0] step_two;
-  logic [16:0]       fold_once;
-  logic [15:0]       fold_twice;
-  logic [15:0]       new_checksum;
-
-  assign fold_once = 17'(stage_sum[15:0]) + 17'(stage_sum[18:16]);
-  assign fold_twice = fold_once[15:0] + 16'(fold_once[16]);
-  assign new_checksum = ~fold_twice;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       step_two[lane] = stage_data[(lane - 4 * int'(stage_rotate)) & 15];
     end
-    if (stage_rewrite && !stage_ipv6) begin
-      step_two[0][23:16] = stage_length[15:8];
-      step_two[0][31:24] = stage_length[7:0];
-      step_two[1][23:16] = stage_flags[15:8];
-      step_two[1][31:24] = stage_flags[7:0];
-      step_two[2][23:16] = new_checksum[15:8];
-      step_two[2][31:24] = new_checksum[7:0];
-    end
-    if (stage_rewrite && stage_ipv6) begin
-      step_two[1][7:0] = stage_length[15:8];
-      step_two[1][15:8] = stage_length[7:0];
+  end
+
+  // Header patch of the head cell. The head cell is never rotated, so its
+  // fields are at fixed places in the stage. The IPv4 checksum is updated
+  // incrementally over three cycles, and the head beat waits in the
+  // accumulator until it is done.
+  logic [15:0] old_total;
+  logic [15:0] old_flags;
+  logic [15:0] old_checksum;
+  logic [15:0] inverted_checksum;
+  logic [15:0] inverted_total;
+  logic [15:0] inverted_offset;
+  logic [16:0] check_first;
+  logic [16:0] check_second;
+  logic [17:0] check_sum;
+  logic [16:0] check_fold;
+  logic [15:0] check_final;
+  logic [2:0]  check_step;
+  logic        patch_ready;
+  logic        patch_taken;
+  logic [15:0] patch_length;
+  logic [15:0] patch_flags;
+  logic        patch_ipv6;
+  logic        patch_load;
+
+  assign old_total = {stage_data[0][23:16], stage_data[0][31:24]};
+  assign old_flags = {stage_data[1][23:16], stage_data[1][31:24]};
+  assign old_checksum = {stage_data[2][23:16], stage_data[2][31:24]};
+
+  // Sum of ~HC, ~m and m' for both changed words; for the flags word
+  // ~m + m' is ~(m & 16'h3FFF), as m' keeps the top two bits of m
+  assign inverted_checksum = ~old_checksum;
+  assign inverted_total = ~old_total;
+  assign inverted_offset = ~(old_flags & 16'h3FFF);
+  assign patch_load = stage_valid & stage_rewrite;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      check_step <= '0;
+      patch_ready <= 1'b0;
+    end else begin
+      check_step <= {check_step[1:0], patch_load};
+      if (check_step[2]) begin
+        patch_ready <= 1'b1;
+      end else if (patch_taken) begin
+        patch_ready <= 1'b0;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (patch_load) begin
+      check_first <= 17'(inverted_checksum) + 17'(inverted_total);
+      check_second <= 17'(stage_length) + 17'(inverted_offset);
+      patch_length <= stage_length;
+      patch_flags <= old_flags & 16'hC000;
+      patch_ipv6 <= stage_ipv6;
+    end
+    if (check_step[0]) begin
+      check_sum <= 18'(check_first) + 18'(check_second);
+    end
+    if (check_step[1]) begin
+      check_fold <= 17'(check_sum[15:0]) + 17'(check_sum[17:16]);
+    end
+  end
+
+  assign check_final = ~(check_fold[15:0] + 16'(check_fold[16]));
 
   // Cells waiting for the accumulator
   logic [511+PIECE_BITS:0]     piece_head;
@@ -206,6 +228,17 @@ module fru_gather_align
     .count     (data_count)
   );
 
+  // One head cell at a time, from its read until its beat has gone out
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rewrite_busy <= 1'b0;
+    end else if (tag_push && tag_rewrite) begin
+      rewrite_busy <= 1'b1;
+    end else if (patch_taken) begin
+      rewrite_busy <= 1'b0;
+    end
+  end
+
   // A read may issue while its cell is sure of a place in the FIFO
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -222,9 +255,10 @@ module fru_gather_align
   logic              piece_packet_end;
   logic [5:0]        piece_last_bytes;
   logic [1:0]        piece_user;
+  logic              piece_rewrite;
 
   assign piece_data = piece_head[511+PIECE_BITS:PIECE_BITS];
-  assign {piece_user, piece_last_bytes} = piece_head[PIECE_BITS-1:6];
+  assign {piece_rewrite, piece_user, piece_last_bytes} = piece_head[PIECE_BITS-1:6];
   assign {piece_packet_end, piece_lanes} = piece_fast;
 
   // Accumulator: lanes filled from lane 0, one beat slot per 8 lanes
@@ -233,13 +267,15 @@ module fru_gather_align
   logic [SLOTS-1:0]       slot_last;
   logic [SLOTS-1:0][5:0]  slot_bytes;
   logic [SLOTS-1:0][1:0]  slot_user;
+  logic [SLOTS-1:0]       slot_rewrite;
   logic                   emit;
   logic                   skid_valid;
   logic [5:0]             fill_after;
   logic [5:0]             fill_end;
   logic                   half;
 
-  assign emit = (fill >= 6'd8) & ~skid_valid;
+  assign emit = (fill >= 6'd8) & ~skid_valid & ~(slot_rewrite[0] & ~patch_ready);
+  assign patch_taken = emit & slot_rewrite[0];
   assign fill_after = emit ? fill - 6'd8 : fill;
   assign fill_end = fill_after + 6'(piece_lanes);
   assign piece_take = piece_ready & (fill_end <= 6'(LANES));
@@ -250,6 +286,7 @@ module fru_gather_align
   logic [SLOTS-1:0]       slot_last_next;
   logic [SLOTS-1:0][5:0]  slot_bytes_next;
   logic [SLOTS-1:0][1:0]  slot_user_next;
+  logic [SLOTS-1:0]       slot_rewrite_next;
   logic                   lanes_load;
   logic                   lanes_clk;
 
@@ -269,15 +306,21 @@ module fru_gather_align
         slot_last_next[slot] = slot_last[slot + 1];
         slot_bytes_next[slot] = slot_bytes[slot + 1];
         slot_user_next[slot] = slot_user[slot + 1];
+        slot_rewrite_next[slot] = slot_rewrite[slot + 1];
       end else begin
         slot_last_next[slot] = slot_last[slot];
         slot_bytes_next[slot] = slot_bytes[slot];
         slot_user_next[slot] = slot_user[slot];
+        slot_rewrite_next[slot] = slot_rewrite[slot];
+      end
+      if (emit && slot == SLOTS - 1) begin
+        slot_rewrite_next[slot] = 1'b0;
       end
       if (piece_take && slot >= int'(fill_after[5:3]) && 8 * slot < int'(fill_end)) begin
         slot_last_next[slot] = piece_packet_end && (8 * slot + 8 >= int'(fill_end));
         slot_bytes_next[slot] = piece_last_bytes;
         slot_user_next[slot] = piece_user;
+        slot_rewrite_next[slot] = piece_rewrite && slot == int'(fill_after[5:3]);
       end
     end
 
@@ -305,6 +348,14 @@ module fru_gather_align
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      slot_rewrite <= '0;
+    end else begin
+      slot_rewrite <= slot_rewrite_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       fill <= '0;
     end else begin
       fill <= fill_next;
@@ -327,7 +378,21 @@ module fru_gather_align
   logic         egress_clk;
   logic         skid_clk;
 
-  assign beat_data = lanes[7:0];
+  always_comb begin
+    beat_data = lanes[7:0];
+    if (slot_rewrite[0] && !patch_ipv6) begin
+      beat_data[23:16] = patch_length[15:8];
+      beat_data[31:24] = patch_length[7:0];
+      beat_data[55:48] = patch_flags[15:8];
+      beat_data[63:56] = patch_flags[7:0];
+      beat_data[87:80] = check_final[15:8];
+      beat_data[95:88] = check_final[7:0];
+    end
+    if (slot_rewrite[0] && patch_ipv6) begin
+      beat_data[39:32] = patch_length[15:8];
+      beat_data[47:40] = patch_length[7:0];
+    end
+  end
   assign beat_keep = !slot_last[0] ? '1
                    : slot_bytes[0] == 6'd32 ? '1 : (32'd1 << slot_bytes[0]) - 32'd1;
   assign beat_user = slot_user[0];

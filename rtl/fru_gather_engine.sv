@@ -318,9 +318,13 @@ module fru_gather_engine
   logic [15:0]   node_start;
   logic [15:0]   node_end;
   logic [7:0]    node_prefix;
+  logic [7:0]    header_kept;
 
   assign node_start = {zero_node.start8, 3'b000};
   assign node_end = {zero_node.end8, 3'b000};
+
+  // The IPv6 payload length leaves out the 40 bytes of the fixed header
+  assign header_kept = zero_job.ipv6 ? node_prefix - 8'd40 : node_prefix;
 
   always_comb begin
     node_prefix = {2'b00, zero_node.header_units, 2'b00};
@@ -355,11 +359,7 @@ module fru_gather_engine
       end else begin
         one_high <= node_end < zero_job.total_bytes ? node_end : zero_job.total_bytes;
       end
-      if (zero_job.ipv6) begin
-        one_length <= 16'(node_prefix) - 16'd40 + zero_job.total_bytes;
-      end else begin
-        one_length <= 16'(node_prefix) + zero_job.total_bytes;
-      end
+      one_length <= zero_job.total_bytes + 16'(header_kept);
     end
   end
 
@@ -758,6 +758,7 @@ module fru_gather_engine
   // Read issue, in node order
   cell_entry_t issue_entry;
   logic        read_credit;
+  logic        rewrite_busy;
   logic        gate_closed;
   logic        issue;
   logic [2:0]  destination;
@@ -774,7 +775,7 @@ module fru_gather_engine
   assign walk_ahead = ~(walk_active & (walk_sequence == issue_entry.sequence_id)) | ~node_room;
   assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
                      & ~(plan_stall & walk_ahead);
-  assign issue = cell_ready[issue_lane] & read_credit & ~gate_closed;
+  assign issue = cell_ready[issue_lane] & read_credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
 
@@ -824,6 +825,7 @@ module fru_gather_engine
     .tag_length        (issue_entry.length),
     .tag_user          (issue_entry.user),
     .read_credit       (read_credit),
+    .rewrite_busy      (rewrite_busy),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
     .node_returned     (node_returned),
