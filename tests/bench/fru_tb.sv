@@ -14,6 +14,7 @@ module fru_tb;
   localparam logic [7:0] OP_READ = 8'h21;
   localparam logic [7:0] OP_COUNTER = 8'h22;
   localparam logic [7:0] OP_COUNTERS = 8'h23;
+  localparam logic [7:0] OP_POLL = 8'h24;
   localparam logic [7:0] OP_TREADY = 8'h30;
   localparam logic [7:0] OP_RESET_CORE = 8'h40;
   localparam logic [7:0] OP_RESET_AXIL = 8'h41;
@@ -816,6 +817,23 @@ module fru_tb;
           end else begin
             do_read(entry);
             @(posedge clk);
+          end
+        end
+        OP_POLL: begin
+          // Read until the value shows up, every 256 cycles, for at most the given cycles
+          longint unsigned start;
+          start = cycle;
+          while (axi_outstanding > 0) @(posedge clk);
+          do begin
+            axi_read(entry[11:0], value, resp, status);
+            if ((value & entry[95:64]) == (entry[63:32] & entry[95:64])) begin
+              break;
+            end
+            repeat (256) @(posedge clk);
+          end while (cycle - start < longint'(entry[127:96]));
+          if ((value & entry[95:64]) != (entry[63:32] & entry[95:64])) begin
+            fail($sformatf("0x%03h still 0x%08h after %0d cycles, expected 0x%08h",
+                           entry[11:0], value, cycle - start, entry[63:32]));
           end
         end
         OP_WAIT_AXI: begin

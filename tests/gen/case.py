@@ -24,6 +24,7 @@ OP_WRITE = 0x20
 OP_READ = 0x21
 OP_COUNTER = 0x22
 OP_COUNTERS = 0x23
+OP_POLL = 0x24
 OP_TREADY = 0x30
 OP_RESET_CORE = 0x40
 OP_RESET_AXIL = 0x41
@@ -167,6 +168,17 @@ class Case:
             alternative = expected
         self.records.append(record(OP_READ, address, expected, mask, resp, flags, alternative))
 
+    def poll(self, address, expected, timeout, mask=0xFFFFFFFF):
+        """Read until the value shows up; the estimate counts the whole timeout."""
+        self.records.append(record(OP_POLL, address, expected, mask, timeout))
+        self.model.forget_closed()
+
+    def wait_expiry(self, timeout_cycles, margin=600):
+        """Until every context has timed out and its discard has freed it."""
+        self.poll(fm.ADDRESS_CONTEXTS_LIVE, 0, timeout_cycles)
+        self.wait(margin)
+        self.model.expire()
+
     def wait_axi(self):
         self.records.append(record(OP_WAIT_AXI))
 
@@ -246,6 +258,8 @@ class Case:
                 cycles += value & 0xFFFFFFFF
             elif op == OP_CHECK:
                 cycles += (value >> 32) & 0xFFFFFFFF
+            elif op == OP_POLL:
+                cycles += (value >> 96) & 0xFFFFFFFF
             elif op in (OP_READ, OP_WRITE):
                 cycles += 10
             elif op == OP_COUNTERS:

@@ -396,9 +396,8 @@ def run_overlap(case):
     flow = new_flow(rng, True)
     send_pieces(case, flow, [(0, 64, True), (64, 128, True), (128, 160, False)])
     case.settle()
-    case.wait(expiry_wait(15, 40))
+    case.wait_expiry(expiry_wait(15, 40))
     case.check(timeout=100, quiet=100)
-    case.model.expire()
     case.counters()
     case.idle_state()
 
@@ -473,9 +472,8 @@ def run_invalid(case):
                                         (256, 300, False)])
     assert outcomes[-1] == "DROP_LIMIT", outcomes
     case.settle()
-    case.wait(expiry_wait(15, 40))
+    case.wait_expiry(expiry_wait(15, 40))
     case.check(timeout=100, quiet=100)
-    case.model.expire()
     case.counters()
     case.idle_state()
     case.write(fm.ADDRESS_CONTROL, 0)
@@ -698,8 +696,7 @@ def run_exhaust(case):
     case.read(fm.ADDRESS_CONTEXTS_LIVE, 63)
     case.counters()
     case.tready(1)
-    case.wait(wait)
-    case.model.expire()
+    case.wait_expiry(wait)
     case.counters()
     case.idle_state()
 
