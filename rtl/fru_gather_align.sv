@@ -278,7 +278,11 @@ module fru_gather_align
   assign patch_taken = emit & slot_rewrite[0];
   assign fill_after = emit ? fill - 6'd8 : fill;
   assign fill_end = fill_after + 6'(piece_lanes);
-  assign piece_take = piece_ready & (fill_end <= 6'(LANES));
+  // Whether the head piece fits is worked out for both outcomes of emit
+  logic [6:0] fill_sum;
+
+  assign fill_sum = 7'(fill) + 7'(piece_lanes);
+  assign piece_take = piece_ready & (emit ? fill_sum <= 7'(LANES + 8) : fill_sum <= 7'(LANES));
   assign half = fill_after[3];
 
   logic [LANES-1:0][31:0] lanes_next;

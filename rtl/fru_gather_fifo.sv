@@ -25,7 +25,6 @@ module fru_gather_fifo #(
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] read_pointer_next;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
   function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer);
@@ -33,8 +32,6 @@ module fru_gather_fifo #(
   endfunction
 
   // Pointers
-  assign read_pointer_next = pop ? advance(read_pointer) : read_pointer;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
@@ -44,7 +41,9 @@ module fru_gather_fifo #(
       if (push) begin
         write_pointer <= advance(write_pointer);
       end
-      read_pointer <= read_pointer_next;
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
@@ -53,13 +52,21 @@ module fru_gather_fifo #(
   assign full = count == COUNT_BITS'(DEPTH);
   assign pop_data = entries[read_pointer];
 
-  // Registered copy of the head's low bits
+  // Registered copy of the head's low bits. Both candidates are chosen ahead
+  // of pop, which comes late in the cycle.
+  logic [POINTER_BITS-1:0] read_pointer_advanced;
+  logic [FAST_BITS-1:0]    fast_stay;
+  logic [FAST_BITS-1:0]    fast_advance;
+
+  assign read_pointer_advanced = advance(read_pointer);
+  assign fast_stay = push && write_pointer == read_pointer ? push_data[FAST_BITS-1:0]
+                                                           : entries[read_pointer][FAST_BITS-1:0];
+  assign fast_advance = push && write_pointer == read_pointer_advanced
+                      ? push_data[FAST_BITS-1:0]
+                      : entries[read_pointer_advanced][FAST_BITS-1:0];
+
   always_ff @(posedge clk) begin
-    if (push && write_pointer == read_pointer_next) begin
-      fast_data <= push_data[FAST_BITS-1:0];
-    end else begin
-      fast_data <= entries[read_pointer_next][FAST_BITS-1:0];
-    end
+    fast_data <= pop ? fast_advance : fast_stay;
   end
 
   // Entries
