@@ -43,7 +43,8 @@ bench: $(BENCH_BIN)
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_BUILD)/$$run.log; \
 	  timeout 120 $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	  if [ "$$(grep -vE '^(- |FIGURE )' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
 	    passed=$$((passed + 1)); echo "pass $$run"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; \
@@ -56,7 +57,7 @@ bench: $(BENCH_BIN)
 
 bench-one: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_BUILD)/$(TEST).log
-	@[ "$$(tail -n 1 $(BENCH_BUILD)/$(TEST).log)" = "BENCH PASS" ]
+	@[ "$$(grep -vE '^(- |FIGURE )' $(BENCH_BUILD)/$(TEST).log | tail -n 1)" = "BENCH PASS" ]
 
 # Case files are committed; bench-cases rewrites them from the model, and
 # bench-cases-check fails when the committed ones are out of date
