@@ -2,18 +2,28 @@
   "top": "fru",
   "files": [
     "rtl/fru_pkg.sv",
-    "rtl/fru_sram.sv",
+    "rtl/fru_cell_writer.sv",
     "rtl/fru_clock_gate.sv",
-    "rtl/fru_reset_pipe.sv",
-    "rtl/fru_registers.sv",
-    "rtl/fru_header_extract.sv",
     "rtl/fru_context_lookup.sv",
+    "rtl/fru_crossbar.sv",
     "rtl/fru_descriptor_pool.sv",
     "rtl/fru_free_list.sv",
-    "rtl/fru_cell_writer.sv",
-    "rtl/fru_crossbar.sv",
-    "rtl/fru_insert_engine.sv",
+    "rtl/fru_gather_align.sv",
     "rtl/fru_gather_engine.sv",
+    "rtl/fru_gather_fifo.sv",
+    "rtl/fru_header_extract.sv",
+    "rtl/fru_insert_engine.sv",
+    "rtl/fru_insert_lane.sv",
+    "rtl/fru_insert_levels.sv",
+    "rtl/fru_insert_queue.sv",
+    "rtl/fru_insert_settle.sv",
+    "rtl/fru_insert_write_queue.sv",
+    "rtl/fru_lookup_queue.sv",
+    "rtl/fru_lookup_refused.sv",
+    "rtl/fru_registers.sv",
+    "rtl/fru_reset_pipe.sv",
+    "rtl/fru_sram.sv",
+    "rtl/fru_writer_beat_buffer.sv",
     "rtl/fru.sv"
   ],
   "inc": [],
