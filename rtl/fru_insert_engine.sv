@@ -1,10 +1,11 @@
 // Insert engine: keeps every datagram's descriptors sorted by offset in a
 // four-level skip list. Jobs leave the queue oldest first among free contexts
-// and pass a two-stage dispatcher, which links an in-order fragment of a cached
-// context after its tails with writes alone. Other fragments go to one of two
-// search lanes that share the level memories on alternate cycles. All node
-// writes, cache updates and retire work of a job are committed in one cycle,
-// and a retire stage sends frees, counts, completions and context write-backs.
+// and pass a lookup and a dispatch stage. An in-order fragment of a cached
+// context goes straight to the shared settle stage, which links it after the
+// cached tails. Other fragments go to one of four search lanes, two per phase
+// of the level memories, and come back to the same settle stage. An apply
+// stage then claims levels, writes nodes and the cache, and hands frees,
+// counts, completions and context write-backs to a retire stage.
 module fru_insert_engine
   import fru_pkg::*;
 (
@@ -88,7 +89,8 @@ module fru_insert_engine
   localparam logic [1:0] COMMIT_EXPIRE = 2'd2;
   localparam logic [1:0] COMMIT_CLOSED = 2'd3;
 
-  // Work for the retire stage
+  // Work for the retire stage. A closing record takes its context word, head
+  // and total from the cache entry, which stays busy until the record leaves.
   typedef struct packed {
     logic [CTX_BITS-1:0]   context_id;
     logic [2:0]            entry;
@@ -96,15 +98,20 @@ module fru_insert_engine
     logic                  wait_writes;
     logic                  pending_release;
     logic                  close;
+    logic                  expire;
     logic                  gather_valid;
-    gather_job_t           gather_job;
+    logic                  gather_pass;
+    logic                  ipv6;
+    logic [CELL_BITS-1:0]  first_cell;
+    logic [CELL_BITS-1:0]  last_cell;
+    logic [15:0]           stored_bytes;
+    logic [1:0]            user;
     logic                  release_valid;
     logic [CELL_BITS-1:0]  release_first;
     logic [CELL_BITS-1:0]  release_last;
     logic                  free_valid;
     logic [DESC_BITS-1:0]  free_descriptor;
     logic                  bank_write;
-    context_word_t         bank_word;
     logic [COUNTERS-1:0]   events;
   } retire_t;
 
@@ -123,6 +130,15 @@ module fru_insert_engine
 
   logic [7:0] tag_pending;
 
+  // Bank C staging, declared early for the dispatcher
+  logic                 bank_valid;
+
+  // Apply stage registers, declared early for the blocking list
+  logic                 apply_valid;
+  logic [2:0]           apply_entry;
+  logic                 apply_may_close;
+  insert_job_t          apply_job;
+
   // Select stage
 
   logic                 take_valid;
@@ -137,8 +153,12 @@ module fru_insert_engine
   logic                 d2_expire;
   logic                 d2_done;
 
-  logic [ENTRIES+1:0]                 blocked_valid;
-  logic [ENTRIES+1:0][CTX_BITS-1:0]   blocked_context;
+  // A job in the apply stage that may close its context blocks that context
+  // for one more cycle, until the cache entry shows it busy.
+  localparam int BLOCKERS = ENTRIES + 3;
+
+  logic [BLOCKERS-1:0]                blocked_valid;
+  logic [BLOCKERS-1:0][CTX_BITS-1:0]  blocked_context;
   logic                               expire_blocked;
 
   always_comb begin
@@ -150,8 +170,10 @@ module fru_insert_engine
     blocked_context[ENTRIES] = d1_job.context_id;
     blocked_valid[ENTRIES+1] = d2_valid;
     blocked_context[ENTRIES+1] = d2_job.context_id;
+    blocked_valid[ENTRIES+2] = apply_valid && apply_may_close;
+    blocked_context[ENTRIES+2] = apply_job.context_id;
     expire_blocked = 1'b0;
-    for (int index = 0; index < ENTRIES + 2; index++) begin
+    for (int index = 0; index < BLOCKERS; index++) begin
       if (blocked_valid[index] && blocked_context[index] == expire_context) begin
         expire_blocked = 1'b1;
       end
@@ -159,10 +181,11 @@ module fru_insert_engine
   end
 
   fru_insert_queue #(
-    .BLOCKERS (ENTRIES + 2)
+    .BLOCKERS (BLOCKERS)
   ) u_queue (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .queue_space     (queue_space),
     .queue_reserve   (queue_reserve),
     .job_valid       (job_valid),
@@ -179,7 +202,9 @@ module fru_insert_engine
   insert_job_t expire_job;
 
   assign select_ready = !d1_valid || d1_advance;
-  assign expire_ready = select_ready && expire_valid && !expire_blocked;
+  // An expiry enters only an empty lookup stage, to keep the dispatcher's
+  // progress off the port.
+  assign expire_ready = !d1_valid && expire_valid && !expire_blocked;
   assign take = select_ready && !expire_ready && take_valid;
 
   always_comb begin
@@ -204,10 +229,15 @@ module fru_insert_engine
     end
   end
 
-  // Lookup stage
+  // Lookup stage: hit, and the route the job will take
 
-  logic                 d1_hit;
-  logic [2:0]           d1_index;
+  logic          d1_hit;
+  logic [2:0]    d1_index;
+  context_word_t d1_word;
+  logic          d1_append;
+  logic          d1_insert;
+  logic          d1_fast;
+  logic          d1_route_commit;
 
   always_comb begin
     d1_hit = 1'b0;
@@ -220,16 +250,21 @@ module fru_insert_engine
     end
   end
 
+  // Append path: the job starts at or past the cached level-0 tail
+  assign d1_word = cache_word[d1_index];
+  assign d1_append = cache_loaded[d1_index] && &cache_tail_known[d1_index]
+      && (!d1_word.head_valid[0] || d1_job.start8 >= cache_tail0[d1_index].start8);
+  assign d1_insert = !d1_expire && d1_job.kind == JOB_INSERT;
+  assign d1_fast = d1_insert && d1_hit && (d1_append || d1_word.fragments >= settings.fragment_limit);
+  assign d1_route_commit = d1_fast || (d1_expire && d1_hit) || (!d1_expire && d1_job.kind != JOB_INSERT);
+
   assign d1_advance = !d2_valid || d2_done;
 
-  logic                      d2_hit;
-  logic [2:0]                d2_index;
-  context_word_t             d2_word;
-  logic [3:0]                d2_tail_known;
-  logic [3:0][DESC_BITS-1:0] d2_tail_descriptor;
-  logic [3:1][OFF8_BITS-1:0] d2_tail_start8;
-  level0_node_t              d2_tail0;
-  logic                      d2_loaded;
+  logic                 d2_hit;
+  logic [2:0]           d2_index;
+  logic                 d2_fast;
+  logic                 d2_route_commit;
+  logic [13:0]          d2_end8;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -245,121 +280,14 @@ module fru_insert_engine
       d2_expire <= d1_expire;
       d2_hit <= d1_hit;
       d2_index <= d1_index;
-      d2_word <= cache_word[d1_index];
-      d2_tail_known <= cache_tail_known[d1_index];
-      d2_tail_descriptor <= cache_tail_descriptor[d1_index];
-      d2_tail_start8 <= cache_tail_start8[d1_index];
-      d2_tail0 <= cache_tail0[d1_index];
-      d2_loaded <= cache_loaded[d1_index];
+      d2_fast <= d1_fast;
+      d2_route_commit <= d1_route_commit;
+      d2_end8 <= 14'((17'(d1_job.end_bytes) + 17'd7) >> 3);
     end
   end
 
-  // Decision stage
+  // Dispatch stage: to the settle stage, or to a lane
 
-  logic [1:0] granted_level;
-
-  // Append path: the job starts at or past the cached level-0 tail
-  logic d2_append;
-  logic d2_fast;
-  logic d2_insert;
-  logic d2_expire_hit;
-
-  assign d2_insert = !d2_expire && d2_job.kind == JOB_INSERT;
-  assign d2_append = d2_loaded && &d2_tail_known
-      && (!d2_word.head_valid[0] || d2_job.start8 >= d2_tail0.start8);
-  assign d2_fast = d2_insert && d2_hit && (d2_append || d2_word.fragments >= settings.fragment_limit);
-  assign d2_expire_hit = d2_expire && d2_hit;
-
-  logic                       d_linked;
-  logic                       d_finished;
-  logic                       d_complete;
-  logic [DESC_BITS-1:0]       d_piece_descriptor;
-  logic [7:0]                 d_write_valid;
-  logic [7:0][DESC_BITS-1:0]  d_write_descriptor;
-  logic [7:0][63:0]           d_write_data;
-  context_word_t              d_word;
-  logic [3:0]                 d_tail_known;
-  logic [3:0][DESC_BITS-1:0]  d_tail_descriptor;
-  logic [3:1][OFF8_BITS-1:0]  d_tail_start8;
-  level0_node_t               d_tail0;
-  logic                       d_release_valid;
-  logic [CELL_BITS-1:0]       d_release_first;
-  logic [CELL_BITS-1:0]       d_release_last;
-  logic                       d_free_valid;
-  logic [COUNTERS-1:0]        d_events;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  fru_insert_settle u_append (
-    .first_piece            (1'b1),
-    .sets_total             (1'b0),
-    .linked_any             (1'b0),
-    .trimmed_any            (1'b0),
-    .ipv6                   (d2_job.ipv6),
-    .more                   (d2_job.more),
-    .end_bytes              (d2_job.end_bytes),
-    .descriptor             (d2_job.descriptor),
-    .last_cell              (d2_job.last_cell),
-    .start8                 (d2_job.start8),
-    .first_cell             (d2_job.first_cell),
-    .header_units           (d2_job.header_units),
-    .fragment_limit         (settings.fragment_limit),
-    .word                   (d2_word),
-    .pred0_valid            (d2_word.head_valid[0]),
-    .pred0_descriptor       (d2_tail_descriptor[0]),
-    .pred0_node             (d2_tail0),
-    .succ0_valid            (1'b0),
-    .succ0_node             ('0),
-    .pred_valid             (d2_word.head_valid[3:1]),
-    .pred_descriptor        (d2_tail_descriptor[3:1]),
-    .pred_start8            (d2_tail_start8),
-    .pred_next_valid        ('0),
-    .pred_next              ('0),
-    .succ_valid             ('0),
-    .tail_known             (d2_tail_known),
-    .tail_descriptor        (d2_tail_descriptor),
-    .tail_start8            (d2_tail_start8),
-    .tail0_node             (d2_tail0),
-    .owner_valid            (1'b0),
-    .owner_descriptor       ('0),
-    .owner_node             ('0),
-    .walk_before            (NO_CELL),
-    .walk_first             (NO_CELL),
-    .spare_descriptor       (spare_descriptor),
-    .granted_level          (granted_level),
-    .limit_drop             (),
-    .split                  (),
-    .linked                 (d_linked),
-    .walk_cells             (),
-    .finished               (d_finished),
-    .complete               (d_complete),
-    .piece_descriptor       (d_piece_descriptor),
-    .write_valid            (d_write_valid),
-    .write_descriptor       (d_write_descriptor),
-    .write_data             (d_write_data),
-    .word_next              (d_word),
-    .tail_known_next        (d_tail_known),
-    .tail_descriptor_next   (d_tail_descriptor),
-    .tail_start8_next       (d_tail_start8),
-    .tail0_node_next        (d_tail0),
-    .owner_valid_next       (),
-    .owner_descriptor_next  (),
-    .owner_node_next        (),
-    .sets_total_next        (),
-    .linked_any_next        (),
-    .trimmed_any_next       (),
-    .remainder_start8       (),
-    .remainder_first_cell   (),
-    .remainder_header_units (),
-    .release_valid          (d_release_valid),
-    .release_first          (d_release_first),
-    .release_last           (d_release_last),
-    .free_valid             (d_free_valid),
-    .spare_take             (),
-    .events                 (d_events)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  // Lanes and victim for jobs that need one
   logic [LANES-1:0] lane_idle;
   logic             lane_free;
   logic [1:0]       lane_pick;
@@ -383,7 +311,8 @@ module fru_insert_engine
     logic [ENTRIES-1:0] unused;
     for (int index = 0; index < ENTRIES; index++) begin
       victim_candidate[index] = !cache_busy[index] && !tag_pending[index]
-          && !(d1_valid && d1_hit && d1_index == 3'(index));
+          && !(d1_valid && cache_valid[index] && cache_context[index] == d1_job.context_id)
+          && !(apply_valid && apply_entry == 3'(index));
     end
     unused = victim_candidate & ~(cache_valid & cache_used);
     victim_found = |victim_candidate;
@@ -407,24 +336,24 @@ module fru_insert_engine
 
   assign victim_write = cache_valid[victim] && cache_dirty[victim];
 
-  // Routes out of the decision stage
-  logic d2_route_commit;
+  // A dirty victim is handed over in the cycle its word is staged for bank C,
+  // which needs the staging register free, so the bank C grant never reaches
+  // the queue's take.
   logic d2_route_lane;
   logic d2_needs_entry;
   logic evict_request;
   logic evict_grant;
   logic d2_lane_start;
+  logic d2_settle;
   logic commit_ready;
-  logic d2_commit_grant;
 
-  assign d2_route_commit = d2_valid && (d2_fast || d2_expire_hit || (!d2_expire && d2_job.kind != JOB_INSERT));
   assign d2_route_lane = d2_valid && !d2_route_commit;
   assign d2_needs_entry = d2_route_lane && !d2_hit;
-  assign evict_request = d2_needs_entry && lane_free && victim_found && victim_write;
+  assign evict_request = d2_needs_entry && lane_free && victim_found && victim_write && !bank_valid;
   assign d2_lane_start = d2_route_lane && lane_free
-      && (!d2_needs_entry || (victim_found && (!victim_write || evict_grant)));
-  assign d2_commit_grant = d2_route_commit && commit_ready;
-  assign d2_done = d2_commit_grant || d2_lane_start;
+      && (!d2_needs_entry || (victim_found && (!victim_write || !bank_valid)));
+  assign d2_settle = d2_valid && d2_route_commit && commit_ready;
+  assign d2_done = d2_settle || d2_lane_start;
 
   logic [2:0] d2_lane_entry;
 
@@ -456,26 +385,48 @@ module fru_insert_engine
   logic [LANES-1:0]                        lane_commit_request;
   logic [LANES-1:0][1:0]                   lane_commit_kind;
   logic [LANES-1:0]                        lane_commit_grant;
-  logic [LANES-1:0]                        lane_linked;
-  logic [LANES-1:0]                        lane_split;
-  logic [LANES-1:0]                        lane_finished;
-  logic [LANES-1:0]                        lane_complete;
-  logic [LANES-1:0][DESC_BITS-1:0]         lane_piece_descriptor;
-  logic [LANES-1:0][7:0]                   lane_write_valid;
-  logic [LANES-1:0][7:0][DESC_BITS-1:0]    lane_write_descriptor;
-  logic [LANES-1:0][7:0][63:0]             lane_write_data;
-  context_word_t                           lane_word_next [LANES];
-  logic [LANES-1:0][3:0]                   lane_tail_known;
-  logic [3:0][DESC_BITS-1:0]               lane_tail_descriptor [LANES];
-  logic [3:1][OFF8_BITS-1:0]               lane_tail_start8 [LANES];
-  level0_node_t                            lane_tail0 [LANES];
-  logic [LANES-1:0]                        lane_release_valid;
-  logic [LANES-1:0][CELL_BITS-1:0]         lane_release_first;
-  logic [LANES-1:0][CELL_BITS-1:0]         lane_release_last;
-  logic [LANES-1:0]                        lane_free_valid;
-  logic [LANES-1:0]                        lane_spare_take;
-  logic [LANES-1:0][COUNTERS-1:0]          lane_events;
+  logic [LANES-1:0][13:0]                  lane_end8;
+  logic [LANES-1:0][OFF8_BITS-1:0]         lane_piece_start8;
+  logic [LANES-1:0][CELL_BITS-1:0]         lane_piece_first_cell;
+  logic [LANES-1:0][3:0]                   lane_piece_header_units;
+  logic [LANES-1:0]                        lane_first_piece;
+  logic [LANES-1:0]                        lane_sets_total;
+  logic [LANES-1:0]                        lane_linked_any;
+  logic [LANES-1:0]                        lane_trimmed_any;
+  logic [LANES-1:0]                        lane_owner_valid;
+  logic [LANES-1:0][DESC_BITS-1:0]         lane_owner_descriptor;
+  level0_node_t                            lane_owner_node [LANES];
+  logic [LANES-1:0]                        lane_pred0_valid;
+  logic [LANES-1:0][DESC_BITS-1:0]         lane_pred0_descriptor;
+  level0_node_t                            lane_pred0_node [LANES];
+  logic [LANES-1:0]                        lane_succ0_valid;
+  level0_node_t                            lane_succ0_node [LANES];
+  logic [3:1]                              lane_pred_valid [LANES];
+  logic [3:1][DESC_BITS-1:0]               lane_pred_descriptor [LANES];
+  logic [3:1][OFF8_BITS-1:0]               lane_pred_start8 [LANES];
+  logic [3:1]                              lane_pred_next_valid [LANES];
+  logic [3:1][DESC_BITS-1:0]               lane_pred_next [LANES];
+  logic [3:1]                              lane_succ_valid [LANES];
+  logic [LANES-1:0]                        lane_walked;
+  logic [LANES-1:0][CELL_BITS-1:0]         lane_walk_before;
+  logic [LANES-1:0][16:0]                  lane_remainder_offset;
+  logic [LANES-1:0]                        lane_apply_valid;
   logic                                    phase;
+
+  // Apply stage answer, the same for every lane
+  logic                       answer_done;
+  logic                       answer_next;
+  logic                       answer_walk;
+  logic [7:0]                 apply_walk_cells;
+  logic [OFF8_BITS-1:0]       apply_remainder_start8;
+  logic [CELL_BITS-1:0]       apply_remainder_first_cell;
+  logic [3:0]                 apply_remainder_header_units;
+  logic                       apply_sets_total_next;
+  logic                       apply_linked_any_next;
+  logic                       apply_trimmed_any_next;
+  logic                       apply_owner_valid_next;
+  logic [DESC_BITS-1:0]       apply_owner_descriptor_next;
+  level0_node_t               answer_owner_node;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_start[lane] = d2_lane_start && lane_pick == 2'(lane);
@@ -484,74 +435,88 @@ module fru_insert_engine
     localparam int PARTNER = lane ^ 2;
 
     fru_insert_lane #(
-      .PARITY (lane[0])
+      .PARITY (lane[0]),
+      .YIELD  (lane >= 2)
     ) u_lane (
-      .clk                     (clk),
-      .reset_n                 (reset_n),
-      .phase                   (phase),
-      .fragment_limit          (settings.fragment_limit),
-      .idle                    (lane_idle[lane]),
-      .start_valid             (lane_start[lane]),
-      .start_job               (d2_job),
-      .start_expire            (d2_expire),
-      .start_fetch             (d2_needs_entry),
-      .start_entry             (d2_lane_entry),
-      .entry                   (lane_entry[lane]),
-      .job                     (lane_job[lane]),
-      .expire                  (lane_expire[lane]),
-      .word                    (cache_word[lane_entry[lane]]),
-      .tail_known              (cache_tail_known[lane_entry[lane]]),
-      .tail_descriptor         (cache_tail_descriptor[lane_entry[lane]]),
-      .tail_start8             (cache_tail_start8[lane_entry[lane]]),
-      .tail0_node              (cache_tail0[lane_entry[lane]]),
-      .writes_pending          (tag_pending[lane_entry[lane]]),
-      .fetch_request           (lane_fetch_request[lane]),
-      .fetch_grant             (lane_fetch_grant[lane]),
-      .fetch_valid             (lane_fetch_valid[lane]),
-      .held_valid              (lane_held_valid[lane]),
-      .held_level              (lane_held_level[lane]),
-      .issue_valid             (lane_issue_valid[lane]),
-      .issue_level             (lane_issue_level[lane]),
-      .partner_held_valid      (lane_held_valid[PARTNER]),
-      .partner_held_level      (lane_held_level[PARTNER]),
-      .partner_issue_valid     (lane >= 2 && lane_issue_valid[PARTNER]),
-      .partner_issue_level     (lane_issue_level[PARTNER]),
-      .read_valid              (lane_read_valid[lane]),
-      .read_level              (lane_read_level[lane]),
-      .read_descriptor         (lane_read_descriptor[lane]),
-      .result_valid            (lane_result_valid[lane]),
-      .result_data             (lane_result_data[lane]),
-      .walking                 (lane_walking[lane]),
-      .walk_request            (lane_walk_request[lane]),
-      .walk_cell               (lane_walk_cell[lane]),
-      .walk_ready              (lane_walk_ready[lane]),
-      .walk_result_valid       (lane_walk_result_valid[lane]),
-      .walk_result_next        (split_walk_result_next),
-      .spare_valid             (spare_valid),
-      .spare_descriptor        (spare_descriptor),
-      .granted_level           (granted_level),
-      .commit_request          (lane_commit_request[lane]),
-      .commit_kind             (lane_commit_kind[lane]),
-      .commit_grant            (lane_commit_grant[lane]),
-      .settle_linked           (lane_linked[lane]),
-      .settle_split            (lane_split[lane]),
-      .settle_finished         (lane_finished[lane]),
-      .settle_complete         (lane_complete[lane]),
-      .settle_piece_descriptor (lane_piece_descriptor[lane]),
-      .settle_write_valid      (lane_write_valid[lane]),
-      .settle_write_descriptor (lane_write_descriptor[lane]),
-      .settle_write_data       (lane_write_data[lane]),
-      .settle_word             (lane_word_next[lane]),
-      .settle_tail_known       (lane_tail_known[lane]),
-      .settle_tail_descriptor  (lane_tail_descriptor[lane]),
-      .settle_tail_start8      (lane_tail_start8[lane]),
-      .settle_tail0_node       (lane_tail0[lane]),
-      .settle_release_valid    (lane_release_valid[lane]),
-      .settle_release_first    (lane_release_first[lane]),
-      .settle_release_last     (lane_release_last[lane]),
-      .settle_free_valid       (lane_free_valid[lane]),
-      .settle_spare_take       (lane_spare_take[lane]),
-      .settle_events           (lane_events[lane])
+      .clk                    (clk),
+      .reset_n                (reset_n),
+      .phase                  (phase),
+      .fragment_limit         (settings.fragment_limit),
+      .idle                   (lane_idle[lane]),
+      .start_valid            (lane_start[lane]),
+      .start_job              (d2_job),
+      .start_expire           (d2_expire),
+      .start_fetch            (d2_needs_entry),
+      .start_entry            (d2_lane_entry),
+      .entry                  (lane_entry[lane]),
+      .job                    (lane_job[lane]),
+      .expire                 (lane_expire[lane]),
+      .word                   (cache_word[lane_entry[lane]]),
+      .writes_pending         (tag_pending[lane_entry[lane]]),
+      .fetch_request          (lane_fetch_request[lane]),
+      .fetch_grant            (lane_fetch_grant[lane]),
+      .fetch_valid            (lane_fetch_valid[lane]),
+      .held_valid             (lane_held_valid[lane]),
+      .held_level             (lane_held_level[lane]),
+      .issue_valid            (lane_issue_valid[lane]),
+      .issue_level            (lane_issue_level[lane]),
+      .partner_held_valid     (lane_held_valid[PARTNER]),
+      .partner_held_level     (lane_held_level[PARTNER]),
+      .partner_issue_valid    (lane >= 2 && lane_issue_valid[PARTNER]),
+      .partner_issue_level    (lane_issue_level[PARTNER]),
+      .read_valid             (lane_read_valid[lane]),
+      .read_level             (lane_read_level[lane]),
+      .read_descriptor        (lane_read_descriptor[lane]),
+      .result_valid           (lane_result_valid[lane]),
+      .result_data            (lane_result_data[lane]),
+      .walking                (lane_walking[lane]),
+      .walk_request           (lane_walk_request[lane]),
+      .walk_cell              (lane_walk_cell[lane]),
+      .walk_ready             (lane_walk_ready[lane]),
+      .walk_result_valid      (lane_walk_result_valid[lane]),
+      .walk_result_next       (split_walk_result_next),
+      .commit_request         (lane_commit_request[lane]),
+      .commit_kind            (lane_commit_kind[lane]),
+      .commit_grant           (lane_commit_grant[lane]),
+      .end8                   (lane_end8[lane]),
+      .piece_start8           (lane_piece_start8[lane]),
+      .piece_first_cell       (lane_piece_first_cell[lane]),
+      .piece_header_units     (lane_piece_header_units[lane]),
+      .first_piece            (lane_first_piece[lane]),
+      .sets_total             (lane_sets_total[lane]),
+      .linked_any             (lane_linked_any[lane]),
+      .trimmed_any            (lane_trimmed_any[lane]),
+      .owner_valid            (lane_owner_valid[lane]),
+      .owner_descriptor       (lane_owner_descriptor[lane]),
+      .owner_node             (lane_owner_node[lane]),
+      .pred0_valid            (lane_pred0_valid[lane]),
+      .pred0_descriptor       (lane_pred0_descriptor[lane]),
+      .pred0_node             (lane_pred0_node[lane]),
+      .succ0_valid            (lane_succ0_valid[lane]),
+      .succ0_node             (lane_succ0_node[lane]),
+      .pred_valid             (lane_pred_valid[lane]),
+      .pred_descriptor        (lane_pred_descriptor[lane]),
+      .pred_start8            (lane_pred_start8[lane]),
+      .pred_next_valid        (lane_pred_next_valid[lane]),
+      .pred_next              (lane_pred_next[lane]),
+      .succ_valid             (lane_succ_valid[lane]),
+      .walked                 (lane_walked[lane]),
+      .walk_before            (lane_walk_before[lane]),
+      .remainder_offset       (lane_remainder_offset[lane]),
+      .apply_valid            (lane_apply_valid[lane]),
+      .apply_done             (answer_done),
+      .apply_next             (answer_next),
+      .apply_walk             (answer_walk),
+      .apply_walk_cells       (apply_walk_cells),
+      .remainder_start8       (apply_remainder_start8),
+      .remainder_first_cell   (apply_remainder_first_cell),
+      .remainder_header_units (apply_remainder_header_units),
+      .sets_total_next        (apply_sets_total_next),
+      .linked_any_next        (apply_linked_any_next),
+      .trimmed_any_next       (apply_trimmed_any_next),
+      .owner_valid_next       (apply_owner_valid_next),
+      .owner_descriptor_next  (apply_owner_descriptor_next),
+      .owner_node_next        (answer_owner_node)
     );
   end
 
@@ -593,127 +558,168 @@ module fru_insert_engine
     end
   end
 
-  // Commit port: one job's writes, cache update and retire work a cycle
+  // Settle stage: one job a cycle from the dispatcher or a lane. The lane is
+  // chosen a cycle ahead, so the settle inputs come through a registered select.
 
   logic                       write_space;
   logic                       retire_space;
-  logic                       commit_lane_valid;
-  logic [1:0]                 commit_lane;
+  logic                       pick_valid;
+  logic [1:0]                 pick_lane;
+  logic                       settle_valid;
+  logic                       settle_from_lane;
 
   assign commit_ready = write_space && retire_space;
 
   always_comb begin
-    commit_lane_valid = 1'b0;
-    commit_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_commit_request[lane]) begin
-        commit_lane_valid = 1'b1;
-        commit_lane = 2'(lane);
-      end
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_commit_grant[lane] = commit_lane_valid && commit_lane == 2'(lane)
-          && commit_ready && !d2_route_commit;
+      lane_commit_grant[lane] = pick_valid && pick_lane == 2'(lane) && commit_ready
+          && !(d2_valid && d2_route_commit);
     end
   end
 
-  logic commit_valid;
-  logic commit_from_lane;
+  assign settle_from_lane = |lane_commit_grant;
+  assign settle_valid = d2_settle || settle_from_lane;
 
-  assign commit_from_lane = |lane_commit_grant;
-  assign commit_valid = d2_commit_grant || commit_from_lane;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+      pick_lane <= '0;
+    end else begin
+      pick_valid <= 1'b0;
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (lane_commit_request[lane] && !lane_commit_grant[lane]) begin
+          pick_valid <= 1'b1;
+          pick_lane <= 2'(lane);
+        end
+      end
+    end
+  end
 
-  // What the committing job does
-  logic                       commit_piece;
-  logic                       commit_late;
-  logic                       commit_closed;
-  logic                       commit_expire;
-  logic                       commit_pass;
-  logic                       commit_drop;
-  logic [2:0]                 commit_entry;
-  insert_job_t                commit_job;
-  context_word_t              commit_word_before;
-  logic                       commit_linked;
-  logic                       commit_finished;
-  logic                       commit_complete;
-  logic [DESC_BITS-1:0]       commit_piece_descriptor;
-  logic [7:0]                 commit_write_valid;
-  logic [7:0][DESC_BITS-1:0]  commit_write_descriptor;
-  logic [7:0][63:0]           commit_write_data;
-  context_word_t              commit_word;
-  logic [3:0]                 commit_tail_known;
-  logic [3:0][DESC_BITS-1:0]  commit_tail_descriptor;
-  logic [3:1][OFF8_BITS-1:0]  commit_tail_start8;
-  level0_node_t               commit_tail0;
-  logic                       commit_release_valid;
-  logic [CELL_BITS-1:0]       commit_release_first;
-  logic [CELL_BITS-1:0]       commit_release_last;
-  logic                       commit_free_valid;
-  logic                       commit_spare_take;
-  logic [COUNTERS-1:0]        commit_events;
+  // Settle inputs
+  logic                       from_lane;
+  logic [2:0]                 settle_entry;
+  insert_job_t                settle_job;
+  context_word_t              settle_word;
+  logic [3:0]                 settle_tail_known;
+  logic [3:0][DESC_BITS-1:0]  settle_tail_descriptor;
+  logic [3:1][OFF8_BITS-1:0]  settle_tail_start8;
+  level0_node_t               settle_tail0;
+  logic                       settle_piece;
+  logic                       settle_late;
+  logic                       settle_closed;
+  logic                       settle_expire;
+  logic                       settle_pass;
+  logic                       settle_drop;
+  logic [13:0]                settle_end8;
+  logic [OFF8_BITS-1:0]       settle_start8;
+  logic [CELL_BITS-1:0]       settle_first_cell;
+  logic [3:0]                 settle_header_units;
+  logic                       settle_first_piece;
+  logic                       settle_sets_total;
+  logic                       settle_linked_any;
+  logic                       settle_trimmed_any;
+  logic                       settle_owner_valid;
+  logic [DESC_BITS-1:0]       settle_owner_descriptor;
+  level0_node_t               settle_owner_node;
+  logic                       settle_pred0_valid;
+  logic [DESC_BITS-1:0]       settle_pred0_descriptor;
+  level0_node_t               settle_pred0_node;
+  logic                       settle_succ0_valid;
+  level0_node_t               settle_succ0_node;
+  logic [3:1]                 settle_pred_valid;
+  logic [3:1][DESC_BITS-1:0]  settle_pred_descriptor;
+  logic [3:1][OFF8_BITS-1:0]  settle_pred_start8;
+  logic [3:1]                 settle_pred_next_valid;
+  logic [3:1][DESC_BITS-1:0]  settle_pred_next;
+  logic [3:1]                 settle_succ_valid;
+  logic                       settle_walked;
+  logic [CELL_BITS-1:0]       settle_walk_before;
+  logic [CELL_BITS-1:0]       settle_walk_first;
+  logic [16:0]                settle_remainder_offset;
+
+  assign from_lane = !(d2_valid && d2_route_commit);
+  assign settle_entry = from_lane ? lane_entry[pick_lane] : d2_index;
+  assign settle_word = cache_word[settle_entry];
+  assign settle_tail_known = cache_tail_known[settle_entry];
+  assign settle_tail_descriptor = cache_tail_descriptor[settle_entry];
+  assign settle_tail_start8 = cache_tail_start8[settle_entry];
+  assign settle_tail0 = cache_tail0[settle_entry];
 
   always_comb begin
-    if (commit_from_lane) begin
-      commit_piece = lane_commit_kind[commit_lane] == COMMIT_PIECE;
-      commit_late = lane_commit_kind[commit_lane] == COMMIT_LATE;
-      commit_closed = lane_commit_kind[commit_lane] == COMMIT_CLOSED;
-      commit_expire = lane_commit_kind[commit_lane] == COMMIT_EXPIRE;
-      commit_pass = 1'b0;
-      commit_drop = 1'b0;
-      commit_entry = lane_entry[commit_lane];
-      commit_job = lane_job[commit_lane];
-      commit_word_before = cache_word[lane_entry[commit_lane]];
-      commit_linked = lane_linked[commit_lane];
-      commit_finished = lane_finished[commit_lane];
-      commit_complete = lane_complete[commit_lane];
-      commit_piece_descriptor = lane_piece_descriptor[commit_lane];
-      commit_write_valid = lane_write_valid[commit_lane];
-      commit_write_descriptor = lane_write_descriptor[commit_lane];
-      commit_write_data = lane_write_data[commit_lane];
-      commit_word = lane_word_next[commit_lane];
-      commit_tail_known = lane_tail_known[commit_lane];
-      commit_tail_descriptor = lane_tail_descriptor[commit_lane];
-      commit_tail_start8 = lane_tail_start8[commit_lane];
-      commit_tail0 = lane_tail0[commit_lane];
-      commit_release_valid = lane_release_valid[commit_lane];
-      commit_release_first = lane_release_first[commit_lane];
-      commit_release_last = lane_release_last[commit_lane];
-      commit_free_valid = lane_free_valid[commit_lane];
-      commit_spare_take = lane_spare_take[commit_lane];
-      commit_events = lane_events[commit_lane];
+    if (from_lane) begin
+      settle_job = lane_job[pick_lane];
+      settle_piece = lane_commit_kind[pick_lane] == COMMIT_PIECE;
+      settle_late = lane_commit_kind[pick_lane] == COMMIT_LATE;
+      settle_closed = lane_commit_kind[pick_lane] == COMMIT_CLOSED;
+      settle_expire = lane_commit_kind[pick_lane] == COMMIT_EXPIRE;
+      settle_pass = 1'b0;
+      settle_drop = 1'b0;
+      settle_end8 = lane_end8[pick_lane];
+      settle_start8 = lane_piece_start8[pick_lane];
+      settle_first_cell = lane_piece_first_cell[pick_lane];
+      settle_header_units = lane_piece_header_units[pick_lane];
+      settle_first_piece = lane_first_piece[pick_lane];
+      settle_sets_total = lane_sets_total[pick_lane];
+      settle_linked_any = lane_linked_any[pick_lane];
+      settle_trimmed_any = lane_trimmed_any[pick_lane];
+      settle_owner_valid = lane_owner_valid[pick_lane];
+      settle_owner_descriptor = lane_owner_descriptor[pick_lane];
+      settle_owner_node = lane_owner_node[pick_lane];
+      settle_pred0_valid = lane_pred0_valid[pick_lane];
+      settle_pred0_descriptor = lane_pred0_descriptor[pick_lane];
+      settle_pred0_node = lane_pred0_node[pick_lane];
+      settle_succ0_valid = lane_succ0_valid[pick_lane];
+      settle_succ0_node = lane_succ0_node[pick_lane];
+      settle_pred_valid = lane_pred_valid[pick_lane];
+      settle_pred_descriptor = lane_pred_descriptor[pick_lane];
+      settle_pred_start8 = lane_pred_start8[pick_lane];
+      settle_pred_next_valid = lane_pred_next_valid[pick_lane];
+      settle_pred_next = lane_pred_next[pick_lane];
+      settle_succ_valid = lane_succ_valid[pick_lane];
+      settle_walked = lane_walked[pick_lane];
+      settle_walk_before = lane_walk_before[pick_lane];
+      settle_walk_first = lane_walk_cell[pick_lane];
+      settle_remainder_offset = lane_remainder_offset[pick_lane];
     end else begin
-      commit_piece = d2_fast;
-      commit_late = 1'b0;
-      commit_closed = 1'b0;
-      commit_expire = d2_expire_hit;
-      commit_pass = !d2_expire && d2_job.kind == JOB_PASS;
-      commit_drop = !d2_expire && d2_job.kind == JOB_DROP;
-      commit_entry = d2_index;
-      commit_job = d2_job;
-      commit_word_before = d2_word;
-      commit_linked = d_linked;
-      commit_finished = d_finished;
-      commit_complete = d_complete;
-      commit_piece_descriptor = d_piece_descriptor;
-      commit_write_valid = d_write_valid;
-      commit_write_descriptor = d_write_descriptor;
-      commit_write_data = d_write_data;
-      commit_word = d_word;
-      commit_tail_known = d_tail_known;
-      commit_tail_descriptor = d_tail_descriptor;
-      commit_tail_start8 = d_tail_start8;
-      commit_tail0 = d_tail0;
-      commit_release_valid = d_release_valid;
-      commit_release_first = d_release_first;
-      commit_release_last = d_release_last;
-      commit_free_valid = d_free_valid;
-      commit_spare_take = 1'b0;
-      commit_events = d_events;
+      settle_job = d2_job;
+      settle_piece = d2_fast;
+      settle_late = 1'b0;
+      settle_closed = 1'b0;
+      settle_expire = d2_expire;
+      settle_pass = !d2_expire && d2_job.kind == JOB_PASS;
+      settle_drop = !d2_expire && d2_job.kind == JOB_DROP;
+      settle_end8 = d2_end8;
+      settle_start8 = d2_job.start8;
+      settle_first_cell = d2_job.first_cell;
+      settle_header_units = d2_job.header_units;
+      settle_first_piece = 1'b1;
+      settle_sets_total = 1'b0;
+      settle_linked_any = 1'b0;
+      settle_trimmed_any = 1'b0;
+      settle_owner_valid = 1'b0;
+      settle_owner_descriptor = '0;
+      settle_owner_node = '0;
+      settle_pred0_valid = settle_word.head_valid[0];
+      settle_pred0_descriptor = settle_tail_descriptor[0];
+      settle_pred0_node = settle_tail0;
+      settle_succ0_valid = 1'b0;
+      settle_succ0_node = '0;
+      settle_pred_valid = settle_word.head_valid[3:1];
+      settle_pred_descriptor = settle_tail_descriptor[3:1];
+      settle_pred_start8 = settle_tail_start8;
+      settle_pred_next_valid = '0;
+      settle_pred_next = '0;
+      settle_succ_valid = '0;
+      settle_walked = 1'b0;
+      settle_walk_before = NO_CELL;
+      settle_walk_first = NO_CELL;
+      settle_remainder_offset = '0;
     end
   end
 
   // Level draw: one half per level from a free-running LFSR
   logic [15:0] lfsr;
+  logic [1:0]  drawn_level;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -725,158 +731,452 @@ module fru_insert_engine
 
   always_comb begin
     if (lfsr[0]) begin
-      claim_level = 2'd0;
+      drawn_level = 2'd0;
     end else if (lfsr[1]) begin
-      claim_level = 2'd1;
+      drawn_level = 2'd1;
     end else if (lfsr[2]) begin
-      claim_level = 2'd2;
+      drawn_level = 2'd2;
     end else begin
-      claim_level = 2'd3;
+      drawn_level = 2'd3;
     end
   end
 
-  assign claim_valid = commit_valid && commit_piece && commit_linked;
-  assign claim_descriptor = commit_piece_descriptor;
-  assign granted_level = claim_granted_level;
-  assign spare_take = commit_valid && commit_piece && commit_spare_take;
+  // Settle outputs
+  logic                       s_limit_drop;
+  logic                       s_split;
+  logic                       s_linked;
+  logic [7:0]                 s_walk_cells;
+  logic                       s_finished;
+  logic [DESC_BITS-1:0]       s_piece_descriptor;
+  logic [16:0]                s_kept_end;
+  logic [13:0]                s_kept_start8;
+  logic [7:0]                 s_write_valid;
+  logic [7:0][DESC_BITS-1:0]  s_write_descriptor;
+  logic [7:0][63:0]           s_write_data;
+  context_word_t              s_word;
+  logic [3:0]                 s_tail_known;
+  logic [3:0][DESC_BITS-1:0]  s_tail_descriptor;
+  logic [3:1][OFF8_BITS-1:0]  s_tail_start8;
+  level0_node_t               s_tail0;
+  logic                       s_tail0_piece;
+  logic                       s_owner_valid_next;
+  logic [DESC_BITS-1:0]       s_owner_descriptor_next;
+  level0_node_t               s_owner_node_next;
+  logic                       s_sets_total_next;
+  logic                       s_linked_any_next;
+  logic                       s_trimmed_any_next;
+  logic [OFF8_BITS-1:0]       s_remainder_start8;
+  logic [CELL_BITS-1:0]       s_remainder_first_cell;
+  logic [3:0]                 s_remainder_header_units;
+  logic                       s_release_valid;
+  logic [CELL_BITS-1:0]       s_release_first;
+  logic [CELL_BITS-1:0]       s_release_last;
+  logic                       s_free_valid;
+  logic                       s_spare_take;
+  logic [COUNTERS-1:0]        s_events;
 
-  // Retire record of the commit
+  fru_insert_settle u_settle (
+    .first_piece            (settle_first_piece),
+    .sets_total             (settle_sets_total),
+    .linked_any             (settle_linked_any),
+    .trimmed_any            (settle_trimmed_any),
+    .ipv6                   (settle_job.ipv6),
+    .more                   (settle_job.more),
+    .end_bytes              (settle_job.end_bytes),
+    .end8                   (settle_end8),
+    .descriptor             (settle_job.descriptor),
+    .last_cell              (settle_job.last_cell),
+    .start8                 (settle_start8),
+    .first_cell             (settle_first_cell),
+    .header_units           (settle_header_units),
+    .fragment_limit         (settings.fragment_limit),
+    .word                   (settle_word),
+    .pred0_valid            (settle_pred0_valid),
+    .pred0_descriptor       (settle_pred0_descriptor),
+    .pred0_node             (settle_pred0_node),
+    .succ0_valid            (settle_succ0_valid),
+    .succ0_node             (settle_succ0_node),
+    .pred_valid             (settle_pred_valid),
+    .pred_descriptor        (settle_pred_descriptor),
+    .pred_start8            (settle_pred_start8),
+    .pred_next_valid        (settle_pred_next_valid),
+    .pred_next              (settle_pred_next),
+    .succ_valid             (settle_succ_valid),
+    .tail_known             (settle_tail_known),
+    .tail_descriptor        (settle_tail_descriptor),
+    .tail_start8            (settle_tail_start8),
+    .tail0_node             (settle_tail0),
+    .owner_valid            (settle_owner_valid),
+    .owner_descriptor       (settle_owner_descriptor),
+    .owner_node             (settle_owner_node),
+    .walk_before            (settle_walk_before),
+    .walk_first             (settle_walk_first),
+    .remainder_offset       (settle_remainder_offset),
+    .spare_descriptor       (spare_descriptor),
+    .drawn_level            (drawn_level),
+    .limit_drop             (s_limit_drop),
+    .split                  (s_split),
+    .linked                 (s_linked),
+    .walk_cells             (s_walk_cells),
+    .finished               (s_finished),
+    .piece_descriptor       (s_piece_descriptor),
+    .kept_end               (s_kept_end),
+    .kept_start8            (s_kept_start8),
+    .write_valid            (s_write_valid),
+    .write_descriptor       (s_write_descriptor),
+    .write_data             (s_write_data),
+    .word_next              (s_word),
+    .tail_known_next        (s_tail_known),
+    .tail_descriptor_next   (s_tail_descriptor),
+    .tail_start8_next       (s_tail_start8),
+    .tail0_node_next        (s_tail0),
+    .tail0_piece            (s_tail0_piece),
+    .owner_valid_next       (s_owner_valid_next),
+    .owner_descriptor_next  (s_owner_descriptor_next),
+    .owner_node_next        (s_owner_node_next),
+    .sets_total_next        (s_sets_total_next),
+    .linked_any_next        (s_linked_any_next),
+    .trimmed_any_next       (s_trimmed_any_next),
+    .remainder_start8       (s_remainder_start8),
+    .remainder_first_cell   (s_remainder_first_cell),
+    .remainder_header_units (s_remainder_header_units),
+    .release_valid          (s_release_valid),
+    .release_first          (s_release_first),
+    .release_last           (s_release_last),
+    .free_valid             (s_free_valid),
+    .spare_take             (s_spare_take),
+    .events                 (s_events)
+  );
+
+  // Apply stage registers
+
+  logic                       apply_from_lane;
+  logic [1:0]                 apply_lane;
+  logic                       apply_piece;
+  logic                       apply_late;
+  logic                       apply_closed;
+  logic                       apply_expire;
+  logic                       apply_pass;
+  logic                       apply_drop;
+  logic [1:0]                 apply_drawn;
+  logic                       apply_walk;
+  logic                       apply_split;
+  logic                       apply_linked;
+  logic                       apply_finished;
+  logic [DESC_BITS-1:0]       apply_piece_descriptor;
+  logic [DESC_BITS-1:0]       apply_spare;
+  logic [16:0]                apply_kept_end;
+  logic [13:0]                apply_kept_start8;
+  logic [7:0]                 apply_write_valid;
+  logic [7:0][DESC_BITS-1:0]  apply_write_descriptor;
+  logic [7:0][63:0]           apply_write_data;
+  context_word_t              apply_word;
+  logic [3:1]                 apply_head_valid_before;
+  logic [3:1][DESC_BITS-1:0]  apply_head_before;
+  logic [3:0]                 apply_tail_known;
+  logic [3:0][DESC_BITS-1:0]  apply_tail_descriptor;
+  logic [3:1][OFF8_BITS-1:0]  apply_tail_start8;
+  level0_node_t               apply_tail0;
+  logic                       apply_tail0_piece;
+  level0_node_t               apply_owner_node_next;
+  logic                       apply_release_valid;
+  logic [CELL_BITS-1:0]       apply_release_first;
+  logic [CELL_BITS-1:0]       apply_release_last;
+  logic                       apply_free_valid;
+  logic                       apply_spare_take;
+  logic [COUNTERS-1:0]        apply_events;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      apply_valid <= 1'b0;
+    end else begin
+      apply_valid <= settle_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle_valid) begin
+      apply_from_lane <= settle_from_lane;
+      apply_lane <= pick_lane;
+      apply_entry <= settle_entry;
+      apply_job <= settle_job;
+      apply_piece <= settle_piece;
+      apply_late <= settle_late;
+      apply_closed <= settle_closed;
+      apply_expire <= settle_expire && (settle_from_lane || d2_hit);
+      apply_pass <= settle_pass;
+      apply_drop <= settle_drop;
+      apply_may_close <= settle_expire || (settle_piece && s_word.total_known);
+      apply_drawn <= drawn_level;
+      apply_walk <= settle_piece && s_split && s_walk_cells != '0 && !settle_walked;
+      apply_split <= s_split;
+      apply_linked <= s_linked;
+      apply_finished <= s_finished;
+      apply_piece_descriptor <= s_piece_descriptor;
+      apply_spare <= spare_descriptor;
+      apply_kept_end <= s_kept_end;
+      apply_kept_start8 <= s_kept_start8;
+      apply_write_valid <= s_write_valid;
+      apply_write_descriptor <= s_write_descriptor;
+      apply_write_data <= s_write_data;
+      apply_word <= s_word;
+      apply_head_valid_before <= settle_word.head_valid[3:1];
+      apply_head_before <= settle_word.heads[4*DESC_BITS-1:DESC_BITS];
+      apply_tail_known <= s_tail_known;
+      apply_tail_descriptor <= s_tail_descriptor;
+      apply_tail_start8 <= s_tail_start8;
+      apply_tail0 <= s_tail0;
+      apply_tail0_piece <= s_tail0_piece;
+      apply_owner_valid_next <= s_owner_valid_next;
+      apply_owner_descriptor_next <= s_owner_descriptor_next;
+      apply_owner_node_next <= s_owner_node_next;
+      apply_sets_total_next <= s_sets_total_next;
+      apply_linked_any_next <= s_linked_any_next;
+      apply_trimmed_any_next <= s_trimmed_any_next;
+      apply_remainder_start8 <= s_remainder_start8;
+      apply_remainder_first_cell <= s_remainder_first_cell;
+      apply_remainder_header_units <= s_remainder_header_units;
+      apply_walk_cells <= s_walk_cells;
+      apply_release_valid <= s_release_valid;
+      apply_release_first <= s_release_first;
+      apply_release_last <= s_release_last;
+      apply_free_valid <= s_free_valid;
+      apply_spare_take <= s_spare_take;
+      apply_events <= s_events;
+    end
+  end
+
+  // Apply stage: claim the drawn levels, keep what was granted, count the
+  // bytes. A split whose spare offer changed since the settle cycle, or one
+  // that must first walk its cell chain, is handed back to its lane unapplied.
+  logic        apply_retry;
+  logic        apply_go;
+  logic        apply_piece_go;
+  logic [1:0]  granted_level;
+  logic [3:1]  level_kept;
+  logic [3:1]  level_undone;
+  logic [15:0] kept_bytes;
+  logic [15:0] byte_count;
+  logic        apply_complete;
+
+  context_word_t commit_word;
+  level0_node_t  commit_tail0;
+  logic [7:0]    commit_write_valid;
+  logic [7:0][63:0] commit_write_data;
+
+  assign apply_retry = apply_piece && apply_split && apply_linked
+      && !(spare_valid && spare_descriptor == apply_spare);
+  assign apply_go = apply_valid && !(apply_piece && (apply_walk || apply_retry));
+  assign apply_piece_go = apply_go && apply_piece;
+
+  assign claim_valid = apply_piece_go && apply_linked;
+  assign claim_descriptor = apply_piece_descriptor;
+  assign claim_level = apply_drawn;
+  assign granted_level = claim_granted_level;
+  assign spare_take = apply_piece_go && apply_spare_take;
+
+  always_comb begin
+    for (int level = 1; level < 4; level++) begin
+      level_kept[level] = granted_level >= 2'(level);
+      level_undone[level] = apply_drawn >= 2'(level) && !level_kept[level];
+    end
+  end
+
+  assign kept_bytes = apply_linked ? apply_kept_end[15:0] - {apply_kept_start8[12:0], 3'b000} : '0;
+  assign byte_count = apply_word.byte_count + kept_bytes;
+  assign apply_complete = apply_finished && apply_word.total_known && byte_count == apply_word.total_bytes;
+
+  always_comb begin
+    commit_word = apply_word;
+    commit_word.byte_count = byte_count;
+    for (int level = 1; level < 4; level++) begin
+      if (level_undone[level]) begin
+        commit_word.head_valid[level] = apply_head_valid_before[level];
+        commit_word.heads[level*DESC_BITS +: DESC_BITS] = apply_head_before[level];
+      end
+    end
+
+    commit_tail0 = apply_tail0;
+    if (apply_tail0_piece) begin
+      commit_tail0.level = granted_level;
+    end
+
+    answer_owner_node = apply_owner_node_next;
+    if (apply_linked) begin
+      answer_owner_node.level = granted_level;
+    end
+
+    commit_write_valid = apply_piece_go ? apply_write_valid : '0;
+    for (int level = 1; level < 4; level++) begin
+      if (!level_kept[level]) begin
+        commit_write_valid[2*level] = 1'b0;
+        commit_write_valid[2*level+1] = 1'b0;
+      end
+    end
+    commit_write_data = apply_write_data;
+    commit_write_data[1][1:0] = granted_level;
+  end
+
+  // Lane answers
+  assign answer_done = apply_go && (!apply_piece || apply_finished);
+  assign answer_next = apply_piece_go && !apply_finished;
+  assign answer_walk = apply_piece && apply_walk;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_apply_valid[lane] = apply_valid && apply_from_lane && apply_lane == 2'(lane);
+    end
+  end
+
+  // Retire record
   retire_t commit_record;
   logic    commit_record_valid;
 
   always_comb begin
-    context_word_t closed_word;
-
     commit_record = '0;
-    commit_record.context_id = commit_job.context_id;
-    commit_record.entry = commit_entry;
-    commit_record.gather_job.context_id = commit_job.context_id;
-    commit_record.gather_job.ipv6 = commit_job.ipv6;
-    commit_record.gather_job.first_cell = commit_job.first_cell;
-    commit_record.gather_job.last_cell = commit_job.last_cell;
-    commit_record.release_first = commit_job.first_cell;
-    commit_record.release_last = commit_job.last_cell;
-    commit_record.free_descriptor = commit_job.descriptor;
-    closed_word = commit_piece ? commit_word : commit_word_before;
-    closed_word.spare[0] = 1'b1;
-    commit_record.bank_word = closed_word;
+    commit_record.context_id = apply_job.context_id;
+    commit_record.entry = apply_entry;
+    commit_record.ipv6 = apply_job.ipv6;
+    commit_record.first_cell = apply_job.first_cell;
+    commit_record.last_cell = apply_job.last_cell;
+    commit_record.release_first = apply_job.first_cell;
+    commit_record.release_last = apply_job.last_cell;
+    commit_record.free_descriptor = apply_job.descriptor;
 
-    if (commit_piece) begin
-      commit_record.release_valid = commit_release_valid;
-      commit_record.release_first = commit_release_first;
-      commit_record.release_last = commit_release_last;
-      commit_record.free_valid = commit_free_valid;
-      commit_record.events = commit_events;
-      commit_record.pending_release = commit_finished;
-      if (commit_complete) begin
+    if (apply_piece) begin
+      commit_record.release_valid = apply_release_valid;
+      commit_record.release_first = apply_release_first;
+      commit_record.release_last = apply_release_last;
+      commit_record.free_valid = apply_free_valid;
+      commit_record.events = apply_events;
+      commit_record.pending_release = apply_finished;
+      if (apply_complete) begin
         commit_record.entry_release = 1'b1;
         commit_record.wait_writes = 1'b1;
         commit_record.close = 1'b1;
         commit_record.gather_valid = 1'b1;
-        commit_record.gather_job.kind = commit_word.discard ? GATHER_DISCARD : GATHER_COMPLETE;
-        commit_record.gather_job.head_valid = commit_word.head_valid[0];
-        commit_record.gather_job.head = commit_word.heads[DESC_BITS-1:0];
-        commit_record.gather_job.total_bytes = commit_word.total_bytes;
-        commit_record.gather_job.first_cell = NO_CELL;
-        commit_record.gather_job.last_cell = NO_CELL;
         commit_record.bank_write = 1'b1;
       end
     end
 
-    if (commit_late || commit_drop) begin
-      commit_record.release_valid = commit_job.first_cell != NO_CELL;
-      commit_record.free_valid = commit_late || commit_job.user == 2'b00;
-      commit_record.pending_release = commit_late || commit_job.user == 2'b00;
-      commit_record.events[COUNT_DROP_LATE] = commit_late;
+    if (apply_late || apply_drop) begin
+      commit_record.release_valid = apply_job.first_cell != NO_CELL;
+      commit_record.free_valid = apply_late || apply_job.user == 2'b00;
+      commit_record.pending_release = apply_late || apply_job.user == 2'b00;
+      commit_record.events[COUNT_DROP_LATE] = apply_late;
     end
 
-    if (commit_expire) begin
+    if (apply_expire) begin
       commit_record.entry_release = 1'b1;
       commit_record.wait_writes = 1'b1;
       commit_record.close = 1'b1;
+      commit_record.expire = 1'b1;
       commit_record.gather_valid = 1'b1;
-      commit_record.gather_job.kind = GATHER_DISCARD;
-      commit_record.gather_job.ipv6 = 1'b0;
-      commit_record.gather_job.head_valid = commit_word_before.head_valid[0];
-      commit_record.gather_job.head = commit_word_before.heads[DESC_BITS-1:0];
-      commit_record.gather_job.total_bytes = commit_word_before.total_bytes;
-      commit_record.gather_job.first_cell = NO_CELL;
-      commit_record.gather_job.last_cell = NO_CELL;
+      commit_record.ipv6 = 1'b0;
       commit_record.bank_write = 1'b1;
       commit_record.events[COUNT_TIMEOUTS] = 1'b1;
     end
 
-    if (commit_pass) begin
+    if (apply_pass) begin
       commit_record.gather_valid = 1'b1;
-      commit_record.gather_job.kind = GATHER_PASS;
-      commit_record.gather_job.stored_bytes = commit_job.stored_bytes;
-      commit_record.gather_job.user = commit_job.user;
+      commit_record.gather_pass = 1'b1;
+      commit_record.stored_bytes = apply_job.stored_bytes;
+      commit_record.user = apply_job.user;
     end
   end
 
-  assign commit_record_valid = commit_valid && !commit_closed
-      && (!commit_piece || commit_finished || commit_release_valid || |commit_events);
+  assign commit_record_valid = apply_go && !apply_closed
+      && (!apply_piece || apply_finished || apply_release_valid || |apply_events);
 
-  // Bank C port: held until granted
+  // Bank C port. The next request is staged in registers that drive the port
+  // and held until granted, so no deep logic reaches the lookup's bank mux.
 
   localparam int REQUESTERS = 2 + LANES;
 
   logic                       retire_ready;
   retire_t                    retire_head;
+  context_word_t              retire_word;
   logic [REQUESTERS-1:0]      bank_requests;
-  logic                       bank_locked;
+  logic [2:0]                 bank_next;
   logic [2:0]                 bank_owner;
-  logic [2:0]                 bank_current;
+  logic [2:0]                 bank_entry;
+  logic                       bank_granted;
+  logic                       bank_load;
   logic [REQUESTERS-1:0]      bank_grant;
+  logic                       retire_staged;
+  logic                       evict_staged;
+  logic [LANES-1:0]           lane_fetch_staged;
 
   // A closing word goes to bank C before the gather sees the job, so that a
-  // context freed by the gather is never overwritten by its old word.
-  assign bank_requests = {lane_fetch_request, evict_request, retire_ready && retire_head.bank_write};
+  // context freed by the gather is never overwritten by its old word. An
+  // eviction comes first, because the dispatcher hands its entry to a lane in
+  // the cycle the old word is staged.
+  assign bank_requests = {lane_fetch_request & ~lane_fetch_staged, evict_request && !evict_staged,
+                          retire_ready && retire_head.bank_write && !retire_staged};
 
   always_comb begin
-    bank_current = '0;
+    bank_next = '0;
     for (int requester = REQUESTERS - 1; requester >= 0; requester--) begin
       if (bank_requests[requester]) begin
-        bank_current = 3'(requester);
+        bank_next = 3'(requester);
       end
     end
-    if (bank_locked) begin
-      bank_current = bank_owner;
+    if (bank_requests[1]) begin
+      bank_next = 3'd1;
     end
   end
 
-  assign context_request = bank_locked || |bank_requests;
-
-  always_comb begin
-    context_write = 1'b0;
-    context_address = '0;
-    context_write_data = '0;
-    case (bank_current)
-      3'd0: begin
-        context_write = 1'b1;
-        context_address = retire_head.context_id;
-        context_write_data = retire_head.bank_word;
-      end
-      3'd1: begin
-        context_write = 1'b1;
-        context_address = cache_context[victim];
-        context_write_data = cache_word[victim];
-      end
-      default: begin
-        context_address = lane_job[2'(bank_current - 3'd2)].context_id;
-      end
-    endcase
-    bank_grant = '0;
-    bank_grant[bank_current] = context_request && context_grant;
-  end
+  assign retire_word = cache_word[retire_head.entry];
+  assign bank_granted = bank_valid && context_grant;
+  assign bank_load = (!bank_valid || bank_granted) && |bank_requests;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      bank_locked <= 1'b0;
-      bank_owner <= '0;
-    end else begin
-      bank_locked <= context_request && !context_grant;
-      bank_owner <= bank_current;
+      bank_valid <= 1'b0;
+    end else if (!bank_valid || bank_granted) begin
+      bank_valid <= |bank_requests;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_load) begin
+      bank_owner <= bank_next;
+      case (bank_next)
+        3'd0: begin
+          context_write <= 1'b1;
+          context_address <= retire_head.context_id;
+          context_write_data <= {retire_word[127:126], 1'b1, retire_word[124:0]};
+          bank_entry <= retire_head.entry;
+        end
+        3'd1: begin
+          context_write <= 1'b1;
+          context_address <= cache_context[victim];
+          context_write_data <= cache_word[victim];
+          bank_entry <= victim;
+        end
+        default: begin
+          context_write <= 1'b0;
+          context_address <= lane_job[2'(bank_next - 3'd2)].context_id;
+          bank_entry <= lane_entry[2'(bank_next - 3'd2)];
+        end
+      endcase
+    end
+  end
+
+  assign context_request = bank_valid;
+
+  always_comb begin
+    bank_grant = '0;
+    bank_grant[bank_owner] = bank_granted;
+  end
+
+  // What the staged request stands for
+  assign retire_staged = bank_valid && bank_owner == 3'd0;
+  assign evict_staged = bank_valid && bank_owner == 3'd1;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_fetch_staged[lane] = bank_valid && bank_owner == 3'(lane + 2);
     end
   end
 
@@ -887,9 +1187,6 @@ module fru_insert_engine
   logic [1:0]       fetch_pending;
   logic [1:0][1:0]  fetch_lane;
   logic [1:0][2:0]  fetch_entry;
-  logic [1:0]       fetch_granted_lane;
-
-  assign fetch_granted_lane = 2'(bank_current - 3'd2);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -900,8 +1197,8 @@ module fru_insert_engine
   end
 
   always_ff @(posedge clk) begin
-    fetch_lane <= {fetch_lane[0], fetch_granted_lane};
-    fetch_entry <= {fetch_entry[0], lane_entry[fetch_granted_lane]};
+    fetch_lane <= {fetch_lane[0], 2'(bank_owner - 3'd2)};
+    fetch_entry <= {fetch_entry[0], bank_entry};
   end
 
   always_comb begin
@@ -919,11 +1216,13 @@ module fru_insert_engine
   logic                                retire_go;
   logic                                gather_out_valid;
   gather_job_t                         gather_out;
+  gather_job_t                         gather_next;
   logic                                release_out_valid;
   logic [CELL_BITS-1:0]                release_out_first;
   logic [CELL_BITS-1:0]                release_out_last;
 
-  assign retire_space = retire_count < ($clog2(RETIRE_DEPTH)+1)'(RETIRE_DEPTH);
+  // One slot stays free for the record of the job in the apply stage
+  assign retire_space = retire_count < ($clog2(RETIRE_DEPTH)+1)'(RETIRE_DEPTH - 1);
   assign retire_head = retire_slot[retire_read];
 
   assign retire_ready = retire_count != '0
@@ -949,10 +1248,22 @@ module fru_insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_record_valid) begin
-      retire_slot[retire_write] <= commit_record;
+  for (genvar slot = 0; slot < RETIRE_DEPTH; slot++) begin : g_retire
+    logic    slot_clk;
+    retire_t slot_value;
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_record_valid && retire_write == ($clog2(RETIRE_DEPTH))'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_value <= commit_record;
     end
+
+    assign retire_slot[slot] = slot_value;
   end
 
   // Pulses
@@ -964,6 +1275,27 @@ module fru_insert_engine
   assign free_descriptor = retire_head.free_descriptor;
   assign free_level = 2'd0;
   assign events = retire_go ? retire_head.events : '0;
+
+  // Gather job of the head record
+  always_comb begin
+    gather_next = '0;
+    gather_next.context_id = retire_head.context_id;
+    gather_next.ipv6 = retire_head.ipv6;
+    if (retire_head.gather_pass) begin
+      gather_next.kind = GATHER_PASS;
+      gather_next.first_cell = retire_head.first_cell;
+      gather_next.last_cell = retire_head.last_cell;
+      gather_next.stored_bytes = retire_head.stored_bytes;
+      gather_next.user = retire_head.user;
+    end else begin
+      gather_next.kind = retire_head.expire || retire_word.discard ? GATHER_DISCARD : GATHER_COMPLETE;
+      gather_next.head_valid = retire_word.head_valid[0];
+      gather_next.head = retire_word.heads[DESC_BITS-1:0];
+      gather_next.total_bytes = retire_word.total_bytes;
+      gather_next.first_cell = NO_CELL;
+      gather_next.last_cell = NO_CELL;
+    end
+  end
 
   // Held outputs
   always_ff @(posedge clk) begin
@@ -986,7 +1318,7 @@ module fru_insert_engine
 
   always_ff @(posedge clk) begin
     if (retire_go && retire_head.gather_valid) begin
-      gather_out <= retire_head.gather_job;
+      gather_out <= gather_next;
     end
     if (retire_go && retire_head.release_valid) begin
       release_out_first <= retire_head.release_first;
@@ -1044,26 +1376,30 @@ module fru_insert_engine
         cache_used[d2_index] <= 1'b1;
       end
 
+      if (evict_grant) begin
+        cache_dirty[bank_entry] <= 1'b0;
+      end
+
       if (load_valid) begin
         cache_loaded[load_entry] <= 1'b1;
         cache_dirty[load_entry] <= 1'b0;
       end
 
-      // Commit
-      if (commit_valid && commit_piece) begin
-        cache_dirty[commit_entry] <= 1'b1;
-        if (commit_complete) begin
-          cache_busy[commit_entry] <= 1'b1;
-        end else if (commit_from_lane && commit_finished) begin
-          cache_busy[commit_entry] <= 1'b0;
+      // Apply
+      if (apply_piece_go) begin
+        cache_dirty[apply_entry] <= 1'b1;
+        if (apply_complete) begin
+          cache_busy[apply_entry] <= 1'b1;
+        end else if (apply_from_lane && apply_finished) begin
+          cache_busy[apply_entry] <= 1'b0;
         end
       end
-      if (commit_valid && commit_expire) begin
-        cache_busy[commit_entry] <= 1'b1;
+      if (apply_valid && apply_expire) begin
+        cache_busy[apply_entry] <= 1'b1;
       end
-      if (commit_valid && (commit_late || commit_closed)) begin
-        cache_valid[commit_entry] <= 1'b0;
-        cache_busy[commit_entry] <= 1'b0;
+      if (apply_valid && (apply_late || apply_closed)) begin
+        cache_valid[apply_entry] <= 1'b0;
+        cache_busy[apply_entry] <= 1'b0;
       end
 
       // Retire
@@ -1074,29 +1410,54 @@ module fru_insert_engine
     end
   end
 
+  // Levels the pool did not grant keep their old tails
   always_ff @(posedge clk) begin
     if (d2_lane_start && d2_needs_entry) begin
       cache_context[d2_lane_entry] <= d2_job.context_id;
       cache_tail_known[d2_lane_entry] <= '0;
     end
     if (load_valid) begin
-      cache_word[load_entry] <= loaded_word;
       cache_tail_known[load_entry] <= ~loaded_word.head_valid;
     end
-    if (commit_valid && commit_piece) begin
-      cache_word[commit_entry] <= commit_word;
-      cache_tail_known[commit_entry] <= commit_tail_known;
-      cache_tail_descriptor[commit_entry] <= commit_tail_descriptor;
-      cache_tail_start8[commit_entry] <= commit_tail_start8;
-      cache_tail0[commit_entry] <= commit_tail0;
+    if (apply_piece_go) begin
+      cache_tail_known[apply_entry][0] <= apply_tail_known[0];
+      cache_tail_descriptor[apply_entry][0] <= apply_tail_descriptor[0];
+      cache_tail0[apply_entry] <= commit_tail0;
+      for (int level = 1; level < 4; level++) begin
+        if (!level_undone[level]) begin
+          cache_tail_known[apply_entry][level] <= apply_tail_known[level];
+          cache_tail_descriptor[apply_entry][level] <= apply_tail_descriptor[level];
+          cache_tail_start8[apply_entry][level] <= apply_tail_start8[level];
+        end
+      end
     end
   end
 
+  // Cached context words, each behind its own clock gate
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_word
+    logic word_load;
+    logic word_apply;
+    logic word_clk;
+    context_word_t word_value;
+
+    assign word_apply = apply_piece_go && apply_entry == 3'(index);
+    assign word_load = word_apply || (load_valid && load_entry == 3'(index));
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_value <= word_apply ? commit_word : loaded_word;
+    end
+
+    assign cache_word[index] = word_value;
+  end
+
   // Level memories
-
-  logic [7:0] level_write_valid;
-
-  assign level_write_valid = commit_valid && commit_piece ? commit_write_valid : '0;
 
   fru_insert_levels #(
     .LANES (LANES)
@@ -1110,10 +1471,10 @@ module fru_insert_engine
     .read_descriptor        (lane_read_descriptor),
     .result_valid           (lane_result_valid),
     .result_data            (lane_result_data),
-    .write_valid            (level_write_valid),
-    .write_descriptor       (commit_write_descriptor),
+    .write_valid            (commit_write_valid),
+    .write_descriptor       (apply_write_descriptor),
     .write_data             (commit_write_data),
-    .write_tag              (commit_entry),
+    .write_tag              (apply_entry),
     .write_space            (write_space),
     .tag_pending            (tag_pending),
     .level0_read_valid      (level0_read_valid),

@@ -1,13 +1,15 @@
 // One search lane. A lane takes a job that can't be appended, fetches its
 // context word from bank C when the cache misses, searches levels 3 to 0 from
-// the heads and settles the piece. Every level memory is read by this lane
-// only in cycles of its own phase, so a step (address, read register, compare,
-// next address) takes exactly 2 cycles and the other lane fills the cycles
-// between. A split walks the cell chain and loops back with the remainder.
+// the heads and then offers its neighbours to the engine's shared settle stage.
+// Every level memory is read by this lane only in cycles of its own phase, so
+// a step (address, read register, compare, next address) takes exactly 2
+// cycles and the other lane fills the cycles between. The apply stage answers
+// each offer: done, next piece of a split, walk the cell chain first, or retry.
 module fru_insert_lane
   import fru_pkg::*;
 #(
-  parameter logic PARITY = 1'b0
+  parameter logic PARITY = 1'b0,
+  parameter logic YIELD = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       reset_n,
@@ -27,10 +29,6 @@ module fru_insert_lane
 
   // Cache entry of this lane
   input  context_word_t              word,
-  input  logic [3:0]                 tail_known,
-  input  logic [3:0][DESC_BITS-1:0]  tail_descriptor,
-  input  logic [3:1][OFF8_BITS-1:0]  tail_start8,
-  input  level0_node_t               tail0_node,
   input  logic                       writes_pending,
 
   // Bank C fetch
@@ -63,34 +61,51 @@ module fru_insert_lane
   input  logic                       walk_result_valid,
   input  logic [CELL_BITS-1:0]       walk_result_next,
 
-  // Spare descriptor and level claim
-  input  logic                       spare_valid,
-  input  logic [DESC_BITS-1:0]       spare_descriptor,
-  input  logic [1:0]                 granted_level,
-
-  // Commit
+  // Offer to the settle stage
   output logic                       commit_request,
   output logic [1:0]                 commit_kind,
   input  logic                       commit_grant,
-  output logic                       settle_linked,
-  output logic                       settle_split,
-  output logic                       settle_finished,
-  output logic                       settle_complete,
-  output logic [DESC_BITS-1:0]       settle_piece_descriptor,
-  output logic [7:0]                 settle_write_valid,
-  output logic [7:0][DESC_BITS-1:0]  settle_write_descriptor,
-  output logic [7:0][63:0]           settle_write_data,
-  output context_word_t              settle_word,
-  output logic [3:0]                 settle_tail_known,
-  output logic [3:0][DESC_BITS-1:0]  settle_tail_descriptor,
-  output logic [3:1][OFF8_BITS-1:0]  settle_tail_start8,
-  output level0_node_t               settle_tail0_node,
-  output logic                       settle_release_valid,
-  output logic [CELL_BITS-1:0]       settle_release_first,
-  output logic [CELL_BITS-1:0]       settle_release_last,
-  output logic                       settle_free_valid,
-  output logic                       settle_spare_take,
-  output logic [COUNTERS-1:0]        settle_events
+  output logic [13:0]                end8,
+  output logic [OFF8_BITS-1:0]       piece_start8,
+  output logic [CELL_BITS-1:0]       piece_first_cell,
+  output logic [3:0]                 piece_header_units,
+  output logic                       first_piece,
+  output logic                       sets_total,
+  output logic                       linked_any,
+  output logic                       trimmed_any,
+  output logic                       owner_valid,
+  output logic [DESC_BITS-1:0]       owner_descriptor,
+  output level0_node_t               owner_node,
+  output logic                       pred0_valid,
+  output logic [DESC_BITS-1:0]       pred0_descriptor,
+  output level0_node_t               pred0_node,
+  output logic                       succ0_valid,
+  output level0_node_t               succ0_node,
+  output logic [3:1]                 pred_valid,
+  output logic [3:1][DESC_BITS-1:0]  pred_descriptor,
+  output logic [3:1][OFF8_BITS-1:0]  pred_start8,
+  output logic [3:1]                 pred_next_valid,
+  output logic [3:1][DESC_BITS-1:0]  pred_next,
+  output logic [3:1]                 succ_valid,
+  output logic                       walked,
+  output logic [CELL_BITS-1:0]       walk_before,
+  output logic [16:0]                remainder_offset,
+
+  // Answer of the apply stage
+  input  logic                       apply_valid,
+  input  logic                       apply_done,
+  input  logic                       apply_next,
+  input  logic                       apply_walk,
+  input  logic [7:0]                 apply_walk_cells,
+  input  logic [OFF8_BITS-1:0]       remainder_start8,
+  input  logic [CELL_BITS-1:0]       remainder_first_cell,
+  input  logic [3:0]                 remainder_header_units,
+  input  logic                       sets_total_next,
+  input  logic                       linked_any_next,
+  input  logic                       trimmed_any_next,
+  input  logic                       owner_valid_next,
+  input  logic [DESC_BITS-1:0]       owner_descriptor_next,
+  input  level0_node_t               owner_node_next
 );
 
   // Commit kinds
@@ -108,136 +123,42 @@ module fru_insert_lane
     STATE_SEARCH,
     STATE_WALK,
     STATE_WALK_WAIT,
-    STATE_COMMIT
+    STATE_COMMIT,
+    STATE_APPLY
   } state_t;
 
   state_t state;
-
-  // Piece being placed
-  logic [OFF8_BITS-1:0]       piece_start8;
-  logic [CELL_BITS-1:0]       piece_first_cell;
-  logic [3:0]                 piece_header_units;
-  logic                       first_piece;
-  logic                       sets_total;
-  logic                       linked_any;
-  logic                       trimmed_any;
-  logic                       owner_valid;
-  logic [DESC_BITS-1:0]       owner_descriptor;
-  level0_node_t               owner_node;
 
   // Search state
   logic [1:0]                 level;
   logic [DESC_BITS-1:0]       cursor;
   logic                       outstanding;
-  logic                       pred0_valid;
-  logic [DESC_BITS-1:0]       pred0_descriptor;
-  level0_node_t               pred0_node;
-  logic                       succ0_valid;
-  level0_node_t               succ0_node;
-  logic [3:1]                 pred_valid;
-  logic [3:1][DESC_BITS-1:0]  pred_descriptor;
-  logic [3:1][OFF8_BITS-1:0]  pred_start8;
-  logic [3:1]                 pred_next_valid;
-  logic [3:1][DESC_BITS-1:0]  pred_next;
-  logic [3:1]                 succ_valid;
 
   // Split walk
-  logic                       walked;
   logic [7:0]                 walk_count;
-  logic [CELL_BITS-1:0]       walk_before;
+
+  // Cells in front of a split's remainder, ready one cycle after the search
+  // ends, because the settle stage picks a lane a cycle ahead.
+  logic [16:0]                lead_bytes;
+
+  always_comb begin
+    if (piece_start8 == '0 && job.ipv6) begin
+      lead_bytes = (17'(piece_header_units) + 17'd1) * 17'd8;
+    end else begin
+      lead_bytes = 17'(piece_header_units) * 17'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remainder_offset <= {14'(succ0_node.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
+  end
 
   assign idle = state == STATE_IDLE;
   assign fetch_request = state == STATE_FETCH;
   assign walk_request = state == STATE_WALK;
   assign walking = state == STATE_WALK || state == STATE_WALK_WAIT;
 
-  // Settle
-  logic [7:0]           walk_cells;
-  logic                 walk_needed;
-  logic                 limit_drop;
-  logic [3:0]           tail_known_next;
-  logic                 owner_valid_next;
-  logic [DESC_BITS-1:0] owner_descriptor_next;
-  level0_node_t         owner_node_next;
-  logic                 sets_total_next;
-  logic                 linked_any_next;
-  logic                 trimmed_any_next;
-  logic [OFF8_BITS-1:0] remainder_start8;
-  logic [CELL_BITS-1:0] remainder_first_cell;
-  logic [3:0]           remainder_header_units;
-
-  fru_insert_settle u_settle (
-    .first_piece            (first_piece),
-    .sets_total             (sets_total),
-    .linked_any             (linked_any),
-    .trimmed_any            (trimmed_any),
-    .ipv6                   (job.ipv6),
-    .more                   (job.more),
-    .end_bytes              (job.end_bytes),
-    .descriptor             (job.descriptor),
-    .last_cell              (job.last_cell),
-    .start8                 (piece_start8),
-    .first_cell             (piece_first_cell),
-    .header_units           (piece_header_units),
-    .fragment_limit         (fragment_limit),
-    .word                   (word),
-    .pred0_valid            (pred0_valid),
-    .pred0_descriptor       (pred0_descriptor),
-    .pred0_node             (pred0_node),
-    .succ0_valid            (succ0_valid),
-    .succ0_node             (succ0_node),
-    .pred_valid             (pred_valid),
-    .pred_descriptor        (pred_descriptor),
-    .pred_start8            (pred_start8),
-    .pred_next_valid        (pred_next_valid),
-    .pred_next              (pred_next),
-    .succ_valid             (succ_valid),
-    .tail_known             (tail_known),
-    .tail_descriptor        (tail_descriptor),
-    .tail_start8            (tail_start8),
-    .tail0_node             (tail0_node),
-    .owner_valid            (owner_valid),
-    .owner_descriptor       (owner_descriptor),
-    .owner_node             (owner_node),
-    .walk_before            (walk_before),
-    .walk_first             (walk_cell),
-    .spare_descriptor       (spare_descriptor),
-    .granted_level          (granted_level),
-    .limit_drop             (limit_drop),
-    .split                  (settle_split),
-    .linked                 (settle_linked),
-    .walk_cells             (walk_cells),
-    .finished               (settle_finished),
-    .complete               (settle_complete),
-    .piece_descriptor       (settle_piece_descriptor),
-    .write_valid            (settle_write_valid),
-    .write_descriptor       (settle_write_descriptor),
-    .write_data             (settle_write_data),
-    .word_next              (settle_word),
-    .tail_known_next        (tail_known_next),
-    .tail_descriptor_next   (settle_tail_descriptor),
-    .tail_start8_next       (settle_tail_start8),
-    .tail0_node_next        (settle_tail0_node),
-    .owner_valid_next       (owner_valid_next),
-    .owner_descriptor_next  (owner_descriptor_next),
-    .owner_node_next        (owner_node_next),
-    .sets_total_next        (sets_total_next),
-    .linked_any_next        (linked_any_next),
-    .trimmed_any_next       (trimmed_any_next),
-    .remainder_start8       (remainder_start8),
-    .remainder_first_cell   (remainder_first_cell),
-    .remainder_header_units (remainder_header_units),
-    .release_valid          (settle_release_valid),
-    .release_first          (settle_release_first),
-    .release_last           (settle_release_last),
-    .free_valid             (settle_free_valid),
-    .spare_take             (settle_spare_take),
-    .events                 (settle_events)
-  );
-
-  assign settle_tail_known = tail_known_next;
-  assign walk_needed = commit_kind == COMMIT_PIECE && settle_split && walk_cells != '0 && !walked;
-  assign commit_request = state == STATE_COMMIT && !walk_needed && !(settle_split && settle_linked && !spare_valid);
+  assign commit_request = state == STATE_COMMIT;
 
   // Commit kind from the fetched word
   always_comb begin
@@ -296,8 +217,10 @@ module fru_insert_lane
     end
   end
 
-  // Next read: a lane may not enter the level that its partner holds, and the
-  // second lane of a phase also yields to the first lane's read of this cycle.
+  // Next read: a lane may not enter the level that its partner holds. The
+  // second lane of a phase also keeps out of the level below the first lane's,
+  // and of the level the first lane starts on, so that no lane waits for the
+  // other lane's compare in the same cycle.
   logic       search_ready;
   logic       continuing;
   logic       want_read;
@@ -324,11 +247,29 @@ module fru_insert_lane
     end
   end
 
-  assign blocked = (partner_held_valid && partner_held_level == want_level)
-      || (partner_issue_valid && partner_issue_level == want_level);
+  // A step's two possible levels are checked against the partner ahead of
+  // the compare, which then only picks one of the answers.
+  logic       starting;
+  logic       start_blocked;
+  logic       stay_blocked;
+  logic       down_blocked;
+  logic [1:0] level_below;
+  logic [1:0] start_level;
+
+  assign start_level = search_ready ? top_level : level;
+  assign starting = search_ready || (state == STATE_SEARCH && !outstanding);
+  assign level_below = level - 2'd1;
+  assign start_blocked = (partner_held_valid && partner_held_level == start_level)
+      || (partner_issue_valid && partner_issue_level == start_level)
+      || (YIELD && partner_held_valid && 3'(partner_held_level) == 3'(start_level) + 3'd1);
+  assign stay_blocked = (partner_held_valid && partner_held_level == level)
+      || (partner_issue_valid && partner_issue_level == level);
+  assign down_blocked = (partner_held_valid && partner_held_level == level_below)
+      || (partner_issue_valid && partner_issue_level == level_below);
+  assign blocked = starting ? start_blocked : (node_before && node_next_valid ? stay_blocked : down_blocked);
   assign issue = want_read && !blocked;
-  assign issue_valid = issue;
-  assign issue_level = want_level;
+  assign issue_valid = want_read && starting && !start_blocked;
+  assign issue_level = start_level;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -416,13 +357,21 @@ module fru_insert_lane
         end
 
         STATE_COMMIT: begin
-          if (walk_needed) begin
-            state <= STATE_WALK;
-          end else if (commit_grant) begin
-            if (commit_kind != COMMIT_PIECE || settle_finished) begin
+          if (commit_grant) begin
+            state <= STATE_APPLY;
+          end
+        end
+
+        STATE_APPLY: begin
+          if (apply_valid) begin
+            if (apply_done) begin
               state <= STATE_IDLE;
-            end else begin
+            end else if (apply_next) begin
               state <= STATE_WAIT_WRITES;
+            end else if (apply_walk) begin
+              state <= STATE_WALK;
+            end else begin
+              state <= STATE_COMMIT;
             end
           end
         end
@@ -443,6 +392,7 @@ module fru_insert_lane
       piece_start8 <= start_job.start8;
       piece_first_cell <= start_job.first_cell;
       piece_header_units <= start_job.header_units;
+      end8 <= 14'((17'(start_job.end_bytes) + 17'd7) >> 3);
       first_piece <= 1'b1;
       sets_total <= 1'b0;
       linked_any <= 1'b0;
@@ -451,7 +401,7 @@ module fru_insert_lane
       walked <= 1'b0;
     end
 
-    if (state == STATE_COMMIT && commit_grant && commit_kind == COMMIT_PIECE && !settle_finished) begin
+    if (state == STATE_APPLY && apply_valid && apply_next) begin
       piece_start8 <= remainder_start8;
       piece_first_cell <= remainder_first_cell;
       piece_header_units <= remainder_header_units;
@@ -466,8 +416,8 @@ module fru_insert_lane
     end
 
     // Split walk
-    if (state == STATE_COMMIT && walk_needed) begin
-      walk_count <= walk_cells;
+    if (state == STATE_APPLY && apply_valid && apply_walk) begin
+      walk_count <= apply_walk_cells;
       walk_cell <= piece_first_cell;
     end
     if (state == STATE_WALK_WAIT && walk_result_valid) begin

@@ -84,6 +84,18 @@ module fru_insert_levels
     lane_served = lane_active;
   end
 
+  // Two lanes of a phase in one memory would lose a read
+  always_ff @(posedge clk) begin
+    for (int first = 0; first < LANES; first++) begin
+      for (int second = first + 1; second < LANES; second++) begin
+        assert (!(reset_n && lane_active[first] && lane_active[second]
+            && memory_of(read_level[first], read_descriptor[first])
+               == memory_of(read_level[second], read_descriptor[second])))
+          else $error("lanes %0d and %0d read one level memory in the same cycle", first, second);
+      end
+    end
+  end
+
   // Write queues
   logic [MEMORIES-1:0]       queue_valid;
   logic [MEMORIES-1:0][7:0]  queue_address;
@@ -129,6 +141,7 @@ module fru_insert_levels
     ) u_queue (
       .clk            (clk),
       .reset_n        (reset_n),
+      .scan_en        (scan_en),
       .first_valid    (first_valid),
       .first_address  (first_address),
       .first_data     (first_data[DATA_BITS-1:0]),
@@ -259,8 +272,10 @@ module fru_insert_levels
   assign read_data[4] = {36'd0, level3_read};
 
   // Read results, one cycle after the access
-  logic [LANES-1:0]      lane_read_last;
-  logic [LANES-1:0][2:0] lane_memory_last;
+  // A lane's result comes through a one-hot select registered with the read,
+  // because the search compare follows the macro in the same cycle.
+  logic [LANES-1:0]                  lane_read_last;
+  logic [LANES-1:0][MEMORIES-1:0]    lane_memory_last;
   logic             gather_last;
   logic             gather_bank_last;
 
@@ -277,7 +292,9 @@ module fru_insert_levels
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_active[lane]) begin
-        lane_memory_last[lane] <= memory_of(read_level[lane], read_descriptor[lane]);
+        for (int memory = 0; memory < MEMORIES; memory++) begin
+          lane_memory_last[lane][memory] <= memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory);
+        end
       end
     end
     gather_bank_last <= level0_read_descriptor[0];
@@ -286,7 +303,10 @@ module fru_insert_levels
   assign result_valid = lane_read_last;
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      result_data[lane] = read_data[lane_memory_last[lane]];
+      result_data[lane] = '0;
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        result_data[lane] = result_data[lane] | (read_data[memory] & {64{lane_memory_last[lane][memory]}});
+      end
     end
   end
   assign level0_result_valid = gather_last;

@@ -6,6 +6,7 @@ module fru_insert_queue
 ) (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                scan_en,
 
   // Credits and arrivals
   output logic                                queue_space,
@@ -104,22 +105,33 @@ module fru_insert_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      logic below_valid;
-      logic above_valid;
-      below_valid = slot == 0 ? 1'b1 : keep[slot-1];
-      above_valid = slot == SLOTS - 1 ? 1'b0 : keep[slot+1];
-      if (shift[slot]) begin
-        if (above_valid) begin
-          slot_job[slot] <= slot_job[slot+1];
-        end else if (job_valid && keep[slot]) begin
-          slot_job[slot] <= job;
-        end
-      end else if (job_valid && below_valid && !keep[slot]) begin
-        slot_job[slot] <= job;
-      end
+  // Slot jobs, each behind its own clock gate
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        below_valid;
+    logic        above_valid;
+    logic        load;
+    insert_job_t next_job;
+    logic        slot_clk;
+    insert_job_t slot_value;
+
+    assign below_valid = slot == 0 ? 1'b1 : keep[slot == 0 ? 0 : slot-1];
+    assign above_valid = slot == SLOTS - 1 ? 1'b0 : keep[slot == SLOTS - 1 ? slot : slot+1];
+    assign load = shift[slot] ? (above_valid || (job_valid && keep[slot]))
+        : (job_valid && below_valid && !keep[slot]);
+    assign next_job = shift[slot] && above_valid ? slot_job[slot == SLOTS - 1 ? slot : slot+1] : job;
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_value <= next_job;
     end
+
+    assign slot_job[slot] = slot_value;
   end
 
 endmodule

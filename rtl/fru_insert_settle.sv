@@ -4,6 +4,8 @@
 // the new context word and tails, and what the retire stage must free and
 // count. A piece that swallows its successor is a split: the part in front is
 // linked under a spare descriptor and the rest comes back as a new piece.
+// Upper levels are linked up to the drawn level. The apply stage drops what
+// the pool did not grant, and adds the kept bytes to the byte count.
 module fru_insert_settle
   import fru_pkg::*;
 (
@@ -15,6 +17,7 @@ module fru_insert_settle
   input  logic                       ipv6,
   input  logic                       more,
   input  logic [15:0]                end_bytes,
+  input  logic [13:0]                end8,
   input  logic [DESC_BITS-1:0]       descriptor,
   input  logic [CELL_BITS-1:0]       last_cell,
   input  logic [OFF8_BITS-1:0]       start8,
@@ -50,8 +53,9 @@ module fru_insert_settle
   // Split support
   input  logic [CELL_BITS-1:0]       walk_before,
   input  logic [CELL_BITS-1:0]       walk_first,
+  input  logic [16:0]                remainder_offset,
   input  logic [DESC_BITS-1:0]       spare_descriptor,
-  input  logic [1:0]                 granted_level,
+  input  logic [1:0]                 drawn_level,
 
   // Decision
   output logic                       limit_drop,
@@ -59,8 +63,9 @@ module fru_insert_settle
   output logic                       linked,
   output logic [7:0]                 walk_cells,
   output logic                       finished,
-  output logic                       complete,
   output logic [DESC_BITS-1:0]       piece_descriptor,
+  output logic [16:0]                kept_end,
+  output logic [13:0]                kept_start8,
 
   // Node writes: slot 0 predecessor or owner on level 0, slot 1 the piece,
   // slots 2L and 2L+1 the same on level L
@@ -74,6 +79,7 @@ module fru_insert_settle
   output logic [3:0][DESC_BITS-1:0]  tail_descriptor_next,
   output logic [3:1][OFF8_BITS-1:0]  tail_start8_next,
   output level0_node_t               tail0_node_next,
+  output logic                       tail0_piece,
   output logic                       owner_valid_next,
   output logic [DESC_BITS-1:0]       owner_descriptor_next,
   output level0_node_t               owner_node_next,
@@ -96,7 +102,6 @@ module fru_insert_settle
   localparam logic [CELL_BITS-1:0] NO_CELL = CELL_BITS'(CELL_NONE);
 
   // Piece bounds in 8-byte units
-  logic [13:0] end8;
   logic [13:0] start;
   logic [13:0] pred_end;
   logic [13:0] succ_start;
@@ -107,7 +112,6 @@ module fru_insert_settle
   logic        tail_cut;
   logic        empty;
 
-  assign end8 = 14'((17'(end_bytes) + 17'd7) >> 3);
   assign start = 14'(start8);
   assign pred_end = 14'(pred0_node.end8);
   assign succ_start = 14'(succ0_node.start8);
@@ -174,26 +178,11 @@ module fru_insert_settle
       || (finished && sets_total_next && tail_over);
   assign overlap6 = ipv6 && !limit_drop && (head_cut || tail_cut);
 
-  // Bytes kept
-  logic [16:0] kept_end;
-  logic [16:0] kept;
-
-  assign kept_end = piece_end == end8 ? 17'(end_bytes) : {piece_end, 3'b000};
-  assign kept = linked ? kept_end - {effective_start, 3'b000} : '0;
+  // Bytes kept, summed in the apply stage
+  assign kept_end = !tail_cut ? 17'(end_bytes) : {succ_start, 3'b000};
+  assign kept_start8 = effective_start;
 
   // Cells in front of the remainder
-  logic [16:0] lead_bytes;
-  logic [16:0] remainder_offset;
-
-  always_comb begin
-    if (start8 == '0 && ipv6) begin
-      lead_bytes = (17'(header_units) + 17'd1) * 17'd8;
-    end else begin
-      lead_bytes = 17'(header_units) * 17'd4;
-    end
-  end
-
-  assign remainder_offset = {succ_end - start, 3'b000} + lead_bytes;
   assign walk_cells = remainder_offset[13:6];
   assign remainder_start8 = succ0_node.end8;
   assign remainder_first_cell = walk_cells != '0 ? walk_first : first_cell;
@@ -214,7 +203,7 @@ module fru_insert_settle
     piece_node.first_cell = first_cell;
     piece_node.last_cell = piece_last;
     piece_node.header_units = header_units;
-    piece_node.level = granted_level;
+    piece_node.level = drawn_level;
   end
 
   // Cells the owner takes over when this piece is empty
@@ -274,7 +263,7 @@ module fru_insert_settle
         upper_piece.next_valid = word.head_valid[level];
         upper_piece.next = word.heads[level*DESC_BITS +: DESC_BITS];
       end
-      if (linked && granted_level >= 2'(level)) begin
+      if (linked && drawn_level >= 2'(level)) begin
         write_valid[2*level+1] = 1'b1;
         write_descriptor[2*level+1] = piece_descriptor;
         write_data[2*level+1] = 64'(upper_piece);
@@ -296,7 +285,6 @@ module fru_insert_settle
     end else if (first_offset0 && !word.total_known) begin
       word_next.total_bytes = {1'b1, 11'd0, header_units};
     end
-    word_next.byte_count = word.byte_count + kept[15:0];
     if (linked && !linked_any) begin
       word_next.fragments = word.fragments + 7'd1;
     end
@@ -305,18 +293,17 @@ module fru_insert_settle
     end
   end
 
-  assign complete = finished && word_next.total_known
-      && word_next.byte_count == word_next.total_bytes;
-
   // Tails: a level without a successor now ends at the piece or the predecessor
   always_comb begin
     tail_known_next = tail_known;
     tail_descriptor_next = tail_descriptor;
     tail_start8_next = tail_start8;
     tail0_node_next = tail0_node;
+    tail0_piece = 1'b0;
     if (!limit_drop) begin
       if (!succ0_valid) begin
         tail_known_next[0] = 1'b1;
+        tail0_piece = linked;
         if (linked) begin
           tail_descriptor_next[0] = piece_descriptor;
           tail0_node_next = piece_node;
@@ -328,7 +315,7 @@ module fru_insert_settle
       for (int level = 1; level < 4; level++) begin
         if (!succ_valid[level]) begin
           tail_known_next[level] = 1'b1;
-          if (linked && granted_level >= 2'(level)) begin
+          if (linked && drawn_level >= 2'(level)) begin
             tail_descriptor_next[level] = piece_descriptor;
             tail_start8_next[level] = start8;
           end else begin

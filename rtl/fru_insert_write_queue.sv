@@ -6,6 +6,7 @@ module fru_insert_write_queue #(
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
 
   // Up to two writes a cycle, first then second
   input  logic                    first_valid,
@@ -40,7 +41,7 @@ module fru_insert_write_queue #(
   assign head_valid = count != '0;
   assign head_address = slot_address[read_pointer];
   assign head_data = slot_data[read_pointer];
-  assign nearly_full = count > (POINTER_BITS+1)'(DEPTH - 2);
+  assign nearly_full = count > (POINTER_BITS+1)'(DEPTH - 4);
   assign half_full = count >= (POINTER_BITS+1)'(DEPTH / 2);
 
   // Second write lands behind the first, or alone at the write pointer
@@ -72,17 +73,34 @@ module fru_insert_write_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_valid) begin
-      slot_tag[write_pointer] <= tag;
-      slot_address[write_pointer] <= first_address;
-      slot_data[write_pointer] <= first_data;
+  // Slots, each behind its own clock gate
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic first_here;
+    logic second_here;
+    logic                    slot_clk;
+    logic [2:0]              tag_value;
+    logic [ADDRESS_BITS-1:0] address_value;
+    logic [DATA_BITS-1:0]    data_value;
+
+    assign first_here = first_valid && write_pointer == POINTER_BITS'(slot);
+    assign second_here = second_valid && second_pointer == POINTER_BITS'(slot);
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first_here || second_here),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      tag_value <= tag;
+      address_value <= second_here ? second_address : first_address;
+      data_value <= second_here ? second_data : first_data;
     end
-    if (second_valid) begin
-      slot_tag[second_pointer] <= tag;
-      slot_address[second_pointer] <= second_address;
-      slot_data[second_pointer] <= second_data;
-    end
+
+    assign slot_tag[slot] = tag_value;
+    assign slot_address[slot] = address_value;
+    assign slot_data[slot] = data_value;
   end
 
   always_comb begin

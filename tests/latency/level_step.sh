@@ -27,7 +27,7 @@ case "$mode" in
     ;;
 esac
 
-sources="$root/rtl/fru_pkg.sv $root/rtl/fru_sram.sv $lane"
+sources="$root/rtl/fru_pkg.sv $root/rtl/fru_sram.sv $root/rtl/fru_clock_gate.sv $root/sim/cells/ICGx1_ASAP7_75t_R.v $lane"
 for file in "$root"/rtl/fru_insert_*.sv; do
   case "$file" in
     */fru_insert_lane.sv) ;;

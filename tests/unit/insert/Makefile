@@ -1,18 +1,18 @@
 # Insert engine unit test: make run (or make run SEED=n CASE=name)
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/insert/unit
+BUILD ?= $(ROOT)/build/insert/unit
 SEED ?= 1
 CASE ?= all
 
-RTL := $(ROOT)/rtl/fru_pkg.sv $(ROOT)/rtl/fru_sram.sv \
+RTL := $(ROOT)/rtl/fru_pkg.sv $(ROOT)/rtl/fru_sram.sv $(ROOT)/rtl/fru_clock_gate.sv \
        $(wildcard $(ROOT)/rtl/fru_insert_*.sv) \
-       $(wildcard $(ROOT)/sim/macros/fakeram*.v)
+       $(wildcard $(ROOT)/sim/macros/fakeram*.v) $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
 
-VERILATOR_FLAGS := --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
                    --top-module fru_insert_engine -Mdir $(BUILD) \
                    -CFLAGS "-O1 -std=c++17" $(EXTRA_FLAGS)
 
-.PHONY: build run clean
+.PHONY: build run seeds clean
 
 build: $(BUILD)/Vfru_insert_engine
 
@@ -22,6 +22,9 @@ $(BUILD)/Vfru_insert_engine: $(RTL) tb_insert.cpp
 
 run: build
 	$(BUILD)/Vfru_insert_engine $(CASE) $(SEED)
+
+seeds: build
+	for seed in 1 2 3 4 5 6 7 8; do $(BUILD)/Vfru_insert_engine all $$seed || exit 1; done
 
 clean:
 	rm -rf $(BUILD)
@@ -33,3 +36,8 @@ level-step:
 
 level-step-broken:
 	! $(ROOT)/tests/latency/level_step.sh broken
+
+# Unit-level timing at the slow corner (yosys and OpenSTA, a few minutes)
+.PHONY: timing
+timing:
+	$(ROOT)/tests/unit/insert/timing.sh

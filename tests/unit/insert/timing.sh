@@ -67,6 +67,7 @@ EOF
   echo "read_slang $sources --top fru_insert_engine"
   echo "hierarchy -top fru_insert_engine"
   echo "synth -flatten -top fru_insert_engine -noabc"
+  echo "rename -wire t:\$*DFF*"
   dff_libraries=""
   abc_libraries=""
   for library in $libraries; do
@@ -115,8 +116,8 @@ set_input_delay 250 -clock clk \$inputs
 set_output_delay 250 -clock clk [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \$inputs
 set_load 2 [all_outputs]
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout} -digits 1 > $build/paths.txt
-report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 -endpoint_path_count 1 -digits 1 > $build/register_paths.txt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint -fields {fanout} -digits 1 > $build/paths.txt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 200 -endpoint_path_count 1 -digits 1 > $build/register_paths.txt
 report_tns
 report_wns
 puts "worst slack [format %.1f [sta::worst_slack -max]]"
@@ -128,12 +129,11 @@ EOF
 timeout 900 sta -no_splash "$build/sta.tcl" > "$build/sta.log" 2>&1 ||
   { tail -20 "$build/sta.log"; echo "FAIL: timing"; exit 2; }
 
-cells=$(awk '/Number of cells/ {count = $NF} END {print count}' "$build/synth.log")
-flops=$(grep -cE "^ *DFF|^ *\\\$" /dev/null || true)
-flops=$(grep -E "DFFHQN|DFFHQ|DFFL|DHL|DLL" "$build/synth.log" | tail -n +1 | awk '{sum += $(NF-1)} END {print sum + 0}')
+cells=$(awk '/^ +[0-9]+ +[0-9.E+]+ +cells$/ {count = $1} END {print count}' "$build/synth.log")
+flops=$(awk '/^ +[0-9]+ +[0-9.E+-]+ +DFF/ {sum += $1} END {print sum + 0}' "$build/synth.log")
 slack=$(awk '/^worst slack/ {print $3}' "$build/sta.log")
 [ -n "$slack" ] || { echo "FAIL: no slack in the timing report"; exit 2; }
-echo "cells $cells"
+echo "cells $cells, flip-flops $flops"
 echo "worst slack $slack ps (margin $margin ps)"
 sed -n '1,/slack/p' "$build/paths.txt" | grep -E "Startpoint|Endpoint|slack" | head -3
 awk -v slack="$slack" -v margin="$margin" 'BEGIN { exit !(slack >= margin) }' ||
