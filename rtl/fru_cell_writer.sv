@@ -141,7 +141,7 @@ module fru_cell_writer
     incoming_insert = arriving.kind == VERDICT_INSERT;
     incoming_pass = arriving.kind == VERDICT_PASS_ROOM || arriving.kind == VERDICT_PASS_REFUSED
                     || arriving.kind == VERDICT_PASS_UNSUPPORTED;
-    incoming_unsupported = arriving.kind == VERDICT_PASS_UNSUPPORTED;
+    incoming_unsupported = arriving.kind == VERDICT_PASS_UNSUPPORTED && arriving.drop != DROP_DISABLED;
     incoming_zero_offset = arriving.fragment.offset8 == '0;
     incoming_header = 17'(arriving.fragment.header_bytes);
     incoming_payload = 17'(arriving.fragment.payload_bytes);
@@ -418,7 +418,7 @@ module fru_cell_writer
     ending_new.stored_bytes = plan.pass ? load_received[15:0] : plan.stored_bytes[15:0];
     ending_new.user = plan.user;
     ending_new.drop = plan.drop;
-    if (plan.store && (load_ghost || (load_beat && head_user) || short_packet || long_packet)) begin
+    if (plan.store && (load_ghost || (load_beat && head_user && plan.check_length) || short_packet || long_packet)) begin
       ending_new.kind = JOB_DROP;
       ending_new.stored_bytes = '0;
       ending_new.header_units = '0;

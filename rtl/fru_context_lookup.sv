@@ -474,15 +474,15 @@ module fru_context_lookup
     records = 1'b0;
     retry = 1'b0;
     chosen_context = matched_context;
-    if (!settings.enable) begin
-      kind = VERDICT_PASS_UNSUPPORTED;
-      base_reason = subject.unsupported ? DROP_NONE : DROP_DISABLED;
-      stores = 1'b1;
-    end else if (subject.unsupported) begin
+    if (subject.unsupported) begin
       kind = VERDICT_PASS_UNSUPPORTED;
       stores = 1'b1;
     end else if (subject.malformed) begin
       base_reason = DROP_MALFORMED;
+    end else if (!settings.enable) begin
+      kind = VERDICT_PASS_UNSUPPORTED;
+      base_reason = DROP_DISABLED;
+      stores = 1'b1;
     end else if (matched) begin
       if (set_closing[matched_context[1:0]]) begin
         base_reason = DROP_LATE;

@@ -238,15 +238,15 @@ class Bench {
     int target = -1;
     e.kind = DROP;
     e.drop = NONE;
-    if (!enable) {
-      e.kind = PASS_UNSUPPORTED;
-      e.drop = h.unsupported ? NONE : DISABLED;
-      stores = true;
-    } else if (h.unsupported) {
+    if (h.unsupported) {
       e.kind = PASS_UNSUPPORTED;
       stores = true;
     } else if (h.malformed) {
       e.drop = MALFORMED;
+    } else if (!enable) {
+      e.kind = PASS_UNSUPPORTED;
+      e.drop = DISABLED;
+      stores = true;
     } else {
       for (int way = 0; way < 4; way++) {
         const Context& c = context[4 * set + way];
