@@ -1,19 +1,110 @@
+# Shantou-FRU
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON_EXE ?= python3
+export FLOW_HOME NUM_CORES PYTHON_EXE
+
+RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
 # ----------------------------------------------------------------------------
-# Four-state reset check
+# Physical flow
 # ----------------------------------------------------------------------------
 
-.PHONY: reset-check reset-check-demo registers-test
+include flow/settings.mk
 
-# Icarus from an all-X start: no control output unknown after both resets
-reset-check:
-	tests/reset/run
+FLOW_BUILD := build/flow
+ORFS_BUILD := $(FLOW_BUILD)/orfs
+export FLOW_BUILD
+export FLOW_SDC := constraints/fru_flow.sdc
+failed = { grep -E '^\[ERROR' $(FLOW_BUILD)/logs/$(1).log | tail -5; tail -4 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+OPENROAD := openroad -exit -no_splash -threads $(NUM_CORES)
+SIGNOFF_CONFIG := signoff/fru.toml
 
-# The same check on a register block whose s_axil_rvalid has no reset must fail
-reset-check-demo:
-	tests/reset/run --demo
+# A stage is redone when the content of its inputs changes. Each stage's key
+# file holds a digest of its scripts, settings and sources, and is rewritten
+# only when that digest changes.
+digest = $(firstword $(shell cat $(1) | sha256sum))
+SETTINGS_DIGEST := $(call digest,flow/settings.mk)
+KEY_synth := $(call digest,$(RTL) flow/synth.mk $(FLOW_SDC)) $(SETTINGS_DIGEST)
+KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/floorplan.tcl \
+  flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_global_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/global_place.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_place.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
 
-registers-test:
-	tests/unit/registers/run.sh
+$(FLOW_BUILD)/%.key: FORCE
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo '$(KEY_$*)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan place-global place flow-ci early check-floorplan flow-check-tests
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place-global: $(FLOW_BUILD)/3_global_place.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+# Synthesis through the ORFS yosys scripts. The platform overwrites
+# DONT_USE_CELLS, so it goes on the command line. The netlist is replaced only
+# when its content changes, so an unchanged netlist redoes no later stage.
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.key
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth.mk WORK_HOME=$(ORFS_BUILD) \
+	  VERILOG_FILES="$(RTL)" MACROS="$(MACROS)" DONT_USE_CELLS="$(DONT_USE)" \
+	  clean_synth $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v \
+	  2>&1 | tee $(FLOW_BUILD)/logs/1_synth.log | grep -E "^(Chip area|Warning|ERROR)" || true
+	test -s $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v
+	cp $(ORFS_BUILD)/reports/asap7/fru/base/synth_stat.txt $(FLOW_BUILD)/reports/1_synth.stat.txt
+	cmp -s $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v $@ || \
+	  cp $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v $@
+	touch $@
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/floorplan.key
+	$(OPENROAD) flow/floorplan.tcl > $(FLOW_BUILD)/logs/2_floorplan.log 2>&1 || $(call failed,2_floorplan)
+	@grep -E "^(macro|pins|M7|scan|floorplan|Design area)" $(FLOW_BUILD)/logs/2_floorplan.log
+
+$(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/global_place.key
+	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/logs/3_global_place.log 2>&1 || $(call failed,3_global_place)
+	@grep -E "^(scan|global_place|Design area)" $(FLOW_BUILD)/logs/3_global_place.log
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/detail_place.key
+	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 || $(call failed,3_place)
+	@grep -E "^(place|Design area)" $(FLOW_BUILD)/logs/3_place.log
+
+# Floorplan and scan targets on a placed database
+CHECK_DB ?= $(FLOW_BUILD)/3_global_place.odb
+check-floorplan: $(CHECK_DB)
+	scripts/check_floorplan $(CHECK_DB)
+
+# Each flow check is shown to fail on a deliberately broken input
+flow-check-tests: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/3_global_place.odb
+	tests/flow/run
+
+# Sign-off's early checks on a placed database
+EARLY_DB ?= $(FLOW_BUILD)/3_place.odb
+early: $(EARLY_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB)
+
+# What CI runs for the flow: synthesis through global placement, the flow's
+# own checks, the early sign-off checks and the floorplan targets
+flow-ci:
+	$(MAKE) place-global
+	$(MAKE) flow-check-tests
+	$(MAKE) early EARLY_DB=$(FLOW_BUILD)/3_global_place.odb
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_BUILD)/3_global_place.odb
+
+# An OpenROAD script of one's own with the flow's settings, for looking into a stage
+.PHONY: flow-script
+flow-script:
+	$(OPENROAD) $(SCRIPT)
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
@@ -71,3 +162,20 @@ bench-cases-check:
 
 bench-model:
 	python3 -m unittest discover -s model -t model -v
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-check reset-check-demo registers-test
+
+# Icarus from an all-X start: no control output unknown after both resets
+reset-check:
+	tests/reset/run
+
+# The same check on a register block whose s_axil_rvalid has no reset must fail
+reset-check-demo:
+	tests/reset/run --demo
+
+registers-test:
+	tests/unit/registers/run.sh

@@ -1,0 +1,19 @@
+# Implementation constraints: functional clocks with scan_en left free
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name axil_clk -period 2000 -waveform {0 1000} [get_ports s_axil_aclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Interface budgets
+set ingress_budget 400
+set egress_budget 500
+set north_budget 900
+
+source constraints/fru_ports.sdc
+
+# scan_en is left free so that placement and repair see the scan paths and
+# fix their hold. Its setup is a shift-mode figure at 10 ns, so the 1 ns
+# check from the port is dropped here and timed in the shift mode instead.
+set_false_path -setup -from [get_ports scan_en]

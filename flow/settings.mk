@@ -1,0 +1,36 @@
+# Flow settings for fru, by stage
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export VT_FLAVOURS = LVT RVT SLVT
+export MACROS = fakeram7_256x256 fakeram7_2048x39 fakeram_256x128 fakeram_256x64 \
+                fakeram7_256x32 fakeram7_128x64 fakeram7_64x28
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export CORE_WIDTH = 402.0
+export CORE_HEIGHT = 264.6
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2.0
+export BANK_CHANNEL = 24.0
+export BANK_PAIR_GAP = 4.0
+export CONTEXT_CHANNEL = 10.0
+export WEST_LOGIC = 10.0
+export LEVEL_CHANNEL = 14.0
+export EGRESS_STRIP = 10.0
+export TAP_DISTANCE = 25
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_LAYER = M4
+export M7_BAND_TRACKS = 32
+export M7_BAND_PERIOD = 96
+
+# Scan
+export SCAN_CHAINS = 8
+
+# Placement
+export PLACE_DENSITY_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

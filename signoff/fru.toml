@@ -1,0 +1,38 @@
+include = "signoff/fru.limits.toml"
+design = "design.json"
+
+# Both clocks come from the chip's core root: axil_clk rises on every other clk rise
+related_clocks = [["clk", "axil_clk"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fru_shift.sdc"]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Kit macros without a simulation model of their own
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis, and scan_out is gated by scan_en"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from the core clock to the register clock"
