@@ -265,8 +265,8 @@ Admission
 ~~~~~~~~~
 
 A fragment is admitted when its verdict is known, within its first four
-beats. A fragment to be stored needs cells for its stored bytes (64 bytes a
-cell), a descriptor, and a place in the insert queue of 16 jobs. A
+beats. The fragment buffer holds 1,024 cells of 64 bytes (8 banks of 128
+cells). A fragment to be stored needs cells for its stored bytes, a descriptor, and a place in the insert queue of 16 jobs. A
 pass-through packet needs cells and a queue place. When one of these can't be
 reserved the packet is dropped whole and counted in ``DROP_NO_CELLS``,
 ``DROP_NO_DESC`` or ``DROP_QUEUE_FULL``, checked in that order. A dropped

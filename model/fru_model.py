@@ -44,7 +44,7 @@ OUTCOMES = [
 ]
 
 # Buffer sizes
-CELLS = 1536
+CELLS = 1024                # BANKS = 8 banks of 128 cells
 CELL_BYTES = 64
 DESCRIPTORS = 512
 DESCRIPTOR_RESERVE = 4

@@ -1,7 +1,7 @@
 module fru
   import fru_pkg::*;
 #(
-  parameter int BANKS = 12
+  parameter int BANKS = 8
 ) (
   // Core clock and reset
   input  logic         clk,
@@ -77,8 +77,11 @@ module fru
   logic         beat_last;
   logic         beat_user;
 
+  // The ready flop of the reset tree drives the port, so it falls in the
+  // first cycle after rst_n is sampled low
+  assign s_axis_tready = core_ready;
+
   always_ff @(posedge clk) begin
-    s_axis_tready <= core_ready;
     beat_valid <= s_axis_tvalid & s_axis_tready & core_reset_n;
     beat_data <= s_axis_tdata;
     beat_keep <= s_axis_tkeep;

@@ -679,21 +679,24 @@ def run_exhaust(case):
 
     case.scenario("cell buffer exhaustion with nothing draining")
     case.tready(0)
-    flows = spread_flows(63)
+    # Each first fragment takes 24 cells (20 header bytes and 1,480 of payload),
+    # each second one a single cell, so the buffer fills exactly
+    whole, rest = divmod(fm.CELLS, 24)
+    flows = spread_flows(whole)
     for flow in flows:
         assert case.send(piece_packet(flow, 0, 1480, True, rng.getrandbits(16))) == "INSERTED"
-    for flow in flows[:24]:
+    for flow in flows[:rest]:
         assert case.send(piece_packet(flow, 1480, 1520, True, rng.getrandbits(16)), gap=2) == "INSERTED"
     assert case.model.cells_free == 0
-    assert case.send(piece_packet(flows[30], 1480, 1520, True, 5), gap=2) == "DROP_NO_CELLS"
+    assert case.send(piece_packet(flows[-1], 1480, 1520, True, 5), gap=2) == "DROP_NO_CELLS"
     extra = new_flow(rng, True, avoid=lambda set_index: set_index in {flow.set_index for flow in flows})
     assert case.send(piece_packet(extra, 0, 1480, True, 6), gap=2) == "DROP_NO_CELLS"
     assert case.send(fm.ipv4_packet(1, 2, 17, 3, 0, False, fm.pattern(40, 7)), gap=2) == "DROP_NO_CELLS"
     case.wait_ingress()
     case.wait(100)
     case.read(fm.ADDRESS_CELLS_FREE, 0)
-    case.read(fm.ADDRESS_DESCRIPTORS_FREE, fm.DESCRIPTORS - 87)
-    case.read(fm.ADDRESS_CONTEXTS_LIVE, 63)
+    case.read(fm.ADDRESS_DESCRIPTORS_FREE, fm.DESCRIPTORS - whole - rest)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, whole)
     case.counters()
     case.tready(1)
     case.wait_expiry(wait)
