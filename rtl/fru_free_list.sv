@@ -440,6 +440,11 @@ module fru_free_list
           cursor[i] <= result_next;
         end else if (push[i] && cursor[i] == last[i]) begin
           cursor[i] <= push_cell[i];
+        end else if (!cursor_busy[i] && cursor[i] == last[i] && next_known[i]) begin
+          // A full prefetch holds a directly learned next cell back, and a
+          // read at the chase point would credit that cell twice, so the
+          // cursor steps over it to keep counting the run behind it
+          cursor[i] <= next_cell[i];
         end
 
         // Credits
