@@ -57,6 +57,7 @@ module fru_free_list
 );
 
   localparam int CELLS = BANKS * 128;
+  localparam int PAIRS = BANKS / 2;
   localparam int PREFETCH = 4;
 
   typedef enum logic [2:0] {
@@ -94,9 +95,23 @@ module fru_free_list
   tag_t                 tag_result;
   logic                 append [2];
 
-  // Never-used cells
+  // Never-used cells. They are handed out across the bank pairs in turn
+  // (pair 0 address 0, pair 1 address 0, and so on), so that a run and the
+  // datagram built from it spread over every pair. In pair order a gather read
+  // of a datagram would hold one pair for its whole length and stall the
+  // writer, whose fresh cells then sit in the same pair.
   logic [11:0]          fresh_next;
   logic [11:0]          fresh_available;
+  logic [2:0]           fresh_pair;
+  logic [7:0]           fresh_address;
+
+  // The never-used cell popped just before this one
+  function automatic logic [CELL_BITS-1:0] fresh_before(input logic [CELL_BITS-1:0] later);
+    if (later[10:8] == 3'd0) begin
+      return {3'(PAIRS - 1), later[7:0] - 8'd1};
+    end
+    return {later[10:8] - 3'd1, later[7:0]};
+  endfunction
 
   // First and last cells of released runs that are credited but not yet reached
   logic [CELLS-1:0]     marked;
@@ -115,7 +130,7 @@ module fru_free_list
 
   always_comb begin
     pop_ready = 1'b0;
-    pop_cell = fresh_next[CELL_BITS-1:0];
+    pop_cell = {fresh_pair, fresh_address};
     case (pop_source)
       SOURCE_LIST0: begin
         pop_ready = prefetch_count[0] != 3'd0;
@@ -272,7 +287,7 @@ module fru_free_list
     if (grant_walk) begin
       memory_address <= walk_cell;
     end else if (grant_fresh) begin
-      memory_address <= fresh_write[0] - 11'd1;
+      memory_address <= fresh_before(fresh_write[0]);
       memory_write_data[CELL_BITS-1:0] <= fresh_write[0];
     end else if (grant_chase[0]) begin
       memory_address <= chase_follow[0] ? result_next : last[0];
@@ -467,10 +482,20 @@ module fru_free_list
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fresh_next <= '0;
+      fresh_pair <= '0;
+      fresh_address <= '0;
       fresh_available <= 12'(CELLS);
       fresh_write_count <= 2'd0;
     end else begin
       fresh_next <= fresh_next + 12'(pop_fresh);
+      if (pop_fresh) begin
+        if (fresh_pair == 3'(PAIRS - 1)) begin
+          fresh_pair <= '0;
+          fresh_address <= fresh_address + 8'd1;
+        end else begin
+          fresh_pair <= fresh_pair + 3'd1;
+        end
+      end
       fresh_available <= fresh_available
                          - ((reserve_valid && reserve_source == SOURCE_FRESH) ? 12'(reserve_cells) : 12'd0);
       fresh_write_count <= fresh_write_count + 2'(fresh_queue) - 2'(grant_fresh);
@@ -483,9 +508,9 @@ module fru_free_list
     end
     if (fresh_queue) begin
       if (fresh_write_count == 2'd0 || (fresh_write_count == 2'd1 && grant_fresh)) begin
-        fresh_write[0] <= fresh_next[CELL_BITS-1:0];
+        fresh_write[0] <= {fresh_pair, fresh_address};
       end else begin
-        fresh_write[1] <= fresh_next[CELL_BITS-1:0];
+        fresh_write[1] <= {fresh_pair, fresh_address};
       end
     end
   end
