@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is a run that reached the stage named. Slack is at the slow corner,
+in ps, with the specification's uncertainty and derates. A dash is a figure
+the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-b12
+     - fa8a299
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 79,437
+     - 001
+   * - synth-b8
+     - fa8a299
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67,567
+     - 001
