@@ -21,20 +21,20 @@ the stage does not give.
    * - synth-b12
      - fa8a299
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 79,437
      - 001
    * - synth-b8
      - fa8a299
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 67,567
      - 001
