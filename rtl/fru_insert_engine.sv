@@ -152,6 +152,7 @@ module fru_insert_engine
   insert_job_t          d2_job;
   logic                 d2_expire;
   logic                 d2_done;
+  logic                 d2_settle;
 
   // A job in the apply stage that may close its context blocks that context
   // for one more cycle, until the cache entry shows it busy.
@@ -201,7 +202,10 @@ module fru_insert_engine
   logic select_ready;
   insert_job_t expire_job;
 
-  assign select_ready = !d1_valid || d1_advance;
+  // The queue refills the lookup stage only when that stage drains through
+  // the settle route or into an empty dispatch stage. A job handed to a lane
+  // leaves a one-cycle gap, which keeps the victim search off the queue.
+  assign select_ready = !d1_valid || !d2_valid || d2_settle;
   // An expiry enters only an empty lookup stage, to keep the dispatcher's
   // progress off the port.
   assign expire_ready = !d1_valid && expire_valid && !expire_blocked;
@@ -219,6 +223,8 @@ module fru_insert_engine
       d1_valid <= 1'b0;
     end else if (select_ready) begin
       d1_valid <= expire_ready || take;
+    end else if (d1_advance) begin
+      d1_valid <= 1'b0;
     end
   end
 
@@ -295,6 +301,14 @@ module fru_insert_engine
   logic             victim_found;
   logic [2:0]       victim;
   logic             victim_write;
+  logic             victim_usable;
+  logic             d2_route_lane;
+  logic             d2_needs_entry;
+  logic             evict_request;
+  logic             evict_grant;
+  logic             d2_lane_start;
+  logic             commit_ready;
+  logic [2:0]       victim_chosen;
 
   assign lane_free = |lane_idle;
 
@@ -307,18 +321,31 @@ module fru_insert_engine
     end
   end
 
+  // The entry handed to a lane in this cycle is no choice for the next one
+  logic [ENTRIES-1:0] victim_choice;
+
   always_comb begin
-    logic [ENTRIES-1:0] unused;
     for (int index = 0; index < ENTRIES; index++) begin
       victim_candidate[index] = !cache_busy[index] && !tag_pending[index]
           && !(d1_valid && cache_valid[index] && cache_context[index] == d1_job.context_id)
           && !(apply_valid && apply_entry == 3'(index));
     end
-    unused = victim_candidate & ~(cache_valid & cache_used);
-    victim_found = |victim_candidate;
+  end
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      victim_choice[index] = victim_candidate[index]
+          && !(d2_lane_start && d2_needs_entry && victim_chosen == 3'(index));
+    end
+  end
+
+  always_comb begin
+    logic [ENTRIES-1:0] unused;
+    unused = victim_choice & ~(cache_valid & cache_used);
+    victim_found = |victim_choice;
     victim = '0;
     for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (victim_candidate[index]) begin
+      if (victim_choice[index]) begin
         victim = 3'(index);
       end
     end
@@ -328,43 +355,50 @@ module fru_insert_engine
       end
     end
     for (int index = ENTRIES - 1; index >= 0; index--) begin
-      if (victim_candidate[index] && !cache_valid[index]) begin
+      if (victim_choice[index] && !cache_valid[index]) begin
         victim = 3'(index);
       end
     end
   end
 
-  assign victim_write = cache_valid[victim] && cache_dirty[victim];
+  // The victim is chosen a cycle ahead and checked again when it is used, to
+  // keep the priority search off the path from the dispatcher to the queue.
+  logic       victim_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      victim_ready <= 1'b0;
+      victim_chosen <= '0;
+    end else begin
+      victim_ready <= victim_found;
+      victim_chosen <= victim;
+    end
+  end
+
+  assign victim_usable = victim_ready && victim_candidate[victim_chosen];
+  assign victim_write = cache_valid[victim_chosen] && cache_dirty[victim_chosen];
 
   // A dirty victim is handed over in the cycle its word is staged for bank C,
   // which needs the staging register free, so the bank C grant never reaches
   // the queue's take.
-  logic d2_route_lane;
-  logic d2_needs_entry;
-  logic evict_request;
-  logic evict_grant;
-  logic d2_lane_start;
-  logic d2_settle;
-  logic commit_ready;
 
   assign d2_route_lane = d2_valid && !d2_route_commit;
   assign d2_needs_entry = d2_route_lane && !d2_hit;
-  assign evict_request = d2_needs_entry && lane_free && victim_found && victim_write && !bank_valid;
+  assign evict_request = d2_needs_entry && lane_free && victim_usable && victim_write && !bank_valid;
   assign d2_lane_start = d2_route_lane && lane_free
-      && (!d2_needs_entry || (victim_found && (!victim_write || !bank_valid)));
+      && (!d2_needs_entry || (victim_usable && (!victim_write || !bank_valid)));
   assign d2_settle = d2_valid && d2_route_commit && commit_ready;
   assign d2_done = d2_settle || d2_lane_start;
 
   logic [2:0] d2_lane_entry;
 
-  assign d2_lane_entry = d2_needs_entry ? victim : d2_index;
+  assign d2_lane_entry = d2_needs_entry ? victim_chosen : d2_index;
 
   // Search lanes
 
   logic [LANES-1:0]                        lane_start;
   logic [LANES-1:0][2:0]                   lane_entry;
   insert_job_t                             lane_job [LANES];
-  logic [LANES-1:0]                        lane_expire;
   logic [LANES-1:0]                        lane_fetch_request;
   logic [LANES-1:0]                        lane_fetch_grant;
   logic [LANES-1:0]                        lane_fetch_valid;
@@ -434,6 +468,7 @@ module fru_insert_engine
     // Lanes 0 and 1 come first in their phase, lanes 2 and 3 yield to them
     localparam int PARTNER = lane ^ 2;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     fru_insert_lane #(
       .PARITY (lane[0]),
       .YIELD  (lane >= 2)
@@ -450,7 +485,7 @@ module fru_insert_engine
       .start_entry            (d2_lane_entry),
       .entry                  (lane_entry[lane]),
       .job                    (lane_job[lane]),
-      .expire                 (lane_expire[lane]),
+      .expire                 (),
       .word                   (cache_word[lane_entry[lane]]),
       .writes_pending         (tag_pending[lane_entry[lane]]),
       .fetch_request          (lane_fetch_request[lane]),
@@ -518,6 +553,7 @@ module fru_insert_engine
       .owner_descriptor_next  (apply_owner_descriptor_next),
       .owner_node_next        (answer_owner_node)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // Split walks, one lane at a time
@@ -742,7 +778,6 @@ module fru_insert_engine
   end
 
   // Settle outputs
-  logic                       s_limit_drop;
   logic                       s_split;
   logic                       s_linked;
   logic [7:0]                 s_walk_cells;
@@ -775,6 +810,7 @@ module fru_insert_engine
   logic                       s_spare_take;
   logic [COUNTERS-1:0]        s_events;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fru_insert_settle u_settle (
     .first_piece            (settle_first_piece),
     .sets_total             (settle_sets_total),
@@ -814,7 +850,7 @@ module fru_insert_engine
     .remainder_offset       (settle_remainder_offset),
     .spare_descriptor       (spare_descriptor),
     .drawn_level            (drawn_level),
-    .limit_drop             (s_limit_drop),
+    .limit_drop             (),
     .split                  (s_split),
     .linked                 (s_linked),
     .walk_cells             (s_walk_cells),
@@ -847,6 +883,7 @@ module fru_insert_engine
     .spare_take             (s_spare_take),
     .events                 (s_events)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Apply stage registers
 
@@ -1150,9 +1187,9 @@ module fru_insert_engine
         end
         3'd1: begin
           context_write <= 1'b1;
-          context_address <= cache_context[victim];
-          context_write_data <= cache_word[victim];
-          bank_entry <= victim;
+          context_address <= cache_context[victim_chosen];
+          context_write_data <= cache_word[victim_chosen];
+          bank_entry <= victim_chosen;
         end
         default: begin
           context_write <= 1'b0;

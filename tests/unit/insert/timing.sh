@@ -66,6 +66,7 @@ EOF
   done
   echo "read_slang $sources --top fru_insert_engine"
   echo "hierarchy -top fru_insert_engine"
+  echo "chformal -remove"
   echo "synth -flatten -top fru_insert_engine -noabc"
   echo "rename -wire t:\$*DFF*"
   dff_libraries=""
