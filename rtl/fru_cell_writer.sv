@@ -47,6 +47,7 @@ module fru_cell_writer
   localparam int BUFFER_BEATS = 32;
   localparam int VERDICTS = 16;
   localparam int QUEUE = 4;
+  localparam int ENDINGS = 8;
   localparam int WORDS = 8;
 
   // What a verdict means for the writer
@@ -67,6 +68,7 @@ module fru_cell_writer
     logic [7:0]           next_header_value;
     logic [7:0]           cells;
     logic [1:0]           source;
+    logic [7:0]           repeats;
     logic [4:0]           counter;
     logic                 count;
     job_kind_t            kind;
@@ -155,6 +157,12 @@ module fru_cell_writer
     incoming.cells = arriving.cells;
     incoming.source = arriving.source;
 
+    // One overflow verdict stands for a run of packets whose headers the
+    // lookup could not queue, with their number in its cell count
+    if (arriving.kind == VERDICT_DROP && arriving.drop == DROP_OVERFLOW && arriving.cells != 8'd0) begin
+      incoming.repeats = arriving.cells - 8'd1;
+    end
+
     // Bytes stripped in front of the stored bytes
     incoming_strip = '0;
     if (incoming_insert && !incoming_zero_offset) begin
@@ -239,6 +247,13 @@ module fru_cell_writer
     end else begin
       plan_write <= plan_write + 5'(verdict_valid);
     end
+  end
+
+  // A verdict into a full queue would overwrite one not yet used
+  always_ff @(posedge clk) begin
+    assert (!(reset_n && verdict_valid
+              && (plan_write - plan_read == 5'(VERDICTS) || plan_write - plan_pop == 5'(VERDICTS))))
+      else $error("verdict queue overflow");
   end
 
   // Ingress
@@ -332,7 +347,7 @@ module fru_cell_writer
 
   // Queues towards the port
   logic [3:0]   word_count;
-  logic [2:0]   ending_count;
+  logic [3:0]   ending_count;
   logic         ending_push;
   ending_t      ending_new;
 
@@ -344,8 +359,10 @@ module fru_cell_writer
   logic         load_bubble;
   logic         advance;
 
-  // Counts lag by the word being cut, so two places are kept for the pipeline
-  assign room = word_count <= 4'(WORDS - 2) && ending_count <= 3'(QUEUE - 2);
+  // Counts lag by the word being cut, so two places are kept for the pipeline.
+  // An ending leaves about three cycles after it is pushed, so the ending
+  // queue needs more than four places for one-beat packets back to back.
+  assign room = word_count <= 4'(WORDS - 2) && ending_count <= 4'(ENDINGS - 2);
   assign head_ours = head_valid && head_sequence == packet_sequence;
   assign more_coming = in_packet && ingress_sequence == packet_sequence && !ingress_lost;
   assign load_beat = plan_valid && head_ours && room;
@@ -441,12 +458,17 @@ module fru_cell_writer
   assign ending_push = packet_done;
 
   // Sequencer state
-  assign plan_read_next = plan_read + 5'(packet_done);
+  logic [7:0] plan_repeat;
+  logic       plan_step;
+
+  assign plan_step = packet_done && plan_repeat == plan.repeats;
+  assign plan_read_next = plan_read + 5'(plan_step);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       plan_valid <= 1'b0;
       plan_read <= '0;
+      plan_repeat <= '0;
       packet_sequence <= 8'd1;
       beat_index <= '0;
       received <= '0;
@@ -454,6 +476,11 @@ module fru_cell_writer
     end else begin
       plan_read <= plan_read_next;
       plan_valid <= plan_read_next != plan_write;
+      if (plan_step) begin
+        plan_repeat <= '0;
+      end else if (packet_done) begin
+        plan_repeat <= plan_repeat + 8'd1;
+      end
       buffer_read <= buffer_read + 6'(buffer_take);
       if (packet_done) begin
         packet_sequence <= packet_sequence + 8'd1;
@@ -547,9 +574,9 @@ module fru_cell_writer
   end
 
   // Ending queue
-  ending_t      endings [QUEUE];
-  logic [1:0]   ending_write;
-  logic [1:0]   ending_read;
+  ending_t      endings [ENDINGS];
+  logic [2:0]   ending_write;
+  logic [2:0]   ending_read;
   logic         ending_pop;
 
   always_ff @(posedge clk) begin
@@ -660,9 +687,9 @@ module fru_cell_writer
       word_write <= word_write + 3'(word_push);
       word_read <= word_read + 3'(word_pop);
       word_count <= word_count + 4'(word_push) - 4'(word_pop);
-      ending_write <= ending_write + 2'(ending_push);
-      ending_read <= ending_read + 2'(ending_pop);
-      ending_count <= ending_count + 3'(ending_push) - 3'(ending_pop);
+      ending_write <= ending_write + 3'(ending_push);
+      ending_read <= ending_read + 3'(ending_pop);
+      ending_count <= ending_count + 4'(ending_push) - 4'(ending_pop);
       cell_read <= cell_read + 2'(cell_pop);
       cell_count <= cell_count + 3'(pop_take) - 3'(cell_pop);
       run_taken <= finish ? 8'd0 : taken_after;

@@ -135,7 +135,9 @@ module fru_context_lookup
     end
   end
 
-  // Header queue. Headers that find it full are dropped in order after it drains.
+  // Header queue. Headers that find it full are dropped in order after it
+  // drains, all with one verdict that gives their number in its cell count, so
+  // a flood of short packets can't outrun the writer's verdict queue.
   logic [3:0] queue_count;
   logic       queue_full;
   logic       push;
@@ -146,7 +148,7 @@ module fru_context_lookup
   entry_t     second;
 
   assign queue_full = queue_count == 4'(QUEUE_DEPTH) && !pop;
-  assign push = header_valid && lost == '0 && !queue_full;
+  assign push = header_valid && (lost == '0 || lost_drop) && !queue_full;
 
   fru_lookup_queue #(
     .WIDTH (($bits(entry_t))),
@@ -605,10 +607,10 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lost <= '0;
-    end else if (header_valid && !push) begin
-      lost <= lost_drop ? lost : lost + 8'd1;
     end else if (lost_drop) begin
-      lost <= lost - 8'd1;
+      lost <= '0;
+    end else if (header_valid && !push) begin
+      lost <= lost + 8'd1;
     end
   end
 
@@ -631,6 +633,7 @@ module fru_context_lookup
       verdict <= '0;
       verdict.kind <= VERDICT_DROP;
       verdict.drop <= DROP_OVERFLOW;
+      verdict.cells <= lost;
     end else if (decide) begin
       verdict.kind <= admit ? kind : VERDICT_DROP;
       verdict.drop <= reason;

@@ -360,10 +360,20 @@ class Bench {
       back_to_back_verdicts++;
     }
     last_verdict = cycle;
+    // One overflow verdict covers a run of headers, counted in its cells field
     if (dut.v_kind == DROP && dut.v_drop == OVERFLOW) {
       tally["drop overflow"]++;
       if (dut.cell_reserve_valid || dut.descriptor_take || dut.queue_reserve) {
         miss("reservation with an overflow drop");
+      }
+      if (dut.v_cells == 0) miss("overflow verdict for no header");
+      for (unsigned more = 1; more < dut.v_cells; more++) {
+        if (in_flight.empty()) {
+          miss("overflow verdict for %u headers, only %u sent", dut.v_cells, more);
+          break;
+        }
+        in_flight.pop_front();
+        tally["drop overflow"]++;
       }
       return;
     }
