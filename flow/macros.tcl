@@ -69,32 +69,6 @@ put $context_a $core_x0 [expr {$core_y1 - $context_height}] MY
 put $context_b [expr {$core_x0 + $context_width + $::env(CONTEXT_CHANNEL)}] [expr {$core_y1 - $context_height}] R0
 put $context_c $core_x0 $core_y0 R180
 
-# Buffer banks: bank b of the north row has its south partner b + BANKS/2.
-# The left bank of each pair is mirrored so both face the channel, and the
-# south row is flipped so its read outputs also face the middle band.
-set banks [macros_of fakeram7_256x256]
-set per_row [expr {[llength $banks] / 2}]
-if {$per_row < 1 || [llength $banks] % 2} {
-  error "expected an even number of banks, found [llength $banks]"
-}
-lassign [macro_size fakeram7_256x256] bank_width bank_height
-set bank_x0 [expr {$core_x0 + 2 * $context_width + $::env(CONTEXT_CHANNEL) + $::env(WEST_LOGIC)}]
-set pair_pitch [expr {2 * $bank_width + $::env(BANK_CHANNEL) + $::env(BANK_PAIR_GAP)}]
-set index 0
-foreach bank $banks {
-  set column [expr {$index % $per_row}]
-  set north [expr {$index < $per_row}]
-  set left [expr {$column % 2 == 0}]
-  set x [expr {$bank_x0 + ($column / 2) * $pair_pitch + ($left ? 0 : $bank_width + $::env(BANK_CHANNEL))}]
-  if {$north} {
-    put $bank $x [expr {$core_y1 - $bank_height}] [expr {$left ? "MY" : "R0"}]
-  } else {
-    put $bank $x $core_y0 [expr {$left ? "R180" : "MX"}]
-  }
-  incr index
-}
-set bank_x1 [expr {$bank_x0 + (($per_row + 1) / 2) * $pair_pitch - $::env(BANK_PAIR_GAP)}]
-
 # Link memory at the south-east, facing the gather logic west of it. A strip
 # along the east edge stays free for the egress registers and pins.
 set link [macros_of fakeram7_2048x39]
@@ -132,8 +106,46 @@ foreach cell {fakeram7_256x32 fakeram7_128x64 fakeram7_64x28} {
     set east_x0 [expr {min($east_x0, $column_x1 - $width)}]
   }
 }
-if {$bank_x1 + $gap > $east_x0 || $bank_x1 + $gap > $east_x1 - $link_width} {
-  error "banks end at $bank_x1 um and the east zone starts at $east_x0 um: core too narrow"
+
+# Buffer banks: the crossbar names each bank by channel, pair slot and row
+# (row 0 north, holding word 0 of a cell). Pair 2c + s sits left of channel c
+# for slot 0 and right of it for slot 1. The left bank of each pair is
+# mirrored so both face the channel, and the south row is flipped so its read
+# outputs also face the middle band.
+set banks [macros_of fakeram7_256x256]
+set per_row [expr {[llength $banks] / 2}]
+if {$per_row < 1 || [llength $banks] % 2} {
+  error "expected an even number of banks, found [llength $banks]"
+}
+lassign [macro_size fakeram7_256x256] bank_width bank_height
+set bank_x0 [expr {$core_x0 + 2 * $context_width + $::env(CONTEXT_CHANNEL) + $::env(WEST_LOGIC)}]
+set pair_pitch [expr {2 * $bank_width + $::env(BANK_CHANNEL) + $::env(BANK_PAIR_GAP)}]
+# Width that the zones leave over is shared out evenly between the pairs
+set pairs [expr {($per_row + 1) / 2}]
+set east_edge [expr {min($east_x0, $east_x1 - $link_width) - $gap}]
+set spare [expr {$east_edge - $bank_x0 - $pairs * $pair_pitch + $::env(BANK_PAIR_GAP)}]
+if {$spare < 0} {
+  error "banks run [format %.1f [expr {-$spare}]] um into the east zone: core too narrow"
+}
+set pair_pitch [expr {$pair_pitch + $spare / ($pairs + 1)}]
+set bank_x0 [expr {$bank_x0 + $spare / ($pairs + 1)}]
+foreach bank $banks {
+  set indices [regexp -all -inline {\[(\d+)\\?\]} $bank]
+  set numbers {}
+  foreach {match number} $indices {
+    lappend numbers $number
+  }
+  if {[llength $numbers] < 3} {
+    error "bank $bank does not name its channel, pair slot and row"
+  }
+  lassign [lrange $numbers end-2 end] channel slot row
+  set left [expr {$slot == 0}]
+  set x [expr {$bank_x0 + $channel * $pair_pitch + ($left ? 0 : $bank_width + $::env(BANK_CHANNEL))}]
+  if {$row == 0} {
+    put $bank $x [expr {$core_y1 - $bank_height}] [expr {$left ? "MY" : "R0"}]
+  } else {
+    put $bank $x $core_y0 [expr {$left ? "R180" : "MX"}]
+  }
 }
 
 # Every macro is now fixed in place

@@ -8,8 +8,13 @@ export MACROS = fakeram7_256x256 fakeram7_2048x39 fakeram_256x128 fakeram_256x64
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-export CORE_WIDTH = 402.0
-export CORE_HEIGHT = 264.6
+# The core follows the synthesized area (scan flops included) at the starting
+# utilization and aspect ratio until the outline is fixed at RTL freeze; give
+# CORE_WIDTH and CORE_HEIGHT in um to fix it.
+export CORE_UTILIZATION = 50
+export CORE_ASPECT = 1.5
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 24.0
