@@ -157,6 +157,7 @@ module fru_free_list
 
   logic chase_waiting [2];
   logic chase_follow [2];
+  logic count_follow [2];
   logic [CELL_BITS-1:0] result_next;
 
   always_comb begin
@@ -171,10 +172,14 @@ module fru_free_list
       chase_request[i] = chase_waiting[i] || chase_follow[i];
 
       // The count walk runs ahead of the chase; at the chase point it reads
-      // only while the chase itself is waiting for room.
-      count_request[i] = !cursor_busy[i] && cursor[i] != tail[i]
-                         && (cursor[i] != last[i]
-                             || (!chase_request[i] && !chase_busy[i] && !next_known[i]));
+      // only while the chase itself is waiting for room. It steps on from its
+      // own read data too, since the cell read there is past the chase point.
+      count_follow[i] = tag_result == (i == 0 ? TAG_COUNT0 : TAG_COUNT1)
+                        && result_next != tail[i];
+      count_request[i] = count_follow[i]
+                         || (!cursor_busy[i] && cursor[i] != tail[i]
+                             && (cursor[i] != last[i]
+                                 || (!chase_request[i] && !chase_busy[i] && !next_known[i])));
     end
   end
 
@@ -228,18 +233,21 @@ module fru_free_list
   assign release_gather_ready = grant_release_gather;
   assign release_insert_ready = grant_release_insert;
 
-  // Release bookkeeping: the list with fewer credited cells takes the run
+  // Release bookkeeping. The list with fewer marks still to be reached takes
+  // the run, so both count walks have about the same way to go and drain
+  // together once traffic stops.
   logic                 release_now;
   logic [CELL_BITS-1:0] release_first;
   logic [CELL_BITS-1:0] release_last;
   logic                 release_list;
   logic                 release_empty;
   logic                 release_direct;
+  logic [CELL_BITS-1:0] pending_marks [2];
 
   assign release_now = grant_release_gather || grant_release_insert;
   assign release_first = grant_release_gather ? release_gather_first : release_insert_first;
   assign release_last = grant_release_gather ? release_gather_last : release_insert_last;
-  assign release_list = counted[1] < counted[0];
+  assign release_list = pending_marks[1] < pending_marks[0];
 
   // A list whose chase waits at its tail learns the first cell directly. When
   // the list is empty its old tail may already be back in use, so that tail's
@@ -299,9 +307,9 @@ module fru_free_list
     end else if (grant_split) begin
       memory_address <= split_walk_cell;
     end else if (grant_count[0]) begin
-      memory_address <= cursor[0];
+      memory_address <= count_follow[0] ? result_next : cursor[0];
     end else begin
-      memory_address <= cursor[1];
+      memory_address <= count_follow[1] ? result_next : cursor[1];
     end
   end
 
@@ -361,6 +369,20 @@ module fru_free_list
   end
 
   // Marks
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_marks[0] <= '0;
+      pending_marks[1] <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        pending_marks[i] <= pending_marks[i]
+                            + CELL_BITS'(append[i] && !release_direct)
+                            + CELL_BITS'(append[i] && release_last != release_first)
+                            - CELL_BITS'(check_valid && check_marked && check_list == 1'(i));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       marked <= '0;
