@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.mk",
     "sdc": [
       "constraints/fru_func.sdc"
     ]

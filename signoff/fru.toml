@@ -17,7 +17,28 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
-# Kit macros without a simulation model of their own
+# Every macro simulates with the project's model, which replaces a written word
+# (the kit's models OR it into the old one, and two are empty stubs)
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.v"]
