@@ -1,9 +1,7 @@
 # Macro placement from the data flow
-#
-# Banks stand in a north and a south row of facing pairs around shared
-# vertical channels. Context memories sit west with the lookup, level and link
-# memories east with the insert and gather engines. Every fakeram has its pins
-# on its left edge, so orientation decides which way a macro faces.
+
+# Every fakeram has its pins on its left edge, so its orientation decides
+# which way it faces.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
