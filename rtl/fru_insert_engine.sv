@@ -753,6 +753,14 @@ module fru_insert_engine
     end
   end
 
+  // The spare offer is used a cycle late, and the apply stage checks that it
+  // still stands.
+  logic [DESC_BITS-1:0] spare_held;
+
+  always_ff @(posedge clk) begin
+    spare_held <= spare_descriptor;
+  end
+
   // Level draw: one half per level from a free-running LFSR
   logic [15:0] lfsr;
   logic [1:0]  drawn_level;
@@ -848,7 +856,7 @@ module fru_insert_engine
     .walk_before            (settle_walk_before),
     .walk_first             (settle_walk_first),
     .remainder_offset       (settle_remainder_offset),
-    .spare_descriptor       (spare_descriptor),
+    .spare_descriptor       (spare_held),
     .drawn_level            (drawn_level),
     .limit_drop             (),
     .split                  (s_split),
@@ -950,7 +958,7 @@ module fru_insert_engine
       apply_linked <= s_linked;
       apply_finished <= s_finished;
       apply_piece_descriptor <= s_piece_descriptor;
-      apply_spare <= spare_descriptor;
+      apply_spare <= spare_held;
       apply_kept_end <= s_kept_end;
       apply_kept_start8 <= s_kept_start8;
       apply_write_valid <= s_write_valid;

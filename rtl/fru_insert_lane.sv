@@ -177,9 +177,7 @@ module fru_insert_lane
   logic                 node_next_valid;
   logic [DESC_BITS-1:0] node_next;
   logic                 node_before;
-  logic                 pred_here;
-  logic [DESC_BITS-1:0] pred_here_descriptor;
-  logic [DESC_BITS-1:0] lower_head;
+  logic [DESC_BITS-1:0] down_cursor;
 
   assign node0 = result_data;
   assign node = result_data[22:0];
@@ -188,20 +186,15 @@ module fru_insert_lane
   assign node_next = level == 2'd0 ? node0.next : node.next;
   assign node_before = node_start8 <= piece_start8;
 
+  // Where a move down goes when the node read lies past the piece: the
+  // predecessor on this level, or the head of the level below. The compare
+  // then only picks between this and the node's own pointers.
   always_comb begin
-    pred_here = 1'b0;
-    pred_here_descriptor = pred0_descriptor;
-    lower_head = word.heads[DESC_BITS-1:0];
+    down_cursor = cursor;
     for (int upper = 1; upper < 4; upper++) begin
       if (level == 2'(upper)) begin
-        pred_here = pred_valid[upper];
-        pred_here_descriptor = pred_descriptor[upper];
-        lower_head = word.heads[(upper-1)*DESC_BITS +: DESC_BITS];
+        down_cursor = pred_valid[upper] ? pred_descriptor[upper] : word.heads[(upper-1)*DESC_BITS +: DESC_BITS];
       end
-    end
-    if (node_before) begin
-      pred_here = 1'b1;
-      pred_here_descriptor = cursor;
     end
   end
 
@@ -432,7 +425,6 @@ module fru_insert_lane
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending)) begin
       level <= top_level;
-      cursor <= word.heads[top_level*DESC_BITS +: DESC_BITS];
       pred0_valid <= 1'b0;
       succ0_valid <= 1'b0;
       pred_valid <= '0;
@@ -462,13 +454,35 @@ module fru_insert_lane
       end
 
       // Next address: along this level, or down from the predecessor or head
-      if (node_before && node_next_valid) begin
-        cursor <= node_next;
-      end else if (level != 2'd0) begin
+      if (!(node_before && node_next_valid) && level != 2'd0) begin
         level <= level - 2'd1;
-        cursor <= pred_here ? pred_here_descriptor : lower_head;
       end
     end
+  end
+
+  // Cursor: the compare picks the last mux, both inputs are ready before it
+  logic                 cursor_start;
+  logic                 cursor_step;
+  logic [DESC_BITS-1:0] cursor_before;
+  logic [DESC_BITS-1:0] cursor_after;
+
+  assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
+  assign cursor_step = state == STATE_SEARCH && outstanding && !read_valid && result_valid;
+
+  always_comb begin
+    cursor_before = cursor;
+    cursor_after = cursor;
+    if (cursor_start) begin
+      cursor_before = word.heads[top_level*DESC_BITS +: DESC_BITS];
+      cursor_after = word.heads[top_level*DESC_BITS +: DESC_BITS];
+    end else if (cursor_step) begin
+      cursor_before = node_next_valid ? node_next : cursor;
+      cursor_after = down_cursor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cursor <= node_before ? cursor_before : cursor_after;
   end
 
   assign read_level = level;
