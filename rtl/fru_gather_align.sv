@@ -324,7 +324,9 @@ module fru_gather_align
         slot_last_next[slot] = piece_packet_end && (8 * slot + 8 >= int'(fill_end));
         slot_bytes_next[slot] = piece_last_bytes;
         slot_user_next[slot] = piece_user;
-        slot_rewrite_next[slot] = piece_rewrite && slot == int'(fill_after[5:3]);
+        // A short head piece shares its slot with the pieces after it, and
+        // those must not clear the slot's patch
+        slot_rewrite_next[slot] = slot_rewrite_next[slot] || (piece_rewrite && slot == int'(fill_after[5:3]));
       end
     end
 
