@@ -179,3 +179,28 @@ reset-check-demo:
 
 registers-test:
 	tests/unit/registers/run.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration: the README's test command
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-own
+
+# Bench through the sign-off command; failing runs stand in signoff/pending
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function -j $(NUM_CORES)
+
+# Our own short checks, each with the bad input it must reject
+ci-own:
+	$(MAKE) bench-model
+	$(MAKE) bench-cases-check
+	tests/latency/gather_latency.sh
+	tests/latency/gather_latency.sh broken; test $$? -eq 1
+	tests/latency/level_step.sh
+	tests/latency/level_step.sh broken; test $$? -eq 1
+
+ci:
+	$(MAKE) ci-function
+	$(MAKE) ci-own
+	$(MAKE) flow-ci
+	@echo "ci: every stage passed"
