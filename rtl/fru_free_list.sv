@@ -183,11 +183,16 @@ module fru_free_list
     end
   end
 
-  assign writer_request = fresh_write_count != 2'd0 || chase_waiting[0] || chase_waiting[1];
+  // The writer counts as waiting only when a pop would stall: both fresh link
+  // writes queued, or a list's prefetch down to its last cell
+  assign writer_request = fresh_write_count == 2'd2
+                          || (chase_waiting[0] && prefetch_count[0] < 3'd2)
+                          || (chase_waiting[1] && prefetch_count[1] < 3'd2);
 
   // Arbitration: gather walk, writer needs, releases, split walks, count walks.
   // The gather yields one cycle after it has won if the writer is waiting, so
-  // pops are never starved; its own chain needs only one read every 2 cycles.
+  // pops are never starved. The gather's two chain lanes can use a read every
+  // cycle, which its stream needs when short cells come in a row.
   logic walk_won_last;
   logic grant_walk;
   logic grant_fresh;
