@@ -321,7 +321,8 @@ module fru_insert_engine
     end
   end
 
-  // The entry handed to a lane in this cycle is no choice for the next one
+  // The entry that may be handed to a lane in this cycle is no choice for the
+  // next one, whether or not the handover happens.
   logic [ENTRIES-1:0] victim_choice;
 
   always_comb begin
@@ -335,7 +336,7 @@ module fru_insert_engine
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       victim_choice[index] = victim_candidate[index]
-          && !(d2_lane_start && d2_needs_entry && victim_chosen == 3'(index));
+          && !(d2_needs_entry && victim_chosen == 3'(index));
     end
   end
 
