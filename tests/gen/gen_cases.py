@@ -767,7 +767,7 @@ def run_exhaust(case):
     case.tready(2, 30)
     for index in range(8):
         flow = new_flow(rng, index % 2 == 0)
-        send_pieces(case, flow, [(0, 300, True), (300, 600, True), (600, 700, False)], gap=(2, 6))
+        send_pieces(case, flow, [(0, 296, True), (296, 600, True), (600, 700, False)], gap=(2, 6))
     case.settle(timeout=10000)
     case.tready(1)
     case.counters()
