@@ -34,7 +34,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    is found by the writer at its last beat.
 
 2. ``fru_context_lookup`` turns each header into one ``verdict`` (pulse
-   ``verdict_valid``), in packet order. It does admission (``cell_reserve_*``,
+   ``verdict_valid``), in packet order, except that one ``DROP_OVERFLOW``
+   verdict covers a run of headers that its own queue refused, with their
+   number in ``cells``. It does admission (``cell_reserve_*``,
    ``descriptor_take``, ``queue_reserve``, all pulsed in the verdict's cycle
    or before it, only for an admitted packet), allocation, the refused-key
    table and the timeout scanner. For an insert verdict it adds one to the
@@ -88,8 +90,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cells are always linked in pop order when its last cell is popped (for
    counter cells the free list writes the links). A released run (first,
    last) goes back onto a list's tail in one write. A walk read returns the
-   entry's next cell, in order, 2 cycles or more after it is taken; walks of
-   the gather come first.
+   entry's next cell, in order, 2 cycles or more after it is taken. Walks of
+   the gather come first, and give way for one cycle only when a pop of the
+   writer would otherwise stall. Never-used cells are handed out across the
+   bank pairs in turn (pair first, then address), so that one datagram's
+   reads don't hold one pair against the writer.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first whose context is not busy, and expiries from the
