@@ -416,7 +416,8 @@ module fru_cell_writer
   logic long_packet;
 
   assign short_packet = plan.check_length && load_received < plan.stated_bytes;
-  assign long_packet = plan.too_long || (plan.pass && load_received > {3'b000, plan.cells, 6'b000000});
+  assign long_packet = plan.too_long || (plan.pass && load_received > {3'b000, plan.cells, 6'b000000})
+                       || (plan.check_length && load_received > 17'(MAX_PACKET_BYTES));
 
   always_comb begin
     ending_new = '0;

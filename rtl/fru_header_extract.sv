@@ -331,7 +331,7 @@ module fru_header_extract
   assign ipv4_supported = enough_ipv4 && ihl >= 4'd5 && (ipv4_more || ipv4_offset != '0);
   assign ipv4_malformed = ipv4_payload[16] ||
                           (ipv4_more && (ipv4_payload == '0 || ipv4_payload[2:0] != '0)) ||
-                          {1'b0, ipv4_offset, 3'b000} + ipv4_payload > 17'd65535 ||
+                          {1'b0, ipv4_offset, 3'b000} + ipv4_payload > 17'd65528 ||
                           total_length > 16'(MAX_PACKET_BYTES);
 
   assign ipv6_header_bytes = {1'b0, frag_at} + 8'd8;
@@ -340,7 +340,7 @@ module fru_header_extract
   assign ipv6_supported = walk_found && !short_ipv6 && (frag_more || frag_offset != '0);
   assign ipv6_malformed = ipv6_payload[16] ||
                           (frag_more && (ipv6_payload == '0 || ipv6_payload[2:0] != '0)) ||
-                          {1'b0, frag_offset, 3'b000} + ipv6_payload > 17'd65535 ||
+                          {1'b0, frag_offset, 3'b000} + ipv6_payload > 17'd65528 ||
                           ipv6_stated > 17'(MAX_PACKET_BYTES);
 
   // An unsupported packet is stored as it stands, so the lookup reserves for

@@ -78,7 +78,7 @@ Expected model(const Packet& packet) {
       e.header_bytes = ihl * 4;
       e.payload_bytes = static_cast<unsigned>(payload) & 0xffff;
       e.malformed = payload < 0 || (mf && (payload == 0 || payload % 8 != 0)) ||
-                    offset * 8 + payload > 65535 || total > kMaxPacket;
+                    offset * 8 + payload > 65528 || total > kMaxPacket;
     }
   } else if (version == 6) {
     unsigned payload_length = (b[4] << 8) | b[5];
@@ -116,7 +116,7 @@ Expected model(const Packet& packet) {
           e.frag_next_header = b[at];
           e.next_header_at = named;
           e.malformed = payload < 0 || (more && (payload == 0 || payload % 8 != 0)) ||
-                        offset * 8 + payload > 65535 || payload_length + 40 > kMaxPacket;
+                        offset * 8 + payload > 65528 || payload_length + 40 > kMaxPacket;
         }
       }
     }
