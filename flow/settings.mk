@@ -37,5 +37,7 @@ export SCAN_CHAINS = 8
 
 # Placement
 export PLACE_DENSITY_ADDON = 0.20
-export GPL_TIMING_DRIVEN = 1
+# At 260,000 cells the timing-driven passes (repair and buffer removal on the
+# whole netlist) ran past 45 minutes, so placement is wirelength-driven for now.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
