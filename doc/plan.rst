@@ -3,17 +3,21 @@ Shantou-FRU design
 
 Shantou-FRU puts IPv4 and IPv6 fragments back together for one 200GbE ingress
 port. Fragments come in on a 256-bit stream on the west edge. We store each
-fragment's payload in 64-byte cells of a 12-bank buffer, keep one context per
+fragment's payload in 64-byte cells of an 8-bank buffer, keep one context per
 datagram, and keep the fragments of each datagram sorted by offset in a skip
 list. When a datagram is complete we walk its list, read its cells back and
 send it out on the east edge, one full beat per cycle. A fragment that we
 can't or won't reassemble leaves unchanged and flagged.
 
-The block is flat, in ASAP7, at 1.0 GHz, with about 50,000 cells (estimate)
-and 21 SRAM macros. The top module and the sign-off level are both ``fru``.
-What the ports and registers show is specified in ``interface.rst``, and the
-contracts between units in ``units.rst``. This document explains how the
-design meets them, and how it is laid out and clocked.
+The block is flat, in ASAP7, at 1.0 GHz. The specification estimates about
+50,000 cells and plans 12 buffer banks, 21 SRAM macros in all. The first
+synthesis gave 273,081 cells at 12 banks and 266,196 at 8 (run record "First
+synthesis and the bank count"). We build 8 banks, the accepted count nearest
+the estimate, and the block has 17 macros. The top module and the sign-off
+level are both ``fru``. What the ports and registers show is specified in the
+port and register specification, and the contracts between units in the unit
+interfaces. This document explains how the design meets them, and how it is
+laid out and clocked.
 
 Units
 -----
@@ -54,13 +58,14 @@ Units
    * - Crossbar
      - ``fru_crossbar``
      - centre
-     - One 256-bit write path to the 12 banks and a read path that returns a
+     - One 256-bit write path to the 8 banks and a read path that returns a
        whole 512-bit cell per cycle, with a fixed latency.
    * - Insert engine
      - ``fru_insert_engine``
      - east
-     - Owns the level memories. Appends or searches, trims and splits,
-       counts bytes, detects completion and issues discards.
+     - Owns the level memories. Appends, or searches in one of four lanes,
+       trims and splits, counts bytes, detects completion and issues
+       discards.
    * - Gather engine
      - ``fru_gather_engine``
      - east
@@ -73,9 +78,9 @@ Units
        domain.
 
 SRAMs, clock gates and lock-up latches sit behind wrappers (``fru_sram``,
-``fru_clock_gate``). The bank count is the parameter ``BANKS``, 12 by default.
-Even values from 8 to 14 are accepted, and capacity follows at 128 cells per
-bank.
+``fru_clock_gate``). The bank count is the parameter ``BANKS`` of ``fru``,
+set to 8. Even values from 8 to 14 are accepted, and capacity follows at 128
+cells per bank.
 
 Memories
 --------
@@ -96,12 +101,12 @@ read-modify-write by that owner.
      - Size (um)
      - Owner
      - Load at the design point (estimate)
-   * - Fragment buffer, 1,536 cells
+   * - Fragment buffer, 1,024 cells
      - ``fakeram7_256x256``
-     - 12
+     - 8
      - 33.25 x 84.0
      - crossbar
-     - 0.75 word writes and up to one cell read a cycle, over 12 banks
+     - 0.75 word writes and up to one cell read a cycle, over 8 banks
    * - Cell links and free lists
      - ``fakeram7_2048x39``
      - 1
@@ -151,15 +156,15 @@ Fragment buffer
 A cell is striped over a bank pair, so one read returns all 64 bytes. Cell
 ``c`` lives in pair ``p = c[10:8]`` at address ``c[7:0]``. Word 0 (bytes 0 to
 31) is in bank ``p`` of the north row and word 1 in its south partner, bank
-``p + BANKS/2``. A pair holds 256 cells, and the 6 pairs hold 1,536. Cell
-number 2,047 (``CELL_NONE``) means no cell.
+``p + BANKS/2`` (bank ``p + 4``). A pair holds 256 cells, and the 4 pairs
+hold 1,024. Cell number 2,047 (``CELL_NONE``) means no cell.
 
 Link memory
 ~~~~~~~~~~~
 
 Entry ``c`` holds, in bits 10:0, the cell after ``c`` in its run or free list.
-Entries 1,536 to 2,047 and bits 38:11 are not used. We take the 2048x39 macro
-because it is the only one in the kit deep enough for 1,536 entries.
+Entries 1,024 to 2,047 and bits 38:11 are not used. We take the 2048x39 macro
+because it is the only one in the kit deep enough for 1,024 entries.
 
 Skip-list nodes
 ~~~~~~~~~~~~~~~
@@ -219,7 +224,7 @@ Context word
 A context is 384 bits over three banks at the same address. Banks A and B hold
 256 of the key's 288 bits and only change at allocation. Bank C holds the rest
 of the key and everything that changes while the datagram is built
-(``context_word_t``), in 125 of its 128 bits:
+(``context_word_t``), in 126 of its 128 bits:
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +234,12 @@ of the key and everything that changes while the datagram is built
      - Bits
      - Meaning
    * - (spare)
-     - 127:125
+     - 127:126
      -
+   * - ``spare[0]``
+     - 125
+     - Context closed, so that a job that reads the word after the
+       datagram's completion or discard is dropped as late
    * - ``discard``
      - 124
      - Datagram marked for discard
@@ -248,7 +257,9 @@ of the key and everything that changes while the datagram is built
      - The last fragment has been seen
    * - ``total_bytes``
      - 87:72
-     - Total payload length
+     - Total payload length. Until the total is known, bit 15 set and bits
+       3:0 hold the header units of the first offset-0 fragment, so that the
+       65,535-byte limit is checked in either arrival order.
    * - ``head_valid``
      - 71:68
      - One bit per level
@@ -268,14 +279,20 @@ How a fragment moves
 1. The extractor finds the key within the first beat for IPv4 and within four
    beats for IPv6. It follows Hop-by-Hop, Routing and Destination Options
    headers to the Fragment header. A packet with no Fragment header in its
-   first 128 bytes is unsupported and passes through.
+   first 128 bytes is unsupported and passes through. Every header is
+   reported 3 cycles after the beat that decides it (the first beat for IPv4,
+   the fourth or last beat for IPv6), which keeps packets in order.
 
 2. The lookup folds the key to 32 bits and takes a set (one of 64) and an
-   8-bit signature from it, as ``interface.rst`` gives. Only the way whose
-   signature matches is read and its full key compared. A signature that
-   matches another key costs a second read. A new key takes a free way, or,
-   when all four ways are live, passes through and enters the refused-key
-   table.
+   8-bit signature from it, as the port and register specification gives
+   (section Reassembly).
+   Only the way whose signature matches is read and its full key compared. A
+   signature that matches another key costs a second read. A new key takes a
+   free way, or, when all four ways are live, passes through and enters the
+   refused-key table. The lookup gives at most one verdict every 3 cycles. It
+   claims context bank C in fixed phases of that period (scanner reads, IPv6
+   identification reads and allocation writes), and the insert engine has the
+   port in every other cycle.
 
 3. Admission is decided at the verdict, within the first four beats, when the
    payload length is known. The fragment needs its cells, a descriptor and a
@@ -290,38 +307,59 @@ How a fragment moves
    Fragment header), and a pass-through packet is written whole. A word that
    holds no byte is not written.
 
-5. The fragment's cells are a run popped from one free list that can supply
-   it, so they are already linked. Each list keeps its next cells prefetched,
-   so the two-cycle read of a list head doesn't stall the writer. After reset,
-   cells that were never used come from a counter, so nothing waits for the
-   lists to be threaded. A run goes back on a list's tail in one write.
+5. The fragment's cells are a run taken from one source that can supply it,
+   so they are already linked. After reset, cells that were never used come
+   from a counter, so nothing waits for the lists to be threaded. The counter
+   hands them out across the bank pairs in turn (pair first, then address).
+   Handed out one pair at a time, they would put a whole datagram in one
+   pair, and its gather reads would hold that pair while the writer waits to
+   write there.
+   Once the counter runs short, a run comes from the free list with more
+   cells. Each list keeps its next cells prefetched, so the two-cycle read of
+   a list head doesn't stall the writer. A released run goes back on a
+   list's tail in one write.
+
+   The gather's walks have first claim on the link memory. They give way for
+   one cycle only when a pop of the writer would otherwise stall. A release
+   names only the first and last cell of a run, so the free counts are lower
+   bounds until the block is idle. The first and last cell are credited at
+   once, and the cells between as a count walk reaches them. ``CELLS_FREE``
+   is back at 1,024 only once those walks have finished.
 
 6. At the last beat the writer queues the insert job (context, descriptor,
    offset, end, more-fragments flag, first and last cell, header units). The
    engine takes the oldest job whose context is not busy.
 
-7. The engine keeps, for its 8 most recent contexts, the bank C word and the
-   last node on each level. A job that starts at or past its context's tail
-   is linked after the tail with writes alone, and the next job of that
-   context can follow at once. This append path carries fragments that arrive
-   in order, which is the common case. Any other job reads bank C (or takes
-   the cached word), searches levels 3 to 0, settles the trim at level 0 and
-   links the new node on each of its levels. Only one such search per context
-   is in flight.
+7. The insert engine keeps 8 recent contexts in a cache, each with its bank C
+   word and the last node on every level. A job that starts at or past its
+   cached context's tail goes straight to the shared settle stage, which
+   links it after the tails with writes alone, and the next job of that
+   context can follow at once. This append path carries fragments that
+   arrive in order, which is the common case. Any other job goes to one of
+   four search lanes. A lane reads bank C when the cache misses, searches
+   levels 3 to 0 and offers the neighbours it found to the same settle stage,
+   which works out the trim and the links. An apply stage then claims the
+   levels, writes the nodes and the cache, and passes frees, counts and
+   completions on. Only one search per context is in flight.
 
 8. When the byte count reaches the total and the last fragment has been seen,
    the engine marks the context closing and sends a completion (context,
    level-0 head, total length, version) to the gather queue. Pass-through and
-   discard jobs use the same queue.
+   discard jobs use the same queue. The word of a completed or discarded
+   context carries the closed mark (``spare[0]``), so a job that reads it
+   later is dropped as late.
 
-9. The gather walks level 0 and each node's cell chain ahead of its reads,
-   into a queue of nodes and cells, and starts a datagram only once the walk
-   can't run dry. It reads one cell a cycle, aligns bytes on 4-byte lanes and
-   emits a full beat every cycle. It rewrites the header of the offset-0
-   fragment (IPv4 total length, flags, offset and checksum, IPv6 payload
-   length and the Next Header ahead of the removed Fragment header). After a
-   node's last read it frees its cells, then its descriptor, and at the end
-   the context.
+9. The gather walks level 0 and each node's cell chain ahead of its reads. A
+   planner turns every node into a segment of stored bytes, and two chain
+   lanes walk alternate segments, so one long node never holds up the next.
+   A datagram's first read waits until all its nodes are planned, so the
+   stream can't run dry once it has started. The gather then reads one cell a
+   cycle, aligns bytes on 4-byte lanes and emits a full beat every cycle. It
+   rewrites the header of the offset-0 fragment (IPv4 total length, flags,
+   offset and checksum, IPv6 payload length and the Next Header ahead of the
+   removed Fragment header). It frees each node's run and descriptor as soon
+   as the node's last cell is back, and the context after the job's last
+   release.
 
 Overlaps and trims
 ~~~~~~~~~~~~~~~~~~
@@ -349,9 +387,9 @@ Splits and cell ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new IPv4 fragment that covers a stored one whole is split around it. The
-earlier piece keeps the new fragment's descriptor. The remainder gets one from
-the split reserve, stays in the engine and is inserted next, ahead of the
-queue, with the context still busy. Its ``first_cell`` is found by walking the
+earlier piece takes a spare descriptor from the split reserve, and the
+remainder keeps the job's descriptor. The remainder stays in the engine and
+is inserted next, ahead of the queue, with the context still busy. Its ``first_cell`` is found by walking the
 run, and its ``header_units`` gives the 4-byte words to skip in that cell.
 
 Each piece frees only its own cells, from its ``first_cell`` to its
@@ -432,7 +470,7 @@ rate, and that is our design point.
      - 1 beat a cycle
    * - Buffer writes
      - 80 bytes of IPv4 payload, 3 word writes every 4 cycles (0.75)
-     - 1 word a cycle, a write waits only while its bank is read
+     - 1 word a cycle, a write waits only while its pair is read
    * - Buffer reads
      - 32 bytes a cycle for the egress beat
      - 64 bytes a cycle (one cell)
@@ -445,7 +483,7 @@ rate, and that is our design point.
    * - Insert engine
      - 1 job every 4 cycles
      - append with writes only, the next job of the context at once, or a
-       search of about 16 to 20 cycles (estimate) with two searches per stage
+       search of about 16 to 20 cycles (estimate) with up to four in flight
 
 A fragment costs one word write for each started 32 bytes that we store,
 never more than the beats it took to arrive. So the write path keeps a quarter
@@ -462,11 +500,20 @@ Search
 
 With one half per level, a search takes about two steps on each of levels 0
 to 2 and, on level 3, about one step for every eight fragments already
-stored. Each level has its own memory and search stage. Two searches of
-different datagrams alternate in each stage's two-cycle step, which hides the
-dependent read chain as fine-grained round-robin interleaving of hardware
-threads does (B. Lavigueur, "Multitraitement et processeurs configurables sur
-une plate-forme de haut niveau", section 1.2.3).
+stored. Each level has its own memory, shared by four search lanes, two in
+each phase of the two-cycle step. A lane reads the level memories only in
+cycles of its own phase, so its step takes exactly 2 cycles and the lanes of
+the other phase fill the cycles between. When both lanes of a phase want the
+same level in one cycle, lanes 0 and 1 come first. Searches of different
+datagrams in the lanes hide the dependent read chain as fine-grained
+round-robin interleaving of hardware threads does (B. Lavigueur,
+"Multitraitement et processeurs configurables sur une plate-forme de haut
+niveau", section 1.2.3).
+
+A job whose context is not among the 8 in the cache can't take the append
+path. It reads bank C and takes a full search. With 32 datagrams in flight
+round robin every job misses the cache, and the workload run gives about 5
+cycles per insert against the goal of 4. This is open (see Limits).
 
 Gather read latency
 ~~~~~~~~~~~~~~~~~~~
@@ -489,7 +536,8 @@ Our path is 4 cycles (``GATHER_LATENCY``), and all banks get the same depth:
    * - 3
      - Channel register after the read mux (512 bits)
    * - 4
-     - Output-side register after the 3-to-1 mux in the east zone
+     - Output-side register after the mux of the two channel registers, in
+       the east zone
 
 The 4 cycles of margin leave room for another station if the routed design
 needs one, as long as all banks get it.
@@ -507,14 +555,13 @@ memory sits beside its compare logic, so they are placed together.
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros have about 4,000 input pins. With their clocks arriving with the
-flip-flops, the 50 ps hold plus 8 ps uncertainty at FF would take about five
-buffers per pin, some 20,000 cells. We tap the SRAM clocks from the tree about
-60 ps ahead of the flip-flops instead, and keep each SRAM input path short,
-starting from a flop beside the macro. The clock-to-output of that flop then
-covers the hold. The
-setup paths into the macros lose those 60 ps, and the paths out of them gain
-the same.
+The 17 macros have 2,893 input pins besides their clocks (266 on each bank).
+With their clocks arriving with the flip-flops, the 50 ps hold plus 8 ps
+uncertainty at FF would take about five buffers per pin, some 14,500 cells.
+We tap the SRAM clocks from the tree about 60 ps ahead of the flip-flops
+instead, and keep each SRAM input path short, starting from a flop beside the
+macro. The clock-to-output of that flop then covers the hold. The setup paths
+into the macros lose those 60 ps, and the paths out of them gain the same.
 
 Clocks, resets and modes
 ------------------------
@@ -559,7 +606,8 @@ live in the core domain and the AXI4-Lite side reads them directly.
 
 Both resets are synchronous and active low. Each is taken by a register at
 its pin and spread through a registered tree (``fru_reset_pipe``). What each
-reset alone does, and what the ports show meanwhile, is in ``interface.rst``.
+reset alone does, and what the ports show meanwhile, is in the port and
+register specification (section Clocks and resets).
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
 clocks at 100 MHz). Scan is full scan over 8 balanced chains, on ``scan_en``,
@@ -638,23 +686,26 @@ Floorplan
 ::
 
                     north: s_axil_*, scan_*, clk, rst_n
-   +---------------+--------------------------------------------+------------------+
-   | ctx A  ctx B  | B0 >|ch|< B1  B2 >|ch|< B3  B4 >|ch|< B5   | L1      L0   e   |
-   |               |                                            | L2      L0   g   |
-   |               | ------------------------------------------ | L3  search   r   |
-   | extract       |  write path east --->                      | insert  link e   |
-   | lookup        |  channel stations    read paths east --->  | gather  mem  s   |
-   | writer        | ------------------------------------------ |         mem  s   |
-   | ctx C         | B6 >|ch|< B7  B8 >|ch|< B9 B10 >|ch|< B11  |         mem      |
-   +---------------+--------------------------------------------+------------------+
-   west: s_axis_*                                                     east: m_axis_*
+   +---------------+---------------------------------+------------------+
+   | ctx A  ctx B  |  B0 >|ch|< B1     B2 >|ch|< B3  | L1      L0   e   |
+   |               |                                 | L2      L0   g   |
+   |               | ------------------------------- | L3  search   r   |
+   | extract       |  write path east --->           | insert  link e   |
+   | lookup        |  stations    read paths east -> | gather  mem  s   |
+   | writer        | ------------------------------- |         mem  s   |
+   | ctx C         |  B4 >|ch|< B5     B6 >|ch|< B7  |         mem      |
+   +---------------+---------------------------------+------------------+
+   west: s_axis_*                                          east: m_axis_*
 
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized area at 50% starting utilization and
-about 1.5:1. It is fixed at RTL freeze. Until synthesis of the full RTL gives
-the logic area, we use the planning estimate:
+The floorplan step sizes the core from the synthesized area, macros and scan
+flops included, at 50% starting utilization and about 1.5:1
+(``CORE_UTILIZATION`` and ``CORE_ASPECT`` in ``flow/settings.mk``). It prints
+the area and the core that it takes. Until RTL freeze the outline follows
+each synthesis, and at freeze it is fixed by setting ``CORE_WIDTH`` and
+``CORE_HEIGHT``. The core of each floorplan run is recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -662,49 +713,46 @@ the logic area, we use the planning estimate:
    * - Item
      - Area (um\ :sup:`2`)
      - Source
-   * - 12 buffer banks
-     - 33,516
+   * - 8 buffer banks
+     - 22,344
      - macro LEF
    * - Link, context and level memories
      - 9,805
      - macro LEF
-   * - Standard cells
-     - about 8,000
-     - planning estimate
-   * - Total
-     - about 51,321
-     -
-   * - Core at 50%
-     - about 102,642
+   * - All 17 macros
+     - 32,149
      -
 
-At 1.5:1 that is a core of about 392 x 262 um, which we rounded to
-390 x 260 um (50.6%) for planning. These figures will be replaced by the
-synthesized ones.
+For example, the 67,567 um\ :sup:`2` of the first synthesis at 8 banks,
+before scan flops, would need a core of 135,134 um\ :sup:`2`, about
+450 x 300 um. Scan flops are larger than the flops they replace, so the
+flow's core comes out larger than that.
 
 The macros and their channels also set a floor. Across the core we need the
 west zone (two context banks, their 10 um channel and a 10 um strip of west
-logic, 53.4 um), three bank pairs with their 24 um channels and 4 um gaps
-(279.5 um), the east zone (level 1 to 3 column, 14 um search channel and
-level 0, 47.4 um) and a 10 um strip for the egress registers, 390.4 um in
-all. The height is set by the east column, where two level-0 banks stand over
-the link memory (262.6 um with halos). The floorplan settings
-(``flow/settings.mk``) take a core of 402.0 x 264.6 um from these, which is
-about 48% utilization with the planning estimate of the logic.
+logic, 53.4 um), the four banks of a row with their two channels and a 4 um
+gap between (185.0 um), a 4 um gap, the east zone (level 1 to 3 column, 14 um
+search channel and level 0, 47.4 um) and a 10 um strip for the egress
+registers, 299.9 um in all. The height is set by the east column, where two
+level-0 banks stand over the link memory (262.6 um with halos). Macro
+placement stops with an error on a core below either figure. The width left
+over is shared out evenly west of, between and east of the two channels.
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
 
-The banks stand in a north row (banks 0 to 5) and a south row (banks 6 to 11)
-of three facing pairs, and bank ``b`` of the north row sits over its partner
-``b + 6``. Every fakeram has its pins on its left edge on M4, with data out in
-the lower half. The left bank of each pair is mirrored, so both banks face a
-shared vertical channel, and the south row is flipped so its data outputs also
-face the middle band. Each channel serves four banks (two pairs) and holds
-their station flops, the read mux and the 512-bit channel register. The
-middle band carries the write path east from the writer and the three channel
-read paths east to the gather. Bank rows sit flush with the core edge,
-because a short row beside a macro gets no taps.
+The banks stand in a north row (banks 0 to 3) and a south row (banks 4 to 7),
+and bank ``b`` of the north row sits over its partner ``b + 4``. Every fakeram
+has its pins on its left edge on M4, with data out in the lower half. Banks
+face each other in twos across a vertical channel (banks 0 and 1 across
+channel 0, banks 2 and 3 across channel 1, and their partners below). The
+left bank of each two is mirrored, so both face the channel, and the south
+row is flipped so its data outputs also face the middle band. Each channel
+serves four banks (two bank pairs) and holds their station flops, the read
+mux and the 512-bit channel register. The middle band carries the write path
+east from the writer and the two channel read paths east to the gather. Bank
+rows sit flush with the core edge, because a short row beside a macro gets no
+taps.
 
 Zones
 ~~~~~
@@ -755,7 +803,7 @@ Power grid
 
 Static IR drop is held to 3% per rail with the SRAM powers of the
 specification (4.0 mW per 256x256, 2.5 mW for the 2048x39, 2.0 mW per
-256x128, 1.0 mW for each other macro, 61.5 mW in all).
+256x128, 1.0 mW for each other macro, 45.5 mW in all).
 
 Limits
 ------
@@ -771,3 +819,9 @@ These are known limits of the design:
   on one search at a time. A train of 64 fragments at line rate can overflow
   the 16-job queue, and the excess is dropped. This stays open until the
   train run shows otherwise.
+* With 32 datagrams in flight round robin, every job misses the insert
+  engine's 8-entry context cache and takes a full search. The workload run
+  gives about 5 cycles per insert, against the goal of 4.
+* A lost fragment keeps its datagram's descriptors until the datagram times
+  out. Under sustained load a loss can therefore spread to descriptor
+  exhaustion and more drops.
