@@ -5,28 +5,34 @@ Before design work began, the plan was worked through with concrete cases for
 ordinary operation, for limits, errors and mode changes, and for its budgets.
 Only faults that could be shown with a failing case were kept. Rows R1 to R11
 come from that review. Rows S1 to S6 come from a second reading of the plan
-against the decisions taken in the specification and the unit contracts. Each
-fix is in the design as ``plan.rst``, ``interface.rst`` and ``units.rst``
-describe it.
+against the decisions taken in the specification and the unit contracts.
+Rows S7 and S8 come from bench runs of the integrated design. Each fix is in
+the design as the design plan, the port and register specification and the
+unit interfaces describe it.
+
+The review was of the plan at 12 banks, and the figures in its failing cases
+are those of 12 banks (R10's cell counts, for example). The change to 8 banks
+after the first synthesis changes none of the findings.
 
 Each row names the test that covers it. Bench tests are runs of the top-level
 testbench ``tests/bench/fru_tb.sv`` with ``+test=NAME``, on the case files
 in ``tests/cases/``. The gather latency of every bank and the level step are
 measured by separate simulations in ``tests/latency/``. M7 use by track will
 be measured by a sign-off script of our own, which is not yet written, and
-port timing comes from the placed and signed-off runs. Some of these tests
-are still being written. This table records no results. They are kept in ``runs/``
-and the README, because the RTL and the bench are still being integrated.
+port timing comes from the placed and signed-off runs. Results are kept in
+``runs/`` and the README. The status column gives only what they record and
+what is known to be open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 33 20
+   :widths: 5 31 8 30 18 8
 
    * - Row
      - Failing case
      - Severity
      - Fix, or reason for none
      - Test or run
+     - Status
    * - R1
      - A 24-fragment IPv4 datagram of 100-byte fragments arrives in order,
        back to back. Each insert holds the context for 16 to 20 cycles, so
@@ -38,6 +44,7 @@ and the README, because the RTL and the bench are still being integrated.
        fragment that starts at or past the tail with writes alone.
      - ``train``, ``ordered``, and ``workload`` with
        ``insert_interval_cycles`` at most 4 and ``fragments_lost`` 0
+     -
    * - R2
      - A second datagram meets a full set, and its first fragments pass
        through. A way then frees, its later fragments get a context, wait for
@@ -48,6 +55,7 @@ and the README, because the RTL and the bench are still being integrated.
        through whole.
      - ``collision`` (five keys in one set, a way freed during the fifth
        datagram)
+     -
    * - R3
      - A datagram of eight 100-byte fragments is 21 beats but 25 stored
        words. Reading one word a cycle leaves 4 idle cycles inside it, and
@@ -58,17 +66,19 @@ and the README, because the RTL and the bench are still being integrated.
        they can't run dry. ``egress_gaps`` of 0 is a locked goal.
      - ``workload`` (``egress_gaps``), gather latency simulation of every
        bank
+     -
    * - R4
      - A = [800, 840) is stored, then B = [720, 960) covers it. Both pieces
        of B list cell c1, the second free writes link[c1] = c1, and cells c2
        and c3 leak. A remainder queued behind a later fragment C also lets C
        win over B.
      - Serious
-     - The remainder is inserted next, ahead of the queue, with a descriptor
-       from a reserve of 4. Each piece frees only its own cells (as refined
-       in S3).
+     - The remainder is inserted next, ahead of the queue, and keeps the
+       job's descriptor. The earlier piece takes one from a reserve of 4.
+       Each piece frees only its own cells (as refined in S3).
      - ``overlap`` (inside, covering and chained covers), each ending with
        ``CELLS_FREE`` and ``DESCRIPTORS_FREE`` back at their reset values
+     -
    * - R5
      - The last fragment [1480, 2000) sets 2,000 bytes. [2000, 3480) with MF
        set brings the count to 2,000 while [0, 1480) is missing, and a
@@ -80,6 +90,7 @@ and the README, because the RTL and the bench are still being integrated.
        changed in S4), or when the rewritten datagram would pass 65,535
        bytes.
      - ``invalid``, one case for each rule, with ``DISCARD_INVALID`` checked
+     -
    * - R6
      - ``m_axis_tready`` is held low past the timeout. The scanner queues a
        discard for a context whose completion waits in the gather queue, and
@@ -91,6 +102,7 @@ and the README, because the RTL and the bench are still being integrated.
        context's own completion or discard frees it (with S1 and S2).
      - ``timeout`` (egress held low past the timeout with completions
        pending, a duplicate just behind a completing fragment)
+     -
    * - R7
      - ``rst_n`` falls in the middle of a 47-beat fragment. With no ready
        signal every beat counts as taken.
@@ -99,6 +111,7 @@ and the README, because the RTL and the bench are still being integrated.
        reset. Cells that were never used come from a counter after reset.
      - ``reset_core``, ``reset_axil``, ``reset_both`` (mid-traffic, beat or
        access offered in the first cycle after reset)
+     -
    * - R8
      - Blocking every third M7 track and writing that into the LEF hides
        exactly the chip's third from the top-level router. Counting from the
@@ -109,6 +122,7 @@ and the README, because the RTL and the bench are still being integrated.
        clear.
      - M7 use by track on the routed design and the LEF (script not yet
        written)
+     -
    * - R9
      - In ``func`` a working flop driving ``scan_out`` has 70 ps after the
        900 ps budget and the uncertainty, and a DFFHQNx1 alone takes about
@@ -117,6 +131,7 @@ and the README, because the RTL and the bench are still being integrated.
      - Each ``scan_out`` is gated by ``scan_en``, so in ``func`` no register
        reaches it.
      - ``func`` timing of the scan ports in the placed and signed-off runs
+     -
    * - R10
      - With two free lists used in turn and long first fragments, one list
        runs dry at 832 cells in use while the other still holds about 700.
@@ -124,6 +139,7 @@ and the README, because the RTL and the bench are still being integrated.
      - Each run is taken from a list that can supply it.
      - ``exhaust`` (long and short fragments under egress back-pressure
        until the buffer is full, with ``DROP_NO_CELLS`` checked)
+     -
    * - R11
      - A direct-mapped table with 20 live datagrams puts two of them on one
        index 53% of the time, while 236 contexts are free.
@@ -131,6 +147,7 @@ and the README, because the RTL and the bench are still being integrated.
      - 64 sets of 4 ways, with one read per fragment chosen by an 8-bit
        signature held in flip-flops.
      - ``workload`` with 64 datagrams in flight and ``PASS_ROOM`` at 0
+     -
    * - S1
      - A timeout discard was built from bank C while the insert engine's
        cache held newer level heads. Descriptors and cells leaked, and the
@@ -140,6 +157,7 @@ and the README, because the RTL and the bench are still being integrated.
        its current word, and drops the context from its cache there and at
        every completion.
      - ``timeout``
+     -
    * - S2
      - A context could be freed and reused while a fragment accepted for it
        was still being written, before its job was queued.
@@ -150,6 +168,7 @@ and the README, because the RTL and the bench are still being integrated.
        only at zero.
      - ``timeout`` (a long fragment of a context about to expire, a duplicate
        behind a completing fragment)
+     -
    * - S3
      - After a split, the remainder turned out to be a duplicate and freed a
        cell that the earlier piece still used. Example: [80, 88) and
@@ -159,6 +178,7 @@ and the README, because the RTL and the bench are still being integrated.
        hands its cells to the earlier piece, which frees the whole run after
        the gather has read it.
      - ``overlap`` (the example above)
+     -
    * - S4
      - The last-fragment rule (discard when a successor exists) discarded
        valid IPv4 overlaps, such as [1400, 1480) stored before the last
@@ -170,6 +190,7 @@ and the README, because the RTL and the bench are still being integrated.
        exactly when a stored fragment ends past the new total. Otherwise the
        fragment is trimmed or split as usual.
      - ``invalid`` (both examples)
+     -
    * - S5
      - A shuffled train of 64 fragments of one datagram at line rate
        overflows the 16-job insert queue, because only one search per context
@@ -178,6 +199,7 @@ and the README, because the RTL and the bench are still being integrated.
      - None yet. It stays open until the train run shows otherwise, and it is
        listed as a limit in the specification.
      - ``train``
+     - Open
    * - S6
      - With the refused-key table full, a seventeenth refused key got a
        context once a way freed, so its datagram was split between pass
@@ -187,9 +209,33 @@ and the README, because the RTL and the bench are still being integrated.
        key of that set passes through until one timeout after the last such
        refusal.
      - ``collision``
+     -
+   * - S7
+     - Never-used cells were handed out one bank pair at a time, so a whole
+       datagram sat in one pair. Its gather reads held that pair while the
+       writer waited to write there, and the ingress buffer overflowed.
+     - Serious
+     - The never-used counter hands out cells across the bank pairs in turn,
+       pair first, then address.
+     - ``train``
+     -
+   * - S8
+     - With 32 datagrams in flight round robin, every job misses the insert
+       engine's 8-entry context cache and takes a full search, about 5
+       cycles per insert against the goal of 4. A lost fragment also keeps
+       its datagram's descriptors until the timeout, so loss spreads to
+       descriptor exhaustion.
+     - Serious
+     - None yet. Both are listed as limits in the design plan.
+     - ``workload`` (``insert_interval_cycles``, ``fragments_lost``)
+     - Open
 
-The budgets were recomputed in the same review and held: the outline (50.6%
-of 390 x 260 um with the planning estimate of the logic), the cell estimate,
-the 4-cycle gather latency, the 2-cycle level step at SS with about 700 ps in
-hand, hold at the SRAM inputs with the early clock tap, the memory port
-loads, the edge pin pitch and the bank channels.
+The budgets were recomputed in the same review and held at 12 banks: the
+outline (50.6% of 390 x 260 um with the planning estimate of the logic), the
+cell estimate, the 4-cycle gather latency, the 2-cycle level step at SS with
+about 700 ps in hand, hold at the SRAM inputs with the early clock tap, the
+memory port loads, the edge pin pitch and the bank channels. Two of them did
+not survive synthesis. The first synthesis gave 273,081 cells at 12 banks
+against the estimate of about 50,000 (run record "First synthesis and the
+bank count"), and the outline is now derived from the synthesized area
+(the design plan, section Outline).
