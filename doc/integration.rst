@@ -6,8 +6,14 @@ in each 200GbE port slice. Each copy takes fragments from its port's receive
 parser on the west edge and sends datagrams to the filter engine on the east
 edge. The chip's buses cross the slice over the block on M7, in bands that
 the block leaves free. This note gives what the top level needs to place,
-connect, time and power a copy. The ports themselves are specified in
-``interface.rst``.
+connect, time and power a copy. The ports themselves are specified in the
+port and register specification.
+
+The block holds 17 SRAM macros, not the 21 of the specification. The first
+synthesis set the bank count to 8, which gives 8 buffer banks and a buffer of
+1,024 cells. The outline follows the synthesized area at 50% starting utilization and
+about 1.5:1 until RTL freeze, when it is fixed. Until then the die size
+changes with each synthesis.
 
 Ports and edges
 ---------------
@@ -89,7 +95,8 @@ Resets
 
 Each reset is taken by a register at its pin, so it only has to meet the port
 budget below. Either can be asserted alone. What each does, and what the ports
-show meanwhile, is specified in ``interface.rst``. The receive parser must
+show meanwhile, is specified in the port and register specification (section
+Clocks and resets). The receive parser must
 start at a packet boundary after a core reset, as it does when it is reset
 with the port.
 
@@ -163,9 +170,9 @@ these SRAM powers from the specification:
      - Power each
      - Total
    * - ``fakeram7_256x256``
-     - 12
+     - 8
      - 4.0 mW
-     - 48.0 mW
+     - 32.0 mW
    * - ``fakeram7_2048x39``
      - 1
      - 2.5 mW
@@ -180,9 +187,9 @@ these SRAM powers from the specification:
      - 1.0 mW
      - 5.0 mW
    * - All macros
-     - 21
+     - 17
      -
-     - 61.5 mW
+     - 45.5 mW
 
 The drops of the levels add, so the IR limit at a cell is shared between the
 chip grid and the block. The chip must hold its own drop at the block's M9
@@ -206,8 +213,8 @@ Hand-off views
 --------------
 
 The views below are to be built by the Makefile from the signed-off
-database. The Makefile at present runs synthesis, floorplan and placement
-only, so none of the views has been built yet.
+database. The flow reaches placement so far, so none of the views has been
+built yet.
 
 .. list-table::
    :header-rows: 1
