@@ -157,7 +157,9 @@ Any other packet is unsupported, and so is a packet that ends inside its
 base header or inside the extension headers ahead of its Fragment header. It
 leaves unchanged with ``m_axis_tuser`` = ``11``.
 
-A supported fragment is dropped whole, and counted in ``DROP_ERROR``, when:
+A supported fragment is dropped whole, and counted in ``DROP_ERROR``, when
+any of the following holds (an unsupported packet with a receive error is
+passed through like any other):
 
 * it arrives with ``s_axis_tuser`` high on its last beat;
 * the packet is shorter than the IP header states (IPv4 total length, or 40
@@ -190,7 +192,8 @@ and identification 31:0)::
 Each fragment is stored, with its payload, and the datagram's fragments are
 kept sorted by offset. The datagram is complete when the last fragment (MF or M
 clear) has been seen, which gives the total payload length, and the bytes kept
-add up to exactly that length. It then leaves as one packet.
+add up to exactly that length. This is checked after every fragment, a
+duplicate too. It then leaves as one packet.
 
 For IPv4, overlapping fragments are trimmed so that the first arrival is
 kept. A new fragment loses the bytes that an earlier fragment already holds,
@@ -199,7 +202,10 @@ one, the new one is split around it. A fragment with nothing left is a
 duplicate: it is freed and counted in ``DUPLICATES``. Each fragment that is
 trimmed or split is counted once in ``TRIMMED``.
 
-For IPv6, any overlap marks the datagram for discard.
+For IPv6, any overlap marks the datagram for discard. Its fragments are
+still trimmed as above, so that the datagram completes and is freed; an IPv6
+fragment with nothing left counts in ``DUPLICATES``, and IPv6 fragments never
+count in ``TRIMMED``.
 
 A datagram is also marked for discard when:
 
@@ -301,7 +307,9 @@ Disabled block
 ~~~~~~~~~~~~~~
 
 With ``CONTROL.ENABLE`` at 0, every new packet is passed through (``01``,
-counted in ``PASS_DISABLED``, or ``11`` when unsupported). Datagrams already
+counted in ``PASS_DISABLED``, or ``11`` when unsupported), except that a
+supported fragment that is malformed or has a receive error is still dropped
+and counted in ``DROP_ERROR``. Datagrams already
 being reassembled complete or time out as usual, but their new fragments pass
 through.
 
@@ -316,8 +324,17 @@ Limits
 * Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
   ends between 65,529 and 65,535 bytes is dropped as malformed.
 * A datagram of many fragments that arrive out of order back to back waits on
-  the insert engine's searches, one at a time for each datagram. Past the
-  insert queue's 16 jobs its fragments are dropped.
+  the insert engine's searches, one at a time for each datagram, about 20
+  cycles each. Out-of-order fragments of one datagram closer than 24 cycles
+  apart fill the insert queue, and past its 16 jobs they are dropped.
+* With many datagrams in flight in turn, each insert misses the engine's
+  cache of 8 recent contexts and takes a search. Such traffic reaches about
+  one insert per 5 cycles, short of one per 4.
+* ``CELLS_FREE``, and the cells that admission sees, count a released run's
+  inner cells only once the free list has walked them, one cell every 2
+  cycles when the link memory is idle. During traffic the count can be
+  several hundred cells short; it is exact once the block has been idle for
+  the walk to finish.
 
 Clocks and resets
 -----------------

@@ -539,29 +539,31 @@ class Model:
             context.small = True
 
         # Overlaps
+        # IPv6 overlaps mark the datagram, and its fragments are then trimmed
+        # like IPv4 ones so that it still completes and is freed
         if header.ipv6:
             if any(piece.start < end and start < piece.end for piece in context.pieces):
                 self._mark(context, "DISCARD_OVERLAP")
                 context.uncertain = True
-            kept = [(start, end)]
-        else:
-            kept = [(start, end)]
-            for piece in sorted(context.pieces, key=lambda item: item.start):
-                trimmed = []
-                for low, high in kept:
-                    if piece.end <= low or piece.start >= high:
-                        trimmed.append((low, high))
-                        continue
-                    if low < piece.start:
-                        trimmed.append((low, piece.start))
-                    if piece.end < high:
-                        trimmed.append((piece.end, high))
-                kept = trimmed
+        kept = [(start, end)]
+        for piece in sorted(context.pieces, key=lambda item: item.start):
+            trimmed = []
+            for low, high in kept:
+                if piece.end <= low or piece.start >= high:
+                    trimmed.append((low, high))
+                    continue
+                if low < piece.start:
+                    trimmed.append((low, piece.start))
+                if piece.end < high:
+                    trimmed.append((piece.end, high))
+            kept = trimmed
 
         if not kept:
             context.fragments -= 1
+            if context.total is not None and context.byte_count == context.total:
+                self._complete(context)
             return self._count("DUPLICATES")
-        if kept != [(start, end)]:
+        if kept != [(start, end)] and not header.ipv6:
             context.trimmed = True
             self.counters["TRIMMED"] += 1
         for low, high in kept:

@@ -377,7 +377,8 @@ def run_overlap(case):
         cover = [(start, min(total, start + step), True) for start in range(0, total, step)]
         pieces += shuffled(case, cover)
         pieces.append((total, total + rng.randint(1, 60), False))
-        send_pieces(case, flow, pieces)
+        # Paced to the specification's search limit for one datagram
+        send_pieces(case, flow, pieces, gap=(24, 32))
     case.settle(timeout=10000)
     case.tready(1)
     case.counters()
