@@ -11,9 +11,9 @@ port and register specification.
 
 The block holds 17 SRAM macros, not the 21 of the specification. The first
 synthesis set the bank count to 8, which gives 8 buffer banks and a buffer of
-1,024 cells. The outline follows the synthesized area at 50% starting utilization and
-about 1.5:1 until RTL freeze, when it is fixed. Until then the die size
-changes with each synthesis.
+1,024 cells. The outline follows the synthesized area at 50% starting
+utilization and about 1.5:1 until RTL freeze, when it is fixed. Until then the
+die size changes with each synthesis.
 
 Ports and edges
 ---------------
@@ -202,10 +202,10 @@ Scan
 
 Scan is full scan over 8 balanced chains, ``scan_in[n]`` to ``scan_out[n]``,
 shifted with ``scan_en`` high at 100 MHz on both clocks. Chains are stitched
-by placement from west to east. A chain runs through core flops first and
-then register-domain flops behind a lock-up latch, which covers the skew
-between the two clock trees. Each ``scan_out`` is gated by ``scan_en`` and reads
-0 while ``scan_en`` is low. Clock gates are open and the SRAMs are disabled
+by placement from west to east. A chain runs through core flops first and then
+register-domain flops behind a lock-up latch, which covers the skew between
+the two clock trees. Each ``scan_out`` is gated by ``scan_en`` and reads 0
+while ``scan_en`` is low. Clock gates are open and the SRAMs are disabled
 while ``scan_en`` is high. The chip's test logic must hold ``scan_en`` low in
 normal operation. The chain lengths will be given with the netlist.
 

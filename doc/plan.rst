@@ -285,14 +285,13 @@ How a fragment moves
 
 2. The lookup folds the key to 32 bits and takes a set (one of 64) and an
    8-bit signature from it, as the port and register specification gives
-   (section Reassembly).
-   Only the way whose signature matches is read and its full key compared. A
-   signature that matches another key costs a second read. A new key takes a
-   free way, or, when all four ways are live, passes through and enters the
-   refused-key table. The lookup gives at most one verdict every 3 cycles. It
-   claims context bank C in fixed phases of that period (scanner reads, IPv6
-   identification reads and allocation writes), and the insert engine has the
-   port in every other cycle.
+   (section Reassembly). Only the way whose signature matches is read and its
+   full key compared. A signature that matches another key costs a second
+   read. A new key takes a free way, or, when all four ways are live, passes
+   through and enters the refused-key table. The lookup gives at most one
+   verdict every 3 cycles. It claims context bank C in fixed phases of that
+   period (scanner reads, IPv6 identification reads and allocation writes),
+   and the insert engine has the port in every other cycle.
 
 3. Admission is decided at the verdict, within the first four beats, when the
    payload length is known. The fragment needs its cells, a descriptor and a
@@ -307,16 +306,15 @@ How a fragment moves
    Fragment header), and a pass-through packet is written whole. A word that
    holds no byte is not written.
 
-5. The fragment's cells are a run taken from one source that can supply it,
-   so they are already linked. After reset, cells that were never used come
-   from a counter, so nothing waits for the lists to be threaded. The counter
-   hands them out across the bank pairs in turn (pair first, then address).
-   Handed out one pair at a time, they would put a whole datagram in one
-   pair, and its gather reads would hold that pair while the writer waits to
-   write there.
-   Once the counter runs short, a run comes from the free list with more
-   cells. Each list keeps its next cells prefetched, so the two-cycle read of
-   a list head doesn't stall the writer. A released run goes back on a
+5. The fragment's cells are a run taken from one source that can supply it, so
+   they are already linked. After reset, cells that were never used come from
+   a counter, so nothing waits for the lists to be threaded. The counter hands
+   them out across the bank pairs in turn (pair first, then address). Handed
+   out one pair at a time, they would put a whole datagram in one pair, and
+   its gather reads would hold that pair while the writer waits to write
+   there. Once the counter runs short, a run comes from the free list with
+   more cells. Each list keeps its next cells prefetched, so the two-cycle
+   read of a list head doesn't stall the writer. A released run goes back on a
    list's tail in one write.
 
    The gather's walks have first claim on the link memory. They give way for
@@ -372,8 +370,8 @@ The head trim is implicit. The node keeps its ``start8``, and the gather
 emits a node's bytes from ``max(position, start8 * 8)`` to
 ``min(end8 * 8, total)``, where ``position`` is the number of payload bytes
 already sent. So a head that the predecessor already covered is skipped at
-output, and the node is not rewritten. The tail trim sets ``end8`` to
-the successor's start. The byte count adds only the bytes kept, so completion
+output, and the node is not rewritten. The tail trim sets ``end8`` to the
+successor's start. The byte count adds only the bytes kept, so completion
 stays exact.
 
 For example, with [0, 96) stored, a new fragment [64, 160) is linked with
@@ -388,9 +386,10 @@ Splits and cell ownership
 
 A new IPv4 fragment that covers a stored one whole is split around it. The
 earlier piece takes a spare descriptor from the split reserve, and the
-remainder keeps the job's descriptor. The remainder stays in the engine and
-is inserted next, ahead of the queue, with the context still busy. Its ``first_cell`` is found by walking the
-run, and its ``header_units`` gives the 4-byte words to skip in that cell.
+remainder keeps the job's descriptor. The remainder stays in the engine and is
+inserted next, ahead of the queue, with the context still busy. Its
+``first_cell`` is found by walking the run, and its ``header_units`` gives the
+4-byte words to skip in that cell.
 
 Each piece frees only its own cells, from its ``first_cell`` to its
 ``last_cell``. The remainder owns the run from the cell where its bytes begin
@@ -399,10 +398,10 @@ included. A cell shared by the two pieces therefore belongs to the later
 piece, which the gather reads last, and an earlier piece that lies wholly in
 that cell frees nothing (``CELL_NONE``). A remainder with nothing left after
 its trims hands its cells to the earlier piece, whose ``last_cell`` then
-covers the whole run, and they are freed after the gather has read them. For example, with [80, 88) and
-[88, 128) stored, a new fragment [64, 128) in one cell splits into [64, 80)
-and a remainder [88, 128) that is a duplicate. The one cell then stays with
-[64, 80) until the gather has read it.
+covers the whole run, and they are freed after the gather has read them. For
+example, with [80, 88) and [88, 128) stored, a new fragment [64, 128) in one
+cell splits into [64, 80) and a remainder [88, 128) that is a duplicate. The
+one cell then stays with [64, 80) until the gather has read it.
 
 A fragment with nothing left is a duplicate. Its cells and descriptor are
 freed by the engine, and it is counted in ``DUPLICATES``.
@@ -435,8 +434,8 @@ verdict of the context and down when the engine links or drops that job, so
 it covers fragments still being written. An expired context goes to the
 insert engine as a job. The engine issues the discard from its current bank C
 word, which may be newer than the copy in the memory, and drops that context
-from its cache, as it also does at a completion. A context is freed only by its
-completion or discard job, and only at a pending count of 0.
+from its cache, as it also does at a completion. A context is freed only by
+its completion or discard job, and only at a pending count of 0.
 
 A refused key stays in the 16-entry table until one timeout after its last
 fragment. When the table is full, the set of the key that could not be
