@@ -379,7 +379,8 @@ For example, with [0, 96) stored, a new fragment [64, 160) is linked with
 from the first fragment, then skips 32 bytes of the second and sends
 [96, 160).
 
-For IPv6 any overlap marks the context for discard.
+For IPv6 any overlap marks the context for discard. Its fragments are still
+trimmed as for IPv4, so that the marked datagram completes and is freed.
 
 Splits and cell ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +411,9 @@ Completion and discards
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A datagram completes when its last fragment has been seen and the bytes kept
-equal the total. It is marked for discard instead when:
+equal the total. The engine checks this after every job, a duplicate too,
+because a duplicate last fragment can bring the total that completes the
+datagram. It is marked for discard instead when:
 
 * an IPv6 fragment overlaps another
 * a fragment ends past the total, once the total is known
@@ -807,20 +810,24 @@ specification (4.0 mW per 256x256, 2.5 mW for the 2048x39, 2.0 mW per
 Limits
 ------
 
-These are known limits of the design:
+The limits seen at the ports are listed in the port and register
+specification (section Limits). Their causes in the design are these:
 
-* Fragments with 32 bytes of payload or less can leave gaps in the egress of
-  their datagram.
-* Fragments under 100 bytes at line rate ask for more than one insert every 4
-  cycles. They wait in the insert queue and, once it is full, are dropped and
-  counted.
-* A long train of one datagram's fragments, shuffled and back to back, waits
-  on one search at a time. A train of 64 fragments at line rate can overflow
-  the 16-job queue, and the excess is dropped. This stays open until the
-  train run shows otherwise.
-* With 32 datagrams in flight round robin, every job misses the insert
-  engine's 8-entry context cache and takes a full search. The workload run
-  gives about 5 cycles per insert, against the goal of 4.
-* A lost fragment keeps its datagram's descriptors until the datagram times
-  out. Under sustained load a loss can therefore spread to descriptor
-  exhaustion and more drops.
+* Short fragments. A fragment with 32 bytes of payload or less gives at most
+  a beat per cell read, so it can leave gaps in the egress. Fragments under
+  100 bytes at line rate ask for more than one insert every 4 cycles. They
+  wait in the insert queue, and once it is full they are dropped.
+* One search per datagram. Shuffled fragments of one datagram wait on one
+  search at a time, so a shuffled train at line rate fills the 16-job queue.
+  This stays open until the train run shows otherwise (design review, row
+  S5).
+* Cache misses. With 32 datagrams in flight round robin, every job misses the
+  8-entry context cache and takes a full search. The workload run gives about
+  5 cycles per insert, against the goal of 4 (design review, row S8).
+* Descriptors held after a loss. A lost fragment keeps its datagram's
+  descriptors until the datagram times out. Under sustained load a loss can
+  therefore spread to descriptor exhaustion and more drops (design review,
+  row S8).
+* Free counts. The inner cells of a released run are credited only as the
+  count walk reaches them, so during traffic admission and ``CELLS_FREE`` see
+  fewer cells than are free.
