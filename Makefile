@@ -85,7 +85,7 @@ check-floorplan: $(CHECK_DB)
 	scripts/check_floorplan $(CHECK_DB)
 
 # Each flow check is shown to fail on a deliberately broken input
-flow-check-tests: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/3_global_place.odb
+flow-check-tests:
 	tests/flow/run
 
 # Sign-off's early checks on a placed database
