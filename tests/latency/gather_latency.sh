@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/gather/latency}
 mode=${1:-rtl}
-banks=${BANKS:-12}
+banks=${BANKS:-8}
 
 case "$mode" in
   rtl)
