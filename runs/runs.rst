@@ -38,3 +38,13 @@ the stage does not give.
      - n/a
      - 67,567
      - 001
+   * - gpl-b12
+     - 8af5411
+     - global placement
+     - -1,472
+     - -12,289,792
+     - n/a
+     - n/a
+     - n/a
+     - 83,898
+     - 002
