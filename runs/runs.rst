@@ -39,7 +39,7 @@ the stage does not give.
      - 67,567
      - 001
    * - gpl-b12
-     - 8af5411
+     - fa8a299 and edits
      - global placement
      - -1,472
      - -12,289,792
