@@ -79,8 +79,9 @@ module fru_insert_engine
 );
 
   localparam int LANES = 4;
-  localparam int ENTRIES = 8;
-  localparam int RETIRE_DEPTH = 4;
+  localparam int ENTRIES = 32;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int RETIRE_DEPTH = 8;
   localparam logic [CELL_BITS-1:0] NO_CELL = CELL_BITS'(CELL_NONE);
 
   // Lane commit kinds
@@ -93,7 +94,7 @@ module fru_insert_engine
   // and total from the cache entry, which stays busy until the record leaves.
   typedef struct packed {
     logic [CTX_BITS-1:0]   context_id;
-    logic [2:0]            entry;
+    logic [ENTRY_BITS-1:0]            entry;
     logic                  entry_release;
     logic                  wait_writes;
     logic                  pending_release;
@@ -128,14 +129,14 @@ module fru_insert_engine
   logic [3:1][OFF8_BITS-1:0]            cache_tail_start8 [ENTRIES];
   level0_node_t                         cache_tail0 [ENTRIES];
 
-  logic [7:0] tag_pending;
+  logic [ENTRIES-1:0] tag_pending;
 
   // Bank C staging, declared early for the dispatcher
   logic                 bank_valid;
 
   // Apply stage registers, declared early for the blocking list
   logic                 apply_valid;
-  logic [2:0]           apply_entry;
+  logic [ENTRY_BITS-1:0]           apply_entry;
   logic                 apply_may_close;
   insert_job_t          apply_job;
 
@@ -238,7 +239,7 @@ module fru_insert_engine
   // Lookup stage: hit, and the route the job will take
 
   logic          d1_hit;
-  logic [2:0]    d1_index;
+  logic [ENTRY_BITS-1:0]    d1_index;
   context_word_t d1_word;
   logic          d1_append;
   logic          d1_insert;
@@ -251,7 +252,7 @@ module fru_insert_engine
     for (int index = 0; index < ENTRIES; index++) begin
       if (cache_valid[index] && cache_context[index] == d1_job.context_id) begin
         d1_hit = 1'b1;
-        d1_index = 3'(index);
+        d1_index = ENTRY_BITS'(index);
       end
     end
   end
@@ -267,7 +268,7 @@ module fru_insert_engine
   assign d1_advance = !d2_valid || d2_done;
 
   logic                 d2_hit;
-  logic [2:0]           d2_index;
+  logic [ENTRY_BITS-1:0]           d2_index;
   logic                 d2_fast;
   logic                 d2_route_commit;
   logic [13:0]          d2_end8;
@@ -299,7 +300,7 @@ module fru_insert_engine
   logic [1:0]       lane_pick;
   logic [ENTRIES-1:0] victim_candidate;
   logic             victim_found;
-  logic [2:0]       victim;
+  logic [ENTRY_BITS-1:0]       victim;
   logic             victim_write;
   logic             victim_usable;
   logic             d2_route_lane;
@@ -308,7 +309,7 @@ module fru_insert_engine
   logic             evict_grant;
   logic             d2_lane_start;
   logic             commit_ready;
-  logic [2:0]       victim_chosen;
+  logic [ENTRY_BITS-1:0]       victim_chosen;
 
   assign lane_free = |lane_idle;
 
@@ -329,14 +330,14 @@ module fru_insert_engine
     for (int index = 0; index < ENTRIES; index++) begin
       victim_candidate[index] = !cache_busy[index] && !tag_pending[index]
           && !(d1_valid && cache_valid[index] && cache_context[index] == d1_job.context_id)
-          && !(apply_valid && apply_entry == 3'(index));
+          && !(apply_valid && apply_entry == ENTRY_BITS'(index));
     end
   end
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       victim_choice[index] = victim_candidate[index]
-          && !(d2_needs_entry && victim_chosen == 3'(index));
+          && !(d2_needs_entry && victim_chosen == ENTRY_BITS'(index));
     end
   end
 
@@ -347,17 +348,17 @@ module fru_insert_engine
     victim = '0;
     for (int index = ENTRIES - 1; index >= 0; index--) begin
       if (victim_choice[index]) begin
-        victim = 3'(index);
+        victim = ENTRY_BITS'(index);
       end
     end
     for (int index = ENTRIES - 1; index >= 0; index--) begin
       if (unused[index]) begin
-        victim = 3'(index);
+        victim = ENTRY_BITS'(index);
       end
     end
     for (int index = ENTRIES - 1; index >= 0; index--) begin
       if (victim_choice[index] && !cache_valid[index]) begin
-        victim = 3'(index);
+        victim = ENTRY_BITS'(index);
       end
     end
   end
@@ -391,14 +392,14 @@ module fru_insert_engine
   assign d2_settle = d2_valid && d2_route_commit && commit_ready;
   assign d2_done = d2_settle || d2_lane_start;
 
-  logic [2:0] d2_lane_entry;
+  logic [ENTRY_BITS-1:0] d2_lane_entry;
 
   assign d2_lane_entry = d2_needs_entry ? victim_chosen : d2_index;
 
   // Search lanes
 
   logic [LANES-1:0]                        lane_start;
-  logic [LANES-1:0][2:0]                   lane_entry;
+  logic [LANES-1:0][ENTRY_BITS-1:0]                   lane_entry;
   insert_job_t                             lane_job [LANES];
   logic [LANES-1:0]                        lane_fetch_request;
   logic [LANES-1:0]                        lane_fetch_grant;
@@ -471,8 +472,9 @@ module fru_insert_engine
 
     /* verilator lint_off PINCONNECTEMPTY */
     fru_insert_lane #(
-      .PARITY (lane[0]),
-      .YIELD  (lane >= 2)
+      .PARITY     (lane[0]),
+      .YIELD      (lane >= 2),
+      .ENTRY_BITS (ENTRY_BITS)
     ) u_lane (
       .clk                    (clk),
       .reset_n                (reset_n),
@@ -634,7 +636,7 @@ module fru_insert_engine
 
   // Settle inputs
   logic                       from_lane;
-  logic [2:0]                 settle_entry;
+  logic [ENTRY_BITS-1:0]                 settle_entry;
   insert_job_t                settle_job;
   context_word_t              settle_word;
   logic [3:0]                 settle_tail_known;
@@ -1145,7 +1147,7 @@ module fru_insert_engine
   logic [REQUESTERS-1:0]      bank_requests;
   logic [2:0]                 bank_next;
   logic [2:0]                 bank_owner;
-  logic [2:0]                 bank_entry;
+  logic [ENTRY_BITS-1:0]                 bank_entry;
   logic                       bank_granted;
   logic                       bank_load;
   logic [REQUESTERS-1:0]      bank_grant;
@@ -1232,7 +1234,7 @@ module fru_insert_engine
   // Read data returns 2 cycles after the grant
   logic [1:0]       fetch_pending;
   logic [1:0][1:0]  fetch_lane;
-  logic [1:0][2:0]  fetch_entry;
+  logic [1:0][ENTRY_BITS-1:0]  fetch_entry;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1253,12 +1255,21 @@ module fru_insert_engine
     end
   end
 
-  // Retire stage
+  // Retire stage. Records for the gather queue wait in their own FIFO, so
+  // that a full gather queue holds up completions and passes only, not the
+  // frees and pending releases of ordinary inserts behind them.
 
-  retire_t                             retire_slot [RETIRE_DEPTH];
-  logic [$clog2(RETIRE_DEPTH)-1:0]     retire_read;
-  logic [$clog2(RETIRE_DEPTH)-1:0]     retire_write;
-  logic [$clog2(RETIRE_DEPTH):0]       retire_count;
+  localparam int RETIRE_BITS = $clog2(RETIRE_DEPTH);
+
+  retire_t                             retire_slot [2][RETIRE_DEPTH];
+  logic [1:0][RETIRE_BITS-1:0]         retire_read;
+  logic [1:0][RETIRE_BITS-1:0]         retire_write;
+  logic [1:0][RETIRE_BITS:0]           retire_count;
+  retire_t                             queue_head [2];
+  logic [1:0]                          queue_ready;
+  logic [1:0]                          queue_push;
+  logic [1:0]                          queue_pop;
+  logic                                retire_pick;
   logic                                retire_go;
   logic                                gather_out_valid;
   gather_job_t                         gather_out;
@@ -1268,49 +1279,62 @@ module fru_insert_engine
   logic [CELL_BITS-1:0]                release_out_last;
 
   // One slot stays free for the record of the job in the apply stage
-  assign retire_space = retire_count < ($clog2(RETIRE_DEPTH)+1)'(RETIRE_DEPTH - 1);
-  assign retire_head = retire_slot[retire_read];
+  assign retire_space = retire_count[0] < (RETIRE_BITS+1)'(RETIRE_DEPTH - 1)
+      && retire_count[1] < (RETIRE_BITS+1)'(RETIRE_DEPTH - 1);
 
-  assign retire_ready = retire_count != '0
-      && (!retire_head.wait_writes || !tag_pending[retire_head.entry])
-      && (!retire_head.gather_valid || !gather_out_valid)
-      && (!retire_head.release_valid || !release_out_valid);
+  assign queue_push[0] = commit_record_valid && !commit_record.gather_valid;
+  assign queue_push[1] = commit_record_valid && commit_record.gather_valid;
+
+  for (genvar queue = 0; queue < 2; queue++) begin : g_retire_queue
+    assign queue_head[queue] = retire_slot[queue][retire_read[queue]];
+    assign queue_ready[queue] = retire_count[queue] != '0
+        && (!queue_head[queue].wait_writes || !tag_pending[queue_head[queue].entry])
+        && (!queue_head[queue].gather_valid || !gather_out_valid)
+        && (!queue_head[queue].release_valid || !release_out_valid);
+    assign queue_pop[queue] = retire_go && retire_pick == queue[0];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        retire_read[queue] <= '0;
+        retire_write[queue] <= '0;
+        retire_count[queue] <= '0;
+      end else begin
+        if (queue_push[queue]) begin
+          retire_write[queue] <= retire_write[queue] + 1'b1;
+        end
+        if (queue_pop[queue]) begin
+          retire_read[queue] <= retire_read[queue] + 1'b1;
+        end
+        retire_count[queue] <= retire_count[queue] + (RETIRE_BITS+1)'(queue_push[queue])
+            - (RETIRE_BITS+1)'(queue_pop[queue]);
+      end
+    end
+
+    for (genvar slot = 0; slot < RETIRE_DEPTH; slot++) begin : g_retire
+      logic    slot_clk;
+      retire_t slot_value;
+
+      fru_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (queue_push[queue] && retire_write[queue] == RETIRE_BITS'(slot)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_value <= commit_record;
+      end
+
+      assign retire_slot[queue][slot] = slot_value;
+    end
+  end
+
+  // A ready gather record stays ready until it retires, so the choice holds
+  // while its closing word waits for the bank C grant.
+  assign retire_pick = queue_ready[1];
+  assign retire_head = retire_pick ? queue_head[1] : queue_head[0];
+  assign retire_ready = |queue_ready;
   assign retire_go = retire_ready && (!retire_head.bank_write || bank_grant[0]);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      retire_read <= '0;
-      retire_write <= '0;
-      retire_count <= '0;
-    end else begin
-      if (commit_record_valid) begin
-        retire_write <= retire_write + 1'b1;
-      end
-      if (retire_go) begin
-        retire_read <= retire_read + 1'b1;
-      end
-      retire_count <= retire_count + ($clog2(RETIRE_DEPTH)+1)'(commit_record_valid)
-          - ($clog2(RETIRE_DEPTH)+1)'(retire_go);
-    end
-  end
-
-  for (genvar slot = 0; slot < RETIRE_DEPTH; slot++) begin : g_retire
-    logic    slot_clk;
-    retire_t slot_value;
-
-    fru_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (commit_record_valid && retire_write == ($clog2(RETIRE_DEPTH))'(slot)),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      slot_value <= commit_record;
-    end
-
-    assign retire_slot[slot] = slot_value;
-  end
 
   // Pulses
   assign close_valid = retire_go && retire_head.close;
@@ -1380,7 +1404,7 @@ module fru_insert_engine
 
   // Entry given back with its closing word
   logic       entry_free_valid;
-  logic [2:0] entry_free;
+  logic [ENTRY_BITS-1:0] entry_free;
 
   assign entry_free_valid = retire_go && retire_head.entry_release;
   assign entry_free = retire_head.entry;
@@ -1388,7 +1412,7 @@ module fru_insert_engine
   // Cache updates
 
   logic       load_valid;
-  logic [2:0] load_entry;
+  logic [ENTRY_BITS-1:0] load_entry;
 
   context_word_t loaded_word;
 
@@ -1486,8 +1510,8 @@ module fru_insert_engine
     logic word_clk;
     context_word_t word_value;
 
-    assign word_apply = apply_piece_go && apply_entry == 3'(index);
-    assign word_load = word_apply || (load_valid && load_entry == 3'(index));
+    assign word_apply = apply_piece_go && apply_entry == ENTRY_BITS'(index);
+    assign word_load = word_apply || (load_valid && load_entry == ENTRY_BITS'(index));
 
     fru_clock_gate u_gate (
       .clk         (clk),
@@ -1506,7 +1530,8 @@ module fru_insert_engine
   // Level memories
 
   fru_insert_levels #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .TAGS  (ENTRIES)
   ) u_levels (
     .clk                    (clk),
     .reset_n                (reset_n),

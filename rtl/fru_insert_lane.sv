@@ -9,7 +9,8 @@ module fru_insert_lane
   import fru_pkg::*;
 #(
   parameter logic PARITY = 1'b0,
-  parameter logic YIELD = 1'b0
+  parameter logic YIELD = 1'b0,
+  parameter int ENTRY_BITS = 3
 ) (
   input  logic                       clk,
   input  logic                       reset_n,
@@ -22,8 +23,8 @@ module fru_insert_lane
   input  insert_job_t                start_job,
   input  logic                       start_expire,
   input  logic                       start_fetch,
-  input  logic [2:0]                 start_entry,
-  output logic [2:0]                 entry,
+  input  logic [ENTRY_BITS-1:0]      start_entry,
+  output logic [ENTRY_BITS-1:0]      entry,
   output insert_job_t                job,
   output logic                       expire,
 

@@ -3,7 +3,8 @@ module fru_insert_levels
   import fru_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 8,
+  parameter int TAGS = 8
 ) (
   input  logic                              clk,
   input  logic                              reset_n,
@@ -21,9 +22,9 @@ module fru_insert_levels
   input  logic [7:0]                        write_valid,
   input  logic [7:0][DESC_BITS-1:0]         write_descriptor,
   input  logic [7:0][63:0]                  write_data,
-  input  logic [2:0]                        write_tag,
+  input  logic [$clog2(TAGS)-1:0]           write_tag,
   output logic                              write_space,
-  output logic [7:0]                        tag_pending,
+  output logic [TAGS-1:0]                   tag_pending,
 
   // Level-0 reads of the gather
   input  logic                              level0_read_valid,
@@ -103,7 +104,7 @@ module fru_insert_levels
   logic [MEMORIES-1:0]       queue_pop;
   logic [MEMORIES-1:0]       queue_nearly_full;
   logic [MEMORIES-1:0]       queue_half_full;
-  logic [MEMORIES-1:0][7:0]  queue_tags;
+  logic [MEMORIES-1:0][TAGS-1:0] queue_tags;
 
   for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_queue
     logic       first_valid;
@@ -137,7 +138,8 @@ module fru_insert_levels
 
     fru_insert_write_queue #(
       .DEPTH     (QUEUE_DEPTH),
-      .DATA_BITS (DATA_BITS)
+      .DATA_BITS (DATA_BITS),
+      .TAGS      (TAGS)
     ) u_queue (
       .clk            (clk),
       .reset_n        (reset_n),

@@ -2,7 +2,8 @@
 module fru_insert_write_queue #(
   parameter int DEPTH = 8,
   parameter int ADDRESS_BITS = 8,
-  parameter int DATA_BITS = 64
+  parameter int DATA_BITS = 64,
+  parameter int TAGS = 8
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
@@ -15,7 +16,7 @@ module fru_insert_write_queue #(
   input  logic                    second_valid,
   input  logic [ADDRESS_BITS-1:0] second_address,
   input  logic [DATA_BITS-1:0]    second_data,
-  input  logic [2:0]              tag,
+  input  logic [$clog2(TAGS)-1:0] tag,
 
   // Oldest write
   output logic                    head_valid,
@@ -25,13 +26,13 @@ module fru_insert_write_queue #(
 
   output logic                    nearly_full,
   output logic                    half_full,
-  output logic [7:0]              tag_pending
+  output logic [TAGS-1:0]         tag_pending
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [DEPTH-1:0]                   slot_valid;
-  logic [DEPTH-1:0][2:0]              slot_tag;
+  logic [DEPTH-1:0][$clog2(TAGS)-1:0] slot_tag;
   logic [DEPTH-1:0][ADDRESS_BITS-1:0] slot_address;
   logic [DEPTH-1:0][DATA_BITS-1:0]    slot_data;
   logic [POINTER_BITS-1:0]            read_pointer;
@@ -78,7 +79,7 @@ module fru_insert_write_queue #(
     logic first_here;
     logic second_here;
     logic                    slot_clk;
-    logic [2:0]              tag_value;
+    logic [$clog2(TAGS)-1:0] tag_value;
     logic [ADDRESS_BITS-1:0] address_value;
     logic [DATA_BITS-1:0]    data_value;
 
