@@ -130,15 +130,24 @@ module fru_insert_engine
   level0_node_t                         cache_tail0 [ENTRIES];
 
   logic [ENTRIES-1:0] tag_pending;
+  logic [ENTRIES-1:0] writes_held;
 
   // Bank C staging, declared early for the dispatcher
   logic                 bank_valid;
 
   // Apply stage registers, declared early for the blocking list
   logic                 apply_valid;
-  logic [ENTRY_BITS-1:0]           apply_entry;
+  logic [ENTRY_BITS-1:0] apply_entry;
+  logic [ENTRIES-1:0]    apply_onehot;
   logic                 apply_may_close;
   insert_job_t          apply_job;
+  context_word_t        commit_word;
+  logic                 apply_piece_go;
+
+  // Bank C read data, declared early for the lane word copies
+  logic                  load_valid;
+  logic [ENTRY_BITS-1:0] load_entry;
+  context_word_t         loaded_word;
 
   // Select stage
 
@@ -272,6 +281,7 @@ module fru_insert_engine
   logic                 d2_fast;
   logic                 d2_route_commit;
   logic [13:0]          d2_end8;
+  context_word_t        d2_word;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -293,6 +303,15 @@ module fru_insert_engine
     end
   end
 
+  // Word of a hit, kept up to date with the apply stage for the lane copies
+  always_ff @(posedge clk) begin
+    if (d1_advance) begin
+      d2_word <= apply_piece_go && apply_entry == d1_index ? commit_word : d1_word;
+    end else if (apply_piece_go && apply_entry == d2_index) begin
+      d2_word <= commit_word;
+    end
+  end
+
   // Dispatch stage: to the settle stage, or to a lane
 
   logic [LANES-1:0] lane_idle;
@@ -310,6 +329,7 @@ module fru_insert_engine
   logic             d2_lane_start;
   logic             commit_ready;
   logic [ENTRY_BITS-1:0]       victim_chosen;
+  logic [ENTRIES-1:0]          victim_onehot;
 
   assign lane_free = |lane_idle;
 
@@ -328,16 +348,16 @@ module fru_insert_engine
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      victim_candidate[index] = !cache_busy[index] && !tag_pending[index]
+      victim_candidate[index] = !cache_busy[index] && !writes_held[index]
           && !(d1_valid && cache_valid[index] && cache_context[index] == d1_job.context_id)
-          && !(apply_valid && apply_entry == ENTRY_BITS'(index));
+          && !(apply_valid && apply_onehot[index]);
     end
   end
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       victim_choice[index] = victim_candidate[index]
-          && !(d2_needs_entry && victim_chosen == ENTRY_BITS'(index));
+          && !(d2_needs_entry && victim_onehot[index]);
     end
   end
 
@@ -371,14 +391,17 @@ module fru_insert_engine
     if (!reset_n) begin
       victim_ready <= 1'b0;
       victim_chosen <= '0;
+      victim_onehot <= '0;
     end else begin
       victim_ready <= victim_found;
       victim_chosen <= victim;
+      victim_onehot <= ENTRIES'(1) << victim;
     end
   end
 
-  assign victim_usable = victim_ready && victim_candidate[victim_chosen];
-  assign victim_write = cache_valid[victim_chosen] && cache_dirty[victim_chosen];
+  // One-hot selects, to keep the entry decoders off the dispatcher's path
+  assign victim_usable = victim_ready && |(victim_candidate & victim_onehot);
+  assign victim_write = |(cache_valid & cache_dirty & victim_onehot);
 
   // A dirty victim is handed over in the cycle its word is staged for bank C,
   // which needs the staging register free, so the bank C grant never reaches
@@ -467,6 +490,20 @@ module fru_insert_engine
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_start[lane] = d2_lane_start && lane_pick == 2'(lane);
 
+    // Own copy of the entry's word, so the lane needs no read port on the
+    // cache. It follows the fetch and every apply to the entry.
+    context_word_t lane_word;
+
+    always_ff @(posedge clk) begin
+      if (lane_start[lane]) begin
+        lane_word <= apply_piece_go && apply_entry == d2_lane_entry ? commit_word : d2_word;
+      end else if (apply_piece_go && apply_entry == lane_entry[lane]) begin
+        lane_word <= commit_word;
+      end else if (load_valid && load_entry == lane_entry[lane]) begin
+        lane_word <= loaded_word;
+      end
+    end
+
     // Lanes 0 and 1 come first in their phase, lanes 2 and 3 yield to them
     localparam int PARTNER = lane ^ 2;
 
@@ -489,7 +526,7 @@ module fru_insert_engine
       .entry                  (lane_entry[lane]),
       .job                    (lane_job[lane]),
       .expire                 (),
-      .word                   (cache_word[lane_entry[lane]]),
+      .word                   (lane_word),
       .writes_pending         (tag_pending[lane_entry[lane]]),
       .fetch_request          (lane_fetch_request[lane]),
       .fetch_grant            (lane_fetch_grant[lane]),
@@ -947,6 +984,7 @@ module fru_insert_engine
       apply_from_lane <= settle_from_lane;
       apply_lane <= pick_lane;
       apply_entry <= settle_entry;
+      apply_onehot <= ENTRIES'(1) << settle_entry;
       apply_job <= settle_job;
       apply_piece <= settle_piece;
       apply_late <= settle_late;
@@ -999,7 +1037,6 @@ module fru_insert_engine
   // that must first walk its cell chain, is handed back to its lane unapplied.
   logic        apply_retry;
   logic        apply_go;
-  logic        apply_piece_go;
   logic [1:0]  granted_level;
   logic [3:1]  level_kept;
   logic [3:1]  level_undone;
@@ -1007,7 +1044,6 @@ module fru_insert_engine
   logic [15:0] byte_count;
   logic        apply_complete;
 
-  context_word_t commit_word;
   level0_node_t  commit_tail0;
   logic [7:0]    commit_write_valid;
   logic [7:0][63:0] commit_write_data;
@@ -1411,10 +1447,7 @@ module fru_insert_engine
 
   // Cache updates
 
-  logic       load_valid;
-  logic [ENTRY_BITS-1:0] load_entry;
 
-  context_word_t loaded_word;
 
   assign load_valid = fetch_pending[1] && context_read_valid;
   assign loaded_word = context_read_data;
@@ -1510,7 +1543,7 @@ module fru_insert_engine
     logic word_clk;
     context_word_t word_value;
 
-    assign word_apply = apply_piece_go && apply_entry == ENTRY_BITS'(index);
+    assign word_apply = apply_piece_go && apply_onehot[index];
     assign word_load = word_apply || (load_valid && load_entry == ENTRY_BITS'(index));
 
     fru_clock_gate u_gate (
@@ -1525,6 +1558,18 @@ module fru_insert_engine
     end
 
     assign cache_word[index] = word_value;
+  end
+
+  // Entries with node writes still queued, a cycle late but never short: the
+  // writes of this cycle's apply are added, because the queues show them only
+  // from the next cycle. The register keeps the write queues' tag decode off
+  // the retire and lane paths.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      writes_held <= '0;
+    end else begin
+      writes_held <= tag_pending | (|commit_write_valid ? apply_onehot : '0);
+    end
   end
 
   // Level memories
