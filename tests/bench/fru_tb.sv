@@ -137,12 +137,14 @@ module fru_tb;
   string test;
   int scenario;
 
-  task automatic fail(input string text);
+  // An egress gap doesn't stop the run, so the workload still prints its
+  // figures; the run fails at its end all the same
+  task automatic fail(input string text, input bit may_stop = 1'b1);
     errors++;
     if (errors <= MAX_ERRORS) begin
       $display("ERROR %s: cycle %0d, scenario %0d: %s", test, cycle, scenario, text);
     end
-    if (errors == MAX_ERRORS) begin
+    if (may_stop && errors >= MAX_ERRORS) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
       $finish;
     end
@@ -358,7 +360,7 @@ module fru_tb;
       ordered_last = int'(expected[found].sequence_number);
     end
     if (received_gaps != 0 && expected[found].gap_free) begin
-      fail($sformatf("%0d idle cycles inside a %0d-beat packet", received_gaps, received_beats.size()));
+      fail($sformatf("%0d idle cycles inside a %0d-beat packet", received_gaps, received_beats.size()), 1'b0);
     end
     if (received_user == 2'b00) begin
       datagrams_received++;
