@@ -226,9 +226,12 @@ what is known to be open.
        its datagram's descriptors until the timeout, so loss spreads to
        descriptor exhaustion.
      - Serious
-     - None yet. Both are listed as limits in the design plan.
+     - The context cache holds 32 contexts, and results for the gather wait
+       in a queue of their own, so a full gather queue no longer holds up
+       inserts. With no loss, no datagram is left holding descriptors.
      - ``workload`` (``insert_interval_cycles``, ``fragments_lost``)
-     - Open
+     - Fixed: 3.98 cycles per insert, no fragment lost. The run still fails
+       on egress gaps.
 
 The budgets were recomputed in the same review and held at 12 banks: the
 outline (50.6% of 390 x 260 um with the planning estimate of the logic), the

@@ -327,9 +327,9 @@ Limits
   the insert engine's searches, one at a time for each datagram, about 20
   cycles each. Out-of-order fragments of one datagram closer than 24 cycles
   apart fill the insert queue, and past its 16 jobs they are dropped.
-* With many datagrams in flight in turn, each insert misses the engine's
-  cache of 8 recent contexts and takes a search. Such traffic reaches about
-  one insert per 5 cycles, short of one per 4.
+* With more than 32 datagrams in flight in turn, inserts miss the engine's
+  cache of 32 recent contexts and take a search each, about one insert per 5
+  cycles.
 * ``CELLS_FREE``, and the cells that admission sees, count a released run's
   inner cells only once the free list has walked them, one cell every 2
   cycles when the link memory is idle. During traffic the count can be

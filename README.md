@@ -22,10 +22,10 @@ is not frozen.
 |---|---|---|---|
 | Cells | about 50,000 | 266,196 at `BANKS` = 8, 273,081 at 12 | first synthesis, runs/001 |
 | Bank count | 8 to 14 | 8 | runs/001 |
-| Ingress rate | 200 Gb/s or more | 229 Gb/s offered | bench `workload` |
-| Insert interval | 4 cycles at most | not met (about 5 a cycle at 32 datagrams in flight, unit bench) | bench `workload` fails |
-| Egress gaps | 0 | not met in `workload` | bench `workload` fails |
-| Fragments lost | 0 | not met in `workload` | bench `workload` fails |
+| Ingress rate | 200 Gb/s or more | 229 Gb/s | bench `workload`, commit 96b2a84 |
+| Insert interval | 4 cycles at most | 3.98 cycles | bench `workload`, commit 96b2a84 |
+| Egress gaps | 0 | 253 idle cycles inside datagrams, not met | bench `workload`, commit 96b2a84 |
+| Fragments lost | 0 | 0 | bench `workload`, commit 96b2a84 |
 | Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh` |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh` |
 | Setup slack after placement, SS | -50 ps or better | -1,472 ps before repair (12-bank trial) | runs/002 |
@@ -46,10 +46,8 @@ What is closed:
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* the `workload` run: with 32 datagrams in flight the insert engine misses its
-  8-entry context cache on every job and falls short of one insert per 4
-  cycles, the insert queue fills, and a lost fragment holds its datagram's
-  descriptors until its timeout;
+* egress gaps in the `workload` run: the gather runs dry when datagrams
+  complete in bursts;
 * the cell count, five times the estimate, so the size check fails;
 * timing at placement, far from the -50 ps mark;
 * mutants and coverage, which wait for every bench run to pass;
