@@ -48,3 +48,13 @@ the stage does not give.
      - n/a
      - 83,898
      - 002
+   * - gpl-b8
+     - 246129e
+     - global placement
+     - -1,327
+     - -10,960,834
+     - n/a
+     - n/a
+     - n/a
+     - 72,091
+     - 003

@@ -8,10 +8,11 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Global placement, 12-bank trial](doc/layout_global_place.png)
+![Global placement at 8 banks](doc/layout_global_place.png)
 
-The picture is the global placement of the 12-bank trial netlist (run 002 in
-`runs/`). Its figures below come from the commits that each row names.
+The picture is the global placement of the 8-bank netlist (run 003 in
+`runs/`): banks on the north and south edges, context memories west, level
+and link memories east, logic in the middle band. Its figures below come from the commits that each row names.
 
 ## Status
 
@@ -20,7 +21,8 @@ is not frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 | 266,196 at `BANKS` = 8, 273,081 at 12 | first synthesis, runs/001 |
+| Cells | about 50,000 | 266,196 at `BANKS` = 8, 273,081 at 12 (first synthesis); 260,987 at commit 246129e | runs/001, runs/003 |
+| Outline | 1.5:1 at 50% | core 463.4 x 309.0 um, 50% | runs/003 |
 | Bank count | 8 to 14 | 8 | runs/001 |
 | Ingress rate | 200 Gb/s or more | 229 Gb/s | bench `workload`, commit 96b2a84 |
 | Insert interval | 4 cycles at most | 3.98 cycles | bench `workload`, commit 96b2a84 |
@@ -28,7 +30,7 @@ is not frozen.
 | Fragments lost | 0 | 0 | bench `workload`, commit 96b2a84 |
 | Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh` |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh` |
-| Setup slack after placement, SS | -50 ps or better | -1,472 ps before repair (12-bank trial) | runs/002 |
+| Setup slack after placement, SS | -50 ps or better | -1,327 ps after global placement, before repair | runs/003 |
 | Sign-off | SIGNOFF PASS | not run past `lock`, `design`, `bench` | |
 
 What is closed:
