@@ -192,7 +192,10 @@ module fru_free_list
   // Arbitration: gather walk, writer needs, releases, split walks, count walks.
   // The gather yields one cycle after it has won if the writer is waiting, so
   // pops are never starved. The gather's two chain lanes can use a read every
-  // cycle, which its stream needs when short cells come in a row.
+  // cycle, which its stream needs when short cells come in a row. A chase
+  // goes ahead of the gather's releases only while its prefetch is down to
+  // one cell, because a chase that only tops up the prefetch held releases
+  // back long enough to stall the gather's planner.
   logic walk_won_last;
   logic grant_walk;
   logic grant_fresh;
@@ -216,12 +219,16 @@ module fru_free_list
       grant_walk = 1'b1;
     end else if (fresh_write_count != 2'd0) begin
       grant_fresh = 1'b1;
+    end else if (chase_request[0] && prefetch_count[0] < 3'd2) begin
+      grant_chase[0] = 1'b1;
+    end else if (chase_request[1] && prefetch_count[1] < 3'd2) begin
+      grant_chase[1] = 1'b1;
+    end else if (release_gather_valid) begin
+      grant_release_gather = 1'b1;
     end else if (chase_request[0]) begin
       grant_chase[0] = 1'b1;
     end else if (chase_request[1]) begin
       grant_chase[1] = 1'b1;
-    end else if (release_gather_valid) begin
-      grant_release_gather = 1'b1;
     end else if (release_insert_valid) begin
       grant_release_insert = 1'b1;
     end else if (split_walk_valid) begin

@@ -68,6 +68,7 @@ module fru_gather_engine
   localparam int SEGMENTS = 2;
   localparam int CELL_QUEUE = 8;
   localparam int RETIRE_QUEUE = 16;
+  localparam int RELEASE_QUEUE = 32;
 
   typedef struct packed {
     logic                  marker;
@@ -123,6 +124,14 @@ module fru_gather_engine
     logic                  free_context;
     logic [CTX_BITS-1:0]   context_id;
   } retire_entry_t;
+
+  typedef struct packed {
+    logic                  release_run;
+    logic [CELL_BITS-1:0]  first_cell;
+    logic [CELL_BITS-1:0]  last_cell;
+    logic                  free_context;
+    logic [CTX_BITS-1:0]   context_id;
+  } release_entry_t;
 
   // Gather queue: the walk pointer runs ahead, the plan pointer frees slots
   gather_job_t [JOBS-1:0] jobs;
@@ -845,9 +854,6 @@ module fru_gather_engine
   logic          retire_pop;
   logic [5:0]    returned;
   logic          retire_wait;
-  logic          output_busy;
-  logic          context_pending;
-  logic [CTX_BITS-1:0] context_next;
 
   fru_gather_fifo #(
     .WIDTH ($bits(retire_entry_t)),
@@ -866,9 +872,51 @@ module fru_gather_engine
     .count     ()
   );
 
+  // Runs and context frees wait in a queue of their own. Releases can lag
+  // far behind on the busy link memory, and in the retire queue they would
+  // stall the planner and leave gaps in the egress.
+  release_entry_t release_in;
+  release_entry_t release_head;
+  logic           release_push;
+  logic           release_pending;
+  logic           release_pop;
+  logic           release_full;
+  logic           output_busy;
+  logic           context_pending;
+  logic [CTX_BITS-1:0] context_next;
+
   assign retire_wait = retire_head.wait_read & (returned == '0);
+  assign retire_pop = retire_ready & ~retire_wait & ~release_full;
+  assign release_push = retire_pop & (retire_head.release_run | retire_head.free_context);
+
+  always_comb begin
+    release_in.release_run = retire_head.release_run;
+    release_in.first_cell = retire_head.first_cell;
+    release_in.last_cell = retire_head.last_cell;
+    release_in.free_context = retire_head.free_context;
+    release_in.context_id = retire_head.context_id;
+  end
+
+  fru_gather_fifo #(
+    .WIDTH ($bits(release_entry_t)),
+    .DEPTH (RELEASE_QUEUE),
+    .GATED (1'b1)
+  ) u_releases (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (release_push),
+    .push_data (release_in),
+    .pop       (release_pop),
+    .pop_data  (release_head),
+    .fast_data (),
+    .not_empty (release_pending),
+    .full      (release_full),
+    .count     ()
+  );
+
   assign output_busy = (release_valid & ~release_ready) | context_pending;
-  assign retire_pop = retire_ready & ~retire_wait & ~output_busy;
+  assign release_pop = release_pending & ~output_busy;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -881,9 +929,9 @@ module fru_gather_engine
       returned <= returned + 6'(node_returned) - 6'(retire_pop & retire_head.wait_read);
       free_valid <= retire_pop & retire_head.free_node;
       context_free_valid <= 1'b0;
-      if (retire_pop) begin
-        release_valid <= retire_head.release_run;
-        context_pending <= retire_head.free_context;
+      if (release_pop) begin
+        release_valid <= release_head.release_run;
+        context_pending <= release_head.free_context;
       end else begin
         if (release_ready) begin
           release_valid <= 1'b0;
@@ -898,11 +946,13 @@ module fru_gather_engine
 
   always_ff @(posedge clk) begin
     if (retire_pop) begin
-      release_first <= retire_head.first_cell;
-      release_last <= retire_head.last_cell;
       free_descriptor <= retire_head.descriptor;
       free_level <= retire_head.level;
-      context_next <= retire_head.context_id;
+    end
+    if (release_pop) begin
+      release_first <= release_head.first_cell;
+      release_last <= release_head.last_cell;
+      context_next <= release_head.context_id;
     end
     if (context_pending) begin
       context_free_id <= context_next;
