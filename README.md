@@ -24,10 +24,10 @@ is not frozen.
 | Cells | about 50,000 | 266,196 at `BANKS` = 8, 273,081 at 12 (first synthesis); 260,987 at commit 246129e | runs/001, runs/003 |
 | Outline | 1.5:1 at 50% | core 463.4 x 309.0 um, 50% | runs/003 |
 | Bank count | 8 to 14 | 8 | runs/001 |
-| Ingress rate | 200 Gb/s or more | 229 Gb/s | bench `workload`, commit 96b2a84 |
-| Insert interval | 4 cycles at most | 3.98 cycles | bench `workload`, commit 96b2a84 |
-| Egress gaps | 0 | 253 idle cycles inside datagrams, not met | bench `workload`, commit 96b2a84 |
-| Fragments lost | 0 | 0 | bench `workload`, commit 96b2a84 |
+| Ingress rate | 200 Gb/s or more | 229 Gb/s | bench `workload`, commit aeadcd9 |
+| Insert interval | 4 cycles at most | 3.98 cycles | bench `workload`, commit aeadcd9 |
+| Egress gaps | 0 | 0 | bench `workload`, commit aeadcd9 |
+| Fragments lost | 0 | 0 | bench `workload`, commit aeadcd9 |
 | Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh` |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh` |
 | Setup slack after placement, SS | -50 ps or better | -1,327 ps after global placement, before repair | runs/003 |
@@ -40,7 +40,8 @@ What is closed:
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`);
 * the whole RTL at full size, with all memories behind wrappers;
 * the reference model (`model/`) and the top-level bench (`tests/bench/`):
-  11 of its 12 runs pass;
+  all 12 of its runs pass at commit aeadcd9, the workload's four figures
+  within the locked goals;
 * the gather latency and level step measurements, each shown failing on a
   broken copy;
 * the flow through global placement with its floorplan checks, in CI.
@@ -48,10 +49,12 @@ What is closed:
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* egress gaps in the `workload` run: the gather runs dry when datagrams
-  complete in bursts;
 * the cell count, five times the estimate, so the size check fails;
-* timing at placement, far from the -50 ps mark;
+* timing at placement, far from the -50 ps mark (the insert engine's own
+  synthesis is at about -113 ps to -225 ps since its cache grew to 32
+  contexts, and nothing has been repaired after placement);
+* a shuffled train of one datagram at line rate, which waits on one search
+  at a time (a listed limit of the specification, review row S5);
 * mutants and coverage, which wait for every bench run to pass;
 * the four-state reset check (`make reset-check`), which Icarus can't compile
   yet because of constructs in several units;
