@@ -68,7 +68,7 @@ module fru_gather_engine
   localparam int SEGMENTS = 2;
   localparam int CELL_QUEUE = 8;
   localparam int RETIRE_QUEUE = 16;
-  localparam int RELEASE_QUEUE = 32;
+  localparam int RELEASE_QUEUE = 64;
 
   typedef struct packed {
     logic                  marker;
