@@ -90,9 +90,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cells are always linked in pop order when its last cell is popped (for
    counter cells the free list writes the links). A released run (first,
    last) goes back onto a list's tail in one write. A walk read returns the
-   entry's next cell, in order, 2 cycles or more after it is taken. Walks of
-   the gather come first, and give way for one cycle only when a pop of the
-   writer would otherwise stall. Never-used cells are handed out across the
+   entry's next cell, in order, 2 cycles or more after it is taken. The link
+   memory serves, in this order: gather walks, links of never-used cells, a
+   prefetch chase down to one cell, gather releases, other chases, insert
+   releases, split walks and the count walk. Never-used cells are handed out across the
    bank pairs in turn (pair first, then address), so that one datagram's
    reads don't hold one pair against the writer.
 
@@ -130,8 +131,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    whose own use comes first), walks each node's cell chain
    (``walk_*``), reads cells (``read_*``, one 64-byte cell a cycle at most,
    data after exactly ``GATHER_LATENCY`` cycles), rewrites the header,
-   streams the datagram, then releases each node's run, frees each
-   descriptor with its level, and frees the context. A discard does the same
+   streams the datagram. A node's descriptor is freed with its level once
+   its last cell is back; its run is released, and after the job's last run
+   the context freed, through a queue of 64 entries in node order. A discard does the same
    without output. A pass job streams ``stored_bytes`` from its run and
    releases it. It counts ``DATAGRAMS_OUT`` and ``PASS_OUT``.
 
