@@ -541,8 +541,14 @@ module fru_cell_writer
         cut[l*32 +: 32] = previous_data[l*32 +: 32];
       end
     end
-    if (previous.next_header_enable) begin
-      cut[previous.next_header_byte*8 +: 8] = previous.next_header_value;
+
+    // Named next header, one select per byte. Yosys writes a variable
+    // part-select back as a select that starts below bit 0, and Verilator
+    // then puts the byte at bit 0, so the netlist simulation differs.
+    for (int b = 0; b < 32; b++) begin
+      if (previous.next_header_enable && previous.next_header_byte == 5'(b)) begin
+        cut[b*8 +: 8] = previous.next_header_value;
+      end
     end
   end
 
