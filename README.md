@@ -21,8 +21,8 @@ is not frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 | 266,196 at `BANKS` = 8, 273,081 at 12 (first synthesis); 260,987 at commit 246129e | runs/001, runs/003 |
-| Outline | 1.5:1 at 50% | core 463.4 x 309.0 um, 50% | runs/003 |
+| Cells | about 50,000 | 266,196 at `BANKS` = 8, 273,081 at 12 (first synthesis); 327,898 at commit 96b2a84 | runs/001, runs/004 |
+| Outline | 1.5:1 at 50% | core 490.4 x 326.9 um, 50% (commit 96b2a84) | runs/004 |
 | Bank count | 8 to 14 | 8 | runs/001 |
 | Ingress rate | 200 Gb/s or more | 229 Gb/s | bench `workload`, commit aeadcd9 |
 | Insert interval | 4 cycles at most | 3.98 cycles | bench `workload`, commit aeadcd9 |
@@ -55,7 +55,9 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   contexts, and nothing has been repaired after placement);
 * a shuffled train of one datagram at line rate, which waits on one search
   at a time (a listed limit of the specification, review row S5);
-* mutants and coverage, which wait for every bench run to pass;
+* mutants and coverage: every run now passes on the RTL as Yosys reads it
+  (commit 4314961), but no mutant score has been recorded, so mutants are not
+  yet in CI;
 * the four-state reset check (`make reset-check`), which Icarus can't compile
   yet because of constructs in several units;
 * routing, the hand-off views and every layout and timing check of sign-off.
