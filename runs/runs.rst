@@ -58,3 +58,13 @@ the stage does not give.
      - n/a
      - 72,091
      - 003
+   * - gpl-96b2a84
+     - 96b2a84
+     - global placement
+     - -2,005
+     - -20,844,574
+     - n/a
+     - n/a
+     - n/a
+     - 80,694
+     - 004

@@ -30,7 +30,7 @@ is not frozen.
 | Fragments lost | 0 | 0 | bench `workload`, commit aeadcd9 |
 | Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh` |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh` |
-| Setup slack after placement, SS | -50 ps or better | -1,327 ps after global placement, before repair | runs/003 |
+| Setup slack after placement, SS | -50 ps or better | -2,005 ps after global placement, before repair (commit 96b2a84; -1,327 ps at 246129e) | runs/004, runs/003 |
 | Sign-off | SIGNOFF PASS | not run past `lock`, `design`, `bench` | |
 
 What is closed:
