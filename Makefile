@@ -186,9 +186,9 @@ registers-test:
 
 .PHONY: ci ci-function ci-own
 
-# Bench through the sign-off command; failing runs stand in signoff/pending
+# Bench and mutants through the sign-off command; failures stand in signoff/pending
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(NUM_CORES)
 
 # Our own short checks, each with the bad input it must reject
 ci-own:

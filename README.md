@@ -42,6 +42,8 @@ What is closed:
 * the reference model (`model/`) and the top-level bench (`tests/bench/`):
   all 12 of its runs pass at commit aeadcd9, the workload's four figures
   within the locked goals;
+* mutants: 29 of 30 caught and 17 of 20 in control logic at commit 4314961
+  (runs/005), in CI;
 * the gather latency and level step measurements, each shown failing on a
   broken copy;
 * the flow through global placement with its floorplan checks, in CI.
@@ -55,9 +57,8 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   contexts, and nothing has been repaired after placement);
 * a shuffled train of one datagram at line rate, which waits on one search
   at a time (a listed limit of the specification, review row S5);
-* mutants and coverage: every run now passes on the RTL as Yosys reads it
-  (commit 4314961), but no mutant score has been recorded, so mutants are not
-  yet in CI;
+* four surviving mutants, each owed a better test (runs/005), and coverage,
+  which is not yet in CI;
 * the four-state reset check (`make reset-check`), which Icarus can't compile
   yet because of constructs in several units;
 * routing, the hand-off views and every layout and timing check of sign-off.
@@ -75,8 +76,8 @@ The test command, as CI runs it:
 
     make ci
 
-It runs the bench through `signoff run signoff/fru.toml --only
-lock,design,bench`, the model's self-tests, the check that the committed
+It runs the bench and mutants through `signoff run signoff/fru.toml --only
+lock,design,bench,mutants`, the model's self-tests, the check that the committed
 cases are up to date, the two latency measurements with their broken copies,
 and the flow through global placement (`make flow-ci`), which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
