@@ -74,9 +74,14 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-puts "macros: [llength $macros]"
-if {[llength $macros] != 21} {
-  miss "[llength $macros] macros, not 21"
+# Nine memories besides the fragment buffer's BANKS banks, as rtl/fru.sv sets it
+set channel [open rtl/fru.sv]
+regexp {parameter int BANKS = ([0-9]+)} [read $channel] -> banks
+close $channel
+set expected [expr {$banks + 9}]
+puts "macros: [llength $macros] of $expected"
+if {[llength $macros] != $expected} {
+  miss "[llength $macros] macros, not $expected"
 }
 foreach inst $macros {
   set box [$inst getBBox]
