@@ -218,14 +218,17 @@ module fru_header_extract
   logic           step_here;
   logic [1:0]     found_slot;
   logic           found_now;
+  logic [4:0]     entry_next;
 
   assign entry = walk_slot[1:0];
   assign beat_number = s1_index[1:0];
   assign step_here = s1_valid && s1_index >= 3'd1 && s1_index <= 3'd3 &&
                      packet_version == 4'd6 && !walk_found && !walk_bad &&
                      walk_slot[4:2] == s1_index;
-  assign exit_slot = ({1'b0, beat_number, 2'b00} + s1_step_next[entry] > 5'd16) ?
-                     5'd16 : {1'b0, beat_number, 2'b00} + s1_step_next[entry];
+  assign exit_slot = ({1'b0, beat_number, 2'b00} + entry_next > 5'd16) ?
+                     5'd16 : {1'b0, beat_number, 2'b00} + entry_next;
+
+  assign entry_next = s1_step_next[entry];
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -238,7 +241,7 @@ module fru_header_extract
         found_now = 1'b1;
       end else if (is_extension(walk_type) && s1_step_kind[entry] == STEP_FRAG) begin
         found_now = 1'b1;
-        found_slot = s1_step_next[entry][1:0];
+        found_slot = entry_next[1:0];
       end
     end
   end
