@@ -44,7 +44,7 @@ module fru_cell_writer
   output logic [COUNTERS-1:0]   events
 );
 
-  localparam int BUFFER_BEATS = 32;
+  localparam int BUFFER_BEATS = 24;
   localparam int VERDICTS = 16;
   localparam int QUEUE = 4;
   localparam int ENDINGS = 8;
@@ -117,16 +117,36 @@ module fru_cell_writer
     logic [7:0]           next_header_value;
   } slot_t;
 
-  // Verdicts are queued as they arrive and turned into a plan as the
-  // sequencer reaches them
-  verdict_t   verdicts [VERDICTS];
+  // Verdicts are queued as they arrive and decoded, one a cycle, into a
+  // two-entry plan queue whose head is the plan of the packet being read. The
+  // decode starts from a registered index, and a packet's plan is ready in the
+  // cycle after the packet before it ends.
   logic [4:0] plan_write;
   logic [4:0] plan_pop;
-  logic [4:0] plan_read;
-  logic [4:0] plan_read_next;
+  logic [4:0] decode_read;
   verdict_t   arriving;
 
-  assign arriving = verdicts[plan_read_next[3:0]];
+  verdict_t   verdicts [VERDICTS];
+
+  for (genvar e = 0; e < VERDICTS; e++) begin : g_verdict
+    logic     verdict_clk;
+    verdict_t stored;
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (verdict_valid && plan_write[3:0] == 4'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (verdict_clk)
+    );
+
+    always_ff @(posedge verdict_clk) begin
+      stored <= verdict;
+    end
+
+    assign verdicts[e] = stored;
+  end
+
+  assign arriving = verdicts[decode_read[3:0]];
 
   plan_t   incoming;
   logic    incoming_zero_offset;
@@ -136,6 +156,7 @@ module fru_cell_writer
   logic [16:0] incoming_header;
   logic [16:0] incoming_payload;
   logic [16:0] incoming_strip;
+  logic [7:0]  incoming_kept;
   logic [11:0] incoming_words;
   logic [9:0]  incoming_capacity;
 
@@ -163,19 +184,19 @@ module fru_cell_writer
       incoming.repeats = arriving.cells - 8'd1;
     end
 
-    // Bytes stripped in front of the stored bytes
+    // Bytes stripped in front of the stored bytes, and the header bytes kept
     incoming_strip = '0;
+    incoming_kept = arriving.fragment.header_bytes;
     if (incoming_insert && !incoming_zero_offset) begin
       incoming_strip = incoming_header;
-      incoming.stored_bytes = incoming_payload;
+      incoming_kept = '0;
     end else if (incoming_insert && arriving.fragment.ipv6) begin
       incoming_strip = 17'd8;
+      incoming_kept = arriving.fragment.header_bytes - 8'd8;
       incoming.split_lane = 6'(arriving.fragment.frag_header_at[6:2]);
-      incoming.stored_bytes = incoming_header - 17'd8 + incoming_payload;
       incoming.next_header_enable = 1'b1;
-    end else begin
-      incoming.stored_bytes = incoming_header + incoming_payload;
     end
+    incoming.stored_bytes = incoming_payload + 17'(incoming_kept);
     incoming.skip_beats = incoming_strip[7:5];
     incoming.lane_shift = incoming_strip[4:2];
 
@@ -183,10 +204,12 @@ module fru_cell_writer
     incoming.next_header_byte = arriving.fragment.next_header_at[4:0];
     incoming.next_header_value = arriving.fragment.frag_next_header;
 
+    // Words to write, capped at the run. More than two words a cell is the
+    // same as more than 64 bytes a cell, which is compared without the round up.
     incoming_words = 12'((incoming.stored_bytes + 17'd31) >> 5);
     if (incoming_pass) begin
       incoming.word_limit = incoming_capacity;
-    end else if (incoming_words > 12'(incoming_capacity)) begin
+    end else if (incoming.stored_bytes > {3'b000, arriving.cells, 6'b000000}) begin
       incoming.word_limit = incoming_capacity;
       incoming.too_long = 1'b1;
     end else begin
@@ -236,12 +259,6 @@ module fru_cell_writer
   end
 
   always_ff @(posedge clk) begin
-    if (verdict_valid) begin
-      verdicts[plan_write[3:0]] <= verdict;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!reset_n) begin
       plan_write <= '0;
     end else begin
@@ -252,7 +269,7 @@ module fru_cell_writer
   // A verdict into a full queue would overwrite one not yet used
   always_ff @(posedge clk) begin
     assert (!(reset_n && verdict_valid
-              && (plan_write - plan_read == 5'(VERDICTS) || plan_write - plan_pop == 5'(VERDICTS))))
+              && (plan_write - decode_read == 5'(VERDICTS) || plan_write - plan_pop == 5'(VERDICTS))))
       else $error("verdict queue overflow");
   end
 
@@ -260,9 +277,15 @@ module fru_cell_writer
   logic [7:0]  ingress_sequence;
   logic        in_packet;
   logic        ingress_lost;
-  logic [5:0]  buffer_write;
-  logic [5:0]  buffer_read;
+  logic [4:0]  buffer_write;
+  logic [4:0]  buffer_read;
+  logic [4:0]  array_count;
+  logic [5:0]  buffer_count;
   logic        buffer_full;
+  logic        head_valid;
+  logic        head_load;
+  logic        beat_to_array;
+  logic        array_take;
   logic        beat_first;
   logic        beat_lost;
   logic        beat_store;
@@ -270,7 +293,14 @@ module fru_cell_writer
   logic [5:0]  beat_bytes;
   logic        buffer_take;
 
-  assign buffer_full = (buffer_write - buffer_read) == 6'(BUFFER_BEATS);
+  // The oldest beat is held in a head register in front of the array, so
+  // the sequencer starts from flip-flops. A beat goes straight to the head
+  // register when the array is empty and the head is free or being taken.
+  assign buffer_count = 6'(array_count) + 6'(head_valid);
+  assign buffer_full = buffer_count == 6'(BUFFER_BEATS);
+  assign head_load = buffer_take || !head_valid;
+  assign array_take = head_load && array_count != 5'd0;
+  assign beat_to_array = beat_store && !(head_load && array_count == 5'd0);
   assign beat_first = !in_packet;
   assign beat_lost = beat_first ? buffer_full : (ingress_lost || buffer_full);
   assign beat_store = beat_valid && !beat_lost;
@@ -292,42 +322,68 @@ module fru_cell_writer
       in_packet <= 1'b0;
       ingress_lost <= 1'b0;
       buffer_write <= '0;
+      buffer_read <= '0;
+      array_count <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (beat_valid) begin
         ingress_sequence <= beat_sequence;
         in_packet <= !beat_last;
         ingress_lost <= beat_lost;
       end
-      buffer_write <= buffer_write + 6'(beat_store);
+      if (beat_to_array) begin
+        buffer_write <= buffer_write == 5'(BUFFER_BEATS - 2) ? 5'd0 : buffer_write + 5'd1;
+      end
+      if (array_take) begin
+        buffer_read <= buffer_read == 5'(BUFFER_BEATS - 2) ? 5'd0 : buffer_read + 5'd1;
+      end
+      array_count <= array_count + 5'(beat_to_array) - 5'(array_take);
+      if (head_load) begin
+        head_valid <= array_count != 5'd0 || beat_store;
+      end
     end
   end
 
   // Beat buffer: {sequence, user, last, bytes, data}
   localparam int BEAT_WIDTH = 8 + 1 + 1 + 6 + 256;
 
+  logic [BEAT_WIDTH-1:0] beat_entry;
+  logic [BEAT_WIDTH-1:0] array_head;
   logic [BEAT_WIDTH-1:0] head;
   logic [7:0]            head_sequence;
   logic                  head_user;
   logic                  head_last;
   logic [5:0]            head_bytes;
   logic [255:0]          head_data;
-  logic                  head_valid;
+  logic                  head_clk;
+
+  assign beat_entry = {beat_sequence, beat_user, beat_last, beat_bytes, beat_data};
 
   fru_writer_beat_buffer #(
-    .DEPTH (BUFFER_BEATS),
+    .DEPTH (BUFFER_BEATS - 1),
     .WIDTH (BEAT_WIDTH)
   ) u_beats (
     .clk          (clk),
     .scan_en      (scan_en),
-    .write_enable (beat_store),
-    .write_index  (buffer_write[4:0]),
-    .write_data   ({beat_sequence, beat_user, beat_last, beat_bytes, beat_data}),
-    .read_index   (buffer_read[4:0]),
-    .read_data    (head)
+    .write_enable (beat_to_array),
+    .write_index  (buffer_write),
+    .write_data   (beat_entry),
+    .read_index   (buffer_read),
+    .read_data    (array_head)
   );
 
+  fru_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= array_count != 5'd0 ? array_head : beat_entry;
+  end
+
   assign {head_sequence, head_user, head_last, head_bytes, head_data} = head;
-  assign head_valid = buffer_write != buffer_read;
 
   // Sequencer: the packet whose beats are read next
   plan_t       plan;
@@ -382,8 +438,10 @@ module fru_cell_writer
   logic        load_word;
   logic        load_final;
   logic        load_merge;
+  logic [16:0] load_sum;
   logic [16:0] load_received;
   slot_t       load_slot;
+  logic [7:0]  load_shifted;
 
   assign load_word_index = beat_index - 12'(plan.skip_beats);
   assign load_word = plan.store && beat_index >= 12'(plan.skip_beats)
@@ -392,7 +450,8 @@ module fru_cell_writer
 
   // A last beat that has no word of its own hands its end to the word before it
   assign load_merge = load_final && !load_word && current.valid && current.packet == packet_sequence;
-  assign load_received = received + (load_beat ? 17'(head_bytes) : 17'd0);
+  assign load_sum = received + 17'(head_bytes);
+  assign load_received = load_beat ? load_sum : received;
 
   always_comb begin
     load_slot = '0;
@@ -404,49 +463,94 @@ module fru_cell_writer
     load_slot.end_here = load_final && !load_merge;
     load_slot.lane_shift = plan.lane_shift;
     for (int l = 0; l < 8; l++) begin
-      load_slot.shifted_lanes[l] = {load_word_index, 3'(l)} >= 15'(plan.split_lane);
+      load_shifted[l] = {load_word_index, 3'(l)} >= 15'(plan.split_lane);
     end
+    load_slot.shifted_lanes = load_shifted;
     load_slot.next_header_enable = plan.next_header_enable && load_word_index == 12'(plan.next_header_word);
     load_slot.next_header_byte = plan.next_header_byte;
     load_slot.next_header_value = plan.next_header_value;
   end
 
-  // Outcome, settled when the last beat is loaded
+  // Ending of the packet as planned
+  ending_t ending_planned;
+
+  always_comb begin
+    ending_planned = '0;
+    ending_planned.has_job = plan.store;
+    ending_planned.cells = plan.store ? plan.cells : 8'd0;
+    ending_planned.count = plan.count;
+    ending_planned.counter = plan.counter;
+    ending_planned.kind = plan.kind;
+    ending_planned.context_id = plan.context_id;
+    ending_planned.descriptor = plan.descriptor;
+    ending_planned.ipv6 = plan.ipv6;
+    ending_planned.start8 = plan.start8;
+    ending_planned.end_bytes = plan.end_bytes;
+    ending_planned.more = plan.more;
+    ending_planned.header_units = plan.header_units;
+    ending_planned.stored_bytes = plan.pass ? load_received[15:0] : plan.stored_bytes[15:0];
+    ending_planned.user = plan.user;
+    ending_planned.drop = plan.drop;
+  end
+
+  // The length checks start from the buffer head through an adder, so they
+  // are made a cycle after the last beat, on registered copies, and the
+  // ending enters its queue then.
+  ending_t     staged;
+  logic        staged_valid;
+  logic        staged_store;
+  logic        staged_ghost;
+  logic        staged_user;
+  logic        staged_user_drop;
+  logic        staged_check_length;
+  logic        staged_too_long;
+  logic        staged_pass;
+  logic [16:0] staged_received;
+  logic [16:0] staged_stated;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= packet_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_done) begin
+      staged <= ending_planned;
+      staged_store <= plan.store;
+      staged_ghost <= load_ghost;
+      staged_user <= head_user;
+      staged_user_drop <= load_beat && head_user && plan.check_length;
+      staged_check_length <= plan.check_length;
+      staged_too_long <= plan.too_long;
+      staged_pass <= plan.pass;
+      staged_received <= load_received;
+      staged_stated <= plan.stated_bytes;
+    end
+  end
+
   logic short_packet;
   logic long_packet;
 
-  assign short_packet = plan.check_length && load_received < plan.stated_bytes;
-  assign long_packet = plan.too_long || (plan.pass && load_received > {3'b000, plan.cells, 6'b000000})
-                       || (plan.check_length && load_received > 17'(MAX_PACKET_BYTES));
+  assign short_packet = staged_check_length && staged_received < staged_stated;
+  assign long_packet = staged_too_long || (staged_pass && staged_received > {3'b000, staged.cells, 6'b000000})
+                       || (staged_check_length && staged_received > 17'(MAX_PACKET_BYTES));
 
   always_comb begin
-    ending_new = '0;
-    ending_new.has_job = plan.store;
-    ending_new.cells = plan.store ? plan.cells : 8'd0;
-    ending_new.count = plan.count;
-    ending_new.counter = plan.counter;
-    ending_new.kind = plan.kind;
-    ending_new.context_id = plan.context_id;
-    ending_new.descriptor = plan.descriptor;
-    ending_new.ipv6 = plan.ipv6;
-    ending_new.start8 = plan.start8;
-    ending_new.end_bytes = plan.end_bytes;
-    ending_new.more = plan.more;
-    ending_new.header_units = plan.header_units;
-    ending_new.stored_bytes = plan.pass ? load_received[15:0] : plan.stored_bytes[15:0];
-    ending_new.user = plan.user;
-    ending_new.drop = plan.drop;
-    if (plan.store && (load_ghost || (load_beat && head_user && plan.check_length) || short_packet || long_packet)) begin
+    ending_new = staged;
+    if (staged_store && (staged_ghost || staged_user_drop || short_packet || long_packet)) begin
       ending_new.kind = JOB_DROP;
       ending_new.stored_bytes = '0;
       ending_new.header_units = '0;
       ending_new.user = '0;
       ending_new.count = 1'b1;
       ending_new.counter = 5'(COUNT_DROP_ERROR);
-      if (load_ghost) begin
+      if (staged_ghost) begin
         ending_new.drop = DROP_OVERFLOW;
         ending_new.counter = 5'(COUNT_DROP_OVERFLOW);
-      end else if (head_user) begin
+      end else if (staged_user) begin
         ending_new.drop = DROP_RX_ERROR;
       end else if (short_packet) begin
         ending_new.drop = DROP_MALFORMED;
@@ -456,33 +560,37 @@ module fru_cell_writer
     end
   end
 
-  assign ending_push = packet_done;
+  assign ending_push = staged_valid;
 
   // Sequencer state
   logic [7:0] plan_repeat;
   logic       plan_step;
+  plan_t      plan_following;
+  logic [1:0] plan_count;
+  logic [1:0] plan_count_after_step;
+  logic       plan_push;
 
   assign plan_step = packet_done && plan_repeat == plan.repeats;
-  assign plan_read_next = plan_read + 5'(plan_step);
+  assign plan_push = decode_read != plan_write && (plan_count != 2'd2 || plan_step);
+  assign plan_count_after_step = plan_count - 2'(plan_step);
+  assign plan_valid = plan_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      plan_valid <= 1'b0;
-      plan_read <= '0;
+      plan_count <= '0;
+      decode_read <= '0;
       plan_repeat <= '0;
       packet_sequence <= 8'd1;
       beat_index <= '0;
       received <= '0;
-      buffer_read <= '0;
     end else begin
-      plan_read <= plan_read_next;
-      plan_valid <= plan_read_next != plan_write;
+      decode_read <= decode_read + 5'(plan_push);
+      plan_count <= plan_count_after_step + 2'(plan_push);
       if (plan_step) begin
         plan_repeat <= '0;
       end else if (packet_done) begin
         plan_repeat <= plan_repeat + 8'd1;
       end
-      buffer_read <= buffer_read + 6'(buffer_take);
       if (packet_done) begin
         packet_sequence <= packet_sequence + 8'd1;
         beat_index <= '0;
@@ -494,10 +602,16 @@ module fru_cell_writer
     end
   end
 
-  // The plan register is refilled every cycle, so an entry written now is seen
-  // one cycle later; plan_valid above waits for it.
   always_ff @(posedge clk) begin
-    plan <= incoming;
+    if (plan_step) begin
+      plan <= plan_following;
+    end
+    if (plan_push && plan_count_after_step == 2'd0) begin
+      plan <= incoming;
+    end
+    if (plan_push && plan_count_after_step == 2'd1) begin
+      plan_following <= incoming;
+    end
   end
 
   // Window
@@ -518,25 +632,45 @@ module fru_cell_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      previous_data <= current_data;
-    end
-    if (load_beat) begin
-      current_data <= head_data;
-    end
+  logic current_clk;
+  logic previous_clk;
+
+  fru_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (load_beat),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  fru_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_data <= current_data;
+  end
+
+  always_ff @(posedge current_clk) begin
+    current_data <= head_data;
   end
 
   // Word cut: lane l of the word is lane l + shift of {current, previous}
   logic [511:0] window;
   logic [255:0] cut;
+  logic [7:0]   cut_shifted;
+  logic [2:0]   cut_shift;
 
   assign window = {current_data, previous_data};
+  assign cut_shifted = previous.shifted_lanes;
+  assign cut_shift = previous.lane_shift;
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      if (previous.shifted_lanes[l]) begin
-        cut[l*32 +: 32] = window[(l + 32'(previous.lane_shift)) * 32 +: 32];
+      if (cut_shifted[l]) begin
+        cut[l*32 +: 32] = window[(l + 32'(cut_shift)) * 32 +: 32];
       end else begin
         cut[l*32 +: 32] = previous_data[l*32 +: 32];
       end
@@ -553,7 +687,7 @@ module fru_cell_writer
   end
 
   // Word queue
-  logic [255:0] word_data [WORDS];
+  logic [255:0] word_head_data;
   logic         word_has_word [WORDS];
   logic         word_even [WORDS];
   logic         word_end [WORDS];
@@ -573,24 +707,43 @@ module fru_cell_writer
       word_has_word[word_read] <= 1'b0;
     end
     if (word_push) begin
-      word_data[word_write] <= cut;
       word_has_word[word_write] <= emit_word;
       word_even[word_write] <= previous.even;
       word_end[word_write] <= emit_end;
     end
   end
 
+  fru_writer_beat_buffer #(
+    .DEPTH (WORDS),
+    .WIDTH (256)
+  ) u_words (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (word_push),
+    .write_index  (word_write),
+    .write_data   (cut),
+    .read_index   (word_read),
+    .read_data    (word_head_data)
+  );
+
   // Ending queue
-  ending_t      endings [ENDINGS];
   logic [2:0]   ending_write;
   logic [2:0]   ending_read;
   logic         ending_pop;
+  logic [$bits(ending_t)-1:0] ending_head_bits;
 
-  always_ff @(posedge clk) begin
-    if (ending_push) begin
-      endings[ending_write] <= ending_new;
-    end
-  end
+  fru_writer_beat_buffer #(
+    .DEPTH (ENDINGS),
+    .WIDTH ($bits(ending_t))
+  ) u_endings (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (ending_push),
+    .write_index  (ending_write),
+    .write_data   (ending_new),
+    .read_index   (ending_read),
+    .read_data    (ending_head_bits)
+  );
 
   // Popper: takes every reserved cell of each stored packet in order
   logic [CELL_BITS-1:0] cell_queue [QUEUE];
@@ -660,7 +813,7 @@ module fru_cell_writer
   assign port_free = !write_valid || write_ready;
   assign head_word = word_valid && word_has_word[word_read];
   assign head_end = word_valid && word_end[word_read];
-  assign ending_head = endings[ending_read];
+  assign ending_head = ending_head_bits;
   assign cell_ready = cell_count != 3'd0;
   assign write_take = head_word && port_free && (!word_even[word_read] || cell_ready);
 
@@ -696,7 +849,7 @@ module fru_cell_writer
       word_count <= word_count + 4'(word_push) - 4'(word_pop);
       ending_write <= ending_write + 3'(ending_push);
       ending_read <= ending_read + 3'(ending_pop);
-      ending_count <= ending_count + 4'(ending_push) - 4'(ending_pop);
+      ending_count <= ending_count + 4'(packet_done) - 4'(ending_pop);
       cell_read <= cell_read + 2'(cell_pop);
       cell_count <= cell_count + 3'(pop_take) - 3'(cell_pop);
       run_taken <= finish ? 8'd0 : taken_after;
@@ -717,13 +870,25 @@ module fru_cell_writer
     end
   end
 
+  logic write_clk;
+
+  fru_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_take),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= word_head_data;
+  end
+
   always_ff @(posedge clk) begin
     run_first <= first_after;
     run_last <= last_after;
     if (write_take) begin
       write_cell <= word_even[word_read] ? cell_queue[cell_read] : cell_now;
       write_word <= !word_even[word_read];
-      write_data <= word_data[word_read];
       if (word_even[word_read]) begin
         cell_now <= cell_queue[cell_read];
       end

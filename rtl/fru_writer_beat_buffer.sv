@@ -1,4 +1,4 @@
-// Ingress beat store of the cell writer, one clock gate per entry
+// Entry store of the cell writer's queues, one clock gate per entry
 module fru_writer_beat_buffer #(
   parameter int DEPTH = 32,
   parameter int WIDTH = 272,

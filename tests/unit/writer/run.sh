@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/writer/writer}
 rtl=${RTL_WRITER:-$root/rtl/fru_cell_writer.sv}
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_cell_writer -Mdir "$build" -o tb \
   "$root/rtl/fru_pkg.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.v" "$root/rtl/fru_clock_gate.sv" \
   "$root/rtl/fru_writer_beat_buffer.sv" "$rtl" "$root/tests/unit/writer/tb_cell_writer.sv" > "$build/build.log"
