@@ -117,14 +117,15 @@ module fru_cell_writer
     logic [7:0]           next_header_value;
   } slot_t;
 
-  // Verdicts are queued as they arrive and decoded, one a cycle, into a
-  // two-entry plan queue whose head is the plan of the packet being read. The
-  // decode starts from a registered index, and a packet's plan is ready in the
-  // cycle after the packet before it ends.
+  // Verdicts are queued as they arrive. One a cycle is read into a register,
+  // decoded and pushed into a two-entry plan queue whose head is the plan of
+  // the packet being read, so a packet's plan is ready in the cycle after the
+  // packet before it ends.
   logic [4:0] plan_write;
   logic [4:0] plan_pop;
   logic [4:0] decode_read;
   verdict_t   arriving;
+  logic       arriving_valid;
 
   verdict_t   verdicts [VERDICTS];
 
@@ -146,7 +147,9 @@ module fru_cell_writer
     assign verdicts[e] = stored;
   end
 
-  assign arriving = verdicts[decode_read[3:0]];
+  always_ff @(posedge clk) begin
+    arriving <= verdicts[decode_read[3:0]];
+  end
 
   plan_t   incoming;
   logic    incoming_zero_offset;
@@ -306,13 +309,16 @@ module fru_cell_writer
   assign beat_store = beat_valid && !beat_lost;
   assign beat_sequence = beat_first ? ingress_sequence + 8'd1 : ingress_sequence;
 
-  // tkeep is contiguous from lane 0
+  // tkeep is contiguous from lane 0, so the count is set by the one lane
+  // whose next lane is off
+  logic [32:0] keep_ends;
+
+  assign keep_ends = {1'b0, beat_keep} & ~{2'b00, beat_keep[31:1]};
+
   always_comb begin
     beat_bytes = '0;
     for (int i = 0; i < 32; i++) begin
-      if (beat_keep[i]) begin
-        beat_bytes = 6'(i + 1);
-      end
+      beat_bytes = beat_bytes | (keep_ends[i] ? 6'(i + 1) : 6'd0);
     end
   end
 
@@ -569,22 +575,26 @@ module fru_cell_writer
   logic [1:0] plan_count;
   logic [1:0] plan_count_after_step;
   logic       plan_push;
+  logic       plan_read;
 
   assign plan_step = packet_done && plan_repeat == plan.repeats;
-  assign plan_push = decode_read != plan_write && (plan_count != 2'd2 || plan_step);
   assign plan_count_after_step = plan_count - 2'(plan_step);
+  assign plan_push = arriving_valid;
+  assign plan_read = decode_read != plan_write && 2'(plan_count_after_step + 2'(arriving_valid)) < 2'd2;
   assign plan_valid = plan_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       plan_count <= '0;
       decode_read <= '0;
+      arriving_valid <= 1'b0;
       plan_repeat <= '0;
       packet_sequence <= 8'd1;
       beat_index <= '0;
       received <= '0;
     end else begin
-      decode_read <= decode_read + 5'(plan_push);
+      decode_read <= decode_read + 5'(plan_read);
+      arriving_valid <= plan_read;
       plan_count <= plan_count_after_step + 2'(plan_push);
       if (plan_step) begin
         plan_repeat <= '0;
@@ -799,6 +809,7 @@ module fru_cell_writer
   logic                 write_take;
   logic                 drain_take;
   logic                 finish;
+  logic                 run_complete;
   logic [7:0]           run_taken;
   logic [CELL_BITS-1:0] run_first;
   logic [CELL_BITS-1:0] run_last;
@@ -824,7 +835,8 @@ module fru_cell_writer
   assign taken_after = run_taken + 8'(cell_pop);
   assign first_after = (cell_pop && run_taken == 8'd0) ? cell_queue[cell_read] : run_first;
   assign last_after = cell_pop ? cell_queue[cell_read] : run_last;
-  assign finish = head_end && (write_take || !head_word) && taken_after == ending_head.cells;
+  assign run_complete = cell_pop ? run_taken + 8'd1 == ending_head.cells : run_taken == ending_head.cells;
+  assign finish = head_end && (write_take || !head_word) && run_complete;
   assign word_pop = finish || (write_take && !head_end);
   assign word_spent = write_take && head_end && !finish;
   assign ending_pop = finish;
