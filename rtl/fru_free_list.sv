@@ -81,8 +81,7 @@ module fru_free_list
   logic [CELL_BITS-1:0] tail [2];
   logic [CELL_BITS-1:0] cursor [2];
   logic                 cursor_busy [2];
-  logic [11:0]          counted [2];
-  logic [11:0]          reserved [2];
+  logic [11:0]          available [2];
 
   // Link memory port, driven from flip-flops
   logic                 memory_enable;
@@ -100,10 +99,18 @@ module fru_free_list
   // datagram built from it spread over every pair. In pair order a gather read
   // of a datagram would hold one pair for its whole length and stall the
   // writer, whose fresh cells then sit in the same pair.
-  logic [11:0]          fresh_next;
   logic [11:0]          fresh_available;
   logic [2:0]           fresh_pair;
   logic [7:0]           fresh_address;
+  logic [CELL_BITS-1:0] fresh_following;
+
+  // The never-used cell handed out after this one
+  function automatic logic [CELL_BITS-1:0] fresh_after(input logic [CELL_BITS-1:0] earlier);
+    if (earlier[10:8] == 3'(PAIRS - 1)) begin
+      return {3'd0, earlier[7:0] + 8'd1};
+    end
+    return {earlier[10:8] + 3'd1, earlier[7:0]};
+  endfunction
 
   // The never-used cell popped just before this one
   function automatic logic [CELL_BITS-1:0] fresh_before(input logic [CELL_BITS-1:0] later);
@@ -120,8 +127,8 @@ module fru_free_list
   logic [CELL_BITS-1:0] fresh_write [2];
   logic [1:0]           fresh_write_count;
 
-  assign cells_available_list0 = counted[0] - reserved[0];
-  assign cells_available_list1 = counted[1] - reserved[1];
+  assign cells_available_list0 = available[0];
+  assign cells_available_list1 = available[1];
   assign cells_available_fresh = fresh_available;
 
   // Pops
@@ -150,36 +157,28 @@ module fru_free_list
   assign pop_list[1] = pop_valid && pop_ready && pop_source == SOURCE_LIST1;
   assign pop_fresh = pop_valid && pop_ready && pop_source == SOURCE_FRESH;
 
-  // Requests for the link memory
-  logic chase_request [2];
-  logic count_request [2];
-  logic writer_request;
-
-  logic chase_waiting [2];
-  logic chase_follow [2];
-  logic count_follow [2];
+  // Requests for the link memory. A chase or count walk steps on from its own
+  // read data, so a step takes 2 cycles, not 3, and stops at the list's tail.
+  // Whether the data is the tail is the one late input of the arbitration,
+  // so the grants are worked out for both answers and chosen by it at the end.
+  logic                 chase_waiting [2];
+  logic                 chase_may_follow [2];
+  logic                 count_may_follow [2];
+  logic                 writer_request;
   logic [CELL_BITS-1:0] result_next;
+  logic [CELL_BITS-1:0] result_tail;
+  logic                 result_at_tail;
+
+  assign result_tail = (tag_result == TAG_CHASE1 || tag_result == TAG_COUNT1) ? tail[1] : tail[0];
+  assign result_at_tail = result_next == result_tail;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       chase_waiting[i] = !at_tail[i] && !next_known[i] && !chase_busy[i]
                          && prefetch_count[i] != 3'(PREFETCH);
-
-      // Chase on from the read data itself, so a step takes 2 cycles, not 3
-      chase_follow[i] = tag_result == (i == 0 ? TAG_CHASE0 : TAG_CHASE1)
-                        && result_next != tail[i]
-                        && prefetch_count[i] < 3'(PREFETCH - 1);
-      chase_request[i] = chase_waiting[i] || chase_follow[i];
-
-      // The count walk runs ahead of the chase; at the chase point it reads
-      // only while the chase itself is waiting for room. It steps on from its
-      // own read data too, since the cell read there is past the chase point.
-      count_follow[i] = tag_result == (i == 0 ? TAG_COUNT0 : TAG_COUNT1)
-                        && result_next != tail[i];
-      count_request[i] = count_follow[i]
-                         || (!cursor_busy[i] && cursor[i] != tail[i]
-                             && (cursor[i] != last[i]
-                                 || (!chase_request[i] && !chase_busy[i] && !next_known[i])));
+      chase_may_follow[i] = tag_result == (i == 0 ? TAG_CHASE0 : TAG_CHASE1)
+                            && prefetch_count[i] < 3'(PREFETCH - 1);
+      count_may_follow[i] = tag_result == (i == 0 ? TAG_COUNT0 : TAG_COUNT1);
     end
   end
 
@@ -196,49 +195,82 @@ module fru_free_list
   // goes ahead of the gather's releases only while its prefetch is down to
   // one cell, because a chase that only tops up the prefetch held releases
   // back long enough to stall the gather's planner.
-  logic walk_won_last;
-  logic grant_walk;
-  logic grant_fresh;
-  logic grant_chase [2];
-  logic grant_release_gather;
-  logic grant_release_insert;
-  logic grant_split;
-  logic grant_count [2];
+  typedef struct packed {
+    logic       walk;
+    logic       fresh;
+    logic [1:0] chase;
+    logic       release_gather;
+    logic       release_insert;
+    logic       split;
+    logic [1:0] count;
+  } grants_t;
+
+  logic    walk_won_last;
+  grants_t grants_on [2];
+  grants_t grants;
+  logic    grant_walk;
+  logic    grant_fresh;
+  logic    grant_chase [2];
+  logic    grant_release_gather;
+  logic    grant_release_insert;
+  logic    grant_split;
+  logic    grant_count [2];
 
   always_comb begin
-    grant_walk = 1'b0;
-    grant_fresh = 1'b0;
-    grant_chase[0] = 1'b0;
-    grant_chase[1] = 1'b0;
-    grant_release_gather = 1'b0;
-    grant_release_insert = 1'b0;
-    grant_split = 1'b0;
-    grant_count[0] = 1'b0;
-    grant_count[1] = 1'b0;
-    if (walk_valid && !(walk_won_last && writer_request)) begin
-      grant_walk = 1'b1;
-    end else if (fresh_write_count != 2'd0) begin
-      grant_fresh = 1'b1;
-    end else if (chase_request[0] && prefetch_count[0] < 3'd2) begin
-      grant_chase[0] = 1'b1;
-    end else if (chase_request[1] && prefetch_count[1] < 3'd2) begin
-      grant_chase[1] = 1'b1;
-    end else if (release_gather_valid) begin
-      grant_release_gather = 1'b1;
-    end else if (chase_request[0]) begin
-      grant_chase[0] = 1'b1;
-    end else if (chase_request[1]) begin
-      grant_chase[1] = 1'b1;
-    end else if (release_insert_valid) begin
-      grant_release_insert = 1'b1;
-    end else if (split_walk_valid) begin
-      grant_split = 1'b1;
-    end else if (count_request[0]) begin
-      grant_count[0] = 1'b1;
-    end else if (count_request[1]) begin
-      grant_count[1] = 1'b1;
+    logic [1:0] chase_request;
+    logic [1:0] count_request;
+    grants_t    granted;
+
+    for (int stop = 0; stop < 2; stop++) begin
+      for (int i = 0; i < 2; i++) begin
+        chase_request[i] = chase_waiting[i] || (chase_may_follow[i] && stop == 0);
+
+        // The count walk runs ahead of the chase; at the chase point it reads
+        // only while the chase itself is waiting for room
+        count_request[i] = (count_may_follow[i] && stop == 0)
+                           || (!cursor_busy[i] && cursor[i] != tail[i]
+                               && (cursor[i] != last[i]
+                                   || (!chase_request[i] && !chase_busy[i] && !next_known[i])));
+      end
+
+      granted = '0;
+      if (walk_valid && !(walk_won_last && writer_request)) begin
+        granted.walk = 1'b1;
+      end else if (fresh_write_count != 2'd0) begin
+        granted.fresh = 1'b1;
+      end else if (chase_request[0] && prefetch_count[0] < 3'd2) begin
+        granted.chase[0] = 1'b1;
+      end else if (chase_request[1] && prefetch_count[1] < 3'd2) begin
+        granted.chase[1] = 1'b1;
+      end else if (release_gather_valid) begin
+        granted.release_gather = 1'b1;
+      end else if (chase_request[0]) begin
+        granted.chase[0] = 1'b1;
+      end else if (chase_request[1]) begin
+        granted.chase[1] = 1'b1;
+      end else if (release_insert_valid) begin
+        granted.release_insert = 1'b1;
+      end else if (split_walk_valid) begin
+        granted.split = 1'b1;
+      end else if (count_request[0]) begin
+        granted.count[0] = 1'b1;
+      end else if (count_request[1]) begin
+        granted.count[1] = 1'b1;
+      end
+      grants_on[stop] = granted;
     end
   end
+
+  assign grants = result_at_tail ? grants_on[1] : grants_on[0];
+  assign grant_walk = grants.walk;
+  assign grant_fresh = grants.fresh;
+  assign grant_chase[0] = grants.chase[0];
+  assign grant_chase[1] = grants.chase[1];
+  assign grant_release_gather = grants.release_gather;
+  assign grant_release_insert = grants.release_insert;
+  assign grant_split = grants.split;
+  assign grant_count[0] = grants.count[0];
+  assign grant_count[1] = grants.count[1];
 
   assign walk_ready = grant_walk;
   assign split_walk_ready = grant_split;
@@ -302,27 +334,45 @@ module fru_free_list
     end
   end
 
+  // Address and write data for both answers of the tail compare
+  logic [CELL_BITS-1:0] address_on [2];
+  logic [CELL_BITS-1:0] write_next_on [2];
+
+  always_comb begin
+    grants_t granted;
+
+    for (int stop = 0; stop < 2; stop++) begin
+      granted = grants_on[stop];
+      write_next_on[stop] = '0;
+      if (granted.walk) begin
+        address_on[stop] = walk_cell;
+      end else if (granted.fresh) begin
+        address_on[stop] = fresh_before(fresh_write[0]);
+        write_next_on[stop] = fresh_write[0];
+      end else if (granted.chase[0]) begin
+        address_on[stop] = (chase_may_follow[0] && stop == 0) ? result_next : last[0];
+      end else if (granted.chase[1]) begin
+        address_on[stop] = (chase_may_follow[1] && stop == 0) ? result_next : last[1];
+      end else if (granted.release_gather) begin
+        address_on[stop] = tail[release_list];
+        write_next_on[stop] = release_gather_first;
+      end else if (granted.release_insert) begin
+        address_on[stop] = tail[release_list];
+        write_next_on[stop] = release_insert_first;
+      end else if (granted.split) begin
+        address_on[stop] = split_walk_cell;
+      end else if (granted.count[0]) begin
+        address_on[stop] = (count_may_follow[0] && stop == 0) ? result_next : cursor[0];
+      end else begin
+        address_on[stop] = (count_may_follow[1] && stop == 0) ? result_next : cursor[1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     memory_write_data <= '0;
-    if (grant_walk) begin
-      memory_address <= walk_cell;
-    end else if (grant_fresh) begin
-      memory_address <= fresh_before(fresh_write[0]);
-      memory_write_data[CELL_BITS-1:0] <= fresh_write[0];
-    end else if (grant_chase[0]) begin
-      memory_address <= chase_follow[0] ? result_next : last[0];
-    end else if (grant_chase[1]) begin
-      memory_address <= chase_follow[1] ? result_next : last[1];
-    end else if (release_now) begin
-      memory_address <= tail[release_list];
-      memory_write_data[CELL_BITS-1:0] <= release_first;
-    end else if (grant_split) begin
-      memory_address <= split_walk_cell;
-    end else if (grant_count[0]) begin
-      memory_address <= count_follow[0] ? result_next : cursor[0];
-    end else begin
-      memory_address <= count_follow[1] ? result_next : cursor[1];
-    end
+    memory_address <= result_at_tail ? address_on[1] : address_on[0];
+    memory_write_data[CELL_BITS-1:0] <= result_at_tail ? write_next_on[1] : write_next_on[0];
   end
 
   fru_sram #(
@@ -352,6 +402,33 @@ module fru_free_list
   assign count_result[0] = tag_result == TAG_COUNT0;
   assign count_result[1] = tag_result == TAG_COUNT1;
 
+  // A release is credited, and its cells marked, a cycle after its grant,
+  // because the grant depends on the link read data through the arbitration.
+  // No walk can reach a released cell that early.
+  logic                 credit [2];
+  logic                 credit_two;
+  logic                 credit_direct;
+  logic [CELL_BITS-1:0] credit_first;
+  logic [CELL_BITS-1:0] credit_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit[0] <= 1'b0;
+      credit[1] <= 1'b0;
+    end else begin
+      credit[0] <= append[0];
+      credit[1] <= append[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_two <= grant_release_gather ? release_gather_last != release_gather_first
+                                       : release_insert_last != release_insert_first;
+    credit_direct <= release_direct;
+    credit_first <= release_first;
+    credit_last <= release_last;
+  end
+
   // Cells reached beyond the counted region are checked against the marks a
   // cycle later; unmarked ones are credited then.
   logic                 check_valid;
@@ -367,6 +444,24 @@ module fru_free_list
   end
 
   assign check_marked = marked[check_cell];
+
+  // The outcome of a check is counted a cycle later, after the wide mark read
+  logic                 counted_valid;
+  logic                 counted_list;
+  logic                 counted_marked;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counted_valid <= 1'b0;
+    end else begin
+      counted_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_list <= check_list;
+    counted_marked <= check_marked;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -388,9 +483,9 @@ module fru_free_list
     end else begin
       for (int i = 0; i < 2; i++) begin
         pending_marks[i] <= pending_marks[i]
-                            + CELL_BITS'(append[i] && !release_direct)
-                            + CELL_BITS'(append[i] && release_last != release_first)
-                            - CELL_BITS'(check_valid && check_marked && check_list == 1'(i));
+                            + CELL_BITS'(credit[i] && !credit_direct)
+                            + CELL_BITS'(credit[i] && credit_two)
+                            - CELL_BITS'(counted_valid && counted_marked && counted_list == 1'(i));
       end
     end
   end
@@ -402,12 +497,25 @@ module fru_free_list
       if (check_valid && check_marked) begin
         marked[check_cell] <= 1'b0;
       end
-      if (release_now && !release_direct) begin
-        marked[release_first] <= 1'b1;
+      if ((credit[0] || credit[1]) && !credit_direct) begin
+        marked[credit_first] <= 1'b1;
       end
-      if (release_now && release_last != release_first) begin
-        marked[release_last] <= 1'b1;
+      if ((credit[0] || credit[1]) && credit_two) begin
+        marked[credit_last] <= 1'b1;
       end
+    end
+  end
+
+  // Credits. A pop takes a cell that was reserved, so it leaves the
+  // available count alone. The reserve is subtracted last because it comes
+  // from the lookup late in the cycle.
+  logic [11:0] available_credited [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      available_credited[i] = available[i]
+                              + (credit[i] ? (credit_two ? 12'd2 : 12'd1) : 12'd0)
+                              + 12'(counted_valid && counted_list == 1'(i) && !counted_marked);
     end
   end
 
@@ -436,8 +544,7 @@ module fru_free_list
         tail[i] <= '0;
         cursor[i] <= '0;
         cursor_busy[i] <= 1'b0;
-        counted[i] <= '0;
-        reserved[i] <= '0;
+        available[i] <= '0;
       end
     end else begin
       for (int i = 0; i < 2; i++) begin
@@ -496,42 +603,45 @@ module fru_free_list
           cursor[i] <= next_cell[i];
         end
 
-        // Credits
-        counted[i] <= counted[i]
-                      + (append[i] ? (release_first == release_last ? 12'd1 : 12'd2) : 12'd0)
-                      + 12'(check_valid && check_list == 1'(i) && !check_marked)
-                      - 12'(pop_list[i]);
-        reserved[i] <= reserved[i]
-                       + ((reserve_valid && reserve_source == 2'(i)) ? 12'(reserve_cells) : 12'd0)
-                       - 12'(pop_list[i]);
+        available[i] <= (reserve_valid && reserve_source == 2'(i)) ? available_credited[i] - 12'(reserve_cells)
+                                                                   : available_credited[i];
       end
     end
   end
 
-  // Never-used cells
+  // Never-used cells. The next one is kept ready and the counter runs on a
+  // gated clock, so a pop, which comes late from the writer, only enables it.
   logic fresh_queue;
+  logic fresh_clk;
+
+  fru_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (pop_fresh || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    if (!reset_n) begin
+      fresh_pair <= '0;
+      fresh_address <= '0;
+      fresh_following <= fresh_after('0);
+    end else begin
+      {fresh_pair, fresh_address} <= fresh_following;
+      fresh_following <= fresh_after(fresh_following);
+    end
+  end
 
   assign fresh_queue = pop_fresh && !pop_first;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fresh_next <= '0;
-      fresh_pair <= '0;
-      fresh_address <= '0;
       fresh_available <= 12'(CELLS);
       fresh_write_count <= 2'd0;
     end else begin
-      fresh_next <= fresh_next + 12'(pop_fresh);
-      if (pop_fresh) begin
-        if (fresh_pair == 3'(PAIRS - 1)) begin
-          fresh_pair <= '0;
-          fresh_address <= fresh_address + 8'd1;
-        end else begin
-          fresh_pair <= fresh_pair + 3'd1;
-        end
+      if (reserve_valid && reserve_source == SOURCE_FRESH) begin
+        fresh_available <= fresh_available - 12'(reserve_cells);
       end
-      fresh_available <= fresh_available
-                         - ((reserve_valid && reserve_source == SOURCE_FRESH) ? 12'(reserve_cells) : 12'd0);
       fresh_write_count <= fresh_write_count + 2'(fresh_queue) - 2'(grant_fresh);
     end
   end
@@ -549,6 +659,20 @@ module fru_free_list
     end
   end
 
-  assign cells_free = CELL_BITS'(counted[0] + counted[1] + (12'(CELLS) - fresh_next));
+  // Cells in both lists and never used, kept as its own count so the
+  // register read needs no adder
+  logic [CELL_BITS-1:0] cells_free_credited;
+
+  assign cells_free_credited = cells_free
+                               + ((credit[0] || credit[1]) ? (credit_two ? CELL_BITS'(2) : CELL_BITS'(1)) : '0)
+                               + CELL_BITS'(counted_valid && !counted_marked);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cells_free <= CELL_BITS'(CELLS);
+    end else begin
+      cells_free <= (pop_valid && pop_ready) ? cells_free_credited - CELL_BITS'(1) : cells_free_credited;
+    end
+  end
 
 endmodule
