@@ -64,7 +64,7 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    context closing. The scanner sends ``expire`` for a live, not closing
    context with a pending count of 0 whose age has reached the timeout.
 
-3. ``fru_cell_writer`` holds beats (32 in its buffer) until the packet's
+3. ``fru_cell_writer`` holds beats (24 in its buffer) until the packet's
    verdict arrives. For every insert or pass verdict it pops exactly the
    reserved number of cells from the named source, whatever happens to the
    packet later, and sends exactly one job to the insert engine at the end of
@@ -82,6 +82,41 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    The writer counts ``FRAGMENTS_IN`` and every pass and drop that it learns
    of from the verdict or at the last beat.
 
+   The queue depths come from the peaks of the 12 bench runs at commit
+   115e9a1. Beats wait for their verdict, which an IPv6 header gets only
+   after its fourth beat, and for the two cycles in which the writer reads
+   and decodes it. That wait holds up to 20 beats in the workload run. The
+   ordered run sets the beat buffer depth. There an unsupported packet
+   reserves cells for more bytes than it brings (9,600 when its length can't
+   be read), the writer pops every reserved cell at one a cycle, and the
+   packets behind it wait in the buffer. Beats that find the buffer full are
+   lost and counted in ``DROP_OVERFLOW``, as in the one-beat floods of the
+   exhaust run.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Queue
+        - Depth
+        - Peak
+        - Run
+      * - Beats (head register and 23 entries)
+        - 24
+        - 24, 20
+        - ordered, workload
+      * - Verdicts
+        - 16
+        - 10
+        - ordered
+      * - Cell words
+        - 8
+        - 8
+        - ordered
+      * - Job endings
+        - 8
+        - 4
+        - ordered
+
 4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,535) holds the
    cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
    list 1 or the never-used counter. ``cells_available_*`` count cells not
@@ -95,7 +130,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    prefetch chase down to one cell, gather releases, other chases, insert
    releases, split walks and the count walk. Never-used cells are handed out across the
    bank pairs in turn (pair first, then address), so that one datagram's
-   reads don't hold one pair against the writer.
+   reads don't hold one pair against the writer. The first and last cell of
+   a released run are credited to ``cells_available_*`` one cycle after the
+   release is granted, and a cell that a walk reaches two cycles after the
+   read data returns, so both counts stay lower bounds.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first whose context is not busy, and expiries from the

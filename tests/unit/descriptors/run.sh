@@ -4,7 +4,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/writer/descriptors}
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_descriptor_pool -Mdir "$build" -o tb \
   "$root/rtl/fru_pkg.sv" "$root/rtl/fru_descriptor_pool.sv" \
   "$root/tests/unit/descriptors/tb_descriptor_pool.sv" > "$build/build.log"

@@ -16,7 +16,7 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(RTL) --top-module fru_header_extract
 
 $(BUILD)/Vextract_harness: $(RTL) extract_harness.sv extract_tb.cpp
-	verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-UNUSEDPARAM \
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-UNUSEDPARAM \
 	  --top-module extract_harness -Mdir $(BUILD) -o Vextract_harness \
 	  $(RTL) extract_harness.sv extract_tb.cpp
 
