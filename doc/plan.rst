@@ -300,7 +300,7 @@ How a fragment moves
    block doesn't stall the port in operation, and ``s_axis_tready`` is low
    only around a core reset.
 
-4. The writer holds beats in a 32-beat buffer until the verdict. For a stored
+4. The writer holds beats in a 24-beat buffer until the verdict. For a stored
    fragment it strips the IP header and packs the payload from byte 0 of its
    first cell. A fragment at offset 0 keeps its header (IPv6 without the
    Fragment header), and a pass-through packet is written whole. A word that
