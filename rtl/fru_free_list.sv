@@ -1,8 +1,8 @@
 // Cell links, the two free lists threaded through them and the never-used counter.
-// Each list keeps up to six of its front cells in a prefetch queue, chasing the
+// Each list keeps up to four of its front cells in a prefetch queue, chasing the
 // links one read at a time, so pops are answered from registers. Released runs are
 // appended at a list's tail with one write, and we credit their first and last
-// cells right after the append. The cells in between are credited as a low-priority count walk,
+// cells at once. The cells in between are credited as a low-priority count walk,
 // or the prefetch chase, first reaches them, because a release does not say how
 // long its run is.
 module fru_free_list
@@ -58,7 +58,7 @@ module fru_free_list
 
   localparam int CELLS = BANKS * 128;
   localparam int PAIRS = BANKS / 2;
-  localparam int PREFETCH = 6;
+  localparam int PREFETCH = 4;
 
   typedef enum logic [2:0] {
     TAG_NONE,
@@ -555,7 +555,7 @@ module fru_free_list
           end
         end
         if (push[i]) begin
-          prefetch[i][count_after_pop[i]] <= push_cell[i];
+          prefetch[i][count_after_pop[i][1:0]] <= push_cell[i];
         end
         prefetch_count[i] <= count_after_pop[i] + 3'(push[i]);
 
