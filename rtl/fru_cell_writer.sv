@@ -128,6 +128,17 @@ module fru_cell_writer
   logic       arriving_valid;
 
   verdict_t   verdicts [VERDICTS];
+  verdict_t   verdict_kept;
+  logic [7:0] arriving_frag_at;
+
+  // The Fragment header's offset is not stored, because it is the header
+  // length less 8 wherever the writer uses it
+  always_comb begin
+    verdict_kept = verdict;
+    verdict_kept.fragment.frag_header_at = '0;
+  end
+
+  assign arriving_frag_at = arriving.fragment.header_bytes - 8'd8;
 
   for (genvar e = 0; e < VERDICTS; e++) begin : g_verdict
     logic     verdict_clk;
@@ -141,7 +152,7 @@ module fru_cell_writer
     );
 
     always_ff @(posedge verdict_clk) begin
-      stored <= verdict;
+      stored <= verdict_kept;
     end
 
     assign verdicts[e] = stored;
@@ -196,7 +207,7 @@ module fru_cell_writer
     end else if (incoming_insert && arriving.fragment.ipv6) begin
       incoming_strip = 17'd8;
       incoming_kept = arriving.fragment.header_bytes - 8'd8;
-      incoming.split_lane = 6'(arriving.fragment.frag_header_at[6:2]);
+      incoming.split_lane = 6'(arriving_frag_at[6:2]);
       incoming.next_header_enable = 1'b1;
     end
     incoming.stored_bytes = incoming_payload + 17'(incoming_kept);
@@ -255,7 +266,7 @@ module fru_cell_writer
     incoming.end_bytes = {arriving.fragment.offset8, 3'b000} + arriving.fragment.payload_bytes;
     incoming.more = arriving.fragment.more;
     if (incoming_insert && incoming_zero_offset) begin
-      incoming.header_units = arriving.fragment.ipv6 ? 4'(arriving.fragment.frag_header_at[6:3] - 4'd1)
+      incoming.header_units = arriving.fragment.ipv6 ? 4'(arriving_frag_at[6:3] - 4'd1)
                                                     : arriving.fragment.header_bytes[5:2];
     end
     incoming.user = incoming_pass ? {incoming_unsupported, 1'b1} : 2'b00;
