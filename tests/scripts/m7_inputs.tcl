@@ -9,7 +9,7 @@ set m7 [$tech findLayer M7]
 set via67 [$tech findVia VIA67]
 set tracks [[$block findTrackGrid $m7] getGridX]
 
-# Nets with two or more placed pins, spread over the die
+# The first signal nets with two pins or more
 proc pin_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
