@@ -127,12 +127,11 @@ foreach clock [all_clocks] {
     }
     foreach pin $macros {
       set offset [expr {$mean - [arrival $pin $corner]}]
-      set line [format "    %s arrives %.1f ps ahead of the mean" [get_full_name $pin] $offset]
       if {$corner eq "fast" && ($offset < $offset_low || $offset > $offset_high)} {
-        miss [format "%s at the %s corner: SRAM clock %.1f ps ahead, not %.0f to %.0f ps" \
-          [get_full_name $pin] $corner $offset $offset_low $offset_high]
+        miss [format "%s at the fast corner leads the flip-flops by %.1f ps, not %.0f to %.0f ps" \
+          [get_full_name $pin] $offset $offset_low $offset_high]
       } else {
-        say $line
+        say [format "    %s leads the flip-flops by %.1f ps" [get_full_name $pin] $offset]
       }
     }
   }
