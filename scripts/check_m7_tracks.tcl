@@ -18,11 +18,20 @@ proc add_shape {net x0 y0 x1 y1} {
   }
 }
 
-# M7 boxes of a via placed at x y
+# M7 boxes of a via placed at x y. Each via's M7 boxes are looked up once,
+# since most vias of a routed block have none.
 proc via_shapes {net via x y} {
-  foreach box [$via getBoxes] {
-    if {[$box getTechLayer] ne $::m7} continue
-    add_shape $net [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+  if {![info exists ::via_boxes($via)]} {
+    set ::via_boxes($via) {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $::m7} {
+        lappend ::via_boxes($via) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box $::via_boxes($via) {
+    lassign $box x0 y0 x1 y1
+    add_shape $net [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
   }
 }
 
