@@ -13,7 +13,7 @@ lassign $grid first pitch track_count half_width
 # tracks' lists
 proc add_shape {net x0 y0 x1 y1} {
   foreach track [tracks_under $::grid $x0 $x1] {
-    set ::length($track) [expr {[info exists ::length($track)] ? $::length($track) + $y1 - $y0 : $y1 - $y0}]
+    incr ::length($track) [expr {$y1 - $y0}]
     dict set ::nets($track) $net 1
   }
 }
