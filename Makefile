@@ -106,6 +106,9 @@ flow-ci:
 flow-script:
 	$(OPENROAD) $(SCRIPT)
 
+# The project's own checks of the targets that the sign-off command doesn't measure
+include scripts/signoff.mk
+
 # ----------------------------------------------------------------------------
 # Top-level testbench
 # ----------------------------------------------------------------------------
