@@ -1,12 +1,13 @@
 // Context lookup.
-// Headers wait in a short queue and are handled in a three-cycle period: in
-// one period a header matches signatures and reads the key banks, in the next
-// it compares the key and takes its verdict, while the header behind it does
-// its own reads. Only the header ahead can change the table between those two
-// steps, so its allocation is forwarded by a direct key compare. Bank C is
-// shared with the insert engine, which gets every cycle we don't claim one
-// cycle ahead, and the timeout scanner reads one context's arrival time every
-// 64 cycles.
+// Headers wait in a short queue and move through a period of three cycles. A
+// header's set and signature are registered first, its ways are matched by
+// signature in the next cycle and the one candidate is read from the key banks,
+// and in the following period the key is compared and the verdict taken while
+// the header behind it starts its own period. Every change to the context flags
+// comes from flip-flops: a verdict's change is applied one cycle after the
+// verdict, and the events of the insert engine and the gather are registered on
+// entry. Bank C is shared with the insert engine, which gets every cycle that
+// we don't claim one cycle ahead.
 module fru_context_lookup
   import fru_pkg::*;
 (
@@ -65,7 +66,8 @@ module fru_context_lookup
   localparam int CONTEXTS = 1 << CTX_BITS;
   localparam int WAYS = 4;
   localparam int SETS = CONTEXTS / WAYS;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int REFUSED = 16;
   localparam int PENDING_BITS = 5;
 
@@ -73,11 +75,19 @@ module fru_context_lookup
     header_t     header;
     logic [5:0]  set;
     logic [7:0]  signature;
-    logic [7:0]  insert_cells;
-    logic [7:0]  pass_cells;
   } entry_t;
 
   assign events = '0;
+
+  // The tick length and the timeout are registered here, a cycle behind the
+  // settings, so that their compares start at a flip-flop.
+  logic [23:0]          tick_cycles;
+  logic [TIME_BITS-1:0] timeout;
+
+  always_ff @(posedge clk) begin
+    tick_cycles <= settings.tick_cycles;
+    timeout <= settings.timeout;
+  end
 
   // Tick time
   logic [23:0]          tick_count;
@@ -87,7 +97,7 @@ module fru_context_lookup
     if (!reset_n) begin
       tick_count <= '0;
       now <= '0;
-    end else if (tick_count >= settings.tick_cycles) begin
+    end else if (tick_count >= tick_cycles) begin
       tick_count <= '0;
       now <= now + TIME_BITS'(1);
     end else begin
@@ -95,33 +105,21 @@ module fru_context_lookup
     end
   end
 
-  // Fold, set and signature, cells for storing and for passing
-  entry_t      incoming;
-  logic [31:0] fold;
-  logic [16:0] insert_bytes;
-  logic [16:0] pass_bytes;
-  logic [7:0]  stored_header;
+  // Fold, set and signature
+  entry_t              incoming;
+  logic [KEY_BITS-1:0] incoming_key;
+  logic [31:0]         fold;
 
-  function automatic logic [7:0] cells_for(input logic [16:0] bytes);
-    logic [16:0] rounded;
-    rounded = bytes + 17'd63;
-    return (rounded[16:6] > 11'd255) ? 8'd255 : rounded[13:6];
-  endfunction
+  assign incoming_key = header.key;
 
   always_comb begin
     fold = '0;
     for (int word = 0; word < KEY_BITS / 32; word++) begin
-      fold = fold ^ header.key[32*word +: 32];
+      fold = fold ^ incoming_key[32*word +: 32];
     end
-    stored_header = header.ipv6 ? {1'b0, header.frag_header_at} : header.header_bytes;
-    insert_bytes = {1'b0, header.payload_bytes} +
-                   ((header.offset8 == '0) ? {9'd0, stored_header} : 17'd0);
-    pass_bytes = {1'b0, header.payload_bytes} + {9'd0, header.header_bytes};
     incoming.header = header;
     incoming.set = fold[5:0] ^ fold[21:16];
     incoming.signature = fold[15:8] ^ fold[31:24];
-    incoming.insert_cells = cells_for(insert_bytes);
-    incoming.pass_cells = cells_for(pass_bytes);
   end
 
   // Period of three cycles
@@ -138,7 +136,7 @@ module fru_context_lookup
   // Header queue. Headers that find it full are dropped in order after it
   // drains, all with one verdict that gives their number in its cell count, so
   // a flood of short packets can't outrun the writer's verdict queue.
-  logic [3:0] queue_count;
+  logic [QUEUE_COUNT_BITS-1:0] queue_count;
   logic       queue_full;
   logic       push;
   logic       pop;
@@ -146,9 +144,11 @@ module fru_context_lookup
   logic       lost_drop;
   entry_t     oldest;
   entry_t     second;
+  header_t    subject;
 
-  assign queue_full = queue_count == 4'(QUEUE_DEPTH) && !pop;
+  assign queue_full = queue_count == QUEUE_COUNT_BITS'(QUEUE_DEPTH) && !pop;
   assign push = header_valid && (lost == '0 || lost_drop) && !queue_full;
+  assign subject = oldest.header;
 
   fru_lookup_queue #(
     .WIDTH (($bits(entry_t))),
@@ -165,55 +165,79 @@ module fru_context_lookup
     .second    (second)
   );
 
-  // Context flags
-  logic [CONTEXTS-1:0]                   live;
-  logic [CONTEXTS-1:0]                   closing;
-  logic [CONTEXTS-1:0]                   version6;
-  logic [CONTEXTS-1:0]                   free_wanted;
-  logic [CONTEXTS-1:0][7:0]              signature;
-  logic [CONTEXTS-1:0][PENDING_BITS-1:0] pending;
+  // Context flags, their next state and the signature tags
+  logic [CONTEXTS-1:0]      live;
+  logic [CONTEXTS-1:0]      closing;
+  logic [CONTEXTS-1:0]      free_wanted;
+  logic [CONTEXTS-1:0]      version6;
+  logic [CONTEXTS-1:0][7:0] signature;
+  logic [CONTEXTS-1:0]      expirable;
+  logic [CONTEXTS-1:0]      live_next;
+  logic [CONTEXTS-1:0]      closing_next;
+  logic [CONTEXTS-1:0]      freed;
 
   // Period state used ahead of its logic
-  logic        decide_busy;
-  logic        retry_pending;
-  logic        retry;
-  logic        allocate_pending;
-  logic [CTX_BITS-1:0] allocate_context;
-  logic [127:0] bank_c_read;
-  logic        scan_due;
+  logic                decide_busy;
+  logic                retry_pending;
+  logic                allocate_pending;
+  logic                update_count;
+  logic [CTX_BITS-1:0] update_context;
+  logic [127:0]        bank_c_read;
+  logic                scan_due;
   logic [CTX_BITS-1:0] scan_pointer;
 
-  // Read period: signatures of the set, one way to read
-  logic        read_busy;
-  logic        read_second;
-  entry_t      reader;
-  logic        read_start;
-  logic [3:0]  tried;
-  logic        wants_lookup;
-  logic [3:0]  candidates;
-  logic [1:0]  first_way;
-  logic        read_has;
-  logic [1:0]  read_way;
-  logic [3:0]  read_candidates;
-  logic        read_ipv6;
-  logic [5:0]  read_set;
-  logic        read_overlap;
-  logic        read_same_key;
+  // Probe: the set and signature of the header to read, registered in phase 0
+  entry_t     reader;
+  logic       probe_start;
+  logic       probe_busy;
+  logic       probe_second;
+  logic       probe_wants;
+  logic       probe_ipv6;
+  logic [5:0] probe_set;
+  logic [7:0] probe_signature;
+  logic       probe_same_key;
 
-  assign reader = read_second ? second : oldest;
-  assign read_start = phase == 2'd0 &&
-                      queue_count > (decide_busy ? 4'd1 : 4'd0);
-  assign read_second = decide_busy;
-  assign wants_lookup = settings.enable && !reader.header.unsupported &&
-                        !reader.header.malformed;
+  assign reader = decide_busy ? second : oldest;
+  assign probe_start = phase == 2'd0 && queue_count > QUEUE_COUNT_BITS'(decide_busy);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      probe_busy <= 1'b0;
+    end else if (phase == 2'd0) begin
+      probe_busy <= probe_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      probe_second <= decide_busy;
+      probe_wants <= settings.enable && !reader.header.unsupported && !reader.header.malformed;
+      probe_ipv6 <= reader.header.ipv6;
+      probe_set <= reader.set;
+      probe_signature <= reader.signature;
+      probe_same_key <= decide_busy && second.header.ipv6 == oldest.header.ipv6 &&
+                        second.header.key == oldest.header.key;
+    end
+  end
+
+  // Signature match in phase 1, one way to read
+  logic       read_busy;
+  logic       read_has;
+  logic [1:0] read_way;
+  logic [3:0] read_candidates;
+  logic       read_overlap;
+  logic       read_same_key;
+  logic [3:0] tried;
+  logic [3:0] candidates;
+  logic [1:0] first_way;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      candidates[way] = wants_lookup &&
-                        live[{reader.set, 2'(way)}] &&
-                        signature[{reader.set, 2'(way)}] == reader.signature &&
-                        version6[{reader.set, 2'(way)}] == reader.header.ipv6 &&
-                        (read_second || !tried[way]);
+      candidates[way] = probe_wants &&
+                        live[{probe_set, 2'(way)}] &&
+                        signature[{probe_set, 2'(way)}] == probe_signature &&
+                        version6[{probe_set, 2'(way)}] == probe_ipv6 &&
+                        (probe_second || !tried[way]);
     end
     first_way = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
@@ -226,50 +250,26 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_busy <= 1'b0;
-    end else if (phase == 2'd0) begin
-      read_busy <= read_start;
+    end else if (phase == 2'd1) begin
+      read_busy <= probe_busy;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_start) begin
+    if (phase == 2'd1) begin
       read_has <= |candidates;
       read_way <= first_way;
       read_candidates <= candidates;
-      read_ipv6 <= reader.header.ipv6;
-      read_set <= reader.set;
-      read_overlap <= read_second;
-      read_same_key <= read_second && second.header.ipv6 == oldest.header.ipv6 &&
-                       second.header.key == oldest.header.key;
+      read_overlap <= probe_second;
+      read_same_key <= probe_same_key;
     end
   end
-
-  // Decide period: the oldest header
-  logic        decide_has;
-  logic [1:0]  decide_way;
-  logic [3:0]  decide_candidates;
-  logic        decide_overlap;
-  logic        decide_same_key;
-  logic        key_match;
-  logic [REFUSED-1:0] refused_hit;
-  logic [REFUSED-1:0] refused_live;
-  logic        refused_full;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       decide_busy <= 1'b0;
     end else if (phase == 2'd2) begin
       decide_busy <= read_busy && !retry_pending;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
-      decide_has <= read_has;
-      decide_way <= read_way;
-      decide_candidates <= read_candidates;
-      decide_overlap <= read_overlap;
-      decide_same_key <= read_same_key;
     end
   end
 
@@ -290,12 +290,12 @@ module fru_context_lookup
       bank_b_enable <= 1'b0;
       bank_write <= 1'b0;
     end else if (phase == 2'd1) begin
-      bank_enable <= read_busy && read_has;
-      bank_b_enable <= read_busy && read_has && read_ipv6;
+      bank_enable <= probe_busy && |candidates;
+      bank_b_enable <= probe_busy && |candidates && probe_ipv6;
       bank_write <= 1'b0;
     end else if (phase == 2'd2) begin
       bank_enable <= allocate_pending;
-      bank_b_enable <= allocate_pending && oldest.header.ipv6;
+      bank_b_enable <= allocate_pending && subject.ipv6;
       bank_write <= 1'b1;
     end else begin
       bank_enable <= 1'b0;
@@ -306,9 +306,9 @@ module fru_context_lookup
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      bank_address <= {read_set, read_way};
+      bank_address <= {probe_set, first_way};
     end else if (phase == 2'd2) begin
-      bank_address <= allocate_context;
+      bank_address <= update_context;
     end
   end
 
@@ -320,8 +320,8 @@ module fru_context_lookup
   );
 
   always_ff @(posedge key_data_clk) begin
-    bank_a_data <= oldest.header.ipv6 ? oldest.header.key[287:160] : oldest.header.key[127:0];
-    bank_b_data <= oldest.header.key[159:32];
+    bank_a_data <= subject.ipv6 ? subject.key[287:160] : subject.key[127:0];
+    bank_b_data <= subject.key[159:32];
   end
 
   fru_sram #(.DEPTH(256), .WIDTH(128)) u_bank_a (
@@ -344,24 +344,60 @@ module fru_context_lookup
     .read_data  (bank_b_read)
   );
 
-  // Key compare and refused keys, registered before the decision
+  // Oldest header's key compare, set flags and cell counts, registered in
+  // phase 0 for the decision in phase 1. The flags are taken from their next
+  // state, so they include every change of this cycle.
+  logic          key_match;
+  logic [3:0]    set_live;
+  logic [3:0]    set_closing;
+  logic          set_refusing;
+  logic [7:0]    insert_cells;
+  logic [7:0]    pass_cells;
+  logic [7:0]    stored_header;
+  logic [16:0]   insert_bytes;
+  logic [16:0]   pass_bytes;
+  logic [SETS-1:0] refusing;
+  logic            refusal_clear;
+
+  function automatic logic [7:0] cells_for(input logic [16:0] bytes);
+    logic [16:0] rounded;
+    rounded = bytes + 17'd63;
+    return (rounded[16:6] > 11'd255) ? 8'd255 : rounded[13:6];
+  endfunction
+
+  assign stored_header = subject.ipv6 ? {1'b0, subject.frag_header_at} : subject.header_bytes;
+  assign insert_bytes = {1'b0, subject.payload_bytes} +
+                        ((subject.offset8 == '0) ? {9'd0, stored_header} : 17'd0);
+  assign pass_bytes = {1'b0, subject.payload_bytes} + {9'd0, subject.header_bytes};
+
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      if (oldest.header.ipv6) begin
-        key_match <= decide_has &&
-                     bank_a_read == oldest.header.key[287:160] &&
-                     bank_b_read == oldest.header.key[159:32] &&
-                     bank_c_read[31:0] == oldest.header.key[31:0];
+      if (subject.ipv6) begin
+        key_match <= read_has &&
+                     bank_a_read == subject.key[287:160] &&
+                     bank_b_read == subject.key[159:32] &&
+                     bank_c_read[31:0] == subject.key[31:0];
       end else begin
-        key_match <= decide_has && bank_a_read == oldest.header.key[127:0];
+        key_match <= read_has && bank_a_read == subject.key[127:0];
       end
+      for (int way = 0; way < WAYS; way++) begin
+        set_live[way] <= live_next[{oldest.set, 2'(way)}];
+        set_closing[way] <= closing_next[{oldest.set, 2'(way)}];
+      end
+      set_refusing <= refusing[oldest.set] && !refusal_clear;
+      insert_cells <= cells_for(insert_bytes);
+      pass_cells <= cells_for(pass_bytes);
     end
   end
 
   // Refused-key table
-  logic                 refused_record;
-  logic                 refused_touch;
-  logic                 scan_age;
+  logic [REFUSED-1:0] refused_hit;
+  logic [REFUSED-1:0] refused_live;
+  logic               refused_full;
+  logic               refused_record;
+  logic               refused_touch;
+  logic               scan_read;
+  logic               scan_check;
 
   fru_lookup_refused #(
     .ENTRIES (REFUSED)
@@ -370,34 +406,40 @@ module fru_context_lookup
     .reset_n      (reset_n),
     .scan_en      (scan_en),
     .now          (now),
-    .timeout      (settings.timeout),
+    .timeout      (timeout),
     .compare      (phase == 2'd0),
-    .compare_key  ({oldest.header.ipv6, oldest.header.key}),
+    .compare_key  ({subject.ipv6, subject.key}),
     .hit          (refused_hit),
     .full         (refused_full),
     .record       (refused_record),
-    .record_key   ({oldest.header.ipv6, oldest.header.key}),
+    .record_key   ({subject.ipv6, subject.key}),
     .touch        (refused_touch),
     .touch_mask   (refused_hit),
-    .age          (scan_age),
+    .age          (scan_check),
     .age_index    (scan_pointer[3:0]),
     .live         (refused_live)
   );
 
-  // Refusing sets
-  logic [SETS-1:0]      refusing;
+  // Refusing sets. The marks clear one timeout after the last one was set,
+  // judged a cycle late from a registered compare, so a mark set in the cycle
+  // of the compare masks it.
   logic [TIME_BITS-1:0] refusal_time;
   logic                 refusal_mark;
-  logic [TIME_BITS-1:0] refusal_age;
 
-  assign refusal_age = now - refusal_time;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refusal_clear <= 1'b0;
+    end else begin
+      refusal_clear <= !refusal_mark && now - refusal_time >= timeout;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       refusing <= '0;
     end else if (refusal_mark) begin
       refusing[oldest.set] <= 1'b1;
-    end else if (refusal_age >= settings.timeout) begin
+    end else if (refusal_clear) begin
       refusing <= '0;
     end
   end
@@ -408,12 +450,9 @@ module fru_context_lookup
     end
   end
 
-  // Decision
-  header_t              subject;
-  logic [CTX_BITS-1:0]  previous_context;
+  // Decision in phase 1
   logic                 previous_allocate;
-  logic [3:0]           set_live;
-  logic [3:0]           set_closing;
+  logic [CTX_BITS-1:0]  previous_context;
   logic                 forwarded;
   logic                 own_match;
   logic                 matched;
@@ -423,6 +462,7 @@ module fru_context_lookup
   logic                 refused;
   logic                 decide;
   logic [3:0]           untried;
+  logic                 retry;
 
   verdict_kind_t        kind;
   drop_reason_t         base_reason;
@@ -437,16 +477,10 @@ module fru_context_lookup
   logic [1:0]           source;
   logic                 cells_ok;
   logic                 list1_larger;
-  logic [11:0]          larger_list;
 
-  assign subject = oldest.header;
   assign decide = phase == 2'd1 && decide_busy;
 
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      set_live[way] = live[{oldest.set, 2'(way)}];
-      set_closing[way] = closing[{oldest.set, 2'(way)}] || free_wanted[{oldest.set, 2'(way)}];
-    end
     free_way = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
       if (!set_live[way]) begin
@@ -455,17 +489,17 @@ module fru_context_lookup
     end
   end
 
-  // The header ahead decided after our signature check: take its new context
+  // The header ahead decided after our signature match: take its new context
   // when the key is the same, and ignore a read of the way it just reused.
-  assign forwarded = decide_overlap && decide_same_key && previous_allocate;
-  assign own_match = key_match && set_live[decide_way] &&
-                     !(decide_overlap && previous_allocate &&
-                       previous_context == {oldest.set, decide_way});
+  assign forwarded = read_overlap && read_same_key && previous_allocate;
+  assign own_match = key_match && set_live[read_way] &&
+                     !(read_overlap && previous_allocate &&
+                       previous_context == {oldest.set, read_way});
   assign matched = forwarded ? set_live[previous_context[1:0]] : own_match;
-  assign matched_context = forwarded ? previous_context : {oldest.set, decide_way};
+  assign matched_context = forwarded ? previous_context : {oldest.set, read_way};
   assign room = !(&set_live);
   assign refused = |(refused_hit & refused_live);
-  assign untried = decide_candidates & ~(4'b0001 << decide_way);
+  assign untried = read_candidates & ~(4'b0001 << read_way);
 
   always_comb begin
     kind = VERDICT_DROP;
@@ -498,7 +532,7 @@ module fru_context_lookup
     end else if (refused) begin
       kind = VERDICT_PASS_REFUSED;
       stores = 1'b1;
-    end else if (refusing[oldest.set] || !room) begin
+    end else if (set_refusing || !room) begin
       kind = VERDICT_PASS_ROOM;
       stores = 1'b1;
       records = 1'b1;
@@ -512,16 +546,49 @@ module fru_context_lookup
   end
 
   // Admission: cells from one source, the never-used counter first, then the
-  // larger list; a descriptor for a stored fragment; a place in the queue
-  assign cells = inserts ? oldest.insert_cells : oldest.pass_cells;
-  assign list1_larger = cells_available_list1 > cells_available_list0;
-  assign larger_list = list1_larger ? cells_available_list1 : cells_available_list0;
+  // larger list; a descriptor for a stored fragment; a place in the queue.
+  // Both cell counts are compared with every source, and the verdict's kind
+  // picks the result.
+  logic fresh_insert_ok;
+  logic fresh_pass_ok;
+  logic list0_insert_ok;
+  logic list0_pass_ok;
+  logic list1_insert_ok;
+  logic list1_pass_ok;
+  logic fresh_ok;
+  logic larger_ok;
+
+  // The free list takes a reserve off its counts in the cycle after it, which
+  // is phase 0 at the latest, so the counts are registered then.
+  logic [11:0] fresh_cells;
+  logic [11:0] list0_cells;
+  logic [11:0] list1_cells;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      fresh_cells <= cells_available_fresh;
+      list0_cells <= cells_available_list0;
+      list1_cells <= cells_available_list1;
+    end
+  end
+
+  assign cells = inserts ? insert_cells : pass_cells;
+  assign list1_larger = list1_cells > list0_cells;
+  assign fresh_insert_ok = fresh_cells >= {4'd0, insert_cells};
+  assign fresh_pass_ok = fresh_cells >= {4'd0, pass_cells};
+  assign list0_insert_ok = list0_cells >= {4'd0, insert_cells};
+  assign list0_pass_ok = list0_cells >= {4'd0, pass_cells};
+  assign list1_insert_ok = list1_cells >= {4'd0, insert_cells};
+  assign list1_pass_ok = list1_cells >= {4'd0, pass_cells};
+  assign fresh_ok = inserts ? fresh_insert_ok : fresh_pass_ok;
+  assign larger_ok = list1_larger ? (inserts ? list1_insert_ok : list1_pass_ok) :
+                                    (inserts ? list0_insert_ok : list0_pass_ok);
 
   always_comb begin
     cells_ok = 1'b1;
-    if (cells_available_fresh >= {4'd0, cells}) begin
+    if (fresh_ok) begin
       source = SOURCE_FRESH;
-    end else if (larger_list >= {4'd0, cells}) begin
+    end else if (larger_ok) begin
       source = list1_larger ? SOURCE_LIST1 : SOURCE_LIST0;
     end else begin
       source = SOURCE_FRESH;
@@ -549,7 +616,7 @@ module fru_context_lookup
   assign refused_touch = decide && kind == VERDICT_PASS_REFUSED;
   assign refusal_mark = decide && records && refused_full;
 
-  // Retry a second signature match in the next period
+  // Retry in the next period
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       retry_pending <= 1'b0;
@@ -564,7 +631,7 @@ module fru_context_lookup
     if (!reset_n) begin
       tried <= '0;
     end else if (decide && retry) begin
-      tried <= tried | (4'b0001 << decide_way);
+      tried <= tried | (4'b0001 << read_way);
     end else if (pop) begin
       tried <= '0;
     end
@@ -582,27 +649,42 @@ module fru_context_lookup
 
   assign pop = phase == 2'd2 && decided;
 
+  // The verdict's change to the table, applied in phase 2. The new tag is
+  // registered once for each quarter of the contexts, loaded only for its
+  // own quarter, which keeps the fanout of each copy at 64 flip-flops.
+  logic [3:0][8:0] update_tag;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_update_tag
+    always_ff @(posedge clk) begin
+      if (decide && chosen_context[7:6] == 2'(quarter)) begin
+        update_tag[quarter] <= {subject.ipv6, oldest.signature};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      update_count <= 1'b0;
+      allocate_pending <= 1'b0;
       previous_allocate <= 1'b0;
-      allocate_pending <= 1'b0;
-    end else if (decide) begin
-      previous_allocate <= !retry && allocating && admit;
-      allocate_pending <= !retry && allocating && admit;
-    end else if (phase == 2'd2) begin
-      allocate_pending <= 1'b0;
+    end else begin
+      update_count <= decide && !retry && admit && inserts;
+      allocate_pending <= decide && !retry && admit && allocating;
+      if (decide) begin
+        previous_allocate <= !retry && admit && allocating;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (decide) begin
+      update_context <= chosen_context;
       previous_context <= chosen_context;
-      allocate_context <= chosen_context;
     end
   end
 
   // Verdict
-  assign lost_drop = lost != '0 && queue_count == '0 && !read_busy && !decide_busy;
+  assign lost_drop = lost != '0 && queue_count == '0 && !probe_busy && !read_busy && !decide_busy;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -635,7 +717,7 @@ module fru_context_lookup
       verdict.drop <= DROP_OVERFLOW;
       verdict.cells <= lost;
     end else if (decide) begin
-      verdict.kind <= admit ? kind : VERDICT_DROP;
+      verdict.kind <= verdict_kind_t'(admit ? kind : VERDICT_DROP);
       verdict.drop <= reason;
       verdict.context_id <= chosen_context;
       verdict.descriptor <= descriptor_offer;
@@ -655,10 +737,10 @@ module fru_context_lookup
   end
 
   // Bank C: our own accesses are planned a cycle ahead, so the grant comes
-  // from flip-flops alone. Scanner reads load in phase 0, key reads in
-  // phase 1 and allocation writes in phase 2.
+  // from flip-flops alone. Scanner reads load in phase 0, key reads of IPv6
+  // probes in phase 1 and allocation writes in phase 2.
   logic                 scan_load;
-  logic                 key_read_due;
+  logic                 key_read_claim;
   logic                 c_enable;
   logic                 c_write;
   logic [7:0]           c_address;
@@ -669,18 +751,17 @@ module fru_context_lookup
   logic                 engine_access;
   logic                 engine_read_access;
   logic                 scan_access;
-  logic                 scan_read;
   context_word_t        fresh_word;
 
   assign scan_load = phase == 2'd0 && scan_due && !expire_valid;
-  assign key_read_due = read_busy && read_has && read_ipv6;
+  assign key_read_claim = probe_busy && probe_wants && probe_ipv6;
 
   always_comb begin
     context_grant = 1'b1;
-    if (phase == 2'd0 && scan_due && !expire_valid) begin
+    if (scan_load) begin
       context_grant = 1'b0;
     end
-    if (phase == 2'd1 && key_read_due) begin
+    if (phase == 2'd1 && key_read_claim) begin
       context_grant = 1'b0;
     end
     if (phase == 2'd2 && allocate_pending) begin
@@ -693,7 +774,7 @@ module fru_context_lookup
   always_comb begin
     fresh_word = '0;
     fresh_word.arrival = now;
-    fresh_word.key_rest = oldest.header.ipv6 ? oldest.header.key[31:0] : 32'd0;
+    fresh_word.key_rest = subject.ipv6 ? subject.key[31:0] : 32'd0;
   end
 
   assign c_data_load = (phase == 2'd2 && allocate_pending) || (engine_access && context_write);
@@ -712,10 +793,10 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (scan_load) begin
       c_address <= scan_pointer;
-    end else if (phase == 2'd1 && key_read_due) begin
-      c_address <= {read_set, read_way};
+    end else if (phase == 2'd1 && key_read_claim) begin
+      c_address <= {probe_set, first_way};
     end else if (phase == 2'd2 && allocate_pending) begin
-      c_address <= allocate_context;
+      c_address <= update_context;
     end else begin
       c_address <= context_address;
     end
@@ -758,11 +839,39 @@ module fru_context_lookup
 
   assign context_read_data = bank_c_read;
 
-  // Timeout scanner
+  // Events of the insert engine and the gather, registered on entry
+  logic                event_release;
+  logic [CTX_BITS-1:0] event_release_context;
+  logic                event_close;
+  logic [CTX_BITS-1:0] event_close_context;
+  logic                event_free;
+  logic [CTX_BITS-1:0] event_free_context;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_release <= 1'b0;
+      event_close <= 1'b0;
+      event_free <= 1'b0;
+    end else begin
+      event_release <= pending_release_valid;
+      event_close <= close_valid;
+      event_free <= context_free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_release_context <= pending_release_context;
+    event_close_context <= close_context;
+    event_free_context <= context_free_id;
+  end
+
+  // Timeout scanner. The scanned context's age is registered when its word
+  // arrives in phase 2 and judged in phase 0, when the pending count already
+  // holds the verdict of phase 1. A context counts as not yet closed while its
+  // close waits in the entry register.
   logic [5:0]           scan_timer;
-  logic                 scan_reused;
   context_word_t        scanned;
-  logic [TIME_BITS-1:0] scan_age_ticks;
+  logic [TIME_BITS-1:0] scan_age;
   logic                 expires;
 
   always_ff @(posedge clk) begin
@@ -779,28 +888,32 @@ module fru_context_lookup
     end
   end
 
-  // An allocation into the scanned context while its old word is read
+  assign scanned = bank_c_read;
+
   always_ff @(posedge clk) begin
-    if (scan_load) begin
-      scan_reused <= 1'b0;
-    end else if (decide && !retry && allocating && admit && chosen_context == scan_pointer) begin
-      scan_reused <= 1'b1;
+    if (!reset_n) begin
+      scan_check <= 1'b0;
+    end else begin
+      scan_check <= scan_read;
     end
   end
 
-  assign scanned = bank_c_read;
-  assign scan_age_ticks = now - scanned.arrival;
-  assign expires = scan_read && !scan_reused && live[scan_pointer] &&
-                   !closing[scan_pointer] && !free_wanted[scan_pointer] &&
-                   pending[scan_pointer] == '0 && scan_age_ticks >= settings.timeout;
-  assign scan_age = scan_read;
+  always_ff @(posedge clk) begin
+    if (scan_read) begin
+      scan_age <= now - scanned.arrival;
+    end
+  end
+
+  assign expires = scan_check && expirable[scan_pointer] &&
+                   !(event_close && event_close_context == scan_pointer) &&
+                   scan_age >= timeout;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       scan_pointer <= '0;
       expire_valid <= 1'b0;
     end else begin
-      if (scan_read) begin
+      if (scan_check) begin
         scan_pointer <= scan_pointer + CTX_BITS'(1);
       end
       if (expires) begin
@@ -817,10 +930,8 @@ module fru_context_lookup
     end
   end
 
-  // Context state. A context is freed when the gather's free meets a pending
-  // count of 0, so a free can only happen at the context named by the free or
-  // by the release in this cycle. A context waiting to be freed counts as
-  // closing at the verdict.
+  // Context state. A context is freed once the gather has asked for it and
+  // its pending count is 0, whichever comes last.
   function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index);
     logic [15:0] high;
     logic [15:0] low;
@@ -831,93 +942,103 @@ module fru_context_lookup
     end
   endfunction
 
-  logic                 count_up;
-  logic                 allocate_now;
-  logic [CONTEXTS-1:0]  chosen_hot;
-  logic [CONTEXTS-1:0]  request_hot;
-  logic [CONTEXTS-1:0]  release_hot;
-  logic [CONTEXTS-1:0]  close_hot;
-  logic                 request_counted;
-  logic                 release_counted;
-  logic                 request_idle;
-  logic                 release_idle;
-  logic                 free_by_request;
-  logic                 free_by_release;
-  logic [CONTEXTS-1:0]  freed;
+  logic [CONTEXTS-1:0] update_hot;
+  logic [CONTEXTS-1:0] release_hot;
+  logic [CONTEXTS-1:0] close_hot;
+  logic [CONTEXTS-1:0] free_hot;
+  logic                freed_by_free;
+  logic                freed_by_release;
+  logic                allocated;
 
-  assign count_up = decide && !retry && admit && inserts;
-  assign allocate_now = count_up && allocating;
-  assign chosen_hot = decode(chosen_context);
-  assign request_hot = decode(context_free_id);
-  assign release_hot = decode(pending_release_context);
-  assign close_hot = decode(close_context);
+  assign update_hot = decode(update_context);
+  assign release_hot = decode(event_release_context) & {CONTEXTS{event_release}};
+  assign close_hot = decode(event_close_context) & {CONTEXTS{event_close}};
+  assign free_hot = decode(event_free_context) & {CONTEXTS{event_free}};
 
-  assign request_counted = count_up && chosen_context == context_free_id;
-  assign release_counted = count_up && chosen_context == pending_release_context;
-  assign request_idle = !request_counted &&
-                        (pending[context_free_id] == '0 ||
-                         (pending[context_free_id] == PENDING_BITS'(1) && pending_release_valid &&
-                          pending_release_context == context_free_id));
-  assign release_idle = !release_counted && pending[pending_release_context] == PENDING_BITS'(1);
-  assign free_by_request = context_free_valid && live[context_free_id] && request_idle;
-  assign free_by_release = pending_release_valid && live[pending_release_context] &&
-                           free_wanted[pending_release_context] && release_idle &&
-                           !(free_by_request && context_free_id == pending_release_context);
-  assign freed = (request_hot & {CONTEXTS{free_by_request}}) |
-                 (release_hot & {CONTEXTS{free_by_release}});
+  // The clock gate's simulation model latches its enable, which Verilator
+  // reports as an asynchronous use of the allocation strobe.
+  // verilator lint_off SYNCASYNCNET
+  for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
+    logic                    up;
+    logic                    down;
+    logic                    allocate;
+    logic                    wanted;
+    logic                    idle;
+    logic                    state_live;
+    logic                    state_closing;
+    logic                    state_wanted;
+    logic [PENDING_BITS-1:0] count;
+    logic [PENDING_BITS-1:0] count_next;
+    logic                    tag_clk;
+    logic [8:0]              tag;
 
+    assign up = update_count && update_hot[index];
+    assign down = release_hot[index];
+    assign allocate = allocate_pending && update_hot[index];
+    assign wanted = state_wanted || free_hot[index];
+
+    always_comb begin
+      count_next = count;
+      if (up && !down) begin
+        count_next = count + PENDING_BITS'(1);
+      end else if (down && !up) begin
+        count_next = count - PENDING_BITS'(1);
+      end
+    end
+
+    assign idle = count_next == '0;
+    assign freed[index] = state_live && wanted && idle;
+    assign live_next[index] = allocate || (state_live && !freed[index]);
+    assign closing_next[index] = !allocate && !freed[index] &&
+                                 (state_closing || close_hot[index] || wanted);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        state_live <= 1'b0;
+        state_closing <= 1'b0;
+        state_wanted <= 1'b0;
+        count <= '0;
+      end else begin
+        state_live <= live_next[index];
+        state_closing <= !allocate && !freed[index] && (state_closing || close_hot[index]);
+        state_wanted <= !allocate && !freed[index] && wanted;
+        count <= count_next;
+      end
+    end
+
+    // Signature and version change only at allocation
+    fru_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= update_tag[index / 64];
+    end
+
+    assign live[index] = state_live;
+    assign closing[index] = state_closing;
+    assign free_wanted[index] = state_wanted;
+    assign signature[index] = tag[7:0];
+    assign version6[index] = tag[8];
+    assign expirable[index] = state_live && !state_closing && !state_wanted && count == '0;
+  end
+  // verilator lint_on SYNCASYNCNET
+
+  // The live count follows a cycle behind the frees
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      live <= '0;
-      closing <= '0;
-      free_wanted <= '0;
+      freed_by_free <= 1'b0;
+      freed_by_release <= 1'b0;
+      allocated <= 1'b0;
       contexts_live <= '0;
     end else begin
-      for (int index = 0; index < CONTEXTS; index++) begin
-        if (allocate_now && chosen_hot[index]) begin
-          live[index] <= 1'b1;
-          closing[index] <= 1'b0;
-          free_wanted[index] <= 1'b0;
-        end else if (freed[index]) begin
-          live[index] <= 1'b0;
-          closing[index] <= 1'b0;
-          free_wanted[index] <= 1'b0;
-        end else begin
-          if (context_free_valid && request_hot[index]) begin
-            free_wanted[index] <= 1'b1;
-          end
-          if (close_valid && close_hot[index]) begin
-            closing[index] <= 1'b1;
-          end
-        end
-      end
-      contexts_live <= contexts_live + 9'(allocate_now) - 9'(free_by_request) -
-                       9'(free_by_release);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pending <= '0;
-    end else begin
-      for (int index = 0; index < CONTEXTS; index++) begin
-        if (count_up && chosen_hot[index]) begin
-          if (!(pending_release_valid && release_hot[index])) begin
-            pending[index] <= pending[index] + PENDING_BITS'(1);
-          end
-        end else if (pending_release_valid && release_hot[index]) begin
-          pending[index] <= pending[index] - PENDING_BITS'(1);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < CONTEXTS; index++) begin
-      if (allocate_now && chosen_hot[index]) begin
-        signature[index] <= oldest.signature;
-        version6[index] <= subject.ipv6;
-      end
+      freed_by_free <= |(freed & free_hot);
+      freed_by_release <= |(freed & release_hot & ~free_hot);
+      allocated <= allocate_pending;
+      contexts_live <= contexts_live + 9'(allocated) - 9'(freed_by_free) - 9'(freed_by_release);
     end
   end
 

@@ -30,6 +30,7 @@ enum Source { LIST0 = 0, LIST1 = 1, FRESH = 2 };
 constexpr int kContexts = 256;
 constexpr int kRefused = 16;
 constexpr int kQueue = 16;
+constexpr int kHeaders = 4;
 constexpr int kReserve = 4;
 
 std::mt19937_64 rng(7);
@@ -207,6 +208,10 @@ class Bench {
     dut.pending_release_valid = 0;
     dut.context_free_valid = 0;
     dut.expire_ready = 0;
+    // Settings come from the register domain, which a core reset leaves alone
+    dut.enable = enable;
+    dut.timeout = timeout;
+    dut.tick_cycles = tick_cycles;
     for (int i = 0; i < 5; i++) edge();
     dut.reset_n = 1;
     reset_model();
@@ -611,13 +616,14 @@ class Bench {
     }
   }
 
-  // Small fragments sent a few at a time, so admission never fails
+  // Small fragments sent no more at a time than the lookup holds, so admission
+  // never fails
   void send_all(const std::vector<Key>& keys) {
     for (size_t i = 0; i < keys.size(); i++) {
       Header h = fragment(keys[i]);
       h.payload_bytes = 64;
       send(h);
-      if (i % 8 == 7) {
+      if (i % kHeaders == kHeaders - 1) {
         drain();
         replenish();
       }
@@ -827,6 +833,44 @@ void refusal_case(Bench& bench) {
   bench.accept_expires = true;
 }
 
+// Refused keys that differ only above their low 32 bits (the IPv6
+// identification, or the IPv4 protocol and identification with a byte of the
+// destination): each is still told apart from the others and from new keys
+void shared_low_word_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  bench.max_gap = 3;
+  bench.accept_expires = false;
+  std::vector<Key> pool;
+  for (int crowd = 0; crowd < 2; crowd++) {
+    bool ipv6 = crowd == 0;
+    uint32_t low = static_cast<uint32_t>(rng());
+    if (!ipv6) low &= 0xffffff;
+    unsigned set = pick(0, 63);
+    int found = 0;
+    while (found < 10) {
+      Key key = random_key(ipv6);
+      key.word[0] = low;
+      if (key.set() == set) {
+        pool.push_back(key);
+        found++;
+      }
+    }
+  }
+  // Four keys of each set take its ways, the other six are refused
+  bench.send_all(pool);
+  unsigned long refused_before = bench.tally["pass refused"];
+  std::vector<Key> again(pool);
+  std::shuffle(again.begin(), again.end(), rng);
+  bench.send_all(again);
+  unsigned long refused = bench.tally["pass refused"] - refused_before;
+  printf("lookup: %zu keys sharing their low word in two full sets, %lu refused again\n",
+         pool.size(), refused);
+  if (refused != 12) bench.miss("%lu refused keys found again, 12 expected", refused);
+  bench.accept_expires = true;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -848,6 +892,7 @@ int main(int argc, char** argv) {
     overflow_case(bench);
     timeout_case(bench);
     refusal_case(bench);
+    shared_low_word_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
