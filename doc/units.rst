@@ -64,6 +64,52 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    context closing. The scanner sends ``expire`` for a live, not closing
    context with a pending count of 0 whose age has reached the timeout.
 
+   The lookup registers ``close``, ``pending_release`` and ``context_free``
+   as they arrive, so each takes effect one cycle later. A verdict's own
+   change to the table (a new context, one more pending job) is made in the
+   cycle after the verdict. The ``cells_available_*`` counts are sampled one
+   cycle after the previous verdict's reserve pulse, so the free list must
+   show a reserve in its counts in the cycle that follows it.
+   ``descriptor_offer_valid``, ``descriptor_offer`` and ``queue_space`` are
+   used in the verdict's own cycle.
+
+   A header goes through a period of three cycles. In the first cycle its set
+   and signature are registered, in the second the four ways of the set are
+   matched by signature and the one candidate is read from banks A and B
+   (and C for IPv6), and one period later its key is compared and the
+   verdict taken while the header behind it does its own reads. A signature
+   that matches another key costs the header another period.
+
+   The sizes of the lookup's own state, and why:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - State
+        - Size
+        - Reason
+      * - Header queue
+        - 4 headers
+        - At the design point a header comes at most every 4 cycles, but an
+          IPv6 header, decided at its fourth beat, can be followed by an IPv4
+          header one cycle later, and a second signature match costs a
+          period. With the queue at 8, the 12 bench runs at commit 3a596a8
+          held 3 headers at most, 4 in the collision run. Only the floods of
+          one-beat packets in the exhaust run, whose losses are allowed,
+          filled it.
+      * - Pending count
+        - 5 bits per context
+        - Counts a context's jobs from verdict to release, up to 31. The
+          train run peaked at 17 for one context.
+      * - Refused-key table
+        - 16 keys of 289 bits
+        - Fixed by the plan. Every key is compared whole, since a screen on
+          part of the key followed by one full compare needs a 16-way select
+          of the rest, which costs about as much.
+      * - Signature and version tags
+        - 9 bits per context
+        - Written only at allocation, behind a clock gate for each context.
+
 3. ``fru_cell_writer`` holds beats (32 in its buffer) until the packet's
    verdict arrives. For every insert or pass verdict it pops exactly the
    reserved number of cells from the named source, whatever happens to the

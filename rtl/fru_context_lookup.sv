@@ -167,8 +167,6 @@ module fru_context_lookup
 
   // Context flags, their next state and the signature tags
   logic [CONTEXTS-1:0]      live;
-  logic [CONTEXTS-1:0]      closing;
-  logic [CONTEXTS-1:0]      free_wanted;
   logic [CONTEXTS-1:0]      version6;
   logic [CONTEXTS-1:0][7:0] signature;
   logic [CONTEXTS-1:0]      expirable;
@@ -930,8 +928,9 @@ module fru_context_lookup
     end
   end
 
-  // Context state. A context is freed once the gather has asked for it and
-  // its pending count is 0, whichever comes last.
+  // Context state. A context is closing once the engine has closed it or the
+  // gather has asked for it to be freed, and it is freed once it has been
+  // asked for and its pending count is 0, whichever comes last.
   function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index);
     logic [15:0] high;
     logic [15:0] low;
@@ -990,7 +989,7 @@ module fru_context_lookup
     assign freed[index] = state_live && wanted && idle;
     assign live_next[index] = allocate || (state_live && !freed[index]);
     assign closing_next[index] = !allocate && !freed[index] &&
-                                 (state_closing || close_hot[index] || wanted);
+                                 (state_closing || close_hot[index] || free_hot[index]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -1000,7 +999,7 @@ module fru_context_lookup
         count <= '0;
       end else begin
         state_live <= live_next[index];
-        state_closing <= !allocate && !freed[index] && (state_closing || close_hot[index]);
+        state_closing <= closing_next[index];
         state_wanted <= !allocate && !freed[index] && wanted;
         count <= count_next;
       end
@@ -1019,11 +1018,9 @@ module fru_context_lookup
     end
 
     assign live[index] = state_live;
-    assign closing[index] = state_closing;
-    assign free_wanted[index] = state_wanted;
     assign signature[index] = tag[7:0];
     assign version6[index] = tag[8];
-    assign expirable[index] = state_live && !state_closing && !state_wanted && count == '0;
+    assign expirable[index] = state_live && !state_closing && count == '0;
   end
   // verilator lint_on SYNCASYNCNET
 
