@@ -39,9 +39,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    number in ``cells``. It does admission (``cell_reserve_*``,
    ``descriptor_take``, ``queue_reserve``, all pulsed in the verdict's cycle
    or before it, only for an admitted packet), allocation, the refused-key
-   table and the timeout scanner. For an insert verdict it adds one to the
-   context's pending count, and ``pending_release`` from the insert engine
-   takes one off. The verdict carries the reserved descriptor, the cell
+   table and the timeout scanner. For an insert verdict it records a pending
+   job of the context, and each ``pending_release`` from the insert engine
+   removes one. At most 32 jobs can be pending. An admitted insert that would
+   be the 33rd is not decided yet, and its header is decided again in the
+   next period. The verdict carries the reserved descriptor, the cell
    source and the cell count. Verdict kinds: insert, pass (room, refused,
    unsupported, which includes a disabled block with ``drop`` =
    ``DROP_DISABLED`` for a supported packet), and drop (``drop`` gives the
@@ -60,9 +62,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cycles after the grant.
 
    A context can be freed only when the gather has sent ``context_free`` for
-   it and its pending count is 0. ``close`` from the insert engine marks a
-   context closing. The scanner sends ``expire`` for a live, not closing
-   context with a pending count of 0 whose age has reached the timeout.
+   it and none of its jobs is pending. ``close`` from the insert engine marks
+   a context closing. The scanner sends ``expire`` for a live, not closing
+   context with no pending job whose age has reached the timeout.
 
    The lookup registers ``close``, ``pending_release`` and ``context_free``
    as they arrive, so each takes effect one cycle later. A verdict's own
@@ -97,10 +99,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
           held 3 headers at most, 4 in the collision run. Only the floods of
           one-beat packets in the exhaust run, whose losses are allowed,
           filled it.
-      * - Pending count
-        - 5 bits per context
-        - Counts a context's jobs from verdict to release, up to 31. The
-          train run peaked at 17 for one context.
+      * - Pending jobs
+        - 32 context numbers
+        - The jobs between verdict and release, over all contexts, peaked at
+          17 in the train and exhaust runs. A table of them replaces a 5-bit
+          count for each of the 256 contexts.
       * - Refused-key table
         - 16 keys of 289 bits
         - Fixed by the plan. Every key is compared whole, since a screen on

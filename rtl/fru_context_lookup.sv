@@ -69,7 +69,7 @@ module fru_context_lookup
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int REFUSED = 16;
-  localparam int PENDING_BITS = 5;
+  localparam int JOBS = 32;
 
   typedef struct packed {
     header_t     header;
@@ -394,8 +394,10 @@ module fru_context_lookup
   logic               refused_full;
   logic               refused_record;
   logic               refused_touch;
+  logic               refusal_mark;
   logic               scan_read;
   logic               scan_check;
+  logic               scan_pending;
 
   fru_lookup_refused #(
     .ENTRIES (REFUSED)
@@ -422,7 +424,6 @@ module fru_context_lookup
   // judged a cycle late from a registered compare, so a mark set in the cycle
   // of the compare masks it.
   logic [TIME_BITS-1:0] refusal_time;
-  logic                 refusal_mark;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -461,6 +462,9 @@ module fru_context_lookup
   logic                 decide;
   logic [3:0]           untried;
   logic                 retry;
+  logic                 retry_way;
+  logic                 jobs_wait;
+  logic                 jobs_full;
 
   verdict_kind_t        kind;
   drop_reason_t         base_reason;
@@ -506,7 +510,7 @@ module fru_context_lookup
     inserts = 1'b0;
     allocating = 1'b0;
     records = 1'b0;
-    retry = 1'b0;
+    retry_way = 1'b0;
     chosen_context = matched_context;
     if (subject.unsupported) begin
       kind = VERDICT_PASS_UNSUPPORTED;
@@ -526,7 +530,7 @@ module fru_context_lookup
         inserts = 1'b1;
       end
     end else if (!forwarded && untried != '0) begin
-      retry = 1'b1;
+      retry_way = 1'b1;
     end else if (refused) begin
       kind = VERDICT_PASS_REFUSED;
       stores = 1'b1;
@@ -610,9 +614,24 @@ module fru_context_lookup
     end
   end
 
-  assign refused_record = decide && records && !refused_full;
-  assign refused_touch = decide && kind == VERDICT_PASS_REFUSED;
-  assign refusal_mark = decide && records && refused_full;
+  // An insert needs a place in the job table, else it is decided again in
+  // the next period
+  assign jobs_wait = inserts && jobs_full;
+
+  assign retry = retry_way || jobs_wait;
+  // The verdict's changes to the refused keys are made in phase 2, while the
+  // header is still the oldest
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refused_record <= 1'b0;
+      refused_touch <= 1'b0;
+      refusal_mark <= 1'b0;
+    end else begin
+      refused_record <= decide && records && !refused_full;
+      refused_touch <= decide && kind == VERDICT_PASS_REFUSED;
+      refusal_mark <= decide && records && refused_full;
+    end
+  end
 
   // Retry in the next period
   always_ff @(posedge clk) begin
@@ -628,7 +647,7 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tried <= '0;
-    end else if (decide && retry) begin
+    end else if (decide && retry_way) begin
       tried <= tried | (4'b0001 << read_way);
     end else if (pop) begin
       tried <= '0;
@@ -863,12 +882,13 @@ module fru_context_lookup
     event_free_context <= context_free_id;
   end
 
-  // Timeout scanner. The scanned context's age is registered when its word
-  // arrives in phase 2 and judged in phase 0, when the pending count already
-  // holds the verdict of phase 1. A context counts as not yet closed while its
+  // Timeout scanner. The scanned context's arrival time is registered when
+  // its word comes in phase 2 and judged in phase 0, when the job table
+  // already holds the verdict of phase 1. A context counts as not yet closed while its
   // close waits in the entry register.
   logic [5:0]           scan_timer;
   context_word_t        scanned;
+  logic [TIME_BITS-1:0] scan_arrival;
   logic [TIME_BITS-1:0] scan_age;
   logic                 expires;
 
@@ -898,11 +918,13 @@ module fru_context_lookup
 
   always_ff @(posedge clk) begin
     if (scan_read) begin
-      scan_age <= now - scanned.arrival;
+      scan_arrival <= scanned.arrival;
     end
   end
 
-  assign expires = scan_check && expirable[scan_pointer] &&
+  assign scan_age = now - scan_arrival;
+
+  assign expires = scan_check && expirable[scan_pointer] && !scan_pending &&
                    !(event_close && event_close_context == scan_pointer) &&
                    scan_age >= timeout;
 
@@ -928,9 +950,110 @@ module fru_context_lookup
     end
   end
 
+  // Insert jobs between verdict and release, each with its context. A
+  // context has jobs pending while one of these names it. A release removes
+  // the first entry that names its context.
+  logic [JOBS-1:0]               job_valid;
+  logic [JOBS-1:0][CTX_BITS-1:0] job_context;
+  logic [JOBS-1:0]               job_open;
+  logic [JOBS-1:0]               release_match;
+  logic [JOBS-1:0]               release_slot;
+  logic [JOBS-1:0]               free_match;
+  logic [JOBS-1:0]               scan_match;
+  logic                          release_idle;
+  logic                          free_idle;
+
+  assign jobs_full = &job_valid;
+  assign job_open = ~job_valid & (job_valid + JOBS'(1));
+
+  // The clock gate's simulation model latches its enable, which Verilator
+  // reports as an asynchronous use of the load strobes here and below.
+  // verilator lint_off SYNCASYNCNET
+
+  for (genvar slot = 0; slot < JOBS; slot++) begin : g_job
+    logic load;
+    logic gated_clk;
+
+    assign load = update_count && job_open[slot];
+    assign release_match[slot] = job_valid[slot] && job_context[slot] == event_release_context;
+    assign free_match[slot] = job_valid[slot] && job_context[slot] == event_free_context;
+    assign scan_match[slot] = job_valid[slot] && job_context[slot] == scan_pointer;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        job_valid[slot] <= 1'b0;
+      end else if (load) begin
+        job_valid[slot] <= 1'b1;
+      end else if (event_release && release_slot[slot]) begin
+        job_valid[slot] <= 1'b0;
+      end
+    end
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      job_context[slot] <= update_context;
+    end
+  end
+
+  // More than one entry set, in a tree of groups of four
+  function automatic logic several(input logic [JOBS-1:0] match);
+    logic [JOBS/4-1:0] group_any;
+    logic [JOBS/4-1:0] group_several;
+    several = 1'b0;
+    for (int group = 0; group < JOBS / 4; group++) begin
+      group_any[group] = |match[4*group +: 4];
+      group_several[group] = (match[4*group] && |match[4*group+1 +: 3]) ||
+                             (match[4*group+1] && |match[4*group+2 +: 2]) ||
+                             (match[4*group+2] && match[4*group+3]);
+      several = several || group_several[group];
+    end
+    for (int first = 0; first < JOBS / 4; first++) begin
+      for (int other = first + 1; other < JOBS / 4; other++) begin
+        several = several || (group_any[first] && group_any[other]);
+      end
+    end
+  endfunction
+
+  assign release_slot = release_match & (~release_match + JOBS'(1));
+  assign release_idle = !several(release_match) &&
+                        !(update_count && update_context == event_release_context);
+  assign free_idle = !((event_release && event_release_context == event_free_context) ?
+                       several(free_match) : |free_match) &&
+                     !(update_count && update_context == event_free_context);
+  assign scan_pending = |scan_match;
+
+  // Frees are decided from the job table a cycle after the event and made in
+  // the next. The context is closing by then, so no verdict adds a job to it
+  // in between.
+  logic                free_ready;
+  logic                last_release;
+  logic [CTX_BITS-1:0] free_target;
+  logic [CTX_BITS-1:0] release_target;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_ready <= 1'b0;
+      last_release <= 1'b0;
+    end else begin
+      free_ready <= event_free && free_idle;
+      last_release <= event_release && release_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_target <= event_free_context;
+    release_target <= event_release_context;
+  end
+
   // Context state. A context is closing once the engine has closed it or the
-  // gather has asked for it to be freed, and it is freed once it has been
-  // asked for and its pending count is 0, whichever comes last.
+  // gather has asked for it to be freed. It is freed by the gather's request
+  // when it has no job pending, or else by the release of its last job.
   function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index);
     logic [15:0] high;
     logic [15:0] low;
@@ -942,51 +1065,32 @@ module fru_context_lookup
   endfunction
 
   logic [CONTEXTS-1:0] update_hot;
-  logic [CONTEXTS-1:0] release_hot;
   logic [CONTEXTS-1:0] close_hot;
   logic [CONTEXTS-1:0] free_hot;
+  logic [CONTEXTS-1:0] ready_hot;
+  logic [CONTEXTS-1:0] last_release_hot;
   logic                freed_by_free;
   logic                freed_by_release;
   logic                allocated;
 
   assign update_hot = decode(update_context);
-  assign release_hot = decode(event_release_context) & {CONTEXTS{event_release}};
   assign close_hot = decode(event_close_context) & {CONTEXTS{event_close}};
   assign free_hot = decode(event_free_context) & {CONTEXTS{event_free}};
+  assign ready_hot = decode(free_target) & {CONTEXTS{free_ready}};
+  assign last_release_hot = decode(release_target) & {CONTEXTS{last_release}};
 
-  // The clock gate's simulation model latches its enable, which Verilator
-  // reports as an asynchronous use of the allocation strobe.
-  // verilator lint_off SYNCASYNCNET
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
-    logic                    up;
-    logic                    down;
-    logic                    allocate;
-    logic                    wanted;
-    logic                    idle;
-    logic                    state_live;
-    logic                    state_closing;
-    logic                    state_wanted;
-    logic [PENDING_BITS-1:0] count;
-    logic [PENDING_BITS-1:0] count_next;
-    logic                    tag_clk;
-    logic [8:0]              tag;
+    logic       allocate;
+    logic       wanted;
+    logic       state_live;
+    logic       state_closing;
+    logic       state_wanted;
+    logic       tag_clk;
+    logic [8:0] tag;
 
-    assign up = update_count && update_hot[index];
-    assign down = release_hot[index];
     assign allocate = allocate_pending && update_hot[index];
     assign wanted = state_wanted || free_hot[index];
-
-    always_comb begin
-      count_next = count;
-      if (up && !down) begin
-        count_next = count + PENDING_BITS'(1);
-      end else if (down && !up) begin
-        count_next = count - PENDING_BITS'(1);
-      end
-    end
-
-    assign idle = count_next == '0;
-    assign freed[index] = state_live && wanted && idle;
+    assign freed[index] = state_live && (ready_hot[index] || (last_release_hot[index] && wanted));
     assign live_next[index] = allocate || (state_live && !freed[index]);
     assign closing_next[index] = !allocate && !freed[index] &&
                                  (state_closing || close_hot[index] || free_hot[index]);
@@ -996,12 +1100,10 @@ module fru_context_lookup
         state_live <= 1'b0;
         state_closing <= 1'b0;
         state_wanted <= 1'b0;
-        count <= '0;
       end else begin
         state_live <= live_next[index];
         state_closing <= closing_next[index];
         state_wanted <= !allocate && !freed[index] && wanted;
-        count <= count_next;
       end
     end
 
@@ -1020,7 +1122,7 @@ module fru_context_lookup
     assign live[index] = state_live;
     assign signature[index] = tag[7:0];
     assign version6[index] = tag[8];
-    assign expirable[index] = state_live && !state_closing && count == '0;
+    assign expirable[index] = state_live && !state_closing;
   end
   // verilator lint_on SYNCASYNCNET
 
@@ -1032,8 +1134,8 @@ module fru_context_lookup
       allocated <= 1'b0;
       contexts_live <= '0;
     end else begin
-      freed_by_free <= |(freed & free_hot);
-      freed_by_release <= |(freed & release_hot & ~free_hot);
+      freed_by_free <= |(freed & ready_hot);
+      freed_by_release <= |(freed & last_release_hot & ~ready_hot);
       allocated <= allocate_pending;
       contexts_live <= contexts_live + 9'(allocated) - 9'(freed_by_free) - 9'(freed_by_release);
     end

@@ -31,6 +31,7 @@ constexpr int kContexts = 256;
 constexpr int kRefused = 16;
 constexpr int kQueue = 16;
 constexpr int kHeaders = 4;
+constexpr int kJobs = 32;
 constexpr int kReserve = 4;
 
 std::mt19937_64 rng(7);
@@ -140,6 +141,7 @@ class Bench {
   unsigned fresh = 1536, list0 = 0, list1 = 0;
   std::vector<unsigned> descriptors;
   int queue_used = 0;
+  int queue_limit = kQueue;
   bool enable = true;
   bool forget_refused = false;
   unsigned timeout = 4000;
@@ -320,7 +322,7 @@ class Bench {
       } else if (inserts && !descriptor_ok) {
         e.kind = DROP;
         e.drop = NO_DESC;
-      } else if (queue_used >= kQueue) {
+      } else if (queue_used >= queue_limit) {
         e.kind = DROP;
         e.drop = QUEUE_FULL;
       } else {
@@ -450,7 +452,7 @@ class Bench {
     dut.cells_available_list1 = list1;
     dut.descriptor_offer_valid = descriptors.size() > kReserve;
     dut.descriptor_offer = descriptors.empty() ? 0 : descriptors.back();
-    dut.queue_space = queue_used < kQueue;
+    dut.queue_space = queue_used < queue_limit;
 
     dut.header_valid = 0;
     if (!to_send.empty() && gap <= 0) {
@@ -871,6 +873,47 @@ void shared_low_word_case(Bench& bench) {
   bench.accept_expires = true;
 }
 
+// With more insert jobs outstanding than the lookup can track, the next
+// insert waits for a release and is then decided as usual
+void job_limit_case(Bench& bench) {
+  bench.reset();
+  bench.queue_limit = 2 * kJobs;
+  bench.max_gap = 2;
+  bench.fixed_gap = true;
+  std::vector<Key> pool = make_pool(0, 0, 0, 8);
+  unsigned long before = bench.verdicts;
+  for (int i = 0; i < kJobs + 2; i++) {
+    Header h = fragment(pool[i % pool.size()]);
+    h.payload_bytes = 64;
+    bench.send(h);
+  }
+  bench.run(3 * (kJobs + 2) + 100);
+  unsigned long held = bench.verdicts - before;
+  size_t waiting = bench.in_flight.size();
+  int released = -1;
+  for (int id = 0; id < kContexts && released < 0; id++) {
+    if (bench.context[id].pending > 0) released = id;
+  }
+  if (released >= 0) bench.releases.push_back(released);
+  bench.run(40);
+  unsigned long after_one = bench.verdicts - before;
+  printf("lookup: %d inserts sent with no release, %lu decided, %zu waiting, %lu after one release\n",
+         kJobs + 2, held, waiting, after_one);
+  if (held != static_cast<unsigned long>(kJobs) || waiting != 2) {
+    bench.miss("%lu inserts decided and %zu waiting, %d and 2 expected", held, waiting, kJobs);
+  }
+  if (after_one != static_cast<unsigned long>(kJobs) + 1) {
+    bench.miss("%lu inserts decided after one release, %d expected", after_one, kJobs + 1);
+  }
+  bench.fixed_gap = false;
+  for (int id = 0; id < kContexts; id++) {
+    for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+  }
+  bench.drain();
+  bench.settle(true);
+  bench.queue_limit = kQueue;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -893,6 +936,7 @@ int main(int argc, char** argv) {
     timeout_case(bench);
     refusal_case(bench);
     shared_low_word_case(bench);
+    job_limit_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
