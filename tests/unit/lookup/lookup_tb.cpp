@@ -745,7 +745,9 @@ void overflow_case(Bench& bench) {
 // Timeouts: idle contexts expire once, busy or closing ones never
 void timeout_case(Bench& bench) {
   bench.reset();
-  bench.tick_cycles = 3;
+  // Ticks of 8 cycles keep the timeout plus the ticks in one scan round
+  // (16,384 cycles) below 4,096, as the specification requires
+  bench.tick_cycles = 7;
   bench.timeout = 300;
   bench.max_gap = 4;
   bench.expired_list.clear();
@@ -771,7 +773,7 @@ void timeout_case(Bench& bench) {
     }
   }
   // Wait the timeout plus a full scan round and a tick of slack
-  bench.run(300 * 4 + 16384 + 200);
+  bench.run(300 * 8 + 16384 + 200);
   int idle = 0;
   for (int id = 0; id < kContexts; id++) {
     Context& c = bench.context[id];
