@@ -41,9 +41,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    or before it, only for an admitted packet), allocation, the refused-key
    table and the timeout scanner. For an insert verdict it records a pending
    job of the context, and each ``pending_release`` from the insert engine
-   removes one. At most 32 jobs can be pending. An admitted insert that would
-   be the 33rd is not decided yet, and its header is decided again in the
-   next period. The verdict carries the reserved descriptor, the cell
+   removes one. At most 32 jobs can be pending. An insert that finds 32
+   pending is not decided yet, and its header is decided again in the next
+   period. The verdict carries the reserved descriptor, the cell
    source and the cell count. Verdict kinds: insert, pass (room, refused,
    unsupported, which includes a disabled block with ``drop`` =
    ``DROP_DISABLED`` for a supported packet), and drop (``drop`` gives the
@@ -67,9 +67,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    context with no pending job whose age has reached the timeout.
 
    The lookup registers ``close``, ``pending_release`` and ``context_free``
-   as they arrive, so each takes effect one cycle later. A verdict's own
-   change to the table (a new context, one more pending job) is made in the
-   cycle after the verdict. The ``cells_available_*`` counts are sampled one
+   as they arrive. A close or release takes effect one cycle later, and a
+   free two cycles after the ``context_free`` or the last release that
+   allows it. A verdict's own changes (a new context, one more pending job,
+   a refused key recorded or renewed) are made in the cycle after the
+   verdict. The ``cells_available_*`` counts are sampled one
    cycle after the previous verdict's reserve pulse, so the free list must
    show a reserve in its counts in the cycle that follows it.
    ``descriptor_offer_valid``, ``descriptor_offer`` and ``queue_space`` are
@@ -100,10 +102,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
           one-beat packets in the exhaust run, whose losses are allowed,
           filled it.
       * - Pending jobs
-        - 32 context numbers
+        - 32 context numbers, each with a free mark
         - The jobs between verdict and release, over all contexts, peaked at
           17 in the train and exhaust runs. A table of them replaces a 5-bit
-          count for each of the 256 contexts.
+          count and a free request flag for each of the 256 contexts.
       * - Refused-key table
         - 16 keys of 289 bits
         - Fixed by the plan. Every key is compared whole, since a screen on

@@ -453,6 +453,7 @@ module fru_context_lookup
   logic                 previous_allocate;
   logic [CTX_BITS-1:0]  previous_context;
   logic                 forwarded;
+  logic                 way_reused;
   logic                 own_match;
   logic                 matched;
   logic [CTX_BITS-1:0]  matched_context;
@@ -493,10 +494,16 @@ module fru_context_lookup
 
   // The header ahead decided after our signature match: take its new context
   // when the key is the same, and ignore a read of the way it just reused.
-  assign forwarded = read_overlap && read_same_key && previous_allocate;
-  assign own_match = key_match && set_live[read_way] &&
-                     !(read_overlap && previous_allocate &&
-                       previous_context == {oldest.set, read_way});
+  // Both are known in phase 0.
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      forwarded <= read_overlap && read_same_key && previous_allocate;
+      way_reused <= read_overlap && previous_allocate &&
+                    previous_context == {oldest.set, read_way};
+    end
+  end
+
+  assign own_match = key_match && set_live[read_way] && !way_reused;
   assign matched = forwarded ? set_live[previous_context[1:0]] : own_match;
   assign matched_context = forwarded ? previous_context : {oldest.set, read_way};
   assign room = !(&set_live);
@@ -952,8 +959,11 @@ module fru_context_lookup
 
   // Insert jobs between verdict and release, each with its context. A
   // context has jobs pending while one of these names it. A release removes
-  // the first entry that names its context.
+  // the first entry that names its context. The gather's request to free a
+  // context with jobs pending marks all of them, so the release of its last
+  // job frees it.
   logic [JOBS-1:0]               job_valid;
+  logic [JOBS-1:0]               job_marked;
   logic [JOBS-1:0][CTX_BITS-1:0] job_context;
   logic [JOBS-1:0]               job_open;
   logic [JOBS-1:0]               release_match;
@@ -982,10 +992,17 @@ module fru_context_lookup
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         job_valid[slot] <= 1'b0;
+        job_marked[slot] <= 1'b0;
       end else if (load) begin
         job_valid[slot] <= 1'b1;
-      end else if (event_release && release_slot[slot]) begin
-        job_valid[slot] <= 1'b0;
+        job_marked[slot] <= event_free && update_context == event_free_context;
+      end else begin
+        if (event_release && release_slot[slot]) begin
+          job_valid[slot] <= 1'b0;
+        end
+        if (event_free && free_match[slot]) begin
+          job_marked[slot] <= 1'b1;
+        end
       end
     end
 
@@ -1042,7 +1059,7 @@ module fru_context_lookup
       last_release <= 1'b0;
     end else begin
       free_ready <= event_free && free_idle;
-      last_release <= event_release && release_idle;
+      last_release <= event_release && release_idle && |(release_slot & job_marked);
     end
   end
 
@@ -1081,16 +1098,13 @@ module fru_context_lookup
 
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
     logic       allocate;
-    logic       wanted;
     logic       state_live;
     logic       state_closing;
-    logic       state_wanted;
     logic       tag_clk;
     logic [8:0] tag;
 
     assign allocate = allocate_pending && update_hot[index];
-    assign wanted = state_wanted || free_hot[index];
-    assign freed[index] = state_live && (ready_hot[index] || (last_release_hot[index] && wanted));
+    assign freed[index] = state_live && (ready_hot[index] || last_release_hot[index]);
     assign live_next[index] = allocate || (state_live && !freed[index]);
     assign closing_next[index] = !allocate && !freed[index] &&
                                  (state_closing || close_hot[index] || free_hot[index]);
@@ -1099,11 +1113,9 @@ module fru_context_lookup
       if (!reset_n) begin
         state_live <= 1'b0;
         state_closing <= 1'b0;
-        state_wanted <= 1'b0;
       end else begin
         state_live <= live_next[index];
         state_closing <= closing_next[index];
-        state_wanted <= !allocate && !freed[index] && wanted;
       end
     end
 
