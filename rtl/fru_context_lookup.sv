@@ -1,13 +1,11 @@
 // Context lookup.
-// Headers wait in a short queue and move through a period of three cycles. A
-// header's set and signature are registered first, its ways are matched by
-// signature in the next cycle and the one candidate is read from the key banks,
-// and in the following period the key is compared and the verdict taken while
-// the header behind it starts its own period. Every change to the context flags
-// comes from flip-flops: a verdict's change is applied one cycle after the
-// verdict, and the events of the insert engine and the gather are registered on
-// entry. Bank C is shared with the insert engine, which gets every cycle that
-// we don't claim one cycle ahead.
+// Headers wait in a short queue and move through a period of three cycles: a
+// header's set and signature are registered, its ways are matched by signature
+// and the one candidate is read from the key banks, and in the next period its
+// key is compared and the verdict taken while the header behind it does its
+// reads. Every change to the context flags comes from flip-flops, a cycle or
+// two after the verdict or the event that causes it. Bank C is shared with the
+// insert engine, which gets every cycle that we don't claim one cycle ahead.
 module fru_context_lookup
   import fru_pkg::*;
 (
@@ -891,8 +889,8 @@ module fru_context_lookup
 
   // Timeout scanner. The scanned context's arrival time is registered when
   // its word comes in phase 2 and judged in phase 0, when the job table
-  // already holds the verdict of phase 1. A context counts as not yet closed while its
-  // close waits in the entry register.
+  // already holds the verdict of phase 1. A context whose close waits in the
+  // entry register counts as closed.
   logic [5:0]           scan_timer;
   context_word_t        scanned;
   logic [TIME_BITS-1:0] scan_arrival;
