@@ -39,9 +39,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    number in ``cells``. It does admission (``cell_reserve_*``,
    ``descriptor_take``, ``queue_reserve``, all pulsed in the verdict's cycle
    or before it, only for an admitted packet), allocation, the refused-key
-   table and the timeout scanner. For an insert verdict it adds one to the
-   context's pending count, and ``pending_release`` from the insert engine
-   takes one off. The verdict carries the reserved descriptor, the cell
+   table and the timeout scanner. For an insert verdict it records a pending
+   job of the context, and each ``pending_release`` from the insert engine
+   removes one. At most 32 jobs can be pending. An insert that finds 32
+   pending is not decided yet, and its header is decided again in the next
+   period. The verdict carries the reserved descriptor, the cell
    source and the cell count. Verdict kinds: insert, pass (room, refused,
    unsupported, which includes a disabled block with ``drop`` =
    ``DROP_DISABLED`` for a supported packet), and drop (``drop`` gives the
@@ -60,9 +62,58 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cycles after the grant.
 
    A context can be freed only when the gather has sent ``context_free`` for
-   it and its pending count is 0. ``close`` from the insert engine marks a
-   context closing. The scanner sends ``expire`` for a live, not closing
-   context with a pending count of 0 whose age has reached the timeout.
+   it and none of its jobs is pending. ``close`` from the insert engine marks
+   a context closing. The scanner sends ``expire`` for a live, not closing
+   context with no pending job whose age has reached the timeout.
+
+   The lookup registers ``close``, ``pending_release`` and ``context_free``
+   as they arrive. A close or release takes effect one cycle later, and a
+   free two cycles after the ``context_free`` or the last release that
+   allows it. A verdict's own changes (a new context, one more pending job,
+   a refused key recorded or renewed) are made in the cycle after the
+   verdict. The ``cells_available_*`` counts are sampled one
+   cycle after the previous verdict's reserve pulse, so the free list must
+   show a reserve in its counts in the cycle that follows it.
+   ``descriptor_offer_valid``, ``descriptor_offer`` and ``queue_space`` are
+   used in the verdict's own cycle.
+
+   A header goes through a period of three cycles. In the first cycle its set
+   and signature are registered, in the second the four ways of the set are
+   matched by signature and the one candidate is read from banks A and B
+   (and C for IPv6), and one period later its key is compared and the
+   verdict taken while the header behind it does its own reads. A signature
+   that matches another key costs the header another period.
+
+   The sizes of the lookup's own state, and why:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - State
+        - Size
+        - Reason
+      * - Header queue
+        - 4 headers
+        - At the design point a header comes at most every 4 cycles, but an
+          IPv6 header, decided at its fourth beat, can be followed by an IPv4
+          header one cycle later, and a second signature match costs a
+          period. With the queue at 8, the 12 bench runs at commit 3a596a8
+          held 3 headers at most, 4 in the collision run. Only the floods of
+          one-beat packets in the exhaust run, whose losses are allowed,
+          filled it.
+      * - Pending jobs
+        - 32 context numbers, each with a free mark
+        - The jobs between verdict and release, over all contexts, peaked at
+          17 in the train and exhaust runs. A table of them replaces a 5-bit
+          count and a free request flag for each of the 256 contexts.
+      * - Refused-key table
+        - 16 keys of 289 bits
+        - Fixed by the plan. Every key is compared whole, since a screen on
+          part of the key followed by one full compare needs a 16-way select
+          of the rest, which costs about as much.
+      * - Signature and version tags
+        - 9 bits per context
+        - Written only at allocation, behind a clock gate for each context.
 
 3. ``fru_cell_writer`` holds beats (24 in its buffer) until the packet's
    verdict arrives. For every insert or pass verdict it pops exactly the

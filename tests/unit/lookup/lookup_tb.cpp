@@ -30,6 +30,8 @@ enum Source { LIST0 = 0, LIST1 = 1, FRESH = 2 };
 constexpr int kContexts = 256;
 constexpr int kRefused = 16;
 constexpr int kQueue = 16;
+constexpr int kHeaders = 4;
+constexpr int kJobs = 32;
 constexpr int kReserve = 4;
 
 std::mt19937_64 rng(7);
@@ -139,6 +141,7 @@ class Bench {
   unsigned fresh = 1536, list0 = 0, list1 = 0;
   std::vector<unsigned> descriptors;
   int queue_used = 0;
+  int queue_limit = kQueue;
   bool enable = true;
   bool forget_refused = false;
   unsigned timeout = 4000;
@@ -207,6 +210,10 @@ class Bench {
     dut.pending_release_valid = 0;
     dut.context_free_valid = 0;
     dut.expire_ready = 0;
+    // Settings come from the register domain, which a core reset leaves alone
+    dut.enable = enable;
+    dut.timeout = timeout;
+    dut.tick_cycles = tick_cycles;
     for (int i = 0; i < 5; i++) edge();
     dut.reset_n = 1;
     reset_model();
@@ -315,7 +322,7 @@ class Bench {
       } else if (inserts && !descriptor_ok) {
         e.kind = DROP;
         e.drop = NO_DESC;
-      } else if (queue_used >= kQueue) {
+      } else if (queue_used >= queue_limit) {
         e.kind = DROP;
         e.drop = QUEUE_FULL;
       } else {
@@ -445,7 +452,7 @@ class Bench {
     dut.cells_available_list1 = list1;
     dut.descriptor_offer_valid = descriptors.size() > kReserve;
     dut.descriptor_offer = descriptors.empty() ? 0 : descriptors.back();
-    dut.queue_space = queue_used < kQueue;
+    dut.queue_space = queue_used < queue_limit;
 
     dut.header_valid = 0;
     if (!to_send.empty() && gap <= 0) {
@@ -611,13 +618,14 @@ class Bench {
     }
   }
 
-  // Small fragments sent a few at a time, so admission never fails
+  // Small fragments sent no more at a time than the lookup holds, so admission
+  // never fails
   void send_all(const std::vector<Key>& keys) {
     for (size_t i = 0; i < keys.size(); i++) {
       Header h = fragment(keys[i]);
       h.payload_bytes = 64;
       send(h);
-      if (i % 8 == 7) {
+      if (i % kHeaders == kHeaders - 1) {
         drain();
         replenish();
       }
@@ -737,7 +745,9 @@ void overflow_case(Bench& bench) {
 // Timeouts: idle contexts expire once, busy or closing ones never
 void timeout_case(Bench& bench) {
   bench.reset();
-  bench.tick_cycles = 3;
+  // Ticks of 8 cycles keep the timeout plus the ticks in one scan round
+  // (16,384 cycles) below 4,096, as the specification requires
+  bench.tick_cycles = 7;
   bench.timeout = 300;
   bench.max_gap = 4;
   bench.expired_list.clear();
@@ -763,7 +773,7 @@ void timeout_case(Bench& bench) {
     }
   }
   // Wait the timeout plus a full scan round and a tick of slack
-  bench.run(300 * 4 + 16384 + 200);
+  bench.run(300 * 8 + 16384 + 200);
   int idle = 0;
   for (int id = 0; id < kContexts; id++) {
     Context& c = bench.context[id];
@@ -827,6 +837,85 @@ void refusal_case(Bench& bench) {
   bench.accept_expires = true;
 }
 
+// Refused keys that differ only above their low 32 bits (the IPv6
+// identification, or the IPv4 protocol and identification with a byte of the
+// destination): each is still told apart from the others and from new keys
+void shared_low_word_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  bench.max_gap = 3;
+  bench.accept_expires = false;
+  std::vector<Key> pool;
+  for (int crowd = 0; crowd < 2; crowd++) {
+    bool ipv6 = crowd == 0;
+    uint32_t low = static_cast<uint32_t>(rng());
+    if (!ipv6) low &= 0xffffff;
+    unsigned set = pick(0, 63);
+    int found = 0;
+    while (found < 10) {
+      Key key = random_key(ipv6);
+      key.word[0] = low;
+      if (key.set() == set) {
+        pool.push_back(key);
+        found++;
+      }
+    }
+  }
+  // Four keys of each set take its ways, the other six are refused
+  bench.send_all(pool);
+  unsigned long refused_before = bench.tally["pass refused"];
+  std::vector<Key> again(pool);
+  std::shuffle(again.begin(), again.end(), rng);
+  bench.send_all(again);
+  unsigned long refused = bench.tally["pass refused"] - refused_before;
+  printf("lookup: %zu keys sharing their low word in two full sets, %lu refused again\n",
+         pool.size(), refused);
+  if (refused != 12) bench.miss("%lu refused keys found again, 12 expected", refused);
+  bench.accept_expires = true;
+}
+
+// With more insert jobs outstanding than the lookup can track, the next
+// insert waits for a release and is then decided as usual
+void job_limit_case(Bench& bench) {
+  bench.reset();
+  bench.queue_limit = 2 * kJobs;
+  bench.max_gap = 2;
+  bench.fixed_gap = true;
+  std::vector<Key> pool = make_pool(0, 0, 0, 8);
+  unsigned long before = bench.verdicts;
+  for (int i = 0; i < kJobs + 2; i++) {
+    Header h = fragment(pool[i % pool.size()]);
+    h.payload_bytes = 64;
+    bench.send(h);
+  }
+  bench.run(3 * (kJobs + 2) + 100);
+  unsigned long held = bench.verdicts - before;
+  size_t waiting = bench.in_flight.size();
+  int released = -1;
+  for (int id = 0; id < kContexts && released < 0; id++) {
+    if (bench.context[id].pending > 0) released = id;
+  }
+  if (released >= 0) bench.releases.push_back(released);
+  bench.run(40);
+  unsigned long after_one = bench.verdicts - before;
+  printf("lookup: %d inserts sent with no release, %lu decided, %zu waiting, %lu after one release\n",
+         kJobs + 2, held, waiting, after_one);
+  if (held != static_cast<unsigned long>(kJobs) || waiting != 2) {
+    bench.miss("%lu inserts decided and %zu waiting, %d and 2 expected", held, waiting, kJobs);
+  }
+  if (after_one != static_cast<unsigned long>(kJobs) + 1) {
+    bench.miss("%lu inserts decided after one release, %d expected", after_one, kJobs + 1);
+  }
+  bench.fixed_gap = false;
+  for (int id = 0; id < kContexts; id++) {
+    for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+  }
+  bench.drain();
+  bench.settle(true);
+  bench.queue_limit = kQueue;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -848,6 +937,8 @@ int main(int argc, char** argv) {
     overflow_case(bench);
     timeout_case(bench);
     refusal_case(bench);
+    shared_low_word_case(bench);
+    job_limit_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
