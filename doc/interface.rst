@@ -286,8 +286,9 @@ packet stores every byte.
 A fragment whose context is closing (complete or being discarded) is a late
 duplicate. It is dropped and counted in ``DROP_LATE``.
 
-When the ingress holding buffer of 24 beats is full, because verdicts or
-buffer writes fall behind, the beats that can't be held are lost. The packet
+When the ingress holding buffer of 24 beats or the lookup's queue of 4
+headers is full, because verdicts or buffer writes fall behind, the beats
+that can't be held are lost. The packet
 they belong to is dropped whole and counted in ``DROP_OVERFLOW``. At the design
 point (fragments of 100 bytes or more) this does not happen.
 
@@ -497,7 +498,7 @@ final outcome.
      - Fragments with a receive error or a malformed header
    * - 12
      - ``DROP_OVERFLOW``
-     - Packets lost to a full ingress buffer
+     - Packets lost to a full ingress buffer or header queue
    * - 13
      - ``DROP_LIMIT``
      - Fragments past the fragment limit

@@ -270,8 +270,9 @@ of the key and everything that changes while the datagram is built
      - 31:0
      - Key bits not held in banks A and B
 
-The signature, valid, busy, closing and complete flags and the pending count
-of every context are flip-flops in the lookup, so a lookup reads one way only.
+The signature, valid, busy, closing and complete flags of every context are
+flip-flops in the lookup, so a lookup reads one way only. Jobs that are still
+pending sit in a table of 32 entries beside them, each naming its context.
 
 How a fragment moves
 --------------------
@@ -432,13 +433,14 @@ Timeouts and refused keys
 
 The scanner reads one context's arrival time every 64 cycles, so it visits all
 256 contexts in 16,384 cycles. It skips a context that is busy, closing, or
-has a non-zero pending count. The pending count goes up at each insert
-verdict of the context and down when the engine links or drops that job, so
-it covers fragments still being written. An expired context goes to the
+has a job in the pending table. An insert verdict adds an entry for its
+context, and the entry leaves when the engine links or drops that job, so the
+table covers fragments still being written. An insert that finds the table
+full is decided again a cycle later. An expired context goes to the
 insert engine as a job. The engine issues the discard from its current bank C
 word, which may be newer than the copy in the memory, and drops that context
 from its cache, as it also does at a completion. A context is freed only by
-its completion or discard job, and only at a pending count of 0.
+its completion or discard job, and only when none of its jobs is pending.
 
 A refused key stays in the 16-entry table until one timeout after its last
 fragment. When the table is full, the set of the key that could not be
