@@ -436,7 +436,7 @@ The scanner reads one context's arrival time every 64 cycles, so it visits all
 has a job in the pending table. An insert verdict adds an entry for its
 context, and the entry leaves when the engine links or drops that job, so the
 table covers fragments still being written. An insert that finds the table
-full is decided again a cycle later. An expired context goes to the
+full is decided again in the lookup's next period. An expired context goes to the
 insert engine as a job. The engine issues the discard from its current bank C
 word, which may be newer than the copy in the memory, and drops that context
 from its cache, as it also does at a completion. A context is freed only by
