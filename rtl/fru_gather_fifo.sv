@@ -58,12 +58,15 @@ module fru_gather_fifo #(
   logic [FAST_BITS-1:0]    fast_stay;
   logic [FAST_BITS-1:0]    fast_advance;
 
+  logic [WIDTH-1:0]        next_entry;
+
   assign read_pointer_advanced = advance(read_pointer);
+  assign next_entry = entries[read_pointer_advanced];
   assign fast_stay = push && write_pointer == read_pointer ? push_data[FAST_BITS-1:0]
-                                                           : entries[read_pointer][FAST_BITS-1:0];
+                                                           : pop_data[FAST_BITS-1:0];
   assign fast_advance = push && write_pointer == read_pointer_advanced
                       ? push_data[FAST_BITS-1:0]
-                      : entries[read_pointer_advanced][FAST_BITS-1:0];
+                      : next_entry[FAST_BITS-1:0];
 
   always_ff @(posedge clk) begin
     fast_data <= pop ? fast_advance : fast_stay;
