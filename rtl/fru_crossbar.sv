@@ -30,6 +30,8 @@ module fru_crossbar
 
   localparam int PAIRS = BANKS / 2;
   localparam int CHANNELS = (PAIRS + 1) / 2;
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = 512 / SLICES;
 
   logic [2:0] read_pair;
   logic [2:0] write_pair;
@@ -41,8 +43,8 @@ module fru_crossbar
   assign write_accept = write_valid & write_ready;
 
   // Channels
-  logic [CHANNELS-1:0][511:0] channel_data;
-  logic [CHANNELS-1:0]        channel_read_late;
+  logic [512*CHANNELS-1:0]     channel_data;
+  logic [SLICES*CHANNELS-1:0]  channel_read_late;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     localparam int PAIRS_HERE = (2 * channel + 1 < PAIRS) ? 2 : 1;
@@ -121,7 +123,6 @@ module fru_crossbar
     logic read_station;
     logic read_sram;
     logic slot_station;
-    logic slot_sram;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -135,12 +136,12 @@ module fru_crossbar
 
     always_ff @(posedge clk) begin
       slot_station <= read_pair[0];
-      slot_sram <= slot_station;
     end
 
     // Channel register after the pair mux
     logic         channel_clk;
     logic [511:0] channel_register;
+    logic [511:0] pair_data [2];
 
     fru_clock_gate u_channel_gate (
       .clk         (clk),
@@ -149,20 +150,40 @@ module fru_crossbar
       .gated_clk   (channel_clk)
     );
 
-    always_ff @(posedge channel_clk) begin
-      channel_register <= slot_sram ? {bank_data[1][1], bank_data[1][0]}
-                                    : {bank_data[0][1], bank_data[0][0]};
-    end
+    assign pair_data[0] = {bank_data[0][1], bank_data[0][0]};
+    assign pair_data[1] = {bank_data[1][1], bank_data[1][0]};
 
-    assign channel_data[channel] = channel_register;
+    // The pair select and the late read flag are copied per slice, each
+    // copy beside its slice, so that no one flop drives 512 mux inputs
+    // across the channel. The keep stops synthesis from merging the copies.
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      logic slot_sram;
+      logic read_late;
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        channel_read_late[channel] <= 1'b0;
-      end else begin
-        channel_read_late[channel] <= read_sram;
+      (* keep *)
+      always_ff @(posedge clk) begin
+        slot_sram <= slot_station;
       end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          read_late <= 1'b0;
+        end else begin
+          read_late <= read_sram;
+        end
+      end
+
+      always_ff @(posedge channel_clk) begin
+        channel_register[slice * SLICE_BITS +: SLICE_BITS]
+          <= slot_sram ? pair_data[1][slice * SLICE_BITS +: SLICE_BITS]
+                       : pair_data[0][slice * SLICE_BITS +: SLICE_BITS];
+      end
+
+      assign channel_read_late[SLICES * channel + slice] = read_late;
     end
+
+    assign channel_data[512 * channel +: 512] = channel_register;
   end
 
   // Output register after the channel mux
@@ -170,12 +191,25 @@ module fru_crossbar
   logic         output_clk;
   logic         output_load;
 
-  assign output_load = |channel_read_late;
+  logic         output_late;
+
+  always_comb begin
+    output_late = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      output_late = output_late | channel_read_late[SLICES * channel];
+    end
+  end
+
+  assign output_load = output_late;
 
   always_comb begin
     channel_pick = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      channel_pick = channel_pick | ({512{channel_read_late[channel]}} & channel_data[channel]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        channel_pick[slice * SLICE_BITS +: SLICE_BITS] = channel_pick[slice * SLICE_BITS +: SLICE_BITS]
+          | ({SLICE_BITS{channel_read_late[SLICES * channel + slice]}}
+             & channel_data[512 * channel + SLICE_BITS * slice +: SLICE_BITS]);
+      end
     end
   end
 
