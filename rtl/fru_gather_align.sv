@@ -1,14 +1,13 @@
-// Read return path and egress of the gather. Each returning cell is rotated in
-// two steps so that its first wanted lane lands on the output lane it is
-// destined for, and the head cell of a datagram gets its IPv4 or IPv6 length
-// fields patched on the way. Cells then wait in a FIFO whose free places are
-// the read credit of the gather. The accumulator merges them into 4-byte
-// lanes and hands a full beat to the egress registers, which have a skid
-// register so that m_axis_tready never reaches the accumulator.
+// Read return path and egress of the gather. Returning cells land in a ring of
+// 4-byte lanes, each at the ring place that was reserved for it when its read
+// was issued, so the ring is both the read credit and the beat packer. A cell
+// is rotated on its way in so that each of its lanes meets its ring lane, and
+// the head cell of a datagram gets its IPv4 or IPv6 length fields patched as
+// its beat leaves.
 module fru_gather_align
   import fru_pkg::*;
 #(
-  parameter int DATA_DEPTH = 8
+  parameter int RING_SLOTS = 10
 ) (
   input  logic                clk,
   input  logic                reset_n,
@@ -16,16 +15,17 @@ module fru_gather_align
 
   // Read issue: one tag per read, in order
   input  logic                tag_push,
-  input  logic [3:0]          tag_rotate,
+  input  logic [3:0]          tag_lane_low,
   input  logic [4:0]          tag_lanes,
+  input  logic [1:0]          tag_end_bytes,
   input  logic                tag_node_end,
   input  logic                tag_packet_end,
-  input  logic [5:0]          tag_last_bytes,
   input  logic                tag_rewrite,
   input  logic                tag_ipv6,
   input  logic [15:0]         tag_length,
   input  logic [1:0]          tag_user,
   output logic                read_credit,
+  output logic                read_credit_last,
   output logic                rewrite_busy,
 
   // Crossbar return
@@ -45,45 +45,85 @@ module fru_gather_align
   output logic                pass_sent
 );
 
-  localparam int TAG_BITS = 4 + 5 + 1 + 1 + 6 + 1 + 1 + 16 + 2;
-  localparam int PIECE_BITS = 1 + 2 + 6 + 1 + 5;
-  localparam int DATA_COUNT_BITS = $clog2(DATA_DEPTH + 1);
+  localparam int RING = 8 * RING_SLOTS;
+  localparam int PLACE_BITS = $clog2(RING);
+  localparam int SLOT_BITS = $clog2(RING_SLOTS);
   localparam int FLIGHT = GATHER_LATENCY + 1;
-  localparam int LANES = 32;
-  localparam int SLOTS = LANES / 8;
+  localparam int TAG_BITS = PLACE_BITS + 4 + 5 + 5 + 1 + 1 + 6 + 1 + 2;
+
+  if (RING_SLOTS % 2 != 0) begin : g_odd
+    $error("fru_gather_align: RING_SLOTS must be even, so that the ring is whole cells");
+  end
+
+  function automatic logic [PLACE_BITS-1:0] ring_add(logic [PLACE_BITS-1:0] place, logic [4:0] lanes);
+    logic [PLACE_BITS:0] sum;
+    sum = (PLACE_BITS + 1)'(place) + (PLACE_BITS + 1)'(lanes);
+    return sum >= (PLACE_BITS + 1)'(RING) ? PLACE_BITS'(sum - (PLACE_BITS + 1)'(RING)) : PLACE_BITS'(sum);
+  endfunction
+
+  // Ring places, reserved at issue. The last read of a packet also takes the
+  // rest of its beat, so that the next packet starts on lane 0 of a beat.
+  logic [PLACE_BITS-1:0] reserve_place;
+  logic [PLACE_BITS:0]   used;
+  logic [4:0]            reserve_end;
+  logic [4:0]            reserve_lanes;
+  logic [5:0]            last_bytes;
+  logic [3:0]            rotate;
+  logic                  emit;
+
+  assign reserve_end = 5'(reserve_place[2:0]) + tag_lanes;
+  assign reserve_lanes = tag_packet_end ? ((reserve_end + 5'd7) & 5'b11000) - 5'(reserve_place[2:0])
+                                        : tag_lanes;
+  assign last_bytes = {3'(reserve_end - 4'd1), 2'b00} + 6'(tag_end_bytes) + 6'd1;
+  assign rotate = reserve_place[3:0] - tag_lane_low;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserve_place <= '0;
+      used <= '0;
+    end else begin
+      if (tag_push) begin
+        reserve_place <= ring_add(reserve_place, reserve_lanes);
+      end
+      used <= used + (PLACE_BITS + 1)'(tag_push ? reserve_lanes : 5'd0) - (PLACE_BITS + 1)'(emit ? 4'd8 : 4'd0);
+    end
+  end
+
+  // A read may issue while its lanes, with the rest of the beat for a last
+  // read, are sure of their ring places
+  assign read_credit = used <= (PLACE_BITS + 1)'(RING - 16);
+  assign read_credit_last = used <= (PLACE_BITS + 1)'(RING - 23);
 
   // Tags ride along with their reads, whose latency is fixed
   logic [TAG_BITS-1:0]              tag_in;
   logic [FLIGHT-1:0][TAG_BITS-1:0]  tag_pipe;
-  logic [TAG_BITS-1:0]              tag_out;
 
-  assign tag_in = {tag_rotate, tag_lanes, tag_node_end, tag_packet_end,
-                   tag_last_bytes, tag_rewrite, tag_ipv6, tag_length, tag_user};
+  assign tag_in = {reserve_place, rotate, tag_lanes, reserve_lanes, tag_node_end, tag_packet_end,
+                   last_bytes, tag_rewrite, tag_user};
 
   always_ff @(posedge clk) begin
     tag_pipe <= {tag_pipe[FLIGHT-2:0], tag_in};
   end
 
-  assign tag_out = tag_pipe[FLIGHT-1];
+  logic [PLACE_BITS-1:0] return_place;
+  logic [3:0]            return_rotate;
+  logic [4:0]            return_lanes;
+  logic [4:0]            return_reserved;
+  logic                  return_node_end;
+  logic                  return_packet_end;
+  logic [5:0]            return_last_bytes;
+  logic                  return_rewrite;
+  logic [1:0]            return_user;
 
-  logic [3:0]  return_rotate;
-  logic [4:0]  return_lanes;
-  logic        return_node_end;
-  logic        return_packet_end;
-  logic [5:0]  return_last_bytes;
-  logic        return_rewrite;
-  logic        return_ipv6;
-  logic [15:0] return_length;
-  logic [1:0]  return_user;
-
-  assign {return_rotate, return_lanes, return_node_end, return_packet_end,
-          return_last_bytes, return_rewrite, return_ipv6, return_length, return_user} = tag_out;
+  assign {return_place, return_rotate, return_lanes, return_reserved, return_node_end,
+          return_packet_end, return_last_bytes, return_rewrite, return_user} = tag_pipe[FLIGHT-1];
 
   assign node_returned = read_data_valid & return_node_end;
 
-  // First rotation step, by 0 to 3 lanes
+  // Rotation in two steps, by 0 to 3 lanes and then by 0, 4, 8 or 12
   logic [15:0][31:0] return_lanes_in;
   logic [15:0][31:0] step_one;
+  logic [15:0][31:0] step_two;
 
   assign return_lanes_in = read_data;
 
@@ -91,83 +131,101 @@ module fru_gather_align
     for (int lane = 0; lane < 16; lane++) begin
       step_one[lane] = return_lanes_in[(lane - int'(return_rotate[1:0])) & 15];
     end
-  end
-
-  logic              stage_valid;
-  logic [15:0][31:0] stage_data;
-  logic [1:0]        stage_rotate;
-  logic [PIECE_BITS-1:0] stage_piece;
-  logic              stage_rewrite;
-  logic              stage_ipv6;
-  logic [15:0]       stage_length;
-  logic              stage_clk;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= read_data_valid;
-    end
-  end
-
-  fru_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (read_data_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_data <= step_one;
-    stage_rotate <= return_rotate[3:2];
-    stage_piece <= {return_rewrite, return_user, return_last_bytes, return_packet_end, return_lanes};
-    stage_rewrite <= return_rewrite;
-    stage_ipv6 <= return_ipv6;
-    stage_length <= return_length;
-  end
-
-  // Second rotation step, by 0, 4, 8 or 12 lanes
-  logic [15:0][31:0] step_two;
-
-  always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      step_two[lane] = stage_data[(lane - 4 * int'(stage_rotate)) & 15];
+      step_two[lane] = step_one[(lane - 4 * int'(return_rotate[3:2])) & 15];
     end
   end
 
-  // Header patch of the head cell. The head cell is never rotated, so its
-  // fields are at fixed places in the stage. The IPv4 checksum is updated
-  // incrementally over three cycles, and the head beat waits in the
-  // accumulator until it is done.
+  // Ring lanes. Lane r takes rotated lane r mod 16, which the rotation has
+  // lined up with the place reserved for it.
+  logic [32*RING-1:0]    ring;
+  logic [RING-1:0]       lane_write;
+
+  for (genvar lane = 0; lane < RING; lane++) begin : g_ring
+    logic [PLACE_BITS-1:0] distance;
+    logic                  lane_clk;
+
+    assign distance = PLACE_BITS'(lane) >= return_place
+                    ? PLACE_BITS'(lane) - return_place
+                    : PLACE_BITS'(lane + RING) - return_place;
+    assign lane_write[lane] = read_data_valid & (distance < PLACE_BITS'(return_lanes));
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_write[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      ring[32 * lane +: 32] <= step_two[lane % 16];
+    end
+  end
+
+  // Beat slots: last flag, bytes in the last beat, user flags, header patch
+  logic [PLACE_BITS-1:0] return_final;
+  logic [SLOT_BITS-1:0]  final_slot;
+  logic [SLOT_BITS-1:0]  emit_slot;
+  logic [RING_SLOTS-1:0] slot_last;
+  logic [RING_SLOTS-1:0][5:0] slot_bytes;
+  logic [RING_SLOTS-1:0][1:0] slot_user;
+  logic [RING_SLOTS-1:0] slot_rewrite;
+  logic                  patch_taken;
+
+  assign return_final = ring_add(return_place, return_lanes - 5'd1);
+  assign final_slot = SLOT_BITS'(return_final >> 3);
+
+  for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_slot
+    logic touched;
+
+    assign touched = |lane_write[8 * slot +: 8];
+
+    always_ff @(posedge clk) begin
+      if (touched) begin
+        slot_last[slot] <= return_packet_end && final_slot == SLOT_BITS'(slot);
+        slot_bytes[slot] <= return_last_bytes;
+        slot_user[slot] <= return_user;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        slot_rewrite[slot] <= 1'b0;
+      end else if (touched && return_rewrite && return_place[PLACE_BITS-1:3] == (PLACE_BITS - 3)'(slot)) begin
+        slot_rewrite[slot] <= 1'b1;
+      end else if (patch_taken && emit_slot == SLOT_BITS'(slot)) begin
+        slot_rewrite[slot] <= 1'b0;
+      end
+    end
+  end
+
+  // Header patch of the head cell. Its fields are taken before the rotation,
+  // at fixed places. The IPv4 checksum is updated incrementally over three
+  // cycles, and the head beat waits in the ring until it is done.
   logic [15:0] old_total;
   logic [15:0] old_flags;
   logic [15:0] old_checksum;
-  logic [15:0] inverted_checksum;
-  logic [15:0] inverted_total;
-  logic [15:0] inverted_offset;
-  logic [16:0] check_first;
-  logic [16:0] check_second;
   logic [17:0] check_sum;
   logic [16:0] check_fold;
   logic [15:0] check_final;
+  logic [15:0] patch_flags;
   logic [2:0]  check_step;
   logic        patch_ready;
-  logic        patch_taken;
-  logic [15:0] patch_length;
-  logic [15:0] patch_flags;
-  logic        patch_ipv6;
   logic        patch_load;
+  logic [15:0] head_length;
+  logic        head_ipv6;
 
-  assign old_total = {stage_data[0][23:16], stage_data[0][31:24]};
-  assign old_flags = {stage_data[1][23:16], stage_data[1][31:24]};
-  assign old_checksum = {stage_data[2][23:16], stage_data[2][31:24]};
+  assign patch_load = read_data_valid & return_rewrite;
 
-  // Sum of ~HC, ~m and m' for both changed words; for the flags word
-  // ~m + m' is ~(m & 16'h3FFF), as m' keeps the top two bits of m
-  assign inverted_checksum = ~old_checksum;
-  assign inverted_total = ~old_total;
-  assign inverted_offset = ~(old_flags & 16'h3FFF);
-  assign patch_load = stage_valid & stage_rewrite;
+  always_ff @(posedge clk) begin
+    if (patch_load) begin
+      old_total <= {return_lanes_in[0][23:16], return_lanes_in[0][31:24]};
+      old_flags <= {return_lanes_in[1][23:16], return_lanes_in[1][31:24]};
+      old_checksum <= {return_lanes_in[2][23:16], return_lanes_in[2][31:24]};
+    end
+  end
+
+  assign patch_flags = old_flags & 16'hC000;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -183,16 +241,19 @@ module fru_gather_align
     end
   end
 
+  // Sum of ~HC, ~m and m' for both changed words; for the flags word
+  // ~m + m' is ~(m & 16'h3FFF), as m' keeps the top two bits of m
+  logic [15:0] inverted_checksum;
+  logic [15:0] inverted_total;
+  logic [15:0] inverted_offset;
+
+  assign inverted_checksum = ~old_checksum;
+  assign inverted_total = ~old_total;
+  assign inverted_offset = ~(old_flags & 16'h3FFF);
+
   always_ff @(posedge clk) begin
-    if (patch_load) begin
-      check_first <= 17'(inverted_checksum) + 17'(inverted_total);
-      check_second <= 17'(stage_length) + 17'(inverted_offset);
-      patch_length <= stage_length;
-      patch_flags <= old_flags & 16'hC000;
-      patch_ipv6 <= stage_ipv6;
-    end
     if (check_step[0]) begin
-      check_sum <= 18'(check_first) + 18'(check_second);
+      check_sum <= 18'(inverted_checksum) + 18'(inverted_total) + 18'(head_length) + 18'(inverted_offset);
     end
     if (check_step[1]) begin
       check_fold <= 17'(check_sum[15:0]) + 17'(check_sum[17:16]);
@@ -201,34 +262,8 @@ module fru_gather_align
 
   assign check_final = ~(check_fold[15:0] + 16'(check_fold[16]));
 
-  // Cells waiting for the accumulator
-  logic [511+PIECE_BITS:0]     piece_head;
-  logic [5:0]                  piece_fast;
-  logic                        piece_ready;
-  logic                        piece_take;
-  logic [DATA_COUNT_BITS-1:0]  data_count;
-  logic [3:0]                  in_flight;
-
-  fru_gather_fifo #(
-    .WIDTH     (512 + PIECE_BITS),
-    .DEPTH     (DATA_DEPTH),
-    .GATED     (1'b1),
-    .FAST_BITS (6)
-  ) u_data (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .push      (stage_valid),
-    .push_data ({step_two, stage_piece}),
-    .pop       (piece_take),
-    .pop_data  (piece_head),
-    .fast_data (piece_fast),
-    .not_empty (piece_ready),
-    .full      (),
-    .count     (data_count)
-  );
-
-  // One head cell at a time, from its read until its beat has gone out
+  // One head cell at a time, from its read until its beat has gone out, so
+  // its new length and version are held here rather than in every tag
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rewrite_busy <= 1'b0;
@@ -239,218 +274,92 @@ module fru_gather_align
     end
   end
 
-  // A read may issue while its cell is sure of a place in the FIFO
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_flight <= '0;
-    end else begin
-      in_flight <= in_flight + 4'(tag_push) - 4'(stage_valid);
+    if (tag_push && tag_rewrite) begin
+      head_length <= tag_length;
+      head_ipv6 <= tag_ipv6;
     end
   end
 
-  assign read_credit = 5'(data_count) + 5'(in_flight) < 5'(DATA_DEPTH);
+  // Lanes written and not yet sent. A beat leaves the ring only into a free
+  // egress register, so m_axis_tready steers just the pointers.
+  logic [PLACE_BITS:0] fill;
+  logic                emit_rewrite;
+  logic                beat_ready;
+  logic                egress_free;
 
-  logic [15:0][31:0] piece_data;
-  logic [4:0]        piece_lanes;
-  logic              piece_packet_end;
-  logic [5:0]        piece_last_bytes;
-  logic [1:0]        piece_user;
-  logic              piece_rewrite;
-
-  assign piece_data = piece_head[511+PIECE_BITS:PIECE_BITS];
-  assign {piece_rewrite, piece_user, piece_last_bytes} = piece_head[PIECE_BITS-1:6];
-  assign {piece_packet_end, piece_lanes} = piece_fast;
-
-  // Accumulator: lanes filled from lane 0, one beat slot per 8 lanes
-  logic [LANES-1:0][31:0] lanes;
-  logic [5:0]             fill;
-  logic [SLOTS-1:0]       slot_last;
-  logic [SLOTS-1:0][5:0]  slot_bytes;
-  logic [SLOTS-1:0][1:0]  slot_user;
-  logic [SLOTS-1:0]       slot_rewrite;
-  logic                   emit;
-  logic                   skid_valid;
-  logic [5:0]             fill_after;
-  logic [5:0]             fill_end;
-  logic                   half;
-
-  assign emit = (fill >= 6'd8) & ~skid_valid & ~(slot_rewrite[0] & ~patch_ready);
-  assign patch_taken = emit & slot_rewrite[0];
-  assign fill_after = emit ? fill - 6'd8 : fill;
-  assign fill_end = fill_after + 6'(piece_lanes);
-  // Whether the head piece fits is worked out for both outcomes of emit
-  logic [6:0] fill_sum;
-
-  assign fill_sum = 7'(fill) + 7'(piece_lanes);
-  assign piece_take = piece_ready & (emit ? fill_sum <= 7'(LANES + 8) : fill_sum <= 7'(LANES));
-  assign half = fill_after[3];
-
-  logic [LANES-1:0][31:0] lanes_next;
-  logic [5:0]             fill_next;
-  logic [SLOTS-1:0]       slot_last_next;
-  logic [SLOTS-1:0][5:0]  slot_bytes_next;
-  logic [SLOTS-1:0][1:0]  slot_user_next;
-  logic [SLOTS-1:0]       slot_rewrite_next;
-  logic                   lanes_load;
-  logic                   lanes_clk;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (piece_take && lane >= int'(fill_after) && lane < int'(fill_end)) begin
-        lanes_next[lane] = half ? piece_data[(lane + 8) & 15] : piece_data[lane & 15];
-      end else if (emit && lane < LANES - 8) begin
-        lanes_next[lane] = lanes[lane + 8];
-      end else begin
-        lanes_next[lane] = lanes[lane];
-      end
-    end
-
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (emit && slot < SLOTS - 1) begin
-        slot_last_next[slot] = slot_last[slot + 1];
-        slot_bytes_next[slot] = slot_bytes[slot + 1];
-        slot_user_next[slot] = slot_user[slot + 1];
-        slot_rewrite_next[slot] = slot_rewrite[slot + 1];
-      end else begin
-        slot_last_next[slot] = slot_last[slot];
-        slot_bytes_next[slot] = slot_bytes[slot];
-        slot_user_next[slot] = slot_user[slot];
-        slot_rewrite_next[slot] = slot_rewrite[slot];
-      end
-      if (emit && slot == SLOTS - 1) begin
-        slot_rewrite_next[slot] = 1'b0;
-      end
-      if (piece_take && slot >= int'(fill_after[5:3]) && 8 * slot < int'(fill_end)) begin
-        slot_last_next[slot] = piece_packet_end && (8 * slot + 8 >= int'(fill_end));
-        slot_bytes_next[slot] = piece_last_bytes;
-        slot_user_next[slot] = piece_user;
-        // A short head piece shares its slot with the pieces after it, and
-        // those must not clear the slot's patch
-        slot_rewrite_next[slot] = slot_rewrite_next[slot] || (piece_rewrite && slot == int'(fill_after[5:3]));
-      end
-    end
-
-    fill_next = fill_after;
-    if (piece_take) begin
-      fill_next = piece_packet_end ? (fill_end + 6'd7) & 6'b111000 : fill_end;
-    end
-  end
-
-  assign lanes_load = emit | piece_take;
-
-  fru_clock_gate u_lanes_gate (
-    .clk         (clk),
-    .enable      (lanes_load),
-    .test_enable (scan_en),
-    .gated_clk   (lanes_clk)
-  );
-
-  always_ff @(posedge lanes_clk) begin
-    lanes <= lanes_next;
-    slot_last <= slot_last_next;
-    slot_bytes <= slot_bytes_next;
-    slot_user <= slot_user_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slot_rewrite <= '0;
-    end else begin
-      slot_rewrite <= slot_rewrite_next;
-    end
-  end
+  assign emit_rewrite = slot_rewrite[emit_slot];
+  assign beat_ready = (fill >= (PLACE_BITS + 1)'(8)) & ~(emit_rewrite & ~patch_ready);
+  assign egress_free = ~m_axis_tvalid | m_axis_tready;
+  assign emit = beat_ready & egress_free;
+  assign patch_taken = emit & emit_rewrite;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill <= '0;
+      emit_slot <= '0;
     end else begin
-      fill <= fill_next;
+      fill <= fill + (PLACE_BITS + 1)'(read_data_valid ? return_reserved : 5'd0)
+                   - (PLACE_BITS + 1)'(emit ? 4'd8 : 4'd0);
+      if (emit) begin
+        emit_slot <= emit_slot == SLOT_BITS'(RING_SLOTS - 1) ? '0 : emit_slot + 1'b1;
+      end
     end
   end
 
-  // Egress registers with a skid register, so that m_axis_tready only
-  // steers these and never the accumulator
+  // Egress registers
   logic [255:0] beat_data;
-  logic [31:0]  beat_keep;
-  logic [1:0]   beat_user;
+  logic [5:0]   beat_bytes;
   logic         beat_last;
-  logic [255:0] skid_data;
-  logic [31:0]  skid_keep;
-  logic [1:0]   skid_user;
-  logic         skid_last;
-  logic         egress_free;
-  logic         egress_load;
-  logic         skid_load;
   logic         egress_clk;
-  logic         skid_clk;
 
   always_comb begin
-    beat_data = lanes[7:0];
-    if (slot_rewrite[0] && !patch_ipv6) begin
-      beat_data[23:16] = patch_length[15:8];
-      beat_data[31:24] = patch_length[7:0];
+    beat_data = '0;
+    for (int slot = 0; slot < RING_SLOTS; slot++) begin
+      beat_data = beat_data | ({256{emit_slot == SLOT_BITS'(slot)}} & ring[256 * slot +: 256]);
+    end
+    if (emit_rewrite && !head_ipv6) begin
+      beat_data[23:16] = head_length[15:8];
+      beat_data[31:24] = head_length[7:0];
       beat_data[55:48] = patch_flags[15:8];
       beat_data[63:56] = patch_flags[7:0];
       beat_data[87:80] = check_final[15:8];
       beat_data[95:88] = check_final[7:0];
     end
-    if (slot_rewrite[0] && patch_ipv6) begin
-      beat_data[39:32] = patch_length[15:8];
-      beat_data[47:40] = patch_length[7:0];
+    if (emit_rewrite && head_ipv6) begin
+      beat_data[39:32] = head_length[15:8];
+      beat_data[47:40] = head_length[7:0];
     end
   end
-  assign beat_keep = !slot_last[0] ? '1
-                   : slot_bytes[0] == 6'd32 ? '1 : (32'd1 << slot_bytes[0]) - 32'd1;
-  assign beat_user = slot_user[0];
-  assign beat_last = slot_last[0];
 
-  assign egress_free = ~m_axis_tvalid | m_axis_tready;
-  assign egress_load = egress_free & (skid_valid | emit);
-  assign skid_load = ~egress_free & emit;
+  assign beat_last = slot_last[emit_slot];
+  assign beat_bytes = slot_bytes[emit_slot];
 
   fru_clock_gate u_egress_gate (
     .clk         (clk),
-    .enable      (egress_load),
+    .enable      (emit),
     .test_enable (scan_en),
     .gated_clk   (egress_clk)
   );
 
-  fru_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
   always_ff @(posedge egress_clk) begin
-    m_axis_tdata <= skid_valid ? skid_data : beat_data;
-    m_axis_tkeep <= skid_valid ? skid_keep : beat_keep;
-    m_axis_tuser <= skid_valid ? skid_user : beat_user;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_data;
-    skid_keep <= beat_keep;
-    skid_user <= beat_user;
-    skid_last <= beat_last;
+    m_axis_tdata <= beat_data;
+    m_axis_tkeep <= !beat_last || beat_bytes == 6'd32 ? '1 : (32'd1 << beat_bytes) - 32'd1;
+    m_axis_tuser <= slot_user[emit_slot];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
-      skid_valid <= 1'b0;
       datagram_sent <= 1'b0;
       pass_sent <= 1'b0;
     end else begin
       if (egress_free) begin
-        m_axis_tvalid <= skid_valid | emit;
-        if (skid_valid | emit) begin
-          m_axis_tlast <= skid_valid ? skid_last : beat_last;
-        end
-        skid_valid <= 1'b0;
-      end else if (emit) begin
-        skid_valid <= 1'b1;
+        m_axis_tvalid <= beat_ready;
+      end
+      if (emit) begin
+        m_axis_tlast <= beat_last;
       end
       datagram_sent <= m_axis_tvalid & m_axis_tready & m_axis_tlast & ~m_axis_tuser[USER_PASS];
       pass_sent <= m_axis_tvalid & m_axis_tready & m_axis_tlast & m_axis_tuser[USER_PASS];

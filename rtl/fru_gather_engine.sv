@@ -113,16 +113,17 @@ module fru_gather_engine
     logic [4:0]            sequence_id;
   } cell_entry_t;
 
+  // The three flags are the low bits, kept in the queue's head register
   typedef struct packed {
-    logic                  wait_read;
-    logic                  release_run;
     logic [CELL_BITS-1:0]  first_cell;
     logic [CELL_BITS-1:0]  last_cell;
     logic                  free_node;
     logic [DESC_BITS-1:0]  descriptor;
     logic [1:0]            level;
-    logic                  free_context;
     logic [CTX_BITS-1:0]   context_id;
+    logic                  free_context;
+    logic                  release_run;
+    logic                  wait_read;
   } retire_entry_t;
 
   typedef struct packed {
@@ -573,6 +574,8 @@ module fru_gather_engine
 
   // Chain lanes
   logic [1:0]                  lane_request;
+  logic [1:0]                  lane_standing;
+  logic [1:0]                  lane_waiting;
   logic [1:0][CELL_BITS-1:0]   lane_walk_cell;
   logic [1:0]                  lane_grant;
   logic [1:0]                  lane_result;
@@ -584,6 +587,7 @@ module fru_gather_engine
   logic [1:0]                  cell_full;
   logic                        walk_accept;
   logic                        walk_owner;
+  logic                        owner_ready;
   logic                        hold_valid;
   logic                        hold_lane;
   logic                        issue_lane;
@@ -598,6 +602,11 @@ module fru_gather_engine
     segment_t             segment;
     logic [CELL_BITS-1:0] current;
     logic [10:0]          index;
+    logic [10:0]          index_next;
+    logic                 before_first;
+    logic                 at_first;
+    logic                 at_last;
+    logic                 walk_left;
     logic [CELL_BITS-1:0] cell_now;
     logic                 known;
     logic                 need_push;
@@ -622,13 +631,17 @@ module fru_gather_engine
       .count     ()
     );
 
-    // The walk result for this lane is used in the cycle it arrives
-    assign cell_now = lane_result[lane] ? walk_result_next : current;
+    // The walk result for a waiting lane is used in the cycle it arrives.
+    // The lane's cell is taken from the result while it waits, so that the
+    // choice of cell doesn't wait for walk_result_valid.
+    assign cell_now = waiting ? walk_result_next : current;
     assign known = active & (~waiting | lane_result[lane]);
-    assign need_push = known & ~pushed & (index >= segment.first_index);
-    assign need_walk = known & (index < segment.last_index);
+    assign need_push = known & ~pushed & ~before_first;
+    assign need_walk = known & walk_left;
     assign push_done = ~need_push | ~cell_full[lane];
     assign lane_request[lane] = need_walk & push_done;
+    assign lane_standing[lane] = active & walk_left & (pushed | before_first | ~cell_full[lane]);
+    assign lane_waiting[lane] = waiting;
     assign lane_walk_cell[lane] = cell_now;
     assign finish = known & push_done & ~need_walk;
     assign segment_take = segment_ready & (~active | finish);
@@ -636,13 +649,13 @@ module fru_gather_engine
     assign cell_push[lane] = need_push & ~cell_full[lane];
     always_comb begin
       cell_in[lane].address = cell_now;
-      cell_in[lane].lane_low = index == segment.first_index ? segment.lane_first : 4'd0;
-      cell_in[lane].lane_high = index == segment.last_index ? segment.lane_last : 4'd15;
-      cell_in[lane].node_end = index == segment.last_index;
+      cell_in[lane].lane_low = at_first ? segment.lane_first : 4'd0;
+      cell_in[lane].lane_high = at_last ? segment.lane_last : 4'd15;
+      cell_in[lane].node_end = at_last;
       cell_in[lane].end_bytes = segment.end_bytes;
-      cell_in[lane].packet_start = segment.packet_start && index == segment.first_index;
-      cell_in[lane].packet_end = segment.packet_end && index == segment.last_index;
-      cell_in[lane].rewrite = segment.rewrite && index == segment.first_index;
+      cell_in[lane].packet_start = segment.packet_start && at_first;
+      cell_in[lane].packet_end = segment.packet_end && at_last;
+      cell_in[lane].rewrite = segment.rewrite && at_first;
       cell_in[lane].ipv6 = segment.ipv6;
       cell_in[lane].length = segment.length;
       cell_in[lane].user = segment.user;
@@ -673,17 +686,29 @@ module fru_gather_engine
       end
     end
 
+    // Where the index stands against the segment's first and last cell,
+    // kept in flops to keep the compares off the walk port
+    assign index_next = index + 1'b1;
+
     always_ff @(posedge clk) begin
       if (segment_take) begin
         segment <= segment_head;
         current <= segment_head.first_cell;
         index <= '0;
+        before_first <= segment_head.first_index != '0;
+        at_first <= segment_head.first_index == '0;
+        walk_left <= segment_head.last_index != '0;
+        at_last <= segment_head.last_index == '0;
       end else begin
         if (lane_result[lane]) begin
           current <= walk_result_next;
         end
         if (lane_grant[lane]) begin
-          index <= index + 1'b1;
+          index <= index_next;
+          before_first <= index_next < segment.first_index;
+          at_first <= index_next == segment.first_index;
+          walk_left <= index_next < segment.last_index;
+          at_last <= index_next == segment.last_index;
         end
       end
     end
@@ -707,27 +732,32 @@ module fru_gather_engine
   end
 
   // Walk port: a request that was not taken is held, else the lane that is
-  // being read goes first
-  always_comb begin
-    lane_grant = 2'b00;
-    if (hold_valid) begin
-      lane_grant[hold_lane] = walk_ready;
-    end else if (lane_request[issue_lane]) begin
-      lane_grant[issue_lane] = walk_ready;
-    end else if (lane_request[~issue_lane]) begin
-      lane_grant[~issue_lane] = walk_ready;
-    end
-  end
+  // being read goes first. The lane is chosen from flops alone, counting a
+  // waiting lane as ready when its walk was taken two cycles ago, which is
+  // when the link memory answers. walk_result_valid then only gates
+  // walk_valid, and walk_cell is a short mux from walk_result_next.
+  logic [1:0] granted_once;
+  logic [1:0] granted_twice;
+  logic [1:0] lane_likely;
+  logic       walk_lane;
 
-  always_comb begin
-    walk_valid = |lane_request;
-    walk_cell = lane_request[issue_lane] ? lane_walk_cell[issue_lane] : lane_walk_cell[~issue_lane];
-    if (hold_valid) begin
-      walk_cell = lane_walk_cell[hold_lane];
-    end
-  end
-
+  assign lane_likely = lane_standing & (~lane_waiting | granted_twice);
+  assign walk_lane = hold_valid ? hold_lane : lane_likely[issue_lane] ? issue_lane : ~issue_lane;
+  assign walk_valid = lane_request[walk_lane];
+  assign walk_cell = walk_lane ? lane_walk_cell[1] : lane_walk_cell[0];
   assign walk_accept = walk_valid & walk_ready;
+  assign lane_grant[0] = walk_accept & ~walk_lane;
+  assign lane_grant[1] = walk_accept & walk_lane;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      granted_once <= '0;
+      granted_twice <= '0;
+    end else begin
+      granted_once <= lane_grant;
+      granted_twice <= granted_once;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -736,13 +766,12 @@ module fru_gather_engine
     end else begin
       hold_valid <= walk_valid & ~walk_ready;
       if (!hold_valid) begin
-        hold_lane <= lane_request[issue_lane] ? issue_lane : ~issue_lane;
+        hold_lane <= walk_lane;
       end
     end
   end
 
   // Owners of the walks in flight, one at most per lane
-  logic owner_ready;
 
   fru_gather_fifo #(
     .WIDTH (1),
@@ -767,13 +796,12 @@ module fru_gather_engine
   // Read issue, in node order
   cell_entry_t issue_entry;
   logic        read_credit;
+  logic        read_credit_last;
   logic        rewrite_busy;
   logic        gate_closed;
   logic        issue;
-  logic [2:0]  destination;
+  logic        credit;
   logic [4:0]  issue_lanes;
-  logic [3:0]  issue_rotate;
-  logic [2:0]  issue_end_lane;
 
   assign issue_entry = cell_head[issue_lane];
   // A datagram's first read waits until all of its nodes have left the
@@ -784,26 +812,21 @@ module fru_gather_engine
   assign walk_ahead = ~(walk_active & (walk_sequence == issue_entry.sequence_id)) | ~node_room;
   assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
                      & ~(plan_stall & walk_ahead);
-  assign issue = cell_ready[issue_lane] & read_credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
+  assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
+  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
 
   assign issue_lanes = 5'(issue_entry.lane_high) - 5'(issue_entry.lane_low) + 5'd1;
-  assign issue_rotate = 4'(destination) - issue_entry.lane_low;
-  assign issue_end_lane = destination + 3'(issue_lanes) - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issue_lane <= 1'b0;
-      destination <= '0;
       read_valid <= 1'b0;
     end else begin
       read_valid <= issue;
-      if (issue) begin
-        if (issue_entry.node_end) begin
-          issue_lane <= ~issue_lane;
-        end
-        destination <= issue_entry.packet_end ? 3'd0 : destination + 3'(issue_lanes);
+      if (issue && issue_entry.node_end) begin
+        issue_lane <= ~issue_lane;
       end
     end
   end
@@ -824,16 +847,17 @@ module fru_gather_engine
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .tag_push          (issue),
-    .tag_rotate        (issue_rotate),
+    .tag_lane_low      (issue_entry.lane_low),
     .tag_lanes         (issue_lanes),
+    .tag_end_bytes     (issue_entry.end_bytes),
     .tag_node_end      (issue_entry.node_end),
     .tag_packet_end    (issue_entry.packet_end),
-    .tag_last_bytes    ({issue_end_lane, 2'b00} + 6'(issue_entry.end_bytes) + 6'd1),
     .tag_rewrite       (issue_entry.rewrite),
     .tag_ipv6          (issue_entry.ipv6),
     .tag_length        (issue_entry.length),
     .tag_user          (issue_entry.user),
     .read_credit       (read_credit),
+    .read_credit_last  (read_credit_last),
     .rewrite_busy      (rewrite_busy),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
@@ -854,10 +878,17 @@ module fru_gather_engine
   logic          retire_pop;
   logic [5:0]    returned;
   logic          retire_wait;
+  logic [2:0]    retire_flags;
+  logic          retire_context;
+  logic          retire_run;
+  logic          retire_read;
+
+  assign {retire_context, retire_run, retire_read} = retire_flags;
 
   fru_gather_fifo #(
-    .WIDTH ($bits(retire_entry_t)),
-    .DEPTH (RETIRE_QUEUE)
+    .WIDTH     ($bits(retire_entry_t)),
+    .DEPTH     (RETIRE_QUEUE),
+    .FAST_BITS (3)
   ) u_retire (
     .clk       (clk),
     .reset_n   (reset_n),
@@ -866,7 +897,7 @@ module fru_gather_engine
     .push_data (four_retire),
     .pop       (retire_pop),
     .pop_data  (retire_head),
-    .fast_data (),
+    .fast_data (retire_flags),
     .not_empty (retire_ready),
     .full      (retire_full),
     .count     ()
@@ -885,9 +916,9 @@ module fru_gather_engine
   logic           context_pending;
   logic [CTX_BITS-1:0] context_next;
 
-  assign retire_wait = retire_head.wait_read & (returned == '0);
+  assign retire_wait = retire_read & (returned == '0);
   assign retire_pop = retire_ready & ~retire_wait & ~release_full;
-  assign release_push = retire_pop & (retire_head.release_run | retire_head.free_context);
+  assign release_push = retire_pop & (retire_run | retire_context);
 
   always_comb begin
     release_in.release_run = retire_head.release_run;
@@ -926,7 +957,7 @@ module fru_gather_engine
       context_free_valid <= 1'b0;
       context_pending <= 1'b0;
     end else begin
-      returned <= returned + 6'(node_returned) - 6'(retire_pop & retire_head.wait_read);
+      returned <= returned + 6'(node_returned) - 6'(retire_pop & retire_read);
       free_valid <= retire_pop & retire_head.free_node;
       context_free_valid <= 1'b0;
       if (release_pop) begin
