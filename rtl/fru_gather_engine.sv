@@ -64,11 +64,11 @@ module fru_gather_engine
 );
 
   localparam int JOBS = 8;
-  localparam int NODES = 32;
+  localparam int NODES = 16;
   localparam int SEGMENTS = 2;
-  localparam int CELL_QUEUE = 8;
-  localparam int RETIRE_QUEUE = 16;
-  localparam int RELEASE_QUEUE = 64;
+  localparam int CELL_QUEUE = 4;
+  localparam int RETIRE_QUEUE = 8;
+  localparam int RELEASE_QUEUE = 48;
 
   typedef struct packed {
     logic                  marker;
@@ -174,7 +174,7 @@ module fru_gather_engine
   node_entry_t          node_head;
   logic                 node_ready;
   logic                 node_pop;
-  logic [5:0]           node_count;
+  logic [$clog2(NODES + 1)-1:0] node_count;
   logic                 node_room;
   logic                 node_room_next;
   logic                 walk_active;
@@ -187,8 +187,8 @@ module fru_gather_engine
 
   // A request is only made with room for its node; a request made in the
   // cycle of a push needs room for one more, or it could drop while waiting.
-  assign node_room = node_count < 6'(NODES - 1);
-  assign node_room_next = node_count < 6'(NODES - 2);
+  assign node_room = node_count < $bits(node_count)'(NODES - 1);
+  assign node_room_next = node_count < $bits(node_count)'(NODES - 2);
   assign job_available = job_walk != job_write;
   assign job_start = ~walk_active & job_available & node_room;
 
