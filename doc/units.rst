@@ -133,14 +133,83 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    data after exactly ``GATHER_LATENCY`` cycles), rewrites the header,
    streams the datagram. A node's descriptor is freed with its level once
    its last cell is back; its run is released, and after the job's last run
-   the context freed, through a queue of 64 entries in node order. A discard does the same
-   without output. A pass job streams ``stored_bytes`` from its run and
-   releases it. It counts ``DATAGRAMS_OUT`` and ``PASS_OUT``.
+   the context freed, through a queue of 48 entries in node order. A discard
+   does the same without output. A pass job streams ``stored_bytes`` from
+   its run and releases it. It counts ``DATAGRAMS_OUT`` and ``PASS_OUT``.
+
+   Returned cells go into a ring of 80 lanes of 4 bytes. Each read reserves
+   its lanes when it is issued, and the last read of a packet also reserves
+   the rest of its beat, so the next packet starts on lane 0. A read waits
+   until its lanes are sure of a place, which makes the ring the read credit
+   as well as the beat packer. The size follows from the read loop. Lanes
+   reserved at issue are free again 7 cycles later (1 cycle to the crossbar,
+   4 through it, 1 into the ring and 1 out to the egress register), which is
+   56 lanes at one beat a cycle, and the read that asks may need 16 more.
+   That gives 72 lanes, and the ring is a whole number of cells, so 80. With
+   64 lanes the unit bench loses about one beat in eight in its gap-free
+   mode.
+
+   The other buffers are sized from their peaks in the 12 bench runs
+   (commit 2731dd0) and from the unit bench, where the egress must stay
+   free of gaps:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Buffer
+        - Entries
+        - Peak (run)
+        - Reason
+      * - Gather queue
+        - 8
+        - 8 (workload)
+        - Completions wait here, and in the insert engine's own queue behind
+          it, while the egress is busy.
+      * - Node queue
+        - 16
+        - 15 (workload)
+        - With the planner and the retire queue it holds a datagram of up
+          to 24 nodes before its first read. The walk gives a node every 2
+          cycles, so it only falls behind the stream on nodes of less than
+          64 bytes (a quarter cycle each for 56-byte payloads), and a lead
+          of one node in eight covers that.
+      * - Retire queue
+        - 8
+        - 8 (several)
+        - Nodes between the planner and their last returned cell.
+      * - Release queue
+        - 48
+        - 34 (workload)
+        - Runs wait for the link memory, where walks come first. At 32
+          entries the workload lost 112 fragments.
+      * - Segment queues
+        - 2 per lane
+        - 2
+        - The next node of each chain lane.
+      * - Cell queues
+        - 4 per lane
+        - 4
+        - A lane walks one cell every 2 cycles, and the lanes take turns
+          node by node, so 4 cells cover the walk of the next node while
+          the other lane is read.
+
+   The walk port chooses its lane from flip-flops only. A waiting lane
+   counts as ready two cycles after its walk was taken, when the free list
+   answers, so ``walk_result_valid`` only gates ``walk_valid``. A later
+   answer costs a walk cycle but is still correct.
 
 7. ``fru_crossbar`` stripes cell ``c`` over bank pair ``p = c[10:8]``: word 0 in
    bank ``p`` (north row), word 1 in bank ``p + BANKS/2`` (south row), both at
    address ``c[7:0]``. Reads always win a bank. A write waits
    (``write_ready`` low) only while its bank is being read.
+
+   Every station is needed for the fixed latency and has the width of the
+   data it carries: a 256-bit write station per channel, a 512-bit channel
+   register per channel and the 512-bit output register. The pair select
+   and the late read flag of a channel are kept as eight copies, one per
+   64-bit slice of the channel register, so that no single flop drives 512
+   mux inputs across the channel. The copies carry a ``keep`` attribute,
+   since synthesis would otherwise merge them.
 
 8. ``fru_registers`` holds the settings in the register domain and the
    counters in the core domain. ``events`` has one vector per unit (lookup,
