@@ -134,8 +134,53 @@ module fru_gather_engine
     logic [CTX_BITS-1:0]   context_id;
   } release_entry_t;
 
+  // Gather queue entry. A pass job needs its run and stored bytes, and any
+  // other job its level-0 head and total length, so each pair shares bits.
+  typedef struct packed {
+    gather_kind_t              kind;
+    logic [CTX_BITS-1:0]       context_id;
+    logic                      ipv6;
+    logic                      head_valid;
+    logic [1:0]                user;
+    logic [15:0]               bytes;
+    logic [2*CELL_BITS-1:0]    cells;
+  } job_entry_t;
+
+  function automatic job_entry_t job_pack(gather_job_t job);
+    job_entry_t entry;
+    entry.kind = job.kind;
+    entry.context_id = job.context_id;
+    entry.ipv6 = job.ipv6;
+    entry.head_valid = job.head_valid;
+    entry.user = job.user;
+    if (job.kind == GATHER_PASS) begin
+      entry.bytes = job.stored_bytes;
+      entry.cells = {job.first_cell, job.last_cell};
+    end else begin
+      entry.bytes = job.total_bytes;
+      entry.cells = (2 * CELL_BITS)'(job.head);
+    end
+    return entry;
+  endfunction
+
+  function automatic gather_job_t job_unpack(job_entry_t entry);
+    gather_job_t job;
+    job.kind = entry.kind;
+    job.context_id = entry.context_id;
+    job.ipv6 = entry.ipv6;
+    job.head_valid = entry.head_valid;
+    job.head = entry.cells[DESC_BITS-1:0];
+    job.total_bytes = entry.bytes;
+    job.first_cell = entry.cells[2*CELL_BITS-1:CELL_BITS];
+    job.last_cell = entry.cells[CELL_BITS-1:0];
+    job.stored_bytes = entry.bytes;
+    job.user = entry.user;
+    return job;
+  endfunction
+
   // Gather queue: the walk pointer runs ahead, the plan pointer frees slots
-  gather_job_t [JOBS-1:0] jobs;
+  job_entry_t [JOBS-1:0]  jobs;
+  job_entry_t             job_in;
   logic [3:0]             job_write;
   logic [3:0]             job_walk;
   logic [3:0]             job_plan;
@@ -147,8 +192,9 @@ module fru_gather_engine
 
   assign gather_ready = (job_write - job_plan) != 4'(JOBS);
   assign job_push = gather_valid & gather_ready;
-  assign walk_job = jobs[job_walk[2:0]];
-  assign plan_job = jobs[job_plan[2:0]];
+  assign job_in = job_pack(gather_job);
+  assign walk_job = job_unpack(jobs[job_walk[2:0]]);
+  assign plan_job = job_unpack(jobs[job_plan[2:0]]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -162,10 +208,22 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      jobs[job_write[2:0]] <= gather_job;
+  for (genvar entry = 0; entry < JOBS; entry++) begin : g_job
+    logic        job_clk;
+    job_entry_t  value;
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_push & (job_write[2:0] == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      value <= job_in;
     end
+
+    assign jobs[entry] = value;
   end
 
   // Level-0 walk
@@ -277,6 +335,16 @@ module fru_gather_engine
   logic [4:0]    plan_sequence;
 
   assign node_pop = node_ready & ~plan_stall;
+
+  // The planner's data registers all hold on a stall, behind one clock gate
+  logic          plan_clk;
+
+  fru_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (~plan_stall),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
   assign job_plan_done = node_pop & node_head.job_last;
 
   // Stage 0: the node and its job as they leave the queues
@@ -300,13 +368,11 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      zero_node <= node_head;
-      zero_job <= plan_job;
-      zero_first <= first_node;
-      zero_sequence <= plan_sequence;
-    end
+  always_ff @(posedge plan_clk) begin
+    zero_node <= node_head;
+    zero_job <= plan_job;
+    zero_first <= first_node;
+    zero_sequence <= plan_sequence;
   end
 
   // Stage 1: byte offsets of the node and the length of the header
@@ -351,26 +417,24 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      one_node <= zero_node;
-      one_kind <= zero_job.kind;
-      one_ipv6 <= zero_job.ipv6;
-      one_total <= zero_job.total_bytes;
-      one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
-      one_context <= zero_job.context_id;
-      one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
-      one_start <= node_start;
-      one_prefix <= node_prefix;
-      one_base <= 17'(node_prefix) - 17'(node_start);
-      one_sequence <= zero_sequence;
-      if (zero_job.kind == GATHER_PASS) begin
-        one_high <= zero_job.stored_bytes;
-      end else begin
-        one_high <= node_end < zero_job.total_bytes ? node_end : zero_job.total_bytes;
-      end
-      one_length <= zero_job.total_bytes + 16'(header_kept);
+  always_ff @(posedge plan_clk) begin
+    one_node <= zero_node;
+    one_kind <= zero_job.kind;
+    one_ipv6 <= zero_job.ipv6;
+    one_total <= zero_job.total_bytes;
+    one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
+    one_context <= zero_job.context_id;
+    one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
+    one_start <= node_start;
+    one_prefix <= node_prefix;
+    one_base <= 17'(node_prefix) - 17'(node_start);
+    one_sequence <= zero_sequence;
+    if (zero_job.kind == GATHER_PASS) begin
+      one_high <= zero_job.stored_bytes;
+    end else begin
+      one_high <= node_end < zero_job.total_bytes ? node_end : zero_job.total_bytes;
     end
+    one_length <= zero_job.total_bytes + 16'(header_kept);
   end
 
   // Stage 2: where the node's bytes begin after what has been sent
@@ -405,22 +469,20 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      two_node <= one_node;
-      two_kind <= one_kind;
-      two_ipv6 <= one_ipv6;
-      two_total <= one_total;
-      two_user <= one_user;
-      two_context <= one_context;
-      two_head <= one_head;
-      two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
-      two_high <= one_high;
-      two_prefix <= one_prefix;
-      two_base <= one_base;
-      two_length <= one_length;
-      two_sequence <= one_sequence;
-    end
+  always_ff @(posedge plan_clk) begin
+    two_node <= one_node;
+    two_kind <= one_kind;
+    two_ipv6 <= one_ipv6;
+    two_total <= one_total;
+    two_user <= one_user;
+    two_context <= one_context;
+    two_head <= one_head;
+    two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
+    two_high <= one_high;
+    two_prefix <= one_prefix;
+    two_base <= one_base;
+    two_length <= one_length;
+    two_sequence <= one_sequence;
   end
 
   // Stage 3: skip and length in stored bytes
@@ -477,29 +539,27 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      three_node <= two_node;
-      three_kind <= two_kind;
-      three_ipv6 <= two_ipv6;
-      three_user <= two_user;
-      three_context <= two_context;
-      three_head <= two_head;
-      three_data <= two_data;
-      three_packet_start <= two_data & ~packet_open;
-      three_packet_end <= two_data & two_packet_end;
-      three_length <= two_length;
-      three_sequence <= two_sequence;
-      if (two_kind == GATHER_PASS || two_head) begin
-        three_skip <= '0;
-      end else begin
-        three_skip <= 17'(two_low) + two_base;
-      end
-      if (two_head) begin
-        three_bytes <= 17'(two_prefix) + 17'(two_high);
-      end else begin
-        three_bytes <= 17'(two_high) - 17'(two_low);
-      end
+  always_ff @(posedge plan_clk) begin
+    three_node <= two_node;
+    three_kind <= two_kind;
+    three_ipv6 <= two_ipv6;
+    three_user <= two_user;
+    three_context <= two_context;
+    three_head <= two_head;
+    three_data <= two_data;
+    three_packet_start <= two_data & ~packet_open;
+    three_packet_end <= two_data & two_packet_end;
+    three_length <= two_length;
+    three_sequence <= two_sequence;
+    if (two_kind == GATHER_PASS || two_head) begin
+      three_skip <= '0;
+    end else begin
+      three_skip <= 17'(two_low) + two_base;
+    end
+    if (two_head) begin
+      three_bytes <= 17'(two_prefix) + 17'(two_high);
+    end else begin
+      three_bytes <= 17'(two_high) - 17'(two_low);
     end
   end
 
@@ -526,33 +586,31 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      four_data <= three_data;
-      four_job_last <= three_node.job_last;
-      four_segment.first_cell <= three_node.first_cell;
-      four_segment.first_index <= three_skip[16:6];
-      four_segment.last_index <= three_last_byte[16:6];
-      four_segment.lane_first <= three_skip[5:2];
-      four_segment.lane_last <= three_last_byte[5:2];
-      four_segment.end_bytes <= three_last_byte[1:0];
-      four_segment.packet_start <= three_packet_start;
-      four_segment.packet_end <= three_packet_end;
-      four_segment.rewrite <= three_head;
-      four_segment.ipv6 <= three_ipv6;
-      four_segment.length <= three_length;
-      four_segment.user <= three_user;
-      four_segment.sequence_id <= three_sequence;
-      four_retire.wait_read <= three_data;
-      four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
-      four_retire.first_cell <= three_node.first_cell;
-      four_retire.last_cell <= three_node.last_cell;
-      four_retire.free_node <= !three_node.marker && three_kind != GATHER_PASS;
-      four_retire.descriptor <= three_node.descriptor;
-      four_retire.level <= three_node.level;
-      four_retire.free_context <= three_node.job_last && three_kind != GATHER_PASS;
-      four_retire.context_id <= three_context;
-    end
+  always_ff @(posedge plan_clk) begin
+    four_data <= three_data;
+    four_job_last <= three_node.job_last;
+    four_segment.first_cell <= three_node.first_cell;
+    four_segment.first_index <= three_skip[16:6];
+    four_segment.last_index <= three_last_byte[16:6];
+    four_segment.lane_first <= three_skip[5:2];
+    four_segment.lane_last <= three_last_byte[5:2];
+    four_segment.end_bytes <= three_last_byte[1:0];
+    four_segment.packet_start <= three_packet_start;
+    four_segment.packet_end <= three_packet_end;
+    four_segment.rewrite <= three_head;
+    four_segment.ipv6 <= three_ipv6;
+    four_segment.length <= three_length;
+    four_segment.user <= three_user;
+    four_segment.sequence_id <= three_sequence;
+    four_retire.wait_read <= three_data;
+    four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
+    four_retire.first_cell <= three_node.first_cell;
+    four_retire.last_cell <= three_node.last_cell;
+    four_retire.free_node <= !three_node.marker && three_kind != GATHER_PASS;
+    four_retire.descriptor <= three_node.descriptor;
+    four_retire.level <= three_node.level;
+    four_retire.free_context <= three_node.job_last && three_kind != GATHER_PASS;
+    four_retire.context_id <= three_context;
   end
 
   assign plan_stall = four_valid & (retire_full | (four_data & segment_full[lane_turn]));
