@@ -192,6 +192,13 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - A lane walks one cell every 2 cycles, and the lanes take turns
           node by node, so 4 cells cover the walk of the next node while
           the other lane is read.
+      * - Head queue
+        - 4
+        - 1
+        - New length and version of each head cell until it is read. Head
+          cells are read one at a time, each after the last one's beat has
+          left, so a full queue only holds the planner at the next
+          datagram.
 
    The walk port chooses its lane from flip-flops only. A waiting lane
    counts as ready two cycles after its walk was taken, when the free list

@@ -69,6 +69,7 @@ module fru_gather_engine
   localparam int CELL_QUEUE = 4;
   localparam int RETIRE_QUEUE = 8;
   localparam int RELEASE_QUEUE = 48;
+  localparam int HEADS = 4;
 
   typedef struct packed {
     logic                  marker;
@@ -92,8 +93,6 @@ module fru_gather_engine
     logic                  packet_start;
     logic                  packet_end;
     logic                  rewrite;
-    logic                  ipv6;
-    logic [15:0]           length;
     logic [1:0]            user;
     logic [4:0]            sequence_id;
   } segment_t;
@@ -107,8 +106,6 @@ module fru_gather_engine
     logic                  packet_start;
     logic                  packet_end;
     logic                  rewrite;
-    logic                  ipv6;
-    logic [15:0]           length;
     logic [1:0]            user;
     logic [4:0]            sequence_id;
   } cell_entry_t;
@@ -570,6 +567,10 @@ module fru_gather_engine
   logic [4:0]    planned_jobs;
   segment_t      four_segment;
   retire_entry_t four_retire;
+  logic          four_ipv6;
+  logic [15:0]   four_length;
+  logic          head_push;
+  logic          head_full;
   logic [16:0]   three_last_byte;
   logic          lane_turn;
   logic [1:0]    segment_full;
@@ -598,8 +599,8 @@ module fru_gather_engine
     four_segment.packet_start <= three_packet_start;
     four_segment.packet_end <= three_packet_end;
     four_segment.rewrite <= three_head;
-    four_segment.ipv6 <= three_ipv6;
-    four_segment.length <= three_length;
+    four_ipv6 <= three_ipv6;
+    four_length <= three_length;
     four_segment.user <= three_user;
     four_segment.sequence_id <= three_sequence;
     four_retire.wait_read <= three_data;
@@ -613,8 +614,33 @@ module fru_gather_engine
     four_retire.context_id <= three_context;
   end
 
-  assign plan_stall = four_valid & (retire_full | (four_data & segment_full[lane_turn]));
+  assign plan_stall = four_valid & (retire_full | (four_data & segment_full[lane_turn])
+                                   | (four_data & four_segment.rewrite & head_full));
   assign four_push = four_valid & ~plan_stall;
+  assign head_push = four_push & four_data & four_segment.rewrite;
+
+  // New length and version of each head cell, in the order the head cells
+  // are read. Only one head cell is read at a time, so a few places are
+  // enough, and a full queue holds the planner at the next datagram.
+  logic        head_pop;
+  logic [16:0] head_out;
+
+  fru_gather_fifo #(
+    .WIDTH (17),
+    .DEPTH (HEADS)
+  ) u_heads (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (head_push),
+    .push_data ({four_ipv6, four_length}),
+    .pop       (head_pop),
+    .pop_data  (head_out),
+    .fast_data (),
+    .not_empty (),
+    .full      (head_full),
+    .count     ()
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -714,8 +740,6 @@ module fru_gather_engine
       cell_in[lane].packet_start = segment.packet_start && at_first;
       cell_in[lane].packet_end = segment.packet_end && at_last;
       cell_in[lane].rewrite = segment.rewrite && at_first;
-      cell_in[lane].ipv6 = segment.ipv6;
-      cell_in[lane].length = segment.length;
       cell_in[lane].user = segment.user;
       cell_in[lane].sequence_id = segment.sequence_id;
     end
@@ -872,6 +896,7 @@ module fru_gather_engine
                      & ~(plan_stall & walk_ahead);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
   assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
+  assign head_pop = issue & issue_entry.rewrite;
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
 
@@ -911,8 +936,8 @@ module fru_gather_engine
     .tag_node_end      (issue_entry.node_end),
     .tag_packet_end    (issue_entry.packet_end),
     .tag_rewrite       (issue_entry.rewrite),
-    .tag_ipv6          (issue_entry.ipv6),
-    .tag_length        (issue_entry.length),
+    .tag_ipv6          (head_out[16]),
+    .tag_length        (head_out[15:0]),
     .tag_user          (issue_entry.user),
     .read_credit       (read_credit),
     .read_credit_last  (read_credit_last),
