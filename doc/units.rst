@@ -150,7 +150,7 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    mode.
 
    The other buffers are sized from their peaks in the 12 bench runs
-   (commit 2731dd0) and from the unit bench, where the egress must stay
+   (commit 1157a89) and from the unit bench, where the egress must stay
    free of gaps:
 
    .. list-table::
@@ -194,7 +194,7 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
           the other lane is read.
       * - Head queue
         - 4
-        - 1
+        - 2 (several)
         - New length and version of each head cell until it is read. Head
           cells are read one at a time, each after the last one's beat has
           left, so a full queue only holds the planner at the next
