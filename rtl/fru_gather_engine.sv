@@ -64,11 +64,12 @@ module fru_gather_engine
 );
 
   localparam int JOBS = 8;
-  localparam int NODES = 32;
+  localparam int NODES = 16;
   localparam int SEGMENTS = 2;
-  localparam int CELL_QUEUE = 8;
-  localparam int RETIRE_QUEUE = 16;
-  localparam int RELEASE_QUEUE = 64;
+  localparam int CELL_QUEUE = 4;
+  localparam int RETIRE_QUEUE = 8;
+  localparam int RELEASE_QUEUE = 48;
+  localparam int HEADS = 4;
 
   typedef struct packed {
     logic                  marker;
@@ -92,8 +93,6 @@ module fru_gather_engine
     logic                  packet_start;
     logic                  packet_end;
     logic                  rewrite;
-    logic                  ipv6;
-    logic [15:0]           length;
     logic [1:0]            user;
     logic [4:0]            sequence_id;
   } segment_t;
@@ -107,22 +106,21 @@ module fru_gather_engine
     logic                  packet_start;
     logic                  packet_end;
     logic                  rewrite;
-    logic                  ipv6;
-    logic [15:0]           length;
     logic [1:0]            user;
     logic [4:0]            sequence_id;
   } cell_entry_t;
 
+  // The three flags are the low bits, kept in the queue's head register
   typedef struct packed {
-    logic                  wait_read;
-    logic                  release_run;
     logic [CELL_BITS-1:0]  first_cell;
     logic [CELL_BITS-1:0]  last_cell;
     logic                  free_node;
     logic [DESC_BITS-1:0]  descriptor;
     logic [1:0]            level;
-    logic                  free_context;
     logic [CTX_BITS-1:0]   context_id;
+    logic                  free_context;
+    logic                  release_run;
+    logic                  wait_read;
   } retire_entry_t;
 
   typedef struct packed {
@@ -133,8 +131,53 @@ module fru_gather_engine
     logic [CTX_BITS-1:0]   context_id;
   } release_entry_t;
 
+  // Gather queue entry. A pass job needs its run and stored bytes, and any
+  // other job its level-0 head and total length, so each pair shares bits.
+  typedef struct packed {
+    gather_kind_t              kind;
+    logic [CTX_BITS-1:0]       context_id;
+    logic                      ipv6;
+    logic                      head_valid;
+    logic [1:0]                user;
+    logic [15:0]               bytes;
+    logic [2*CELL_BITS-1:0]    cells;
+  } job_entry_t;
+
+  function automatic job_entry_t job_pack(gather_job_t job);
+    job_entry_t entry;
+    entry.kind = job.kind;
+    entry.context_id = job.context_id;
+    entry.ipv6 = job.ipv6;
+    entry.head_valid = job.head_valid;
+    entry.user = job.user;
+    if (job.kind == GATHER_PASS) begin
+      entry.bytes = job.stored_bytes;
+      entry.cells = {job.first_cell, job.last_cell};
+    end else begin
+      entry.bytes = job.total_bytes;
+      entry.cells = (2 * CELL_BITS)'(job.head);
+    end
+    return entry;
+  endfunction
+
+  function automatic gather_job_t job_unpack(job_entry_t entry);
+    gather_job_t job;
+    job.kind = entry.kind;
+    job.context_id = entry.context_id;
+    job.ipv6 = entry.ipv6;
+    job.head_valid = entry.head_valid;
+    job.head = entry.cells[DESC_BITS-1:0];
+    job.total_bytes = entry.bytes;
+    job.first_cell = entry.cells[2*CELL_BITS-1:CELL_BITS];
+    job.last_cell = entry.cells[CELL_BITS-1:0];
+    job.stored_bytes = entry.bytes;
+    job.user = entry.user;
+    return job;
+  endfunction
+
   // Gather queue: the walk pointer runs ahead, the plan pointer frees slots
-  gather_job_t [JOBS-1:0] jobs;
+  job_entry_t [JOBS-1:0]  jobs;
+  job_entry_t             job_in;
   logic [3:0]             job_write;
   logic [3:0]             job_walk;
   logic [3:0]             job_plan;
@@ -146,8 +189,9 @@ module fru_gather_engine
 
   assign gather_ready = (job_write - job_plan) != 4'(JOBS);
   assign job_push = gather_valid & gather_ready;
-  assign walk_job = jobs[job_walk[2:0]];
-  assign plan_job = jobs[job_plan[2:0]];
+  assign job_in = job_pack(gather_job);
+  assign walk_job = job_unpack(jobs[job_walk[2:0]]);
+  assign plan_job = job_unpack(jobs[job_plan[2:0]]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -161,10 +205,22 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      jobs[job_write[2:0]] <= gather_job;
+  for (genvar entry = 0; entry < JOBS; entry++) begin : g_job
+    logic        job_clk;
+    job_entry_t  value;
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_push & (job_write[2:0] == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      value <= job_in;
     end
+
+    assign jobs[entry] = value;
   end
 
   // Level-0 walk
@@ -173,7 +229,7 @@ module fru_gather_engine
   node_entry_t          node_head;
   logic                 node_ready;
   logic                 node_pop;
-  logic [5:0]           node_count;
+  logic [$clog2(NODES + 1)-1:0] node_count;
   logic                 node_room;
   logic                 node_room_next;
   logic                 walk_active;
@@ -186,8 +242,8 @@ module fru_gather_engine
 
   // A request is only made with room for its node; a request made in the
   // cycle of a push needs room for one more, or it could drop while waiting.
-  assign node_room = node_count < 6'(NODES - 1);
-  assign node_room_next = node_count < 6'(NODES - 2);
+  assign node_room = node_count < $bits(node_count)'(NODES - 1);
+  assign node_room_next = node_count < $bits(node_count)'(NODES - 2);
   assign job_available = job_walk != job_write;
   assign job_start = ~walk_active & job_available & node_room;
 
@@ -276,6 +332,16 @@ module fru_gather_engine
   logic [4:0]    plan_sequence;
 
   assign node_pop = node_ready & ~plan_stall;
+
+  // The planner's data registers all hold on a stall, behind one clock gate
+  logic          plan_clk;
+
+  fru_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (~plan_stall),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
   assign job_plan_done = node_pop & node_head.job_last;
 
   // Stage 0: the node and its job as they leave the queues
@@ -299,13 +365,11 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      zero_node <= node_head;
-      zero_job <= plan_job;
-      zero_first <= first_node;
-      zero_sequence <= plan_sequence;
-    end
+  always_ff @(posedge plan_clk) begin
+    zero_node <= node_head;
+    zero_job <= plan_job;
+    zero_first <= first_node;
+    zero_sequence <= plan_sequence;
   end
 
   // Stage 1: byte offsets of the node and the length of the header
@@ -350,26 +414,24 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      one_node <= zero_node;
-      one_kind <= zero_job.kind;
-      one_ipv6 <= zero_job.ipv6;
-      one_total <= zero_job.total_bytes;
-      one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
-      one_context <= zero_job.context_id;
-      one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
-      one_start <= node_start;
-      one_prefix <= node_prefix;
-      one_base <= 17'(node_prefix) - 17'(node_start);
-      one_sequence <= zero_sequence;
-      if (zero_job.kind == GATHER_PASS) begin
-        one_high <= zero_job.stored_bytes;
-      end else begin
-        one_high <= node_end < zero_job.total_bytes ? node_end : zero_job.total_bytes;
-      end
-      one_length <= zero_job.total_bytes + 16'(header_kept);
+  always_ff @(posedge plan_clk) begin
+    one_node <= zero_node;
+    one_kind <= zero_job.kind;
+    one_ipv6 <= zero_job.ipv6;
+    one_total <= zero_job.total_bytes;
+    one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
+    one_context <= zero_job.context_id;
+    one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
+    one_start <= node_start;
+    one_prefix <= node_prefix;
+    one_base <= 17'(node_prefix) - 17'(node_start);
+    one_sequence <= zero_sequence;
+    if (zero_job.kind == GATHER_PASS) begin
+      one_high <= zero_job.stored_bytes;
+    end else begin
+      one_high <= node_end < zero_job.total_bytes ? node_end : zero_job.total_bytes;
     end
+    one_length <= zero_job.total_bytes + 16'(header_kept);
   end
 
   // Stage 2: where the node's bytes begin after what has been sent
@@ -404,22 +466,20 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      two_node <= one_node;
-      two_kind <= one_kind;
-      two_ipv6 <= one_ipv6;
-      two_total <= one_total;
-      two_user <= one_user;
-      two_context <= one_context;
-      two_head <= one_head;
-      two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
-      two_high <= one_high;
-      two_prefix <= one_prefix;
-      two_base <= one_base;
-      two_length <= one_length;
-      two_sequence <= one_sequence;
-    end
+  always_ff @(posedge plan_clk) begin
+    two_node <= one_node;
+    two_kind <= one_kind;
+    two_ipv6 <= one_ipv6;
+    two_total <= one_total;
+    two_user <= one_user;
+    two_context <= one_context;
+    two_head <= one_head;
+    two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
+    two_high <= one_high;
+    two_prefix <= one_prefix;
+    two_base <= one_base;
+    two_length <= one_length;
+    two_sequence <= one_sequence;
   end
 
   // Stage 3: skip and length in stored bytes
@@ -476,29 +536,27 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      three_node <= two_node;
-      three_kind <= two_kind;
-      three_ipv6 <= two_ipv6;
-      three_user <= two_user;
-      three_context <= two_context;
-      three_head <= two_head;
-      three_data <= two_data;
-      three_packet_start <= two_data & ~packet_open;
-      three_packet_end <= two_data & two_packet_end;
-      three_length <= two_length;
-      three_sequence <= two_sequence;
-      if (two_kind == GATHER_PASS || two_head) begin
-        three_skip <= '0;
-      end else begin
-        three_skip <= 17'(two_low) + two_base;
-      end
-      if (two_head) begin
-        three_bytes <= 17'(two_prefix) + 17'(two_high);
-      end else begin
-        three_bytes <= 17'(two_high) - 17'(two_low);
-      end
+  always_ff @(posedge plan_clk) begin
+    three_node <= two_node;
+    three_kind <= two_kind;
+    three_ipv6 <= two_ipv6;
+    three_user <= two_user;
+    three_context <= two_context;
+    three_head <= two_head;
+    three_data <= two_data;
+    three_packet_start <= two_data & ~packet_open;
+    three_packet_end <= two_data & two_packet_end;
+    three_length <= two_length;
+    three_sequence <= two_sequence;
+    if (two_kind == GATHER_PASS || two_head) begin
+      three_skip <= '0;
+    end else begin
+      three_skip <= 17'(two_low) + two_base;
+    end
+    if (two_head) begin
+      three_bytes <= 17'(two_prefix) + 17'(two_high);
+    end else begin
+      three_bytes <= 17'(two_high) - 17'(two_low);
     end
   end
 
@@ -509,6 +567,10 @@ module fru_gather_engine
   logic [4:0]    planned_jobs;
   segment_t      four_segment;
   retire_entry_t four_retire;
+  logic          four_ipv6;
+  logic [15:0]   four_length;
+  logic          head_push;
+  logic          head_full;
   logic [16:0]   three_last_byte;
   logic          lane_turn;
   logic [1:0]    segment_full;
@@ -525,37 +587,60 @@ module fru_gather_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plan_stall) begin
-      four_data <= three_data;
-      four_job_last <= three_node.job_last;
-      four_segment.first_cell <= three_node.first_cell;
-      four_segment.first_index <= three_skip[16:6];
-      four_segment.last_index <= three_last_byte[16:6];
-      four_segment.lane_first <= three_skip[5:2];
-      four_segment.lane_last <= three_last_byte[5:2];
-      four_segment.end_bytes <= three_last_byte[1:0];
-      four_segment.packet_start <= three_packet_start;
-      four_segment.packet_end <= three_packet_end;
-      four_segment.rewrite <= three_head;
-      four_segment.ipv6 <= three_ipv6;
-      four_segment.length <= three_length;
-      four_segment.user <= three_user;
-      four_segment.sequence_id <= three_sequence;
-      four_retire.wait_read <= three_data;
-      four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
-      four_retire.first_cell <= three_node.first_cell;
-      four_retire.last_cell <= three_node.last_cell;
-      four_retire.free_node <= !three_node.marker && three_kind != GATHER_PASS;
-      four_retire.descriptor <= three_node.descriptor;
-      four_retire.level <= three_node.level;
-      four_retire.free_context <= three_node.job_last && three_kind != GATHER_PASS;
-      four_retire.context_id <= three_context;
-    end
+  always_ff @(posedge plan_clk) begin
+    four_data <= three_data;
+    four_job_last <= three_node.job_last;
+    four_segment.first_cell <= three_node.first_cell;
+    four_segment.first_index <= three_skip[16:6];
+    four_segment.last_index <= three_last_byte[16:6];
+    four_segment.lane_first <= three_skip[5:2];
+    four_segment.lane_last <= three_last_byte[5:2];
+    four_segment.end_bytes <= three_last_byte[1:0];
+    four_segment.packet_start <= three_packet_start;
+    four_segment.packet_end <= three_packet_end;
+    four_segment.rewrite <= three_head;
+    four_ipv6 <= three_ipv6;
+    four_length <= three_length;
+    four_segment.user <= three_user;
+    four_segment.sequence_id <= three_sequence;
+    four_retire.wait_read <= three_data;
+    four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
+    four_retire.first_cell <= three_node.first_cell;
+    four_retire.last_cell <= three_node.last_cell;
+    four_retire.free_node <= !three_node.marker && three_kind != GATHER_PASS;
+    four_retire.descriptor <= three_node.descriptor;
+    four_retire.level <= three_node.level;
+    four_retire.free_context <= three_node.job_last && three_kind != GATHER_PASS;
+    four_retire.context_id <= three_context;
   end
 
-  assign plan_stall = four_valid & (retire_full | (four_data & segment_full[lane_turn]));
+  assign plan_stall = four_valid & (retire_full | (four_data & segment_full[lane_turn])
+                                   | (four_data & four_segment.rewrite & head_full));
   assign four_push = four_valid & ~plan_stall;
+  assign head_push = four_push & four_data & four_segment.rewrite;
+
+  // New length and version of each head cell, in the order the head cells
+  // are read. Only one head cell is read at a time, so a few places are
+  // enough, and a full queue holds the planner at the next datagram.
+  logic        head_pop;
+  logic [16:0] head_out;
+
+  fru_gather_fifo #(
+    .WIDTH (17),
+    .DEPTH (HEADS)
+  ) u_heads (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (head_push),
+    .push_data ({four_ipv6, four_length}),
+    .pop       (head_pop),
+    .pop_data  (head_out),
+    .fast_data (),
+    .not_empty (),
+    .full      (head_full),
+    .count     ()
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -573,6 +658,8 @@ module fru_gather_engine
 
   // Chain lanes
   logic [1:0]                  lane_request;
+  logic [1:0]                  lane_standing;
+  logic [1:0]                  lane_waiting;
   logic [1:0][CELL_BITS-1:0]   lane_walk_cell;
   logic [1:0]                  lane_grant;
   logic [1:0]                  lane_result;
@@ -584,6 +671,7 @@ module fru_gather_engine
   logic [1:0]                  cell_full;
   logic                        walk_accept;
   logic                        walk_owner;
+  logic                        owner_ready;
   logic                        hold_valid;
   logic                        hold_lane;
   logic                        issue_lane;
@@ -598,6 +686,11 @@ module fru_gather_engine
     segment_t             segment;
     logic [CELL_BITS-1:0] current;
     logic [10:0]          index;
+    logic [10:0]          index_next;
+    logic                 before_first;
+    logic                 at_first;
+    logic                 at_last;
+    logic                 walk_left;
     logic [CELL_BITS-1:0] cell_now;
     logic                 known;
     logic                 need_push;
@@ -622,13 +715,17 @@ module fru_gather_engine
       .count     ()
     );
 
-    // The walk result for this lane is used in the cycle it arrives
-    assign cell_now = lane_result[lane] ? walk_result_next : current;
+    // The walk result for a waiting lane is used in the cycle it arrives.
+    // The lane's cell is taken from the result while it waits, so that the
+    // choice of cell doesn't wait for walk_result_valid.
+    assign cell_now = waiting ? walk_result_next : current;
     assign known = active & (~waiting | lane_result[lane]);
-    assign need_push = known & ~pushed & (index >= segment.first_index);
-    assign need_walk = known & (index < segment.last_index);
+    assign need_push = known & ~pushed & ~before_first;
+    assign need_walk = known & walk_left;
     assign push_done = ~need_push | ~cell_full[lane];
     assign lane_request[lane] = need_walk & push_done;
+    assign lane_standing[lane] = active & walk_left & (pushed | before_first | ~cell_full[lane]);
+    assign lane_waiting[lane] = waiting;
     assign lane_walk_cell[lane] = cell_now;
     assign finish = known & push_done & ~need_walk;
     assign segment_take = segment_ready & (~active | finish);
@@ -636,15 +733,13 @@ module fru_gather_engine
     assign cell_push[lane] = need_push & ~cell_full[lane];
     always_comb begin
       cell_in[lane].address = cell_now;
-      cell_in[lane].lane_low = index == segment.first_index ? segment.lane_first : 4'd0;
-      cell_in[lane].lane_high = index == segment.last_index ? segment.lane_last : 4'd15;
-      cell_in[lane].node_end = index == segment.last_index;
+      cell_in[lane].lane_low = at_first ? segment.lane_first : 4'd0;
+      cell_in[lane].lane_high = at_last ? segment.lane_last : 4'd15;
+      cell_in[lane].node_end = at_last;
       cell_in[lane].end_bytes = segment.end_bytes;
-      cell_in[lane].packet_start = segment.packet_start && index == segment.first_index;
-      cell_in[lane].packet_end = segment.packet_end && index == segment.last_index;
-      cell_in[lane].rewrite = segment.rewrite && index == segment.first_index;
-      cell_in[lane].ipv6 = segment.ipv6;
-      cell_in[lane].length = segment.length;
+      cell_in[lane].packet_start = segment.packet_start && at_first;
+      cell_in[lane].packet_end = segment.packet_end && at_last;
+      cell_in[lane].rewrite = segment.rewrite && at_first;
       cell_in[lane].user = segment.user;
       cell_in[lane].sequence_id = segment.sequence_id;
     end
@@ -673,17 +768,29 @@ module fru_gather_engine
       end
     end
 
+    // Where the index stands against the segment's first and last cell,
+    // kept in flops to keep the compares off the walk port
+    assign index_next = index + 1'b1;
+
     always_ff @(posedge clk) begin
       if (segment_take) begin
         segment <= segment_head;
         current <= segment_head.first_cell;
         index <= '0;
+        before_first <= segment_head.first_index != '0;
+        at_first <= segment_head.first_index == '0;
+        walk_left <= segment_head.last_index != '0;
+        at_last <= segment_head.last_index == '0;
       end else begin
         if (lane_result[lane]) begin
           current <= walk_result_next;
         end
         if (lane_grant[lane]) begin
-          index <= index + 1'b1;
+          index <= index_next;
+          before_first <= index_next < segment.first_index;
+          at_first <= index_next == segment.first_index;
+          walk_left <= index_next < segment.last_index;
+          at_last <= index_next == segment.last_index;
         end
       end
     end
@@ -707,27 +814,32 @@ module fru_gather_engine
   end
 
   // Walk port: a request that was not taken is held, else the lane that is
-  // being read goes first
-  always_comb begin
-    lane_grant = 2'b00;
-    if (hold_valid) begin
-      lane_grant[hold_lane] = walk_ready;
-    end else if (lane_request[issue_lane]) begin
-      lane_grant[issue_lane] = walk_ready;
-    end else if (lane_request[~issue_lane]) begin
-      lane_grant[~issue_lane] = walk_ready;
-    end
-  end
+  // being read goes first. The lane is chosen from flops alone, counting a
+  // waiting lane as ready when its walk was taken two cycles ago, which is
+  // when the link memory answers. walk_result_valid then only gates
+  // walk_valid, and walk_cell is a short mux from walk_result_next.
+  logic [1:0] granted_once;
+  logic [1:0] granted_twice;
+  logic [1:0] lane_likely;
+  logic       walk_lane;
 
-  always_comb begin
-    walk_valid = |lane_request;
-    walk_cell = lane_request[issue_lane] ? lane_walk_cell[issue_lane] : lane_walk_cell[~issue_lane];
-    if (hold_valid) begin
-      walk_cell = lane_walk_cell[hold_lane];
-    end
-  end
-
+  assign lane_likely = lane_standing & (~lane_waiting | granted_twice);
+  assign walk_lane = hold_valid ? hold_lane : lane_likely[issue_lane] ? issue_lane : ~issue_lane;
+  assign walk_valid = lane_request[walk_lane];
+  assign walk_cell = walk_lane ? lane_walk_cell[1] : lane_walk_cell[0];
   assign walk_accept = walk_valid & walk_ready;
+  assign lane_grant[0] = walk_accept & ~walk_lane;
+  assign lane_grant[1] = walk_accept & walk_lane;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      granted_once <= '0;
+      granted_twice <= '0;
+    end else begin
+      granted_once <= lane_grant;
+      granted_twice <= granted_once;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -736,13 +848,12 @@ module fru_gather_engine
     end else begin
       hold_valid <= walk_valid & ~walk_ready;
       if (!hold_valid) begin
-        hold_lane <= lane_request[issue_lane] ? issue_lane : ~issue_lane;
+        hold_lane <= walk_lane;
       end
     end
   end
 
   // Owners of the walks in flight, one at most per lane
-  logic owner_ready;
 
   fru_gather_fifo #(
     .WIDTH (1),
@@ -767,13 +878,12 @@ module fru_gather_engine
   // Read issue, in node order
   cell_entry_t issue_entry;
   logic        read_credit;
+  logic        read_credit_last;
   logic        rewrite_busy;
   logic        gate_closed;
   logic        issue;
-  logic [2:0]  destination;
+  logic        credit;
   logic [4:0]  issue_lanes;
-  logic [3:0]  issue_rotate;
-  logic [2:0]  issue_end_lane;
 
   assign issue_entry = cell_head[issue_lane];
   // A datagram's first read waits until all of its nodes have left the
@@ -784,26 +894,22 @@ module fru_gather_engine
   assign walk_ahead = ~(walk_active & (walk_sequence == issue_entry.sequence_id)) | ~node_room;
   assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
                      & ~(plan_stall & walk_ahead);
-  assign issue = cell_ready[issue_lane] & read_credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
+  assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
+  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
+  assign head_pop = issue & issue_entry.rewrite;
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
 
   assign issue_lanes = 5'(issue_entry.lane_high) - 5'(issue_entry.lane_low) + 5'd1;
-  assign issue_rotate = 4'(destination) - issue_entry.lane_low;
-  assign issue_end_lane = destination + 3'(issue_lanes) - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issue_lane <= 1'b0;
-      destination <= '0;
       read_valid <= 1'b0;
     end else begin
       read_valid <= issue;
-      if (issue) begin
-        if (issue_entry.node_end) begin
-          issue_lane <= ~issue_lane;
-        end
-        destination <= issue_entry.packet_end ? 3'd0 : destination + 3'(issue_lanes);
+      if (issue && issue_entry.node_end) begin
+        issue_lane <= ~issue_lane;
       end
     end
   end
@@ -824,16 +930,17 @@ module fru_gather_engine
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .tag_push          (issue),
-    .tag_rotate        (issue_rotate),
+    .tag_lane_low      (issue_entry.lane_low),
     .tag_lanes         (issue_lanes),
+    .tag_end_bytes     (issue_entry.end_bytes),
     .tag_node_end      (issue_entry.node_end),
     .tag_packet_end    (issue_entry.packet_end),
-    .tag_last_bytes    ({issue_end_lane, 2'b00} + 6'(issue_entry.end_bytes) + 6'd1),
     .tag_rewrite       (issue_entry.rewrite),
-    .tag_ipv6          (issue_entry.ipv6),
-    .tag_length        (issue_entry.length),
+    .tag_ipv6          (head_out[16]),
+    .tag_length        (head_out[15:0]),
     .tag_user          (issue_entry.user),
     .read_credit       (read_credit),
+    .read_credit_last  (read_credit_last),
     .rewrite_busy      (rewrite_busy),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
@@ -854,10 +961,17 @@ module fru_gather_engine
   logic          retire_pop;
   logic [5:0]    returned;
   logic          retire_wait;
+  logic [2:0]    retire_flags;
+  logic          retire_context;
+  logic          retire_run;
+  logic          retire_read;
+
+  assign {retire_context, retire_run, retire_read} = retire_flags;
 
   fru_gather_fifo #(
-    .WIDTH ($bits(retire_entry_t)),
-    .DEPTH (RETIRE_QUEUE)
+    .WIDTH     ($bits(retire_entry_t)),
+    .DEPTH     (RETIRE_QUEUE),
+    .FAST_BITS (3)
   ) u_retire (
     .clk       (clk),
     .reset_n   (reset_n),
@@ -866,7 +980,7 @@ module fru_gather_engine
     .push_data (four_retire),
     .pop       (retire_pop),
     .pop_data  (retire_head),
-    .fast_data (),
+    .fast_data (retire_flags),
     .not_empty (retire_ready),
     .full      (retire_full),
     .count     ()
@@ -885,9 +999,9 @@ module fru_gather_engine
   logic           context_pending;
   logic [CTX_BITS-1:0] context_next;
 
-  assign retire_wait = retire_head.wait_read & (returned == '0);
+  assign retire_wait = retire_read & (returned == '0);
   assign retire_pop = retire_ready & ~retire_wait & ~release_full;
-  assign release_push = retire_pop & (retire_head.release_run | retire_head.free_context);
+  assign release_push = retire_pop & (retire_run | retire_context);
 
   always_comb begin
     release_in.release_run = retire_head.release_run;
@@ -926,7 +1040,7 @@ module fru_gather_engine
       context_free_valid <= 1'b0;
       context_pending <= 1'b0;
     end else begin
-      returned <= returned + 6'(node_returned) - 6'(retire_pop & retire_head.wait_read);
+      returned <= returned + 6'(node_returned) - 6'(retire_pop & retire_read);
       free_valid <= retire_pop & retire_head.free_node;
       context_free_valid <= 1'b0;
       if (release_pop) begin
