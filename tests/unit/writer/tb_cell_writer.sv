@@ -83,6 +83,9 @@ module tb_cell_writer;
   int      verdict_spread = 12;
   int      burst_rate = 0;
   int      stall_left = 0;
+  int      verdict_gap = 1;
+  int      packet_spacing = 0;
+  int      last_start = -1000;
 
   task automatic fail(string what);
     errors++;
@@ -219,14 +222,16 @@ module tb_cell_writer;
     verdict_valid = 1'b0;
     pop_ready = 1'b0;
 
-    if (traffic && beat_packet.size() > 0 && $urandom_range(99) >= gap_rate) begin
+    if (traffic && beat_packet.size() > 0 && $urandom_range(99) >= gap_rate
+        && !(beat_index[0] == 0 && cycle < last_start + packet_spacing)) begin
       pi = beat_packet.pop_front();
       bi = beat_index.pop_front();
       if (bi == 0) begin
         int beats = (packets[pi].length + 31) / 32;
         int due = cycle + (beats < 4 ? beats : 4) + $urandom_range(0, verdict_spread);
         packets[pi].first_cycle = cycle;
-        if (due <= last_due) due = last_due + 1;
+        last_start = cycle;
+        if (due < last_due + verdict_gap) due = last_due + verdict_gap;
         last_due = due;
         verdict_due.push_back(due);
         verdict_packet.push_back(pi);
@@ -433,6 +438,7 @@ module tb_cell_writer;
     writes_to.delete();
     popped_in_run = 0;
     last_due = 0;
+    last_start = -1000;
     for (int c = 0; c < COUNTERS; c++) begin
       event_count[c] = 0;
       expect_count[c] = 0;
@@ -471,6 +477,28 @@ module tb_cell_writer;
     run_until_idle();
     check_all();
     $display("edge cases: %0d packets, %0d jobs", packets.size(), jobs.size());
+
+    // An unsupported packet whose length can't be read has 9,600 bytes of
+    // cells reserved (150) but brings one beat. One-beat fragments follow it
+    // every 3 cycles, with verdicts at the lookup's rate, and none of them may
+    // be lost or changed.
+    restart();
+    gap_rate = 0;
+    pop_rate = 100;
+    write_rate = 100;
+    verdict_spread = 0;
+    verdict_gap = 3;
+    packet_spacing = 3;
+    add_packet(VERDICT_PASS_UNSUPPORTED, 1'b0, 0, 20, 0, 12, 0, 1'b0, 149, DROP_NONE);
+    repeat (20) add_packet(VERDICT_INSERT, 1'b0, $urandom_range(1, 5000), 20, 8, 0, 0, 1'b0, 0, DROP_NONE);
+    add_packet(VERDICT_PASS_UNSUPPORTED, 1'b1, 0, 40, 0, 24, 0, 1'b0, 149, DROP_NONE);
+    repeat (20) add_packet(VERDICT_PASS_ROOM, 1'b0, $urandom_range(1, 5000), 20, 8, 0, 0, 1'b0, 0, DROP_NONE);
+    run_until_idle();
+    check_all();
+    $display("unread length: %0d packets, %0d jobs", packets.size(), jobs.size());
+    verdict_gap = 1;
+    packet_spacing = 0;
+    verdict_spread = 12;
 
     // Design point: 100-byte IPv4 fragments back to back, with write stalls of
     // one or two cycles (7.5% of cycles)
