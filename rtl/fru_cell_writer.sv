@@ -30,6 +30,11 @@ module fru_cell_writer
   input  logic                  pop_ready,
   input  logic [CELL_BITS-1:0]  pop_cell,
 
+  // Reserved cells that a run did not need, back to their source
+  output logic                  cell_return_valid,
+  output logic [1:0]            cell_return_source,
+  output logic [7:0]            cell_return_cells,
+
   // Word writes into the crossbar
   output logic                  write_valid,
   output logic [CELL_BITS-1:0]  write_cell,
@@ -44,8 +49,10 @@ module fru_cell_writer
   output logic [COUNTERS-1:0]   events
 );
 
-  localparam int BUFFER_BEATS = 24;
-  localparam int VERDICTS = 16;
+  localparam int BUFFER_BEATS = 22;
+  localparam int VERDICTS = 8;
+  localparam int VERDICT_BITS = $clog2(VERDICTS);
+  localparam logic [VERDICT_BITS:0] VERDICTS_HELD = VERDICTS;
   localparam int QUEUE = 4;
   localparam int ENDINGS = 8;
   localparam int WORDS = 8;
@@ -121,9 +128,9 @@ module fru_cell_writer
   // decoded and pushed into a two-entry plan queue whose head is the plan of
   // the packet being read, so a packet's plan is ready in the cycle after the
   // packet before it ends.
-  logic [4:0] plan_write;
-  logic [4:0] plan_pop;
-  logic [4:0] decode_read;
+  logic [VERDICT_BITS:0] plan_write;
+  logic [VERDICT_BITS:0] plan_pop;
+  logic [VERDICT_BITS:0] decode_read;
   verdict_t   arriving;
   logic       arriving_valid;
 
@@ -146,7 +153,7 @@ module fru_cell_writer
 
     fru_clock_gate u_gate (
       .clk         (clk),
-      .enable      (verdict_valid && plan_write[3:0] == 4'(e)),
+      .enable      (verdict_valid && plan_write[VERDICT_BITS-1:0] == VERDICT_BITS'(e)),
       .test_enable (scan_en),
       .gated_clk   (verdict_clk)
     );
@@ -159,7 +166,7 @@ module fru_cell_writer
   end
 
   always_ff @(posedge clk) begin
-    arriving <= verdicts[decode_read[3:0]];
+    arriving <= verdicts[decode_read[VERDICT_BITS-1:0]];
   end
 
   plan_t   incoming;
@@ -276,14 +283,14 @@ module fru_cell_writer
     if (!reset_n) begin
       plan_write <= '0;
     end else begin
-      plan_write <= plan_write + 5'(verdict_valid);
+      plan_write <= plan_write + verdict_valid;
     end
   end
 
   // A verdict into a full queue would overwrite one not yet used
   always_ff @(posedge clk) begin
     assert (!(reset_n && verdict_valid
-              && (plan_write - decode_read == 5'(VERDICTS) || plan_write - plan_pop == 5'(VERDICTS))))
+              && (plan_write - decode_read == VERDICTS_HELD || plan_write - plan_pop == VERDICTS_HELD)))
       else $error("verdict queue overflow");
   end
 
@@ -604,7 +611,7 @@ module fru_cell_writer
       beat_index <= '0;
       received <= '0;
     end else begin
-      decode_read <= decode_read + 5'(plan_read);
+      decode_read <= decode_read + plan_read;
       arriving_valid <= plan_read;
       plan_count <= plan_count_after_step + 2'(plan_push);
       if (plan_step) begin
@@ -779,8 +786,10 @@ module fru_cell_writer
   logic                 pop_skip;
   logic                 pop_done;
   logic                 cell_pop;
+  logic                 run_cut;
+  logic                 cut_now;
 
-  assign pop_verdict = verdicts[plan_pop[3:0]];
+  assign pop_verdict = verdicts[plan_pop[VERDICT_BITS-1:0]];
   assign pop_store = pop_verdict.kind != VERDICT_DROP;
   assign pop_plan_valid = plan_pop != plan_write;
   assign pop_skip = pop_plan_valid && (!pop_store || pop_verdict.cells == 8'd0);
@@ -788,7 +797,23 @@ module fru_cell_writer
   assign pop_source = pop_verdict.source;
   assign pop_first = popped == 8'd0;
   assign pop_take = pop_valid && pop_ready;
-  assign pop_done = pop_skip || (pop_take && popped + 8'd1 == pop_verdict.cells);
+  assign pop_done = pop_skip || cut_now || (pop_take && popped + 8'd1 == pop_verdict.cells);
+
+  // A run that ends with reserved cells not yet popped stops here, and the
+  // rest go straight back to their source's count. Popping them one a cycle
+  // would hold up the verdicts behind it for up to 150 cycles.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cell_return_valid <= 1'b0;
+    end else begin
+      cell_return_valid <= cut_now && pop_verdict.cells != popped + 8'(pop_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cell_return_source <= pop_verdict.source;
+    cell_return_cells <= pop_verdict.cells - popped - 8'(pop_take);
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -797,7 +822,7 @@ module fru_cell_writer
       cell_write <= '0;
     end else begin
       if (pop_done) begin
-        plan_pop <= plan_pop + 5'd1;
+        plan_pop <= plan_pop + 1'b1;
         popped <= '0;
       end else if (pop_take) begin
         popped <= popped + 8'd1;
@@ -826,6 +851,8 @@ module fru_cell_writer
   logic [CELL_BITS-1:0] run_last;
   logic [CELL_BITS-1:0] cell_now;
   logic [7:0]           taken_after;
+  logic [7:0]           run_cells;
+  logic [7:0]           cut_cells;
   logic [CELL_BITS-1:0] first_after;
   logic [CELL_BITS-1:0] last_after;
   ending_t              ending_head;
@@ -839,14 +866,18 @@ module fru_cell_writer
   assign cell_ready = cell_count != 3'd0;
   assign write_take = head_word && port_free && (!word_even[word_read] || cell_ready);
 
-  // After the last word of a run, cells that got no bytes are still taken so
-  // the job names the whole run
-  assign drain_take = head_end && !head_word && cell_ready && run_taken != ending_head.cells;
+  // After the last word of a run, the cells already popped for it are taken
+  // too, so the job names them. The popper is still on this run only when
+  // more of its cells are missing than the cell queue holds, and then it is
+  // cut at the cells popped so far.
+  assign cut_now = head_end && !head_word && !run_cut && ending_head.cells - run_taken > 8'(cell_count);
+  assign run_cells = run_cut ? cut_cells : ending_head.cells;
+  assign drain_take = head_end && !head_word && cell_ready && run_taken != run_cells;
   assign cell_pop = (write_take && word_even[word_read]) || drain_take;
   assign taken_after = run_taken + 8'(cell_pop);
   assign first_after = (cell_pop && run_taken == 8'd0) ? cell_queue[cell_read] : run_first;
   assign last_after = cell_pop ? cell_queue[cell_read] : run_last;
-  assign run_complete = cell_pop ? run_taken + 8'd1 == ending_head.cells : run_taken == ending_head.cells;
+  assign run_complete = cell_pop ? run_taken + 8'd1 == run_cells : run_taken == run_cells;
   assign finish = head_end && (write_take || !head_word) && run_complete;
   assign word_pop = finish || (write_take && !head_end);
   assign word_spent = write_take && head_end && !finish;
@@ -863,6 +894,7 @@ module fru_cell_writer
       cell_read <= '0;
       cell_count <= '0;
       run_taken <= '0;
+      run_cut <= 1'b0;
       write_valid <= 1'b0;
       job_valid <= 1'b0;
       events <= '0;
@@ -876,6 +908,11 @@ module fru_cell_writer
       cell_read <= cell_read + 2'(cell_pop);
       cell_count <= cell_count + 3'(pop_take) - 3'(cell_pop);
       run_taken <= finish ? 8'd0 : taken_after;
+      if (finish) begin
+        run_cut <= 1'b0;
+      end else if (cut_now) begin
+        run_cut <= 1'b1;
+      end
 
       if (write_take) begin
         write_valid <= 1'b1;
@@ -909,6 +946,9 @@ module fru_cell_writer
   always_ff @(posedge clk) begin
     run_first <= first_after;
     run_last <= last_after;
+    if (cut_now) begin
+      cut_cells <= run_taken + 8'(cell_count) + 8'(pop_take);
+    end
     if (write_take) begin
       write_cell <= word_even[word_read] ? cell_queue[cell_read] : cell_now;
       write_word <= !word_even[word_read];
@@ -924,8 +964,8 @@ module fru_cell_writer
       job.start8 <= ending_head.start8;
       job.end_bytes <= ending_head.end_bytes;
       job.more <= ending_head.more;
-      job.first_cell <= ending_head.cells == 8'd0 ? CELL_BITS'(CELL_NONE) : first_after;
-      job.last_cell <= ending_head.cells == 8'd0 ? CELL_BITS'(CELL_NONE) : last_after;
+      job.first_cell <= run_cells == 8'd0 ? CELL_BITS'(CELL_NONE) : first_after;
+      job.last_cell <= run_cells == 8'd0 ? CELL_BITS'(CELL_NONE) : last_after;
       job.header_units <= ending_head.header_units;
       job.stored_bytes <= ending_head.stored_bytes;
       job.user <= ending_head.user;

@@ -29,6 +29,11 @@ module fru_free_list
   output logic                  pop_ready,
   output logic [CELL_BITS-1:0]  pop_cell,
 
+  // Reserved cells that the writer did not pop, from its registers
+  input  logic                  return_valid,
+  input  logic [1:0]            return_source,
+  input  logic [7:0]            return_cells,
+
   // Chain walk of the gather (first claim on the link memory)
   input  logic                  walk_valid,
   input  logic [CELL_BITS-1:0]  walk_cell,
@@ -515,7 +520,8 @@ module fru_free_list
     for (int i = 0; i < 2; i++) begin
       available_credited[i] = available[i]
                               + (credit[i] ? (credit_two ? 12'd2 : 12'd1) : 12'd0)
-                              + 12'(counted_valid && counted_list == 1'(i) && !counted_marked);
+                              + 12'(counted_valid && counted_list == 1'(i) && !counted_marked)
+                              + ((return_valid && return_source == 2'(i)) ? 12'(return_cells) : 12'd0);
     end
   end
 
@@ -639,9 +645,9 @@ module fru_free_list
       fresh_available <= 12'(CELLS);
       fresh_write_count <= 2'd0;
     end else begin
-      if (reserve_valid && reserve_source == SOURCE_FRESH) begin
-        fresh_available <= fresh_available - 12'(reserve_cells);
-      end
+      fresh_available <= fresh_available
+                         + ((return_valid && return_source == SOURCE_FRESH) ? 12'(return_cells) : 12'd0)
+                         - ((reserve_valid && reserve_source == SOURCE_FRESH) ? 12'(reserve_cells) : 12'd0);
       fresh_write_count <= fresh_write_count + 2'(fresh_queue) - 2'(grant_fresh);
     end
   end

@@ -20,6 +20,9 @@ module tb_free_list;
   logic                 pop_first = 1'b0;
   logic                 pop_ready;
   logic [CELL_BITS-1:0] pop_cell;
+  logic                 return_valid = 1'b0;
+  logic [1:0]           return_source = '0;
+  logic [7:0]           return_cells = '0;
   logic                 walk_valid = 1'b0;
   logic [CELL_BITS-1:0] walk_cell = '0;
   logic                 walk_ready;
@@ -58,9 +61,13 @@ module tb_free_list;
   longint deficit_sum = 0;
   int    deficit_max = 0;
 
-  // Admitted runs waiting to be popped: source and cell count
+  // Admitted runs waiting to be popped: source, cells reserved and cells
+  // popped before the rest are returned
   int    job_source [$];
   int    job_cells [$];
+  int    job_take [$];
+  int    returns = 0;
+  int    return_rate = 0;
   int    popped_in_job = 0;
   run_t  current;
   int    pop_wait = 0;
@@ -191,12 +198,28 @@ module tb_free_list;
         reserve_cells = 8'(cells);
         job_source.push_back(source);
         job_cells.push_back(cells);
+        job_take.push_back($urandom_range(99) < return_rate ? $urandom_range(0, cells - 1) : cells);
       end
     end
 
-    // Pops of the oldest admitted run
+    // Pops of the oldest admitted run, and the return of its cells not taken
     popped = 1'b0;
-    if (job_source.size() > 0 && $urandom_range(99) < 70) begin
+    return_valid = 1'b0;
+    if (job_source.size() > 0 && popped_in_job == job_take[0] && $urandom_range(99) < 70) begin
+      return_valid = 1'b1;
+      return_source = 2'(job_source[0]);
+      return_cells = 8'(job_cells[0] - job_take[0]);
+      returns++;
+      if (current.size() > 0) begin
+        runs.push_back(current);
+        run_age.push_back(cycle);
+      end
+      current.delete();
+      popped_in_job = 0;
+      void'(job_source.pop_front());
+      void'(job_cells.pop_front());
+      void'(job_take.pop_front());
+    end else if (job_source.size() > 0 && popped_in_job < job_take[0] && $urandom_range(99) < 70) begin
       pop_valid = 1'b1;
       pop_source = 2'(job_source[0]);
       pop_first = popped_in_job == 0;
@@ -271,6 +294,7 @@ module tb_free_list;
           popped_in_job = 0;
           void'(job_source.pop_front());
           void'(job_cells.pop_front());
+          void'(job_take.pop_front());
         end
       end else begin
         pop_wait++;
@@ -337,6 +361,9 @@ module tb_free_list;
     end
     if (int'(cells_free) != CELLS - used_count)
       fail($sformatf("%s: cells_free %0d, really free %0d", phase, cells_free, CELLS - used_count));
+    if (job_source.size() == 0 && available(0) + available(1) + available(2) != CELLS - used_count)
+      fail($sformatf("%s: %0d + %0d + %0d cells available, really free %0d", phase,
+                     available(0), available(1), available(2), CELLS - used_count));
     admitting = 1'b1;
   endtask
 
@@ -361,9 +388,19 @@ module tb_free_list;
     repeat (10000) step();
     drain(20000);
     settle("after walk pressure");
+
+    // Runs that stop short and return the cells they did not pop
+    return_rate = 30;
+    hold_cycles = 60;
+    max_cells = 30;
+    walk_pressure = 0;
+    admit_rate = 50;
+    repeat (10000) step();
+    drain(20000);
+    settle("after returns");
     if (used_count != 0) fail($sformatf("%0d cells still in use", used_count));
 
-    $display("pops %0d, walks %0d, releases %0d, longest pop wait %0d", pops, walks_checked, releases, longest_pop_wait);
+    $display("pops %0d, walks %0d, releases %0d, returns %0d, longest pop wait %0d", pops, walks_checked, releases, returns, longest_pop_wait);
     $display("cells free but not yet credited: mean %0d, most %0d", deficit_sum / cycle, deficit_max);
     if (errors == 0) begin
       $display("free list: 1 passed, 0 failed");

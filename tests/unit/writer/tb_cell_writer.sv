@@ -18,6 +18,9 @@ module tb_cell_writer;
   logic                 pop_first;
   logic                 pop_ready = 1'b0;
   logic [CELL_BITS-1:0] pop_cell = '0;
+  logic                 cell_return_valid;
+  logic [1:0]           cell_return_source;
+  logic [7:0]           cell_return_cells;
   logic                 write_valid;
   logic [CELL_BITS-1:0] write_cell;
   logic                 write_word;
@@ -59,10 +62,14 @@ module tb_cell_writer;
   int      verdict_packet [$];
   int      last_due = 0;
 
-  // Runs: the packets that pop cells, in order
-  int      run_packet [$];
+  // Pops and returns in order. A run is the cells that its job names, and
+  // the reserved cells it leaves must come back in one return.
+  int      pop_log_cell [$];
+  int      pop_log_source [$];
+  bit      pop_log_first [$];
+  int      return_log_source [$];
+  int      return_log_cells [$];
   int      run_cells [int][$];
-  int      popped_in_run = 0;
   int      next_cell = 0;
 
   // Written words and jobs
@@ -188,7 +195,6 @@ module tb_cell_writer;
       beat_packet.push_back(packets.size() - 1);
       beat_index.push_back(b);
     end
-    if (p.store && p.verdict.cells != 0) run_packet.push_back(packets.size() - 1);
   endtask
 
   // Common shapes
@@ -269,21 +275,16 @@ module tb_cell_writer;
     end
     #0.1;
 
-    // Pops
+    // Pops and returns
     if (pop_valid && pop_ready) begin
-      if (run_packet.size() == 0) fail("pop with no run expected");
-      else begin
-        pi = run_packet[0];
-        if (pop_source != packets[pi].verdict.source) fail($sformatf("pop source %0d, expected %0d", pop_source, packets[pi].verdict.source));
-        if (pop_first != (popped_in_run == 0)) fail("pop_first wrong");
-        run_cells[pi].push_back(next_cell);
-        next_cell = (next_cell + 1) % 2000;
-        popped_in_run++;
-        if (popped_in_run == packets[pi].verdict.cells) begin
-          void'(run_packet.pop_front());
-          popped_in_run = 0;
-        end
-      end
+      pop_log_cell.push_back(next_cell);
+      pop_log_source.push_back(pop_source);
+      pop_log_first.push_back(pop_first);
+      next_cell = (next_cell + 1) % 2000;
+    end
+    if (cell_return_valid) begin
+      return_log_source.push_back(cell_return_source);
+      return_log_cells.push_back(cell_return_cells);
     end
 
     // Writes
@@ -374,24 +375,63 @@ module tb_cell_writer;
       packet_next++;
     end
     expect_count[COUNT_FRAGMENTS_IN] = packets.size();
+    if (pop_log_cell.size() != 0) fail($sformatf("%0d popped cells in no job", pop_log_cell.size()));
+    if (return_log_cells.size() != 0) fail($sformatf("%0d returns for no run", return_log_cells.size()));
     for (int c = 0; c < COUNTERS; c++)
       if (event_count[c] != expect_count[c]) fail($sformatf("counter %0d: %0d events, expected %0d", c, event_count[c], expect_count[c]));
   endtask
 
+  // The job names the next cells popped, in pop order, from the verdict's
+  // source; reserved cells it does not name come back in the next return
   task automatic check_run(int pi, insert_job_t j);
-    if (packets[pi].verdict.cells == 0) begin
+    int reserved = packets[pi].verdict.cells;
+    int named = 0;
+    if (reserved == 0) begin
       if (j.first_cell != CELL_BITS'(CELL_NONE) || j.last_cell != CELL_BITS'(CELL_NONE)) fail($sformatf("packet %0d: empty run names cells", pi));
-    end else if (!run_cells.exists(pi) || run_cells[pi].size() != packets[pi].verdict.cells) begin
-      fail($sformatf("packet %0d: run not popped whole", pi));
-    end else if (int'(j.first_cell) != run_cells[pi][0] || int'(j.last_cell) != run_cells[pi][$]) begin
-      fail($sformatf("packet %0d: run %0d..%0d, job names %0d..%0d", pi, run_cells[pi][0], run_cells[pi][$], j.first_cell, j.last_cell));
+      return;
+    end
+    if (j.first_cell != CELL_BITS'(CELL_NONE)) begin
+      named = (int'(j.last_cell) - int'(j.first_cell) + 2000) % 2000 + 1;
+      if (pop_log_cell.size() == 0 || pop_log_cell[0] != int'(j.first_cell)) begin
+        fail($sformatf("packet %0d: run starts at %0d, next popped cell is %0d", pi, j.first_cell,
+                       pop_log_cell.size() == 0 ? -1 : pop_log_cell[0]));
+        return;
+      end
+      if (named > reserved || named > pop_log_cell.size()) begin
+        fail($sformatf("packet %0d: run of %0d cells, %0d reserved, %0d popped", pi, named, reserved, pop_log_cell.size()));
+        return;
+      end
+      for (int c = 0; c < named; c++) begin
+        if (pop_log_source[0] != int'(packets[pi].verdict.source))
+          fail($sformatf("packet %0d: pop source %0d, expected %0d", pi, pop_log_source[0], packets[pi].verdict.source));
+        if (pop_log_first[0] != (c == 0)) fail($sformatf("packet %0d: pop_first wrong on cell %0d", pi, c));
+        run_cells[pi].push_back(pop_log_cell.pop_front());
+        void'(pop_log_source.pop_front());
+        void'(pop_log_first.pop_front());
+      end
+    end
+    if (named < reserved) begin
+      if (return_log_cells.size() == 0) begin
+        fail($sformatf("packet %0d: %0d reserved cells neither named nor returned", pi, reserved - named));
+      end else begin
+        if (return_log_source[0] != int'(packets[pi].verdict.source) || return_log_cells[0] != reserved - named)
+          fail($sformatf("packet %0d: return of %0d cells to source %0d, expected %0d to %0d", pi,
+                         return_log_cells[0], return_log_source[0], reserved - named, packets[pi].verdict.source));
+        void'(return_log_source.pop_front());
+        void'(return_log_cells.pop_front());
+      end
     end
   endtask
 
   task automatic check_bytes(int pi, insert_job_t j);
     int words = (packets[pi].stored.size() + 31) / 32;
     int errors_before = errors;
-    for (int w = 0; w < 2 * packets[pi].verdict.cells; w++) begin
+    int named = run_cells.exists(pi) ? run_cells[pi].size() : 0;
+    if (words > 2 * named) begin
+      fail($sformatf("packet %0d: %0d words in a run of %0d cells", pi, words, named));
+      return;
+    end
+    for (int w = 0; w < 2 * named; w++) begin
       int key = run_cells[pi][w / 2] * 2 + w % 2;
       int wrote = writes_to.exists(key) ? writes_to[key] : 0;
       if (w < words && wrote != 1) fail($sformatf("packet %0d: word %0d written %0d times", pi, w, wrote));
@@ -432,11 +472,14 @@ module tb_cell_writer;
     checked_jobs = 0;
     packet_next = 0;
     overflows = 0;
-    run_packet.delete();
+    pop_log_cell.delete();
+    pop_log_source.delete();
+    pop_log_first.delete();
+    return_log_source.delete();
+    return_log_cells.delete();
     run_cells.delete();
     memory.delete();
     writes_to.delete();
-    popped_in_run = 0;
     last_due = 0;
     last_start = -1000;
     for (int c = 0; c < COUNTERS; c++) begin
