@@ -262,6 +262,9 @@ module fru
   logic                 pop_first;
   logic                 pop_ready;
   logic [CELL_BITS-1:0] pop_cell;
+  logic                 cell_return_valid;
+  logic [1:0]           cell_return_source;
+  logic [7:0]           cell_return_cells;
   logic                 walk_valid;
   logic [CELL_BITS-1:0] walk_cell;
   logic                 walk_ready;
@@ -298,6 +301,9 @@ module fru
     .pop_first               (pop_first),
     .pop_ready               (pop_ready),
     .pop_cell                (pop_cell),
+    .return_valid            (cell_return_valid),
+    .return_source           (cell_return_source),
+    .return_cells            (cell_return_cells),
     .walk_valid              (walk_valid),
     .walk_cell               (walk_cell),
     .walk_ready              (walk_ready),
@@ -344,6 +350,9 @@ module fru
     .pop_first     (pop_first),
     .pop_ready     (pop_ready),
     .pop_cell      (pop_cell),
+    .cell_return_valid  (cell_return_valid),
+    .cell_return_source (cell_return_source),
+    .cell_return_cells  (cell_return_cells),
     .write_valid   (write_valid),
     .write_cell    (write_cell),
     .write_word    (write_word),
