@@ -120,7 +120,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,535) holds the
    cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
    list 1 or the never-used counter. ``cells_available_*`` count cells not
-   yet reserved. A reserve takes cells off the count at once. Pops then take
+   yet reserved. A reserve takes cells off the count at once, and
+   ``return_*`` puts back the cells that the writer did not pop, in the
+   cycle after the writer's pulse. Pops then take
    them in order: ``pop_first`` marks the first pop of a run, and a run's
    cells are always linked in pop order when its last cell is popped (for
    counter cells the free list writes the links). A released run (first,
@@ -132,8 +134,16 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    bank pairs in turn (pair first, then address), so that one datagram's
    reads don't hold one pair against the writer. The first and last cell of
    a released run are credited to ``cells_available_*`` one cycle after the
-   release is granted, and a cell that a walk reaches two cycles after the
+   release is granted, and a cell that a walk reaches one cycle after the
    read data returns, so both counts stay lower bounds.
+
+   The walk must not credit the first and last cell of a run a second time.
+   The release that appends a run writes its last cell into bits 21:11 of
+   the old tail's entry, next to the link, and each list keeps the end of
+   the run that its count walk is in. A walk that reads the entry of a run's
+   last cell has reached the next run's first cell and learns that run's end
+   from the same word. A run appended to a list whose chase waits at the
+   tail is never read that way, so the release sets the end directly.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first whose context is not busy, and expiries from the

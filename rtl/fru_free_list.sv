@@ -4,7 +4,9 @@
 // appended at a list's tail with one write, and we credit their first and last
 // cells at once. The cells in between are credited as a low-priority count walk,
 // or the prefetch chase, first reaches them, because a release does not say how
-// long its run is.
+// long its run is. The append write also stores the run's last cell beside the
+// link, so the walk knows where each run ends and skips the two cells already
+// credited.
 module fru_free_list
   import fru_pkg::*;
 #(
@@ -125,8 +127,8 @@ module fru_free_list
     return {later[10:8] - 3'd1, later[7:0]};
   endfunction
 
-  // First and last cells of released runs that are credited but not yet reached
-  logic [CELLS-1:0]     marked;
+  // Last cell of the released run that each count walk is in
+  logic [CELL_BITS-1:0] run_end [2];
 
   // Fresh link writes, link[c - 1] = c for every pop after the first of a run
   logic [CELL_BITS-1:0] fresh_write [2];
@@ -341,7 +343,7 @@ module fru_free_list
 
   // Address and write data for both answers of the tail compare
   logic [CELL_BITS-1:0] address_on [2];
-  logic [CELL_BITS-1:0] write_next_on [2];
+  logic [2*CELL_BITS-1:0] write_next_on [2];
 
   always_comb begin
     grants_t granted;
@@ -353,17 +355,17 @@ module fru_free_list
         address_on[stop] = walk_cell;
       end else if (granted.fresh) begin
         address_on[stop] = fresh_before(fresh_write[0]);
-        write_next_on[stop] = fresh_write[0];
+        write_next_on[stop] = {CELL_BITS'(0), fresh_write[0]};
       end else if (granted.chase[0]) begin
         address_on[stop] = (chase_may_follow[0] && stop == 0) ? result_next : last[0];
       end else if (granted.chase[1]) begin
         address_on[stop] = (chase_may_follow[1] && stop == 0) ? result_next : last[1];
       end else if (granted.release_gather) begin
         address_on[stop] = tail[release_list];
-        write_next_on[stop] = release_gather_first;
+        write_next_on[stop] = {release_gather_last, release_gather_first};
       end else if (granted.release_insert) begin
         address_on[stop] = tail[release_list];
-        write_next_on[stop] = release_insert_first;
+        write_next_on[stop] = {release_insert_last, release_insert_first};
       end else if (granted.split) begin
         address_on[stop] = split_walk_cell;
       end else if (granted.count[0]) begin
@@ -377,7 +379,7 @@ module fru_free_list
   always_ff @(posedge clk) begin
     memory_write_data <= '0;
     memory_address <= result_at_tail ? address_on[1] : address_on[0];
-    memory_write_data[CELL_BITS-1:0] <= result_at_tail ? write_next_on[1] : write_next_on[0];
+    memory_write_data[2*CELL_BITS-1:0] <= result_at_tail ? write_next_on[1] : write_next_on[0];
   end
 
   fru_sram #(
@@ -407,14 +409,12 @@ module fru_free_list
   assign count_result[0] = tag_result == TAG_COUNT0;
   assign count_result[1] = tag_result == TAG_COUNT1;
 
-  // A release is credited, and its cells marked, a cycle after its grant,
-  // because the grant depends on the link read data through the arbitration.
-  // No walk can reach a released cell that early.
+  // A release is credited a cycle after its grant, because the grant depends
+  // on the link read data through the arbitration. No walk can reach a
+  // released cell that early.
   logic                 credit [2];
   logic                 credit_two;
   logic                 credit_direct;
-  logic [CELL_BITS-1:0] credit_first;
-  logic [CELL_BITS-1:0] credit_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -430,53 +430,62 @@ module fru_free_list
     credit_two <= grant_release_gather ? release_gather_last != release_gather_first
                                        : release_insert_last != release_insert_first;
     credit_direct <= release_direct;
-    credit_first <= release_first;
-    credit_last <= release_last;
   end
 
-  // Cells reached beyond the counted region are checked against the marks a
-  // cycle later; unmarked ones are credited then.
+  // Cells reached beyond the counted region are credited a cycle later unless
+  // their release credited them. That is the first cell of a run, read from
+  // the word of the run before it, or the run's last cell.
   logic                 check_valid;
   logic                 check_list;
+  logic                 check_boundary;
   logic [CELL_BITS-1:0] check_cell;
+  logic [CELL_BITS-1:0] check_end;
   logic                 check_marked;
   logic                 learn_beyond [2];
+  logic                 run_boundary [2];
+  logic [CELL_BITS-1:0] result_run_end;
+
+  assign result_run_end = memory_read_data[2*CELL_BITS-1:CELL_BITS];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       learn_beyond[i] = count_result[i] || (chase_result[i] && cursor[i] == last[i]);
+      run_boundary[i] = cursor[i] == run_end[i];
     end
-  end
-
-  assign check_marked = marked[check_cell];
-
-  // The outcome of a check is counted a cycle later, after the wide mark read
-  logic                 counted_valid;
-  logic                 counted_list;
-  logic                 counted_marked;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      counted_valid <= 1'b0;
-    end else begin
-      counted_valid <= check_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    counted_list <= check_list;
-    counted_marked <= check_marked;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       check_valid <= 1'b0;
-      check_list <= 1'b0;
-      check_cell <= '0;
     end else begin
       check_valid <= learn_beyond[0] || learn_beyond[1];
-      check_list <= learn_beyond[1];
-      check_cell <= result_next;
+    end
+  end
+
+  // The compare waits a cycle to keep the link read data's fanout low
+  always_ff @(posedge clk) begin
+    check_list <= learn_beyond[1];
+    check_cell <= result_next;
+    check_boundary <= learn_beyond[1] ? run_boundary[1] : run_boundary[0];
+    check_end <= learn_beyond[1] ? run_end[1] : run_end[0];
+  end
+
+  assign check_marked = check_boundary || check_cell == check_end;
+
+  // A walk that leaves a run's last cell learns the next run's end from the
+  // same word. A direct release is never walked into, so it sets the end itself.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      run_end[0] <= '0;
+      run_end[1] <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (learn_beyond[i] && run_boundary[i]) begin
+          run_end[i] <= result_run_end;
+        end else if (append[i] && release_direct) begin
+          run_end[i] <= release_last;
+        end
+      end
     end
   end
 
@@ -490,23 +499,7 @@ module fru_free_list
         pending_marks[i] <= pending_marks[i]
                             + CELL_BITS'(credit[i] && !credit_direct)
                             + CELL_BITS'(credit[i] && credit_two)
-                            - CELL_BITS'(counted_valid && counted_marked && counted_list == 1'(i));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      marked <= '0;
-    end else begin
-      if (check_valid && check_marked) begin
-        marked[check_cell] <= 1'b0;
-      end
-      if ((credit[0] || credit[1]) && !credit_direct) begin
-        marked[credit_first] <= 1'b1;
-      end
-      if ((credit[0] || credit[1]) && credit_two) begin
-        marked[credit_last] <= 1'b1;
+                            - CELL_BITS'(check_valid && check_marked && check_list == 1'(i));
       end
     end
   end
@@ -520,7 +513,7 @@ module fru_free_list
     for (int i = 0; i < 2; i++) begin
       available_credited[i] = available[i]
                               + (credit[i] ? (credit_two ? 12'd2 : 12'd1) : 12'd0)
-                              + 12'(counted_valid && counted_list == 1'(i) && !counted_marked)
+                              + 12'(check_valid && check_list == 1'(i) && !check_marked)
                               + ((return_valid && return_source == 2'(i)) ? 12'(return_cells) : 12'd0);
     end
   end
@@ -671,7 +664,7 @@ module fru_free_list
 
   assign cells_free_credited = cells_free
                                + ((credit[0] || credit[1]) ? (credit_two ? CELL_BITS'(2) : CELL_BITS'(1)) : '0)
-                               + CELL_BITS'(counted_valid && !counted_marked);
+                               + CELL_BITS'(check_valid && !check_marked);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
