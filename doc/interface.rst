@@ -286,7 +286,7 @@ packet stores every byte.
 A fragment whose context is closing (complete or being discarded) is a late
 duplicate. It is dropped and counted in ``DROP_LATE``.
 
-When the ingress holding buffer of 24 beats is full, because verdicts or
+When the ingress holding buffer of 22 beats is full, because verdicts or
 buffer writes fall behind, the beats that can't be held are lost. The packet
 they belong to is dropped whole and counted in ``DROP_OVERFLOW``. At the design
 point (fragments of 100 bytes or more) this does not happen.

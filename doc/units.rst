@@ -64,11 +64,14 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    context closing. The scanner sends ``expire`` for a live, not closing
    context with a pending count of 0 whose age has reached the timeout.
 
-3. ``fru_cell_writer`` holds beats (24 in its buffer) until the packet's
-   verdict arrives. For every insert or pass verdict it pops exactly the
-   reserved number of cells from the named source, whatever happens to the
-   packet later, and sends exactly one job to the insert engine at the end of
-   the packet: ``JOB_INSERT``, ``JOB_PASS`` or ``JOB_DROP`` (receive error,
+3. ``fru_cell_writer`` holds beats (22 in its buffer) until the packet's
+   verdict arrives. For every insert or pass verdict it pops the reserved
+   cells from the named source in order, until the packet's last word has
+   been written. Reserved cells that it has not popped by then go back to
+   the source's count at once, in one ``cell_return_*`` pulse (source and
+   count, from registers), so the run is the cells popped, at most the
+   reservation and sometimes a few cells without bytes. It sends exactly one
+   job to the insert engine at the end of the packet: ``JOB_INSERT``, ``JOB_PASS`` or ``JOB_DROP`` (receive error,
    short packet or overflow after admission). A drop verdict produces no job.
    For a stored fragment it removes ``header_bytes`` in front of the payload
    and writes the payload from byte 0 of its first cell, except at offset 0,
@@ -82,16 +85,24 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    The writer counts ``FRAGMENTS_IN`` and every pass and drop that it learns
    of from the verdict or at the last beat.
 
-   The queue depths come from the peaks of the 12 bench runs at commit
-   115e9a1. Beats wait for their verdict, which an IPv6 header gets only
-   after its fourth beat, and for the two cycles in which the writer reads
-   and decodes it. That wait holds up to 20 beats in the workload run. The
-   ordered run sets the beat buffer depth. There an unsupported packet
-   reserves cells for more bytes than it brings (9,600 when its length can't
-   be read), the writer pops every reserved cell at one a cycle, and the
-   packets behind it wait in the buffer. Beats that find the buffer full are
-   lost and counted in ``DROP_OVERFLOW``, as in the one-beat floods of the
-   exhaust run.
+   The queue depths come from the peaks of the 12 bench runs with the cells
+   returned (commit 94cc7c2), read with a temporary counter. Beats wait for
+   their verdict, which an IPv6 header gets only after its fourth beat, and
+   for the two cycles in which the writer reads and decodes it. That wait
+   holds up to 20 beats in the workload run. With a buffer of 20 the
+   workload loses 15 fragments and with 21 none, so we keep 22. Beats that
+   find the buffer full are lost and counted in ``DROP_OVERFLOW``, as in the
+   one-beat floods of the exhaust run, which fill any depth.
+
+   A verdict leaves the queue once the packet's cells are popped and its
+   plan is read, and verdicts come at most one every 3 cycles, so 8 places
+   cover a writer held for 24 cycles. No run holds more than 4. Note that
+   the lookup does not see this queue's room, and a full queue would
+   overwrite a verdict (an assertion checks this in simulation). An
+   unsupported packet whose length can't be read reserves 150 cells for a
+   few beats. Popping the unused ones would hold the queue for as many
+   cycles, so they are returned instead, and the writer bench sends one-beat
+   packets behind such a packet to check it.
 
    .. list-table::
       :header-rows: 1
@@ -100,22 +111,22 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - Depth
         - Peak
         - Run
-      * - Beats (head register and 23 entries)
-        - 24
-        - 24, 20
-        - ordered, workload
+      * - Beats (head register and 21 entries)
+        - 22
+        - 20
+        - workload
       * - Verdicts
-        - 16
-        - 10
-        - ordered
-      * - Cell words
-        - 8
-        - 8
-        - ordered
-      * - Job endings
         - 8
         - 4
-        - ordered
+        - workload, exhaust
+      * - Cell words
+        - 8
+        - 7
+        - workload
+      * - Job endings
+        - 8
+        - 3
+        - workload, ordered, exhaust
 
 4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,535) holds the
    cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
