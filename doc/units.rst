@@ -71,8 +71,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    the source's count at once, in one ``cell_return_*`` pulse (source and
    count, from registers), so the run is the cells popped, at most the
    reservation and sometimes a few cells without bytes. It sends exactly one
-   job to the insert engine at the end of the packet: ``JOB_INSERT``, ``JOB_PASS`` or ``JOB_DROP`` (receive error,
-   short packet or overflow after admission). A drop verdict produces no job.
+   job to the insert engine at the end of the packet: ``JOB_INSERT``,
+   ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet or overflow
+   after admission). A drop verdict produces no job.
    For a stored fragment it removes ``header_bytes`` in front of the payload
    and writes the payload from byte 0 of its first cell, except at offset 0,
    where the header is kept (IPv6: without the Fragment header, and with the
@@ -95,14 +96,15 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    one-beat floods of the exhaust run, which fill any depth.
 
    A verdict leaves the queue once the packet's cells are popped and its
-   plan is read, and verdicts come at most one every 3 cycles, so 8 places
-   cover a writer held for 24 cycles. No run holds more than 4. Note that
-   the lookup does not see this queue's room, and a full queue would
-   overwrite a verdict (an assertion checks this in simulation). An
-   unsupported packet whose length can't be read reserves 150 cells for a
-   few beats. Popping the unused ones would hold the queue for as many
-   cycles, so they are returned instead, and the writer bench sends one-beat
-   packets behind such a packet to check it.
+   plan is read. No bench run holds more than 4, but the writer bench's
+   overflow case, where beats are lost and the verdicts of those packets
+   come one a cycle, holds up to 9 with some seeds, so we keep 16. Note that the lookup does not
+   see this queue's room, and a full queue would overwrite a verdict (an
+   assertion checks this in simulation). An unsupported packet whose length
+   can't be read reserves 150 cells for a few beats. Popping the unused ones
+   would hold the queue for as many cycles, so they are returned instead,
+   and the writer bench sends one-beat packets behind such a packet to check
+   it.
 
    .. list-table::
       :header-rows: 1
@@ -116,9 +118,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - 20
         - workload
       * - Verdicts
-        - 8
-        - 4
-        - workload, exhaust
+        - 16
+        - 4, 9
+        - workload and exhaust, writer bench
       * - Cell words
         - 8
         - 7

@@ -50,7 +50,7 @@ module fru_cell_writer
 );
 
   localparam int BUFFER_BEATS = 22;
-  localparam int VERDICTS = 8;
+  localparam int VERDICTS = 16;
   localparam int VERDICT_BITS = $clog2(VERDICTS);
   localparam logic [VERDICT_BITS:0] VERDICTS_HELD = VERDICTS;
   localparam int QUEUE = 4;
