@@ -115,12 +115,16 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - 9 bits per context
         - Written only at allocation, behind a clock gate for each context.
 
-3. ``fru_cell_writer`` holds beats (24 in its buffer) until the packet's
-   verdict arrives. For every insert or pass verdict it pops exactly the
-   reserved number of cells from the named source, whatever happens to the
-   packet later, and sends exactly one job to the insert engine at the end of
-   the packet: ``JOB_INSERT``, ``JOB_PASS`` or ``JOB_DROP`` (receive error,
-   short packet or overflow after admission). A drop verdict produces no job.
+3. ``fru_cell_writer`` holds beats (22 in its buffer) until the packet's
+   verdict arrives. For every insert or pass verdict it pops the reserved
+   cells from the named source in order, until the packet's last word has
+   been written. Reserved cells that it has not popped by then go back to
+   the source's count at once, in one ``cell_return_*`` pulse (source and
+   count, from registers), so the run is the cells popped, at most the
+   reservation and sometimes a few cells without bytes. It sends exactly one
+   job to the insert engine at the end of the packet: ``JOB_INSERT``,
+   ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet or overflow
+   after admission). A drop verdict produces no job.
    For a stored fragment it removes ``header_bytes`` in front of the payload
    and writes the payload from byte 0 of its first cell, except at offset 0,
    where the header is kept (IPv6: without the Fragment header, and with the
@@ -133,16 +137,25 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    The writer counts ``FRAGMENTS_IN`` and every pass and drop that it learns
    of from the verdict or at the last beat.
 
-   The queue depths come from the peaks of the 12 bench runs at commit
-   115e9a1. Beats wait for their verdict, which an IPv6 header gets only
-   after its fourth beat, and for the two cycles in which the writer reads
-   and decodes it. That wait holds up to 20 beats in the workload run. The
-   ordered run sets the beat buffer depth. There an unsupported packet
-   reserves cells for more bytes than it brings (9,600 when its length can't
-   be read), the writer pops every reserved cell at one a cycle, and the
-   packets behind it wait in the buffer. Beats that find the buffer full are
-   lost and counted in ``DROP_OVERFLOW``, as in the one-beat floods of the
-   exhaust run.
+   The queue depths come from the peaks of the 12 bench runs with the cells
+   returned (commit 94cc7c2), read with a temporary counter. Beats wait for
+   their verdict, which an IPv6 header gets only after its fourth beat, and
+   for the two cycles in which the writer reads and decodes it. That wait
+   holds up to 20 beats in the workload run. With a buffer of 20 the
+   workload loses 15 fragments and with 21 none, so we keep 22. Beats that
+   find the buffer full are lost and counted in ``DROP_OVERFLOW``, as in the
+   one-beat floods of the exhaust run, which fill any depth.
+
+   A verdict leaves the queue once the packet's cells are popped and its
+   plan is read. No bench run holds more than 4, but the writer bench's
+   overflow case, where beats are lost and the verdicts of those packets
+   come one a cycle, holds up to 9 with some seeds, so we keep 16. Note that the lookup does not
+   see this queue's room, and a full queue would overwrite a verdict (an
+   assertion checks this in simulation). An unsupported packet whose length
+   can't be read reserves 150 cells for a few beats. Popping the unused ones
+   would hold the queue for as many cycles, so they are returned instead,
+   and the writer bench sends one-beat packets behind such a packet to check
+   it.
 
    .. list-table::
       :header-rows: 1
@@ -151,27 +164,29 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - Depth
         - Peak
         - Run
-      * - Beats (head register and 23 entries)
-        - 24
-        - 24, 20
-        - ordered, workload
+      * - Beats (head register and 21 entries)
+        - 22
+        - 20
+        - workload
       * - Verdicts
         - 16
-        - 10
-        - ordered
+        - 4, 9
+        - workload and exhaust, writer bench
       * - Cell words
         - 8
-        - 8
-        - ordered
+        - 7
+        - workload
       * - Job endings
         - 8
-        - 4
-        - ordered
+        - 3
+        - workload, ordered, exhaust
 
 4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,535) holds the
    cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
    list 1 or the never-used counter. ``cells_available_*`` count cells not
-   yet reserved. A reserve takes cells off the count at once. Pops then take
+   yet reserved. A reserve takes cells off the count at once, and
+   ``return_*`` puts back the cells that the writer did not pop, in the
+   cycle after the writer's pulse. Pops then take
    them in order: ``pop_first`` marks the first pop of a run, and a run's
    cells are always linked in pop order when its last cell is popped (for
    counter cells the free list writes the links). A released run (first,
@@ -183,8 +198,16 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    bank pairs in turn (pair first, then address), so that one datagram's
    reads don't hold one pair against the writer. The first and last cell of
    a released run are credited to ``cells_available_*`` one cycle after the
-   release is granted, and a cell that a walk reaches two cycles after the
+   release is granted, and a cell that a walk reaches one cycle after the
    read data returns, so both counts stay lower bounds.
+
+   The walk must not credit the first and last cell of a run a second time.
+   The release that appends a run writes its last cell into bits 21:11 of
+   the old tail's entry, next to the link, and each list keeps the end of
+   the run that its count walk is in. A walk that reads the entry of a run's
+   last cell has reached the next run's first cell and learns that run's end
+   from the same word. A run appended to a list whose chase waits at the
+   tail is never read that way, so the release sets the end directly.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first whose context is not busy, and expiries from the
