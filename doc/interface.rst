@@ -288,9 +288,9 @@ duplicate. It is dropped and counted in ``DROP_LATE``.
 
 When the ingress holding buffer of 22 beats or the lookup's queue of 4
 headers is full, because verdicts or buffer writes fall behind, the beats
-that can't be held are lost. The packet
-they belong to is dropped whole and counted in ``DROP_OVERFLOW``. At the design
-point (fragments of 100 bytes or more) this does not happen.
+that can't be held are lost. The packet they belong to is dropped whole and
+counted in ``DROP_OVERFLOW``. At the design point (fragments of 100 bytes or
+more) this does not happen.
 
 Timeouts
 ~~~~~~~~
