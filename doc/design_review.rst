@@ -146,7 +146,8 @@ what is known to be open.
      - Minor
      - 64 sets of 4 ways, with one read per fragment chosen by an 8-bit
        signature held in flip-flops.
-     - ``workload`` with 64 datagrams in flight and ``PASS_ROOM`` at 0
+     - ``workload`` with 64 datagrams in flight and ``PASS_ROOM`` at 0,
+       ``collision`` with all 256 contexts live at once
      -
    * - S1
      - A timeout discard was built from bank C while the insert engine's
@@ -208,7 +209,8 @@ what is known to be open.
      - With the table full, the key's set is marked refusing, and every new
        key of that set passes through until one timeout after the last such
        refusal.
-     - ``collision``
+     - ``collision``, ``timeout`` (a way freed in a refusing set, and a new
+       key of that set just past one timeout after the mark)
      -
    * - S7
      - Never-used cells were handed out one bank pair at a time, so a whole

@@ -579,6 +579,29 @@ def run_collision(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("every context live: four datagrams in each of the 64 sets, then a key with no room")
+    table = []
+    for set_index in range(fm.SETS):
+        for way in range(fm.WAYS):
+            flow = new_flow(rng, (set_index + way) % 2 == 1, set_index=set_index)
+            table.append(datagram(flow, [40, 32], rng.getrandbits(16)))
+    # Allocations arrive in a random order, so every way is taken while other
+    # contexts of the table are already live. No insert hits the engine's
+    # context cache here, so all of them are paced to one every 6 cycles or more.
+    for fragments_of_one in shuffled(case, table):
+        assert case.send(fragments_of_one[0][2], gap=4) == "INSERTED"
+    assert len(case.model.contexts) == fm.SETS * fm.WAYS
+    case.wait_ingress()
+    case.wait(100)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, fm.SETS * fm.WAYS)
+    extra = new_flow(rng, False)
+    assert case.send(datagram(extra, [40, 32], rng.getrandbits(16))[0][2]) == "PASS_ROOM"
+    for fragments_of_one in shuffled(case, table):
+        assert case.send(fragments_of_one[1][2], gap=8) == "INSERTED"
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
 
 def run_timeout(case):
     rng = case.random
@@ -657,6 +680,39 @@ def run_timeout(case):
         send_pieces(case, flow, [(0, 128, True)])
         case.send(last)
         assert case.send(last) == "DROP_LATE"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("a refusing set holds for one timeout after its last refusal that was not recorded")
+    # A timeout is 640 cycles here. The tick count must be well past one
+    # timeout since the core reset, so a mark that ages from the wrong time
+    # would already have cleared.
+    case.wait(700)
+    target = rng.randrange(fm.SETS)
+    live = [datagram(new_flow(rng, index % 2 == 1, set_index=target), [64, 40], rng.getrandbits(16))
+            for index in range(fm.WAYS)]
+    for fragments_of_one in live:
+        assert case.send(fragments_of_one[0][2], gap=1) == "INSERTED"
+    for index in range(fm.REFUSED_KEYS + 1):
+        flow = new_flow(rng, index % 2 == 0, set_index=target)
+        assert send_pieces(case, flow, [(0, 64, True)]) == ["PASS_ROOM"]
+    assert target in case.model.refusing
+    case.wait_ingress()
+    # A way frees, but the set still refuses new keys
+    assert case.send(live[0][1][2]) == "INSERTED"
+    case.wait_ingress()
+    case.wait(250)
+    probe = new_flow(rng, False, set_index=target)
+    assert send_pieces(case, probe, [(0, 64, True)]) == ["PASS_ROOM"]
+    for fragments_of_one in live[1:]:
+        assert case.send(fragments_of_one[1][2], gap=1) == "INSERTED"
+    case.wait_ingress()
+    # Past one timeout after the mark, but not after the probe, which the full
+    # table could not record either
+    case.wait(430)
+    probe = new_flow(rng, True, set_index=target)
+    assert send_pieces(case, probe, [(0, 64, True)]) == ["PASS_ROOM"]
     case.settle()
     case.counters()
     case.idle_state()
