@@ -216,9 +216,25 @@ module fru_insert_engine
   // the settle route or into an empty dispatch stage. A job handed to a lane
   // leaves a one-cycle gap, which keeps the victim search off the queue.
   assign select_ready = !d1_valid || !d2_valid || d2_settle;
-  // An expiry enters only an empty lookup stage, to keep the dispatcher's
-  // progress off the port.
-  assign expire_ready = !d1_valid && expire_valid && !expire_blocked;
+  // An expiry is checked against the blockers a cycle before it is taken, to
+  // keep the compare off the queue's take. It enters only an empty lookup
+  // stage, so the one blocker that can appear in between is excluded.
+  logic expire_checked;
+  logic expire_clear;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      expire_checked <= 1'b0;
+    end else begin
+      expire_checked <= expire_valid && !expire_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expire_clear <= !expire_blocked;
+  end
+
+  assign expire_ready = !d1_valid && expire_valid && expire_checked && expire_clear;
   assign take = select_ready && !expire_ready && take_valid;
 
   always_comb begin

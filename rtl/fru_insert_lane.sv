@@ -150,8 +150,10 @@ module fru_insert_lane
     end
   end
 
+  level0_node_t succ0_latest;
+
   always_ff @(posedge clk) begin
-    remainder_offset <= {14'(succ0_node.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
+    remainder_offset <= {14'(succ0_latest.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
   end
 
   assign idle = state == STATE_IDLE;
@@ -422,9 +424,49 @@ module fru_insert_lane
     end
   end
 
-  // Search registers
+  // Search step boundaries
+  logic cursor_start;
+  logic cursor_step;
+
+  assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
+  assign cursor_step = state == STATE_SEARCH && outstanding && !read_valid && result_valid;
+
+  // Search registers. Every node read is taken whole into a candidate
+  // register and sorted into predecessor or successor in the next cycle, so
+  // the compare drives a few flops only. The sort is done before the lane's
+  // next compare, which comes 2 cycles after this one.
+  logic                 candidate_valid;
+  logic                 candidate_before;
+  logic [1:0]           candidate_level;
+  logic [DESC_BITS-1:0] candidate_descriptor;
+  logic [63:0]          candidate_data;
+  level0_node_t         candidate_node0;
+  level_node_t          candidate_node;
+
+  assign candidate_node0 = candidate_data;
+  assign candidate_node = candidate_data[22:0];
+  assign succ0_latest = candidate_valid && !candidate_before && candidate_level == 2'd0
+      ? candidate_node0 : succ0_node;
+
   always_ff @(posedge clk) begin
-    if (state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending)) begin
+    if (!reset_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= cursor_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cursor_step) begin
+      candidate_before <= node_before;
+      candidate_level <= level;
+      candidate_descriptor <= cursor;
+      candidate_data <= result_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cursor_start) begin
       level <= top_level;
       pred0_valid <= 1'b0;
       succ0_valid <= 1'b0;
@@ -432,43 +474,38 @@ module fru_insert_lane
       succ_valid <= '0;
     end
 
-    if (state == STATE_SEARCH && outstanding && !read_valid && result_valid) begin
-      if (node_before) begin
-        if (level == 2'd0) begin
+    if (candidate_valid) begin
+      if (candidate_before) begin
+        if (candidate_level == 2'd0) begin
           pred0_valid <= 1'b1;
-          pred0_descriptor <= cursor;
-          pred0_node <= node0;
+          pred0_descriptor <= candidate_descriptor;
+          pred0_node <= candidate_node0;
         end else begin
-          pred_valid[level] <= 1'b1;
-          pred_descriptor[level] <= cursor;
-          pred_start8[level] <= node.start8;
-          pred_next_valid[level] <= node.next_valid;
-          pred_next[level] <= node.next;
+          pred_valid[candidate_level] <= 1'b1;
+          pred_descriptor[candidate_level] <= candidate_descriptor;
+          pred_start8[candidate_level] <= candidate_node.start8;
+          pred_next_valid[candidate_level] <= candidate_node.next_valid;
+          pred_next[candidate_level] <= candidate_node.next;
         end
       end else begin
-        if (level == 2'd0) begin
+        if (candidate_level == 2'd0) begin
           succ0_valid <= 1'b1;
-          succ0_node <= node0;
+          succ0_node <= candidate_node0;
         end else begin
-          succ_valid[level] <= 1'b1;
+          succ_valid[candidate_level] <= 1'b1;
         end
       end
+    end
 
-      // Next address: along this level, or down from the predecessor or head
-      if (!(node_before && node_next_valid) && level != 2'd0) begin
-        level <= level - 2'd1;
-      end
+    // Next address: along this level, or down from the predecessor or head
+    if (cursor_step && !(node_before && node_next_valid) && level != 2'd0) begin
+      level <= level - 2'd1;
     end
   end
 
   // Cursor: the compare picks the last mux, both inputs are ready before it
-  logic                 cursor_start;
-  logic                 cursor_step;
   logic [DESC_BITS-1:0] cursor_before;
   logic [DESC_BITS-1:0] cursor_after;
-
-  assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
-  assign cursor_step = state == STATE_SEARCH && outstanding && !read_valid && result_valid;
 
   always_comb begin
     cursor_before = cursor;

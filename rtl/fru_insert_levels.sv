@@ -157,16 +157,27 @@ module fru_insert_levels
       .pop            (queue_pop[memory]),
       .nearly_full    (queue_nearly_full[memory]),
       .half_full      (queue_half_full[memory]),
-      .tag_pending    (queue_tags[memory])
+      .tag_pending_next (queue_tags[memory])
     );
   end
 
   assign write_space = ~|queue_nearly_full;
 
+  // Tags with writes queued, registered from the queues' next state
+  logic [TAGS-1:0] tag_pending_next;
+
   always_comb begin
-    tag_pending = '0;
+    tag_pending_next = '0;
     for (int memory = 0; memory < MEMORIES; memory++) begin
-      tag_pending = tag_pending | queue_tags[memory];
+      tag_pending_next = tag_pending_next | queue_tags[memory];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_pending <= '0;
+    end else begin
+      tag_pending <= tag_pending_next;
     end
   end
 

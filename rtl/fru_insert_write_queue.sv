@@ -26,7 +26,7 @@ module fru_insert_write_queue #(
 
   output logic                    nearly_full,
   output logic                    half_full,
-  output logic [TAGS-1:0]         tag_pending
+  output logic [TAGS-1:0]         tag_pending_next
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -104,11 +104,19 @@ module fru_insert_write_queue #(
     assign slot_data[slot] = data_value;
   end
 
+  // Tags of the next cycle, so that the engine can register them
   always_comb begin
-    tag_pending = '0;
+    tag_pending_next = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (slot_valid[slot]) begin
-        tag_pending[slot_tag[slot]] = 1'b1;
+      logic here;
+      logic stays;
+      here = (first_valid && write_pointer == POINTER_BITS'(slot))
+          || (second_valid && second_pointer == POINTER_BITS'(slot));
+      stays = slot_valid[slot] && !(pop && read_pointer == POINTER_BITS'(slot));
+      if (here) begin
+        tag_pending_next[tag] = 1'b1;
+      end else if (stays) begin
+        tag_pending_next[slot_tag[slot]] = 1'b1;
       end
     end
   end

@@ -35,7 +35,7 @@ for file in "$root"/rtl/fru_insert_*.sv; do
   esac
 done
 
-verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --timing \
+verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --timing \
   --top-module fru_insert_engine -Mdir "$build/obj" -o tb -CFLAGS "-O1 -std=c++17" \
   $sources "$root"/sim/macros/fakeram*.v "$root/tests/latency/level_step_monitor.sv" \
   "$root/tests/unit/insert/tb_insert.cpp" > "$build/build.log" 2>&1 ||
