@@ -79,9 +79,9 @@ module fru_insert_engine
 );
 
   localparam int LANES = 4;
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 20;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
-  localparam int RETIRE_DEPTH = 8;
+  localparam int RETIRE_DEPTH = 4;
   localparam logic [CELL_BITS-1:0] NO_CELL = CELL_BITS'(CELL_NONE);
 
   // Lane commit kinds
@@ -125,8 +125,8 @@ module fru_insert_engine
   logic [ENTRIES-1:0][CTX_BITS-1:0]     cache_context;
   context_word_t                        cache_word [ENTRIES];
   logic [ENTRIES-1:0][3:0]              cache_tail_known;
-  logic [3:0][DESC_BITS-1:0]            cache_tail_descriptor [ENTRIES];
-  logic [3:1][OFF8_BITS-1:0]            cache_tail_start8 [ENTRIES];
+  logic [DESC_BITS-1:0]                 cache_tail_descriptor [ENTRIES][4];
+  logic [OFF8_BITS-1:0]                 cache_tail_start8 [ENTRIES][1:3];
   level0_node_t                         cache_tail0 [ENTRIES];
 
   logic [ENTRIES-1:0] tag_pending;
@@ -143,6 +143,10 @@ module fru_insert_engine
   insert_job_t          apply_job;
   context_word_t        commit_word;
   logic                 apply_piece_go;
+  logic [3:0]           apply_tail_write;
+  logic [3:0][DESC_BITS-1:0]  apply_tail_descriptor;
+  logic [3:1][OFF8_BITS-1:0]  apply_tail_start8;
+  level0_node_t         commit_tail0;
 
   // Bank C read data, declared early for the lane word copies
   logic                  load_valid;
@@ -164,25 +168,34 @@ module fru_insert_engine
   logic                 d2_done;
   logic                 d2_settle;
 
-  // A job in the apply stage that may close its context blocks that context
-  // for one more cycle, until the cache entry shows it busy.
-  localparam int BLOCKERS = ENTRIES + 3;
+  // Busy contexts: a job in a lane, or a closing word waiting to retire. A
+  // job in the apply stage that may close its context blocks that context
+  // for one more cycle, until its record is in the retire queue.
+  localparam int BLOCKERS = LANES + RETIRE_DEPTH + 3;
 
   logic [BLOCKERS-1:0]                blocked_valid;
   logic [BLOCKERS-1:0][CTX_BITS-1:0]  blocked_context;
   logic                               expire_blocked;
+  logic [LANES-1:0]                   lane_idle;
+  insert_job_t                        lane_job [LANES];
+  logic [RETIRE_DEPTH-1:0]            closing_valid;
+  logic [RETIRE_DEPTH-1:0][CTX_BITS-1:0] closing_context;
 
   always_comb begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      blocked_valid[index] = cache_valid[index] && cache_busy[index];
-      blocked_context[index] = cache_context[index];
+    for (int lane = 0; lane < LANES; lane++) begin
+      blocked_valid[lane] = !lane_idle[lane];
+      blocked_context[lane] = lane_job[lane].context_id;
     end
-    blocked_valid[ENTRIES] = d1_valid;
-    blocked_context[ENTRIES] = d1_job.context_id;
-    blocked_valid[ENTRIES+1] = d2_valid;
-    blocked_context[ENTRIES+1] = d2_job.context_id;
-    blocked_valid[ENTRIES+2] = apply_valid && apply_may_close;
-    blocked_context[ENTRIES+2] = apply_job.context_id;
+    for (int slot = 0; slot < RETIRE_DEPTH; slot++) begin
+      blocked_valid[LANES+slot] = closing_valid[slot];
+      blocked_context[LANES+slot] = closing_context[slot];
+    end
+    blocked_valid[BLOCKERS-3] = d1_valid;
+    blocked_context[BLOCKERS-3] = d1_job.context_id;
+    blocked_valid[BLOCKERS-2] = d2_valid;
+    blocked_context[BLOCKERS-2] = d2_job.context_id;
+    blocked_valid[BLOCKERS-1] = apply_valid && apply_may_close;
+    blocked_context[BLOCKERS-1] = apply_job.context_id;
     expire_blocked = 1'b0;
     for (int index = 0; index < BLOCKERS; index++) begin
       if (blocked_valid[index] && blocked_context[index] == expire_context) begin
@@ -319,18 +332,60 @@ module fru_insert_engine
     end
   end
 
-  // Word of a hit, kept up to date with the apply stage for the lane copies
+  // Word and tails of a hit, kept up to date with the apply stage. The
+  // settle stage takes them from here rather than from the cache.
+  logic [3:0]                 d2_tail_known;
+  logic [3:0][DESC_BITS-1:0]  d2_tail_descriptor;
+  logic [3:1][OFF8_BITS-1:0]  d2_tail_start8;
+  level0_node_t               d2_tail0;
+  logic                       d1_forward;
+  logic                       d2_forward;
+
+  assign d1_forward = apply_piece_go && apply_entry == d1_index;
+  assign d2_forward = apply_piece_go && apply_entry == d2_index;
+
   always_ff @(posedge clk) begin
     if (d1_advance) begin
-      d2_word <= apply_piece_go && apply_entry == d1_index ? commit_word : d1_word;
-    end else if (apply_piece_go && apply_entry == d2_index) begin
+      d2_word <= d1_forward ? commit_word : d1_word;
+      d2_tail_known <= cache_tail_known[d1_index];
+      for (int level = 0; level < 4; level++) begin
+        d2_tail_descriptor[level] <= cache_tail_descriptor[d1_index][level];
+      end
+      for (int level = 1; level < 4; level++) begin
+        d2_tail_start8[level] <= cache_tail_start8[d1_index][level];
+      end
+      d2_tail0 <= cache_tail0[d1_index];
+      if (d1_forward && apply_tail_write[0]) begin
+        d2_tail_known[0] <= 1'b1;
+        d2_tail_descriptor[0] <= apply_tail_descriptor[0];
+        d2_tail0 <= commit_tail0;
+      end
+      for (int level = 1; level < 4; level++) begin
+        if (d1_forward && apply_tail_write[level]) begin
+          d2_tail_known[level] <= 1'b1;
+          d2_tail_descriptor[level] <= apply_tail_descriptor[level];
+          d2_tail_start8[level] <= apply_tail_start8[level];
+        end
+      end
+    end else if (d2_forward) begin
       d2_word <= commit_word;
+      if (apply_tail_write[0]) begin
+        d2_tail_known[0] <= 1'b1;
+        d2_tail_descriptor[0] <= apply_tail_descriptor[0];
+        d2_tail0 <= commit_tail0;
+      end
+      for (int level = 1; level < 4; level++) begin
+        if (apply_tail_write[level]) begin
+          d2_tail_known[level] <= 1'b1;
+          d2_tail_descriptor[level] <= apply_tail_descriptor[level];
+          d2_tail_start8[level] <= apply_tail_start8[level];
+        end
+      end
     end
   end
 
   // Dispatch stage: to the settle stage, or to a lane
 
-  logic [LANES-1:0] lane_idle;
   logic             lane_free;
   logic [1:0]       lane_pick;
   logic [ENTRIES-1:0] victim_candidate;
@@ -439,7 +494,6 @@ module fru_insert_engine
 
   logic [LANES-1:0]                        lane_start;
   logic [LANES-1:0][ENTRY_BITS-1:0]                   lane_entry;
-  insert_job_t                             lane_job [LANES];
   logic [LANES-1:0]                        lane_fetch_request;
   logic [LANES-1:0]                        lane_fetch_grant;
   logic [LANES-1:0]                        lane_fetch_valid;
@@ -503,6 +557,8 @@ module fru_insert_engine
   logic [DESC_BITS-1:0]       apply_owner_descriptor_next;
   level0_node_t               answer_owner_node;
 
+  context_word_t lane_words [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_start[lane] = d2_lane_start && lane_pick == 2'(lane);
 
@@ -519,6 +575,8 @@ module fru_insert_engine
         lane_word <= loaded_word;
       end
     end
+
+    assign lane_words[lane] = lane_word;
 
     // Lanes 0 and 1 come first in their phase, lanes 2 and 3 yield to them
     localparam int PARTNER = lane ^ 2;
@@ -731,11 +789,13 @@ module fru_insert_engine
 
   assign from_lane = !(d2_valid && d2_route_commit);
   assign settle_entry = from_lane ? lane_entry[pick_lane] : d2_index;
-  assign settle_word = cache_word[settle_entry];
-  assign settle_tail_known = cache_tail_known[settle_entry];
-  assign settle_tail_descriptor = cache_tail_descriptor[settle_entry];
-  assign settle_tail_start8 = cache_tail_start8[settle_entry];
-  assign settle_tail0 = cache_tail0[settle_entry];
+  // A lane's piece updates only the tails of levels where it found no
+  // successor, so the tails it passes on are never used.
+  assign settle_word = from_lane ? lane_words[pick_lane] : d2_word;
+  assign settle_tail_known = d2_tail_known;
+  assign settle_tail_descriptor = d2_tail_descriptor;
+  assign settle_tail_start8 = d2_tail_start8;
+  assign settle_tail0 = d2_tail0;
 
   always_comb begin
     if (from_lane) begin
@@ -858,6 +918,7 @@ module fru_insert_engine
   logic [3:1][OFF8_BITS-1:0]  s_tail_start8;
   level0_node_t               s_tail0;
   logic                       s_tail0_piece;
+  logic [3:0]                 s_tail_update;
   logic                       s_owner_valid_next;
   logic [DESC_BITS-1:0]       s_owner_descriptor_next;
   level0_node_t               s_owner_node_next;
@@ -931,6 +992,7 @@ module fru_insert_engine
     .tail_start8_next       (s_tail_start8),
     .tail0_node_next        (s_tail0),
     .tail0_piece            (s_tail0_piece),
+    .tail_update            (s_tail_update),
     .owner_valid_next       (s_owner_valid_next),
     .owner_descriptor_next  (s_owner_descriptor_next),
     .owner_node_next        (s_owner_node_next),
@@ -974,11 +1036,9 @@ module fru_insert_engine
   context_word_t              apply_word;
   logic [3:1]                 apply_head_valid_before;
   logic [3:1][DESC_BITS-1:0]  apply_head_before;
-  logic [3:0]                 apply_tail_known;
-  logic [3:0][DESC_BITS-1:0]  apply_tail_descriptor;
-  logic [3:1][OFF8_BITS-1:0]  apply_tail_start8;
   level0_node_t               apply_tail0;
   logic                       apply_tail0_piece;
+  logic [3:0]                 apply_tail_update;
   level0_node_t               apply_owner_node_next;
   logic                       apply_release_valid;
   logic [CELL_BITS-1:0]       apply_release_first;
@@ -995,57 +1055,65 @@ module fru_insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (settle_valid) begin
-      apply_from_lane <= settle_from_lane;
-      apply_lane <= pick_lane;
-      apply_entry <= settle_entry;
-      apply_onehot <= ENTRIES'(1) << settle_entry;
-      apply_job <= settle_job;
-      apply_piece <= settle_piece;
-      apply_late <= settle_late;
-      apply_closed <= settle_closed;
-      apply_expire <= settle_expire && (settle_from_lane || d2_hit);
-      apply_pass <= settle_pass;
-      apply_drop <= settle_drop;
-      apply_may_close <= settle_expire || (settle_piece && s_word.total_known);
-      apply_drawn <= drawn_level;
-      apply_walk <= settle_piece && s_split && s_walk_cells != '0 && !settle_walked;
-      apply_split <= s_split;
-      apply_linked <= s_linked;
-      apply_finished <= s_finished;
-      apply_piece_descriptor <= s_piece_descriptor;
-      apply_spare <= spare_held;
-      apply_kept_end <= s_kept_end;
-      apply_kept_start8 <= s_kept_start8;
-      apply_write_valid <= s_write_valid;
-      apply_write_descriptor <= s_write_descriptor;
-      apply_write_data <= s_write_data;
-      apply_word <= s_word;
-      apply_head_valid_before <= settle_word.head_valid[3:1];
-      apply_head_before <= settle_word.heads[4*DESC_BITS-1:DESC_BITS];
-      apply_tail_known <= s_tail_known;
-      apply_tail_descriptor <= s_tail_descriptor;
-      apply_tail_start8 <= s_tail_start8;
-      apply_tail0 <= s_tail0;
-      apply_tail0_piece <= s_tail0_piece;
-      apply_owner_valid_next <= s_owner_valid_next;
-      apply_owner_descriptor_next <= s_owner_descriptor_next;
-      apply_owner_node_next <= s_owner_node_next;
-      apply_sets_total_next <= s_sets_total_next;
-      apply_linked_any_next <= s_linked_any_next;
-      apply_trimmed_any_next <= s_trimmed_any_next;
-      apply_remainder_start8 <= s_remainder_start8;
-      apply_remainder_first_cell <= s_remainder_first_cell;
-      apply_remainder_header_units <= s_remainder_header_units;
-      apply_walk_cells <= s_walk_cells;
-      apply_release_valid <= s_release_valid;
-      apply_release_first <= s_release_first;
-      apply_release_last <= s_release_last;
-      apply_free_valid <= s_free_valid;
-      apply_spare_take <= s_spare_take;
-      apply_events <= s_events;
-    end
+  // Apply registers load only with a settled piece, behind one clock gate
+  logic apply_clk;
+
+  fru_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (settle_valid),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
+    apply_from_lane <= settle_from_lane;
+    apply_lane <= pick_lane;
+    apply_entry <= settle_entry;
+    apply_onehot <= ENTRIES'(1) << settle_entry;
+    apply_job <= settle_job;
+    apply_piece <= settle_piece;
+    apply_late <= settle_late;
+    apply_closed <= settle_closed;
+    apply_expire <= settle_expire && (settle_from_lane || d2_hit);
+    apply_pass <= settle_pass;
+    apply_drop <= settle_drop;
+    apply_may_close <= settle_expire || (settle_piece && s_word.total_known);
+    apply_drawn <= drawn_level;
+    apply_walk <= settle_piece && s_split && s_walk_cells != '0 && !settle_walked;
+    apply_split <= s_split;
+    apply_linked <= s_linked;
+    apply_finished <= s_finished;
+    apply_piece_descriptor <= s_piece_descriptor;
+    apply_spare <= spare_held;
+    apply_kept_end <= s_kept_end;
+    apply_kept_start8 <= s_kept_start8;
+    apply_write_valid <= s_write_valid;
+    apply_write_descriptor <= s_write_descriptor;
+    apply_write_data <= s_write_data;
+    apply_word <= s_word;
+    apply_head_valid_before <= settle_word.head_valid[3:1];
+    apply_head_before <= settle_word.heads[4*DESC_BITS-1:DESC_BITS];
+    apply_tail_descriptor <= s_tail_descriptor;
+    apply_tail_start8 <= s_tail_start8;
+    apply_tail0 <= s_tail0;
+    apply_tail0_piece <= s_tail0_piece;
+    apply_tail_update <= s_tail_update;
+    apply_owner_valid_next <= s_owner_valid_next;
+    apply_owner_descriptor_next <= s_owner_descriptor_next;
+    apply_owner_node_next <= s_owner_node_next;
+    apply_sets_total_next <= s_sets_total_next;
+    apply_linked_any_next <= s_linked_any_next;
+    apply_trimmed_any_next <= s_trimmed_any_next;
+    apply_remainder_start8 <= s_remainder_start8;
+    apply_remainder_first_cell <= s_remainder_first_cell;
+    apply_remainder_header_units <= s_remainder_header_units;
+    apply_walk_cells <= s_walk_cells;
+    apply_release_valid <= s_release_valid;
+    apply_release_first <= s_release_first;
+    apply_release_last <= s_release_last;
+    apply_free_valid <= s_free_valid;
+    apply_spare_take <= s_spare_take;
+    apply_events <= s_events;
   end
 
   // Apply stage: claim the drawn levels, keep what was granted, count the
@@ -1060,7 +1128,6 @@ module fru_insert_engine
   logic [15:0] byte_count;
   logic        apply_complete;
 
-  level0_node_t  commit_tail0;
   logic [7:0]    commit_write_valid;
   logic [7:0][63:0] commit_write_data;
 
@@ -1076,9 +1143,11 @@ module fru_insert_engine
   assign spare_take = apply_piece_go && apply_spare_take;
 
   always_comb begin
+    apply_tail_write[0] = apply_tail_update[0];
     for (int level = 1; level < 4; level++) begin
       level_kept[level] = granted_level >= 2'(level);
       level_undone[level] = apply_drawn >= 2'(level) && !level_kept[level];
+      apply_tail_write[level] = apply_tail_update[level] && !level_undone[level];
     end
   end
 
@@ -1195,7 +1264,6 @@ module fru_insert_engine
 
   logic                       retire_ready;
   retire_t                    retire_head;
-  context_word_t              retire_word;
   logic [REQUESTERS-1:0]      bank_requests;
   logic [2:0]                 bank_next;
   logic [2:0]                 bank_owner;
@@ -1226,7 +1294,16 @@ module fru_insert_engine
     end
   end
 
-  assign retire_word = cache_word[retire_head.entry];
+  // One cache read serves both writes to bank C. A retire record's word
+  // stays in the staging register until the grant, and its gather job takes
+  // the head, total and discard mark from there.
+  logic [ENTRY_BITS-1:0] writeback_entry;
+  context_word_t         writeback_word;
+  context_word_t         staged_word;
+
+  assign writeback_entry = bank_requests[1] ? victim_chosen : retire_head.entry;
+  assign writeback_word = cache_word[writeback_entry];
+  assign staged_word = context_write_data;
   assign bank_granted = bank_valid && context_grant;
   assign bank_load = (!bank_valid || bank_granted) && |bank_requests;
 
@@ -1245,13 +1322,13 @@ module fru_insert_engine
         3'd0: begin
           context_write <= 1'b1;
           context_address <= retire_head.context_id;
-          context_write_data <= {retire_word[127:126], 1'b1, retire_word[124:0]};
+          context_write_data <= {writeback_word[127:126], 1'b1, writeback_word[124:0]};
           bank_entry <= retire_head.entry;
         end
         3'd1: begin
           context_write <= 1'b1;
           context_address <= cache_context[victim_chosen];
-          context_write_data <= cache_word[victim_chosen];
+          context_write_data <= writeback_word;
           bank_entry <= victim_chosen;
         end
         default: begin
@@ -1365,6 +1442,22 @@ module fru_insert_engine
     for (genvar slot = 0; slot < RETIRE_DEPTH; slot++) begin : g_retire
       logic    slot_clk;
       retire_t slot_value;
+      logic    slot_full;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          slot_full <= 1'b0;
+        end else if (queue_push[queue] && retire_write[queue] == RETIRE_BITS'(slot)) begin
+          slot_full <= 1'b1;
+        end else if (queue_pop[queue] && retire_read[queue] == RETIRE_BITS'(slot)) begin
+          slot_full <= 1'b0;
+        end
+      end
+
+      if (queue == 1) begin : g_closing
+        assign closing_valid[slot] = slot_full && slot_value.entry_release;
+        assign closing_context[slot] = slot_value.context_id;
+      end
 
       fru_clock_gate u_gate (
         .clk         (clk),
@@ -1410,10 +1503,10 @@ module fru_insert_engine
       gather_next.stored_bytes = retire_head.stored_bytes;
       gather_next.user = retire_head.user;
     end else begin
-      gather_next.kind = retire_head.expire || retire_word.discard ? GATHER_DISCARD : GATHER_COMPLETE;
-      gather_next.head_valid = retire_word.head_valid[0];
-      gather_next.head = retire_word.heads[DESC_BITS-1:0];
-      gather_next.total_bytes = retire_word.total_bytes;
+      gather_next.kind = retire_head.expire || staged_word.discard ? GATHER_DISCARD : GATHER_COMPLETE;
+      gather_next.head_valid = staged_word.head_valid[0];
+      gather_next.head = staged_word.heads[DESC_BITS-1:0];
+      gather_next.total_bytes = staged_word.total_bytes;
       gather_next.first_cell = NO_CELL;
       gather_next.last_cell = NO_CELL;
     end
@@ -1538,16 +1631,49 @@ module fru_insert_engine
     if (load_valid) begin
       cache_tail_known[load_entry] <= ~loaded_word.head_valid;
     end
-    if (apply_piece_go) begin
-      cache_tail_known[apply_entry][0] <= apply_tail_known[0];
-      cache_tail_descriptor[apply_entry][0] <= apply_tail_descriptor[0];
-      cache_tail0[apply_entry] <= commit_tail0;
-      for (int level = 1; level < 4; level++) begin
-        if (!level_undone[level]) begin
-          cache_tail_known[apply_entry][level] <= apply_tail_known[level];
-          cache_tail_descriptor[apply_entry][level] <= apply_tail_descriptor[level];
-          cache_tail_start8[apply_entry][level] <= apply_tail_start8[level];
+    for (int level = 0; level < 4; level++) begin
+      if (apply_piece_go && apply_tail_write[level]) begin
+        cache_tail_known[apply_entry][level] <= 1'b1;
+      end
+    end
+  end
+
+  // Cached tails, each level of each entry behind its own clock gate
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_tail
+    for (genvar level = 0; level < 4; level++) begin : g_level
+      logic tail_clk;
+
+      fru_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (apply_piece_go && apply_onehot[index] && apply_tail_write[level]),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+      );
+
+      logic [DESC_BITS-1:0] descriptor_value;
+
+      always_ff @(posedge tail_clk) begin
+        descriptor_value <= apply_tail_descriptor[level];
+      end
+
+      assign cache_tail_descriptor[index][level] = descriptor_value;
+
+      if (level == 0) begin : g_bottom
+        level0_node_t node_value;
+
+        always_ff @(posedge tail_clk) begin
+          node_value <= commit_tail0;
         end
+
+        assign cache_tail0[index] = node_value;
+      end else begin : g_upper
+        logic [OFF8_BITS-1:0] start8_value;
+
+        always_ff @(posedge tail_clk) begin
+          start8_value <= apply_tail_start8[level];
+        end
+
+        assign cache_tail_start8[index][level] = start8_value;
       end
     end
   end

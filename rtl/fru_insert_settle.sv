@@ -80,6 +80,7 @@ module fru_insert_settle
   output logic [3:1][OFF8_BITS-1:0]  tail_start8_next,
   output level0_node_t               tail0_node_next,
   output logic                       tail0_piece,
+  output logic [3:0]                 tail_update,
   output logic                       owner_valid_next,
   output logic [DESC_BITS-1:0]       owner_descriptor_next,
   output level0_node_t               owner_node_next,
@@ -294,6 +295,8 @@ module fru_insert_settle
   end
 
   // Tails: a level without a successor now ends at the piece or the predecessor
+  assign tail_update = limit_drop ? 4'b0000 : {~succ_valid, !succ0_valid};
+
   always_comb begin
     tail_known_next = tail_known;
     tail_descriptor_next = tail_descriptor;
