@@ -84,6 +84,14 @@ module fru_insert_engine
   localparam int RETIRE_DEPTH = 4;
   localparam logic [CELL_BITS-1:0] NO_CELL = CELL_BITS'(CELL_NONE);
 
+  // Word with the fields that never change taken from a second copy
+  function automatic context_word_t fixed_word(input context_word_t changing, input context_word_t fixed);
+    fixed_word = changing;
+    fixed_word.spare[2:1] = fixed.spare[2:1];
+    fixed_word.arrival = fixed.arrival;
+    fixed_word.key_rest = fixed.key_rest;
+  endfunction
+
   // Lane commit kinds
   localparam logic [1:0] COMMIT_PIECE  = 2'd0;
   localparam logic [1:0] COMMIT_LATE   = 2'd1;
@@ -131,6 +139,14 @@ module fru_insert_engine
 
   logic [ENTRIES-1:0] tag_pending;
   logic [ENTRIES-1:0] writes_held;
+
+  // The fragment limit is registered once, to keep the settings port off the
+  // lane and dispatcher paths. It changes only while the block is idle.
+  logic [6:0] fragment_limit;
+
+  always_ff @(posedge clk) begin
+    fragment_limit <= settings.fragment_limit;
+  end
 
   // Bank C staging, declared early for the dispatcher
   logic                 bank_valid;
@@ -300,7 +316,7 @@ module fru_insert_engine
   assign d1_append = cache_loaded[d1_index] && &cache_tail_known[d1_index]
       && (!d1_word.head_valid[0] || d1_job.start8 >= cache_tail0[d1_index].start8);
   assign d1_insert = !d1_expire && d1_job.kind == JOB_INSERT;
-  assign d1_fast = d1_insert && d1_hit && (d1_append || d1_word.fragments >= settings.fragment_limit);
+  assign d1_fast = d1_insert && d1_hit && (d1_append || d1_word.fragments >= fragment_limit);
   assign d1_route_commit = d1_fast || (d1_expire && d1_hit) || (!d1_expire && d1_job.kind != JOB_INSERT);
 
   assign d1_advance = !d2_valid || d2_done;
@@ -590,7 +606,7 @@ module fru_insert_engine
       .clk                    (clk),
       .reset_n                (reset_n),
       .phase                  (phase),
-      .fragment_limit         (settings.fragment_limit),
+      .fragment_limit         (fragment_limit),
       .idle                   (lane_idle[lane]),
       .start_valid            (lane_start[lane]),
       .start_job              (d2_job),
@@ -950,7 +966,7 @@ module fru_insert_engine
     .start8                 (settle_start8),
     .first_cell             (settle_first_cell),
     .header_units           (settle_header_units),
-    .fragment_limit         (settings.fragment_limit),
+    .fragment_limit         (fragment_limit),
     .word                   (settle_word),
     .pred0_valid            (settle_pred0_valid),
     .pred0_descriptor       (settle_pred0_descriptor),
@@ -1090,7 +1106,7 @@ module fru_insert_engine
     apply_write_valid <= s_write_valid;
     apply_write_descriptor <= s_write_descriptor;
     apply_write_data <= s_write_data;
-    apply_word <= s_word;
+    apply_word <= settle_piece ? s_word : settle_word;
     apply_head_valid_before <= settle_word.head_valid[3:1];
     apply_head_before <= settle_word.heads[4*DESC_BITS-1:DESC_BITS];
     apply_tail_descriptor <= s_tail_descriptor;
@@ -1129,6 +1145,7 @@ module fru_insert_engine
   logic        apply_complete;
 
   logic [7:0]    commit_write_valid;
+  logic [7:0]    write_claim;
   logic [7:0][63:0] commit_write_data;
 
   assign apply_retry = apply_piece && apply_split && apply_linked
@@ -1176,6 +1193,7 @@ module fru_insert_engine
     end
 
     commit_write_valid = apply_piece_go ? apply_write_valid : '0;
+    write_claim = apply_valid && apply_piece ? apply_write_valid : '0;
     for (int level = 1; level < 4; level++) begin
       if (!level_kept[level]) begin
         commit_write_valid[2*level] = 1'b0;
@@ -1678,28 +1696,48 @@ module fru_insert_engine
     end
   end
 
-  // Cached context words, each behind its own clock gate
+  // Cached context words. The key bits, arrival time and spare bits never
+  // change, so they are taken from bank C at the fetch and kept apart. The
+  // rest is written by the apply stage only: a fetched word reaches the
+  // entry through its lane, which holds the entry busy until then.
+  context_word_t store_word;
+
+  assign store_word = apply_piece ? commit_word : apply_word;
+
   for (genvar index = 0; index < ENTRIES; index++) begin : g_word
-    logic word_load;
-    logic word_apply;
-    logic word_clk;
+    logic          word_store;
+    logic          word_load;
+    logic          store_clk;
+    logic          load_clk;
     context_word_t word_value;
+    context_word_t fixed_value;
 
-    assign word_apply = apply_piece_go && apply_onehot[index];
-    assign word_load = word_apply || (load_valid && load_entry == ENTRY_BITS'(index));
+    assign word_store = (apply_piece_go || (apply_valid && apply_expire)) && apply_onehot[index];
+    assign word_load = load_valid && load_entry == ENTRY_BITS'(index);
 
-    fru_clock_gate u_gate (
+    fru_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (word_store),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    fru_clock_gate u_load_gate (
       .clk         (clk),
       .enable      (word_load),
       .test_enable (scan_en),
-      .gated_clk   (word_clk)
+      .gated_clk   (load_clk)
     );
 
-    always_ff @(posedge word_clk) begin
-      word_value <= word_apply ? commit_word : loaded_word;
+    always_ff @(posedge store_clk) begin
+      word_value <= store_word;
     end
 
-    assign cache_word[index] = word_value;
+    always_ff @(posedge load_clk) begin
+      fixed_value <= loaded_word;
+    end
+
+    assign cache_word[index] = fixed_word(word_value, fixed_value);
   end
 
   // Entries with node writes still queued, a cycle late but never short: the
@@ -1710,7 +1748,7 @@ module fru_insert_engine
     if (!reset_n) begin
       writes_held <= '0;
     end else begin
-      writes_held <= tag_pending | (|commit_write_valid ? apply_onehot : '0);
+      writes_held <= tag_pending | (|write_claim ? apply_onehot : '0);
     end
   end
 
@@ -1733,6 +1771,7 @@ module fru_insert_engine
     .write_descriptor       (apply_write_descriptor),
     .write_data             (commit_write_data),
     .write_tag              (apply_entry),
+    .write_claim            (|write_claim),
     .write_space            (write_space),
     .tag_pending            (tag_pending),
     .level0_read_valid      (level0_read_valid),

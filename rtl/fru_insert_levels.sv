@@ -23,6 +23,7 @@ module fru_insert_levels
   input  logic [7:0][DESC_BITS-1:0]         write_descriptor,
   input  logic [7:0][63:0]                  write_data,
   input  logic [$clog2(TAGS)-1:0]           write_tag,
+  input  logic                              write_claim,
   output logic                              write_space,
   output logic [TAGS-1:0]                   tag_pending,
 
@@ -163,13 +164,19 @@ module fru_insert_levels
 
   assign write_space = ~|queue_nearly_full;
 
-  // Tags with writes queued, registered from the queues' next state
+  // Tags with writes queued, registered from the queues' next state. The
+  // tag of a commit counts from its claim, whether or not the writes go, to
+  // keep the apply decision off this path. It is pending one cycle too long
+  // at worst.
   logic [TAGS-1:0] tag_pending_next;
 
   always_comb begin
     tag_pending_next = '0;
     for (int memory = 0; memory < MEMORIES; memory++) begin
       tag_pending_next = tag_pending_next | queue_tags[memory];
+    end
+    if (write_claim) begin
+      tag_pending_next[write_tag] = 1'b1;
     end
   end
 

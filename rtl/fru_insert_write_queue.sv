@@ -104,18 +104,12 @@ module fru_insert_write_queue #(
     assign slot_data[slot] = data_value;
   end
 
-  // Tags of the next cycle, so that the engine can register them
+  // Tags that stay queued into the next cycle. Writes pushed in this cycle
+  // are added by the caller.
   always_comb begin
     tag_pending_next = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      logic here;
-      logic stays;
-      here = (first_valid && write_pointer == POINTER_BITS'(slot))
-          || (second_valid && second_pointer == POINTER_BITS'(slot));
-      stays = slot_valid[slot] && !(pop && read_pointer == POINTER_BITS'(slot));
-      if (here) begin
-        tag_pending_next[tag] = 1'b1;
-      end else if (stays) begin
+      if (slot_valid[slot] && !(pop && read_pointer == POINTER_BITS'(slot))) begin
         tag_pending_next[slot_tag[slot]] = 1'b1;
       end
     end
