@@ -194,13 +194,14 @@ module fru_insert_engine
   logic                               expire_blocked;
   logic [LANES-1:0]                   lane_idle;
   insert_job_t                        lane_job [LANES];
+  logic [LANES-1:0][CTX_BITS-1:0]     lane_context;
   logic [RETIRE_DEPTH-1:0]            closing_valid;
   logic [RETIRE_DEPTH-1:0][CTX_BITS-1:0] closing_context;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       blocked_valid[lane] = !lane_idle[lane];
-      blocked_context[lane] = lane_job[lane].context_id;
+      blocked_context[lane] = lane_context[lane];
     end
     for (int slot = 0; slot < RETIRE_DEPTH; slot++) begin
       blocked_valid[LANES+slot] = closing_valid[slot];
@@ -312,9 +313,13 @@ module fru_insert_engine
   end
 
   // Append path: the job starts at or past the cached level-0 tail
+  level0_node_t d1_tail0;
+
+  assign d1_tail0 = cache_tail0[d1_index];
+
   assign d1_word = cache_word[d1_index];
   assign d1_append = cache_loaded[d1_index] && &cache_tail_known[d1_index]
-      && (!d1_word.head_valid[0] || d1_job.start8 >= cache_tail0[d1_index].start8);
+      && (!d1_word.head_valid[0] || d1_job.start8 >= d1_tail0.start8);
   assign d1_insert = !d1_expire && d1_job.kind == JOB_INSERT;
   assign d1_fast = d1_insert && d1_hit && (d1_append || d1_word.fragments >= fragment_limit);
   assign d1_route_commit = d1_fast || (d1_expire && d1_hit) || (!d1_expire && d1_job.kind != JOB_INSERT);
@@ -595,12 +600,23 @@ module fru_insert_engine
     assign lane_words[lane] = lane_word;
 
     // Lanes 0 and 1 come first in their phase, lanes 2 and 3 yield to them
+    insert_job_t job_copy;
+
+    assign job_copy = lane_job[lane];
+    assign lane_context[lane] = job_copy.context_id;
+
     localparam int PARTNER = lane ^ 2;
+    localparam logic YIELDING = lane >= 2;
+    localparam logic PARITY = lane % 2;
+
+    logic partner_issue;
+
+    assign partner_issue = YIELDING && lane_issue_valid[PARTNER];
 
     /* verilator lint_off PINCONNECTEMPTY */
     fru_insert_lane #(
-      .PARITY     (lane[0]),
-      .YIELD      (lane >= 2),
+      .PARITY     (PARITY),
+      .YIELD      (YIELDING),
       .ENTRY_BITS (ENTRY_BITS)
     ) u_lane (
       .clk                    (clk),
@@ -627,7 +643,7 @@ module fru_insert_engine
       .issue_level            (lane_issue_level[lane]),
       .partner_held_valid     (lane_held_valid[PARTNER]),
       .partner_held_level     (lane_held_level[PARTNER]),
-      .partner_issue_valid    (lane >= 2 && lane_issue_valid[PARTNER]),
+      .partner_issue_valid    (partner_issue),
       .partner_issue_level    (lane_issue_level[PARTNER]),
       .read_valid             (lane_read_valid[lane]),
       .read_level             (lane_read_level[lane]),
@@ -1172,15 +1188,25 @@ module fru_insert_engine
   assign byte_count = apply_word.byte_count + kept_bytes;
   assign apply_complete = apply_finished && apply_word.total_known && byte_count == apply_word.total_bytes;
 
+  logic [3:0][DESC_BITS-1:0] commit_heads;
+  logic [3:0]                commit_head_valid;
+
+  always_comb begin
+    commit_heads = apply_word.heads;
+    commit_head_valid = apply_word.head_valid;
+    for (int level = 1; level < 4; level++) begin
+      if (level_undone[level]) begin
+        commit_head_valid[level] = apply_head_valid_before[level];
+        commit_heads[level] = apply_head_before[level];
+      end
+    end
+  end
+
   always_comb begin
     commit_word = apply_word;
     commit_word.byte_count = byte_count;
-    for (int level = 1; level < 4; level++) begin
-      if (level_undone[level]) begin
-        commit_word.head_valid[level] = apply_head_valid_before[level];
-        commit_word.heads[level*DESC_BITS +: DESC_BITS] = apply_head_before[level];
-      end
-    end
+    commit_word.heads = commit_heads;
+    commit_word.head_valid = commit_head_valid;
 
     commit_tail0 = apply_tail0;
     if (apply_tail0_piece) begin
@@ -1351,7 +1377,7 @@ module fru_insert_engine
         end
         default: begin
           context_write <= 1'b0;
-          context_address <= lane_job[2'(bank_next - 3'd2)].context_id;
+          context_address <= lane_context[2'(bank_next - 3'd2)];
           bank_entry <= lane_entry[2'(bank_next - 3'd2)];
         end
       endcase
@@ -1433,12 +1459,17 @@ module fru_insert_engine
   assign queue_push[1] = commit_record_valid && commit_record.gather_valid;
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_retire_queue
-    assign queue_head[queue] = retire_slot[queue][retire_read[queue]];
+    localparam logic PICK = queue == 1;
+
+    retire_t head;
+
+    assign head = retire_slot[queue][retire_read[queue]];
+    assign queue_head[queue] = head;
     assign queue_ready[queue] = retire_count[queue] != '0
-        && (!queue_head[queue].wait_writes || !tag_pending[queue_head[queue].entry])
-        && (!queue_head[queue].gather_valid || !gather_out_valid)
-        && (!queue_head[queue].release_valid || !release_out_valid);
-    assign queue_pop[queue] = retire_go && retire_pick == queue[0];
+        && (!head.wait_writes || !tag_pending[head.entry])
+        && (!head.gather_valid || !gather_out_valid)
+        && (!head.release_valid || !release_out_valid);
+    assign queue_pop[queue] = retire_go && retire_pick == PICK;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -1521,7 +1552,7 @@ module fru_insert_engine
       gather_next.stored_bytes = retire_head.stored_bytes;
       gather_next.user = retire_head.user;
     end else begin
-      gather_next.kind = retire_head.expire || staged_word.discard ? GATHER_DISCARD : GATHER_COMPLETE;
+      gather_next.kind = gather_kind_t'(retire_head.expire || staged_word.discard ? GATHER_DISCARD : GATHER_COMPLETE);
       gather_next.head_valid = staged_word.head_valid[0];
       gather_next.head = staged_word.heads[DESC_BITS-1:0];
       gather_next.total_bytes = staged_word.total_bytes;
@@ -1649,10 +1680,8 @@ module fru_insert_engine
     if (load_valid) begin
       cache_tail_known[load_entry] <= ~loaded_word.head_valid;
     end
-    for (int level = 0; level < 4; level++) begin
-      if (apply_piece_go && apply_tail_write[level]) begin
-        cache_tail_known[apply_entry][level] <= 1'b1;
-      end
+    if (apply_piece_go) begin
+      cache_tail_known[apply_entry] <= cache_tail_known[apply_entry] | apply_tail_write;
     end
   end
 

@@ -192,11 +192,19 @@ module fru_insert_lane
   // Where a move down goes when the node read lies past the piece: the
   // predecessor on this level, or the head of the level below. The compare
   // then only picks between this and the node's own pointers.
+  // Heads as plain vectors, because Icarus takes no variable select of a
+  // struct member
+  logic [3:0][DESC_BITS-1:0] heads;
+  logic [3:0]                head_valid;
+
+  assign heads = word.heads;
+  assign head_valid = word.head_valid;
+
   always_comb begin
     down_cursor = cursor;
     for (int upper = 1; upper < 4; upper++) begin
       if (level == 2'(upper)) begin
-        down_cursor = pred_valid[upper] ? pred_descriptor[upper] : word.heads[(upper-1)*DESC_BITS +: DESC_BITS];
+        down_cursor = pred_valid[upper] ? pred_descriptor[upper] : heads[upper-1];
       end
     end
   end
@@ -207,7 +215,7 @@ module fru_insert_lane
   always_comb begin
     top_level = 2'd0;
     for (int upper = 1; upper < 4; upper++) begin
-      if (word.head_valid[upper]) begin
+      if (head_valid[upper]) begin
         top_level = 2'(upper);
       end
     end
@@ -287,7 +295,7 @@ module fru_insert_lane
       case (state)
         STATE_IDLE: begin
           if (start_valid) begin
-            state <= start_fetch ? STATE_FETCH : STATE_CHECK;
+            state <= state_t'(start_fetch ? STATE_FETCH : STATE_CHECK);
           end
         end
 
@@ -348,7 +356,7 @@ module fru_insert_lane
 
         STATE_WALK_WAIT: begin
           if (walk_result_valid) begin
-            state <= walk_count == 8'd1 ? STATE_COMMIT : STATE_WALK;
+            state <= state_t'(walk_count == 8'd1 ? STATE_COMMIT : STATE_WALK);
           end
         end
 
@@ -511,8 +519,8 @@ module fru_insert_lane
     cursor_before = cursor;
     cursor_after = cursor;
     if (cursor_start) begin
-      cursor_before = word.heads[top_level*DESC_BITS +: DESC_BITS];
-      cursor_after = word.heads[top_level*DESC_BITS +: DESC_BITS];
+      cursor_before = heads[top_level];
+      cursor_after = heads[top_level];
     end else if (cursor_step) begin
       cursor_before = node_next_valid ? node_next : cursor;
       cursor_after = down_cursor;

@@ -295,7 +295,6 @@ module fru_insert_levels
   // A lane's result comes through a one-hot select registered with the read,
   // because the search compare follows the macro in the same cycle.
   logic [LANES-1:0]                  lane_read_last;
-  logic [LANES-1:0][MEMORIES-1:0]    lane_memory_last;
   logic             gather_last;
   logic             gather_bank_last;
 
@@ -310,25 +309,32 @@ module fru_insert_levels
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_active[lane]) begin
-        for (int memory = 0; memory < MEMORIES; memory++) begin
-          lane_memory_last[lane][memory] <= memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory);
-        end
-      end
-    end
     gather_bank_last <= level0_read_descriptor[0];
   end
 
-  assign result_valid = lane_read_last;
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      result_data[lane] = '0;
-      for (int memory = 0; memory < MEMORIES; memory++) begin
-        result_data[lane] = result_data[lane] | (read_data[memory] & {64{lane_memory_last[lane][memory]}});
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_result
+    logic [MEMORIES-1:0] memory_last;
+    logic [63:0]         result;
+
+    always_ff @(posedge clk) begin
+      if (lane_active[lane]) begin
+        for (int memory = 0; memory < MEMORIES; memory++) begin
+          memory_last[memory] <= memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory);
+        end
       end
     end
+
+    always_comb begin
+      result = '0;
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        result = result | (read_data[memory] & {64{memory_last[memory]}});
+      end
+    end
+
+    assign result_data[lane] = result;
   end
+
+  assign result_valid = lane_read_last;
   assign level0_result_valid = gather_last;
   assign level0_result = read_data[gather_bank_last];
 

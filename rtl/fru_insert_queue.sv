@@ -54,11 +54,13 @@ module fru_insert_queue
   logic [SLOTS-1:0] eligible;
   logic [$clog2(SLOTS)-1:0] chosen;
 
+  logic [SLOTS-1:0][CTX_BITS-1:0] slot_context;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       eligible[slot] = slot_valid[slot];
       for (int blocker = 0; blocker < BLOCKERS; blocker++) begin
-        if (blocked_valid[blocker] && blocked_context[blocker] == slot_job[slot].context_id) begin
+        if (blocked_valid[blocker] && blocked_context[blocker] == slot_context[slot]) begin
           eligible[slot] = 1'b0;
         end
       end
@@ -132,6 +134,7 @@ module fru_insert_queue
     end
 
     assign slot_job[slot] = slot_value;
+    assign slot_context[slot] = slot_value.context_id;
   end
 
 endmodule

@@ -219,16 +219,28 @@ module fru_insert_settle
     owner_grown.last_cell = split ? walk_before : last_cell;
   end
 
+  // Heads as plain vectors, because Icarus takes no variable select of a
+  // struct member
+  logic [3:0][DESC_BITS-1:0] word_heads;
+  logic [3:0]                word_head_valid;
+
+  assign word_heads = word.heads;
+  assign word_head_valid = word.head_valid;
+
   // Node writes and head updates
   always_comb begin
     level_node_t upper_pred;
     level_node_t upper_piece;
     level0_node_t pred_rewrite;
+    logic [3:0][DESC_BITS-1:0] heads;
+    logic [3:0] head_valid;
 
     write_valid = '0;
     write_descriptor = '0;
     write_data = '0;
     word_next = word;
+    heads = word.heads;
+    head_valid = word.head_valid;
 
     pred_rewrite = pred0_node;
     pred_rewrite.next_valid = 1'b1;
@@ -243,8 +255,8 @@ module fru_insert_settle
         write_descriptor[0] = pred0_descriptor;
         write_data[0] = pred_rewrite;
       end else begin
-        word_next.head_valid[0] = 1'b1;
-        word_next.heads[DESC_BITS-1:0] = piece_descriptor;
+        head_valid[0] = 1'b1;
+        heads[0] = piece_descriptor;
       end
     end else if (give_to_owner) begin
       write_valid[0] = 1'b1;
@@ -261,8 +273,8 @@ module fru_insert_settle
         upper_piece.next_valid = pred_next_valid[level];
         upper_piece.next = pred_next[level];
       end else begin
-        upper_piece.next_valid = word.head_valid[level];
-        upper_piece.next = word.heads[level*DESC_BITS +: DESC_BITS];
+        upper_piece.next_valid = word_head_valid[level];
+        upper_piece.next = word_heads[level];
       end
       if (linked && drawn_level >= 2'(level)) begin
         write_valid[2*level+1] = 1'b1;
@@ -273,11 +285,13 @@ module fru_insert_settle
           write_descriptor[2*level] = pred_descriptor[level];
           write_data[2*level] = 64'(upper_pred);
         end else begin
-          word_next.head_valid[level] = 1'b1;
-          word_next.heads[level*DESC_BITS +: DESC_BITS] = piece_descriptor;
+          head_valid[level] = 1'b1;
+          heads[level] = piece_descriptor;
         end
       end
     end
+    word_next.heads = heads;
+    word_next.head_valid = head_valid;
 
     // Context fields
     if (total_now) begin
