@@ -523,6 +523,8 @@ module fru_insert_engine
   logic [LANES-1:0][DESC_BITS-1:0]         lane_read_descriptor;
   logic [LANES-1:0]                        lane_result_valid;
   logic [LANES-1:0][63:0]                  lane_result_data;
+  logic [LANES-1:0][4:0]                   lane_result_select;
+  logic [4:0][OFF8_BITS-1:0]               memory_start8;
   logic [LANES-1:0]                        lane_held_valid;
   logic [LANES-1:0][1:0]                   lane_held_level;
   logic [LANES-1:0]                        lane_issue_valid;
@@ -650,6 +652,8 @@ module fru_insert_engine
       .read_descriptor        (lane_read_descriptor[lane]),
       .result_valid           (lane_result_valid[lane]),
       .result_data            (lane_result_data[lane]),
+      .result_select          (lane_result_select[lane]),
+      .memory_start8          (memory_start8),
       .walking                (lane_walking[lane]),
       .walk_request           (lane_walk_request[lane]),
       .walk_cell              (lane_walk_cell[lane]),
@@ -1531,14 +1535,28 @@ module fru_insert_engine
   assign retire_go = retire_ready && (!retire_head.bank_write || bank_grant[0]);
 
   // Pulses
-  assign close_valid = retire_go && retire_head.close;
-  assign close_context = retire_head.context_id;
-  assign pending_release_valid = retire_go && retire_head.pending_release;
-  assign pending_release_context = retire_head.context_id;
-  assign free_valid = retire_go && retire_head.free_valid;
-  assign free_descriptor = retire_head.free_descriptor;
+  // Pulses leave from registers, a cycle after the record retires
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      close_valid <= 1'b0;
+      pending_release_valid <= 1'b0;
+      free_valid <= 1'b0;
+      events <= '0;
+    end else begin
+      close_valid <= retire_go && retire_head.close;
+      pending_release_valid <= retire_go && retire_head.pending_release;
+      free_valid <= retire_go && retire_head.free_valid;
+      events <= retire_go ? retire_head.events : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_context <= retire_head.context_id;
+    pending_release_context <= retire_head.context_id;
+    free_descriptor <= retire_head.free_descriptor;
+  end
+
   assign free_level = 2'd0;
-  assign events = retire_go ? retire_head.events : '0;
 
   // Gather job of the head record
   always_comb begin
@@ -1796,6 +1814,8 @@ module fru_insert_engine
     .read_descriptor        (lane_read_descriptor),
     .result_valid           (lane_result_valid),
     .result_data            (lane_result_data),
+    .result_select          (lane_result_select),
+    .memory_start8          (memory_start8),
     .write_valid            (commit_write_valid),
     .write_descriptor       (apply_write_descriptor),
     .write_data             (commit_write_data),

@@ -53,6 +53,8 @@ module fru_insert_lane
   output logic [DESC_BITS-1:0]       read_descriptor,
   input  logic                       result_valid,
   input  logic [63:0]                result_data,
+  input  logic [4:0]                 result_select,
+  input  logic [4:0][OFF8_BITS-1:0]  memory_start8,
 
   // Chain walk for splits
   output logic                       walking,
@@ -176,7 +178,6 @@ module fru_insert_lane
   // Search step: compare the node just read and pick the next address
   level0_node_t node0;
   level_node_t  node;
-  logic [OFF8_BITS-1:0] node_start8;
   logic                 node_next_valid;
   logic [DESC_BITS-1:0] node_next;
   logic                 node_before;
@@ -184,10 +185,36 @@ module fru_insert_lane
 
   assign node0 = result_data;
   assign node = result_data[22:0];
-  assign node_start8 = level == 2'd0 ? node0.start8 : node.start8;
   assign node_next_valid = level == 2'd0 ? node0.next_valid : node.next_valid;
   assign node_next = level == 2'd0 ? node0.next : node.next;
-  assign node_before = node_start8 <= piece_start8;
+
+  // The offset is compared at every memory's output and the memory read
+  // picks the answer, which keeps the read select off the compare. The
+  // compare is written as a tree because the memories leave only about
+  // 700 ps of the cycle and a ripple compare takes most of that.
+  function automatic logic at_most(input logic [OFF8_BITS-1:0] left, input logic [OFF8_BITS-1:0] right);
+    logic [15:0] less;
+    logic [15:0] same;
+    less = {3'b000, ~left & right};
+    same = {3'b111, ~(left ^ right)};
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int bit_index = 0; bit_index < 16; bit_index = bit_index + 2 * span) begin
+        less[bit_index] = less[bit_index + span] | (same[bit_index + span] & less[bit_index]);
+        same[bit_index] = same[bit_index + span] & same[bit_index];
+      end
+    end
+    return less[0] | same[0];
+  endfunction
+
+  logic [4:0] memory_before;
+
+  always_comb begin
+    for (int memory = 0; memory < 5; memory++) begin
+      memory_before[memory] = at_most(memory_start8[memory], piece_start8);
+    end
+  end
+
+  assign node_before = |(memory_before & result_select);
 
   // Where a move down goes when the node read lies past the piece: the
   // predecessor on this level, or the head of the level below. The compare
@@ -221,47 +248,32 @@ module fru_insert_lane
     end
   end
 
+  // Search step boundaries
+  logic cursor_start;
+  logic cursor_step;
+
+  assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
+  assign cursor_step = state == STATE_SEARCH && outstanding && !read_valid && result_valid;
+
   // Next read: a lane may not enter the level that its partner holds. The
   // second lane of a phase also keeps out of the level below the first lane's,
   // and of the level the first lane starts on, so that no lane waits for the
   // other lane's compare in the same cycle.
   logic       search_ready;
-  logic       continuing;
-  logic       want_read;
-  logic [1:0] want_level;
-  logic       blocked;
-  logic       issue;
-
-  assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
-      || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
-      || (state == STATE_WAIT_WRITES && !writes_pending);
-  assign continuing = (node_before && node_next_valid) || level != 2'd0;
-
-  always_comb begin
-    want_read = 1'b0;
-    want_level = level;
-    if (search_ready) begin
-      want_read = phase != PARITY;
-      want_level = top_level;
-    end else if (state == STATE_SEARCH && !outstanding) begin
-      want_read = phase != PARITY;
-    end else if (state == STATE_SEARCH && !read_valid && result_valid && continuing) begin
-      want_read = 1'b1;
-      want_level = node_before && node_next_valid ? level : level - 2'd1;
-    end
-  end
-
-  // A step's two possible levels are checked against the partner ahead of
-  // the compare, which then only picks one of the answers.
   logic       starting;
+  logic       start_read;
   logic       start_blocked;
   logic       stay_blocked;
   logic       down_blocked;
   logic [1:0] level_below;
   logic [1:0] start_level;
 
+  assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
+      || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
+      || (state == STATE_WAIT_WRITES && !writes_pending);
   assign start_level = search_ready ? top_level : level;
   assign starting = search_ready || (state == STATE_SEARCH && !outstanding);
+  assign start_read = starting && phase != PARITY;
   assign level_below = level - 2'd1;
   assign start_blocked = (partner_held_valid && partner_held_level == start_level)
       || (partner_issue_valid && partner_issue_level == start_level)
@@ -270,9 +282,35 @@ module fru_insert_lane
       || (partner_issue_valid && partner_issue_level == level);
   assign down_blocked = (partner_held_valid && partner_held_level == level_below)
       || (partner_issue_valid && partner_issue_level == level_below);
-  assign blocked = starting ? start_blocked : (node_before && node_next_valid ? stay_blocked : down_blocked);
-  assign issue = want_read && !blocked;
-  assign issue_valid = want_read && starting && !start_blocked;
+  assign issue_valid = start_read && !start_blocked;
+
+  // On a result both outcomes of the compare are worked out ahead of it, so
+  // that the compare only picks one at the end of the cycle.
+  logic       continuing;
+  logic       issue;
+  logic [1:0] want_level;
+  logic       continue_if_before;
+  logic       continue_if_after;
+  logic       issue_if_before;
+  logic       issue_if_after;
+  logic [1:0] level_if_before;
+
+  assign continue_if_before = node_next_valid || level != 2'd0;
+  assign continue_if_after = level != 2'd0;
+  assign issue_if_before = node_next_valid ? !stay_blocked : continue_if_after && !down_blocked;
+  assign issue_if_after = continue_if_after && !down_blocked;
+  assign level_if_before = node_next_valid ? level : level_below;
+  assign continuing = node_before ? continue_if_before : continue_if_after;
+
+  always_comb begin
+    if (cursor_step) begin
+      issue = node_before ? issue_if_before : issue_if_after;
+      want_level = node_before ? level_if_before : level_below;
+    end else begin
+      issue = start_read && !start_blocked;
+      want_level = start_level;
+    end
+  end
   assign issue_level = start_level;
 
   always_ff @(posedge clk) begin
@@ -431,13 +469,6 @@ module fru_insert_lane
       walked <= 1'b1;
     end
   end
-
-  // Search step boundaries
-  logic cursor_start;
-  logic cursor_step;
-
-  assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
-  assign cursor_step = state == STATE_SEARCH && outstanding && !read_valid && result_valid;
 
   // Search registers. Every node read is taken whole into a candidate
   // register and sorted into predecessor or successor in the next cycle, so

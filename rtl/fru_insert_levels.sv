@@ -17,6 +17,8 @@ module fru_insert_levels
   input  logic [LANES-1:0][DESC_BITS-1:0]   read_descriptor,
   output logic [LANES-1:0]                  result_valid,
   output logic [LANES-1:0][63:0]            result_data,
+  output logic [LANES-1:0][4:0]             result_select,
+  output logic [4:0][OFF8_BITS-1:0]         memory_start8,
 
   // Node writes of one commit: slots 2L and 2L+1 are level L
   input  logic [7:0]                        write_valid,
@@ -332,6 +334,14 @@ module fru_insert_levels
     end
 
     assign result_data[lane] = result;
+    assign result_select[lane] = memory_last;
+  end
+
+  // Offset field of every memory's output, for the lanes' compares
+  always_comb begin
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      memory_start8[memory] = memory < 2 ? read_data[memory][53:41] : read_data[memory][12:0];
+    end
   end
 
   assign result_valid = lane_read_last;
