@@ -327,9 +327,11 @@ Limits
   the insert engine's searches, one at a time for each datagram, about 20
   cycles each. Out-of-order fragments of one datagram closer than 24 cycles
   apart fill the insert queue, and past its 16 jobs they are dropped.
-* With more than 32 datagrams in flight in turn, inserts miss the engine's
-  cache of 32 recent contexts and take a search each, about one insert per 5
-  cycles.
+* With more than 20 datagrams in flight in turn, inserts miss the insert
+  engine's cache of 20 recent contexts and each takes a search of its
+  datagram's list. Four searches run at once, so the rate falls as the lists
+  grow. With 32 datagrams of up to 24 fragments in flight in turn it is about
+  one insert per 3.4 cycles.
 * ``CELLS_FREE``, and the cells that admission sees, count a released run's
   inner cells only once the free list has walked them, one cell every 2
   cycles when the link memory is idle. During traffic the count can be

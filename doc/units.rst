@@ -105,7 +105,12 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    drops the job, frees its run and descriptor, and counts ``DROP_LATE``. It
    marks contexts closing (``close``) when it queues a completion or a
    discard. It frees the cells of duplicates and dropped jobs itself
-   (``release_*``) and their descriptors (``free_*``, level 0).
+   (``release_*``) and their descriptors (``free_*``, level 0). ``close``,
+   ``pending_release``, ``free_*`` and ``events`` come from registers, one
+   cycle after the job retires, in the cycle in which its gather job and
+   released run are first offered. A spare descriptor that the engine takes
+   (``spare_take``) is the one offered in the cycle before its split settles,
+   and the engine retries the split when the offer has changed since.
 
    Level-0 node ``d`` is entry ``d[8:1]`` of bank ``d[0]``. ``start8`` is the
    offset in 8-byte units at which the node's bytes would begin if nothing
@@ -146,3 +151,55 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    counters in the core domain. ``events`` has one vector per unit (lookup,
    writer, insert, gather), so a counter can take more than one event a
    cycle.
+
+Insert engine sizes
+-------------------
+
+The insert engine's buffers are sized from the 12 bench runs. We logged the
+peak occupancy of each one with a temporary probe at commit 74c6190, with the
+cache still at 32 entries and the retire queues at 8, and then checked every
+goal of the workload run at the sizes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Buffer
+     - Size
+     - Reason
+   * - Context cache
+     - 20
+     - The workload keeps 32 datagrams in flight and picks the next fragment
+       from a random one, so a smaller cache still catches most in-order
+       fragments. At 20 entries the workload meets every goal (3.98 cycles
+       an insert, no loss, commit 63c3413). The same design with 16 entries
+       loses 123 fragments and needs 4.01 cycles an insert. The 32 entries of
+       the previous design all filled in the workload, collision and exhaust
+       runs.
+   * - Search lanes
+     - 4
+     - All four were busy at once in the workload and overlap runs.
+   * - Retire queues
+     - 4 each
+     - The workload peaked at 3 records in each queue. Only the collision
+       run, with the egress held back, reached 6 in the gather queue, and
+       there a full queue only stalls the engine. One place is kept for the
+       record of the job in the apply stage.
+   * - Level write queues
+     - 8 each
+     - The workload peaked at 5 writes for a level-0 bank. A queue stops
+       the settle stage with 4 places left, because a commit can add 2
+       writes to one memory and two commits can be under way.
+   * - Insert queue
+     - 16
+     - Set by the specification.
+
+Each cache entry keeps the changing fields of the bank C word, the key bits,
+arrival time and spare bits apart (loaded once, when the word is fetched),
+and the last node on every level. The settle stage never reads the cache. It
+takes the word and tails from the copy that the dispatch stage read, or the
+word from the lane's own copy. The apply stage writes each tail level only
+where the piece found no successor, so a lane needs no copy of the tails.
+The bank C write-backs (a closing word or an evicted entry) share one cache
+read, and the gather job of a closing word takes its head, total and discard
+mark from the staged write.

@@ -355,7 +355,6 @@ module fru_insert_engine
 
   // Word and tails of a hit, kept up to date with the apply stage. The
   // settle stage takes them from here rather than from the cache.
-  logic [3:0]                 d2_tail_known;
   logic [3:0][DESC_BITS-1:0]  d2_tail_descriptor;
   logic [3:1][OFF8_BITS-1:0]  d2_tail_start8;
   level0_node_t               d2_tail0;
@@ -368,7 +367,6 @@ module fru_insert_engine
   always_ff @(posedge clk) begin
     if (d1_advance) begin
       d2_word <= d1_forward ? commit_word : d1_word;
-      d2_tail_known <= cache_tail_known[d1_index];
       for (int level = 0; level < 4; level++) begin
         d2_tail_descriptor[level] <= cache_tail_descriptor[d1_index][level];
       end
@@ -377,13 +375,11 @@ module fru_insert_engine
       end
       d2_tail0 <= cache_tail0[d1_index];
       if (d1_forward && apply_tail_write[0]) begin
-        d2_tail_known[0] <= 1'b1;
         d2_tail_descriptor[0] <= apply_tail_descriptor[0];
         d2_tail0 <= commit_tail0;
       end
       for (int level = 1; level < 4; level++) begin
         if (d1_forward && apply_tail_write[level]) begin
-          d2_tail_known[level] <= 1'b1;
           d2_tail_descriptor[level] <= apply_tail_descriptor[level];
           d2_tail_start8[level] <= apply_tail_start8[level];
         end
@@ -391,13 +387,11 @@ module fru_insert_engine
     end else if (d2_forward) begin
       d2_word <= commit_word;
       if (apply_tail_write[0]) begin
-        d2_tail_known[0] <= 1'b1;
         d2_tail_descriptor[0] <= apply_tail_descriptor[0];
         d2_tail0 <= commit_tail0;
       end
       for (int level = 1; level < 4; level++) begin
         if (apply_tail_write[level]) begin
-          d2_tail_known[level] <= 1'b1;
           d2_tail_descriptor[level] <= apply_tail_descriptor[level];
           d2_tail_start8[level] <= apply_tail_start8[level];
         end
@@ -786,7 +780,6 @@ module fru_insert_engine
   logic [ENTRY_BITS-1:0]                 settle_entry;
   insert_job_t                settle_job;
   context_word_t              settle_word;
-  logic [3:0]                 settle_tail_known;
   logic [3:0][DESC_BITS-1:0]  settle_tail_descriptor;
   logic [3:1][OFF8_BITS-1:0]  settle_tail_start8;
   level0_node_t               settle_tail0;
@@ -828,7 +821,6 @@ module fru_insert_engine
   // A lane's piece updates only the tails of levels where it found no
   // successor, so the tails it passes on are never used.
   assign settle_word = from_lane ? lane_words[pick_lane] : d2_word;
-  assign settle_tail_known = d2_tail_known;
   assign settle_tail_descriptor = d2_tail_descriptor;
   assign settle_tail_start8 = d2_tail_start8;
   assign settle_tail0 = d2_tail0;
@@ -949,7 +941,6 @@ module fru_insert_engine
   logic [7:0][DESC_BITS-1:0]  s_write_descriptor;
   logic [7:0][63:0]           s_write_data;
   context_word_t              s_word;
-  logic [3:0]                 s_tail_known;
   logic [3:0][DESC_BITS-1:0]  s_tail_descriptor;
   logic [3:1][OFF8_BITS-1:0]  s_tail_start8;
   level0_node_t               s_tail0;
@@ -999,7 +990,6 @@ module fru_insert_engine
     .pred_next_valid        (settle_pred_next_valid),
     .pred_next              (settle_pred_next),
     .succ_valid             (settle_succ_valid),
-    .tail_known             (settle_tail_known),
     .tail_descriptor        (settle_tail_descriptor),
     .tail_start8            (settle_tail_start8),
     .tail0_node             (settle_tail0),
@@ -1023,7 +1013,6 @@ module fru_insert_engine
     .write_descriptor       (s_write_descriptor),
     .write_data             (s_write_data),
     .word_next              (s_word),
-    .tail_known_next        (s_tail_known),
     .tail_descriptor_next   (s_tail_descriptor),
     .tail_start8_next       (s_tail_start8),
     .tail0_node_next        (s_tail0),

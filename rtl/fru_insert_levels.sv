@@ -338,11 +338,11 @@ module fru_insert_levels
   end
 
   // Offset field of every memory's output, for the lanes' compares
-  always_comb begin
-    for (int memory = 0; memory < MEMORIES; memory++) begin
-      memory_start8[memory] = memory < 2 ? read_data[memory][53:41] : read_data[memory][12:0];
-    end
-  end
+  assign memory_start8[0] = read_data[0][53:41];
+  assign memory_start8[1] = read_data[1][53:41];
+  assign memory_start8[2] = read_data[2][12:0];
+  assign memory_start8[3] = read_data[3][12:0];
+  assign memory_start8[4] = read_data[4][12:0];
 
   assign result_valid = lane_read_last;
   assign level0_result_valid = gather_last;

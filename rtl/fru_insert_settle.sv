@@ -40,7 +40,6 @@ module fru_insert_settle
   input  logic [3:1]                 succ_valid,
 
   // Cached tails
-  input  logic [3:0]                 tail_known,
   input  logic [3:0][DESC_BITS-1:0]  tail_descriptor,
   input  logic [3:1][OFF8_BITS-1:0]  tail_start8,
   input  level0_node_t               tail0_node,
@@ -75,7 +74,6 @@ module fru_insert_settle
 
   // Next state
   output context_word_t              word_next,
-  output logic [3:0]                 tail_known_next,
   output logic [3:0][DESC_BITS-1:0]  tail_descriptor_next,
   output logic [3:1][OFF8_BITS-1:0]  tail_start8_next,
   output level0_node_t               tail0_node_next,
@@ -312,14 +310,12 @@ module fru_insert_settle
   assign tail_update = limit_drop ? 4'b0000 : {~succ_valid, !succ0_valid};
 
   always_comb begin
-    tail_known_next = tail_known;
     tail_descriptor_next = tail_descriptor;
     tail_start8_next = tail_start8;
     tail0_node_next = tail0_node;
     tail0_piece = 1'b0;
     if (!limit_drop) begin
       if (!succ0_valid) begin
-        tail_known_next[0] = 1'b1;
         tail0_piece = linked;
         if (linked) begin
           tail_descriptor_next[0] = piece_descriptor;
@@ -331,7 +327,6 @@ module fru_insert_settle
       end
       for (int level = 1; level < 4; level++) begin
         if (!succ_valid[level]) begin
-          tail_known_next[level] = 1'b1;
           if (linked && drawn_level >= 2'(level)) begin
             tail_descriptor_next[level] = piece_descriptor;
             tail_start8_next[level] = start8;
