@@ -135,6 +135,8 @@ module fru_insert_lane
   // Search state
   logic [1:0]                 level;
   logic [DESC_BITS-1:0]       cursor;
+  logic                       read_held;
+  logic                       search_done;
   logic                       outstanding;
 
   // Split walk
@@ -163,7 +165,7 @@ module fru_insert_lane
   assign walk_request = state == STATE_WALK;
   assign walking = state == STATE_WALK || state == STATE_WALK_WAIT;
 
-  assign commit_request = state == STATE_COMMIT;
+  assign commit_request = state == STATE_COMMIT || search_done;
 
   // Commit kind from the fetched word
   always_comb begin
@@ -180,7 +182,6 @@ module fru_insert_lane
   level_node_t  node;
   logic                 node_next_valid;
   logic [DESC_BITS-1:0] node_next;
-  logic                 node_before;
   logic [DESC_BITS-1:0] down_cursor;
 
   assign node0 = result_data;
@@ -188,10 +189,10 @@ module fru_insert_lane
   assign node_next_valid = level == 2'd0 ? node0.next_valid : node.next_valid;
   assign node_next = level == 2'd0 ? node0.next : node.next;
 
-  // The offset is compared at every memory's output and the memory read
-  // picks the answer, which keeps the read select off the compare. The
-  // compare is written as a tree because the memories leave only about
-  // 700 ps of the cycle and a ripple compare takes most of that.
+  // The offset is compared at every memory's output, and the read select
+  // picks the answer in the next cycle, which keeps the select off the
+  // compare. The compare is written as a tree because the memories leave
+  // only about 700 ps of the cycle and a ripple compare takes most of that.
   function automatic logic at_most(input logic [OFF8_BITS-1:0] left, input logic [OFF8_BITS-1:0] right);
     logic [15:0] less;
     logic [15:0] same;
@@ -213,8 +214,6 @@ module fru_insert_lane
       memory_before[memory] = at_most(memory_start8[memory], piece_start8);
     end
   end
-
-  assign node_before = |(memory_before & result_select);
 
   // Where a move down goes when the node read lies past the piece: the
   // predecessor on this level, or the head of the level below. The compare
@@ -253,7 +252,7 @@ module fru_insert_lane
   logic cursor_step;
 
   assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
-  assign cursor_step = state == STATE_SEARCH && outstanding && !read_valid && result_valid;
+  assign cursor_step = state == STATE_SEARCH && outstanding && !read_held && result_valid;
 
   // Next read: a lane may not enter the level that its partner holds. The
   // second lane of a phase also keeps out of the level below the first lane's,
@@ -284,42 +283,75 @@ module fru_insert_lane
       || (partner_issue_valid && partner_issue_level == level_below);
   assign issue_valid = start_read && !start_blocked;
 
-  // On a result both outcomes of the compare are worked out ahead of it, so
-  // that the compare only picks one at the end of the cycle.
-  logic       continuing;
-  logic       issue;
-  logic [1:0] want_level;
-  logic       continue_if_before;
-  logic       continue_if_after;
-  logic       issue_if_before;
-  logic       issue_if_after;
-  logic [1:0] level_if_before;
+  // A step's next read is settled in the cycle after the compare, which is
+  // the lane's address cycle. The compare cycle only registers its answer
+  // and both outcomes, worked out ahead of it, and the address cycle picks
+  // one. This keeps the memory read and the compare apart from everything
+  // they decide.
+  logic                 issue;
+  logic                 settling;
+  logic                 settle_before;
+  logic [4:0]           memory_before_held;
+  logic                 continue_if_before;
+  logic                 continue_if_after;
+  logic                 issue_if_before;
+  logic                 issue_if_after;
+  logic [1:0]           level_if_before;
+  logic [1:0]           level_if_after;
+  logic [DESC_BITS-1:0] cursor_if_before;
+  logic [DESC_BITS-1:0] cursor_if_after;
+  logic                 settled_continue;
+  logic                 settled_issue;
+  logic [1:0]           settled_level;
+  logic [DESC_BITS-1:0] settled_cursor;
 
-  assign continue_if_before = node_next_valid || level != 2'd0;
-  assign continue_if_after = level != 2'd0;
-  assign issue_if_before = node_next_valid ? !stay_blocked : continue_if_after && !down_blocked;
-  assign issue_if_after = continue_if_after && !down_blocked;
-  assign level_if_before = node_next_valid ? level : level_below;
-  assign continuing = node_before ? continue_if_before : continue_if_after;
-
-  always_comb begin
-    if (cursor_step) begin
-      issue = node_before ? issue_if_before : issue_if_after;
-      want_level = node_before ? level_if_before : level_below;
-    end else begin
-      issue = start_read && !start_blocked;
-      want_level = start_level;
-    end
-  end
+  assign issue = start_read && !start_blocked;
   assign issue_level = start_level;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      settling <= 1'b0;
+    end else begin
+      settling <= cursor_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cursor_step) begin
+      memory_before_held <= memory_before;
+      continue_if_before <= node_next_valid || level != 2'd0;
+      continue_if_after <= level != 2'd0;
+      issue_if_before <= node_next_valid ? !stay_blocked : level != 2'd0 && !down_blocked;
+      issue_if_after <= level != 2'd0 && !down_blocked;
+      level_if_before <= node_next_valid ? level : level_below;
+      level_if_after <= level_below;
+      cursor_if_before <= node_next_valid ? node_next : cursor;
+      cursor_if_after <= down_cursor;
+    end
+  end
+
+  // The read select still names the memory of this result, because it
+  // changes only with the lane's next read
+  assign settle_before = |(memory_before_held & result_select);
+  assign settled_continue = settle_before ? continue_if_before : continue_if_after;
+
+  // A search that has ended offers its piece while it settles, so that the
+  // registered compare costs no cycle
+  assign search_done = state == STATE_SEARCH && settling && !settled_continue;
+  assign settled_issue = settle_before ? issue_if_before : issue_if_after;
+  assign settled_level = settle_before ? level_if_before : level_if_after;
+  assign settled_cursor = settle_before ? cursor_if_before : cursor_if_after;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       held_valid <= 1'b0;
+    end else if (settling && settled_issue) begin
+      held_valid <= 1'b1;
+      held_level <= settled_level;
     end else if (issue) begin
       held_valid <= 1'b1;
-      held_level <= want_level;
-    end else if (state != STATE_SEARCH) begin
+      held_level <= start_level;
+    end else if (state != STATE_SEARCH || (settling && !settled_continue)) begin
       held_valid <= 1'b0;
     end
   end
@@ -327,7 +359,7 @@ module fru_insert_lane
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
-      read_valid <= 1'b0;
+      read_held <= 1'b0;
       outstanding <= 1'b0;
     end else begin
       case (state)
@@ -356,7 +388,7 @@ module fru_insert_lane
             state <= STATE_WAIT_WRITES;
           end else begin
             state <= STATE_SEARCH;
-            read_valid <= issue;
+            read_held <= issue;
             outstanding <= issue;
           end
         end
@@ -364,25 +396,22 @@ module fru_insert_lane
         STATE_WAIT_WRITES: begin
           if (!writes_pending) begin
             state <= STATE_SEARCH;
-            read_valid <= issue;
+            read_held <= issue;
             outstanding <= issue;
           end
         end
 
         STATE_SEARCH: begin
-          if (!outstanding) begin
-            read_valid <= issue;
-            outstanding <= issue;
-          end else if (read_valid) begin
-            read_valid <= 1'b0;
-          end else if (result_valid) begin
-            if (continuing) begin
-              read_valid <= issue;
-              outstanding <= issue;
-            end else begin
-              outstanding <= 1'b0;
+          if (settling) begin
+            outstanding <= settled_issue;
+            if (!settled_continue) begin
               state <= STATE_COMMIT;
             end
+          end else if (!outstanding) begin
+            read_held <= issue;
+            outstanding <= issue;
+          end else if (read_held) begin
+            read_held <= 1'b0;
           end
         end
 
@@ -475,7 +504,6 @@ module fru_insert_lane
   // the compare drives a few flops only. The sort is done before the lane's
   // next compare, which comes 2 cycles after this one.
   logic                 candidate_valid;
-  logic                 candidate_before;
   logic [1:0]           candidate_level;
   logic [DESC_BITS-1:0] candidate_descriptor;
   logic [63:0]          candidate_data;
@@ -484,7 +512,7 @@ module fru_insert_lane
 
   assign candidate_node0 = candidate_data;
   assign candidate_node = candidate_data[22:0];
-  assign succ0_latest = candidate_valid && !candidate_before && candidate_level == 2'd0
+  assign succ0_latest = candidate_valid && !settle_before && candidate_level == 2'd0
       ? candidate_node0 : succ0_node;
 
   always_ff @(posedge clk) begin
@@ -497,7 +525,6 @@ module fru_insert_lane
 
   always_ff @(posedge clk) begin
     if (cursor_step) begin
-      candidate_before <= node_before;
       candidate_level <= level;
       candidate_descriptor <= cursor;
       candidate_data <= result_data;
@@ -514,7 +541,7 @@ module fru_insert_lane
     end
 
     if (candidate_valid) begin
-      if (candidate_before) begin
+      if (settle_before) begin
         if (candidate_level == 2'd0) begin
           pred0_valid <= 1'b1;
           pred0_descriptor <= candidate_descriptor;
@@ -536,33 +563,23 @@ module fru_insert_lane
       end
     end
 
-    // Next address: along this level, or down from the predecessor or head
-    if (cursor_step && !(node_before && node_next_valid) && level != 2'd0) begin
-      level <= level - 2'd1;
+    // Next level: along this one, or down
+    if (settling && settled_continue) begin
+      level <= settled_level;
     end
   end
 
-  // Cursor: the compare picks the last mux, both inputs are ready before it
-  logic [DESC_BITS-1:0] cursor_before;
-  logic [DESC_BITS-1:0] cursor_after;
-
-  always_comb begin
-    cursor_before = cursor;
-    cursor_after = cursor;
-    if (cursor_start) begin
-      cursor_before = heads[top_level];
-      cursor_after = heads[top_level];
-    end else if (cursor_step) begin
-      cursor_before = node_next_valid ? node_next : cursor;
-      cursor_after = down_cursor;
-    end
-  end
-
+  // Cursor, and the read of this cycle
   always_ff @(posedge clk) begin
-    cursor <= node_before ? cursor_before : cursor_after;
+    if (cursor_start) begin
+      cursor <= heads[top_level];
+    end else if (settling) begin
+      cursor <= settled_cursor;
+    end
   end
 
-  assign read_level = level;
-  assign read_descriptor = cursor;
+  assign read_valid = settling ? settled_issue : read_held;
+  assign read_level = settling ? settled_level : level;
+  assign read_descriptor = settling ? settled_cursor : cursor;
 
 endmodule
