@@ -189,30 +189,20 @@ module fru_insert_lane
   assign node_next_valid = level == 2'd0 ? node0.next_valid : node.next_valid;
   assign node_next = level == 2'd0 ? node0.next : node.next;
 
-  // The offset is compared at every memory's output, and the read select
-  // picks the answer in the next cycle, which keeps the select off the
-  // compare. The compare is written as a tree because the memories leave
-  // only about 700 ps of the cycle and a ripple compare takes most of that.
-  function automatic logic at_most(input logic [OFF8_BITS-1:0] left, input logic [OFF8_BITS-1:0] right);
-    logic [15:0] less;
-    logic [15:0] same;
-    less = {3'b000, ~left & right};
-    same = {3'b111, ~(left ^ right)};
-    for (int span = 1; span < 16; span = span * 2) begin
-      for (int bit_index = 0; bit_index < 16; bit_index = bit_index + 2 * span) begin
-        less[bit_index] = less[bit_index + span] | (same[bit_index + span] & less[bit_index]);
-        same[bit_index] = same[bit_index + span] & same[bit_index];
-      end
-    end
-    return less[0] | same[0];
-  endfunction
+  // The offset is compared at every memory's output in two halves, and the
+  // next cycle joins the halves and lets the read select pick the answer.
+  // This keeps the compare short enough for the memory's late read data.
+  logic [4:0] upper_less;
+  logic [4:0] upper_same;
+  logic [4:0] lower_at_most;
 
-  logic [4:0] memory_before;
+  for (genvar memory = 0; memory < 5; memory++) begin : g_compare
+    logic [OFF8_BITS-1:0] offset;
 
-  always_comb begin
-    for (int memory = 0; memory < 5; memory++) begin
-      memory_before[memory] = at_most(memory_start8[memory], piece_start8);
-    end
+    assign offset = memory_start8[memory];
+    assign upper_less[memory] = offset[12:6] < piece_start8[12:6];
+    assign upper_same[memory] = offset[12:6] == piece_start8[12:6];
+    assign lower_at_most[memory] = offset[5:0] <= piece_start8[5:0];
   end
 
   // Where a move down goes when the node read lies past the piece: the
@@ -291,7 +281,9 @@ module fru_insert_lane
   logic                 issue;
   logic                 settling;
   logic                 settle_before;
-  logic [4:0]           memory_before_held;
+  logic [4:0]           upper_less_held;
+  logic [4:0]           upper_same_held;
+  logic [4:0]           lower_at_most_held;
   logic                 continue_if_before;
   logic                 continue_if_after;
   logic                 issue_if_before;
@@ -318,7 +310,9 @@ module fru_insert_lane
 
   always_ff @(posedge clk) begin
     if (cursor_step) begin
-      memory_before_held <= memory_before;
+      upper_less_held <= upper_less;
+      upper_same_held <= upper_same;
+      lower_at_most_held <= lower_at_most;
       continue_if_before <= node_next_valid || level != 2'd0;
       continue_if_after <= level != 2'd0;
       issue_if_before <= node_next_valid ? !stay_blocked : level != 2'd0 && !down_blocked;
@@ -332,7 +326,7 @@ module fru_insert_lane
 
   // The read select still names the memory of this result, because it
   // changes only with the lane's next read
-  assign settle_before = |(memory_before_held & result_select);
+  assign settle_before = |((upper_less_held | (upper_same_held & lower_at_most_held)) & result_select);
   assign settled_continue = settle_before ? continue_if_before : continue_if_after;
 
   // A search that has ended offers its piece while it settles, so that the
