@@ -53,6 +53,8 @@ module fru_insert_lane
   output logic [DESC_BITS-1:0]       read_descriptor,
   input  logic                       result_valid,
   input  logic [63:0]                result_data,
+  input  logic [4:0]                 result_select,
+  input  logic [4:0][OFF8_BITS-1:0]  memory_start8,
 
   // Chain walk for splits
   output logic                       walking,
@@ -133,6 +135,8 @@ module fru_insert_lane
   // Search state
   logic [1:0]                 level;
   logic [DESC_BITS-1:0]       cursor;
+  logic                       read_held;
+  logic                       search_done;
   logic                       outstanding;
 
   // Split walk
@@ -150,8 +154,10 @@ module fru_insert_lane
     end
   end
 
+  level0_node_t succ0_latest;
+
   always_ff @(posedge clk) begin
-    remainder_offset <= {14'(succ0_node.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
+    remainder_offset <= {14'(succ0_latest.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
   end
 
   assign idle = state == STATE_IDLE;
@@ -159,7 +165,7 @@ module fru_insert_lane
   assign walk_request = state == STATE_WALK;
   assign walking = state == STATE_WALK || state == STATE_WALK_WAIT;
 
-  assign commit_request = state == STATE_COMMIT;
+  assign commit_request = state == STATE_COMMIT || search_done;
 
   // Commit kind from the fetched word
   always_comb begin
@@ -174,27 +180,47 @@ module fru_insert_lane
   // Search step: compare the node just read and pick the next address
   level0_node_t node0;
   level_node_t  node;
-  logic [OFF8_BITS-1:0] node_start8;
   logic                 node_next_valid;
   logic [DESC_BITS-1:0] node_next;
-  logic                 node_before;
   logic [DESC_BITS-1:0] down_cursor;
 
   assign node0 = result_data;
   assign node = result_data[22:0];
-  assign node_start8 = level == 2'd0 ? node0.start8 : node.start8;
   assign node_next_valid = level == 2'd0 ? node0.next_valid : node.next_valid;
   assign node_next = level == 2'd0 ? node0.next : node.next;
-  assign node_before = node_start8 <= piece_start8;
+
+  // The offset is compared at every memory's output in two halves, and the
+  // next cycle joins the halves and lets the read select pick the answer.
+  // This keeps the compare short enough for the memory's late read data.
+  logic [4:0] upper_less;
+  logic [4:0] upper_same;
+  logic [4:0] lower_at_most;
+
+  for (genvar memory = 0; memory < 5; memory++) begin : g_compare
+    logic [OFF8_BITS-1:0] offset;
+
+    assign offset = memory_start8[memory];
+    assign upper_less[memory] = offset[12:6] < piece_start8[12:6];
+    assign upper_same[memory] = offset[12:6] == piece_start8[12:6];
+    assign lower_at_most[memory] = offset[5:0] <= piece_start8[5:0];
+  end
 
   // Where a move down goes when the node read lies past the piece: the
   // predecessor on this level, or the head of the level below. The compare
   // then only picks between this and the node's own pointers.
+  // Heads as plain vectors, because Icarus takes no variable select of a
+  // struct member
+  logic [3:0][DESC_BITS-1:0] heads;
+  logic [3:0]                head_valid;
+
+  assign heads = word.heads;
+  assign head_valid = word.head_valid;
+
   always_comb begin
     down_cursor = cursor;
     for (int upper = 1; upper < 4; upper++) begin
       if (level == 2'(upper)) begin
-        down_cursor = pred_valid[upper] ? pred_descriptor[upper] : word.heads[(upper-1)*DESC_BITS +: DESC_BITS];
+        down_cursor = pred_valid[upper] ? pred_descriptor[upper] : heads[upper-1];
       end
     end
   end
@@ -205,53 +231,38 @@ module fru_insert_lane
   always_comb begin
     top_level = 2'd0;
     for (int upper = 1; upper < 4; upper++) begin
-      if (word.head_valid[upper]) begin
+      if (head_valid[upper]) begin
         top_level = 2'(upper);
       end
     end
   end
+
+  // Search step boundaries
+  logic cursor_start;
+  logic cursor_step;
+
+  assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
+  assign cursor_step = state == STATE_SEARCH && outstanding && !read_held && result_valid;
 
   // Next read: a lane may not enter the level that its partner holds. The
   // second lane of a phase also keeps out of the level below the first lane's,
   // and of the level the first lane starts on, so that no lane waits for the
   // other lane's compare in the same cycle.
   logic       search_ready;
-  logic       continuing;
-  logic       want_read;
-  logic [1:0] want_level;
-  logic       blocked;
-  logic       issue;
-
-  assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
-      || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
-      || (state == STATE_WAIT_WRITES && !writes_pending);
-  assign continuing = (node_before && node_next_valid) || level != 2'd0;
-
-  always_comb begin
-    want_read = 1'b0;
-    want_level = level;
-    if (search_ready) begin
-      want_read = phase != PARITY;
-      want_level = top_level;
-    end else if (state == STATE_SEARCH && !outstanding) begin
-      want_read = phase != PARITY;
-    end else if (state == STATE_SEARCH && !read_valid && result_valid && continuing) begin
-      want_read = 1'b1;
-      want_level = node_before && node_next_valid ? level : level - 2'd1;
-    end
-  end
-
-  // A step's two possible levels are checked against the partner ahead of
-  // the compare, which then only picks one of the answers.
   logic       starting;
+  logic       start_read;
   logic       start_blocked;
   logic       stay_blocked;
   logic       down_blocked;
   logic [1:0] level_below;
   logic [1:0] start_level;
 
+  assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
+      || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
+      || (state == STATE_WAIT_WRITES && !writes_pending);
   assign start_level = search_ready ? top_level : level;
   assign starting = search_ready || (state == STATE_SEARCH && !outstanding);
+  assign start_read = starting && phase != PARITY;
   assign level_below = level - 2'd1;
   assign start_blocked = (partner_held_valid && partner_held_level == start_level)
       || (partner_issue_valid && partner_issue_level == start_level)
@@ -260,18 +271,81 @@ module fru_insert_lane
       || (partner_issue_valid && partner_issue_level == level);
   assign down_blocked = (partner_held_valid && partner_held_level == level_below)
       || (partner_issue_valid && partner_issue_level == level_below);
-  assign blocked = starting ? start_blocked : (node_before && node_next_valid ? stay_blocked : down_blocked);
-  assign issue = want_read && !blocked;
-  assign issue_valid = want_read && starting && !start_blocked;
+  assign issue_valid = start_read && !start_blocked;
+
+  // A step's next read is settled in the cycle after the compare, which is
+  // the lane's address cycle. The compare cycle only registers its answer
+  // and both outcomes, worked out ahead of it, and the address cycle picks
+  // one. This keeps the memory read and the compare apart from everything
+  // they decide.
+  logic                 issue;
+  logic                 settling;
+  logic                 settle_before;
+  logic [4:0]           upper_less_held;
+  logic [4:0]           upper_same_held;
+  logic [4:0]           lower_at_most_held;
+  logic                 continue_if_before;
+  logic                 continue_if_after;
+  logic                 issue_if_before;
+  logic                 issue_if_after;
+  logic [1:0]           level_if_before;
+  logic [1:0]           level_if_after;
+  logic [DESC_BITS-1:0] cursor_if_before;
+  logic [DESC_BITS-1:0] cursor_if_after;
+  logic                 settled_continue;
+  logic                 settled_issue;
+  logic [1:0]           settled_level;
+  logic [DESC_BITS-1:0] settled_cursor;
+
+  assign issue = start_read && !start_blocked;
   assign issue_level = start_level;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      settling <= 1'b0;
+    end else begin
+      settling <= cursor_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cursor_step) begin
+      upper_less_held <= upper_less;
+      upper_same_held <= upper_same;
+      lower_at_most_held <= lower_at_most;
+      continue_if_before <= node_next_valid || level != 2'd0;
+      continue_if_after <= level != 2'd0;
+      issue_if_before <= node_next_valid ? !stay_blocked : level != 2'd0 && !down_blocked;
+      issue_if_after <= level != 2'd0 && !down_blocked;
+      level_if_before <= node_next_valid ? level : level_below;
+      level_if_after <= level_below;
+      cursor_if_before <= node_next_valid ? node_next : cursor;
+      cursor_if_after <= down_cursor;
+    end
+  end
+
+  // The read select still names the memory of this result, because it
+  // changes only with the lane's next read
+  assign settle_before = |((upper_less_held | (upper_same_held & lower_at_most_held)) & result_select);
+  assign settled_continue = settle_before ? continue_if_before : continue_if_after;
+
+  // A search that has ended offers its piece while it settles, so that the
+  // registered compare costs no cycle
+  assign search_done = state == STATE_SEARCH && settling && !settled_continue;
+  assign settled_issue = settle_before ? issue_if_before : issue_if_after;
+  assign settled_level = settle_before ? level_if_before : level_if_after;
+  assign settled_cursor = settle_before ? cursor_if_before : cursor_if_after;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       held_valid <= 1'b0;
+    end else if (settling && settled_issue) begin
+      held_valid <= 1'b1;
+      held_level <= settled_level;
     end else if (issue) begin
       held_valid <= 1'b1;
-      held_level <= want_level;
-    end else if (state != STATE_SEARCH) begin
+      held_level <= start_level;
+    end else if (state != STATE_SEARCH || (settling && !settled_continue)) begin
       held_valid <= 1'b0;
     end
   end
@@ -279,13 +353,13 @@ module fru_insert_lane
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
-      read_valid <= 1'b0;
+      read_held <= 1'b0;
       outstanding <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (start_valid) begin
-            state <= start_fetch ? STATE_FETCH : STATE_CHECK;
+            state <= state_t'(start_fetch ? STATE_FETCH : STATE_CHECK);
           end
         end
 
@@ -308,7 +382,7 @@ module fru_insert_lane
             state <= STATE_WAIT_WRITES;
           end else begin
             state <= STATE_SEARCH;
-            read_valid <= issue;
+            read_held <= issue;
             outstanding <= issue;
           end
         end
@@ -316,25 +390,22 @@ module fru_insert_lane
         STATE_WAIT_WRITES: begin
           if (!writes_pending) begin
             state <= STATE_SEARCH;
-            read_valid <= issue;
+            read_held <= issue;
             outstanding <= issue;
           end
         end
 
         STATE_SEARCH: begin
-          if (!outstanding) begin
-            read_valid <= issue;
-            outstanding <= issue;
-          end else if (read_valid) begin
-            read_valid <= 1'b0;
-          end else if (result_valid) begin
-            if (continuing) begin
-              read_valid <= issue;
-              outstanding <= issue;
-            end else begin
-              outstanding <= 1'b0;
+          if (settling) begin
+            outstanding <= settled_issue;
+            if (!settled_continue) begin
               state <= STATE_COMMIT;
             end
+          end else if (!outstanding) begin
+            read_held <= issue;
+            outstanding <= issue;
+          end else if (read_held) begin
+            read_held <= 1'b0;
           end
         end
 
@@ -346,7 +417,7 @@ module fru_insert_lane
 
         STATE_WALK_WAIT: begin
           if (walk_result_valid) begin
-            state <= walk_count == 8'd1 ? STATE_COMMIT : STATE_WALK;
+            state <= state_t'(walk_count == 8'd1 ? STATE_COMMIT : STATE_WALK);
           end
         end
 
@@ -422,9 +493,40 @@ module fru_insert_lane
     end
   end
 
-  // Search registers
+  // Search registers. Every node read is taken whole into a candidate
+  // register and sorted into predecessor or successor in the next cycle, so
+  // the compare drives a few flops only. The sort is done before the lane's
+  // next compare, which comes 2 cycles after this one.
+  logic                 candidate_valid;
+  logic [1:0]           candidate_level;
+  logic [DESC_BITS-1:0] candidate_descriptor;
+  logic [63:0]          candidate_data;
+  level0_node_t         candidate_node0;
+  level_node_t          candidate_node;
+
+  assign candidate_node0 = candidate_data;
+  assign candidate_node = candidate_data[22:0];
+  assign succ0_latest = candidate_valid && !settle_before && candidate_level == 2'd0
+      ? candidate_node0 : succ0_node;
+
   always_ff @(posedge clk) begin
-    if (state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending)) begin
+    if (!reset_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= cursor_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cursor_step) begin
+      candidate_level <= level;
+      candidate_descriptor <= cursor;
+      candidate_data <= result_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cursor_start) begin
       level <= top_level;
       pred0_valid <= 1'b0;
       succ0_valid <= 1'b0;
@@ -432,61 +534,46 @@ module fru_insert_lane
       succ_valid <= '0;
     end
 
-    if (state == STATE_SEARCH && outstanding && !read_valid && result_valid) begin
-      if (node_before) begin
-        if (level == 2'd0) begin
+    if (candidate_valid) begin
+      if (settle_before) begin
+        if (candidate_level == 2'd0) begin
           pred0_valid <= 1'b1;
-          pred0_descriptor <= cursor;
-          pred0_node <= node0;
+          pred0_descriptor <= candidate_descriptor;
+          pred0_node <= candidate_node0;
         end else begin
-          pred_valid[level] <= 1'b1;
-          pred_descriptor[level] <= cursor;
-          pred_start8[level] <= node.start8;
-          pred_next_valid[level] <= node.next_valid;
-          pred_next[level] <= node.next;
+          pred_valid[candidate_level] <= 1'b1;
+          pred_descriptor[candidate_level] <= candidate_descriptor;
+          pred_start8[candidate_level] <= candidate_node.start8;
+          pred_next_valid[candidate_level] <= candidate_node.next_valid;
+          pred_next[candidate_level] <= candidate_node.next;
         end
       end else begin
-        if (level == 2'd0) begin
+        if (candidate_level == 2'd0) begin
           succ0_valid <= 1'b1;
-          succ0_node <= node0;
+          succ0_node <= candidate_node0;
         end else begin
-          succ_valid[level] <= 1'b1;
+          succ_valid[candidate_level] <= 1'b1;
         end
       end
+    end
 
-      // Next address: along this level, or down from the predecessor or head
-      if (!(node_before && node_next_valid) && level != 2'd0) begin
-        level <= level - 2'd1;
-      end
+    // Next level: along this one, or down
+    if (settling && settled_continue) begin
+      level <= settled_level;
     end
   end
 
-  // Cursor: the compare picks the last mux, both inputs are ready before it
-  logic                 cursor_start;
-  logic                 cursor_step;
-  logic [DESC_BITS-1:0] cursor_before;
-  logic [DESC_BITS-1:0] cursor_after;
-
-  assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
-  assign cursor_step = state == STATE_SEARCH && outstanding && !read_valid && result_valid;
-
-  always_comb begin
-    cursor_before = cursor;
-    cursor_after = cursor;
-    if (cursor_start) begin
-      cursor_before = word.heads[top_level*DESC_BITS +: DESC_BITS];
-      cursor_after = word.heads[top_level*DESC_BITS +: DESC_BITS];
-    end else if (cursor_step) begin
-      cursor_before = node_next_valid ? node_next : cursor;
-      cursor_after = down_cursor;
-    end
-  end
-
+  // Cursor, and the read of this cycle
   always_ff @(posedge clk) begin
-    cursor <= node_before ? cursor_before : cursor_after;
+    if (cursor_start) begin
+      cursor <= heads[top_level];
+    end else if (settling) begin
+      cursor <= settled_cursor;
+    end
   end
 
-  assign read_level = level;
-  assign read_descriptor = cursor;
+  assign read_valid = settling ? settled_issue : read_held;
+  assign read_level = settling ? settled_level : level;
+  assign read_descriptor = settling ? settled_cursor : cursor;
 
 endmodule

@@ -17,12 +17,15 @@ module fru_insert_levels
   input  logic [LANES-1:0][DESC_BITS-1:0]   read_descriptor,
   output logic [LANES-1:0]                  result_valid,
   output logic [LANES-1:0][63:0]            result_data,
+  output logic [LANES-1:0][4:0]             result_select,
+  output logic [4:0][OFF8_BITS-1:0]         memory_start8,
 
   // Node writes of one commit: slots 2L and 2L+1 are level L
   input  logic [7:0]                        write_valid,
   input  logic [7:0][DESC_BITS-1:0]         write_descriptor,
   input  logic [7:0][63:0]                  write_data,
   input  logic [$clog2(TAGS)-1:0]           write_tag,
+  input  logic                              write_claim,
   output logic                              write_space,
   output logic [TAGS-1:0]                   tag_pending,
 
@@ -157,16 +160,33 @@ module fru_insert_levels
       .pop            (queue_pop[memory]),
       .nearly_full    (queue_nearly_full[memory]),
       .half_full      (queue_half_full[memory]),
-      .tag_pending    (queue_tags[memory])
+      .tag_pending_next (queue_tags[memory])
     );
   end
 
   assign write_space = ~|queue_nearly_full;
 
+  // Tags with writes queued, registered from the queues' next state. The
+  // tag of a commit counts from its claim, whether or not the writes go, to
+  // keep the apply decision off this path. It is pending one cycle too long
+  // at worst.
+  logic [TAGS-1:0] tag_pending_next;
+
   always_comb begin
-    tag_pending = '0;
+    tag_pending_next = '0;
     for (int memory = 0; memory < MEMORIES; memory++) begin
-      tag_pending = tag_pending | queue_tags[memory];
+      tag_pending_next = tag_pending_next | queue_tags[memory];
+    end
+    if (write_claim) begin
+      tag_pending_next[write_tag] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_pending <= '0;
+    end else begin
+      tag_pending <= tag_pending_next;
     end
   end
 
@@ -277,7 +297,6 @@ module fru_insert_levels
   // A lane's result comes through a one-hot select registered with the read,
   // because the search compare follows the macro in the same cycle.
   logic [LANES-1:0]                  lane_read_last;
-  logic [LANES-1:0][MEMORIES-1:0]    lane_memory_last;
   logic             gather_last;
   logic             gather_bank_last;
 
@@ -292,25 +311,40 @@ module fru_insert_levels
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_active[lane]) begin
-        for (int memory = 0; memory < MEMORIES; memory++) begin
-          lane_memory_last[lane][memory] <= memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory);
-        end
-      end
-    end
     gather_bank_last <= level0_read_descriptor[0];
   end
 
-  assign result_valid = lane_read_last;
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      result_data[lane] = '0;
-      for (int memory = 0; memory < MEMORIES; memory++) begin
-        result_data[lane] = result_data[lane] | (read_data[memory] & {64{lane_memory_last[lane][memory]}});
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_result
+    logic [MEMORIES-1:0] memory_last;
+    logic [63:0]         result;
+
+    always_ff @(posedge clk) begin
+      if (lane_active[lane]) begin
+        for (int memory = 0; memory < MEMORIES; memory++) begin
+          memory_last[memory] <= memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory);
+        end
       end
     end
+
+    always_comb begin
+      result = '0;
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        result = result | (read_data[memory] & {64{memory_last[memory]}});
+      end
+    end
+
+    assign result_data[lane] = result;
+    assign result_select[lane] = memory_last;
   end
+
+  // Offset field of every memory's output, for the lanes' compares
+  assign memory_start8[0] = read_data[0][53:41];
+  assign memory_start8[1] = read_data[1][53:41];
+  assign memory_start8[2] = read_data[2][12:0];
+  assign memory_start8[3] = read_data[3][12:0];
+  assign memory_start8[4] = read_data[4][12:0];
+
+  assign result_valid = lane_read_last;
   assign level0_result_valid = gather_last;
   assign level0_result = read_data[gather_bank_last];
 

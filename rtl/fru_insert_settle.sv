@@ -40,7 +40,6 @@ module fru_insert_settle
   input  logic [3:1]                 succ_valid,
 
   // Cached tails
-  input  logic [3:0]                 tail_known,
   input  logic [3:0][DESC_BITS-1:0]  tail_descriptor,
   input  logic [3:1][OFF8_BITS-1:0]  tail_start8,
   input  level0_node_t               tail0_node,
@@ -75,11 +74,11 @@ module fru_insert_settle
 
   // Next state
   output context_word_t              word_next,
-  output logic [3:0]                 tail_known_next,
   output logic [3:0][DESC_BITS-1:0]  tail_descriptor_next,
   output logic [3:1][OFF8_BITS-1:0]  tail_start8_next,
   output level0_node_t               tail0_node_next,
   output logic                       tail0_piece,
+  output logic [3:0]                 tail_update,
   output logic                       owner_valid_next,
   output logic [DESC_BITS-1:0]       owner_descriptor_next,
   output level0_node_t               owner_node_next,
@@ -218,16 +217,28 @@ module fru_insert_settle
     owner_grown.last_cell = split ? walk_before : last_cell;
   end
 
+  // Heads as plain vectors, because Icarus takes no variable select of a
+  // struct member
+  logic [3:0][DESC_BITS-1:0] word_heads;
+  logic [3:0]                word_head_valid;
+
+  assign word_heads = word.heads;
+  assign word_head_valid = word.head_valid;
+
   // Node writes and head updates
   always_comb begin
     level_node_t upper_pred;
     level_node_t upper_piece;
     level0_node_t pred_rewrite;
+    logic [3:0][DESC_BITS-1:0] heads;
+    logic [3:0] head_valid;
 
     write_valid = '0;
     write_descriptor = '0;
     write_data = '0;
     word_next = word;
+    heads = word.heads;
+    head_valid = word.head_valid;
 
     pred_rewrite = pred0_node;
     pred_rewrite.next_valid = 1'b1;
@@ -242,8 +253,8 @@ module fru_insert_settle
         write_descriptor[0] = pred0_descriptor;
         write_data[0] = pred_rewrite;
       end else begin
-        word_next.head_valid[0] = 1'b1;
-        word_next.heads[DESC_BITS-1:0] = piece_descriptor;
+        head_valid[0] = 1'b1;
+        heads[0] = piece_descriptor;
       end
     end else if (give_to_owner) begin
       write_valid[0] = 1'b1;
@@ -260,8 +271,8 @@ module fru_insert_settle
         upper_piece.next_valid = pred_next_valid[level];
         upper_piece.next = pred_next[level];
       end else begin
-        upper_piece.next_valid = word.head_valid[level];
-        upper_piece.next = word.heads[level*DESC_BITS +: DESC_BITS];
+        upper_piece.next_valid = word_head_valid[level];
+        upper_piece.next = word_heads[level];
       end
       if (linked && drawn_level >= 2'(level)) begin
         write_valid[2*level+1] = 1'b1;
@@ -272,11 +283,13 @@ module fru_insert_settle
           write_descriptor[2*level] = pred_descriptor[level];
           write_data[2*level] = 64'(upper_pred);
         end else begin
-          word_next.head_valid[level] = 1'b1;
-          word_next.heads[level*DESC_BITS +: DESC_BITS] = piece_descriptor;
+          head_valid[level] = 1'b1;
+          heads[level] = piece_descriptor;
         end
       end
     end
+    word_next.heads = heads;
+    word_next.head_valid = head_valid;
 
     // Context fields
     if (total_now) begin
@@ -294,15 +307,15 @@ module fru_insert_settle
   end
 
   // Tails: a level without a successor now ends at the piece or the predecessor
+  assign tail_update = limit_drop ? 4'b0000 : {~succ_valid, !succ0_valid};
+
   always_comb begin
-    tail_known_next = tail_known;
     tail_descriptor_next = tail_descriptor;
     tail_start8_next = tail_start8;
     tail0_node_next = tail0_node;
     tail0_piece = 1'b0;
     if (!limit_drop) begin
       if (!succ0_valid) begin
-        tail_known_next[0] = 1'b1;
         tail0_piece = linked;
         if (linked) begin
           tail_descriptor_next[0] = piece_descriptor;
@@ -314,7 +327,6 @@ module fru_insert_settle
       end
       for (int level = 1; level < 4; level++) begin
         if (!succ_valid[level]) begin
-          tail_known_next[level] = 1'b1;
           if (linked && drawn_level >= 2'(level)) begin
             tail_descriptor_next[level] = piece_descriptor;
             tail_start8_next[level] = start8;

@@ -26,7 +26,7 @@ module fru_insert_write_queue #(
 
   output logic                    nearly_full,
   output logic                    half_full,
-  output logic [TAGS-1:0]         tag_pending
+  output logic [TAGS-1:0]         tag_pending_next
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -104,11 +104,13 @@ module fru_insert_write_queue #(
     assign slot_data[slot] = data_value;
   end
 
+  // Tags that stay queued into the next cycle. Writes pushed in this cycle
+  // are added by the caller.
   always_comb begin
-    tag_pending = '0;
+    tag_pending_next = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (slot_valid[slot]) begin
-        tag_pending[slot_tag[slot]] = 1'b1;
+      if (slot_valid[slot] && !(pop && read_pointer == POINTER_BITS'(slot))) begin
+        tag_pending_next[slot_tag[slot]] = 1'b1;
       end
     end
   end
