@@ -228,12 +228,12 @@ what is known to be open.
        its datagram's descriptors until the timeout, so loss spreads to
        descriptor exhaustion.
      - Serious
-     - The context cache holds 32 contexts, and results for the gather wait
+     - The context cache holds 20 contexts, and results for the gather wait
        in a queue of their own, so a full gather queue no longer holds up
        inserts. With no loss, no datagram is left holding descriptors.
      - ``workload`` (``insert_interval_cycles``, ``fragments_lost``)
-     - Fixed: 3.98 cycles per insert, no fragment lost. The run still fails
-       on egress gaps.
+     - Fixed: 3.98 cycles per insert and no fragment lost with a 20-entry
+       cache (16 entries lost 123 fragments).
 
 The budgets were recomputed in the same review and held at 12 banks: the
 outline (50.6% of 390 x 260 um with the planning estimate of the logic), the

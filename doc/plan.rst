@@ -329,7 +329,7 @@ How a fragment moves
    offset, end, more-fragments flag, first and last cell, header units). The
    engine takes the oldest job whose context is not busy.
 
-7. The insert engine keeps 32 recent contexts in a cache, each with its bank C
+7. The insert engine keeps 20 recent contexts in a cache, each with its bank C
    word and the last node on every level. A job that starts at or past its
    cached context's tail goes straight to the shared settle stage, which
    links it after the tails with writes alone, and the next job of that
@@ -823,11 +823,13 @@ specification (section Limits). Their causes in the design are these:
   search at a time, so a shuffled train at line rate fills the 16-job queue.
   This stays open until the train run shows otherwise (design review, row
   S5).
-* Cache misses. The context cache holds 32 contexts, enough for the
+* Cache misses. The context cache holds 20 contexts, enough for the
   workload's 32 datagrams in flight (3.98 cycles per insert and no loss in
-  the workload run). With more datagrams in flight in turn every job misses
-  and takes a full search, about 5 cycles per insert. The 8 contexts of the
-  first plan were not enough (design review, row S8).
+  the workload run), since not every datagram has a job waiting at once. With
+  more than 20 datagrams in flight in turn, jobs miss and each takes a
+  search, and the insert unit bench measures about 3.4 cycles per insert for
+  32 datagrams in turn. The 8 contexts of the first plan were not enough, and 16 lost 123
+  fragments in the workload (design review, row S8).
 * Descriptors held after a loss. A lost fragment keeps its datagram's
   descriptors until the datagram times out. Under sustained load a loss can
   therefore spread to descriptor exhaustion and more drops (design review,
