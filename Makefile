@@ -30,7 +30,7 @@ SIGNOFF_CONFIG := signoff/fru.toml
 # only when that digest changes.
 digest = $(firstword $(shell cat $(1) | sha256sum))
 SETTINGS_DIGEST := $(call digest,flow/settings.mk)
-KEY_synth := $(call digest,$(RTL) flow/synth.mk $(FLOW_SDC)) $(SETTINGS_DIGEST)
+KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SETTINGS_DIGEST)
 KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_global_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/global_place.tcl \
@@ -53,6 +53,17 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place-global: $(FLOW_BUILD)/3_global_place.odb
 place: $(FLOW_BUILD)/3_place.odb
 
+# Cells of the synthesized netlist, buffers and ties aside as the size check
+# counts them
+COUNT_CELLS := $$1 ~ /^[0-9]+$$/ && $$NF ~ /_ASAP7_75t_|^fakeram/ { \
+    cells += $$1; \
+    if ($$NF ~ /^(BUF|HB)/) buffers += $$1; \
+    if ($$NF ~ /^TIE/) ties += $$1; \
+    if ($$NF ~ /_SL$$/) slvt += $$1 } \
+  END { if (!cells) { print "synth: no cells in the statistics"; exit 1 } \
+    printf "synth: %d cells, %d buffers, %d ties, %d without buffers and ties, %.1f%% SLVT\n", \
+      cells, buffers, ties, cells - buffers - ties, 100 * slvt / cells }
+
 # Synthesis through the ORFS yosys scripts. The platform overwrites
 # DONT_USE_CELLS, so it goes on the command line. The netlist is replaced only
 # when its content changes, so an unchanged netlist redoes no later stage.
@@ -63,6 +74,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.key
 	  2>&1 | tee $(FLOW_BUILD)/logs/1_synth.log | grep -E "^(Chip area|Warning|ERROR)" || true
 	test -s $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v
 	cp $(ORFS_BUILD)/reports/asap7/fru/base/synth_stat.txt $(FLOW_BUILD)/reports/1_synth.stat.txt
+	@awk '$(COUNT_CELLS)' $(FLOW_BUILD)/reports/1_synth.stat.txt
 	cmp -s $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v $@ || \
 	  cp $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v $@
 	touch $@

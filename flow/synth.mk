@@ -17,3 +17,4 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = flow/synth.tcl
