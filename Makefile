@@ -35,6 +35,10 @@ KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow
   flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_global_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/global_place.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_repair_design := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_design.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_repair_timing := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_timing.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_place.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 
@@ -46,11 +50,14 @@ $(FLOW_BUILD)/%.key: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place-global place flow-ci early check-floorplan flow-check-tests
+.PHONY: synth floorplan place-global place-repair place-resize place flow-ci early \
+  check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place-global: $(FLOW_BUILD)/3_global_place.odb
+place-repair: $(FLOW_BUILD)/3_repaired.odb
+place-resize: $(FLOW_BUILD)/3_resized.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # Cells of the synthesized netlist, buffers and ties aside as the size check
@@ -87,7 +94,15 @@ $(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/gl
 	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/logs/3_global_place.log 2>&1 || $(call failed,3_global_place)
 	@grep -E "^(scan|global_place|Design area)" $(FLOW_BUILD)/logs/3_global_place.log
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/detail_place.key
+$(FLOW_BUILD)/3_repaired.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/repair_design.key
+	$(OPENROAD) flow/repair_design.tcl > $(FLOW_BUILD)/logs/3_repaired.log 2>&1 || $(call failed,3_repaired)
+	@grep -E "^(repair_design|Design area|\[INFO RSZ)" $(FLOW_BUILD)/logs/3_repaired.log
+
+$(FLOW_BUILD)/3_resized.odb: $(FLOW_BUILD)/3_repaired.odb $(FLOW_BUILD)/repair_timing.key
+	$(OPENROAD) flow/repair_timing.tcl > $(FLOW_BUILD)/logs/3_resized.log 2>&1 || $(call failed,3_resized)
+	@grep -E "^(repair_timing|Design area|\[INFO RSZ)" $(FLOW_BUILD)/logs/3_resized.log
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_resized.odb $(FLOW_BUILD)/detail_place.key
 	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 || $(call failed,3_place)
 	@grep -E "^(place|Design area)" $(FLOW_BUILD)/logs/3_place.log
 

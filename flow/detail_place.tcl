@@ -1,14 +1,12 @@
-# Electrical repair and legal placement
+# Legal placement of the repaired netlist
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage $build/3_global_place.odb
-estimate_parasitics -placement
+load_stage $build/3_resized.odb
 
-repair_design
-global_connect
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 check_macros place
@@ -16,5 +14,6 @@ check_supplies place
 check_grid place
 check_constraints place
 estimate_parasitics -placement
+report_electrical place
 report_stage place
 write_stage 3_place

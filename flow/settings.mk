@@ -41,3 +41,7 @@ export PLACE_DENSITY_ADDON = 0.20
 # whole netlist) ran past 45 minutes, so placement is wirelength-driven for now.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Placement repair
+export SETUP_REPAIR_ROUNDS = 4
+export SETUP_REPAIR_ITERATIONS = 300

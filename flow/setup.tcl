@@ -84,6 +84,36 @@ proc report_stage {name} {
   report_wns -digits 1 >> $reports/$name.tns.txt
   report_worst_slack -max -digits 1 >> $reports/$name.tns.txt
   report_design_area > $reports/$name.area.txt
-  puts "$name: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "%s: worst setup slack %.1f ps, total %.0f ps, %d failing endpoints" \
+    $name $worst $total [sta::endpoint_violation_count max]]
+  report_cells $name
   report_design_area
+}
+
+# Standard cells by kind, as the size check counts them, and the SLVT share
+proc report_cells {name} {
+  set cells 0
+  set buffers 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr cells
+    if {[regexp {^(BUF|HB)} $master]} {
+      incr buffers
+    }
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+  puts [format "%s: %d cells, %d of them buffers, %.1f%% SLVT" \
+    $name $cells $buffers [expr {100.0 * $slvt / max(1, $cells)}]]
+}
+
+proc report_electrical {name} {
+  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $name \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 }
