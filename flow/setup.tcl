@@ -112,8 +112,9 @@ proc report_cells {name} {
     $name $cells $buffers [expr {100.0 * $slvt / max(1, $cells)}]]
 }
 
+# The fanout count is left out: sta::max_fanout_violation_count crashed
+# OpenROAD 26Q2 on the placed 12-bank netlist, and no fanout limit is set.
 proc report_electrical {name} {
-  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $name \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+  puts [format "%s: %d slew and %d capacitance violations" $name \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }

@@ -68,3 +68,13 @@ the stage does not give.
      - n/a
      - 80,694
      - 004
+   * - place-b12
+     - fa8a299 and edits
+     - detailed placement after repair
+     - -728
+     - -8,261,769
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 006
