@@ -41,6 +41,10 @@ KEY_repair_timing := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_ti
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_place.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_cts := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/cts.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_route.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
 
 $(FLOW_BUILD)/%.key: FORCE
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -50,8 +54,8 @@ $(FLOW_BUILD)/%.key: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place-global place-repair place-resize place flow-ci early \
-  check-floorplan flow-check-tests
+.PHONY: synth floorplan place-global place-repair place-resize place cts route-global \
+  flow-ci early check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -59,6 +63,8 @@ place-global: $(FLOW_BUILD)/3_global_place.odb
 place-repair: $(FLOW_BUILD)/3_repaired.odb
 place-resize: $(FLOW_BUILD)/3_resized.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route-global: $(FLOW_BUILD)/5_global_route.odb
 
 # Cells of the synthesized netlist, buffers and ties aside as the size check
 # counts them
@@ -105,6 +111,14 @@ $(FLOW_BUILD)/3_resized.odb: $(FLOW_BUILD)/3_repaired.odb $(FLOW_BUILD)/repair_t
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_resized.odb $(FLOW_BUILD)/detail_place.key
 	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 || $(call failed,3_place)
 	@grep -E "^(place|Design area)" $(FLOW_BUILD)/logs/3_place.log
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.key
+	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 || $(call failed,4_cts)
+	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_cts.log
+
+$(FLOW_BUILD)/5_global_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/global_route.key
+	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/logs/5_global_route.log 2>&1 || $(call failed,5_global_route)
+	@grep -E "^(global_route|Design area|\[INFO GRT-0096)" $(FLOW_BUILD)/logs/5_global_route.log
 
 # Floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW_BUILD)/3_global_place.odb

@@ -807,6 +807,98 @@ Static IR drop is held to 3% per rail with the SRAM powers of the
 specification (4.0 mW per 256x256, 2.5 mW for the 2048x39, 2.0 mW per
 256x128, 1.0 mW for each other macro, 45.5 mW in all).
 
+Implementation flow
+-------------------
+
+The flow is our own Tcl on OpenROAD, one script per stage in ``flow/``, with
+the ORFS Yosys scripts for synthesis. Each stage reads the database of the
+one before and writes its own, so a stage can be rerun alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - Synthesis
+     - ``synth.tcl`` (ORFS synthesis)
+     - ``1_synth.v``
+   * - Floorplan, scan flops, macros, pins, bands, grid
+     - ``floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - Global placement, scan chains
+     - ``global_place.tcl``
+     - ``3_global_place.odb``
+   * - Electrical repair
+     - ``repair_design.tcl``
+     - ``3_repaired.odb``
+   * - Setup repair
+     - ``repair_timing.tcl``
+     - ``3_resized.odb``
+   * - Legal placement
+     - ``detail_place.tcl``
+     - ``3_place.odb``
+   * - Clock trees and repair after them
+     - ``cts.tcl``
+     - ``4_cts.odb``
+   * - Global routing
+     - ``global_route.tcl``
+     - ``5_global_route.odb``
+
+Synthesis
+~~~~~~~~~
+
+ABC maps for delay at the slow corner with all three threshold flavours, but
+without its buffering pass. That pass sizes buffer trees with no idea of the
+wires, and on our wide selects it built long chains (20 ``BUFx2`` in series
+on a select with about 200 loads). High-fanout nets therefore leave
+synthesis unbuffered and are buffered after global placement, where their
+loads have places. The size check counts cells without buffers and ties,
+and the synthesis step prints that count.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Global placement is driven by wirelength and routability. Timing-driven
+placement repairs the whole netlist in each of its passes, which took more
+than 45 minutes at 260,000 cells. After global placement, any buffer left in
+the netlist is removed, every port gets a buffer, and ``repair_design`` fixes
+slew, capacitance and fanout on placement parasitics. ``repair_timing``
+then works on the worst setup paths for a fixed number of iterations
+(``SETUP_REPAIR_ITERATIONS``), and detailed placement makes the result
+legal. Hold is left until the clock trees exist.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` and ``axil_clk`` each get a tree, built on the legal placement with
+clock wires estimated on M5 (19 ohm/um, where the platform's default for
+clocks is about 51). Clock buffers are LVT, like the flops.
+
+The SRAM clock pins are taken off their nets before the trees are built, so
+the tree builder doesn't balance them with the flops. Afterwards each SRAM
+gets a buffer of its own beside its clock pin, fed from the point of its
+tree whose arrival is closest to 60 ps ahead of the flops' mean arrival
+(``SRAM_CLOCK_LEAD``). That lead covers the 50 ps hold of the SRAM inputs and
+the 8 ps hold uncertainty at FF, as derived under "Hold at the SRAM inputs".
+
+The ``axil_clk`` tree holds under 200 flops against some 60,000 on
+``clk``, so its insertion delay is much shorter. Both clocks come from the
+chip's core root, so buffers are added at the ``s_axil_aclk`` root until the
+two mean arrivals are within 15 ps (``CTS_ROOT_STEP``). Paths between the
+domains then see only the skew of the trees. Port budgets count from the
+mean arrival at the registers, so the SDC is read again once the trees are
+built. Setup and hold are then repaired at both corners, and the placement
+is legalized again.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
+quarter of each layer's capacity held back for the detailed router. The
+reserved M7 bands are routing obstructions from the floorplan on, so the
+global router leaves them empty.
+
 Limits
 ------
 

@@ -45,3 +45,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Placement repair
 export SETUP_REPAIR_ROUNDS = 4
 export SETUP_REPAIR_ITERATIONS = 300
+
+# Clock tree
+# Clock buffers are LVT, like the flops. The SRAM clocks lead the flops' mean
+# arrival by SRAM_CLOCK_LEAD ps to cover their 50 ps input hold at FF.
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_ROOT_STEP = 15
+export CTS_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_TAP_DELAY = 20
+export SRAM_CLOCK_LEAD = 60
+export HOLD_MARGIN = 10
+
+# Global routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -176,6 +176,15 @@ synthesis without ABC buffering (commit ee67120, 298,100 cells with 10
 buffers). Hold is not judged before the clock trees. The -50 ps mark after
 placement is far off.
 
+The clock-tree stage (``flow/cts.tcl``) was started on this placement and
+stopped by hand after 30 minutes, to leave time for the flow's own checks.
+By then it had held back the 21 SRAM clock pins and built the trees: 200
+clock nets (the two roots and the branches behind the clock gates), 7,959
+clock buffers and 76 delay buffers to balance the latency of ``clk``. It had
+not yet measured the mean arrivals, delayed the ``axil_clk`` root, tapped the
+SRAM clocks or repaired setup and hold, so it gives no figures and wrote no
+database. Global routing (``flow/global_route.tcl``) was not run.
+
 Next, ``repair_design -buffer_gain`` should build fanout trees for the
 high-fanout nets before the slew repair, in place of the repeater chains.
 The RTL retiming of the lookup, writer and insert engine that is under way

@@ -1,0 +1,204 @@
+# Clock trees for clk and axil_clk, SRAM clocks tapped ahead of the flops
+
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/scan.tcl
+load_stage $build/3_place.odb
+
+# The platform estimates clock wires at about 51 ohm/um. The trees are routed
+# on M5 and up, so they are estimated on M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM clock pins leave the net before the tree is built. Otherwise the
+# builder balances them with the flops, and every SRAM input would need hold
+# buffers at the fast corner.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend srams [list $inst [[$pin getNet] getName] [clock_source $pin]]
+  $pin disconnect
+}
+puts "cts: [llength $srams] SRAM clock pins held back"
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -apply_ndr none
+global_connect
+
+# Clock arrivals from here on are propagated through the trees
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Midway between the early and late arrival of a rise at the slow corner
+proc arrival {pin} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  dict for {clock corners} $times {
+    return [sta::time_sta_ui [dict get $corners slow]]
+  }
+  error "no clock arrives at $pin"
+}
+
+# Walks a tree from its root net. Gives the output pins of its buffers,
+# inverters and clock gates, and the clock pins of the registers it reaches.
+proc walk_tree {net_name} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set sinks {}
+  set nets [list [$block findNet $net_name]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend drivers $output
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $drivers $sinks]
+}
+
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Axil_clk rises with every other clk edge, and both trees start at the chip's
+# core root, so the much smaller axil_clk tree is delayed at its root until
+# both mean arrivals agree. Paths between the domains then see only the skew.
+set core_mean [mean_clock_arrival clk slow]
+set root_net [[[$block findBTerm s_axil_aclk] getNet] getName]
+set register_sinks [lindex [walk_tree $root_net] 1]
+set register_mean [mean_arrival $register_sinks]
+set delays 0
+while {$core_mean - $register_mean > $::env(CTS_ROOT_STEP)} {
+  set loads {}
+  foreach iterm [[$block findNet $root_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads \
+    -buffer_name axil_clk_delay_$delays -net_name axil_clk_delay_$delays
+  incr delays
+  estimate_parasitics -placement
+  set register_mean [mean_arrival $register_sinks]
+}
+set register_mean [mean_clock_arrival axil_clk slow]
+puts [format "cts: clk mean arrival %.1f ps, axil_clk %.1f ps after %d root buffers" \
+  $core_mean $register_mean $delays]
+
+# Each SRAM clock is tapped from the point of its own tree that gives an
+# arrival SRAM_CLOCK_LEAD ahead of the flops' mean, through a buffer of its
+# own beside the clock pin. Nearer tree points are preferred at equal timing.
+set means [dict create clk $core_mean axil_clk $register_mean]
+set roots [dict create clk [[[$block findBTerm clk] getNet] getName] axil_clk $root_net]
+set points {}
+dict for {clock net_name} $roots {
+  foreach driver [lindex [walk_tree $net_name] 0] {
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend points $clock [list $driver [arrival $name] $x $y]
+  }
+}
+
+# The tree point whose arrival, plus the tap's own delay, is nearest the
+# target, with 0.2 ps of cost for each um away from the pin
+proc tree_point {candidates target tap_delay x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  foreach point $candidates {
+    lassign $point driver time u v
+    set distance [expr {(abs($u - $x) + abs($v - $y)) / double($dbu)}]
+    set cost [expr {abs($time + $tap_delay - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best $point
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tap_master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
+set taps {}
+foreach sram $srams {
+  lassign $sram inst net_name port
+  set clock [expr {$port eq "s_axil_aclk" ? "axil_clk" : "clk"}]
+  set target [expr {[dict get $means $clock] - $::env(SRAM_CLOCK_LEAD)}]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set point [tree_point [dict get $points $clock] $target $::env(CTS_TAP_DELAY) $x $y]
+  set name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+  set tap [odb::dbInst_create $block $tap_master $name]
+  set tap_net [odb::dbNet_create $block $name]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[lindex $point 0] getNet]
+  [$tap findITerm Y] connect $tap_net
+  $pin connect $tap_net
+  $tap setLocation [expr {$x - 2 * $dbu}] $y
+  $tap setPlacementStatus PLACED
+  lappend taps [list $inst $tap $clock $target $x $y $point]
+}
+global_connect
+estimate_parasitics -placement
+
+# The taps' delays depend on their wires, so each tap is chosen once more
+# with the delay that it showed
+sta::worst_slack_cmd max
+foreach entry $taps {
+  lassign $entry inst tap clock target x y point
+  set tap_delay [expr {[arrival [$inst getName]/clk] - [lindex $point 1]}]
+  set better [tree_point [dict get $points $clock] $target $tap_delay $x $y]
+  if {[lindex $better 0] ne [lindex $point 0]} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [[lindex $better 0] getNet]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $taps {
+  lassign $entry inst tap clock target
+  puts [format "cts: %s clock at %.1f ps, %s flops at %.1f ps" [$inst getName] \
+    [arrival [$inst getName]/clk] $clock [dict get $means $clock]]
+}
+
+report_clock_skew -digits 1 > $build/reports/cts_tree.skew.txt
+report_stage cts_tree
+write_stage 4_1_cts_tree
+
+# Repair after the tree, with the port budgets now counted from the mean
+# arrival at the registers
+repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_connect
+detailed_placement
+check_placement -verbose
+
+check_supplies cts
+check_constraints cts
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build/reports/cts.skew.txt
+report_electrical cts
+report_stage cts
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $build/reports/cts.hold.txt
+puts "cts: worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+write_stage 4_cts
