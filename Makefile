@@ -30,12 +30,20 @@ SIGNOFF_CONFIG := signoff/fru.toml
 # only when that digest changes.
 digest = $(firstword $(shell cat $(1) | sha256sum))
 SETTINGS_DIGEST := $(call digest,flow/settings.mk)
-KEY_synth := $(call digest,$(RTL) flow/synth.mk $(FLOW_SDC)) $(SETTINGS_DIGEST)
+KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SETTINGS_DIGEST)
 KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_global_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/global_place.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_repair_design := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_design.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_repair_timing := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_timing.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_place.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_cts := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/cts.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_route.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 
 $(FLOW_BUILD)/%.key: FORCE
@@ -46,12 +54,28 @@ $(FLOW_BUILD)/%.key: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place-global place flow-ci early check-floorplan flow-check-tests
+.PHONY: synth floorplan place-global place-repair place-resize place cts route-global \
+  flow-ci early check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place-global: $(FLOW_BUILD)/3_global_place.odb
+place-repair: $(FLOW_BUILD)/3_repaired.odb
+place-resize: $(FLOW_BUILD)/3_resized.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route-global: $(FLOW_BUILD)/5_global_route.odb
+
+# Cells of the synthesized netlist, buffers and ties aside as the size check
+# counts them
+COUNT_CELLS := $$1 ~ /^[0-9]+$$/ && $$NF ~ /_ASAP7_75t_|^fakeram/ { \
+    cells += $$1; \
+    if ($$NF ~ /^(BUF|HB)/) buffers += $$1; \
+    if ($$NF ~ /^TIE/) ties += $$1; \
+    if ($$NF ~ /_SL$$/) slvt += $$1 } \
+  END { if (!cells) { print "synth: no cells in the statistics"; exit 1 } \
+    printf "synth: %d cells, %d buffers, %d ties, %d without buffers and ties, %.1f%% SLVT\n", \
+      cells, buffers, ties, cells - buffers - ties, 100 * slvt / cells }
 
 # Synthesis through the ORFS yosys scripts. The platform overwrites
 # DONT_USE_CELLS, so it goes on the command line. The netlist is replaced only
@@ -63,6 +87,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.key
 	  2>&1 | tee $(FLOW_BUILD)/logs/1_synth.log | grep -E "^(Chip area|Warning|ERROR)" || true
 	test -s $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v
 	cp $(ORFS_BUILD)/reports/asap7/fru/base/synth_stat.txt $(FLOW_BUILD)/reports/1_synth.stat.txt
+	@awk '$(COUNT_CELLS)' $(FLOW_BUILD)/reports/1_synth.stat.txt
 	cmp -s $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v $@ || \
 	  cp $(ORFS_BUILD)/results/asap7/fru/base/1_2_yosys.v $@
 	touch $@
@@ -75,9 +100,25 @@ $(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/gl
 	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/logs/3_global_place.log 2>&1 || $(call failed,3_global_place)
 	@grep -E "^(scan|global_place|Design area)" $(FLOW_BUILD)/logs/3_global_place.log
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/detail_place.key
+$(FLOW_BUILD)/3_repaired.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/repair_design.key
+	$(OPENROAD) flow/repair_design.tcl > $(FLOW_BUILD)/logs/3_repaired.log 2>&1 || $(call failed,3_repaired)
+	@grep -E "^(repair_design|Design area|\[INFO RSZ)" $(FLOW_BUILD)/logs/3_repaired.log
+
+$(FLOW_BUILD)/3_resized.odb: $(FLOW_BUILD)/3_repaired.odb $(FLOW_BUILD)/repair_timing.key
+	$(OPENROAD) flow/repair_timing.tcl > $(FLOW_BUILD)/logs/3_resized.log 2>&1 || $(call failed,3_resized)
+	@grep -E "^(repair_timing|Design area|\[INFO RSZ)" $(FLOW_BUILD)/logs/3_resized.log
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_resized.odb $(FLOW_BUILD)/detail_place.key
 	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 || $(call failed,3_place)
 	@grep -E "^(place|Design area)" $(FLOW_BUILD)/logs/3_place.log
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.key
+	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 || $(call failed,4_cts)
+	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_cts.log
+
+$(FLOW_BUILD)/5_global_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/global_route.key
+	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/logs/5_global_route.log 2>&1 || $(call failed,5_global_route)
+	@grep -E "^(global_route|Design area|\[INFO GRT-0096)" $(FLOW_BUILD)/logs/5_global_route.log
 
 # Floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW_BUILD)/3_global_place.odb
