@@ -296,7 +296,7 @@ How a fragment moves
 
 3. Admission is decided at the verdict, within the first four beats, when the
    payload length is known. The fragment needs its cells, a descriptor and a
-   place in the 16-job insert queue, and it is dropped whole and counted when
+   place in the 18-job insert queue, and it is dropped whole and counted when
    any of them is missing. Four descriptors are kept back for splits. The
    block doesn't stall the port in operation, and ``s_axis_tready`` is low
    only around a core reset.

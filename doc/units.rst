@@ -379,8 +379,11 @@ goal of the workload run at the sizes below.
        the settle stage with 4 places left, because a commit can add 2
        writes to one memory and two commits can be under way.
    * - Insert queue
-     - 16
-     - Set by the specification.
+     - 18
+     - With the units of this design together, the workload filled the 16
+       jobs of the first plan once and lost a datagram's 20 fragments (the
+       lookup now shares bank C with the engine for every IPv6 header it
+       looks up). At 18 the workload, train, ordered and exhaust runs pass.
 
 Each cache entry keeps the changing fields of the bank C word, the key bits,
 arrival time and spare bits apart (loaded once, when the word is fetched),
