@@ -10,6 +10,8 @@ module gather_tb;
   // MODE 3: design-point fragments, egress always ready, level-0 port mostly
   //         taken by the insert engine, gaps counted
   // MODE 4: as 3 with 100-byte fragments only (80 or 56 bytes of payload)
+  // MODE 5: short jobs of every kind, prepared in batches and handed over
+  //         back to back, ideal ports and egress always ready
   int SEED = 1;
   int JOBS = 300;
   int MODE = 1;
@@ -419,7 +421,17 @@ module gather_tb;
     open_contexts++;
   endtask
 
+  // Jobs held back while a batch is prepared
+  localparam int BATCH = 16;
+
+  bit          hold_jobs = 1'b0;
+  gather_job_t held_jobs [$];
+
   task automatic submit(gather_job_t job);
+    if (hold_jobs) begin
+      held_jobs.push_back(job);
+      return;
+    end
     @(negedge clk);
     gather_valid = 1'b1;
     gather_job = job;
@@ -429,6 +441,11 @@ module gather_tb;
     end
     @(negedge clk);
     gather_valid = 1'b0;
+  endtask
+
+  task automatic release_jobs();
+    hold_jobs = 1'b0;
+    while (held_jobs.size() != 0) submit(held_jobs.pop_front());
   endtask
 
   // One fragment of a datagram as the insert engine would have linked it
@@ -447,6 +464,7 @@ module gather_tb;
     int size;
     case (MODE)
       4: size = ipv6 ? 56 : 80;
+      5: size = 8 * $urandom_range(1, 24);
       0, 3: size = 8 * $urandom_range(10, 185);
       1: size = chance(20) ? 8 * $urandom_range(5, 40) : 8 * $urandom_range(5, 185);
       default: size = 8 * $urandom_range(1, 40);
@@ -483,7 +501,7 @@ module gather_tb;
 
     // Header of the offset-0 fragment
     if (ipv6) begin
-      header_units = $urandom_range(4, (MODE == 0 || MODE >= 3) ? 6 : 15);
+      header_units = $urandom_range(4, (MODE == 0 || MODE == 3 || MODE == 4) ? 6 : 15);
       header_bytes = 8 * (header_units + 1);
     end else begin
       header_units = $urandom_range(5, 15);
@@ -499,7 +517,7 @@ module gather_tb;
     end
 
     // Fragments end to end, then the tricky cases on top
-    count = $urandom_range(1, (MODE == 0 || MODE >= 3) ? 24 : 12);
+    count = $urandom_range(1, (MODE == 0 || MODE == 3 || MODE == 4) ? 24 : MODE == 5 ? 6 : 12);
     if (MODE == 1 && chance(10)) count = $urandom_range(30, 64);
     for (int i = 0; i < count; i++) begin
       node_t node;
@@ -672,7 +690,7 @@ module gather_tb;
   endtask
 
   task automatic make_pass();
-    int          size = chance(30) ? $urandom_range(1, 200) : $urandom_range(40, 9600);
+    int          size = MODE == 5 || chance(30) ? $urandom_range(1, 200) : $urandom_range(40, 9600);
     int          cells_needed = (size + 63) / 64;
     int          run [$];
     gather_job_t job;
@@ -704,6 +722,31 @@ module gather_tb;
     submit(job);
   endtask
 
+  // Watchdog: a run that stops moving fails instead of hanging
+  localparam int STALL_LIMIT = 20000;
+
+  int last_progress = 0;
+
+  always @(posedge clk) begin
+    if ((m_axis_tvalid && m_axis_tready) || (release_valid && release_ready) || free_valid
+        || context_free_valid || (gather_valid && gather_ready) || level0_result_valid) begin
+      last_progress = cycle;
+    end
+    if (reset_n && cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("no progress for %0d cycles: %0d packets, %0d runs, %0d descriptors, %0d contexts open",
+                     STALL_LIMIT, expected.size(), open_runs, open_descriptors, open_contexts));
+      report();
+    end
+  end
+
+  task automatic report();
+    $display("mode %0d seed %0d: %0d jobs, %0d packets, %0d beats in %0d cycles, %0d gaps",
+             MODE, SEED, JOBS, packets_seen, beats, cycle, gaps);
+    $display("gather mode %0d seed %0d: %0d passed, %0d failed", MODE, SEED,
+             errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+    $finish;
+  endtask
+
   int passes = 0;
 
   always @(posedge clk) begin
@@ -732,13 +775,13 @@ module gather_tb;
     for (int c = 0; c < 256; c++) context_pool.push_back(c);
     for (int c = 0; c < CELLS; c++) last_read[c] = -100;
 
-    if (MODE >= 3) begin
+    if (MODE == 3 || MODE == 4) begin
       level0_ready_percent = 30;
       walk_ready_percent = 100;
       release_ready_percent = 50;
       egress_ready_percent = 100;
       extra_latency_percent = 0;
-    end else if (MODE == 0) begin
+    end else if (MODE == 0 || MODE == 5) begin
       level0_ready_percent = 100;
       walk_ready_percent = 100;
       release_ready_percent = 100;
@@ -758,7 +801,11 @@ module gather_tb;
 
     for (int j = 0; j < JOBS; j++) begin
       automatic int pick = $urandom_range(99);
-      if (MODE == 0 || MODE >= 3) begin
+      if (MODE == 5 && j % BATCH == 0) begin
+        release_jobs();
+        hold_jobs = 1'b1;
+      end
+      if (MODE == 0 || MODE == 3 || MODE == 4) begin
         make_datagram(GATHER_COMPLETE, chance(40), 1'b0);
         datagrams++;
       end else if (pick < 55) begin
@@ -774,6 +821,8 @@ module gather_tb;
       end
     end
 
+    release_jobs();
+
     // Drain
     for (int wait_cycles = 0; wait_cycles < 200000; wait_cycles++) begin
       @(posedge clk);
@@ -787,13 +836,9 @@ module gather_tb;
     if (open_contexts != 0) fail($sformatf("%0d contexts never freed", open_contexts));
     if (datagrams_counted != datagrams) fail($sformatf("DATAGRAMS_OUT %0d, expected %0d", datagrams_counted, datagrams));
     if (passes != pass_jobs) fail($sformatf("PASS_OUT %0d, expected %0d", passes, pass_jobs));
-    if ((MODE == 0 || MODE >= 3) && gaps != 0) fail($sformatf("%0d idle cycles inside datagrams", gaps));
+    if ((MODE == 0 || MODE == 3 || MODE == 4) && gaps != 0) fail($sformatf("%0d idle cycles inside datagrams", gaps));
 
-    $display("mode %0d seed %0d: %0d jobs, %0d packets, %0d beats in %0d cycles, %0d gaps",
-             MODE, SEED, JOBS, packets_seen, beats, cycle, gaps);
-    $display("gather mode %0d seed %0d: %0d passed, %0d failed", MODE, SEED,
-             errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
-    $finish;
+    report();
   end
 
 endmodule

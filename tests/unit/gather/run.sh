@@ -3,19 +3,20 @@
 # exits non-zero on any failure
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/gather/unit/gather}
 jobs=${JOBS:-300}
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style \
   --top-module gather_tb -Mdir "$build/obj" -o tb \
-  "$root/rtl/fru_pkg.sv" "$root/rtl/fru_gather_fifo.sv" "$root/rtl/fru_gather_align.sv" \
-  "$root/rtl/fru_gather_engine.sv" "$root/rtl/fru_crossbar.sv" "$root/rtl/fru_sram.sv" \
-  "$root/rtl/fru_clock_gate.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.v" \
+  "$rtl/fru_pkg.sv" "$rtl/fru_gather_fifo.sv" "$rtl/fru_gather_align.sv" \
+  "$rtl/fru_gather_engine.sv" "$rtl/fru_crossbar.sv" "$rtl/fru_sram.sv" \
+  "$rtl/fru_clock_gate.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.v" \
   "$root/sim/macros/fakeram7_256x256.v" \
   "$root/tests/unit/gather/gather_tb.sv" > "$build/build.log" 2>&1 ||
   { tail -30 "$build/build.log"; exit 1; }
 status=0
-runs=${RUNS:-"0:1 0:2 3:1 4:1 4:2 1:1 1:2 2:1 2:2"}
+runs=${RUNS:-"0:1 0:2 3:1 4:1 4:2 1:1 1:2 2:1 2:2 5:1 5:2"}
 for run in $runs; do
   set -- $(echo "$run" | tr ':' ' ')
   "$build/obj/tb" "+MODE=$1" "+SEED=$2" "+JOBS=$jobs" > "$build/mode$1_seed$2.log" 2>&1 || true
