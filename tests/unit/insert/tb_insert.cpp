@@ -190,6 +190,8 @@ class Bench {
   double gather_rate = 0.9;
   double walk_rate = 0.7;
   int late_extra_jobs = 1;
+  int level_limit = 3;
+  int descriptor_bank = -1;
 
   std::vector<Datagram> datagrams;
   std::deque<int> send_order;  // datagram ids, one entry per fragment
@@ -377,12 +379,14 @@ class Bench {
       if (free_count <= DESC_RESERVE) return false;
       for (int index = 0; index < DESCRIPTORS; index++) {
         int candidate = (descriptor_cursor_ + index) % DESCRIPTORS;
+        if (descriptor_bank >= 0 && candidate % 2 != descriptor_bank) continue;
         bool offered = top_->spare_valid && top_->spare_descriptor == candidate;
         if (descriptor_free_[candidate] && !offered) {
           descriptor = candidate;
           break;
         }
       }
+      if (descriptor < 0) return false;
       descriptor_cursor_ = (descriptor + pick(1, 37)) % DESCRIPTORS;
       descriptor_free_[descriptor] = false;
       descriptor_owner_[descriptor] = job.id;
@@ -572,7 +576,7 @@ class Bench {
     if (top_->claim_valid) {
       int descriptor = top_->claim_descriptor;
       int level = 0;
-      while (level < top_->claim_level && !level_taken_[level + 1].count(descriptor >> (level + 1))) level++;
+      while (level < top_->claim_level && level < level_limit && !level_taken_[level + 1].count(descriptor >> (level + 1))) level++;
       top_->claim_granted_level = level;
       top_->eval();
     }
@@ -935,6 +939,34 @@ int run_case(const std::string& name, uint32_t seed) {
                   false);
     for (int index = 0; index < 30; index++) bench.add_datagram(false, 1200 + 8 * index, 5, true, 4, false);
     bench.schedule(3, false);
+  } else if (name == "busy_bank") {
+    // Every descriptor in level-0 bank 0 and no upper levels, so that the
+    // node writes of in-order datagrams queue up at that bank while short
+    // datagrams complete with a new head. The gather must see every head as
+    // written.
+    const int long_datagrams = 6;
+    const int long_pieces = 32;
+    const int short_datagrams = 10;
+    bench.level_limit = 0;
+    bench.descriptor_bank = 0;
+    for (int round = 0; round < 4; round++) {
+      int first = bench.datagrams.size();
+      for (int index = 0; index < long_datagrams; index++) {
+        std::vector<Fragment> list;
+        for (int piece = 0; piece < long_pieces; piece++)
+          list.push_back(fragment(piece * 8, (piece + 1) * 64, piece != long_pieces - 1));
+        bench.add_raw(index % 2, list, false);
+      }
+      int shorts = bench.datagrams.size();
+      for (int index = 0; index < short_datagrams; index++)
+        bench.add_raw(index % 2, {fragment(8, 128, true), fragment(16, 192, false), fragment(0, 64, true)}, false);
+
+      // A fragment of every long datagram and one short fragment a step
+      for (int step = 0; step < std::max(long_pieces, 3 * short_datagrams); step++) {
+        for (int index = 0; index < long_datagrams && step < long_pieces; index++) bench.send_order.push_back(first + index);
+        if (step < 3 * short_datagrams) bench.send_order.push_back(shorts + step / 3);
+      }
+    }
   } else if (name == "invalid") {
     // Ends past the known total
     bench.add_raw(false, {fragment(100, 900, false), fragment(0, 800, true), fragment(80, 960, true)}, true);
@@ -1024,7 +1056,7 @@ int main(int argc, char** argv) {
   std::string which = argc > 1 ? argv[1] : "all";
   uint32_t seed = argc > 2 ? std::atoi(argv[2]) : 1;
   std::vector<std::string> cases = {"in_order", "shuffled",  "interleaved", "overlap_v4", "overlap_v6", "split",
-                                    "invalid",  "limit",     "expire_late", "pass_drop",  "stress",
+                                    "busy_bank", "invalid",  "limit",     "expire_late", "pass_drop",  "stress",
                                     "rate_train", "rate_shuffled", "rate_ordered", "rate_mixed"};
   if (which != "all") cases = {which};
   int passed = 0;
