@@ -41,86 +41,80 @@ select.
 Survivors after the unit rework (2026-12-25)
 --------------------------------------------
 
-On commit 57ea2ac we applied each survivor's change by hand to a copy of the
-RTL under ``build/``, ran its unit bench against the copy and against the RTL,
-and added a case where none failed. The full mutant check was not run. Note
-that the mutant check runs the top-level bench alone, so a unit bench that
-catches a mutant does not change its count, and none of the four is caught by
-the top-level bench yet.
+On commit 57ea2ac we applied each of the four changes by hand to a copy of the
+RTL under ``build/``, and ran against each copy its unit bench and the
+top-level bench, built with Verilator as ``make bench`` builds it. The same
+hand build of the unmodified RTL passes 12 of 12 runs, the insert unit bench
+passes 16 of 16 cases on seeds 1 to 8, and the gather unit bench 11 of 11
+runs. The full mutant check was not run, so we can't say whether its
+mutants are exactly these changes.
 
 .. list-table::
    :header-rows: 1
 
    * - Change on the copy
-     - Unit bench case that fails
-     - Seeds failing
-     - RTL
+     - Top-level runs failing
+     - Unit bench cases failing
    * - ``fru_insert_engine.sv`` line 1462, the retire queue head's wait for
        ``tag_pending`` held open
-     - insert ``busy_bank`` (new); also ``split``, ``overlap_v6`` and
-       ``interleaved`` on some of seeds 1 to 3
-     - 26 of 30 (seeds 1 to 30)
-     - 16 of 16 cases pass, seeds 1 to 8
+     - ``workload``
+     - insert ``busy_bank`` (new), 26 of seeds 1 to 30; ``split``,
+       ``overlap_v6``, ``interleaved`` on some of seeds 1 to 3
    * - ``fru_gather_fifo.sv`` line 67, ``write_pointer[2]`` inverted in the
-       head-flag bypass of the retire queue
-     - gather mode 5 (new); also mode 1 seed 2 and mode 2 seed 1, which hung
-       before the watchdog was added
-     - 3 of 6 (mode 5, seeds 1 to 6)
-     - 11 of 11 runs pass
+       retire queue's head-flag bypass
+     - ``ordered``, ``invalid``, ``exhaust``
+     - gather mode 5 (new), seeds 1, 3 and 4 of 6; mode 1 seed 2 and mode 2
+       seed 1, which hung before the watchdog was added
    * - ``fru_insert_engine.sv`` line 1131, ``apply_trimmed_any_next`` never
-       loaded
-     - insert ``split``, ``overlap_v4``, ``stress``
-     - 8 of 8 (``split``)
-     - as above
+       loaded (starts at 0)
+     - ``overlap``
+     - insert ``split`` on 8 of 8 seeds, ``overlap_v4``, ``stress``
    * - ``fru_insert_levels.sv`` line 347, ``lane_read_last[3]`` stuck at 1
-     - insert ``shuffled``
-     - 8 of 8 (``shuffled``)
-     - as above
+     - ``workload``, ``collision``
+     - insert ``shuffled`` on 8 of 8 seeds
+
+Some lines from the top-level runs::
+
+    ERROR workload: cycle 28946, scenario 1: missing egress packet: 32 beats, tuser 00, ...   (write wait)
+    ERROR ordered: cycle 3671, scenario 7: read of 0x014: 0x000003f6, expected 0x00000400     (retire bypass)
+    ERROR overlap: cycle 6821, scenario 3: counter 15 is 43, expected 54                       (trim register)
+    ERROR workload: cycle 1341, scenario 1: unexpected egress packet: 23 beats, tuser 00, ... (lane 3)
 
 The write wait keeps a completion's gather job back until its node writes
 have left the level write queues. The gather's level-0 reads go ahead of
 queued writes until a queue is half full, so without the wait the gather can
-read a new head before it is written. That takes a write backlog at one
-level-0 bank when a datagram completes, which the top-level runs did not
-build. The ``busy_bank`` case puts every
-descriptor in bank 0 and answers every level claim with level 0, sends six
-in-order datagrams of 32 fragments side by side, and between them short
-datagrams whose offset-0 fragment arrives last (seed 2)::
+read a new head before it is written. The top-level workload shows this once.
+The ``busy_bank`` case makes it common: every descriptor is in level-0 bank
+0, every level claim is answered with level 0, six in-order datagrams of 32
+fragments keep node writes queued at that bank, and short datagrams between
+them complete with their offset-0 fragment last (seed 2)::
 
     FAIL cycle 92: datagram 6: offset-0 node is not the first-arriving header
     FAIL cycle 92: datagram 6: emitted 0 of 192 bytes
     FAIL cycle 92: gather released cell 0 twice
 
-The head-flag bypass matters when the retire queue pops and pushes in the
-same cycle with one entry (or five, with the mutation), and only when the new
-entry's flags differ from the stale one. Gather mode 5 prepares 16 short jobs
-of every kind (datagrams of 1 to 6 fragments, discards, small pass packets)
-and hands them over back to back with every port ready. Its watchdog now ends
-a run that makes no progress for 20,000 cycles, where the bench used to hang
+The retire queue's head-flag bypass matters when the queue pops and pushes in
+one cycle with one entry (or five, with the change), and the new entry's
+flags differ from the stale ones. Gather mode 5 hands over 16 short jobs of
+every kind back to back with every port ready. Its watchdog now ends a run
+that makes no progress for 20,000 cycles, where the bench used to hang
 (mode 5, seed 1)::
 
     cycle 476: cell 876 released 2 cycles after its read
-    cycle 477: read of free cell 1032
     gather mode 5 seed 1: 0 passed, 1 failed
 
-The two that were set down as equivalent are not. ``apply_trimmed_any_next``
-is read only when a split's remainder is loaded into its lane, where the right
-value is always 1, but a register that is never loaded keeps its start value.
-From 0 a split whose remainder is not cut again loses its ``TRIMMED`` count
-(``split``, seed 1)::
+The two set down as equivalent are not equivalent from a zero start.
+``apply_trimmed_any_next`` is read only when a split's remainder is loaded
+into its lane, where the right value is always 1. A register that is never
+loaded keeps its start value, and from 0 a split whose remainder is not cut
+again loses its ``TRIMMED`` count (insert ``split``, seed 1: ``counter
+TRIMMED is 64, expected 83``). From 1 the change is equivalent, and since the
+register has no reset no test can choose. With ``lane_read_last[3]`` stuck at
+1, lane 3 also sees a result in the cycle after each compare and takes a
+second step on stale data. Each job goes to the lowest idle lane, so lane 3
+works only while lanes 0 to 2 are busy.
 
-    FAIL cycle 1547: counter TRIMMED is 64, expected 83
-
-With ``lane_read_last[3]`` stuck at 1, lane 3 sees a result in the cycle
-after each compare as well, so it takes a second step on stale read data.
-Each job goes to the lowest idle lane, so lane 3 works only while lanes 0
-to 2 are all busy. The unit bench's ``shuffled`` case gets there on
-every seed (seed 1)::
-
-    FAIL cycle 285: datagram 3: offset-0 node is not the first-arriving header
-    FAIL cycle 285: datagram 3: gap at byte 872
-
-What is open: a top-level stimulus for each of the four, since only the
-top-level bench counts in the mutant check. We did not find one for the write
-wait within the line rate. The trim register's mutant depends on the start
-value that the check gives the register, which we did not look up.
+Open: the next mutant check on this commit will show whether its survivors
+are the changes above. A survivor that the hand builds catch would point to a
+different mutant at the same line (a ``fru_gather_fifo`` with another depth,
+whose ``fast_data`` is unused, or a start value of 1 for the trim register).
