@@ -118,3 +118,40 @@ Open: the next mutant check on this commit will show whether its survivors
 are the changes above. A survivor that the hand builds catch would point to a
 different mutant at the same line (a ``fru_gather_fifo`` with another depth,
 whose ``fast_data`` is unused, or a start value of 1 for the trim register).
+
+The mutant check in the CI rehearsal of commit 57ea2ac (``make ci`` from a
+fresh clone, 422 s at ``-j 12``) passed with 26 of 30 caught (86.7%, 3 others
+proved equivalent) and 16 of 20 in control logic (80%). It draws its mutants
+from the netlist as Yosys reads it, so its survivors are other changes than
+the hand-built ones above, and each is still owed a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - Change
+   * - 8
+     - ``fru_clock_gate.sv`` line 9
+     - test enable inverted at one clock gate of the insert engine's tails
+   * - 16
+     - ``fru_insert_lane.sv`` line 222
+     - a constant bit inverted in ``level == 2`` of lane 2's down cursor
+   * - 19
+     - ``fru_gather_fifo.sv`` line 67
+     - ``write_pointer[2]`` inverted in ``fast_advance`` of the retire queue
+   * - 21
+     - ``fru_lookup_queue.sv`` line 42
+     - the index test inverted in the load of the lookup queue's entry 3
+   * - 93
+     - ``fru_insert_lane.sv`` line 270
+     - ``partner_held_level == level`` stuck at 0 in lane 3
+   * - 97
+     - ``fru_insert_lane.sv`` line 244
+     - ``state == STATE_WAIT_WRITES`` stuck at 0 in lane 3
+   * - 103
+     - ``fru_insert_levels.sv`` line 208
+     - the level-3 memory's enable stuck at 1
+   * - 108
+     - ``fru_insert_engine.sv`` line 394
+     - ``apply_tail_write[1]`` stuck at 0 for ``d2_tail_descriptor``
