@@ -78,3 +78,23 @@ the stage does not give.
      - n/a
      - n/a
      - 006
+   * - synth-57ea2ac
+     - 57ea2ac
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,584
+     - 007, 008
+   * - place-57ea2ac
+     - 57ea2ac
+     - detailed placement after repair
+     - -375
+     - -1,542,282
+     - n/a
+     - n/a
+     - n/a
+     - 68,329
+     - 008

@@ -8,60 +8,80 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Global placement at 8 banks](doc/layout_global_place.png)
+![Detailed placement at 8 banks](doc/layout_place.png)
 
-The picture is the global placement of the 8-bank netlist (run 003 in
-`runs/`): banks on the north and south edges, context memories west, level
-and link memories east, logic in the middle band. Its figures below come from the commits that each row names.
+The picture is the detailed placement of commit 57ea2ac (runs/008): banks on
+the north and south edges, context memories west, level and link memories
+east, logic in the middle band. Figures below come from the commits that
+each row names.
 
 ## Status
 
-This is a trial netlist placed at full size, not a signed-off block. The RTL
-is not frozen.
+This is a placed trial at full size, not a signed-off block. The RTL is not
+frozen, and nothing has been routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 | 266,196 at `BANKS` = 8, 273,081 at 12 (first synthesis); 327,898 at commit 96b2a84 | runs/001, runs/004 |
-| Outline | 1.5:1 at 50% | core 490.4 x 326.9 um, 50% (commit 96b2a84) | runs/004 |
+| Cells | about 50,000 (size bar 150,000) | 188,565 without buffers and ties at commit 57ea2ac (327,898 at 96b2a84; 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/007, runs/008, runs/001 |
+| Outline | 1.5:1 at 50% | core 438.6 x 292.4 um, 50% (53% after repair), commit 57ea2ac | runs/008 |
 | Bank count | 8 to 14 | 8 | runs/001 |
-| Ingress rate | 200 Gb/s or more | 229 Gb/s | bench `workload`, commit aeadcd9 |
-| Insert interval | 4 cycles at most | 3.98 cycles | bench `workload`, commit aeadcd9 |
-| Egress gaps | 0 | 0 | bench `workload`, commit aeadcd9 |
-| Fragments lost | 0 | 0 | bench `workload`, commit aeadcd9 |
-| Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh` |
-| Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh` |
-| Setup slack after placement, SS | -50 ps or better | -2,005 ps after global placement, before repair (commit 96b2a84; -1,327 ps at 246129e) | runs/004, runs/003 |
-| Sign-off | SIGNOFF PASS | not run past `lock`, `design`, `bench` | |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit 57ea2ac |
+| Insert interval | 4 cycles at most | 3.980 cycles | bench `workload`, commit 57ea2ac |
+| Egress gaps | 0 | 0 | bench `workload`, commit 57ea2ac |
+| Fragments lost | 0 | 0 | bench `workload`, commit 57ea2ac |
+| Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh`, commit 57ea2ac |
+| Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 57ea2ac |
+| Setup slack after placement, SS | -50 ps or better | -375.2 ps after repair and detailed placement, TNS -1,542 ns (commit 57ea2ac) | runs/008 |
+| SLVT | 28% at most | 4.2% of cells after placement (commit 57ea2ac) | runs/008 |
+| Mutants | pass | 26 of 30, 16 of 20 in control logic (commit 57ea2ac) | runs/005 |
+| Sign-off | SIGNOFF PASS | run with `--only lock,design,bench,mutants` and `--early` only | runs/008 |
 
 What is closed:
 
 * the specification (`doc/interface.rst`), the design plan (`doc/plan.rst`),
-  the unit interfaces (`doc/units.rst`), the review table
-  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`);
-* the whole RTL at full size, with all memories behind wrappers;
+  the unit interfaces with each buffer's size and reason (`doc/units.rst`),
+  the review table (`doc/design_review.rst`) and integration notes
+  (`doc/integration.rst`);
+* the whole RTL at full size, with all memories behind wrappers, and every
+  unit reworked for size and timing (runs/007);
 * the reference model (`model/`) and the top-level bench (`tests/bench/`):
-  all 12 of its runs pass at commit aeadcd9, the workload's four figures
+  all 12 of its runs pass at commit 57ea2ac, the workload's four figures
   within the locked goals;
-* mutants: 29 of 30 caught and 17 of 20 in control logic at commit 4314961
-  (runs/005), in CI;
 * the gather latency and level step measurements, each shown failing on a
   broken copy;
-* the flow through global placement with its floorplan checks, in CI.
+* the four-state reset check (`make reset-check`): every control output is
+  known 64 cycles after reset at commit 57ea2ac, and the check fails on a
+  register block whose `s_axil_rvalid` has no reset. Icarus prints 21
+  messages of the level memories' read-conflict assertion in the first three
+  cycles, while the reset pipeline itself is still unknown, and none after;
+* the scan shift simulation (`tests/scan/run`), which passes on a placed
+  database of the 12-bank trial netlist and fails on two broken copies
+  (about 40 minutes each in Icarus);
+* the project's own checks of utilization, SLVT share, scan balance, M7 use
+  by track, the LEF's M7 bands and the clock tree (`scripts/signoff.mk`,
+  each shown failing on a bad input in `tests/scripts/run`);
+* the flow through repair and detailed placement, and CI (`make ci`), which
+  passed from a fresh clone of commit 57ea2ac in 39 min 49 s.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* the cell count, five times the estimate, so the size check fails;
-* timing at placement, far from the -50 ps mark (the insert engine's own
-  synthesis is at about -113 ps to -225 ps since its cache grew to 32
-  contexts, and nothing has been repaired after placement);
+* the cell count, 188,565 against the size bar of 150,000, so the size
+  check fails (about 51,000 of the cells are flip-flops and clock gates);
+* timing at placement, -375 ps against the -50 ps mark. The worst paths
+  start at registers whose loads spread across the die (runs/008);
+* eight surviving mutants, each owed a better test (runs/005), and coverage,
+  which is not in CI;
 * a shuffled train of one datagram at line rate, which waits on one search
   at a time (a listed limit of the specification, review row S5);
-* four surviving mutants, each owed a better test (runs/005), and coverage,
-  which is not yet in CI;
-* the four-state reset check (`make reset-check`), which Icarus can't compile
-  yet because of constructs in several units;
-* routing, the hand-off views and every layout and timing check of sign-off.
+* the writer's 16-entry verdict queue, which the lookup can't see: a writer
+  held for about 48 cycles while verdicts keep coming would overwrite one.
+  No run reaches it, and no test shows it;
+* the clock tree, routing, GDS, the hand-off views and every layout and
+  timing check of sign-off. The clock-tree and global-route stages are
+  written but were run only on a trial database, and `make signoff` does not
+  reach GDS yet;
+* CI takes about 40 minutes against the 20 aimed at.
 
 ## Tools
 
@@ -82,12 +102,15 @@ cases are up to date, the two latency measurements with their broken copies,
 and the flow through global placement (`make flow-ci`), which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply, then runs `signoff run --early` on the placed
-database and `scripts/check_floorplan`. At this size it takes well over the
-20 minutes aimed at.
+database and `scripts/check_floorplan`. At this size it takes about 40
+minutes, over the 20 minutes aimed at.
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
-`make early`, `make check-floorplan`, `make reset-check`. Unit benches are in
+`make place-repair`, `make place-resize`, `make early`, `make
+check-floorplan`, `make reset-check`, `make signoff-own` (the project's own
+checks) and `tests/scan/run` (the scan shift simulation of a placed
+database). Unit benches are in
 `tests/unit/<unit>/`. `build/` holds every output and is not committed.
 
 ## Layout
