@@ -80,6 +80,7 @@ and ``u_insert.pick_lane`` again (-362.6 ps).
 Not met: the -50 ps mark. The fix that follows from the report is in the RTL,
 copies of those registers each driving the loads of one region, so that no
 register drives loads across the die. ``signoff run --early`` passed on
-``3_place.odb`` (lock, and placement with taps only judged) as it did on the
-global placement in the CI rehearsal. Not run: the clock tree and routing of
+``3_place.odb`` (lock, placement with taps only judged, exceptions,
+constrained with 209,900 timed endpoints, sdc: SIGNOFF PARTIAL), as it did
+on the global placement in the CI rehearsal. Not run: the clock tree and routing of
 this netlist.
