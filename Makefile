@@ -45,6 +45,10 @@ KEY_cts := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/cts.t
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_route.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_detail_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_route.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_final := $(call digest,flow/setup.tcl flow/checks.tcl flow/final.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
 
 $(FLOW_BUILD)/%.key: FORCE
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -55,7 +59,7 @@ $(FLOW_BUILD)/%.key: FORCE
 FORCE:
 
 .PHONY: synth floorplan place-global place-repair place-resize place cts route-global \
-  flow-ci early check-floorplan flow-check-tests
+  route final handoff flow-ci early check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -65,6 +69,8 @@ place-resize: $(FLOW_BUILD)/3_resized.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route-global: $(FLOW_BUILD)/5_global_route.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds
 
 # Cells of the synthesized netlist, buffers and ties aside as the size check
 # counts them
@@ -119,6 +125,35 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.key
 $(FLOW_BUILD)/5_global_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/global_route.key
 	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/logs/5_global_route.log 2>&1 || $(call failed,5_global_route)
 	@grep -E "^(global_route|Design area|\[INFO GRT-0096)" $(FLOW_BUILD)/logs/5_global_route.log
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_route.odb $(FLOW_BUILD)/detail_route.key
+	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/logs/5_route.log 2>&1 || $(call failed,5_route)
+	@grep -E "^(route|Design area)" $(FLOW_BUILD)/logs/5_route.log
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.key
+	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 || $(call failed,6_final)
+	@grep -E "^(final|Design area)" $(FLOW_BUILD)/logs/6_final.log
+
+# Stream-out of the final DEF with the kit's cell layouts. The KLayout
+# technology names its LEFs relative to the DEF's folder, so it is written
+# there; from anywhere else the GDS loses its vias with only a warning. The
+# fakeram macros have no layout in the kit and stay empty.
+KIT_TAGS := $(patsubst %VT,%,$(VT_FLAVOURS))
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(KIT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach tag,$(KIT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_LOST := ^Warning: (Cannot determine routing layers|Macro not found in LEF|Invalid via name)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --lef-files $(KIT_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fru -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -rd seal_file= -rd in_files="$(KIT_GDS)" \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 || \
+	  { grep -E 'ERROR' $(FLOW_BUILD)/logs/6_gds.log | head; exit 1; }
+	@if grep -E "$(GDS_LOST)" $(FLOW_BUILD)/logs/6_gds.log | head -5 | grep .; then rm -f $@; exit 1; fi
+	@echo "final: wrote $@ ($$(du -h $@ | cut -f1))"
 
 # Floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW_BUILD)/3_global_place.odb

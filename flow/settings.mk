@@ -60,3 +60,13 @@ export HOLD_MARGIN = 10
 
 # Global routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Detailed routing
+# Antenna repair on the global routes, with a 30% margin on the ratio rules
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_RATIO_MARGIN = 30
+
+# Fill before detailed routing, the widest cells first
+export DECAP_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+                     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
