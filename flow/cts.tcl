@@ -149,7 +149,9 @@ foreach sram $srams {
   set point [tree_point [dict get $points $clock] $target $::env(CTS_TAP_DELAY) $x $y]
   set name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
   set tap [odb::dbInst_create $block $tap_master $name]
-  set tap_net [odb::dbNet_create $block $name]
+  # A net named like an instance makes the SPEF reader take the net's inner
+  # nodes for that instance's pins, and their parasitics are lost
+  set tap_net [odb::dbNet_create $block ${name}_clock]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect [[lindex $point 0] getNet]
   [$tap findITerm Y] connect $tap_net
