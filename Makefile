@@ -59,7 +59,7 @@ $(FLOW_BUILD)/%.key: FORCE
 FORCE:
 
 .PHONY: synth floorplan place-global place-repair place-resize place cts route-global \
-  route final handoff flow-ci early check-floorplan flow-check-tests
+  route final handoff signoff flow-ci early check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -155,6 +155,33 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	@if grep -E "$(GDS_LOST)" $(FLOW_BUILD)/logs/6_gds.log | head -5 | grep .; then rm -f $@; exit 1; fi
 	@echo "final: wrote $@ ($$(du -h $@ | cut -f1))"
 
+# Hand-off views for the chip: GDS, abstract LEF, Liberty per corner,
+# netlist, SPEF per corner, SDC per mode and the pin order. Each Liberty view
+# is written in a session that loads its corner alone. The kit has one set of
+# extraction rules, so both SPEF files hold the one extraction.
+HANDOFF_BUILD := build/handoff
+export HANDOFF_BUILD
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+MODE_SDC ?= constraints/fru_%.sdc
+
+handoff: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF_BUILD)
+	$(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/logs/handoff_lef.log 2>&1 || $(call failed,handoff_lef)
+	@grep '^abstract:' $(FLOW_BUILD)/logs/handoff_lef.log
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(subst %,func,$(MODE_SDC)) $(OPENROAD) flow/timing_model.tcl \
+	    > $(FLOW_BUILD)/logs/handoff_lib_$$corner.log 2>&1 || $(call failed,handoff_lib_$$corner); \
+	done
+	for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) $(OPENROAD) flow/write_constraints.tcl \
+	    > $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || $(call failed,handoff_sdc_$$mode); \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_BUILD)/fru.gds
+	cp $(FLOW_BUILD)/6_final.v $(HANDOFF_BUILD)/fru.v
+	for corner in $(VIEW_CORNERS); do cp $(FLOW_BUILD)/6_final.spef $(HANDOFF_BUILD)/fru_$$corner.spef; done
+	@ls -l $(HANDOFF_BUILD)
+
 # Floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW_BUILD)/3_global_place.odb
 check-floorplan: $(CHECK_DB)
@@ -183,7 +210,35 @@ flow-script:
 	$(OPENROAD) $(SCRIPT)
 
 # The project's own checks of the targets that the sign-off command doesn't measure
+FINAL_LEF := $(HANDOFF_BUILD)/fru.lef
 include scripts/signoff.mk
+
+# Sign-off from a clean checkout: every stage through the hand-off views, the
+# sign-off command over both modes, then the project's own checks. Every step
+# runs whatever the ones before gave, and the target fails at the end if any
+# failed. Only SIGNOFF PASS counts for the command. It takes hours and CI
+# never calls it.
+SIGNOFF_LOGS := build/signoff-logs
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; summary=""; \
+	step() { \
+	  local name=$$1 start=$$SECONDS result=pass; shift; \
+	  echo "signoff: $$name: $$*"; \
+	  "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1 || { result=FAIL; status=1; }; \
+	  summary="$$summary$$(printf '%-16s %-5s %6d min  %s' $$name $$result $$(( (SECONDS - start) / 60 )) $(SIGNOFF_LOGS)/$$name.log)\n"; \
+	}; \
+	step flow $(MAKE) handoff; \
+	step command bash -c 'signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); \
+	  [ "$$(tail -n 1 $(SIGNOFF_LOGS)/command.log)" = "SIGNOFF PASS" ]'; \
+	step own-checks $(MAKE) signoff-own; \
+	step scan tests/scan/run $(FLOW_BUILD)/6_final.odb; \
+	step reset tests/reset/run; \
+	step gather-latency tests/latency/gather_latency.sh; \
+	step level-step tests/latency/level_step.sh; \
+	echo; echo "signoff: $$(tail -n 1 $(SIGNOFF_LOGS)/command.log)"; \
+	printf "$$summary"; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Top-level testbench

@@ -846,6 +846,15 @@ one before and writes its own, so a stage can be rerun alone.
    * - Global routing
      - ``global_route.tcl``
      - ``5_global_route.odb``
+   * - Fill and detailed routing
+     - ``detail_route.tcl``
+     - ``5_route.odb``
+   * - Final database, extraction, timing, stream-out
+     - ``final.tcl``
+     - ``6_final.odb``, ``6_final.gds``
+   * - Hand-off views
+     - ``abstract.tcl``, ``timing_model.tcl``, ``write_constraints.tcl``
+     - ``build/handoff/``
 
 Synthesis
 ~~~~~~~~~
@@ -900,6 +909,95 @@ Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
 quarter of each layer's capacity held back for the detailed router. The
 reserved M7 bands are routing obstructions from the floorplan on, so the
 global router leaves them empty.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Decap and filler cells fill every free site before detailed routing, widest
+first (``DECAP_CELLS``, then ``FILL_CELLS``). The router then keeps its wires
+clear of the decaps' M1 shapes, which it would not do for decaps dropped in
+afterwards. Antenna repair runs on the global routes first, with five
+iterations and a 30% margin on the ratio. The kit's technology LEF has no
+antenna rules and the library has no diode cell, so today it finds nothing,
+and ``check_antennas`` after routing reports zero.
+
+The router uses the layers of the global route (M2 to M7) and the session's
+threads (``NUM_CORES``). The band obstructions are still in the database, so
+no wire or via pad lands in a reserved M7 band. The stage prints the
+router's remaining markers and stops on any signal net that has no wire.
+Markers are judged by sign-off, not here.
+
+Final database and stream-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``final.tcl`` connects the supplies of every cell once more, checks
+placement and supplies, and writes ``6_final.odb``. The DEF and the netlist
+(taps, decaps and fillers left out) are written before extraction, because
+extraction drops the router's patches. OpenRCX then extracts with the kit's
+rules. The kit has one rule set, so the one SPEF is read at both corners, and
+the stage reports setup and hold at each.
+
+The GDS is streamed by KLayout from the final DEF, with the kit's cell
+layouts merged in. The technology file names its LEFs relative to the DEF's
+folder, so make writes it there. Streamed from another folder, the GDS would
+lose its vias with only warnings, so make fails on those warnings
+(``Cannot determine routing layers``, ``Macro not found in LEF``, ``Invalid
+via name``). The fakeram macros have no layout in the kit and stay empty
+cells, as sign-off expects for them.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the views for the chip into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fru.gds``
+     - Layout, from ``6_final.gds``
+   * - ``fru.lef``
+     - Abstract with the reserved M7 bands free of obstructions
+   * - ``fru_slow.lib``, ``fru_fast.lib``
+     - Timing models of the functional mode
+   * - ``fru.v``
+     - Netlist without taps, decaps and fillers
+   * - ``fru_slow.spef``, ``fru_fast.spef``
+     - Parasitics (one extraction, see above)
+   * - ``fru_func.sdc``, ``fru_shift.sdc``
+     - Constraints of each mode as read on the final layout
+   * - ``fru.pins.txt``
+     - Pin order: each pin with its edge, layer and position
+
+OpenROAD's abstract copies the band obstructions into the LEF, which would
+hide the chip's third of M7 from its router (design review, row R8). We take
+them out of the session's database first. Every layer that the block uses is
+then obstructed whole, except M7, whose obstruction is narrowed to the
+wires of the 64 tracks in every 96 that the block keeps. Each band track
+keeps its normal spacing to the obstruction next to it. ``make check-m7-lef``
+judges the result.
+
+Each Liberty view is written in a session that loads its corner alone. With
+both corners loaded, the fast view takes the slow clock-to-output and hides
+hold misses at the chip. The model also counts a clock port's driving cell
+into every arc, so the clock ports are left undriven while the SDC is read
+for it. The model keeps the insertion delay of the trees and no source
+latency. The SDC files are written with ``write_sdc``, so they stand alone,
+with each port delay referred to the register nearest the mean clock
+arrival.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` builds every stage from a clean checkout through the
+hand-off views, runs ``signoff run signoff/fru.toml`` over both modes, and
+then our own checks: ``signoff-own``, the scan shift simulation on
+``6_final.odb``, the four-state reset check, the gather latency and the level
+step. Every step runs whatever the earlier ones gave. The target prints a
+line per step with its result, time and log, and fails if any step failed.
+Only SIGNOFF PASS counts as a pass of the command. The run takes hours and CI
+never starts it.
 
 Limits
 ------
