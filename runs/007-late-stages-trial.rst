@@ -15,7 +15,7 @@ OpenROAD session at 2 threads:
 * the placed 12-bank database of run record "Repair after placement" (RTL
   of commit fa8a299 with edits, 280,000 cells, no clock tree, no routes),
   read without change, for the steps that need no routes: the abstract LEF,
-  the pin order, the DEF and GDS, and one Liberty view.
+  the pin order, the DEF and GDS, one Liberty view and one SDC view.
 
 Test design
 -----------
@@ -111,8 +111,12 @@ The checks that we added were each seen to fail once on a bad input:
      - 18.9 min
      - 12.6 GB
      - written, 714 pins and 1,052 arcs
+   * - SDC of the functional mode
+     - 10.5 min
+     - 13.0 GB
+     - written, 1,420 port delays with a reference pin, derates kept
 
-The Liberty view was written with placement parasitics in place of the SPEF,
+The Liberty and SDC views were written with placement parasitics in place of the SPEF,
 which a placed database does not have. With no clock tree, ``clk`` drives
 every flop directly, so its figures are meaningless (25.7 ns of
 clock-to-output on ``m_axis_tvalid``). Only the run time and memory carry
@@ -124,8 +128,8 @@ Not run
 
 Nothing of the design was routed, and no figure here is of the design. Not
 run: ``make route``, ``final`` and ``handoff`` on the design, the fast-corner
-Liberty and the SDC views of the 12-bank database, and ``make signoff`` as a
-whole. The summary and the collected statuses of ``make signoff`` were seen
+Liberty and the shift-mode SDC of the 12-bank database, and ``make signoff``
+as a whole. The summary and the collected statuses of ``make signoff`` were seen
 once on an unbuilt tree, where ``make -n`` ran the recipe because it calls
 make: the sign-off command gave SIGNOFF FAIL for want of a layout and the
 scan step found no database. The antenna repair found no rule to apply,
