@@ -78,10 +78,13 @@ proc wire_shapes {net wire} {
         set width [$layer getWidth]
         dict set points [$decoder getJunctionId] $point
       } $odb::dbWireDecoder_RECT {
-        if {$layer eq $::m7} {
-          lassign [$decoder getRect] dx0 dy0 dx1 dy1
+        # The Tcl binding can't return a patch's offsets (getRect takes
+        # output arguments), so an M7 patch counts as a wire-wide square on
+        # the point that it is drawn at.
+        if {$layer eq $::m7 && [llength $point]} {
           lassign $point x y
-          add_shape $name [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]
+          set half [expr {$width / 2}]
+          add_shape $name [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
         }
       }
   }
