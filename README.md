@@ -78,9 +78,11 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   held for about 48 cycles while verdicts keep coming would overwrite one.
   No run reaches it, and no test shows it;
 * the clock tree, routing, GDS, the hand-off views and every layout and
-  timing check of sign-off. The clock-tree and global-route stages are
-  written but were run only on a trial database, and `make signoff` does not
-  reach GDS yet;
+  timing check of sign-off on the design. The stages from the clock tree to
+  GDS and the hand-off views (`make cts`, `route-global`, `route`, `final`,
+  `handoff`) and `make signoff` are written, and ran only on a test netlist
+  of 48 flops and, for the steps that need no routes, on a placed trial
+  database (runs/009). `make signoff` has not been run on the design;
 * CI takes about 40 minutes against the 20 aimed at.
 
 ## Tools
@@ -107,7 +109,10 @@ minutes, over the 20 minutes aimed at.
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
-`make place-repair`, `make place-resize`, `make early`, `make
+`make place-repair`, `make place-resize`, `make cts`, `make route-global`,
+`make route`, `make final`, `make handoff`, `make signoff` (every stage to GDS,
+the hand-off views, the full sign-off run and the own checks; hours), `make
+early`, `make
 check-floorplan`, `make reset-check`, `make signoff-own` (the project's own
 checks) and `tests/scan/run` (the scan shift simulation of a placed
 database). Unit benches are in
