@@ -175,6 +175,7 @@ module fru_insert_engine
   insert_job_t          take_job;
   logic                 take;
   logic                 d1_valid;
+  logic                 d1_ready_valid;
   insert_job_t          d1_job;
   logic                 d1_expire;
   logic                 d1_advance;
@@ -245,7 +246,7 @@ module fru_insert_engine
   // The queue refills the lookup stage only when that stage drains through
   // the settle route or into an empty dispatch stage. A job handed to a lane
   // leaves a one-cycle gap, which keeps the victim search off the queue.
-  assign select_ready = !d1_valid || !d2_valid || d2_settle;
+  assign select_ready = !d1_ready_valid || !d2_valid || d2_settle;
   // An expiry is checked against the blockers a cycle before it is taken, to
   // keep the compare off the queue's take. It enters only an empty lookup
   // stage, so the one blocker that can appear in between is excluded.
@@ -264,7 +265,7 @@ module fru_insert_engine
     expire_clear <= !expire_blocked;
   end
 
-  assign expire_ready = !d1_valid && expire_valid && expire_checked && expire_clear;
+  assign expire_ready = !d1_ready_valid && expire_valid && expire_checked && expire_clear;
   assign take = select_ready && !expire_ready && take_valid;
 
   always_comb begin
@@ -281,6 +282,19 @@ module fru_insert_engine
       d1_valid <= expire_ready || take;
     end else if (d1_advance) begin
       d1_valid <= 1'b0;
+    end
+  end
+
+  // Own copy of the valid for the queue's take, which fans out to every
+  // queue slot. The keep stops synthesis from merging it with d1_valid.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      d1_ready_valid <= 1'b0;
+    end else if (select_ready) begin
+      d1_ready_valid <= expire_ready || take;
+    end else if (d1_advance) begin
+      d1_ready_valid <= 1'b0;
     end
   end
 
@@ -760,18 +774,73 @@ module fru_insert_engine
   assign settle_from_lane = |lane_commit_grant;
   assign settle_valid = d2_settle || settle_from_lane;
 
+  logic                       pick_found;
+  logic [1:0]                 pick_next;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_next = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_commit_request[lane] && !lane_commit_grant[lane]) begin
+        pick_found = 1'b1;
+        pick_next = 2'(lane);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
       pick_lane <= '0;
     end else begin
-      pick_valid <= 1'b0;
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lane_commit_request[lane] && !lane_commit_grant[lane]) begin
-          pick_valid <= 1'b1;
-          pick_lane <= 2'(lane);
-        end
+      pick_valid <= pick_found;
+      if (pick_found) begin
+        pick_lane <= pick_next;
       end
+    end
+  end
+
+  // The pick is copied once per group of settle inputs, so that no one flop
+  // drives the whole 500-bit lane mux. The keep stops synthesis from merging
+  // the copies.
+  logic [1:0]                 pick_word_lane;
+  logic [1:0]                 pick_job_lane;
+  logic [1:0]                 pick_link_lane;
+  logic [1:0]                 pick_walk_lane;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_word_lane <= '0;
+    end else if (pick_found) begin
+      pick_word_lane <= pick_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_job_lane <= '0;
+    end else if (pick_found) begin
+      pick_job_lane <= pick_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_link_lane <= '0;
+    end else if (pick_found) begin
+      pick_link_lane <= pick_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_walk_lane <= '0;
+    end else if (pick_found) begin
+      pick_walk_lane <= pick_next;
     end
   end
 
@@ -817,49 +886,49 @@ module fru_insert_engine
   logic [16:0]                settle_remainder_offset;
 
   assign from_lane = !(d2_valid && d2_route_commit);
-  assign settle_entry = from_lane ? lane_entry[pick_lane] : d2_index;
+  assign settle_entry = from_lane ? lane_entry[pick_word_lane] : d2_index;
   // A lane's piece updates only the tails of levels where it found no
   // successor, so the tails it passes on are never used.
-  assign settle_word = from_lane ? lane_words[pick_lane] : d2_word;
+  assign settle_word = from_lane ? lane_words[pick_word_lane] : d2_word;
   assign settle_tail_descriptor = d2_tail_descriptor;
   assign settle_tail_start8 = d2_tail_start8;
   assign settle_tail0 = d2_tail0;
 
   always_comb begin
     if (from_lane) begin
-      settle_job = lane_job[pick_lane];
-      settle_piece = lane_commit_kind[pick_lane] == COMMIT_PIECE;
-      settle_late = lane_commit_kind[pick_lane] == COMMIT_LATE;
-      settle_closed = lane_commit_kind[pick_lane] == COMMIT_CLOSED;
-      settle_expire = lane_commit_kind[pick_lane] == COMMIT_EXPIRE;
+      settle_job = lane_job[pick_job_lane];
+      settle_piece = lane_commit_kind[pick_job_lane] == COMMIT_PIECE;
+      settle_late = lane_commit_kind[pick_job_lane] == COMMIT_LATE;
+      settle_closed = lane_commit_kind[pick_job_lane] == COMMIT_CLOSED;
+      settle_expire = lane_commit_kind[pick_job_lane] == COMMIT_EXPIRE;
       settle_pass = 1'b0;
       settle_drop = 1'b0;
-      settle_end8 = lane_end8[pick_lane];
-      settle_start8 = lane_piece_start8[pick_lane];
-      settle_first_cell = lane_piece_first_cell[pick_lane];
-      settle_header_units = lane_piece_header_units[pick_lane];
-      settle_first_piece = lane_first_piece[pick_lane];
-      settle_sets_total = lane_sets_total[pick_lane];
-      settle_linked_any = lane_linked_any[pick_lane];
-      settle_trimmed_any = lane_trimmed_any[pick_lane];
-      settle_owner_valid = lane_owner_valid[pick_lane];
-      settle_owner_descriptor = lane_owner_descriptor[pick_lane];
-      settle_owner_node = lane_owner_node[pick_lane];
-      settle_pred0_valid = lane_pred0_valid[pick_lane];
-      settle_pred0_descriptor = lane_pred0_descriptor[pick_lane];
-      settle_pred0_node = lane_pred0_node[pick_lane];
-      settle_succ0_valid = lane_succ0_valid[pick_lane];
-      settle_succ0_node = lane_succ0_node[pick_lane];
-      settle_pred_valid = lane_pred_valid[pick_lane];
-      settle_pred_descriptor = lane_pred_descriptor[pick_lane];
-      settle_pred_start8 = lane_pred_start8[pick_lane];
-      settle_pred_next_valid = lane_pred_next_valid[pick_lane];
-      settle_pred_next = lane_pred_next[pick_lane];
-      settle_succ_valid = lane_succ_valid[pick_lane];
-      settle_walked = lane_walked[pick_lane];
-      settle_walk_before = lane_walk_before[pick_lane];
-      settle_walk_first = lane_walk_cell[pick_lane];
-      settle_remainder_offset = lane_remainder_offset[pick_lane];
+      settle_end8 = lane_end8[pick_job_lane];
+      settle_start8 = lane_piece_start8[pick_job_lane];
+      settle_first_cell = lane_piece_first_cell[pick_job_lane];
+      settle_header_units = lane_piece_header_units[pick_job_lane];
+      settle_first_piece = lane_first_piece[pick_job_lane];
+      settle_sets_total = lane_sets_total[pick_job_lane];
+      settle_linked_any = lane_linked_any[pick_job_lane];
+      settle_trimmed_any = lane_trimmed_any[pick_job_lane];
+      settle_owner_valid = lane_owner_valid[pick_link_lane];
+      settle_owner_descriptor = lane_owner_descriptor[pick_link_lane];
+      settle_owner_node = lane_owner_node[pick_link_lane];
+      settle_pred0_valid = lane_pred0_valid[pick_link_lane];
+      settle_pred0_descriptor = lane_pred0_descriptor[pick_link_lane];
+      settle_pred0_node = lane_pred0_node[pick_link_lane];
+      settle_succ0_valid = lane_succ0_valid[pick_link_lane];
+      settle_succ0_node = lane_succ0_node[pick_link_lane];
+      settle_pred_valid = lane_pred_valid[pick_link_lane];
+      settle_pred_descriptor = lane_pred_descriptor[pick_link_lane];
+      settle_pred_start8 = lane_pred_start8[pick_link_lane];
+      settle_pred_next_valid = lane_pred_next_valid[pick_link_lane];
+      settle_pred_next = lane_pred_next[pick_link_lane];
+      settle_succ_valid = lane_succ_valid[pick_link_lane];
+      settle_walked = lane_walked[pick_walk_lane];
+      settle_walk_before = lane_walk_before[pick_walk_lane];
+      settle_walk_first = lane_walk_cell[pick_walk_lane];
+      settle_remainder_offset = lane_remainder_offset[pick_walk_lane];
     end else begin
       settle_job = d2_job;
       settle_piece = d2_fast;
