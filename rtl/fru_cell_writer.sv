@@ -299,7 +299,6 @@ module fru_cell_writer
   logic        in_packet;
   logic        ingress_lost;
   logic [4:0]  buffer_write;
-  logic [4:0]  buffer_read;
   logic [4:0]  array_count;
   logic [5:0]  buffer_count;
   logic        buffer_full;
@@ -346,7 +345,6 @@ module fru_cell_writer
       in_packet <= 1'b0;
       ingress_lost <= 1'b0;
       buffer_write <= '0;
-      buffer_read <= '0;
       array_count <= '0;
       head_valid <= 1'b0;
     end else begin
@@ -357,9 +355,6 @@ module fru_cell_writer
       end
       if (beat_to_array) begin
         buffer_write <= buffer_write == 5'(BUFFER_BEATS - 2) ? 5'd0 : buffer_write + 5'd1;
-      end
-      if (array_take) begin
-        buffer_read <= buffer_read == 5'(BUFFER_BEATS - 2) ? 5'd0 : buffer_read + 5'd1;
       end
       array_count <= array_count + 5'(beat_to_array) - 5'(array_take);
       if (head_load) begin
@@ -383,18 +378,37 @@ module fru_cell_writer
 
   assign beat_entry = {beat_sequence, beat_user, beat_last, beat_bytes, beat_data};
 
-  fru_writer_beat_buffer #(
-    .DEPTH (BUFFER_BEATS - 1),
-    .WIDTH (BEAT_WIDTH)
-  ) u_beats (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .write_enable (beat_to_array),
-    .write_index  (buffer_write),
-    .write_data   (beat_entry),
-    .read_index   (buffer_read),
-    .read_data    (array_head)
-  );
+  // The array is built in four slices of 68 bits, each read through its own
+  // copy of the read index, so that no one flop drives the whole 272-bit read
+  // mux. The keep stops synthesis from merging the copies.
+  localparam int BEAT_SLICES = 4;
+  localparam int SLICE_WIDTH = BEAT_WIDTH / BEAT_SLICES;
+
+  for (genvar slice = 0; slice < BEAT_SLICES; slice++) begin : g_beat_slice
+    logic [4:0] slice_read;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        slice_read <= '0;
+      end else if (array_take) begin
+        slice_read <= slice_read == 5'(BUFFER_BEATS - 2) ? 5'd0 : slice_read + 5'd1;
+      end
+    end
+
+    fru_writer_beat_buffer #(
+      .DEPTH (BUFFER_BEATS - 1),
+      .WIDTH (SLICE_WIDTH)
+    ) u_beats (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .write_enable (beat_to_array),
+      .write_index  (buffer_write),
+      .write_data   (beat_entry[slice * SLICE_WIDTH +: SLICE_WIDTH]),
+      .read_index   (slice_read),
+      .read_data    (array_head[slice * SLICE_WIDTH +: SLICE_WIDTH])
+    );
+  end
 
   fru_clock_gate u_head_gate (
     .clk         (clk),
