@@ -98,7 +98,11 @@ module fru_free_list
   logic [38:0]          memory_read_data;
   tag_t                 tag_granted;
   tag_t                 tag_access;
-  tag_t                 tag_result;
+  logic                 result_walk;
+  logic                 result_split;
+  logic [1:0]           result_chase;
+  logic [1:0]           result_count;
+  logic                 result_second;
   logic                 append [2];
 
   // Never-used cells. They are handed out across the bank pairs in turn
@@ -176,16 +180,16 @@ module fru_free_list
   logic [CELL_BITS-1:0] result_tail;
   logic                 result_at_tail;
 
-  assign result_tail = (tag_result == TAG_CHASE1 || tag_result == TAG_COUNT1) ? tail[1] : tail[0];
+  assign result_tail = result_second ? tail[1] : tail[0];
   assign result_at_tail = result_next == result_tail;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       chase_waiting[i] = !at_tail[i] && !next_known[i] && !chase_busy[i]
                          && prefetch_count[i] != 3'(PREFETCH);
-      chase_may_follow[i] = tag_result == (i == 0 ? TAG_CHASE0 : TAG_CHASE1)
+      chase_may_follow[i] = result_chase[i]
                             && prefetch_count[i] < 3'(PREFETCH - 1);
-      count_may_follow[i] = tag_result == (i == 0 ? TAG_COUNT0 : TAG_COUNT1);
+      count_may_follow[i] = result_count[i];
     end
   end
 
@@ -330,13 +334,21 @@ module fru_free_list
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       tag_access <= TAG_NONE;
-      tag_result <= TAG_NONE;
+      result_walk <= 1'b0;
+      result_split <= 1'b0;
+      result_chase <= '0;
+      result_count <= '0;
+      result_second <= 1'b0;
       walk_won_last <= 1'b0;
     end else begin
       memory_enable <= (tag_granted != TAG_NONE) || grant_fresh || (release_now && !release_empty);
       memory_write <= grant_fresh || release_now;
       tag_access <= tag_granted;
-      tag_result <= tag_access;
+      result_walk <= tag_access == TAG_WALK;
+      result_split <= tag_access == TAG_SPLIT;
+      result_chase <= {tag_access == TAG_CHASE1, tag_access == TAG_CHASE0};
+      result_count <= {tag_access == TAG_COUNT1, tag_access == TAG_COUNT0};
+      result_second <= tag_access == TAG_CHASE1 || tag_access == TAG_COUNT1;
       walk_won_last <= grant_walk;
     end
   end
@@ -400,14 +412,14 @@ module fru_free_list
   logic                 count_result [2];
 
   assign result_next = memory_read_data[CELL_BITS-1:0];
-  assign walk_result_valid = tag_result == TAG_WALK;
+  assign walk_result_valid = result_walk;
   assign walk_result_next = result_next;
-  assign split_walk_result_valid = tag_result == TAG_SPLIT;
+  assign split_walk_result_valid = result_split;
   assign split_walk_result_next = result_next;
-  assign chase_result[0] = tag_result == TAG_CHASE0;
-  assign chase_result[1] = tag_result == TAG_CHASE1;
-  assign count_result[0] = tag_result == TAG_COUNT0;
-  assign count_result[1] = tag_result == TAG_COUNT1;
+  assign chase_result[0] = result_chase[0];
+  assign chase_result[1] = result_chase[1];
+  assign count_result[0] = result_count[0];
+  assign count_result[1] = result_count[1];
 
   // A release is credited a cycle after its grant, because the grant depends
   // on the link read data through the arbitration. No walk can reach a
