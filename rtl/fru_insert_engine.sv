@@ -275,6 +275,7 @@ module fru_insert_engine
     expire_job.last_cell = NO_CELL;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       d1_valid <= 1'b0;
@@ -788,6 +789,7 @@ module fru_insert_engine
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
