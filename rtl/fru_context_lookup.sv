@@ -190,6 +190,9 @@ module fru_context_lookup
   logic       probe_wants;
   logic       probe_ipv6;
   logic [5:0] probe_set;
+  logic [5:0] probe_flag_set;
+  logic [5:0] probe_low_set;
+  logic [5:0] probe_high_set;
   logic [7:0] probe_signature;
   logic       probe_same_key;
 
@@ -216,6 +219,30 @@ module fru_context_lookup
     end
   end
 
+  // The set is copied for the match's reads (live and version flags, the
+  // signatures of ways 0 and 1, those of ways 2 and 3), so that no one flop
+  // drives the 64-set read mux. The keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      probe_flag_set <= reader.set;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      probe_low_set <= reader.set;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      probe_high_set <= reader.set;
+    end
+  end
+
   // Signature match in phase 1, one way to read
   logic       read_busy;
   logic       read_has;
@@ -230,9 +257,10 @@ module fru_context_lookup
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       candidates[way] = probe_wants &&
-                        live[{probe_set, 2'(way)}] &&
-                        signature[{probe_set, 2'(way)}] == probe_signature &&
-                        version6[{probe_set, 2'(way)}] == probe_ipv6 &&
+                        live[{probe_flag_set, 2'(way)}] &&
+                        signature[{way < 2 ? probe_low_set : probe_high_set, 2'(way)}]
+                            == probe_signature &&
+                        version6[{probe_flag_set, 2'(way)}] == probe_ipv6 &&
                         (probe_second || !tried[way]);
     end
     first_way = '0;
