@@ -6,7 +6,8 @@ ordinary operation, for limits, errors and mode changes, and for its budgets.
 Only faults that could be shown with a failing case were kept. Rows R1 to R11
 come from that review. Rows S1 to S6 come from a second reading of the plan
 against the decisions taken in the specification and the unit contracts.
-Rows S7 and S8 come from bench runs of the integrated design. Each fix is in
+Rows S7 and S8 come from bench runs of the integrated design, and rows S9
+to S11 from the rework of the units for size and timing. Each fix is in
 the design as the design plan, the port and register specification and the
 unit interfaces describe it.
 
@@ -17,9 +18,10 @@ after the first synthesis changes none of the findings.
 Each row names the test that covers it. Bench tests are runs of the top-level
 testbench ``tests/bench/fru_tb.sv`` with ``+test=NAME``, on the case files
 in ``tests/cases/``. The gather latency of every bank and the level step are
-measured by separate simulations in ``tests/latency/``. M7 use by track will
-be measured by a sign-off script of our own, which is not yet written, and
-port timing comes from the placed and signed-off runs. Results are kept in
+measured by separate simulations in ``tests/latency/``. M7 use by track is
+measured by a script of our own (``scripts/check_m7_tracks.tcl``), not yet
+on a routed design, and port timing comes from the placed and signed-off
+runs. Results are kept in
 ``runs/`` and the README. The status column gives only what they record and
 what is known to be open.
 
@@ -234,6 +236,33 @@ what is known to be open.
      - ``workload`` (``insert_interval_cycles``, ``fragments_lost``)
      - Fixed: 3.98 cycles per insert and no fragment lost with a 20-entry
        cache (16 entries lost 123 fragments).
+   * - S9
+     - A pass-through packet whose length can't be read reserves 150 cells.
+       The writer popped the unused ones one per cycle after its last word,
+       and 16 short packets behind it overflowed the writer's verdict queue.
+     - Serious
+     - The writer hands the cells that it did not pop back to the free list
+       at once, through its own port.
+     - Writer unit bench (its reserve case failed before the fix)
+     - Fixed
+   * - S10
+     - The lookup can't see the room in the writer's 16-entry verdict queue.
+       A writer held for about 48 cycles while verdicts keep coming would
+       overwrite one.
+     - Serious
+     - None yet. The writer would give the lookup a room signal and the
+       lookup would hold its verdicts.
+     - None. No bench run holds the writer that long.
+     - Open
+   * - S11
+     - With the reworked units together, the workload filled the 16-job
+       insert queue once and lost one datagram's 20 fragments. The likeliest
+       cause, not isolated, is that the lookup now takes bank C for every
+       IPv6 header that it looks up.
+     - Serious
+     - The insert queue holds 18 jobs.
+     - ``workload`` (``fragments_lost``)
+     - Fixed at commit 57ea2ac
 
 The budgets were recomputed in the same review and held at 12 banks: the
 outline (50.6% of 390 x 260 um with the planning estimate of the logic), the

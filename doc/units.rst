@@ -381,9 +381,9 @@ goal of the workload run at the sizes below.
    * - Insert queue
      - 18
      - With the units of this design together, the workload filled the 16
-       jobs of the first plan once and lost a datagram's 20 fragments (the
-       lookup now shares bank C with the engine for every IPv6 header it
-       looks up). At 18 the workload, train, ordered and exhaust runs pass.
+       jobs of the first plan once and lost a datagram's 20 fragments (most
+       likely because the lookup now shares bank C with the engine for every
+       IPv6 header it looks up; not isolated). At 18 the workload, train, ordered and exhaust runs pass.
 
 Each cache entry keeps the changing fields of the bank C word, the key bits,
 arrival time and spare bits apart (loaded once, when the word is fetched),

@@ -106,8 +106,8 @@ The main changes:
   of a channel register.
 
 Together the units lost one datagram of the workload (20 fragments): the
-insert queue of 16 jobs filled once, since the lookup now takes bank C for
-every IPv6 header that it looks up. With 18 jobs (commit 57ea2ac) all 12
+insert queue of 16 jobs filled once. The likeliest cause, not isolated, is
+that the lookup now takes bank C for every IPv6 header that it looks up. With 18 jobs (commit 57ea2ac) all 12
 bench runs pass with 228.96 Gb/s in, 3.980 cycles an insert, no egress gap
 and no fragment lost.
 
