@@ -155,3 +155,8 @@ the hand-built ones above, and each is still owed a better test:
    * - 108
      - ``fru_insert_engine.sv`` line 394
      - ``apply_tail_write[1]`` stuck at 0 for ``d2_tail_descriptor``
+
+At commit a09cdad (the second CI rehearsal, 382 s) the check passed with 26
+of 30 caught (86.7%, 2 others proved equivalent) and 17 of 20 in control
+logic (85%). Its survivors are the ones above at the same places, less the
+``partner_held_level`` mutant of lane 3, which was caught.

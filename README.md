@@ -33,7 +33,7 @@ frozen, and nothing has been routed.
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 57ea2ac |
 | Setup slack after placement, SS | -50 ps or better | -375.2 ps after repair and detailed placement, TNS -1,542 ns (commit 57ea2ac) | runs/008 |
 | SLVT | 28% at most | 4.2% of cells after placement (commit 57ea2ac) | runs/008 |
-| Mutants | pass | 26 of 30, 16 of 20 in control logic (commit 57ea2ac) | runs/005 |
+| Mutants | pass | 26 of 30, 17 of 20 in control logic (commit a09cdad) | runs/005 |
 | Sign-off | SIGNOFF PASS | run with `--only lock,design,bench,mutants` and `--early` only | runs/008 |
 
 What is closed:
@@ -70,7 +70,7 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   check fails (about 51,000 of the cells are flip-flops and clock gates);
 * timing at placement, -375 ps against the -50 ps mark. The worst paths
   start at registers whose loads spread across the die (runs/008);
-* eight surviving mutants, each owed a better test (runs/005), and coverage,
+* seven surviving mutants, each owed a better test (runs/005), and coverage,
   which is not in CI;
 * a shuffled train of one datagram at line rate, which waits on one search
   at a time (a listed limit of the specification, review row S5);
