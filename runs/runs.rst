@@ -98,3 +98,13 @@ the stage does not give.
      - n/a
      - 68,329
      - 008
+   * - place-a09cdad
+     - a09cdad
+     - detailed placement after repair
+     - -377
+     - -1,344,098
+     - n/a
+     - n/a
+     - n/a
+     - 68,446
+     - 008
