@@ -10,7 +10,7 @@ reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 
 ![Detailed placement at 8 banks](doc/layout_place.png)
 
-The picture is the detailed placement of commit 57ea2ac (runs/008): banks on
+The picture is the detailed placement of commit a09cdad (runs/008): banks on
 the north and south edges, context memories west, level and link memories
 east, logic in the middle band. Figures below come from the commits that
 each row names.
@@ -22,17 +22,17 @@ frozen, and nothing has been routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (size bar 150,000) | 188,565 without buffers and ties at commit 57ea2ac (327,898 at 96b2a84; 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/007, runs/008, runs/001 |
-| Outline | 1.5:1 at 50% | core 438.6 x 292.4 um, 50% (53% after repair), commit 57ea2ac | runs/008 |
+| Cells | about 50,000 (size bar 150,000) | 189,542 without buffers and ties at commit a09cdad (188,565 at 57ea2ac; 327,898 at 96b2a84; 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/007, runs/008, runs/001 |
+| Outline | 1.5:1 at 50% | core 439.0 x 292.6 um, 50% (53% after repair), commit a09cdad | runs/008 |
 | Bank count | 8 to 14 | 8 | runs/001 |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit 57ea2ac |
-| Insert interval | 4 cycles at most | 3.980 cycles | bench `workload`, commit 57ea2ac |
-| Egress gaps | 0 | 0 | bench `workload`, commit 57ea2ac |
-| Fragments lost | 0 | 0 | bench `workload`, commit 57ea2ac |
-| Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh`, commit 57ea2ac |
-| Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 57ea2ac |
-| Setup slack after placement, SS | -50 ps or better | -375.2 ps after repair and detailed placement, TNS -1,542 ns (commit 57ea2ac) | runs/008 |
-| SLVT | 28% at most | 4.2% of cells after placement (commit 57ea2ac) | runs/008 |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit a09cdad |
+| Insert interval | 4 cycles at most | 3.980 cycles | bench `workload`, commit a09cdad |
+| Egress gaps | 0 | 0 | bench `workload`, commit a09cdad |
+| Fragments lost | 0 | 0 | bench `workload`, commit a09cdad |
+| Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh`, commit a09cdad |
+| Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit a09cdad |
+| Setup slack after placement, SS | -50 ps or better | -377.0 ps after repair and detailed placement at the `scan_out` ports, which `func` cuts, and -360.2 ps in the function; TNS -1,344 ns (commit a09cdad) | runs/008 |
+| SLVT | 28% at most | 5.1% of cells after placement (commit a09cdad) | runs/008 |
 | Mutants | pass | 26 of 30, 17 of 20 in control logic (commit a09cdad) | runs/005 |
 | Sign-off | SIGNOFF PASS | run with `--only lock,design,bench,mutants` and `--early` only | runs/008 |
 
@@ -45,12 +45,12 @@ What is closed:
 * the whole RTL at full size, with all memories behind wrappers, and every
   unit reworked for size and timing (runs/007);
 * the reference model (`model/`) and the top-level bench (`tests/bench/`):
-  all 12 of its runs pass at commit 57ea2ac, the workload's four figures
+  all 12 of its runs pass at commit a09cdad, the workload's four figures
   within the locked goals;
 * the gather latency and level step measurements, each shown failing on a
   broken copy;
 * the four-state reset check (`make reset-check`): every control output is
-  known 64 cycles after reset at commit 57ea2ac, and the check fails on a
+  known 64 cycles after reset at commit a09cdad, and the check fails on a
   register block whose `s_axil_rvalid` has no reset. Icarus prints 21
   messages of the level memories' read-conflict assertion in the first three
   cycles, while the reset pipeline itself is still unknown, and none after;
@@ -61,15 +61,15 @@ What is closed:
   by track, the LEF's M7 bands and the clock tree (`scripts/signoff.mk`,
   each shown failing on a bad input in `tests/scripts/run`);
 * the flow through repair and detailed placement, and CI (`make ci`), which
-  passed from a fresh clone of commit 57ea2ac in 39 min 49 s.
+  passed from a fresh clone of commit a09cdad in 33 min 58 s.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* the cell count, 188,565 against the size bar of 150,000, so the size
+* the cell count, 189,542 against the size bar of 150,000, so the size
   check fails (about 51,000 of the cells are flip-flops and clock gates);
-* timing at placement, -375 ps against the -50 ps mark. The worst paths
-  start at registers whose loads spread across the die (runs/008);
+* timing at placement, -360 ps in the function against the -50 ps mark.
+  The worst paths are logic depth across units (runs/008);
 * seven surviving mutants, each owed a better test (runs/005), and coverage,
   which is not in CI;
 * a shuffled train of one datagram at line rate, which waits on one search
@@ -83,7 +83,7 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   `handoff`) and `make signoff` are written, and ran only on a test netlist
   of 48 flops and, for the steps that need no routes, on a placed trial
   database (runs/009). `make signoff` has not been run on the design;
-* CI takes about 40 minutes against the 20 aimed at.
+* CI takes about 34 minutes against the 20 aimed at.
 
 ## Tools
 
@@ -104,7 +104,7 @@ cases are up to date, the two latency measurements with their broken copies,
 and the flow through global placement (`make flow-ci`), which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply, then runs `signoff run --early` on the placed
-database and `scripts/check_floorplan`. At this size it takes about 40
+database and `scripts/check_floorplan`. At this size it takes about 34
 minutes, over the 20 minutes aimed at.
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
