@@ -128,7 +128,7 @@ took 34 min 5 s from there.
 
 Synthesis gave 189,553 cells (189,542 without buffers and ties), and 209,136
 after repair, 5.1% SLVT, 77 slew violations left, core 439.0 x 292.6 um at
-50% (53% after repair). The copies took 1,100 ps off the worst slack after
+50% (53% after repair). The copies took 536 ps off the worst slack after
 ``repair_design`` and 200 ns off the total after detailed placement, but
 ``repair_timing`` had already reached the same worst slack without them. The
 worst endpoints are again the two ``scan_out`` ports (-377.0 ps), then the
