@@ -43,8 +43,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    job of the context, and each ``pending_release`` from the insert engine
    removes one. At most 32 jobs can be pending. An insert that finds 32
    pending is not decided yet, and its header is decided again in the next
-   period. The verdict carries the reserved descriptor, the cell
-   source and the cell count. Verdict kinds: insert, pass (room, refused,
+   period. Every verdict waits in the same way while the writer's
+   ``verdict_room`` is low, so a held writer loses no verdict. Headers that
+   arrive meanwhile wait in the queue, and those that find it full are
+   covered by one ``DROP_OVERFLOW`` verdict once it drains. The verdict
+   carries the reserved descriptor, the cell source and the cell count. Verdict kinds: insert, pass (room, refused,
    unsupported, which includes a disabled block with ``drop`` =
    ``DROP_DISABLED`` for a supported packet), and drop (``drop`` gives the
    reason). Cells come from the never-used counter while it has enough, else
@@ -149,10 +152,18 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    A verdict leaves the queue once the packet's cells are popped and its
    plan is read. No bench run holds more than 4, but the writer bench's
    overflow case, where beats are lost and the verdicts of those packets
-   come one a cycle, holds up to 9 with some seeds, so we keep 16. Note that the lookup does not
-   see this queue's room, and a full queue would overwrite a verdict (an
-   assertion checks this in simulation). An unsupported packet whose length
-   can't be read reserves 150 cells for a few beats. Popping the unused ones
+   come one a cycle, holds up to 9 with some seeds, so we keep 16.
+
+   The writer shows the queue's room on ``verdict_room``, a register that is
+   high while the queue holds at most 12 verdicts. It follows the queue a
+   cycle late and the lookup reads it through a register of its own, so a
+   verdict sent while ``verdict_room`` was high two cycles earlier always
+   finds a place, even at one verdict a cycle (4 can arrive after the 12th).
+   The writer bench stalls the port for 300 cycles under one-beat fragments
+   and sends verdicts by that rule, and an assertion catches an overwritten
+   verdict in simulation.
+
+   An unsupported packet whose length can't be read reserves 150 cells for a few beats. Popping the unused ones
    would hold the queue for as many cycles, so they are returned instead,
    and the writer bench sends one-beat packets behind such a packet to check
    it.

@@ -22,6 +22,7 @@ module fru_cell_writer
   // Verdicts from the lookup, in packet order
   input  logic                  verdict_valid,
   input  verdict_t              verdict,
+  output logic                  verdict_room,
 
   // Cells from the free lists
   output logic                  pop_valid,
@@ -53,6 +54,7 @@ module fru_cell_writer
   localparam int VERDICTS = 16;
   localparam int VERDICT_BITS = $clog2(VERDICTS);
   localparam logic [VERDICT_BITS:0] VERDICTS_HELD = VERDICTS;
+  localparam logic [VERDICT_BITS:0] VERDICTS_ROOM = VERDICTS - 4;
   localparam int QUEUE = 4;
   localparam int ENDINGS = 8;
   localparam int WORDS = 8;
@@ -284,6 +286,23 @@ module fru_cell_writer
       plan_write <= '0;
     end else begin
       plan_write <= plan_write + verdict_valid;
+    end
+  end
+
+  // Room is judged from the pointers of the cycle before and seen by the
+  // lookup through a register of its own, so up to four verdicts can still
+  // arrive after it falls. The lookup holds its verdicts while it is low.
+  logic [VERDICT_BITS:0] undecoded;
+  logic [VERDICT_BITS:0] unpopped;
+
+  assign undecoded = plan_write - decode_read;
+  assign unpopped = plan_write - plan_pop;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      verdict_room <= 1'b0;
+    end else begin
+      verdict_room <= undecoded <= VERDICTS_ROOM && unpopped <= VERDICTS_ROOM;
     end
   end
 

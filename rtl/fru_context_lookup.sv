@@ -34,6 +34,7 @@ module fru_context_lookup
   // Verdicts, one per packet, in packet order
   output logic                  verdict_valid,
   output verdict_t              verdict,
+  input  logic                  verdict_room,
 
   // Bank C port of the insert engine
   input  logic                  context_request,
@@ -647,11 +648,22 @@ module fru_context_lookup
     end
   end
 
-  // An insert needs a place in the job table, else it is decided again in
-  // the next period
-  assign jobs_wait = inserts && jobs_full;
+  // An insert needs a place in the job table, and every verdict a place in
+  // the writer's verdict queue, else the header is decided again in the next
+  // period
+  logic verdict_room_seen;
 
-  assign retry = retry_way || jobs_wait;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      verdict_room_seen <= 1'b0;
+    end else begin
+      verdict_room_seen <= verdict_room;
+    end
+  end
+
+  assign jobs_wait = inserts && jobs_full;
+  assign retry = retry_way || jobs_wait || !verdict_room_seen;
+
   // The verdict's changes to the refused keys are made in phase 2, while the
   // header is still the oldest
   always_ff @(posedge clk) begin
@@ -660,9 +672,9 @@ module fru_context_lookup
       refused_touch <= 1'b0;
       refusal_mark <= 1'b0;
     end else begin
-      refused_record <= decide && records && !refused_full;
-      refused_touch <= decide && kind == VERDICT_PASS_REFUSED;
-      refusal_mark <= decide && records && refused_full;
+      refused_record <= decide && !retry && records && !refused_full;
+      refused_touch <= decide && !retry && kind == VERDICT_PASS_REFUSED;
+      refusal_mark <= decide && !retry && records && refused_full;
     end
   end
 
@@ -734,7 +746,8 @@ module fru_context_lookup
   end
 
   // Verdict
-  assign lost_drop = lost != '0 && queue_count == '0 && !probe_busy && !read_busy && !decide_busy;
+  assign lost_drop = lost != '0 && queue_count == '0 && !probe_busy && !read_busy && !decide_busy &&
+                     verdict_room_seen;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

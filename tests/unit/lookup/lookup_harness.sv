@@ -32,6 +32,7 @@ module lookup_harness
   output logic                 queue_reserve,
 
   output logic                 verdict_valid,
+  input  logic                 verdict_room,
   output logic [2:0]           v_kind,
   output logic [3:0]           v_drop,
   output logic [7:0]           v_context,
@@ -106,6 +107,7 @@ module lookup_harness
     .queue_reserve           (queue_reserve),
     .verdict_valid           (verdict_valid),
     .verdict                 (verdict),
+    .verdict_room            (verdict_room),
     .context_request         (context_request),
     .context_write           (context_write),
     .context_address         (context_address),

@@ -453,6 +453,7 @@ class Bench {
     dut.descriptor_offer_valid = descriptors.size() > kReserve;
     dut.descriptor_offer = descriptors.empty() ? 0 : descriptors.back();
     dut.queue_space = queue_used < queue_limit;
+    dut.verdict_room = 1;
 
     dut.header_valid = 0;
     if (!to_send.empty() && gap <= 0) {

@@ -13,6 +13,7 @@ module tb_cell_writer;
   logic                 beat_user = 1'b0;
   logic                 verdict_valid = 1'b0;
   verdict_t             verdict = '0;
+  logic                 verdict_room;
   logic                 pop_valid;
   logic [1:0]           pop_source;
   logic                 pop_first;
@@ -93,6 +94,14 @@ module tb_cell_writer;
   int      verdict_gap = 1;
   int      packet_spacing = 0;
   int      last_start = -1000;
+  int      hold_start = -1;
+  int      hold_cycles = 0;
+
+  // A verdict goes out only if verdict_room was high two cycles before, as
+  // the lookup sends it
+  bit      room_before = 1'b0;
+  bit      room_two_before = 1'b0;
+  int      room_low_cycles = 0;
 
   task automatic fail(string what);
     errors++;
@@ -255,16 +264,21 @@ module tb_cell_writer;
       beat_user = beat_last && packets[pi].user;
     end
 
-    if (verdict_due.size() > 0 && verdict_due[0] <= cycle) begin
+    if (verdict_due.size() > 0 && verdict_due[0] <= cycle && room_two_before) begin
       void'(verdict_due.pop_front());
       verdict_valid = 1'b1;
       verdict = packets[verdict_packet.pop_front()].verdict;
     end
+    room_two_before = room_before;
+    room_before = verdict_room;
+    if (!verdict_room) room_low_cycles++;
 
     pop_ready = $urandom_range(99) < pop_rate;
     pop_cell = CELL_BITS'(next_cell);
     // Stalls come either cycle by cycle or in bursts of 1 or 2 cycles
-    if (stall_left > 0) begin
+    if (cycle >= hold_start && cycle < hold_start + hold_cycles) begin
+      write_ready = 1'b0;
+    end else if (stall_left > 0) begin
       write_ready = 1'b0;
       stall_left--;
     end else if (burst_rate > 0) begin
@@ -297,7 +311,8 @@ module tb_cell_writer;
     // Jobs and counters
     if (job_valid) begin
       jobs.push_back(job);
-      job_due.push_back(cycle + 40);
+      // A job can go out while its last word waits at a held port
+      job_due.push_back((cycle < hold_start + hold_cycles ? hold_start + hold_cycles : cycle) + 40);
     end
     while (job_due.size() > 0 && job_due[0] <= cycle) begin
       void'(job_due.pop_front());
@@ -482,6 +497,8 @@ module tb_cell_writer;
     writes_to.delete();
     last_due = 0;
     last_start = -1000;
+    hold_cycles = 0;
+    room_low_cycles = 0;
     for (int c = 0; c < COUNTERS; c++) begin
       event_count[c] = 0;
       expect_count[c] = 0;
@@ -575,6 +592,26 @@ module tb_cell_writer;
     check_all();
     $display("overflow: %0d packets, %0d dropped for overflow", packets.size(), overflows);
     if (overflows == 0) fail("overflow case never overflowed");
+
+    // Writer held: the port stalls for 300 cycles while one-beat fragments
+    // come every 3 cycles, with their verdicts as fast as the room allows.
+    // The verdict queue fills, and every packet must still get its own
+    // outcome.
+    restart();
+    gap_rate = 0;
+    pop_rate = 100;
+    write_rate = 100;
+    verdict_spread = 0;
+    verdict_gap = 1;
+    packet_spacing = 3;
+    hold_start = cycle + 20;
+    hold_cycles = 300;
+    repeat (200) add_packet(VERDICT_INSERT, 1'b0, $urandom_range(1, 5000), 20, 8, 0, 0, 1'b0, 0, DROP_NONE, 1'b1);
+    run_until_idle();
+    check_all();
+    $display("writer held: %0d packets, %0d dropped for overflow, room low for %0d cycles",
+             packets.size(), overflows, room_low_cycles);
+    if (room_low_cycles == 0) fail("verdict queue never filled");
 
     $display("errors %0d", errors);
     if (errors == 0) begin
