@@ -162,6 +162,7 @@ module fru
   logic                 queue_reserve;
   logic                 verdict_valid;
   verdict_t             verdict;
+  logic                 verdict_room;
   logic                 context_request;
   logic                 context_write;
   logic [CTX_BITS-1:0]  context_address;
@@ -199,6 +200,7 @@ module fru
     .queue_reserve           (queue_reserve),
     .verdict_valid           (verdict_valid),
     .verdict                 (verdict),
+    .verdict_room            (verdict_room),
     .context_request         (context_request),
     .context_write           (context_write),
     .context_address         (context_address),
@@ -345,6 +347,7 @@ module fru
     .beat_user     (beat_user),
     .verdict_valid (verdict_valid),
     .verdict       (verdict),
+    .verdict_room  (verdict_room),
     .pop_valid     (pop_valid),
     .pop_source    (pop_source),
     .pop_first     (pop_first),
