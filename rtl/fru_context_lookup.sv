@@ -168,7 +168,7 @@ module fru_context_lookup
   logic [CONTEXTS-1:0]      live;
   logic [CONTEXTS-1:0]      version6;
   logic [CONTEXTS-1:0][7:0] signature;
-  logic [CONTEXTS-1:0]      expirable;
+  logic [CONTEXTS-1:0]      expirable_next;
   logic [CONTEXTS-1:0]      live_next;
   logic [CONTEXTS-1:0]      closing_next;
   logic [CONTEXTS-1:0]      freed;
@@ -182,6 +182,9 @@ module fru_context_lookup
   logic [127:0]        bank_c_read;
   logic                scan_due;
   logic [CTX_BITS-1:0] scan_pointer;
+  logic [3:0]          scan_age_pointer;
+  logic [5:0]          scan_timer;
+  logic                expires;
 
   // Probe: the set and signature of the header to read, registered in phase 0
   entry_t     reader;
@@ -191,9 +194,7 @@ module fru_context_lookup
   logic       probe_wants;
   logic       probe_ipv6;
   logic [5:0] probe_set;
-  logic [5:0] probe_flag_set;
-  logic [5:0] probe_low_set;
-  logic [5:0] probe_high_set;
+  logic [SETS-1:0] probe_hot;
   logic [7:0] probe_signature;
   logic       probe_same_key;
 
@@ -220,27 +221,12 @@ module fru_context_lookup
     end
   end
 
-  // The set is copied for the match's reads (live and version flags, the
-  // signatures of ways 0 and 1, those of ways 2 and 3), so that no one flop
-  // drives the 64-set read mux. The keep stops synthesis from merging them.
-  (* keep *)
+  // The match reads the set's flags and tags through a registered one-hot
+  // select, so that each select flop drives the 40 gates of its own set
+  // rather than a binary select driving the whole 64-set read mux
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      probe_flag_set <= reader.set;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      probe_low_set <= reader.set;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      probe_high_set <= reader.set;
+      probe_hot <= SETS'(1) << reader.set;
     end
   end
 
@@ -255,13 +241,26 @@ module fru_context_lookup
   logic [3:0] candidates;
   logic [1:0] first_way;
 
+  logic [WAYS-1:0]      way_live;
+  logic [WAYS-1:0]      way_version6;
+  logic [WAYS-1:0][7:0] way_signature;
+
   always_comb begin
+    way_live = '0;
+    way_version6 = '0;
+    way_signature = '0;
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        way_live[way] = way_live[way] | (probe_hot[set] & live[4*set + way]);
+        way_version6[way] = way_version6[way] | (probe_hot[set] & version6[4*set + way]);
+        way_signature[way] = way_signature[way] | ({8{probe_hot[set]}} & signature[4*set + way]);
+      end
+    end
     for (int way = 0; way < WAYS; way++) begin
       candidates[way] = probe_wants &&
-                        live[{probe_flag_set, 2'(way)}] &&
-                        signature[{way < 2 ? probe_low_set : probe_high_set, 2'(way)}]
-                            == probe_signature &&
-                        version6[{probe_flag_set, 2'(way)}] == probe_ipv6 &&
+                        way_live[way] &&
+                        way_signature[way] == probe_signature &&
+                        way_version6[way] == probe_ipv6 &&
                         (probe_second || !tried[way]);
     end
     first_way = '0;
@@ -443,7 +442,7 @@ module fru_context_lookup
     .touch        (refused_touch),
     .touch_mask   (refused_hit),
     .age          (scan_check),
-    .age_index    (scan_pointer[3:0]),
+    .age_index    (scan_age_pointer),
     .live         (refused_live)
   );
 
@@ -709,7 +708,7 @@ module fru_context_lookup
     end
   end
 
-  assign pop = phase == 2'd2 && decided;
+  assign pop = decided;
 
   // The verdict's change to the table, applied in phase 2. The new tag is
   // registered once for each quarter of the contexts, loaded only for its
@@ -724,6 +723,8 @@ module fru_context_lookup
     end
   end
 
+  // These follow a decision, so they are high in phase 2 only, and their
+  // users need no phase compare
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       update_count <= 1'b0;
@@ -801,7 +802,9 @@ module fru_context_lookup
 
   // Bank C: our own accesses are planned a cycle ahead, so the grant comes
   // from flip-flops alone. Scanner reads load in phase 0, key reads of IPv6
-  // probes in phase 1 and allocation writes in phase 2.
+  // probes in phase 1 and allocation writes in phase 2. Each claim is a
+  // register that is high in its own phase only, set from the next state of
+  // its inputs.
   logic                 scan_load;
   logic                 key_read_claim;
   logic                 c_enable;
@@ -816,21 +819,24 @@ module fru_context_lookup
   logic                 scan_access;
   context_word_t        fresh_word;
 
-  assign scan_load = phase == 2'd0 && scan_due && !expire_valid;
-  assign key_read_claim = probe_busy && probe_wants && probe_ipv6;
+  logic scan_due_next;
+  logic expire_valid_next;
 
-  always_comb begin
-    context_grant = 1'b1;
-    if (scan_load) begin
-      context_grant = 1'b0;
-    end
-    if (phase == 2'd1 && key_read_claim) begin
-      context_grant = 1'b0;
-    end
-    if (phase == 2'd2 && allocate_pending) begin
-      context_grant = 1'b0;
+  assign scan_due_next = scan_timer == 6'd63 || (scan_due && !scan_load);
+  assign expire_valid_next = expires || (expire_valid && !expire_ready);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      scan_load <= 1'b0;
+      key_read_claim <= 1'b0;
+    end else begin
+      scan_load <= phase == 2'd2 && scan_due_next && !expire_valid_next;
+      key_read_claim <= probe_start && settings.enable && reader.header.ipv6 &&
+                        !reader.header.unsupported && !reader.header.malformed;
     end
   end
+
+  assign context_grant = !scan_load && !key_read_claim && !allocate_pending;
 
   assign engine_access = context_request && context_grant;
 
@@ -840,8 +846,8 @@ module fru_context_lookup
     fresh_word.key_rest = subject.ipv6 ? subject.key[31:0] : 32'd0;
   end
 
-  assign c_data_load = (phase == 2'd2 && allocate_pending) || (engine_access && context_write);
-  assign c_next_data = (phase == 2'd2 && allocate_pending) ? fresh_word : context_write_data;
+  assign c_data_load = allocate_pending || (engine_access && context_write);
+  assign c_next_data = allocate_pending ? fresh_word : context_write_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -849,16 +855,16 @@ module fru_context_lookup
       c_write <= 1'b0;
     end else begin
       c_enable <= !context_grant || engine_access;
-      c_write <= (phase == 2'd2 && allocate_pending) || (engine_access && context_write);
+      c_write <= allocate_pending || (engine_access && context_write);
     end
   end
 
   always_ff @(posedge clk) begin
     if (scan_load) begin
       c_address <= scan_pointer;
-    end else if (phase == 2'd1 && key_read_claim) begin
+    end else if (key_read_claim) begin
       c_address <= {probe_set, first_way};
-    end else if (phase == 2'd2 && allocate_pending) begin
+    end else if (allocate_pending) begin
       c_address <= update_context;
     end else begin
       c_address <= context_address;
@@ -932,11 +938,9 @@ module fru_context_lookup
   // its word comes in phase 2 and judged in phase 0, when the job table
   // already holds the verdict of phase 1. A context whose close waits in the
   // entry register counts as closed.
-  logic [5:0]           scan_timer;
   context_word_t        scanned;
   logic [TIME_BITS-1:0] scan_arrival;
   logic [TIME_BITS-1:0] scan_age;
-  logic                 expires;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -970,7 +974,52 @@ module fru_context_lookup
 
   assign scan_age = now - scan_arrival;
 
-  assign expires = scan_check && expirable[scan_pointer] && !scan_pending &&
+  // The pointer moves only after a check and checks are at least 3 cycles
+  // apart, so the flags of the context to check are registered a cycle ahead
+  // from their next state. The pointer is copied for each of its loads (the
+  // refused keys, the job table, each quarter of the flag select), each copy
+  // kept apart from synthesis merging.
+  logic [3:0][5:0]      scan_quarter_pointer;
+  logic [CTX_BITS-1:0]  scan_job_pointer;
+  logic [3:0]           quarter_expirable;
+  logic                 scan_expirable;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_scan_quarter
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        scan_quarter_pointer[quarter] <= '0;
+      end else if (scan_check) begin
+        scan_quarter_pointer[quarter] <= scan_quarter_pointer[quarter] + 6'd1;
+      end
+    end
+
+    assign quarter_expirable[quarter] = expirable_next[{2'(quarter), scan_quarter_pointer[quarter]}];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      scan_job_pointer <= '0;
+    end else if (scan_check) begin
+      scan_job_pointer <= scan_job_pointer + CTX_BITS'(1);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      scan_age_pointer <= '0;
+    end else if (scan_check) begin
+      scan_age_pointer <= scan_age_pointer + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_expirable <= quarter_expirable[scan_pointer[7:6]];
+  end
+
+  assign expires = scan_check && scan_expirable && !scan_pending &&
                    !(event_close && event_close_context == scan_pointer) &&
                    scan_age >= timeout;
 
@@ -1026,7 +1075,7 @@ module fru_context_lookup
     assign load = update_count && job_open[slot];
     assign release_match[slot] = job_valid[slot] && job_context[slot] == event_release_context;
     assign free_match[slot] = job_valid[slot] && job_context[slot] == event_free_context;
-    assign scan_match[slot] = job_valid[slot] && job_context[slot] == scan_pointer;
+    assign scan_match[slot] = job_valid[slot] && job_context[slot] == scan_job_pointer;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -1173,7 +1222,7 @@ module fru_context_lookup
     assign live[index] = state_live;
     assign signature[index] = tag[7:0];
     assign version6[index] = tag[8];
-    assign expirable[index] = state_live && !state_closing;
+    assign expirable_next[index] = live_next[index] && !closing_next[index];
   end
   // verilator lint_on SYNCASYNCNET
 

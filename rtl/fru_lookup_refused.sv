@@ -24,7 +24,7 @@ module fru_lookup_refused
   input  logic                  touch,
   input  logic [ENTRIES-1:0]    touch_mask,
 
-  // Ageing, one entry at a time
+  // Ageing, one entry at a time, named a cycle before the strobe
   input  logic                  age,
   input  logic [INDEX_BITS-1:0] age_index,
 
@@ -49,7 +49,19 @@ module fru_lookup_refused
     end
   end
 
-  assign age_of = now - last_seen[age_index];
+  // The entry to age is named a cycle ahead of the age strobe, so its time
+  // of last use is registered from its next state to take the read mux out
+  // of the age compare
+  logic [TIME_BITS-1:0] age_seen;
+  logic                 age_renewed;
+
+  assign age_renewed = (record && free_first[age_index]) || (touch && touch_mask[age_index]);
+
+  always_ff @(posedge clk) begin
+    age_seen <= age_renewed ? now : last_seen[age_index];
+  end
+
+  assign age_of = now - age_seen;
   assign age_out = age && live[age_index] && age_of >= timeout &&
                    !(touch && touch_mask[age_index]);
 
