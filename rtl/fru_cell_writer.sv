@@ -54,7 +54,7 @@ module fru_cell_writer
   localparam int VERDICTS = 16;
   localparam int VERDICT_BITS = $clog2(VERDICTS);
   localparam logic [VERDICT_BITS:0] VERDICTS_HELD = VERDICTS;
-  localparam logic [VERDICT_BITS:0] VERDICTS_ROOM = VERDICTS - 4;
+  localparam logic [VERDICT_BITS:0] VERDICTS_ROOM = VERDICTS_HELD - 4'd4;
   localparam int QUEUE = 4;
   localparam int ENDINGS = 8;
   localparam int WORDS = 8;
@@ -398,20 +398,21 @@ module fru_cell_writer
   assign beat_entry = {beat_sequence, beat_user, beat_last, beat_bytes, beat_data};
 
   // The array is built in four slices of 68 bits, each read through its own
-  // copy of the read index, so that no one flop drives the whole 272-bit read
-  // mux. The keep stops synthesis from merging the copies.
+  // one-hot copy of the read position, so that every select flop drives the
+  // 68 bits of one entry. The keep stops synthesis from merging the copies.
   localparam int BEAT_SLICES = 4;
   localparam int SLICE_WIDTH = BEAT_WIDTH / BEAT_SLICES;
+  localparam int ARRAY_BEATS = BUFFER_BEATS - 1;
 
   for (genvar slice = 0; slice < BEAT_SLICES; slice++) begin : g_beat_slice
-    logic [4:0] slice_read;
+    logic [ARRAY_BEATS-1:0] slice_read;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        slice_read <= '0;
+        slice_read <= ARRAY_BEATS'(1);
       end else if (array_take) begin
-        slice_read <= slice_read == 5'(BUFFER_BEATS - 2) ? 5'd0 : slice_read + 5'd1;
+        slice_read <= {slice_read[ARRAY_BEATS-2:0], slice_read[ARRAY_BEATS-1]};
       end
     end
 
@@ -424,7 +425,7 @@ module fru_cell_writer
       .write_enable (beat_to_array),
       .write_index  (buffer_write),
       .write_data   (beat_entry[slice * SLICE_WIDTH +: SLICE_WIDTH]),
-      .read_index   (slice_read),
+      .read_select  (slice_read),
       .read_data    (array_head[slice * SLICE_WIDTH +: SLICE_WIDTH])
     );
   end
@@ -573,19 +574,26 @@ module fru_cell_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_done) begin
-      staged <= ending_planned;
-      staged_store <= plan.store;
-      staged_ghost <= load_ghost;
-      staged_user <= head_user;
-      staged_user_drop <= load_beat && head_user && plan.check_length;
-      staged_check_length <= plan.check_length;
-      staged_too_long <= plan.too_long;
-      staged_pass <= plan.pass;
-      staged_received <= load_received;
-      staged_stated <= plan.stated_bytes;
-    end
+  logic staged_clk;
+
+  fru_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (packet_done),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged <= ending_planned;
+    staged_store <= plan.store;
+    staged_ghost <= load_ghost;
+    staged_user <= head_user;
+    staged_user_drop <= load_beat && head_user && plan.check_length;
+    staged_check_length <= plan.check_length;
+    staged_too_long <= plan.too_long;
+    staged_pass <= plan.pass;
+    staged_received <= load_received;
+    staged_stated <= plan.stated_bytes;
   end
 
   logic short_packet;
@@ -663,16 +671,47 @@ module fru_cell_writer
     end
   end
 
+  // Both plan registers sit behind clock gates so that the step, which
+  // settles late from the buffer head, drives one gate and no wide enable.
+  // A plan loads from the one behind it only when two are held, so its data
+  // select comes from a register. Every push also loads the following plan,
+  // which is harmless when the push goes to the head, since the following
+  // plan is not used until a second push overwrites it.
+  logic plan_load;
+  logic plan_clk;
+  logic plan_following_clk;
+  logic plan_two;
+
+  assign plan_load = plan_step || (plan_push && plan_count_after_step == 2'd0);
+
   always_ff @(posedge clk) begin
-    if (plan_step) begin
-      plan <= plan_following;
+    if (!reset_n) begin
+      plan_two <= 1'b0;
+    end else begin
+      plan_two <= plan_count_after_step + 2'(plan_push) == 2'd2;
     end
-    if (plan_push && plan_count_after_step == 2'd0) begin
-      plan <= incoming;
-    end
-    if (plan_push && plan_count_after_step == 2'd1) begin
-      plan_following <= incoming;
-    end
+  end
+
+  fru_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan_load),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  fru_clock_gate u_plan_following_gate (
+    .clk         (clk),
+    .enable      (plan_push),
+    .test_enable (scan_en),
+    .gated_clk   (plan_following_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    plan <= plan_two ? plan_following : incoming;
+  end
+
+  always_ff @(posedge plan_following_clk) begin
+    plan_following <= incoming;
   end
 
   // Window
@@ -783,15 +822,23 @@ module fru_cell_writer
     .write_enable (word_push),
     .write_index  (word_write),
     .write_data   (cut),
-    .read_index   (word_read),
+    .read_select  (WORDS'(1) << word_read),
     .read_data    (word_head_data)
   );
 
-  // Ending queue
-  logic [2:0]   ending_write;
-  logic [2:0]   ending_read;
-  logic         ending_pop;
+  // Ending queue, read through a one-hot position
+  logic [2:0]         ending_write;
+  logic [ENDINGS-1:0] ending_select;
+  logic               ending_pop;
   logic [$bits(ending_t)-1:0] ending_head_bits;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ending_select <= ENDINGS'(1);
+    end else if (ending_pop) begin
+      ending_select <= {ending_select[ENDINGS-2:0], ending_select[ENDINGS-1]};
+    end
+  end
 
   fru_writer_beat_buffer #(
     .DEPTH (ENDINGS),
@@ -802,7 +849,7 @@ module fru_cell_writer
     .write_enable (ending_push),
     .write_index  (ending_write),
     .write_data   (ending_new),
-    .read_index   (ending_read),
+    .read_select  (ending_select),
     .read_data    (ending_head_bits)
   );
 
@@ -812,9 +859,6 @@ module fru_cell_writer
   logic [1:0]           cell_write;
   logic [1:0]           cell_read;
   logic [7:0]           popped;
-  verdict_t             pop_verdict;
-  logic                 pop_store;
-  logic                 pop_plan_valid;
   logic                 pop_take;
   logic                 pop_skip;
   logic                 pop_done;
@@ -822,15 +866,54 @@ module fru_cell_writer
   logic                 run_cut;
   logic                 cut_now;
 
-  assign pop_verdict = verdicts[plan_pop[VERDICT_BITS-1:0]];
-  assign pop_store = pop_verdict.kind != VERDICT_DROP;
-  assign pop_plan_valid = plan_pop != plan_write;
-  assign pop_skip = pop_plan_valid && (!pop_store || pop_verdict.cells == 8'd0);
-  assign pop_valid = pop_plan_valid && pop_store && pop_verdict.cells != 8'd0 && cell_count != 3'(QUEUE);
-  assign pop_source = pop_verdict.source;
+  // The popper's verdict is held in registers, loaded with the head or the
+  // entry behind it (or the verdict being written there), so that pop_valid
+  // and the counts start from flip-flops and not from the 16-entry read mux.
+  logic [VERDICT_BITS:0] pop_after;
+  logic [VERDICT_BITS:0] plan_pop_next;
+  verdict_t              pop_same_verdict;
+  verdict_t              pop_after_verdict;
+  verdict_t              pop_next_verdict;
+  logic                  pop_head_valid;
+  logic                  pop_head_store;
+  logic [7:0]            pop_head_cells;
+  logic [1:0]            pop_head_source;
+
+  assign pop_after = plan_pop + 1'b1;
+  assign plan_pop_next = pop_done ? pop_after : plan_pop;
+
+  always_comb begin
+    pop_same_verdict = verdicts[plan_pop[VERDICT_BITS-1:0]];
+    if (verdict_valid && plan_write == plan_pop) begin
+      pop_same_verdict = verdict;
+    end
+    pop_after_verdict = verdicts[pop_after[VERDICT_BITS-1:0]];
+    if (verdict_valid && plan_write == pop_after) begin
+      pop_after_verdict = verdict;
+    end
+    pop_next_verdict = pop_done ? pop_after_verdict : pop_same_verdict;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pop_head_valid <= 1'b0;
+    end else begin
+      pop_head_valid <= plan_pop_next != plan_write + verdict_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_head_store <= pop_next_verdict.kind != VERDICT_DROP && pop_next_verdict.cells != 8'd0;
+    pop_head_cells <= pop_next_verdict.cells;
+    pop_head_source <= pop_next_verdict.source;
+  end
+
+  assign pop_skip = pop_head_valid && !pop_head_store;
+  assign pop_valid = pop_head_valid && pop_head_store && cell_count != 3'(QUEUE);
+  assign pop_source = pop_head_source;
   assign pop_first = popped == 8'd0;
   assign pop_take = pop_valid && pop_ready;
-  assign pop_done = pop_skip || cut_now || (pop_take && popped + 8'd1 == pop_verdict.cells);
+  assign pop_done = pop_skip || cut_now || (pop_take && popped + 8'd1 == pop_head_cells);
 
   // A run that ends with reserved cells not yet popped stops here, and the
   // rest go straight back to their source's count. Popping them one a cycle
@@ -839,13 +922,13 @@ module fru_cell_writer
     if (!reset_n) begin
       cell_return_valid <= 1'b0;
     end else begin
-      cell_return_valid <= cut_now && pop_verdict.cells != popped + 8'(pop_take);
+      cell_return_valid <= cut_now && pop_head_cells != popped + 8'(pop_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    cell_return_source <= pop_verdict.source;
-    cell_return_cells <= pop_verdict.cells - popped - 8'(pop_take);
+    cell_return_source <= pop_head_source;
+    cell_return_cells <= pop_head_cells - popped - 8'(pop_take);
   end
 
   always_ff @(posedge clk) begin
@@ -855,7 +938,7 @@ module fru_cell_writer
       cell_write <= '0;
     end else begin
       if (pop_done) begin
-        plan_pop <= plan_pop + 1'b1;
+        plan_pop <= pop_after;
         popped <= '0;
       end else if (pop_take) begin
         popped <= popped + 8'd1;
@@ -922,7 +1005,6 @@ module fru_cell_writer
       word_read <= '0;
       word_count <= '0;
       ending_write <= '0;
-      ending_read <= '0;
       ending_count <= '0;
       cell_read <= '0;
       cell_count <= '0;
@@ -936,7 +1018,6 @@ module fru_cell_writer
       word_read <= word_read + 3'(word_pop);
       word_count <= word_count + 4'(word_push) - 4'(word_pop);
       ending_write <= ending_write + 3'(ending_push);
-      ending_read <= ending_read + 3'(ending_pop);
       ending_count <= ending_count + 4'(packet_done) - 4'(ending_pop);
       cell_read <= cell_read + 2'(cell_pop);
       cell_count <= cell_count + 3'(pop_take) - 3'(cell_pop);
@@ -989,21 +1070,33 @@ module fru_cell_writer
         cell_now <= cell_queue[cell_read];
       end
     end
-    if (finish) begin
-      job.kind <= ending_head.kind;
-      job.context_id <= ending_head.context_id;
-      job.descriptor <= ending_head.descriptor;
-      job.ipv6 <= ending_head.ipv6;
-      job.start8 <= ending_head.start8;
-      job.end_bytes <= ending_head.end_bytes;
-      job.more <= ending_head.more;
-      job.first_cell <= run_cells == 8'd0 ? CELL_BITS'(CELL_NONE) : first_after;
-      job.last_cell <= run_cells == 8'd0 ? CELL_BITS'(CELL_NONE) : last_after;
-      job.header_units <= ending_head.header_units;
-      job.stored_bytes <= ending_head.stored_bytes;
-      job.user <= ending_head.user;
-      job.drop <= ending_head.drop;
-    end
+  end
+
+  // The job register loads through a clock gate, since finish settles late
+  // from write_ready
+  logic job_clk;
+
+  fru_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job.kind <= ending_head.kind;
+    job.context_id <= ending_head.context_id;
+    job.descriptor <= ending_head.descriptor;
+    job.ipv6 <= ending_head.ipv6;
+    job.start8 <= ending_head.start8;
+    job.end_bytes <= ending_head.end_bytes;
+    job.more <= ending_head.more;
+    job.first_cell <= run_cells == 8'd0 ? CELL_BITS'(CELL_NONE) : first_after;
+    job.last_cell <= run_cells == 8'd0 ? CELL_BITS'(CELL_NONE) : last_after;
+    job.header_units <= ending_head.header_units;
+    job.stored_bytes <= ending_head.stored_bytes;
+    job.user <= ending_head.user;
+    job.drop <= ending_head.drop;
   end
 
 endmodule

@@ -9,7 +9,7 @@ module fru_writer_beat_buffer #(
   input  logic                  write_enable,
   input  logic [INDEX_BITS-1:0] write_index,
   input  logic [WIDTH-1:0]      write_data,
-  input  logic [INDEX_BITS-1:0] read_index,
+  input  logic [DEPTH-1:0]      read_select,
   output logic [WIDTH-1:0]      read_data
 );
 
@@ -33,6 +33,12 @@ module fru_writer_beat_buffer #(
     assign entry[e] = stored;
   end
 
-  assign read_data = entry[read_index];
+  // One-hot read, so that each select line drives only its own entry
+  always_comb begin
+    read_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      read_data = read_data | ({WIDTH{read_select[e]}} & entry[e]);
+    end
+  end
 
 endmodule
