@@ -724,7 +724,9 @@ module fru_context_lookup
   end
 
   // These follow a decision, so they are high in phase 2 only, and their
-  // users need no phase compare
+  // users need no phase compare. The keep holds allocate_pending apart from
+  // its copies below.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       update_count <= 1'b0;
@@ -735,6 +737,33 @@ module fru_context_lookup
       allocate_pending <= decide && !retry && admit && allocating;
       if (decide) begin
         previous_allocate <= !retry && admit && allocating;
+      end
+    end
+  end
+
+  // Copies of allocate_pending for its wide loads (each quarter of the
+  // contexts, each half of the bank C write word), kept apart from merging
+  logic [3:0] allocate_quarter;
+  logic [1:0] allocate_half;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_allocate_quarter
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        allocate_quarter[copy] <= 1'b0;
+      end else begin
+        allocate_quarter[copy] <= decide && !retry && admit && allocating;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_allocate_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        allocate_half[copy] <= 1'b0;
+      end else begin
+        allocate_half[copy] <= decide && !retry && admit && allocating;
       end
     end
   end
@@ -847,7 +876,8 @@ module fru_context_lookup
   end
 
   assign c_data_load = allocate_pending || (engine_access && context_write);
-  assign c_next_data = allocate_pending ? fresh_word : context_write_data;
+  assign c_next_data[63:0] = allocate_half[0] ? fresh_word[63:0] : context_write_data[63:0];
+  assign c_next_data[127:64] = allocate_half[1] ? fresh_word[127:64] : context_write_data[127:64];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1191,7 +1221,7 @@ module fru_context_lookup
     logic       tag_clk;
     logic [8:0] tag;
 
-    assign allocate = allocate_pending && update_hot[index];
+    assign allocate = allocate_quarter[index / 64] && update_hot[index];
     assign freed[index] = state_live && (ready_hot[index] || last_release_hot[index]);
     assign live_next[index] = allocate || (state_live && !freed[index]);
     assign closing_next[index] = !allocate && !freed[index] &&
