@@ -35,8 +35,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 
 2. ``fru_context_lookup`` turns each header into one ``verdict`` (pulse
    ``verdict_valid``), in packet order, except that one ``DROP_OVERFLOW``
-   verdict covers a run of headers that its own queue refused, with their
-   number in ``cells``. It does admission (``cell_reserve_*``,
+   verdict covers a run of up to 255 headers that its own queue refused,
+   with their number in ``cells``. A longer run gets one such verdict for
+   every 255 headers and one for the rest, one a cycle, and the count holds
+   up to 65,535. It does admission (``cell_reserve_*``,
    ``descriptor_take``, ``queue_reserve``, all pulsed in the verdict's cycle
    or before it, only for an admitted packet), allocation, the refused-key
    table and the timeout scanner. For an insert verdict it records a pending
@@ -46,13 +48,15 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    period. Every verdict waits in the same way while the writer's
    ``verdict_room`` is low, so a held writer loses no verdict. Headers that
    arrive meanwhile wait in the queue, and those that find it full are
-   covered by one ``DROP_OVERFLOW`` verdict once it drains. The verdict
-   carries the reserved descriptor, the cell source and the cell count. Verdict kinds: insert, pass (room, refused,
+   covered by ``DROP_OVERFLOW`` verdicts once it drains. The lookup bench
+   holds the room low for 700 cycles of back-to-back headers to check this.
+   The verdict carries the reserved descriptor, the cell source and the cell
+   count. Verdict kinds: insert, pass (room, refused,
    unsupported, which includes a disabled block with ``drop`` =
    ``DROP_DISABLED`` for a supported packet), and drop (``drop`` gives the
    reason). Cells come from the never-used counter while it has enough, else
-   from the list with more cells if that is enough. The lookup gives at most
-   one verdict every 3 cycles and claims bank C in fixed phases of that
+   from the list with more cells if that is enough. Apart from overflow
+   verdicts, the lookup gives at most one verdict every 3 cycles and claims bank C in fixed phases of that
    period (scanner reads, IPv6 identification reads, allocation writes); the
    engine has the port otherwise. An allocation writes the whole word of bank
    C, zero but for ``key_rest`` and ``arrival``. ``expire`` is held until

@@ -133,20 +133,25 @@ module fru_context_lookup
   end
 
   // Header queue. Headers that find it full are dropped in order after it
-  // drains, all with one verdict that gives their number in its cell count, so
-  // a flood of short packets can't outrun the writer's verdict queue.
+  // drains, with one verdict for every 255 of them that gives their number in
+  // its cell count, so a flood of short packets can't outrun the writer's
+  // verdict queue. A writer held for long can leave more than 255 behind.
   logic [QUEUE_COUNT_BITS-1:0] queue_count;
-  logic       queue_full;
-  logic       push;
-  logic       pop;
-  logic [7:0] lost;
-  logic       lost_drop;
+  logic        queue_full;
+  logic        push;
+  logic        pop;
+  logic [15:0] lost;
+  logic        lost_drop;
+  logic        lost_last;
+  logic [7:0]  lost_cells;
   entry_t     oldest;
   entry_t     second;
   header_t    subject;
 
   assign queue_full = queue_count == QUEUE_COUNT_BITS'(QUEUE_DEPTH) && !pop;
-  assign push = header_valid && (lost == '0 || lost_drop) && !queue_full;
+  assign lost_last = lost[15:8] == '0;
+  assign lost_cells = lost_last ? lost[7:0] : 8'd255;
+  assign push = header_valid && (lost == '0 || (lost_drop && lost_last)) && !queue_full;
   assign subject = oldest.header;
 
   fru_lookup_queue #(
@@ -782,10 +787,8 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lost <= '0;
-    end else if (lost_drop) begin
-      lost <= '0;
-    end else if (header_valid && !push) begin
-      lost <= lost + 8'd1;
+    end else begin
+      lost <= lost - (lost_drop ? 16'(lost_cells) : 16'd0) + 16'(header_valid && !push);
     end
   end
 
@@ -808,7 +811,7 @@ module fru_context_lookup
       verdict <= '0;
       verdict.kind <= VERDICT_DROP;
       verdict.drop <= DROP_OVERFLOW;
-      verdict.cells <= lost;
+      verdict.cells <= lost_cells;
     end else if (decide) begin
       verdict.kind <= verdict_kind_t'(admit ? kind : VERDICT_DROP);
       verdict.drop <= reason;

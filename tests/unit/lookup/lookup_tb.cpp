@@ -154,6 +154,11 @@ class Bench {
   std::deque<Header> in_flight;
   int gap = 0;
   int max_gap = 0;
+
+  // The writer's room as driven in the last two cycles. A verdict may only
+  // follow room seen two cycles before it.
+  bool writer_room = true;
+  bool room_driven[2] = {false, false};
   bool fixed_gap = false;
   unsigned max_latency = 0;
   uint64_t last_verdict = 0;
@@ -417,6 +422,7 @@ class Bench {
   void check_outputs() {
     if (!dut.events_quiet) miss("events driven");
     if (dut.verdict_valid) {
+      if (!room_driven[1]) miss("verdict while the writer had no room");
       check_verdict();
     } else if (dut.cell_reserve_valid || dut.descriptor_take || dut.queue_reserve) {
       miss("reservation without a verdict");
@@ -453,7 +459,9 @@ class Bench {
     dut.descriptor_offer_valid = descriptors.size() > kReserve;
     dut.descriptor_offer = descriptors.empty() ? 0 : descriptors.back();
     dut.queue_space = queue_used < queue_limit;
-    dut.verdict_room = 1;
+    room_driven[1] = room_driven[0];
+    room_driven[0] = writer_room;
+    dut.verdict_room = writer_room;
 
     dut.header_valid = 0;
     if (!to_send.empty() && gap <= 0) {
@@ -743,6 +751,26 @@ void overflow_case(Bench& bench) {
   bench.settle(false);
 }
 
+// Held writer: no room for 700 cycles while a header comes every cycle. The
+// lookup holds its verdicts, and the overflow verdicts that follow must cover
+// every header that it could not queue, more than 255 of them.
+void held_writer_case(Bench& bench) {
+  bench.reset();
+  bench.max_gap = 0;
+  std::vector<Key> pool = make_pool(0, 0, 0, 40);
+  unsigned long before = bench.tally["drop overflow"];
+  bench.writer_room = false;
+  for (int i = 0; i < 700; i++) bench.send(fragment(pool[i % pool.size()]));
+  while (!bench.to_send.empty()) bench.step();
+  bench.run(20);
+  bench.writer_room = true;
+  bench.drain();
+  unsigned long lost = bench.tally["drop overflow"] - before;
+  printf("lookup: 700 headers while the writer had no room, %lu dropped for overflow\n", lost);
+  if (lost <= 255) bench.miss("only %lu headers dropped for overflow", lost);
+  bench.settle(false);
+}
+
 // Timeouts: idle contexts expire once, busy or closing ones never
 void timeout_case(Bench& bench) {
   bench.reset();
@@ -936,6 +964,7 @@ int main(int argc, char** argv) {
   } else {
     throughput_case(bench);
     overflow_case(bench);
+    held_writer_case(bench);
     timeout_case(bench);
     refusal_case(bench);
     shared_low_word_case(bench);
