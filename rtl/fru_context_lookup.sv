@@ -512,7 +512,28 @@ module fru_context_lookup
   logic                 cells_ok;
   logic                 list1_larger;
 
-  assign decide = phase == 2'd1 && decide_busy;
+  // The decision cycle is registered in phase 0, since decide_busy changes
+  // only at the end of phase 2. The verdict register has its own copy, and
+  // both are kept apart from synthesis merging.
+  logic decide_verdict;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decide <= 1'b0;
+    end else begin
+      decide <= phase == 2'd0 && decide_busy;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decide_verdict <= 1'b0;
+    end else begin
+      decide_verdict <= phase == 2'd0 && decide_busy;
+    end
+  end
 
   always_comb begin
     free_way = '0;
@@ -812,7 +833,7 @@ module fru_context_lookup
       verdict.kind <= VERDICT_DROP;
       verdict.drop <= DROP_OVERFLOW;
       verdict.cells <= lost_cells;
-    end else if (decide) begin
+    end else if (decide_verdict) begin
       verdict.kind <= verdict_kind_t'(admit ? kind : VERDICT_DROP);
       verdict.drop <= reason;
       verdict.context_id <= chosen_context;
