@@ -1213,10 +1213,13 @@ module fru_context_lookup
   // Context state. A context is closing once the engine has closed it or the
   // gather has asked for it to be freed. It is freed by the gather's request
   // when it has no job pending, or else by the release of its last job.
-  function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index);
+  // The strobe enters at the 16 high lines of the decode, not at its 256
+  // outputs
+  function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index,
+                                                 input logic strobe);
     logic [15:0] high;
     logic [15:0] low;
-    high = 16'd1 << index[7:4];
+    high = strobe ? 16'd1 << index[7:4] : 16'd0;
     low = 16'd1 << index[3:0];
     for (int bit_index = 0; bit_index < CONTEXTS; bit_index++) begin
       decode[bit_index] = high[bit_index / 16] && low[bit_index % 16];
@@ -1232,11 +1235,25 @@ module fru_context_lookup
   logic                freed_by_release;
   logic                allocated;
 
-  assign update_hot = decode(update_context);
-  assign close_hot = decode(event_close_context) & {CONTEXTS{event_close}};
-  assign free_hot = decode(event_free_context) & {CONTEXTS{event_free}};
-  assign ready_hot = decode(free_target) & {CONTEXTS{free_ready}};
-  assign last_release_hot = decode(release_target) & {CONTEXTS{last_release}};
+  assign update_hot = decode(update_context, 1'b1);
+  assign close_hot = decode(event_close_context, event_close);
+  assign free_hot = decode(event_free_context, event_free);
+  assign ready_hot = decode(free_target, free_ready);
+  assign last_release_hot = decode(release_target, last_release);
+
+  // The context state takes the core reset through registers of its own,
+  // one per 32 contexts, since the last stage of the reset tree can't reach
+  // 512 flip-flops in a cycle. A core reset lasts at least 4 cycles, so the
+  // state is still cleared, and in the one cycle by which it leaves reset
+  // later no event or allocation can reach it.
+  logic [7:0] context_reset_n;
+
+  for (genvar group = 0; group < 8; group++) begin : g_context_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      context_reset_n[group] <= reset_n;
+    end
+  end
 
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
     logic       allocate;
@@ -1252,7 +1269,7 @@ module fru_context_lookup
                                  (state_closing || close_hot[index] || free_hot[index]);
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!context_reset_n[index / 32]) begin
         state_live <= 1'b0;
         state_closing <= 1'b0;
       end else begin
