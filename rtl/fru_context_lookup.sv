@@ -144,9 +144,9 @@ module fru_context_lookup
   logic        lost_drop;
   logic        lost_last;
   logic [7:0]  lost_cells;
-  entry_t     oldest;
-  entry_t     second;
-  header_t    subject;
+  entry_t      oldest;
+  entry_t      second;
+  header_t     subject;
 
   assign queue_full = queue_count == QUEUE_COUNT_BITS'(QUEUE_DEPTH) && !pop;
   assign lost_last = lost[15:8] == '0;
@@ -192,16 +192,16 @@ module fru_context_lookup
   logic                expires;
 
   // Probe: the set and signature of the header to read, registered in phase 0
-  entry_t     reader;
-  logic       probe_start;
-  logic       probe_busy;
-  logic       probe_second;
-  logic       probe_wants;
-  logic       probe_ipv6;
-  logic [5:0] probe_set;
+  entry_t          reader;
+  logic            probe_start;
+  logic            probe_busy;
+  logic            probe_second;
+  logic            probe_wants;
+  logic            probe_ipv6;
+  logic [5:0]      probe_set;
   logic [SETS-1:0] probe_hot;
-  logic [7:0] probe_signature;
-  logic       probe_same_key;
+  logic [7:0]      probe_signature;
+  logic            probe_same_key;
 
   assign reader = decide_busy ? second : oldest;
   assign probe_start = phase == 2'd0 && queue_count > QUEUE_COUNT_BITS'(decide_busy);
