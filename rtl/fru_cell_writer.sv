@@ -167,10 +167,6 @@ module fru_cell_writer
     assign verdicts[e] = stored;
   end
 
-  always_ff @(posedge clk) begin
-    arriving <= verdicts[decode_read[VERDICT_BITS-1:0]];
-  end
-
   plan_t   incoming;
   logic    incoming_zero_offset;
   logic    incoming_insert;
@@ -671,25 +667,80 @@ module fru_cell_writer
     end
   end
 
+  // The decoder reads the verdict store through two one-hot copies of its
+  // read position, one for each half of the verdict, so that no select flop
+  // drives the whole 16-entry read mux. The keep stops synthesis from
+  // merging the copies.
+  localparam int VERDICT_WIDTH = $bits(verdict_t);
+  localparam int VERDICT_LOW = VERDICT_WIDTH / 2;
+
+  logic [1:0][VERDICTS-1:0] decode_pick;
+  logic [VERDICT_WIDTH-1:0] decode_entry;
+  logic [VERDICT_WIDTH-1:0] decode_word;
+
+  for (genvar half = 0; half < 2; half++) begin : g_decode_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        decode_pick[half] <= VERDICTS'(1);
+      end else if (plan_read) begin
+        decode_pick[half] <= {decode_pick[half][VERDICTS-2:0], decode_pick[half][VERDICTS-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    decode_word = '0;
+    for (int e = 0; e < VERDICTS; e++) begin
+      decode_entry = verdicts[e];
+      decode_word[VERDICT_LOW-1:0] = decode_word[VERDICT_LOW-1:0] |
+                                     ({VERDICT_LOW{decode_pick[0][e]}} & decode_entry[VERDICT_LOW-1:0]);
+      decode_word[VERDICT_WIDTH-1:VERDICT_LOW] = decode_word[VERDICT_WIDTH-1:VERDICT_LOW] |
+          ({(VERDICT_WIDTH - VERDICT_LOW){decode_pick[1][e]}} & decode_entry[VERDICT_WIDTH-1:VERDICT_LOW]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arriving <= decode_word;
+  end
+
   // Both plan registers sit behind clock gates so that the step, which
   // settles late from the buffer head, drives one gate and no wide enable.
   // A plan loads from the one behind it only when two are held, so its data
   // select comes from a register. Every push also loads the following plan,
   // which is harmless when the push goes to the head, since the following
   // plan is not used until a second push overwrites it.
-  logic plan_load;
-  logic plan_clk;
-  logic plan_following_clk;
-  logic plan_two;
+  // The two-plans flag is kept in three copies, one for each third of the
+  // plan's data select.
+  localparam int PLAN_WIDTH = $bits(plan_t);
+  localparam int PLAN_THIRD = (PLAN_WIDTH + 2) / 3;
+
+  logic                  plan_load;
+  logic                  plan_clk;
+  logic                  plan_following_clk;
+  logic [2:0]            plan_two;
+  logic [PLAN_WIDTH-1:0] plan_following_bits;
+  logic [PLAN_WIDTH-1:0] incoming_bits;
+  logic [PLAN_WIDTH-1:0] plan_next;
 
   assign plan_load = plan_step || (plan_push && plan_count_after_step == 2'd0);
+  assign plan_following_bits = plan_following;
+  assign incoming_bits = incoming;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      plan_two <= 1'b0;
-    end else begin
-      plan_two <= plan_count_after_step + 2'(plan_push) == 2'd2;
+  for (genvar third = 0; third < 3; third++) begin : g_plan_two
+    localparam int LOW = third * PLAN_THIRD;
+    localparam int BITS = (PLAN_WIDTH - LOW < PLAN_THIRD) ? PLAN_WIDTH - LOW : PLAN_THIRD;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        plan_two[third] <= 1'b0;
+      end else begin
+        plan_two[third] <= plan_count_after_step + 2'(plan_push) == 2'd2;
+      end
     end
+
+    assign plan_next[LOW +: BITS] = plan_two[third] ? plan_following_bits[LOW +: BITS] : incoming_bits[LOW +: BITS];
   end
 
   fru_clock_gate u_plan_gate (
@@ -707,7 +758,7 @@ module fru_cell_writer
   );
 
   always_ff @(posedge plan_clk) begin
-    plan <= plan_two ? plan_following : incoming;
+    plan <= plan_next;
   end
 
   always_ff @(posedge plan_following_clk) begin
@@ -826,32 +877,46 @@ module fru_cell_writer
     .read_data    (word_head_data)
   );
 
-  // Ending queue, read through a one-hot position
-  logic [2:0]         ending_write;
-  logic [ENDINGS-1:0] ending_select;
-  logic               ending_pop;
-  logic [$bits(ending_t)-1:0] ending_head_bits;
+  // Ending queue in two halves, each read through its own one-hot copy of
+  // the read position, kept apart from synthesis merging
+  localparam int ENDING_WIDTH = $bits(ending_t);
+  localparam int ENDING_LOW = ENDING_WIDTH / 2;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      ending_select <= ENDINGS'(1);
-    end else if (ending_pop) begin
-      ending_select <= {ending_select[ENDINGS-2:0], ending_select[ENDINGS-1]};
+  logic [2:0]                ending_write;
+  logic                      ending_pop;
+  logic [ENDING_WIDTH-1:0]   ending_head_bits;
+  logic [ENDING_WIDTH-1:0]   ending_new_bits;
+
+  assign ending_new_bits = ending_new;
+
+  for (genvar half = 0; half < 2; half++) begin : g_ending_half
+    localparam int LOW = half * ENDING_LOW;
+    localparam int BITS = half == 0 ? ENDING_LOW : ENDING_WIDTH - ENDING_LOW;
+
+    logic [ENDINGS-1:0] ending_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        ending_select <= ENDINGS'(1);
+      end else if (ending_pop) begin
+        ending_select <= {ending_select[ENDINGS-2:0], ending_select[ENDINGS-1]};
+      end
     end
-  end
 
-  fru_writer_beat_buffer #(
-    .DEPTH (ENDINGS),
-    .WIDTH ($bits(ending_t))
-  ) u_endings (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .write_enable (ending_push),
-    .write_index  (ending_write),
-    .write_data   (ending_new),
-    .read_select  (ending_select),
-    .read_data    (ending_head_bits)
-  );
+    fru_writer_beat_buffer #(
+      .DEPTH (ENDINGS),
+      .WIDTH (BITS)
+    ) u_endings (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .write_enable (ending_push),
+      .write_index  (ending_write),
+      .write_data   (ending_new_bits[LOW +: BITS]),
+      .read_select  (ending_select),
+      .read_data    (ending_head_bits[LOW +: BITS])
+    );
+  end
 
   // Popper: takes every reserved cell of each stored packet in order
   logic [CELL_BITS-1:0] cell_queue [QUEUE];
