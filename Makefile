@@ -322,7 +322,7 @@ registers-test:
 
 # Bench and mutants through the sign-off command; failures stand in signoff/pending
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(NUM_CORES)
 
 # Our own short checks, each with the bad input it must reject
 ci-own:

@@ -127,6 +127,11 @@ def run_ordered(case):
         fm.ipv6_packet(v6source, v6destination, 11, 8, True, fm.pattern(64, 11))[:36],
         fm.ipv6_packet(v6source, v6destination, 12, 8, True, fm.pattern(64, 12),
                        extensions=[(0, bytes(30))])[:60],
+        # The last extension header names a Fragment header, but the packet ends where it would begin
+        fm.ipv6_packet(v6source, v6destination, 13, 8, True, fm.pattern(64, 13),
+                       extensions=[(0, b"")])[:48],
+        fm.ipv6_packet(v6source, v6destination, 14, 8, True, fm.pattern(64, 14),
+                       extensions=[(60, bytes(16))])[:56],
     ]
     mixed = []
     for index, packet in enumerate(unsupported):
