@@ -311,6 +311,42 @@ def run_train(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("twenty datagrams in the insert engine's cache, two appending in turn, holes filled later")
+    # Nineteen datagrams wait with one fragment each, so the next new key
+    # takes the last cache entry. It appends in turn with a duplicate of the
+    # first datagram's tail, and both lists are then searched for their holes.
+    waiting = [new_flow(rng, False) for _ in range(19)]
+    for flow in waiting:
+        assert case.send(piece_packet(flow, 0, 64, True, rng.getrandbits(16)), gap=4) == "INSERTED"
+    case.wait_ingress()
+    case.wait(50)
+    first = waiting[0]
+    last = new_flow(rng, False)
+    steps = 30
+    first_pieces = [(64 * (2 * step + 2), 64 * (2 * step + 3), True) for step in range(steps)]
+    for piece in first_pieces:
+        assert case.send(piece_packet(first, *piece, rng.getrandbits(16)), gap=2) == "INSERTED"
+    for step in range(steps):
+        assert case.send(piece_packet(last, 32 * step, 32 * step + 16, True, rng.getrandbits(16)), gap=2) == "INSERTED"
+        assert case.send(piece_packet(first, *first_pieces[-1], rng.getrandbits(16)), gap=2) == "DUPLICATES"
+    first_holes = [(first, (64 * (2 * step + 1), 64 * (2 * step + 2), True)) for step in range(steps + 1)]
+    first_holes.append((first, (64 * (2 * steps + 2), 64 * (2 * steps + 2) + 40, False)))
+    last_holes = [(last, (32 * step + 16, 32 * step + 32, True)) for step in range(steps)]
+    last_holes.append((last, (32 * steps, 32 * steps + 20, False)))
+    endings = [(flow, (64, 100, False)) for flow in waiting[1:]]
+    streams = [shuffled(case, first_holes), shuffled(case, last_holes), endings]
+    # Each datagram's out-of-order fragments come 36 cycles apart
+    while any(streams):
+        for stream in streams:
+            if stream:
+                flow, piece = stream.pop(0)
+                case.send(piece_packet(flow, *piece, rng.getrandbits(16)), gap=9)
+            else:
+                case.wait(12)
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
 
 def piece_packet(flow, start, end, more, seed, **options):
     return fragment_packet(flow, start, more, fm.pattern(end - start, seed), **options)
@@ -404,6 +440,28 @@ def run_overlap(case):
     case.settle()
     case.wait_expiry(expiry_wait(15, 40))
     case.check(timeout=100, quiet=100)
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv6 datagrams marked for discard, completing back to back")
+    # Inner fragments, then covers around them, so every datagram overlaps.
+    # The last fragments come together, and the discards follow one another
+    # with nothing to read.
+    endings = []
+    queues = []
+    for _ in range(6):
+        flow = new_flow(rng, True)
+        pieces = [(16 * unit + 8, 16 * unit + 16, True) for unit in range(6) if rng.random() < 0.5]
+        pieces += [(16 * unit, 16 * unit + 32, True) for unit in range(0, 6, 2)]
+        queues.append([(flow, piece) for piece in pieces])
+        endings.append((flow, (96, 96 + rng.randint(1, 20), False)))
+    for flow, piece in interleave(case, queues):
+        case.send(piece_packet(flow, *piece, rng.getrandbits(16)), gap=rng.randint(2, 6))
+    case.wait_ingress()
+    case.wait(60)
+    for flow, piece in endings:
+        case.send(piece_packet(flow, *piece, rng.getrandbits(16)))
+    case.settle()
     case.counters()
     case.idle_state()
 
