@@ -33,8 +33,10 @@ module fru_tb;
   localparam int MAX_ERRORS = 20;
   localparam int AXI_TIMEOUT = 64;
 
-  // Counters that take a packet's final outcome
+  // Counters that take a packet's final outcome, and those of the packets passed through
   localparam logic [COUNTERS-1:0] OUTCOME_MASK = 20'h07FFA;
+  localparam logic [COUNTERS-1:0] PASS_MASK = 20'h00078;
+  localparam int COUNTER_PASS_OUT = 19;
 
   // Clocks
   real period_ns;
@@ -631,6 +633,7 @@ module fru_tb;
     logic [1:0] resp;
     logic [1:0] status;
     longint unsigned outcomes;
+    longint unsigned passed;
     for (int index = 0; index < COUNTERS; index++) begin
       axi_read(12'h100 + 12'(4 * index), counter_read[index], resp, status);
       if (status != 2'd0 || resp !== 2'b00) begin
@@ -657,6 +660,16 @@ module fru_tb;
     end
     if (identity && outcomes != longint'(counter_read[0])) begin
       fail($sformatf("FRAGMENTS_IN %0d but outcome counters add up to %0d", counter_read[0], outcomes));
+    end
+    // Every packet passed through has left once the block is idle
+    passed = 0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (PASS_MASK[index]) begin
+        passed += longint'(counter_read[index]);
+      end
+    end
+    if (identity && passed != longint'(counter_read[COUNTER_PASS_OUT])) begin
+      fail($sformatf("PASS_OUT %0d but the pass counters add up to %0d", counter_read[COUNTER_PASS_OUT], passed));
     end
   endtask
 

@@ -893,6 +893,53 @@ def run_exhaust(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("verdicts keep coming during a long egress back-pressure")
+    # The egress is held while the lookup decides about 120 fragments, 20 of
+    # them malformed one-beat fragments three cycles apart. Only four
+    # datagrams and three pass-through packets complete while it is held, so
+    # the gather queue never refuses and every outcome is known.
+    case.tready(0)
+    held = []
+    for index in range(24):
+        flow = new_flow(rng, index % 2 == 1)
+        number = rng.randint(3, 6)
+        sizes = random_sizes(case, number * rng.randint(80, 160), number, minimum=64)
+        held.append(datagram(flow, sizes, rng.getrandbits(16)))
+    complete = [datagram(new_flow(rng, index % 2 == 0), random_sizes(case, 300, 3, minimum=64), rng.getrandbits(16))
+                for index in range(4)]
+    passes = [[(0, False, fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 17, index, 0, False,
+                                         fm.pattern(rng.randint(60, 200), index)))] for index in range(3)]
+    for _, _, packet in interleave(case, [fragments[:-1] for fragments in held] + complete + passes):
+        case.send(packet)
+    flow = new_flow(rng, False)
+    for index in range(20):
+        assert case.send(piece_packet(flow, 8 * index, 8 * index + 4, True, index), gap=2, pace=False) == "DROP_ERROR"
+    for fragments in held[:12]:
+        case.send(fragments[-1][2])
+    case.wait_ingress()
+    case.wait(200)
+    case.tready(1)
+    for fragments in held[12:]:
+        case.send(fragments[-1][2])
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
+    case.scenario("pass-through packets during a long egress back-pressure")
+    case.tready(0)
+    case.optional = True
+    for index in range(40):
+        case.send(fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 6, index, 0, False,
+                                 fm.pattern(rng.randint(40, 120), index)), gap=rng.randint(0, 3))
+    case.optional = False
+    case.wait_ingress()
+    case.wait(200)
+    case.tready(1)
+    case.wait(400)
+    case.check(timeout=100, quiet=100)
+    case.counters(any_of=("PASS_UNSUPPORTED", "PASS_OUT", "DROP_QUEUE_FULL", "DROP_NO_CELLS"), show=True)
+    case.idle_state()
+
 
 def mixed_traffic(case, datagrams, ipv6_share=0.5, passes=3, optional=False):
     rng = case.random
