@@ -160,3 +160,140 @@ At commit a09cdad (the second CI rehearsal, 382 s) the check passed with 26
 of 30 caught (86.7%, 2 others proved equivalent) and 17 of 20 in control
 logic (85%). Its survivors are the ones above at the same places, less the
 ``partner_held_level`` mutant of lane 3, which was caught.
+
+Survivors of commit a09cdad
+---------------------------
+
+We applied each of the seven changes by hand to a copy of the RTL of commit
+a09cdad under ``build/``, each switched on by its own plusarg, so that one
+Verilator build served them all. The mutant check starts its runs with every
+flip-flop and memory at 1 (``+verilator+rand+reset+1``), so we ran the copies
+from that start as well as from zeros. The start matters for the retire queue
+change. From zeros it fails ``ordered``, ``invalid`` and ``exhaust``, as the
+hand build of 57ea2ac did, but from ones it passes every run, because then the
+stale entries that the wrong bypass picks hold the same flags. This is why the
+check counted it as a survivor while the earlier hand build was caught.
+
+Two survivors now have a test that catches them. The other five change
+nothing that the ports show in any run we made, and we give the reason for
+each below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Test
+     - Copy from ones, new cases
+   * - 9
+     - test enable inverted at the level-3 tail gate of cache entry 19
+     - ``train``, new scenario 4
+     - fails ``train``
+   * - 20
+     - ``write_pointer[2]`` inverted in the retire queue's ``fast_advance``
+     - ``overlap``, new scenario 5
+     - fails ``overlap``
+   * - 17
+     - bit 0 of the constant inverted in ``level == 2'(upper)`` for
+       ``upper`` = 3, lane 2
+     - none
+     - passes, 18 cycles longer in ``workload``
+   * - 22
+     - the index test inverted in the load of the lookup queue's entry 3
+     - none
+     - passes
+   * - 97
+     - ``state == STATE_WAIT_WRITES`` stuck at 0 in lane 3's ``cursor_start``
+     - none
+     - passes
+   * - 103
+     - the level-3 memory's enable stuck at 1
+     - none
+     - passes
+   * - 108
+     - ``apply_tail_write[1]`` stuck at 0 in the ``d2_forward`` branch of the
+       lookup stage's tails (line 409)
+     - none
+     - passes
+
+The failing lines of the copies::
+
+    ERROR train: cycle 6163, scenario 4: unexpected egress packet: 81 beats, tuser 00, ...
+    ERROR overlap: cycle 23543, scenario 5: read of 0x014: 0x000003f8, expected 0x00000400
+
+Mutant 9 keeps the gate of one tail register open in every cycle, so cache
+entry 19's level-3 tail follows the apply stage's value, which is the tail of
+whichever datagram was applied last. The workload reads such a stale tail for
+an append 29 times (probe on the copy) without a visible effect. The new
+``train`` scenario makes it show. Nineteen datagrams wait with one fragment
+each, so the next new key takes entry 19. That datagram appends in turn with a
+duplicate of the first datagram's tail, so its level-3 appends link from the
+first datagram's last level-3 node. When the first datagram's holes are then
+searched, a search crosses into the other list and a fragment is lost from its
+own datagram. Every datagram must still leave whole. With the check's own
+build of this mutant from the CI rehearsal of a09cdad, an earlier form of the
+scenario failed on each of the nine seeds that we tried.
+
+Mutant 20 matters when the retire queue pops in the cycle after a push and pop
+at one entry (or five, with the change) and the two entries' flags differ.
+Nodes of a discarded datagram have nothing to read, so the queue then pops one
+node a cycle. The new ``overlap`` scenario completes six overlapping IPv6
+datagrams back to back, and their discards follow one another. The copy then
+misses a run release and a context free, and ``CELLS_FREE`` and
+``CONTEXTS_LIVE`` are wrong once the block is idle, from either start.
+
+Mutant 17 changes only the path of a search. At level 3 the lane goes down at
+the node that it read, which lies past the piece, and at level 2 it goes down
+from the level-3 predecessor or the head of level 2. Each of these lies before
+the piece or leads down to the head of the level below, so the level-0
+predecessor, which sets the order of the datagram, is the same. Only the
+upper levels and the number of steps can differ. The copy passes every run,
+and the workload takes 9,837 cycles against 9,819. The specification gives no
+bound on one search that a port test could hold it to.
+
+Mutant 22 changes only what entry 3 of the lookup's header queue holds while
+it is empty. The push that makes entry 3 valid always loads it, and only the
+two oldest entries are read, so no output can differ.
+
+Mutant 103 reads the level-3 memory in idle cycles. A lane takes a memory's
+result only in the cycle after its own read, through a select registered with
+that read, so the extra reads are never used. The check can set such a
+mutant aside as an idle RAM read, but here it did not.
+
+Mutant 97 stops lane 3 from starting its search again when it leaves
+``STATE_WAIT_WRITES``, so it keeps the cursor, level and flags that it set in
+``STATE_CHECK``. They come from the lane's own copy of the context word, which
+changes only when the apply stage writes that entry. Mutant 108 leaves the
+level-1 tail of a job held in the lookup stage as it was before an apply to
+the same entry. That happened 7 times in the workload (probe on the copy). A
+stale level-1 tail links the new node from an older level-1 node, which only
+takes a node out of the level-1 list. Both copies end every one of the 12
+runs in the same cycle as the design. We could not build a case in which
+either one changes an output, and both stay open.
+
+The full check on commit 5a721a0, which has the new scenarios (``signoff run
+signoff/fru.toml --only mutants -j 4``, 690 s)::
+
+    PASS  mutants      2 of 2 items passed, 690 s
+    all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All
+     - Control
+     - Survivors
+   * - a09cdad
+     - 26 of 30
+     - 17 of 20
+     - 9, 17, 20, 22, 97, 103, 108
+   * - 5a721a0
+     - 28 of 30
+     - 17 of 20
+     - 17, 22, 97, 103, 108
+
+Not done: no unit bench was changed. The line numbers are those of commit
+a09cdad, and since the RTL of every unit is being reworked, the next check
+may draw other mutants at these places.
