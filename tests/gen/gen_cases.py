@@ -940,6 +940,22 @@ def run_exhaust(case):
     case.counters(any_of=("PASS_UNSUPPORTED", "PASS_OUT", "DROP_QUEUE_FULL", "DROP_NO_CELLS"), show=True)
     case.idle_state()
 
+    case.scenario("pass-through packets at full line rate with the egress half ready")
+    # Past 200 Gb/s the writer can fall behind its buffer while a packet's
+    # verdict has already admitted it. The beats lost then drop it as an overflow.
+    case.tready(2, 50)
+    case.optional = True
+    for index in range(60):
+        case.send(fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 17, index, 0, False,
+                                 fm.pattern(200, index)), pace=False)
+    case.optional = False
+    case.wait_ingress()
+    case.tready(1)
+    case.wait(300)
+    case.check(timeout=100, quiet=100)
+    case.counters(any_of=("PASS_UNSUPPORTED", "PASS_OUT", "DROP_OVERFLOW", "DROP_QUEUE_FULL"), show=True)
+    case.idle_state()
+
 
 def mixed_traffic(case, datagrams, ipv6_share=0.5, passes=3, optional=False):
     rng = case.random
@@ -1224,8 +1240,12 @@ def run_registers(case):
     for _, _, packet in datagram(flow, [64, 64, 30], rng.getrandbits(16)):
         assert case.send(packet, gap=1) == "PASS_DISABLED"
     assert case.send(fm.ipv4_packet(1, 2, 6, 9, 0, False, fm.pattern(77, 1))) == "PASS_UNSUPPORTED"
+    # Supported fragments with a receive error are still dropped while disabled
+    assert case.send(piece_packet(new_flow(rng, False), 0, 64, True, 3), rx_error=True) == "DROP_ERROR"
+    assert case.send(piece_packet(new_flow(rng, True), 64, 128, True, 4), rx_error=True) == "DROP_ERROR"
     case.settle()
     case.read(fm.ADDRESS_CONTEXTS_LIVE, 1)
+    case.read(fm.ADDRESS_DESCRIPTORS_FREE, fm.DESCRIPTORS - 2)
     case.write(fm.ADDRESS_CONTROL, 1)
     case.wait(4)
     assert case.send(old_fragments[2][2]) == "INSERTED"
