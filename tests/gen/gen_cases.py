@@ -127,6 +127,11 @@ def run_ordered(case):
         fm.ipv6_packet(v6source, v6destination, 11, 8, True, fm.pattern(64, 11))[:36],
         fm.ipv6_packet(v6source, v6destination, 12, 8, True, fm.pattern(64, 12),
                        extensions=[(0, bytes(30))])[:60],
+        # The last extension header names a Fragment header, but the packet ends where it would begin
+        fm.ipv6_packet(v6source, v6destination, 13, 8, True, fm.pattern(64, 13),
+                       extensions=[(0, b"")])[:48],
+        fm.ipv6_packet(v6source, v6destination, 14, 8, True, fm.pattern(64, 14),
+                       extensions=[(60, bytes(16))])[:56],
     ]
     mixed = []
     for index, packet in enumerate(unsupported):
@@ -306,6 +311,42 @@ def run_train(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("twenty datagrams in the insert engine's cache, two appending in turn, holes filled later")
+    # Nineteen datagrams wait with one fragment each, so the next new key
+    # takes the last cache entry. It appends in turn with a duplicate of the
+    # first datagram's tail, and both lists are then searched for their holes.
+    waiting = [new_flow(rng, False) for _ in range(19)]
+    for flow in waiting:
+        assert case.send(piece_packet(flow, 0, 64, True, rng.getrandbits(16)), gap=4) == "INSERTED"
+    case.wait_ingress()
+    case.wait(50)
+    first = waiting[0]
+    last = new_flow(rng, False)
+    steps = 30
+    first_pieces = [(64 * (2 * step + 2), 64 * (2 * step + 3), True) for step in range(steps)]
+    for piece in first_pieces:
+        assert case.send(piece_packet(first, *piece, rng.getrandbits(16)), gap=2) == "INSERTED"
+    for step in range(steps):
+        assert case.send(piece_packet(last, 32 * step, 32 * step + 16, True, rng.getrandbits(16)), gap=2) == "INSERTED"
+        assert case.send(piece_packet(first, *first_pieces[-1], rng.getrandbits(16)), gap=2) == "DUPLICATES"
+    first_holes = [(first, (64 * (2 * step + 1), 64 * (2 * step + 2), True)) for step in range(steps + 1)]
+    first_holes.append((first, (64 * (2 * steps + 2), 64 * (2 * steps + 2) + 40, False)))
+    last_holes = [(last, (32 * step + 16, 32 * step + 32, True)) for step in range(steps)]
+    last_holes.append((last, (32 * steps, 32 * steps + 20, False)))
+    endings = [(flow, (64, 100, False)) for flow in waiting[1:]]
+    streams = [shuffled(case, first_holes), shuffled(case, last_holes), endings]
+    # Each datagram's out-of-order fragments come 36 cycles apart
+    while any(streams):
+        for stream in streams:
+            if stream:
+                flow, piece = stream.pop(0)
+                case.send(piece_packet(flow, *piece, rng.getrandbits(16)), gap=9)
+            else:
+                case.wait(12)
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
 
 def piece_packet(flow, start, end, more, seed, **options):
     return fragment_packet(flow, start, more, fm.pattern(end - start, seed), **options)
@@ -399,6 +440,28 @@ def run_overlap(case):
     case.settle()
     case.wait_expiry(expiry_wait(15, 40))
     case.check(timeout=100, quiet=100)
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv6 datagrams marked for discard, completing back to back")
+    # Inner fragments, then covers around them, so every datagram overlaps.
+    # The last fragments come together, and the discards follow one another
+    # with nothing to read.
+    endings = []
+    queues = []
+    for _ in range(6):
+        flow = new_flow(rng, True)
+        pieces = [(16 * unit + 8, 16 * unit + 16, True) for unit in range(6) if rng.random() < 0.5]
+        pieces += [(16 * unit, 16 * unit + 32, True) for unit in range(0, 6, 2)]
+        queues.append([(flow, piece) for piece in pieces])
+        endings.append((flow, (96, 96 + rng.randint(1, 20), False)))
+    for flow, piece in interleave(case, queues):
+        case.send(piece_packet(flow, *piece, rng.getrandbits(16)), gap=rng.randint(2, 6))
+    case.wait_ingress()
+    case.wait(60)
+    for flow, piece in endings:
+        case.send(piece_packet(flow, *piece, rng.getrandbits(16)))
+    case.settle()
     case.counters()
     case.idle_state()
 
@@ -830,6 +893,69 @@ def run_exhaust(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("verdicts keep coming during a long egress back-pressure")
+    # The egress is held while the lookup decides about 120 fragments, 20 of
+    # them malformed one-beat fragments three cycles apart. Only four
+    # datagrams and three pass-through packets complete while it is held, so
+    # the gather queue never refuses and every outcome is known.
+    case.tready(0)
+    held = []
+    for index in range(24):
+        flow = new_flow(rng, index % 2 == 1)
+        number = rng.randint(3, 6)
+        sizes = random_sizes(case, number * rng.randint(80, 160), number, minimum=64)
+        held.append(datagram(flow, sizes, rng.getrandbits(16)))
+    complete = [datagram(new_flow(rng, index % 2 == 0), random_sizes(case, 300, 3, minimum=64), rng.getrandbits(16))
+                for index in range(4)]
+    passes = [[(0, False, fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 17, index, 0, False,
+                                         fm.pattern(rng.randint(60, 200), index)))] for index in range(3)]
+    for _, _, packet in interleave(case, [fragments[:-1] for fragments in held] + complete + passes):
+        case.send(packet)
+    flow = new_flow(rng, False)
+    for index in range(20):
+        assert case.send(piece_packet(flow, 8 * index, 8 * index + 4, True, index), gap=2, pace=False) == "DROP_ERROR"
+    for fragments in held[:12]:
+        case.send(fragments[-1][2])
+    case.wait_ingress()
+    case.wait(200)
+    case.tready(1)
+    for fragments in held[12:]:
+        case.send(fragments[-1][2])
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
+    case.scenario("pass-through packets during a long egress back-pressure")
+    case.tready(0)
+    case.optional = True
+    for index in range(40):
+        case.send(fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 6, index, 0, False,
+                                 fm.pattern(rng.randint(40, 120), index)), gap=rng.randint(0, 3))
+    case.optional = False
+    case.wait_ingress()
+    case.wait(200)
+    case.tready(1)
+    case.wait(400)
+    case.check(timeout=100, quiet=100)
+    case.counters(any_of=("PASS_UNSUPPORTED", "PASS_OUT", "DROP_QUEUE_FULL", "DROP_NO_CELLS"), show=True)
+    case.idle_state()
+
+    case.scenario("pass-through packets at full line rate with the egress half ready")
+    # Past 200 Gb/s the writer can fall behind its buffer while a packet's
+    # verdict has already admitted it. The beats lost then drop it as an overflow.
+    case.tready(2, 50)
+    case.optional = True
+    for index in range(60):
+        case.send(fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 17, index, 0, False,
+                                 fm.pattern(200, index)), pace=False)
+    case.optional = False
+    case.wait_ingress()
+    case.tready(1)
+    case.wait(300)
+    case.check(timeout=100, quiet=100)
+    case.counters(any_of=("PASS_UNSUPPORTED", "PASS_OUT", "DROP_OVERFLOW", "DROP_QUEUE_FULL"), show=True)
+    case.idle_state()
+
 
 def mixed_traffic(case, datagrams, ipv6_share=0.5, passes=3, optional=False):
     rng = case.random
@@ -1114,8 +1240,12 @@ def run_registers(case):
     for _, _, packet in datagram(flow, [64, 64, 30], rng.getrandbits(16)):
         assert case.send(packet, gap=1) == "PASS_DISABLED"
     assert case.send(fm.ipv4_packet(1, 2, 6, 9, 0, False, fm.pattern(77, 1))) == "PASS_UNSUPPORTED"
+    # Supported fragments with a receive error are still dropped while disabled
+    assert case.send(piece_packet(new_flow(rng, False), 0, 64, True, 3), rx_error=True) == "DROP_ERROR"
+    assert case.send(piece_packet(new_flow(rng, True), 64, 128, True, 4), rx_error=True) == "DROP_ERROR"
     case.settle()
     case.read(fm.ADDRESS_CONTEXTS_LIVE, 1)
+    case.read(fm.ADDRESS_DESCRIPTORS_FREE, fm.DESCRIPTORS - 2)
     case.write(fm.ADDRESS_CONTROL, 1)
     case.wait(4)
     assert case.send(old_fragments[2][2]) == "INSERTED"
