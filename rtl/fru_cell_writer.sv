@@ -605,7 +605,6 @@ module fru_cell_writer
       ending_new.kind = JOB_DROP;
       ending_new.stored_bytes = '0;
       ending_new.header_units = '0;
-      ending_new.user = '0;
       ending_new.count = 1'b1;
       ending_new.counter = 5'(COUNT_DROP_ERROR);
       if (staged_ghost) begin
