@@ -394,3 +394,16 @@ where the piece found no successor, so a lane needs no copy of the tails.
 The bank C write-backs (a closing word or an evicted entry) share one cache
 read, and the gather job of a closing word takes its head, total and discard
 mark from the staged write.
+
+A job stays in the insert queue slot it was written to until it is taken,
+and an age matrix, one bit for each pair of slots, finds the oldest job that
+may start. The queue picks the slot for the next arrival and works out which
+slots are blocked one cycle ahead, so that slot loads and blocking come from
+flops. Only the job taken in the cycle before, now in the lookup stage, is
+compared in the cycle itself, against its own copy of the context number.
+Two effects can be seen at the unit's ports. A slot still counts against
+``queue_space`` in the cycle after its job is taken, and a context becomes
+eligible one cycle after its lane, its closing record or an apply stage that
+may close it lets it go. A job that goes from the dispatch stage straight to
+the settle stage and can't close its context releases it at once, so
+in-order fragments of one datagram can still start every 3 cycles.

@@ -184,10 +184,15 @@ module fru_insert_engine
   logic                 d2_expire;
   logic                 d2_done;
   logic                 d2_settle;
+  logic                 d2_fast;
+  context_word_t        d2_word;
+  logic [CTX_BITS-1:0]  d1_context;
 
   // Busy contexts: a job in a lane, or a closing word waiting to retire. A
   // job in the apply stage that may close its context blocks that context
-  // for one more cycle, until its record is in the retire queue.
+  // for one more cycle, until its record is in the retire queue. The queue
+  // takes this list a cycle ahead, so a job that leaves the dispatch stage
+  // for the settle stage blocks there only when it may close its context.
   localparam int BLOCKERS = LANES + RETIRE_DEPTH + 3;
 
   logic [BLOCKERS-1:0]                blocked_valid;
@@ -222,21 +227,33 @@ module fru_insert_engine
     end
   end
 
+  logic [BLOCKERS-1:0] queue_blocked_valid;
+  logic                d2_may_close;
+
+  assign d2_may_close = d2_expire || (d2_fast && (d2_word.total_known || !d2_job.more));
+
+  always_comb begin
+    queue_blocked_valid = blocked_valid;
+    queue_blocked_valid[BLOCKERS-2] = d2_valid && (!d2_settle || d2_may_close);
+  end
+
   fru_insert_queue #(
     .BLOCKERS (BLOCKERS)
   ) u_queue (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .scan_en         (scan_en),
-    .queue_space     (queue_space),
-    .queue_reserve   (queue_reserve),
-    .job_valid       (job_valid),
-    .job             (job),
-    .blocked_valid   (blocked_valid),
-    .blocked_context (blocked_context),
-    .take_valid      (take_valid),
-    .take_job        (take_job),
-    .take            (take)
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .scan_en             (scan_en),
+    .queue_space         (queue_space),
+    .queue_reserve       (queue_reserve),
+    .job_valid           (job_valid),
+    .job                 (job),
+    .blocked_valid       (queue_blocked_valid),
+    .blocked_context     (blocked_context),
+    .now_blocked_valid   (d1_valid),
+    .now_blocked_context (d1_context),
+    .take_valid          (take_valid),
+    .take_job            (take_job),
+    .take                (take)
   );
 
   // Expiries go ahead of the queue
@@ -306,6 +323,15 @@ module fru_insert_engine
     end
   end
 
+  // Own copy of the job's context for the cache and queue compares. The keep
+  // stops synthesis from merging it with d1_job.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (select_ready) begin
+      d1_context <= expire_ready ? expire_context : take_job.context_id;
+    end
+  end
+
   // Lookup stage: hit, and the route the job will take
 
   logic          d1_hit;
@@ -320,7 +346,7 @@ module fru_insert_engine
     d1_hit = 1'b0;
     d1_index = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (cache_valid[index] && cache_context[index] == d1_job.context_id) begin
+      if (cache_valid[index] && cache_context[index] == d1_context) begin
         d1_hit = 1'b1;
         d1_index = ENTRY_BITS'(index);
       end
@@ -343,10 +369,8 @@ module fru_insert_engine
 
   logic                 d2_hit;
   logic [ENTRY_BITS-1:0]           d2_index;
-  logic                 d2_fast;
   logic                 d2_route_commit;
   logic [13:0]          d2_end8;
-  context_word_t        d2_word;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -450,7 +474,7 @@ module fru_insert_engine
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       victim_candidate[index] = !cache_busy[index] && !writes_held[index]
-          && !(d1_valid && cache_valid[index] && cache_context[index] == d1_job.context_id)
+          && !(d1_valid && cache_valid[index] && cache_context[index] == d1_context)
           && !(apply_valid && apply_onehot[index]);
     end
   end

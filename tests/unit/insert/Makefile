@@ -8,7 +8,7 @@ RTL := $(ROOT)/rtl/fru_pkg.sv $(ROOT)/rtl/fru_sram.sv $(ROOT)/rtl/fru_clock_gate
        $(wildcard $(ROOT)/rtl/fru_insert_*.sv) \
        $(wildcard $(ROOT)/sim/macros/fakeram*.v) $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
 
-VERILATOR_FLAGS := --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
                    --top-module fru_insert_engine -Mdir $(BUILD) \
                    -CFLAGS "-O1 -std=c++17" $(EXTRA_FLAGS)
 
