@@ -391,9 +391,12 @@ and the last node on every level. The settle stage never reads the cache. It
 takes the word and tails from the copy that the dispatch stage read, or the
 word from the lane's own copy. The apply stage writes each tail level only
 where the piece found no successor, so a lane needs no copy of the tails.
-The bank C write-backs (a closing word or an evicted entry) share one cache
-read, and the gather job of a closing word takes its head, total and discard
-mark from the staged write.
+The bank C write-backs (a closing word or an evicted entry) read the cache
+through one-hot entry selects held in flops, one copy for each half of the
+word, and the gather job of a closing word takes its head, total and discard
+mark from the staged write. Bank C read data goes into a register as it
+arrives, because the macro's output is late, so a lane and the cache take a
+fetched word 3 cycles after the grant.
 
 A job stays in the insert queue slot it was written to until it is taken,
 and an age matrix, one bit for each pair of slots, finds the oldest job that

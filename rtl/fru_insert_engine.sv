@@ -323,6 +323,17 @@ module fru_insert_engine
     end
   end
 
+  // Lookup stage: hit, and the route the job will take
+
+  logic          d1_hit;
+  logic [ENTRIES-1:0]       d1_match;
+  logic [ENTRY_BITS-1:0]    d1_index;
+  context_word_t d1_word;
+  logic          d1_append;
+  logic          d1_insert;
+  logic          d1_fast;
+  logic          d1_route_commit;
+
   // Own copy of the job's context for the cache and queue compares. The keep
   // stops synthesis from merging it with d1_job.
   (* keep *)
@@ -332,37 +343,68 @@ module fru_insert_engine
     end
   end
 
-  // Lookup stage: hit, and the route the job will take
-
-  logic          d1_hit;
-  logic [ENTRY_BITS-1:0]    d1_index;
-  context_word_t d1_word;
-  logic          d1_append;
-  logic          d1_insert;
-  logic          d1_fast;
-  logic          d1_route_commit;
-
   always_comb begin
-    d1_hit = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      d1_match[index] = cache_valid[index] && cache_context[index] == d1_context;
+    end
+    d1_hit = |d1_match;
     d1_index = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (cache_valid[index] && cache_context[index] == d1_context) begin
-        d1_hit = 1'b1;
+      if (d1_match[index]) begin
         d1_index = ENTRY_BITS'(index);
       end
     end
   end
 
-  // Append path: the job starts at or past the cached level-0 tail
-  level0_node_t d1_tail0;
+  // Append and limit checks, made for every entry beside the compare of its
+  // context, so that only a one-hot select follows the hit
+  logic [ENTRIES-1:0] entry_append;
+  logic [ENTRIES-1:0] entry_at_limit;
 
-  assign d1_tail0 = cache_tail0[d1_index];
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      context_word_t  word;
+      level0_node_t   tail;
 
-  assign d1_word = cache_word[d1_index];
-  assign d1_append = cache_loaded[d1_index] && &cache_tail_known[d1_index]
-      && (!d1_word.head_valid[0] || d1_job.start8 >= d1_tail0.start8);
+      word = cache_word[index];
+      tail = cache_tail0[index];
+      entry_append[index] = cache_loaded[index] && &cache_tail_known[index]
+          && (!word.head_valid[0] || d1_job.start8 >= tail.start8);
+      entry_at_limit[index] = word.fragments >= fragment_limit;
+    end
+  end
+
+  // Reads of the hit entry, as one-hot AND-OR selects
+  level0_node_t               d1_tail0;
+  logic [3:0][DESC_BITS-1:0]  d1_tail_descriptor;
+  logic [3:1][OFF8_BITS-1:0]  d1_tail_start8;
+  logic                       d1_at_limit;
+
+  always_comb begin
+    d1_word = '0;
+    d1_tail0 = '0;
+    d1_tail_descriptor = '0;
+    d1_tail_start8 = '0;
+    d1_append = 1'b0;
+    d1_at_limit = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (d1_match[index]) begin
+        d1_word = d1_word | cache_word[index];
+        d1_tail0 = d1_tail0 | cache_tail0[index];
+        for (int level = 0; level < 4; level++) begin
+          d1_tail_descriptor[level] = d1_tail_descriptor[level] | cache_tail_descriptor[index][level];
+        end
+        for (int level = 1; level < 4; level++) begin
+          d1_tail_start8[level] = d1_tail_start8[level] | cache_tail_start8[index][level];
+        end
+        d1_append = d1_append | entry_append[index];
+        d1_at_limit = d1_at_limit | entry_at_limit[index];
+      end
+    end
+  end
+
   assign d1_insert = !d1_expire && d1_job.kind == JOB_INSERT;
-  assign d1_fast = d1_insert && d1_hit && (d1_append || d1_word.fragments >= fragment_limit);
+  assign d1_fast = d1_insert && d1_hit && (d1_append || d1_at_limit);
   assign d1_route_commit = d1_fast || (d1_expire && d1_hit) || (!d1_expire && d1_job.kind != JOB_INSERT);
 
   assign d1_advance = !d2_valid || d2_done;
@@ -400,19 +442,19 @@ module fru_insert_engine
   logic                       d1_forward;
   logic                       d2_forward;
 
-  assign d1_forward = apply_piece_go && apply_entry == d1_index;
+  assign d1_forward = apply_piece_go && |(apply_onehot & d1_match);
   assign d2_forward = apply_piece_go && apply_entry == d2_index;
 
   always_ff @(posedge clk) begin
     if (d1_advance) begin
       d2_word <= d1_forward ? commit_word : d1_word;
       for (int level = 0; level < 4; level++) begin
-        d2_tail_descriptor[level] <= cache_tail_descriptor[d1_index][level];
+        d2_tail_descriptor[level] <= d1_tail_descriptor[level];
       end
       for (int level = 1; level < 4; level++) begin
-        d2_tail_start8[level] <= cache_tail_start8[d1_index][level];
+        d2_tail_start8[level] <= d1_tail_start8[level];
       end
-      d2_tail0 <= cache_tail0[d1_index];
+      d2_tail0 <= d1_tail0;
       if (d1_forward && apply_tail_write[0]) begin
         d2_tail_descriptor[0] <= apply_tail_descriptor[0];
         d2_tail0 <= commit_tail0;
@@ -455,6 +497,7 @@ module fru_insert_engine
   logic             commit_ready;
   logic [ENTRY_BITS-1:0]       victim_chosen;
   logic [ENTRIES-1:0]          victim_onehot;
+  logic [ENTRIES-1:0]          victim_select [2];
 
   assign lane_free = |lane_idle;
 
@@ -474,7 +517,7 @@ module fru_insert_engine
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       victim_candidate[index] = !cache_busy[index] && !writes_held[index]
-          && !(d1_valid && cache_valid[index] && cache_context[index] == d1_context)
+          && !(d1_valid && d1_match[index])
           && !(apply_valid && apply_onehot[index]);
     end
   end
@@ -521,6 +564,17 @@ module fru_insert_engine
       victim_ready <= victim_found;
       victim_chosen <= victim;
       victim_onehot <= ENTRIES'(1) << victim;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_victim_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        victim_select[half] <= '0;
+      end else begin
+        victim_select[half] <= ENTRIES'(1) << victim;
+      end
     end
   end
 
@@ -826,52 +880,52 @@ module fru_insert_engine
     end
   end
 
-  // The pick is copied once per group of settle inputs, so that no one flop
-  // drives the whole 500-bit lane mux. The keep stops synthesis from merging
-  // the copies.
-  logic [1:0]                 pick_word_lane;
-  logic [1:0]                 pick_job_lane;
-  logic [1:0]                 pick_link_lane;
-  logic [1:0]                 pick_walk_lane;
+  // The pick is held as one-hot selects, one copy per group of settle inputs
+  // (about 64 bits each), so that no flop drives more of the 500-bit lane mux
+  // than that. The dispatcher's route is copied the same way, from its next
+  // state. The keep stops synthesis from merging the copies.
+  localparam int GROUPS = 10;
+  localparam int GROUP_WORD_LOW = 0;
+  localparam int GROUP_WORD_HIGH = 1;
+  localparam int GROUP_JOB_LOW = 2;
+  localparam int GROUP_JOB_HIGH = 3;
+  localparam int GROUP_PIECE = 4;
+  localparam int GROUP_OWNER = 5;
+  localparam int GROUP_PRED0 = 6;
+  localparam int GROUP_SUCC0 = 7;
+  localparam int GROUP_UPPER = 8;
+  localparam int GROUP_WALK = 9;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pick_word_lane <= '0;
-    end else if (pick_found) begin
-      pick_word_lane <= pick_next;
-    end
-  end
+  logic [GROUPS-1:0][LANES-1:0] pick_select;
+  logic [GROUPS-1:0]            route_select;
+  logic [GROUPS-1:0][LANES-1:0] lane_select;
+  logic                         d2_commit_next;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pick_job_lane <= '0;
-    end else if (pick_found) begin
-      pick_job_lane <= pick_next;
-    end
-  end
+  assign d2_commit_next = d1_advance ? d1_valid && d1_route_commit : d2_valid && d2_route_commit;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pick_link_lane <= '0;
-    end else if (pick_found) begin
-      pick_link_lane <= pick_next;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pick_select[group] <= '0;
+      end else if (pick_found) begin
+        pick_select[group] <= LANES'(1) << pick_next;
+      end
     end
-  end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pick_walk_lane <= '0;
-    end else if (pick_found) begin
-      pick_walk_lane <= pick_next;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        route_select[group] <= 1'b0;
+      end else begin
+        route_select[group] <= d2_commit_next;
+      end
     end
+
+    assign lane_select[group] = route_select[group] ? '0 : pick_select[group];
   end
 
   // Settle inputs
-  logic                       from_lane;
   logic [ENTRY_BITS-1:0]                 settle_entry;
   insert_job_t                settle_job;
   context_word_t              settle_word;
@@ -911,84 +965,124 @@ module fru_insert_engine
   logic [CELL_BITS-1:0]       settle_walk_first;
   logic [16:0]                settle_remainder_offset;
 
-  assign from_lane = !(d2_valid && d2_route_commit);
-  assign settle_entry = from_lane ? lane_entry[pick_word_lane] : d2_index;
   // A lane's piece updates only the tails of levels where it found no
   // successor, so the tails it passes on are never used.
-  assign settle_word = from_lane ? lane_words[pick_word_lane] : d2_word;
   assign settle_tail_descriptor = d2_tail_descriptor;
   assign settle_tail_start8 = d2_tail_start8;
   assign settle_tail0 = d2_tail0;
 
+  // Lane values and dispatcher values, each group under its own selects
+  localparam int JOB_BITS = $bits(insert_job_t);
+
+  logic [JOB_BITS-1:0] job_bits;
+
+  assign settle_job = job_bits;
+
   always_comb begin
-    if (from_lane) begin
-      settle_job = lane_job[pick_job_lane];
-      settle_piece = lane_commit_kind[pick_job_lane] == COMMIT_PIECE;
-      settle_late = lane_commit_kind[pick_job_lane] == COMMIT_LATE;
-      settle_closed = lane_commit_kind[pick_job_lane] == COMMIT_CLOSED;
-      settle_expire = lane_commit_kind[pick_job_lane] == COMMIT_EXPIRE;
-      settle_pass = 1'b0;
-      settle_drop = 1'b0;
-      settle_end8 = lane_end8[pick_job_lane];
-      settle_start8 = lane_piece_start8[pick_job_lane];
-      settle_first_cell = lane_piece_first_cell[pick_job_lane];
-      settle_header_units = lane_piece_header_units[pick_job_lane];
-      settle_first_piece = lane_first_piece[pick_job_lane];
-      settle_sets_total = lane_sets_total[pick_job_lane];
-      settle_linked_any = lane_linked_any[pick_job_lane];
-      settle_trimmed_any = lane_trimmed_any[pick_job_lane];
-      settle_owner_valid = lane_owner_valid[pick_link_lane];
-      settle_owner_descriptor = lane_owner_descriptor[pick_link_lane];
-      settle_owner_node = lane_owner_node[pick_link_lane];
-      settle_pred0_valid = lane_pred0_valid[pick_link_lane];
-      settle_pred0_descriptor = lane_pred0_descriptor[pick_link_lane];
-      settle_pred0_node = lane_pred0_node[pick_link_lane];
-      settle_succ0_valid = lane_succ0_valid[pick_link_lane];
-      settle_succ0_node = lane_succ0_node[pick_link_lane];
-      settle_pred_valid = lane_pred_valid[pick_link_lane];
-      settle_pred_descriptor = lane_pred_descriptor[pick_link_lane];
-      settle_pred_start8 = lane_pred_start8[pick_link_lane];
-      settle_pred_next_valid = lane_pred_next_valid[pick_link_lane];
-      settle_pred_next = lane_pred_next[pick_link_lane];
-      settle_succ_valid = lane_succ_valid[pick_link_lane];
-      settle_walked = lane_walked[pick_walk_lane];
-      settle_walk_before = lane_walk_before[pick_walk_lane];
-      settle_walk_first = lane_walk_cell[pick_walk_lane];
-      settle_remainder_offset = lane_remainder_offset[pick_walk_lane];
-    end else begin
-      settle_job = d2_job;
-      settle_piece = d2_fast;
-      settle_late = 1'b0;
-      settle_closed = 1'b0;
-      settle_expire = d2_expire;
-      settle_pass = !d2_expire && d2_job.kind == JOB_PASS;
-      settle_drop = !d2_expire && d2_job.kind == JOB_DROP;
-      settle_end8 = d2_end8;
-      settle_start8 = d2_job.start8;
-      settle_first_cell = d2_job.first_cell;
-      settle_header_units = d2_job.header_units;
-      settle_first_piece = 1'b1;
-      settle_sets_total = 1'b0;
-      settle_linked_any = 1'b0;
-      settle_trimmed_any = 1'b0;
-      settle_owner_valid = 1'b0;
-      settle_owner_descriptor = '0;
-      settle_owner_node = '0;
-      settle_pred0_valid = settle_word.head_valid[0];
-      settle_pred0_descriptor = settle_tail_descriptor[0];
-      settle_pred0_node = settle_tail0;
-      settle_succ0_valid = 1'b0;
-      settle_succ0_node = '0;
-      settle_pred_valid = settle_word.head_valid[3:1];
-      settle_pred_descriptor = settle_tail_descriptor[3:1];
-      settle_pred_start8 = settle_tail_start8;
-      settle_pred_next_valid = '0;
-      settle_pred_next = '0;
-      settle_succ_valid = '0;
-      settle_walked = 1'b0;
-      settle_walk_before = NO_CELL;
-      settle_walk_first = NO_CELL;
-      settle_remainder_offset = '0;
+    settle_entry = route_select[GROUP_WORD_LOW] ? d2_index : '0;
+    settle_word[63:0] = route_select[GROUP_WORD_LOW] ? d2_word[63:0] : '0;
+    settle_word[127:64] = route_select[GROUP_WORD_HIGH] ? d2_word[127:64] : '0;
+    job_bits[63:0] = route_select[GROUP_JOB_LOW] ? d2_job[63:0] : '0;
+    job_bits[JOB_BITS-1:64] = route_select[GROUP_JOB_HIGH] ? d2_job[JOB_BITS-1:64] : '0;
+
+    settle_piece = route_select[GROUP_JOB_HIGH] && d2_fast;
+    settle_late = 1'b0;
+    settle_closed = 1'b0;
+    settle_expire = route_select[GROUP_JOB_HIGH] && d2_expire;
+    settle_pass = route_select[GROUP_JOB_HIGH] && !d2_expire && d2_job.kind == JOB_PASS;
+    settle_drop = route_select[GROUP_JOB_HIGH] && !d2_expire && d2_job.kind == JOB_DROP;
+
+    settle_end8 = route_select[GROUP_PIECE] ? d2_end8 : '0;
+    settle_start8 = route_select[GROUP_PIECE] ? d2_job.start8 : '0;
+    settle_first_cell = route_select[GROUP_PIECE] ? d2_job.first_cell : '0;
+    settle_header_units = route_select[GROUP_PIECE] ? d2_job.header_units : '0;
+    settle_first_piece = route_select[GROUP_PIECE];
+    settle_sets_total = 1'b0;
+    settle_linked_any = 1'b0;
+    settle_trimmed_any = 1'b0;
+
+    settle_owner_valid = 1'b0;
+    settle_owner_descriptor = '0;
+    settle_owner_node = '0;
+
+    settle_pred0_valid = route_select[GROUP_PRED0] && d2_word.head_valid[0];
+    settle_pred0_descriptor = route_select[GROUP_PRED0] ? d2_tail_descriptor[0] : '0;
+    settle_pred0_node = route_select[GROUP_PRED0] ? d2_tail0 : '0;
+
+    settle_succ0_valid = 1'b0;
+    settle_succ0_node = '0;
+
+    settle_pred_valid = route_select[GROUP_UPPER] ? d2_word.head_valid[3:1] : '0;
+    settle_pred_descriptor = route_select[GROUP_UPPER] ? d2_tail_descriptor[3:1] : '0;
+    settle_pred_start8 = route_select[GROUP_UPPER] ? d2_tail_start8 : '0;
+    settle_pred_next_valid = '0;
+    settle_pred_next = '0;
+    settle_succ_valid = '0;
+
+    settle_walked = 1'b0;
+    settle_walk_before = route_select[GROUP_WALK] ? NO_CELL : '0;
+    settle_walk_first = route_select[GROUP_WALK] ? NO_CELL : '0;
+    settle_remainder_offset = '0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      insert_job_t lane_job_value;
+
+      lane_job_value = lane_job[lane];
+      if (lane_select[GROUP_WORD_LOW][lane]) begin
+        settle_entry = settle_entry | lane_entry[lane];
+        settle_word[63:0] = settle_word[63:0] | lane_words[lane][63:0];
+      end
+      if (lane_select[GROUP_WORD_HIGH][lane]) begin
+        settle_word[127:64] = settle_word[127:64] | lane_words[lane][127:64];
+      end
+      if (lane_select[GROUP_JOB_LOW][lane]) begin
+        job_bits[63:0] = job_bits[63:0] | lane_job_value[63:0];
+      end
+      if (lane_select[GROUP_JOB_HIGH][lane]) begin
+        job_bits[JOB_BITS-1:64] = job_bits[JOB_BITS-1:64] | lane_job_value[JOB_BITS-1:64];
+        settle_piece = settle_piece | lane_commit_kind[lane] == COMMIT_PIECE;
+        settle_late = settle_late | lane_commit_kind[lane] == COMMIT_LATE;
+        settle_closed = settle_closed | lane_commit_kind[lane] == COMMIT_CLOSED;
+        settle_expire = settle_expire | lane_commit_kind[lane] == COMMIT_EXPIRE;
+      end
+      if (lane_select[GROUP_PIECE][lane]) begin
+        settle_end8 = settle_end8 | lane_end8[lane];
+        settle_start8 = settle_start8 | lane_piece_start8[lane];
+        settle_first_cell = settle_first_cell | lane_piece_first_cell[lane];
+        settle_header_units = settle_header_units | lane_piece_header_units[lane];
+        settle_first_piece = settle_first_piece | lane_first_piece[lane];
+        settle_sets_total = settle_sets_total | lane_sets_total[lane];
+        settle_linked_any = settle_linked_any | lane_linked_any[lane];
+        settle_trimmed_any = settle_trimmed_any | lane_trimmed_any[lane];
+      end
+      if (lane_select[GROUP_OWNER][lane]) begin
+        settle_owner_valid = settle_owner_valid | lane_owner_valid[lane];
+        settle_owner_descriptor = settle_owner_descriptor | lane_owner_descriptor[lane];
+        settle_owner_node = settle_owner_node | lane_owner_node[lane];
+      end
+      if (lane_select[GROUP_PRED0][lane]) begin
+        settle_pred0_valid = settle_pred0_valid | lane_pred0_valid[lane];
+        settle_pred0_descriptor = settle_pred0_descriptor | lane_pred0_descriptor[lane];
+        settle_pred0_node = settle_pred0_node | lane_pred0_node[lane];
+      end
+      if (lane_select[GROUP_SUCC0][lane]) begin
+        settle_succ0_valid = settle_succ0_valid | lane_succ0_valid[lane];
+        settle_succ0_node = settle_succ0_node | lane_succ0_node[lane];
+      end
+      if (lane_select[GROUP_UPPER][lane]) begin
+        settle_pred_valid = settle_pred_valid | lane_pred_valid[lane];
+        settle_pred_descriptor = settle_pred_descriptor | lane_pred_descriptor[lane];
+        settle_pred_start8 = settle_pred_start8 | lane_pred_start8[lane];
+        settle_pred_next_valid = settle_pred_next_valid | lane_pred_next_valid[lane];
+        settle_pred_next = settle_pred_next | lane_pred_next[lane];
+        settle_succ_valid = settle_succ_valid | lane_succ_valid[lane];
+      end
+      if (lane_select[GROUP_WALK][lane]) begin
+        settle_walked = settle_walked | lane_walked[lane];
+        settle_walk_before = settle_walk_before | lane_walk_before[lane];
+        settle_walk_first = settle_walk_first | lane_walk_cell[lane];
+        settle_remainder_offset = settle_remainder_offset | lane_remainder_offset[lane];
+      end
     end
   end
 
@@ -1149,6 +1243,7 @@ module fru_insert_engine
   logic [DESC_BITS-1:0]       apply_piece_descriptor;
   logic [DESC_BITS-1:0]       apply_spare;
   logic [16:0]                apply_kept_end;
+  logic [15:0]                apply_bytes_missing;
   logic [13:0]                apply_kept_start8;
   logic [7:0]                 apply_write_valid;
   logic [7:0][DESC_BITS-1:0]  apply_write_descriptor;
@@ -1206,6 +1301,7 @@ module fru_insert_engine
     apply_piece_descriptor <= s_piece_descriptor;
     apply_spare <= spare_held;
     apply_kept_end <= s_kept_end;
+    apply_bytes_missing <= s_word.total_bytes - settle_word.byte_count;
     apply_kept_start8 <= s_kept_start8;
     apply_write_valid <= s_write_valid;
     apply_write_descriptor <= s_write_descriptor;
@@ -1274,7 +1370,9 @@ module fru_insert_engine
 
   assign kept_bytes = apply_linked ? apply_kept_end[15:0] - {apply_kept_start8[12:0], 3'b000} : '0;
   assign byte_count = apply_word.byte_count + kept_bytes;
-  assign apply_complete = apply_finished && apply_word.total_known && byte_count == apply_word.total_bytes;
+  // The bytes still missing are found in the settle stage, which keeps the
+  // byte count's adder off the path to the retire queues.
+  assign apply_complete = apply_finished && apply_word.total_known && kept_bytes == apply_bytes_missing;
 
   logic [3:0][DESC_BITS-1:0] commit_heads;
   logic [3:0]                commit_head_valid;
@@ -1429,12 +1527,36 @@ module fru_insert_engine
   // One cache read serves both writes to bank C. A retire record's word
   // stays in the staging register until the grant, and its gather job takes
   // the head, total and discard mark from there.
-  logic [ENTRY_BITS-1:0] writeback_entry;
-  context_word_t         writeback_word;
-  context_word_t         staged_word;
+  // Both words are read with one-hot entry selects held in flops, one copy
+  // for each half of the word, to keep the entry decode and its 128-bit
+  // fanout off the path into the staging register.
+  logic [ENTRIES-1:0] closing_select [2];
+  logic [63:0]        closing_half [2];
+  logic [63:0]        victim_half [2];
+  context_word_t      closing_word;
+  context_word_t      victim_word;
+  context_word_t      staged_word;
 
-  assign writeback_entry = bank_requests[1] ? victim_chosen : retire_head.entry;
-  assign writeback_word = cache_word[writeback_entry];
+  for (genvar half = 0; half < 2; half++) begin : g_writeback_read
+    always_comb begin
+      closing_half[half] = '0;
+      victim_half[half] = '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        context_word_t word;
+
+        word = cache_word[index];
+        if (closing_select[half][index]) begin
+          closing_half[half] = closing_half[half] | word[half*64 +: 64];
+        end
+        if (victim_select[half][index]) begin
+          victim_half[half] = victim_half[half] | word[half*64 +: 64];
+        end
+      end
+    end
+  end
+
+  assign closing_word = {closing_half[1], closing_half[0]};
+  assign victim_word = {victim_half[1], victim_half[0]};
   assign staged_word = context_write_data;
   assign bank_granted = bank_valid && context_grant;
   assign bank_load = (!bank_valid || bank_granted) && |bank_requests;
@@ -1454,13 +1576,11 @@ module fru_insert_engine
         3'd0: begin
           context_write <= 1'b1;
           context_address <= retire_head.context_id;
-          context_write_data <= {writeback_word[127:126], 1'b1, writeback_word[124:0]};
           bank_entry <= retire_head.entry;
         end
         3'd1: begin
           context_write <= 1'b1;
           context_address <= cache_context[victim_chosen];
-          context_write_data <= writeback_word;
           bank_entry <= victim_chosen;
         end
         default: begin
@@ -1469,6 +1589,19 @@ module fru_insert_engine
           bank_entry <= lane_entry[2'(bank_next - 3'd2)];
         end
       endcase
+    end
+  end
+
+  // The write data loads whenever the staging register is free, chosen by the
+  // eviction request alone, so that the request priority stays off the
+  // 128-bit load. A staged read leaves it unused.
+  always_ff @(posedge clk) begin
+    if (!bank_valid || bank_granted) begin
+      if (bank_requests[1]) begin
+        context_write_data <= victim_word;
+      end else begin
+        context_write_data <= {closing_word[127:126], 1'b1, closing_word[124:0]};
+      end
     end
   end
 
@@ -1510,9 +1643,27 @@ module fru_insert_engine
     fetch_entry <= {fetch_entry[0], bank_entry};
   end
 
+  // The macro's read data arrives late, so it goes straight into a register,
+  // and the lane and the cache take the word a cycle later.
+  logic [1:0] load_lane;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= fetch_pending[1] && context_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_lane <= fetch_lane[1];
+    load_entry <= fetch_entry[1];
+    loaded_word <= context_read_data;
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_fetch_valid[lane] = fetch_pending[1] && context_read_valid && fetch_lane[1] == 2'(lane);
+      lane_fetch_valid[lane] = load_valid && load_lane == 2'(lane);
     end
   end
 
@@ -1608,6 +1759,31 @@ module fru_insert_engine
       end
 
       assign retire_slot[queue][slot] = slot_value;
+    end
+  end
+
+  // Entry of the gather queue's head, for its closing word. Only records of
+  // that queue write bank C. When the queue drains, the select takes the
+  // apply stage's entry whether or not a record is pushed, to keep the push
+  // decision off this path.
+  logic [RETIRE_BITS-1:0] closing_read_next;
+  logic                   closing_head_new;
+  retire_t                closing_next;
+
+  assign closing_read_next = retire_read[1] + RETIRE_BITS'(queue_pop[1]);
+  assign closing_head_new = retire_count[1] == (RETIRE_BITS+1)'(queue_pop[1]);
+  assign closing_next = retire_slot[1][closing_read_next];
+
+  for (genvar half = 0; half < 2; half++) begin : g_closing_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        closing_select[half] <= '0;
+      end else if (closing_head_new) begin
+        closing_select[half] <= apply_onehot;
+      end else begin
+        closing_select[half] <= ENTRIES'(1) << closing_next.entry;
+      end
     end
   end
 
@@ -1709,9 +1885,6 @@ module fru_insert_engine
 
 
 
-  assign load_valid = fetch_pending[1] && context_read_valid;
-  assign loaded_word = context_read_data;
-  assign load_entry = fetch_entry[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -33,7 +33,7 @@ module fru_insert_queue
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
   logic [SLOTS-1:0]               slot_valid;
-  logic [SLOTS-1:0][SLOTS-1:0]    ahead;
+  logic [SLOTS-1:0]               ahead [SLOTS];
   logic [SLOTS-1:0]               free_pick;
   logic [SLOTS-1:0]               load;
   logic [SLOTS-1:0]               taken;
@@ -161,14 +161,12 @@ module fru_insert_queue
   end
 
   // Age matrix: a new job has every valid job ahead of it and is ahead of none
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int other = 0; other < SLOTS; other++) begin
-        if (load[slot]) begin
-          ahead[slot][other] <= other != slot && slot_valid[other];
-        end else if (load[other]) begin
-          ahead[slot][other] <= 1'b0;
-        end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_age
+    always_ff @(posedge clk) begin
+      if (load[slot]) begin
+        ahead[slot] <= slot_valid & ~(SLOTS'(1) << slot);
+      end else begin
+        ahead[slot] <= ahead[slot] & ~load;
       end
     end
   end
