@@ -92,6 +92,34 @@ module fru_insert_engine
     fixed_word.key_rest = fixed.key_rest;
   endfunction
 
+  // Bound checks of a piece against its level-0 neighbours, in 8-byte units
+  typedef struct packed {
+    logic head_cut;
+    logic tail_cut;
+    logic empty;
+    logic succ_inside;
+  } bounds_t;
+
+  function automatic bounds_t piece_bounds(
+    input logic [OFF8_BITS-1:0] start8,
+    input logic [13:0]          end8,
+    input logic                 pred_valid,
+    input logic [OFF8_BITS-1:0] pred_end8,
+    input logic                 succ_valid,
+    input logic [OFF8_BITS-1:0] succ_start8,
+    input logic [OFF8_BITS-1:0] succ_end8
+  );
+    logic [13:0] effective_start;
+    logic [13:0] piece_end;
+
+    piece_bounds.head_cut = pred_valid && 14'(pred_end8) > 14'(start8);
+    piece_bounds.tail_cut = succ_valid && 14'(succ_start8) < end8;
+    effective_start = piece_bounds.head_cut ? 14'(pred_end8) : 14'(start8);
+    piece_end = piece_bounds.tail_cut ? 14'(succ_start8) : end8;
+    piece_bounds.empty = effective_start >= piece_end;
+    piece_bounds.succ_inside = succ_valid && 14'(succ_end8) < end8;
+  endfunction
+
   // Lane commit kinds
   localparam logic [1:0] COMMIT_PIECE  = 2'd0;
   localparam logic [1:0] COMMIT_LATE   = 2'd1;
@@ -187,6 +215,7 @@ module fru_insert_engine
   logic                 d2_fast;
   context_word_t        d2_word;
   logic [CTX_BITS-1:0]  d1_context;
+  logic [CTX_BITS-1:0]  d1_queue_context;
 
   // Busy contexts: a job in a lane, or a closing word waiting to retire. A
   // job in the apply stage that may close its context blocks that context
@@ -250,7 +279,7 @@ module fru_insert_engine
     .blocked_valid       (queue_blocked_valid),
     .blocked_context     (blocked_context),
     .now_blocked_valid   (d1_valid),
-    .now_blocked_context (d1_context),
+    .now_blocked_context (d1_queue_context),
     .take_valid          (take_valid),
     .take_job            (take_job),
     .take                (take)
@@ -316,11 +345,20 @@ module fru_insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select_ready) begin
-      d1_job <= expire_ready ? expire_job : take_job;
-      d1_expire <= expire_ready;
-    end
+  // The lookup and dispatch registers load behind clock gates, so that the
+  // stage handshakes reach one gate each rather than every flop
+  logic d1_clk;
+
+  fru_clock_gate u_d1_gate (
+    .clk         (clk),
+    .enable      (select_ready),
+    .test_enable (scan_en),
+    .gated_clk   (d1_clk)
+  );
+
+  always_ff @(posedge d1_clk) begin
+    d1_job <= expire_ready ? expire_job : take_job;
+    d1_expire <= expire_ready;
   end
 
   // Lookup stage: hit, and the route the job will take
@@ -334,12 +372,19 @@ module fru_insert_engine
   logic          d1_fast;
   logic          d1_route_commit;
 
-  // Own copy of the job's context for the cache and queue compares. The keep
-  // stops synthesis from merging it with d1_job.
+  // Own copies of the job's context, one for the cache compare and one for
+  // the queue's. The keep stops synthesis from merging them with d1_job.
   (* keep *)
   always_ff @(posedge clk) begin
     if (select_ready) begin
       d1_context <= expire_ready ? expire_context : take_job.context_id;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (select_ready) begin
+      d1_queue_context <= expire_ready ? expire_context : take_job.context_id;
     end
   end
 
@@ -422,16 +467,23 @@ module fru_insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d1_advance) begin
-      d2_job <= d1_job;
-      d2_expire <= d1_expire;
-      d2_hit <= d1_hit;
-      d2_index <= d1_index;
-      d2_fast <= d1_fast;
-      d2_route_commit <= d1_route_commit;
-      d2_end8 <= 14'((17'(d1_job.end_bytes) + 17'd7) >> 3);
-    end
+  logic d2_clk;
+
+  fru_clock_gate u_d2_gate (
+    .clk         (clk),
+    .enable      (d1_advance),
+    .test_enable (scan_en),
+    .gated_clk   (d2_clk)
+  );
+
+  always_ff @(posedge d2_clk) begin
+    d2_job <= d1_job;
+    d2_expire <= d1_expire;
+    d2_hit <= d1_hit;
+    d2_index <= d1_index;
+    d2_fast <= d1_fast;
+    d2_route_commit <= d1_route_commit;
+    d2_end8 <= 14'((17'(d1_job.end_bytes) + 17'd7) >> 3);
   end
 
   // Word and tails of a hit, kept up to date with the apply stage. The
@@ -673,11 +725,13 @@ module fru_insert_engine
     assign lane_start[lane] = d2_lane_start && lane_pick == 2'(lane);
 
     // Own copy of the entry's word, so the lane needs no read port on the
-    // cache. It follows the fetch and every apply to the entry.
+    // cache. It follows the fetch and every apply to the entry. An idle lane
+    // takes the dispatcher's word in every cycle, which keeps the handover
+    // decision off this 128-bit load.
     context_word_t lane_word;
 
     always_ff @(posedge clk) begin
-      if (lane_start[lane]) begin
+      if (lane_idle[lane]) begin
         lane_word <= apply_piece_go && apply_entry == d2_lane_entry ? commit_word : d2_word;
       end else if (apply_piece_go && apply_entry == lane_entry[lane]) begin
         lane_word <= commit_word;
@@ -964,6 +1018,45 @@ module fru_insert_engine
   logic [CELL_BITS-1:0]       settle_walk_before;
   logic [CELL_BITS-1:0]       settle_walk_first;
   logic [16:0]                settle_remainder_offset;
+  logic                       settle_at_limit;
+  bounds_t                    settle_bounds;
+
+  // The bounds are checked on every lane's piece and on the dispatcher's,
+  // ahead of the select, for the same reason.
+  bounds_t lane_bounds [LANES];
+  bounds_t d2_bounds;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      level0_node_t pred;
+      level0_node_t succ;
+
+      pred = lane_pred0_node[lane];
+      succ = lane_succ0_node[lane];
+      lane_bounds[lane] = piece_bounds(lane_piece_start8[lane], lane_end8[lane],
+          lane_pred0_valid[lane], pred.end8, lane_succ0_valid[lane], succ.start8, succ.end8);
+    end
+  end
+
+  assign d2_bounds = piece_bounds(d2_job.start8, d2_end8, d2_word.head_valid[0], d2_tail0.end8,
+      1'b0, '0, '0);
+
+  // The fragment limit is checked on every lane's word and on the
+  // dispatcher's, ahead of the select, because the settle stage's every
+  // decision waits on it.
+  logic [LANES-1:0] lane_at_limit;
+  logic             d2_at_limit;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      context_word_t word;
+
+      word = lane_words[lane];
+      lane_at_limit[lane] = word.fragments >= fragment_limit;
+    end
+  end
+
+  assign d2_at_limit = d2_word.fragments >= fragment_limit;
 
   // A lane's piece updates only the tails of levels where it found no
   // successor, so the tails it passes on are never used.
@@ -1000,6 +1093,8 @@ module fru_insert_engine
     settle_sets_total = 1'b0;
     settle_linked_any = 1'b0;
     settle_trimmed_any = 1'b0;
+    settle_at_limit = route_select[GROUP_PIECE] && d2_at_limit;
+    settle_bounds = route_select[GROUP_PIECE] ? d2_bounds : '0;
 
     settle_owner_valid = 1'b0;
     settle_owner_descriptor = '0;
@@ -1054,6 +1149,8 @@ module fru_insert_engine
         settle_sets_total = settle_sets_total | lane_sets_total[lane];
         settle_linked_any = settle_linked_any | lane_linked_any[lane];
         settle_trimmed_any = settle_trimmed_any | lane_trimmed_any[lane];
+        settle_at_limit = settle_at_limit | lane_at_limit[lane];
+        settle_bounds = settle_bounds | lane_bounds[lane];
       end
       if (lane_select[GROUP_OWNER][lane]) begin
         settle_owner_valid = settle_owner_valid | lane_owner_valid[lane];
@@ -1166,7 +1263,11 @@ module fru_insert_engine
     .start8                 (settle_start8),
     .first_cell             (settle_first_cell),
     .header_units           (settle_header_units),
-    .fragment_limit         (fragment_limit),
+    .at_limit               (settle_at_limit),
+    .head_cut               (settle_bounds.head_cut),
+    .tail_cut               (settle_bounds.tail_cut),
+    .empty                  (settle_bounds.empty),
+    .succ_inside            (settle_bounds.succ_inside),
     .word                   (settle_word),
     .pred0_valid            (settle_pred0_valid),
     .pred0_descriptor       (settle_pred0_descriptor),
@@ -1301,7 +1402,7 @@ module fru_insert_engine
     apply_piece_descriptor <= s_piece_descriptor;
     apply_spare <= spare_held;
     apply_kept_end <= s_kept_end;
-    apply_bytes_missing <= s_word.total_bytes - settle_word.byte_count;
+    apply_bytes_missing <= (settle_word.total_known ? settle_word.total_bytes : settle_job.end_bytes) - settle_word.byte_count;
     apply_kept_start8 <= s_kept_start8;
     apply_write_valid <= s_write_valid;
     apply_write_descriptor <= s_write_descriptor;
@@ -1353,11 +1454,34 @@ module fru_insert_engine
   assign apply_go = apply_valid && !(apply_piece && (apply_walk || apply_retry));
   assign apply_piece_go = apply_go && apply_piece;
 
-  assign claim_valid = apply_piece_go && apply_linked;
+  // The pool's claim and spare take are worked out again from their own
+  // kept flops, so that they don't wait on the buffer tree of the apply
+  // stage's go, which reaches every cache entry.
+  logic claim_armed;
+  logic claim_split;
+  logic claim_spare_ok;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      claim_armed <= 1'b0;
+    end else begin
+      claim_armed <= settle_valid && settle_piece && s_linked
+          && !(s_split && s_walk_cells != '0 && !settle_walked);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    claim_split <= s_split;
+  end
+
+  assign claim_spare_ok = spare_valid && spare_descriptor == apply_spare;
+  assign claim_valid = claim_armed && !(claim_split && !claim_spare_ok);
   assign claim_descriptor = apply_piece_descriptor;
   assign claim_level = apply_drawn;
   assign granted_level = claim_granted_level;
-  assign spare_take = apply_piece_go && apply_spare_take;
+  assign spare_take = claim_armed && claim_split && claim_spare_ok;
 
   always_comb begin
     apply_tail_write[0] = apply_tail_update[0];
@@ -1371,7 +1495,9 @@ module fru_insert_engine
   assign kept_bytes = apply_linked ? apply_kept_end[15:0] - {apply_kept_start8[12:0], 3'b000} : '0;
   assign byte_count = apply_word.byte_count + kept_bytes;
   // The bytes still missing are found in the settle stage, which keeps the
-  // byte count's adder off the path to the retire queues.
+  // byte count's adder off the path to the retire queues. They count only
+  // once the total is known, and then it is either the word's or this job's
+  // end.
   assign apply_complete = apply_finished && apply_word.total_known && kept_bytes == apply_bytes_missing;
 
   logic [3:0][DESC_BITS-1:0] commit_heads;

@@ -23,7 +23,13 @@ module fru_insert_settle
   input  logic [OFF8_BITS-1:0]       start8,
   input  logic [CELL_BITS-1:0]       first_cell,
   input  logic [3:0]                 header_units,
-  input  logic [6:0]                 fragment_limit,
+  input  logic                       at_limit,
+
+  // Bound checks of the piece against its neighbours, made by the caller
+  input  logic                       head_cut,
+  input  logic                       tail_cut,
+  input  logic                       empty,
+  input  logic                       succ_inside,
   input  context_word_t              word,
 
   // Neighbours
@@ -107,20 +113,14 @@ module fru_insert_settle
   logic [13:0] succ_end;
   logic [13:0] effective_start;
   logic [13:0] piece_end;
-  logic        head_cut;
-  logic        tail_cut;
-  logic        empty;
 
   assign start = 14'(start8);
   assign pred_end = 14'(pred0_node.end8);
   assign succ_start = 14'(succ0_node.start8);
   assign succ_end = 14'(succ0_node.end8);
 
-  assign head_cut = pred0_valid && pred_end > start;
-  assign tail_cut = succ0_valid && succ_start < end8;
   assign effective_start = head_cut ? pred_end : start;
   assign piece_end = tail_cut ? succ_start : end8;
-  assign empty = effective_start >= piece_end;
 
   // Job checks, made once on the first piece
   logic        prior_offset0;
@@ -134,7 +134,7 @@ module fru_insert_settle
   logic        invalid;
   logic        overlap6;
 
-  assign limit_drop = first_piece && word.fragments >= fragment_limit;
+  assign limit_drop = first_piece && at_limit;
   assign prior_offset0 = pred0_valid && pred0_node.start8 == '0;
   assign first_offset0 = first_piece && start8 == '0 && !prior_offset0 && !limit_drop;
   assign total_conflict = first_piece && word.total_known
@@ -168,7 +168,7 @@ module fru_insert_settle
   assign tail_over = (pred0_valid && {pred_end, 3'b000} > 17'(end_bytes))
       || (succ0_valid && ({succ_end, 3'b000} > 17'(end_bytes) || succ0_node.next_valid));
 
-  assign split = !limit_drop && succ0_valid && succ_end < end8;
+  assign split = !limit_drop && succ_inside;
   assign finished = limit_drop || !split;
   assign linked = !limit_drop && !empty;
   assign sets_total_next = first_piece ? total_now : sets_total;
