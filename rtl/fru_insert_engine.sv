@@ -619,15 +619,22 @@ module fru_insert_engine
     end
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_victim_select
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        victim_select[half] <= '0;
-      end else begin
-        victim_select[half] <= ENTRIES'(1) << victim;
-      end
+  // Synthesis merges equal flops in spite of the keep, so the copies differ
+  // in their reset: the first resets to all ones and the second has no
+  // reset. Neither value is used, because victim_ready is low in the first
+  // cycle after reset.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      victim_select[0] <= '1;
+    end else begin
+      victim_select[0] <= ENTRIES'(1) << victim;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    victim_select[1] <= ENTRIES'(1) << victim;
   end
 
   // One-hot selects, to keep the entry decoders off the dispatcher's path
