@@ -1029,7 +1029,8 @@ module fru_insert_engine
   bounds_t                    settle_bounds;
 
   // The bounds are checked on every lane's piece and on the dispatcher's,
-  // ahead of the select, for the same reason.
+  // ahead of the select, because most of the settle stage's decisions wait
+  // on them.
   bounds_t lane_bounds [LANES];
   bounds_t d2_bounds;
 
@@ -1048,9 +1049,8 @@ module fru_insert_engine
   assign d2_bounds = piece_bounds(d2_job.start8, d2_end8, d2_word.head_valid[0], d2_tail0.end8,
       1'b0, '0, '0);
 
-  // The fragment limit is checked on every lane's word and on the
-  // dispatcher's, ahead of the select, because the settle stage's every
-  // decision waits on it.
+  // The fragment limit is checked the same way, on every lane's word and on
+  // the dispatcher's.
   logic [LANES-1:0] lane_at_limit;
   logic             d2_at_limit;
 
