@@ -25,7 +25,7 @@ module fru_insert_levels
   input  logic [7:0][DESC_BITS-1:0]         write_descriptor,
   input  logic [7:0][63:0]                  write_data,
   input  logic [$clog2(TAGS)-1:0]           write_tag,
-  input  logic                              write_claim,
+  input  logic [7:0]                        write_claim,
   output logic                              write_space,
   output logic [TAGS-1:0]                   tag_pending,
 
@@ -105,11 +105,13 @@ module fru_insert_levels
   logic [MEMORIES-1:0][7:0]  queue_address;
   logic [MEMORIES-1:0][63:0] queue_data;
   logic [MEMORIES-1:0]       queue_pop;
-  logic [MEMORIES-1:0]       queue_nearly_full;
+  logic [MEMORIES-1:0]       queue_nearly_full_next;
   logic [MEMORIES-1:0]       queue_half_full;
   logic [MEMORIES-1:0][TAGS-1:0] queue_tags;
 
   for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_queue
+    logic       first_claim;
+    logic       second_claim;
     logic       first_valid;
     logic [7:0] first_address;
     logic [63:0] first_data;
@@ -118,6 +120,8 @@ module fru_insert_levels
     logic [63:0] second_data;
 
     if (memory < 2) begin : g_bank
+      assign first_claim = write_claim[0] && write_descriptor[0][0] == memory[0];
+      assign second_claim = write_claim[1] && write_descriptor[1][0] == memory[0];
       assign first_valid = write_valid[0] && write_descriptor[0][0] == memory[0];
       assign first_address = write_descriptor[0][8:1];
       assign first_data = write_data[0];
@@ -125,6 +129,8 @@ module fru_insert_levels
       assign second_address = write_descriptor[1][8:1];
       assign second_data = write_data[1];
     end else begin : g_upper
+      assign first_claim = write_claim[2*(memory-1)];
+      assign second_claim = write_claim[2*(memory-1)+1];
       assign first_valid = write_valid[2*(memory-1)];
       assign first_address = address_of(2'(memory-1), write_descriptor[2*(memory-1)]);
       assign first_data = write_data[2*(memory-1)];
@@ -147,6 +153,8 @@ module fru_insert_levels
       .clk            (clk),
       .reset_n        (reset_n),
       .scan_en        (scan_en),
+      .first_claim    (first_claim),
+      .second_claim   (second_claim),
       .first_valid    (first_valid),
       .first_address  (first_address),
       .first_data     (first_data[DATA_BITS-1:0]),
@@ -158,13 +166,20 @@ module fru_insert_levels
       .head_address   (queue_address[memory]),
       .head_data      (head_data),
       .pop            (queue_pop[memory]),
-      .nearly_full    (queue_nearly_full[memory]),
+      .nearly_full_next (queue_nearly_full_next[memory]),
       .half_full      (queue_half_full[memory]),
       .tag_pending_next (queue_tags[memory])
     );
   end
 
-  assign write_space = ~|queue_nearly_full;
+  // Room for the next commit, registered from the queues' next counts
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_space <= 1'b1;
+    end else begin
+      write_space <= ~|queue_nearly_full_next;
+    end
+  end
 
   // Tags with writes queued, registered from the queues' next state. The
   // tag of a commit counts from its claim, whether or not the writes go, to
@@ -177,7 +192,7 @@ module fru_insert_levels
     for (int memory = 0; memory < MEMORIES; memory++) begin
       tag_pending_next = tag_pending_next | queue_tags[memory];
     end
-    if (write_claim) begin
+    if (write_claim != '0) begin
       tag_pending_next[write_tag] = 1'b1;
     end
   end
