@@ -1880,7 +1880,7 @@ module fru_insert_engine
     .write_descriptor       (apply_write_descriptor),
     .write_data             (commit_write_data),
     .write_tag              (apply_entry),
-    .write_claim            (|write_claim),
+    .write_claim            (write_claim),
     .write_space            (write_space),
     .tag_pending            (tag_pending),
     .level0_read_valid      (level0_read_valid),
