@@ -1,9 +1,10 @@
 // Free descriptors and free level entries, as bitmaps in flip-flops.
 // A two-stage search hands free descriptors to a small admission queue and to a
 // spare slot, so both offers are registers and always name different descriptors.
-// The first stage picks a 32-bit group with a free bit, the second picks the bit
-// and clears it, and the group being searched is masked from the next first stage.
-// Level entries are claimed combinationally and return with the descriptor's free.
+// The first stage picks a 32-bit group with a free bit and takes a copy of its
+// bits, the second picks a bit of the copy and clears it. The group being
+// searched is masked from the next first stage. Level entries are claimed
+// combinationally and return with the descriptor's free.
 module fru_descriptor_pool
   import fru_pkg::*;
 (
@@ -67,10 +68,13 @@ module fru_descriptor_pool
   // Search, first stage: a group with a free descriptor
   logic                      search_busy;
   logic [$clog2(GROUPS)-1:0] search_group;
+  logic [GROUPS-1:0]         search_select;
   logic [GROUPS-1:0]         group_free;
   logic [GROUPS-1:0]         group_candidates;
   logic                      group_found;
   logic [$clog2(GROUPS)-1:0] group_first;
+  logic [GROUPS-1:0]         group_first_select;
+  logic [31:0]               group_first_bits;
   logic [1:0]                slots_empty;
   logic                      search_start;
 
@@ -78,10 +82,7 @@ module fru_descriptor_pool
     for (int g = 0; g < GROUPS; g++) begin
       group_free[g] = |free_map[g*32 +: 32];
     end
-    group_candidates = group_free;
-    if (search_busy) begin
-      group_candidates[search_group] = 1'b0;
-    end
+    group_candidates = group_free & ~(search_busy ? search_select : '0);
     group_found = |group_candidates;
     group_first = '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
@@ -89,19 +90,26 @@ module fru_descriptor_pool
         group_first = g[$clog2(GROUPS)-1:0];
       end
     end
+    group_first_select = group_candidates & ~(group_candidates - 1'b1);
+    group_first_bits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first_bits = group_first_bits | (free_map[g*32 +: 32] & {32{group_first_select[g]}});
+    end
   end
 
   // A search starts only when a slot will still be empty as it finishes
   assign slots_empty = 2'(!spare_full) + (2'd2 - admit_count);
   assign search_start = group_found && (slots_empty > {1'b0, search_busy});
 
-  // Search, second stage: the first free bit of the group
+  // Search, second stage: the first free bit of the group's copy. Only the
+  // search clears free bits, and it never takes one group twice in a row, so
+  // every bit of the copy is still free.
   logic [31:0]          group_bits;
+  logic [31:0]          bit_select;
   logic [4:0]           bit_first;
   logic [DESC_BITS-1:0] found;
 
   always_comb begin
-    group_bits = free_map[search_group*32 +: 32];
     bit_first = '0;
     for (int b = 31; b >= 0; b--) begin
       if (group_bits[b]) begin
@@ -110,17 +118,26 @@ module fru_descriptor_pool
     end
   end
 
+  assign bit_select = group_bits & ~(group_bits - 1'b1);
   assign found = {search_group, bit_first};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       search_busy <= 1'b0;
       search_group <= '0;
+      search_select <= '0;
     end else begin
       search_busy <= search_start;
       if (search_start) begin
         search_group <= group_first;
+        search_select <= group_first_select;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_start) begin
+      group_bits <= group_first_bits;
     end
   end
 
@@ -187,6 +204,28 @@ module fru_descriptor_pool
     end
   end
 
+  // Level entry clears, decoded per entry from the entries above it in place
+  // of the granted level, which needs the whole bitmap. Clearing a bit that is
+  // already clear changes nothing.
+  logic [DESCRIPTORS/2-1:0] level1_clear;
+  logic [DESCRIPTORS/4-1:0] level2_clear;
+  logic [DESCRIPTORS/8-1:0] level3_clear;
+
+  always_comb begin
+    for (int entry = 0; entry < DESCRIPTORS / 2; entry++) begin
+      level1_clear[entry] = claim_descriptor[DESC_BITS-1:1] == (DESC_BITS-1)'(entry);
+    end
+    for (int entry = 0; entry < DESCRIPTORS / 4; entry++) begin
+      level2_clear[entry] = claim_descriptor[DESC_BITS-1:2] == (DESC_BITS-2)'(entry)
+          && level1_free[2*entry + 32'(claim_descriptor[1])];
+    end
+    for (int entry = 0; entry < DESCRIPTORS / 8; entry++) begin
+      level3_clear[entry] = claim_descriptor[DESC_BITS-1:3] == (DESC_BITS-3)'(entry)
+          && level1_free[4*entry + 32'(claim_descriptor[2:1])]
+          && level2_free[2*entry + 32'(claim_descriptor[2])];
+    end
+  end
+
   // Bitmap updates
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -196,18 +235,22 @@ module fru_descriptor_pool
       level3_free <= '1;
       free_count <= 10'(DESCRIPTORS);
     end else begin
-      if (search_busy) begin
-        free_map[found] <= 1'b0;
+      // One-hot group and bit of the search, so that no decode of the found
+      // descriptor reaches the bitmap
+      for (int g = 0; g < GROUPS; g++) begin
+        if (search_busy && search_select[g]) begin
+          free_map[g*32 +: 32] <= free_map[g*32 +: 32] & ~bit_select;
+        end
       end
 
-      if (claim_valid && claim_granted_level >= 2'd1) begin
-        level1_free[claim_descriptor[DESC_BITS-1:1]] <= 1'b0;
+      if (claim_valid && claim_level >= 2'd1) begin
+        level1_free <= level1_free & ~level1_clear;
       end
-      if (claim_valid && claim_granted_level >= 2'd2) begin
-        level2_free[claim_descriptor[DESC_BITS-1:2]] <= 1'b0;
+      if (claim_valid && claim_level >= 2'd2) begin
+        level2_free <= level2_free & ~level2_clear;
       end
-      if (claim_valid && claim_granted_level == 2'd3) begin
-        level3_free[claim_descriptor[DESC_BITS-1:3]] <= 1'b0;
+      if (claim_valid && claim_level == 2'd3) begin
+        level3_free <= level3_free & ~level3_clear;
       end
 
       if (free_gather_valid) begin
