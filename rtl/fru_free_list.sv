@@ -164,9 +164,11 @@ module fru_free_list
     endcase
   end
 
-  assign pop_list[0] = pop_valid && pop_ready && pop_source == SOURCE_LIST0;
-  assign pop_list[1] = pop_valid && pop_ready && pop_source == SOURCE_LIST1;
-  assign pop_fresh = pop_valid && pop_ready && pop_source == SOURCE_FRESH;
+  // Each source's pop straight from the writer's request and our own flags,
+  // because the request comes late
+  assign pop_list[0] = pop_valid && pop_source == SOURCE_LIST0 && prefetch_count[0] != 3'd0;
+  assign pop_list[1] = pop_valid && pop_source == SOURCE_LIST1 && prefetch_count[1] != 3'd0;
+  assign pop_fresh = pop_valid && pop_source == SOURCE_FRESH && fresh_write_count != 2'd2;
 
   // Requests for the link memory. A chase or count walk steps on from its own
   // read data, so a step takes 2 cycles, not 3, and stops at the list's tail.
@@ -200,6 +202,8 @@ module fru_free_list
                           || (chase_waiting[1] && prefetch_count[1] < 3'd2);
 
   // Arbitration: gather walk, writer needs, releases, split walks, count walks.
+  // The gather's walk request is late too, so the other grants are worked out
+  // without it and the walk overrides them at the end.
   // The gather yields one cycle after it has won if the writer is waiting, so
   // pops are never starved. The gather's two chain lanes can use a read every
   // cycle, which its stream needs when short cells come in a row. A chase
@@ -217,7 +221,11 @@ module fru_free_list
   } grants_t;
 
   logic    walk_won_last;
-  grants_t grants_on [2];
+  logic    walk_granted;
+
+  // Kept, so that synthesis leaves the tail compare at the final select
+  (* keep *) grants_t grants_on [2];
+
   grants_t grants;
   logic    grant_walk;
   logic    grant_fresh;
@@ -245,9 +253,7 @@ module fru_free_list
       end
 
       granted = '0;
-      if (walk_valid && !(walk_won_last && writer_request)) begin
-        granted.walk = 1'b1;
-      end else if (fresh_write_count != 2'd0) begin
+      if (fresh_write_count != 2'd0) begin
         granted.fresh = 1'b1;
       end else if (chase_request[0] && prefetch_count[0] < 3'd2) begin
         granted.chase[0] = 1'b1;
@@ -272,7 +278,15 @@ module fru_free_list
     end
   end
 
-  assign grants = result_at_tail ? grants_on[1] : grants_on[0];
+  assign walk_granted = walk_valid && !(walk_won_last && writer_request);
+
+  always_comb begin
+    grants = result_at_tail ? grants_on[1] : grants_on[0];
+    if (walk_granted) begin
+      grants = '0;
+      grants.walk = 1'b1;
+    end
+  end
   assign grant_walk = grants.walk;
   assign grant_fresh = grants.fresh;
   assign grant_chase[0] = grants.chase[0];
@@ -363,9 +377,7 @@ module fru_free_list
     for (int stop = 0; stop < 2; stop++) begin
       granted = grants_on[stop];
       write_next_on[stop] = '0;
-      if (granted.walk) begin
-        address_on[stop] = walk_cell;
-      end else if (granted.fresh) begin
+      if (granted.fresh) begin
         address_on[stop] = fresh_before(fresh_write[0]);
         write_next_on[stop] = {CELL_BITS'(0), fresh_write[0]};
       end else if (granted.chase[0]) begin
@@ -390,8 +402,12 @@ module fru_free_list
 
   always_ff @(posedge clk) begin
     memory_write_data <= '0;
-    memory_address <= result_at_tail ? address_on[1] : address_on[0];
-    memory_write_data[2*CELL_BITS-1:0] <= result_at_tail ? write_next_on[1] : write_next_on[0];
+    if (walk_granted) begin
+      memory_address <= walk_cell;
+    end else begin
+      memory_address <= result_at_tail ? address_on[1] : address_on[0];
+      memory_write_data[2*CELL_BITS-1:0] <= result_at_tail ? write_next_on[1] : write_next_on[0];
+    end
   end
 
   fru_sram #(
@@ -485,18 +501,36 @@ module fru_free_list
   assign check_marked = check_boundary || check_cell == check_end;
 
   // A walk that leaves a run's last cell learns the next run's end from the
-  // same word. A direct release is never walked into, so it sets the end itself.
+  // same word. A direct release is never walked into, so it sets the end
+  // itself. Both answers of the tail compare are worked out, and the keep
+  // holds the compare to the final select.
+  logic                 appended_on [2][2];
+
+  (* keep *) logic [CELL_BITS-1:0] run_end_on [2][2];
+
+  always_comb begin
+    for (int stop = 0; stop < 2; stop++) begin
+      for (int i = 0; i < 2; i++) begin
+        appended_on[stop][i] = !walk_granted && release_list == 1'(i)
+            && (grants_on[stop].release_gather || grants_on[stop].release_insert);
+        if (learn_beyond[i] && run_boundary[i]) begin
+          run_end_on[stop][i] = result_run_end;
+        end else if (appended_on[stop][i] && release_direct) begin
+          run_end_on[stop][i] = grants_on[stop].release_gather ? release_gather_last : release_insert_last;
+        end else begin
+          run_end_on[stop][i] = run_end[i];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       run_end[0] <= '0;
       run_end[1] <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (learn_beyond[i] && run_boundary[i]) begin
-          run_end[i] <= result_run_end;
-        end else if (append[i] && release_direct) begin
-          run_end[i] <= release_last;
-        end
+        run_end[i] <= result_at_tail ? run_end_on[1][i] : run_end_on[0][i];
       end
     end
   end
@@ -530,16 +564,26 @@ module fru_free_list
     end
   end
 
-  // Lists
+  // Lists. Each prefetch entry is worked out for both answers of the pop,
+  // which only picks one at the end.
   logic                 push [2];
   logic [CELL_BITS-1:0] push_cell [2];
   logic [2:0]           count_after_pop [2];
+  logic [2:0]           count_popped [2];
+  logic [CELL_BITS-1:0] prefetch_kept [2][PREFETCH];
+  logic [CELL_BITS-1:0] prefetch_popped [2][PREFETCH];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       push[i] = chase_result[i] || (next_known[i] && prefetch_count[i] != 3'(PREFETCH));
       push_cell[i] = chase_result[i] ? result_next : next_cell[i];
       count_after_pop[i] = prefetch_count[i] - 3'(pop_list[i]);
+      count_popped[i] = prefetch_count[i] - 3'd1;
+      for (int e = 0; e < PREFETCH; e++) begin
+        prefetch_kept[i][e] = push[i] && prefetch_count[i][1:0] == 2'(e) ? push_cell[i] : prefetch[i][e];
+        prefetch_popped[i][e] = push[i] && count_popped[i][1:0] == 2'(e) ? push_cell[i]
+            : prefetch[i][e < PREFETCH - 1 ? e + 1 : e];
+      end
     end
   end
 
@@ -560,13 +604,8 @@ module fru_free_list
     end else begin
       for (int i = 0; i < 2; i++) begin
         // Prefetch queue
-        if (pop_list[i]) begin
-          for (int e = 0; e < PREFETCH - 1; e++) begin
-            prefetch[i][e] <= prefetch[i][e+1];
-          end
-        end
-        if (push[i]) begin
-          prefetch[i][count_after_pop[i][1:0]] <= push_cell[i];
+        for (int e = 0; e < PREFETCH; e++) begin
+          prefetch[i][e] <= pop_list[i] ? prefetch_popped[i][e] : prefetch_kept[i][e];
         end
         prefetch_count[i] <= count_after_pop[i] + 3'(push[i]);
 
@@ -657,32 +696,52 @@ module fru_free_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_fresh) begin
-      fresh_write[0] <= fresh_write[1];
-    end
-    if (fresh_queue) begin
-      if (fresh_write_count == 2'd0 || (fresh_write_count == 2'd1 && grant_fresh)) begin
-        fresh_write[0] <= {fresh_pair, fresh_address};
-      end else begin
-        fresh_write[1] <= {fresh_pair, fresh_address};
-      end
+  // Both fresh link writes for each answer of the late pop
+  logic [CELL_BITS-1:0] fresh_write_kept [2];
+  logic [CELL_BITS-1:0] fresh_write_queued [2];
+
+  always_comb begin
+    fresh_write_kept[0] = grant_fresh ? fresh_write[1] : fresh_write[0];
+    fresh_write_kept[1] = fresh_write[1];
+    fresh_write_queued = fresh_write_kept;
+    if (fresh_write_count == 2'd0 || (fresh_write_count == 2'd1 && grant_fresh)) begin
+      fresh_write_queued[0] = {fresh_pair, fresh_address};
+    end else begin
+      fresh_write_queued[1] = {fresh_pair, fresh_address};
     end
   end
 
-  // Cells in both lists and never used, kept as its own count so the
-  // register read needs no adder
-  logic [CELL_BITS-1:0] cells_free_credited;
+  always_ff @(posedge clk) begin
+    fresh_write[0] <= fresh_queue ? fresh_write_queued[0] : fresh_write_kept[0];
+    fresh_write[1] <= fresh_queue ? fresh_write_queued[1] : fresh_write_kept[1];
+  end
 
-  assign cells_free_credited = cells_free
-                               + ((credit[0] || credit[1]) ? (credit_two ? CELL_BITS'(2) : CELL_BITS'(1)) : '0)
-                               + CELL_BITS'(check_valid && !check_marked);
+  // Cells in both lists and never used, kept as its own count so the
+  // register read needs no adder. The count less one is kept beside it, so
+  // that the writer's late pop only picks one of the sums. The keep stops
+  // synthesis from sharing one adder behind the pop.
+  logic [CELL_BITS-1:0] cells_free_less;
+  logic [CELL_BITS-1:0] credit_cells;
+  logic                 pop_taken;
+
+  (* keep *) logic [CELL_BITS-1:0] free_credited;
+  (* keep *) logic [CELL_BITS-1:0] less_credited;
+  (* keep *) logic [CELL_BITS-1:0] less_popped;
+
+  assign credit_cells = ((credit[0] || credit[1]) ? (credit_two ? CELL_BITS'(2) : CELL_BITS'(1)) : '0)
+                        + CELL_BITS'(check_valid && !check_marked);
+  assign free_credited = cells_free + credit_cells;
+  assign less_credited = cells_free_less + credit_cells;
+  assign less_popped = cells_free_less + (credit_cells - CELL_BITS'(1));
+  assign pop_taken = pop_valid && pop_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cells_free <= CELL_BITS'(CELLS);
+      cells_free_less <= CELL_BITS'(CELLS - 1);
     end else begin
-      cells_free <= (pop_valid && pop_ready) ? cells_free_credited - CELL_BITS'(1) : cells_free_credited;
+      cells_free <= pop_taken ? less_credited : free_credited;
+      cells_free_less <= pop_taken ? less_popped : less_credited;
     end
   end
 
