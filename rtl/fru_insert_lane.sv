@@ -154,10 +154,20 @@ module fru_insert_lane
     end
   end
 
-  level0_node_t succ0_latest;
+  // The offset is worked out from both successors, the candidate just read
+  // and the one held, and the late compare only picks one. The keep stops
+  // synthesis from moving the pick in front of the adders.
+  level0_node_t succ0_candidate;
+  logic         succ0_from_candidate;
+
+  (* keep *) logic [16:0] remainder_candidate;
+  (* keep *) logic [16:0] remainder_held;
+
+  assign remainder_candidate = {14'(succ0_candidate.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
+  assign remainder_held = {14'(succ0_node.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
 
   always_ff @(posedge clk) begin
-    remainder_offset <= {14'(succ0_latest.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
+    remainder_offset <= succ0_from_candidate ? remainder_candidate : remainder_held;
   end
 
   assign idle = state == STATE_IDLE;
@@ -506,8 +516,8 @@ module fru_insert_lane
 
   assign candidate_node0 = candidate_data;
   assign candidate_node = candidate_data[22:0];
-  assign succ0_latest = candidate_valid && !settle_before && candidate_level == 2'd0
-      ? candidate_node0 : succ0_node;
+  assign succ0_candidate = candidate_node0;
+  assign succ0_from_candidate = candidate_valid && !settle_before && candidate_level == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
