@@ -377,7 +377,11 @@ goal of the workload run at the sizes below.
      - 8 each
      - The workload peaked at 5 writes for a level-0 bank. A queue stops
        the settle stage with 4 places left, because a commit can add 2
-       writes to one memory and two commits can be under way.
+       writes to one memory and two commits can be under way. A write
+       takes its place by its claim (``write_claim``, from the apply
+       registers) and counts only when its commit goes, so every commit
+       write must have its claim, and the writes of one commit to one
+       memory go or stay together. The queues assert both rules.
    * - Insert queue
      - 18
      - With the units of this design together, the workload filled the 16
