@@ -509,14 +509,17 @@ module fru_free_list
   (* keep *) logic [CELL_BITS-1:0] run_end_on [2][2];
 
   always_comb begin
+    grants_t granted;
+
     for (int stop = 0; stop < 2; stop++) begin
+      granted = grants_on[stop];
       for (int i = 0; i < 2; i++) begin
         appended_on[stop][i] = !walk_granted && release_list == 1'(i)
-            && (grants_on[stop].release_gather || grants_on[stop].release_insert);
+            && (granted.release_gather || granted.release_insert);
         if (learn_beyond[i] && run_boundary[i]) begin
           run_end_on[stop][i] = result_run_end;
         end else if (appended_on[stop][i] && release_direct) begin
-          run_end_on[stop][i] = grants_on[stop].release_gather ? release_gather_last : release_insert_last;
+          run_end_on[stop][i] = granted.release_gather ? release_gather_last : release_insert_last;
         end else begin
           run_end_on[stop][i] = run_end[i];
         end
@@ -703,7 +706,8 @@ module fru_free_list
   always_comb begin
     fresh_write_kept[0] = grant_fresh ? fresh_write[1] : fresh_write[0];
     fresh_write_kept[1] = fresh_write[1];
-    fresh_write_queued = fresh_write_kept;
+    fresh_write_queued[0] = fresh_write_kept[0];
+    fresh_write_queued[1] = fresh_write_kept[1];
     if (fresh_write_count == 2'd0 || (fresh_write_count == 2'd1 && grant_fresh)) begin
       fresh_write_queued[0] = {fresh_pair, fresh_address};
     end else begin

@@ -156,8 +156,13 @@ module fru_insert_write_queue #(
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     localparam int LOW = 32 * slice;
     localparam int WIDTH = DATA_BITS - LOW < 32 ? DATA_BITS - LOW : 32;
-    logic [DEPTH-1:0] data_select;
-    logic [WIDTH-1:0] data;
+    logic [DEPTH-1:0]            data_select;
+    logic [DEPTH-1:0][WIDTH-1:0] slice_data;
+    logic [WIDTH-1:0]            data;
+
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_part
+      assign slice_data[slot] = slot_data[slot][LOW +: WIDTH];
+    end
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -171,7 +176,7 @@ module fru_insert_write_queue #(
     always_comb begin
       data = '0;
       for (int slot = 0; slot < DEPTH; slot++) begin
-        data = data | (slot_data[slot][LOW +: WIDTH] & {WIDTH{data_select[slot]}});
+        data = data | (slice_data[slot] & {WIDTH{data_select[slot]}});
       end
     end
 
