@@ -1,10 +1,10 @@
-// Free descriptors and free level entries, as bitmaps in flip-flops.
-// A two-stage search hands free descriptors to a small admission queue and to a
-// spare slot, so both offers are registers and always name different descriptors.
-// The first stage picks a 32-bit group with a free bit and takes a copy of its
-// bits, the second picks a bit of the copy and clears it. The group being
-// searched is masked from the next first stage. Level entries are claimed
-// combinationally and return with the descriptor's free.
+// Free descriptors and free level entries, as bitmaps in flip-flops. A
+// two-stage search hands free descriptors to a small admission queue and to a
+// spare slot, so both offers are registers and always name different
+// descriptors. The first stage registers a group with a free bit and that bit,
+// both one-hot, the second clears the bit, and the group being searched is
+// masked from the next first stage. Level entries are claimed combinationally
+// and return with the descriptor's free.
 module fru_descriptor_pool
   import fru_pkg::*;
 (
@@ -75,6 +75,7 @@ module fru_descriptor_pool
   logic [$clog2(GROUPS)-1:0] group_first;
   logic [GROUPS-1:0]         group_first_select;
   logic [31:0]               group_first_bits;
+  logic [31:0]               bit_first_select;
   logic [1:0]                slots_empty;
   logic                      search_start;
 
@@ -95,30 +96,29 @@ module fru_descriptor_pool
     for (int g = 0; g < GROUPS; g++) begin
       group_first_bits = group_first_bits | (free_map[g*32 +: 32] & {32{group_first_select[g]}});
     end
+    bit_first_select = group_first_bits & ~(group_first_bits - 1'b1);
   end
 
   // A search starts only when a slot will still be empty as it finishes
   assign slots_empty = 2'(!spare_full) + (2'd2 - admit_count);
   assign search_start = group_found && (slots_empty > {1'b0, search_busy});
 
-  // Search, second stage: the first free bit of the group's copy. Only the
-  // search clears free bits, and it never takes one group twice in a row, so
-  // every bit of the copy is still free.
-  logic [31:0]          group_bits;
+  // Search, second stage: the bit chosen a cycle earlier. Only the search
+  // clears free bits, and it never takes one group twice in a row, so the bit
+  // is still free.
   logic [31:0]          bit_select;
   logic [4:0]           bit_first;
   logic [DESC_BITS-1:0] found;
 
   always_comb begin
     bit_first = '0;
-    for (int b = 31; b >= 0; b--) begin
-      if (group_bits[b]) begin
-        bit_first = b[4:0];
+    for (int b = 0; b < 32; b++) begin
+      if (bit_select[b]) begin
+        bit_first = bit_first | b[4:0];
       end
     end
   end
 
-  assign bit_select = group_bits & ~(group_bits - 1'b1);
   assign found = {search_group, bit_first};
 
   always_ff @(posedge clk) begin
@@ -137,7 +137,7 @@ module fru_descriptor_pool
 
   always_ff @(posedge clk) begin
     if (search_start) begin
-      group_bits <= group_first_bits;
+      bit_select <= bit_first_select;
     end
   end
 
@@ -182,14 +182,30 @@ module fru_descriptor_pool
     end
   end
 
-  // Level entries
-  logic level1_hit;
-  logic level2_hit;
-  logic level3_hit;
+  // Level entries. The claimed descriptor is decoded once for each level, and
+  // the decode serves both the granted level and the clears.
+  logic [DESCRIPTORS/2-1:0] level1_select;
+  logic [DESCRIPTORS/4-1:0] level2_select;
+  logic [DESCRIPTORS/8-1:0] level3_select;
+  logic                     level1_hit;
+  logic                     level2_hit;
+  logic                     level3_hit;
 
-  assign level1_hit = level1_free[claim_descriptor[DESC_BITS-1:1]];
-  assign level2_hit = level2_free[claim_descriptor[DESC_BITS-1:2]];
-  assign level3_hit = level3_free[claim_descriptor[DESC_BITS-1:3]];
+  always_comb begin
+    for (int entry = 0; entry < DESCRIPTORS / 2; entry++) begin
+      level1_select[entry] = claim_descriptor[DESC_BITS-1:1] == (DESC_BITS-1)'(entry);
+    end
+    for (int entry = 0; entry < DESCRIPTORS / 4; entry++) begin
+      level2_select[entry] = claim_descriptor[DESC_BITS-1:2] == (DESC_BITS-2)'(entry);
+    end
+    for (int entry = 0; entry < DESCRIPTORS / 8; entry++) begin
+      level3_select[entry] = claim_descriptor[DESC_BITS-1:3] == (DESC_BITS-3)'(entry);
+    end
+  end
+
+  assign level1_hit = |(level1_free & level1_select);
+  assign level2_hit = |(level2_free & level2_select);
+  assign level3_hit = |(level3_free & level3_select);
 
   always_comb begin
     claim_granted_level = 2'd0;
@@ -204,23 +220,18 @@ module fru_descriptor_pool
     end
   end
 
-  // Level entry clears, decoded per entry from the entries above it in place
-  // of the granted level, which needs the whole bitmap. Clearing a bit that is
+  // Level entry clears, from the entries above each one in place of the
+  // granted level, which needs the whole bitmap. Clearing a bit that is
   // already clear changes nothing.
-  logic [DESCRIPTORS/2-1:0] level1_clear;
   logic [DESCRIPTORS/4-1:0] level2_clear;
   logic [DESCRIPTORS/8-1:0] level3_clear;
 
   always_comb begin
-    for (int entry = 0; entry < DESCRIPTORS / 2; entry++) begin
-      level1_clear[entry] = claim_descriptor[DESC_BITS-1:1] == (DESC_BITS-1)'(entry);
-    end
     for (int entry = 0; entry < DESCRIPTORS / 4; entry++) begin
-      level2_clear[entry] = claim_descriptor[DESC_BITS-1:2] == (DESC_BITS-2)'(entry)
-          && level1_free[2*entry + 32'(claim_descriptor[1])];
+      level2_clear[entry] = level2_select[entry] && level1_free[2*entry + 32'(claim_descriptor[1])];
     end
     for (int entry = 0; entry < DESCRIPTORS / 8; entry++) begin
-      level3_clear[entry] = claim_descriptor[DESC_BITS-1:3] == (DESC_BITS-3)'(entry)
+      level3_clear[entry] = level3_select[entry]
           && level1_free[4*entry + 32'(claim_descriptor[2:1])]
           && level2_free[2*entry + 32'(claim_descriptor[2])];
     end
@@ -244,7 +255,7 @@ module fru_descriptor_pool
       end
 
       if (claim_valid && claim_level >= 2'd1) begin
-        level1_free <= level1_free & ~level1_clear;
+        level1_free <= level1_free & ~level1_select;
       end
       if (claim_valid && claim_level >= 2'd2) begin
         level2_free <= level2_free & ~level2_clear;
