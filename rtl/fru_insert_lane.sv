@@ -155,19 +155,20 @@ module fru_insert_lane
   end
 
   // The offset is worked out from both successors, the candidate just read
-  // and the one held, and the late compare only picks one. The keep stops
-  // synthesis from moving the pick in front of the adders.
+  // and the one held, and the late compare only picks one. The pick is an
+  // AND-OR, because synthesis moves a plain select of two sums in front of a
+  // shared adder.
   level0_node_t succ0_candidate;
   logic         succ0_from_candidate;
-
-  (* keep *) logic [16:0] remainder_candidate;
-  (* keep *) logic [16:0] remainder_held;
+  logic [16:0]  remainder_candidate;
+  logic [16:0]  remainder_held;
 
   assign remainder_candidate = {14'(succ0_candidate.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
   assign remainder_held = {14'(succ0_node.end8) - 14'(piece_start8), 3'b000} + lead_bytes;
 
   always_ff @(posedge clk) begin
-    remainder_offset <= succ0_from_candidate ? remainder_candidate : remainder_held;
+    remainder_offset <= (remainder_candidate & {17{succ0_from_candidate}})
+                      | (remainder_held & {17{!succ0_from_candidate}});
   end
 
   assign idle = state == STATE_IDLE;
