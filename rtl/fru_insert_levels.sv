@@ -61,7 +61,9 @@ module fru_insert_levels
     endcase
   endfunction
 
-  // Lane reads of this cycle; lanes that share a phase never share a memory
+  // Lane reads of this cycle; lanes that share a phase never share a memory.
+  // Each memory shifts the descriptor by its own level, which keeps the
+  // lane's level select off the address path.
   logic [LANES-1:0] lane_active;
 
   always_comb begin
@@ -81,7 +83,7 @@ module fru_insert_levels
       for (int memory = 0; memory < MEMORIES; memory++) begin
         if (lane_active[lane] && memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory)) begin
           lane_here[memory] = 1'b1;
-          lane_address[memory] = address_of(read_level[lane], read_descriptor[lane]);
+          lane_address[memory] = address_of(memory < 2 ? 2'd0 : 2'(memory - 1), read_descriptor[lane]);
         end
       end
     end

@@ -15,7 +15,7 @@ module fru_insert_write_queue #(
   input  logic                    scan_en,
 
   // Up to two writes a cycle, first then second. A valid is set only with
-  // its claim, and the valids of one cycle are both set or both clear.
+  // its claim, and once either valid is set, both match their claims.
   input  logic                    first_claim,
   input  logic                    second_claim,
   input  logic                    first_valid,
