@@ -6,7 +6,10 @@
 // samples the settings when its address is accepted.
 module fru_registers
   import fru_pkg::*;
-(
+#(
+  parameter int RESET_COPIES = 6
+) (
+
   // Register domain
   input  logic                  axil_clk,
   input  logic                  axil_reset_n,
@@ -32,7 +35,7 @@ module fru_registers
 
   // Core domain
   input  logic                  clk,
-  input  logic                  reset_n,
+  input  logic [RESET_COPIES-1:0] reset_n,
   input  logic                  scan_en,
   input  logic [3:0][COUNTERS-1:0] events,
   input  logic [CELL_BITS-1:0]  cells_free,
@@ -214,30 +217,40 @@ module fru_registers
     end
   end
 
+  // Reset copies
+  // The last copy masks the core read, and the others are shared out over
+  // the counters, a few counters to each.
+  localparam int COUNTER_RESETS = RESET_COPIES > 1 ? RESET_COPIES - 1 : 1;
+  localparam int COUNTERS_PER_RESET = (COUNTERS + COUNTER_RESETS - 1) / COUNTER_RESETS;
+
+  logic read_reset_n;
+
+  assign read_reset_n = reset_n[RESET_COPIES-1];
+
   // Event increments
   // Events are registered before they reach the adders and clock gates, so a
   // count lands one cycle after its event.
   logic [COUNTERS-1:0][2:0] increment;
+  logic [COUNTERS-1:0][31:0] counts;
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
-      if (!reset_n) begin
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        counter_reset_n;
+    logic        counter_enable;
+    logic        counter_clk;
+    logic [31:0] count;
+
+    assign counter_reset_n = reset_n[index / COUNTERS_PER_RESET];
+
+    always_ff @(posedge clk) begin
+      if (!counter_reset_n) begin
         increment[index] <= '0;
       end else begin
         increment[index] <= 3'(events[0][index]) + 3'(events[1][index]) + 3'(events[2][index]) + 3'(events[3][index]);
       end
     end
-  end
 
-  // Counters
-  logic [COUNTERS-1:0][31:0] counts;
-
-  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic        counter_enable;
-    logic        counter_clk;
-    logic [31:0] count;
-
-    assign counter_enable = ~reset_n | (|increment[index]);
+    // Counter
+    assign counter_enable = ~counter_reset_n | (|increment[index]);
 
     fru_clock_gate u_gate (
       .clk         (clk),
@@ -247,7 +260,7 @@ module fru_registers
     );
 
     always_ff @(posedge counter_clk) begin
-      if (!reset_n) begin
+      if (!counter_reset_n) begin
         count <= '0;
       end else begin
         count <= count + 32'(increment[index]);
@@ -269,7 +282,7 @@ module fru_registers
   always_comb begin
     core_next = '0;
     if (is_counter(read_address)) begin
-      if (reset_n) begin
+      if (read_reset_n) begin
         core_next = counts[counter_index];
       end
     end else begin

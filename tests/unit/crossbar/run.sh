@@ -6,7 +6,7 @@ build=${BUILD_DIR:-$root/build/gather/unit/crossbar}
 status=0
 for banks in 8 10 12 14; do
   mkdir -p "$build/banks$banks"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module crossbar_tb -GBANKS=$banks -Mdir "$build/banks$banks" -o tb \
     "$root/rtl/fru_pkg.sv" "$root/rtl/fru_crossbar.sv" "$root/rtl/fru_sram.sv" \
     "$root/rtl/fru_clock_gate.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.v" \

@@ -7,7 +7,7 @@ rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/gather/unit/gather}
 jobs=${JOBS:-300}
 mkdir -p "$build"
-verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j ${THREADS:-2} -Wno-fatal -Wno-lint -Wno-style \
   --top-module gather_tb -Mdir "$build/obj" -o tb \
   "$rtl/fru_pkg.sv" "$rtl/fru_gather_fifo.sv" "$rtl/fru_gather_align.sv" \
   "$rtl/fru_gather_engine.sv" "$rtl/fru_crossbar.sv" "$rtl/fru_sram.sv" \

@@ -28,6 +28,7 @@ module registers_tb;
   // Device under test
   logic        rst_n;
   logic        s_axil_aresetn;
+  logic [5:0]  core_resets;
   logic        core_reset_n;
   logic        core_ready;
   logic        axil_reset_n;
@@ -56,12 +57,16 @@ module registers_tb;
   logic [9:0]  descriptors_free;
   logic [8:0]  contexts_live;
 
-  fru_reset_pipe u_core_reset (
+  fru_reset_pipe #(
+    .COPIES (6)
+  ) u_core_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
-    .reset_n     (core_reset_n),
+    .reset_n     (core_resets),
     .ready       (core_ready)
   );
+
+  assign core_reset_n = core_resets[0];
 
   fru_reset_pipe u_axil_reset (
     .clk         (axil_clk),
@@ -70,7 +75,9 @@ module registers_tb;
     .ready       (axil_ready)
   );
 
-  fru_registers dut (
+  fru_registers #(
+    .RESET_COPIES (6)
+  ) dut (
     .axil_clk         (axil_clk),
     .axil_reset_n     (axil_reset_n),
     .axil_ready       (axil_ready),
@@ -93,7 +100,7 @@ module registers_tb;
     .s_axil_rready    (s_axil_rready),
     .settings         (settings),
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (core_resets),
     .scan_en          (scan_en),
     .events           (events),
     .cells_free       (cells_free),

@@ -21,7 +21,7 @@ endmodule
 MODEL
 fi
 
-verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-LATCH -Wno-UNUSEDPARAM \
+verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-LATCH -Wno-UNUSEDPARAM \
   --top-module registers_tb --Mdir "$build/obj" -o registers_tb \
   "$root/rtl/fru_pkg.sv" "$root/rtl/fru_clock_gate.sv" "$root/rtl/fru_reset_pipe.sv" \
   "$root/rtl/fru_registers.sv" "$cells/ICGx1_ASAP7_75t_R.v" \
