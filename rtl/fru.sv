@@ -51,12 +51,28 @@ module fru
 );
 
   // Resets
-  logic core_reset_n;
-  logic core_ready;
-  logic axil_reset_n;
-  logic axil_ready;
+  // The core reset has one copy of its last stage per unit, and several for
+  // the counters, so that no reset flop drives the whole die.
+  localparam int RESET_EXTRACT     = 0;
+  localparam int RESET_LOOKUP      = 1;
+  localparam int RESET_DESCRIPTORS = 2;
+  localparam int RESET_FREE_LIST   = 3;
+  localparam int RESET_WRITER      = 4;
+  localparam int RESET_CROSSBAR    = 5;
+  localparam int RESET_INSERT      = 6;
+  localparam int RESET_GATHER      = 7;
+  localparam int RESET_REGISTERS   = 8;
+  localparam int REGISTER_RESETS   = 6;
+  localparam int CORE_RESETS       = RESET_REGISTERS + REGISTER_RESETS;
 
-  fru_reset_pipe u_core_reset (
+  logic [CORE_RESETS-1:0] core_reset_n;
+  logic                   core_ready;
+  logic                   axil_reset_n;
+  logic                   axil_ready;
+
+  fru_reset_pipe #(
+    .COPIES (CORE_RESETS)
+  ) u_core_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
     .reset_n     (core_reset_n),
@@ -77,12 +93,11 @@ module fru
   logic         beat_last;
   logic         beat_user;
 
-  // The ready flop of the reset tree drives the port, so it falls in the
-  // first cycle after rst_n is sampled low
+  // Ready falls in the first cycle after rst_n is sampled low
   assign s_axis_tready = core_ready;
 
   always_ff @(posedge clk) begin
-    beat_valid <= s_axis_tvalid & s_axis_tready & core_reset_n;
+    beat_valid <= s_axis_tvalid & s_axis_tready & core_reset_n[RESET_EXTRACT];
     beat_data <= s_axis_tdata;
     beat_keep <= s_axis_tkeep;
     beat_last <= s_axis_tlast;
@@ -102,7 +117,9 @@ module fru
 
   assign events = {gather_events, insert_events, writer_events, lookup_events};
 
-  fru_registers u_registers (
+  fru_registers #(
+    .RESET_COPIES (REGISTER_RESETS)
+  ) u_registers (
     .axil_clk         (s_axil_aclk),
     .axil_reset_n     (axil_reset_n),
     .axil_ready       (axil_ready),
@@ -125,7 +142,7 @@ module fru
     .s_axil_rready    (s_axil_rready),
     .settings         (settings),
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (core_reset_n[RESET_REGISTERS +: REGISTER_RESETS]),
     .scan_en          (scan_en),
     .events           (events),
     .cells_free       (cells_free),
@@ -139,7 +156,7 @@ module fru
 
   fru_header_extract u_extract (
     .clk          (clk),
-    .reset_n      (core_reset_n),
+    .reset_n      (core_reset_n[RESET_EXTRACT]),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_keep    (beat_keep),
@@ -181,7 +198,7 @@ module fru
 
   fru_context_lookup u_lookup (
     .clk                     (clk),
-    .reset_n                 (core_reset_n),
+    .reset_n                 (core_reset_n[RESET_LOOKUP]),
     .scan_en                 (scan_en),
     .settings                (settings),
     .header_valid            (header_valid),
@@ -236,7 +253,7 @@ module fru
 
   fru_descriptor_pool u_descriptors (
     .clk                    (clk),
-    .reset_n                (core_reset_n),
+    .reset_n                (core_reset_n[RESET_DESCRIPTORS]),
     .admit_valid            (admit_valid),
     .admit_descriptor       (admit_descriptor),
     .admit_take             (admit_take),
@@ -288,7 +305,7 @@ module fru
     .BANKS (BANKS)
   ) u_free_list (
     .clk                     (clk),
-    .reset_n                 (core_reset_n),
+    .reset_n                 (core_reset_n[RESET_FREE_LIST]),
     .scan_en                 (scan_en),
     .cells_available_list0   (cells_available_list0),
     .cells_available_list1   (cells_available_list1),
@@ -336,7 +353,7 @@ module fru
 
   fru_cell_writer u_writer (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (core_reset_n[RESET_WRITER]),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
@@ -373,7 +390,7 @@ module fru
     .BANKS (BANKS)
   ) u_crossbar (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (core_reset_n[RESET_CROSSBAR]),
     .scan_en         (scan_en),
     .write_valid     (write_valid),
     .write_cell      (write_cell),
@@ -398,7 +415,7 @@ module fru
 
   fru_insert_engine u_insert (
     .clk                     (clk),
-    .reset_n                 (core_reset_n),
+    .reset_n                 (core_reset_n[RESET_INSERT]),
     .scan_en                 (scan_en),
     .settings                (settings),
     .job_valid               (job_valid),
@@ -452,7 +469,7 @@ module fru
   // Gather engine and egress port
   fru_gather_engine u_gather (
     .clk                    (clk),
-    .reset_n                (core_reset_n),
+    .reset_n                (core_reset_n[RESET_GATHER]),
     .scan_en                (scan_en),
     .gather_valid           (gather_valid),
     .gather_job             (gather_job),
