@@ -77,6 +77,14 @@ module fru_gather_align
   assign last_bytes = {3'(reserve_end - 4'd1), 2'b00} + 6'(tag_end_bytes) + 6'd1;
   assign rotate = reserve_place[3:0] - tag_lane_low;
 
+  // Both sums are formed ahead of emit, which follows m_axis_tready late in
+  // the cycle
+  logic [PLACE_BITS:0] used_stay;
+  logic [PLACE_BITS:0] used_leave;
+
+  assign used_stay = used + (PLACE_BITS + 1)'(tag_push ? reserve_lanes : 5'd0);
+  assign used_leave = used_stay - (PLACE_BITS + 1)'(8);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reserve_place <= '0;
@@ -85,7 +93,7 @@ module fru_gather_align
       if (tag_push) begin
         reserve_place <= ring_add(reserve_place, reserve_lanes);
       end
-      used <= used + (PLACE_BITS + 1)'(tag_push ? reserve_lanes : 5'd0) - (PLACE_BITS + 1)'(emit ? 4'd8 : 4'd0);
+      used <= emit ? used_leave : used_stay;
     end
   end
 
@@ -106,7 +114,6 @@ module fru_gather_align
   end
 
   logic [PLACE_BITS-1:0] return_place;
-  logic [3:0]            return_rotate;
   logic [4:0]            return_lanes;
   logic [4:0]            return_reserved;
   logic                  return_node_end;
@@ -115,10 +122,35 @@ module fru_gather_align
   logic                  return_rewrite;
   logic [1:0]            return_user;
 
-  assign {return_place, return_rotate, return_lanes, return_reserved, return_node_end,
-          return_packet_end, return_last_bytes, return_rewrite, return_user} = tag_pipe[FLIGHT-1];
+  assign return_place = tag_pipe[FLIGHT-1][TAG_BITS-1 -: PLACE_BITS];
+  assign {return_lanes, return_reserved, return_node_end, return_packet_end, return_last_bytes,
+          return_rewrite, return_user} = tag_pipe[FLIGHT-1][TAG_BITS-PLACE_BITS-5:0];
 
   assign node_returned = read_data_valid & return_node_end;
+
+  // Selects of the return, one stage ahead
+  // The rotation and the ring write mask steer 2,560 ring flops, so they are
+  // decoded from the tag one cycle before the data returns and registered.
+  // Each output lane of the rotation gets its own one-hot selects, with keep
+  // so that synthesis does not merge the equal copies.
+  logic [PLACE_BITS-1:0] early_place;
+  logic [3:0]            early_rotate;
+  logic [4:0]            early_lanes;
+  logic [RING-1:0]       ring_span;
+
+  assign {early_place, early_rotate, early_lanes} = tag_pipe[FLIGHT-2][TAG_BITS-1 -: PLACE_BITS + 9];
+
+  for (genvar lane = 0; lane < RING; lane++) begin : g_span
+    logic [PLACE_BITS-1:0] distance;
+
+    assign distance = PLACE_BITS'(lane) >= early_place
+                    ? PLACE_BITS'(lane) - early_place
+                    : PLACE_BITS'(lane + RING) - early_place;
+
+    always_ff @(posedge clk) begin
+      ring_span[lane] <= distance < PLACE_BITS'(early_lanes);
+    end
+  end
 
   // Rotation in two steps, by 0 to 3 lanes and then by 0, 4, 8 or 12
   logic [15:0][31:0] return_lanes_in;
@@ -127,13 +159,29 @@ module fru_gather_align
 
   assign return_lanes_in = read_data;
 
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      step_one[lane] = return_lanes_in[(lane - int'(return_rotate[1:0])) & 15];
+  for (genvar lane = 0; lane < 16; lane++) begin : g_rotate
+    logic [3:0]  select_low;
+    logic [3:0]  select_high;
+    logic [31:0] shifted_low;
+    logic [31:0] shifted_high;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_low <= 4'd1 << early_rotate[1:0];
+      select_high <= 4'd1 << early_rotate[3:2];
     end
-    for (int lane = 0; lane < 16; lane++) begin
-      step_two[lane] = step_one[(lane - 4 * int'(return_rotate[3:2])) & 15];
+
+    always_comb begin
+      shifted_low = '0;
+      shifted_high = '0;
+      for (int shift = 0; shift < 4; shift++) begin
+        shifted_low = shifted_low | ({32{select_low[shift]}} & return_lanes_in[(lane - shift) & 15]);
+        shifted_high = shifted_high | ({32{select_high[shift]}} & step_one[(lane - 4 * shift) & 15]);
+      end
     end
+
+    assign step_one[lane] = shifted_low;
+    assign step_two[lane] = shifted_high;
   end
 
   // Ring lanes. Lane r takes rotated lane r mod 16, which the rotation has
@@ -142,13 +190,9 @@ module fru_gather_align
   logic [RING-1:0]       lane_write;
 
   for (genvar lane = 0; lane < RING; lane++) begin : g_ring
-    logic [PLACE_BITS-1:0] distance;
-    logic                  lane_clk;
+    logic lane_clk;
 
-    assign distance = PLACE_BITS'(lane) >= return_place
-                    ? PLACE_BITS'(lane) - return_place
-                    : PLACE_BITS'(lane + RING) - return_place;
-    assign lane_write[lane] = read_data_valid & (distance < PLACE_BITS'(return_lanes));
+    assign lane_write[lane] = read_data_valid & ring_span[lane];
 
     fru_clock_gate u_gate (
       .clk         (clk),
@@ -170,8 +214,14 @@ module fru_gather_align
   logic [RING_SLOTS-1:0][5:0] slot_bytes;
   logic [RING_SLOTS-1:0][1:0] slot_user;
   logic [RING_SLOTS-1:0] slot_rewrite;
+  logic [RING_SLOTS-1:0] rewrite_set;
   logic                  patch_taken;
 
+  // A read always writes the lane at its own place, so a head read sets the
+  // rewrite mark of the slot that holds that place
+  logic [SLOT_BITS-1:0] return_slot;
+
+  assign return_slot = SLOT_BITS'(return_place >> 3);
   assign return_final = ring_add(return_place, return_lanes - 5'd1);
   assign final_slot = SLOT_BITS'(return_final >> 3);
 
@@ -188,10 +238,12 @@ module fru_gather_align
       end
     end
 
+    assign rewrite_set[slot] = read_data_valid && return_rewrite && return_slot == SLOT_BITS'(slot);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         slot_rewrite[slot] <= 1'b0;
-      end else if (touched && return_rewrite && return_place[PLACE_BITS-1:3] == (PLACE_BITS - 3)'(slot)) begin
+      end else if (rewrite_set[slot]) begin
         slot_rewrite[slot] <= 1'b1;
       end else if (patch_taken && emit_slot == SLOT_BITS'(slot)) begin
         slot_rewrite[slot] <= 1'b0;
@@ -283,41 +335,97 @@ module fru_gather_align
 
   // Lanes written and not yet sent. A beat leaves the ring only into a free
   // egress register, so m_axis_tready steers just the pointers.
-  logic [PLACE_BITS:0] fill;
-  logic                emit_rewrite;
-  logic                beat_ready;
-  logic                egress_free;
+  // Whether the slot to send is ready, and whether it holds a head beat, are
+  // registered. Both outcomes are formed in the cycle before, with and
+  // without an emit, and emit only picks one, because m_axis_tready comes
+  // late and emit steers about a hundred flops.
+  logic [PLACE_BITS:0]  fill;
+  logic [PLACE_BITS:0]  fill_stay;
+  logic [PLACE_BITS:0]  fill_leave;
+  logic [PLACE_BITS:0]  fill_added;
+  logic                 beat_stay;
+  logic                 beat_leave;
+  logic [SLOT_BITS-1:0] emit_slot_next;
+  logic                 emit_rewrite;
+  logic                 rewrite_stay;
+  logic                 rewrite_leave;
+  logic                 patch_stay;
+  logic                 patch_leave;
+  logic                 beat_ready;
+  logic                 ready_stay;
+  logic                 ready_leave;
+  logic                 egress_free;
 
-  assign emit_rewrite = slot_rewrite[emit_slot];
-  assign beat_ready = (fill >= (PLACE_BITS + 1)'(8)) & ~(emit_rewrite & ~patch_ready);
   assign egress_free = ~m_axis_tvalid | m_axis_tready;
   assign emit = beat_ready & egress_free;
   assign patch_taken = emit & emit_rewrite;
+
+  assign fill_added = fill + (PLACE_BITS + 1)'(return_reserved);
+  assign fill_stay = read_data_valid ? fill_added : fill;
+  assign fill_leave = read_data_valid ? fill_added - (PLACE_BITS + 1)'(8) : fill - (PLACE_BITS + 1)'(8);
+  assign beat_stay = read_data_valid ? fill_added >= (PLACE_BITS + 1)'(8) : fill >= (PLACE_BITS + 1)'(8);
+  assign beat_leave = read_data_valid ? fill_added >= (PLACE_BITS + 1)'(16) : fill >= (PLACE_BITS + 1)'(16);
+  assign emit_slot_next = emit_slot == SLOT_BITS'(RING_SLOTS - 1) ? '0 : emit_slot + 1'b1;
+  assign rewrite_stay = slot_rewrite[emit_slot] | (read_data_valid & return_rewrite & return_slot == emit_slot);
+  assign rewrite_leave = slot_rewrite[emit_slot_next]
+                       | (read_data_valid & return_rewrite & return_slot == emit_slot_next);
+  assign patch_stay = check_step[2] | patch_ready;
+  assign patch_leave = check_step[2] | (patch_ready & ~emit_rewrite);
+  assign ready_stay = beat_stay & ~(rewrite_stay & ~patch_stay);
+  assign ready_leave = beat_leave & ~(rewrite_leave & ~patch_leave);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill <= '0;
       emit_slot <= '0;
+      emit_rewrite <= 1'b0;
+      beat_ready <= 1'b0;
     end else begin
-      fill <= fill + (PLACE_BITS + 1)'(read_data_valid ? return_reserved : 5'd0)
-                   - (PLACE_BITS + 1)'(emit ? 4'd8 : 4'd0);
+      fill <= emit ? fill_leave : fill_stay;
+      emit_rewrite <= emit ? rewrite_leave : rewrite_stay;
+      beat_ready <= emit ? ready_leave : ready_stay;
       if (emit) begin
-        emit_slot <= emit_slot == SLOT_BITS'(RING_SLOTS - 1) ? '0 : emit_slot + 1'b1;
+        emit_slot <= emit_slot_next;
       end
     end
   end
 
-  // Egress registers
+  // Beat select
+  // The slot to send is kept one-hot, one copy per 32-bit slice of the beat,
+  // so that no flop steers the whole 256-bit mux. The keep stops synthesis
+  // from merging the copies.
   logic [255:0] beat_data;
+  logic [255:0] beat_selected;
   logic [5:0]   beat_bytes;
   logic         beat_last;
   logic         egress_clk;
 
-  always_comb begin
-    beat_data = '0;
-    for (int slot = 0; slot < RING_SLOTS; slot++) begin
-      beat_data = beat_data | ({256{emit_slot == SLOT_BITS'(slot)}} & ring[256 * slot +: 256]);
+  for (genvar slice = 0; slice < 8; slice++) begin : g_beat_slice
+    logic [RING_SLOTS-1:0] slice_select;
+    logic [31:0]           slice_data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        slice_select <= RING_SLOTS'(1);
+      end else if (emit) begin
+        slice_select <= {slice_select[RING_SLOTS-2:0], slice_select[RING_SLOTS-1]};
+      end
     end
+
+    always_comb begin
+      slice_data = '0;
+      for (int slot = 0; slot < RING_SLOTS; slot++) begin
+        slice_data = slice_data | ({32{slice_select[slot]}} & ring[256 * slot + 32 * slice +: 32]);
+      end
+    end
+
+    assign beat_selected[32 * slice +: 32] = slice_data;
+  end
+
+  // Egress registers
+  always_comb begin
+    beat_data = beat_selected;
     if (emit_rewrite && !head_ipv6) begin
       beat_data[23:16] = head_length[15:8];
       beat_data[31:24] = head_length[7:0];
