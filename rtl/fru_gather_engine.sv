@@ -110,6 +110,8 @@ module fru_gather_engine
     logic [4:0]            sequence_id;
   } cell_entry_t;
 
+  localparam int CELL_FIELDS = $bits(cell_entry_t) - CELL_BITS;
+
   // The three flags are the low bits, kept in the queue's head register
   typedef struct packed {
     logic [CELL_BITS-1:0]  first_cell;
@@ -669,12 +671,14 @@ module fru_gather_engine
   logic [1:0]                  cell_ready;
   logic [1:0]                  cell_pop;
   logic [1:0]                  cell_full;
+  logic [1:0][CELL_FIELDS-1:0] cell_fields;
   logic                        walk_accept;
   logic                        walk_owner;
   logic                        owner_ready;
   logic                        hold_valid;
   logic                        hold_lane;
   logic                        issue_lane;
+  logic                        walk_turn;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     segment_t             segment_head;
@@ -682,6 +686,7 @@ module fru_gather_engine
     logic                 segment_take;
     logic                 active;
     logic                 waiting;
+    logic                 waiting_cell;
     logic                 pushed;
     segment_t             segment;
     logic [CELL_BITS-1:0] current;
@@ -718,7 +723,7 @@ module fru_gather_engine
     // The walk result for a waiting lane is used in the cycle it arrives.
     // The lane's cell is taken from the result while it waits, so that the
     // choice of cell doesn't wait for walk_result_valid.
-    assign cell_now = waiting ? walk_result_next : current;
+    assign cell_now = waiting_cell ? walk_result_next : current;
     assign known = active & (~waiting | lane_result[lane]);
     assign need_push = known & ~pushed & ~before_first;
     assign need_walk = known & walk_left;
@@ -744,6 +749,7 @@ module fru_gather_engine
       cell_in[lane].sequence_id = segment.sequence_id;
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         active <= 1'b0;
@@ -764,6 +770,24 @@ module fru_gather_engine
         end
         if (cell_push[lane]) begin
           pushed <= 1'b1;
+        end
+      end
+    end
+
+    // Copy of waiting for the cell mux of the walk port, to keep the lane's
+    // control load off the walk address. Both blocks carry keep, since
+    // synthesis would otherwise merge the two.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        waiting_cell <= 1'b0;
+      end else if (segment_take) begin
+        waiting_cell <= 1'b0;
+      end else if (!finish) begin
+        if (lane_grant[lane]) begin
+          waiting_cell <= 1'b1;
+        end else if (lane_result[lane]) begin
+          waiting_cell <= 1'b0;
         end
       end
     end
@@ -796,8 +820,9 @@ module fru_gather_engine
     end
 
     fru_gather_fifo #(
-      .WIDTH ($bits(cell_entry_t)),
-      .DEPTH (CELL_QUEUE)
+      .WIDTH     ($bits(cell_entry_t)),
+      .DEPTH     (CELL_QUEUE),
+      .FAST_BITS (CELL_FIELDS)
     ) u_cells (
       .clk       (clk),
       .reset_n   (reset_n),
@@ -806,7 +831,7 @@ module fru_gather_engine
       .push_data (cell_in[lane]),
       .pop       (cell_pop[lane]),
       .pop_data  (cell_head[lane]),
-      .fast_data (),
+      .fast_data (cell_fields[lane]),
       .not_empty (cell_ready[lane]),
       .full      (cell_full[lane]),
       .count     ()
@@ -824,7 +849,7 @@ module fru_gather_engine
   logic       walk_lane;
 
   assign lane_likely = lane_standing & (~lane_waiting | granted_twice);
-  assign walk_lane = hold_valid ? hold_lane : lane_likely[issue_lane] ? issue_lane : ~issue_lane;
+  assign walk_lane = hold_valid ? hold_lane : lane_likely[walk_turn] ? walk_turn : ~walk_turn;
   assign walk_valid = lane_request[walk_lane];
   assign walk_cell = walk_lane ? lane_walk_cell[1] : lane_walk_cell[0];
   assign walk_accept = walk_valid & walk_ready;
@@ -885,7 +910,12 @@ module fru_gather_engine
   logic        credit;
   logic [4:0]  issue_lanes;
 
-  assign issue_entry = cell_head[issue_lane];
+  // Every field but the address comes from the head registers of the cell
+  // queues, so that the issue decision starts at flops
+  cell_entry_t issue_head;
+
+  assign issue_head = cell_head[issue_lane];
+  assign issue_entry = {issue_head.address, cell_fields[issue_lane]};
   // A datagram's first read waits until all of its nodes have left the
   // planner. The planner can be blocked by this very wait, so the read also
   // goes once the planner is blocked and the walk is done or can't go on.
@@ -911,6 +941,17 @@ module fru_gather_engine
       if (issue && issue_entry.node_end) begin
         issue_lane <= ~issue_lane;
       end
+    end
+  end
+
+  // Copy of issue_lane for the walk port, which would otherwise share the
+  // load of the issue mux
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_turn <= 1'b0;
+    end else if (issue && issue_entry.node_end) begin
+      walk_turn <= ~walk_turn;
     end
   end
 
@@ -1013,8 +1054,9 @@ module fru_gather_engine
 
   fru_gather_fifo #(
     .WIDTH ($bits(release_entry_t)),
-    .DEPTH (RELEASE_QUEUE),
-    .GATED (1'b1)
+    .DEPTH   (RELEASE_QUEUE),
+    .GATED   (1'b1),
+    .ONE_HOT (1'b1)
   ) u_releases (
     .clk       (clk),
     .reset_n   (reset_n),

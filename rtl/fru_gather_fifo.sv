@@ -1,10 +1,13 @@
 // Register FIFO of the gather. Wide entries are clock gated, and the low
 // FAST_BITS of the head entry are also kept in a register of their own, for
-// consumers whose pop decision depends on them.
+// consumers whose pop decision depends on them. A deep FIFO can read its head
+// through a one-hot pointer (ONE_HOT), so that no pointer bit steers the
+// whole read mux.
 module fru_gather_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
   parameter bit GATED = 1'b0,
+  parameter bit ONE_HOT = 1'b0,
   parameter int FAST_BITS = 1,
   localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1,
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
@@ -31,12 +34,18 @@ module fru_gather_fifo #(
     return pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
-  // Pointers
+  // Pointers, with the empty and full flags registered
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      not_empty <= 1'b0;
+      full <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= advance(write_pointer);
@@ -44,13 +53,35 @@ module fru_gather_fifo #(
       if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count_next;
+      not_empty <= count_next != '0;
+      full <= count_next == COUNT_BITS'(DEPTH);
     end
   end
+  // Head read
+  if (ONE_HOT) begin : g_one_hot
+    logic [DEPTH-1:0] read_select;
+    logic [WIDTH-1:0] selected;
 
-  assign not_empty = count != '0;
-  assign full = count == COUNT_BITS'(DEPTH);
-  assign pop_data = entries[read_pointer];
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_select <= DEPTH'(1);
+      end else if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        selected = selected | ({WIDTH{read_select[entry]}} & entries[entry]);
+      end
+    end
+
+    assign pop_data = selected;
+  end else begin : g_binary
+    assign pop_data = entries[read_pointer];
+  end
 
   // Registered copy of the head's low bits. Both candidates are chosen ahead
   // of pop, which comes late in the cycle.
