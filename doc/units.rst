@@ -5,6 +5,9 @@ This is the contract between the units inside ``fru``. Port names are those
 of the modules in ``rtl/``, and field layouts those of ``rtl/fru_pkg.sv``.
 Every unit is clocked by ``clk`` and reset by the synchronous core reset
 ``reset_n`` (active low), except the register domain of ``fru_registers``.
+Each unit gets its own copy of the last stage of the core reset pipeline.
+All copies are loaded from the same stage, so every unit leaves reset in the
+same cycle.
 A ``*_valid`` pulse without a ``*_ready`` is taken in the cycle it is high.
 Where a ``*_ready`` exists, a transfer happens in a cycle with both high, and
 ``*_valid`` and its payload hold until then.
@@ -320,7 +323,21 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    The walk port chooses its lane from flip-flops only. A waiting lane
    counts as ready two cycles after its walk was taken, when the free list
    answers, so ``walk_result_valid`` only gates ``walk_valid``. A later
-   answer costs a walk cycle but is still correct.
+   answer costs a walk cycle but is still correct. The walk port has its own
+   copies of the lane turn and of each lane's waiting flag.
+
+   A few selects steer hundreds of flops, and we register them ahead of use.
+   The rotation selects and the ring's write mask are decoded from a read's
+   tag one cycle before its data returns, with a one-hot copy of the selects
+   for each of the 16 rotated lanes. The slot to send is kept one-hot, with
+   one copy per 32-bit slice of the beat. Whether that slot can be sent and
+   whether it holds a head beat are registered as well. Both next values are
+   formed, with and without a beat leaving, and ``m_axis_tready`` only picks
+   one, because it arrives late in the cycle. Every queue registers its
+   empty and full flags. The release queue reads its head through a one-hot
+   pointer, and each cell queue keeps the fields of its head entry, all but
+   the address, in registers of their own, so that the issue decision starts
+   at flops.
 
 7. ``fru_crossbar`` stripes cell ``c`` over bank pair ``p = c[10:8]``: word 0 in
    bank ``p`` (north row), word 1 in bank ``p + BANKS/2`` (south row), both at
@@ -338,7 +355,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 8. ``fru_registers`` holds the settings in the register domain and the
    counters in the core domain. ``events`` has one vector per unit (lookup,
    writer, insert, gather), so a counter can take more than one event a
-   cycle.
+   cycle. The block takes six copies of the core reset. Each of the first
+   five resets four counters, and the sixth masks the core read while the
+   core is in reset.
 
 Insert engine sizes
 -------------------
