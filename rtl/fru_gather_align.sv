@@ -132,13 +132,30 @@ module fru_gather_align
   // The rotation and the ring write mask steer 2,560 ring flops, so they are
   // decoded from the tag one cycle before the data returns and registered.
   // Each output lane of the rotation gets its own one-hot selects, with keep
-  // so that synthesis does not merge the equal copies.
+  // so that synthesis does not merge the equal copies. The write mask takes
+  // its valid from a flight pipe of its own rather than from
+  // read_data_valid, which would add 80 clock-gate enables to that flop.
   logic [PLACE_BITS-1:0] early_place;
   logic [3:0]            early_rotate;
   logic [4:0]            early_lanes;
   logic [RING-1:0]       ring_span;
+  logic [FLIGHT-1:0]     flight_valid;
 
   assign {early_place, early_rotate, early_lanes} = tag_pipe[FLIGHT-2][TAG_BITS-1 -: PLACE_BITS + 9];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[FLIGHT-2:0], tag_push};
+    end
+  end
+
+  // The crossbar's latency is fixed, so its valid must match the flight pipe
+  always_ff @(posedge clk) begin
+    assert (!reset_n || flight_valid[FLIGHT-1] == read_data_valid)
+      else $error("read data valid out of step with the issued reads");
+  end
 
   for (genvar lane = 0; lane < RING; lane++) begin : g_span
     logic [PLACE_BITS-1:0] distance;
@@ -148,7 +165,7 @@ module fru_gather_align
                     : PLACE_BITS'(lane + RING) - early_place;
 
     always_ff @(posedge clk) begin
-      ring_span[lane] <= distance < PLACE_BITS'(early_lanes);
+      ring_span[lane] <= flight_valid[FLIGHT-2] & (distance < PLACE_BITS'(early_lanes));
     end
   end
 
@@ -192,7 +209,7 @@ module fru_gather_align
   for (genvar lane = 0; lane < RING; lane++) begin : g_ring
     logic lane_clk;
 
-    assign lane_write[lane] = read_data_valid & ring_span[lane];
+    assign lane_write[lane] = ring_span[lane];
 
     fru_clock_gate u_gate (
       .clk         (clk),
