@@ -417,16 +417,26 @@ module fru_gather_align
   logic         beat_last;
   logic         egress_clk;
 
+  // Each slice also keeps its own copy of beat_ready and forms its own emit,
+  // so that m_axis_tready drives nine gates rather than every select flop.
   for (genvar slice = 0; slice < 8; slice++) begin : g_beat_slice
     logic [RING_SLOTS-1:0] slice_select;
+    logic                  slice_ready;
+    logic                  slice_emit;
     logic [31:0]           slice_data;
+
+    assign slice_emit = slice_ready & egress_free;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         slice_select <= RING_SLOTS'(1);
-      end else if (emit) begin
-        slice_select <= {slice_select[RING_SLOTS-2:0], slice_select[RING_SLOTS-1]};
+        slice_ready <= 1'b0;
+      end else begin
+        slice_ready <= slice_emit ? ready_leave : ready_stay;
+        if (slice_emit) begin
+          slice_select <= {slice_select[RING_SLOTS-2:0], slice_select[RING_SLOTS-1]};
+        end
       end
     end
 
