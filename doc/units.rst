@@ -329,11 +329,14 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    A few selects steer hundreds of flops, and we register them ahead of use.
    The rotation selects and the ring's write mask are decoded from a read's
    tag one cycle before its data returns, with a one-hot copy of the selects
-   for each of the 16 rotated lanes. The slot to send is kept one-hot, with
-   one copy per 32-bit slice of the beat. Whether that slot can be sent and
-   whether it holds a head beat are registered as well. Both next values are
-   formed, with and without a beat leaving, and ``m_axis_tready`` only picks
-   one, because it arrives late in the cycle. Every queue registers its
+   for each of the 16 rotated lanes. The mask takes the valid of its read
+   from a pipe of issued reads, which must match ``read_data_valid`` because
+   the read latency is fixed (an assertion checks this in simulation). The
+   slot to send is kept one-hot, with one copy per 32-bit slice of the beat.
+   Whether that slot can be sent and whether it holds a head beat are
+   registered as well, and each slice keeps its own copy of the first. Both
+   next values are formed, with and without a beat leaving, and
+   ``m_axis_tready`` only picks one, because it arrives late in the cycle. Every queue registers its
    empty and full flags. The release queue reads its head through a one-hot
    pointer, and each cell queue keeps the fields of its head entry, all but
    the address, in registers of their own, so that the issue decision starts
