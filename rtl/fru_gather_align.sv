@@ -135,13 +135,13 @@ module fru_gather_align
   // so that synthesis does not merge the equal copies. The write mask takes
   // its valid from a flight pipe of its own rather than from
   // read_data_valid, which would add 80 clock-gate enables to that flop.
-  logic [PLACE_BITS-1:0] early_place;
   logic [3:0]            early_rotate;
-  logic [4:0]            early_lanes;
+  logic [PLACE_BITS-1:0] span_first;
+  logic [PLACE_BITS:0]   span_end;
   logic [RING-1:0]       ring_span;
   logic [FLIGHT-1:0]     flight_valid;
 
-  assign {early_place, early_rotate, early_lanes} = tag_pipe[FLIGHT-2][TAG_BITS-1 -: PLACE_BITS + 9];
+  assign early_rotate = tag_pipe[FLIGHT-2][TAG_BITS-PLACE_BITS-1 -: 4];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -157,15 +157,33 @@ module fru_gather_align
       else $error("read data valid out of step with the issued reads");
   end
 
-  for (genvar lane = 0; lane < RING; lane++) begin : g_span
-    logic [PLACE_BITS-1:0] distance;
+  // Write mask
+  // A read covers ring lanes first to end - 1, where end may pass the ring's
+  // size and wrap. First and end are registered two stages ahead, one copy
+  // per slot, so that each lane only compares them with constants.
+  assign span_first = tag_pipe[FLIGHT-3][TAG_BITS-1 -: PLACE_BITS];
+  assign span_end = (PLACE_BITS + 1)'(span_first) + (PLACE_BITS + 1)'(tag_pipe[FLIGHT-3][TAG_BITS-PLACE_BITS-5 -: 5]);
 
-    assign distance = PLACE_BITS'(lane) >= early_place
-                    ? PLACE_BITS'(lane) - early_place
-                    : PLACE_BITS'(lane + RING) - early_place;
+  for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_span
+    logic                  group_valid;
+    logic [PLACE_BITS-1:0] group_first;
+    logic [PLACE_BITS:0]   group_end;
 
+    (* keep *)
     always_ff @(posedge clk) begin
-      ring_span[lane] <= flight_valid[FLIGHT-2] & (distance < PLACE_BITS'(early_lanes));
+      group_valid <= flight_valid[FLIGHT-3];
+      group_first <= span_first;
+      group_end <= span_end;
+    end
+
+    for (genvar offset = 0; offset < 8; offset++) begin : g_lane
+      localparam int LANE = 8 * slot + offset;
+
+      always_ff @(posedge clk) begin
+        ring_span[LANE] <= group_valid
+                         & ((PLACE_BITS'(LANE) >= group_first & (PLACE_BITS + 1)'(LANE) < group_end)
+                            | (PLACE_BITS + 1)'(LANE + RING) < group_end);
+      end
     end
   end
 
