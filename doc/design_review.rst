@@ -250,10 +250,20 @@ what is known to be open.
        A writer held for about 48 cycles while verdicts keep coming would
        overwrite one.
      - Serious
-     - None yet. The writer would give the lookup a room signal and the
-       lookup would hold its verdicts.
-     - None. No bench run holds the writer that long.
-     - Open
+     - The writer gives the lookup a registered ``verdict_room`` flag, high
+       while its verdict queue holds 12 entries or fewer. While it is low the
+       lookup decides the header again in its next period, as it does when it
+       waits for a job place, and the refused-key table changes only for a
+       verdict that is sent. The count of headers lost to a full header
+       queue is 16 bits wide, since held verdicts could wrap the old 8 bits.
+     - Writer unit bench, held-writer case (the port held for 300 cycles
+       under one-beat fragments; the old writer stops on its overflow
+       assertion). Lookup unit bench, 700 headers with the room low (misses
+       512 headers on the old lookup). The top-level ``exhaust`` run holds
+       the egress while about 120 fragments get verdicts, but it does not
+       fill the verdict queue (2 entries at most in a probe), so only the
+       unit benches reach the full queue.
+     - Closed
    * - S11
      - With the reworked units together, the workload filled the 16-job
        insert queue once and lost one datagram's 20 fragments. The likeliest
