@@ -61,7 +61,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - Low only while the core is in reset (from a register)
+     - Low only while the core is in reset (the AND of two registers, the ``rst_n`` pin flop and the reset pipeline's ready flop)
    * - ``m_axis_tdata``
      - out
      - 256

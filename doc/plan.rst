@@ -675,7 +675,9 @@ Interfaces
 
 Budgets count from the mean clock arrival at the registers. Port drivers are
 ``BUFx4_ASAP7_75t_L`` and output loads are 10 fF. Every stream port is
-registered at the edge, and ``s_axis_tready`` comes from a register.
+registered at the edge. ``s_axis_tready`` is the AND of two registers: the flop
+that samples ``rst_n``, with no gate in front of it, and the reset pipeline's
+ready flop, so that it falls in the first cycle after ``rst_n`` is sampled low.
 
 The north pins on ``clk`` have almost nothing left in ``func``. The
 ``scan_out`` pins are gated by ``scan_en``, so no ``func`` path reaches them.
