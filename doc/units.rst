@@ -398,11 +398,15 @@ goal of the workload run at the sizes below.
        write must have its claim, and the writes of one commit to one
        memory go or stay together. The queues assert both rules.
    * - Insert queue
-     - 18
+     - 24
      - With the units of this design together, the workload filled the 16
        jobs of the first plan once and lost a datagram's 20 fragments (most
        likely because the lookup now shares bank C with the engine for every
-       IPv6 header it looks up; not isolated). At 18 the workload, train, ordered and exhaust runs pass.
+       IPv6 header it looks up; not isolated). 18 was enough until the
+       descriptor pool's search order changed. The workload then held 17 jobs
+       at its peak (4 more were reserved) while all four lanes searched, and
+       at 18 or 20 slots the lookup dropped fragments with a full queue. At 24
+       every bench run passes.
 
 Each cache entry keeps the changing fields of the bank C word, the key bits,
 arrival time and spare bits apart (loaded once, when the word is fetched),

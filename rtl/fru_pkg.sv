@@ -14,7 +14,7 @@ package fru_pkg;
   localparam int TIME_BITS = 12;
   localparam int MAX_PACKET_BYTES = 9600;
   localparam int GATHER_LATENCY = 4;
-  localparam int INSERT_QUEUE = 18;
+  localparam int INSERT_QUEUE = 24;
 
   // Egress user flags
   localparam int USER_PASS = 0;
