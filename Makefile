@@ -34,9 +34,9 @@ KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SE
 KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_global_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/global_place.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_DIGEST) timing-driven=$(GPL_TIMING_DRIVEN)
 KEY_repair_design := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_design.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_DIGEST) timing-driven=$(GPL_TIMING_DRIVEN)
 KEY_repair_timing := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_timing.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_place.tcl \
@@ -196,8 +196,10 @@ EARLY_DB ?= $(FLOW_BUILD)/3_place.odb
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB)
 
-# What CI runs for the flow: synthesis through global placement, the flow's
-# own checks, the early sign-off checks and the floorplan targets
+# What CI runs for the flow: synthesis through global placement (without its
+# timing-driven passes, which take half an hour), the flow's own checks, the
+# early sign-off checks and the floorplan targets
+flow-ci: export GPL_TIMING_DRIVEN = 0
 flow-ci:
 	$(MAKE) place-global
 	$(MAKE) flow-check-tests

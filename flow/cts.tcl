@@ -85,19 +85,36 @@ set core_mean [mean_clock_arrival clk slow]
 set root_net [[[$block findBTerm s_axil_aclk] getNet] getName]
 set register_sinks [lindex [walk_tree $root_net] 1]
 set register_mean [mean_arrival $register_sinks]
-set delays 0
-while {$core_mean - $register_mean > $::env(CTS_ROOT_STEP)} {
-  set loads {}
-  foreach iterm [[$block findNet $root_net] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+proc delay_root {root_net count first} {
+  set block [ord::get_db_block]
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set loads {}
+    foreach iterm [[$block findNet $root_net] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
     }
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads \
+      -buffer_name axil_clk_delay_$index -net_name axil_clk_delay_$index
   }
-  insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads \
-    -buffer_name axil_clk_delay_$delays -net_name axil_clk_delay_$delays
-  incr delays
   estimate_parasitics -placement
+}
+
+# Each timing update takes about two minutes at this size, so the first
+# buffer gives the delay of one, the chain is then built in one step, and
+# later rounds only trim what is left.
+set delays 0
+set step 0.0
+while {$core_mean - $register_mean > $::env(CTS_ROOT_STEP)} {
+  set count 1
+  if {$step > 0} {
+    set count [expr {max(1, int(($core_mean - $register_mean) / $step))}]
+  }
+  set before $register_mean
+  delay_root $root_net $count $delays
+  incr delays $count
   set register_mean [mean_arrival $register_sinks]
+  set step [expr {max(1.0, ($register_mean - $before) / $count)}]
 }
 set register_mean [mean_clock_arrival axil_clk slow]
 puts [format "cts: clk mean arrival %.1f ps, axil_clk %.1f ps after %d root buffers" \

@@ -4,9 +4,12 @@ source flow/setup.tcl
 source flow/checks.tcl
 load_stage $build/3_global_place.odb
 
-# ABC sized its buffer trees without wires and strung them into chains, so
-# they come out and the nets are buffered again along their placed sinks.
-remove_buffers
+# Timing-driven placement keeps the buffers of its own repairs, which are
+# better than a second pass: taking them out and buffering again cost 376 ps.
+# Without it, ABC's buffer trees, sized without wires, come out first.
+if {!$::env(GPL_TIMING_DRIVEN)} {
+  remove_buffers
+}
 buffer_ports
 
 estimate_parasitics -placement

@@ -37,9 +37,11 @@ export SCAN_CHAINS = 8
 
 # Placement
 export PLACE_DENSITY_ADDON = 0.20
-# At 260,000 cells the timing-driven passes (repair and buffer removal on the
-# whole netlist) ran past 45 minutes, so placement is wirelength-driven for now.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement took the worst slack after electrical repair from
+# -1,109 to -454 ps and the total from -3,198 to -81 ns on the same netlist,
+# for about 30 more minutes. CI places without it (flow-ci), since it judges
+# constraints and the floorplan there, not timing.
+export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Placement repair
