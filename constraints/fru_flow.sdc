@@ -17,3 +17,10 @@ source constraints/fru_ports.sdc
 # fix their hold. Its setup is a shift-mode figure at 10 ns, so the 1 ns
 # check from the port is dropped here and timed in the shift mode instead.
 set_false_path -setup -from [get_ports scan_en]
+
+# The scan ports carry only shift paths: in the func mode scan_en holds every
+# scan_out gate closed and every SE pin low, and the shift mode times them at
+# 10 ns. At 1 ns they would only draw repair effort here, so their setup is
+# dropped in this file alone. Hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
