@@ -108,3 +108,13 @@ the stage does not give.
      - n/a
      - 68,446
      - 008
+   * - place-a09cdad-tdp
+     - a09cdad, flow of run 010
+     - detailed placement after repair, timing-driven
+     - -354 (-0.9 in the function, rst_n aside)
+     - -3,223
+     - n/a
+     - n/a
+     - n/a
+     - 66,756
+     - 010
