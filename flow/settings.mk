@@ -8,13 +8,14 @@ export MACROS = fakeram7_256x256 fakeram7_2048x39 fakeram_256x128 fakeram_256x64
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-# The core follows the synthesized area (scan flops included) at the starting
-# utilization and aspect ratio until the outline is fixed at RTL freeze; give
-# CORE_WIDTH and CORE_HEIGHT in um to fix it.
+# The outline was fixed at RTL freeze from the frozen netlist's 64,319 um2 of
+# cells (scan flops included) and macros at 50% utilization and 1.5:1, which
+# gives a die of 443.59 x 297.17 um. Empty sizes make the core follow the
+# synthesized area again.
 export CORE_UTILIZATION = 50
 export CORE_ASPECT = 1.5
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+export CORE_WIDTH ?= 439.27
+export CORE_HEIGHT ?= 292.85
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 24.0
