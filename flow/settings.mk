@@ -69,7 +69,9 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_RATIO_MARGIN = 30
 
-# Fill before detailed routing, the widest cells first
-export DECAP_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-                     DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill before detailed routing, the widest cells first. The filler placer
+# fills each gap with cells of its neighbours' threshold implant, so every
+# flavour in the rows needs its own decaps and fillers.
+FILL_TAGS := L R SL
+export DECAP_CELLS = $(foreach size,10 6 4 2 1,$(foreach tag,$(FILL_TAGS),DECAPx$(size)_ASAP7_75t_$(tag)))
+export FILL_CELLS = $(foreach tag,$(FILL_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
