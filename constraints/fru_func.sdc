@@ -16,3 +16,10 @@ set egress_budget 500
 set north_budget 900
 
 source constraints/fru_ports.sdc
+
+# scan_in reaches only the first scan input of its chain, and every SE pin
+# sits on scan_en, which is held at 0 here, so no register samples scan_in.
+# OpenSTA still checks setup at SI under that case, so the path is cut.
+# scripts/check_floorplan (make check-scan) fails on a layout where either
+# condition breaks.
+set_false_path -from [get_ports {scan_in[*]}]

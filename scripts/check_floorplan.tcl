@@ -382,9 +382,10 @@ proc scan_sinks {net} {
   return $sinks
 }
 
-# The port that a net reaches through buffers, forward or back
+# The port that a net reaches through buffers, forward or back. Repair strings
+# the scan_en net into chains of 36 buffers and more.
 proc port_through_buffers {net direction} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -486,6 +487,44 @@ if {[llength $lengths]} {
 if {$visited != $scan_flops} {
   miss "chains hold $visited of $scan_flops scan flops"
 }
+
+# The func mode drops setup from scan_in, which holds only while each
+# scan_in reaches nothing but one scan input and every SE pin is on scan_en
+set enables 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[port_through_buffers [[$inst findITerm SE] getNet] back] ne "scan_en"} {
+    incr enables
+    if {$enables <= 5} {
+      miss "SE pin of [$inst getName] is not driven by scan_en"
+    }
+  }
+}
+if {$enables > 5} {
+  miss "[expr {$enables - 5}] more SE pins are not driven by scan_en"
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+  set loads {}
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {$loads ne "SI"} {
+    miss "scan_in\[$chain\] reaches pins other than one scan input ([join $loads { }])"
+  }
+}
+puts "scan: $enables SE pins off scan_en"
 
 if {[llength $misses]} {
   puts "check_floorplan: [llength $misses] misses"

@@ -4,14 +4,23 @@ read_db $::env(BREAK_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The flop at a given place in a chain, counted from its scan input
+# The flop at a given place in a chain, counted from its scan input, through
+# the buffers of timing-driven placement
 proc chain_flop {chain place} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
   for {set step 0} {$step <= $place} {incr step} {
     set flop ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
+    set queue [list $net]
+    while {$flop eq "" && [llength $queue]} {
+      set queue [lassign $queue current]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set flop $inst
+        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
       }
     }
     if {$flop eq ""} {
@@ -40,6 +49,15 @@ switch $::env(BREAK_CASE) {
       if {[incr count] % 3} continue
       $inst swapMaster [$db findMaster ${stem}SL]
     }
+  }
+  scan_enable {
+    # One flop of chain 3 takes its scan enable from the data input of the
+    # flop behind it instead of scan_en
+    set flop [chain_flop 3 20]
+    set other [[[chain_flop 3 21] findITerm D] getNet]
+    [$flop findITerm SE] disconnect
+    [$flop findITerm SE] connect $other
+    puts "moved the SE pin of [$flop getName]"
   }
   scan_balance {
     # Two flops near the head of chain 0 moved into chain 7, where both chains
