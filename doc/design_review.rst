@@ -270,9 +270,12 @@ what is known to be open.
        cause, not isolated, is that the lookup now takes bank C for every
        IPv6 header that it looks up.
      - Serious
-     - The insert queue holds 18 jobs.
+     - The insert queue holds 18 jobs (24 at the frozen RTL, where four
+       searches of 20 to 46 cycles held the queue while one datagram sent 16
+       fragments in order, and 18 and 20 jobs lost 38 and 20 fragments).
      - ``workload`` (``fragments_lost``)
-     - Fixed at commit 57ea2ac
+     - Fixed at commit 57ea2ac, again at the frozen RTL. The cause, the job
+       that waits for a lane holding the queue behind it, stays.
 
 The budgets were recomputed in the same review and held at 12 banks: the
 outline (50.6% of 390 x 260 um with the planning estimate of the logic), the
@@ -281,5 +284,6 @@ about 700 ps in hand, hold at the SRAM inputs with the early clock tap, the
 memory port loads, the edge pin pitch and the bank channels. Two of them did
 not survive synthesis. The first synthesis gave 273,081 cells at 12 banks
 against the estimate of about 50,000 (run record "First synthesis and the
-bank count"), and the outline is now derived from the synthesized area
-(the design plan, section Outline).
+bank count"), and the outline was derived from the synthesized area
+(the design plan, section Outline) until the RTL freeze fixed it at a die of
+443.59 x 297.17 um.

@@ -712,6 +712,9 @@ flops included, at 50% starting utilization and about 1.5:1
 the area and the core that it takes. Until RTL freeze the outline follows
 each synthesis, and at freeze it is fixed by setting ``CORE_WIDTH`` and
 ``CORE_HEIGHT``. The core of each floorplan run is recorded in ``runs/``.
+The frozen netlist has 64,319 um2 of cells and macros, which gives a core
+of 439.27 x 292.85 um and, with 2.16 um of margin on every side, a die of
+443.59 x 297.17 um. Those sizes are now set.
 
 .. list-table::
    :header-rows: 1

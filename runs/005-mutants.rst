@@ -293,7 +293,43 @@ signoff/fru.toml --only mutants -j 4``, 690 s)::
      - 28 of 30
      - 17 of 20
      - 17, 22, 97, 103, 108
+   * - 06889f0 (frozen RTL)
+     - 29 of 30
+     - 17 of 20
+     - 23, 93, 97, 104
 
 Not done: no unit bench was changed. The line numbers are those of commit
 a09cdad, and since the RTL of every unit is being reworked, the next check
 may draw other mutants at these places.
+
+At the frozen RTL (the CI rehearsal of commit 06889f0, ``make ci`` from a
+fresh clone, 505 s at ``-j 12``) the check drew four survivors, each still
+owed a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+     - Change
+   * - 23
+     - ``fru_insert_write_queue.sv`` line 120
+     - ``!slot_valid[slot]`` stuck at 1 in the enable of a slot's clock
+       gate, so the slot's clock runs while it is full
+   * - 93
+     - ``fru_insert_lane.sv`` line 281
+     - ``partner_held_level == level`` stuck at 0 in lane 3's
+       ``stay_blocked``
+   * - 97
+     - ``fru_insert_lane.sv`` line 255
+     - ``state == STATE_WAIT_WRITES`` stuck at 0 in lane 3's
+       ``cursor_start``
+   * - 104
+     - ``fru_insert_levels.sv`` line 225
+     - the level-3 memory's enable stuck at 1
+
+Mutant 97 and the level-3 enable (103 before, 104 now) are the changes
+that the hand copies above could not show at the ports. Mutant 23 lets a
+full slot of a level write queue take a new write, and 93 was caught at
+a09cdad and is not caught at the frozen RTL. Neither was analysed further,
+and no new test was written for any of the four.

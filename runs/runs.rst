@@ -118,3 +118,43 @@ the stage does not give.
      - n/a
      - 66,756
      - 010
+   * - cts-a09cdad
+     - a09cdad, scripts of c4af7be
+     - clock tree and repair
+     - -393
+     - -1,893,074
+     - -157.5
+     - n/a
+     - n/a
+     - n/a
+     - 011
+   * - grt-a09cdad
+     - a09cdad, scripts of c4af7be
+     - global route
+     - -598
+     - -2,761,687
+     - -150.1
+     - 0
+     - n/a
+     - 72,185
+     - 011
+   * - synth-frozen
+     - 7ac681c
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 012
+   * - place-frozen
+     - 7ac681c
+     - detailed placement after repair, timing-driven
+     - +1.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 66,691
+     - 012

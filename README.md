@@ -8,82 +8,86 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Detailed placement at 8 banks](doc/layout_place.png)
+![Detailed placement of the frozen RTL](doc/layout_place.png)
 
-The picture is the detailed placement of commit a09cdad (runs/008): banks on
+The picture is the detailed placement of the frozen RTL (runs/012): banks on
 the north and south edges, context memories west, level and link memories
-east, logic in the middle band. Figures below come from the commits that
-each row names.
+east, logic in the middle band. Figures below come from the commits and runs
+that each row names.
 
 ## Status
 
-This is a placed trial at full size, not a signed-off block. The RTL is not
-frozen, and nothing has been routed.
+The RTL is frozen at commit 7ac681c, with the outline fixed at commit
+06889f0: a core of 439.27 x 292.85 um and a die of 443.59 x 297.17 um (50%
+starting utilization at 1.5:1). The frozen design is placed and meets the
+placement timing mark. It is not routed, and it is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (size bar 150,000) | 189,542 without buffers and ties at commit a09cdad (188,565 at 57ea2ac; 327,898 at 96b2a84; 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/007, runs/008, runs/001 |
-| Outline | 1.5:1 at 50% | core 439.0 x 292.6 um, 50% (53% after repair), commit a09cdad | runs/008 |
+| Cells | about 50,000 (size bar 150,000) | 171,789 without buffers and ties at synthesis of the frozen RTL, 188,290 after placement (266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/012, runs/001 |
+| Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50% at the floorplan, 52% after placement | runs/012 |
 | Bank count | 8 to 14 | 8 | runs/001 |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit a09cdad |
-| Insert interval | 4 cycles at most | 3.980 cycles | bench `workload`, commit a09cdad |
-| Egress gaps | 0 | 0 | bench `workload`, commit a09cdad |
-| Fragments lost | 0 | 0 | bench `workload`, commit a09cdad |
-| Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh`, commit a09cdad |
-| Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit a09cdad |
-| Setup slack after placement, SS | -50 ps or better | -377.0 ps after repair and detailed placement at the `scan_out` ports, which `func` cuts, and -360.2 ps in the function; TNS -1,344 ns (commit a09cdad) | runs/008 |
-| SLVT | 28% at most | 5.1% of cells after placement (commit a09cdad) | runs/008 |
-| Mutants | pass | 26 of 30, 17 of 20 in control logic (commit a09cdad) | runs/005 |
-| Sign-off | SIGNOFF PASS | run with `--only lock,design,bench,mutants` and `--early` only | runs/008 |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit 06889f0 |
+| Insert interval | 4 cycles at most | 3.965 cycles | bench `workload`, commit 06889f0 |
+| Egress gaps | 0 | 0 | bench `workload`, commit 06889f0 |
+| Fragments lost | 0 | 0 | bench `workload`, commit 06889f0 |
+| Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh`, commit 7ac681c |
+| Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 7ac681c |
+| Setup slack after placement, SS | -50 ps or better | +1.4 ps in the func mode, 0 failing endpoints (placement parasitics, ideal clocks) | runs/012 |
+| SLVT | 28% at most | 0.1% of cells after placement | runs/012 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
+| Mutants | pass | 29 of 30, 17 of 20 in control logic | CI rehearsal, commit 06889f0 (runs/005) |
+| Clock tree, routing, GDS | built | a09cdad's placement only: tree and global routing done, detailed routing not finished | runs/011 |
+| Sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage,mutants` and `--early` only | CI rehearsal, runs/012 |
 
 What is closed:
 
 * the specification (`doc/interface.rst`), the design plan (`doc/plan.rst`),
   the unit interfaces with each buffer's size and reason (`doc/units.rst`),
-  the review table (`doc/design_review.rst`) and integration notes
-  (`doc/integration.rst`);
-* the whole RTL at full size, with all memories behind wrappers, and every
-  unit reworked for size and timing (runs/007);
+  the review table (`doc/design_review.rst`, R1 to R11 and S1 to S11, S10
+  now closed) and integration notes (`doc/integration.rst`);
+* the whole RTL at full size, every memory behind a wrapper, frozen at commit
+  7ac681c after the rework for placed timing (runs/012);
 * the reference model (`model/`) and the top-level bench (`tests/bench/`):
-  all 12 of its runs pass at commit a09cdad, the workload's four figures
-  within the locked goals;
+  all 12 runs pass at the frozen RTL, the workload's four figures within
+  the locked goals;
+* coverage and mutants in CI, both passing at the frozen RTL;
 * the gather latency and level step measurements, each shown failing on a
   broken copy;
-* the four-state reset check (`make reset-check`): every control output is
-  known 64 cycles after reset at commit a09cdad, and the check fails on a
-  register block whose `s_axil_rvalid` has no reset. Icarus prints 21
-  messages of the level memories' read-conflict assertion in the first three
-  cycles, while the reset pipeline itself is still unknown, and none after;
-* the scan shift simulation (`tests/scan/run`), which passes on a placed
-  database of the 12-bank trial netlist and fails on two broken copies
-  (about 40 minutes each in Icarus);
-* the project's own checks of utilization, SLVT share, scan balance, M7 use
-  by track, the LEF's M7 bands and the clock tree (`scripts/signoff.mk`,
-  each shown failing on a bad input in `tests/scripts/run`);
-* the flow through repair and detailed placement, and CI (`make ci`), which
-  passed from a fresh clone of commit a09cdad in 33 min 58 s.
+* the four-state reset check (`make reset-check`): passes at the frozen RTL,
+  and fails on its bad input. Icarus prints assertion messages of the level
+  memories and write queues in the first cycles, while the reset pipeline
+  itself is still unknown, and none after;
+* placement of the frozen RTL within the timing mark: timing-driven global
+  placement (runs/010) took the a09cdad netlist from 9,900 failing
+  endpoints to 21, and the frozen RTL to none (runs/012);
+* the project's own checks of utilization, SLVT share, scan (balance, scan
+  enables, the scan inputs' loads), M7 use by track, the LEF's M7 bands and
+  the clock tree (`scripts/signoff.mk`, each shown failing on a bad input in
+  `tests/scripts/run`);
+* CI (`make ci`), which passed from a fresh clone of commit 06889f0 with an
+  empty home in 40 min 52 s.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* the cell count, 189,542 against the size bar of 150,000, so the size
-  check fails (about 51,000 of the cells are flip-flops and clock gates);
-* timing at placement, -360 ps in the function against the -50 ps mark.
-  The worst paths are logic depth across units (runs/008);
-* seven surviving mutants, each owed a better test (runs/005), and coverage,
-  which is not in CI;
+* the cell count, 171,789 against the size bar of 150,000, so the size
+  check fails. About 53,000 of the cells are scan flip-flops and clock
+  gates;
+* the clock tree of the frozen design. On a09cdad's placement the tree had
+  677 ps of insertion delay, gated and free branches up to 167 ps apart, and
+  21,000 to 26,000 hold misses, whose repair took over two hours and left
+  -157.5 ps (runs/011). The tree of the frozen design was started and had
+  not finished when these results were written;
+* routing, GDS, the hand-off views and every layout and timing check of the
+  full sign-off run. No routed database exists, so `make signoff` and the
+  full `signoff run` in both modes have not run on the design (runs/011);
+* four surviving mutants, each owed a better test (runs/005);
 * a shuffled train of one datagram at line rate, which waits on one search
-  at a time (a listed limit of the specification, review row S5);
-* the writer's 16-entry verdict queue, which the lookup can't see: a writer
-  held for about 48 cycles while verdicts keep coming would overwrite one.
-  No run reaches it, and no test shows it;
-* the clock tree, routing, GDS, the hand-off views and every layout and
-  timing check of sign-off on the design. The stages from the clock tree to
-  GDS and the hand-off views (`make cts`, `route-global`, `route`, `final`,
-  `handoff`) and `make signoff` are written, and ran only on a test netlist
-  of 48 flops and, for the steps that need no routes, on a placed trial
-  database (runs/009). `make signoff` has not been run on the design;
-* CI takes about 34 minutes against the 20 aimed at.
+  at a time (a listed limit of the specification, review row S5). The
+  insert queue needed 24 jobs at the frozen RTL because the job waiting for
+  a lane holds the queue behind it (runs/012);
+* CI takes about 41 minutes against the 20 aimed at.
 
 ## Tools
 
@@ -98,25 +102,25 @@ The test command, as CI runs it:
 
     make ci
 
-It runs the bench and mutants through `signoff run signoff/fru.toml --only
-lock,design,bench,mutants`, the model's self-tests, the check that the committed
-cases are up to date, the two latency measurements with their broken copies,
-and the flow through global placement (`make flow-ci`), which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply, then runs `signoff run --early` on the placed
-database and `scripts/check_floorplan`. At this size it takes about 34
-minutes, over the 20 minutes aimed at.
+It runs the bench, coverage and mutants through `signoff run
+signoff/fru.toml --only lock,design,bench,coverage,mutants`, the model's
+self-tests, the check that the committed cases are up to date, the two
+latency measurements with their broken copies, and the flow through global
+placement (`make flow-ci`, without the timing-driven passes), which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply, then runs `signoff run --early` on the
+placed database and `scripts/check_floorplan`. At this size it takes about
+41 minutes, over the 20 minutes aimed at.
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
 `make place-repair`, `make place-resize`, `make cts`, `make route-global`,
 `make route`, `make final`, `make handoff`, `make signoff` (every stage to GDS,
-the hand-off views, the full sign-off run and the own checks; hours), `make
-early`, `make
+the hand-off views, the full sign-off run and the own checks; hours), `make early`, `make
 check-floorplan`, `make reset-check`, `make signoff-own` (the project's own
-checks) and `tests/scan/run` (the scan shift simulation of a placed
-database). Unit benches are in
-`tests/unit/<unit>/`. `build/` holds every output and is not committed.
+checks), `make signoff-own-tests` (each own check on its bad input) and
+`tests/scan/run` (the scan shift simulation of a placed database). Unit
+benches are in `tests/unit/<unit>/`. `build/` holds every output and is not committed.
 
 ## Layout
 
