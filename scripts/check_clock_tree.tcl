@@ -60,6 +60,10 @@ foreach clock [all_clocks] {
   }
 }
 set_propagated_clock [all_clocks]
+
+# The trees are routed on M5 and up, and the clock-tree stage estimates them
+# there too; the platform's own clock estimate is 2.7 times as resistive.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Macro clock pins, found by the Liberty's register clock flag

@@ -41,11 +41,12 @@ switch $::env(BREAK_CASE) {
     $block setCoreArea $core
   }
   slvt {
-    # Every third RVT cell moved to its SLVT twin
+    # Every third LVT or RVT cell moved to its SLVT twin. The flops and most
+    # of the logic are LVT, so RVT cells alone are too few to break the bar.
     set count 0
     foreach inst [$block getInsts] {
       set cell [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)R$} $cell -> stem]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell -> stem]} continue
       if {[incr count] % 3} continue
       $inst swapMaster [$db findMaster ${stem}SL]
     }
