@@ -90,7 +90,60 @@ The outline that 50% starting utilization at 1.5:1 gives for this netlist is
 a core of 439.27 x 292.85 um, a die of 443.59 x 297.17 um. The settings now
 give it by size, so later netlists keep it.
 
-Not done on this database within the session: see run 011 for the clock
-tree (started here at 09:25 and still in its repairs when the session's
-results were written), routing and sign-off. The layout picture
+The scan shift simulation (``tests/scan/run``, Icarus, 35 minutes) flushed
+a pattern through all eight chains of this placed database::
+
+    chain 7: 6641 flops, scan_out matches over 256 cycles
+    SCAN PASS: 8 chains, 6897 cycles
+
+``make check-scan`` on it: chains of 6,640 and 6,641 flops, no SE pin off
+``scan_en``, every target met.
+
+Clock tree
+----------
+
+The clock-tree stage (``flow/cts.tcl`` through ``make flow-script``, 4
+threads) built the trees and the SRAM taps in about 25 minutes, the
+``axil_clk`` root delay now in one step::
+
+    cts: clk mean arrival 649.0 ps, axil_clk 654.9 ps after 24 root buffers
+    cts_tree: worst setup slack -143.3 ps, total -95400 ps, 2121 failing endpoints
+    cts_tree: 201313 cells, 27055 of them buffers, 0.6% SLVT
+
+The worst paths after the tree are ``m_axis_tready`` into the egress clock
+gate's enable (-143.3 ps: the gate is clocked 200 ps before the flops'
+mean, from which the port budget counts) and the claimed descriptor into a
+search lane's word (-141.9 ps, a gated capture clock). Our clock-tree check
+on ``4_1_cts_tree.odb``, with clock wires on M5::
+
+    clock clk: port clk, period 1000 ps, 12967 tree buffers, 52958 flip-flops, 17 macros
+      slow: insertion 586.7 / 702.3 / 779.8 ps (min / mean / max), skew 193.2 ps
+      fast: insertion 324.6 / 398.6 / 444.9 ps (min / mean / max), skew 120.3 ps
+      slow: insertion 693.8 / 695.8 / 697.3 ps (min / mean / max), skew 3.5 ps   (axil_clk)
+    clk and axil_clk at the slow corner: mean insertion differs by 6.6 ps
+    clock_tree: 11 misses
+
+The misses are the ``clk`` skew at both corners and nine SRAM clocks that lead
+the flops by less than 40 ps at FF (3.7 to 30.2 ps). The repairs after the
+tree were still running when this record was written, and are not counted
+here.
+
+To see the frozen design's routing demand before the repairs were done, the
+tree database (``4_1_cts_tree.odb``, before any repair after the tree) went
+through ``flow/global_route.tcl`` alone at 6 threads, in 9 minutes of
+routing. No layer overflows::
+
+    M2             2455998        951299           38.73%             0 /  0 /  0
+    M3             3462411       1224385           35.36%             0 /  0 /  0
+    Total         15195796       3925024           25.83%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2716007 um
+    global_route: 80 slew and 0 capacitance violations
+    global_route: worst setup slack -178.2 ps, total -181245 ps, 3007 failing endpoints
+    global_route: worst hold slack -168.3 ps
+
+Not done on this database within the session: the tree's repairs, routing,
+GDS and the full sign-off run (run 011 shows what those stages did on the
+a09cdad placement). A path from a port into a clock gate's enable, as
+``m_axis_tready`` here, will need the enable from a flop, which is an RTL
+change that this report gives the reason for. The layout picture
 ``doc/layout_place.png`` is this run's detailed placement.

@@ -158,3 +158,13 @@ the stage does not give.
      - n/a
      - 66,691
      - 012
+   * - grt-frozen-tree
+     - 7ac681c
+     - global route of the tree, before repair
+     - -178
+     - -181,245
+     - -168.3
+     - 0
+     - n/a
+     - n/a
+     - 012

@@ -58,6 +58,9 @@ What is closed:
   and fails on its bad input. Icarus prints assertion messages of the level
   memories and write queues in the first cycles, while the reset pipeline
   itself is still unknown, and none after;
+* the scan shift simulation (`tests/scan/run`), which passes on the placed
+  frozen design (8 chains of 6,640 and 6,641 flops, 6,897 cycles) and fails
+  on a swapped and a cut chain;
 * placement of the frozen RTL within the timing mark: timing-driven global
   placement (runs/010) took the a09cdad netlist from 9,900 failing
   endpoints to 21, and the frozen RTL to none (runs/012);
