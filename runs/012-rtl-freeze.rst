@@ -141,7 +141,15 @@ routing. No layer overflows::
     global_route: worst setup slack -178.2 ps, total -181245 ps, 3007 failing endpoints
     global_route: worst hold slack -168.3 ps
 
-Not done on this database within the session: the tree's repairs, routing,
+The setup repair after the tree (300 iterations) ended at -138.1 ps, TNS
+-19.8 ns and 683 failing endpoints, its worst at ``u_core_reset.stage[0]``,
+behind the ``rst_n`` pin flop: that flop is clocked before the flops' mean,
+from which the 900 ps budget counts, and our tree stage does not move port
+registers to the mean arrival. The hold repair that followed started from
+26,084 failing endpoints and was still running at -137.0 ps worst, -659 ns
+total, when this record was written.
+
+Not done on this database within the session: the hold repair, routing,
 GDS and the full sign-off run (run 011 shows what those stages did on the
 a09cdad placement). A path from a port into a clock gate's enable, as
 ``m_axis_tready`` here, will need the enable from a flop, which is an RTL
