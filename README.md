@@ -82,6 +82,11 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   21,000 to 26,000 hold misses, whose repair took over two hours and left
   -157.5 ps (runs/011). The tree of the frozen design was started and had
   not finished when these results were written;
+* the port registers' clock arrival: our tree stage leaves them where the
+  builder puts them, and the ``rst_n`` pin flop, clocked before the flops'
+  mean, left -138.1 ps behind it after the tree's setup repair (runs/012).
+  The egress clock gate's enable from ``m_axis_tready`` (-143.3 ps after the
+  tree) needs a flop in front of it, an RTL change after the freeze;
 * routing, GDS, the hand-off views and every layout and timing check of the
   full sign-off run. No routed database exists, so `make signoff` and the
   full `signoff run` in both modes have not run on the design (runs/011);
