@@ -465,6 +465,24 @@ def run_overlap(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("covering fragments of twelve datagrams back to back, each split with its rest past the end")
+    # Each datagram holds one inner fragment. The covers then come one every
+    # 4 cycles, so that four searches run at once, and each rest is linked
+    # after the inner fragment with nothing behind it.
+    flows = [new_flow(rng, False) for _ in range(12)]
+    for flow in flows:
+        send_pieces(case, flow, [(16, 24, True)])
+    case.settle()
+    for flow in flows:
+        send_pieces(case, flow, [(0, 48, True)], gap=(0, 0))
+    case.wait_ingress()
+    case.wait(100)
+    for flow in flows:
+        send_pieces(case, flow, [(48, 48 + rng.randint(1, 20), False)])
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 def run_invalid(case):
     rng = case.random
