@@ -333,3 +333,104 @@ that the hand copies above could not show at the ports. Mutant 23 lets a
 full slot of a level write queue take a new write, and 93 was caught at
 a09cdad and is not caught at the frozen RTL. Neither was analysed further,
 and no new test was written for any of the four.
+
+Survivors of the frozen RTL
+---------------------------
+
+We applied the four changes by hand to a copy of the frozen RTL under
+``build/``, each behind its own plusarg, and built it as ``make bench`` does
+but with ``--no-assert``, because the mutant check reads the RTL without its
+assertions. With them the lane 3 change of mutant 97 stops at the levels'
+assertion that two lanes of a phase never read one memory. Each of the 12
+runs was made with each change from a zero and from an all-one start
+(``+verilator+rand+reset+0`` and ``+1``). The copy also printed a line in
+every cycle in which the condition that a change alters was met, so that we
+could see whether any run reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test
+     - Copy, from zeros and from ones
+     - Condition met after reset
+   * - 97
+     - ``overlap``, new scenario 6
+     - fails ``overlap`` (cycle 24,072), passes the other 11
+     - in ``workload`` and ``overlap``
+   * - 23
+     - none
+     - passes every run
+     - never
+   * - 93
+     - none
+     - passes every run
+     - never
+   * - 104
+     - none
+     - passes every run
+     - in every idle cycle
+
+The failing lines, the same from either start::
+
+    ERROR overlap: cycle 24072, scenario 6: unexpected egress packet: 3 beats, tuser 00, first beat fdf6efe8...
+    ERROR overlap: cycle 24132, scenario 6: unexpected egress packet: 3 beats, tuser 00, first beat e8e1dad3...
+    ERROR overlap: cycle 28226, scenario 6: missing egress packet: 3 beats, tuser 00, first beat d3ccc5be...
+    BENCH FAIL: 5 errors, egress packets missing
+
+On the RTL the 12 runs pass at commit 5c94b6c, with the workload's figures
+unchanged (228.96 Gb/s in, one insert per 3.965 cycles, no egress gaps, no
+fragment lost, 9,817 cycles). The new scenario adds about 1,000 cycles to
+``overlap``. The 12 runs took 42.1 s of CPU together on the shared machine,
+and ``overlap`` alone took 5.4 s both before and after the change, so the
+total was over the 40 s budget before this commit as well.
+
+Mutant 97. A lane that splits a covering fragment goes back to
+``STATE_WAIT_WRITES`` for the rest of the fragment, and must start a new
+search when the writes of the first piece have left the queues. With the
+change, lane 3 keeps the level, cursor and neighbours of the first piece's
+search. The rest then starts at level 0 from the node that it covers. When
+no node lies behind that one, the stale successor stays valid, and the rest
+is cut against a node in front of it. Before the new scenario, lane 3 left
+``STATE_WAIT_WRITES`` only three times, all in ``workload``, which has no
+overlaps, because a job goes to the lowest idle lane. The new scenario stores
+one inner fragment (bytes 16 to 24) of each of twelve IPv4 datagrams, then
+sends their covering fragments (bytes 0 to 48) one every 4 cycles, so that
+four searches run at once, and then the last fragments. The specification
+says the cover is split around the inner fragment and every datagram leaves
+whole. On the copy two datagrams leave with wrong bytes and a third never
+leaves.
+
+Mutant 23. The level write queues can never be asked to take a write into a
+full slot, so the slot gate's ``!slot_valid`` term is always 1 when a slot is
+claimed. A commit is settled only while ``write_space`` is high, which is
+registered from each queue's next count and is low above 4 entries of 8. The
+apply stage claims one cycle after the settle, at most two writes per queue.
+A claim therefore sees at most 6 entries, and the two slots it takes are
+free. The print fired only in the first cycle from an all-one start, before
+reset.
+
+Mutant 93. Lanes 1 and 3 share a phase and never hold one level at the same
+time. Lane 3 can't start on a level that lane 1 holds or starts on, or on
+the one just below lane 1's, and can't move down into a level that lane 1
+holds or starts on. Lane 1 can't start on or move down into a level that
+lane 3 holds. A lane whose move
+down was blocked keeps its old ``held_level`` while it waits, but levels only
+go down within a search, and a new search of lane 3 can't start at the level
+that lane 1 still shows. So when lane 3 compares a node at level L, lane 1
+never holds L, and the term removed by the change is already 0. The print
+never fired. The blocking logic of the lane is the same as at commit a09cdad,
+where the check counted 93 as caught, so that catch did not come from a
+difference at the ports that we could reproduce.
+
+Mutant 104. With the level-3 memory enabled in every cycle, it reads the
+queue head's address when nothing else uses it. A lane takes a memory's
+result only in the cycle after its own read, through ``result_valid``
+registered with that read, and the gather never reads level 3. The extra
+reads write nothing and are never used. This is the idle RAM read that the
+check can set aside, which it did not do on this design.
+
+The hand changes cover every instance that the check's description leaves
+open: every slot of every level write queue for 23, lane 3 alone for 93 and
+97, and the level-3 memory alone for 104. Neither the insert unit bench nor
+any other unit bench was changed.
