@@ -381,9 +381,11 @@ The failing lines, the same from either start::
 On the RTL the 12 runs pass at commit 5c94b6c, with the workload's figures
 unchanged (228.96 Gb/s in, one insert per 3.965 cycles, no egress gaps, no
 fragment lost, 9,817 cycles). The new scenario adds about 1,000 cycles to
-``overlap``. The 12 runs took 42.1 s of CPU together on the shared machine,
-and ``overlap`` alone took 5.4 s both before and after the change, so the
-total was over the 40 s budget before this commit as well.
+``overlap``. The 12 runs took 42.1 s of CPU together in one pass and 38.3 s
+in a later one, on the shared machine. ``overlap`` alone took 5.4 s both
+before and after the change, so the spread comes from the machine's load and
+the first pass would have been over the 40 s budget without the new
+scenario as well.
 
 Mutant 97. A lane that splits a covering fragment goes back to
 ``STATE_WAIT_WRITES`` for the rest of the fragment, and must start a new
@@ -430,7 +432,34 @@ registered with that read, and the gather never reads level 3. The extra
 reads write nothing and are never used. This is the idle RAM read that the
 check can set aside, which it did not do on this design.
 
-The hand changes cover every instance that the check's description leaves
-open: every slot of every level write queue for 23, lane 3 alone for 93 and
-97, and the level-3 memory alone for 104. Neither the insert unit bench nor
-any other unit bench was changed.
+The hand change for 23 covers every slot of every level write queue. The
+check's own mutant is slot 0 of the level-1 queue
+(``u_insert.u_levels.g_queue[2].u_queue.g_slot[0]``). No unit bench was
+changed.
+
+The full check on commit 6595d43 (``signoff run signoff/fru.toml --only
+mutants -j 2``, 1,139 s) caught 97 in ``overlap`` and left the other three::
+
+    PASS  mutants      2 of 2 items passed, 1139 s
+        note: survivor 23 (all): rtl/fru_insert_write_queue.sv:120: '!slot_valid[slot]' stuck at 1 ...
+        note: survivor 93 (control): rtl/fru_insert_lane.sv:281: 'partner_held_level == level' stuck at 0 ...
+        note: survivor 104 (control): rtl/fru_insert_levels.sv:225: u_insert.u_levels.u_level3.enable stuck at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All
+     - Control
+     - Survivors
+   * - 06889f0 (frozen RTL)
+     - 29 of 30
+     - 17 of 20
+     - 23, 93, 97, 104
+   * - 6595d43
+     - 29 of 30
+     - 18 of 20
+     - 23, 93, 104
+
+By the reasoning above none of the three can change an output once reset
+has acted, but we ran no proof of it, so they stay open as survivors.
