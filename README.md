@@ -36,7 +36,7 @@ placement timing mark. It is not routed, and it is not signed off.
 | Setup slack after placement, SS | -50 ps or better | +1.4 ps in the func mode, 0 failing endpoints (placement parasitics, ideal clocks) | runs/012 |
 | SLVT | 28% at most | 0.1% of cells after placement | runs/012 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
-| Mutants | pass | 29 of 30, 17 of 20 in control logic | CI rehearsal, commit 06889f0 (runs/005) |
+| Mutants | pass | 29 of 30, 18 of 20 in control logic | `--only mutants` at commit 6595d43, the frozen RTL with a new overlap scenario (runs/005) |
 | Clock tree, routing, GDS | built | a09cdad's placement only: tree and global routing done, detailed routing not finished | runs/011 |
 | Sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage,mutants` and `--early` only | CI rehearsal, runs/012 |
 
@@ -68,8 +68,10 @@ What is closed:
   enables, the scan inputs' loads), M7 use by track, the LEF's M7 bands and
   the clock tree (`scripts/signoff.mk`, each shown failing on a bad input in
   `tests/scripts/run`);
-* CI (`make ci`), which passed from a fresh clone of commit 06889f0 with an
-  empty home in 40 min 52 s.
+* CI (`make ci`), which passed from a fresh clone of commit f4930e8 with an
+  empty home in 40 min 21 s (06889f0: 40 min 52 s). Later commits add the
+  overlap scenario, whose runs pass `signoff run --only lock,design,bench`,
+  and documents.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
@@ -90,12 +92,15 @@ What is open, with the reason in `signoff/pending`, `runs/` and
 * routing, GDS, the hand-off views and every layout and timing check of the
   full sign-off run. No routed database exists, so `make signoff` and the
   full `signoff run` in both modes have not run on the design (runs/011);
-* four surviving mutants, each owed a better test (runs/005);
+* three surviving mutants (a level write queue's slot gate enable, lane
+  3's blocking term, the level-3 memory's enable). Each is argued in
+  runs/005 to change no output after reset, from the RTL and printouts of a
+  changed copy, but no proof was run, so they stay open;
 * a shuffled train of one datagram at line rate, which waits on one search
   at a time (a listed limit of the specification, review row S5). The
   insert queue needed 24 jobs at the frozen RTL because the job waiting for
   a lane holds the queue behind it (runs/012);
-* CI takes about 41 minutes against the 20 aimed at.
+* CI takes about 40 minutes against the 20 aimed at.
 
 ## Tools
 
@@ -118,7 +123,7 @@ placement (`make flow-ci`, without the timing-driven passes), which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, then runs `signoff run --early` on the
 placed database and `scripts/check_floorplan`. At this size it takes about
-41 minutes, over the 20 minutes aimed at.
+40 minutes, over the 20 minutes aimed at.
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
