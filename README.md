@@ -37,7 +37,7 @@ placement timing mark. It is not routed, and it is not signed off.
 | SLVT | 28% at most | 0.1% of cells after placement | runs/012 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic | `--only mutants` at commit 6595d43, the frozen RTL with a new overlap scenario (runs/005) |
-| Clock tree, routing, GDS | built | a09cdad's placement only: tree and global routing done, detailed routing not finished | runs/011 |
+| Clock tree, routing, GDS | built | frozen design: tree built (649 ps mean insertion, 193 ps skew at SS), its repairs unfinished, global route of the tree without overflow; a09cdad's placement: tree and repairs, global route without overflow, detailed routing stopped halfway through its first iteration; no GDS | runs/012, runs/011 |
 | Sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage,mutants` and `--early` only | CI rehearsal, runs/012 |
 
 What is closed:
