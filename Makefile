@@ -43,6 +43,10 @@ KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_pla
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_cts := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/cts.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_cts_setup := $(call digest,flow/setup.tcl flow/checks.tcl flow/cts_setup.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_cts_hold := $(call digest,flow/setup.tcl flow/checks.tcl flow/cts_hold.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST) hold-repair=$(HOLD_REPAIR)
 KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_route.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_detail_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_route.tcl \
@@ -118,8 +122,16 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_resized.odb $(FLOW_BUILD)/detail_plac
 	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 || $(call failed,3_place)
 	@grep -E "^(place|Design area)" $(FLOW_BUILD)/logs/3_place.log
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.key
-	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 || $(call failed,4_cts)
+$(FLOW_BUILD)/4_1_cts_tree.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.key
+	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/logs/4_1_cts_tree.log 2>&1 || $(call failed,4_1_cts_tree)
+	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_1_cts_tree.log
+
+$(FLOW_BUILD)/4_2_cts_setup.odb: $(FLOW_BUILD)/4_1_cts_tree.odb $(FLOW_BUILD)/cts_setup.key
+	$(OPENROAD) flow/cts_setup.tcl > $(FLOW_BUILD)/logs/4_2_cts_setup.log 2>&1 || $(call failed,4_2_cts_setup)
+	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_2_cts_setup.log
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_2_cts_setup.odb $(FLOW_BUILD)/cts_hold.key
+	$(OPENROAD) flow/cts_hold.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 || $(call failed,4_cts)
 	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_cts.log
 
 $(FLOW_BUILD)/5_global_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/global_route.key

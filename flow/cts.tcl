@@ -32,6 +32,129 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# The tree builder leaves the registers behind clock gates about 90 ps later
+# than the free ones at SS (runs/013), and their hold misses ran into the
+# tens of thousands. Each branch whose latest register is early by more than
+# a step is delayed at its input by buffers, from the root down, so that no
+# register is pushed past the target.
+set buffer_cell $::env(CTS_DELAY_BUFFER)
+set step $::env(CTS_BALANCE_STEP)
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]
+}
+
+# Children of a tree net: tree cells with their input pins and output nets,
+# and the register clock pins on the net itself. SRAM taps keep their lead.
+proc branch_walk {net} {
+  global children registers
+  set kids {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clock_tap_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[is_tree_cell $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend kids [list $pin [$out getNet]]
+          branch_walk [$out getNet]
+        }
+      }
+    } else {
+      lappend pins $pin
+    }
+  }
+  set children($net) $kids
+  set registers($net) $pins
+}
+
+proc latest {net} {
+  global children registers late
+  set value -1e9
+  foreach pin $registers($net) {
+    set value [expr {max($value, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  foreach kid $children($net) {
+    set value [expr {max($value, [latest [lindex $kid 1]])}]
+  }
+  set late($net) $value
+  return $value
+}
+
+# Plan top-down: the delay that a branch needs beyond what its parents got
+proc plan {net added} {
+  global children registers late target step plans
+  if {[llength $registers($net)]} {
+    set latest_here -1e9
+    foreach pin $registers($net) {
+      set latest_here [expr {max($latest_here, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    set need [expr {$target - $latest_here - $added}]
+    if {$need >= $step} {
+      lappend plans [list $registers($net) $need]
+    }
+  }
+  foreach kid $children($net) {
+    lassign $kid pin out
+    set need [expr {$target - $late($out) - $added}]
+    if {$need >= $step} {
+      lappend plans [list [list $pin] $need]
+      plan $out [expr {$added + $need}]
+    } else {
+      plan $out $added
+    }
+  }
+}
+
+proc register_arrivals {} {
+  set values {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    # SRAM clock pins are named clk, the cells' CLK
+    if {[string match */clk [get_full_name $pin]]} continue
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return [lsort -real $values]
+}
+
+set root [[$block findBTerm clk] getNet]
+branch_walk $root
+set arrivals [register_arrivals]
+set count [llength $arrivals]
+set target [lindex $arrivals [expr {int($count * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
+puts [format "cts_balance: %d registers, %.1f / %.1f / %.1f ps (min / median / max), target %.1f ps" \
+  $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end] $target]
+
+# Chains are rounded down, so the second round tops up what the first one
+# left short
+set inserted 0
+foreach round {1 2} {
+  latest $root
+  set plans {}
+  plan $root 0.0
+  set buffers 0
+  foreach entry $plans {
+    lassign $entry pins need
+    set chain [expr {int($need / $step)}]
+    for {set index 0} {$index < $chain} {incr index} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+      incr inserted
+      incr buffers
+    }
+  }
+  puts "cts_balance: round $round, [llength $plans] branches, $buffers buffers"
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set count [llength $arrivals]
+  puts [format "cts_balance: %.1f / %.1f / %.1f ps (min / median / max)" \
+    [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
+  unset -nocomplain children registers late
+  branch_walk $root
+}
+
+
 # Midway between the early and late arrival of a rise at the slow corner
 proc arrival {pin} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
@@ -203,21 +326,3 @@ foreach entry $taps {
 report_clock_skew -digits 1 > $build/reports/cts_tree.skew.txt
 report_stage cts_tree
 write_stage 4_1_cts_tree
-
-# Repair after the tree, with the port budgets now counted from the mean
-# arrival at the registers
-repair_timing -setup -repair_tns 0 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-global_connect
-detailed_placement
-check_placement -verbose
-
-check_supplies cts
-check_constraints cts
-estimate_parasitics -placement
-report_clock_skew -digits 1 > $build/reports/cts.skew.txt
-report_electrical cts
-report_stage cts
-report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $build/reports/cts.hold.txt
-puts "cts: worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-write_stage 4_cts

@@ -17,7 +17,7 @@ check_placement -verbose
 # Layers come from load_stage and threads from the session (NUM_CORES)
 set reports $build/reports
 detailed_route -output_drc $reports/route.drc.rpt -output_maze $build/logs/route.maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 set markers [drt::detailed_route_num_drvs]
 

@@ -56,10 +56,13 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_ROOT_STEP = 15
+export CTS_BALANCE_STEP = 22
+export CTS_BALANCE_PERCENTILE = 90
 export CTS_TAP_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_TAP_DELAY = 20
 export SRAM_CLOCK_LEAD = 60
 export HOLD_MARGIN = 10
+export HOLD_REPAIR ?= 1
 
 # Global routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
@@ -68,6 +71,8 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # Antenna repair on the global routes, with a 30% margin on the ratio rules
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_RATIO_MARGIN = 30
+# A cap on the router's rounds, so that a run that doesn't converge still ends
+export ROUTE_ITERATIONS = 20
 
 # Fill before detailed routing, the widest cells first. The filler placer
 # fills each gap with cells of its neighbours' threshold implant, so every

@@ -57,3 +57,15 @@ reason = "scan flops are swapped in and stitched by placement after synthesis, a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes from the core clock to the register clock"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[3]"]
+reason = "no writable register field lies above bit 23, and bits outside a field are not stored (the specification's register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
