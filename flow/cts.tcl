@@ -323,6 +323,118 @@ foreach entry $taps {
     [arrival [$inst getName]/clk] $clock [dict get $means $clock]]
 }
 
+# Port registers at the mean arrival
+# Port budgets count from the mean arrival at the registers, so registers that
+# a port reaches or that reach a port are hung, a clock net at a time, on a tap
+# of their own from the tree point that gives the mean. Scan ports are left
+# out, since scan_en reaches every flop.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend pins [get_property $path startpoint]
+  }
+  set names {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} continue
+    dict set names [string range $name 0 [string last / $name]-1] 1
+  }
+  return [dict keys $names]
+}
+
+set groups {}
+foreach name [port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  dict lappend groups [[$pin getNet] getName] $pin
+}
+
+set port_taps {}
+sta::worst_slack_cmd max
+dict for {net_name pins} $groups {
+  set clock [expr {[string match *axil* [clock_source [lindex $pins 0]]] ? "axil_clk" : "clk"}]
+  set target [dict get $means $clock]
+  set sum 0.0
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set inst [$pin getInst]
+    set sum [expr {$sum + [arrival [$inst getName]/CLK]}]
+    lassign [$inst getLocation] u v
+    incr x $u
+    incr y $v
+  }
+  set count [llength $pins]
+  if {abs($sum / $count - $target) <= $::env(PORT_CLOCK_TOLERANCE)} continue
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set point [tree_point [dict get $points $clock] $target $::env(CTS_TAP_DELAY) $x $y]
+  set name port_tap_[llength $port_taps]
+  set tap [odb::dbInst_create $block $tap_master $name]
+  set tap_net [odb::dbNet_create $block ${name}_clock]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[lindex $point 0] getNet]
+  [$tap findITerm Y] connect $tap_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend port_taps [list $tap $pins $clock $target $x $y $point]
+}
+global_connect
+estimate_parasitics -placement
+
+# The taps are chosen once more with the delay that each showed
+sta::worst_slack_cmd max
+foreach entry $port_taps {
+  lassign $entry tap pins clock target x y point
+  set first [[lindex $pins 0] getInst]
+  set tap_delay [expr {[arrival [$first getName]/CLK] - [lindex $point 1]}]
+  set better [tree_point [dict get $points $clock] $target $tap_delay $x $y]
+  if {[lindex $better 0] ne [lindex $point 0]} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [[lindex $better 0] getNet]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set moved 0
+set worst 0.0
+foreach entry $port_taps {
+  lassign $entry tap pins clock target
+  foreach pin $pins {
+    set offset [expr {[arrival [[$pin getInst] getName]/CLK] - $target}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    incr moved
+  }
+}
+puts [format "cts: %d port registers on %d taps, worst %.1f ps from the mean" \
+  $moved [llength $port_taps] $worst]
+
 report_clock_skew -digits 1 > $build/reports/cts_tree.skew.txt
 report_stage cts_tree
 write_stage 4_1_cts_tree
