@@ -316,6 +316,11 @@ reset-check-demo:
 registers-test:
 	tests/unit/registers/run.sh
 
+# Proofs that the surviving mutants change no output, each with its bad input
+.PHONY: formal
+formal:
+	tests/formal/run
+
 # ----------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ----------------------------------------------------------------------------

@@ -1,0 +1,46 @@
+// Free inputs of the search stage, as the rest of the insert engine gives them
+package formal_pkg;
+  import fru_pkg::*;
+
+  typedef struct packed {
+    logic [6:0]           fragment_limit;
+    logic                 start_valid;
+    insert_job_t          start_job;
+    logic                 start_expire;
+    logic                 start_fetch;
+    logic [4:0]           start_entry;
+    context_word_t        word;
+    logic                 writes_pending;
+    logic                 fetch_grant;
+    logic                 fetch_valid;
+    logic                 walk_ready;
+    logic                 walk_result_valid;
+    logic [CELL_BITS-1:0] walk_result_next;
+    logic                 commit_grant;
+    logic                 apply_valid;
+    logic                 apply_done;
+    logic                 apply_next;
+    logic                 apply_walk;
+    logic [7:0]           apply_walk_cells;
+    logic [OFF8_BITS-1:0] remainder_start8;
+    logic [CELL_BITS-1:0] remainder_first_cell;
+    logic [3:0]           remainder_header_units;
+    logic                 sets_total_next;
+    logic                 linked_any_next;
+    logic                 trimmed_any_next;
+    logic                 owner_valid_next;
+    logic [DESC_BITS-1:0] owner_descriptor_next;
+    level0_node_t         owner_node_next;
+  } lane_inputs_t;
+
+  typedef struct packed {
+    logic [7:0]                write_valid;
+    logic [7:0][DESC_BITS-1:0] write_descriptor;
+    logic [7:0][63:0]          write_data;
+    logic [4:0]                write_tag;
+    logic [7:0]                write_claim;
+    logic                      level0_read_valid;
+    logic [DESC_BITS-1:0]      level0_read_descriptor;
+  } level_inputs_t;
+
+endpackage

@@ -1,0 +1,157 @@
+// The search stage against a copy whose level-3 memory is enabled in every
+// cycle. Both copies start alike and take the same inputs, and every memory
+// read gives both the same free word. Only the level-3 output register and
+// the lanes' held compares on that memory may differ.
+module formal_idle_reads
+  import fru_pkg::*;
+  import formal_pkg::*;
+(
+  input logic               clk,
+  input logic               reset_n,
+  input level_inputs_t      levels_in,
+  input lane_inputs_t [3:0] lanes_in
+);
+
+  // Reset in the first cycle
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!reset_n);
+    end
+  end
+
+  // The mutation is made after elaboration, on u_mutant alone
+  formal_search u_original (.*);
+  formal_search u_mutant (.*);
+
+  // Equal at the start, and checked from then on
+`define SAME(path) \
+  always_comb begin \
+    if (!started) assume (u_original.path == u_mutant.path); \
+    else assert (u_original.path == u_mutant.path); \
+  end
+
+  // Level memories. The queue slots and tag_pending are left out, because
+  // their registers sit behind clock gates, which this one-clock proof
+  // can't model. No read data reaches them.
+  `SAME(phase)
+  `SAME(write_space)
+  `SAME(u_levels.lane_read_last)
+  `SAME(u_levels.gather_last)
+  `SAME(u_levels.gather_bank_last)
+  `SAME(u_levels.level0_read_ready)
+  `SAME(u_levels.level0_result)
+  `SAME(u_levels.u_level0_bank0.g_256x64.u_macro.rd_out)
+  `SAME(u_levels.u_level0_bank1.g_256x64.u_macro.rd_out)
+  `SAME(u_levels.u_level1.g_256x32.u_macro.rd_out)
+  `SAME(u_levels.u_level2.g_128x64.u_macro.rd_out)
+
+  for (genvar memory = 0; memory < 5; memory++) begin : g_queue
+    `SAME(u_levels.g_queue[memory].u_queue.slot_valid)
+    `SAME(u_levels.g_queue[memory].u_queue.read_select)
+    `SAME(u_levels.g_queue[memory].u_queue.write_select)
+    `SAME(u_levels.g_queue[memory].u_queue.address_select)
+    `SAME(u_levels.g_queue[memory].u_queue.count)
+    `SAME(u_levels.g_queue[memory].u_queue.head_valid)
+    `SAME(u_levels.g_queue[memory].u_queue.half_full)
+    `SAME(u_levels.g_queue[memory].u_queue.g_slice[0].data_select)
+
+    if (memory < 2) begin : g_bank
+      `SAME(u_levels.g_queue[memory].u_queue.g_slice[1].data_select)
+    end
+  end
+
+  // Lanes: every register, less the held compares of the level-3 memory
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    `SAME(u_levels.g_result[lane].memory_last)
+    `SAME(read_valid[lane])
+    `SAME(read_level[lane])
+    `SAME(read_descriptor[lane])
+    `SAME(held_valid[lane])
+    `SAME(held_level[lane])
+    `SAME(issue_valid[lane])
+    `SAME(issue_level[lane])
+    `SAME(g_lane[lane].u_lane.idle)
+    `SAME(g_lane[lane].u_lane.fetch_request)
+    `SAME(g_lane[lane].u_lane.walk_request)
+    `SAME(g_lane[lane].u_lane.walking)
+    `SAME(g_lane[lane].u_lane.commit_request)
+    `SAME(g_lane[lane].u_lane.commit_kind)
+    `SAME(g_lane[lane].u_lane.state)
+    `SAME(g_lane[lane].u_lane.read_held)
+    `SAME(g_lane[lane].u_lane.outstanding)
+    `SAME(g_lane[lane].u_lane.settling)
+    `SAME(g_lane[lane].u_lane.level)
+    `SAME(g_lane[lane].u_lane.cursor)
+    `SAME(g_lane[lane].u_lane.job)
+    `SAME(g_lane[lane].u_lane.expire)
+    `SAME(g_lane[lane].u_lane.entry)
+    `SAME(g_lane[lane].u_lane.piece_start8)
+    `SAME(g_lane[lane].u_lane.piece_first_cell)
+    `SAME(g_lane[lane].u_lane.piece_header_units)
+    `SAME(g_lane[lane].u_lane.end8)
+    `SAME(g_lane[lane].u_lane.first_piece)
+    `SAME(g_lane[lane].u_lane.sets_total)
+    `SAME(g_lane[lane].u_lane.linked_any)
+    `SAME(g_lane[lane].u_lane.trimmed_any)
+    `SAME(g_lane[lane].u_lane.owner_valid)
+    `SAME(g_lane[lane].u_lane.owner_descriptor)
+    `SAME(g_lane[lane].u_lane.owner_node)
+    `SAME(g_lane[lane].u_lane.walked)
+    `SAME(g_lane[lane].u_lane.walk_count)
+    `SAME(g_lane[lane].u_lane.walk_cell)
+    `SAME(g_lane[lane].u_lane.walk_before)
+    `SAME(g_lane[lane].u_lane.remainder_offset)
+    `SAME(g_lane[lane].u_lane.upper_less_held[3:0])
+    `SAME(g_lane[lane].u_lane.upper_same_held[3:0])
+    `SAME(g_lane[lane].u_lane.lower_at_most_held[3:0])
+    `SAME(g_lane[lane].u_lane.continue_if_before)
+    `SAME(g_lane[lane].u_lane.continue_if_after)
+    `SAME(g_lane[lane].u_lane.issue_if_before)
+    `SAME(g_lane[lane].u_lane.issue_if_after)
+    `SAME(g_lane[lane].u_lane.level_if_before)
+    `SAME(g_lane[lane].u_lane.level_if_after)
+    `SAME(g_lane[lane].u_lane.cursor_if_before)
+    `SAME(g_lane[lane].u_lane.cursor_if_after)
+    `SAME(g_lane[lane].u_lane.candidate_valid)
+    `SAME(g_lane[lane].u_lane.candidate_level)
+    `SAME(g_lane[lane].u_lane.candidate_descriptor)
+    `SAME(g_lane[lane].u_lane.candidate_data)
+    `SAME(g_lane[lane].u_lane.pred0_valid)
+    `SAME(g_lane[lane].u_lane.pred0_descriptor)
+    `SAME(g_lane[lane].u_lane.pred0_node)
+    `SAME(g_lane[lane].u_lane.succ0_valid)
+    `SAME(g_lane[lane].u_lane.succ0_node)
+    `SAME(g_lane[lane].u_lane.pred_valid)
+    `SAME(g_lane[lane].u_lane.pred_descriptor)
+    `SAME(g_lane[lane].u_lane.pred_start8)
+    `SAME(g_lane[lane].u_lane.pred_next_valid)
+    `SAME(g_lane[lane].u_lane.pred_next)
+    `SAME(g_lane[lane].u_lane.succ_valid)
+  end
+
+`undef SAME
+
+  // The two may differ here once running, but start alike as well
+  always_comb begin
+    if (!started) begin
+      assume (u_original.u_levels.u_level3.g_64x28.u_macro.rd_out == u_mutant.u_levels.u_level3.g_64x28.u_macro.rd_out);
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_start
+    always_comb begin
+      if (!started) begin
+        assume (u_original.g_lane[lane].u_lane.upper_less_held == u_mutant.g_lane[lane].u_lane.upper_less_held);
+        assume (u_original.g_lane[lane].u_lane.upper_same_held == u_mutant.g_lane[lane].u_lane.upper_same_held);
+        assume (u_original.g_lane[lane].u_lane.lower_at_most_held == u_mutant.g_lane[lane].u_lane.lower_at_most_held);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+// The level memories and the four search lanes, wired as in the insert
+// engine, with every input from the rest of the engine free
+module formal_search
+  import fru_pkg::*;
+  import formal_pkg::*;
+(
+  input logic                clk,
+  input logic                reset_n,
+  input logic                started,
+  input level_inputs_t       levels_in,
+  input lane_inputs_t [3:0]  lanes_in
+);
+
+  localparam int LANES = 4;
+
+  logic                                phase;
+  logic [LANES-1:0]                    read_valid;
+  logic [LANES-1:0][1:0]               read_level;
+  logic [LANES-1:0][DESC_BITS-1:0]     read_descriptor;
+  logic [LANES-1:0]                    result_valid;
+  logic [LANES-1:0][63:0]              result_data;
+  logic [LANES-1:0][4:0]               result_select;
+  logic [4:0][OFF8_BITS-1:0]           memory_start8;
+  logic [LANES-1:0]                    held_valid;
+  logic [LANES-1:0][1:0]               held_level;
+  logic [LANES-1:0]                    issue_valid;
+  logic [LANES-1:0][1:0]               issue_level;
+
+  logic                            write_space;
+  logic [19:0]                     tag_pending;
+
+  fru_insert_levels #(
+    .LANES (LANES),
+    .TAGS  (20)
+  ) u_levels (
+    .clk                    (clk),
+    .reset_n                (reset_n),
+    .scan_en                (1'b0),
+    .phase                  (phase),
+    .read_valid             (read_valid),
+    .read_level             (read_level),
+    .read_descriptor        (read_descriptor),
+    .result_valid           (result_valid),
+    .result_data            (result_data),
+    .result_select          (result_select),
+    .memory_start8          (memory_start8),
+    .write_valid            (levels_in.write_valid),
+    .write_descriptor       (levels_in.write_descriptor),
+    .write_data             (levels_in.write_data),
+    .write_tag              (levels_in.write_tag),
+    .write_claim            (levels_in.write_claim),
+    .write_space            (write_space),
+    .tag_pending            (tag_pending),
+    .level0_read_valid      (levels_in.level0_read_valid),
+    .level0_read_descriptor (levels_in.level0_read_descriptor),
+    .level0_read_ready      (),
+    .level0_result_valid    (),
+    .level0_result          ()
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int PARTNER = lane ^ 2;
+    localparam logic YIELDING = lane >= 2;
+    localparam logic PARITY = lane % 2;
+
+    logic partner_issue;
+
+    assign partner_issue = YIELDING && issue_valid[PARTNER];
+
+    lane_inputs_t free;
+
+    assign free = lanes_in[lane];
+
+    fru_insert_lane #(
+      .PARITY     (PARITY),
+      .YIELD      (YIELDING),
+      .ENTRY_BITS (5)
+    ) u_lane (
+      .clk                    (clk),
+      .reset_n                (reset_n),
+      .phase                  (phase),
+      .fragment_limit         (free.fragment_limit),
+      .idle                   (),
+      .start_valid            (free.start_valid),
+      .start_job              (free.start_job),
+      .start_expire           (free.start_expire),
+      .start_fetch            (free.start_fetch),
+      .start_entry            (free.start_entry),
+      .entry                  (),
+      .job                    (),
+      .expire                 (),
+      .word                   (free.word),
+      .writes_pending         (free.writes_pending),
+      .fetch_request          (),
+      .fetch_grant            (free.fetch_grant),
+      .fetch_valid            (free.fetch_valid),
+      .held_valid             (held_valid[lane]),
+      .held_level             (held_level[lane]),
+      .issue_valid            (issue_valid[lane]),
+      .issue_level            (issue_level[lane]),
+      .partner_held_valid     (held_valid[PARTNER]),
+      .partner_held_level     (held_level[PARTNER]),
+      .partner_issue_valid    (partner_issue),
+      .partner_issue_level    (issue_level[PARTNER]),
+      .read_valid             (read_valid[lane]),
+      .read_level             (read_level[lane]),
+      .read_descriptor        (read_descriptor[lane]),
+      .result_valid           (result_valid[lane]),
+      .result_data            (result_data[lane]),
+      .result_select          (result_select[lane]),
+      .memory_start8          (memory_start8),
+      .walking                (),
+      .walk_request           (),
+      .walk_cell              (),
+      .walk_ready             (free.walk_ready),
+      .walk_result_valid      (free.walk_result_valid),
+      .walk_result_next       (free.walk_result_next),
+      .commit_request         (),
+      .commit_kind            (),
+      .commit_grant           (free.commit_grant),
+      .end8                   (),
+      .piece_start8           (),
+      .piece_first_cell       (),
+      .piece_header_units     (),
+      .first_piece            (),
+      .sets_total             (),
+      .linked_any             (),
+      .trimmed_any            (),
+      .owner_valid            (),
+      .owner_descriptor       (),
+      .owner_node             (),
+      .pred0_valid            (),
+      .pred0_descriptor       (),
+      .pred0_node             (),
+      .succ0_valid            (),
+      .succ0_node             (),
+      .pred_valid             (),
+      .pred_descriptor        (),
+      .pred_start8            (),
+      .pred_next_valid        (),
+      .pred_next              (),
+      .succ_valid             (),
+      .walked                 (),
+      .walk_before            (),
+      .remainder_offset       (),
+      .apply_valid            (free.apply_valid),
+      .apply_done             (free.apply_done),
+      .apply_next             (free.apply_next),
+      .apply_walk             (free.apply_walk),
+      .apply_walk_cells       (free.apply_walk_cells),
+      .remainder_start8       (free.remainder_start8),
+      .remainder_first_cell   (free.remainder_first_cell),
+      .remainder_header_units (free.remainder_header_units),
+      .sets_total_next        (free.sets_total_next),
+      .linked_any_next        (free.linked_any_next),
+      .trimmed_any_next       (free.trimmed_any_next),
+      .owner_valid_next       (free.owner_valid_next),
+      .owner_descriptor_next  (free.owner_descriptor_next),
+      .owner_node_next        (free.owner_node_next)
+    );
+  end
+
+  // Helpers for induction: the lanes' own checks start after the reset of
+  // the first cycle, and lanes of one phase never hold one level
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_started
+    always_comb begin
+      assert (g_lane[lane].u_lane.u_formal_checks.reset_seen == started);
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_partners
+    always_comb begin
+      if (started) begin
+        assert (!(held_valid[lane] && held_valid[lane + 2] && held_level[lane] == held_level[lane + 2]));
+      end
+    end
+  end
+
+endmodule
