@@ -463,3 +463,150 @@ mutants -j 2``, 1,139 s) caught 97 in ``overlap`` and left the other three::
 
 By the reasoning above none of the three can change an output once reset
 has acted, but we ran no proof of it, so they stay open as survivors.
+
+Proofs of the frozen RTL's survivors
+------------------------------------
+
+We proved with SymbiYosys (``smtbmc`` on Yices) that mutants 23, 93 and 104
+change no output once reset has acted. Each proof reads the RTL unchanged
+with ``read_slang``, adds its checks from ``tests/formal`` by ``bind`` or by
+hierarchical reference, and starts with a reset in the first cycle. Every
+other input is free in every cycle, except for the rules named below. The
+level memories are replaced by a model with the macros' ports and their
+one-cycle registered read, whose read word and idle word are free inputs, so
+a proof holds for any memory contents. The clock gate cell keeps the latch of
+its simulation model. Only the engine's proof needs it and runs with two
+steps a cycle. The others run on one clock, which Yosys allows only because
+no register behind a gate reaches their properties. ``scan_en`` is held at 0, as the mutant check holds it,
+so the shift mode is not covered.
+
+``make formal`` (``tests/formal/run``) runs every proof, a cover run where we
+wrote one, and the bad input of each proof, which must fail. It prints one
+line for each and exits non-zero when any of them goes another way, including
+a tool that is missing, an error and a time-out (30 minutes each). On commit
+ed4b8eb it gave::
+
+    PASS claims: PASS as expected, 6 s
+    PASS claims_cover: PASS as expected, 5 s
+    PASS claims_demo: FAIL as expected, 5 s (failed assertion formal_levels_claims._witness_.check_1052 at queue_checks.sv:63.7-63.64 step 5)
+    PASS engine_claims: PASS as expected, 20 s
+    PASS engine_claims_demo: FAIL as expected, 22 s (failed assertion formal_engine_claims._witness_.check_13013 at engine_claims.sv:99.7-99.33 step 1)
+    PASS blocking: PASS as expected, 4 s
+    PASS blocking_cover: PASS as expected, 6 s
+    PASS blocking_demo: FAIL as expected, 5 s (failed assertion formal_blocking._witness_.check_5007 at blocking.sv:33.9-34.85 step 6)
+    PASS idle_reads: PASS as expected, 413 s
+    PASS idle_reads_demo: FAIL as expected, 364 s (failed assertion formal_idle_reads._witness_.check_11865 at  step 5)
+    formal: all 10 passed
+
+The whole run took 850 s, mostly the miter of mutant 104, so it is too long
+to join CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What was proved
+     - Scope
+     - Result
+   * - 23
+     - No claim of a level write queue ever meets a slot in use
+     - ``fru_insert_levels``, with lane reads, commits and gather reads free
+       under three rules
+     - proved, k-induction at depth 4
+   * - 23
+     - The engine keeps the first two of those rules
+     - ``fru_insert_engine`` whole, every port free
+     - proved, k-induction at depth 4 (two steps a cycle, since the apply
+       registers sit behind a clock gate)
+   * - 93
+     - When lane 2 or 3 compares a node, its partner never holds that
+       node's level
+     - ``fru_insert_levels`` and the four ``fru_insert_lane``, wired as in
+       the engine, with everything else the engine gives them free
+     - proved, k-induction at depth 6
+   * - 104
+     - The design and the mutant agree on the levels' and lanes' registers
+       and on what the rest of the engine sees of them
+     - the same, in two copies with the same inputs
+     - proved, k-induction at depth 6
+
+Mutant 23. The mutant drops ``!slot_valid[slot]`` from the enable of a
+slot's clock gate, so it can only differ when a slot in use is claimed. We
+proved that this never happens, in every slot of all five queues, so the term
+is 1 whenever the gate's other term is. The induction needs the queue's own
+shape as well: one read pointer, ``count`` slots in use from it, the write
+pointer just past them, ``head_valid`` and ``half_full`` as ``count`` gives
+them, and ``write_space`` high exactly when no queue holds more than 4
+writes. The rules that we assume at the unit's ports are those of Unit
+interfaces, Insert engine sizes: a claim comes only in the cycle after
+``write_space`` was high, since it comes from the apply registers that a
+settle loads and the settle stage stops while ``write_space`` is low. Every
+commit write has its claim, and the writes of one commit to one memory go or
+stay together. Two lanes of a phase never read one memory (Shantou-FRU
+design, Search). The second proof holds the whole engine to the first two
+rules, and the lanes' proof below holds the lanes to the third, through the
+levels' own assertion. With all three, a claim sees at most 6 writes in its
+queue, and the cover run reaches two claims into a queue of 6 and a full
+queue of 8 at step 5. With the claim rule dropped, a claim meets a slot in
+use at step 5.
+
+Mutant 93. The mutant drops ``partner_held_level == level`` from lane 3's
+``stay_blocked``, which the lane reads only in the cycle of a compare. We
+proved for lanes 2 and 3 that the partner (lane 0 or 1) never holds the
+compared level in that cycle, so the term is always 0 where it is read. The
+induction needs each lane's own timing, checked in every lane: a read leaves
+from the issue register or from the settle in a cycle of the lane's phase,
+its result comes in the next cycle, nothing is held outside a search, a read
+in flight holds its own level, and a step that waits for its partner holds
+the level it came from or the one it reads. Lanes of one phase never hold
+one level. The cover run reaches a compare of lane 2 and of lane 3 while the
+partner holds another level, and while it holds the level just above, at
+steps 4 and 5. A cover of ``stay_blocked`` itself in a compare cycle was not
+reached in 12 cycles, and we did not prove it unreachable. On a copy of the
+lane without the yielding lane's rule that keeps it off the level below its
+partner's, the property fails at step 6.
+
+Mutant 104. This one changes when the level-3 memory reads, so it is not a
+constant term, and we built a miter. Two copies of the levels and lanes take
+the same inputs, and ``connect`` sets the mutant copy's
+``u_levels.u_level3.enable`` to 1 after flattening, on the net that the check
+names. Every memory read gives both copies the same word, which is sound
+because both copies write the same words, so a read of one address in one
+cycle finds the same word in each. Memories 0 to 3 are
+enabled alike in both copies, so they also leave the same word after an idle
+cycle. Level 3 leaves the design a free word of its own after an idle cycle,
+where the mutant reads. The copies start in the same state. From then on
+every register of the lanes and of the levels, and every output that the
+rest of the engine sees, must agree, except for the level-3 output register
+and each lane's three held compare bits of that memory
+(``upper_less_held[4]`` and the like). These differ, but a lane reads them
+only through ``result_select``, which names the memory of its own last read.
+The queue slots and ``tag_pending`` are not compared. Their registers sit
+behind clock gates, which a proof on one clock can't model, but no read data
+reaches them. A first run with two steps a cycle, gates included, reached
+step 5 of its base case in 30 minutes before we stopped it, and its
+induction failed, most likely because the clock may stand still for most of
+a window of 12 steps. With the mutant's enable stuck at 0 in place of 1, lane 2's
+candidate word differs at step 5.
+
+Some lines from the runs::
+
+    claims:        summary: successful proof by k-induction.
+    engine_claims: summary: successful proof by k-induction.
+    blocking:      summary: successful proof by k-induction.
+    idle_reads:    summary: engine_0 (smtbmc yices) returned pass for basecase
+    idle_reads:    summary: engine_0 (smtbmc yices) returned pass for induction
+    idle_reads:    summary: successful proof by k-induction.
+    claims_cover:  Reached cover statement in step 5 at formal_levels_claims: levels_claims.sv:128.9-128.64
+    blocking_demo: summary:   failed assertion formal_blocking._witness_.check_5007 at blocking.sv:33.9-34.85 step 6
+    blocking_demo: DONE (FAIL, rc=0)
+
+None of the three proofs failed, so no test was added, and each survivor is
+an equivalent mutant. The check's figures stay at 29 of 30 and 18 of 20,
+because its own prover leaves a mutant undecided after about a minute on a
+design of this size and counts it as a survivor.
+
+Not checked: the proofs run on the memory model, not on the macros' views;
+the shift mode; ``tag_pending`` and the slot contents in the miter of 104;
+and mutant 23's invariant on the whole engine in one proof, which we split
+into the unit proof and the engine's rules.
