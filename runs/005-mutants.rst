@@ -529,6 +529,12 @@ to join CI.
        and on what the rest of the engine sees of them
      - the same, in two copies with the same inputs
      - proved, k-induction at depth 6
+   * - 104
+     - The same for the level memories alone, with the write queues' slots
+       and ``tag_pending``
+     - ``fru_insert_levels`` in two copies, lane reads, commits and gather
+       reads free
+     - proved, k-induction at depth 4
 
 Mutant 23. The mutant drops ``!slot_valid[slot]`` from the enable of a
 slot's clock gate, so it can only differ when a slot in use is claimed. We
@@ -581,13 +587,25 @@ rest of the engine sees, must agree, except for the level-3 output register
 and each lane's three held compare bits of that memory
 (``upper_less_held[4]`` and the like). These differ, but a lane reads them
 only through ``result_select``, which names the memory of its own last read.
-The queue slots and ``tag_pending`` are not compared. Their registers sit
-behind clock gates, which a proof on one clock can't model, but no read data
-reaches them. A first run with two steps a cycle, gates included, reached
-step 5 of its base case in 30 minutes before we stopped it, and its
-induction failed, most likely because the clock may stand still for most of
-a window of 12 steps. With the mutant's enable stuck at 0 in place of 1, lane 2's
-candidate word differs at step 5.
+With the mutant's enable stuck at 0 in place of 1, lane 2's candidate word
+differs at step 5.
+
+The queue slots and ``tag_pending`` are left out of that miter, because
+their registers sit behind clock gates, which a proof on one clock can't
+model. A first run with two steps a cycle, gates included, reached step 5 of
+its base case in 30 minutes before we stopped it, and its induction failed,
+most likely because the clock may stand still for most of a window of 12
+steps. A miter of the level memories alone on two steps a cycle was still in
+step 3 of a depth of 4 after 8 minutes, and we stopped it. So a second miter compares two copies of ``fru_insert_levels`` on one
+clock, with the slot registers loaded by their gate's enable (``enable ||
+test_enable``, which is what the gate cell's latch passes to a flop on its
+clock). The run script makes that copy of the write queue with ``sed`` under
+``build/``. This miter compares the slots, ``tag_pending``, each memory's
+address, write strobe and write word, and everything else the levels give,
+except the level-3 output and what is made of it. It also backs the first
+miter's shared read words, since both copies are shown to write the same
+words. With the gate of slot 0 of the level-3 queue held open in the mutant
+copy instead, that slot's tag differs at step 1.
 
 Some lines from the runs::
 
@@ -607,6 +625,6 @@ because its own prover leaves a mutant undecided after about a minute on a
 design of this size and counts it as a survivor.
 
 Not checked: the proofs run on the memory model, not on the macros' views;
-the shift mode; ``tag_pending`` and the slot contents in the miter of 104;
-and mutant 23's invariant on the whole engine in one proof, which we split
-into the unit proof and the engine's rules.
+the shift mode; the clock gate cell itself in the miters of 104, where it is
+taken as a load enable; and mutant 23's invariant on the whole engine in one
+proof, which we split into the unit proof and the engine's rules.

@@ -36,9 +36,9 @@ module formal_idle_reads
     else assert (u_original.path == u_mutant.path); \
   end
 
-  // Level memories. The queue slots and tag_pending are left out, because
-  // their registers sit behind clock gates, which this one-clock proof
-  // can't model. No read data reaches them.
+  // Level memories. The queue slots and tag_pending sit behind clock gates,
+  // which this proof on one clock can't model, and the levels' own miter
+  // compares them.
   `SAME(phase)
   `SAME(write_space)
   `SAME(u_levels.lane_read_last)
