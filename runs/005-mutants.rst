@@ -475,31 +475,37 @@ other input is free in every cycle, except for the rules named below. The
 level memories are replaced by a model with the macros' ports and their
 one-cycle registered read, whose read word and idle word are free inputs, so
 a proof holds for any memory contents. The clock gate cell keeps the latch of
-its simulation model. Only the engine's proof needs it and runs with two
-steps a cycle. The others run on one clock, which Yosys allows only because
-no register behind a gate reaches their properties. ``scan_en`` is held at 0, as the mutant check holds it,
-so the shift mode is not covered.
+its simulation model. Only the engine's proof needs it, and runs with two
+steps a cycle. The others run on one clock, on which Yosys accepts no
+register behind a gate in the cone of a property, so one miter of mutant 104
+takes the gate as a load enable. ``scan_en`` is held at 0, as the mutant
+check holds it, so the shift mode is not covered.
 
 ``make formal`` (``tests/formal/run``) runs every proof, a cover run where we
 wrote one, and the bad input of each proof, which must fail. It prints one
 line for each and exits non-zero when any of them goes another way, including
-a tool that is missing, an error and a time-out (30 minutes each). On commit
-ed4b8eb it gave::
+a tool that is missing, an error and a time-out (30 minutes each). A copy of
+the script that expected the blocking proof's bad input to pass printed
+``FAIL blocking_demo: FAIL, expected PASS`` and exited with 1. On commit
+185fdc9 it gave::
 
-    PASS claims: PASS as expected, 6 s
-    PASS claims_cover: PASS as expected, 5 s
+    PASS claims: PASS as expected, 5 s
+    PASS claims_cover: PASS as expected, 7 s
     PASS claims_demo: FAIL as expected, 5 s (failed assertion formal_levels_claims._witness_.check_1052 at queue_checks.sv:63.7-63.64 step 5)
-    PASS engine_claims: PASS as expected, 20 s
-    PASS engine_claims_demo: FAIL as expected, 22 s (failed assertion formal_engine_claims._witness_.check_13013 at engine_claims.sv:99.7-99.33 step 1)
-    PASS blocking: PASS as expected, 4 s
-    PASS blocking_cover: PASS as expected, 6 s
-    PASS blocking_demo: FAIL as expected, 5 s (failed assertion formal_blocking._witness_.check_5007 at blocking.sv:33.9-34.85 step 6)
-    PASS idle_reads: PASS as expected, 413 s
-    PASS idle_reads_demo: FAIL as expected, 364 s (failed assertion formal_idle_reads._witness_.check_11865 at  step 5)
-    formal: all 10 passed
+    PASS engine_claims: PASS as expected, 24 s
+    PASS engine_claims_demo: FAIL as expected, 28 s (failed assertion formal_engine_claims._witness_.check_13013 at engine_claims.sv:99.7-99.33 step 1)
+    PASS blocking: PASS as expected, 5 s
+    PASS blocking_cover: PASS as expected, 8 s
+    PASS blocking_demo: FAIL as expected, 6 s (failed assertion formal_blocking._witness_.check_5007 at blocking.sv:33.9-34.85 step 6)
+    PASS idle_levels: PASS as expected, 232 s
+    PASS idle_levels_demo: FAIL as expected, 11 s (failed assertion formal_idle_levels._witness_.check_7441 at  step 1)
+    PASS idle_reads: PASS as expected, 476 s
+    PASS idle_reads_demo: FAIL as expected, 389 s (failed assertion formal_idle_reads._witness_.check_11865 at  step 5)
+    formal: all 12 passed
 
-The whole run took 850 s, mostly the miter of mutant 104, so it is too long
-to join CI.
+The whole run took 1,196 s on the shared machine (850 s for the first 10
+runs on commit ed4b8eb), mostly the two miters of mutant 104, so it is too
+long to join CI.
 
 .. list-table::
    :header-rows: 1
@@ -538,23 +544,29 @@ to join CI.
 
 Mutant 23. The mutant drops ``!slot_valid[slot]`` from the enable of a
 slot's clock gate, so it can only differ when a slot in use is claimed. We
-proved that this never happens, in every slot of all five queues, so the term
-is 1 whenever the gate's other term is. The induction needs the queue's own
-shape as well: one read pointer, ``count`` slots in use from it, the write
-pointer just past them, ``head_valid`` and ``half_full`` as ``count`` gives
-them, and ``write_space`` high exactly when no queue holds more than 4
+proved that this never happens, in every slot of all five queues, so the
+term is 1 whenever the gate's other term is. The induction needs the queue's
+own shape as well: one read pointer, ``count`` slots in use from it, the
+write pointer just past them, ``head_valid`` and ``half_full`` as ``count``
+gives them, and ``write_space`` high exactly when no queue holds more than 4
 writes. The rules that we assume at the unit's ports are those of Unit
 interfaces, Insert engine sizes: a claim comes only in the cycle after
 ``write_space`` was high, since it comes from the apply registers that a
 settle loads and the settle stage stops while ``write_space`` is low. Every
 commit write has its claim, and the writes of one commit to one memory go or
 stay together. Two lanes of a phase never read one memory (Shantou-FRU
-design, Search). The second proof holds the whole engine to the first two
-rules, and the lanes' proof below holds the lanes to the third, through the
-levels' own assertion. With all three, a claim sees at most 6 writes in its
-queue, and the cover run reaches two claims into a queue of 6 and a full
+design, Search). With all three, a claim sees at most 6 writes in its queue,
+and the cover run reaches two claims into a queue of 6 at step 4 and a full
 queue of 8 at step 5. With the claim rule dropped, a claim meets a slot in
 use at step 5.
+
+The second proof holds the whole engine to the first two rules, and the
+lanes' proof below holds the lanes to the third, through the levels' own
+assertion. A cover of a claim on the whole engine had reached none in its
+first 18 steps (9 cycles) after 12 minutes, and we stopped it, so that proof
+has no cover run. Its bad input shows that the property can fail: with the
+apply stage's valid reset to 1, a claim follows a cycle with ``write_space``
+low at step 1.
 
 Mutant 93. The mutant drops ``partner_held_level == level`` from lane 3's
 ``stay_blocked``, which the lane reads only in the cycle of a compare. We
@@ -575,20 +587,20 @@ partner's, the property fails at step 6.
 Mutant 104. This one changes when the level-3 memory reads, so it is not a
 constant term, and we built a miter. Two copies of the levels and lanes take
 the same inputs, and ``connect`` sets the mutant copy's
-``u_levels.u_level3.enable`` to 1 after flattening, on the net that the check
-names. Every memory read gives both copies the same word, which is sound
-because both copies write the same words, so a read of one address in one
-cycle finds the same word in each. Memories 0 to 3 are
-enabled alike in both copies, so they also leave the same word after an idle
-cycle. Level 3 leaves the design a free word of its own after an idle cycle,
-where the mutant reads. The copies start in the same state. From then on
-every register of the lanes and of the levels, and every output that the
-rest of the engine sees, must agree, except for the level-3 output register
-and each lane's three held compare bits of that memory
-(``upper_less_held[4]`` and the like). These differ, but a lane reads them
-only through ``result_select``, which names the memory of its own last read.
-With the mutant's enable stuck at 0 in place of 1, lane 2's candidate word
-differs at step 5.
+``u_levels.u_level3.enable`` to 1 after flattening, on the net that the
+check names. Every memory read gives both copies the same word, which is
+sound because both copies write the same words, so a read of one address in
+one cycle finds the same word in each. Memories 0 to 3 are enabled alike in
+both copies, so they also leave the same word after an idle cycle. Level 3
+leaves the original copy a free word of its own after an idle cycle, where
+the mutant reads. The copies start in the same state. From then on every
+register of the lanes and of the levels, and every output that the rest of
+the engine sees, must agree, except for the level-3 output register and each
+lane's three held compare bits of that memory (``upper_less_held[4]`` and
+the like). These differ, but a lane reads them only through
+``result_select``, which names the memory of its own last read. With the
+mutant's enable stuck at 0 in place of 1, lane 2's candidate word differs at
+step 5.
 
 The queue slots and ``tag_pending`` are left out of that miter, because
 their registers sit behind clock gates, which a proof on one clock can't
@@ -596,22 +608,24 @@ model. A first run with two steps a cycle, gates included, reached step 5 of
 its base case in 30 minutes before we stopped it, and its induction failed,
 most likely because the clock may stand still for most of a window of 12
 steps. A miter of the level memories alone on two steps a cycle was still in
-step 3 of a depth of 4 after 8 minutes, and we stopped it. So a second miter compares two copies of ``fru_insert_levels`` on one
-clock, with the slot registers loaded by their gate's enable (``enable ||
-test_enable``, which is what the gate cell's latch passes to a flop on its
-clock). The run script makes that copy of the write queue with ``sed`` under
-``build/``. This miter compares the slots, ``tag_pending``, each memory's
-address, write strobe and write word, and everything else the levels give,
-except the level-3 output and what is made of it. It also backs the first
-miter's shared read words, since both copies are shown to write the same
-words. With the gate of slot 0 of the level-3 queue held open in the mutant
-copy instead, that slot's tag differs at step 1.
+step 3 of a depth of 4 after 8 minutes, and we stopped it. So a second miter
+compares two copies of ``fru_insert_levels`` on one clock, with the slot
+registers loaded by their gate's enable (``enable || test_enable``, which is
+what the gate cell's latch passes to a flop on its clock). The run script
+makes that copy of the write queue with ``sed`` under ``build/``. This miter
+compares the slots, ``tag_pending``, each memory's address, write strobe and
+write word, and everything else the levels give, except the level-3 output
+and what is made of it. It also backs the first miter's shared read words,
+since both copies are shown to write the same words. With the gate of slot 0
+of the level-3 queue held open in the mutant copy instead, that slot's tag
+differs at step 1.
 
 Some lines from the runs::
 
     claims:        summary: successful proof by k-induction.
     engine_claims: summary: successful proof by k-induction.
     blocking:      summary: successful proof by k-induction.
+    idle_levels:   summary: successful proof by k-induction.
     idle_reads:    summary: engine_0 (smtbmc yices) returned pass for basecase
     idle_reads:    summary: engine_0 (smtbmc yices) returned pass for induction
     idle_reads:    summary: successful proof by k-induction.
@@ -619,12 +633,30 @@ Some lines from the runs::
     blocking_demo: summary:   failed assertion formal_blocking._witness_.check_5007 at blocking.sv:33.9-34.85 step 6
     blocking_demo: DONE (FAIL, rc=0)
 
-None of the three proofs failed, so no test was added, and each survivor is
-an equivalent mutant. The check's figures stay at 29 of 30 and 18 of 20,
-because its own prover leaves a mutant undecided after about a minute on a
-design of this size and counts it as a survivor.
+No proof failed, so no test was added. With the memory model and in the
+func mode, each of the three survivors is an equivalent mutant. The check's
+figures stay at 29 of 30 and 18 of 20, because its own prover leaves a
+mutant undecided after about a minute on a design of this size and counts it
+as a survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Commit 6595d43
+     - Commit 185fdc9
+   * - 23
+     - survivor, argued from the RTL and a changed copy
+     - survivor of the check, proved to change no output
+   * - 93
+     - survivor, argued from the RTL and a changed copy
+     - survivor of the check, proved to change no output
+   * - 104
+     - survivor, argued from the RTL and a changed copy
+     - survivor of the check, proved to change no output
 
 Not checked: the proofs run on the memory model, not on the macros' views;
-the shift mode; the clock gate cell itself in the miters of 104, where it is
-taken as a load enable; and mutant 23's invariant on the whole engine in one
-proof, which we split into the unit proof and the engine's rules.
+the shift mode; the clock gate cell itself in the miters of 104, where the
+slots behind it are left out or taken as load enables; and mutant 23's
+invariant on the whole engine in one proof, which we split into the unit
+proof and the engine's rules.
