@@ -160,7 +160,7 @@ module formal_search
     );
   end
 
-  // Helpers for induction: the lanes' own checks start after the reset of
+  // Needed by the induction: the lanes' own checks start after the reset of
   // the first cycle, and lanes of one phase never hold one level
   for (genvar lane = 0; lane < LANES; lane++) begin : g_started
     always_comb begin
