@@ -16,5 +16,8 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# No FSM extraction. Yosys recoded seven state registers to one-hot under
+# their RTL names (a lane's state[3:0] became state[9:0]), so the check
+# against the RTL paired one-hot bits with binary ones.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_SCRIPT = flow/synth.tcl

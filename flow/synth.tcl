@@ -24,4 +24,18 @@ proc abc {args} {
   yosys abc {*}$args
 }
 
+# Flop arrays become word registers before the coarse run, under the names
+# that the RTL gives them. Left as memories, opt_mem_widen packs the words of
+# an unpacked array into one word named after the first (available[0][23] is
+# available[1][11] of the RTL), and the check against the RTL pairs the wrong
+# bits. The design has no memory that synthesis maps to a macro.
+proc synth {args} {
+  if {[lsearch -exact $args :fine] >= 0} {
+    yosys proc
+    yosys memory_collect
+    yosys memory_map
+  }
+  yosys synth {*}$args
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
