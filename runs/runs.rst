@@ -168,3 +168,13 @@ the stage does not give.
      - n/a
      - n/a
      - 012
+   * - rtl-check
+     - 0cf33a4
+     - synthesis and floorplan, signoff ``rtl`` against the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,334
+     - 014
