@@ -72,24 +72,30 @@ at its floorplan database (scan flops swapped in, chains not yet stitched)::
             note: compared only with scan_en = 0
             note: not a full proof: 125 of 163431 compare points rest on 20000 random cycles (u_insert.u_queue.held[1], ...)
 
+We then ran global placement on the new netlist, wirelength-driven at 3 threads
+(``GPL_TIMING_DRIVEN=0``, 7 minutes), which stitches the eight chains and adds
+the two lock-up latches, and compared that database in the same way. Its
+slack (-9,791 ps, 22,695 failing endpoints) comes before any buffering or
+repair, so it can't be set against the timing-driven placement of run 012::
+
+    PASS  rtl          7 of 7 items passed, 1920 s
+            note: not a full proof: 125 of 163433 compare points rest on 20000 random cycles (u_insert.u_queue.held[1], ...)
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Frozen scripts (cc67068)
      - Commit 0cf33a4
-   * - Databases compared with the RTL
-     - placed database of run 012
-     - floorplan database of the new netlist
-   * - ``rtl`` verdict
-     - fail, 4 of 6 items
-     - pass, 7 of 7 items
-   * - Run time
-     - 2,244 s
-     - 1,865 s
-   * - Next states proved
+   * - ``rtl`` on the floorplan database
+     - not run
+     - pass, 7 of 7 items, 1,865 s
+   * - ``rtl`` on the placed database
+     - fail, 4 of 6 items, 2,244 s (detailed placement of run 012)
+     - pass, 7 of 7 items, 1,920 s (global placement)
+   * - Next states proved, placed database
      - 39,238 of 53,093
-     - 53,560 of 53,685
+     - 53,562 of 53,687
    * - Next states left to random runs
      - 87 undecided, random runs not reached
      - 125, no difference in 64 runs of 20,000 cycles
@@ -159,7 +165,7 @@ of the new netlist can tell.
 Open
 ----
 
-The new netlist was not placed past the steps named here, so the frozen
+The new netlist was not repaired or placed in detail, so the frozen
 placement, its timing closure and the README's figures still stand on the
 old netlist. The flow must run again from synthesis before the next full
 sign-off. ``gatesim`` and ``equiv`` were not run on the new netlist.

@@ -168,13 +168,13 @@ the stage does not give.
      - n/a
      - n/a
      - 012
-   * - rtl-check
+   * - gpl-rtl-check
      - 0cf33a4
-     - synthesis and floorplan, signoff ``rtl`` against the RTL
+     - global placement, wirelength-driven, no repair
+     - -9,791
+     - -42,337,175
      - n/a
      - n/a
      - n/a
-     - n/a
-     - n/a
-     - 64,334
+     - 64,795
      - 014
