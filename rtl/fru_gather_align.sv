@@ -433,7 +433,6 @@ module fru_gather_align
   logic [255:0] beat_selected;
   logic [5:0]   beat_bytes;
   logic         beat_last;
-  logic         egress_clk;
 
   // Each slice also keeps its own copy of beat_ready and forms its own emit,
   // so that m_axis_tready drives nine gates rather than every select flop.
@@ -488,17 +487,15 @@ module fru_gather_align
   assign beat_last = slot_last[emit_slot];
   assign beat_bytes = slot_bytes[emit_slot];
 
-  fru_clock_gate u_egress_gate (
-    .clk         (clk),
-    .enable      (emit),
-    .test_enable (scan_en),
-    .gated_clk   (egress_clk)
-  );
-
-  always_ff @(posedge egress_clk) begin
-    m_axis_tdata <= beat_data;
-    m_axis_tkeep <= !beat_last || beat_bytes == 6'd32 ? '1 : (32'd1 << beat_bytes) - 32'd1;
-    m_axis_tuser <= slot_user[emit_slot];
+  // The egress registers load on emit without a clock gate. A gate sits
+  // about 240 ps ahead of the flops' mean in the tree, and its enable from
+  // m_axis_tready missed setup by 91 ps after the tree (runs/013).
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      m_axis_tdata <= beat_data;
+      m_axis_tkeep <= !beat_last || beat_bytes == 6'd32 ? '1 : (32'd1 << beat_bytes) - 32'd1;
+      m_axis_tuser <= slot_user[emit_slot];
+    end
   end
 
   always_ff @(posedge clk) begin
