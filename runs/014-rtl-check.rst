@@ -168,4 +168,7 @@ Open
 The new netlist was not repaired or placed in detail, so the frozen
 placement, its timing closure and the README's figures still stand on the
 old netlist. The flow must run again from synthesis before the next full
-sign-off. ``gatesim`` and ``equiv`` were not run on the new netlist.
+sign-off. On the new netlist and its global placement, ``equiv`` passed 6 of
+6 items in 312 s and ``gatesim`` passed all 24 runs in 1,496 s (the 12 bench
+runs on each netlist, from random starts and from all ones). No other check
+was run on it.
