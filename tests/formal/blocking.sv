@@ -10,20 +10,10 @@ module formal_blocking
   input lane_inputs_t [3:0] lanes_in
 );
 
-  // Reset in the first cycle
-  logic started = 1'b0;
+  logic started;
 
+  formal_start u_start (.*);
   formal_search u_search (.*);
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!reset_n);
-    end
-  end
 
   for (genvar lane = 2; lane < 4; lane++) begin : g_yielding
     localparam int PARTNER = lane ^ 2;

@@ -78,27 +78,16 @@ module formal_engine_claims
 
   fru_insert_engine u_engine (.*);
 
-  // Reset in the first cycle
-  logic started = 1'b0;
-  logic write_space_last;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-    write_space_last <= u_engine.write_space;
-  end
+  formal_start u_start (.*);
 
-  always_comb begin
-    if (!started) begin
-      assume (!reset_n);
-    end
-  end
-
-  // A claim follows a settle made while write_space was high
-  always_comb begin
-    if (started && u_engine.write_claim != '0) begin
-      assert (write_space_last);
-    end
-  end
+  formal_claim_rule u_claim_rule (
+    .clk         (clk),
+    .enable      (started),
+    .write_space (u_engine.write_space),
+    .write_claim (u_engine.write_claim)
+  );
 
   // Every write of a commit has its claim, and the writes of one commit to
   // one memory go or stay together

@@ -1,4 +1,5 @@
-// Free inputs of the search stage, as the rest of the insert engine gives them
+// Free inputs of the search stage, as the rest of the insert engine gives
+// them, and the level memories' ports at the engine's size
 package formal_pkg;
   import fru_pkg::*;
 
@@ -42,5 +43,21 @@ package formal_pkg;
     logic                      level0_read_valid;
     logic [DESC_BITS-1:0]      level0_read_descriptor;
   } level_inputs_t;
+
+  typedef struct packed {
+    logic [3:0]                valid;
+    logic [3:0][1:0]           level;
+    logic [3:0][DESC_BITS-1:0] descriptor;
+  } lane_reads_t;
+
+  typedef struct packed {
+    logic                      phase;
+    logic [3:0]                result_valid;
+    logic [3:0][63:0]          result_data;
+    logic [3:0][4:0]           result_select;
+    logic [4:0][OFF8_BITS-1:0] memory_start8;
+    logic                      write_space;
+    logic [19:0]               tag_pending;
+  } level_outputs_t;
 
 endpackage

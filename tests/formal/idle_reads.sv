@@ -1,9 +1,10 @@
+`include "miter.svh"
+
 // The search stage against a copy whose level-3 memory is enabled in every
 // cycle. Both copies start alike and take the same inputs, and every memory
 // read gives both the same free word. Only the level-3 output register and
 // the lanes' held compares on that memory may differ.
 module formal_idle_reads
-  import fru_pkg::*;
   import formal_pkg::*;
 (
   input logic               clk,
@@ -12,66 +13,27 @@ module formal_idle_reads
   input lane_inputs_t [3:0] lanes_in
 );
 
-  // Reset in the first cycle
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  always_comb begin
-    if (!started) begin
-      assume (!reset_n);
-    end
-  end
+  formal_start u_start (.*);
 
   // The mutation is made after elaboration, on u_mutant alone
   formal_search u_original (.*);
   formal_search u_mutant (.*);
 
-  // Equal at the start, and checked from then on
-`define SAME(path) \
-  always_comb begin \
-    if (!started) assume (u_original.path == u_mutant.path); \
-    else assert (u_original.path == u_mutant.path); \
-  end
-
   // Level memories. The queue slots and tag_pending sit behind clock gates,
   // which this proof on one clock can't model, and the levels' own miter
   // compares them.
-  `SAME(phase)
-  `SAME(write_space)
-  `SAME(u_levels.lane_read_last)
-  `SAME(u_levels.gather_last)
-  `SAME(u_levels.gather_bank_last)
-  `SAME(u_levels.level0_read_ready)
-  `SAME(u_levels.level0_result)
-  `SAME(u_levels.u_level0_bank0.g_256x64.u_macro.rd_out)
-  `SAME(u_levels.u_level0_bank1.g_256x64.u_macro.rd_out)
-  `SAME(u_levels.u_level1.g_256x32.u_macro.rd_out)
-  `SAME(u_levels.u_level2.g_128x64.u_macro.rd_out)
-
-  for (genvar memory = 0; memory < 5; memory++) begin : g_queue
-    `SAME(u_levels.g_queue[memory].u_queue.slot_valid)
-    `SAME(u_levels.g_queue[memory].u_queue.read_select)
-    `SAME(u_levels.g_queue[memory].u_queue.write_select)
-    `SAME(u_levels.g_queue[memory].u_queue.address_select)
-    `SAME(u_levels.g_queue[memory].u_queue.count)
-    `SAME(u_levels.g_queue[memory].u_queue.head_valid)
-    `SAME(u_levels.g_queue[memory].u_queue.half_full)
-    `SAME(u_levels.g_queue[memory].u_queue.g_slice[0].data_select)
-
-    if (memory < 2) begin : g_bank
-      `SAME(u_levels.g_queue[memory].u_queue.g_slice[1].data_select)
-    end
-  end
+  `SAME_LEVELS(u_memories.u_levels)
+  `SAME(u_memories.u_levels.lane_read_last)
+  `SAME(u_memories.u_levels.gather_last)
+  `SAME(u_memories.u_levels.gather_bank_last)
 
   // Lanes: every register, less the held compares of the level-3 memory
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    `SAME(u_levels.g_result[lane].memory_last)
-    `SAME(read_valid[lane])
-    `SAME(read_level[lane])
-    `SAME(read_descriptor[lane])
+    `SAME(reads.valid[lane])
+    `SAME(reads.level[lane])
+    `SAME(reads.descriptor[lane])
     `SAME(held_valid[lane])
     `SAME(held_level[lane])
     `SAME(issue_valid[lane])
@@ -135,15 +97,7 @@ module formal_idle_reads
     `SAME(g_lane[lane].u_lane.succ_valid)
   end
 
-`undef SAME
-
-  // The two may differ here once running, but start alike as well
-  always_comb begin
-    if (!started) begin
-      assume (u_original.u_levels.u_level3.g_64x28.u_macro.rd_out == u_mutant.u_levels.u_level3.g_64x28.u_macro.rd_out);
-    end
-  end
-
+  // The lanes' held compares start alike as well
   for (genvar lane = 0; lane < 4; lane++) begin : g_start
     always_comb begin
       if (!started) begin

@@ -19,13 +19,9 @@ module formal_lane_checks #(
   // STATE_SEARCH in the lane's encoding
   localparam logic [3:0] SEARCH = 4'd5;
 
-  logic reset_seen = 1'b0;
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  formal_reset_seen u_reset_seen (.*);
 
   logic searching;
   logic waiting;

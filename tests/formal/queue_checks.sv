@@ -41,13 +41,9 @@ module formal_queue_checks #(
   end
 
   // Checked from the cycle after the first reset
-  logic reset_seen = 1'b0;
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  formal_reset_seen u_reset_seen (.*);
 
   always_comb begin
     if (reset_seen) begin

@@ -13,50 +13,14 @@ module formal_search
 
   localparam int LANES = 4;
 
-  logic                                phase;
-  logic [LANES-1:0]                    read_valid;
-  logic [LANES-1:0][1:0]               read_level;
-  logic [LANES-1:0][DESC_BITS-1:0]     read_descriptor;
-  logic [LANES-1:0]                    result_valid;
-  logic [LANES-1:0][63:0]              result_data;
-  logic [LANES-1:0][4:0]               result_select;
-  logic [4:0][OFF8_BITS-1:0]           memory_start8;
-  logic [LANES-1:0]                    held_valid;
-  logic [LANES-1:0][1:0]               held_level;
-  logic [LANES-1:0]                    issue_valid;
-  logic [LANES-1:0][1:0]               issue_level;
+  lane_reads_t                reads;
+  level_outputs_t             levels_out;
+  logic [LANES-1:0]           held_valid;
+  logic [LANES-1:0][1:0]      held_level;
+  logic [LANES-1:0]           issue_valid;
+  logic [LANES-1:0][1:0]      issue_level;
 
-  logic                            write_space;
-  logic [19:0]                     tag_pending;
-
-  fru_insert_levels #(
-    .LANES (LANES),
-    .TAGS  (20)
-  ) u_levels (
-    .clk                    (clk),
-    .reset_n                (reset_n),
-    .scan_en                (1'b0),
-    .phase                  (phase),
-    .read_valid             (read_valid),
-    .read_level             (read_level),
-    .read_descriptor        (read_descriptor),
-    .result_valid           (result_valid),
-    .result_data            (result_data),
-    .result_select          (result_select),
-    .memory_start8          (memory_start8),
-    .write_valid            (levels_in.write_valid),
-    .write_descriptor       (levels_in.write_descriptor),
-    .write_data             (levels_in.write_data),
-    .write_tag              (levels_in.write_tag),
-    .write_claim            (levels_in.write_claim),
-    .write_space            (write_space),
-    .tag_pending            (tag_pending),
-    .level0_read_valid      (levels_in.level0_read_valid),
-    .level0_read_descriptor (levels_in.level0_read_descriptor),
-    .level0_read_ready      (),
-    .level0_result_valid    (),
-    .level0_result          ()
-  );
+  formal_levels u_memories (.*);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int PARTNER = lane ^ 2;
@@ -78,7 +42,7 @@ module formal_search
     ) u_lane (
       .clk                    (clk),
       .reset_n                (reset_n),
-      .phase                  (phase),
+      .phase                  (levels_out.phase),
       .fragment_limit         (free.fragment_limit),
       .idle                   (),
       .start_valid            (free.start_valid),
@@ -102,13 +66,13 @@ module formal_search
       .partner_held_level     (held_level[PARTNER]),
       .partner_issue_valid    (partner_issue),
       .partner_issue_level    (issue_level[PARTNER]),
-      .read_valid             (read_valid[lane]),
-      .read_level             (read_level[lane]),
-      .read_descriptor        (read_descriptor[lane]),
-      .result_valid           (result_valid[lane]),
-      .result_data            (result_data[lane]),
-      .result_select          (result_select[lane]),
-      .memory_start8          (memory_start8),
+      .read_valid             (reads.valid[lane]),
+      .read_level             (reads.level[lane]),
+      .read_descriptor        (reads.descriptor[lane]),
+      .result_valid           (levels_out.result_valid[lane]),
+      .result_data            (levels_out.result_data[lane]),
+      .result_select          (levels_out.result_select[lane]),
+      .memory_start8          (levels_out.memory_start8),
       .walking                (),
       .walk_request           (),
       .walk_cell              (),
