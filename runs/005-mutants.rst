@@ -660,3 +660,33 @@ the shift mode; the clock gate cell itself in the miters of 104, where the
 slots behind it are left out or taken as load enables; and mutant 23's
 invariant on the whole engine in one proof, which we split into the unit
 proof and the engine's rules.
+
+Since commit 8404598 the harnesses share their set-up code. ``reset.sv``
+holds the reset of the first cycle and the start of a bound checker,
+``levels.sv`` the level memories at the engine's size, and
+``claim_rule.sv`` the claim rule that the levels' proof assumes and the
+engine's proof checks. The four memory models come from one macro, and the
+proofs read the clock gate's simulation model from ``sim/cells`` in place
+of a copy. After ``prep`` each design has the same cells, counted by type,
+as before. The lanes' miter takes its compare list from ``miter.svh``. The
+miter of the level memories alone keeps its own level instances and compare
+list, because with the shared ones its induction was still in step 3 after
+19 minutes, where this one needs about 3. ``make formal`` gave the same twelve results
+on that commit, the engine's bad input now failing in ``claim_rule.sv``::
+
+    PASS claims: PASS as expected, 6 s
+    PASS claims_cover: PASS as expected, 7 s
+    PASS claims_demo: FAIL as expected, 4 s (failed assertion formal_levels_claims._witness_.check_1872 at queue_checks.sv:59.7-59.64 step 5)
+    PASS engine_claims: PASS as expected, 23 s
+    PASS engine_claims_demo: FAIL as expected, 25 s (failed assertion formal_engine_claims._witness_.check_13018 at claim_rule.sv:28.9-28.35 step 1)
+    PASS blocking: PASS as expected, 3 s
+    PASS blocking_cover: PASS as expected, 6 s
+    PASS blocking_demo: FAIL as expected, 3 s (failed assertion formal_blocking._witness_.check_5032 at blocking.sv:23.9-24.85 step 6)
+    PASS idle_levels: PASS as expected, 208 s
+    PASS idle_levels_demo: FAIL as expected, 11 s (failed assertion formal_idle_levels._witness_.check_7445 at  step 1)
+    PASS idle_reads: PASS as expected, 374 s
+    PASS idle_reads_demo: FAIL as expected, 338 s (failed assertion formal_idle_reads._witness_.check_10956 at  step 5)
+    formal: all 12 passed
+
+The whole run took 1,008 s on the shared machine, against 1,196 s on commit
+185fdc9.
