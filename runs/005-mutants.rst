@@ -671,8 +671,9 @@ of a copy. After ``prep`` each design has the same cells, counted by type,
 as before. The lanes' miter takes its compare list from ``miter.svh``. The
 miter of the level memories alone keeps its own level instances and compare
 list, because with the shared ones its induction was still in step 3 after
-19 minutes, where this one needs about 3. ``make formal`` gave the same twelve results
-on that commit, the engine's bad input now failing in ``claim_rule.sv``::
+19 minutes, where this one needs about 3. ``make formal`` gave the same
+twelve results on that commit, the engine's bad input now failing in
+``claim_rule.sv``::
 
     PASS claims: PASS as expected, 6 s
     PASS claims_cover: PASS as expected, 7 s
