@@ -74,6 +74,12 @@ The block builds its own clock trees from the two pins. The SRAM clocks are
 tapped about 60 ps ahead of the flip-flops to cover the hold at the macro
 inputs, which is internal to the block and needs nothing from the chip.
 
+On the first routed database (runs/013) the ``clk`` tree has a mean
+insertion delay of 745 ps at SS and 422 ps at FF, and the ``s_axil_aclk``
+tree, delayed at its root to match, 726 ps and 374 ps. These figures move
+with every pass until sign-off, so the chip's tree should take them from the
+hand-off timing views of the release, not from this page.
+
 Resets
 ------
 

@@ -178,3 +178,23 @@ the stage does not give.
      - n/a
      - 64,795
      - 014
+   * - cts-frozen-balanced
+     - 7ac681c, flow 2f7e6a1
+     - clock trees with the early branches delayed, setup repair, no hold repair
+     - -97.1
+     - -4,625
+     - -81.1
+     - n/a
+     - n/a
+     - 69,189
+     - 013
+   * - grt-frozen-balanced
+     - 7ac681c, flow 2f7e6a1
+     - global route
+     - -98.4
+     - -30,581
+     - -84.0
+     - 0
+     - n/a
+     - 69,189
+     - 013
