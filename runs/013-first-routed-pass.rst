@@ -185,3 +185,13 @@ in run 012), and nine SRAM clocks lead the flops by less than 40 ps at FF
 ``mean_clock_arrival`` (682.5 ps), which is below the flops' own mean
 (744.8 ps by our check), since the balancing moved the flops and not the
 gates' pins.
+
+Sign-off
+--------
+
+The full sign-off run (``signoff run signoff/fru.toml``, both modes) was
+started on this GDS together with the hand-off views, the scan shift
+simulation of ``6_final.odb`` and the reset and latency checks. The machine
+stopped before any of them ended, and the build folder went with it, so
+this run has no sign-off verdict. The next pass (run 015) rebuilds from
+synthesis with the changes made after the freeze.

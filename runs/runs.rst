@@ -198,3 +198,23 @@ the stage does not give.
      - n/a
      - 69,189
      - 013
+   * - route-frozen-balanced
+     - 7ac681c, flow 2f7e6a1
+     - detailed route, two rounds (``ROUTE_ITERATIONS=1``)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 17,358
+     - 69,189
+     - 013
+   * - final-frozen-balanced
+     - 7ac681c, flow 2f7e6a1
+     - final database, extracted, GDS
+     - -103.3
+     - -19,770
+     - -77.2
+     - 0
+     - 17,358
+     - 69,189
+     - 013

@@ -17,10 +17,20 @@ that each row names.
 
 ## Status
 
-The RTL is frozen at commit 7ac681c, with the outline fixed at commit
+The RTL was frozen at commit 7ac681c, with the outline fixed at commit
 06889f0: a core of 439.27 x 292.85 um and a die of 443.59 x 297.17 um (50%
-starting utilization at 1.5:1). The frozen design is placed and meets the
-placement timing mark. It is not routed, and it is not signed off.
+starting utilization at 1.5:1). The frozen design has been through every
+stage to GDS once (runs/013), with its clock trees balanced by the flow, but
+without hold repair and with detailed routing cut short after two rounds, so
+the routed database still has 17,358 router violations. The full sign-off
+run on that GDS was cut off when its machine stopped, and its build folder
+was lost with it, so it gave no verdict. The design is not signed off.
+
+Two changes after the freeze are in the sources and not yet in any layout:
+the egress registers load on an enable instead of a clock gate (the gate's
+enable from `m_axis_tready` missed setup by 91.3 ps after the tree, runs/013),
+and synthesis keeps the RTL's register names, which the `rtl` check needs
+(runs/014).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,9 +46,11 @@ placement timing mark. It is not routed, and it is not signed off.
 | Setup slack after placement, SS | -50 ps or better | +1.4 ps in the func mode, 0 failing endpoints (placement parasitics, ideal clocks) | runs/012 |
 | SLVT | 28% at most | 0.1% of cells after placement | runs/012 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
-| Mutants | pass | 29 of 30, 18 of 20 in control logic | `--only mutants` at commit 6595d43, the frozen RTL with a new overlap scenario (runs/005) |
-| Clock tree, routing, GDS | built | frozen design: tree built (649 ps mean insertion, 193 ps skew at SS), its repairs unfinished, global route of the tree without overflow; a09cdad's placement: tree and repairs, global route without overflow, detailed routing stopped halfway through its first iteration; no GDS | runs/012, runs/011 |
-| Sign-off | SIGNOFF PASS | `--only lock,design,bench,coverage,mutants` and `--early` only | CI rehearsal, runs/012 |
+| Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
+| Clock tree | built, SRAM clocks ahead, port registers at the mean | clk register arrivals 693.3 to 771.8 ps at SS after the flow's balancing (586.7 to 777.8 before), 848 balancing buffers; skew 97.6 ps at SS and 68.2 ps at FF by our check, nine SRAM clocks leading the flops by 14.6 to 37.3 ps at FF (40 to 80 aimed at) | runs/013 |
+| Routing and GDS | M2 to M7, M7 bands blocked, no violation | global route without overflow (2.76 m); detailed routing stopped after 2 rounds with 17,358 violations; GDS streamed | runs/013 |
+| Timing after routing, SS and FF | no negative slack | SS: setup -103.3 ps (total -19.8 ns), hold -73.2 ps; FF: setup -55.5 ps, hold -77.2 ps; no hold repair (flow's final report, kit's extraction rules) | runs/013 |
+| Sign-off | SIGNOFF PASS | not reached: the run on this GDS was cut off when its machine stopped | runs/013 |
 
 What is closed:
 
@@ -68,34 +80,58 @@ What is closed:
   enables, the scan inputs' loads), M7 use by track, the LEF's M7 bands and
   the clock tree (`scripts/signoff.mk`, each shown failing on a bad input in
   `tests/scripts/run`);
+* the first pass to GDS of the frozen design (runs/013): clock trees whose
+  early branches the flow delays after the builder (the spread of register
+  arrivals at SS from 191 to 79 ps, hold misses after the tree from 26,084 to
+  20,141), global routing without overflow and a GDS;
+* the cause of the `rtl` check's failure (synthesis packed flop arrays and
+  recoded state machines under the RTL's names), fixed in the synthesis
+  script at commit 0cf33a4; the check passes on the new netlist's floorplan
+  and global placement databases (runs/014);
+* proofs that the three mutants that the check leaves are equivalent
+  (`make formal`, runs/005);
 * CI (`make ci`), which passed from a fresh clone of commit f4930e8 with an
-  empty home in 40 min 21 s (06889f0: 40 min 52 s). Later commits add the
-  overlap scenario, whose runs pass `signoff run --only lock,design,bench`,
-  and documents.
+  empty home in 40 min 21 s. Commit cda38f5 (the changes after the freeze)
+  passed its three parts in a fresh clone with an empty home, on 2 and 1
+  threads beside the routing run, so that rehearsal gives no CI time.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
+* the full sign-off run on a routed GDS in both modes: the run on run 013's
+  GDS was cut off when its machine stopped, and the build folder was lost.
+  A new pass from synthesis, with the changes after the freeze, is the next
+  run;
+
 * the cell count, 171,789 against the size bar of 150,000, so the size
   check fails. About 53,000 of the cells are scan flip-flops and clock
   gates;
-* the clock tree of the frozen design. On a09cdad's placement the tree had
-  677 ps of insertion delay, gated and free branches up to 167 ps apart, and
-  21,000 to 26,000 hold misses, whose repair took over two hours and left
-  -157.5 ps (runs/011). The tree of the frozen design was started and had
-  not finished when these results were written;
-* the port registers' clock arrival: our tree stage leaves them where the
-  builder puts them, and the ``rst_n`` pin flop, clocked before the flops'
-  mean, left -138.1 ps behind it after the tree's setup repair (runs/012).
-  The egress clock gate's enable from ``m_axis_tready`` (-143.3 ps after the
-  tree) needs a flop in front of it, an RTL change after the freeze;
-* routing, GDS, the hand-off views and every layout and timing check of the
-  full sign-off run. No routed database exists, so `make signoff` and the
-  full `signoff run` in both modes have not run on the design (runs/011);
-* three surviving mutants (a level write queue's slot gate enable, lane
-  3's blocking term, the level-3 memory's enable). Each is argued in
-  runs/005 to change no output after reset, from the RTL and printouts of a
-  changed copy, but no proof was run, so they stay open;
+* hold: the routed pass had no hold repair, since the repair of 20,141
+  endpoints would not have left time to route (run 012's took over 48
+  minutes for 26,084 and had not ended). The routed database misses hold by 73.2 ps at SS and 77.2 ps at FF. The next pass must repair
+  hold after the tree, and the balancing works at SS only, so gated and free
+  branches still differ at FF;
+* the ``rst_n`` input into the core reset's first stage (-95.5 ps after the
+  tree's setup repair). The port registers sit within 15 ps of the mean
+  arrival, but the 900 ps budget counts from the mean with the late derate
+  and the flop is captured with the early one, which costs about 70 ps at
+  this insertion delay;
+* detailed routing and everything that rests on it: the router was stopped
+  after two rounds with 17,358 violations, so routing, DRC, LVS and
+  antenna results of this GDS are those of an unfinished route. Pin access
+  and the two rounds took 1 h 28 min at 14 threads (14, 40 and 34 minutes), and how many more rounds
+  a clean route needs is not known;
+* the egress enable and the synthesis change above, which the next pass
+  takes from synthesis on. The routed netlist predates both, so the `rtl`
+  check fails on it;
+* `make signoff` has not run from a clean checkout. Its steps were run by
+  hand on the databases of runs 012 and 013 (runs/013);
+* the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
+  its prover gives up on the three survivors at this size. Our proofs
+  (`make formal`, 20 minutes, not in CI) show each to change no output after
+  reset, on a behavioural model of the level memories and in the func mode
+  only, and the proof of mutant 23 is split into a unit proof and the
+  engine's rules (runs/005);
 * a shuffled train of one datagram at line rate, which waits on one search
   at a time (a listed limit of the specification, review row S5). The
   insert queue needed 24 jobs at the frozen RTL because the job waiting for
@@ -130,7 +166,7 @@ TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
 `make place-repair`, `make place-resize`, `make cts`, `make route-global`,
 `make route`, `make final`, `make handoff`, `make signoff` (every stage to GDS,
 the hand-off views, the full sign-off run and the own checks; hours), `make early`, `make
-check-floorplan`, `make reset-check`, `make signoff-own` (the project's own
+check-floorplan`, `make reset-check`, `make formal` (the proofs of the mutant survivors, 20 minutes), `make signoff-own` (the project's own
 checks), `make signoff-own-tests` (each own check on its bad input) and
 `tests/scan/run` (the scan shift simulation of a placed database). Unit
 benches are in `tests/unit/<unit>/`. `build/` holds every output and is not committed.
