@@ -6,6 +6,24 @@ load_stage $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Verilog can't hold a wire and an instance of one name. insert_buffer
+# appends the same number to a buffer's name and its net's, so a buffer and
+# net given one base name (the clock tree's root delay chain of commit
+# c46c3a6) come out alike, and every reader of the netlist then stops. Such
+# nets get a suffix here, before anything is written.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  while {[[ord::get_db_block] findNet $new] ne "NULL" || [[ord::get_db_block] findInst $new] ne "NULL"} {
+    append new _
+  }
+  $net rename $new
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 # Decaps and fillers were placed before detailed routing
 global_connect
 check_placement -verbose

@@ -1,6 +1,10 @@
 include = "signoff/fru.limits.toml"
 design = "design.json"
 
+# The design is large (over 200,000 cells after routing): every tool gets
+# three times its usual time before a check counts as timed out
+patience = 3
+
 # Both clocks come from the chip's core root: axil_clk rises on every other clk rise
 related_clocks = [["clk", "axil_clk"]]
 
