@@ -8,9 +8,10 @@ read_constraints
 
 # Verilog can't hold a wire and an instance of one name. insert_buffer
 # appends the same number to a buffer's name and its net's, so a buffer and
-# net given one base name (the clock tree's root delay chain of commit
-# c46c3a6) come out alike, and every reader of the netlist then stops. Such
-# nets get a suffix here, before anything is written.
+# net given one base name (the axil_clk root delay chain of flow/cts.tcl)
+# come out alike, and every reader of the netlist then stops. Such nets get
+# a suffix here, before anything is written. The tree stage keeps its names,
+# so that the databases built before this step still match their keys.
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]

@@ -218,3 +218,63 @@ the stage does not give.
      - 17,358
      - 69,189
      - 013
+   * - synth-015
+     - c46c3a6
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,961
+     - 015
+   * - place-015
+     - c46c3a6
+     - detailed placement after repair, timing-driven
+     - +1.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 66,765
+     - 015
+   * - cts-015
+     - c46c3a6
+     - trees, balancing, setup and hold repair
+     - -73.0
+     - -11,208
+     - -98.1
+     - n/a
+     - n/a
+     - 70,627
+     - 015
+   * - grt-015
+     - c46c3a6
+     - global route
+     - -150.6
+     - -88,798
+     - -147.8
+     - 0
+     - n/a
+     - 70,627
+     - 015
+   * - route-015
+     - c46c3a6
+     - detailed route, two rounds (``ROUTE_ITERATIONS=1``)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 18,483
+     - 70,627
+     - 015
+   * - final-015
+     - 3c8925e
+     - final database, extracted, GDS
+     - -122.2
+     - -50,687
+     - -113.3
+     - 0
+     - 18,483
+     - 70,627
+     - 015
