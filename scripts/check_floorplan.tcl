@@ -293,9 +293,20 @@ foreach net [$block getNets] {
 }
 puts "M7: $stacks supply vias to M7, all outside the bands"
 
-# Signal wires only on M2 to M7
+# Signal wires only on M2 to M7. A path that starts on a cell's M1 pin and
+# goes straight up through a via is not routing on M1, so only segments
+# (two points of a path on one layer, with no via between) and the router's
+# patches are judged.
 set low [[$tech findLayer $setting(MIN_ROUTING_LAYER)] getRoutingLevel]
 set high [[$tech findLayer $setting(MAX_ROUTING_LAYER)] getRoutingLevel]
+proc outside {layer} {
+  upvar low low high high
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+    return 0
+  }
+  set level [$layer getRoutingLevel]
+  return [expr {$level < $low || $level > $high}]
+}
 set routed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -304,14 +315,26 @@ foreach net [$block getNets] {
   incr routed
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
+  set point 0
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-      set level [$layer getRoutingLevel]
-      if {$level < $low || $level > $high} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set layer [$decoder getLayer]
+      if {$point && [outside $layer]} {
         miss "net [$net getName] is routed on [$layer getName]"
         break
       }
+      set point 1
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {[outside [$decoder getLayer]]} {
+        miss "net [$net getName] has a patch on [[$decoder getLayer] getName]"
+        break
+      }
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      # The path goes on from the via on its other layer
+      set point 1
+    } else {
+      # A new path, junction or short starts without a segment
+      set point 0
     }
   }
 }

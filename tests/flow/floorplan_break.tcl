@@ -42,6 +42,22 @@ switch $case {
       }
     }
   }
+  m1_wire {
+    # A wire of 2 um on M1 on the first signal net that has a pin on a cell
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [llength [$net getITerms]] == 0} continue
+      set box [[lindex [$net getITerms] 0] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      set encoder [odb::dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      $encoder newPath [[ord::get_db_tech] findLayer M1] ROUTED
+      $encoder addPoint $x $y
+      $encoder addPoint [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
+      $encoder end
+      break
+    }
+  }
   default {
     error "unknown case $case"
   }

@@ -8,34 +8,35 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Detailed placement of the frozen RTL](doc/layout_place.png)
+![Routed layout of run 015](doc/layout_route.png)
 
-The picture is the detailed placement of the frozen RTL (runs/012): banks on
-the north and south edges, context memories west, level and link memories
-east, logic in the middle band. Figures below come from the commits and runs
-that each row names.
+The picture is the GDS of run 015 (M2 to M7), drawn by
+`scripts/gds_picture.py`: banks on the north and south edges, context
+memories west, level and link memories east, logic in the middle band, the
+reserved M7 bands as empty columns. Figures below come from the commits and
+runs that each row names.
 
 ## Status
 
 The RTL was frozen at commit 7ac681c, with the outline fixed at commit
 06889f0: a core of 439.27 x 292.85 um and a die of 443.59 x 297.17 um (50%
-starting utilization at 1.5:1). The frozen design has been through every
-stage to GDS once (runs/013), with its clock trees balanced by the flow, but
-without hold repair and with detailed routing cut short after two rounds, so
-the routed database still has 17,358 router violations. The full sign-off
-run on that GDS was cut off when its machine stopped, and its build folder
-was lost with it, so it gave no verdict. The design is not signed off.
+starting utilization at 1.5:1). Two changes after the freeze, each with its
+reason from a report, are in the sources: the egress registers load on an
+enable instead of a clock gate (the gate's enable from `m_axis_tready`
+missed setup by 91.3 ps after the tree, runs/013), and synthesis keeps the
+RTL's register names, which the `rtl` check needs (runs/014).
 
-Two changes after the freeze are in the sources and not yet in any layout:
-the egress registers load on an enable instead of a clock gate (the gate's
-enable from `m_axis_tready` missed setup by 91.3 ps after the tree, runs/013),
-and synthesis keeps the RTL's register names, which the `rtl` check needs
-(runs/014).
+Run 015 took the sources of commit c46c3a6 from synthesis to GDS, with
+hold repair after the trees and two rounds of detailed routing, and then
+through the full sign-off run in both modes at every corner, the hand-off
+views and the project's own checks. The routed database still has 18,483
+router violations, and setup and hold miss at both corners. The sign-off
+command gives @@VERDICT@@. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (size bar 150,000) | 171,789 without buffers and ties at synthesis of the frozen RTL, 188,290 after placement (266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/012, runs/001 |
-| Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50% at the floorplan, 52% after placement | runs/012 |
+| Cells | about 50,000 (size bar 150,000) | 171,649 without buffers and ties at synthesis of commit c46c3a6 (171,630 by the size check), 188,402 after placement, 220,792 after the trees and repair (266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/015, runs/001 |
+| Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50.41% at the floorplan by our check, 52% after placement, 55% after the trees and hold repair | runs/015 |
 | Bank count | 8 to 14 | 8 | runs/001 |
 | Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit 06889f0 |
 | Insert interval | 4 cycles at most | 3.965 cycles | bench `workload`, commit 06889f0 |
@@ -43,14 +44,15 @@ and synthesis keeps the RTL's register names, which the `rtl` check needs
 | Fragments lost | 0 | 0 | bench `workload`, commit 06889f0 |
 | Gather read latency | 8 cycles at most | 4 cycles, every bank | `tests/latency/gather_latency.sh`, commit 7ac681c |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 7ac681c |
-| Setup slack after placement, SS | -50 ps or better | +1.4 ps in the func mode, 0 failing endpoints (placement parasitics, ideal clocks) | runs/012 |
-| SLVT | 28% at most | 0.1% of cells after placement | runs/012 |
+| Setup slack after placement, SS | -50 ps or better | +1.2 ps, 0 failing endpoints (placement parasitics, ideal clocks); +1.4 ps for the frozen netlist | runs/015, runs/012 |
+| SLVT | 28% at most | 0.94% of the final database's cells (our check) | runs/015 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
-| Clock tree | built, SRAM clocks ahead, port registers at the mean | clk register arrivals 693.3 to 771.8 ps at SS after the flow's balancing (586.7 to 777.8 before), 848 balancing buffers; skew 97.6 ps at SS and 68.2 ps at FF by our check, nine SRAM clocks leading the flops by 14.6 to 37.3 ps at FF (40 to 80 aimed at) | runs/013 |
-| Routing and GDS | M2 to M7, M7 bands blocked, no violation | global route without overflow (2.76 m); detailed routing stopped after 2 rounds with 17,358 violations; GDS streamed | runs/013 |
-| Timing after routing, SS and FF | no negative slack | SS: setup -103.3 ps (total -19.8 ns), hold -73.2 ps; FF: setup -55.5 ps, hold -77.2 ps; no hold repair (flow's final report, kit's extraction rules) | runs/013 |
-| Sign-off | SIGNOFF PASS | not reached: the run on this GDS was cut off when its machine stopped | runs/013 |
+| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops, every scan enable on `scan_en` (our check on the final database); shift simulation @@SCAN@@ | runs/015 |
+| Clock tree | built, SRAM clocks ahead, port registers at the mean | by our check: clk insertion 752.0 / 800.7 / 868.0 ps at SS, skew 116.0 ps SS and 82.2 ps FF (50 aimed at); 12 of 17 SRAM clocks lead the flops by 40 to 70 ps at FF, five by 2.4 to 40.0; axil_clk within 24.5 ps of clk at SS | runs/015 |
+| Routing and GDS | M2 to M7, M7 bands blocked, no violation | global route without overflow (2.82 m); detailed routing stopped after 2 rounds with 18,483 violations, no antenna violation, no unrouted net; M7 bands empty, 27.9% of the allocated M7 tracks used; 399 nets with router patches on M1; GDS streamed | runs/015 |
+| Timing after routing, SS and FF | no negative slack | SS: setup -122.2 ps (total -50.7 ns), hold -113.3 ps; FF: setup -22.3 ps, hold -50.1 ps (flow's final report, kit's extraction rules) | runs/015 |
+| Sign-off | SIGNOFF PASS | @@SIGNOFF@@ | runs/015 |
 
 What is closed:
 
