@@ -169,3 +169,79 @@ registers of the lookup and between retire-queue slots (-85.8 ps SS, -40.9
 ps FF): after routing, the clock wires moved the skew between flops that
 are neighbours in a chain but not in the tree. ``doc/layout_route.png`` is
 drawn from this GDS by ``scripts/gds_picture.py`` (M2 to M7).
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the abstract LEF (the 73 M7 band blockages taken
+out, M7 obstructed on 72 strips of 64 tracks, 714 pins), Liberty at the
+slow and fast corners, each in an OpenROAD session that loads its corner
+alone, SDC for both modes, the netlist, the SPEF and the GDS, in
+``build/handoff``. ``doc/integration.rst`` gives the views' use.
+
+Own checks
+----------
+
+Run by hand with the commands of ``make signoff`` (``make signoff-own``,
+``tests/scan/run``, ``tests/reset/run`` and the two latency scripts), on
+this run's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - utilization
+     - ``2_floorplan``
+     - 50.41% (49 to 51% accepted), pass
+   * - SLVT share
+     - ``6_final``
+     - 2,085 of 220,792 cells (0.94%, at most 28%), pass
+   * - scan balance and scan enables (``check_floorplan``)
+     - ``6_final``
+     - 8 chains of 6,634 and 6,635 flops, no SE pin off ``scan_en``
+   * - routing layers (``check_floorplan``)
+     - ``6_final``
+     - 218,956 routed nets, none with a segment outside M2 to M7; 399
+       with router patches on M1, each a miss, so the check fails
+   * - M7 use by track
+     - ``6_final``
+     - 1,285 of the 4,608 allocated tracks (27.9%), 63,819 um, no track
+       in the reserved bands, pass
+   * - M7 bands in the LEF
+     - ``build/handoff/fru.lef``
+     - every allocated track covered, all 2,323 reserved tracks clear, pass
+   * - clock tree
+     - ``4_cts``
+     - 7 misses (above, "Clock trees")
+   * - scan shift simulation
+     - ``6_final``
+     - 8 chains flushed over 6,891 cycles, every flop checked in the last
+       256, pass (1,803 s in Icarus)
+   * - four-state reset
+     - RTL, commit c46c3a6
+     - every control output known for 64 cycles after reset, pass
+   * - gather read latency
+     - RTL, commit c46c3a6
+     - 4 cycles on all 8 banks, pass
+   * - level step
+     - RTL, commit c46c3a6
+     - at most 2 cycles on every level, pass
+
+The routing-layer target first missed on every one of the 218,956 nets: it
+took the first point of each path, on the cell's M1 pin below the first
+via, for a wire on M1. It now judges segments and patches, and a broken
+case with a 2 um M1 wire stops it (``tests/flow/run``, 9 of 9 cases stop).
+
+The first scan shift simulation of ``6_final`` failed: four chains came
+out 1 to 5 cycles short (20,141 mismatches). The kit's cell models have no
+delay, so behind a built clock tree a flop whose clock passes more buffers
+than its neighbour's takes the neighbour's new output in the same edge.
+The run now gives register outputs (Q and QN of flops and latches, not the
+clock gates) a clock-to-output delay of 10 ps. The demo's swap case then
+passed (the two swapped flops held equal values in all of the last 32
+cycles), so every flop is now checked in each of the last 256 cycles.
+With that window the demo (``tests/scan/run --demo`` on ``6_final``) stops
+on both broken copies: the swapped one with 338 mismatches, the cut one
+too, in about 41 minutes each, side by side.

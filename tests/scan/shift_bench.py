@@ -24,11 +24,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chains")
     parser.add_argument("--extra", type=int, default=256, help="cycles shifted past the longest chain")
-    parser.add_argument("--window", type=int, default=32, help="final cycles in which every flop is checked")
+    # Every flop is checked in each of the last 256 cycles, once the longest
+    # chain is full. With 32, two flops a third and two thirds along a chain
+    # that trade places (the demo's swap) held equal values throughout the
+    # window on run 015's netlist, and the swap went unseen.
+    parser.add_argument("--window", type=int, default=256, help="final cycles in which every flop is checked")
     arguments = parser.parse_args()
     chains = read_chains(arguments.chains)
     longest = max(chain["length"] for chain in chains)
     cycles = longest + arguments.extra
+    if arguments.window > arguments.extra:
+        sys.exit("the window can't start before the longest chain is full")
     out = sys.stdout.write
 
     out("`timescale 1ns / 10ps\n")

@@ -48,7 +48,7 @@ command gives @@VERDICT@@. The design is not signed off.
 | SLVT | 28% at most | 0.94% of the final database's cells (our check) | runs/015 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
-| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops, every scan enable on `scan_en` (our check on the final database); shift simulation @@SCAN@@ | runs/015 |
+| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops, every scan enable on `scan_en` (our check on the final database); shift simulation of the final database passes (6,891 cycles), and fails on a swapped and a cut chain | runs/015 |
 | Clock tree | built, SRAM clocks ahead, port registers at the mean | by our check: clk insertion 752.0 / 800.7 / 868.0 ps at SS, skew 116.0 ps SS and 82.2 ps FF (50 aimed at); 12 of 17 SRAM clocks lead the flops by 40 to 70 ps at FF, five by 2.4 to 40.0; axil_clk within 24.5 ps of clk at SS | runs/015 |
 | Routing and GDS | M2 to M7, M7 bands blocked, no violation | global route without overflow (2.82 m); detailed routing stopped after 2 rounds with 18,483 violations, no antenna violation, no unrouted net; M7 bands empty, 27.9% of the allocated M7 tracks used; 399 nets with router patches on M1; GDS streamed | runs/015 |
 | Timing after routing, SS and FF | no negative slack | SS: setup -122.2 ps (total -50.7 ns), hold -113.3 ps; FF: setup -22.3 ps, hold -50.1 ps (flow's final report, kit's extraction rules) | runs/015 |
@@ -61,73 +61,62 @@ What is closed:
   the review table (`doc/design_review.rst`, R1 to R11 and S1 to S11, S10
   now closed) and integration notes (`doc/integration.rst`);
 * the whole RTL at full size, every memory behind a wrapper, frozen at commit
-  7ac681c after the rework for placed timing (runs/012);
+  7ac681c after the rework for placed timing (runs/012), with the two later
+  changes above;
 * the reference model (`model/`) and the top-level bench (`tests/bench/`):
-  all 12 runs pass at the frozen RTL, the workload's four figures within
-  the locked goals;
-* coverage and mutants in CI, both passing at the frozen RTL;
-* the gather latency and level step measurements, each shown failing on a
-  broken copy;
-* the four-state reset check (`make reset-check`): passes at the frozen RTL,
-  and fails on its bad input. Icarus prints assertion messages of the level
-  memories and write queues in the first cycles, while the reset pipeline
-  itself is still unknown, and none after;
-* the scan shift simulation (`tests/scan/run`), which passes on the placed
-  frozen design (8 chains of 6,640 and 6,641 flops, 6,897 cycles) and fails
-  on a swapped and a cut chain;
-* placement of the frozen RTL within the timing mark: timing-driven global
-  placement (runs/010) took the a09cdad netlist from 9,900 failing
-  endpoints to 21, and the frozen RTL to none (runs/012);
-* the project's own checks of utilization, SLVT share, scan (balance, scan
-  enables, the scan inputs' loads), M7 use by track, the LEF's M7 bands and
-  the clock tree (`scripts/signoff.mk`, each shown failing on a bad input in
-  `tests/scripts/run`);
-* the first pass to GDS of the frozen design (runs/013): clock trees whose
-  early branches the flow delays after the builder (the spread of register
-  arrivals at SS from 191 to 79 ps, hold misses after the tree from 26,084 to
-  20,141), global routing without overflow and a GDS;
-* the cause of the `rtl` check's failure (synthesis packed flop arrays and
-  recoded state machines under the RTL's names), fixed in the synthesis
-  script at commit 0cf33a4; the check passes on the new netlist's floorplan
-  and global placement databases (runs/014);
-* proofs that the three mutants that the check leaves are equivalent
-  (`make formal`, runs/005);
-* CI (`make ci`), which passed from a fresh clone of commit f4930e8 with an
-  empty home in 40 min 21 s. Commit cda38f5 (the changes after the freeze)
-  passed its three parts in a fresh clone with an empty home, on 2 and 1
-  threads beside the routing run, so that rehearsal gives no CI time.
+  all 12 runs pass, the workload's four figures within the locked goals;
+* coverage and mutants in CI, both passing;
+* proofs that the three mutants that the sign-off check leaves are
+  equivalent (`make formal`, runs/005);
+* the gather latency and level step measurements (4 cycles on every bank, 2
+  on every level at commit c46c3a6), each shown failing on a broken copy;
+* the four-state reset check (`make reset-check`): passes at commit c46c3a6
+  and fails on its bad input;
+* placement within the timing mark: +1.2 ps at SS with ideal clocks in run
+  015 (+1.4 ps for the frozen netlist, runs/012);
+* a full pass from synthesis to GDS with hold repair (run 015): clock trees
+  whose early branches the flow delays after the builder, hold repair that
+  took the hold total from -488 to -27 ns in 23 minutes, global routing
+  without overflow, two rounds of detailed routing, extraction, a GDS and
+  the hand-off views (LEF, Liberty per corner each written in a session of
+  its own, SPEF, SDC per mode, netlist);
+* the full sign-off run on that GDS in both modes at every corner
+  (runs/015), with each miss in `signoff/pending`;
+* the project's own checks on run 015 (`scripts/signoff.mk`, each shown
+  failing on a bad input in `tests/scripts/run` and `tests/flow/run`):
+  utilization, SLVT share, scan chain balance and scan enables, M7 use by
+  track, the LEF's M7 bands, the routing layers and the clock tree, run on
+  the final database, with the results in the table;
+* CI (`make ci`), which passed from a fresh clone of commit c46c3a6 with an
+  empty home in 28 min 41 s at 3 threads beside a 12-thread flow run, and
+  @@CI@@.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* the full sign-off run on a routed GDS in both modes: the run on run 013's
-  GDS was cut off when its machine stopped, and the build folder was lost.
-  A new pass from synthesis, with the changes after the freeze, is the next
-  run;
-
-* the cell count, 171,789 against the size bar of 150,000, so the size
-  check fails. About 53,000 of the cells are scan flip-flops and clock
-  gates;
-* hold: the routed pass had no hold repair, since the repair of 20,141
-  endpoints would not have left time to route (run 012's took over 48
-  minutes for 26,084 and had not ended). The routed database misses hold by 73.2 ps at SS and 77.2 ps at FF. The next pass must repair
-  hold after the tree, and the balancing works at SS only, so gated and free
-  branches still differ at FF;
-* the ``rst_n`` input into the core reset's first stage (-95.5 ps after the
-  tree's setup repair). The port registers sit within 15 ps of the mean
-  arrival, but the 900 ps budget counts from the mean with the late derate
-  and the flop is captured with the early one, which costs about 70 ps at
-  this insertion delay;
-* detailed routing and everything that rests on it: the router was stopped
-  after two rounds with 17,358 violations, so routing, DRC, LVS and
-  antenna results of this GDS are those of an unfinished route. Pin access
-  and the two rounds took 1 h 28 min at 14 threads (14, 40 and 34 minutes), and how many more rounds
-  a clean route needs is not known;
-* the egress enable and the synthesis change above, which the next pass
-  takes from synthesis on. The routed netlist predates both, so the `rtl`
-  check fails on it;
-* `make signoff` has not run from a clean checkout. Its steps were run by
-  hand on the databases of runs 012 and 013 (runs/013);
+* the cell count, 171,630 by the size check against its bar of 150,000.
+  About 53,000 of the cells are scan flip-flops and clock gates;
+* detailed routing: the router was stopped after two rounds with 18,483
+  violations, so the routing, DRC and LVS results of this GDS are those of
+  an unfinished route. Pin access and the two rounds took 35 minutes at 14
+  threads; the rounds still needed are not known;
+* timing after routing: setup misses by 122.2 ps at SS on the insert
+  lanes' end offsets into the apply stage and on the writer's plan, hold by
+  113.3 ps on the `rst_n` input and by up to 86 ps on scan shift paths at
+  SS, which the routed clock wires moved after the hold repair. No
+  repair after routing was run;
+* the `rst_n` input into the core reset's first stage, which misses both
+  setup and hold after the tree: the port registers hang where the flow's
+  `mean_clock_arrival` lies (734.7 ps), 66 ps before the flops' own mean,
+  and the budget's window is narrower than the tree's spread;
+* the clock tree: skew 116.0 ps at SS and 82.2 ps at FF against the 50 ps
+  aimed at, and five SRAM clocks that lead the flops by less than 40 ps at
+  FF. The SRAM taps aim at `mean_clock_arrival` at SS, which lies below the
+  flops' mean; the next pass aims at the flops' own mean at FF;
+* 399 nets carry router patches on M1, which our routing-layer check
+  counts as M1 use;
+* `make signoff` has not run from a clean checkout: its steps were run by
+  hand on run 015's build, with the commands that the target runs;
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
   its prover gives up on the three survivors at this size. Our proofs
   (`make formal`, 20 minutes, not in CI) show each to change no output after
@@ -138,7 +127,7 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   at a time (a listed limit of the specification, review row S5). The
   insert queue needed 24 jobs at the frozen RTL because the job waiting for
   a lane holds the queue behind it (runs/012);
-* CI takes about 40 minutes against the 20 aimed at.
+* CI takes more than the 20 minutes aimed at.
 
 ## Tools
 
