@@ -245,3 +245,70 @@ cycles), so every flop is now checked in each of the last 256 cycles.
 With that window the demo (``tests/scan/run --demo`` on ``6_final``) stops
 on both broken copies: the swapped one with 338 mismatches, the cut one
 too, in about 41 minutes each, side by side.
+
+Sign-off
+--------
+
+``signoff run signoff/fru.toml --record -j 10`` on this run's final
+database and GDS, both modes (``func``, ``shift``) at SS, TT and FF, with
+``patience = 3`` for the design's size. The first start stopped at once on
+the netlist's duplicate names (above) and was started again on the renamed
+database. Results, in the order they ended (seconds from the start)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 57 s         171,630 cells against 150,000
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 124 s
+    PASS  coverage     3 of 3 items passed, 231 s
+    PASS  placement    4 of 4 items passed, 392 s
+    PASS  equiv        6 of 6 items passed, 460 s
+    PASS  mutants      2 of 2 items passed, 746 s        survivors 23 and 104
+    PASS  gatesim      24 of 24 items passed, 1124 s
+    PASS  grid         7 of 7 items passed, 1260 s
+    PASS  rtl          7 of 7 items passed, 1492 s
+    PASS  power        4 of 4 items passed, 3689 s
+    PASS  parasitics   3 of 3 items passed, 4120 s
+    PASS  corners      11 of 11 items passed, 4131 s
+    FAIL  slack        27 of 36 items passed, 4132 s
+    PASS  crossings    2 of 2 items passed, 4357 s
+    FAIL  drc          3 of 17 items passed, 4863 s
+    PASS  exceptions   3 of 3 items passed, 7846 s
+    PASS  constrained  19 of 19 items passed, 7847 s
+    PASS  clocks       16 of 16 items passed, 7848 s
+    PASS  sdc          21 of 21 items passed, 7848 s
+    FAIL  ir           1 of 2 items passed, 8313 s
+    FAIL  lvs          6 of 7 items passed, 8464 s
+    PASS  macros       31 of 31 items passed, 8686 s
+
+When these results were written, 2 h 51 min after the start, the run was
+still in the ``routing`` check, which had split two tiles with faults into
+sub-tiles (26 sub-tile reports so far); ``electrical``, ``goals``,
+``faults``, ``record`` and ``levels`` had not reported, and the run had
+given no verdict. The session's time ran out before it ended, so the
+verdict of this run is not known, and ``runs/signoff.csv`` (written by
+``--record`` at the end) does not exist yet. With ``slack``, ``drc``,
+``lvs`` and ``ir`` failing, it can't be SIGNOFF PASS.
+
+The ``rtl`` check, which failed on the frozen netlist (runs/014), passes
+on this one, and so do ``equiv`` and ``gatesim`` on the routed netlist.
+``clocks`` passes: the port registers lie near the mean arrival by the
+command's measure, although our own clock-tree check finds the skew and
+five SRAM leads out of their targets.
+
+The misses, each in ``signoff/pending`` with its figure:
+
+* ``slack``: func setup at SS -122.2 ps (1,427 endpoints, -52.6 ns in all);
+  hold at SS -99.1 ps (892 endpoints, -21.2 ns), at TT -63.0 ps and at FF
+  -45.3 ps in both modes, the worst on ``rst_n`` into the core reset's
+  first stage; setup at TT and FF misses only on ``rst_n`` (-41.7 and
+  -27.9 ps). Paths through the macros use their typical views.
+* ``drc``: 14 of 17 rules fail, on M4 to M6 and V3 to V4, the most on
+  M6.W.2 (458), M4.S.1 (238), M4.S.2 (212) and M4.AUX.3 (162). They are
+  the faults of a route stopped after two rounds.
+* ``lvs``: 833 shorts traced from the GDS, one of them joining VDD and
+  VSS. The router's own count of shorts is 1,669.
+* ``ir``: static drop on VDD of 4.19% (29.3 mV) at the level-3 memory,
+  against 3%, with the grid fed over its 18 M9 pin shapes.
+* ``size``: as at the freeze.

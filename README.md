@@ -28,10 +28,13 @@ RTL's register names, which the `rtl` check needs (runs/014).
 
 Run 015 took the sources of commit c46c3a6 from synthesis to GDS, with
 hold repair after the trees and two rounds of detailed routing, and then
-through the full sign-off run in both modes at every corner, the hand-off
+into the full sign-off run in both modes at every corner, the hand-off
 views and the project's own checks. The routed database still has 18,483
 router violations, and setup and hold miss at both corners. The sign-off
-command gives @@VERDICT@@. The design is not signed off.
+run had not ended when these results were written (its `routing`,
+`electrical`, `goals`, `faults`, `record` and `levels` checks had not
+reported), and `slack`, `drc`, `lvs` and `ir` fail, each in
+`signoff/pending`. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,7 +55,7 @@ command gives @@VERDICT@@. The design is not signed off.
 | Clock tree | built, SRAM clocks ahead, port registers at the mean | by our check: clk insertion 752.0 / 800.7 / 868.0 ps at SS, skew 116.0 ps SS and 82.2 ps FF (50 aimed at); 12 of 17 SRAM clocks lead the flops by 40 to 70 ps at FF, five by 2.4 to 40.0; axil_clk within 24.5 ps of clk at SS | runs/015 |
 | Routing and GDS | M2 to M7, M7 bands blocked, no violation | global route without overflow (2.82 m); detailed routing stopped after 2 rounds with 18,483 violations, no antenna violation, no unrouted net; M7 bands empty, 27.9% of the allocated M7 tracks used; 399 nets with router patches on M1; GDS streamed | runs/015 |
 | Timing after routing, SS and FF | no negative slack | SS: setup -122.2 ps (total -50.7 ns), hold -113.3 ps; FF: setup -22.3 ps, hold -50.1 ps (flow's final report, kit's extraction rules) | runs/015 |
-| Sign-off | SIGNOFF PASS | @@SIGNOFF@@ | runs/015 |
+| Sign-off | SIGNOFF PASS | not reached: 20 checks pass (among them rtl, equiv, gatesim, clocks, sdc, constrained, crossings); slack, drc, lvs and ir fail, size is open; routing, electrical, goals, faults, record and levels had not reported when the session's time ran out | runs/015 |
 
 What is closed:
 
@@ -80,8 +83,8 @@ What is closed:
   without overflow, two rounds of detailed routing, extraction, a GDS and
   the hand-off views (LEF, Liberty per corner each written in a session of
   its own, SPEF, SDC per mode, netlist);
-* the full sign-off run on that GDS in both modes at every corner
-  (runs/015), with each miss in `signoff/pending`;
+* most of the full sign-off run on that GDS in both modes at every corner
+  (runs/015), with each miss so far in `signoff/pending`;
 * the project's own checks on run 015 (`scripts/signoff.mk`, each shown
   failing on a bad input in `tests/scripts/run` and `tests/flow/run`):
   utilization, SLVT share, scan chain balance and scan enables, M7 use by
@@ -89,10 +92,16 @@ What is closed:
   the final database, with the results in the table;
 * CI (`make ci`), which passed from a fresh clone of commit c46c3a6 with an
   empty home in 28 min 41 s at 3 threads beside a 12-thread flow run, and
-  @@CI@@.
+  commit 7b45cb0 (the own checks' changes) in 29 min 44 s at 3 threads
+  beside the sign-off run. Later commits change the scan bench, records and
+  pending rows.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
+
+* the end of the full sign-off run on run 015's GDS: six checks had not
+  reported when the session's time ran out, so there is no verdict and no
+  `runs/signoff.csv`;
 
 * the cell count, 171,630 by the size check against its bar of 150,000.
   About 53,000 of the cells are scan flip-flops and clock gates;
@@ -149,8 +158,8 @@ latency measurements with their broken copies, and the flow through global
 placement (`make flow-ci`, without the timing-driven passes), which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, then runs `signoff run --early` on the
-placed database and `scripts/check_floorplan`. At this size it takes about
-40 minutes, over the 20 minutes aimed at.
+placed database and `scripts/check_floorplan`. At this size it took 29 to 40
+minutes in the rehearsals, over the 20 minutes aimed at.
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
