@@ -1,0 +1,18 @@
+name,figure,value
+fru,bench_cycles,9817
+fru,bench_egress_gaps,0
+fru,bench_fragments_lost,0
+fru,bench_ingress_gbps,228.96
+fru,bench_insert_interval_cycles,3.965
+fru,cell_area_um2,38017.7
+fru,core_area_um2,128556
+fru,die_area_um2,131822
+fru,excepted_endpoints,8
+fru,exceptions,3
+fru,hold_slack_ns,-0.09908
+fru,period_ns,1
+fru,power_mw,167.416
+fru,setup_slack_ns,-0.122246
+fru,synth_cells,171647
+fru,timed_endpoints,220215
+fru,wire_length_um,2.37827e+06

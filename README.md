@@ -31,10 +31,9 @@ hold repair after the trees and two rounds of detailed routing, and then
 into the full sign-off run in both modes at every corner, the hand-off
 views and the project's own checks. The routed database still has 18,483
 router violations, and setup and hold miss at both corners. The sign-off
-run had not ended when these results were written (its `routing`,
-`electrical`, `goals`, `faults`, `record` and `levels` checks had not
-reported), and `slack`, `drc`, `lvs` and `ir` fail, each in
-`signoff/pending`. The design is not signed off.
+command gives SIGNOFF FAIL: 21 checks pass, and `slack`, `electrical`,
+`routing`, `drc`, `lvs` and `ir` fail, each in `signoff/pending` with its
+figure (`size` is open there since the freeze). The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,7 +54,7 @@ reported), and `slack`, `drc`, `lvs` and `ir` fail, each in
 | Clock tree | built, SRAM clocks ahead, port registers at the mean | by our check: clk insertion 752.0 / 800.7 / 868.0 ps at SS, skew 116.0 ps SS and 82.2 ps FF (50 aimed at); 12 of 17 SRAM clocks lead the flops by 40 to 70 ps at FF, five by 2.4 to 40.0; axil_clk within 24.5 ps of clk at SS | runs/015 |
 | Routing and GDS | M2 to M7, M7 bands blocked, no violation | global route without overflow (2.82 m); detailed routing stopped after 2 rounds with 18,483 violations, no antenna violation, no unrouted net; M7 bands empty, 27.9% of the allocated M7 tracks used; 399 nets with router patches on M1; GDS streamed | runs/015 |
 | Timing after routing, SS and FF | no negative slack | SS: setup -122.2 ps (total -50.7 ns), hold -113.3 ps; FF: setup -22.3 ps, hold -50.1 ps (flow's final report, kit's extraction rules) | runs/015 |
-| Sign-off | SIGNOFF PASS | not reached: 20 checks pass (among them rtl, equiv, gatesim, clocks, sdc, constrained, crossings); slack, drc, lvs and ir fail, size is open; routing, electrical, goals, faults, record and levels had not reported when the session's time ran out | runs/015 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (among them rtl, equiv, gatesim, clocks, sdc, constrained, crossings, goals); slack, electrical, routing, drc, lvs and ir fail, size is open | runs/015 |
 
 What is closed:
 
@@ -83,8 +82,9 @@ What is closed:
   without overflow, two rounds of detailed routing, extraction, a GDS and
   the hand-off views (LEF, Liberty per corner each written in a session of
   its own, SPEF, SDC per mode, netlist);
-* most of the full sign-off run on that GDS in both modes at every corner
-  (runs/015), with each miss so far in `signoff/pending`;
+* the full sign-off run on that GDS in both modes at every corner
+  (runs/015, 2 h 51 min, SIGNOFF FAIL), with each miss in
+  `signoff/pending` and its figures in `runs/signoff.csv`;
 * the project's own checks on run 015 (`scripts/signoff.mk`, each shown
   failing on a bad input in `tests/scripts/run` and `tests/flow/run`):
   utilization, SLVT share, scan chain balance and scan enables, M7 use by
@@ -99,9 +99,8 @@ What is closed:
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* the end of the full sign-off run on run 015's GDS: six checks had not
-  reported when the session's time ran out, so there is no verdict and no
-  `runs/signoff.csv`;
+* slew over the limit on 157 pins at SS (worst 1.41 ns against 0.32), and
+  the static drop on VDD, 4.19% against 3%;
 
 * the cell count, 171,630 by the size check against its bar of 150,000.
   About 53,000 of the cells are scan flip-flops and clock gates;
