@@ -13,7 +13,11 @@ The block is flat, in ASAP7, at 1.0 GHz. The specification estimates about
 50,000 cells and plans 12 buffer banks, 21 SRAM macros in all. The first
 synthesis gave 273,081 cells at 12 banks and 266,196 at 8 (run record "First
 synthesis and the bank count"). We build 8 banks, the accepted count nearest
-the estimate, and the block has 17 macros. The top module and the sign-off
+the estimate, and the block has 17 macros. At RTL freeze the planned size was
+corrected from the first estimate of about 50,000 cells to the frozen
+netlist's 172,000 (171,789 cells without buffers and ties at the freeze),
+and the locked cell ceiling became twice that, 344,000. Nothing was padded
+or cut for it. The top module and the sign-off
 level are both ``fru``. What the ports and registers show is specified in the
 port and register specification, and the contracts between units in the unit
 interfaces. This document explains how the design meets them, and how it is

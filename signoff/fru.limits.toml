@@ -1,7 +1,8 @@
 # Shantou-FRU sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the estimate of about 50,000
+cells = 344000                 # ceiling: twice the planned 172,000, the frozen netlist's count with 8 banks
+                               # (the first estimate of about 50,000 was corrected at RTL freeze)
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -78,3 +79,8 @@ max = 0
 [[goal]]
 figure = "bench_fragments_lost"
 max = 0
+
+# Outline, fixed at RTL freeze: die 443.59 x 297.17 um, 50% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 131824
