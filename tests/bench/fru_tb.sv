@@ -37,6 +37,16 @@ module fru_tb;
   localparam logic [COUNTERS-1:0] OUTCOME_MASK = 20'h07FFA;
   localparam logic [COUNTERS-1:0] PASS_MASK = 20'h00078;
   localparam int COUNTER_PASS_OUT = 19;
+  localparam string COUNTER_NAME [COUNTERS] = '{
+    "FRAGMENTS_IN", "INSERTED", "DATAGRAMS_OUT", "PASS_ROOM", "PASS_REFUSED",
+    "PASS_UNSUPPORTED", "PASS_DISABLED", "DROP_NO_CELLS", "DROP_NO_DESC",
+    "DROP_QUEUE_FULL", "DROP_LATE", "DROP_ERROR", "DROP_OVERFLOW",
+    "DROP_LIMIT", "DUPLICATES", "TRIMMED", "DISCARD_OVERLAP",
+    "DISCARD_INVALID", "TIMEOUTS", "PASS_OUT"
+  };
+
+  // Scenario of the train run that offers the shuffled train
+  localparam int SHUFFLED_TRAIN_SCENARIO = 2;
 
   // Clocks
   real period_ns;
@@ -628,6 +638,7 @@ module fru_tb;
   logic [31:0] counter_value[COUNTERS];
   logic [1:0] counter_mode[COUNTERS];
   logic [31:0] counter_read[COUNTERS];
+  logic [31:0] counter_previous[COUNTERS];
 
   task automatic check_counters(input logic identity, input logic show);
     logic [1:0] resp;
@@ -689,6 +700,30 @@ module fru_tb;
     $display("FIGURE fragments_lost %0d", longint'(offered) - longint'(datagram_fragments));
     $display("FIGURE cycles %0d", cycle);
     figures_armed = 1'b0;
+  endtask
+
+  // Shuffled train: fragments offered in its scenario that left in no
+  // reassembled datagram. The scenario leaves the outcome free, so this is a
+  // figure and not a check.
+  int scenario_packets;
+  longint unsigned scenario_fragments;
+  logic train_figure_printed;
+
+  task automatic print_train_loss();
+    longint offered;
+    longint delivered;
+    offered = longint'(packets_sent - scenario_packets);
+    delivered = longint'(datagram_fragments - scenario_fragments);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (index == 0 || counter_mode[index] == 2'd1) begin
+        $display("- %s: %s %0d, %0d in the shuffled train", test, COUNTER_NAME[index],
+                 counter_read[index], counter_read[index] - counter_previous[index]);
+      end
+    end
+    $display("- %s: shuffled train %0d fragments offered, %0d delivered in reassembled datagrams",
+             test, offered, delivered);
+    $display("FIGURE shuffled_train_lost %0d", offered - delivered);
+    train_figure_printed = 1'b1;
   endtask
 
   // Expected packets arrive until every required one has matched
@@ -861,6 +896,10 @@ module fru_tb;
         OP_COUNTERS: begin
           while (axi_outstanding > 0) @(posedge clk);
           check_counters(entry[0], entry[1]);
+          if (test == "train" && scenario == SHUFFLED_TRAIN_SCENARIO) begin
+            print_train_loss();
+          end
+          counter_previous = counter_read;
           @(posedge clk);
         end
         OP_TREADY: begin
@@ -919,6 +958,8 @@ module fru_tb;
         OP_LIMIT: cycle_limit = longint'(entry[31:0]);
         OP_SCENARIO: begin
           scenario = int'(entry[31:0]);
+          scenario_packets = packets_sent;
+          scenario_fragments = datagram_fragments;
           $display("%s: scenario %0d at cycle %0d", test, scenario, cycle);
         end
         OP_END: return;
@@ -996,9 +1037,13 @@ module fru_tb;
     insert_interval = 0.0;
     figures_armed = 1'b0;
     figures_offered = 0;
+    scenario_packets = 0;
+    scenario_fragments = 0;
+    train_figure_printed = 1'b0;
     for (int index = 0; index < COUNTERS; index++) begin
       counter_value[index] = '0;
       counter_mode[index] = 2'd1;
+      counter_previous[index] = '0;
     end
     for (int index = 0; index < RECORDS; index++) begin
       script[index] = '0;
@@ -1026,6 +1071,9 @@ module fru_tb;
     run_script();
 
     repeat (4) @(posedge clk);
+    if (test == "train" && !train_figure_printed) begin
+      fail($sformatf("no counter check in scenario %0d for the shuffled train figure", SHUFFLED_TRAIN_SCENARIO));
+    end
     $display("%s: %0d packets out, %0d datagrams, %0d egress gaps, %0d cycles",
              test, packets_received, datagrams_received, egress_gaps, cycle);
     if (errors == 0) begin
