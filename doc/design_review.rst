@@ -202,7 +202,9 @@ what is known to be open.
      - None yet. It stays open until the train run shows otherwise, and it is
        listed as a limit in the specification.
      - ``train``
-     - Open
+     - Open. ``shuffled_train_lost`` is 64: 24 fragments are dropped for a
+       full insert queue, so the datagram never completes
+       (``make bench-one TEST=train``, commit 7049e8d).
    * - S6
      - With the refused-key table full, a seventeenth refused key got a
        context once a way freed, so its datagram was split between pass
