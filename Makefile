@@ -209,14 +209,13 @@ early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB)
 
 # What CI runs for the flow: synthesis through global placement (without its
-# timing-driven passes, which take half an hour), the flow's own checks, the
-# early sign-off checks and the floorplan targets
+# timing-driven passes, which take half an hour), then side by side the flow's
+# own checks, the early sign-off checks and the floorplan targets
 flow-ci: export GPL_TIMING_DRIVEN = 0
 flow-ci:
 	$(MAKE) place-global
-	$(MAKE) flow-check-tests
-	$(MAKE) early EARLY_DB=$(FLOW_BUILD)/3_global_place.odb
-	$(MAKE) check-floorplan CHECK_DB=$(FLOW_BUILD)/3_global_place.odb
+	$(MAKE) --jobs 3 --output-sync=target flow-check-tests early check-floorplan \
+	  EARLY_DB=$(FLOW_BUILD)/3_global_place.odb CHECK_DB=$(FLOW_BUILD)/3_global_place.odb
 
 # An OpenROAD script of one's own with the flow's settings, for looking into a stage
 .PHONY: flow-script
@@ -352,8 +351,36 @@ ci-own:
 	tests/latency/level_step.sh
 	tests/latency/level_step.sh broken; test $$? -eq 1
 
+# The three parts run side by side on shares of NUM_CORES: a third for the
+# flow, one for the own checks and the rest for the sign-off groups. The own
+# checks' Verilator builds take more than one core, but only in the first
+# minutes, while synthesis holds one core of the flow's share. The parts write
+# separate folders under build/ (signoff/ci-function; bench, gather and
+# insert; flow and signoff/fru.early). Each part's log is printed whole when
+# it ends.
+CI_LOGS := build/ci
 ci:
-	$(MAKE) ci-function
-	$(MAKE) ci-own
-	$(MAKE) flow-ci
-	@echo "ci: every stage passed"
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	flow_cores=$$(( $(NUM_CORES) / 3 > 1 ? $(NUM_CORES) / 3 : 1 )); \
+	function_cores=$$(( $(NUM_CORES) - flow_cores - 1 > 1 ? $(NUM_CORES) - flow_cores - 1 : 1 )); \
+	part() { \
+	  local name=$$1 start=$$SECONDS status=0; shift; \
+	  echo "ci: $$name started: $$*"; \
+	  "$$@" > $(CI_LOGS)/$$name.log 2>&1 || status=$$?; \
+	  echo "$$status $$(( SECONDS - start ))" > $(CI_LOGS)/$$name.result; \
+	  { flock 9; echo; echo "==== ci: $$name ended with status $$status after $$(( SECONDS - start )) s"; \
+	    cat $(CI_LOGS)/$$name.log; } 9> $(CI_LOGS)/print.lock; \
+	}; \
+	part ci-function $(MAKE) ci-function NUM_CORES=$$function_cores & \
+	part ci-own $(MAKE) ci-own & \
+	part flow-ci $(MAKE) flow-ci NUM_CORES=$$flow_cores & \
+	wait; \
+	echo; failed=""; \
+	for name in ci-function ci-own flow-ci; do \
+	  read status seconds < $(CI_LOGS)/$$name.result || status=missing; \
+	  if [ "$$status" = 0 ]; then result=pass; else result=FAIL; failed="$$failed $$name"; fi; \
+	  printf 'ci: %-12s %-4s %5s s  %s\n' $$name $$result "$$seconds" $(CI_LOGS)/$$name.log; \
+	done; \
+	echo "ci: $$SECONDS s in all"; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every part passed"
