@@ -90,11 +90,9 @@ What is closed:
   utilization, SLVT share, scan chain balance and scan enables, M7 use by
   track, the LEF's M7 bands, the routing layers and the clock tree, run on
   the final database, with the results in the table;
-* CI (`make ci`), which passed from a fresh clone of commit c46c3a6 with an
-  empty home in 28 min 41 s at 3 threads beside a 12-thread flow run, and
-  commit 7b45cb0 (the own checks' changes) in 29 min 44 s at 3 threads
-  beside the sign-off run. Later commits change the scan bench, records and
-  pending rows.
+* CI (`make ci`), which passed from a fresh clone of commit cdbf47a with an
+  empty home on 6 cores (times under Use). Later commits change only this
+  file.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
@@ -133,7 +131,8 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   at a time (a listed limit of the specification, review row S5). The
   insert queue needed 24 jobs at the frozen RTL because the job waiting for
   a lane holds the queue behind it (runs/012);
-* CI takes more than the 20 minutes aimed at.
+* CI's own machine has not yet run the three parts side by side, so its
+  time against the 20 minutes aimed at is known only from the rehearsal.
 
 ## Tools
 
@@ -155,8 +154,20 @@ latency measurements with their broken copies, and the flow through global
 placement (`make flow-ci`, without the timing-driven passes), which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, then runs `signoff run --early` on the
-placed database and `scripts/check_floorplan`. At this size it took 29 to 40
-minutes in the rehearsals, over the 20 minutes aimed at.
+placed database and `scripts/check_floorplan`, those three side by side.
+The sign-off groups, the own checks and the flow run side by side on shares
+of `NUM_CORES` (12 in CI): a third for the flow, one core for the own checks
+and the rest for the sign-off groups. Each part's log is kept in `build/ci/`
+and printed when the part ends, and `make ci` fails naming every part that
+failed. On 25 December 2026 a fresh clone of commit cdbf47a, with an empty
+home and held to 6 cores by `taskset` beside other runs, passed in 14 min
+14 s:
+
+| Part | Cores | Time |
+| --- | --- | --- |
+| `ci-function` | 3 | 12 min 58 s, nearly all of it mutants |
+| `ci-own` | 1 | 1 min 33 s |
+| `flow-ci` | 2 | 14 min 14 s: synthesis 5 min 36 s, floorplan 1 min 32 s, global placement 3 min 40 s, checks 3 min 26 s |
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
