@@ -348,6 +348,7 @@ ci-own:
 	$(MAKE) bench-cases-check
 	tests/latency/gather_latency.sh
 	tests/latency/gather_latency.sh broken; test $$? -eq 1
+	tests/latency/gather_latency.sh unmeasured; test $$? -eq 1
 	tests/latency/level_step.sh
 	tests/latency/level_step.sh broken; test $$? -eq 1
 
