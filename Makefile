@@ -51,6 +51,8 @@ KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_rou
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_detail_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_route.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_final := $(call digest,flow/setup.tcl flow/checks.tcl flow/final.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 
@@ -63,7 +65,7 @@ $(FLOW_BUILD)/%.key: FORCE
 FORCE:
 
 .PHONY: synth floorplan place-global place-repair place-resize place cts route-global \
-  route final handoff signoff flow-ci early check-floorplan flow-check-tests
+  route eco final handoff signoff flow-ci early check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -74,6 +76,7 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route-global: $(FLOW_BUILD)/5_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 # Cells of the synthesized netlist, buffers and ties aside as the size check
@@ -142,7 +145,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_route.odb $(FLOW_BUILD)/detail
 	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/logs/5_route.log 2>&1 || $(call failed,5_route)
 	@grep -E "^(route|Design area)" $(FLOW_BUILD)/logs/5_route.log
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/final.key
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/eco.key
+	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_eco.log 2>&1 || $(call failed,5_eco)
+	@grep -E "^(eco|Design area)" $(FLOW_BUILD)/logs/5_eco.log
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/final.key
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 || $(call failed,6_final)
 	@grep -E "^(final|Design area)" $(FLOW_BUILD)/logs/6_final.log
 

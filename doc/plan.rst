@@ -783,7 +783,8 @@ Pins
 
 The ingress pins are on the west edge and the egress pins on the east edge,
 both on M4 and within the middle band, next to their port registers. The
-AXI4-Lite, scan, clock and reset pins are on the north edge on M5.
+AXI4-Lite, scan, clock and reset pins are on the north edge on M5, the two
+clock pins at its middle, above the roots of their trees.
 
 Routing and the reserved M7 bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -891,25 +892,78 @@ legal. Hold is left until the clock trees exist.
 Clock trees
 ~~~~~~~~~~~
 
-``clk`` and ``axil_clk`` each get a tree, built on the legal placement with
-clock wires estimated on M5 (19 ohm/um, where the platform's default for
-clocks is about 51). Clock buffers are LVT, like the flops.
+Run 015's tree had 752 to 868 ps of insertion at SS and about 14,000 buffers.
+Reading its paths showed where the depth came from. The ``clk`` pin sat near
+the north-east corner, and the unbuffered wire from it to the tree's root in
+the middle of the die cost about 200 ps. The tree builder put the 816 clock
+gates on a tree of their own and built a second tree below each gate, up to
+four levels deep for the gates whose registers spread over the die (the
+insert engine's apply gate clocks 875 registers over 190 x 100 um). It then
+added chains of up to eleven delay buffers at the roots to balance the
+gated registers against the free ones. The tree is now built to this plan.
+
+Root
+  ``clk`` and ``s_axil_aclk`` sit at the middle of the north edge, right
+  above the root of each tree. The root buffer is a BUFx16f.
+
+Gates at their registers
+  Each clock gate is split into copies that each drive at most 16 registers
+  lying within 30 um (width plus height), placed at the middle of their
+  registers (``CTS_GATE_SINKS``, ``CTS_GATE_SPAN``). The 816 gates become
+  about 4,500 ICGx4 cells. No tree is built below a gate, so a gated
+  register is one gate delay behind a free one. The copies share the gate's
+  enable and test enable, so the logic is unchanged.
+
+One tree per clock
+  The tree builder sees the gates and the free registers as sinks of one
+  tree (``-no_insertion_delay``, with only the two port nets listed), with
+  sink clustering and SLVT buffers from BUFx4 to BUFx16f. Clock wires are
+  estimated on M5 (19 ohm/um, where the platform's default for clocks is
+  about 51).
+
+Balance points
+  Free registers arrive about one gate delay ahead of the gated ones. Each
+  branch whose latest register is early by more than 22 ps against the 90th
+  percentile of all arrivals gets a chain of BUFx4 at its input, from the
+  root down, so that a delay serves a whole branch where it can.
+
+Trials on run 015's placement with the clock pins moved gave register
+arrivals of 380 to 460 ps at SS before balancing, and 5,600 tree cells
+(runs/018). The own clock-tree check holds the skew at SS and FF to 50 ps
+and every SRAM clock 40 to 80 ps ahead of the flops' mean at FF, and reports
+the insertion and the buffer count of each clock.
 
 The SRAM clock pins are taken off their nets before the trees are built, so
 the tree builder doesn't balance them with the flops. Afterwards each SRAM
 gets a buffer of its own beside its clock pin, fed from the point of its
-tree whose arrival is closest to 60 ps ahead of the flops' mean arrival
-(``SRAM_CLOCK_LEAD``). That lead covers the 50 ps hold of the SRAM inputs and
-the 8 ps hold uncertainty at FF, as derived under "Hold at the SRAM inputs".
+tree whose arrival at FF is closest to 55 ps ahead of the flops' mean
+arrival there (``SRAM_CLOCK_LEAD``). That lead covers the 50 ps hold of the
+SRAM inputs and the 8 ps hold uncertainty at FF, as derived under "Hold at
+the SRAM inputs".
 
-The ``axil_clk`` tree holds under 200 flops against some 60,000 on
+The ``axil_clk`` tree holds under 200 flops against some 53,000 on
 ``clk``, so its insertion delay is much shorter. Both clocks come from the
 chip's core root, so buffers are added at the ``s_axil_aclk`` root until the
 two mean arrivals are within 15 ps (``CTS_ROOT_STEP``). Paths between the
 domains then see only the skew of the trees. Port budgets count from the
-mean arrival at the registers, so the SDC is read again once the trees are
-built. Setup and hold are then repaired at both corners, and the placement
-is legalized again.
+mean arrival at the registers, so the registers at the ports are hung on
+taps of their own where their arrival is more than 15 ps from the mean, and
+the SDC is read again once the trees are built. Setup and hold are then
+repaired at both corners, and the placement is legalized again.
+
+The reset input
+  ``rst_n`` is budgeted like the north edge's ports, 900 ps of the 1.0 ns
+  ``clk`` cycle, counted from the mean arrival. Its input delay takes the
+  clock latency of the reference register, and OpenSTA credits no common
+  clock path to an input delay, so the early-to-late spread of that
+  register's latency and of the first reset stage's both come out of the
+  window. With 30 ps of setup and 8 ps of hold uncertainty, about 28 ps of
+  setup and 4 ps of hold time and 5% derates, the window closes once each
+  latency spreads by more than about 13 ps. At SS the spread is about 13%
+  of the latency, so setup and hold can both be met only with under about
+  100 ps of insertion. The requirements give 900 ps to the AXI4-Lite and
+  scan ports only, on clocks of 2 ns and 10 ns, and the limits' catch-all
+  entry carries that budget over to ``rst_n``.
 
 Global routing
 ~~~~~~~~~~~~~~

@@ -23,8 +23,93 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins held back"
 
+# Clock gates at their registers
+# A gate whose registers spread over the die needed a tree of its own below
+# it, up to four levels deep, and the builder then delayed the free registers
+# to match (runs/015). Each gate is split instead into copies that each drive
+# one compact group of its registers, so the gates become leaves of the one
+# tree and no tree is built below them.
+proc gate_groups {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::env(CTS_GATE_SINKS) && $width + $height <= $::env(CTS_GATE_SPAN) * $dbu} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_groups [lrange $sorted 0 $half-1]] [gate_groups [lrange $sorted $half end]]]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach inst $gates {
+  $inst swapMaster $gate_master
+  set output [$inst findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set index 0
+  foreach group [gate_groups $sinks] {
+    set gate $inst
+    if {$index > 0} {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy_$index]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [[$output getNet] getName]_copy_$index]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+      }
+      incr copies
+    }
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign [[$sink getInst] getLocation] u v
+      incr x $u
+      incr y $v
+    }
+    $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: [llength $gates] clock gates, $copies copies added"
+detailed_placement
+estimate_parasitics -placement
+
+# One tree per clock port, the gates among its sinks
+set roots {}
+foreach port {clk s_axil_aclk} {
+  lappend roots [[[$block findBTerm $port] getNet] getName]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -no_insertion_delay -clk_nets $roots
 global_connect
 
 # Clock arrivals from here on are propagated through the trees
@@ -155,12 +240,12 @@ foreach round {1 2} {
 }
 
 
-# Midway between the early and late arrival of a rise at the slow corner
-proc arrival {pin} {
+# Midway between the early and late arrival of a rise
+proc arrival {pin {corner slow}} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise]
   dict for {clock corners} $times {
-    return [sta::time_sta_ui [dict get $corners slow]]
+    return [sta::time_sta_ui [dict get $corners $corner]]
   }
   error "no clock arrives at $pin"
 }
@@ -244,21 +329,26 @@ puts [format "cts: clk mean arrival %.1f ps, axil_clk %.1f ps after %d root buff
   $core_mean $register_mean $delays]
 
 # Each SRAM clock is tapped from the point of its own tree that gives an
-# arrival SRAM_CLOCK_LEAD ahead of the flops' mean, through a buffer of its
-# own beside the clock pin. Nearer tree points are preferred at equal timing.
+# arrival SRAM_CLOCK_LEAD ahead of the flops' mean at the fast corner, where
+# the macros' hold binds, through a buffer of its own beside the clock pin.
+# Nearer tree points are preferred at equal timing. Port registers are tapped
+# at the slow corner's mean, which their budgets count from.
 set means [dict create clk $core_mean axil_clk $register_mean]
+set fast_means [dict create clk [mean_clock_arrival clk fast] axil_clk [mean_clock_arrival axil_clk fast]]
 set roots [dict create clk [[[$block findBTerm clk] getNet] getName] axil_clk $root_net]
 set points {}
+set fast_points {}
 dict for {clock net_name} $roots {
   foreach driver [lindex [walk_tree $net_name] 0] {
     set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
     lassign [[$driver getInst] getLocation] x y
     dict lappend points $clock [list $driver [arrival $name] $x $y]
+    dict lappend fast_points $clock [list $driver [arrival $name fast] $x $y]
   }
 }
 
 # The tree point whose arrival, plus the tap's own delay, is nearest the
-# target, with 0.2 ps of cost for each um away from the pin
+# target, with 0.02 ps of cost for each um away from the pin
 proc tree_point {candidates target tap_delay x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -266,7 +356,7 @@ proc tree_point {candidates target tap_delay x y} {
   foreach point $candidates {
     lassign $point driver time u v
     set distance [expr {(abs($u - $x) + abs($v - $y)) / double($dbu)}]
-    set cost [expr {abs($time + $tap_delay - $target) + 0.2 * $distance}]
+    set cost [expr {abs($time + $tap_delay - $target) + 0.02 * $distance}]
     if {$cost < $best_cost} {
       set best $point
       set best_cost $cost
@@ -275,52 +365,69 @@ proc tree_point {candidates target tap_delay x y} {
   return $best
 }
 
+# A tap buffer stands beside its tree point and drives the wire to its SRAM,
+# so the tree's own nets carry no long branch
+proc hang_tap {tap point} {
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect [[lindex $point 0] getNet]
+  $tap setLocation [lindex $point 2] [lindex $point 3]
+  $tap setPlacementStatus PLACED
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
+set sram_tap_master [[ord::get_db] findMaster $::env(CTS_SRAM_TAP_BUFFER)]
 set taps {}
 foreach sram $srams {
   lassign $sram inst net_name port
   set clock [expr {$port eq "s_axil_aclk" ? "axil_clk" : "clk"}]
-  set target [expr {[dict get $means $clock] - $::env(SRAM_CLOCK_LEAD)}]
+  set target [expr {[dict get $fast_means $clock] - $::env(SRAM_CLOCK_LEAD)}]
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
   set x [$box xMin]
   set y [$box yMin]
-  set point [tree_point [dict get $points $clock] $target $::env(CTS_TAP_DELAY) $x $y]
+  set point [tree_point [dict get $fast_points $clock] $target $::env(CTS_TAP_DELAY_FAST) $x $y]
   set name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set tap [odb::dbInst_create $block $tap_master $name]
+  set tap [odb::dbInst_create $block $sram_tap_master $name]
   # A net named like an instance makes the SPEF reader take the net's inner
   # nodes for that instance's pins, and their parasitics are lost
   set tap_net [odb::dbNet_create $block ${name}_clock]
   $tap_net setSigType CLOCK
-  [$tap findITerm A] connect [[lindex $point 0] getNet]
   [$tap findITerm Y] connect $tap_net
   $pin connect $tap_net
-  $tap setLocation [expr {$x - 2 * $dbu}] $y
-  $tap setPlacementStatus PLACED
+  hang_tap $tap $point
   lappend taps [list $inst $tap $clock $target $x $y $point]
 }
 global_connect
 estimate_parasitics -placement
 
-# The taps' delays depend on their wires, so each tap is chosen once more
-# with the delay that it showed
-sta::worst_slack_cmd max
-foreach entry $taps {
-  lassign $entry inst tap clock target x y point
-  set tap_delay [expr {[arrival [$inst getName]/clk] - [lindex $point 1]}]
-  set better [tree_point [dict get $points $clock] $target $tap_delay $x $y]
-  if {[lindex $better 0] ne [lindex $point 0]} {
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect [[lindex $better 0] getNet]
+# The taps' delays depend on their wires, so each tap is chosen again with
+# the delay that it showed, three times
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set moved_taps 0
+  set updated {}
+  foreach entry $taps {
+    lassign $entry inst tap clock target x y point
+    set tap_delay [expr {[arrival [$inst getName]/clk fast] - [lindex $point 1]}]
+    set better [tree_point [dict get $fast_points $clock] $target $tap_delay $x $y]
+    if {[lindex $better 0] ne [lindex $point 0]} {
+      hang_tap $tap $better
+      set point $better
+      incr moved_taps
+    }
+    lappend updated [list $inst $tap $clock $target $x $y $point]
   }
+  set taps $updated
+  estimate_parasitics -placement
+  puts "cts: SRAM tap round [expr {$round + 1}], $moved_taps taps moved"
+  if {!$moved_taps} break
 }
-estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach entry $taps {
   lassign $entry inst tap clock target
-  puts [format "cts: %s clock at %.1f ps, %s flops at %.1f ps" [$inst getName] \
-    [arrival [$inst getName]/clk] $clock [dict get $means $clock]]
+  puts [format "cts: %s clock at %.1f ps, %s flops at %.1f ps (fast corner)" [$inst getName] \
+    [arrival [$inst getName]/clk fast] $clock [dict get $fast_means $clock]]
 }
 
 # Port registers at the mean arrival
@@ -368,6 +475,12 @@ foreach name [port_registers] {
   if {[string match ICG* [[$inst getMaster] getName]]} continue
   dict lappend groups [[$pin getNet] getName] $pin
 }
+
+set found 0
+dict for {net_name pins} $groups {
+  incr found [llength $pins]
+}
+puts "cts: $found port registers on [dict size $groups] clock nets"
 
 set port_taps {}
 sta::worst_slack_cmd max
@@ -421,18 +534,20 @@ foreach entry $port_taps {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set moved 0
-set worst 0.0
 foreach entry $port_taps {
-  lassign $entry tap pins clock target
+  incr moved [llength [lindex $entry 1]]
+}
+set worst 0.0
+dict for {net_name pins} $groups {
   foreach pin $pins {
-    set offset [expr {[arrival [[$pin getInst] getName]/CLK] - $target}]
+    set clock [expr {[string match *axil* [clock_source $pin]] ? "axil_clk" : "clk"}]
+    set offset [expr {[arrival [[$pin getInst] getName]/CLK] - [dict get $means $clock]}]
     if {abs($offset) > abs($worst)} {
       set worst $offset
     }
-    incr moved
   }
 }
-puts [format "cts: %d port registers on %d taps, worst %.1f ps from the mean" \
+puts [format "cts: %d port registers moved to %d taps, worst %.1f ps from the mean" \
   $moved [llength $port_taps] $worst]
 
 report_clock_skew -digits 1 > $build/reports/cts_tree.skew.txt

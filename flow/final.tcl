@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage $build/5_route.odb
+load_stage $build/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 

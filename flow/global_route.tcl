@@ -11,7 +11,23 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 
-set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# Repair on global-route parasitics
+# Setup read about 30 ps worse here than after the trees in run 015, and the
+# router was started with it. Slew, setup and then hold are repaired on the
+# routed lengths, and only the nets that repair and legalisation touched are
+# routed again.
+repair_design -verbose
+repair_timing -setup -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) \
+  -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion.rpt
+global_connect
+
 estimate_parasitics -global_routing
 check_supplies global_route
 check_constraints global_route

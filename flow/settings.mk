@@ -50,30 +50,39 @@ export SETUP_REPAIR_ROUNDS = 4
 export SETUP_REPAIR_ITERATIONS = 300
 
 # Clock tree
-# Clock buffers are LVT, like the flops. The SRAM clocks lead the flops' mean
-# arrival by SRAM_CLOCK_LEAD ps to cover their 50 ps input hold at FF.
-export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree is built on the flops and on copies of the clock gates, each copy
+# driving at most CTS_GATE_SINKS registers within CTS_GATE_SPAN um (width plus
+# height), so that no tree is built below a gate. Clock cells are SLVT. The
+# SRAM clocks lead the flops' mean arrival at FF by SRAM_CLOCK_LEAD ps to cover
+# their 50 ps input hold there.
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_GATE_SINKS = 16
+export CTS_GATE_SPAN = 30
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_ROOT_STEP = 15
 export CTS_BALANCE_STEP = 22
 export CTS_BALANCE_PERCENTILE = 90
 export CTS_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_SRAM_TAP_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_TAP_DELAY = 20
-export SRAM_CLOCK_LEAD = 60
+export CTS_TAP_DELAY_FAST = 12
+export SRAM_CLOCK_LEAD = 55
 export PORT_CLOCK_TOLERANCE = 15
 export HOLD_MARGIN = 10
 export HOLD_REPAIR ?= 1
 
-# Global routing
+# Global routing, and repair on its parasitics
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SETUP_REPAIR_TNS = 20
 
 # Detailed routing
 # Antenna repair on the global routes, with a 30% margin on the ratio rules
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_RATIO_MARGIN = 30
-# A cap on the router's rounds, so that a run that doesn't converge still ends
-export ROUTE_ITERATIONS = 20
+# The router's own limit on rounds; a run is stopped by hand if it stalls
+export ROUTE_ITERATIONS = 64
 
 # Fill before detailed routing, the widest cells first. The filler placer
 # fills each gap with cells of its neighbours' threshold implant, so every

@@ -293,12 +293,12 @@ foreach net [$block getNets] {
 }
 puts "M7: $stacks supply vias to M7, all outside the bands"
 
-# Signal wires only on M2 to M7. A path that starts on a cell's M1 pin and
-# goes straight up through a via is not routing on M1, so only segments
-# (two points of a path on one layer, with no via between) and the router's
-# patches are judged.
-set low [[$tech findLayer $setting(MIN_ROUTING_LAYER)] getRoutingLevel]
-set high [[$tech findLayer $setting(MAX_ROUTING_LAYER)] getRoutingLevel]
+# Signal wires only on M1 to M7, the specification's layers, and none in a
+# reserved M7 band. A path that starts on a cell's M1 pin and goes straight up
+# through a via draws no segment, so segments (two points of a path on one
+# layer), via pads and the router's patches are judged.
+set low [[$tech findLayer M1] getRoutingLevel]
+set high [[$tech findLayer M7] getRoutingLevel]
 proc outside {layer} {
   upvar low low high high
   if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
@@ -307,7 +307,9 @@ proc outside {layer} {
   set level [$layer getRoutingLevel]
   return [expr {$level < $low || $level > $high}]
 }
+set half_m7 [expr {[$m7 getWidth] / 2}]
 set routed 0
+set in_bands 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -315,15 +317,24 @@ foreach net [$block getNets] {
   incr routed
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set point 0
+  set previous {}
+  set band_miss ""
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set layer [$decoder getLayer]
-      if {$point && [outside $layer]} {
+      lassign [$decoder getPoint] x y
+      if {[llength $previous] && [outside $layer]} {
         miss "net [$net getName] is routed on [$layer getName]"
         break
       }
-      set point 1
+      if {[llength $previous] && $layer eq $m7} {
+        set x0 [expr {min($x, [lindex $previous 0]) - $half_m7}]
+        set x1 [expr {max($x, [lindex $previous 0]) + $half_m7}]
+        if {[in_band $x0 $x1]} {
+          set band_miss "net [$net getName] has an M7 wire in a reserved band at x [um $x0] um"
+        }
+      }
+      set previous [list $x $y]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
       if {[outside [$decoder getLayer]]} {
         miss "net [$net getName] has a patch on [[$decoder getLayer] getName]"
@@ -331,14 +342,29 @@ foreach net [$block getNets] {
       }
     } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
       # The path goes on from the via on its other layer
-      set point 1
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        if {[outside $layer]} {
+          miss "net [$net getName] has a via on [$layer getName]"
+        }
+      }
+      if {[llength $previous] && $m7 in [list [$via getBottomLayer] [$via getTopLayer]]} {
+        set x [lindex $previous 0]
+        if {[in_band [expr {$x - $half_m7}] [expr {$x + $half_m7}]]} {
+          set band_miss "net [$net getName] has an M7 via pad in a reserved band at x [um $x] um"
+        }
+      }
     } else {
       # A new path, junction or short starts without a segment
-      set point 0
+      set previous {}
     }
   }
+  if {$band_miss ne ""} {
+    miss $band_miss
+    incr in_bands
+  }
 }
-puts "routing: $routed routed signal nets, layers $setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER)"
+puts "routing: $routed routed signal nets, layers M1 to M7, $in_bands with wires in the M7 bands"
 
 # Scan chains: traced from each scan_in through scan inputs and lock-up
 # latches to its gated scan_out, through any buffers on the way

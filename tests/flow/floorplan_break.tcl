@@ -42,18 +42,25 @@ switch $case {
       }
     }
   }
-  m1_wire {
-    # A wire of 2 um on M1 on the first signal net that has a pin on a cell
+  m8_wire -
+  band_wire {
+    # A 2 um wire on the first signal net with a pin on a cell: on M8 beside
+    # the pin, or on M7 over the first track of the first reserved band
     foreach net [$block getNets] {
       if {[$net isSpecial] || [llength [$net getITerms]] == 0} continue
       set box [[lindex [$net getITerms] 0] getBBox]
       set x [$box xMin]
       set y [$box yMin]
+      set layer M8
+      if {$case eq "band_wire"} {
+        set layer M7
+        set x [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX] 0]
+      }
       set encoder [odb::dbWireEncoder]
       $encoder begin [odb::dbWire_create $net]
-      $encoder newPath [[ord::get_db_tech] findLayer M1] ROUTED
+      $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
       $encoder addPoint $x $y
-      $encoder addPoint [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
+      $encoder addPoint $x [expr {$y + 2 * [$block getDbUnitsPerMicron]}]
       $encoder end
       break
     }
