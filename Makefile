@@ -28,27 +28,36 @@ SIGNOFF_CONFIG := signoff/fru.toml
 # A stage is redone when the content of its inputs changes. Each stage's key
 # file holds a digest of its scripts, settings and sources, and is rewritten
 # only when that digest changes.
+# Settings count for a stage from the top of flow/settings.mk to the end of
+# the stage's own section, so that a change in a later section redoes no
+# earlier stage.
 digest = $(firstword $(shell cat $(1) | sha256sum))
+settings_upto = $(firstword $(shell sed -n '1,/^# $(1)/p' flow/settings.mk | sha256sum))
+SETTINGS_synth := $(call settings_upto,Floorplan$$)
+SETTINGS_floorplan := $(call settings_upto,Placement$$)
+SETTINGS_place := $(call settings_upto,Clock tree$$)
+SETTINGS_cts := $(call settings_upto,Global routing)
+SETTINGS_global_route := $(call settings_upto,Detailed routing$$)
 SETTINGS_DIGEST := $(call digest,flow/settings.mk)
-KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SETTINGS_DIGEST)
+KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SETTINGS_synth)
 KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/floorplan.tcl \
-  flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_DIGEST)
+  flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_floorplan)
 KEY_global_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/global_place.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST) timing-driven=$(GPL_TIMING_DRIVEN)
+  constraints/*.sdc) $(SETTINGS_place) timing-driven=$(GPL_TIMING_DRIVEN)
 KEY_repair_design := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_design.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST) timing-driven=$(GPL_TIMING_DRIVEN)
+  constraints/*.sdc) $(SETTINGS_place) timing-driven=$(GPL_TIMING_DRIVEN)
 KEY_repair_timing := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_timing.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_place)
 KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_place.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_place)
 KEY_cts := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/cts.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_cts)
 KEY_cts_setup := $(call digest,flow/setup.tcl flow/checks.tcl flow/cts_setup.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_cts)
 KEY_cts_hold := $(call digest,flow/setup.tcl flow/checks.tcl flow/cts_hold.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST) hold-repair=$(HOLD_REPAIR)
+  constraints/*.sdc) $(SETTINGS_cts) hold-repair=$(HOLD_REPAIR)
 KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_route.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_global_route)
 KEY_detail_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_route.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco.tcl \

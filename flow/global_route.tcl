@@ -6,9 +6,14 @@ load_stage $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Routing resources held back per layer for the detailed router
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTING_LAYER_ADJUSTMENT)
+# Routing resources held back per layer for the detailed router. Run 015
+# used a quarter on every layer, and the global router filled M2 to M4 to 35
+# to 40% while M5 to M7 stayed at 5 to 19%. Its unfinished detailed route had
+# most of its faults as end-of-line spacing on M2 and M3, so more is held back
+# on the low layers and the long wires go up.
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build/reports/global_route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing

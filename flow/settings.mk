@@ -74,7 +74,7 @@ export HOLD_MARGIN = 10
 export HOLD_REPAIR ?= 1
 
 # Global routing, and repair on its parasitics
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
 export ROUTE_SETUP_REPAIR_TNS = 20
 
 # Detailed routing
