@@ -341,22 +341,27 @@ set fast_points {}
 dict for {clock net_name} $roots {
   foreach driver [lindex [walk_tree $net_name] 0] {
     set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    lassign [[$driver getInst] getLocation] x y
-    dict lappend points $clock [list $driver [arrival $name] $x $y]
-    dict lappend fast_points $clock [list $driver [arrival $name fast] $x $y]
+    set places [lmap iterm [[$driver getNet] getITerms] {[$iterm getInst] getLocation}]
+    dict lappend points $clock [list $driver [arrival $name] $places]
+    dict lappend fast_points $clock [list $driver [arrival $name fast] $places]
   }
 }
 
-# The tree point whose arrival, plus the tap's own delay, is nearest the
-# target, with 0.02 ps of cost for each um away from the pin
+# The tree net whose arrival, plus the tap's own delay, is nearest the
+# target, with 0.2 ps of cost for each um between the pin and the nearest
+# cell on that net, where the branch to the tap will leave the net's wire
 proc tree_point {candidates target tap_delay x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   set best_cost 1e9
   foreach point $candidates {
-    lassign $point driver time u v
-    set distance [expr {(abs($u - $x) + abs($v - $y)) / double($dbu)}]
-    set cost [expr {abs($time + $tap_delay - $target) + 0.02 * $distance}]
+    lassign $point driver time places
+    set distance 1e9
+    foreach place $places {
+      lassign $place u v
+      set distance [expr {min($distance, (abs($u - $x) + abs($v - $y)) / double($dbu))}]
+    }
+    set cost [expr {abs($time + $tap_delay - $target) + 0.2 * $distance}]
     if {$cost < $best_cost} {
       set best $point
       set best_cost $cost
@@ -365,13 +370,9 @@ proc tree_point {candidates target tap_delay x y} {
   return $best
 }
 
-# A tap buffer stands beside its tree point and drives the wire to its SRAM,
-# so the tree's own nets carry no long branch
 proc hang_tap {tap point} {
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect [[lindex $point 0] getNet]
-  $tap setLocation [lindex $point 2] [lindex $point 3]
-  $tap setPlacementStatus PLACED
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -395,6 +396,8 @@ foreach sram $srams {
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   $pin connect $tap_net
+  $tap setLocation [expr {$x - 2 * $dbu}] $y
+  $tap setPlacementStatus PLACED
   hang_tap $tap $point
   lappend taps [list $inst $tap $clock $target $x $y $point]
 }
