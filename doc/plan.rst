@@ -806,17 +806,96 @@ Power grid
      - Use
    * - M1, M2
      - Rails along the standard-cell rows
-   * - M5, M6
-     - Straps. The M5 pairs repeat with the M7 bands, in the free part of each
-       period, and also reach the macros' M4 supply pins.
+   * - M5
+     - Straps of 0.216 um in VDD and VSS pairs, one pair a band period
+       (6.144 um), in the free part of each period. They also reach the
+       macros' M4 supply pins.
+   * - M6
+     - Straps of 0.288 um in pairs every 5.4 um
    * - M7
-     - No straps, only the via stacks from M6 to M8, outside the bands
-   * - M8, M9
-     - Mesh. The block's supply pins are on M9.
+     - No straps, only the via stacks from M5 to M8, outside the bands
+   * - M8
+     - Straps of 1.6 um, one of each net every 10.8 um, between the M6 pairs
+   * - M9
+     - Straps of 1.6 um, one of each net every 12.288 um (two band periods).
+       Every M9 strap is a pin of the block over its whole length, which is
+       how the chip's grid will join it.
 
-Static IR drop is held to 3% per rail with the SRAM powers of the
-specification (4.0 mW per 256x256, 2.5 mW for the 2048x39, 2.0 mW per
-256x128, 1.0 mW for each other macro, 45.5 mW in all).
+Static IR drop is held to 3% per rail (21 mV at 0.7 V) with the SRAM powers
+of the specification (4.0 mW per 256x256, 2.5 mW for the 2048x39, 2.0 mW per
+256x128, 1.0 mW for each other macro, 45.5 mW in all), which come on top of
+the power that the macros' Liberty gives.
+
+The sizes follow from the power of run 015: 167.4 mW at TT on the workload,
+239 mA on each rail at 0.7 V. The macros draw 94.2 mW (135 mA) of it and the
+cells 73.2 mW (105 mA). Spread over the core outside the macros, about
+96,000 um\ :sup:`2`, the cells draw 1.1 uA/um\ :sup:`2`. Sign-off takes M8
+and M9 at 0.4 ohm a square, the same as M7, so a 1.6 um strap has 0.25
+ohm/um, and a 0.216 um M5 strap has 2.14 ohm/um.
+
+For the cells the grid is a ladder of short spans, and a uniform load gives
+little drop on any of them. A strip of length 2L that collects a current i
+per um and is fed at both ends drops i r L\ :sup:`2` / 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Resistance
+     - Current
+     - Drop
+   * - M8 between M9 straps (L = 6.1 um)
+     - 0.25 ohm/um
+     - 12 uA/um (a 10.8 um band)
+     - 0.06 mV
+   * - M5 between M8 straps (L = 5.4 um)
+     - 2.14 ohm/um
+     - 6.8 uA/um (a 6.144 um band)
+     - 0.21 mV
+   * - M2 rail between M5 straps (L = 3.1 um)
+     - 46 ohm/um
+     - 0.6 uA/um (two rows' halves)
+     - 0.13 mV
+   * - M5 to M8 stack (24 cuts each of V5, V6, V7)
+     - 1.2 ohm
+     - 73 uA (6.144 x 10.8 um)
+     - 0.09 mV
+
+Real loads are not uniform, and the solver finds the worst cells at about
+5 mV, beside the clock taps and the memories, whose current raises the grid
+around them. The memories set the drop. The solver feeds a memory at the
+middle of each of its M4 supply pins, so the level-3 memory (fakeram7_64x28,
+14.6 x 6.0 um, 3.82 mW or 5.5 mA) puts 0.68 mA into each of its eight 0.096
+um pins. Its path on VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Resistance
+     - Current
+     - Drop
+   * - M4 pin, 2.2 and 4.0 um to the two VDD straps in parallel
+     - 7.1 ohm
+     - 0.68 mA
+     - 4.8 mV
+   * - V4, two cuts
+     - 5.9 ohm
+     - 0.44 mA
+     - 2.6 mV
+   * - Four M5 to M8 stacks
+     - 0.3 ohm
+     - 5.5 mA
+     - 1.6 mV
+
+These steps give 9.0 mV. The solver gives 13.8 mV (1.97%) on VDD, so the
+M5 and M6 mesh from the memory to the VDD M8 straps 5.4 um above and below
+it, and M8 on to the M9 straps, take the other 4.8 mV. VSS reads 9.8 mV
+(1.40%), since its M8 strap runs over the memory (runs/016). The first two
+steps, 7.4 mV, stay as long as no M5 strap crosses the middle of the
+memory. With the former grid (M5 straps of 0.12 um, one M8 strap of
+each net every 21.6 um and one M9 strap every 24.576 um) the nearest VDD M8
+strap was 10 um away, and the memory read 29.3 mV (4.19%).
 
 Implementation flow
 -------------------
