@@ -888,10 +888,11 @@ um pins. Its path on VDD:
      - 5.5 mA
      - 1.6 mV
 
-These steps give 9.0 mV. The solver gives 13.8 mV (1.97%) on VDD, so the
-M5 and M6 mesh from the memory to the VDD M8 straps 5.4 um above and below
-it, and M8 on to the M9 straps, take the other 4.8 mV. VSS reads 9.8 mV
-(1.40%), since its M8 strap runs over the memory (runs/016). The first two
+These steps give 9.0 mV. Sign-off reads 13.7 mV (1.96%) on VDD with this
+grid on run 015's database, so the M5 and M6 mesh from the memory to the
+VDD M8 straps 5.4 um above and below it, and M8 on to the M9 straps, take
+the other 4.7 mV. VSS reads 9.7 mV (1.38%), since its M8 strap runs over
+the memory (runs/016). The first two
 steps, 7.4 mV, stay as long as no M5 strap crosses the middle of the
 memory. With the former grid (M5 straps of 0.12 um, one M8 strap of
 each net every 21.6 um and one M9 strap every 24.576 um) the nearest VDD M8

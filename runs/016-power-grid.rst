@@ -95,6 +95,10 @@ Trials
      - t6 with rail stacks two cuts across (the new ``flow/pdn.tcl``)
      - 1.97% (13.8 mV)
      - 1.40% (9.8 mV)
+   * - t7, sign-off
+     - as t7
+     - 1.96% (13.7 mV)
+     - 1.38% (9.7 mV)
 
 The worst point of every trial is the level-3 memory. In t7 the worst
 cells read 5.1 mV on VDD and 5.7 mV on VSS, and the next memory (level 2)
@@ -171,13 +175,33 @@ spacing), and its DRC run has 27,733 V6.S.1-2-3 markers.
 Sign-off
 --------
 
-``signoff run`` with a copy of ``signoff/fru.toml`` whose files point at
-t7's database and run 015's netlist, ``--only ir``. Besides ``ir`` it runs
-the checks that it reads: the workload's activity, parasitics and power.
+``signoff run build/signoff-cfg/fru-grid.toml --only ir --out
+build/signoff-ir-1 -j 4``, with a copy of ``signoff/fru.toml`` whose files
+point at t7's database and run 015's netlist. It needs no GDS. To judge
+``ir`` it also ran the workload's activity, extraction and power, which it
+does not report as checks with ``--only``, and took 26 minutes. The total
+power is again 167 mW::
+
+    drop/VDD  1.961 % (at most 3), 13.7 mV at u_insert.u_levels.u_level3.g_64x28.u_macro (393.361, 220.32)
+    drop/VSS  1.3821 % (at most 3), 9.67 mV at u_insert.u_levels.u_level3.g_64x28.u_macro (393.361, 219.936)
+    note: static, with ideal supplies: VDD over its 36 pin shapes on M9; VSS over its 36 pin shapes on M9
+
+Both rails pass. The check still ends in FAIL on one item: the copy keeps
+the name ``fru``, so the row ``fru:ir`` of ``signoff/pending`` applies, and
+nothing fails under it. The row stays until a run of the whole flow with
+this grid passes, since run 015's own database still reads 4.19%.
+
+The floorplan stage with the new ``flow/pdn.tcl`` ran on run 015's
+netlist (``make flow-script SCRIPT=flow/floorplan.tcl``, 1.5 minutes)::
+
+    floorplan: 17 macros legal
+    floorplan: 374908 supply pins connected
+
+and gave 36 M9 pins on each net, each over the core's full height.
 
 Not checked
 -----------
 
-The new grid has not been through a flow from the floorplan, so its
-effect on placement, routing and timing is not known, nor its DRC. The
-drop figures are those of run 015's power and placement.
+The new grid has not been through placement and routing, so its effect on
+them and on timing is not known, nor its DRC. The drop figures are those
+of run 015's power and placement.
