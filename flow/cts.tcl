@@ -348,23 +348,30 @@ dict for {clock net_name} $roots {
 }
 
 # The tree net whose arrival, plus the tap's own delay, is nearest the
-# target, with 0.2 ps of cost for each um between the pin and the nearest
-# cell on that net, where the branch to the tap will leave the net's wire
+# target, among the nets with a cell within a radius of the pin. The radius
+# doubles from 40 um until a net comes within 10 ps of the target, so that a
+# tap's wire stays short and its delay stays what it was measured at.
 proc tree_point {candidates target tap_delay x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  set best_cost 1e9
-  foreach point $candidates {
-    lassign $point driver time places
-    set distance 1e9
-    foreach place $places {
-      lassign $place u v
-      set distance [expr {min($distance, (abs($u - $x) + abs($v - $y)) / double($dbu))}]
+  for {set radius 40} {$radius <= 640} {set radius [expr {2 * $radius}]} {
+    set best ""
+    set best_cost 1e9
+    foreach point $candidates {
+      lassign $point driver time places
+      set distance 1e9
+      foreach place $places {
+        lassign $place u v
+        set distance [expr {min($distance, (abs($u - $x) + abs($v - $y)) / double($dbu))}]
+      }
+      if {$distance > $radius} continue
+      set cost [expr {abs($time + $tap_delay - $target)}]
+      if {$cost < $best_cost} {
+        set best $point
+        set best_cost $cost
+      }
     }
-    set cost [expr {abs($time + $tap_delay - $target) + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best $point
-      set best_cost $cost
+    if {$best ne "" && $best_cost <= 10} {
+      return $best
     }
   }
   return $best
