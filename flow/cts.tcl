@@ -382,6 +382,30 @@ proc hang_tap {tap point} {
   [$tap findITerm A] connect [[lindex $point 0] getNet]
 }
 
+# The nearest tree net that is early enough: no later than the limit, and
+# early by the tap's own delay and 0.3 ps for each um of branch to the tap,
+# which errs on the early side
+proc early_point {candidates target limit x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance 1e9
+  foreach point $candidates {
+    lassign $point driver time places
+    if {$time > $limit} continue
+    set distance 1e9
+    foreach place $places {
+      lassign $place u v
+      set distance [expr {min($distance, (abs($u - $x) + abs($v - $y)) / double($dbu))}]
+    }
+    if {$time + $::env(CTS_TAP_DELAY_FAST) + 0.3 * $distance > $target} continue
+    if {$distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
 set sram_tap_master [[ord::get_db] findMaster $::env(CTS_SRAM_TAP_BUFFER)]
@@ -394,7 +418,7 @@ foreach sram $srams {
   set box [$pin getBBox]
   set x [$box xMin]
   set y [$box yMin]
-  set point [tree_point [dict get $fast_points $clock] $target $::env(CTS_TAP_DELAY_FAST) $x $y]
+  set point [early_point [dict get $fast_points $clock] $target $target $x $y]
   set name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
   set tap [odb::dbInst_create $block $sram_tap_master $name]
   # A net named like an instance makes the SPEF reader take the net's inner
@@ -411,29 +435,65 @@ foreach sram $srams {
 global_connect
 estimate_parasitics -placement
 
-# The taps' delays depend on their wires, so each tap is chosen again with
-# the delay that it showed, three times
+# A tap that came out late moves to a net earlier by what it missed
 for {set round 0} {$round < 3} {incr round} {
   sta::worst_slack_cmd max
   set moved_taps 0
   set updated {}
   foreach entry $taps {
     lassign $entry inst tap clock target x y point
-    set tap_delay [expr {[arrival [$inst getName]/clk fast] - [lindex $point 1]}]
-    set better [tree_point [dict get $fast_points $clock] $target $tap_delay $x $y]
-    if {[lindex $better 0] ne [lindex $point 0]} {
-      hang_tap $tap $better
-      set point $better
-      incr moved_taps
+    set late [expr {[arrival [$inst getName]/clk fast] - $target}]
+    if {$late > 5} {
+      set limit [expr {[lindex $point 1] - $late - 5}]
+      set earlier [early_point [dict get $fast_points $clock] $target $limit $x $y]
+      if {$earlier ne ""} {
+        hang_tap $tap $earlier
+        set point $earlier
+        incr moved_taps
+      }
     }
     lappend updated [list $inst $tap $clock $target $x $y $point]
   }
   set taps $updated
   estimate_parasitics -placement
-  puts "cts: SRAM tap round [expr {$round + 1}], $moved_taps taps moved"
+  puts "cts: SRAM tap round [expr {$round + 1}], $moved_taps late taps moved earlier"
   if {!$moved_taps} break
 }
+
+# Early taps get delay buffers beside the SRAM: one each first, to measure
+# a buffer's delay there, then the rest in one step
+proc pad_tap {inst count index} {
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [list [$inst getName]/clk] \
+      -buffer_name clock_pad_$index -net_name clock_pad_net_$index
+    incr index
+  }
+  return $index
+}
 sta::worst_slack_cmd max
+set pads 0
+set before {}
+foreach entry $taps {
+  lassign $entry inst tap clock target
+  set early [expr {$target - [arrival [$inst getName]/clk fast]}]
+  dict set before [$inst getName] $early
+  if {$early > 6} {
+    set pads [pad_tap $inst 1 $pads]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $taps {
+  lassign $entry inst tap clock target
+  set first [dict get $before [$inst getName]]
+  if {$first <= 6} continue
+  set early [expr {$target - [arrival [$inst getName]/clk fast]}]
+  set step [expr {max(3.0, $first - $early)}]
+  set pads [pad_tap $inst [expr {int(round($early / $step))}] $pads]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts "cts: $pads delay buffers on the SRAM taps"
 foreach entry $taps {
   lassign $entry inst tap clock target
   puts [format "cts: %s clock at %.1f ps, %s flops at %.1f ps (fast corner)" [$inst getName] \
