@@ -1003,7 +1003,7 @@ One tree per clock
 
 Balance points
   Free registers arrive about one gate delay ahead of the gated ones. Each
-  branch whose latest register is early by more than 22 ps against the 97th
+  branch whose latest register is early by more than 22 ps against the 99th
   percentile of all arrivals gets a chain of BUFx4 at its input, from the
   root down, so that a delay serves a whole branch where it can.
 

@@ -328,183 +328,128 @@ set register_mean [mean_clock_arrival axil_clk slow]
 puts [format "cts: clk mean arrival %.1f ps, axil_clk %.1f ps after %d root buffers" \
   $core_mean $register_mean $delays]
 
-# Each SRAM clock is tapped from the point of its own tree that gives an
-# arrival SRAM_CLOCK_LEAD ahead of the flops' mean at the fast corner, where
-# the macros' hold binds, through a buffer of its own beside the clock pin.
-# Nearer tree points are preferred at equal timing. Port registers are tapped
-# at the slow corner's mean, which their budgets count from.
+# Taps
+# Each SRAM clock leads the flops' mean arrival at FF by SRAM_CLOCK_LEAD,
+# since the macros' input hold binds there, and each register at a port sits
+# at the mean at SS, which its budget counts from. Each gets a tap: a chain
+# of buffers, one every CTS_TAP_SPACING um, from the nearest cell of a tree
+# net to its pins, so that no tree net carries a long branch and the tap's
+# delay follows its length. A tap that comes out late is built again from an
+# earlier net, and one that comes out early gets delay buffers beside its
+# pins.
 set means [dict create clk $core_mean axil_clk $register_mean]
 set fast_means [dict create clk [mean_clock_arrival clk fast] axil_clk [mean_clock_arrival axil_clk fast]]
 set roots [dict create clk [[[$block findBTerm clk] getNet] getName] axil_clk $root_net]
 set points {}
-set fast_points {}
 dict for {clock net_name} $roots {
   foreach driver [lindex [walk_tree $net_name] 0] {
     set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
     set places [lmap iterm [[$driver getNet] getITerms] {[$iterm getInst] getLocation}]
-    dict lappend points $clock [list $driver [arrival $name] $places]
-    dict lappend fast_points $clock [list $driver [arrival $name fast] $places]
+    dict lappend points $clock,slow [list $driver [arrival $name] $places]
+    dict lappend points $clock,fast [list $driver [arrival $name fast] $places]
   }
 }
 
-# The tree net whose arrival, plus the tap's own delay, is nearest the
-# target, among the nets with a cell within a radius of the pin. The radius
-# doubles from 40 um until a net comes within 10 ps of the target, so that a
-# tap's wire stays short and its delay stays what it was measured at.
-proc tree_point {candidates target tap_delay x y} {
+proc nearest {places x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  for {set radius 40} {$radius <= 640} {set radius [expr {2 * $radius}]} {
-    set best ""
-    set best_cost 1e9
-    foreach point $candidates {
-      lassign $point driver time places
-      set distance 1e9
-      foreach place $places {
-        lassign $place u v
-        set distance [expr {min($distance, (abs($u - $x) + abs($v - $y)) / double($dbu))}]
-      }
-      if {$distance > $radius} continue
-      set cost [expr {abs($time + $tap_delay - $target)}]
-      if {$cost < $best_cost} {
-        set best $point
-        set best_cost $cost
-      }
-    }
-    if {$best ne "" && $best_cost <= 10} {
-      return $best
-    }
-  }
-  return $best
-}
-
-proc hang_tap {tap point} {
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect [[lindex $point 0] getNet]
-}
-
-# The nearest tree net that is early enough: no later than the limit, and
-# early by the tap's own delay and 0.3 ps for each um of branch to the tap,
-# which errs on the early side
-proc early_point {candidates target limit x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
+  set best {}
   set best_distance 1e9
-  foreach point $candidates {
-    lassign $point driver time places
-    if {$time > $limit} continue
-    set distance 1e9
-    foreach place $places {
-      lassign $place u v
-      set distance [expr {min($distance, (abs($u - $x) + abs($v - $y)) / double($dbu))}]
-    }
-    if {$time + $::env(CTS_TAP_DELAY_FAST) + 0.3 * $distance > $target} continue
+  foreach place $places {
+    lassign $place u v
+    set distance [expr {(abs($u - $x) + abs($v - $y)) / double($dbu)}]
     if {$distance < $best_distance} {
-      set best $point
+      set best $place
       set best_distance $distance
     }
   }
+  return [list $best_distance {*}$best]
+}
+
+proc stages {distance} {
+  return [expr {max(1, int(ceil($distance / $::env(CTS_TAP_SPACING))))}]
+}
+
+# The tree net, no later than the limit, whose arrival plus the tap's stages
+# comes nearest the target
+proc choose_net {candidates target limit stage x y} {
+  set best ""
+  set best_cost 1e9
+  foreach point $candidates {
+    lassign $point driver time places
+    if {$time > $limit} continue
+    set distance [lindex [nearest $places $x $y] 0]
+    set cost [expr {abs($time + $stage * [stages $distance] - $target) + 0.01 * $distance}]
+    if {$cost < $best_cost} {
+      set best $point
+      set best_cost $cost
+    }
+  }
   return $best
 }
 
+proc build_tap {name point pins x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
+  lassign $point driver time places
+  lassign [nearest $places $x $y] distance u v
+  set count [stages $distance]
+  set net [$driver getNet]
+  set cells {}
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    # A net named like an instance makes the SPEF reader take the net's
+    # inner nodes for that instance's pins, and their parasitics are lost
+    set output [odb::dbNet_create $block ${name}_clock_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set share [expr {($index + 1.0) / $count}]
+    $buffer setLocation [expr {int($u + ($x - $u) * $share)}] [expr {int($v + ($y - $v) * $share)}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    lappend nets $output
+    set net $output
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return [list $cells $nets]
+}
+
+proc destroy_tap {cells nets} {
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc tap_arrival {pins corner} {
+  set pin [lindex $pins 0]
+  return [arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $corner]
+}
+
+# SRAM taps
 set dbu [$block getDbUnitsPerMicron]
-set tap_master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
-set sram_tap_master [[ord::get_db] findMaster $::env(CTS_SRAM_TAP_BUFFER)]
 set taps {}
+set tolerance 8.0
 foreach sram $srams {
   lassign $sram inst net_name port
   set clock [expr {$port eq "s_axil_aclk" ? "axil_clk" : "clk"}]
   set target [expr {[dict get $fast_means $clock] - $::env(SRAM_CLOCK_LEAD)}]
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
-  set point [early_point [dict get $fast_points $clock] $target $target $x $y]
-  set name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set tap [odb::dbInst_create $block $sram_tap_master $name]
-  # A net named like an instance makes the SPEF reader take the net's inner
-  # nodes for that instance's pins, and their parasitics are lost
-  set tap_net [odb::dbNet_create $block ${name}_clock]
-  $tap_net setSigType CLOCK
-  [$tap findITerm Y] connect $tap_net
-  $pin connect $tap_net
-  $tap setLocation [expr {$x - 2 * $dbu}] $y
-  $tap setPlacementStatus PLACED
-  hang_tap $tap $point
-  lappend taps [list $inst $tap $clock $target $x $y $point]
-}
-global_connect
-estimate_parasitics -placement
-
-# A tap that came out late moves to a net earlier by what it missed
-for {set round 0} {$round < 3} {incr round} {
-  sta::worst_slack_cmd max
-  set moved_taps 0
-  set updated {}
-  foreach entry $taps {
-    lassign $entry inst tap clock target x y point
-    set late [expr {[arrival [$inst getName]/clk fast] - $target}]
-    if {$late > 5} {
-      set limit [expr {[lindex $point 1] - $late - 5}]
-      set earlier [early_point [dict get $fast_points $clock] $target $limit $x $y]
-      if {$earlier ne ""} {
-        hang_tap $tap $earlier
-        set point $earlier
-        incr moved_taps
-      }
-    }
-    lappend updated [list $inst $tap $clock $target $x $y $point]
-  }
-  set taps $updated
-  estimate_parasitics -placement
-  puts "cts: SRAM tap round [expr {$round + 1}], $moved_taps late taps moved earlier"
-  if {!$moved_taps} break
-}
-
-# Early taps get delay buffers beside the SRAM: one each first, to measure
-# a buffer's delay there, then the rest in one step
-proc pad_tap {inst count index} {
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [list [$inst getName]/clk] \
-      -buffer_name clock_pad_$index -net_name clock_pad_net_$index
-    incr index
-  }
-  return $index
-}
-sta::worst_slack_cmd max
-set pads 0
-set before {}
-foreach entry $taps {
-  lassign $entry inst tap clock target
-  set early [expr {$target - [arrival [$inst getName]/clk fast]}]
-  dict set before [$inst getName] $early
-  if {$early > 6} {
-    set pads [pad_tap $inst 1 $pads]
-  }
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach entry $taps {
-  lassign $entry inst tap clock target
-  set first [dict get $before [$inst getName]]
-  if {$first <= 6} continue
-  set early [expr {$target - [arrival [$inst getName]/clk fast]}]
-  set step [expr {max(3.0, $first - $early)}]
-  set pads [pad_tap $inst [expr {int(round($early / $step))}] $pads]
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-puts "cts: $pads delay buffers on the SRAM taps"
-foreach entry $taps {
-  lassign $entry inst tap clock target
-  puts [format "cts: %s clock at %.1f ps, %s flops at %.1f ps (fast corner)" [$inst getName] \
-    [arrival [$inst getName]/clk fast] $clock [dict get $fast_means $clock]]
+  lappend taps [dict create name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _] \
+    clock $clock corner fast target $target pins [list $pin] \
+    x [expr {[$box xMin] - 2 * $dbu}] y [$box yMin] stage $::env(CTS_TAP_STAGE_FAST)]
 }
 
 # Port registers at the mean arrival
-# Port budgets count from the mean arrival at the registers, so registers that
-# a port reaches or that reach a port are hung, a clock net at a time, on a tap
-# of their own from the tree point that gives the mean. Scan ports are left
-# out, since scan_en reaches every flop.
+# Registers that a port reaches or that reach a port are tapped a clock net
+# at a time. Scan ports are left out, since scan_en reaches every flop.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -535,7 +480,6 @@ proc port_registers {} {
   }
   return [dict keys $names]
 }
-
 set groups {}
 foreach name [port_registers] {
   set inst [$block findInst $name]
@@ -545,80 +489,123 @@ foreach name [port_registers] {
   if {[string match ICG* [[$inst getMaster] getName]]} continue
   dict lappend groups [[$pin getNet] getName] $pin
 }
-
 set found 0
 dict for {net_name pins} $groups {
   incr found [llength $pins]
 }
 puts "cts: $found port registers on [dict size $groups] clock nets"
 
-set port_taps {}
 sta::worst_slack_cmd max
+set index 0
 dict for {net_name pins} $groups {
   set clock [expr {[string match *axil* [clock_source [lindex $pins 0]]] ? "axil_clk" : "clk"}]
   set target [dict get $means $clock]
-  set sum 0.0
+  set offsets [lmap pin $pins {expr {[tap_arrival [list $pin] slow] - $target}}]
+  if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] <= $::env(PORT_CLOCK_TOLERANCE)} continue
   set x 0
   set y 0
   foreach pin $pins {
-    set inst [$pin getInst]
-    set sum [expr {$sum + [arrival [$inst getName]/CLK]}]
-    lassign [$inst getLocation] u v
+    lassign [[$pin getInst] getLocation] u v
     incr x $u
     incr y $v
   }
-  set count [llength $pins]
-  if {abs($sum / $count - $target) <= $::env(PORT_CLOCK_TOLERANCE)} continue
-  set x [expr {$x / $count}]
-  set y [expr {$y / $count}]
-  set point [tree_point [dict get $points $clock] $target $::env(CTS_TAP_DELAY) $x $y]
-  set name port_tap_[llength $port_taps]
-  set tap [odb::dbInst_create $block $tap_master $name]
-  set tap_net [odb::dbNet_create $block ${name}_clock]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect [[lindex $point 0] getNet]
-  [$tap findITerm Y] connect $tap_net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $tap_net
-  }
-  $tap setLocation $x $y
-  $tap setPlacementStatus PLACED
-  lappend port_taps [list $tap $pins $clock $target $x $y $point]
+  lappend taps [dict create name port_tap_$index clock $clock corner slow target $target pins $pins \
+    x [expr {$x / [llength $pins]}] y [expr {$y / [llength $pins]}] stage $::env(CTS_TAP_STAGE_SLOW)]
+  incr index
 }
+
+# Build, then rebuild late taps from earlier nets
+set built {}
+foreach tap $taps {
+  dict with tap {
+    set point [choose_net [dict get $points $clock,$corner] $target $target $stage $x $y]
+    lassign [build_tap $name $point $pins $x $y] cells nets
+  }
+  lappend built [dict create {*}$tap point $point cells $cells nets $nets]
+}
+set taps $built
 global_connect
 estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  sta::worst_slack_cmd max
+  set rebuilt 0
+  set updated {}
+  foreach tap $taps {
+    dict with tap {
+      set late [expr {[tap_arrival $pins $corner] - $target}]
+      if {$late > $tolerance} {
+        set stage [expr {($late + $target - [lindex $point 1]) / [llength $cells]}]
+        set earlier [choose_net [dict get $points $clock,$corner] $target \
+          [expr {[lindex $point 1] - $late}] $stage $x $y]
+        if {$earlier ne ""} {
+          destroy_tap $cells $nets
+          set point $earlier
+          lassign [build_tap $name $point $pins $x $y] cells nets
+          incr rebuilt
+        }
+      }
+    }
+    lappend updated $tap
+  }
+  set taps $updated
+  global_connect
+  estimate_parasitics -placement
+  puts "cts: tap round $round, $rebuilt late taps built again"
+  if {!$rebuilt} break
+}
 
-# The taps are chosen once more with the delay that each showed
+# Delay buffers beside the pins of early taps: one each first, to measure a
+# buffer's delay there, then the rest in one step
+proc pad_tap {pins count index} {
+  set names [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $names \
+      -buffer_name clock_pad_$index -net_name clock_pad_net_$index
+    incr index
+  }
+  return $index
+}
 sta::worst_slack_cmd max
-foreach entry $port_taps {
-  lassign $entry tap pins clock target x y point
-  set first [[lindex $pins 0] getInst]
-  set tap_delay [expr {[arrival [$first getName]/CLK] - [lindex $point 1]}]
-  set better [tree_point [dict get $points $clock] $target $tap_delay $x $y]
-  if {[lindex $better 0] ne [lindex $point 0]} {
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect [[lindex $better 0] getNet]
+set pads 0
+set before {}
+foreach tap $taps {
+  dict with tap {
+    set early [expr {$target - [tap_arrival $pins $corner]}]
+    if {$early > $tolerance} {
+      set pads [pad_tap $pins 1 $pads]
+    }
+  }
+  lappend before $early
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach tap $taps first $before {
+  if {$first <= $tolerance} continue
+  dict with tap {
+    set early [expr {$target - [tap_arrival $pins $corner]}]
+    set step [expr {max(3.0, $first - $early)}]
+    set pads [pad_tap $pins [expr {int(round($early / $step))}] $pads]
   }
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set moved 0
-foreach entry $port_taps {
-  incr moved [llength [lindex $entry 1]]
-}
+puts "cts: [llength $taps] taps, $pads delay buffers on them"
 set worst 0.0
-dict for {net_name pins} $groups {
-  foreach pin $pins {
-    set clock [expr {[string match *axil* [clock_source $pin]] ? "axil_clk" : "clk"}]
-    set offset [expr {[arrival [[$pin getInst] getName]/CLK] - [dict get $means $clock]}]
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
+foreach tap $taps {
+  dict with tap {
+    set offset [expr {[tap_arrival $pins $corner] - $target}]
+    if {[string match port_* $name]} {
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+      continue
     }
+    puts [format "cts: %s clock at %.1f ps, %s flops at %.1f ps (fast corner)" \
+      [[[lindex $pins 0] getInst] getName] [expr {$target + $offset}] $clock [dict get $fast_means $clock]]
   }
 }
-puts [format "cts: %d port registers moved to %d taps, worst %.1f ps from the mean" \
-  $moved [llength $port_taps] $worst]
+set moved [llength [lsearch -all $taps *port_tap_*]]
+puts [format "cts: port registers on %d taps, the worst of those tapped %.1f ps from the mean" $moved $worst]
 
 report_clock_skew -digits 1 > $build/reports/cts_tree.skew.txt
 report_stage cts_tree
