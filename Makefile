@@ -170,24 +170,32 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 # Hand-off views for the chip: GDS, abstract LEF, Liberty per corner,
 # netlist, SPEF per corner, SDC per mode and the pin order. Each Liberty view
 # is written in a session that loads its corner alone. The kit has one set of
-# extraction rules, so both SPEF files hold the one extraction.
+# extraction rules, so every SPEF file holds the one extraction.
+# FINAL_GIVEN=1 takes the final files already in FLOW_BUILD as they are and
+# runs no stage, for the views of a database that was built elsewhere.
 HANDOFF_BUILD := build/handoff
 export HANDOFF_BUILD
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 MODE_SDC ?= constraints/fru_%.sdc
+FINAL_FILES := $(addprefix $(FLOW_BUILD)/6_final.,odb gds v spef)
 
-handoff: $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF_BUILD)
+handoff: $(if $(filter 1,$(FINAL_GIVEN)),,$(FLOW_BUILD)/6_final.gds)
+	@for file in $(FINAL_FILES); do test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
+	@mkdir -p $(HANDOFF_BUILD) $(FLOW_BUILD)/logs
 	$(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/logs/handoff_lef.log 2>&1 || $(call failed,handoff_lef)
 	@grep '^abstract:' $(FLOW_BUILD)/logs/handoff_lef.log
+	$(OPENROAD) scripts/pin_order.tcl > $(FLOW_BUILD)/logs/handoff_pins.log 2>&1 || $(call failed,handoff_pins)
+	@grep '^pin_order:' $(FLOW_BUILD)/logs/handoff_pins.log
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_SDC=$(subst %,func,$(MODE_SDC)) $(OPENROAD) flow/timing_model.tcl \
 	    > $(FLOW_BUILD)/logs/handoff_lib_$$corner.log 2>&1 || $(call failed,handoff_lib_$$corner); \
+	  grep '^views:' $(FLOW_BUILD)/logs/handoff_lib_$$corner.log; \
 	done
 	for mode in $(VIEW_MODES); do \
 	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) $(OPENROAD) flow/write_constraints.tcl \
 	    > $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || $(call failed,handoff_sdc_$$mode); \
+	  grep '^views:' $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log; \
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_BUILD)/fru.gds
 	cp $(FLOW_BUILD)/6_final.v $(HANDOFF_BUILD)/fru.v

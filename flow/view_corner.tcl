@@ -1,11 +1,11 @@
-# One corner in the session. With both loaded, a view written at the fast
+# One corner in the session. With several loaded, a view written at the fast
 # corner takes the slow corner's clock-to-output, which hides hold at the top.
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(FLOW_BUILD)
 set handoff $::env(HANDOFF_BUILD)
 set corner $::env(VIEW_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 file mkdir $handoff
 
 define_corners $corner
@@ -18,5 +18,4 @@ foreach macro $::env(MACROS) {
   read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
 }
 read_db $build/6_final.odb
-read_spef -corner $corner $build/6_final.spef
 set ::clock_tree_built 1
