@@ -202,6 +202,16 @@ handoff: $(if $(filter 1,$(FINAL_GIVEN)),,$(FLOW_BUILD)/6_final.gds)
 	for corner in $(VIEW_CORNERS); do cp $(FLOW_BUILD)/6_final.spef $(HANDOFF_BUILD)/fru_$$corner.spef; done
 	@ls -l $(HANDOFF_BUILD)
 
+# Each view read back once in fresh sessions, as the chip reads it, against
+# the plan, the other views and the final database; fails on any difference.
+# The demo must fail on an abstract with a pin moved and a band obstructed.
+.PHONY: handoff-check handoff-check-demo
+handoff-check:
+	VIEW_CORNERS="$(VIEW_CORNERS)" scripts/handoff_check
+
+handoff-check-demo:
+	VIEW_CORNERS="$(VIEW_CORNERS)" scripts/handoff_check --demo
+
 # Floorplan and scan targets on a placed database
 CHECK_DB ?= $(FLOW_BUILD)/3_global_place.odb
 check-floorplan: $(CHECK_DB)
