@@ -9,110 +9,153 @@ the block leaves free. This note gives what the top level needs to place,
 connect, time and power a copy. The ports themselves are specified in the
 port and register specification.
 
-The block holds 17 SRAM macros, not the 21 of the specification. The first
-synthesis set the bank count to 8, which gives 8 buffer banks and a buffer of
-1,024 cells. The outline follows the synthesized area at 50% starting
-utilization and about 1.5:1 until RTL freeze, when it is fixed. Until then the
-die size changes with each synthesis.
+The block holds 17 SRAM macros, not the 21 of the specification, because the
+first synthesis set the bank count to 8 (Shantou-FRU design, section
+Memories). Every
+figure below that comes from a layout names its run. The views of this note
+were written from run 015's final database (runs/015) and read back in
+runs/017. Run 015 is not signed off, so the views for the release will be
+written from a later run by the same ``make handoff`` and read back by the
+same ``make handoff-check``.
 
-Ports and edges
----------------
+Outline and placement
+---------------------
+
+The block is a rectangle of 443.59 x 297.17 um (the LEF's ``SIZE``), with
+its origin at the lower left corner. It has a core of 439.27 x 292.85 um
+inside a margin of 2.16 um. The outline was fixed at RTL freeze.
+
+The kit's tracks on every layer are counted from the die origin, in the
+block as in the chip. The block should therefore be placed with its origin
+on a multiple of 2.88 um in x and 4.32 um in y (the least common multiples
+of the track pitches of M1 to M9 in each direction), so that its pins, its
+reserved bands and its M9 stripes fall on the chip's tracks. The read-back
+places it at (28.8, 21.6) um in R0. It has not been read back flipped or
+rotated. Mirrored in x, the block would put its band tracks off the chip's
+M7 tracks, because its width is not a whole number of M7 pitches.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 12 10 34
+   :widths: 10 36 8 8 38
 
    * - Edge
      - Ports
-     - Clock
+     - Layer
      - Pins
-     - Placement
+     - Span along the edge (run 015)
    * - West
      - ``s_axis_*`` (ingress stream)
-     - ``clk``
+     - M4
      - 292
-     - M4, within the middle band between the two bank rows
+     - y = 132.108 to 160.044 um
    * - East
      - ``m_axis_*`` (egress stream)
-     - ``clk``
+     - M4
      - 293
-     - M4, within the middle band between the two bank rows
+     - y = 136.908 to 164.940 um
    * - North
-     - ``s_axil_*`` (AXI4-Lite, with ``s_axil_aclk`` and
-       ``s_axil_aresetn``)
-     - ``axil_clk``
-     - 108
-     - M5, along the whole edge
-   * - North
-     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - ``clk``
-     - 17
-     - M5, along the whole edge
-   * - North
-     - ``clk``, ``rst_n``
-     - ``clk``
-     - 2
-     - M5, along the whole edge
+     - ``s_axil_*`` (108, with ``s_axil_aclk`` and ``s_axil_aresetn``),
+       ``scan_*`` (17), ``clk``, ``rst_n``
+     - M5
+     - 127
+     - x = 4.044 to 439.500 um
+   * - Face
+     - ``VDD``, ``VSS``
+     - M9
+     - 36 stripes
+     - see Supply
 
-The south edge has no signal pins. The stream pins face their port registers,
-so the parser and the filter engine should be placed level with the middle
-band of the block. The order of the pins along each edge will be given in the
-pin order view.
+The south edge has no signal pins. The stream pins lie within the middle
+band of the block, between its two bank rows, level with their port
+registers, so the parser and the filter engine should sit level with that
+band. Pins sit on a 96 nm pitch on M4 and M5.
+
+The pin order view (``fru.pins.txt``) gives every pin shape with its edge,
+layer and centre, walking the edges counterclockwise from the lower left
+corner and then the M9 stripes from west to east. It is generated from the
+final database by ``scripts/pin_order.tcl`` whenever ``make handoff`` runs,
+and says so in its header. The pin placer orders pins by wirelength, not by
+bit, so buses are interleaved along the edges (on run 015 the west edge runs
+from ``s_axis_tdata[4]`` at the top to ``s_axis_tdata[49]`` at the bottom,
+and ``clk`` sits at x = 414.636 um on the north edge). The chip's routing
+should follow the view rather than bus order.
 
 Clocks
 ------
 
-``clk`` (1.0 GHz) and ``s_axil_aclk`` (500 MHz) must both come from the chip's
-core root. ``s_axil_aclk`` is divided from it synchronously, and its rising
-edges must fall on every other rising edge of ``clk``. The block has no
-synchronizers and times every path between the two clocks as synchronous,
-with both arriving together at its pins. Any skew between the two pins
-therefore comes out of the margin of those paths, and the chip's clock tree
-must balance them. In scan shift both clocks run at 100 MHz.
+``clk`` (1.0 GHz) and ``s_axil_aclk`` (500 MHz) must both come from the
+chip's core root. ``s_axil_aclk`` is divided from it synchronously, and its
+rising edges must fall on every other rising edge of ``clk``. The block has
+no synchronizers and times every path between the two clocks as
+synchronous, so any skew between the two pins comes out of the margin of
+those paths. In scan shift both clocks run at 100 MHz.
 
-The block builds its own clock trees from the two pins. The SRAM clocks are
-tapped about 60 ps ahead of the flip-flops to cover the hold at the macro
-inputs, which is internal to the block and needs nothing from the chip.
+The block builds its own clock trees from the two pins. The insertion
+delays below are measured from an ideal edge at each pin, with the SPEF and
+without derates, as the Liberty views give them. Min and max are the
+earliest and latest sink, the SRAM clocks among them (they are tapped about
+60 ps ahead of the flip-flops). The mean is taken over the registers and is
+the reference that the port budgets count from.
 
-On the first routed database (runs/013) the ``clk`` tree has a mean
-insertion delay of 745 ps at SS and 422 ps at FF, and the ``s_axil_aclk``
-tree, delayed at its root to match, 726 ps and 374 ps. These figures move
-with every pass until sign-off, so the chip's tree should take them from the
-hand-off timing views of the release, not from this page.
-
-Resets
-------
-
-.. list-table::
+.. list-table:: Insertion delay in ps (run 015)
    :header-rows: 1
 
-   * - Reset
-     - Domain
-     - Type
-     - Shortest pulse
-   * - ``rst_n``
-     - core, ``clk``
-     - synchronous, active low
-     - 4 cycles of ``clk`` (4 ns)
-   * - ``s_axil_aresetn``
-     - register, ``s_axil_aclk``
-     - synchronous, active low
-     - 4 cycles of ``s_axil_aclk`` (8 ns)
+   * - Clock
+     - Corner
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - SS
+     - 466.2
+     - 653.7
+     - 712.7
+   * - ``clk``
+     - TT
+     - 378.5
+     - 509.3
+     - 546.3
+   * - ``clk``
+     - FF
+     - 327.2
+     - 426.8
+     - 459.1
+   * - ``axil_clk``
+     - SS
+     - 710.3
+     - 719.5
+     - 729.3
+   * - ``axil_clk``
+     - TT
+     - 525.4
+     - 531.8
+     - 538.8
+   * - ``axil_clk``
+     - FF
+     - 415.0
+     - 419.8
+     - 425.0
 
-Each reset is taken by a register at its pin, so it only has to meet the port
-budget below. Either can be asserted alone. What each does, and what the ports
-show meanwhile, is specified in the port and register specification (section
-Clocks and resets). The receive parser must
-start at a packet boundary after a core reset, as it does when it is reset
-with the port.
+The ``clk`` pin loads the chip's driver with 53.4 fF at SS, the
+``s_axil_aclk`` pin with 1.8 fF. The two trees were balanced with a
+``BUFx4_ASAP7_75t_L`` driving each pin, which adds about 53 ps to ``clk``
+and 7 ps to ``s_axil_aclk`` at SS, so that sign-off measured mean arrivals of
+707.2 and 726.6 ps at SS (runs/015). With ideal edges at both pins the
+``clk`` registers see their clock 66 ps before the ``axil_clk`` registers at
+SS. The chip's tree must drive ``clk`` so that the two means meet again,
+for example by giving both pins the drivers that the block was balanced
+with.
 
-Port timing budgets
--------------------
+Port timing
+-----------
 
-The budgets are the specification's. Input and output delays count from the
-mean clock arrival at the block's port registers. The block is timed with
-``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on every output, so the
-chip's drivers and loads must be no weaker and no heavier.
+The budgets are the specification's. An input delay of 400 ps means that
+the data is valid at the pin 400 ps after the mean clock arrival at the
+block's registers, that is 653.7 + 400 = 1,053.7 ps after an ideal ``clk``
+edge at the pin at SS in run 015. Output delays count the same way.
 
 .. list-table::
    :header-rows: 1
@@ -138,37 +181,80 @@ chip's drivers and loads must be no weaker and no heavier.
      - 900 ps
      - 900 ps
 
-Every stream port is registered inside the edge, and ``s_axis_tready`` comes
-from a register. In ``func`` the ``scan_out`` pins are held at 0 by
-``scan_en``, so the 900 ps on the 1 ns clock only has to be met in
-``shift``. ``rst_n`` leaves only 70 ps inside the block after its 900 ps and
-the uncertainty, so the chip should drive it from a register close to the
-pin.
+Sign-off times the block with ``BUFx4_ASAP7_75t_L`` driving every input and
+10 fF on every output, so the chip's drivers and loads must be no weaker and
+no heavier. Every stream port is registered inside the edge, and
+``s_axis_tready`` comes from a register. In ``func`` the ``scan_out`` pins are
+held at 0 by ``scan_en``, so their budget only has to be met in ``shift``.
+``rst_n`` leaves only 70 ps inside the block after its 900 ps and the
+uncertainty, so the chip should drive it from a register close to the pin.
+
+The SDC views (``fru_func.sdc``, ``fru_shift.sdc``) hold these budgets with
+plain values. Each port delay names a reference register (``-reference_pin``)
+whose clock arrival is the mean, within 1.7 ps at every corner in run 015.
+
+The Liberty views are the chip's timing of the block. Setup and hold are
+given at each pin against the edge at the block's clock pin, so they hold
+the insertion delay (at SS in run 015, ``s_axis_tvalid`` must be valid by
+457.7 ps after the ``clk`` edge at the pin and held until 523.2 ps after it,
+the worse of its rising and falling data).
+Output arcs give the latest arrival against the load. The models were
+written without driving cells, because a driver on a clock port would be
+counted into every arc, and they are nominal, so the chip's own derates
+apply to them as to any cell. Three points matter when they are read:
+
+* The output arcs hold the late arrival only. The early arrival is up to
+  103.3 ps sooner at SS, 74.7 ps at TT and 58.2 ps at FF (run 015), so a
+  hold check at the chip on a path from the block's outputs reads optimistic
+  by up to that much.
+* With ideal clocks OpenSTA moves the block's clock pin early by the model's
+  clock tree arcs, as the chip's tree will. In a session that loads several
+  corners it takes those arcs from the first library read for every corner
+  (the fast corner got the slow 466.2 ps in place of 327.2 ps). Read each
+  corner's model in a session of its own, or time with propagated clocks.
+* The supply pins are ``pg_pin`` groups, so a netlist need not connect
+  them.
 
 Reserved M7 bands
 -----------------
 
-A third of the M7 tracks over the block are the chip's. They are the first 32
-tracks of every 96 on the kit's M7 grid (vertical, 64 nm pitch, first track
-16 nm from the origin), counted from the block's die origin. Band ``n``
-therefore spans x = 6.144 n um to 6.144 n + 2.048 um, over the full height of
-the die. The block puts no wire, via pad or supply on M7 in a band, and its
-LEF carries no obstruction there. The number of bands follows from the die
-width. The block's M7 use in the other two thirds will be measured track by
-track on the routed design and the LEF, and the result recorded in ``runs/``.
+A third of the M7 tracks over the block are the chip's. They are the first
+32 tracks of every 96 on the kit's M7 grid (vertical, 64 nm pitch, first
+track 16 nm from the origin), counted from the block's origin. Band ``n``
+therefore holds the wires from x = 6.144 n to 6.144 n + 2.048 um, over the
+full height of the block. The 443.59 um width gives 73 bands, the last of 19
+tracks.
 
-Supply and IR drop
-------------------
+The chip may run M7 wires on the band tracks, straight across the block at
+the kit's minimum width. The block puts no wire, via pad or supply there,
+and its LEF carries no obstruction there. Every other M7 track, and M1 to M6,
+M8 and M9 over the whole outline, is obstructed. A band wire therefore can't
+change layer over the block, and the chip's vias to it must stand outside
+the outline. The tracks at a band's edges keep the kit's 32 nm spacing to
+the obstruction next to them. In run 015 the block used 1,285 of the 4,608
+M7 tracks left to it, and no shape of its GDS lies in a band (runs/015,
+runs/017).
 
-The block's supply pins are ``VDD`` and ``VSS`` on M9, the top of its M8 and
-M9 mesh. The M9 stripes are 1.6 um wide, and each net has one every
-24.576 um (four band periods), so a chip grid on M9 and above can land on
-them. M7 carries no supply over the block, only via stacks outside the bands.
+Supply
+------
 
-Static IR drop is signed off at 3% per rail from the block's M9 pins, with
-these SRAM powers from the specification:
+The block's supply pins are ``VDD`` and ``VSS`` on M9, 18 stripes each, 1.6
+um wide, from y = 2.151 to 294.849 um. Each net repeats every 24.576 um
+(four band periods). The ``VSS`` stripes start at x = 3.14 + 24.576 k um and
+the ``VDD`` stripes at x = 15.428 + 24.576 k um, for k = 0 to 17. The chip's
+grid must land on every stripe of both nets, since the block's drop was
+analysed with all 36 fed. M8 and M9 are otherwise obstructed over the block.
 
-.. list-table::
+In run 015's sign-off power analysis (the workload's activity, TT, 0.7 V)
+the block draws 167.4 mW, which is 239 mA on each rail. With the grid fed at
+its M9 stripes, the block's own static drop is 29.3 mV (4.19%) on ``VDD``
+and 12.3 mV (1.76%) on ``VSS``. The ``VDD`` figure is over the specification's
+3%, and the grid is being redesigned, so these figures are run 015's and
+will change with the release. The drops of the levels add, so the chip must hold
+its own drop at the stripes to what is left of the chip-level limit after
+the block's.
+
+.. list-table:: SRAM powers of the specification, in the figures above
    :header-rows: 1
 
    * - Macro
@@ -192,69 +278,93 @@ these SRAM powers from the specification:
      - 5
      - 1.0 mW
      - 5.0 mW
-   * - All macros
-     - 17
-     -
-     - 45.5 mW
 
-The drops of the levels add, so the IR limit at a cell is shared between the
-chip grid and the block. The chip must hold its own drop at the block's M9
-pins to what is left of the chip-level limit after the block's 3%. If the
-chip needs a smaller share for the block, the block's limit has to be
-tightened and the grid signed off again.
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Type
+     - Shortest pulse
+     - Out of reset
+   * - ``rst_n``
+     - core, ``clk``
+     - synchronous, active low
+     - 4 cycles of ``clk`` (4 ns)
+     - 3 cycles after the pin rises
+   * - ``s_axil_aresetn``
+     - register, ``s_axil_aclk``
+     - synchronous, active low
+     - 4 cycles of ``s_axil_aclk`` (8 ns)
+     - 3 cycles after the pin rises
+
+Each reset is taken by a register at its pin, so it only has to meet its
+port budget and its setup and hold in the Liberty view. Either can be
+asserted alone. What each does, and what the ports show meanwhile, is
+specified in the port and register specification (section Clocks and
+resets). The receive parser must start at a packet boundary after a core
+reset, as it does when it is reset with the port.
 
 Scan
 ----
 
-Scan is full scan over 8 balanced chains, ``scan_in[n]`` to ``scan_out[n]``,
-shifted with ``scan_en`` high at 100 MHz on both clocks. Chains are stitched
-by placement from west to east. A chain runs through core flops first and then
-register-domain flops behind a lock-up latch, which covers the skew between
-the two clock trees. Each ``scan_out`` is gated by ``scan_en`` and reads 0
-while ``scan_en`` is low. Clock gates are open and the SRAMs are disabled
-while ``scan_en`` is high. The chip's test logic must hold ``scan_en`` low in
-normal operation. The chain lengths will be given with the netlist.
+Scan is full scan over 8 chains, ``scan_in[n]`` to ``scan_out[n]``, shifted
+with ``scan_en`` high at 100 MHz on both clocks. In run 015 seven chains hold
+6,634 flops and one 6,635. Chains are stitched by placement from west to
+east, each through its core flops first and then its register-domain flops.
+Where a chain passes from ``clk`` to ``s_axil_aclk`` it goes through a
+lock-up latch, which covers the skew between the two trees. In run 015 that
+is chains 0 and 6 (``scan_lockup_0`` and ``scan_lockup_6``), so those chains
+hold one latch each in addition to their flops.
+
+Each ``scan_out`` is gated by ``scan_en`` and reads 0 while ``scan_en`` is low.
+Clock gates are open and the SRAMs are disabled while ``scan_en`` is high.
+The chip's test logic must hold ``scan_en`` low in normal operation. In
+``func`` the SDC view holds ``scan_en`` at 0 and cuts the paths from
+``scan_in``, and ``fru_shift.sdc`` holds it at 1.
 
 Hand-off views
 --------------
 
-The views below are to be built by the Makefile from the signed-off
-database. The flow reaches placement so far, so none of the views has been
-built yet.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of the flow, and ``make handoff-check`` reads each of them back in
+fresh sessions and fails on any difference (runs/017). ``make handoff
+FINAL_GIVEN=1`` takes a final database already in the build folder without
+running the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 22 50 28
 
-   * - View
+   * - File
      - Content
-     - Status
-   * - GDS
-     - Layout of the block. The kit ships no layout for the fakeram macros,
-       so how they are merged is still open.
-     - not yet built
-   * - LEF
-     - Abstract with pins, obstructions outside the M7 bands, and supply pins
-       on M9
-     - not yet built
-   * - Liberty
-     - Timing model at the SS and FF corners, ``func`` mode
-     - not yet built
-   * - Netlist
-     - Verilog of the placed and routed block, scan included
-     - not yet built
-   * - SPEF
-     - Extracted parasitics at each corner
-     - not yet built
-   * - SDC
-     - Constraints by mode (``func``, ``shift``) with the port budgets
-     - sources in ``constraints/``, stand-alone view not yet built
-   * - Pin order
-     - Pin names, edges, layers and positions along each edge
-     - not yet built
-
-The Liberty views must be written one corner per session, from an SDC without
-the port driving cells. The timing model writer otherwise counts the clock
-port's driver into every arc. The SDC in ``constraints/`` calls a procedure of
-the sign-off installation for the mean clock arrival, so the SDC that is
-handed over must be written out with plain values.
+     - Made from
+   * - ``fru.gds``
+     - Layout. The kit ships no layout for the fakeram macros, so their
+       cells are empty, as in the kit.
+     - run 015, ``6_final.gds``
+   * - ``fru.lef``
+     - Abstract: 714 pins, M7 obstructed outside the bands, M1 to M6, M8
+       and M9 over the whole outline
+     - run 015, ``6_final.odb``
+   * - ``fru_slow.lib``, ``fru_typical.lib``, ``fru_fast.lib``
+     - Timing models of ``func`` at SS, TT and FF, each written in a session
+       of its own
+     - run 015, ``6_final.odb`` and SPEF
+   * - ``fru.v``
+     - Netlist without taps, decaps and fillers, scan included (220,809
+       instances)
+     - run 015, ``6_final.v``
+   * - ``fru_slow.spef``, ``fru_typical.spef``, ``fru_fast.spef``
+     - Parasitics. The kit has one set of extraction rules, so the three
+       files hold the one extraction.
+     - run 015, ``6_final.spef``
+   * - ``fru_func.sdc``, ``fru_shift.sdc``
+     - Constraints of each mode with plain values
+     - run 015, ``6_final.odb`` and SPEF
+   * - ``fru.pins.txt``
+     - Pin order, generated by ``scripts/pin_order.tcl``
+     - run 015, ``6_final.odb``

@@ -161,7 +161,9 @@ minutes in the rehearsals, over the 20 minutes aimed at.
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
 `make place-repair`, `make place-resize`, `make cts`, `make route-global`,
-`make route`, `make final`, `make handoff`, `make signoff` (every stage to GDS,
+`make route`, `make final`, `make handoff` (the views for the chip; `FINAL_GIVEN=1` takes a final database
+already built), `make handoff-check` (each view read back, runs/017) and `make
+handoff-check-demo` (its bad input), `make signoff` (every stage to GDS,
 the hand-off views, the full sign-off run and the own checks; hours), `make early`, `make
 check-floorplan`, `make reset-check`, `make formal` (the proofs of the mutant survivors, 20 minutes), `make signoff-own` (the project's own
 checks), `make signoff-own-tests` (each own check on its bad input) and
