@@ -10,12 +10,12 @@ written from a later run by the same ``make handoff`` and checked by the same
 Run 015's final files (``6_final.odb``, ``.gds``, ``.v``, ``.spef``) were
 hard-linked into a build folder of their own, and ``make handoff
 FINAL_GIVEN=1 NUM_CORES=3`` wrote the views from them in 19 minutes at commit
-6def867, with the check scripts of this record's commit. Without
+6def867. Without
 ``FINAL_GIVEN`` the target still builds every stage first, and ``make -n``
 showed it would have rebuilt the flow from synthesis here, since the other
 stages' databases were not in the folder. ``make handoff-check NUM_CORES=3``
-then took 27 minutes, most of it in the three sessions that time the block
-at each corner.
+at commit 2183c8b then took 30 minutes, most of it in the three sessions
+that time the block at each corner.
 
 What is read
 ------------
