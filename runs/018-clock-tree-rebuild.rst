@@ -1,0 +1,159 @@
+Clock tree rebuilt, and the third routed pass
+=============================================
+
+Run 015's tree had 752 to 868 ps of insertion at SS with about 14,000
+buffers, its registers spread by 116 ps at SS after balancing, and setup
+went from +1.2 ps with ideal clocks to -122 ps after routing. This run
+finds where that depth came from, rebuilds the tree to a written plan
+(doc/plan.rst, "Clock trees"), and takes the design through placement, the
+new tree, repair on global-route parasitics and detailed routing again, with
+the new power grid of run 016.
+
+Where the depth came from
+-------------------------
+
+We traced the clock paths of run 015's tree database (``4_1_cts_tree.odb``)
+from register clock pins back to the port, at SS with the clock wires
+estimated on M5. Three causes stand out.
+
+* The ``clk`` pin sat at (401, 287) um, near the north-east corner. The tree
+  builder puts its root buffer at the middle of the sinks, (230, 165) um, and
+  the 290 um wire between them is not buffered. The first buffer's input
+  saw the edge 195 ps after the port.
+* The 816 clock gates went onto a tree of their own, and the builder built a
+  second tree below each gate: 3 or 4 levels for the large gates (the insert
+  engine's apply gate clocks 875 registers over 190 x 100 um, each channel
+  gate 515 registers over the die's height). Gates sat 9 to 21 buffers
+  deep, gated registers 15 to 24 and free registers 25 to 27.
+* To balance the two trees, the builder put chains of delay buffers at the
+  roots, 11 on the register tree and 9 on the gate tree in the traced paths,
+  about 17 to 24 ps each.
+
+::
+
+    clk (in)                                   0.0
+    clkbuf_0_clk        BUFx12f   (230,165)   195.5   port wire
+    clkbuf_1_1_0_clk    BUFx12f   (265,165)   257.7
+    ...                                               5 levels
+    delaybuf_22_clk .. delaybuf_30_clk                 9 delay buffers, 402.5 -> 560.6
+    clkbuf_leaf_119_clk BUFx8     (386,254)   630.4
+    u_insert...g_slot[1].u_gate.u_icg  ICGx1  689.9   gate, then its own tree
+
+Trials
+------
+
+Each trial builds the tree on run 015's placement (``3_place.odb``) with
+the SRAM clock pins held back, and reads the register arrivals at SS (late)
+before any balancing. Tree cells count the builder's buffers, not the gate
+copies. Pin slew is the worst register clock pin at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Tree cells
+     - Registers min / median / max (ps)
+     - Pin slew (ps)
+   * - B
+     - run 015's call with ``-no_insertion_delay``
+     - 12,963
+     - 503.5 / 649.7 / 758.8
+     - n/a
+   * - C
+     - B with clusters of 30 within 60 um
+     - 8,039
+     - 529.6 / 690.6 / 816.2
+     - n/a
+   * - D
+     - clusters of 30 within 60 um, ``repair_clock_nets`` at 60 um
+     - 8,139
+     - 550.0 / 692.3 / 771.2
+     - n/a
+   * - E
+     - gates split into copies of at most 24 registers within 40 um
+       (ICGx4), one tree per clock, no tree below a gate
+     - 4,797
+     - 550.0 / 611.0 / 644.1
+     - 86.8
+   * - F
+     - E with 100 um between buffers
+     - 4,771
+     - 513.4 / 577.0 / 628.9
+     - 86.8
+   * - G
+     - E with 32 registers within 50 um (ICGx5)
+     - 4,461
+     - 549.6 / 613.4 / 643.1
+     - 90.3
+   * - J
+     - E with the clock pins at the middle of the north edge
+     - 4,797
+     - 375.8 / 436.8 / 469.9
+     - 86.8
+   * - K
+     - J with SLVT clock cells
+     - 4,843
+     - 375.4 / 430.8 / 460.8
+     - 75.1
+   * - L
+     - K with 16 registers within 30 um and BUFx16f
+     - 5,636
+     - 380.4 / 426.4 / 460.0
+     - 49.9
+
+Splitting the gates took the spread of the arrivals from 255 to 94 ps and
+the tree cells from about 13,000 to 4,800. Moving the clock pins took 175 ps
+off every arrival. SLVT cells gave little. Smaller gate groups kept the
+clock pin slew at SS under 50 ps, where E's 87 ps would come close to the
+60 ps limit at TT. The flow takes L (``flow/cts.tcl``, ``flow/pins.tcl``,
+the clock-tree settings). F's longer buffer spacing was not taken: each
+level then cost 60 to 90 ps.
+
+The reset input
+---------------
+
+On trial J's tree, with the SDC read after the tree, the path from
+``rst_n`` into the core reset's first stage read at SS::
+
+                                   early     late
+    reference register clock       365.3    421.6
+    u_core_reset.stage[0] clock    344.7    396.9
+    hold  -14.8 ps (data 28.7 ps, hold time 3.9, uncertainty 8.0)
+    setup -67.2 ps (data 31.7 ps, setup time 28.5, uncertainty 30.0)
+    clock reconvergence pessimism  0.0
+
+The input delay takes the reference register's clock latency, and OpenSTA
+credits no common path to it, although both clocks pass the same root
+buffer. The window for the data is what is left of the 100 ps after the
+900 ps budget: 30 ps setup and 8 ps hold uncertainty, 28.5 ps setup and
+3.9 ps hold time, and the early-to-late spread of both clock latencies
+(56.3 and 52.2 ps here, about 13% of the latency at SS with the 5% derates
+and the slew spread). The spreads must add up to less than about 27 ps, so
+both checks can pass only with under about 100 ps of insertion. No tree
+for 53,000 registers over 440 x 290 um reaches that, and moving the first
+stage in time only trades setup for hold. The requirements budget 900 ps to
+the AXI4-Lite and scan ports (clocks of 2 and 10 ns); ``rst_n`` has that
+budget only through the limits' catch-all port entry. It stays in
+``signoff/pending`` with this reason.
+
+Clock tree stage on run 015's placement
+---------------------------------------
+
+The new ``flow/cts.tcl`` was run on run 015's placement (clock pin still
+in the corner) before the pass, to test its steps::
+
+    cts: 816 clock gates, 3729 copies added
+    cts_balance: 52909 registers, 512.7 / 557.2 / 600.8 ps (min / median / max), target 575.2 ps
+    cts_balance: round 1, 1329 branches, 1738 buffers
+    cts_balance: round 2, 748 branches, 748 buffers
+    cts_balance: 546.3 / 566.3 / 605.4 ps (min / median / max)
+    cts: 19 port registers on 16 clock nets
+
+Balancing to the 97th percentile left 59 ps between the earliest and the
+latest register, 7 ps less than to the 90th. The SRAM taps' first two
+versions missed their target at FF: aimed with a cost per um from the
+tree point's driver, they landed 20 to 41 ps ahead of the flops, or after
+them at the lookup banks; with the tap buffer moved to the tree point, its
+long output wire made them late. The taps now search tree nets within a
+radius of the SRAM that grows from 40 um.
