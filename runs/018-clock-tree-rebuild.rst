@@ -157,3 +157,87 @@ tree point's driver, they landed 20 to 41 ps ahead of the flops, or after
 them at the lookup banks; with the tap buffer moved to the tree point, its
 long output wire made them late. The taps now search tree nets within a
 radius of the SRAM that grows from 40 um.
+
+The pass
+--------
+
+The pass ran with ``make route`` in one build folder at 10 threads, from
+commit d81fd70 (the new grid merged) through placement, and from commit
+3d22c17 for the tree stages, after two tree runs with the earlier tap
+versions were stopped. The grid took the floorplan again, so everything
+was placed anew::
+
+    scan: 53073 flops swapped to SDFH
+    floorplan: 64343 um2 of cells and macros in a core of 439.3 x 292.9 um
+    global_place: worst setup slack -33.9 ps, total -64 ps, 9 failing endpoints
+    repair_timing: worst setup slack 2.4 ps, total 0 ps, 0 failing endpoints
+    place: worst setup slack 0.8 ps, total 0 ps, 0 failing endpoints
+    place: 188470 cells, 16827 of them buffers, 0.0% SLVT
+
+Our utilization check on ``2_floorplan.odb``: 50.41%, pass. Placement took
+39 minutes, the tree stage 31::
+
+    cts: 816 clock gates, 3693 copies added
+    cts_balance: 52909 registers, 342.0 / 391.1 / 427.4 ps (min / median / max), target 416.1 ps
+    cts_balance: round 1, 1595 branches, 2079 buffers
+    cts_balance: round 2, 962 branches, 962 buffers
+    cts_balance: 386.9 / 410.0 / 446.1 ps (min / median / max)
+    cts: clk mean arrival 381.9 ps, axil_clk 379.0 ps after 13 root buffers
+    cts: 19 port registers on 16 clock nets
+    cts: 18 taps, 7 delay buffers on them
+    cts: port registers on 1 taps, the worst of those tapped 14.2 ps from the mean
+    cts_setup: worst setup slack -58.9 ps, total -9574 ps, 572 failing endpoints
+
+Balancing to the 99th percentile left 59 ps of spread, as the 97th did on
+run 015's placement: each round's buffers moved the latest registers later
+too (427.4 to 446.1 ps), so the top of the spread is not reached by delaying
+the rest. Setup repair after the tree left -58.9 ps (run 015: -71.8 ps,
+-6.4 ns), on ``rst_n`` and on the writer's job flag into the insert queue's
+blocked flags. Hold repair found 7,022 endpoints (run 015: 21,680).
+
+Our clock-tree check on ``4_1_cts_tree.odb`` (func SDC, its derates)::
+
+    clock clk: port clk, period 1000 ps, 5736 tree buffers, 52909 flip-flops, 17 macros
+      slow: insertion 421.9 / 462.6 / 502.3 ps (min / mean / max), skew 80.4 ps
+      fast: insertion 253.9 / 277.1 / 298.0 ps (min / mean / max), skew 44.1 ps
+    clock axil_clk: port s_axil_aclk, period 2000 ps, 45 tree buffers, 164 flip-flops, 0 macros
+      slow: insertion 401.6 / 403.6 / 406.2 ps (min / mean / max), skew 4.5 ps
+    clock_tree: 12 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree, by our check
+     - Run 015
+     - Run 018
+   * - clk insertion at SS, min / mean / max (ps)
+     - 752.0 / 800.7 / 868.0
+     - 421.9 / 462.6 / 502.3
+   * - clk skew at SS / FF (ps)
+     - 116.0 / 82.2
+     - 80.4 / 44.1
+   * - Tree buffers on clk
+     - about 14,000
+     - 5,736
+   * - SRAM clocks leading by 40 to 80 ps at FF
+     - 12 of 17
+     - 6 of 17 (10 lead by 80.7 to 94.7, one by 37.0)
+
+The flow aims the SRAM taps 55 ps ahead with its own measure, midway
+between the early and late arrival at FF on the flow's SDC, and there it
+read 29.6 to 66.1 ps for 14 taps (the lookup banks at the west edge 4.3 to
+24.9). Our check reads early arrivals on the func SDC with its derates,
+where the same taps lead by up to 94.7 ps. The two measures must agree
+before the next tree run, and the skew at SS needs the latest branches
+sped up rather than the rest delayed.
+
+What failed or was not run
+--------------------------
+
+Detailed routing, the ECO stage, the final database and the sign-off run
+with the new tree and grid did not run before this record was written. The
+ECO stage was tried on run 015's routed database up to its incremental
+route: extraction, 28 slew buffers, setup repair from -122.2 to -49.4 ps
+(the rest on ``rst_n``) and hold repair with 5,484 buffers, then 6,951
+cells and 13,676 nets to route again, where it was stopped to free the
+machine; its detailed route is untested.

@@ -278,3 +278,43 @@ the stage does not give.
      - 18,483
      - 70,627
      - 015
+   * - grid-016
+     - c121262
+     - new grid on run 015's final database, ``ir`` only (VDD 1.96%, VSS 1.38%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,627
+     - 016
+   * - views-017
+     - cf5a2f0
+     - hand-off views of run 015 and their read-back, no difference
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,627
+     - 017
+   * - place-018
+     - d81fd70
+     - placement with the new grid and clock pins
+     - +0.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 018
+   * - cts-018
+     - 3d22c17
+     - rebuilt clock tree and setup repair (``4_2_cts_setup.odb``)
+     - -58.9
+     - -9,574
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 018
