@@ -164,8 +164,11 @@ The pass
 The pass ran with ``make route`` in one build folder at 10 threads, from
 commit d81fd70 (the new grid merged) through placement, and from commit
 3d22c17 for the tree stages, after two tree runs with the earlier tap
-versions were stopped. The grid took the floorplan again, so everything
-was placed anew::
+versions were stopped. One of those left its global-route process
+running when its ``make`` was stopped; it ran beside this pass's tree and
+hold stages from 02:25 to 03:20 on 10 threads, in the same build folder,
+until it was found and stopped before it wrote a database. The grid took
+the floorplan again, so everything was placed anew::
 
     scan: 53073 flops swapped to SDFH
     floorplan: 64343 um2 of cells and macros in a core of 439.3 x 292.9 um
