@@ -234,6 +234,38 @@ where the same taps lead by up to 94.7 ps. The two measures must agree
 before the next tree run, and the skew at SS needs the latest branches
 sped up rather than the rest delayed.
 
+Hold repair after the tree found 7,022 endpoints (run 015: 21,680) and
+inserted 9,723 buffers; the worst hold left is -34.4 ps on ``rst_n`` into
+the first reset stage, which setup bounds from the other side::
+
+    cts: 4428 slew and 9 capacitance violations
+    cts: worst setup slack -59.0 ps, total -9455 ps, 577 failing endpoints
+    cts: 207667 cells, 31287 of them buffers, 3.4% SLVT
+    cts: worst hold slack -34.6 ps
+
+The 4,428 slew violations came with the hold buffers and are left to the
+repair on global-route parasitics.
+
+Global route
+------------
+
+With more of M2 to M4 held back (0.55, 0.45 and 0.3 against 0.25 on every
+layer), the global router needed 9 extra iterations and ended without
+overflow. Demand moved up::
+
+    Layer   run 015 demand   run 018 demand   run 018 usage
+    M2          978,790          595,037          43.86%
+    M3        1,236,273          968,098          40.93%
+    M4          927,679        1,032,350          43.59%
+    M5          434,092          658,787          20.79%
+    M6          402,740          629,461          26.08%
+    M7           84,470          185,841           8.94%
+    Total wirelength 2,848,129 um (run 015: 2,823,411)
+    global_route_before_repair: worst setup slack -96.7 ps, total -45182 ps, 1378 failing endpoints
+
+Setup at global route before its repair read -96.7 ps (run 015: -150.6 ps
+with no repair).
+
 What failed or was not run
 --------------------------
 
