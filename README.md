@@ -101,7 +101,7 @@ What is closed:
   bands, the routing layers (M1 to M7, none in a reserved band) and the
   clock tree;
 * CI (`make ci`), with its three parts side by side; a fresh clone of
-  commit 967cc02 with an empty home passed in 15 min 36 s on 6 cores.
+  commit 2ad0e31 with an empty home passed in 17 min 34 s on 5 cores.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
@@ -162,15 +162,16 @@ The sign-off groups, the own checks and the flow run side by side on shares
 of `NUM_CORES` (12 in CI): a third for the flow, one core for the own checks
 and the rest for the sign-off groups. Each part's log is kept in `build/ci/`
 and printed when the part ends, and `make ci` fails naming every part that
-failed. On 26 December 2026 a fresh clone of commit 967cc02, with an empty
-home and held to 6 cores by `taskset` beside a flow run, passed in 15 min
-36 s:
+failed. On 26 December 2026 a fresh clone of commit 2ad0e31, with an empty
+home and held to 5 cores by `taskset` beside a flow run, passed in 17 min
+34 s (commit 967cc02 on 6 cores: 15 min 36 s). Later commits change only
+records and this file.
 
 | Part | Cores | Time |
 | --- | --- | --- |
-| `ci-function` | 3 | 12 min 46 s, nearly all of it mutants |
-| `ci-own` | 1 | 1 min 35 s |
-| `flow-ci` | 2 | 15 min 36 s |
+| `ci-function` | 3 | 13 min 27 s, nearly all of it mutants |
+| `ci-own` | 1 | 2 min 0 s |
+| `flow-ci` | 1 | 17 min 34 s |
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
