@@ -264,13 +264,32 @@ overflow. Demand moved up::
     global_route_before_repair: worst setup slack -96.7 ps, total -45182 ps, 1378 failing endpoints
 
 Setup at global route before its repair read -96.7 ps (run 015: -150.6 ps
-with no repair).
+with no repair). The repair on global-route parasitics then fixed 160 slew
+violations with 398 buffers and took setup to -50.0 ps, all of it on
+``rst_n`` (total -45.2 to -11.9 ns); its hold repair found 1,026 endpoints,
+the worst again on ``rst_n`` (-39.3 ps). After legalisation and the
+incremental route::
+
+    global_route: 2 slew and 0 capacitance violations
+    global_route: worst setup slack -50.0 ps, total -62 ps, 6 failing endpoints
+    global_route: 209098 cells, 32718 of them buffers, 3.8% SLVT
+    global_route: worst hold slack -39.2 ps
+
+Besides ``rst_n``, five endpoints miss setup by up to 4.7 ps, from
+``m_axis_tready`` into the egress data registers. The database is
+``5_global_route.odb`` in the build cache, with keys that match this
+commit's sources, so ``make route`` resumes from detailed routing. The
+stages took 31 minutes for the tree, 5 for setup repair, 4 for hold repair
+and 56 for global routing with its repair, the last two beside a stray
+process (see above) and a CI rehearsal.
 
 What failed or was not run
 --------------------------
 
-Detailed routing, the ECO stage, the final database and the sign-off run
-with the new tree and grid did not run before this record was written. The
+Detailed routing was started on ``5_global_route.odb`` and stopped
+unfinished when the session ended, so the ECO stage, the final database,
+the own checks on it and the sign-off run with the new tree and grid have
+not run. The
 ECO stage was tried on run 015's routed database up to its incremental
 route: extraction, 28 slew buffers, setup repair from -122.2 to -49.4 ps
 (the rest on ``rst_n``) and hold repair with 5,484 buffers, then 6,951

@@ -318,3 +318,13 @@ the stage does not give.
      - n/a
      - n/a
      - 018
+   * - grt-018
+     - 3d22c17
+     - global route with repair on its parasitics
+     - -50.0
+     - -62
+     - -39.2
+     - 0
+     - n/a
+     - n/a
+     - 018

@@ -35,9 +35,11 @@ has been rebuilt from a written plan (runs/018), the power grid redesigned
 for the drop limit (runs/016), repair on global-route parasitics and a
 post-route ECO stage (`make eco`) added to the flow, and the hand-off views
 rebuilt and read back (runs/017). Run 018 took the current flow from
-synthesis through placement and the new tree; it did not reach detailed
-routing before this commit, so none of the failing checks has been judged
-again. The design is not signed off.
+synthesis through the new tree to global routing with repair on its
+parasitics: no overflow, setup -50.0 ps at SS with 6 failing endpoints
+(total -62 ps), all but the `rst_n` input within 4.7 ps, hold -39.2 ps on
+`rst_n` alone. Its detailed routing was not finished, so none of the
+failing checks has been judged again. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -106,10 +108,10 @@ What is closed:
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* a routed database of the current flow. Run 018 stopped after the tree
-  stages at this commit; detailed routing to convergence, the post-route
-  ECO stage and the sign-off run with the new tree and grid are still to
-  run. Run 015's route stopped after two rounds with 18,483 violations, so
+* a routed database of the current flow. Run 018 stopped after global
+  routing (saved in the build cache); detailed routing to convergence, the
+  post-route ECO stage and the sign-off run with the new tree and grid are
+  still to run. Run 015's route stopped after two rounds with 18,483 violations, so
   its routing, DRC and LVS results are those of an unfinished route;
 * timing after routing: run 015 missed setup by 122.2 ps at SS and hold by
   113.3 ps, and had 157 slew pins at SS; the new repair stages have not yet
