@@ -60,7 +60,7 @@ KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_rou
   constraints/*.sdc) $(SETTINGS_global_route)
 KEY_detail_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_route.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
-KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/eco_common.tcl \
+KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_eco_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_route.tcl flow/eco_common.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
@@ -157,6 +157,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_route.odb $(FLOW_BUILD)/detail
 	@grep -E "^(route|Design area)" $(FLOW_BUILD)/logs/5_route.log
 
 $(FLOW_BUILD)/5_eco_placed.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/eco.key
+	$(OPENROAD) flow/eco_extract.tcl > $(FLOW_BUILD)/logs/5_eco_extract.log 2>&1 || $(call failed,5_eco_extract)
 	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_eco_placed.log 2>&1 || $(call failed,5_eco_placed)
 	@grep -E "^(eco|Design area)" $(FLOW_BUILD)/logs/5_eco_placed.log
 

@@ -12,7 +12,7 @@ set reports $build/reports
 source flow/eco_common.tcl
 
 define_process_corner -ext_model_index 0 rules
-read_extraction 5_eco_routed
+read_parasitics 5_eco_routed
 report_corners eco_before
 
 # Cells as routed

@@ -1,11 +1,15 @@
 # Extraction and timing reports of the ECO sessions
 
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
+proc read_parasitics {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::build/$name.spef
   }
+}
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_parasitics $name
 }
 
 proc report_corners {name} {
