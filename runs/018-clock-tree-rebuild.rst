@@ -283,6 +283,41 @@ stages took 31 minutes for the tree, 5 for setup repair, 4 for hold repair
 and 56 for global routing with its repair, the last two beside a stray
 process (see above) and a CI rehearsal.
 
+Detailed routing
+----------------
+
+``make route NUM_CORES=12`` at commit 4a6d912 resumed from
+``5_global_route.odb``: antenna repair on the global routes, decaps and
+fillers, then the router with no cap on its rounds. It converged in five
+rounds and 50 minutes (59 for the stage), with a peak of 29.0 GB::
+
+    round   violations   minutes
+      0       77,170       16.7
+      1       11,919       17.7
+      2        8,341       10.6
+      3          212        4.6
+      4            6        0.4
+      5            0        0.0
+    route: 0 router markers, 0 antenna violations, 0 unrouted nets
+    Design area 69910 um^2 54% utilization.
+
+Run 015's route had 103,192 violations after its first round and 18,483
+after its second. Holding back more of M2 to M4 at global route, which
+moved demand onto M5 to M7, is the change between the two, besides the
+smaller tree.
+
+To judge the route before the ECO stage, the final stage's script was run
+on a copy of ``5_route.odb`` in a separate build folder (extraction with
+the kit's rules, both corners)::
+
+    final: slow corner, worst setup slack -47.3 ps, worst hold slack -37.3 ps
+    final: fast corner, worst setup slack -5.7 ps, worst hold slack -30.8 ps
+    final: 169 slew and 0 capacitance violations
+    tns max -152.0
+
+Setup came out 2.7 ps better than at global route. The worst setup and
+hold paths are ``rst_n`` into the core reset's first stage.
+
 What failed or was not run
 --------------------------
 

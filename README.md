@@ -102,7 +102,8 @@ What is closed:
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
   bands, the routing layers (M1 to M7, none in a reserved band) and the
   clock tree;
-* CI (`make ci`), with its three parts side by side; a fresh clone of
+* CI (`make ci`), with its three parts side by side: CI's own machine
+  passed commit 4a6d912 in 875 s (14 min 35 s), and a fresh clone of
   commit 2ad0e31 with an empty home passed in 17 min 34 s on 5 cores.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
@@ -136,8 +137,6 @@ What is open, with the reason in `signoff/pending`, `runs/` and
 * the shuffled train of one datagram at line rate loses all 64 fragments
   (review row S5); the fix, searches of one datagram following each other,
   is a change to the insert engine;
-* CI's own machine has not yet run the three parts side by side, so its
-  time against the 20 minutes aimed at is known only from rehearsals.
 
 ## Tools
 
