@@ -39,6 +39,12 @@ SETTINGS_place := $(call settings_upto,Clock tree$$)
 SETTINGS_cts := $(call settings_upto,Global routing)
 SETTINGS_global_route := $(call settings_upto,Detailed routing$$)
 SETTINGS_DIGEST := $(call digest,flow/settings.mk)
+# The ECO stage's route leaves router violations beside its new cells
+# (runs/018), so the final stage takes the routed database unless ECO=1
+ECO ?= 0
+FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_eco,5_route)
+export FINAL_SOURCE
+
 KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SETTINGS_synth)
 KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/floorplan.tcl \
   flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_floorplan)
@@ -65,7 +71,7 @@ KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_extract.tcl flo
 KEY_eco_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_route.tcl flow/eco_common.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_final := $(call digest,flow/setup.tcl flow/checks.tcl flow/final.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_DIGEST) source=$(FINAL_SOURCE)
 
 $(FLOW_BUILD)/%.key: FORCE
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -165,7 +171,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_placed.odb $(FLOW_BUILD)/eco_route.
 	$(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/logs/5_eco.log 2>&1 || $(call failed,5_eco)
 	@grep -E "^(eco|Design area)" $(FLOW_BUILD)/logs/5_eco.log
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/final.key
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_SOURCE).odb $(FLOW_BUILD)/final.key
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 || $(call failed,6_final)
 	@grep -E "^(final|Design area)" $(FLOW_BUILD)/logs/6_final.log
 

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage $build/5_eco.odb
+load_stage $build/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -318,6 +318,46 @@ the kit's rules, both corners)::
 Setup came out 2.7 ps better than at global route. The worst setup and
 hold paths are ``rst_n`` into the core reset's first stage.
 
+Post-route ECO
+--------------
+
+The ECO stage took three starts. The first, in one session, was killed by
+the kernel for memory once its router started: 32 GB for the router
+beside the session's timing data and parasitics, with other jobs on the
+machine. The stage was split so that the route runs in a session of its
+own (``5_eco_placed.odb`` between the two). The second start's router then
+found the pins of about a third of the nets unconnected after its first
+round ("pin not visited" on 73,377 lines, and a connectivity break on
+``s_axis_tvalid``). The cause is the extraction: it rewrites the wires in
+memory and drops the router's patches, and the repair session had
+extracted before writing its database. Extraction for the repair now runs
+in a session of its own that writes no database (``flow/eco_extract.tcl``),
+and the route session writes ``5_eco.odb`` before it extracts, as the final
+stage already did.
+
+The repair, on the extracted parasitics of the routed database::
+
+    eco_before: slow corner, worst setup slack -47.3 ps, worst hold slack -37.3 ps
+    eco_before: fast corner, worst setup slack -5.7 ps, worst hold slack -30.8 ps
+    eco_before: 169 slew and 0 capacitance violations
+    [INFO RSZ-0034] Found 14 slew violations.
+    [INFO RSZ-0094] Found 23 endpoints with setup violations.
+         final |  0 |  10 |  0 |  0 |  3 | +0.0% | -47.279 | ... | -47.3 |  1 | u_core_reset.stage\[0\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 677 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 626 hold buffers.
+    eco: 649 cells new, resized or moved, 1313 nets to route again
+
+Setup repair took the total from -152.0 to -47.3 ps, so only ``rst_n``
+misses, and hold repair left only ``rst_n`` too. ``repair_design`` saw 14
+of the 169 slew violations: it estimates the wires of the nets it judges
+from placement (``EST-0027``), not from the parasitics that were read. The
+rest are in the section below.
+
+The route session stopped once with ``DRT-1231`` on the scan enable pin
+of ``u_insert.cache_word[1712]``, a cell that the repair did not touch, as
+the kit's tool notes warn. The stage unrouted that net as well and routed
+again.
+
 What failed or was not run
 --------------------------
 
