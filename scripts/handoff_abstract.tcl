@@ -77,7 +77,7 @@ foreach {pattern edge layer count} $plan {
 }
 puts "read: [llength [$master getMTerms]] pins in the LEF, [dict size $lef_shapes] with shapes"
 
-# Supply stripes: each net one M9 stripe every four band periods
+# Supply stripes: each net one M9 stripe every two band periods
 set band_period_um [expr {$::env(M7_BAND_PERIOD) * 0.064}]
 foreach supply $supplies {
   set xs {}
@@ -87,9 +87,9 @@ foreach supply $supplies {
   set xs [lsort -real $xs]
   for {set i 1} {$i < [llength $xs]} {incr i} {
     set step [expr {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]]}]
-    if {abs($step - 4 * $band_period_um) > 0.001} {
+    if {abs($step - 2 * $band_period_um) > 0.001} {
       differ [format "%s stripes at x %.3f and %.3f um are %.3f um apart, not %.3f" $supply \
-        [lindex $xs [expr {$i - 1}]] [lindex $xs $i] $step [expr {4 * $band_period_um}]]
+        [lindex $xs [expr {$i - 1}]] [lindex $xs $i] $step [expr {2 * $band_period_um}]]
     }
   }
   puts "read: $supply on [llength $xs] M9 stripes"
