@@ -117,14 +117,91 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# The tree builder leaves the registers behind clock gates about 90 ps later
-# than the free ones at SS (runs/013), and their hold misses ran into the
-# tens of thousands. Each branch whose latest register is early by more than
-# a step is delayed at its input by buffers, from the root down, so that no
-# register is pushed past the target.
-set buffer_cell $::env(CTS_DELAY_BUFFER)
-set step $::env(CTS_BALANCE_STEP)
+# Long last-level nets
+# The latest registers sat behind leaf buffers far out on the builder's
+# last-level nets, which drive up to 20 leaves over 90 um. The wire to such a
+# leaf took up to 27 ps at SS against 5 ps for most (runs/019). A net whose
+# wire to a tree cell takes more than CTS_SPLIT_WIRE ps gets a copy of its
+# driver at the far half of its loads, fed from the driver's own input.
+proc split_net {driver net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  set origin [lindex [$driver getLocation] $axis]
+  set low [lrange $sorted 0 $half-1]
+  set high [lrange $sorted $half end]
+  set far $high
+  if {abs([lindex [[[lindex $low 0] getInst] getLocation] $axis] - $origin) >
+      abs([lindex [[[lindex $high end] getInst] getLocation] $axis] - $origin)} {
+    set far $low
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set output [odb::dbNet_create $block [$net getName]_split]
+  $output setSigType CLOCK
+  [$copy findITerm Y] connect $output
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] u v
+    incr x $u
+    incr y $v
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  return 1
+}
 
+sta::worst_slack_cmd max
+set long {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set start [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [[$iterm getInst] getName]]} continue
+    set wire [expr {[get_property [get_pins [[$iterm getInst] getName]/A] arrival_max_rise] - $start}]
+    set worst [expr {max($worst, $wire)}]
+  }
+  if {$worst > $::env(CTS_SPLIT_WIRE)} {
+    lappend long [list $inst $net $worst]
+  }
+}
+set split 0
+foreach entry $long {
+  lassign $entry inst net worst
+  incr split [split_net $inst $net]
+}
+global_connect
+estimate_parasitics -placement
+puts [format "cts: %d tree nets split, the slowest wire to a tree cell %.1f ps" $split \
+  [tcl::mathfunc::max 0.0 {*}[lmap entry $long {lindex $entry 2}]]]
+
+# The tree builder leaves the registers behind clock gates about 30 ps later
+# than the free ones at SS, and their hold misses ran into the tens of
+# thousands (runs/013). Each branch whose latest register is early by at
+# least a step is delayed at its input by buffers, from the root down.
+# Chains are rounded down from the measured delay of their buffer, so that
+# no register is pushed past the target.
 proc is_tree_cell {inst} {
   regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]
 }
@@ -168,7 +245,9 @@ proc latest {net} {
   return $value
 }
 
-# Plan top-down: the delay that a branch needs beyond what its parents got
+# Plan top-down: the delay that a branch needs beyond what its parents got.
+# Registers that share a net with clock gates or buffers get a driver of
+# their own first, so that the chain ahead of it drives a single pin.
 proc plan {net added} {
   global children registers late target step plans
   if {[llength $registers($net)]} {
@@ -177,16 +256,16 @@ proc plan {net added} {
       set latest_here [expr {max($latest_here, [get_property [get_pins $pin] arrival_max_rise])}]
     }
     set need [expr {$target - $latest_here - $added}]
-    if {$need >= $step} {
-      lappend plans [list $registers($net) $need]
+    if {$need >= $::env(CTS_BALANCE_DRIVER_DELAY)} {
+      lappend plans [list $registers($net) $need registers]
     }
   }
   foreach kid $children($net) {
     lassign $kid pin out
     set need [expr {$target - $late($out) - $added}]
     if {$need >= $step} {
-      lappend plans [list [list $pin] $need]
-      plan $out [expr {$added + $need}]
+      lappend plans [list [list $pin] $need cell]
+      plan $out [expr {$added + int($need / $step) * $step}]
     } else {
       plan $out $added
     }
@@ -203,51 +282,126 @@ proc register_arrivals {} {
   return [lsort -real $values]
 }
 
-set root [[$block findBTerm clk] getNet]
-branch_walk $root
-set arrivals [register_arrivals]
-set count [llength $arrivals]
-set target [lindex $arrivals [expr {int($count * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
-puts [format "cts_balance: %d registers, %.1f / %.1f / %.1f ps (min / median / max), target %.1f ps" \
-  $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end] $target]
-
-# Chains are rounded down, so the second round tops up what the first one
-# left short
-set inserted 0
-foreach round {1 2} {
-  latest $root
-  set plans {}
-  plan $root 0.0
-  set buffers 0
-  foreach entry $plans {
-    lassign $entry pins need
-    set chain [expr {int($need / $step)}]
-    for {set index 0} {$index < $chain} {incr index} {
-      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-        -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
-      incr inserted
-      incr buffers
-    }
+# A chain of buffers between a net and some of its loads, placed at the
+# loads. The chains are built in the database, since the resizer's
+# insert_buffer updated the clock network after each buffer, which took more
+# than 15 minutes for a round.
+proc delay_pins {pins cell count} {
+  global inserted
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set iterms {}
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    lappend iterms [$inst findITerm [string range $pin $slash+1 end]]
+    lassign [$inst getLocation] u v
+    incr x $u
+    incr y $v
   }
-  puts "cts_balance: round $round, [llength $plans] branches, $buffers buffers"
-  estimate_parasitics -placement
-  set arrivals [register_arrivals]
-  set count [llength $arrivals]
-  puts [format "cts_balance: %.1f / %.1f / %.1f ps (min / median / max)" \
-    [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
-  unset -nocomplain children registers late
-  branch_walk $root
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set net [[lindex $iterms 0] getNet]
+  set buffer ""
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clock_balance_$inserted]
+    set output [odb::dbNet_create $block clock_balance_net_$inserted]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr inserted
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
 }
 
+# Balances the clk tree to the percentile of its registers' arrivals. The
+# first round of the pass before the taps places coarse buffers, and the
+# later rounds top up with finer ones what the rounding left.
+proc balance {rounds} {
+  global root target step plans children registers late inserted balance_rounds
+  unset -nocomplain children registers late
+  branch_walk $root
+  set arrivals [register_arrivals]
+  set count [llength $arrivals]
+  set target [lindex $arrivals [expr {int($count * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
+  puts [format "cts_balance: %d registers, %.1f / %.1f / %.1f ps (min / median / max), target %.1f ps" \
+    $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end] $target]
+  foreach {buffer_cell step} $rounds {
+    latest $root
+    set plans {}
+    plan $root 0.0
+    set buffers 0
+    foreach entry $plans {
+      lassign $entry pins need kind
+      if {$kind eq "registers"} {
+        set driver [delay_pins $pins $::env(CTS_BALANCE_DRIVER) 1]
+        set pins [list [$driver getName]/A]
+        set need [expr {$need - $::env(CTS_BALANCE_DRIVER_DELAY)}]
+        incr buffers
+      }
+      set chain [expr {int($need / $step)}]
+      if {$chain > 0} {
+        delay_pins $pins $buffer_cell $chain
+        incr buffers $chain
+      }
+    }
+    global_connect
+    incr balance_rounds
+    puts "cts_balance: round $balance_rounds, [llength $plans] branches, $buffers buffers"
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set count [llength $arrivals]
+    puts [format "cts_balance: %.1f / %.1f / %.1f ps (min / median / max)" \
+      [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
+    unset children registers late
+    branch_walk $root
+  }
+}
 
-# Midway between the early and late arrival of a rise
-proc arrival {pin {corner slow}} {
+set root [[$block findBTerm clk] getNet]
+set inserted 0
+set balance_rounds 0
+set coarse [list $::env(CTS_DELAY_BUFFER) $::env(CTS_BALANCE_STEP)]
+set fine [list $::env(CTS_FINE_BUFFER) $::env(CTS_FINE_STEP)]
+balance [concat $coarse $fine $fine]
+
+# A tap's arrival as its judge measures it. Port budgets count from the
+# mean of the registers' arrivals midway between early and late at SS, as
+# sign-off takes them. The SRAM clocks are held to the flops by the
+# clock-tree check, which reads early arrivals at FF.
+proc arrival {pin corner} {
+  if {$corner eq "fast"} {
+    return [get_property [get_pins $pin] arrival_min_rise]
+  }
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise]
   dict for {clock corners} $times {
-    return [sta::time_sta_ui [dict get $corners $corner]]
+    return [sta::time_sta_ui [dict get $corners slow]]
   }
   error "no clock arrives at $pin"
+}
+
+proc flop_mean {clock corner} {
+  if {$corner eq "slow"} {
+    return [mean_clock_arrival $clock slow]
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match */clk [get_full_name $pin]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  return [expr {$sum / max(1, $count)}]
 }
 
 # Walks a tree from its root net. Gives the output pins of its buffers,
@@ -281,16 +435,272 @@ proc mean_arrival {pins} {
   sta::worst_slack_cmd max
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin]}]
+    set sum [expr {$sum + [arrival $pin slow]}]
   }
   return [expr {$sum / max(1, [llength $pins])}]
 }
+
+# Tree points for the taps: each tree net, with the places of its cells and
+# its arrival. The port net counts too, at the root buffer alone. The lookup
+# SRAMs in the west corners lie 340 to 360 um from the root, and from the
+# root buffer's output their taps led the flops by 35 to 39 ps at best.
+proc tree_points {roots} {
+  set block [ord::get_db_block]
+  set points {}
+  sta::worst_slack_cmd max
+  dict for {clock net_name} $roots {
+    set net [$block findNet $net_name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clock_* [[$iterm getInst] getName]]} {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set places [list [[$iterm getInst] getLocation]]
+        dict lappend points $clock,slow [list $net [arrival $name slow] $places]
+        dict lappend points $clock,fast [list $net [arrival $name fast] $places]
+      }
+    }
+    foreach driver [lindex [walk_tree $net_name] 0] {
+      if {[regexp {^clock_(tap|pad)} [[$driver getInst] getName]]} continue
+      set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      set places [lmap iterm [[$driver getNet] getITerms] {[$iterm getInst] getLocation}]
+      dict lappend points $clock,slow [list [$driver getNet] [arrival $name slow] $places]
+      dict lappend points $clock,fast [list [$driver getNet] [arrival $name fast] $places]
+    }
+  }
+  return $points
+}
+set root_net [[[$block findBTerm s_axil_aclk] getNet] getName]
+set roots [dict create clk [[[$block findBTerm clk] getNet] getName] axil_clk $root_net]
+
+proc nearest {places x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best {}
+  set best_distance 1e9
+  foreach place $places {
+    lassign $place u v
+    set distance [expr {(abs($u - $x) + abs($v - $y)) / double($dbu)}]
+    if {$distance < $best_distance} {
+      set best $place
+      set best_distance $distance
+    }
+  }
+  return [list $best_distance {*}$best]
+}
+
+# Buffers in a tap: one at the tree point, one beside the pins, and enough
+# between them that no wire is longer than CTS_TAP_SPACING
+proc tap_cells {distance} {
+  return [expr {max(1, int(ceil($distance / $::env(CTS_TAP_SPACING)))) + 1}]
+}
+
+# The tree net, no later than the limit, whose arrival plus the tap's stages
+# comes nearest the target
+proc choose_net {candidates target limit stage x y} {
+  set best ""
+  set best_cost 1e9
+  foreach point $candidates {
+    lassign $point net time places
+    if {$time > $limit} continue
+    set distance [lindex [nearest $places $x $y] 0]
+    set cost [expr {abs($time + $stage * [tap_cells $distance] - $target) + 0.01 * $distance}]
+    if {$cost < $best_cost} {
+      set best $point
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# A tap is a chain of buffers from the nearest cell of a tree net to its
+# pins. The first buffer sits beside that cell, so the tree net gains a pin
+# and no wire. Run 018's first buffers sat up to 50 um out, and eight such
+# wires on the root net made every flop 50 ps late. The last buffer sits at
+# the pins, since an SRAM clock pin takes 25 fF and a 50 um wire into it
+# took 30 to 35 ps at FF.
+proc build_tap {name point pins x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
+  lassign $point net time places
+  lassign [nearest $places $x $y] distance u v
+  set count [tap_cells $distance]
+  set cells {}
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    # A net named like an instance makes the SPEF reader take the net's
+    # inner nodes for that instance's pins, and their parasitics are lost
+    set output [odb::dbNet_create $block ${name}_clock_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set share [expr {double($index) / ($count - 1)}]
+    $buffer setLocation [expr {int($u + ($x - $u) * $share)}] [expr {int($v + ($y - $v) * $share)}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    lappend nets $output
+    set net $output
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return [list $cells $nets]
+}
+
+proc destroy_tap {cells nets} {
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc tap_arrival {pins corner} {
+  set pin [lindex $pins 0]
+  return [arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $corner]
+}
+
+# Where each kind of tap aims, from the arrivals as they stand. The taps load
+# the tree nets they hang on, so this is taken again after every change.
+proc tap_targets {} {
+  sta::worst_slack_cmd max
+  set targets {}
+  foreach clock {clk axil_clk} {
+    dict set targets $clock,fast [expr {[flop_mean $clock fast] - $::env(SRAM_CLOCK_LEAD)}]
+    dict set targets $clock,slow [flop_mean $clock slow]
+  }
+  return $targets
+}
+
+# Delay buffers beside a tap's pins
+proc pad_tap {pins count index} {
+  set names [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $names \
+      -buffer_name clock_pad_$index -net_name clock_pad_net_$index
+    incr index
+  }
+  return $index
+}
+
+# Builds the taps, then builds late taps again from earlier nets and pads
+# the early ones
+proc place_taps {taps points} {
+  if {![llength $taps]} {
+    return {}
+  }
+  set tolerance 8.0
+  set targets [tap_targets]
+  set built {}
+  foreach tap $taps {
+    dict with tap {
+      set target [dict get $targets $clock,$corner]
+      set point [choose_net [dict get $points $clock,$corner] $target $target $stage $x $y]
+      lassign [build_tap $name $point $pins $x $y] cells nets
+    }
+    lappend built [dict create {*}$tap point $point cells $cells nets $nets]
+  }
+  set taps $built
+  global_connect
+  estimate_parasitics -placement
+  for {set round 1} {$round <= 3} {incr round} {
+    set targets [tap_targets]
+    set rebuilt 0
+    set updated {}
+    foreach tap $taps {
+      dict with tap {
+        set target [dict get $targets $clock,$corner]
+        set late [expr {[tap_arrival $pins $corner] - $target}]
+        if {$late > $tolerance} {
+          set stage [expr {($late + $target - [lindex $point 1]) / [llength $cells]}]
+          set earlier [choose_net [dict get $points $clock,$corner] $target \
+            [expr {[lindex $point 1] - $late}] $stage $x $y]
+          if {$earlier ne ""} {
+            destroy_tap $cells $nets
+            set point $earlier
+            lassign [build_tap $name $point $pins $x $y] cells nets
+            incr rebuilt
+          }
+        }
+      }
+      lappend updated $tap
+    }
+    set taps $updated
+    global_connect
+    estimate_parasitics -placement
+    puts "cts: tap round $round, $rebuilt late taps built again"
+    if {!$rebuilt} break
+  }
+  return [pad_taps $taps]
+}
+
+# Early taps get one delay buffer each first, to measure a buffer's delay
+# there, then the rest in one step
+proc pad_taps {taps} {
+  global pads
+  set tolerance 8.0
+  set targets [tap_targets]
+  set before {}
+  foreach tap $taps {
+    dict with tap {
+      set early [expr {[dict get $targets $clock,$corner] - [tap_arrival $pins $corner]}]
+      if {$early > $tolerance} {
+        set pads [pad_tap $pins 1 $pads]
+      }
+    }
+    lappend before $early
+  }
+  estimate_parasitics -placement
+  set targets [tap_targets]
+  foreach tap $taps first $before {
+    if {$first <= $tolerance} continue
+    dict with tap {
+      set early [expr {[dict get $targets $clock,$corner] - [tap_arrival $pins $corner]}]
+      set step [expr {max(3.0, $first - $early)}]
+      set pads [pad_tap $pins [expr {int(round($early / $step))}] $pads]
+    }
+  }
+  estimate_parasitics -placement
+  return $taps
+}
+
+# SRAM taps
+# Each SRAM clock leads the flops' mean early arrival at FF by
+# SRAM_CLOCK_LEAD, since the macros' input hold binds there.
+set dbu [$block getDbUnitsPerMicron]
+set pads 0
+set taps {}
+foreach sram $srams {
+  lassign $sram inst net_name port
+  set clock [expr {$port eq "s_axil_aclk" ? "axil_clk" : "clk"}]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  lappend taps [dict create name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _] \
+    clock $clock corner fast pins [list $pin] \
+    x [expr {[$box xMin] - 2 * $dbu}] y [$box yMin] stage $::env(CTS_TAP_STAGE_FAST)]
+}
+set sram_taps [place_taps $taps [tree_points $roots]]
+
+# The taps' first buffers load the tree nets they hang on, which left the
+# east half of the flops 8 to 10 ps behind the west in a trial (runs/019).
+# Two fine rounds balance that out, and the taps are padded again for the
+# later flops.
+balance [concat $fine $fine]
+pad_taps $sram_taps
+set flops_fast [dict create clk [flop_mean clk fast] axil_clk [flop_mean axil_clk fast]]
+foreach tap $sram_taps {
+  dict with tap {
+    set lead [expr {[dict get $flops_fast $clock] - [tap_arrival $pins fast]}]
+    puts [format "cts: %s clock leads the %s flops by %.1f ps (early arrivals at FF)" \
+      [[[lindex $pins 0] getInst] getName] $clock $lead]
+  }
+}
+puts "cts: [llength $sram_taps] SRAM taps, $pads delay buffers on them"
 
 # Axil_clk rises with every other clk edge, and both trees start at the chip's
 # core root, so the much smaller axil_clk tree is delayed at its root until
 # both mean arrivals agree. Paths between the domains then see only the skew.
 set core_mean [mean_clock_arrival clk slow]
-set root_net [[[$block findBTerm s_axil_aclk] getNet] getName]
 set register_sinks [lindex [walk_tree $root_net] 1]
 set register_mean [mean_arrival $register_sinks]
 proc delay_root {root_net count first} {
@@ -327,125 +737,6 @@ while {$core_mean - $register_mean > $::env(CTS_ROOT_STEP)} {
 set register_mean [mean_clock_arrival axil_clk slow]
 puts [format "cts: clk mean arrival %.1f ps, axil_clk %.1f ps after %d root buffers" \
   $core_mean $register_mean $delays]
-
-# Taps
-# Each SRAM clock leads the flops' mean arrival at FF by SRAM_CLOCK_LEAD,
-# since the macros' input hold binds there, and each register at a port sits
-# at the mean at SS, which its budget counts from. Each gets a tap: a chain
-# of buffers, one every CTS_TAP_SPACING um, from the nearest cell of a tree
-# net to its pins, so that no tree net carries a long branch and the tap's
-# delay follows its length. A tap that comes out late is built again from an
-# earlier net, and one that comes out early gets delay buffers beside its
-# pins.
-set means [dict create clk $core_mean axil_clk $register_mean]
-set fast_means [dict create clk [mean_clock_arrival clk fast] axil_clk [mean_clock_arrival axil_clk fast]]
-set roots [dict create clk [[[$block findBTerm clk] getNet] getName] axil_clk $root_net]
-set points {}
-dict for {clock net_name} $roots {
-  foreach driver [lindex [walk_tree $net_name] 0] {
-    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    set places [lmap iterm [[$driver getNet] getITerms] {[$iterm getInst] getLocation}]
-    dict lappend points $clock,slow [list $driver [arrival $name] $places]
-    dict lappend points $clock,fast [list $driver [arrival $name fast] $places]
-  }
-}
-
-proc nearest {places x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best {}
-  set best_distance 1e9
-  foreach place $places {
-    lassign $place u v
-    set distance [expr {(abs($u - $x) + abs($v - $y)) / double($dbu)}]
-    if {$distance < $best_distance} {
-      set best $place
-      set best_distance $distance
-    }
-  }
-  return [list $best_distance {*}$best]
-}
-
-proc stages {distance} {
-  return [expr {max(1, int(ceil($distance / $::env(CTS_TAP_SPACING))))}]
-}
-
-# The tree net, no later than the limit, whose arrival plus the tap's stages
-# comes nearest the target
-proc choose_net {candidates target limit stage x y} {
-  set best ""
-  set best_cost 1e9
-  foreach point $candidates {
-    lassign $point driver time places
-    if {$time > $limit} continue
-    set distance [lindex [nearest $places $x $y] 0]
-    set cost [expr {abs($time + $stage * [stages $distance] - $target) + 0.01 * $distance}]
-    if {$cost < $best_cost} {
-      set best $point
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-proc build_tap {name point pins x y} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CTS_TAP_BUFFER)]
-  lassign $point driver time places
-  lassign [nearest $places $x $y] distance u v
-  set count [stages $distance]
-  set net [$driver getNet]
-  set cells {}
-  set nets {}
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master ${name}_$index]
-    # A net named like an instance makes the SPEF reader take the net's
-    # inner nodes for that instance's pins, and their parasitics are lost
-    set output [odb::dbNet_create $block ${name}_clock_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set share [expr {($index + 1.0) / $count}]
-    $buffer setLocation [expr {int($u + ($x - $u) * $share)}] [expr {int($v + ($y - $v) * $share)}]
-    $buffer setPlacementStatus PLACED
-    lappend cells $buffer
-    lappend nets $output
-    set net $output
-  }
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  return [list $cells $nets]
-}
-
-proc destroy_tap {cells nets} {
-  foreach cell $cells {
-    odb::dbInst_destroy $cell
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-}
-
-proc tap_arrival {pins corner} {
-  set pin [lindex $pins 0]
-  return [arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $corner]
-}
-
-# SRAM taps
-set dbu [$block getDbUnitsPerMicron]
-set taps {}
-set tolerance 8.0
-foreach sram $srams {
-  lassign $sram inst net_name port
-  set clock [expr {$port eq "s_axil_aclk" ? "axil_clk" : "clk"}]
-  set target [expr {[dict get $fast_means $clock] - $::env(SRAM_CLOCK_LEAD)}]
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  lappend taps [dict create name clock_tap_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _] \
-    clock $clock corner fast target $target pins [list $pin] \
-    x [expr {[$box xMin] - 2 * $dbu}] y [$box yMin] stage $::env(CTS_TAP_STAGE_FAST)]
-}
 
 # Port registers at the mean arrival
 # Registers that a port reaches or that reach a port are tapped a clock net
@@ -495,11 +786,12 @@ dict for {net_name pins} $groups {
 }
 puts "cts: $found port registers on [dict size $groups] clock nets"
 
-sta::worst_slack_cmd max
+set targets [tap_targets]
+set taps {}
 set index 0
 dict for {net_name pins} $groups {
   set clock [expr {[string match *axil* [clock_source [lindex $pins 0]]] ? "axil_clk" : "clk"}]
-  set target [dict get $means $clock]
+  set target [dict get $targets $clock,slow]
   set offsets [lmap pin $pins {expr {[tap_arrival [list $pin] slow] - $target}}]
   if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] <= $::env(PORT_CLOCK_TOLERANCE)} continue
   set x 0
@@ -509,103 +801,27 @@ dict for {net_name pins} $groups {
     incr x $u
     incr y $v
   }
-  lappend taps [dict create name port_tap_$index clock $clock corner slow target $target pins $pins \
+  lappend taps [dict create name port_tap_$index clock $clock corner slow pins $pins \
     x [expr {$x / [llength $pins]}] y [expr {$y / [llength $pins]}] stage $::env(CTS_TAP_STAGE_SLOW)]
   incr index
 }
 
-# Build, then rebuild late taps from earlier nets
-set built {}
-foreach tap $taps {
-  dict with tap {
-    set point [choose_net [dict get $points $clock,$corner] $target $target $stage $x $y]
-    lassign [build_tap $name $point $pins $x $y] cells nets
-  }
-  lappend built [dict create {*}$tap point $point cells $cells nets $nets]
-}
-set taps $built
-global_connect
-estimate_parasitics -placement
-for {set round 1} {$round <= 3} {incr round} {
-  sta::worst_slack_cmd max
-  set rebuilt 0
-  set updated {}
-  foreach tap $taps {
-    dict with tap {
-      set late [expr {[tap_arrival $pins $corner] - $target}]
-      if {$late > $tolerance} {
-        set stage [expr {($late + $target - [lindex $point 1]) / [llength $cells]}]
-        set earlier [choose_net [dict get $points $clock,$corner] $target \
-          [expr {[lindex $point 1] - $late}] $stage $x $y]
-        if {$earlier ne ""} {
-          destroy_tap $cells $nets
-          set point $earlier
-          lassign [build_tap $name $point $pins $x $y] cells nets
-          incr rebuilt
-        }
-      }
-    }
-    lappend updated $tap
-  }
-  set taps $updated
-  global_connect
-  estimate_parasitics -placement
-  puts "cts: tap round $round, $rebuilt late taps built again"
-  if {!$rebuilt} break
-}
-
-# Delay buffers beside the pins of early taps: one each first, to measure a
-# buffer's delay there, then the rest in one step
-proc pad_tap {pins count index} {
-  set names [lmap pin $pins {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $names \
-      -buffer_name clock_pad_$index -net_name clock_pad_net_$index
-    incr index
-  }
-  return $index
-}
-sta::worst_slack_cmd max
-set pads 0
-set before {}
-foreach tap $taps {
-  dict with tap {
-    set early [expr {$target - [tap_arrival $pins $corner]}]
-    if {$early > $tolerance} {
-      set pads [pad_tap $pins 1 $pads]
-    }
-  }
-  lappend before $early
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach tap $taps first $before {
-  if {$first <= $tolerance} continue
-  dict with tap {
-    set early [expr {$target - [tap_arrival $pins $corner]}]
-    set step [expr {max(3.0, $first - $early)}]
-    set pads [pad_tap $pins [expr {int(round($early / $step))}] $pads]
-  }
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-puts "cts: [llength $taps] taps, $pads delay buffers on them"
+set port_taps [place_taps $taps [tree_points $roots]]
+set targets [tap_targets]
 set worst 0.0
-foreach tap $taps {
+foreach tap $port_taps {
   dict with tap {
-    set offset [expr {[tap_arrival $pins $corner] - $target}]
-    if {[string match port_* $name]} {
-      if {abs($offset) > abs($worst)} {
-        set worst $offset
-      }
-      continue
+    set offset [expr {[tap_arrival $pins slow] - [dict get $targets $clock,slow]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
     }
-    puts [format "cts: %s clock at %.1f ps, %s flops at %.1f ps (fast corner)" \
-      [[[lindex $pins 0] getInst] getName] [expr {$target + $offset}] $clock [dict get $fast_means $clock]]
   }
 }
-set moved [llength [lsearch -all $taps *port_tap_*]]
-puts [format "cts: port registers on %d taps, the worst of those tapped %.1f ps from the mean" $moved $worst]
+puts [format "cts: port registers on %d taps, the worst of those tapped %.1f ps from the mean" \
+  [llength $port_taps] $worst]
+set arrivals [register_arrivals]
+puts [format "cts: clk flops %.1f / %.1f ps (min / max late arrival at SS), mean early arrival at FF %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] [flop_mean clk fast]]
 
 report_clock_skew -digits 1 > $build/reports/cts_tree.skew.txt
 report_stage cts_tree

@@ -52,23 +52,35 @@ export SETUP_REPAIR_ITERATIONS = 300
 # Clock tree
 # The tree is built on the flops and on copies of the clock gates, each copy
 # driving at most CTS_GATE_SINKS registers within CTS_GATE_SPAN um (width plus
-# height), so that no tree is built below a gate. Clock cells are SLVT. The
-# SRAM clocks lead the flops' mean arrival at FF by SRAM_CLOCK_LEAD ps to cover
-# their 50 ps input hold there.
+# height), so that no tree is built below a gate. Clock cells are SLVT.
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CTS_GATE_SINKS = 16
 export CTS_GATE_SPAN = 30
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_ROOT_STEP = 15
-export CTS_BALANCE_STEP = 22
+export CTS_SPLIT_WIRE = 10
+# Balance chains are counted from each buffer's delay at SS into one clock
+# pin (run 018's BUFx4_L took 28 to 31 ps), and registers that share a net
+# with gates first get a driver of their own.
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_STEP = 31
+export CTS_FINE_BUFFER = BUFx3_ASAP7_75t_SL
+export CTS_FINE_STEP = 20
+export CTS_BALANCE_DRIVER = BUFx16f_ASAP7_75t_SL
+export CTS_BALANCE_DRIVER_DELAY = 24
 export CTS_BALANCE_PERCENTILE = 99
-export CTS_TAP_BUFFER = BUFx8_ASAP7_75t_SL
+# Taps are BUFx16f every 50 um, which reach the SRAMs in the corners in
+# time where a BUFx8 stage took 20 ps at FF. A stage's delay (early at FF,
+# midway at SS) only picks a tap's first tree point, and the arrivals then
+# decide. The SRAM clocks lead the flops' mean arrival at FF by
+# SRAM_CLOCK_LEAD ps to cover their 50 ps input hold and the 8 ps hold
+# uncertainty.
+export CTS_TAP_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_TAP_SPACING = 50
-export CTS_TAP_STAGE_SLOW = 24
-export CTS_TAP_STAGE_FAST = 14
-export SRAM_CLOCK_LEAD = 55
+export CTS_TAP_STAGE_SLOW = 25
+export CTS_TAP_STAGE_FAST = 15
+export SRAM_CLOCK_LEAD = 60
 export PORT_CLOCK_TOLERANCE = 15
 export HOLD_MARGIN = 10
 export HOLD_REPAIR ?= 1
