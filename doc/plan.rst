@@ -1001,25 +1001,62 @@ One tree per clock
   estimated on M5 (19 ohm/um, where the platform's default for clocks is
   about 51).
 
+Long last-level nets
+  The builder's last level of nets drives the leaf buffers, up to 20 of
+  them over 90 um. On run 018's placement the latest registers sat behind
+  leaves at the far end of such nets, where the wire to the leaf took up
+  to 27 ps at SS against 5 ps for most. Distance from the root did not
+  matter, since every register is eleven cells deep. A net whose wire to a
+  tree cell takes more than 10 ps (``CTS_SPLIT_WIRE``) gets a copy of its
+  driver at the far half of its loads, fed from the same input. On run
+  018's placement 13 nets were split, and the latest register came 13 ps
+  earlier.
+
 Balance points
-  Free registers arrive about one gate delay ahead of the gated ones. Each
-  branch whose latest register is early by more than 22 ps against the 99th
-  percentile of all arrivals gets a chain of BUFx4 at its input, from the
-  root down, so that a delay serves a whole branch where it can.
+  Free registers arrive about one gate delay (25 to 30 ps at SS) ahead of
+  the gated ones. Each branch whose latest register is early by at least a
+  step against the 99th percentile of all arrivals gets a chain of buffers
+  at its input, from the root down, so that a delay serves a whole branch
+  where it can. A chain is rounded down from the delay that its buffer
+  takes at SS driving one clock pin: 31 ps for the BUFx4_L of the first
+  round, 20 ps for the BUFx3 of the two rounds that follow. Registers that
+  share a net with gates first get a BUFx16f of their own (counted as
+  24 ps), so that no chain buffer drives a group of registers. Counted at
+  22 ps, run 018's chains pushed the latest registers 19 ps past the
+  latest arrival before balancing, since a BUFx4_L takes 28 to 31 ps into
+  one pin and 40 to 56 ps into five registers or more.
 
-Trials on run 015's placement with the clock pins moved gave register
-arrivals of 380 to 460 ps at SS before balancing, and 5,600 tree cells
-(runs/018). The own clock-tree check holds the skew at SS and FF to 50 ps
-and every SRAM clock 40 to 80 ps ahead of the flops' mean at FF, and reports
-the insertion and the buffer count of each clock.
+SRAM taps
+  The SRAM clock pins are taken off their nets before the trees are built,
+  so the tree builder doesn't balance them with the flops. After balancing,
+  each SRAM gets a chain of BUFx16f from a point of its tree to its clock
+  pin, one buffer beside the tree cell, one beside the pin, and one every
+  50 um between them. The point is the tree net whose arrival plus the
+  chain comes nearest 60 ps (``SRAM_CLOCK_LEAD``) ahead of the flops' mean
+  at FF. The port net counts as a point too, beside the root buffer, since
+  the lookup SRAMs in the west corners lie 340 to 360 um from the root and
+  can't lead by 40 ps from any later point. The three taps hung there add
+  7 fF to the ``clk`` pin and make every register about 18 ps later at SS.
+  A tap that comes out late is built again from an earlier point, and one
+  that comes out early gets delay buffers beside its pin. The lead is
+  measured as our check measures it, from early arrivals at FF, with the
+  flops' mean taken again after every change. The lead covers the 50 ps
+  hold of the SRAM inputs and the 8 ps hold uncertainty at FF, as derived
+  under "Hold at the SRAM inputs".
 
-The SRAM clock pins are taken off their nets before the trees are built, so
-the tree builder doesn't balance them with the flops. Afterwards each SRAM
-gets a buffer of its own beside its clock pin, fed from the point of its
-tree whose arrival at FF is closest to 55 ps ahead of the flops' mean
-arrival there (``SRAM_CLOCK_LEAD``). That lead covers the 50 ps hold of the
-SRAM inputs and the 8 ps hold uncertainty at FF, as derived under "Hold at
-the SRAM inputs".
+  Run 018 placed a tap's first buffer up to 50 um out on the tree net, and
+  eight such wires on the root net made every flop 53 ps later at SS. Its
+  taps were aimed at the flops' mean from before they were built, so they
+  led by 30 ps more than aimed. The first buffer's pin still loads the
+  tree net. Two more fine balance rounds follow the taps, and the taps are
+  then padded again for the later flops.
+
+The own clock-tree check holds the skew at SS and FF to 50 ps and every SRAM
+clock 40 to 80 ps ahead of the flops' mean at FF, and reports the insertion
+and the buffer count of each clock. On run 018's placement the stage gives
+a skew of 28.2 ps at SS and 17.9 ps at FF, insertion of 423.1 to 451.3 ps
+at SS (436.4 ps on average), 7,428 tree buffers on ``clk``, and SRAM leads
+of 47.4 to 67.2 ps (runs/019).
 
 The ``axil_clk`` tree holds under 200 flops against some 53,000 on
 ``clk``, so its insertion delay is much shorter. Both clocks come from the

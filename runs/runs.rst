@@ -328,3 +328,13 @@ the stage does not give.
      - n/a
      - n/a
      - 018
+   * - cts-019
+     - f105cb4
+     - clock tree stage alone (``4_1_cts_tree.odb``), no repair; our check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,443
+     - 019
