@@ -6,8 +6,8 @@ its registers still spread by 80.4 ps at SS and 44.1 ps at FF, and only 6
 of the 17 SRAM clocks led the flops by 40 to 80 ps at FF (10 by 80.7 to
 94.7 ps, ``u_lookup.u_bank_a`` by 37.0 ps). This run finds the causes on
 run 018's placement and rebuilds the tree stage (``flow/cts.tcl``) until
-the check passes. Only the tree stage was run. Setup and hold repair,
-routing and sign-off were not.
+the check passes. The stage and the setup and hold repair after it were
+run. Routing and sign-off were not.
 
 Every figure below is from our check (``make check-clock-tree``, func SDC
 with its derates, clock wires estimated on M5) unless it is marked as the
@@ -199,12 +199,40 @@ taps on the port net made every register 18 ps later at SS (the root
 buffer's input went from 63.9 to 82.3 ps), so the latest register lies 24
 ps after the tree builder's 427.4 ps.
 
+The committed stage (f105cb4) was then run again with ``make`` from run
+018's placement and gave the same log lines and the same check report.
+
+Repair after the tree
+---------------------
+
+Setup and hold repair (``make cts``) ran on the new tree::
+
+    cts_setup: worst setup slack -61.2 ps, total -13733 ps, 827 failing endpoints
+    [INFO RSZ-0046] Found 6698 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8798 hold buffers.
+    cts: worst setup slack -61.3 ps, total -13513 ps, 821 failing endpoints
+    cts: worst hold slack -38.4 ps
+
+Hold repair found 6,698 endpoints against run 018's 7,022 and inserted
+8,798 buffers against 9,723. The worst setup and hold slack are on
+``rst_n`` into the first reset stage, as in run 018, and every other hold
+endpoint meets. The total setup slack is worse than run 018's (-9,455 ps
+over 577 endpoints). The difference lies in paths between flops, which
+fail at 684 endpoints (-11.5 ns) against 388 (-7.7 ns) in run 018. The
+SRAM inputs fail at 3 endpoints in both, the gate enables at 89 (131), and
+paths out of the SRAMs no longer fail (8). The worst path between flops,
+from ``u_insert.claim_descriptor[6]`` to ``u_insert.cache_word[66]``
+(-45.1 ps), is launched from the east half of the tree and captured in the
+west half. Only the root buffer is common to both, and the 5% derates on
+about 400 ps of separate clock path take some 35 ps. We have not found why
+more paths fail than on run 018's tree.
+
 What failed or was not run
 --------------------------
 
-Setup and hold repair, global and detailed routing and sign-off were not
-run on the new tree, so its effect on setup slack and on the hold buffers
-at the SRAM inputs is not known. The stage's own setup figure before repair
+Global and detailed routing and sign-off were not run on the new tree.
+The setup misses between flops after repair are larger than run 018's and
+their cause is open. The stage's own setup figure before repair
 (-575.0 ps in trial E, -604.2 ps in run 018) is the enable of the insert
 engine's apply gate, whose 91 copies hang on one AO21x1 (175 fF, 612 ps)
 until setup repair buffers it. The three taps on the port net add about

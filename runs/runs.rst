@@ -330,11 +330,11 @@ the stage does not give.
      - 018
    * - cts-019
      - f105cb4
-     - clock tree stage alone (``4_1_cts_tree.odb``), no repair; our check passes
+     - trees, balancing, setup and hold repair (our check on ``4_1_cts_tree.odb`` passes)
+     - -61.3
+     - -13,513
+     - -38.4
      - n/a
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 69,443
+     - 70,085
      - 019
