@@ -224,8 +224,10 @@ paths out of the SRAMs no longer fail (8). The worst path between flops,
 from ``u_insert.claim_descriptor[6]`` to ``u_insert.cache_word[66]``
 (-45.1 ps), is launched from the east half of the tree and captured in the
 west half. Only the root buffer is common to both, and the 5% derates on
-about 400 ps of separate clock path take some 35 ps. We have not found why
-more paths fail than on run 018's tree.
+about 400 ps of separate clock path take some 35 ps. Before repair the new
+tree failed fewer endpoints than run 018's (1,823 for -137.7 ns, against
+2,141 for -159.1 ns, most of it at the apply gate's enable), so the
+difference arises in the repair. We have not found why.
 
 What failed or was not run
 --------------------------
