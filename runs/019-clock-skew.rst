@@ -227,14 +227,20 @@ west half. Only the root buffer is common to both, and the 5% derates on
 about 400 ps of separate clock path take some 35 ps. Before repair the new
 tree failed fewer endpoints than run 018's (1,823 for -137.7 ns, against
 2,141 for -159.1 ns, most of it at the apply gate's enable), so the
-difference arises in the repair. We have not found why.
+difference arises in the repair. That repair works on the worst endpoint
+alone (``-repair_tns 0``), which is ``rst_n`` once the gate enable is
+buffered. It resized 306 cells here and 602 on run 018's tree, mostly
+threshold swaps along the way, so its totals show what it happened to
+reach as much as the tree. The repair on global-route parasitics works on
+20% of the failing endpoints and has not been run on this tree.
 
 What failed or was not run
 --------------------------
 
 Global and detailed routing and sign-off were not run on the new tree.
-The setup misses between flops after repair are larger than run 018's and
-their cause is open. The stage's own setup figure before repair
+The setup misses between flops after the tree stage's repair are larger
+than run 018's, and whether they stay so after the repair on global-route
+parasitics is open. The stage's own setup figure before repair
 (-575.0 ps in trial E, -604.2 ps in run 018) is the enable of the insert
 engine's apply gate, whose 91 copies hang on one AO21x1 (175 fF, 612 ps)
 until setup repair buffers it. The three taps on the port net add about
