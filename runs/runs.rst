@@ -328,3 +328,13 @@ the stage does not give.
      - n/a
      - n/a
      - 018
+   * - cts-019
+     - f105cb4
+     - trees, balancing, setup and hold repair (our check on ``4_1_cts_tree.odb`` passes)
+     - -61.3
+     - -13,513
+     - -38.4
+     - n/a
+     - n/a
+     - 70,085
+     - 019
