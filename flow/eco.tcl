@@ -23,6 +23,90 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Tie cells, one beside each load. A shared tie net spans the die and
+# breaks the slew limit on the constant outputs.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1 $port
+}
+
+# Slew read from the extracted parasitics. repair_design estimates wires
+# from placement, which put these nets at a third to four fifths of their
+# routed slew, so it left them. Each net gets buffers at groups of at most
+# ECO_SLEW_GROUP loads, or one buffer at its driver when it has fewer.
+proc slew_violators {} {
+  set nets {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner -digits 1
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![string match "*VIOLATED*" $line]} continue
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        error "eco: unparsed slew line: $line"
+      }
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc buffer_loads {net_name} {
+  set net [get_nets $net_name]
+  set loads {}
+  set driver {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      lappend loads $pin
+    }
+  }
+  if {$driver eq "" || [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    return 0
+  }
+  set placed {}
+  foreach pin $loads {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    lappend placed [list $pin {*}$location]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set groups [expr {([llength $placed] + $::env(ECO_SLEW_GROUP) - 1) / $::env(ECO_SLEW_GROUP)}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  set count 0
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lsort -integer -index 2 [lrange $placed $first [expr {$first + $size - 1}]]]
+    if {$groups == 1} {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+    } else {
+      set x 0
+      set y 0
+      foreach entry $group {
+        incr x [lindex $entry 1]
+        incr y [lindex $entry 2]
+      }
+      set location [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    }
+    set pins {}
+    foreach entry $group {
+      lappend pins [lindex $entry 0]
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    incr count
+  }
+  return $count
+}
+
+set slew_nets [slew_violators]
+set slew_buffers 0
+foreach net $slew_nets {
+  incr slew_buffers [buffer_loads $net]
+}
+puts "eco: [llength $slew_nets] nets over the slew limit on extracted parasitics, $slew_buffers buffers"
+
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
