@@ -93,8 +93,10 @@ proc buffer_loads {net_name} {
     foreach entry $group {
       lappend pins [lindex $entry 0]
     }
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins \
-      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    # Without a name for the buffer and its net this command crashes
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $pins \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name eco_slew -net_name eco_slew
     incr count
   }
   return $count
