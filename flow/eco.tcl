@@ -33,7 +33,9 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # Slew read from the extracted parasitics. repair_design estimates wires
 # from placement, which put these nets at a third to four fifths of their
 # routed slew, so it left them. Each net gets buffers at groups of at most
-# ECO_SLEW_GROUP loads, or one buffer at its driver when it has fewer.
+# 16 loads, or one buffer at its driver when it has fewer.
+set slew_group 16
+set slew_buffer BUFx4f_ASAP7_75t_R
 proc slew_violators {} {
   set nets {}
   foreach corner {slow fast} {
@@ -73,7 +75,7 @@ proc buffer_loads {net_name} {
     lappend placed [list $pin {*}$location]
   }
   set placed [lsort -integer -index 1 $placed]
-  set groups [expr {([llength $placed] + $::env(ECO_SLEW_GROUP) - 1) / $::env(ECO_SLEW_GROUP)}]
+  set groups [expr {([llength $placed] + $::slew_group - 1) / $::slew_group}]
   set size [expr {([llength $placed] + $groups - 1) / $groups}]
   set count 0
   for {set first 0} {$first < [llength $placed]} {incr first $size} {
@@ -94,7 +96,7 @@ proc buffer_loads {net_name} {
       lappend pins [lindex $entry 0]
     }
     # Without a name for the buffer and its net this command crashes
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $pins \
+    insert_buffer -buffer_cell $::slew_buffer -net $net -load_pins $pins \
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
       -buffer_name eco_slew -net_name eco_slew
     incr count

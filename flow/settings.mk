@@ -90,9 +90,3 @@ export ROUTE_ITERATIONS = 64
 FILL_TAGS := L R SL
 export DECAP_CELLS = $(foreach size,10 6 4 2 1,$(foreach tag,$(FILL_TAGS),DECAPx$(size)_ASAP7_75t_$(tag)))
 export FILL_CELLS = $(foreach tag,$(FILL_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
-
-# Post-route ECO
-# Buffers for nets over the slew limit on extracted parasitics, one for each
-# group of at most ECO_SLEW_GROUP loads
-export ECO_SLEW_GROUP = 16
-export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
