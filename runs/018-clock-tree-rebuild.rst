@@ -358,6 +358,49 @@ of ``u_insert.cache_word[1712]``, a cell that the repair did not touch, as
 the kit's tool notes warn. The stage unrouted that net as well and routed
 again.
 
+The route session's router then stalled::
+
+    round          0      1      2      3   4 to 64
+    violations  2,860  1,303  1,230  1,164    1,164
+    eco: 1164 router markers, 0 antenna violations
+    eco_after: slow corner, worst setup slack -47.3 ps, worst hold slack -37.3 ps
+    eco_after: 53 slew and 0 capacitance violations
+    tns max -52.1
+
+Of the 1,164 markers, 656 are shorts, 355 end-of-line keep-out and 67
+metal spacing, 654 of them on M2 and 275 on M3; 451 involve a net of a new
+hold buffer, and 11 shorts are against VDD or VSS. From round 3 on the
+router changed nothing, so it does not rip up the wires it was given
+around the new cells. The stage's database is therefore not used: the
+final stage now takes ``5_route.odb`` unless ``ECO=1``, and the ECO stays
+open. Two fixes are to be judged next, each on its own: the route of the
+ECO from the guides with every signal wire destroyed (the kit's tool notes
+report 20 minutes and slack within 7 ps on a smaller block), and fewer
+hold buffers in the middle band's rows.
+
+Slew on the routed database
+---------------------------
+
+With the routed database's parasitics at SS, 149 pins on 15 nets break the
+320 ps limit (169 counted over both corners)::
+
+    _278940_/A     320.0  1994.7  -1674.7   tie net, 78 loads over 245 x 183 um
+    u_gather.u_releases.g_entry[38].g_gated.u_gate.u_icg/SE   320.0  381.7  -61.7
+    u_lookup.u_refused.g_key[8].u_gate.u_icg_copy_2/SE        320.0  360.6  -40.6
+
+One ``TIELOx1`` drives 78 constant inputs across the die, among them the
+buffers of two constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp[0]``),
+as in run 015 (1.41 ns there). Six nets are the scan enable's
+``BUFx16f`` branches with 56 to 92 clock-gate enables each over 58 to 121
+um, made larger by the gate copies of the tree stage. The rest are four
+``SDFHx1`` outputs with 4 to 7 loads over 45 to 60 um and two enable
+gates. Placement-based estimates put these pins at a third to four fifths
+of their routed slew (1.25 to 3.8 times lower), so no repair before
+routing saw them, and ``repair_design`` in the ECO estimates the same way.
+The fix (tie cells split to one per load, and buffers at groups of 16
+loads on each net that the extracted parasitics show over the limit) is
+written but has not yet run through a converged ECO route.
+
 What failed or was not run
 --------------------------
 
