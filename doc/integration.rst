@@ -13,10 +13,10 @@ The block holds 17 SRAM macros, not the 21 of the specification, because the
 first synthesis set the bank count to 8 (Shantou-FRU design, section
 Memories). Every
 figure below that comes from a layout names its run. The views of this note
-were written from run 015's final database (runs/015) and read back in
-runs/017. Run 015 is not signed off, so the views for the release will be
-written from a later run by the same ``make handoff`` and read back by the
-same ``make handoff-check``.
+were written from run 018's final database and read back in fresh sessions
+(runs/018). Run 018 is not signed off (see the README), so the views for a
+release will be written from a later run by the same ``make handoff`` and
+read back by the same ``make handoff-check``.
 
 Outline and placement
 ---------------------
@@ -45,7 +45,7 @@ Pins
      - Ports
      - Layer
      - Pins
-     - Span along the edge (run 015)
+     - Span along the edge (run 018)
    * - West
      - ``s_axis_*`` (ingress stream)
      - M4
@@ -78,10 +78,11 @@ layer and centre, walking the edges counterclockwise from the lower left
 corner and then the M9 stripes from west to east. It is generated from the
 final database by ``scripts/pin_order.tcl`` whenever ``make handoff`` runs,
 and says so in its header. The pin placer orders pins by wirelength, not by
-bit, so buses are interleaved along the edges (on run 015 the west edge runs
-from ``s_axis_tdata[4]`` at the top to ``s_axis_tdata[49]`` at the bottom,
-and ``clk`` sits at x = 414.636 um on the north edge). The chip's routing
-should follow the view rather than bus order.
+bit, so buses are interleaved along the edges (on run 018 the west edge runs
+from ``s_axis_tdata[4]`` at the top to ``s_axis_tdata[49]`` at the bottom).
+The clock pins sit at the middle of the north edge, ``clk`` at x = 221.772
+um and ``s_axil_aclk`` at 224.364 um, above the roots of their trees. The
+chip's routing should follow the view rather than bus order.
 
 Clocks
 ------
@@ -96,11 +97,11 @@ those paths. In scan shift both clocks run at 100 MHz.
 The block builds its own clock trees from the two pins. The insertion
 delays below are measured from an ideal edge at each pin, with the SPEF and
 without derates, as the Liberty views give them. Min and max are the
-earliest and latest sink, the SRAM clocks among them (they are tapped about
-60 ps ahead of the flip-flops). The mean is taken over the registers and is
-the reference that the port budgets count from.
+earliest and latest sink, the SRAM clocks among them (they are tapped ahead
+of the flip-flops). The mean is taken over the registers and is the
+reference that the port budgets count from.
 
-.. list-table:: Insertion delay in ps (run 015)
+.. list-table:: Insertion delay in ps (run 018)
    :header-rows: 1
 
    * - Clock
@@ -110,52 +111,51 @@ the reference that the port budgets count from.
      - Max
    * - ``clk``
      - SS
-     - 466.2
-     - 653.7
-     - 712.7
+     - 252.8
+     - 403.1
+     - 456.3
    * - ``clk``
      - TT
-     - 378.5
-     - 509.3
-     - 546.3
+     - 202.9
+     - 327.4
+     - 369.6
    * - ``clk``
      - FF
+     - 173.7
+     - 288.2
      - 327.2
-     - 426.8
-     - 459.1
    * - ``axil_clk``
      - SS
-     - 710.3
-     - 719.5
-     - 729.3
+     - 364.2
+     - 371.4
+     - 379.9
    * - ``axil_clk``
      - TT
-     - 525.4
-     - 531.8
-     - 538.8
+     - 271.4
+     - 276.9
+     - 283.6
    * - ``axil_clk``
      - FF
-     - 415.0
-     - 419.8
-     - 425.0
+     - 216.7
+     - 221.2
+     - 227.1
 
-The ``clk`` pin loads the chip's driver with 53.4 fF at SS, the
-``s_axil_aclk`` pin with 1.8 fF. The two trees were balanced with a
-``BUFx4_ASAP7_75t_L`` driving each pin, which adds about 53 ps to ``clk``
-and 7 ps to ``s_axil_aclk`` at SS, so that sign-off measured mean arrivals of
-707.2 and 726.6 ps at SS (runs/015). With ideal edges at both pins the
-``clk`` registers see their clock 66 ps before the ``axil_clk`` registers at
-SS. The chip's tree must drive ``clk`` so that the two means meet again,
-for example by giving both pins the drivers that the block was balanced
-with.
+The ``clk`` pin loads the chip's driver with 21.5 fF at SS, the
+``s_axil_aclk`` pin with 2.4 fF. The two trees were balanced with a
+``BUFx4_ASAP7_75t_L`` driving each pin, which adds more delay to the
+heavier ``clk`` pin. With ideal edges at both pins, as in the table, the
+``clk`` registers see their clock 31.7 ps after the ``axil_clk`` registers
+at SS (50.5 at TT, 67.0 at FF). The chip's tree must drive the two pins so
+that the two means meet, for example by giving both pins the drivers that
+the block was balanced with.
 
 Port timing
 -----------
 
 The budgets are the specification's. An input delay of 400 ps means that
 the data is valid at the pin 400 ps after the mean clock arrival at the
-block's registers, that is 653.7 + 400 = 1,053.7 ps after an ideal ``clk``
-edge at the pin at SS in run 015. Output delays count the same way.
+block's registers, that is 403.1 + 400 = 803.1 ps after an ideal ``clk``
+edge at the pin at SS in run 018. Output delays count the same way.
 
 .. list-table::
    :header-rows: 1
@@ -187,30 +187,32 @@ no heavier. Every stream port is registered inside the edge, and
 ``s_axis_tready`` comes from a register. In ``func`` the ``scan_out`` pins are
 held at 0 by ``scan_en``, so their budget only has to be met in ``shift``.
 ``rst_n`` leaves only 70 ps inside the block after its 900 ps and the
-uncertainty, so the chip should drive it from a register close to the pin.
+uncertainty, and run 018 misses its setup and hold at SS by 49.8 and 36.3
+ps (README, open items), so the chip should drive it from a register close
+to the pin.
 
 The SDC views (``fru_func.sdc``, ``fru_shift.sdc``) hold these budgets with
 plain values. Each port delay names a reference register (``-reference_pin``)
-whose clock arrival is the mean, within 1.7 ps at every corner in run 015.
+whose clock arrival is the mean at SS. In run 018 it sits within 0.1 ps of
+the mean at SS, 3.2 ps at TT and 5.1 ps at FF, where the read-back allows 5
+ps. This is the one difference that the read-back found, and it is open.
 
 The Liberty views are the chip's timing of the block. Setup and hold are
 given at each pin against the edge at the block's clock pin, so they hold
-the insertion delay (at SS in run 015, ``s_axis_tvalid`` must be valid by
-457.7 ps after the ``clk`` edge at the pin and held until 523.2 ps after it,
-the worse of its rising and falling data).
+the insertion delay.
 Output arcs give the latest arrival against the load. The models were
 written without driving cells, because a driver on a clock port would be
 counted into every arc, and they are nominal, so the chip's own derates
 apply to them as to any cell. Three points matter when they are read:
 
 * The output arcs hold the late arrival only. The early arrival is up to
-  103.3 ps sooner at SS, 74.7 ps at TT and 58.2 ps at FF (run 015), so a
+  85.0 ps sooner at SS, 59.2 ps at TT and 44.9 ps at FF (run 018), so a
   hold check at the chip on a path from the block's outputs reads optimistic
   by up to that much.
 * With ideal clocks OpenSTA moves the block's clock pin early by the model's
   clock tree arcs, as the chip's tree will. In a session that loads several
   corners it takes those arcs from the first library read for every corner
-  (the fast corner got the slow 466.2 ps in place of 327.2 ps). Read each
+  (in run 015 the fast corner got the slow 466.2 ps in place of 327.2 ps). Read each
   corner's model in a session of its own, or time with propagated clocks.
 * The supply pins are ``pg_pin`` groups, so a netlist need not connect
   them.
@@ -231,26 +233,27 @@ and its LEF carries no obstruction there. Every other M7 track, and M1 to M6,
 M8 and M9 over the whole outline, is obstructed. A band wire therefore can't
 change layer over the block, and the chip's vias to it must stand outside
 the outline. The tracks at a band's edges keep the kit's 32 nm spacing to
-the obstruction next to them. In run 015 the block used 1,285 of the 4,608
-M7 tracks left to it, and no shape of its GDS lies in a band (runs/015,
-runs/017).
+the obstruction next to them. In run 018 the block used 2,521 of the 4,608
+M7 tracks left to it (54.7%), and no shape of its GDS lies in a band
+(runs/018).
 
 Supply
 ------
 
-The block's supply pins are ``VDD`` and ``VSS`` on M9, 18 stripes each, 1.6
-um wide, from y = 2.151 to 294.849 um. Each net repeats every 24.576 um
-(four band periods). The ``VSS`` stripes start at x = 3.14 + 24.576 k um and
-the ``VDD`` stripes at x = 15.428 + 24.576 k um, for k = 0 to 17. The chip's
-grid must land on every stripe of both nets, since the block's drop was
-analysed with all 36 fed. M8 and M9 are otherwise obstructed over the block.
+The block's supply pins are ``VDD`` and ``VSS`` on M9, 36 stripes each, 1.6
+um wide, from y = 2.151 to 294.849 um. Each net repeats every 12.288 um
+(two band periods). The ``VSS`` stripes start at x = 3.044 + 12.288 k um and
+the ``VDD`` stripes at x = 9.188 + 12.288 k um, for k = 0 to 35 (left
+edges). The chip's grid must land on every stripe of both nets, since the
+block's drop was analysed with all 72 fed. M8 and M9 are otherwise
+obstructed over the block.
 
 In run 015's sign-off power analysis (the workload's activity, TT, 0.7 V)
-the block draws 167.4 mW, which is 239 mA on each rail. With the grid fed at
-its M9 stripes, the block's own static drop is 29.3 mV (4.19%) on ``VDD``
-and 12.3 mV (1.76%) on ``VSS``. The ``VDD`` figure is over the specification's
-3%, and the grid is being redesigned, so these figures are run 015's and
-will change with the release. The drops of the levels add, so the chip must hold
+the block draws 167.4 mW, which is 239 mA on each rail. With the present
+grid, rebuilt on run 015's database and fed at all 72 M9 stripes, the
+block's own static drop is 1.96% on ``VDD`` and 1.38% on ``VSS`` (runs/016).
+On run 018's final database sign-off's drop analysis read 1.97% on ``VDD``
+before the session ended (runs/018). The drops of the levels add, so the chip must hold
 its own drop at the stripes to what is left of the chip-level limit after
 the block's.
 
@@ -312,11 +315,11 @@ Scan
 ----
 
 Scan is full scan over 8 chains, ``scan_in[n]`` to ``scan_out[n]``, shifted
-with ``scan_en`` high at 100 MHz on both clocks. In run 015 seven chains hold
+with ``scan_en`` high at 100 MHz on both clocks. In run 018 seven chains hold
 6,634 flops and one 6,635. Chains are stitched by placement from west to
 east, each through its core flops first and then its register-domain flops.
 Where a chain passes from ``clk`` to ``s_axil_aclk`` it goes through a
-lock-up latch, which covers the skew between the two trees. In run 015 that
+lock-up latch, which covers the skew between the two trees. In run 018 that
 is chains 0 and 6 (``scan_lockup_0`` and ``scan_lockup_6``), so those chains
 hold one latch each in addition to their flops.
 
@@ -331,7 +334,7 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database of the flow, and ``make handoff-check`` reads each of them back in
-fresh sessions and fails on any difference (runs/017). ``make handoff
+fresh sessions and fails on any difference (runs/017, runs/018). ``make handoff
 FINAL_GIVEN=1`` takes a final database already in the build folder without
 running the flow.
 
@@ -345,26 +348,26 @@ running the flow.
    * - ``fru.gds``
      - Layout. The kit ships no layout for the fakeram macros, so their
        cells are empty, as in the kit.
-     - run 015, ``6_final.gds``
+     - run 018, ``6_final.gds``
    * - ``fru.lef``
      - Abstract: 714 pins, M7 obstructed outside the bands, M1 to M6, M8
        and M9 over the whole outline
-     - run 015, ``6_final.odb``
+     - run 018, ``6_final.odb``
    * - ``fru_slow.lib``, ``fru_typical.lib``, ``fru_fast.lib``
      - Timing models of ``func`` at SS, TT and FF, each written in a session
        of its own
-     - run 015, ``6_final.odb`` and SPEF
+     - run 018, ``6_final.odb`` and SPEF
    * - ``fru.v``
-     - Netlist without taps, decaps and fillers, scan included (220,809
+     - Netlist without taps, decaps and fillers, scan included (209,115
        instances)
-     - run 015, ``6_final.v``
+     - run 018, ``6_final.v``
    * - ``fru_slow.spef``, ``fru_typical.spef``, ``fru_fast.spef``
      - Parasitics. The kit has one set of extraction rules, so the three
        files hold the one extraction.
-     - run 015, ``6_final.spef``
+     - run 018, ``6_final.spef``
    * - ``fru_func.sdc``, ``fru_shift.sdc``
      - Constraints of each mode with plain values
-     - run 015, ``6_final.odb`` and SPEF
+     - run 018, ``6_final.odb`` and SPEF
    * - ``fru.pins.txt``
      - Pin order, generated by ``scripts/pin_order.tcl``
-     - run 015, ``6_final.odb``
+     - run 018, ``6_final.odb``

@@ -401,15 +401,147 @@ The fix (tie cells split to one per load, and buffers at groups of 16
 loads on each net that the extracted parasitics show over the limit) is
 written but has not yet run through a converged ECO route.
 
+Final database
+--------------
+
+The final stage (``make final`` at commit 4f32a24, which takes
+``5_route.odb`` while the ECO stage is open) was first run on a copy of the
+routed database in a separate build folder, and its files were copied into
+the run's build folder for the sign-off run. ``make final`` at 4f32a24 was
+then run again from ``5_route.odb``: the netlist, DEF and SPEF came out the
+same (the SPEF's date line aside), and the GDS differs only in 1,344 bytes of
+timestamps. The flow's own report on the final database::
+
+    final: slow corner, worst setup slack -47.3 ps, worst hold slack -37.3 ps
+    final: fast corner, worst setup slack -5.7 ps, worst hold slack -30.8 ps
+    final: 169 slew and 0 capacitance violations
+
+Our checks on the final database (``make signoff-own``)::
+
+    SLVT share: 3.81% of 209098 cells (at most 28%)
+    routing: 211024 routed signal nets, layers M1 to M7, 0 with wires in the M7 bands
+    scan: 53073 scan flops, chains of 6634, 6634, 6634, 6634, 6634, 6634, 6634, 6635
+    scan: 0 SE pins off scan_en
+    check_floorplan: every target met
+    M7 use: 2521 of the 4608 allocated tracks (54.7%), 122819 um of metal, 0 tracks in the bands
+    m7_lef: pass
+    clock_tree: 12 misses
+
+The clock-tree check reads ``4_cts.odb``: skew 81.4 ps at SS and 45.0 ps at
+FF, and 11 SRAM clocks outside 40 to 80 ps of lead at FF, the misses that
+runs/019 works on. The scan shift simulation of the final database passed
+(``tests/scan/run``: 8 chains, 6,891 cycles, every ``scan_out`` matching
+over the last 256 cycles), and so did the four-state reset check.
+
+Hand-off views
+--------------
+
+``make handoff FINAL_GIVEN=1`` wrote every view from the final database
+(714 pins, 293 east, 127 north, 292 west, and 72 M9 stripes on the face),
+and ``make handoff-check`` read them back. The first read-back stopped on
+the M9 stripes: the abstract's check still expected one stripe of each net
+every four band periods, as in run 015, where the grid of run 016 draws one
+every two. The check now expects two (the views were right). The second
+read-back::
+
+    abstract         0 differences
+    gds              0 differences
+    liberty_slow     0 differences
+    liberty_typical  0 differences
+    liberty_fast     0 differences
+    block_slow       0 differences, 735 s
+    block_typical    0 differences, 767 s
+    block_fast       0 differences, 843 s
+    netlist_func     0 differences
+    netlist_shift    0 differences
+    compare          1 differences
+    compare: differ: fast: the SDC's reference register of clk is at 293.4 ps, +5.1 ps from the mean arrival
+
+The SDC view's reference register for ``clk`` is picked at the mean
+arrival at SS, and at FF it lies 5.1 ps after the mean, past the 5 ps that
+the read-back allows (3.2 ps at TT). The fix is to pick a register close
+to the mean at all three corners; it is open. The Liberty views agree with
+the block's own timing within 0.01 ps at every corner. Insertion delay
+from an ideal edge at the pins, by the read-back::
+
+    slow     clk 252.8 / 403.1 / 456.3 ps    axil_clk 364.2 / 371.4 / 379.9 ps
+    typical  clk 202.9 / 327.4 / 369.6 ps    axil_clk 271.4 / 276.9 / 283.6 ps
+    fast     clk 173.7 / 288.2 / 327.2 ps    axil_clk 216.7 / 221.2 / 227.1 ps
+
+Sign-off
+--------
+
+``signoff run signoff/fru.toml --record -j 11`` on the final database, both
+modes at SS, TT and FF, from 07:54. Results in the order they ended
+(seconds from the start)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 46 s          171632 of the 344000 cells planned
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  bench        16 of 16 items passed, 82 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 248 s
+    PASS  equiv        6 of 6 items passed, 541 s
+    PASS  placement    4 of 4 items passed, 587 s
+    PASS  mutants      2 of 2 items passed, 652 s
+    PASS  gatesim      24 of 24 items passed, 930 s
+    PASS  lvs          7 of 7 items passed, 1820 s
+    PASS  grid         7 of 7 items passed, 2009 s
+    PASS  rtl          7 of 7 items passed, 2038 s
+    FAIL  drc          3 of 4 items passed, 2111 s        only: nothing fails under the pending row fru:drc
+    OPEN  electrical   7 of 13 items passed, 3639 s
+    PASS  parasitics   3 of 3 items passed, 3651 s
+    OPEN  slack        27 of 36 items passed, 3663 s
+    PASS  corners      11 of 11 items passed, 3663 s
+    PASS  exceptions   3 of 3 items passed, 7968 s
+    PASS  constrained  19 of 19 items passed, 7971 s
+    PASS  clocks       16 of 16 items passed, 7972 s
+    PASS  sdc          21 of 21 items passed, 7972 s
+    PASS  crossings    2 of 2 items passed, 8146 s
+    PASS  power        4 of 4 items passed, 8370 s
+
+The run was still in ``ir``, ``macros``, ``routing`` and ``goals`` when
+this state landed, so those four are not judged and the run has no verdict.
+``drc`` fails only on its pending row, which had been left in place before
+the route was judged: the deck finds no rule broken beyond the 17 rules
+that stock blocks break too (157,574 markers there, not judged), so the row
+is removed. ``lvs`` passes, so its row went before the run; the ``routing``
+and ``ir`` rows went too. ``slack``::
+
+    setup/func/SS  -49.8 ps, rst_n to u_core_reset.stage[0]; 26 of 113469 endpoints miss, -185.5 ps in all
+    hold/func/SS   -36.3 ps, rst_n; 1 endpoint
+    setup/func/TT  -23.4 ps, rst_n; 1 endpoint
+    hold/func/TT   -28.8 ps, rst_n; 1 endpoint
+    setup/func/FF  -11.5 ps, rst_n; 1 endpoint
+    hold/func/FF   -26.6 ps, rst_n; 3 endpoints, -29.1 ps in all
+    hold/shift     as in func at each corner; shift setup passes everywhere
+
+Besides ``rst_n``, the setup misses at SS are insert lane words
+(``u_insert.g_lane[1].lane_word[117]``, -15.4 ps) and ``m_axis_tready``
+paths (-14.1 ps). ``electrical``: 149 slew pins at SS, 89 at TT and 127 at
+FF in each mode (section above). To read the drop before the session ended,
+``signoff run signoff/fru.toml --only ir`` was started beside the main run
+on the same database with its own output folder. Its analysis of ``VDD``
+read 1.97% (13.8 mV, worst voltage 0.686 V); its ``VSS`` analysis and its
+verdict had not ended when this state landed.
+
 What failed or was not run
 --------------------------
 
-Detailed routing was started on ``5_global_route.odb`` and stopped
-unfinished when the session ended, so the ECO stage, the final database,
-the own checks on it and the sign-off run with the new tree and grid have
-not run. The
-ECO stage was tried on run 015's routed database up to its incremental
-route: extraction, 28 slew buffers, setup repair from -122.2 to -49.4 ps
-(the rest on ``rst_n``) and hold repair with 5,484 buffers, then 6,951
-cells and 13,676 nets to route again, where it was stopped to free the
-machine; its detailed route is untested.
+* The ECO stage's route stalled at 1,164 router violations, so the final
+  database is the routed one without the ECO's repair. The tie and slew
+  repair added to the ECO afterwards ran once in its repair session on this
+  run's routed database (77 tie cells, 40 buffers on 14 nets, 753 cells and
+  1,418 nets to route again) and was stopped there; its route did not run.
+* ``slack`` and ``electrical`` fail on items under their pending rows.
+* The clock-tree check misses on this run's tree (runs/019 has the fix,
+  not yet routed).
+* The hand-off read-back finds the SDC view's reference register for
+  ``clk`` 5.1 ps after the mean at FF.
+* Sign-off's ``ir``, ``macros``, ``routing`` and ``goals`` on this run,
+  and so the run's verdict and ``--record``'s figures.
+* ``make signoff`` was not run from a clean checkout; the stages ran one by
+  one in the build cache as recorded above.

@@ -328,6 +328,36 @@ the stage does not give.
      - n/a
      - n/a
      - 018
+   * - route-018
+     - 4a6d912
+     - detailed route, converged in 5 rounds
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 69,910
+     - 018
+   * - eco-018
+     - b312da3
+     - post-route ECO on extracted parasitics, route stalled (not used)
+     - -47.3
+     - -52
+     - -37.3
+     - 0
+     - 1,164
+     - n/a
+     - 018
+   * - final-018
+     - 4f32a24
+     - final database from the route, extracted, GDS; sign-off run
+     - -49.8
+     - -186
+     - -36.3
+     - 0
+     - 0
+     - 69,910
+     - 018
    * - cts-019
      - f105cb4
      - trees, balancing, setup and hold repair (our check on ``4_1_cts_tree.odb`` passes)

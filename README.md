@@ -8,9 +8,9 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Routed layout of run 015](doc/layout_route.png)
+![Routed layout of run 018](doc/layout_route.png)
 
-The picture is the GDS of run 015 (M2 to M7), drawn by
+The picture is the final GDS of run 018 (M2 to M7), drawn by
 `scripts/gds_picture.py`: banks on the north and south edges, context
 memories west, level and link memories east, logic in the middle band, the
 reserved M7 bands as empty columns. Figures below come from the commits and
@@ -28,22 +28,35 @@ now carry the size planned at freeze, 172,000 cells (ceiling 344,000),
 which replaced the first estimate of about 50,000, and the die area as a
 goal.
 
-The last full sign-off run is run 015's (commit c46c3a6): SIGNOFF FAIL, 21
-checks pass, and `slack`, `electrical`, `routing`, `drc`, `lvs` and `ir`
-fail, each in `signoff/pending` with its figure. Since then the clock tree
-has been rebuilt from a written plan (runs/018), the power grid redesigned
-for the drop limit (runs/016), repair on global-route parasitics and a
-post-route ECO stage (`make eco`) added to the flow, and the hand-off views
-rebuilt and read back (runs/017). Run 018 took the current flow from
-synthesis through the new tree to global routing with repair on its
-parasitics: no overflow, setup -50.0 ps at SS with 6 failing endpoints
-(total -62 ps), all but the `rst_n` input within 4.7 ps, hold -39.2 ps on
-`rst_n` alone. Its detailed routing was not finished, so none of the
-failing checks has been judged again. The design is not signed off.
+The design is not signed off. The last sign-off run is run 018's, on its
+final database, started with every group: the route converged with no
+router violation, and `drc`, `lvs`, `grid`, `size`, `power`, the timing
+groups' constraint checks (`clocks`, `sdc`, `constrained`, `exceptions`,
+`crossings`) and every functional group pass. `slack` and `electrical` fail
+on items under their `signoff/pending` rows. `ir`, `macros`, `routing` and
+`goals` had not ended when this state landed (the run takes about three
+hours), so they are not judged on run 018; a separate `--only ir` run had
+read 1.97% of static drop on `VDD` by then, with `VSS` still running. The one
+timing miss at every corner and mode is the `rst_n` input into the core
+reset's first stage (setup -49.8 ps, hold -36.3 ps at SS), whose 900 ps
+budget from the limits' catch-all port entry leaves no window at this
+clock insertion (runs/018); besides it, 25 setup endpoints miss by up to
+15.4 ps at SS in `func` and two hold endpoints by 2.5 ps in all at FF. Slew
+breaks the limit on 149 pins of 15 nets at SS, the worst a tie net that
+spans the die (1.995 ns). Run 018's final database was built by the flow
+at commit 4a6d912 through detailed routing and by the final stage at
+commit 4f32a24 (`make final`, which takes the routed database while the
+post-route ECO stage is open); `make final` at 4f32a24 gives the same
+netlist, DEF and SPEF again.
+
+Since run 018, the clock-tree stage was reworked (runs/019): on run 018's
+placement our check now passes, with skew 28.2 ps at SS and 17.9 ps at FF
+and every SRAM clock 47.4 to 67.2 ps ahead at FF. That tree has not been
+routed, so `main` no longer rebuilds run 018's figures; commit 4f32a24 does.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze, corrected from the first estimate of about 50,000 (ceiling 344,000, size bar 516,000) | 171,649 without buffers and ties at synthesis (171,630 by the size check), 188,470 after placement (run 018), 220,792 after the trees and repair in run 015 (266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12) | runs/018, runs/015, runs/001 |
+| Cells | 172,000 planned at RTL freeze, corrected from the first estimate of about 50,000 (ceiling 344,000, size bar 516,000) | 171,632 by the size check (sign-off, run 018), 188,470 after placement and 209,098 in the final database with the tree, repair and hold buffers (run 018); 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12 | runs/018, runs/001 |
 | Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50.41% at the floorplan by our check | runs/018 |
 | Bank count | 8 to 14 | 8 | runs/001 |
 | Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit 06889f0 |
@@ -53,17 +66,17 @@ failing checks has been judged again. The design is not signed off.
 | Gather read latency | 8 cycles at most, whichever bank | 4 cycles on each of the 8 banks, each bank's own SRAM seen read | `tests/latency/gather_latency.sh`, commit 27e89ae |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 7ac681c |
 | Setup slack after placement, SS | -50 ps or better | +0.8 ps, 0 failing endpoints (placement parasitics, ideal clocks) | runs/018 |
-| SLVT | 28% at most | 0.94% of run 015's final database (our check); 3.6% after run 018's tree, whose clock cells are SLVT | runs/015, runs/018 |
+| SLVT | 28% at most | 3.81% of run 018's final database (our check), most of it the SLVT clock cells | runs/018 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
-| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops, every scan enable on `scan_en` (our check on the final database); shift simulation of the final database passes (6,891 cycles), and fails on a swapped and a cut chain | runs/015 |
-| Clock tree | built, SRAM clocks ahead, port registers at the mean | by our check after run 018's tree: clk insertion 421.9 / 462.6 / 502.3 ps at SS (run 015: 752.0 / 800.7 / 868.0), 5,736 tree buffers (about 14,000), skew 80.4 ps at SS and 44.1 ps at FF (116.0 and 82.2; 50 aimed at); 6 of 17 SRAM clocks lead the flops by 40 to 80 ps at FF, 10 by 80.7 to 94.7 and one by 37.0 | runs/018 |
-| Static drop | 3% per rail | new grid on run 015's database: VDD 1.96%, VSS 1.38% (sign-off's `ir`); run 015's own grid read 4.19% and 1.76% | runs/016 |
-| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 015: global route without overflow (2.82 m); detailed routing stopped after 2 rounds with 18,483 violations, no antenna violation, no unrouted net; M7 bands empty, 27.9% of the allocated M7 tracks used; GDS streamed | runs/015 |
-| Timing after routing, SS and FF | no negative slack | run 015: SS setup -122.2 ps (total -50.7 ns), hold -113.3 ps; FF setup -22.3 ps, hold -50.1 ps (flow's final report, kit's extraction rules) | runs/015 |
+| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of the final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/018 |
+| Clock tree | built, SRAM clocks ahead, port registers at the mean | run 018 by our check: clk insertion 422.8 / 463.5 / 504.2 ps at SS (run 015: 752.0 / 800.7 / 868.0), 5,736 tree buffers (about 14,000), skew 81.4 ps at SS and 45.0 ps at FF (50 aimed at), 6 of 17 SRAM clocks 40 to 80 ps ahead at FF; the reworked stage on run 018's placement, not yet routed: 423.1 / 436.4 / 451.3 ps, skew 28.2 and 17.9 ps, 17 of 17 SRAM clocks 47.4 to 67.2 ps ahead, 7,428 tree buffers | runs/018, runs/019 |
+| Static drop | 3% per rail | run 018's final database: `VDD` 1.97% by sign-off's drop analysis (`--only ir`, cut before `VSS` and the verdict); the grid on run 015's database: `VDD` 1.96%, `VSS` 1.38% (run 015's own grid: 4.19% and 1.76%) | runs/018, runs/016 |
+| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 018: global route without overflow (2.85 m), detailed routing converged in 5 rounds with no violation, no antenna violation, no unrouted net, signals on M1 to M7 with none in a band; M7 use 2,521 of the 4,608 allocated tracks (54.7%, our check by track); `drc` and `lvs` pass | runs/018 |
+| Timing after routing, SS and FF | no negative slack | run 018 by sign-off: `func` setup at SS -49.8 ps on `rst_n` and 25 other endpoints by up to 15.4 ps (-185.5 ps in all); hold -36.3 ps on `rst_n` at SS, -28.8 at TT and -26.6 at FF, where two more endpoints miss by 2.5 ps in all; `shift` setup passes at every corner; run 015 read -122.2 ps setup and -99.1 ps hold at SS | runs/018 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 015's database and read back by `make handoff-check` without a difference | runs/017 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 015: 21 checks pass (among them rtl, equiv, gatesim, clocks, sdc, constrained, crossings, goals); slack, electrical, routing, drc, lvs and ir fail | runs/015 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 018's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check`: every view agrees, and one difference stays, the SDC view's reference register for `clk` 5.1 ps after the mean at FF (5 ps allowed) | runs/018 |
+| Sign-off | SIGNOFF PASS | not reached; run 018 (cut before its end): 21 groups pass, `drc` fails only on its stale pending row (since removed), `slack` and `electrical` open under their pending rows, `ir`, `macros`, `routing` and `goals` not yet judged; run 015: SIGNOFF FAIL | runs/018, runs/015 |
 
 What is closed:
 
@@ -83,7 +96,7 @@ What is closed:
 * the gather latency of every bank and the level step (4 and 2 cycles),
   each shown failing on a broken copy, the latency check also on a copy that
   leaves two banks unread;
-* the four-state reset check (`make reset-check`): passes at commit c46c3a6
+* the four-state reset check (`make reset-check`): passes at commit 14a51b4
   and fails on its bad input;
 * placement within the timing mark: +0.8 ps at SS with ideal clocks in run
   018 (+1.2 ps in run 015);
@@ -91,12 +104,15 @@ What is closed:
   trees"): clock pins at the middle of the north edge, clock gates split
   into copies at their registers, one tree per clock, taps built as buffer
   chains; insertion at SS down from about 800 to about 460 ps and tree
-  buffers from about 14,000 to 5,736 (runs/018);
-* the power grid: VDD 1.96% and VSS 1.38% on run 015's database with the
-  new grid, with its derivation in the plan (runs/016);
-* the hand-off views from run 015's database, read back in fresh sessions
-  by `make handoff-check` without a difference, which fails on a broken LEF
-  (`make handoff-check-demo`, runs/017);
+  buffers from about 14,000 to 5,736 (runs/018); the reworked stage meets
+  our check's skew and SRAM targets on run 018's placement (runs/019);
+* detailed routing to convergence: no router violation after 5 rounds, and
+  sign-off's `drc` and `lvs` pass on run 018's final database (runs/018);
+* the hand-off views from run 018's final database, read back in fresh
+  sessions by `make handoff-check` with one difference left (below), which fails on a broken
+  LEF (`make handoff-check-demo`, runs/017);
+* the scan shift simulation (8 chains, 6,891 cycles) and every own check
+  but the clock tree's on run 018's final database;
 * the project's own checks (`scripts/signoff.mk`, each shown failing on a
   bad input in `tests/scripts/run` and `tests/flow/run`): utilization, SLVT
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
@@ -109,26 +125,34 @@ What is closed:
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* a routed database of the current flow. Run 018 stopped after global
-  routing (saved in the build cache); detailed routing to convergence, the
-  post-route ECO stage and the sign-off run with the new tree and grid are
-  still to run. Run 015's route stopped after two rounds with 18,483 violations, so
-  its routing, DRC and LVS results are those of an unfinished route;
-* timing after routing: run 015 missed setup by 122.2 ps at SS and hold by
-  113.3 ps, and had 157 slew pins at SS; the new repair stages have not yet
-  run on a routed database of the new tree;
+* the post-route ECO stage (`make eco`, `ECO=1`): its repair on extracted
+  parasitics left only `rst_n` missing setup and hold, but its route of the
+  touched nets stalled at 1,164 router violations, so the final database
+  does not use it. The tie and slew repair added to it afterwards has not
+  run (runs/018);
+* timing after routing: besides `rst_n`, 25 setup endpoints at SS in
+  `func` (up to 15.4 ps) and two hold endpoints at FF (2.5 ps in all), which
+  the ECO stage would repair once its route converges;
+* slew over the limit on 149 pins of 15 nets at SS: a tie net that spans
+  the die, scan-enable branches to the clock-gate copies and four weak scan
+  flop outputs, seen only on the routed parasitics (runs/018);
 * the `rst_n` input: with the 900 ps budget of the limits' catch-all port
   entry on the 1.0 ns clock, setup and hold can both pass only with under
   about 100 ps of clock insertion (runs/018). The requirements give 900 ps
   to the AXI4-Lite and scan ports only, so we list the entry as misstating
   them for `rst_n`;
-* the clock tree against our check: skew 80.4 ps at SS (44.1 at FF) against
-  50, and 11 SRAM clocks outside 40 to 80 ps of lead at FF, since the flow
-  aims its taps with its own measure (midway between early and late at FF,
-  without derates) while the check reads early arrivals with the derates;
-* the static drop of the whole flow with the new grid, which no routed
-  database has yet given;
-* `make signoff` has not run from a clean checkout;
+* the clock tree of a routed database against our check: run 018's skew is
+  81.4 ps at SS and 45.0 ps at FF, with 11 SRAM clocks outside 40 to 80 ps
+  of lead at FF; the reworked stage that meets the targets (runs/019) has
+  not been taken through routing, and its setup repair after the tree left
+  more misses between flops (-13.5 ns against -9.5 ns in all);
+* the SDC view's reference register for `clk` sits 5.1 ps after the mean
+  arrival at FF, past the 5 ps that the read-back allows; it is picked at
+  SS and must suit all three corners;
+* sign-off's `ir`, `macros`, `routing` and `goals` on run 018 (cut by the
+  end of the session), and `--release`;
+* `make signoff` has not run from a clean checkout, and no release has been
+  made;
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
   its prover gives up on the three survivors at this size. Our proofs
   (`make formal`, 20 minutes, not in CI) show each to change no output after
@@ -163,16 +187,17 @@ The sign-off groups, the own checks and the flow run side by side on shares
 of `NUM_CORES` (12 in CI): a third for the flow, one core for the own checks
 and the rest for the sign-off groups. Each part's log is kept in `build/ci/`
 and printed when the part ends, and `make ci` fails naming every part that
-failed. On 26 December 2026 a fresh clone of commit 2ad0e31, with an empty
-home and held to 5 cores by `taskset` beside a flow run, passed in 17 min
-34 s (commit 967cc02 on 6 cores: 15 min 36 s). Later commits change only
-records and this file.
+failed. CI's own machine passed commit 4a6d912 in 875 s. On 26 December
+2026 a fresh clone of commit 14a51b4, with an empty home and held to 5
+cores by `taskset` beside a sign-off run, passed in 20 min 48 s (commit
+2ad0e31 on 5 cores beside a flow run: 17 min 34 s). Later commits change
+only records and documents.
 
 | Part | Cores | Time |
 | --- | --- | --- |
-| `ci-function` | 3 | 13 min 27 s, nearly all of it mutants |
-| `ci-own` | 1 | 2 min 0 s |
-| `flow-ci` | 1 | 17 min 34 s |
+| `ci-function` | 3 | 14 min 1 s, nearly all of it mutants |
+| `ci-own` | 1 | 2 min 20 s |
+| `flow-ci` | 1 | 20 min 48 s |
 
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
