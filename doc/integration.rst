@@ -252,8 +252,8 @@ In run 015's sign-off power analysis (the workload's activity, TT, 0.7 V)
 the block draws 167.4 mW, which is 239 mA on each rail. With the present
 grid, rebuilt on run 015's database and fed at all 72 M9 stripes, the
 block's own static drop is 1.96% on ``VDD`` and 1.38% on ``VSS`` (runs/016).
-On run 018's final database sign-off's drop analysis read 1.97% on ``VDD``
-before the session ended (runs/018). The drops of the levels add, so the chip must hold
+On run 018's final database sign-off's drop analysis reads 1.97% on
+``VDD`` and 1.39% on ``VSS`` (runs/018). The drops of the levels add, so the chip must hold
 its own drop at the stripes to what is left of the chip-level limit after
 the block's.
 

@@ -524,9 +524,12 @@ Besides ``rst_n``, the setup misses at SS are insert lane words
 paths (-14.1 ps). ``electrical``: 149 slew pins at SS, 89 at TT and 127 at
 FF in each mode (section above). To read the drop before the session ended,
 ``signoff run signoff/fru.toml --only ir`` was started beside the main run
-on the same database with its own output folder. Its analysis of ``VDD``
-read 1.97% (13.8 mV, worst voltage 0.686 V); its ``VSS`` analysis and its
-verdict had not ended when this state landed.
+on the same database with its own output folder::
+
+    PASS  ir           2 of 2 items passed, 2180 s
+            note: static, with ideal supplies: VDD over its 36 pin shapes on M9; VSS over its 36 pin shapes on M9
+
+``VDD`` drops 1.97% (13.8 mV, worst voltage 0.686 V) and ``VSS`` 1.39%.
 
 What failed or was not run
 --------------------------
@@ -541,7 +544,8 @@ What failed or was not run
   not yet routed).
 * The hand-off read-back finds the SDC view's reference register for
   ``clk`` 5.1 ps after the mean at FF.
-* Sign-off's ``ir``, ``macros``, ``routing`` and ``goals`` on this run,
-  and so the run's verdict and ``--record``'s figures.
+* Sign-off's ``macros``, ``routing`` and ``goals`` on this run (``ir``
+  passed in a run of its own), and so the run's verdict and ``--record``'s
+  figures.
 * ``make signoff`` was not run from a clean checkout; the stages ran one by
   one in the build cache as recorded above.

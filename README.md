@@ -35,8 +35,9 @@ groups' constraint checks (`clocks`, `sdc`, `constrained`, `exceptions`,
 `crossings`) and every functional group pass. `slack` and `electrical` fail
 on items under their `signoff/pending` rows. `ir`, `macros`, `routing` and
 `goals` had not ended when this state landed (the run takes about three
-hours), so they are not judged on run 018; a separate `--only ir` run had
-read 1.97% of static drop on `VDD` by then, with `VSS` still running. The one
+hours), so they are not judged in that run; a separate `--only ir` run on
+the same database passed `ir`: static drop 1.97% on `VDD` and 1.39% on
+`VSS`. The one
 timing miss at every corner and mode is the `rst_n` input into the core
 reset's first stage (setup -49.8 ps, hold -36.3 ps at SS), whose 900 ps
 budget from the limits' catch-all port entry leaves no window at this
@@ -71,12 +72,12 @@ routed, so `main` no longer rebuilds run 018's figures; commit 4f32a24 does.
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
 | Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of the final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/018 |
 | Clock tree | built, SRAM clocks ahead, port registers at the mean | run 018 by our check: clk insertion 422.8 / 463.5 / 504.2 ps at SS (run 015: 752.0 / 800.7 / 868.0), 5,736 tree buffers (about 14,000), skew 81.4 ps at SS and 45.0 ps at FF (50 aimed at), 6 of 17 SRAM clocks 40 to 80 ps ahead at FF; the reworked stage on run 018's placement, not yet routed: 423.1 / 436.4 / 451.3 ps, skew 28.2 and 17.9 ps, 17 of 17 SRAM clocks 47.4 to 67.2 ps ahead, 7,428 tree buffers | runs/018, runs/019 |
-| Static drop | 3% per rail | run 018's final database: `VDD` 1.97% by sign-off's drop analysis (`--only ir`, cut before `VSS` and the verdict); the grid on run 015's database: `VDD` 1.96%, `VSS` 1.38% (run 015's own grid: 4.19% and 1.76%) | runs/018, runs/016 |
+| Static drop | 3% per rail | run 018's final database: `VDD` 1.97%, `VSS` 1.39% (`signoff run --only ir`, PASS); the grid on run 015's database: `VDD` 1.96%, `VSS` 1.38% (run 015's own grid: 4.19% and 1.76%) | runs/018, runs/016 |
 | Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 018: global route without overflow (2.85 m), detailed routing converged in 5 rounds with no violation, no antenna violation, no unrouted net, signals on M1 to M7 with none in a band; M7 use 2,521 of the 4,608 allocated tracks (54.7%, our check by track); `drc` and `lvs` pass | runs/018 |
 | Timing after routing, SS and FF | no negative slack | run 018 by sign-off: `func` setup at SS -49.8 ps on `rst_n` and 25 other endpoints by up to 15.4 ps (-185.5 ps in all); hold -36.3 ps on `rst_n` at SS, -28.8 at TT and -26.6 at FF, where two more endpoints miss by 2.5 ps in all; `shift` setup passes at every corner; run 015 read -122.2 ps setup and -99.1 ps hold at SS | runs/018 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 018's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check`: every view agrees, and one difference stays, the SDC view's reference register for `clk` 5.1 ps after the mean at FF (5 ps allowed) | runs/018 |
-| Sign-off | SIGNOFF PASS | not reached; run 018 (cut before its end): 21 groups pass, `drc` fails only on its stale pending row (since removed), `slack` and `electrical` open under their pending rows, `ir`, `macros`, `routing` and `goals` not yet judged; run 015: SIGNOFF FAIL | runs/018, runs/015 |
+| Sign-off | SIGNOFF PASS | not reached; run 018 (cut before its end): 21 groups pass, `drc` fails only on its stale pending row (since removed), `slack` and `electrical` open under their pending rows, `ir` passes in a run of its own, `macros`, `routing` and `goals` not yet judged; run 015: SIGNOFF FAIL | runs/018, runs/015 |
 
 What is closed:
 
@@ -149,8 +150,8 @@ What is open, with the reason in `signoff/pending`, `runs/` and
 * the SDC view's reference register for `clk` sits 5.1 ps after the mean
   arrival at FF, past the 5 ps that the read-back allows; it is picked at
   SS and must suit all three corners;
-* sign-off's `ir`, `macros`, `routing` and `goals` on run 018 (cut by the
-  end of the session), and `--release`;
+* sign-off's `macros`, `routing` and `goals` on run 018 (cut by the end of
+  the session), and `--release`;
 * `make signoff` has not run from a clean checkout, and no release has been
   made;
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
