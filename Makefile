@@ -222,8 +222,13 @@ handoff: $(if $(filter 1,$(FINAL_GIVEN)),,$(FLOW_BUILD)/6_final.gds)
 	  grep '^views:' $(FLOW_BUILD)/logs/handoff_lib_$$corner.log; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) $(OPENROAD) flow/write_constraints.tcl \
-	    > $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || $(call failed,handoff_sdc_$$mode); \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) $(OPENROAD) flow/clock_arrivals.tcl \
+	      > $(FLOW_BUILD)/logs/handoff_arrivals_$${mode}_$$corner.log 2>&1 || $(call failed,handoff_arrivals_$${mode}_$$corner); \
+	    grep '^views:' $(FLOW_BUILD)/logs/handoff_arrivals_$${mode}_$$corner.log; \
+	  done; \
+	  VIEW_CORNER=slow VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) \
+	    $(OPENROAD) flow/write_constraints.tcl > $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || $(call failed,handoff_sdc_$$mode); \
 	  grep '^views:' $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log; \
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_BUILD)/fru.gds
