@@ -238,7 +238,9 @@ handoff: $(if $(filter 1,$(FINAL_GIVEN)),,$(FLOW_BUILD)/6_final.gds)
 
 # Each view read back once in fresh sessions, as the chip reads it, against
 # the plan, the other views and the final database; fails on any difference.
-# The demo must fail on an abstract with a pin moved and a band obstructed.
+# The demo must fail on an abstract with a pin moved, a band obstructed and a
+# supply stripe moved, and on SDC views referred to registers at the ends of
+# the tree.
 .PHONY: handoff-check handoff-check-demo
 handoff-check:
 	VIEW_CORNERS="$(VIEW_CORNERS)" scripts/handoff_check

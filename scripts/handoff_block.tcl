@@ -74,15 +74,11 @@ puts "read: $unannotated drivers without parasitics, [llength $loaded] of them w
 
 # Clock of each port, from the SDC view of the functional mode
 set clock_of {}
-set reference_of {}
 set channel [open $views/fru_func.sdc]
 foreach line [split [read $channel] \n] {
   if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* \[get_ports \{(\S+)\}\]$} $line \
       -> direction clock port]} {
     dict set clock_of $port $clock
-    if {[regexp {\-reference_pin \[get_pins \{(\S+)\}\]} $line -> reference]} {
-      dict set reference_of $clock $reference
-    }
   }
 }
 close $channel
@@ -109,9 +105,15 @@ proc path_values {methods args} {
 # Inputs as the timing model counts them: the late data delay less the early
 # capture clock plus setup, and the early clock less the early data plus hold.
 # Outputs give their late arrival, which the model holds, and their early one.
+# The demo times no port (CHECK_PORTS empty), because it only wants the
+# reference registers and the ports take ten minutes
+set timed_ports [expr {[info exists ::env(CHECK_PORTS)] ? $::env(CHECK_PORTS) : "*"}]
+set timed 0
 set started [clock seconds]
 set channel [open $out/block_$corner.tsv w]
 dict for {port clock} $clock_of {
+  if {![string match $timed_ports $port]} continue
+  incr timed
   foreach transition {rise fall} {
     if {[get_property [get_ports $port] direction] eq "input"} {
       foreach {side check sign} {max setup 1 min hold -1} {
@@ -133,10 +135,9 @@ dict for {port clock} $clock_of {
     }
   }
 }
-puts "read: port timing of [dict size $clock_of] ports in [expr {[clock seconds] - $started}] s"
+puts "read: port timing of $timed ports in [expr {[clock seconds] - $started}] s"
 
-# Clock latency: the earliest and latest sink, the mean over the registers
-# that the port budgets count from, and the budgets' reference register
+# Clock latency: the earliest and latest sink
 foreach clock {clk axil_clk} {
   sta::redirect_string_begin
   report_clock_latency -clock $clock -digits 2
@@ -147,32 +148,63 @@ foreach clock {clk axil_clk} {
   }
   puts $channel [format "%s\t%s\tlatency_min\t%.2f" $clock $clock $early]
   puts $channel [format "%s\t%s\tlatency_max\t%.2f" $clock $clock $late]
-  set mean [mean_clock_arrival $clock]
-  puts $channel [format "%s\t%s\tlatency_mean\t%.2f" $clock $clock $mean]
-  if {![dict exists $reference_of $clock]} {
-    differ "fru_func.sdc gives no reference register for $clock"
-    continue
+}
+
+# Each SDC view's reference registers against the mean arrival over the
+# registers that the port budgets count from, at every corner and not only at
+# the one that chose them. The view's own case analysis is applied first,
+# because scan_en changes which registers count.
+set reference_ps 5.0
+foreach mode {func shift} {
+  set sdc fru_$mode.sdc
+  set references {}
+  set view [open $views/$sdc]
+  foreach line [split [read $view] \n] {
+    if {[regexp {^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
+      set_case_analysis $value [get_ports $port]
+    }
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
   }
-  set reference [dict get $reference_of $clock]
-  set vertex [lindex [[get_pins $reference] vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
-        lappend times [sta::time_sta_ui [$path arrival]]
+  close $view
+  foreach clock {clk axil_clk} {
+    set mean [mean_clock_arrival $clock]
+    puts $channel [format "%s\t%s\tlatency_mean\t%.2f" $clock $mode $mean]
+    if {![dict exists $references $clock]} {
+      differ "$sdc gives no reference register for $clock"
+      continue
+    }
+    if {[dict size [dict get $references $clock]] > 1} {
+      differ "$sdc refers the delays of $clock to [dict size [dict get $references $clock]] registers"
+    }
+    foreach reference [dict keys [dict get $references $clock]] {
+      set vertex [lindex [[get_pins $reference] vertices] 0]
+      set times {}
+      foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+            lappend times [sta::time_sta_ui [$path arrival]]
+          }
+        }
+        $paths finish
+      }
+      if {![llength $times]} {
+        differ "no $clock arrival at $reference, the reference register in $sdc"
+        continue
+      }
+      set arrival [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+      puts $channel [format "%s\t%s\treference\t%.2f" $clock $mode $arrival]
+      puts [format "read: %s %s mean arrival %.1f ps, reference register %s at %.1f ps" \
+        $mode $clock $mean $reference $arrival]
+      if {abs($arrival - $mean) > $reference_ps} {
+        differ [format "%s: %s in %s is referred to %s at %.1f ps, %+.1f ps from the mean arrival" \
+          $corner $clock $sdc $reference $arrival [expr {$arrival - $mean}]]
       }
     }
-    $paths finish
   }
-  if {![llength $times]} {
-    differ "no $clock arrival at the reference register $reference"
-    continue
-  }
-  set arrival [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-  puts $channel [format "%s\t%s\treference\t%.2f" $clock $clock $arrival]
-  puts [format "read: %s mean arrival %.1f ps, reference register %s at %.1f ps" $clock $mean $reference $arrival]
 }
 puts $channel "netlist\t-\tinstances\t$logical"
 close $channel
