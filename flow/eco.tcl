@@ -1,5 +1,6 @@
 # Repair on the routed database: slew, setup and hold at both corners on
-# extracted parasitics, then the touched nets unrouted
+# extracted parasitics, then every signal net unrouted, to be routed again
+# from its guide
 
 source flow/setup.tcl
 source flow/checks.tcl
@@ -140,7 +141,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new, resized or moved cell are drawn again
+# Nets on a new, resized or moved cell get new global routes
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -155,8 +156,22 @@ foreach net [dict keys $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] cells new, resized or moved, [dict size $nets] nets to route again"
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $nets] nets with new global routes"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+
+# Every signal wire is then destroyed and the router draws all nets again
+# from their guides. Routing only the touched nets stalled at 1,164 router
+# violations, most of them shorts on M2 beside the new cells, which the
+# router did not clear by moving the wires of untouched nets (runs/018).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: $destroyed further nets unrouted, to be routed from their guides"
 
 # The route session reads its guides from the database
 set unguided 0
