@@ -193,9 +193,12 @@ to the pin.
 
 The SDC views (``fru_func.sdc``, ``fru_shift.sdc``) hold these budgets with
 plain values. Each port delay names a reference register (``-reference_pin``)
-whose clock arrival is the mean at SS. In run 018 it sits within 0.1 ps of
-the mean at SS, 3.2 ps at TT and 5.1 ps at FF, where the read-back allows 5
-ps. This is the one difference that the read-back found, and it is open.
+whose clock arrival is the mean at SS, TT and FF. The view flow records every
+register's arrival in one session per corner and picks the register whose
+largest offset from the three means is least. On run 018's final database
+that register sits within 0.2 ps of the mean at every corner in both modes,
+and the read-back finds no difference (``make handoff-check`` at commit
+9ab342f).
 
 The Liberty views are the chip's timing of the block. Setup and hold are
 given at each pin against the edge at the block's clock pin, so they hold
