@@ -105,6 +105,13 @@ proc buffer_loads {net_name} {
   return $count
 }
 
+# The route redraws every wire after the repair. In run 020 that moved the
+# egress enables from m_axis_tready by up to 24 ps of setup, and the nine
+# clock-gate enables of one net 1 ps past the 320 ps slew limit, so the
+# repair works to 30 ps of setup and 90% of the slew limit.
+set setup_margin 30
+set_max_transition 288 [current_design]
+
 set slew_nets [slew_violators]
 set slew_buffers 0
 foreach net $slew_nets {
@@ -113,7 +120,7 @@ foreach net $slew_nets {
 puts "eco: [llength $slew_nets] nets over the slew limit on extracted parasitics, $slew_buffers buffers"
 
 repair_design -verbose
-repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # Only new and resized cells move in legalisation
