@@ -39,9 +39,8 @@ SETTINGS_place := $(call settings_upto,Clock tree$$)
 SETTINGS_cts := $(call settings_upto,Global routing)
 SETTINGS_global_route := $(call settings_upto,Detailed routing$$)
 SETTINGS_DIGEST := $(call digest,flow/settings.mk)
-# The ECO stage's route leaves router violations beside its new cells
-# (runs/018), so the final stage takes the routed database unless ECO=1
-ECO ?= 0
+# The final stage takes the ECO's database; ECO=0 takes the route's
+ECO ?= 1
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_eco,5_route)
 export FINAL_SOURCE
 

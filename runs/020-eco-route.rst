@@ -65,3 +65,68 @@ Final database
     final: slow corner, worst setup slack -47.9 ps, worst hold slack -36.7 ps
     final: fast corner, worst setup slack -6.3 ps, worst hold slack -30.3 ps
     final: 9 slew and 0 capacitance violations
+
+Sign-off
+--------
+
+``signoff run signoff/fru.toml --record -j 10`` on this final database, from
+12:47, took 8,525 s (2 h 22 min)::
+
+    SIGNOFF OPEN fru (not signed off): 26 passed; open: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every group judged passes but ``slack`` and ``electrical``, whose misses
+lie under their pending rows. The groups that run 018's sign-off run had
+not reached before the session ended pass here: ``ir`` (drop 1.97% on
+``VDD`` and 1.39% on ``VSS``, at the level-3 memory), ``macros`` (31 of
+31), ``routing`` (0 opens, 0 shorts, 0 rule violations, nothing above M7,
+2.36 m of wire) and ``goals``. ``drc`` passes with no stale row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Run 018
+     - This run
+   * - ``func`` setup at SS, worst / total
+     - -49.8 ps / -185.5 ps (26)
+     - -50.3 ps / -582.4 ps (44)
+   * - hold at SS / TT / FF
+     - -36.3 / -28.8 / -26.6 ps (FF: 3 endpoints)
+     - -36.6 / -28.6 / -26.4 ps (``rst_n`` alone)
+   * - setup at TT / FF
+     - ``rst_n`` alone
+     - ``rst_n`` alone
+   * - slew pins over the limit at SS / TT / FF
+     - 149 / 89 / 127, worst 1.995 ns
+     - 9 / 0 / 0, worst 320.96 ps
+   * - clock latency / skew / port skew (sign-off's figures)
+     - not recorded
+     - 430.2 / 72.7 / 27.6 ps
+   * - power
+     - not recorded
+     - 185.3 mW
+
+Apart from ``rst_n``, the 43 setup misses at SS all run from
+``m_axis_tready`` into the load enables of the egress data registers
+(``u_gather.u_align.m_axis_tdata``), by 1.7 to 24.2 ps. The ECO's repair
+had met them, and the route moved them. The nine slew pins are the enables
+of one clock gate and its eight copies (``u_insert.g_tail[7].g_level[0]``),
+at most 0.96 ps over. Both moved with the redrawn wires, so the repair now
+works to 30 ps of setup and to 90% of the slew limit (commit 3826e12). That
+repair has not run.
+
+Own checks on the final database (``make signoff-own``)::
+
+    utilization: 50.41% (target 50%, 49 to 51% accepted)
+    SLVT share: 3.80% of 209840 cells (at most 28%)
+    routing: 211766 routed signal nets, layers M1 to M7, 0 with wires in the M7 bands
+    scan: 53073 scan flops, chains of 6634, 6634, 6634, 6634, 6634, 6634, 6634, 6635
+    M7 use: 2528 of the 4608 allocated tracks (54.9%), 122588 um of metal, 0 tracks in the bands
+    m7_lef: pass
+    clock_tree: 12 misses
+
+The clock-tree check reads run 018's tree, which this run keeps, so its
+misses are run 018's (runs/019 finds their causes). The M7 band check read
+the abstract written from run 018's final database, since the ECO moves no
+pin and no band.

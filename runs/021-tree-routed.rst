@@ -20,6 +20,21 @@ The stage reproduced the trial of runs/019 line for line::
     cts: worst setup slack -61.3 ps, total -13513 ps, 821 failing endpoints
     cts: worst hold slack -38.4 ps
 
+Our check on the tree stage's database (``make check-clock-tree``, after the
+hold repair, where runs/019 read the tree before it)::
+
+    clock clk: port clk, period 1000 ps, 7428 tree buffers, 52909 flip-flops, 17 macros
+      slow: insertion 424.1 / 437.9 / 452.9 ps (min / mean / max), skew 28.8 ps
+      fast: insertion 255.5 / 262.8 / 272.8 ps (min / mean / max), skew 17.3 ps
+    clock axil_clk: port s_axil_aclk, period 2000 ps, 46 tree buffers, 164 flip-flops, 0 macros
+      slow: insertion 431.4 / 433.0 / 435.2 ps (min / mean / max), skew 3.8 ps
+      fast: insertion 224.6 / 225.8 / 227.6 ps (min / mean / max), skew 3.0 ps
+    clock_tree: pass
+
+Every SRAM clock leads the flops at FF by 47.8 (``u_lookup.u_bank_c``) to
+66.4 ps. Run 018's tree, on the same placement, read 81.4 ps of skew at SS,
+45.0 ps at FF and 12 misses.
+
 Global route and repair
 -----------------------
 
@@ -58,3 +73,14 @@ Against run 018 at the same point:
 The worst setup and hold are ``rst_n`` into the core reset's first stage
 in both passes (the repair's last line names it). Setup repair left 16
 other endpoints missing by -27 ps in all here, against 5 by -12 ps in run 018.
+
+Detailed routing
+----------------
+
+Detailed routing started on 8 threads beside run 020's sign-off run, and
+the kernel stopped it for memory in its third round (76,727 violations after
+round 0, 11,773 after round 1). Its process had been given the first claim
+on being stopped, so the sign-off run went on. Together the two needed about
+47 GB: the router's 28 GB and the sign-off command's own 14 GB with a 4 GB
+timing session. The route is to be run again alone, from the saved
+``5_global_route.odb``.

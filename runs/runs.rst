@@ -368,3 +368,33 @@ the stage does not give.
      - n/a
      - 70,085
      - 019
+   * - eco-020
+     - f07ef0a
+     - post-route ECO on run 018's route, every wire drawn again from the guides
+     - -47.9
+     - -479
+     - -36.7
+     - 0
+     - 0
+     - n/a
+     - 020
+   * - final-020
+     - f07ef0a
+     - final database from the ECO, extracted, GDS; sign-off run
+     - -50.3
+     - -582
+     - -36.6
+     - 0
+     - 0
+     - 69,964
+     - 020
+   * - grt-021
+     - ce6aa8e
+     - run 018's placement, reworked tree, global route and repair
+     - -55.1
+     - -82
+     - -42.3
+     - 0
+     - n/a
+     - 70,254
+     - 021

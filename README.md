@@ -28,32 +28,29 @@ now carry the size planned at freeze, 172,000 cells (ceiling 344,000),
 which replaced the first estimate of about 50,000, and the die area as a
 goal.
 
-The design is not signed off. The last sign-off run is run 018's, on its
-final database, started with every group: the route converged with no
-router violation, and `drc`, `lvs`, `grid`, `size`, `power`, the timing
-groups' constraint checks (`clocks`, `sdc`, `constrained`, `exceptions`,
-`crossings`) and every functional group pass. `slack` and `electrical` fail
-on items under their `signoff/pending` rows. `ir`, `macros`, `routing` and
-`goals` had not ended when this state landed (the run takes about three
-hours), so they are not judged in that run; a separate `--only ir` run on
-the same database passed `ir`: static drop 1.97% on `VDD` and 1.39% on
-`VSS`. The one
-timing miss at every corner and mode is the `rst_n` input into the core
-reset's first stage (setup -49.8 ps, hold -36.3 ps at SS), whose 900 ps
-budget from the limits' catch-all port entry leaves no window at this
-clock insertion (runs/018); besides it, 25 setup endpoints miss by up to
-15.4 ps at SS in `func` and two hold endpoints by 2.5 ps in all at FF. Slew
-breaks the limit on 149 pins of 15 nets at SS, the worst a tie net that
-spans the die (1.995 ns). Run 018's final database was built by the flow
-at commit 4a6d912 through detailed routing and by the final stage at
-commit 4f32a24 (`make final`, which takes the routed database while the
-post-route ECO stage is open); `make final` at 4f32a24 gives the same
-netlist, DEF and SPEF again.
+The design is not signed off. The last sign-off run is run 020's, on the
+final database of the post-route ECO applied to run 018's route:
+SIGNOFF OPEN, with 26 groups passing and `slack` and `electrical` open
+under their `signoff/pending` rows. Every group that judges the layout
+passes (`drc`, `lvs`, `routing`, `grid`, `ir`, `macros`, `placement`), as do
+the timing groups' constraint checks, `power`, `goals` and every
+functional group. The one miss at every corner and mode is the `rst_n`
+input into the core reset's first stage (setup -50.3 ps, hold -36.6 ps at
+SS), whose 900 ps budget from the limits' catch-all port entry leaves no
+window at this clock insertion (runs/018). Besides it, 43 setup endpoints
+at SS miss by up to 24.2 ps, all from `m_axis_tready` into the egress data
+registers' load enables, and the nine enables of one clock gate and its
+copies break the 320 ps slew limit at SS by at most 0.96 ps. The ECO had
+met both and its route from the guides moved them; the repair now works
+to margins, which has not yet run (runs/020).
 
-Since run 018, the clock-tree stage was reworked (runs/019): on run 018's
-placement our check now passes, with skew 28.2 ps at SS and 17.9 ps at FF
-and every SRAM clock 47.4 to 67.2 ps ahead at FF. That tree has not been
-routed, so `main` no longer rebuilds run 018's figures; commit 4f32a24 does.
+Run 020's final database was built by `make eco` and `make final ECO=1` at
+commit f07ef0a (tag `run-020`, branch `r018`): run 018's sources with the
+ECO scripts of main, started from run 018's routed database. Main has since
+reworked the clock-tree stage (runs/019). That tree passes our check after
+its repair (skew 28.8 ps at SS, 17.3 ps at FF) and has been taken through
+global routing (runs/021), but its detailed route has not yet completed,
+so `main` does not rebuild run 020's database; tag `run-020` does.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,17 +64,17 @@ routed, so `main` no longer rebuilds run 018's figures; commit 4f32a24 does.
 | Gather read latency | 8 cycles at most, whichever bank | 4 cycles on each of the 8 banks, each bank's own SRAM seen read | `tests/latency/gather_latency.sh`, commit 27e89ae |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 7ac681c |
 | Setup slack after placement, SS | -50 ps or better | +0.8 ps, 0 failing endpoints (placement parasitics, ideal clocks) | runs/018 |
-| SLVT | 28% at most | 3.81% of run 018's final database (our check), most of it the SLVT clock cells | runs/018 |
+| SLVT | 28% at most | 3.80% of run 020's final database (our check), most of it the SLVT clock cells | runs/020 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
 | Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of the final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/018 |
-| Clock tree | built, SRAM clocks ahead, port registers at the mean | run 018 by our check: clk insertion 422.8 / 463.5 / 504.2 ps at SS (run 015: 752.0 / 800.7 / 868.0), 5,736 tree buffers (about 14,000), skew 81.4 ps at SS and 45.0 ps at FF (50 aimed at), 6 of 17 SRAM clocks 40 to 80 ps ahead at FF; the reworked stage on run 018's placement, not yet routed: 423.1 / 436.4 / 451.3 ps, skew 28.2 and 17.9 ps, 17 of 17 SRAM clocks 47.4 to 67.2 ps ahead, 7,428 tree buffers | runs/018, runs/019 |
-| Static drop | 3% per rail | run 018's final database: `VDD` 1.97%, `VSS` 1.39% (`signoff run --only ir`, PASS); the grid on run 015's database: `VDD` 1.96%, `VSS` 1.38% (run 015's own grid: 4.19% and 1.76%) | runs/018, runs/016 |
-| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 018: global route without overflow (2.85 m), detailed routing converged in 5 rounds with no violation, no antenna violation, no unrouted net, signals on M1 to M7 with none in a band; M7 use 2,521 of the 4,608 allocated tracks (54.7%, our check by track); `drc` and `lvs` pass | runs/018 |
-| Timing after routing, SS and FF | no negative slack | run 018 by sign-off: `func` setup at SS -49.8 ps on `rst_n` and 25 other endpoints by up to 15.4 ps (-185.5 ps in all); hold -36.3 ps on `rst_n` at SS, -28.8 at TT and -26.6 at FF, where two more endpoints miss by 2.5 ps in all; `shift` setup passes at every corner; run 015 read -122.2 ps setup and -99.1 ps hold at SS | runs/018 |
+| Clock tree | built, SRAM clocks ahead, port registers at the mean | the reworked stage (runs/021, on run 018's placement, after its hold repair, by our check): clk insertion 424.1 / 437.9 / 452.9 ps at SS, skew 28.8 ps at SS and 17.3 ps at FF (50 aimed at), 17 of 17 SRAM clocks 47.8 to 66.4 ps ahead at FF, 7,428 tree buffers on clk and 46 on `axil_clk`; not yet through detailed routing. Run 018's tree, which run 020 keeps: 422.8 / 463.5 / 504.2 ps, skew 81.4 and 45.0 ps, 12 misses (run 015: 752.0 / 800.7 / 868.0 ps, about 14,000 tree buffers) | runs/021, runs/018 |
+| Static drop | 3% per rail | run 020's final database, sign-off's `ir`: `VDD` 1.97%, `VSS` 1.39%, both at the level-3 memory (run 015's own grid: 4.19% and 1.76%) | runs/020, runs/016 |
+| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 020: the ECO's route from the guides converged in 6 rounds with no router or antenna violation; sign-off's `routing` (0 opens, 0 shorts, nothing above M7, 2.36 m), `drc` and `lvs` pass; signals on M1 to M7 with none in a band, M7 use 2,528 of the 4,608 allocated tracks (54.9%, our check by track) | runs/020 |
+| Timing after routing, SS and FF | no negative slack | run 020 by sign-off: `func` setup at SS -50.3 ps on `rst_n` and 43 endpoints from `m_axis_tready` by up to 24.2 ps (-582.4 ps in all); hold only on `rst_n`, -36.6 / -28.6 / -26.4 ps at SS / TT / FF; setup at TT and FF and `shift` setup pass but for `rst_n`; run 018: -49.8 ps and 25 others by up to 15.4 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/020, runs/018 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 018's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check`: every view agrees, and one difference stays, the SDC view's reference register for `clk` 5.1 ps after the mean at FF (5 ps allowed) | runs/018 |
-| Sign-off | SIGNOFF PASS | not reached; run 018 (cut before its end): 21 groups pass, `drc` fails only on its stale pending row (since removed), `slack` and `electrical` open under their pending rows, `ir` passes in a run of its own, `macros`, `routing` and `goals` not yet judged; run 015: SIGNOFF FAIL | runs/018, runs/015 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 018's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit 9ab342f with no difference; the SDC views' reference register now sits within 0.2 ps of the mean at SS, TT and FF in both modes (was 5.1 ps off at FF) | runs/018, commit 9ab342f |
+| Sign-off | SIGNOFF PASS | not reached; run 020: SIGNOFF OPEN, 26 groups pass, `slack` and `electrical` open under their pending rows; run 015: SIGNOFF FAIL | runs/020, runs/015 |
 
 What is closed:
 
@@ -107,13 +104,24 @@ What is closed:
   chains; insertion at SS down from about 800 to about 460 ps and tree
   buffers from about 14,000 to 5,736 (runs/018); the reworked stage meets
   our check's skew and SRAM targets on run 018's placement (runs/019);
-* detailed routing to convergence: no router violation after 5 rounds, and
-  sign-off's `drc` and `lvs` pass on run 018's final database (runs/018);
+* detailed routing to convergence: no router violation after 5 rounds
+  (runs/018);
+* the post-route ECO stage (`make eco`, which `make final` takes): repair on extracted
+  parasitics (tie cells at their loads, buffers on nets over the slew limit,
+  setup and hold at both corners), then every signal net drawn again from
+  its guide. On run 018's route it converged in 6 rounds with no violation,
+  took slew misses from 149 pins to 9 at SS and left hold only on `rst_n`
+  (runs/020);
+* sign-off's layout groups on run 020's final database: `drc`, `lvs`,
+  `routing`, `grid`, `ir`, `macros` and `placement` pass (runs/020);
 * the hand-off views from run 018's final database, read back in fresh
-  sessions by `make handoff-check` with one difference left (below), which fails on a broken
-  LEF (`make handoff-check-demo`, runs/017);
-* the scan shift simulation (8 chains, 6,891 cycles) and every own check
-  but the clock tree's on run 018's final database;
+  sessions by `make handoff-check` with no difference; the read-back fails
+  on a moved pin, an obstructed band, a moved supply stripe and SDC views
+  referred to registers at either end of the tree
+  (`make handoff-check-demo`);
+* every own check but the clock tree's on run 020's final database (the
+  tree is run 018's), and the scan shift simulation (8 chains, 6,891
+  cycles) on run 018's;
 * the project's own checks (`scripts/signoff.mk`, each shown failing on a
   bad input in `tests/scripts/run` and `tests/flow/run`): utilization, SLVT
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
@@ -126,32 +134,26 @@ What is closed:
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* the post-route ECO stage (`make eco`, `ECO=1`): its repair on extracted
-  parasitics left only `rst_n` missing setup and hold, but its route of the
-  touched nets stalled at 1,164 router violations, so the final database
-  does not use it. The tie and slew repair added to it afterwards has not
-  run (runs/018);
-* timing after routing: besides `rst_n`, 25 setup endpoints at SS in
-  `func` (up to 15.4 ps) and two hold endpoints at FF (2.5 ps in all), which
-  the ECO stage would repair once its route converges;
-* slew over the limit on 149 pins of 15 nets at SS: a tie net that spans
-  the die, scan-enable branches to the clock-gate copies and four weak scan
-  flop outputs, seen only on the routed parasitics (runs/018);
+* timing after routing: besides `rst_n`, 43 setup endpoints at SS in
+  `func`, from `m_axis_tready` into the egress data registers' load enables
+  (up to 24.2 ps), which the ECO's repair had met before its route moved
+  them. The repair now works to 30 ps of setup and 90% of the slew limit,
+  and has not run (runs/020);
+* slew over the 320 ps limit at SS on the nine enables of one clock gate
+  and its copies, by at most 0.96 ps, for the same reason (runs/020);
 * the `rst_n` input: with the 900 ps budget of the limits' catch-all port
   entry on the 1.0 ns clock, setup and hold can both pass only with under
   about 100 ps of clock insertion (runs/018). The requirements give 900 ps
   to the AXI4-Lite and scan ports only, so we list the entry as misstating
   them for `rst_n`;
-* the clock tree of a routed database against our check: run 018's skew is
-  81.4 ps at SS and 45.0 ps at FF, with 11 SRAM clocks outside 40 to 80 ps
-  of lead at FF; the reworked stage that meets the targets (runs/019) has
-  not been taken through routing, and its setup repair after the tree left
-  more misses between flops (-13.5 ns against -9.5 ns in all);
-* the SDC view's reference register for `clk` sits 5.1 ps after the mean
-  arrival at FF, past the 5 ps that the read-back allows; it is picked at
-  SS and must suit all three corners;
-* sign-off's `macros`, `routing` and `goals` on run 018 (cut by the end of
-  the session), and `--release`;
+* the reworked clock tree through detailed routing: it passes our check
+  after its repair and went through global routing with setup at -55.1 ps
+  on `rst_n` and 16 others by -27 ps in all (runs/021). Its detailed route
+  was stopped for memory beside a sign-off run and is to be run again,
+  followed by the ECO; until then the routed databases keep run 018's tree,
+  which misses our check (skew 81.4 ps at SS and 45.0 ps at FF, 11 SRAM
+  clocks outside 40 to 80 ps of lead at FF);
+* the hand-off views from run 020's final database, and `--release`;
 * `make signoff` has not run from a clean checkout, and no release has been
   made;
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
@@ -203,7 +205,7 @@ only records and documents.
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
 `make place-repair`, `make place-resize`, `make cts`, `make route-global`,
-`make route`, `make final`, `make handoff` (the views for the chip; `FINAL_GIVEN=1` takes a final database
+`make route`, `make eco` (the post-route repair and route), `make final` (from the ECO's database; `ECO=0` takes the route's), `make handoff` (the views for the chip; `FINAL_GIVEN=1` takes a final database
 already built), `make handoff-check` (each view read back, runs/017) and `make
 handoff-check-demo` (its bad input), `make signoff` (every stage to GDS,
 the hand-off views, the full sign-off run and the own checks; hours), `make early`, `make
