@@ -8,9 +8,9 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Routed layout of run 018](doc/layout_route.png)
+![Routed layout of run 020](doc/layout_route.png)
 
-The picture is the final GDS of run 018 (M2 to M7), drawn by
+The picture is the final GDS of run 020 (M2 to M7), drawn by
 `scripts/gds_picture.py`: banks on the north and south edges, context
 memories west, level and link memories east, logic in the middle band, the
 reserved M7 bands as empty columns. Figures below come from the commits and
