@@ -1107,6 +1107,28 @@ no wire or via pad lands in a reserved M7 band. The stage prints the
 router's remaining markers and stops on any signal net that has no wire.
 Markers are judged by sign-off, not here.
 
+Post-route ECO
+~~~~~~~~~~~~~~
+
+The last repair runs on the routed database, because slew and hold are
+only known on its extracted parasitics. Placement estimates put the slew
+of the worst nets at a third to four fifths of the routed value, so no
+earlier repair sees them. The stage has three sessions. The first extracts
+the routed database and writes only the SPEF, since extraction drops the
+router's patches from the wires in memory. The second reads that SPEF at
+both corners and repairs: one tie cell beside each constant input, buffers
+at groups of at most 16 loads on each net over the slew limit, then
+``repair_design`` and setup and hold repair. Only new and resized cells are
+legalised, with every other cell locked, and the nets on them get new
+global routes. The third session destroys every signal wire and routes all
+nets again from their guides, because routing only the touched nets left
+shorts beside the new cells that the router would not clear (runs/018).
+
+Redrawing every wire moves slack by some picoseconds, so the repair works
+to 30 ps of setup and to 90% of the slew limit (run 020 moved paths by up
+to 24 ps after a repair to zero). Hold keeps the flow's 10 ps margin. The
+final stage takes the ECO's database; ``ECO=0`` takes the route's.
+
 Final database and stream-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
