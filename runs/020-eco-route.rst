@@ -130,3 +130,7 @@ The clock-tree check reads run 018's tree, which this run keeps, so its
 misses are run 018's (runs/019 finds their causes). The M7 band check read
 the abstract written from run 018's final database, since the ECO moves no
 pin and no band.
+
+The scan shift simulation of the final database (``tests/scan/run``) passes::
+
+    SCAN PASS: 8 chains, 6891 cycles

@@ -67,7 +67,7 @@ so `main` does not rebuild run 020's database; tag `run-020` does.
 | SLVT | 28% at most | 3.80% of run 020's final database (our check), most of it the SLVT clock cells | runs/020 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
-| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of the final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/018 |
+| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of run 020's final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/020 |
 | Clock tree | built, SRAM clocks ahead, port registers at the mean | the reworked stage (runs/021, on run 018's placement, after its hold repair, by our check): clk insertion 424.1 / 437.9 / 452.9 ps at SS, skew 28.8 ps at SS and 17.3 ps at FF (50 aimed at), 17 of 17 SRAM clocks 47.8 to 66.4 ps ahead at FF, 7,428 tree buffers on clk and 46 on `axil_clk`; not yet through detailed routing. Run 018's tree, which run 020 keeps: 422.8 / 463.5 / 504.2 ps, skew 81.4 and 45.0 ps, 12 misses (run 015: 752.0 / 800.7 / 868.0 ps, about 14,000 tree buffers) | runs/021, runs/018 |
 | Static drop | 3% per rail | run 020's final database, sign-off's `ir`: `VDD` 1.97%, `VSS` 1.39%, both at the level-3 memory (run 015's own grid: 4.19% and 1.76%) | runs/020, runs/016 |
 | Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 020: the ECO's route from the guides converged in 6 rounds with no router or antenna violation; sign-off's `routing` (0 opens, 0 shorts, nothing above M7, 2.36 m), `drc` and `lvs` pass; signals on M1 to M7 with none in a band, M7 use 2,528 of the 4,608 allocated tracks (54.9%, our check by track) | runs/020 |
@@ -119,9 +119,9 @@ What is closed:
   on a moved pin, an obstructed band, a moved supply stripe and SDC views
   referred to registers at either end of the tree
   (`make handoff-check-demo`);
-* every own check but the clock tree's on run 020's final database (the
-  tree is run 018's), and the scan shift simulation (8 chains, 6,891
-  cycles) on run 018's;
+* every own check but the clock tree's, and the scan shift simulation (8
+  chains, 6,891 cycles), on run 020's final database (its tree is run
+  018's);
 * the project's own checks (`scripts/signoff.mk`, each shown failing on a
   bad input in `tests/scripts/run` and `tests/flow/run`): utilization, SLVT
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
@@ -194,7 +194,8 @@ failed. CI's own machine passed commit 4a6d912 in 875 s. On 26 December
 2026 a fresh clone of commit 14a51b4, with an empty home and held to 5
 cores by `taskset` beside a sign-off run, passed in 20 min 48 s (commit
 2ad0e31 on 5 cores beside a flow run: 17 min 34 s). Later commits change
-only records and documents.
+only records, documents, the flow past global placement and the hand-off
+scripts, none of which CI runs.
 
 | Part | Cores | Time |
 | --- | --- | --- |
