@@ -134,3 +134,26 @@ pin and no band.
 The scan shift simulation of the final database (``tests/scan/run``) passes::
 
     SCAN PASS: 8 chains, 6891 cycles
+
+Hand-off views
+--------------
+
+``make handoff FINAL_GIVEN=1`` and ``make handoff-check`` at commit c86447f,
+on this final database in a build folder of their own::
+
+    pin_order: 714 pins, 784 shapes (293 east, 127 north, 292 west, 72 face)
+    views: func clk 1206 delays against u_writer.head[40]$_DFF_P_/CLK, +0.1 ps at slow, -0.1 ps at typical, +0.0 ps at fast
+    views: shift clk 1206 delays against u_insert.g_lane[2].u_lane.owner_descriptor[5]$_DFFE_PP_/CLK, -0.2 ps at slow, +0.1 ps at typical, -0.2 ps at fast
+    compare: latency: slow clk min 253.1 max 456.1 ps, func mean 403.4 reference 403.4, shift mean 407.7 reference 407.6
+    compare: latency: fast clk min 173.9 max 326.2 ps, func mean 288.4 reference 288.5, shift mean 290.5 reference 290.4
+    handoff_check: every view read back without a difference
+
+The SDC views now take the register nearest the mean at all three corners
+(commit 9ab342f), which removes run 018's one difference (5.1 ps at FF).
+The integration notes give this run's figures.
+
+Not run
+-------
+
+The ECO's repair to margins (commit 3826e12) and a second sign-off run
+after it. ``signoff run --release`` was not run.

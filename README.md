@@ -73,7 +73,7 @@ so `main` does not rebuild run 020's database; tag `run-020` does.
 | Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 020: the ECO's route from the guides converged in 6 rounds with no router or antenna violation; sign-off's `routing` (0 opens, 0 shorts, nothing above M7, 2.36 m), `drc` and `lvs` pass; signals on M1 to M7 with none in a band, M7 use 2,528 of the 4,608 allocated tracks (54.9%, our check by track) | runs/020 |
 | Timing after routing, SS and FF | no negative slack | run 020 by sign-off: `func` setup at SS -50.3 ps on `rst_n` and 43 endpoints from `m_axis_tready` by up to 24.2 ps (-582.4 ps in all); hold only on `rst_n`, -36.6 / -28.6 / -26.4 ps at SS / TT / FF; setup at TT and FF and `shift` setup pass but for `rst_n`; run 018: -49.8 ps and 25 others by up to 15.4 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/020, runs/018 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 018's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit 9ab342f with no difference; the SDC views' reference register now sits within 0.2 ps of the mean at SS, TT and FF in both modes (was 5.1 ps off at FF) | runs/018, commit 9ab342f |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 020's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit c86447f with no difference; the SDC views' reference register sits within 0.2 ps of the mean at SS, TT and FF in both modes (run 018's views: 5.1 ps off at FF before commit 9ab342f) | runs/020 |
 | Sign-off | SIGNOFF PASS | not reached; run 020: SIGNOFF OPEN, 26 groups pass, `slack` and `electrical` open under their pending rows; run 015: SIGNOFF FAIL | runs/020, runs/015 |
 
 What is closed:
@@ -114,7 +114,7 @@ What is closed:
   (runs/020);
 * sign-off's layout groups on run 020's final database: `drc`, `lvs`,
   `routing`, `grid`, `ir`, `macros` and `placement` pass (runs/020);
-* the hand-off views from run 018's final database, read back in fresh
+* the hand-off views from run 020's final database, read back in fresh
   sessions by `make handoff-check` with no difference; the read-back fails
   on a moved pin, an obstructed band, a moved supply stripe and SDC views
   referred to registers at either end of the tree
@@ -153,7 +153,7 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   followed by the ECO; until then the routed databases keep run 018's tree,
   which misses our check (skew 81.4 ps at SS and 45.0 ps at FF, 11 SRAM
   clocks outside 40 to 80 ps of lead at FF);
-* the hand-off views from run 020's final database, and `--release`;
+* `signoff run --release` on a release database;
 * `make signoff` has not run from a clean checkout, and no release has been
   made;
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
