@@ -46,8 +46,9 @@ to margins, which has not yet run (runs/020).
 
 Run 020's final database was built by `make eco` and `make final ECO=1` at
 commit f07ef0a (tag `run-020`, branch `r018`): run 018's sources with the
-ECO scripts of main, started from run 018's routed database. Main has since
-reworked the clock-tree stage (runs/019). That tree passes our check after
+ECO scripts of main, started from run 018's routed database. Main carries
+a reworked clock-tree stage (runs/019) that run 020 does not use, and the
+ECO's repair to margins (commit 3826e12). That tree passes our check after
 its repair (skew 28.8 ps at SS, 17.3 ps at FF) and has been taken through
 global routing (runs/021), but its detailed route has not yet completed,
 so `main` does not rebuild run 020's database; tag `run-020` does.
