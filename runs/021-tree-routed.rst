@@ -82,5 +82,8 @@ the kernel stopped it for memory in its third round (76,727 violations after
 round 0, 11,773 after round 1). Its process had been given the first claim
 on being stopped, so the sign-off run went on. Together the two needed about
 47 GB: the router's 28 GB and the sign-off command's own 14 GB with a 4 GB
-timing session. The route is to be run again alone, from the saved
-``5_global_route.odb``.
+timing session. A second start on 10 threads, once the sign-off run had
+ended, repeated the first rounds exactly (76,727 and 11,773 violations) and
+was in its third round when this record was written; it ends with the
+session, so the route is to be run again alone from the saved
+``5_global_route.odb``, followed by the ECO with its margins.
