@@ -1126,7 +1126,10 @@ shorts beside the new cells that the router would not clear (runs/018).
 
 Redrawing every wire moves slack by some picoseconds, so the repair works
 to 30 ps of setup and to 90% of the slew limit (run 020 moved paths by up
-to 24 ps after a repair to zero). Hold keeps the flow's 10 ps margin. The
+to 24 ps after a repair to zero). Hold keeps the flow's 10 ps margin. In
+run 021 the slew margin left no miss after the route, but setup repair
+brought few of the paths within the margin up to it, and one path from
+``m_axis_tready`` ended 7.9 ps short. The
 final stage takes the ECO's database; ``ECO=0`` takes the route's.
 
 Final database and stream-out

@@ -398,3 +398,43 @@ the stage does not give.
      - n/a
      - 70,254
      - 021
+   * - route-021
+     - 9e1ce22
+     - detailed route of the reworked tree, alone on 12 threads
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 70,254
+     - 021
+   * - eco-021
+     - 9e1ce22
+     - post-route ECO with setup and slew margins, every wire drawn again
+     - -59.3
+     - -68
+     - -33.3
+     - 0
+     - 0
+     - n/a
+     - 021
+   * - final-021
+     - 9e1ce22
+     - final database from the ECO, extracted, GDS; sign-off run
+     - -58.7
+     - -67
+     - -35.3
+     - 0
+     - 0
+     - 70,336
+     - 021
+   * - grt-022
+     - 9e1ce22
+     - clean checkout, synthesis to global route, identical to run 021
+     - -55.1
+     - -82
+     - -42.3
+     - 0
+     - n/a
+     - 70,254
+     - 022

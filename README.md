@@ -8,9 +8,9 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Routed layout of run 020](doc/layout_route.png)
+![Routed layout of run 021](doc/layout_route.png)
 
-The picture is the final GDS of run 020 (M2 to M7), drawn by
+The picture is the final GDS of run 021 (M2 to M7), drawn by
 `scripts/gds_picture.py`: banks on the north and south edges, context
 memories west, level and link memories east, logic in the middle band, the
 reserved M7 bands as empty columns. Figures below come from the commits and
@@ -28,35 +28,35 @@ now carry the size planned at freeze, 172,000 cells (ceiling 344,000),
 which replaced the first estimate of about 50,000, and the die area as a
 goal.
 
-The design is not signed off. The last sign-off run is run 020's, on the
-final database of the post-route ECO applied to run 018's route:
-SIGNOFF OPEN, with 26 groups passing and `slack` and `electrical` open
-under their `signoff/pending` rows. Every group that judges the layout
-passes (`drc`, `lvs`, `routing`, `grid`, `ir`, `macros`, `placement`), as do
-the timing groups' constraint checks, `power`, `goals` and every
-functional group. The one miss at every corner and mode is the `rst_n`
-input into the core reset's first stage (setup -50.3 ps, hold -36.6 ps at
-SS), whose 900 ps budget from the limits' catch-all port entry leaves no
-window at this clock insertion (runs/018). Besides it, 43 setup endpoints
-at SS miss by up to 24.2 ps, all from `m_axis_tready` into the egress data
-registers' load enables, and the nine enables of one clock gate and its
-copies break the 320 ps slew limit at SS by at most 0.96 ps. The ECO had
-met both and its route from the guides moved them; the repair now works
-to margins, which has not yet run (runs/020).
+The design is not signed off. The last sign-off run is run 021's, on the
+final database of the reworked clock tree, its detailed route and the
+post-route ECO: SIGNOFF FAIL, with 26 groups passing, `slack` open under its
+pending row, and `electrical` failed only because its pending row had
+nothing under it any more. That row is now removed, and `--only
+electrical,slack` on the same database then passed `electrical` and left
+`slack` open. Every group that judges the layout passes (`drc`, `lvs`,
+`routing`, `grid`, `ir`, `macros`, `placement`), as do `electrical` (slew,
+capacitance and fanout at every corner), the timing groups' constraint
+checks, `clocks`, `power`, `goals` and every functional group. The one miss
+at every corner and mode is the `rst_n` input into the core reset's first
+stage (setup -58.7 ps, hold -35.3 ps at SS), whose 900 ps budget from the
+limits' catch-all port entry leaves no window at this clock insertion
+(runs/018). Besides it, one endpoint misses setup at SS in `func` by 7.9 ps,
+from `m_axis_tready` into `u_gather.u_align.m_axis_tdata[0]`: the ECO's
+repair met it and its route from the guides moved it (runs/021).
 
-Run 020's final database was built by `make eco` and `make final ECO=1` at
-commit f07ef0a (tag `run-020`, branch `r018`): run 018's sources with the
-ECO scripts of main, started from run 018's routed database. Main carries
-a reworked clock-tree stage (runs/019) that run 020 does not use, and the
-ECO's repair to margins (commit 3826e12). That tree passes our check after
-its repair (skew 28.8 ps at SS, 17.3 ps at FF) and has been taken through
-global routing (runs/021), but its detailed route has not yet completed,
-so `main` does not rebuild run 020's database; tag `run-020` does.
+Run 021's final database was built by `make route`, `make eco` and `make
+final` at commit 9e1ce22, from the databases of the earlier stages, whose
+keys equal that commit's sources. A fresh clone of commit 9e1ce22 with an
+empty build folder rebuilt every database from synthesis to global routing
+byte for byte (runs/022); the stages after it were not run from that
+clone, and one `make signoff` from a clean checkout, which takes longer
+than one working session of this machine, has not been run to its end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze, corrected from the first estimate of about 50,000 (ceiling 344,000, size bar 516,000) | 171,632 by the size check (sign-off, run 018), 188,470 after placement and 209,098 in the final database with the tree, repair and hold buffers (run 018); 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12 | runs/018, runs/001 |
-| Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50.41% at the floorplan by our check | runs/018 |
+| Cells | 172,000 planned at RTL freeze, corrected from the first estimate of about 50,000 (ceiling 344,000, size bar 516,000) | 171,632 by the size check (sign-off, run 018), 188,470 after placement (run 018) and 210,874 in run 021's final database with the tree, repair and hold buffers (our check); 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12 | runs/021, runs/018, runs/001 |
+| Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50.41% at the floorplan by our check | runs/021 |
 | Bank count | 8 to 14 | 8 | runs/001 |
 | Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit 06889f0 |
 | Insert interval | 4 cycles at most | 3.965 cycles | bench `workload`, commit 06889f0 |
@@ -64,18 +64,18 @@ so `main` does not rebuild run 020's database; tag `run-020` does.
 | Fragments lost | 0 | 0 | bench `workload`, commit 06889f0 |
 | Gather read latency | 8 cycles at most, whichever bank | 4 cycles on each of the 8 banks, each bank's own SRAM seen read | `tests/latency/gather_latency.sh`, commit 27e89ae |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 7ac681c |
-| Setup slack after placement, SS | -50 ps or better | +0.8 ps, 0 failing endpoints (placement parasitics, ideal clocks) | runs/018 |
-| SLVT | 28% at most | 3.80% of run 020's final database (our check), most of it the SLVT clock cells | runs/020 |
+| Setup slack after placement, SS | -50 ps or better | +0.8 ps, 0 failing endpoints (placement parasitics, ideal clocks; run 021 keeps this placement) | runs/018 |
+| SLVT | 28% at most | 5.73% of the cells of run 021's final database (our check) | runs/021 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
-| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of run 020's final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/020 |
-| Clock tree | built, SRAM clocks ahead, port registers at the mean | the reworked stage (runs/021, on run 018's placement, after its hold repair, by our check): clk insertion 424.1 / 437.9 / 452.9 ps at SS, skew 28.8 ps at SS and 17.3 ps at FF (50 aimed at), 17 of 17 SRAM clocks 47.8 to 66.4 ps ahead at FF, 7,428 tree buffers on clk and 46 on `axil_clk`; not yet through detailed routing. Run 018's tree, which run 020 keeps: 422.8 / 463.5 / 504.2 ps, skew 81.4 and 45.0 ps, 12 misses (run 015: 752.0 / 800.7 / 868.0 ps, about 14,000 tree buffers) | runs/021, runs/018 |
-| Static drop | 3% per rail | run 020's final database, sign-off's `ir`: `VDD` 1.97%, `VSS` 1.39%, both at the level-3 memory (run 015's own grid: 4.19% and 1.76%) | runs/020, runs/016 |
-| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 020: the ECO's route from the guides converged in 6 rounds with no router or antenna violation; sign-off's `routing` (0 opens, 0 shorts, nothing above M7, 2.36 m), `drc` and `lvs` pass; signals on M1 to M7 with none in a band, M7 use 2,528 of the 4,608 allocated tracks (54.9%, our check by track) | runs/020 |
-| Timing after routing, SS and FF | no negative slack | run 020 by sign-off: `func` setup at SS -50.3 ps on `rst_n` and 43 endpoints from `m_axis_tready` by up to 24.2 ps (-582.4 ps in all); hold only on `rst_n`, -36.6 / -28.6 / -26.4 ps at SS / TT / FF; setup at TT and FF and `shift` setup pass but for `rst_n`; run 018: -49.8 ps and 25 others by up to 15.4 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/020, runs/018 |
+| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of run 021's final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/021 |
+| Clock tree | built, SRAM clocks ahead, port registers at the mean | run 021, by our check after the tree's hold repair: clk insertion 424.1 / 437.9 / 452.9 ps at SS, skew 28.8 ps at SS and 17.3 ps at FF (50 aimed at), 17 of 17 SRAM clocks 47.8 to 66.4 ps ahead at FF, 7,428 tree buffers on clk and 46 on `axil_clk`; the same figures on the final database; sign-off's `clocks` on the final database: latency 405.0 ps, skew 52.4 ps, port-register skew 20.8 ps at SS, clock slew 46.1 ps at TT (60 ps allowed). Run 018's tree: skew 81.4 and 45.0 ps, 12 misses; run 015: 752.0 / 800.7 / 868.0 ps, about 14,000 tree buffers | runs/021, runs/018 |
+| Static drop | 3% per rail | run 021's final database, sign-off's `ir`: `VDD` 1.97%, `VSS` 1.39%, both at the level-3 memory (run 015's own grid: 4.19% and 1.76%) | runs/021, runs/016 |
+| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 021: detailed route in 5 rounds and the ECO's route from the guides in 7, each with no router or antenna violation; sign-off's `routing` (0 opens of 212,835 nets, 0 shorts, nothing above M7, 2.37 m), `drc` and `lvs` pass; signals on M1 to M7 with none in a band, M7 use 2,516 of the 4,608 allocated tracks (54.6%, our check by track) | runs/021 |
+| Timing after routing, SS and FF | no negative slack | run 021 by sign-off: `rst_n` misses setup in `func` (-58.7 / -31.2 / -17.4 ps at SS / TT / FF) and hold in both modes (-35.3 / -31.0 / -28.8 ps); besides it one `func` setup endpoint at SS, `m_axis_tready` into `u_gather.u_align.m_axis_tdata[0]`, by 7.9 ps; `shift` setup passes. Run 020: -50.3 ps with 43 others by up to 24.2 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/021, runs/020 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 020's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit c86447f with no difference; the SDC views' reference register sits within 0.2 ps of the mean at SS, TT and FF in both modes (run 018's views: 5.1 ps off at FF before commit 9ab342f) | runs/020 |
-| Sign-off | SIGNOFF PASS | not reached; run 020: SIGNOFF OPEN, 26 groups pass, `slack` and `electrical` open under their pending rows; run 015: SIGNOFF FAIL | runs/020, runs/015 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 021's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit 9e1ce22 with no difference; the SDC views' reference register sits within 0.1 ps of the mean at SS, TT and FF in both modes | runs/021 |
+| Sign-off | SIGNOFF PASS | not reached; run 021: SIGNOFF FAIL on the `electrical` pending row alone, which had nothing under it and is now removed; 26 groups pass and `slack` is open on `rst_n` and one endpoint; run 020: SIGNOFF OPEN; run 015: SIGNOFF FAIL | runs/021, runs/020, runs/015 |
 
 What is closed:
 
@@ -99,35 +99,37 @@ What is closed:
   and fails on its bad input;
 * placement within the timing mark: +0.8 ps at SS with ideal clocks in run
   018 (+1.2 ps in run 015);
-* the clock tree's causes found and its plan written (doc/plan.rst, "Clock
-  trees"): clock pins at the middle of the north edge, clock gates split
-  into copies at their registers, one tree per clock, taps built as buffer
-  chains; insertion at SS down from about 800 to about 460 ps and tree
-  buffers from about 14,000 to 5,736 (runs/018); the reworked stage meets
-  our check's skew and SRAM targets on run 018's placement (runs/019);
+* the clock tree, rebuilt from its plan (doc/plan.rst, "Clock trees"):
+  clock pins at the middle of the north edge, clock gates split into copies
+  at their registers, one tree per clock, taps built as buffer chains, and
+  a balancing stage; insertion at SS down from about 800 to about 440 ps,
+  skew from 116 to 28.8 ps at SS, every SRAM clock 47.8 to 66.4 ps ahead at
+  FF (runs/019, runs/021);
 * detailed routing to convergence: no router violation after 5 rounds
-  (runs/018);
-* the post-route ECO stage (`make eco`, which `make final` takes): repair on extracted
-  parasitics (tie cells at their loads, buffers on nets over the slew limit,
-  setup and hold at both corners), then every signal net drawn again from
-  its guide. On run 018's route it converged in 6 rounds with no violation,
-  took slew misses from 149 pins to 9 at SS and left hold only on `rst_n`
-  (runs/020);
-* sign-off's layout groups on run 020's final database: `drc`, `lvs`,
-  `routing`, `grid`, `ir`, `macros` and `placement` pass (runs/020);
-* the hand-off views from run 020's final database, read back in fresh
+  (runs/021, as in runs/018);
+* the post-route ECO stage (`make eco`, which `make final` takes): repair on
+  extracted parasitics to 30 ps of setup and 90% of the slew limit (tie
+  cells at their loads, buffers on nets over the limit, setup and hold at
+  both corners), then every signal net drawn again from its guide. On run
+  021's route it converged in 7 rounds with no violation and left no slew
+  or capacitance miss (runs/021);
+* sign-off on run 021's final database: every group passes but `slack`,
+  the layout groups (`drc`, `lvs`, `routing`, `grid`, `ir`, `macros`,
+  `placement`) and `electrical` among them (runs/021);
+* the hand-off views from run 021's final database, read back in fresh
   sessions by `make handoff-check` with no difference; the read-back fails
   on a moved pin, an obstructed band, a moved supply stripe and SDC views
   referred to registers at either end of the tree
   (`make handoff-check-demo`);
-* every own check but the clock tree's, and the scan shift simulation (8
-  chains, 6,891 cycles), on run 020's final database (its tree is run
-  018's);
+* every own check and the scan shift simulation (8 chains, 6,891 cycles)
+  on run 021's final database, the clock-tree check on its tree stage;
 * the project's own checks (`scripts/signoff.mk`, each shown failing on a
   bad input in `tests/scripts/run` and `tests/flow/run`): utilization, SLVT
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
   bands, the routing layers (M1 to M7, none in a reserved band) and the
   clock tree;
+* a clean checkout rebuilds run 021's databases through global routing
+  byte for byte (runs/022);
 * CI (`make ci`), with its three parts side by side: CI's own machine
   passed commit 4a6d912 in 875 s (14 min 35 s), and a fresh clone of
   commit 2ad0e31 with an empty home passed in 17 min 34 s on 5 cores.
@@ -135,28 +137,22 @@ What is closed:
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
 
-* timing after routing: besides `rst_n`, 43 setup endpoints at SS in
-  `func`, from `m_axis_tready` into the egress data registers' load enables
-  (up to 24.2 ps), which the ECO's repair had met before its route moved
-  them. The repair now works to 30 ps of setup and 90% of the slew limit,
-  and has not run (runs/020);
-* slew over the 320 ps limit at SS on the nine enables of one clock gate
-  and its copies, by at most 0.96 ps, for the same reason (runs/020);
 * the `rst_n` input: with the 900 ps budget of the limits' catch-all port
   entry on the 1.0 ns clock, setup and hold can both pass only with under
   about 100 ps of clock insertion (runs/018). The requirements give 900 ps
   to the AXI4-Lite and scan ports only, so we list the entry as misstating
-  them for `rst_n`;
-* the reworked clock tree through detailed routing: it passes our check
-  after its repair and went through global routing with setup at -55.1 ps
-  on `rst_n` and 16 others by -27 ps in all (runs/021). Its detailed route
-  was stopped for memory beside a sign-off run and is to be run again,
-  followed by the ECO; until then the routed databases keep run 018's tree,
-  which misses our check (skew 81.4 ps at SS and 45.0 ps at FF, 11 SRAM
-  clocks outside 40 to 80 ps of lead at FF);
-* `signoff run --release` on a release database;
-* `make signoff` has not run from a clean checkout, and no release has been
-  made;
+  them for `rst_n`. Run 018's shorter tree, the ECO's hold repair of run 020
+  and the reworked tree of run 021 each left it at -50 to -59 ps of setup
+  and -35 to -37 ps of hold at SS;
+* one `func` setup endpoint at SS, `m_axis_tready` into
+  `u_gather.u_align.m_axis_tdata[0]`, by 7.9 ps. The ECO's repair met it,
+  but its setup margin moved the paths within 30 ps of their limit only a
+  little (-12,071 to -11,962 ps in all), so the route from the guides took
+  this one below zero again (runs/021);
+* `signoff run --release` on a release database, which must follow the
+  recording run in a run of its own;
+* `make signoff` has not run from a clean checkout to its end, and no
+  release has been made;
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
   its prover gives up on the three survivors at this size. Our proofs
   (`make formal`, 20 minutes, not in CI) show each to change no output after
