@@ -299,6 +299,7 @@ signoff:
 	step own-checks $(MAKE) signoff-own; \
 	step scan tests/scan/run $(FLOW_BUILD)/6_final.odb; \
 	step reset tests/reset/run; \
+	step reset-netlist tests/reset/run --netlist build/scan/netlist.v; \
 	step gather-latency tests/latency/gather_latency.sh; \
 	step level-step tests/latency/level_step.sh; \
 	echo; echo "signoff: $$(tail -n 1 $(SIGNOFF_LOGS)/command.log)"; \
@@ -367,7 +368,7 @@ bench-model:
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
-.PHONY: reset-check reset-check-demo registers-test
+.PHONY: reset-check reset-check-demo reset-check-netlist registers-test
 
 # Icarus from an all-X start: no control output unknown after both resets
 reset-check:
@@ -376,6 +377,10 @@ reset-check:
 # The same check on a register block whose s_axil_rvalid has no reset must fail
 reset-check-demo:
 	tests/reset/run --demo
+
+# The same check on the final netlist that the scan shift simulation wrote
+reset-check-netlist:
+	tests/reset/run --netlist build/scan/netlist.v
 
 registers-test:
 	tests/unit/registers/run.sh

@@ -244,6 +244,17 @@ database::
     chain 7: 6635 flops, scan_out matches over 256 cycles
     SCAN PASS: 8 chains, 6891 cycles
 
+The four-state reset check ran on the final netlist that the scan
+simulation wrote (``tests/reset/run --netlist``, new in this pass, with the
+kit's cell models in Icarus, 76 s)::
+
+    reset check: PASS, every control output known for 64 clk cycles after reset
+
+Its testbench is the one that the RTL check uses, which ``make
+reset-check-demo`` shows failing on an unreset ``s_axil_rvalid``. The
+netlist mode itself was seen to fail only on a missing netlist, not on a
+broken one.
+
 ``make handoff FINAL_GIVEN=1 NUM_CORES=4`` wrote the views in 35 minutes
 and ``make handoff-check`` read each back in fresh sessions::
 

@@ -96,7 +96,9 @@ What is closed:
   each shown failing on a broken copy, the latency check also on a copy that
   leaves two banks unread;
 * the four-state reset check (`make reset-check`): passes at commit 14a51b4
-  and fails on its bad input;
+  and fails on its bad input, and passes on run 021's final netlist (`make
+  reset-check-netlist`), which has not been shown failing on a broken
+  netlist;
 * placement within the timing mark: +0.8 ps at SS with ideal clocks in run
   018 (+1.2 ps in run 015);
 * the clock tree, rebuilt from its plan (doc/plan.rst, "Clock trees"):
@@ -121,8 +123,8 @@ What is closed:
   on a moved pin, an obstructed band, a moved supply stripe and SDC views
   referred to registers at either end of the tree
   (`make handoff-check-demo`);
-* every own check and the scan shift simulation (8 chains, 6,891 cycles)
-  on run 021's final database, the clock-tree check on its tree stage;
+* every own check, the scan shift simulation (8 chains, 6,891 cycles) and
+  the four-state reset check on run 021's final database;
 * the project's own checks (`scripts/signoff.mk`, each shown failing on a
   bad input in `tests/scripts/run` and `tests/flow/run`): utilization, SLVT
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
@@ -207,7 +209,7 @@ TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
 already built), `make handoff-check` (each view read back, runs/017) and `make
 handoff-check-demo` (its bad input), `make signoff` (every stage to GDS,
 the hand-off views, the full sign-off run and the own checks; hours), `make early`, `make
-check-floorplan`, `make reset-check`, `make formal` (the proofs of the mutant survivors, 20 minutes), `make signoff-own` (the project's own
+check-floorplan`, `make reset-check`, `make reset-check-netlist` (the same check on the final netlist that `tests/scan/run` wrote), `make formal` (the proofs of the mutant survivors, 20 minutes), `make signoff-own` (the project's own
 checks), `make signoff-own-tests` (each own check on its bad input) and
 `tests/scan/run` (the scan shift simulation of a placed database). Unit
 benches are in `tests/unit/<unit>/`. `build/` holds every output and is not committed.
