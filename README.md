@@ -134,7 +134,7 @@ What is closed:
   byte for byte (runs/022);
 * CI (`make ci`), with its three parts side by side: CI's own machine
   passed commit 4a6d912 in 875 s (14 min 35 s), and a fresh clone of
-  commit 2ad0e31 with an empty home passed in 17 min 34 s on 5 cores.
+  commit ba4df5e with an empty home passed in 14 min 19 s on 12 cores.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
@@ -192,9 +192,11 @@ and printed when the part ends, and `make ci` fails naming every part that
 failed. CI's own machine passed commit 4a6d912 in 875 s. On 26 December
 2026 a fresh clone of commit 14a51b4, with an empty home and held to 5
 cores by `taskset` beside a sign-off run, passed in 20 min 48 s (commit
-2ad0e31 on 5 cores beside a flow run: 17 min 34 s). Later commits change
-only records, documents, the flow past global placement and the hand-off
-scripts, none of which CI runs.
+2ad0e31 on 5 cores beside a flow run: 17 min 34 s). A fresh clone of
+commit ba4df5e with an empty home, on 12 cores with the machine otherwise
+idle, passed in 14 min 19 s (`ci-function` 482 s, `ci-own` 89 s, `flow-ci`
+859 s). The one later commit adds the reset check's netlist mode, which CI
+does not run.
 
 | Part | Cores | Time |
 | --- | --- | --- |
