@@ -50,7 +50,7 @@ The global route's last lines equal run 021's::
     global_route: 209797 cells, 33417 of them buffers, 5.6% SLVT
     global_route: worst hold slack -42.3 ps
 
-The whole pass took 2 h 24 min on 4 threads, shared with the other runs.
+The whole pass took 2 h 24 min on 4 threads beside the other runs.
 
 Not run from this checkout: detailed routing, the ECO, the final stage
 and the sign-off run. Run 021's detailed route started from the same
