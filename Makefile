@@ -39,9 +39,10 @@ SETTINGS_place := $(call settings_upto,Clock tree$$)
 SETTINGS_cts := $(call settings_upto,Global routing)
 SETTINGS_global_route := $(call settings_upto,Detailed routing$$)
 SETTINGS_DIGEST := $(call digest,flow/settings.mk)
-# The final stage takes the ECO's database; ECO=0 takes the route's
+# The final stage takes the ECO's database after its threshold swap; ECO=0
+# takes the route's
 ECO ?= 1
-FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_eco,5_route)
+FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_eco_vt,5_route)
 export FINAL_SOURCE
 
 KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SETTINGS_synth)
@@ -69,6 +70,8 @@ KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_extract.tcl flo
   constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_eco_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_route.tcl flow/eco_common.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST)
+KEY_eco_vt := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_vt.tcl flow/eco_common.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST)
 KEY_final := $(call digest,flow/setup.tcl flow/checks.tcl flow/final.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST) source=$(FINAL_SOURCE)
 
@@ -81,7 +84,7 @@ $(FLOW_BUILD)/%.key: FORCE
 FORCE:
 
 .PHONY: synth floorplan place-global place-repair place-resize place cts route-global \
-  route eco final handoff signoff flow-ci early check-floorplan flow-check-tests
+  route eco eco-vt final handoff signoff flow-ci early check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -93,6 +96,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route-global: $(FLOW_BUILD)/5_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+eco-vt: $(FLOW_BUILD)/5_eco_vt.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 # Cells of the synthesized netlist, buffers and ties aside as the size check
@@ -169,6 +173,10 @@ $(FLOW_BUILD)/5_eco_placed.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/eco.key
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_placed.odb $(FLOW_BUILD)/eco_route.key
 	$(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/logs/5_eco.log 2>&1 || $(call failed,5_eco)
 	@grep -E "^(eco|Design area)" $(FLOW_BUILD)/logs/5_eco.log
+
+$(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_vt.key
+	$(OPENROAD) flow/eco_vt.tcl > $(FLOW_BUILD)/logs/5_eco_vt.log 2>&1 || $(call failed,5_eco_vt)
+	@grep -E "^(vt|Design area)" $(FLOW_BUILD)/logs/5_eco_vt.log
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_SOURCE).odb $(FLOW_BUILD)/final.key
 	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 || $(call failed,6_final)
@@ -300,6 +308,7 @@ signoff:
 	step scan tests/scan/run $(FLOW_BUILD)/6_final.odb; \
 	step reset tests/reset/run; \
 	step reset-netlist tests/reset/run --netlist build/scan/netlist.v; \
+	step reset-netlist-demo tests/reset/run --netlist-demo build/scan/netlist.v; \
 	step gather-latency tests/latency/gather_latency.sh; \
 	step level-step tests/latency/level_step.sh; \
 	echo; echo "signoff: $$(tail -n 1 $(SIGNOFF_LOGS)/command.log)"; \
@@ -368,7 +377,7 @@ bench-model:
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
-.PHONY: reset-check reset-check-demo reset-check-netlist registers-test
+.PHONY: reset-check reset-check-demo reset-check-netlist reset-check-netlist-demo registers-test
 
 # Icarus from an all-X start: no control output unknown after both resets
 reset-check:
@@ -381,6 +390,11 @@ reset-check-demo:
 # The same check on the final netlist that the scan shift simulation wrote
 reset-check-netlist:
 	tests/reset/run --netlist build/scan/netlist.v
+
+# The same check on a copy of the final netlist whose read response valid
+# flop keeps its unknown start value must fail
+reset-check-netlist-demo:
+	tests/reset/run --netlist-demo
 
 registers-test:
 	tests/unit/registers/run.sh
