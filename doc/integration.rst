@@ -13,10 +13,12 @@ The block holds 17 SRAM macros, not the 21 of the specification, because the
 first synthesis set the bank count to 8 (Shantou-FRU design, section
 Memories). Every
 figure below that comes from a layout names its run. The views of this note
-were written from run 021's final database and read back in fresh sessions
-(runs/021). Run 021 is not signed off (see the README), so the views for a
-release will be written from a later run by the same ``make handoff`` and
-read back by the same ``make handoff-check``. Run 021 keeps run 018's
+are release 1.0's, written from run 023's final database and read back in
+fresh sessions (runs/023). Run 023 is run 021's routed database with 6
+cells swapped to a faster threshold, which moves no wire. The clock
+latencies, port timing and M7 figures below came out equal to run 021's.
+The release is not signed
+off: the ``rst_n`` input misses its budget (README). Run 021 keeps run 018's
 placement, so its pins, bands and scan chains are run 018's.
 
 Outline and placement
@@ -102,7 +104,7 @@ earliest and latest sink, the SRAM clocks among them (they are tapped ahead
 of the flip-flops). The mean is taken over the registers and is the
 reference that the port budgets count from.
 
-.. list-table:: Insertion delay in ps (run 021)
+.. list-table:: Insertion delay in ps (run 023)
    :header-rows: 1
 
    * - Clock
@@ -156,7 +158,7 @@ Port timing
 The budgets are the specification's. An input delay of 400 ps means that
 the data is valid at the pin 400 ps after the mean clock arrival at the
 block's registers, that is 369.0 + 400 = 769.0 ps after an ideal ``clk``
-edge at the pin at SS in run 021. Output delays count the same way.
+edge at the pin at SS in run 023. Output delays count the same way.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +190,7 @@ no heavier. Every stream port is registered inside the edge, and
 ``s_axis_tready`` comes from a register. In ``func`` the ``scan_out`` pins are
 held at 0 by ``scan_en``, so their budget only has to be met in ``shift``.
 ``rst_n`` leaves only 70 ps inside the block after its 900 ps and the
-uncertainty, and run 021 misses its setup and hold at SS by 58.7 and 35.3
+uncertainty, and run 023 misses its setup and hold at SS by 58.7 and 35.3
 ps (README, open items), so the chip should drive it from a register close
 to the pin.
 
@@ -196,10 +198,10 @@ The SDC views (``fru_func.sdc``, ``fru_shift.sdc``) hold these budgets with
 plain values. Each port delay names a reference register (``-reference_pin``)
 whose clock arrival is the mean at SS, TT and FF. The view flow records every
 register's arrival in one session per corner and picks the register whose
-largest offset from the three means is least. On run 021's final database
+largest offset from the three means is least. On run 023's final database
 that register sits within 0.1 ps of the mean at every corner in both modes,
 and the read-back finds no difference (``make handoff-check`` at commit
-9e1ce22).
+c173294).
 
 The Liberty views are the chip's timing of the block. Setup and hold are
 given at each pin against the edge at the block's clock pin, so they hold
@@ -210,7 +212,7 @@ counted into every arc, and they are nominal, so the chip's own derates
 apply to them as to any cell. Three points matter when they are read:
 
 * The output arcs hold the late arrival only. The early arrival is up to
-  85.9 ps sooner at SS, 59.9 ps at TT and 45.5 ps at FF (run 021), so a
+  85.9 ps sooner at SS, 59.9 ps at TT and 45.5 ps at FF (run 023), so a
   hold check at the chip on a path from the block's outputs reads optimistic
   by up to that much.
 * With ideal clocks OpenSTA moves the block's clock pin early by the model's
@@ -237,9 +239,9 @@ and its LEF carries no obstruction there. Every other M7 track, and M1 to M6,
 M8 and M9 over the whole outline, is obstructed. A band wire therefore can't
 change layer over the block, and the chip's vias to it must stand outside
 the outline. The tracks at a band's edges keep the kit's 32 nm spacing to
-the obstruction next to them. In run 021 the block used 2,516 of the 4,608
+the obstruction next to them. In run 023 the block used 2,516 of the 4,608
 M7 tracks left to it (54.6%), and no shape of its GDS lies in a band
-(runs/021).
+(runs/023).
 
 Supply
 ------
@@ -252,12 +254,12 @@ edges). The chip's grid must land on every stripe of both nets, since the
 block's drop was analysed with all 72 fed. M8 and M9 are otherwise
 obstructed over the block.
 
-In run 021's sign-off power analysis (the workload's activity, TT, 0.7 V)
+In run 023's sign-off power analysis (the workload's activity, TT, 0.7 V)
 the block draws 193.3 mW, which is 276 mA on each rail (run 015: 167.4 mW). With the present
 grid, rebuilt on run 015's database and fed at all 72 M9 stripes, the
 block's own static drop is 1.96% on ``VDD`` and 1.38% on ``VSS`` (runs/016).
-On run 021's final database sign-off's drop analysis reads 1.97% on
-``VDD`` and 1.39% on ``VSS`` (runs/021). The drops of the levels add, so the chip must hold
+On run 023's final database sign-off's drop analysis reads 1.97% on
+``VDD`` and 1.39% on ``VSS`` (runs/023). The drops of the levels add, so the chip must hold
 its own drop at the stripes to what is left of the chip-level limit after
 the block's.
 
@@ -338,7 +340,7 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database of the flow, and ``make handoff-check`` reads each of them back in
-fresh sessions and fails on any difference (runs/017, runs/021). ``make handoff
+fresh sessions and fails on any difference (runs/017, runs/021, runs/023). ``make handoff
 FINAL_GIVEN=1`` takes a final database already in the build folder without
 running the flow.
 
@@ -352,26 +354,26 @@ running the flow.
    * - ``fru.gds``
      - Layout. The kit ships no layout for the fakeram macros, so their
        cells are empty, as in the kit.
-     - run 021, ``6_final.gds``
+     - run 023, ``6_final.gds``
    * - ``fru.lef``
      - Abstract: 714 pins, M7 obstructed outside the bands, M1 to M6, M8
        and M9 over the whole outline
-     - run 021, ``6_final.odb``
+     - run 023, ``6_final.odb``
    * - ``fru_slow.lib``, ``fru_typical.lib``, ``fru_fast.lib``
      - Timing models of ``func`` at SS, TT and FF, each written in a session
        of its own
-     - run 021, ``6_final.odb`` and SPEF
+     - run 023, ``6_final.odb`` and SPEF
    * - ``fru.v``
      - Netlist without taps, decaps and fillers, scan included (210,891
        instances)
-     - run 021, ``6_final.v``
+     - run 023, ``6_final.v``
    * - ``fru_slow.spef``, ``fru_typical.spef``, ``fru_fast.spef``
      - Parasitics. The kit has one set of extraction rules, so the three
        files hold the one extraction.
-     - run 021, ``6_final.spef``
+     - run 023, ``6_final.spef``
    * - ``fru_func.sdc``, ``fru_shift.sdc``
      - Constraints of each mode with plain values
-     - run 021, ``6_final.odb`` and SPEF
+     - run 023, ``6_final.odb`` and SPEF
    * - ``fru.pins.txt``
      - Pin order, generated by ``scripts/pin_order.tcl``
-     - run 021, ``6_final.odb``
+     - run 023, ``6_final.odb``

@@ -1129,8 +1129,16 @@ to 30 ps of setup and to 90% of the slew limit (run 020 moved paths by up
 to 24 ps after a repair to zero). Hold keeps the flow's 10 ps margin. In
 run 021 the slew margin left no miss after the route, but setup repair
 brought few of the paths within the margin up to it, and one path from
-``m_axis_tready`` ended 7.9 ps short. The
-final stage takes the ECO's database; ``ECO=0`` takes the route's.
+``m_axis_tready`` ended 7.9 ps short.
+
+A fourth session then swaps threshold on what is still short. Every path
+within 10 ps of setup at SS gets the LVT and RVT cells of its data part
+swapped to their SLVT twins, which keep the footprint and pins, so no wire
+moves and the ECO's extraction still holds. A swap that takes a pin below
+the 10 ps hold margin is undone. In run 023 this swapped 6 cells on three
+egress paths behind ``m_axis_tready`` and left ``rst_n`` as the flow's only
+setup miss. The final stage takes the swapped database; ``ECO=0`` takes
+the route's.
 
 Final database and stream-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -438,3 +438,23 @@ the stage does not give.
      - n/a
      - 70,254
      - 022
+   * - eco-vt-023
+     - c173294
+     - threshold swap of 6 cells on run 021's ECO database, no wire changed
+     - -59.3
+     - -59.3
+     - -33.3
+     - 0
+     - 0
+     - n/a
+     - 023
+   * - final-023
+     - c173294
+     - final database from the swap, extracted, GDS; release sign-off run
+     - -58.7
+     - -58.7
+     - -35.3
+     - 0
+     - 0
+     - 70,336
+     - 023

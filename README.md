@@ -8,9 +8,9 @@ IP header rewritten, one full beat per cycle. Fragments that can't be
 reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks).
 
-![Routed layout of run 021](doc/layout_route.png)
+![Routed layout of run 023](doc/layout_route.png)
 
-The picture is the final GDS of run 021 (M2 to M7), drawn by
+The picture is the final GDS of run 023 (M2 to M7), drawn by
 `scripts/gds_picture.py`: banks on the north and south edges, context
 memories west, level and link memories east, logic in the middle band, the
 reserved M7 bands as empty columns. Figures below come from the commits and
@@ -28,35 +28,33 @@ now carry the size planned at freeze, 172,000 cells (ceiling 344,000),
 which replaced the first estimate of about 50,000, and the die area as a
 goal.
 
-The design is not signed off. The last sign-off run is run 021's, on the
-final database of the reworked clock tree, its detailed route and the
-post-route ECO: SIGNOFF FAIL, with 26 groups passing, `slack` open under its
-pending row, and `electrical` failed only because its pending row had
-nothing under it any more. That row is now removed, and `--only
-electrical,slack` on the same database then passed `electrical` and left
-`slack` open. Every group that judges the layout passes (`drc`, `lvs`,
+The design is not signed off. Release 1.0 is run 023's final database:
+run 021's reworked clock tree, detailed route and post-route ECO, with a
+threshold swap of 6 cells after the ECO that met the one endpoint left
+besides `rst_n` (runs/023). `signoff run signoff/fru.toml --release` on it
+gave SIGNOFF FAIL, with 28 groups passing and `slack` failing on `rst_n` alone, which stands under its pending row and which a release run counts as failed. Every group that judges the layout passes (`drc`, `lvs`,
 `routing`, `grid`, `ir`, `macros`, `placement`), as do `electrical` (slew,
 capacitance and fanout at every corner), the timing groups' constraint
-checks, `clocks`, `power`, `goals` and every functional group. The one miss
-at every corner and mode is the `rst_n` input into the core reset's first
-stage (setup -58.7 ps, hold -35.3 ps at SS), whose 900 ps budget from the
-limits' catch-all port entry leaves no window at this clock insertion
-(runs/018). Besides it, one endpoint misses setup at SS in `func` by 7.9 ps,
-from `m_axis_tready` into `u_gather.u_align.m_axis_tdata[0]`: the ECO's
-repair met it and its route from the guides moved it (runs/021).
+checks, `clocks`, `power`, `goals` and every functional group. The one
+miss is the `rst_n` input into the core reset's first stage, at every
+corner and mode (setup -58.7 ps, hold -35.3 ps at SS), whose 900 ps
+budget from the limits' catch-all port entry leaves no window at this clock
+insertion (runs/018). It is the only endpoint that misses, and it stands
+in `signoff/pending`.
 
-Run 021's final database was built by `make route`, `make eco` and `make
-final` at commit 9e1ce22, from the databases of the earlier stages, whose
-keys equal that commit's sources. A fresh clone of commit 9e1ce22 with an
-empty build folder rebuilt every database from synthesis to global routing
-byte for byte (runs/022); the stages after it were not run from that
-clone, and one `make signoff` from a clean checkout, which takes longer
-than one working session of this machine, has not been run to its end.
+Run 023's final database was built by `make eco-vt` and `make final` at
+commit c173294 from run 021's ECO database, whose keys equal that
+commit's sources, so that commit's `make final` rebuilds it from run 021's
+databases. A fresh clone of commit 9e1ce22 with an empty build folder
+rebuilt every database from synthesis to global routing byte for byte
+(runs/022); the stages after it were not run from a clean checkout, and one
+`make signoff` from a clean checkout, which takes longer than one working
+session of this machine, has not been run to its end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze, corrected from the first estimate of about 50,000 (ceiling 344,000, size bar 516,000) | 171,632 by the size check (sign-off, run 018), 188,470 after placement (run 018) and 210,874 in run 021's final database with the tree, repair and hold buffers (our check); 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12 | runs/021, runs/018, runs/001 |
-| Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50.41% at the floorplan by our check | runs/021 |
+| Cells | 172,000 planned at RTL freeze, corrected from the first estimate of about 50,000 (ceiling 344,000, size bar 516,000) | 171,632 by the size check (sign-off, run 023), 188,470 after placement (run 018) and 210,874 in run 023's final database with the tree, repair and hold buffers (our check); 266,196 at the first synthesis with `BANKS` = 8, 273,081 at 12 | runs/023, runs/018, runs/001 |
+| Outline | 1.5:1 at 50% | core 439.27 x 292.85 um, 50.41% at the floorplan by our check | runs/023 |
 | Bank count | 8 to 14 | 8 | runs/001 |
 | Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, commit 06889f0 |
 | Insert interval | 4 cycles at most | 3.965 cycles | bench `workload`, commit 06889f0 |
@@ -65,17 +63,17 @@ than one working session of this machine, has not been run to its end.
 | Gather read latency | 8 cycles at most, whichever bank | 4 cycles on each of the 8 banks, each bank's own SRAM seen read | `tests/latency/gather_latency.sh`, commit 27e89ae |
 | Level step | 2 cycles at most | 2 cycles, every level | `tests/latency/level_step.sh`, commit 7ac681c |
 | Setup slack after placement, SS | -50 ps or better | +0.8 ps, 0 failing endpoints (placement parasitics, ideal clocks; run 021 keeps this placement) | runs/018 |
-| SLVT | 28% at most | 5.73% of the cells of run 021's final database (our check) | runs/021 |
+| SLVT | 28% at most | 5.73% of the cells of run 023's final database (12,082 of 210,874, our check) | runs/023 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal, commit 06889f0 |
 | Mutants | pass | 29 of 30, 18 of 20 in control logic; the three survivors proved to change no output (`make formal`) | `--only mutants` at commit 6595d43, proofs at commit 185fdc9 (runs/005) |
-| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of run 021's final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/021 |
-| Clock tree | built, SRAM clocks ahead, port registers at the mean | run 021, by our check after the tree's hold repair: clk insertion 424.1 / 437.9 / 452.9 ps at SS, skew 28.8 ps at SS and 17.3 ps at FF (50 aimed at), 17 of 17 SRAM clocks 47.8 to 66.4 ps ahead at FF, 7,428 tree buffers on clk and 46 on `axil_clk`; the same figures on the final database; sign-off's `clocks` on the final database: latency 405.0 ps, skew 52.4 ps, port-register skew 20.8 ps at SS, clock slew 46.1 ps at TT (60 ps allowed). Run 018's tree: skew 81.4 and 45.0 ps, 12 misses; run 015: 752.0 / 800.7 / 868.0 ps, about 14,000 tree buffers | runs/021, runs/018 |
-| Static drop | 3% per rail | run 021's final database, sign-off's `ir`: `VDD` 1.97%, `VSS` 1.39%, both at the level-3 memory (run 015's own grid: 4.19% and 1.76%) | runs/021, runs/016 |
-| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 021: detailed route in 5 rounds and the ECO's route from the guides in 7, each with no router or antenna violation; sign-off's `routing` (0 opens of 212,835 nets, 0 shorts, nothing above M7, 2.37 m), `drc` and `lvs` pass; signals on M1 to M7 with none in a band, M7 use 2,516 of the 4,608 allocated tracks (54.6%, our check by track) | runs/021 |
-| Timing after routing, SS and FF | no negative slack | run 021 by sign-off: `rst_n` misses setup in `func` (-58.7 / -31.2 / -17.4 ps at SS / TT / FF) and hold in both modes (-35.3 / -31.0 / -28.8 ps); besides it one `func` setup endpoint at SS, `m_axis_tready` into `u_gather.u_align.m_axis_tdata[0]`, by 7.9 ps; `shift` setup passes. Run 020: -50.3 ps with 43 others by up to 24.2 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/021, runs/020 |
+| Scan | 8 balanced chains; a shift flushes every chain | 8 chains of 6,634 and 6,635 flops (53,073 scan flops), every scan enable on `scan_en` (our check on the final database); shift simulation of run 023's final database passes (6,891 cycles), and fails on a swapped and a cut chain (runs/015) | runs/023 |
+| Clock tree | built, SRAM clocks ahead, port registers at the mean | run 021, by our check after the tree's hold repair: clk insertion 424.1 / 437.9 / 452.9 ps at SS, skew 28.8 ps at SS and 17.3 ps at FF (50 aimed at), 17 of 17 SRAM clocks 47.8 to 66.4 ps ahead at FF, 7,428 tree buffers on clk and 46 on `axil_clk`; the same figures on run 023's final database; sign-off's `clocks` on run 023's final database: latency 405.0 ps, skew 52.4 ps, port-register skew 20.8 ps at SS, clock slew 46.1 ps at TT (60 ps allowed). Run 018's tree: skew 81.4 and 45.0 ps, 12 misses; run 015: 752.0 / 800.7 / 868.0 ps, about 14,000 tree buffers | runs/023, runs/021, runs/018 |
+| Static drop | 3% per rail | run 023's final database, sign-off's `ir`: `VDD` 1.97%, `VSS` 1.39%, both at the level-3 memory (run 015's own grid: 4.19% and 1.76%) | runs/023, runs/016 |
+| Routing and GDS | M1 to M7, M7 bands blocked, no violation | run 021: detailed route in 5 rounds and the ECO's route from the guides in 7, each with no router or antenna violation; on run 023's final database, whose wires are run 021's: sign-off's `routing` (0 opens of 212,835 nets, 0 shorts, nothing above M7, 2.37 m), `drc` and `lvs` pass; signals on M1 to M7 with none in a band, M7 use 2,516 of the 4,608 allocated tracks (54.6%, our check by track) | runs/023, runs/021 |
+| Timing after routing, SS and FF | no negative slack | run 023 by sign-off: only `rst_n` misses, setup in `func` (-58.7 / -31.2 / -17.4 ps at SS / TT / FF) and hold in both modes (-35.3 / -31.0 / -28.8 ps); every other endpoint passes, the worst by 3.0 ps at SS; `shift` setup passes. Run 021: the same, and one `func` endpoint behind `m_axis_tready` at -7.9 ps; run 020: -50.3 ps with 43 others by up to 24.2 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/023, runs/021, runs/020 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built from run 021's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit 9e1ce22 with no difference; the SDC views' reference register sits within 0.1 ps of the mean at SS, TT and FF in both modes | runs/021 |
-| Sign-off | SIGNOFF PASS | not reached; run 021: SIGNOFF FAIL on the `electrical` pending row alone, which had nothing under it and is now removed; 26 groups pass and `slack` is open on `rst_n` and one endpoint; run 020: SIGNOFF OPEN; run 015: SIGNOFF FAIL | runs/021, runs/020, runs/015 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | release 1.0's, built from run 023's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit c173294 with no difference; the SDC views' reference register sits within 0.1 ps of the mean at SS, TT and FF in both modes | runs/023 |
+| Sign-off | SIGNOFF PASS | not reached; run 023 with `--release`: SIGNOFF FAIL, 28 groups pass and `slack` fails on `rst_n` alone; run 021: SIGNOFF FAIL on a stale `electrical` pending row, with `slack` open; run 020: SIGNOFF OPEN; run 015: SIGNOFF FAIL | runs/023, runs/021, runs/020, runs/015 |
 
 What is closed:
 
@@ -96,9 +94,9 @@ What is closed:
   each shown failing on a broken copy, the latency check also on a copy that
   leaves two banks unread;
 * the four-state reset check (`make reset-check`): passes at commit 14a51b4
-  and fails on its bad input, and passes on run 021's final netlist (`make
-  reset-check-netlist`), which has not been shown failing on a broken
-  netlist;
+  and fails on its bad input, and passes on run 023's final netlist (`make
+  reset-check-netlist`) and fails on a copy of it whose read response valid
+  flop keeps its unknown start value (`make reset-check-netlist-demo`);
 * placement within the timing mark: +0.8 ps at SS with ideal clocks in run
   018 (+1.2 ps in run 015);
 * the clock tree, rebuilt from its plan (doc/plan.rst, "Clock trees"):
@@ -115,16 +113,21 @@ What is closed:
   both corners), then every signal net drawn again from its guide. On run
   021's route it converged in 7 rounds with no violation and left no slew
   or capacitance miss (runs/021);
-* sign-off on run 021's final database: every group passes but `slack`,
-  the layout groups (`drc`, `lvs`, `routing`, `grid`, `ir`, `macros`,
-  `placement`) and `electrical` among them (runs/021);
-* the hand-off views from run 021's final database, read back in fresh
+* the threshold swap after the ECO (`make eco-vt`, which `make final`
+  takes): the cells of paths within 10 ps of setup at SS take their SLVT
+  twins, which move no wire. On run 021's ECO database it swapped 6 cells
+  and met the last endpoint besides `rst_n` (runs/023);
+* sign-off on run 023's final database with `--release`: every group
+  passes but `slack`, whose one failing endpoint is `rst_n`, the layout
+  groups (`drc`, `lvs`, `routing`, `grid`, `ir`, `macros`, `placement`) and
+  `electrical` among them (runs/023);
+* release 1.0's hand-off views from run 023's final database, read back in fresh
   sessions by `make handoff-check` with no difference; the read-back fails
   on a moved pin, an obstructed band, a moved supply stripe and SDC views
   referred to registers at either end of the tree
   (`make handoff-check-demo`);
 * every own check, the scan shift simulation (8 chains, 6,891 cycles) and
-  the four-state reset check on run 021's final database;
+  the four-state reset check on run 023's final database;
 * the project's own checks (`scripts/signoff.mk`, each shown failing on a
   bad input in `tests/scripts/run` and `tests/flow/run`): utilization, SLVT
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
@@ -133,8 +136,9 @@ What is closed:
 * a clean checkout rebuilds run 021's databases through global routing
   byte for byte (runs/022);
 * CI (`make ci`), with its three parts side by side: CI's own machine
-  passed commit 4a6d912 in 875 s (14 min 35 s), and a fresh clone of
-  commit ba4df5e with an empty home passed in 14 min 19 s on 12 cores.
+  passed commit 4a6d912 in 875 s (14 min 35 s), a fresh clone of commit
+  ba4df5e with an empty home passed in 14 min 19 s on 12 cores, and a
+  fresh clone of commit c173294 in 16 min 47 s beside the release run.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
@@ -145,16 +149,14 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   to the AXI4-Lite and scan ports only, so we list the entry as misstating
   them for `rst_n`. Run 018's shorter tree, the ECO's hold repair of run 020
   and the reworked tree of run 021 each left it at -50 to -59 ps of setup
-  and -35 to -37 ps of hold at SS;
-* one `func` setup endpoint at SS, `m_axis_tready` into
-  `u_gather.u_align.m_axis_tdata[0]`, by 7.9 ps. The ECO's repair met it,
-  but its setup margin moved the paths within 30 ps of their limit only a
-  little (-12,071 to -11,962 ps in all), so the route from the guides took
-  this one below zero again (runs/021);
-* `signoff run --release` on a release database, which must follow the
-  recording run in a run of its own;
-* `make signoff` has not run from a clean checkout to its end, and no
-  release has been made;
+  and -35 to -37 ps of hold at SS, and it is the reason that the release
+  run fails;
+* `make signoff` has not run from a clean checkout to its end, so release
+  1.0 is not yet shown to rebuild from its own commit past global routing
+  (runs/022, runs/023);
+* `runs/signoff.csv` is run 021's record; the release run on run 023 found
+  its main figures within 2% of it, and no recording run was made on run
+  023;
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
   its prover gives up on the three survivors at this size. Our proofs
   (`make formal`, 20 minutes, not in CI) show each to change no output after
@@ -163,6 +165,25 @@ What is open, with the reason in `signoff/pending`, `runs/` and
 * the shuffled train of one datagram at line rate loses all 64 fragments
   (review row S5); the fix, searches of one datagram following each other,
   is a change to the insert engine;
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its design sources are those of commit
+c173294, from which run 023's final database was built, and its figures
+and hand-off views come from run 023 (runs/023). It is handed over not
+signed off: `signoff run signoff/fru.toml --release` gave SIGNOFF FAIL on
+`slack`, whose one failing endpoint is `rst_n`. Its known limits:
+
+* `rst_n` misses setup by up to 58.7 ps and hold by up to 35.3 ps against
+  the 900 ps port budget, so the chip should drive it from a register
+  placed at the pin (`doc/integration.rst`, "Port timing");
+* the shuffled train of one datagram at line rate loses all 64 fragments
+  (`FIGURE shuffled_train_lost` = 64);
+* the fakeram macros have no layout in the kit and a typical timing view
+  only, so the GDS holds them as empty cells and every path through them
+  is timed with a 10% derate on that view;
+* no `make signoff` from a clean checkout has reached the end, so the
+  release is shown to rebuild from its commit only through global routing.
 
 ## Tools
 
@@ -207,11 +228,11 @@ does not run.
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
 `make place-repair`, `make place-resize`, `make cts`, `make route-global`,
-`make route`, `make eco` (the post-route repair and route), `make final` (from the ECO's database; `ECO=0` takes the route's), `make handoff` (the views for the chip; `FINAL_GIVEN=1` takes a final database
+`make route`, `make eco` (the post-route repair and route), `make eco-vt` (the threshold swap on the ECO's database), `make final` (from the swapped database; `ECO=0` takes the route's), `make handoff` (the views for the chip; `FINAL_GIVEN=1` takes a final database
 already built), `make handoff-check` (each view read back, runs/017) and `make
 handoff-check-demo` (its bad input), `make signoff` (every stage to GDS,
 the hand-off views, the full sign-off run and the own checks; hours), `make early`, `make
-check-floorplan`, `make reset-check`, `make reset-check-netlist` (the same check on the final netlist that `tests/scan/run` wrote), `make formal` (the proofs of the mutant survivors, 20 minutes), `make signoff-own` (the project's own
+check-floorplan`, `make reset-check`, `make reset-check-netlist` (the same check on the final netlist that `tests/scan/run` wrote) and `make reset-check-netlist-demo` (its bad input), `make formal` (the proofs of the mutant survivors, 20 minutes), `make signoff-own` (the project's own
 checks), `make signoff-own-tests` (each own check on its bad input) and
 `tests/scan/run` (the scan shift simulation of a placed database). Unit
 benches are in `tests/unit/<unit>/`. `build/` holds every output and is not committed.
