@@ -30,17 +30,18 @@ goal.
 
 The design is not signed off. Release 1.0 is run 023's final database:
 run 021's reworked clock tree, detailed route and post-route ECO, with a
-threshold swap of 6 cells after the ECO that met the one endpoint left
-besides `rst_n` (runs/023). `signoff run signoff/fru.toml --release` on it
-gave SIGNOFF FAIL, with 28 groups passing and `slack` failing on `rst_n` alone, which stands under its pending row and which a release run counts as failed. Every group that judges the layout passes (`drc`, `lvs`,
-`routing`, `grid`, `ir`, `macros`, `placement`), as do `electrical` (slew,
-capacitance and fanout at every corner), the timing groups' constraint
-checks, `clocks`, `power`, `goals` and every functional group. The one
-miss is the `rst_n` input into the core reset's first stage, at every
-corner and mode (setup -58.7 ps, hold -35.3 ps at SS), whose 900 ps
-budget from the limits' catch-all port entry leaves no window at this clock
-insertion (runs/018). It is the only endpoint that misses, and it stands
-in `signoff/pending`.
+threshold swap of 6 cells after the ECO that met the last endpoint besides
+`rst_n` (runs/023). `signoff run signoff/fru.toml --release` on it gave
+SIGNOFF FAIL, with 28 groups passing and `slack` failing. Every group that
+judges the layout passes (`drc`, `lvs`, `routing`, `grid`, `ir`, `macros`,
+`placement`), as do `electrical` (slew, capacitance and fanout at every
+corner), the timing groups' constraint checks, `clocks`, `power`, `goals`
+and every functional group. The one endpoint that misses is the `rst_n`
+input into the core reset's first stage, at every corner and mode (setup
+-58.7 ps, hold -35.3 ps at SS). Its 900 ps budget, from the limits'
+catch-all port entry, leaves no window at this clock insertion (runs/018).
+It stands under its row in `signoff/pending`, which a release run counts
+as failed.
 
 Run 023's final database was built by `make eco-vt` and `make final` at
 commit c173294 from run 021's ECO database, whose keys equal that
@@ -216,8 +217,9 @@ cores by `taskset` beside a sign-off run, passed in 20 min 48 s (commit
 2ad0e31 on 5 cores beside a flow run: 17 min 34 s). A fresh clone of
 commit ba4df5e with an empty home, on 12 cores with the machine otherwise
 idle, passed in 14 min 19 s (`ci-function` 482 s, `ci-own` 89 s, `flow-ci`
-859 s). The one later commit adds the reset check's netlist mode, which CI
-does not run.
+859 s). A fresh clone of commit c173294 with an empty home, on 12 cores
+beside the release sign-off run, passed in 16 min 47 s (`ci-function`
+550 s, `ci-own` 117 s, `flow-ci` 1008 s).
 
 | Part | Cores | Time |
 | --- | --- | --- |
