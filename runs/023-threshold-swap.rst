@@ -32,11 +32,12 @@ Fix
 
 ``flow/eco_vt.tcl`` (``make eco-vt``, which ``make final`` now takes) reads
 the ECO database with the extraction that the ECO's route stage wrote,
-finds every path within 10 ps of
-setup at SS, and swaps the LVT and RVT cells of its data part to their SLVT
+finds every path within 10 ps of setup at SS, and swaps the LVT and RVT cells of its data part to their SLVT
 twins, which have the same footprint and pins. A swap that would take a pin
-below 10 ps of hold is undone, which keeps the ``rst_n`` path as it is.
-No wire changes, so the ECO's extraction stays valid and no route is run.
+below 10 ps of hold is undone, so that a path which misses both, such as
+``rst_n``'s, is not made worse. On this database the ``rst_n`` path had no
+LVT or RVT cell in its data part, so no swap was tried there. No wire
+changes, so the ECO's extraction stays valid and no route is run.
 
 Reading that extraction gives over 1,000 warnings (STA-1652, the message
 limit) on the nets of the ECO's slew buffers and the ``axil_clk`` root
