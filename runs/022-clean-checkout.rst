@@ -1,5 +1,5 @@
-Clean checkout through global routing
-=====================================
+Clean checkout through detailed routing
+=======================================
 
 This run checks that main rebuilds run 021's databases from its own
 checkout. A fresh clone of main at commit 9e1ce22, with an empty build
@@ -52,10 +52,26 @@ The global route's last lines equal run 021's::
 
 The whole pass took 2 h 24 min on 4 threads beside the other runs.
 
-Not run from this checkout: detailed routing, the ECO, the final stage
-and the sign-off run. Run 021's detailed route started from the same
-``5_global_route.odb``, and its first rounds gave the same counts on 8, 10
-and 12 threads (runs/021). The stages after global routing take about
-2 h 10 min on 12 threads and the sign-off run about 2 h, which with the
-stages above does not fit in one working session of this machine, so a
-single ``make signoff`` from a clean checkout has not been run to its end.
+Detailed routing
+----------------
+
+In a later session the same clone ran ``make route NUM_CORES=12``. The
+first start, at the lowest priority beside the release sign-off run of
+runs/023, was stopped by the kernel's out-of-memory killer 20 minutes in,
+as its priority asked: the router holds about 29 GB and the sign-off run
+about 20. The second start ran alone after that run and repeated run 021's
+rounds exactly (76,727, 11,773, 8,564, 238, 1 and 0 violations)::
+
+    route: 0 router markers, 0 antenna violations, 0 unrouted nets
+    [INFO DRT-0267] cpu time = 13:22:34, elapsed time = 01:16:04, memory = 24086.26 (MB), peak = 29564.72 (MB)
+
+``5_route.odb`` is byte for byte run 021's (``cmp``). The route took
+1 h 16 min, against run 021's 51 min on the same thread count, with the
+machine otherwise idle; we have not found why.
+
+Not run from this checkout: the ECO, the threshold swap, the final stage
+and the sign-off run. They take about 1 h 30 min and the sign-off run 2 h
+15 min to 2 h 55 min, which with the stages above does not fit in one
+working session of this machine, so a single ``make signoff`` from a clean
+checkout has not been run to its end. The build folder keeps the routed
+database, so ``make final`` in the same clone continues from it.

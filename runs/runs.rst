@@ -458,3 +458,13 @@ the stage does not give.
      - 0
      - 70,336
      - 023
+   * - route-022
+     - 9e1ce22
+     - clean checkout, detailed route alone on 12 threads, identical to run 021
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 70,254
+     - 022

@@ -47,10 +47,11 @@ Run 023's final database was built by `make eco-vt` and `make final` at
 commit c173294 from run 021's ECO database, whose keys equal that
 commit's sources, so that commit's `make final` rebuilds it from run 021's
 databases. A fresh clone of commit 9e1ce22 with an empty build folder
-rebuilt every database from synthesis to global routing byte for byte
-(runs/022); the stages after it were not run from a clean checkout, and one
-`make signoff` from a clean checkout, which takes longer than one working
-session of this machine, has not been run to its end.
+rebuilt every database from synthesis to detailed routing byte for byte
+(runs/022); the ECO, the swap and the final stage were not run from a
+clean checkout, and one `make signoff` from a clean checkout, which takes
+longer than one working session of this machine, has not been run to its
+end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -134,7 +135,7 @@ What is closed:
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
   bands, the routing layers (M1 to M7, none in a reserved band) and the
   clock tree;
-* a clean checkout rebuilds run 021's databases through global routing
+* a clean checkout rebuilds run 021's databases through detailed routing
   byte for byte (runs/022);
 * CI (`make ci`), with its three parts side by side: CI's own machine
   passed commit 4a6d912 in 875 s (14 min 35 s), a fresh clone of commit
@@ -153,8 +154,8 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   and -35 to -37 ps of hold at SS, and it is the reason that the release
   run fails;
 * `make signoff` has not run from a clean checkout to its end, so release
-  1.0 is not yet shown to rebuild from its own commit past global routing
-  (runs/022, runs/023);
+  1.0 is not yet shown to rebuild from its own commit past detailed
+  routing (runs/022, runs/023);
 * `runs/signoff.csv` is run 021's record; the release run on run 023 found
   its main figures within 2% of it, and no recording run was made on run
   023;
@@ -184,7 +185,8 @@ signed off: `signoff run signoff/fru.toml --release` gave SIGNOFF FAIL on
   only, so the GDS holds them as empty cells and every path through them
   is timed with a 10% derate on that view;
 * no `make signoff` from a clean checkout has reached the end, so the
-  release is shown to rebuild from its commit only through global routing.
+  release is shown to rebuild from its commit only through detailed
+  routing.
 
 ## Tools
 
