@@ -1,4 +1,4 @@
-Clean checkout through detailed routing
+Clean checkout through the ECO's repair
 =======================================
 
 This run checks that main rebuilds run 021's databases from its own
@@ -69,8 +69,16 @@ rounds exactly (76,727, 11,773, 8,564, 238, 1 and 0 violations)::
 1 h 16 min, against run 021's 51 min on the same thread count, with the
 machine otherwise idle; we have not found why.
 
-Not run from this checkout: the ECO, the threshold swap, the final stage
-and the sign-off run. They take about 1 h 30 min and the sign-off run 2 h
+The ECO's extraction and repair followed (``make
+build/flow/5_eco_placed.odb NUM_CORES=12``, 18 minutes). Its SPEF equals run
+021's but for the date line of the header, and ``5_eco_placed.odb`` is byte
+for byte run 021's::
+
+    eco: 42 nets over the slew limit on extracted parasitics, 108 buffers
+    eco: 1368 cells new, resized or moved, 2826 nets with new global routes
+
+Not run from this checkout: the ECO's route, the threshold swap, the final
+stage and the sign-off run. They take about 1 h 15 min and the sign-off run 2 h
 15 min to 2 h 55 min, which with the stages above does not fit in one
 working session of this machine, so a single ``make signoff`` from a clean
 checkout has not been run to its end. The build folder keeps the routed

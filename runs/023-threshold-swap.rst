@@ -174,7 +174,7 @@ Not run
 -------
 
 The stages before the swap from a clean checkout: a fresh clone rebuilt
-them through global routing and then through detailed routing, byte for
-byte run 021's (runs/022); the ECO, the swap and the final stage have not
+them through detailed routing and the ECO's repair, byte for byte run
+021's (runs/022); the ECO's route, the swap and the final stage have not
 been run from it. A recording sign-off run on run 023, since
 the release run compared with run 021's record and found it within 2%.

@@ -47,9 +47,9 @@ Run 023's final database was built by `make eco-vt` and `make final` at
 commit c173294 from run 021's ECO database, whose keys equal that
 commit's sources, so that commit's `make final` rebuilds it from run 021's
 databases. A fresh clone of commit 9e1ce22 with an empty build folder
-rebuilt every database from synthesis to detailed routing byte for byte
-(runs/022); the ECO, the swap and the final stage were not run from a
-clean checkout, and one `make signoff` from a clean checkout, which takes
+rebuilt every database from synthesis through detailed routing and the
+ECO's repair byte for byte (runs/022); the ECO's route, the swap and the
+final stage were not run from a clean checkout, and one `make signoff` from a clean checkout, which takes
 longer than one working session of this machine, has not been run to its
 end.
 
@@ -136,7 +136,7 @@ What is closed:
   bands, the routing layers (M1 to M7, none in a reserved band) and the
   clock tree;
 * a clean checkout rebuilds run 021's databases through detailed routing
-  byte for byte (runs/022);
+  and the ECO's repair byte for byte (runs/022);
 * CI (`make ci`), with its three parts side by side: CI's own machine
   passed commit 4a6d912 in 875 s (14 min 35 s), a fresh clone of commit
   ba4df5e with an empty home passed in 14 min 19 s on 12 cores, and a
@@ -154,8 +154,8 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   and -35 to -37 ps of hold at SS, and it is the reason that the release
   run fails;
 * `make signoff` has not run from a clean checkout to its end, so release
-  1.0 is not yet shown to rebuild from its own commit past detailed
-  routing (runs/022, runs/023);
+  1.0 is not yet shown to rebuild from its own commit past the ECO's
+  repair (runs/022, runs/023);
 * `runs/signoff.csv` is run 021's record; the release run on run 023 found
   its main figures within 2% of it, and no recording run was made on run
   023;
@@ -185,8 +185,8 @@ signed off: `signoff run signoff/fru.toml --release` gave SIGNOFF FAIL on
   only, so the GDS holds them as empty cells and every path through them
   is timed with a 10% derate on that view;
 * no `make signoff` from a clean checkout has reached the end, so the
-  release is shown to rebuild from its commit only through detailed
-  routing.
+  release is shown to rebuild from its commit only through the ECO's
+  repair.
 
 ## Tools
 
