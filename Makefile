@@ -290,9 +290,11 @@ include scripts/signoff.mk
 # Sign-off from a clean checkout: every stage through the hand-off views, the
 # sign-off command over both modes, then the project's own checks. Every step
 # runs whatever the ones before gave, and the target fails at the end if any
-# failed. Only SIGNOFF PASS counts for the command. It takes hours and CI
-# never calls it.
+# failed. Only SIGNOFF PASS counts for the command. The command writes its
+# figures to runs/signoff.csv (SIGNOFF_FLAGS= leaves the record as it is).
+# It takes hours and CI never calls it.
 SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_FLAGS ?= --record
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; summary=""; \
 	step() { \
@@ -302,7 +304,7 @@ signoff:
 	  summary="$$summary$$(printf '%-16s %-5s %6d min  %s' $$name $$result $$(( (SECONDS - start) / 60 )) $(SIGNOFF_LOGS)/$$name.log)\n"; \
 	}; \
 	step flow $(MAKE) handoff; \
-	step command bash -c 'signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); \
+	step command bash -c 'signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_CORES); \
 	  [ "$$(tail -n 1 $(SIGNOFF_LOGS)/command.log)" = "SIGNOFF PASS" ]'; \
 	step own-checks $(MAKE) signoff-own; \
 	step scan tests/scan/run $(FLOW_BUILD)/6_final.odb; \
