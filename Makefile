@@ -243,6 +243,13 @@ handoff: $(if $(filter 1,$(FINAL_GIVEN)),,$(FLOW_BUILD)/6_final.gds)
 	for corner in $(VIEW_CORNERS); do cp $(FLOW_BUILD)/6_final.spef $(HANDOFF_BUILD)/fru_$$corner.spef; done
 	@ls -l $(HANDOFF_BUILD)
 
+# Whether another build folder holds the same databases as this one, dates
+# in the SPEF and GDS aside: make rebuild-compare REBUILD_OTHER=FOLDER/flow
+.PHONY: rebuild-compare
+rebuild-compare:
+	@test -n "$(REBUILD_OTHER)" || { echo "rebuild-compare: set REBUILD_OTHER"; exit 1; }
+	$(PYTHON_EXE) scripts/rebuild_compare.py $(FLOW_BUILD) $(REBUILD_OTHER)
+
 # Each view read back once in fresh sessions, as the chip reads it, against
 # the plan, the other views and the final database; fails on any difference.
 # The demo must fail on an abstract with a pin moved, a band obstructed and a
@@ -418,6 +425,7 @@ ci-function:
 
 # Our own short checks, each with the bad input it must reject
 ci-own:
+	tests/rebuild/run
 	$(MAKE) bench-model
 	$(MAKE) bench-cases-check
 	tests/latency/gather_latency.sh
