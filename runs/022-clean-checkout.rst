@@ -1,7 +1,7 @@
 Clean checkout from synthesis to sign-off
 =========================================
 
-This run checks that main rebuilds run 021's databases from its own
+This run checks that main rebuilds the databases of runs 021 and 023 from its own
 checkout. A fresh clone of main at commit 9e1ce22, with an empty build
 folder, ran ``make route-global NUM_CORES=4`` (synthesis to global routing
 with its repair) at the lowest priority, beside run 021's detailed route
@@ -139,3 +139,60 @@ So a clean checkout rebuilds release 1.0's final database (runs/023) from
 its sources: synthesis to global route on 4 threads, detailed route and the
 ECO's repair and route on 12, the swap and the final stage on 4. We have not
 checked whether other thread counts give the same bytes.
+
+make signoff
+------------
+
+The same clone, at commit 0cd85d3, then ran ``make signoff NUM_CORES=14``
+from 06:17, the machine otherwise idle but for a read-back of the views at
+the lowest priority. That commit's ``make signoff`` records the sign-off
+command's figures (``--record``). Its first step, ``make handoff``, found
+every stage up to date, since every key equalled its database's, and wrote
+the hand-off views in 47 minutes. They equal release 1.0's (runs/023), the
+GDS and SPEF but for their dates (``scripts/rebuild_compare.py`` over the
+twelve views: ``rebuild_compare: same``). ``make handoff-check
+NUM_CORES=1``, beside the sign-off command at the lowest priority, read
+every view back with 0 differences (abstract, gds, liberty at three
+corners, block at three corners, netlist in both modes, compare)::
+
+    handoff_check: every view read back without a difference
+
+The sign-off command (``signoff run signoff/fru.toml --record -j 14``,
+from 07:04) ended with::
+
+    PASS  routing      6 of 6 items passed, 11885 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fru (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 3 h 18 min, the routing group last. ``slack`` is open on its
+pending row alone: ``rst_n`` into ``u_core_reset.stage[0]``, setup in
+``func`` -58.7 / -31.2 / -17.4 ps at SS / TT / FF and hold -35.3 / -31.0 /
+-28.8 ps in both modes, 1 of 113,469 endpoints, as in runs/023. Every
+figure equals run 023's: ``ir`` VDD 1.97% and VSS 1.39% at the level-3
+memory; power 193.3 mW; clock latency 405.0 ps, skew 52.4 ps, port-register
+skew 20.8 ps at SS, clock slew 46.1 ps at TT; ``routing`` 0 opens of 212,835
+signal nets, 0 shorts, 0 violations, nothing above M7, 2.367 m; ``drc`` and
+``lvs`` pass; ``electrical`` passes at every corner (worst slew 0.305 of
+0.32 ns). ``runs/signoff.csv`` is this run's record; it differs from run
+021's only in power (193.329 against 193.328 mW).
+
+The steps of ``make signoff``, from its log folder (``build/signoff-logs``)::
+
+    flow             handoff, every stage up to date      pass (47 min)
+    command          SIGNOFF OPEN, not PASS               FAIL (3 h 18 min)
+    own-checks       make signoff-own                     pass (10 min)
+    scan             tests/scan/run on 6_final.odb        not finished
+
+The own checks all passed on the clean database: check_floorplan (every
+target met), utilization, SLVT share 5.73% of 210,874 cells, scan chains
+(8 of 6,634 and 6,635 flops), M7 use 2,516 of the 4,608 allocated tracks
+(54.6%, none in a band), the LEF's M7 bands and the clock tree. The scan
+shift simulation had built its model and had not ended 45 minutes later,
+when the working session had to close; it and the steps after it (the two
+reset checks on the final netlist with the bad-input copy, the gather
+latency and the level step) were not run from this checkout. On run 023's
+database, which this one equals byte for byte, each of them passed
+(runs/023). So ``make signoff`` from the clean checkout ran to its scan step
+and was then stopped, and its end, which would fail on the sign-off
+command's verdict in any case, was not reached.

@@ -468,3 +468,23 @@ the stage does not give.
      - 0
      - 70,254
      - 022
+   * - final-022
+     - 0cd85d3
+     - clean checkout, ECO route, swap and final stage, identical to run 023
+     - -59.3
+     - -59.3
+     - -33.3
+     - 0
+     - 0
+     - 70,336
+     - 022
+   * - signoff-022
+     - 0cd85d3
+     - clean checkout, make signoff: SIGNOFF OPEN (slack: rst_n), recorded in signoff.csv
+     - -58.7
+     - -58.7
+     - -35.3
+     - 0
+     - 0
+     - 70,336
+     - 022

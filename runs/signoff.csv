@@ -12,7 +12,7 @@ fru,excepted_endpoints,8
 fru,exceptions,3
 fru,hold_slack_ns,-0.035266
 fru,period_ns,1
-fru,power_mw,193.328
+fru,power_mw,193.329
 fru,setup_slack_ns,-0.058661
 fru,synth_cells,171647
 fru,timed_endpoints,227601

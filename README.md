@@ -46,12 +46,20 @@ as failed.
 Run 023's final database was built by `make eco-vt` and `make final` at
 commit c173294 from run 021's ECO database, whose keys equal that
 commit's sources, so that commit's `make final` rebuilds it from run 021's
-databases. A fresh clone of commit 9e1ce22 with an empty build folder
-rebuilt every database from synthesis through detailed routing and the
-ECO's repair byte for byte (runs/022); the ECO's route, the swap and the
-final stage were not run from a clean checkout, and one `make signoff` from a clean checkout, which takes
-longer than one working session of this machine, has not been run to its
-end.
+databases. A fresh clone with an empty build folder (commit 9e1ce22,
+moved forward to commit 0cd85d3 for the stages after the ECO's repair,
+with no stage redone) rebuilt every database of run 023 byte for byte, and
+its GDS, SPEF and hand-off views but for the dates that their writers
+stamp (runs/022). `make signoff NUM_CORES=14` in that clone then ran the
+hand-off views, the sign-off command with `--record` (SIGNOFF OPEN: 27
+groups pass, `slack` open on `rst_n` alone, the same figures as run 023)
+and the own checks, which pass; `runs/signoff.csv` is its record. Its
+scan shift simulation had not ended when the working session closed, so
+that step and the ones after it (reset checks, gather latency, level
+step) were not run from the clean checkout; each passed on run 023's
+identical database. The target would fail at its end in any case, as it
+must without SIGNOFF PASS. The first stages ran in earlier working
+sessions of the same clone, since the whole pass takes longer than one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,7 +83,7 @@ end.
 | Timing after routing, SS and FF | no negative slack | run 023 by sign-off: only `rst_n` misses, setup in `func` (-58.7 / -31.2 / -17.4 ps at SS / TT / FF) and hold in both modes (-35.3 / -31.0 / -28.8 ps); every other endpoint passes, the worst by 3.0 ps at SS; `shift` setup passes. Run 021: the same, and one `func` endpoint behind `m_axis_tready` at -7.9 ps; run 020: -50.3 ps with 43 others by up to 24.2 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/023, runs/021, runs/020 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | release 1.0's, built from run 023's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit c173294 with no difference; the SDC views' reference register sits within 0.1 ps of the mean at SS, TT and FF in both modes | runs/023 |
-| Sign-off | SIGNOFF PASS | not reached; run 023 with `--release`: SIGNOFF FAIL, 28 groups pass and `slack` fails on `rst_n` alone; run 021: SIGNOFF FAIL on a stale `electrical` pending row, with `slack` open; run 020: SIGNOFF OPEN; run 015: SIGNOFF FAIL | runs/023, runs/021, runs/020, runs/015 |
+| Sign-off | SIGNOFF PASS | not reached; `make signoff` in a clean checkout of commit 0cd85d3 (runs/022, the same database): SIGNOFF OPEN, 27 groups pass and `slack` is open on `rst_n` alone; run 023 with `--release`: SIGNOFF FAIL, 28 groups pass and `slack` fails on `rst_n` alone; run 021: SIGNOFF FAIL on a stale `electrical` pending row, with `slack` open; run 020: SIGNOFF OPEN; run 015: SIGNOFF FAIL | runs/022, runs/023, runs/021, runs/020, runs/015 |
 
 What is closed:
 
@@ -135,12 +143,17 @@ What is closed:
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
   bands, the routing layers (M1 to M7, none in a reserved band) and the
   clock tree;
-* a clean checkout rebuilds run 021's databases through detailed routing
-  and the ECO's repair byte for byte (runs/022);
+* a clean checkout rebuilds release 1.0's final database: a fresh clone
+  with an empty build folder gave every database of run 023 byte for byte,
+  from synthesis through the ECO's route, the threshold swap and the final
+  stage, and the same GDS, SPEF and hand-off views but for the dates that
+  their writers stamp (`scripts/rebuild_compare.py`, runs/022);
 * CI (`make ci`), with its three parts side by side: CI's own machine
   passed commit 4a6d912 in 875 s (14 min 35 s), a fresh clone of commit
   ba4df5e with an empty home passed in 14 min 19 s on 12 cores, and a
-  fresh clone of commit c173294 in 16 min 47 s beside the release run.
+  fresh clone of commit c173294 in 16 min 47 s beside the release run,
+  and one of commit 0cd85d3 in 21 min 39 s on 10 cores beside a final
+  stage.
 
 What is open, with the reason in `signoff/pending`, `runs/` and
 `doc/design_review.rst`:
@@ -153,12 +166,12 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   and the reworked tree of run 021 each left it at -50 to -59 ps of setup
   and -35 to -37 ps of hold at SS, and it is the reason that the release
   run fails;
-* `make signoff` has not run from a clean checkout to its end, so release
-  1.0 is not yet shown to rebuild from its own commit past the ECO's
-  repair (runs/022, runs/023);
-* `runs/signoff.csv` is run 021's record; the release run on run 023 found
-  its main figures within 2% of it, and no recording run was made on run
-  023;
+* no SIGNOFF PASS, so `make signoff` fails in a clean checkout too
+  (runs/022); there it ran its hand-off views, the sign-off command and
+  the own checks, and was stopped in its scan simulation when the working
+  session closed, so the scan, reset, gather-latency and level-step steps
+  have not run from a clean checkout (they pass on run 023's identical
+  database);
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
   its prover gives up on the three survivors at this size. Our proofs
   (`make formal`, 20 minutes, not in CI) show each to change no output after
@@ -184,9 +197,10 @@ signed off: `signoff run signoff/fru.toml --release` gave SIGNOFF FAIL on
 * the fakeram macros have no layout in the kit and a typical timing view
   only, so the GDS holds them as empty cells and every path through them
   is timed with a 10% derate on that view;
-* no `make signoff` from a clean checkout has reached the end, so the
-  release is shown to rebuild from its commit only through the ECO's
-  repair.
+* a clean checkout of commit 0cd85d3, whose sources differ from the tag's
+  only in `make signoff` recording its figures and in the rebuild
+  comparison, rebuilt its database byte for byte; the tag's own commit was
+  rebuilt through the ECO's repair (runs/022).
 
 ## Tools
 
@@ -221,7 +235,11 @@ commit ba4df5e with an empty home, on 12 cores with the machine otherwise
 idle, passed in 14 min 19 s (`ci-function` 482 s, `ci-own` 89 s, `flow-ci`
 859 s). A fresh clone of commit c173294 with an empty home, on 12 cores
 beside the release sign-off run, passed in 16 min 47 s (`ci-function`
-550 s, `ci-own` 117 s, `flow-ci` 1008 s).
+550 s, `ci-own` 117 s, `flow-ci` 1008 s). A fresh clone of commit 0cd85d3
+with an empty home, held to 10 cores by `taskset` beside a final stage on
+4 threads, passed in 21 min 39 s (`ci-function` 628 s, `ci-own` 150 s,
+`flow-ci` 1299 s); the one change after it that CI runs is
+`tests/rebuild/run`, which takes about a second.
 
 | Part | Cores | Time |
 | --- | --- | --- |
@@ -232,7 +250,7 @@ beside the release sign-off run, passed in 16 min 47 s (`ci-function`
 Other targets: `make bench` (all bench runs with Verilator), `make bench-one
 TEST=name`, `make synth`, `make floorplan`, `make place-global`, `make place`,
 `make place-repair`, `make place-resize`, `make cts`, `make route-global`,
-`make route`, `make eco` (the post-route repair and route), `make eco-vt` (the threshold swap on the ECO's database), `make final` (from the swapped database; `ECO=0` takes the route's), `make handoff` (the views for the chip; `FINAL_GIVEN=1` takes a final database
+`make route`, `make eco` (the post-route repair and route), `make rebuild-compare REBUILD_OTHER=folder/flow` (this build's databases against another's, dates aside; `tests/rebuild/run` is its bad inputs), `make eco-vt` (the threshold swap on the ECO's database), `make final` (from the swapped database; `ECO=0` takes the route's), `make handoff` (the views for the chip; `FINAL_GIVEN=1` takes a final database
 already built), `make handoff-check` (each view read back, runs/017) and `make
 handoff-check-demo` (its bad input), `make signoff` (every stage to GDS,
 the hand-off views, the full sign-off run and the own checks; hours), `make early`, `make
