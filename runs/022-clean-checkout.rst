@@ -196,3 +196,106 @@ database, which this one equals byte for byte, each of them passed
 (runs/023). So ``make signoff`` from the clean checkout ran to its scan step
 and was then stopped, and its end, which would fail on the sign-off
 command's verdict in any case, was not reached.
+
+The steps that did not run
+--------------------------
+
+On 27 December a second fresh clone, of commit ace1b9e, with a build
+folder of its own, ran the steps that the stop had cut short, on the
+clean checkout's final database (``6_final.odb``, byte for byte run
+023's), from 11:39, beside the run below::
+
+    scan                 tests/scan/run on the clean 6_final.odb     pass (52 min)
+    reset                tests/reset/run                             pass
+    reset-netlist        tests/reset/run --netlist                   pass (1 min)
+    reset-netlist-demo   tests/reset/run --netlist-demo              pass (1 min)
+    gather-latency       tests/latency/gather_latency.sh             pass
+    level-step           tests/latency/level_step.sh                 pass
+
+The scan shift simulation gave ``SCAN PASS: 8 chains, 6891 cycles``, each
+chain's output matching over the cycles after its length; it took
+3,102 s to compile and run beside the sign-off command (2,660 s in the
+run below), against a limit of an hour on the run in ``tests/scan/run``. That limit is now two hours (commit
+d9bfb66); a run that reaches it fails. The reset checks printed ``reset
+check: PASS, every control output known for 64 clk cycles after reset``
+for the RTL and for the final netlist, and the bad-input copy of the
+netlist failed as it must (``s_axil_rvalid`` unknown 4 ``s_axil_aclk``
+cycles after reset; ``reset check demo: PASS``). Gather latency: 4 cycles
+on each of the 8 banks (bound 8); level step: every level within 2 cycles.
+
+make signoff at the release tag
+-------------------------------
+
+The first clone (build folder ``/var/cache/fru-clean``, which started
+empty on 26 December and holds only what this clone built) was then
+checked out at the tag ``v1.0`` (commit ef6d92c) and ran ``make signoff
+NUM_CORES=14`` from 11:38 to 15:56 (4 h 18 min), uninterrupted, with the machine
+otherwise idle but for the steps above and a CI rehearsal. At the tag,
+``make signoff`` calls the sign-off command without ``--record``, so its
+``record`` group compares the figures with the tag's ``runs/signoff.csv``
+(run 021's record) instead of writing them.
+
+``make handoff`` found every stage up to date (the tag's keys equal
+those of commits 9e1ce22 and 0cd85d3, at which the stages were built;
+no database was written) and wrote the hand-off views again in 31
+minutes. ``scripts/rebuild_compare.py`` over the eighteen files of
+``build/handoff`` against release 1.0's views (run 023) gave
+``rebuild_compare: same``: the Liberty at three corners, LEF, netlist,
+SDC of both modes, pin order and clock arrivals byte for byte, the three
+SPEF but for the date line and the GDS (38,890,874 records) but for the
+dates of its headers.
+
+The sign-off command (``signoff run signoff/fru.toml -j 14``, 12:10 to
+15:03, 2 h 53 min, the routing group last at 10,388 s) ended::
+
+    PASS  routing      6 of 6 items passed, 10388 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN fru (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passes its 20 figures against the tag's ``runs/signoff.csv``,
+each equal to the recorded value (setup -0.058661 ns, hold -0.035266 ns,
+power 193.33 mW, wire length 2.367e+06 um, 171,647 cells at synthesis,
+``bench_shuffled_train_lost`` 64). ``slack`` is open on its pending row
+alone, with the same nine misses as before, all on ``rst_n`` into
+``u_core_reset.stage[0]``: setup in ``func`` -58.7 / -31.2 / -17.4 ps at
+SS / TT / FF, hold -35.3 / -31.0 / -28.8 ps in both modes, 1 of 113,469
+endpoints. ``ir``: VDD 1.9671%, VSS 1.3876% at the level-3 memory;
+``clocks``: port-register skew 20.8 ps at SS, clock slew 46.1 ps at TT;
+``routing``: 0 opens of 212,835 signal nets, 0 shorts, 0 violations;
+``drc``, ``lvs``, ``electrical``, ``grid``, ``macros`` and every functional
+group pass.
+
+The steps of ``make signoff``, as it printed them at its end::
+
+    signoff: SIGNOFF OPEN fru (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    flow             pass      31 min  build/signoff-logs/flow.log
+    command          FAIL     173 min  build/signoff-logs/command.log
+    own-checks       pass       6 min  build/signoff-logs/own-checks.log
+    scan             pass      44 min  build/signoff-logs/scan.log
+    reset            pass       0 min  build/signoff-logs/reset.log
+    reset-netlist    pass       0 min  build/signoff-logs/reset-netlist.log
+    reset-netlist-demo pass       0 min  build/signoff-logs/reset-netlist-demo.log
+    gather-latency   pass       0 min  build/signoff-logs/gather-latency.log
+    level-step       pass       0 min  build/signoff-logs/level-step.log
+    signoff: some steps failed
+
+The own checks passed on the database: ``check_floorplan`` (every target
+met), utilization 50.41%, SLVT 5.73% of 210,874 cells, 8 scan chains of
+6,634 and 6,635 flops with no scan enable off ``scan_en``, signals on M1
+to M7 with none in a band, M7 use 2,516 of the 4,608 allocated tracks
+(54.6%), the LEF's 72 M7 shapes and the clock tree. The scan shift
+simulation gave ``SCAN PASS: 8 chains, 6891 cycles`` (2,660 s); the reset
+check passed on the RTL and on the final netlist and failed, as it must,
+on the netlist's bad-input copy (``s_axil_rvalid`` left unreset); gather
+latency 4 cycles on each of the 8 banks; level step within 2 cycles at
+every level.
+
+So one ``make signoff`` from a clean checkout of the release tag ran every
+step to its end. Every own step passed; the sign-off command gave SIGNOFF
+OPEN, not SIGNOFF PASS, so the target failed at its end, as it must while
+``rst_n`` stands under its pending row. What it did not show: the stages
+before the hand-off views were built in earlier sessions of this clone at
+commits 9e1ce22 and 0cd85d3 with keys equal to the tag's, not at the tag
+itself, and whether other thread counts give the same databases is not
+known.

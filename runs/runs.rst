@@ -488,3 +488,13 @@ the stage does not give.
      - 0
      - 70,336
      - 022
+   * - signoff-022-v1.0
+     - ef6d92c
+     - clean checkout of the tag v1.0, make signoff end to end: SIGNOFF OPEN (slack: rst_n), record equal, every own step passes
+     - -58.7
+     - -58.7
+     - -35.3
+     - 0
+     - 0
+     - 70,336
+     - 022

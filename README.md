@@ -50,16 +50,18 @@ databases. A fresh clone with an empty build folder (commit 9e1ce22,
 moved forward to commit 0cd85d3 for the stages after the ECO's repair,
 with no stage redone) rebuilt every database of run 023 byte for byte, and
 its GDS, SPEF and hand-off views but for the dates that their writers
-stamp (runs/022). `make signoff NUM_CORES=14` in that clone then ran the
-hand-off views, the sign-off command with `--record` (SIGNOFF OPEN: 27
-groups pass, `slack` open on `rst_n` alone, the same figures as run 023)
-and the own checks, which pass; `runs/signoff.csv` is its record. Its
-scan shift simulation had not ended when the working session closed, so
-that step and the ones after it (reset checks, gather latency, level
-step) were not run from the clean checkout; each passed on run 023's
-identical database. The target would fail at its end in any case, as it
-must without SIGNOFF PASS. The first stages ran in earlier working
-sessions of the same clone, since the whole pass takes longer than one.
+stamp (runs/022). That clone, checked out at the tag `v1.0`, then ran
+`make signoff NUM_CORES=14` from end to end in 4 h 18 min (runs/022):
+every stage up to date, the hand-off views written again and equal to
+release 1.0's, the sign-off command SIGNOFF OPEN (28 groups pass, its
+`record` group finds all 20 figures equal to the tag's
+`runs/signoff.csv`, and `slack` is open on `rst_n` alone), and every own
+step passing: the own checks, the scan shift simulation, the reset checks
+on the RTL and the final netlist with the netlist's bad-input copy, the
+gather latency and the level step. The target failed at its end, as it
+must without SIGNOFF PASS. The stages before the hand-off views ran in
+earlier working sessions of the same clone, at commits whose keys equal
+the tag's, since the whole pass takes longer than one session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -83,7 +85,7 @@ sessions of the same clone, since the whole pass takes longer than one.
 | Timing after routing, SS and FF | no negative slack | run 023 by sign-off: only `rst_n` misses, setup in `func` (-58.7 / -31.2 / -17.4 ps at SS / TT / FF) and hold in both modes (-35.3 / -31.0 / -28.8 ps); every other endpoint passes, the worst by 3.0 ps at SS; `shift` setup passes. Run 021: the same, and one `func` endpoint behind `m_axis_tready` at -7.9 ps; run 020: -50.3 ps with 43 others by up to 24.2 ps; run 015: -122.2 ps setup and -99.1 ps hold at SS | runs/023, runs/021, runs/020 |
 | Shuffled train (listed limit) | optional scenario | `shuffled_train_lost` 64 of 64: 24 fragments dropped for a full insert queue, so the datagram never completes | bench `train`, commit 7049e8d |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | release 1.0's, built from run 023's final database by `make handoff FINAL_GIVEN=1` and read back by `make handoff-check` at commit c173294 with no difference; the SDC views' reference register sits within 0.1 ps of the mean at SS, TT and FF in both modes | runs/023 |
-| Sign-off | SIGNOFF PASS | not reached; `make signoff` in a clean checkout of commit 0cd85d3 (runs/022, the same database): SIGNOFF OPEN, 27 groups pass and `slack` is open on `rst_n` alone; run 023 with `--release`: SIGNOFF FAIL, 28 groups pass and `slack` fails on `rst_n` alone; run 021: SIGNOFF FAIL on a stale `electrical` pending row, with `slack` open; run 020: SIGNOFF OPEN; run 015: SIGNOFF FAIL | runs/022, runs/023, runs/021, runs/020, runs/015 |
+| Sign-off | SIGNOFF PASS | not reached; `make signoff` in a clean checkout of the tag `v1.0` (runs/022, the same database): SIGNOFF OPEN, 28 groups pass and `slack` is open on `rst_n` alone, every own step passes; at commit 0cd85d3 with `--record`: SIGNOFF OPEN, 27 groups pass; run 023 with `--release`: SIGNOFF FAIL, 28 groups pass and `slack` fails on `rst_n` alone; run 021: SIGNOFF FAIL on a stale `electrical` pending row, with `slack` open; run 020: SIGNOFF OPEN; run 015: SIGNOFF FAIL | runs/022, runs/023, runs/021, runs/020, runs/015 |
 
 What is closed:
 
@@ -137,7 +139,9 @@ What is closed:
   referred to registers at either end of the tree
   (`make handoff-check-demo`);
 * every own check, the scan shift simulation (8 chains, 6,891 cycles) and
-  the four-state reset check on run 023's final database;
+  the four-state reset check on run 023's final database, and again as
+  steps of `make signoff` in the clean checkout of the tag, on the
+  rebuilt database that equals it (runs/022);
 * the project's own checks (`scripts/signoff.mk`, each shown failing on a
   bad input in `tests/scripts/run` and `tests/flow/run`): utilization, SLVT
   share, scan chain balance and scan enables, M7 use by track, the LEF's M7
@@ -166,12 +170,9 @@ What is open, with the reason in `signoff/pending`, `runs/` and
   and the reworked tree of run 021 each left it at -50 to -59 ps of setup
   and -35 to -37 ps of hold at SS, and it is the reason that the release
   run fails;
-* no SIGNOFF PASS, so `make signoff` fails in a clean checkout too
-  (runs/022); there it ran its hand-off views, the sign-off command and
-  the own checks, and was stopped in its scan simulation when the working
-  session closed, so the scan, reset, gather-latency and level-step steps
-  have not run from a clean checkout (they pass on run 023's identical
-  database);
+* no SIGNOFF PASS, so `make signoff` fails in a clean checkout too: at
+  the tag `v1.0` it ran every step, and each passed but the sign-off
+  command's (runs/022);
 * the sign-off check's own count of mutants stays at 29 of 30 and 18 of 20:
   its prover gives up on the three survivors at this size. Our proofs
   (`make formal`, 20 minutes, not in CI) show each to change no output after
@@ -197,10 +198,11 @@ signed off: `signoff run signoff/fru.toml --release` gave SIGNOFF FAIL on
 * the fakeram macros have no layout in the kit and a typical timing view
   only, so the GDS holds them as empty cells and every path through them
   is timed with a 10% derate on that view;
-* a clean checkout of commit 0cd85d3, whose sources differ from the tag's
-  only in `make signoff` recording its figures and in the rebuild
-  comparison, rebuilt its database byte for byte; the tag's own commit was
-  rebuilt through the ECO's repair (runs/022).
+* `make signoff` in a clean checkout of the tag ran end to end and gave
+  the same result (SIGNOFF OPEN on `rst_n`, the recorded figures, the same
+  views, every own step passing), but the stages up to the final database
+  were built in that clone at commits 9e1ce22 and 0cd85d3, whose keys equal
+  the tag's, over earlier working sessions (runs/022).
 
 ## Tools
 
@@ -238,8 +240,11 @@ beside the release sign-off run, passed in 16 min 47 s (`ci-function`
 550 s, `ci-own` 117 s, `flow-ci` 1008 s). A fresh clone of commit 0cd85d3
 with an empty home, held to 10 cores by `taskset` beside a final stage on
 4 threads, passed in 21 min 39 s (`ci-function` 628 s, `ci-own` 150 s,
-`flow-ci` 1299 s); the one change after it that CI runs is
-`tests/rebuild/run`, which takes about a second.
+`flow-ci` 1299 s). A fresh clone of commit d9bfb66 with an empty home,
+held to 12 cores by `taskset` while the sign-off command's routing group
+ran on one core, passed in 12 min 12 s (`ci-function` 484 s, `ci-own`
+95 s, `flow-ci` 732 s); the changes after it touch only the README,
+`runs/` and a comment in `tests/scan/run`, which CI does not run.
 
 | Part | Cores | Time |
 | --- | --- | --- |
