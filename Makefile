@@ -22,7 +22,9 @@ ORFS_BUILD := $(FLOW_BUILD)/orfs
 export FLOW_BUILD
 export FLOW_SDC := constraints/fru_flow.sdc
 failed = { grep -E '^\[ERROR' $(FLOW_BUILD)/logs/$(1).log | tail -5; tail -4 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
-OPENROAD := openroad -exit -no_splash -threads $(NUM_CORES)
+OPENROAD := openroad -exit -no_splash
+# Each stage runs on its own pinned thread count (flow/settings.mk)
+threads = -threads $(THREADS_$(1))
 SIGNOFF_CONFIG := signoff/fru.toml
 
 # A stage is redone when the content of its inputs changes. Each stage's key
@@ -47,33 +49,33 @@ export FINAL_SOURCE
 
 KEY_synth := $(call digest,$(RTL) flow/synth.mk flow/synth.tcl $(FLOW_SDC)) $(SETTINGS_synth)
 KEY_floorplan := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/floorplan.tcl \
-  flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_floorplan)
+  flow/macros.tcl flow/pins.tcl flow/bands.tcl flow/pdn.tcl constraints/*.sdc) $(SETTINGS_floorplan) threads=$(THREADS_floorplan)
 KEY_global_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/global_place.tcl \
-  constraints/*.sdc) $(SETTINGS_place) timing-driven=$(GPL_TIMING_DRIVEN)
+  constraints/*.sdc) $(SETTINGS_place) timing-driven=$(GPL_TIMING_DRIVEN) threads=$(THREADS_global_place)
 KEY_repair_design := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_design.tcl \
-  constraints/*.sdc) $(SETTINGS_place) timing-driven=$(GPL_TIMING_DRIVEN)
+  constraints/*.sdc) $(SETTINGS_place) timing-driven=$(GPL_TIMING_DRIVEN) threads=$(THREADS_repair_design)
 KEY_repair_timing := $(call digest,flow/setup.tcl flow/checks.tcl flow/repair_timing.tcl \
-  constraints/*.sdc) $(SETTINGS_place)
+  constraints/*.sdc) $(SETTINGS_place) threads=$(THREADS_repair_timing)
 KEY_detail_place := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_place.tcl \
-  constraints/*.sdc) $(SETTINGS_place)
+  constraints/*.sdc) $(SETTINGS_place) threads=$(THREADS_detail_place)
 KEY_cts := $(call digest,flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/cts.tcl \
-  constraints/*.sdc) $(SETTINGS_cts)
+  constraints/*.sdc) $(SETTINGS_cts) threads=$(THREADS_cts)
 KEY_cts_setup := $(call digest,flow/setup.tcl flow/checks.tcl flow/cts_setup.tcl \
-  constraints/*.sdc) $(SETTINGS_cts)
+  constraints/*.sdc) $(SETTINGS_cts) threads=$(THREADS_cts)
 KEY_cts_hold := $(call digest,flow/setup.tcl flow/checks.tcl flow/cts_hold.tcl \
-  constraints/*.sdc) $(SETTINGS_cts) hold-repair=$(HOLD_REPAIR)
+  constraints/*.sdc) $(SETTINGS_cts) hold-repair=$(HOLD_REPAIR) threads=$(THREADS_cts)
 KEY_global_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/global_route.tcl \
-  constraints/*.sdc) $(SETTINGS_global_route)
+  constraints/*.sdc) $(SETTINGS_global_route) threads=$(THREADS_global_route)
 KEY_detail_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/detail_route.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_detail_route)
 KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_eco)
 KEY_eco_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_route.tcl flow/eco_common.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_eco_route)
 KEY_eco_vt := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_vt.tcl flow/eco_common.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST)
+  constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_eco_vt)
 KEY_final := $(call digest,flow/setup.tcl flow/checks.tcl flow/final.tcl \
-  constraints/*.sdc) $(SETTINGS_DIGEST) source=$(FINAL_SOURCE)
+  constraints/*.sdc) $(SETTINGS_DIGEST) source=$(FINAL_SOURCE) threads=$(THREADS_final)
 
 $(FLOW_BUILD)/%.key: FORCE
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -126,60 +128,60 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.key
 	touch $@
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/floorplan.key
-	$(OPENROAD) flow/floorplan.tcl > $(FLOW_BUILD)/logs/2_floorplan.log 2>&1 || $(call failed,2_floorplan)
+	$(OPENROAD) $(call threads,floorplan) flow/floorplan.tcl > $(FLOW_BUILD)/logs/2_floorplan.log 2>&1 || $(call failed,2_floorplan)
 	@grep -E "^(macro|pins|M7|scan|floorplan|Design area)" $(FLOW_BUILD)/logs/2_floorplan.log
 
 $(FLOW_BUILD)/3_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/global_place.key
-	$(OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/logs/3_global_place.log 2>&1 || $(call failed,3_global_place)
+	$(OPENROAD) $(call threads,global_place) flow/global_place.tcl > $(FLOW_BUILD)/logs/3_global_place.log 2>&1 || $(call failed,3_global_place)
 	@grep -E "^(scan|global_place|Design area)" $(FLOW_BUILD)/logs/3_global_place.log
 
 $(FLOW_BUILD)/3_repaired.odb: $(FLOW_BUILD)/3_global_place.odb $(FLOW_BUILD)/repair_design.key
-	$(OPENROAD) flow/repair_design.tcl > $(FLOW_BUILD)/logs/3_repaired.log 2>&1 || $(call failed,3_repaired)
+	$(OPENROAD) $(call threads,repair_design) flow/repair_design.tcl > $(FLOW_BUILD)/logs/3_repaired.log 2>&1 || $(call failed,3_repaired)
 	@grep -E "^(repair_design|Design area|\[INFO RSZ)" $(FLOW_BUILD)/logs/3_repaired.log
 
 $(FLOW_BUILD)/3_resized.odb: $(FLOW_BUILD)/3_repaired.odb $(FLOW_BUILD)/repair_timing.key
-	$(OPENROAD) flow/repair_timing.tcl > $(FLOW_BUILD)/logs/3_resized.log 2>&1 || $(call failed,3_resized)
+	$(OPENROAD) $(call threads,repair_timing) flow/repair_timing.tcl > $(FLOW_BUILD)/logs/3_resized.log 2>&1 || $(call failed,3_resized)
 	@grep -E "^(repair_timing|Design area|\[INFO RSZ)" $(FLOW_BUILD)/logs/3_resized.log
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_resized.odb $(FLOW_BUILD)/detail_place.key
-	$(OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 || $(call failed,3_place)
+	$(OPENROAD) $(call threads,detail_place) flow/detail_place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 || $(call failed,3_place)
 	@grep -E "^(place|Design area)" $(FLOW_BUILD)/logs/3_place.log
 
 $(FLOW_BUILD)/4_1_cts_tree.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.key
-	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/logs/4_1_cts_tree.log 2>&1 || $(call failed,4_1_cts_tree)
+	$(OPENROAD) $(call threads,cts) flow/cts.tcl > $(FLOW_BUILD)/logs/4_1_cts_tree.log 2>&1 || $(call failed,4_1_cts_tree)
 	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_1_cts_tree.log
 
 $(FLOW_BUILD)/4_2_cts_setup.odb: $(FLOW_BUILD)/4_1_cts_tree.odb $(FLOW_BUILD)/cts_setup.key
-	$(OPENROAD) flow/cts_setup.tcl > $(FLOW_BUILD)/logs/4_2_cts_setup.log 2>&1 || $(call failed,4_2_cts_setup)
+	$(OPENROAD) $(call threads,cts) flow/cts_setup.tcl > $(FLOW_BUILD)/logs/4_2_cts_setup.log 2>&1 || $(call failed,4_2_cts_setup)
 	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_2_cts_setup.log
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_2_cts_setup.odb $(FLOW_BUILD)/cts_hold.key
-	$(OPENROAD) flow/cts_hold.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 || $(call failed,4_cts)
+	$(OPENROAD) $(call threads,cts) flow/cts_hold.tcl > $(FLOW_BUILD)/logs/4_cts.log 2>&1 || $(call failed,4_cts)
 	@grep -E "^(cts|Design area)" $(FLOW_BUILD)/logs/4_cts.log
 
 $(FLOW_BUILD)/5_global_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/global_route.key
-	$(OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/logs/5_global_route.log 2>&1 || $(call failed,5_global_route)
+	$(OPENROAD) $(call threads,global_route) flow/global_route.tcl > $(FLOW_BUILD)/logs/5_global_route.log 2>&1 || $(call failed,5_global_route)
 	@grep -E "^(global_route|Design area|\[INFO GRT-0096)" $(FLOW_BUILD)/logs/5_global_route.log
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global_route.odb $(FLOW_BUILD)/detail_route.key
-	$(OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/logs/5_route.log 2>&1 || $(call failed,5_route)
+	$(OPENROAD) $(call threads,detail_route) flow/detail_route.tcl > $(FLOW_BUILD)/logs/5_route.log 2>&1 || $(call failed,5_route)
 	@grep -E "^(route|Design area)" $(FLOW_BUILD)/logs/5_route.log
 
 $(FLOW_BUILD)/5_eco_placed.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/eco.key
-	$(OPENROAD) flow/eco_extract.tcl > $(FLOW_BUILD)/logs/5_eco_extract.log 2>&1 || $(call failed,5_eco_extract)
-	$(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_eco_placed.log 2>&1 || $(call failed,5_eco_placed)
+	$(OPENROAD) $(call threads,eco) flow/eco_extract.tcl > $(FLOW_BUILD)/logs/5_eco_extract.log 2>&1 || $(call failed,5_eco_extract)
+	$(OPENROAD) $(call threads,eco) flow/eco.tcl > $(FLOW_BUILD)/logs/5_eco_placed.log 2>&1 || $(call failed,5_eco_placed)
 	@grep -E "^(eco|Design area)" $(FLOW_BUILD)/logs/5_eco_placed.log
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_placed.odb $(FLOW_BUILD)/eco_route.key
-	$(OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/logs/5_eco.log 2>&1 || $(call failed,5_eco)
+	$(OPENROAD) $(call threads,eco_route) flow/eco_route.tcl > $(FLOW_BUILD)/logs/5_eco.log 2>&1 || $(call failed,5_eco)
 	@grep -E "^(eco|Design area)" $(FLOW_BUILD)/logs/5_eco.log
 
 $(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_vt.key
-	$(OPENROAD) flow/eco_vt.tcl > $(FLOW_BUILD)/logs/5_eco_vt.log 2>&1 || $(call failed,5_eco_vt)
+	$(OPENROAD) $(call threads,eco_vt) flow/eco_vt.tcl > $(FLOW_BUILD)/logs/5_eco_vt.log 2>&1 || $(call failed,5_eco_vt)
 	@grep -E "^(vt|Design area)" $(FLOW_BUILD)/logs/5_eco_vt.log
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_SOURCE).odb $(FLOW_BUILD)/final.key
-	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 || $(call failed,6_final)
+	$(OPENROAD) $(call threads,final) flow/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 || $(call failed,6_final)
 	@grep -E "^(final|Design area)" $(FLOW_BUILD)/logs/6_final.log
 
 # Stream-out of the final DEF with the kit's cell layouts. The KLayout
@@ -219,23 +221,23 @@ FINAL_FILES := $(addprefix $(FLOW_BUILD)/6_final.,odb gds v spef)
 handoff: $(if $(filter 1,$(FINAL_GIVEN)),,$(FLOW_BUILD)/6_final.gds)
 	@for file in $(FINAL_FILES); do test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF_BUILD) $(FLOW_BUILD)/logs
-	$(OPENROAD) flow/abstract.tcl > $(FLOW_BUILD)/logs/handoff_lef.log 2>&1 || $(call failed,handoff_lef)
+	$(OPENROAD) $(call threads,views) flow/abstract.tcl > $(FLOW_BUILD)/logs/handoff_lef.log 2>&1 || $(call failed,handoff_lef)
 	@grep '^abstract:' $(FLOW_BUILD)/logs/handoff_lef.log
-	$(OPENROAD) scripts/pin_order.tcl > $(FLOW_BUILD)/logs/handoff_pins.log 2>&1 || $(call failed,handoff_pins)
+	$(OPENROAD) $(call threads,views) scripts/pin_order.tcl > $(FLOW_BUILD)/logs/handoff_pins.log 2>&1 || $(call failed,handoff_pins)
 	@grep '^pin_order:' $(FLOW_BUILD)/logs/handoff_pins.log
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(subst %,func,$(MODE_SDC)) $(OPENROAD) flow/timing_model.tcl \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(subst %,func,$(MODE_SDC)) $(OPENROAD) $(call threads,views) flow/timing_model.tcl \
 	    > $(FLOW_BUILD)/logs/handoff_lib_$$corner.log 2>&1 || $(call failed,handoff_lib_$$corner); \
 	  grep '^views:' $(FLOW_BUILD)/logs/handoff_lib_$$corner.log; \
 	done
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) $(OPENROAD) flow/clock_arrivals.tcl \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) $(OPENROAD) $(call threads,views) flow/clock_arrivals.tcl \
 	      > $(FLOW_BUILD)/logs/handoff_arrivals_$${mode}_$$corner.log 2>&1 || $(call failed,handoff_arrivals_$${mode}_$$corner); \
 	    grep '^views:' $(FLOW_BUILD)/logs/handoff_arrivals_$${mode}_$$corner.log; \
 	  done; \
 	  VIEW_CORNER=slow VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$$mode VIEW_SDC=$(subst %,$$mode,$(MODE_SDC)) \
-	    $(OPENROAD) flow/write_constraints.tcl > $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || $(call failed,handoff_sdc_$$mode); \
+	    $(OPENROAD) $(call threads,views) flow/write_constraints.tcl > $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || $(call failed,handoff_sdc_$$mode); \
 	  grep '^views:' $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log; \
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_BUILD)/fru.gds
@@ -288,7 +290,7 @@ flow-ci:
 # An OpenROAD script of one's own with the flow's settings, for looking into a stage
 .PHONY: flow-script
 flow-script:
-	$(OPENROAD) $(SCRIPT)
+	$(OPENROAD) -threads $(NUM_CORES) $(SCRIPT)
 
 # The project's own checks of the targets that the sign-off command doesn't measure
 FINAL_LEF := $(HANDOFF_BUILD)/fru.lef

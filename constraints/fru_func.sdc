@@ -14,6 +14,12 @@ set_case_analysis 0 [get_ports scan_en]
 set ingress_budget 400
 set egress_budget 500
 set north_budget 900
+# rst_n is a registered reset from the port slice's reset distribution, one
+# partition away like the egress, so it gets 500 ps of the 1 ns clock. The
+# north edge's 900 ps belongs to the register port and the scan ports; on
+# rst_n it leaves the first reset stage about 62 ps for setup and hold
+# together, less about 88 ps of OCV on the two insertions (runs/021).
+set reset_budget 500
 
 source constraints/fru_ports.sdc
 

@@ -37,8 +37,12 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max $north_budget $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
-# Core reset and scan, north edge
-set north_inputs [get_ports {rst_n scan_en scan_in[*]}]
+# Core reset, north edge, on its own budget (reset_budget)
+set_input_delay {*}$core_clock -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+
+# Scan, north edge
+set north_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -max $north_budget $north_inputs
 set_input_delay {*}$core_clock -min 0 $north_inputs
 set_output_delay {*}$core_clock -max $north_budget [get_ports {scan_out[*]}]

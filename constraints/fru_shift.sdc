@@ -14,5 +14,7 @@ set_case_analysis 1 [get_ports scan_en]
 set ingress_budget 900
 set egress_budget 900
 set north_budget 900
+# The core reset keeps the north edge's 900 ps at 10 ns
+set reset_budget 900
 
 source constraints/fru_ports.sdc

@@ -25,6 +25,12 @@ export WEST_LOGIC = 10.0
 export LEVEL_CHANNEL = 14.0
 export EGRESS_STRIP = 10.0
 export TAP_DISTANCE = 25
+# Threads of each OpenROAD stage, pinned here so that a stage's key holds
+# its thread count and a rebuild repeats its bytes; NUM_CORES sets only the
+# sign-off command's jobs and the steps that run side by side. The machine
+# has 15 cores and 47 GB: every stage but the two detailed routes takes 14
+# threads, since nothing runs beside the flow in make signoff.
+export THREADS_floorplan = 14
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -44,10 +50,14 @@ export PLACE_DENSITY_ADDON = 0.20
 # constraints and the floorplan there, not timing.
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export THREADS_global_place = 14
 
 # Placement repair
 export SETUP_REPAIR_ROUNDS = 4
 export SETUP_REPAIR_ITERATIONS = 300
+export THREADS_repair_design = 14
+export THREADS_repair_timing = 14
+export THREADS_detail_place = 14
 
 # Clock tree
 # The tree is built on the flops and on copies of the clock gates, each copy
@@ -84,10 +94,12 @@ export SRAM_CLOCK_LEAD = 60
 export PORT_CLOCK_TOLERANCE = 15
 export HOLD_MARGIN = 10
 export HOLD_REPAIR ?= 1
+export THREADS_cts = 14
 
 # Global routing, and repair on its parasitics
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
 export ROUTE_SETUP_REPAIR_TNS = 20
+export THREADS_global_route = 14
 
 # Detailed routing
 # Antenna repair on the global routes, with a 30% margin on the ratio rules
@@ -95,6 +107,15 @@ export ANTENNA_ITERATIONS = 5
 export ANTENNA_RATIO_MARGIN = 30
 # The router's own limit on rounds; a run is stopped by hand if it stalls
 export ROUTE_ITERATIONS = 64
+# The detailed router took 29.5 GB on 12 threads (runs/021), so the two
+# routes stay at 12; the other stages after it take 14, the views 4 each,
+# since they run beside the sign-off command.
+export THREADS_detail_route = 12
+export THREADS_eco = 14
+export THREADS_eco_route = 12
+export THREADS_eco_vt = 14
+export THREADS_final = 14
+export THREADS_views = 4
 
 # Fill before detailed routing, the widest cells first. The filler placer
 # fills each gap with cells of its neighbours' threshold implant, so every

@@ -72,7 +72,7 @@ puts "read: $sdc"
 # Clocks, case analysis and budgets of the plan
 set plan [dict get {
   func {clk 1000 axil_clk 2000 scan_en 0
-        s_axis 400 m_axis 500 s_axil 900 scan 900 rst_n 900}
+        s_axis 400 m_axis 500 s_axil 900 scan 900 rst_n 500}
   shift {clk 10000 axil_clk 10000 scan_en 1
          s_axis 900 m_axis 900 s_axil 900 scan 900 rst_n 900}
 } $mode]

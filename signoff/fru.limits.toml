@@ -56,6 +56,16 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Core reset: a registered reset from the port slice's reset distribution,
+# one partition away like the egress; the north edge's 900 ps is the AXI4-Lite
+# and scan ports' budget, not the core clock's
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.9]
