@@ -296,36 +296,19 @@ flow-script:
 FINAL_LEF := $(HANDOFF_BUILD)/fru.lef
 include scripts/signoff.mk
 
-# Sign-off from a clean checkout: every stage through the hand-off views, the
-# sign-off command over both modes, then the project's own checks. Every step
-# runs whatever the ones before gave, and the target fails at the end if any
-# failed. Only SIGNOFF PASS counts for the command. The command writes its
-# figures to runs/signoff.csv (SIGNOFF_FLAGS= leaves the record as it is).
-# It takes hours and CI never calls it.
+# Sign-off from a clean checkout: every stage to the final GDS, then the
+# sign-off command over both modes with the release bars, and beside it the
+# hand-off views, their read-back, the project's own checks, the scan shift
+# simulation and the reset and latency checks. Every step runs whatever the
+# ones before gave, and the target fails at the end if any failed. Only
+# SIGNOFF PASS counts for the command, which writes its figures to
+# runs/signoff.csv. build/signoff-logs keeps each step's log and a line with
+# its start, end and peak memory. It takes hours and CI never calls it.
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?= --release --record
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); status=0; summary=""; \
-	step() { \
-	  local name=$$1 start=$$SECONDS result=pass; shift; \
-	  echo "signoff: $$name: $$*"; \
-	  "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1 || { result=FAIL; status=1; }; \
-	  summary="$$summary$$(printf '%-16s %-5s %6d min  %s' $$name $$result $$(( (SECONDS - start) / 60 )) $(SIGNOFF_LOGS)/$$name.log)\n"; \
-	}; \
-	step flow $(MAKE) handoff; \
-	step command bash -c 'signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_CORES); \
-	  [ "$$(tail -n 1 $(SIGNOFF_LOGS)/command.log)" = "SIGNOFF PASS" ]'; \
-	step own-checks $(MAKE) signoff-own; \
-	step scan tests/scan/run $(FLOW_BUILD)/6_final.odb; \
-	step reset tests/reset/run; \
-	step reset-netlist tests/reset/run --netlist build/scan/netlist.v; \
-	step reset-netlist-demo tests/reset/run --netlist-demo build/scan/netlist.v; \
-	step gather-latency tests/latency/gather_latency.sh; \
-	step level-step tests/latency/level_step.sh; \
-	echo; echo "signoff: $$(tail -n 1 $(SIGNOFF_LOGS)/command.log)"; \
-	printf "$$summary"; \
-	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; fi; \
-	exit $$status
+	SIGNOFF_LOGS=$(SIGNOFF_LOGS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  MAKE="$(MAKE)" scripts/make_signoff
 
 # ----------------------------------------------------------------------------
 # Top-level testbench
