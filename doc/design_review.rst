@@ -7,7 +7,9 @@ Only faults that could be shown with a failing case were kept. Rows R1 to R11
 come from that review. Rows S1 to S6 come from a second reading of the plan
 against the decisions taken in the specification and the unit contracts.
 Rows S7 and S8 come from bench runs of the integrated design, and rows S9
-to S11 from the rework of the units for size and timing. Each fix is in
+to S11 from the rework of the units for size and timing. Row L1 comes from
+the sign-off of release 1.0's routed design, where a port budget of the
+limits proved wrong for the core reset. Each fix is in
 the design as the design plan, the port and register specification and the
 unit interfaces describe it.
 
@@ -278,6 +280,26 @@ what is known to be open.
      - ``workload`` (``fragments_lost``)
      - Fixed at commit 57ea2ac, again at the frozen RTL. The cause, the job
        that waits for a lane holding the queue behind it, stays.
+   * - L1
+     - The core reset can't meet the north edge's 900 ps on the 1 ns clock.
+       With an input delay of 0 to 900 ps from the mean clock arrival, 30 ps
+       of setup and 8 ps of hold uncertainty and 5% OCV on about 440 ps of
+       insertion at each end, the setup and hold slacks of the first reset
+       stage add up to at most 1,000 - 900 - 30 - 8 = 62 ps, less about
+       88 ps of OCV and the flop's own setup and hold times, so one of them
+       misses wherever the flop sits. Release 1.0 missed setup by 58.7 ps
+       and hold by 35.3 ps at SS after three tree and repair attempts. R9
+       fixed the same problem for the scan ports by gating, and the reset
+       was left on the 900 ps budget.
+     - Serious
+     - ``rst_n`` gets its own budget in ``func``, 500 ps, as a registered
+       reset from the port slice's reset distribution, one partition away
+       like the egress. The shift mode keeps 900 ps at 10 ns. Its hold is
+       repaired by the flow's hold repair and the post-route ECO.
+     - Sign-off ``slack`` in both modes at SS, TT and FF on the routed
+       design (release 1.1's closing run), and the bench runs
+       ``reset_core`` and ``reset_both``
+     - Open until release 1.1's sign-off
 
 The budgets were recomputed in the same review and held at 12 banks: the
 outline (50.6% of 390 x 260 um with the planning estimate of the logic), the

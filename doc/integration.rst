@@ -179,20 +179,24 @@ edge at the pin at SS in run 023. Output delays count the same way.
      - ``axil_clk``
      - 900 ps
      - 900 ps
-   * - ``scan_*``, ``rst_n``
+   * - ``scan_*``
      - ``clk``
      - 900 ps
      - 900 ps
+   * - ``rst_n``
+     - ``clk``
+     - 500 ps in ``func``, 900 ps in ``shift``
+     -
 
 Sign-off times the block with ``BUFx4_ASAP7_75t_L`` driving every input and
 10 fF on every output, so the chip's drivers and loads must be no weaker and
 no heavier. Every stream port is registered inside the edge, and
 ``s_axis_tready`` comes from a register. In ``func`` the ``scan_out`` pins are
 held at 0 by ``scan_en``, so their budget only has to be met in ``shift``.
-``rst_n`` leaves only 70 ps inside the block after its 900 ps and the
-uncertainty, and run 023 misses its setup and hold at SS by 58.7 and 35.3
-ps (README, open items), so the chip should drive it from a register close
-to the pin.
+``rst_n`` has 500 ps in ``func``. It must come from a register of the port
+slice's reset distribution, one partition away like the egress, and not
+from the slice's north edge logic on the 900 ps of the AXI4-Lite and scan
+ports.
 
 The SDC views (``fru_func.sdc``, ``fru_shift.sdc``) hold these budgets with
 plain values. Each port delay names a reference register (``-reference_pin``)
@@ -311,7 +315,9 @@ Resets
      - 3 cycles after the pin rises
 
 Each reset is taken by a register at its pin, so it only has to meet its
-port budget and its setup and hold in the Liberty view. Either can be
+port budget and its setup and hold in the Liberty view. The budgets are
+500 ps for ``rst_n`` in ``func`` and 900 ps for ``s_axil_aresetn`` (section
+Port timing). Either can be
 asserted alone. What each does, and what the ports show meanwhile, is
 specified in the port and register specification (section Clocks and
 resets). The receive parser must start at a packet boundary after a core

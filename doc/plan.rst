@@ -670,12 +670,19 @@ Interfaces
      - 900 ps
      - 70 ps in ``func``, 9,070 ps in ``shift``
    * - North
-     - ``clk``, ``rst_n``
+     - Core reset (``rst_n``)
      - ``clk``
-     - 2
-     - 900 ps
+     - 1
+     - 500 ps in ``func``, 900 ps in ``shift``
      -
-     - 70 ps
+     - 470 ps in ``func``
+   * - North
+     - ``clk``
+     -
+     - 1
+     -
+     -
+     -
 
 Budgets count from the mean clock arrival at the registers. Port drivers are
 ``BUFx4_ASAP7_75t_L`` and output loads are 10 fF. Every stream port is
@@ -686,9 +693,10 @@ ready flop, so that it falls in the first cycle after ``rst_n`` is sampled low.
 The north pins on ``clk`` have almost nothing left in ``func``. The
 ``scan_out`` pins are gated by ``scan_en``, so no ``func`` path reaches them.
 ``scan_en`` is held at 0 in ``func``, and ``scan_in`` feeds only the scan
-inputs of the first flops of the chains. ``rst_n`` has 70 ps for the input
-wire and the setup of its first reset flop, so that flop must be placed at the
-pin.
+inputs of the first flops of the chains. ``rst_n`` is a registered reset
+from the port slice's reset distribution, one partition away like the
+egress, so it has 500 ps in ``func`` and 470 ps is left for the input wire
+and its first reset flop. Its hold is met with delay cells at that flop.
 
 Floorplan
 ---------
@@ -1069,18 +1077,18 @@ the SDC is read again once the trees are built. Setup and hold are then
 repaired at both corners, and the placement is legalized again.
 
 The reset input
-  ``rst_n`` is budgeted like the north edge's ports, 900 ps of the 1.0 ns
-  ``clk`` cycle, counted from the mean arrival. Its input delay takes the
-  clock latency of the reference register, and OpenSTA credits no common
-  clock path to an input delay, so the early-to-late spread of that
-  register's latency and of the first reset stage's both come out of the
-  window. With 30 ps of setup and 8 ps of hold uncertainty, about 28 ps of
-  setup and 4 ps of hold time and 5% derates, the window closes once each
-  latency spreads by more than about 13 ps. At SS the spread is about 13%
-  of the latency, so setup and hold can both be met only with under about
-  100 ps of insertion. The requirements give 900 ps to the AXI4-Lite and
-  scan ports only, on clocks of 2 ns and 10 ns, and the limits' catch-all
-  entry carries that budget over to ``rst_n``.
+  ``rst_n`` was first budgeted like the north edge's ports, 900 ps of the
+  1.0 ns ``clk`` cycle, counted from the mean arrival. Its input delay
+  takes the clock latency of the reference register, and OpenSTA credits
+  no common clock path to an input delay, so the early-to-late spread of
+  that register's latency and of the first reset stage's both come out of
+  the window. With 30 ps of setup and 8 ps of hold uncertainty, about 28 ps
+  of setup and 4 ps of hold time and 5% derates, the window closed once
+  each latency spread by more than about 13 ps, that is above about 100 ps
+  of insertion at SS. Release 1.0 missed setup by 58.7 ps and hold by
+  35.3 ps there (design review, row L1). The budget is now 500 ps in
+  ``func``, so setup has about 400 ps in hand and the hold repair can add
+  the delay that the hold check needs. ``shift`` keeps 900 ps at 10 ns.
 
 Global routing
 ~~~~~~~~~~~~~~

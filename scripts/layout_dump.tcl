@@ -1,4 +1,4 @@
-# Writes the die, macros, cells and pins of a database as boxes in um, for layout_picture.py
+# Writes the die, macros, cells, reserved M7 bands and pins of a database as boxes in um, for layout_picture.py
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -14,7 +14,15 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     box $out macro [$inst getBBox] $dbu
   } elseif {[$master isCore] && [$inst isPlaced]} {
-    box $out cell [$inst getBBox] $dbu
+    # Fill, decaps and taps cover the whole core once routed
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      box $out cell [$inst getBBox] $dbu
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    box $out band [$obstruction getBBox] $dbu
   }
 }
 foreach term [$block getBTerms] {

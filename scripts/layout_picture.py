@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws a placed database as a PNG: die, macros, standard cells and pins.
+"""Draws a placed or routed database as a PNG: die, macros, logic cells, reserved M7 bands and pins.
 
 Usage: layout_picture.py DATABASE.odb PICTURE.png
 Runs OpenROAD to list the boxes, then KLayout to draw them.
@@ -27,20 +27,26 @@ def main():
         layout.dbu = 0.001
         top = layout.create_cell("fru")
         layers = {kind: layout.layer(number, 0)
-                  for number, kind in enumerate(["die", "cell", "macro", "pin"], start=1)}
+                  for number, kind in enumerate(["die", "cell", "macro", "band", "pin"], start=1)}
         with open(boxes) as handle:
             for line in handle:
                 kind, *values = line.split()
                 x0, y0, x1, y1 = (float(value) for value in values)
-                top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
+                if kind == "band":
+                    # The bands span the die on M7 over everything else, so
+                    # they are marked in strips above and below it
+                    top.shapes(layers[kind]).insert(db.DBox(x0, y1 + 3, x1, y1 + 15))
+                    top.shapes(layers[kind]).insert(db.DBox(x0, y0 - 15, x1, y0 - 3))
+                else:
+                    top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
-    colours = {"die": 0x000000, "cell": 0x4a7fb5, "macro": 0xc0504d, "pin": 0x2e8b57}
+    colours = {"die": 0x000000, "cell": 0x4a7fb5, "macro": 0xc0504d, "band": 0xe0a020, "pin": 0x2e8b57}
     view.clear_layers()
-    for number, kind in enumerate(["die", "cell", "macro", "pin"], start=1):
+    for number, kind in enumerate(["die", "cell", "macro", "band", "pin"], start=1):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@1"
         properties.fill_color = colours[kind]
