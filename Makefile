@@ -245,6 +245,11 @@ handoff: $(if $(filter 1,$(FINAL_GIVEN)),,$(FLOW_BUILD)/6_final.gds)
 	for corner in $(VIEW_CORNERS); do cp $(FLOW_BUILD)/6_final.spef $(HANDOFF_BUILD)/fru_$$corner.spef; done
 	@ls -l $(HANDOFF_BUILD)
 
+# The README's picture of the final database: macros, logic and the M7 bands
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/6_final.odb doc/layout.png
+
 # Whether another build folder holds the same databases as this one, dates
 # in the SPEF and GDS aside: make rebuild-compare REBUILD_OTHER=FOLDER/flow
 .PHONY: rebuild-compare

@@ -272,7 +272,7 @@ Admission
 
 A fragment is admitted when its verdict is known, within its first four
 beats. The fragment buffer holds 1,024 cells of 64 bytes (8 banks of 128
-cells). A fragment to be stored needs cells for its stored bytes, a descriptor, and a place in the insert queue of 18 jobs. A
+cells). A fragment to be stored needs cells for its stored bytes, a descriptor, and a place in the insert queue of 24 jobs. A
 pass-through packet needs cells and a queue place. When one of these can't be
 reserved the packet is dropped whole and counted in ``DROP_NO_CELLS``,
 ``DROP_NO_DESC`` or ``DROP_QUEUE_FULL``, checked in that order. A dropped
@@ -327,7 +327,7 @@ Limits
 * A datagram of many fragments that arrive out of order back to back waits on
   the insert engine's searches, one at a time for each datagram, about 20
   cycles each. Out-of-order fragments of one datagram closer than 24 cycles
-  apart fill the insert queue, and past its 18 jobs they are dropped.
+  apart fill the insert queue, and past its 24 jobs they are dropped.
 * With more than 20 datagrams in flight in turn, inserts miss the insert
   engine's cache of 20 recent contexts and each takes a search of its
   datagram's list. Four searches run at once, so the rate falls as the lists

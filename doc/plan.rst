@@ -300,7 +300,7 @@ How a fragment moves
 
 3. Admission is decided at the verdict, within the first four beats, when the
    payload length is known. The fragment needs its cells, a descriptor and a
-   place in the 18-job insert queue, and it is dropped whole and counted when
+   place in the 24-job insert queue, and it is dropped whole and counted when
    any of them is missing. Four descriptors are kept back for splits. The
    block doesn't stall the port in operation, and ``s_axis_tready`` is low
    only around a core reset.
@@ -518,10 +518,11 @@ round-robin interleaving of hardware threads does (B. Lavigueur,
 "Multitraitement et processeurs configurables sur une plate-forme de haut
 niveau", section 1.2.3).
 
-A job whose context is not among the 8 in the cache can't take the append
-path. It reads bank C and takes a full search. With 32 datagrams in flight
-round robin every job misses the cache, and the workload run gives about 5
-cycles per insert against the goal of 4. This is open (see Limits).
+A job whose context is not among the 20 in the cache can't take the append
+path. It reads bank C and takes a full search. The workload's 32 datagrams
+in flight round robin rarely all have a job waiting at once, so the cache
+of 20 holds the interval at 3.965 cycles per insert against the goal of 4
+(see Limits).
 
 Gather read latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1237,7 +1238,7 @@ specification (section Limits). Their causes in the design are these:
   100 bytes at line rate ask for more than one insert every 4 cycles. They
   wait in the insert queue, and once it is full they are dropped.
 * One search per datagram. Shuffled fragments of one datagram wait on one
-  search at a time, so a shuffled train at line rate fills the 16-job queue.
+  search at a time, so a shuffled train at line rate fills the 24-job queue.
   This stays open until the train run shows otherwise (design review, row
   S5).
 * Cache misses. The context cache holds 20 contexts, enough for the

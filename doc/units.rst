@@ -199,7 +199,7 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - 3
         - workload, ordered, exhaust
 
-4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,535) holds the
+4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,023) holds the
    cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
    list 1 or the never-used counter. ``cells_available_*`` count cells not
    yet reserved. A reserve takes cells off the count at once, and

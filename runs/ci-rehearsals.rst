@@ -1,0 +1,64 @@
+CI rehearsals
+=============
+
+``make ci`` runs three parts side by side: the sign-off groups ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` (``ci-function``), our
+own short checks (``ci-own``) and the flow through global placement with
+its checks (``flow-ci``). ``.ci/run`` gives it 12 cores, or all that the
+machine has where it has fewer. Each rehearsal below was a fresh clone with
+an empty home, run by ``.ci/run``. Times are wall times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cores and load
+     - Total
+     - ``ci-function``
+     - ``ci-own``
+     - ``flow-ci``
+   * - 4a6d912
+     - CI's own machine
+     - 875 s
+     - n/a
+     - n/a
+     - n/a
+   * - 2ad0e31
+     - 5, beside a flow run
+     - 17 min 34 s
+     - n/a
+     - n/a
+     - n/a
+   * - 14a51b4
+     - 5 (``taskset``), beside a sign-off run
+     - 20 min 48 s
+     - 14 min 1 s
+     - 2 min 20 s
+     - 20 min 48 s
+   * - ba4df5e
+     - 12, machine otherwise idle
+     - 14 min 19 s
+     - 482 s
+     - 89 s
+     - 859 s
+   * - c173294
+     - 12, beside the release 1.0 sign-off run
+     - 16 min 47 s
+     - 550 s
+     - 117 s
+     - 1,008 s
+   * - 0cd85d3
+     - 10 (``taskset``), beside a final stage on 4 threads
+     - 21 min 39 s
+     - 628 s
+     - 150 s
+     - 1,299 s
+   * - d9bfb66
+     - 12 (``taskset``), beside one sign-off group on one core
+     - 12 min 12 s
+     - 484 s
+     - 95 s
+     - 732 s
+
+CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
+1,315 s.
