@@ -9,7 +9,8 @@ against the decisions taken in the specification and the unit contracts.
 Rows S7 and S8 come from bench runs of the integrated design, and rows S9
 to S11 from the rework of the units for size and timing. Row L1 comes from
 the sign-off of release 1.0's routed design, where a port budget of the
-limits proved wrong for the core reset. Each fix is in
+limits proved wrong for the core reset, and row S12 from probes of the
+workload while the release 2.0 plan was sized. Each fix is in
 the design as the design plan, the port and register specification and the
 unit interfaces describe it.
 
@@ -300,6 +301,21 @@ what is known to be open.
        design (release 1.1's closing run), and the bench runs
        ``reset_core`` and ``reset_both``
      - Open until release 1.1's sign-off
+   * - S12
+     - The ``workload`` run passes with the level draw's LFSR started from
+       its reset value (``16'hACE1``). Started from nine other values, on a
+       copy of the RTL that takes the start value from the command line,
+       two runs filled the context lookup's 32-entry job table and lost 24
+       and 40 packets as ``DROP_OVERFLOW``, and three overflowed the
+       writer's 22-beat buffer, losing 1 or 2 packets each. The workload's
+       margin rests on one draw.
+     - Serious
+     - None in release 1.1, whose RTL is frozen. The release 2.0 plan sizes
+       the job table for every job that can hold an entry (48). The beat
+       buffer has no fix yet.
+     - A probe on a scratch copy of the RTL, not kept in the repository.
+       No committed run starts the draw elsewhere.
+     - Open
 
 The budgets were recomputed in the same review and held at 12 banks: the
 outline (50.6% of 390 x 260 um with the planning estimate of the logic), the
@@ -311,3 +327,118 @@ against the estimate of about 50,000 (run record "First synthesis and the
 bank count"), and the outline was derived from the synthesized area
 (the design plan, section Outline) until the RTL freeze fixed it at a die of
 443.59 x 297.17 um.
+
+Review of the release 2.0 insert engine plan
+--------------------------------------------
+
+The planned change in "Insert engine for release 2.0" was reviewed apart
+from its design, from the requirements, the plan and the specification
+alone, by working these cases through it: the S5 train, a train inside the workload, duplicates and
+overlaps, a core reset mid-train, a train past the bound, and a timeout
+while inserts wait. Only faults shown with a failing case were kept. The
+tests named below will be written when the change is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - P1
+     - Datagram P is parked with one job read back into a queue place, and
+       other traffic holds 29 of 30. At cycle 100 the engine sees 1 free
+       and moves P's head job in at 101. At 102 the lookup still sees 1
+       free and reserves it for B, so 31 jobs meet 30 slots and B's job
+       finds none at its last beat.
+     - Serious
+     - Read-back jobs get 2 slots of their own beyond the lookup's 30 (32
+       in all). Only the park loads them, so every place has one owner.
+     - Insert engine unit bench, new case ``readback`` (29 places held, a
+       head job moved in the cycle of a reserve). New ``train`` scenario
+       with the train inside workload traffic.
+     - Planned; the fix is in the plan, not yet in the RTL
+   * - P2
+     - A job leaves its queue place at the take but keeps its job table
+       entry until its release. With 32 datagrams in turn, lists past 24
+       fragments and 100-byte fragments at line rate, the 32 entries fill
+       while places are free. Verdicts wait, and the header queue and the
+       beat buffer overflow as ``DROP_OVERFLOW``.
+     - Serious
+     - 48 entries, the 30 places and the 18 jobs that can be past the take.
+       The table can't fill, so an assertion replaces the retry.
+     - Lookup unit bench, new case ``table_bound``. ``workload`` with
+       ``DROP_OVERFLOW`` 0.
+     - Planned; the fix is in the plan, not yet in the RTL
+   * - P3
+     - The parked train holds one search lane about 90% of the time for
+       1,300 to 1,850 cycles, and one cache entry. With three lanes the
+       workload's traffic needs about 4.5 cycles per insert against one
+       every 4, so 39 to 54 jobs back up against 28 places and 11 to 26
+       are lost.
+     - Serious
+     - A read-back job starts only when no other queued job can and a lane
+       is idle, or after waiting 256 cycles. The plan budgets this against
+       the workload run, with no ``DROP_QUEUE_FULL`` in 12 windows.
+     - New ``train`` scenario with the train inside workload traffic
+       (``train_in_traffic_lost`` 0). Insert engine unit bench, new case
+       ``parked_rate``.
+     - Planned; the fix is in the plan, not yet in the RTL
+   * - P4
+     - IPv4 datagram A holds [32k + 8, 32k + 16) for k = 0 to 31, and 20
+       shuffled fragments [32k, 32k + 24) are admitted with 24 descriptors
+       free. Other traffic takes the pool to its floor of 4, splits 1 to 4
+       use the reserve, and split 5 has no spare and no rule. Waiting for
+       one can deadlock.
+     - Serious
+     - A split with no spare and the pool empty drops the rest of the
+       fragment (``DROP_NO_DESC``) and marks the datagram for discard
+       (``DISCARD_INVALID``), as the specification will state.
+     - ``overlap``, new scenario with this case. Insert engine unit bench,
+       new case ``no_spare``.
+     - Planned; the fix is in the plan, not yet in the RTL
+   * - P5
+     - B reaches 20 pending in queue places while P is parked. When P's
+       count returns to 0, B's next verdict parks it while it holds 20
+       places, so the others keep 10. Also, A's park can drain in a pause
+       and C park, and A's last 44 fragments then lose about 20.
+     - Minor
+     - A datagram becomes parked only with exactly 6 jobs in the table. The
+       train's guarantee requires that no other datagram is parked during
+       it.
+     - Lookup unit bench, new case ``park_rule``
+     - Planned; the fix is in the plan, not yet in the RTL
+   * - P6
+     - Once a train's first 8 fragments are linked, every pending job is
+       parked, so a 120-fragment train first drops near fragment 79 (cycle
+       310) with 58 pending and about 28 places free. The Limits text and
+       counter 9 said 64.
+     - Minor
+     - Both now say 58 parked. A fallback to queue places would link a
+       fragment ahead of older parked ones, so it is not taken.
+     - ``train``, queue full with 120 fragments (none of the first 64
+       dropped)
+     - Planned; the fix is in the plan, not yet in the RTL
+   * - P7
+     - A 64-fragment train arrives by cycle 252 and a repeat of fragment 5
+       at 600. The model freed the context after egress (about 420) and
+       opens a new one. The hardware still has the datagram parked and
+       drops the repeat as ``DROP_LATE`` at about 1,600.
+     - Minor
+     - Either outcome is allowed until the datagram has left and every
+       admitted fragment is linked or dropped. The testbench accepts both.
+     - New ``train`` scenario with the repeat at cycle 600
+     - Planned; the fix is in the plan, not yet in the RTL
+   * - P8
+     - The insert queue was given as 18 and 16 in the plan, 18 in the
+       specification and 24 in the RTL, so the S5 figures could not be
+       checked against one size.
+     - Minor
+     - The specification, the design plan and the unit interfaces all
+       state 24.
+     - ``train``, shuffled train (24 dropped at the queue of 24)
+     - Fixed in the documents, since the queue size of 24 is now stated in
+       the specification and plan

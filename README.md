@@ -64,14 +64,16 @@ back with no difference (runs/023).
 
 Open: SIGNOFF PASS, waiting for release 1.1's closing run; the shuffled
 train of one datagram at line rate loses all 64 fragments (review row S5,
-a change to the insert engine planned for release 2.0); the fakeram
+a change to the insert engine planned for release 2.0 in
+`doc/release_2_0.rst`, reviewed in design review rows P1 to P8); the fakeram
 macros are empty boxes with a typical timing view only, so figures through
 them are estimates; the sign-off command counts 29 of 30 mutants, and the
-three survivors are shown equivalent only by `make formal`. Found by
-reading the RTL and not shown by any run: the context lookup tracks 32
-pending jobs, while queue places, search lanes and dispatch and retire
-records together may hold about 35, so inserts could then be held and
-counted as `DROP_OVERFLOW` (no run has held more than 17).
+three survivors are shown equivalent only by `make formal`. A probe on a scratch copy of the
+RTL (review row S12) found the workload's margin thin: the context
+lookup's 32-entry job table peaks at 25 in the committed `workload` run,
+and with the level draw started from nine other values two runs filled
+it and lost 24 and 40 packets as `DROP_OVERFLOW`, and three lost 1 or 2
+packets to the writer's beat buffer.
 
 ## Tools
 
