@@ -51,8 +51,10 @@ proc worst_hold {inst} {
 proc data_cells {path} {
   set cells {}
   foreach pin [$path pins] {
+    # A port pin (clk at the head of the launch clock path) gives no cell
+    # or every cell on its net
     set cell [get_cells -quiet -of_objects $pin]
-    if {![llength $cell]} {
+    if {[llength $cell] != 1} {
       set cells {}
       continue
     }

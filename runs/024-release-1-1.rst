@@ -1,0 +1,117 @@
+Release 1.1: the core reset on its own budget, from an empty build
+===================================================================
+
+Release 1.0 missed sign-off on one endpoint, ``rst_n`` into
+``u_core_reset.stage[0]``, because the limits' catch-all port entry gave it
+the north edge's 900 ps (design review, row L1). The limits now give
+``rst_n`` 500 ps in ``func``, and ``shift`` keeps 900 ps at 10 ns. This run
+is the first ``make signoff`` from a fresh clone with an empty build folder
+and an empty home, with that budget and with every OpenROAD stage on a
+thread count of its own.
+
+Changes
+-------
+
+* ``constraints/fru_ports.sdc`` times ``rst_n`` on ``reset_budget``, which
+  is 500 ps in ``fru_func.sdc`` and ``fru_flow.sdc`` and 900 ps in
+  ``fru_shift.sdc`` (commit 958e784). The hand-off read-back's plan gives
+  ``rst_n`` 500 ps in ``func``.
+* ``flow/settings.mk`` pins each stage's threads (``THREADS_*``), and each
+  stage key holds its count: 14 for every stage but the two detailed
+  routes, which stay at 12 since the router took 29.5 GB there (runs/021),
+  and 4 for the views, which run beside the sign-off command. The
+  synthesis scripts do not read ``NUM_CORES``.
+* ``make signoff`` (``scripts/make_signoff``, commit 3cafd08) builds every
+  stage to the final GDS, then runs the sign-off command with the release
+  bars beside three chains: the hand-off views, their read-back and the own
+  checks; the scan shift simulation and the reset checks on its netlist;
+  the reset check on the RTL and the two latency checks. Each step's start,
+  end and peak memory go to ``build/signoff-logs``.
+* ``signoff/pending`` is empty (commit 1610bd8).
+
+The run is ``make signoff NUM_CORES=14`` in a fresh clone of commit
+1610bd8, started at 16:30:31 on 27 December.
+
+Stages
+------
+
+Stage times are the log files' dates. Run 022's column is the same stages
+at 4 threads in a clean clone beside other runs (2 h 24 min from synthesis
+to global routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Ended
+     - Minutes
+     - Figure at its end
+   * - Synthesis
+     - n/a
+     - 16:36:05
+     - 5.6
+     - 171,664 cells (release 1.0: 171,647)
+   * - Floorplan
+     - 14
+     - 16:37:26
+     - 1.4
+     -
+   * - Global placement (timing-driven)
+     - 14
+     - 16:58:15
+     - 20.8
+     - setup -27.6 ps, 5 endpoints
+   * - Electrical repair
+     - 14
+     - 17:00:22
+     - 2.1
+     - setup -28.3 ps, 107 endpoints
+   * - Setup repair
+     - 14
+     - 17:02:29
+     - 2.1
+     - setup +2.3 ps
+   * - Detailed placement
+     - 14
+     - 17:07:49
+     - 5.3
+     - setup +3.4 ps, 188,380 cells (ideal clocks)
+   * - Clock tree
+     - 14
+     - 17:24:35
+     - 16.8
+     - clk flops 425.6 to 454.1 ps late at SS
+   * - Setup repair after the tree
+     - 14
+     - 17:28:07
+     - 3.5
+     - setup -48.0 ps, 676 endpoints
+   * - Hold repair after the tree
+     - 14
+     - 17:36:37
+     - 8.5
+     - hold +8.1 ps, setup -48.1 ps
+   * - Global route and repair
+     - 14
+     - 18:23:32
+     - 46.9
+     - setup -13.5 ps over 67 endpoints (-272 ps), hold +4.5 ps, no overflow
+
+The reset stage's hold, -38.4 ps after the tree in run 021 and -42.3 ps at
+global route, is met by the tree's hold repair here, since setup now has
+about 400 ps in hand on that path. At global route the hold repair worked
+for 1,392 endpoints within its 10 ps margin and stopped at +4.5 ps; the
+setup repair before it left -13.5 ps, against -55.1 ps (``rst_n``) and
+-82 ps in all in run 021. Global routing had no overflow on any layer (M2
+43.8%, M3 40.9%, M4 43.7%, M5 20.4%, M6 26.1%, M7 9.0%), so the detailed
+route was started.
+
+Detailed route and ECO
+----------------------
+
+The detailed route on 12 threads (18:23 to 19:15, 52 min) went through
+77,763, 11,792, 8,606, 228, 4, 1, 1 and 0 violations in rounds 0 to 7
+(run 021: 76,727 to 0 in 5 rounds, 51 min)::
+
+    route: 0 router markers, 0 antenna violations, 0 unrouted nets
