@@ -46,22 +46,23 @@ proc worst_hold {inst} {
   return $worst
 }
 
-# Cells of a path's data part: everything after its last port or register
-# pin, so that no clock buffer or clock gate is swapped
-proc data_cells {path} {
+# Cells of a path's data part, walked back from the endpoint to the first
+# register, latch, clock gate, macro or port, so that no clock buffer is
+# swapped. OpenSTA lists a path's pins from the endpoint back, and a port
+# pin gives no cell or every cell on its net.
+proc data_cells {path endpoint} {
+  set pins [$path pins]
+  if {[get_full_name [lindex $pins 0]] ne $endpoint} {
+    set pins [lreverse $pins]
+  }
   set cells {}
-  foreach pin [$path pins] {
-    # A port pin (clk at the head of the launch clock path) gives no cell
-    # or every cell on its net
+  foreach pin [lrange $pins 1 end] {
     set cell [get_cells -quiet -of_objects $pin]
     if {[llength $cell] != 1} {
-      set cells {}
-      continue
+      break
     }
-    set master [get_property $cell ref_name]
-    if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $master]} {
-      set cells {}
-      continue
+    if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC|fakeram)} [get_property $cell ref_name]]} {
+      break
     }
     if {[get_property $pin direction] eq "output"} {
       lappend cells [get_full_name $cell]
@@ -76,7 +77,8 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   set ends {}
   foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
       -endpoint_path_count 1 -slack_max $setup_margin] {
-    lappend ends [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]] [data_cells [$end path]]]
+    set endpoint [get_full_name [$end pin]]
+    lappend ends [list $endpoint [sta::time_sta_ui [$end slack]] [data_cells [$end path] $endpoint]]
   }
   set changed 0
   foreach end $ends {

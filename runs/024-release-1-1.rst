@@ -115,3 +115,32 @@ The detailed route on 12 threads (18:23 to 19:15, 52 min) went through
 (run 021: 76,727 to 0 in 5 rounds, 51 min)::
 
     route: 0 router markers, 0 antenna violations, 0 unrouted nets
+
+The ECO's repair on the extracted route (19:15 to 19:26) started from
+-30.3 ps of setup at SS and -12.3 ps of hold at FF, with 175 slew misses.
+It put 123 buffers on 54 nets over the slew limit, resized 549 cells (474
+of them to a faster threshold) and added 948 hold buffers, 1,899 cells in
+all against run 021's 1,368. Its route from the guides (19:26 to 20:28,
+62 min) went through 78,713, 11,977, 8,747, 184, 8, 4, 4 and 0 violations::
+
+    eco: 0 router markers, 0 antenna violations
+    eco_after: slow corner, worst setup slack -18.7 ps, worst hold slack 22.5 ps
+    eco_after: fast corner, worst setup slack 121.7 ps, worst hold slack 2.2 ps
+    eco_after: 0 slew and 0 capacitance violations
+
+The threshold swap then stopped at once::
+
+    [ERROR STA-2201] get_property -object_type must be specified with object name argument.
+    Error: eco_vt.tcl, 105 STA-2201
+
+Its paths now start at the ``clk`` port, since the worst ones are launched
+by registers on the propagated clock, and ``get_cells -of_objects`` on that
+port's pin gave four cells, which the script took for one. In run 023 every
+path that it read started at an input port, whose pin gives no cell. A port
+pin is now a boundary like a register pin (commit b16e7b6). ``make
+signoff`` ended there, with the flow step failed and no other step run::
+
+    flow               FAIL 16:30:31 20:26:34  236 min  28.4 GB  build/signoff-logs/flow.log
+
+The fixed stage and the final stage were then run in the same clone with
+``make final`` from the keys, every earlier stage up to date.
