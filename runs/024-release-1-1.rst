@@ -144,3 +144,86 @@ signoff`` ended there, with the flow step failed and no other step run::
 
 The fixed stage and the final stage were then run in the same clone with
 ``make final`` from the keys, every earlier stage up to date.
+
+With that fixed, the swap ran but changed only 12 cells, on paths from
+``m_axis_tready`` into the egress aligner, and left the worst paths at
+-18.7 ps::
+
+    vt: pass 1, 30 endpoints under 10 ps, 12 cells swapped
+    vt: pass 2, 24 endpoints under 10 ps, 0 cells swapped
+    vt_after: slow corner, worst setup slack -18.7 ps, worst hold slack 22.5 ps
+
+Those paths run from a search lane's ``piece_start8`` through 20 cells,
+most of them LVT, into ``u_insert.apply_tail_start8``, with the launch
+clock 452.0 ps late and the capture clock 376.1 ps early at SS. A probe of
+the path's pins showed that OpenSTA lists them from the endpoint back to
+the clock source. The script cleared its list at every register pin and
+kept what came after the last one, which on a register-launched path is
+nothing (the clock buffers that followed were dropped again at the
+``clk`` port). On run 023 every path under the margin came from an input
+port, so the order did not show. The script now walks back from the
+endpoint and stops at the first register, latch, clock gate, macro or port
+(commit 1b1870a), and the two stages were run again.
+
+After the swap 51 cells had their SLVT twins, none undone for hold::
+
+    vt: pass 1, 30 endpoints under 10 ps, 51 cells swapped
+    vt: pass 2, 11 endpoints under 10 ps, 0 cells swapped
+    vt_after: slow corner, worst setup slack -12.3 ps, worst hold slack 22.5 ps
+    final: slow corner, worst setup slack -12.3 ps, worst hold slack 18.1 ps
+    final: fast corner, worst setup slack 121.6 ps, worst hold slack 2.2 ps
+    final: 0 slew and 0 capacitance violations
+
+The insert engine's paths now pass. The two endpoints left below zero,
+``u_gather.u_align.m_axis_tdata[3]`` at -12.3 ps and ``[0]`` at -11.2 ps,
+are the egress enables from ``m_axis_tready`` (500 ps budget), which run
+through a BUFx10 driving 50 loads and 50.7 fF and then an OR4x1 whose
+input wire and gate take 136 ps. Every cell on them is already SLVT, so no
+swap can help, and a cell of another size moves wires. The ECO's repair
+ended at +16.3 ps, short of its 30 ps margin on 19 endpoints, and after its
+route from the guides these two read -12.3 and -11.2 ps. The same route
+moved the same enables by up to 24 ps in run 020 and 9 ps in run 023.
+
+The reset stage
+---------------
+
+Our own timing of the final database (flow extraction, slow and fast
+corners, ``make flow-script`` on ``6_final.odb`` and ``6_final.spef``) for
+``rst_n`` into ``u_core_reset.stage[0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``func`` (500 ps)
+     - +180.8 ps
+     - +296.5 ps
+     - +106.4 ps
+     - +46.7 ps
+   * - ``shift`` (900 ps at 10 ns)
+     - +8,782.5 ps
+     - +8,898.2 ps
+     - +107.2 ps
+     - +46.5 ps
+
+Release 1.0 read -58.7 ps of setup and -35.3 ps of hold at SS there. TT was
+not timed here, and the sign-off command has not yet run on this database.
+
+What is open
+------------
+
+* The two egress endpoints above. A post-route repair that can size and
+  buffer and then route only the nets that it touched would fix them
+  without moving the rest, but the flow's ECO route draws every net again
+  from its guide, which takes an hour and moves these paths again.
+  Their fix is the next step, judged on the same database.
+* ``make signoff`` has not run to its end. Its flow step failed on the
+  swap's crash after 3 h 56 min; the flow's stages are now up to date in
+  the clean clone's build folder, so a ``make signoff`` there resumes from
+  the keys. The sign-off command, the views, the own checks, the scan
+  shift simulation and the reset checks have not run on this database.
+* Peak memory of the flow step was 28.4 GB, the detailed route's.

@@ -498,3 +498,33 @@ the stage does not give.
      - 0
      - 70,336
      - 022
+   * - gr-024
+     - 1610bd8
+     - clean clone, rst_n at 500 ps, pinned threads: global route and repair
+     - -13.5
+     - -272
+     - +4.5 (FF)
+     - 0
+     - n/a
+     - 70,226
+     - 024
+   * - eco-024
+     - 1610bd8
+     - detailed route (0 violations in 7 rounds), ECO repair and route (0 violations)
+     - -18.7
+     - -212
+     - +2.2 (FF)
+     - 0
+     - 0
+     - n/a
+     - 024
+   * - final-024
+     - 1b1870a
+     - threshold swap (51 cells) and final stage; two egress endpoints behind m_axis_tready miss
+     - -12.3
+     - -23.5
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 70,548
+     - 024

@@ -23,9 +23,14 @@ The design is not signed off. Release 1.0 (tag `v1.0`, sources of commit
 c173294, run 023) misses one endpoint: `rst_n` into the core reset's first
 stage, at -58.7 ps of setup and -35.3 ps of hold at SS, on the 900 ps that
 the limits' catch-all port entry gave it. The limits now give `rst_n`
-500 ps in `func` (design review, row L1), and release 1.1 is being built
-from synthesis with that budget and with each flow stage's thread count
-pinned. Until its closing run lands, the table below is release 1.0's,
+500 ps in `func` (design review, row L1). Run 024, the first `make
+signoff` from a fresh clone with an empty build folder, built release
+1.1's database from synthesis with that budget and with each stage's
+thread count pinned: the reset stage now passes by +180.8 ps of setup and
++106.4 ps of hold at SS in our own timing, and the routes end with no
+violation, but two egress endpoints behind `m_axis_tready` miss by up to
+12.3 ps at SS, and the sign-off command has not yet run on it (runs/024).
+Until release 1.1's closing run lands, the table below is release 1.0's,
 from run 023 and from `make signoff` in a clean checkout of the tag
 (runs/022).
 
@@ -62,7 +67,8 @@ sign-off group; the project's own checks, the scan shift simulation and
 the four-state reset check on the final database; the hand-off views, read
 back with no difference (runs/023).
 
-Open: SIGNOFF PASS, waiting for release 1.1's closing run; the shuffled
+Open: SIGNOFF PASS, waiting for release 1.1's closing run, whose
+database misses setup on two egress enables (runs/024); the shuffled
 train of one datagram at line rate loses all 64 fragments (review row S5,
 a change to the insert engine planned for release 2.0 in
 `doc/release_2_0.rst`, reviewed in design review rows P1 to P8); the fakeram
