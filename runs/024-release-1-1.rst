@@ -221,6 +221,16 @@ What is open
   without moving the rest, but the flow's ECO route draws every net again
   from its guide, which takes an hour and moves these paths again.
   Their fix is the next step, judged on the same database.
+  A probe of such a repair on the swapped database (a script of its own,
+  not kept) resized the two OR4x1 gates to OR4x2 and swapped pins on four
+  cells, which took the estimate to +8.5 ps, and its hold repair at the
+  10 ps margin added 72 buffers. It legalized the 128 cells that changed,
+  unrouted their 261 nets and ran the router on them alone. The router's
+  first round stopped at 70% with 248 violations on DRT-1231 (a scan
+  enable pin with no access point), which ``flow/eco_route.tcl`` meets by
+  unrouting the named nets and routing again; the probe did not. A stage
+  built on it must also skip pin swaps, or unroute their nets, and repair
+  hold only below zero.
 * ``make signoff`` has not run to its end. Its flow step failed on the
   swap's crash after 3 h 56 min; the flow's stages are now up to date in
   the clean clone's build folder, so a ``make signoff`` there resumes from
