@@ -20,8 +20,9 @@ set reset_budget 500
 source constraints/fru_ports.sdc
 
 # scan_en is left free so that placement and repair see the scan paths and
-# fix their hold. Its setup is a shift-mode figure at 10 ns, so the 1 ns
-# check from the port is dropped here and timed in the shift mode instead.
+# fix their hold. Its setup is a shift-mode figure at 10 ns (fru_shift.sdc
+# leaves scan_en free as well), so the 1 ns check from the port is dropped
+# here.
 set_false_path -setup -from [get_ports scan_en]
 
 # The scan ports carry only shift paths: in the func mode scan_en holds every

@@ -6,9 +6,10 @@ create_clock -name axil_clk -period 10000 [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift holds scan_en high, so every register takes its scan input and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so both its levels are timed at 10 ns: the scan
+# inputs with every clock gate open, and the functional inputs. Its own paths
+# (SE pins, clock gates' test enables, the SRAM enable gating and the
+# scan_out gates) are timed in this mode alone, since func holds it at 0.
 
 # Interface budgets
 set ingress_budget 900

@@ -339,7 +339,12 @@ Each ``scan_out`` is gated by ``scan_en`` and reads 0 while ``scan_en`` is low.
 Clock gates are open and the SRAMs are disabled while ``scan_en`` is high.
 The chip's test logic must hold ``scan_en`` low in normal operation. In
 ``func`` the SDC view holds ``scan_en`` at 0 and cuts the paths from
-``scan_in``, and ``fru_shift.sdc`` holds it at 1.
+``scan_in``. ``fru_shift.sdc`` leaves ``scan_en`` free, so it times every
+path from ``scan_en`` (SE pins, the clock gates' test enables, the SRAM
+enable gating and the ``scan_out`` gates) at 100 MHz on the north edge's
+900 ps, so the chip must bring ``scan_en`` to the pin within that budget.
+No layout has been timed with this view yet, so its slack is not given
+here.
 
 Hand-off views
 --------------

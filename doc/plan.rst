@@ -694,7 +694,10 @@ ready flop, so that it falls in the first cycle after ``rst_n`` is sampled low.
 The north pins on ``clk`` have almost nothing left in ``func``. The
 ``scan_out`` pins are gated by ``scan_en``, so no ``func`` path reaches them.
 ``scan_en`` is held at 0 in ``func``, and ``scan_in`` feeds only the scan
-inputs of the first flops of the chains. ``rst_n`` is a registered reset
+inputs of the first flops of the chains. The ``shift`` mode's SDC leaves
+``scan_en`` free, so its paths to the SE pins, the clock gates' test
+enables, the SRAM enable gating and the ``scan_out`` gates are timed there,
+at 10 ns on the north edge's 900 ps. ``rst_n`` is a registered reset
 from the port slice's reset distribution, one partition away like the
 egress, so it has 500 ps in ``func`` and 470 ps is left for the input wire
 and its first reset flop. Its hold is met with delay cells at that flop.

@@ -73,7 +73,7 @@ puts "read: $sdc"
 set plan [dict get {
   func {clk 1000 axil_clk 2000 scan_en 0
         s_axis 400 m_axis 500 s_axil 900 scan 900 rst_n 500}
-  shift {clk 10000 axil_clk 10000 scan_en 1
+  shift {clk 10000 axil_clk 10000 scan_en free
          s_axis 900 m_axis 900 s_axil 900 scan 900 rst_n 900}
 } $mode]
 foreach {clock port} {clk clk axil_clk s_axil_aclk} {
@@ -106,7 +106,12 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-if {![dict exists $cases scan_en] || [dict get $cases scan_en] != [dict get $plan scan_en]} {
+# scan_en is held at 0 in func and left free in shift, where its own paths are timed
+if {[dict get $plan scan_en] eq "free"} {
+  if {[dict exists $cases scan_en]} {
+    differ "scan_en is held at [dict get $cases scan_en] in $sdc, the plan leaves it free"
+  }
+} elseif {![dict exists $cases scan_en] || [dict get $cases scan_en] != [dict get $plan scan_en]} {
   differ "scan_en is not held at [dict get $plan scan_en] in $sdc"
 }
 foreach bterm [$block getBTerms] {
