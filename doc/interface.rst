@@ -154,8 +154,9 @@ A packet is a supported fragment when:
   non-zero offset.
 
 Any other packet is unsupported, and so is a packet that ends inside its
-base header or inside the extension headers ahead of its Fragment header. It
-leaves unchanged with ``m_axis_tuser`` = ``11``.
+base header (for IPv4 the first 20 bytes), or inside the extension headers
+ahead of its Fragment header, or inside the Fragment header. It leaves
+unchanged with ``m_axis_tuser`` = ``11``.
 
 A supported fragment is dropped whole, and counted in ``DROP_ERROR``, when
 any of the following holds (an unsupported packet with a receive error is
@@ -229,7 +230,8 @@ that of the first-arriving fragment with offset 0, rewritten:
 
 * IPv4: total length = header length plus total payload, MF cleared (DF and
   the reserved flag as received), fragment offset 0, and the header checksum
-  recomputed over the rewritten header. Options are kept as received.
+  updated from the received one for the changed fields (RFC 1624), so that
+  an error in the received checksum is kept. Options are kept as received.
 * IPv6: the Fragment header is removed, the Next Header field of the header
   ahead of it takes the Fragment header's Next Header, and the payload length
   becomes the bytes of extension headers kept plus the total payload.
@@ -256,25 +258,28 @@ passed through with ``m_axis_tuser`` = ``01`` and counted in ``PASS_ROOM``, and
 its key enters a table of 16 refused keys. Every later fragment of a refused
 key is passed through too, counted in ``PASS_REFUSED``, even after a context
 of its set frees, so that a datagram leaves either whole or entirely as
-flagged fragments. A refused key leaves the table one timeout after its last
-fragment.
+flagged fragments. The table is checked one entry every 64 cycles, so a
+refused key leaves it between ``TIMEOUT`` minus 1 ticks and ``TIMEOUT`` ticks
+plus 1,024 cycles after its last fragment.
 
 When the table is full, the set of the key that could not be recorded is
 marked refusing. Every new key of a refusing set is then passed through
 (counted in ``PASS_ROOM``) and recorded if the table has room again. All
-refusing marks clear together, one timeout after the last refusal that could
-not be recorded. Keys with a live context in that set are not affected. A key
-refused for lack of room is recorded even when its fragment is then dropped
-for lack of cells or a queue place.
+refusing marks clear together, between ``TIMEOUT`` minus 1 ticks and
+``TIMEOUT`` ticks after the last refusal that could not be recorded. Keys
+with a live context in that set are not affected. A key refused for lack of
+room is recorded even when its fragment is then dropped for lack of cells or
+a queue place.
 
 Admission
 ~~~~~~~~~
 
-A fragment is admitted when its verdict is known, within its first four
-beats. The fragment buffer holds 1,024 cells of 64 bytes (8 banks of 128
-cells). A fragment to be stored needs cells for its stored bytes, a descriptor, and a place in the insert queue of 24 jobs. A
-pass-through packet needs cells and a queue place. When one of these can't be
-reserved the packet is dropped whole and counted in ``DROP_NO_CELLS``,
+A fragment is admitted when its verdict, which needs only its first four
+beats, is known. The fragment buffer holds 1,024 cells of 64 bytes (8 banks
+of 128 cells). A fragment to be stored needs cells for its stored bytes, a
+descriptor, and a place in the insert queue of 24 jobs. A pass-through
+packet needs cells and a queue place. When one of these can't be reserved
+the packet is dropped whole and counted in ``DROP_NO_CELLS``,
 ``DROP_NO_DESC`` or ``DROP_QUEUE_FULL``, checked in that order. A dropped
 fragment with a new key gets no context. Four descriptors are kept back from
 admission for the split of covering fragments.
@@ -295,14 +300,16 @@ more) this does not happen.
 Timeouts
 ~~~~~~~~
 
-A context records the time of its first fragment in ticks of ``TICK_CYCLES``
-plus 1 core cycles. A datagram that is not complete ``TIMEOUT`` ticks after
-that is discarded, counted in ``TIMEOUTS``, and its context, descriptors and
-cells are freed. Contexts are checked one every 64 cycles, so the discard
-comes between ``TIMEOUT`` ticks and ``TIMEOUT`` ticks plus 16,384 cycles plus
-one tick after the first fragment. ``TIMEOUT`` plus the ticks in 16,384 cycles
-must stay below 4,096. A context with fragments still on their way to the
-insert engine is checked again on the next round.
+Time is counted in ticks of ``TICK_CYCLES`` plus 1 core cycles, and a
+context records the tick of its first fragment. A datagram that is not
+complete ``TIMEOUT`` ticks after the start of that tick is discarded, counted
+in ``TIMEOUTS``, and its context, descriptors and cells are freed. Contexts
+are checked one every 64 cycles, so the discard comes between ``TIMEOUT``
+minus 1 ticks and ``TIMEOUT`` ticks plus 16,384 cycles after the first
+fragment.
+``TIMEOUT`` plus the ticks in 16,384 cycles must stay below 4,096. A context
+with fragments still on their way to the insert engine is checked again on
+the next round.
 
 Disabled block
 ~~~~~~~~~~~~~~
@@ -310,24 +317,34 @@ Disabled block
 With ``CONTROL.ENABLE`` at 0, every new packet is passed through (``01``,
 counted in ``PASS_DISABLED``, or ``11`` when unsupported), except that a
 supported fragment that is malformed or has a receive error is still dropped
-and counted in ``DROP_ERROR``. Datagrams already
-being reassembled complete or time out as usual, but their new fragments pass
-through.
+and counted in ``DROP_ERROR``. Datagrams already being reassembled complete
+or time out as usual, but their new fragments pass through.
+
+A packet takes the value of ``ENABLE`` that the lookup samples for its
+header, 9 to 11 cycles after the packet's deciding beat (the first beat, or
+for IPv6 the fourth or last) in an idle block, and later while headers wait
+in the lookup's queue.
 
 Limits
 ~~~~~~
 
-* Fragments of 32 bytes of payload or less can leave gaps in the egress of
-  their datagram.
+* Fragments, or what a trimmed or split fragment keeps, of 32 bytes of
+  payload or less can leave gaps in the egress of their datagram.
 * Fragments under 100 bytes at line rate ask for more than one insert per 4
   cycles. They wait in the insert queue and, when it is full, are dropped
   and counted in ``DROP_QUEUE_FULL``.
 * Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
   ends between 65,529 and 65,535 bytes is dropped as malformed.
+* A datagram needs a cell for every started 64 bytes that each of its
+  fragments stores. One that needs more cells than the buffer holds can't be
+  reassembled and times out (with 8 banks, an IPv4 datagram of 65,535 bytes
+  is one).
 * A datagram of many fragments that arrive out of order back to back waits on
   the insert engine's searches, one at a time for each datagram, about 20
   cycles each. Out-of-order fragments of one datagram closer than 24 cycles
   apart fill the insert queue, and past its 24 jobs they are dropped.
+* A fragment split around more stored fragments than there are spare
+  descriptors waits in the insert engine until descriptors are freed.
 * With more than 20 datagrams in flight in turn, inserts miss the insert
   engine's cache of 20 recent contexts and each takes a search of its
   datagram's list. Four searches run at once, so the rate falls as the lists
@@ -424,7 +441,8 @@ happens, and a read never sees half an update.
      - ``FRAGMENT_LIMIT``
      - RW
      - 0x00000040
-     - Bits 6:0, most fragments inserted per datagram
+     - Bits 6:0, most fragments inserted per datagram, 1 to 127. 0 is not
+       supported.
    * - 0x014
      - ``CELLS_FREE``
      - RO
@@ -470,7 +488,7 @@ final outcome.
      - Fragments (or split pieces' parents) linked into a datagram
    * - 2
      - ``DATAGRAMS_OUT``
-     - Reassembled datagrams sent
+     - Reassembled datagrams sent, each counted when its last beat is taken
    * - 3
      - ``PASS_ROOM``
      - Fragments passed through for lack of a context
@@ -518,10 +536,10 @@ final outcome.
      - Datagrams marked for discard for any other reason
    * - 18
      - ``TIMEOUTS``
-     - Datagrams discarded at their timeout
+     - Datagrams discarded at their timeout, marked ones too
    * - 19
      - ``PASS_OUT``
-     - Pass-through packets sent
+     - Pass-through packets sent, each counted when its last beat is taken
 
 Every packet received ends in exactly one of ``INSERTED``, ``DUPLICATES``,
 ``DROP_*`` or a ``PASS_*`` counter other than ``PASS_OUT``, once the block is
