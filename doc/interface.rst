@@ -447,7 +447,12 @@ happens, and a read never sees half an update.
      - ``CELLS_FREE``
      - RO
      - 
-     - Bits 10:0, cells in the free lists and never used
+     - Bits 10:0, cells in the free lists and never used. A stored
+       fragment's cells are freed when its datagram leaves or is freed. All
+       the cells of a fragment with nothing left are freed when it is
+       inserted. So are the cells of a fragment split around an earlier one
+       that lie wholly ahead of the earlier one's end, when it keeps nothing
+       ahead of the earlier one.
    * - 0x018
      - ``DESCRIPTORS_FREE``
      - RO

@@ -371,13 +371,20 @@ The search gives the new fragment's level-0 predecessor and successor, and
 both arrived earlier. For IPv4 the first arrival is kept, so the new fragment
 loses any bytes that they already hold, in whole 8-byte blocks.
 
-The head trim is implicit. The node keeps its ``start8``, and the gather
-emits a node's bytes from ``max(position, start8 * 8)`` to
-``min(end8 * 8, total)``, where ``position`` is the number of payload bytes
-already sent. So a head that the predecessor already covered is skipped at
-output, and the node is not rewritten. The tail trim sets ``end8`` to the
-successor's start. The byte count adds only the bytes kept, so completion
-stays exact.
+The head trim is implicit. The node keeps the fragment's ``start8``,
+``first_cell`` and ``header_units``, and the gather emits a node's bytes from
+``max(position, start8 * 8)`` to ``min(end8 * 8, total)``, where
+``position`` is the number of payload bytes already sent. So a head that the
+predecessor already covered is skipped at output, and its cells stay with the
+node until the gather frees the node's run. The tail trim sets ``end8`` to
+the successor's start. The byte count adds only the bytes kept, so completion
+stays exact. Covered cells go back at insert only when no piece of the
+fragment is linked in front of them. A duplicate frees all its cells, and a
+fragment that is split around a stored one and keeps nothing ahead of it
+frees the cells wholly ahead of its remainder. With [1632, 1864) and [1864, 1872) stored, a new
+fragment [1640, 1880) in 4 cells keeps only [1872, 1880) and frees its first
+3 cells at insert. With [1632, 1864) alone it is head-trimmed and holds all 4
+cells until the gather.
 
 For example, with [0, 96) stored, a new fragment [64, 160) is linked with
 ``start8`` = 8 and ``end8`` = 20 and adds 64 bytes. The gather sends [0, 96)
