@@ -453,10 +453,12 @@ word, which may be newer than the copy in the memory, and drops that context
 from its cache, as it also does at a completion. A context is freed only by
 its completion or discard job, and only when none of its jobs is pending.
 
-A refused key stays in the 16-entry table until one timeout after its last
-fragment. When the table is full, the set of the key that could not be
-recorded is marked refusing, and each new key of that set passes through
-until one timeout after the last such refusal. Either way a datagram leaves
+A refused key stays in the 16-entry table until the scanner's visit to its
+entry, one every 1,024 cycles, finds ``TIMEOUT`` ticks or more since the tick
+of its last fragment. When the table is full, the set of the key that could
+not be recorded is marked refusing, and each new key of that set passes
+through until ``TIMEOUT`` ticks have passed since the tick of the last such
+refusal. Either way a datagram leaves
 whole or entirely as flagged fragments.
 
 Budgets
