@@ -19,6 +19,12 @@ set reset_budget 500
 
 source constraints/fru_ports.sdc
 
+# m_axis_tready loads the egress registers (about 290 flops) through a buffer
+# tree. Run 024 ended its repair at the budget and the ECO route then took
+# 12 ps from it, so the flow repairs this input against 30 ps more than
+# sign-off gives it.
+set_input_delay {*}$core_clock -max [expr {$egress_budget + 30}] [get_ports m_axis_tready]
+
 # scan_en is left free so that placement and repair see the scan paths and
 # fix their hold. Its setup is a shift-mode figure at 10 ns (fru_shift.sdc
 # leaves scan_en free as well), so the 1 ns check from the port is dropped
