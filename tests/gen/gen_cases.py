@@ -1275,6 +1275,80 @@ def run_registers(case):
     case.idle_state()
 
 
+def whole_datagram(flow, payload):
+    """The datagram that a flow's fragments rebuild, as the model writes it."""
+    model = fm.Model()
+    model.receive(fragment_packet(flow, 0, False, payload))
+    packet = model.take_outputs()[0].packet
+    fm.check_datagram(packet)
+    return packet
+
+
+def run_descriptors(case):
+    rng = case.random
+    tick_cycles, timeout = 99, 100
+    configure_timeout(case, tick_cycles, timeout)
+    slots = Slots(case, linger=0)
+
+    case.scenario("a new key admitted with five descriptors free while a covering fragment splits")
+    # Nine datagrams of 8-byte pieces hold all but eight descriptors. Each
+    # step stores a head and an inner piece of a datagram and ends it with a
+    # cover that splits around the inner piece, taking a kept-back
+    # descriptor. A new key arrives after the cover, one cycle later at each
+    # step, so that its admission meets the split in some step. Whether the
+    # new key then finds a descriptor depends on that timing, so these
+    # datagrams may or may not leave, and the counts are checked once the
+    # block is idle.
+    holders = [slots.pick(False, 0) for _ in range(9)]
+    held = 0
+    pieces = []
+    for index, flow in enumerate(holders):
+        count = 56 if index < 8 else fm.DESCRIPTORS - 8 - 8 * 56
+        pieces.append([(flow, 16 * step + 8) for step in range(count)])
+        held += count
+    assert held == fm.DESCRIPTORS - 8
+    for flow, start in interleave(case, pieces):
+        case.send(piece_packet(flow, start, start + 8, True, rng.getrandbits(16)), gap=8, model=False)
+    case.wait_ingress()
+    case.wait(200)
+    case.read(fm.ADDRESS_DESCRIPTORS_FREE, 8)
+
+    for delay in range(48):
+        cover = slots.pick(False, 0)
+        newcomer = slots.pick(False, 0)
+        cover_payload = fm.pattern(48, rng.getrandbits(16))
+        newcomer_payload = fm.pattern(rng.randint(65, 120), rng.getrandbits(16))
+        for flow, payload in ((cover, cover_payload), (newcomer, newcomer_payload)):
+            packet = whole_datagram(flow, payload)
+            for _ in range(2):
+                case.expect(packet, fm.USER_DATAGRAM, gap_free=False, optional=True)
+        case.send(fragment_packet(cover, 0, True, cover_payload[:8]), gap=4, model=False)
+        case.send(fragment_packet(cover, 16, True, cover_payload[16:24]), gap=4, model=False)
+        case.send(fragment_packet(cover, 8, False, cover_payload[8:]), gap=30, model=False)
+        case.send(fragment_packet(newcomer, 0, True, newcomer_payload[:64]), gap=delay, model=False, pace=False)
+        case.wait_ingress()
+        case.wait(150)
+        case.send(fragment_packet(newcomer, 64, False, newcomer_payload[64:]), model=False)
+        case.wait_ingress()
+        case.wait(150)
+        slots.release(cover, 0)
+    offered = case.sent
+
+    case.wait(expiry_wait(tick_cycles, timeout))
+    case.wait_expiry(expiry_wait(tick_cycles, timeout))
+    case.wait(3000)
+    case.check(timeout=100, quiet=100)
+    case.model.counters["FRAGMENTS_IN"] = offered
+    case.counters(any_of=[name for name in fm.COUNTER_NAMES if name != "FRAGMENTS_IN"], show=True)
+    case.idle_state()
+
+    case.scenario("checked traffic on the same block afterwards")
+    for _ in range(3):
+        mixed_traffic(case, 12, passes=4)
+        case.settle()
+    case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -1288,6 +1362,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "train": run_train,
     "registers": run_registers,
+    "descriptors": run_descriptors,
 }
 
 
