@@ -1348,6 +1348,72 @@ def run_descriptors(case):
         case.settle()
     case.idle_state()
 
+def run_admission(case):
+    rng = case.random
+
+    case.scenario("the block enabled again around the last fragment of a live datagram")
+    # The last fragment's first beat comes from 24 cycles before the write
+    # of ENABLE starts to 16 cycles after. It may pass through or complete
+    # the datagram, but it never opens a second context for the key, so at
+    # most one context is live afterwards. A core reset clears each step.
+    for start in range(-24, 17):
+        flow = new_flow(rng, start % 2 == 0)
+        sizes = [64, 64] if not flow.ipv6 else [56, 72]
+        (_, _, first), (_, _, last) = datagram(flow, sizes, rng.getrandbits(16))
+        assert case.send(first) == "INSERTED"
+        case.settle()
+        case.write(fm.ADDRESS_CONTROL, 0)
+        case.wait(30)
+        joined = fm.Model()
+        joined.receive(first)
+        joined.receive(last)
+        case.expect(joined.take_outputs()[0].packet, fm.USER_DATAGRAM, optional=True)
+        case.expect(last, fm.USER_PASS, optional=True)
+        if start < 0:
+            case.send(last, model=False)
+            case.wait(-start)
+            case.write(fm.ADDRESS_CONTROL, 1, flags=BACKGROUND)
+        else:
+            case.write(fm.ADDRESS_CONTROL, 1, flags=BACKGROUND)
+            case.wait(start)
+            case.send(last, model=False)
+        case.wait_axi()
+        case.wait_ingress()
+        case.wait(100)
+        case.check(quiet=100)
+        case.read(fm.ADDRESS_CONTEXTS_LIVE, 0, flags=TOLERANT, alternative=1)
+        case.model.counters["FRAGMENTS_IN"] += 1
+        case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "PASS_DISABLED", "PASS_OUT"))
+        case.reset_core(4)
+        case.wait(20)
+
+    case.scenario("fragments of new keys dropped at their last beat, then a datagram in each of their sets")
+    # Each kind of drop found only at the last beat fills one set, four keys
+    # of it, unless the drop leaves no context behind
+    kinds = [
+        ("receive error", False, lambda flow: piece_packet(flow, 8, 40, True, rng.getrandbits(16)), True),
+        ("receive error", True, lambda flow: piece_packet(flow, 8, 40, True, rng.getrandbits(16)), True),
+        ("3 bytes short", True, lambda flow: piece_packet(flow, 64, 120, True, rng.getrandbits(16))[:-3], False),
+        ("3 bytes short", False, lambda flow: piece_packet(flow, 64, 120, True, rng.getrandbits(16))[:-3], False),
+        ("longer than 9,600 bytes", False,
+         lambda flow: fragment_packet(flow, 8, True, fm.pattern(64, 1), padding=bytes(9608 - 84)), False),
+    ]
+    sets = rng.sample(range(fm.SETS), len(kinds))
+    for (_, ipv6, make, rx_error), set_index in zip(kinds, sets):
+        for _ in range(fm.WAYS):
+            flow = new_flow(rng, ipv6, set_index=set_index)
+            assert case.send(make(flow), rx_error=rx_error) == "DROP_ERROR"
+    case.wait_ingress()
+    case.wait(100)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 0)
+    for set_index in sets:
+        flow = new_flow(rng, rng.random() < 0.5, set_index=set_index)
+        for _, _, packet in datagram(flow, [64, 40], rng.getrandbits(16)):
+            assert case.send(packet) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 RUNS = {
     "workload": run_workload,
@@ -1363,6 +1429,7 @@ RUNS = {
     "train": run_train,
     "registers": run_registers,
     "descriptors": run_descriptors,
+    "admission": run_admission,
 }
 
 
