@@ -1414,6 +1414,110 @@ def run_admission(case):
     case.counters()
     case.idle_state()
 
+def full_sets(case, count, ipv6_share=0.5):
+    """Sets made full by four live datagrams each, one 84-byte fragment apiece."""
+    rng = case.random
+    sets = rng.sample(range(fm.SETS), count)
+    live = []
+    for set_index in sets:
+        for _ in range(fm.WAYS):
+            flow = new_flow(rng, rng.random() < ipv6_share, set_index=set_index)
+            fragments = datagram(flow, [64, rng.randint(20, 60)], rng.getrandbits(16))
+            assert case.send(fragments[0][2], gap=4) == "INSERTED"
+            live.append(fragments[1][2])
+    return sets, live
+
+
+def run_passthrough(case):
+    rng = case.random
+
+    case.scenario("fragments of new keys of full sets pass through in arrival order under long egress stalls")
+    sets, endings = full_sets(case, 4, ipv6_share=0.0)
+    case.settle()
+    case.optional = True
+    start = case.sent
+    for _ in range(300):
+        flow = new_flow(rng, rng.random() < 0.3, set_index=rng.choice(sets))
+        offset = 8 * rng.randint(1, 100)
+        gap = 0 if rng.random() < 0.7 else rng.randint(1, 8)
+        case.send(piece_packet(flow, offset, offset + 8 * rng.randint(1, 8), True, rng.getrandbits(16)),
+                  gap=gap, pace=False)
+    # Egress stalls of up to 400 cycles while the fragments come in
+    case.wait_sent(start + 1)
+    for _ in range(4):
+        case.tready(0)
+        case.wait(rng.randint(100, 400))
+        case.tready(1)
+        case.wait(rng.randint(5, 60))
+    case.optional = False
+    case.wait_ingress()
+    case.tready(1)
+    case.wait(500)
+    case.check(timeout=100, quiet=100)
+    case.counters(any_of=("PASS_ROOM", "PASS_REFUSED", "PASS_OUT", "DROP_QUEUE_FULL", "DROP_NO_CELLS",
+                          "DROP_OVERFLOW"), show=True)
+
+    case.scenario("the full sets' datagrams completed")
+    for packet in endings:
+        assert case.send(packet, gap=4) == "INSERTED"
+    case.settle()
+    case.idle_state()
+
+
+def run_padding(case):
+    rng = case.random
+
+    def padded(packet, length):
+        return packet + fm.pattern(length - len(packet), len(packet))
+
+    case.scenario("unsupported packets with padding past the cells of their stated length")
+    source, destination = rng.getrandbits(32), rng.getrandbits(32)
+    v6source, v6destination = rng.getrandbits(128), rng.getrandbits(128)
+    unsupported = [
+        padded(fm.ipv4_packet(source, destination, 17, 1, 0, False, fm.pattern(20, 1)), 71),
+        padded(fm.ipv4_packet(source, destination, 6, 2, 0, False, fm.pattern(44, 2)), 65),
+        padded(fm.ipv4_packet(source, destination, 6, 3, 0, False, fm.pattern(100, 3)), 300),
+        padded(fm.ipv4_packet(source, destination, 17, 4, 0, False, fm.pattern(12, 4)), 60),
+        padded(fm.ipv6_packet(v6source, v6destination, 5, 0, False, fm.pattern(20, 5), fragment=False), 129),
+        padded(fm.ipv6_packet(v6source, v6destination, 6, 0, False, fm.pattern(30, 6)), 200),
+    ]
+    for packet in unsupported:
+        assert case.send(packet, gap=rng.randint(0, 4)) == "PASS_UNSUPPORTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("fragments passed through with padding while the block is disabled")
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.wait(4)
+    for ipv6, payload, length in ((False, 32, 65), (False, 40, 130), (True, 16, 200), (True, 56, 129),
+                                  (False, 8, 64)):
+        flow = new_flow(rng, ipv6)
+        packet = padded(piece_packet(flow, 8, 8 + payload, True, rng.getrandbits(16)), length)
+        assert case.send(packet, gap=rng.randint(0, 4)) == "PASS_DISABLED"
+    case.settle()
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    case.counters()
+    case.idle_state()
+
+    case.scenario("fragments of full sets passed through with padding")
+    sets, endings = full_sets(case, 1)
+    refused = []
+    for length in (65, 100, 129, 300):
+        flow = new_flow(rng, length % 2 == 0, set_index=sets[0])
+        packet = padded(piece_packet(flow, 64, 96, True, rng.getrandbits(16)), length)
+        assert case.send(packet, gap=2) == "PASS_ROOM"
+        refused.append(flow)
+    for flow, length in zip(refused, (70, 97, 160, 257)):
+        packet = padded(piece_packet(flow, 0, 40, True, rng.getrandbits(16)), length)
+        assert case.send(packet, gap=2) == "PASS_REFUSED"
+    for packet in endings:
+        assert case.send(packet, gap=4) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 RUNS = {
     "workload": run_workload,
@@ -1430,6 +1534,8 @@ RUNS = {
     "registers": run_registers,
     "descriptors": run_descriptors,
     "admission": run_admission,
+    "passthrough": run_passthrough,
+    "padding": run_padding,
 }
 
 
