@@ -71,6 +71,19 @@ class Reassembly(unittest.TestCase):
         self.assertEqual([output.packet for output in outputs], [plain, atomic, deep])
         self.assertTrue(all(output.user == fm.USER_UNSUPPORTED for output in outputs))
 
+    def test_pass_through_keeps_padding(self):
+        model = fm.Model()
+        plain = fm.ipv4_packet(SOURCE, DESTINATION, 17, 1, 0, False, bytes(20), padding=fm.pattern(31, 1))
+        self.assertEqual(model.receive(plain), "PASS_UNSUPPORTED")
+        model.write(fm.ADDRESS_CONTROL, 0)
+        fragment = ipv4(8, 40, True, 2) + fm.pattern(13, 3)
+        self.assertEqual(model.receive(fragment), "PASS_DISABLED")
+        outputs = model.take_outputs()
+        self.assertEqual([output.packet for output in outputs], [plain, fragment])
+        self.assertEqual([len(output.packet) for output in outputs], [71, 65])
+        self.assertEqual([output.user for output in outputs], [fm.USER_UNSUPPORTED, fm.USER_PASS])
+        self.assertEqual(model.cells_free, fm.CELLS)
+
     def test_hash(self):
         self.assertEqual(fm.key_set(1), 1)
         self.assertEqual(fm.key_set(1 << 16), 1)
