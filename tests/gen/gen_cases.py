@@ -1518,6 +1518,71 @@ def run_padding(case):
     case.counters()
     case.idle_state()
 
+def run_line_rate(case):
+    rng = case.random
+
+    case.scenario("a datagram streams out without gaps while a 7,996-byte fragment is stored")
+    for ipv6 in (False, False, True):
+        flow = new_flow(rng, ipv6)
+        for _, _, packet in datagram(flow, [512, 200], rng.getrandbits(16)):
+            assert case.send(packet, pace=False) == "INSERTED"
+        large = new_flow(rng, ipv6)
+        fragments = datagram(large, [7976 if not ipv6 else 7952, 40], rng.getrandbits(16))
+        assert case.send(fragments[0][2], pace=False) == "INSERTED"
+        case.wait_ingress()
+        case.wait(300)
+        assert case.send(fragments[1][2]) == "INSERTED"
+        case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv4 datagrams of 16 fragments of 100 bytes, in order, back to back")
+    for _ in range(60):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [80] * 16, rng.getrandbits(16)):
+            assert case.send(packet, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv4 datagrams of 2, 3, 4 and 8 fragments of 100 bytes, in order, back to back")
+    for number in range(200):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [80] * (2, 3, 4, 8)[number % 4], rng.getrandbits(16)):
+            assert case.send(packet, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv6 datagrams of four 4,000-byte fragments, in order, a fragment every 160 cycles")
+    for _ in range(30):
+        flow = new_flow(rng, True)
+        for _, _, packet in datagram(flow, [3952] * 4, rng.getrandbits(16)):
+            assert len(packet) == 4000
+            assert case.send(packet, gap=35, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("every context live, then 400 fragments of 100 bytes of new keys back to back")
+    live = []
+    for set_index in range(fm.SETS):
+        for _ in range(fm.WAYS):
+            flow = new_flow(rng, False, set_index=set_index)
+            live.append(datagram(flow, [64, 40], rng.getrandbits(16)))
+    for fragments in shuffled(case, live):
+        assert case.send(fragments[0][2], gap=4) == "INSERTED"
+    case.settle()
+    for _ in range(400):
+        flow = new_flow(rng, False)
+        assert case.send(piece_packet(flow, 80, 160, True, rng.getrandbits(16)), pace=False) == "PASS_ROOM"
+    case.settle()
+    for fragments in shuffled(case, live):
+        assert case.send(fragments[1][2], gap=8) == "INSERTED"
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
 
 RUNS = {
     "workload": run_workload,
@@ -1536,6 +1601,7 @@ RUNS = {
     "admission": run_admission,
     "passthrough": run_passthrough,
     "padding": run_padding,
+    "line_rate": run_line_rate,
 }
 
 
