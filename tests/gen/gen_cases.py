@@ -1583,6 +1583,54 @@ def run_line_rate(case):
     case.counters()
     case.idle_state()
 
+def send_at_line_rate(case, packets):
+    """104-byte fragments at 200 Gb/s: four idle cycles after every 25."""
+    for index, packet in enumerate(packets):
+        gap = 4 if index % 25 == 0 and index > 0 else 0
+        assert case.send(packet, gap=gap, pace=False) == "INSERTED"
+
+
+def run_completions(case):
+    rng = case.random
+
+    case.scenario("IPv6 datagrams of two 104-byte fragments, in order, at 200 Gb/s")
+    packets = []
+    for _ in range(300):
+        flow = new_flow(rng, True)
+        packets += [packet for _, _, packet in datagram(flow, [56, 56], rng.getrandbits(16))]
+    send_at_line_rate(case, packets)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("32 IPv6 datagrams of eight 104-byte fragments in flight in turn at 200 Gb/s, six rounds")
+    # Each round takes one set in each half of the table, the halves in
+    # turn, so no set is full while the last round's datagrams leave
+    packets = []
+    for number in range(6):
+        half = number % 2
+        sets = rng.sample(range(half * fm.SETS // 2, (half + 1) * fm.SETS // 2), 32)
+        flows = [new_flow(rng, True, set_index=set_index) for set_index in sets]
+        rounds = [datagram(flow, [56] * 8, rng.getrandbits(16)) for flow in flows]
+        for index in range(8):
+            packets += [fragments[index][2] for fragments in rounds]
+    send_at_line_rate(case, packets)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("128 datagrams holding one 100-byte IPv4 fragment, completed in turn one every 6 cycles")
+    flows = [new_flow(rng, False, set_index=index // 2) for index in range(128)]
+    held = [datagram(flow, [80, 80], rng.getrandbits(16)) for flow in flows]
+    for fragments in held:
+        assert case.send(fragments[0][2], gap=4) == "INSERTED"
+    case.settle()
+    for fragments in shuffled(case, held):
+        assert case.send(fragments[1][2], gap=2, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 RUNS = {
     "workload": run_workload,
@@ -1602,6 +1650,7 @@ RUNS = {
     "passthrough": run_passthrough,
     "padding": run_padding,
     "line_rate": run_line_rate,
+    "completions": run_completions,
 }
 
 
