@@ -1631,6 +1631,43 @@ def run_completions(case):
     case.counters()
     case.idle_state()
 
+def same_signature(case, count, ipv6=False):
+    """Flows whose keys fall in one set with one signature."""
+    first = new_flow(case.random, ipv6)
+    flows = [first]
+    while len(flows) < count:
+        flow = new_flow(case.random, ipv6, set_index=first.set_index)
+        if fm.key_signature(flow.key) == fm.key_signature(first.key):
+            flows.append(flow)
+    return flows
+
+
+def run_signatures(case):
+    rng = case.random
+
+    case.scenario("two live keys with one set and signature, 1,600-byte datagrams alternately back to back")
+    flows = same_signature(case, 2)
+    pair = [datagram(flow, [80] * 20, rng.getrandbits(16)) for flow in flows]
+    for one, two in zip(*pair):
+        assert case.send(one[2], pace=False) == "INSERTED"
+        assert case.send(two[2], pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    for count in (3, 4):
+        case.scenario("%d live keys with one set and signature, a fragment every 8 cycles" % count)
+        flows = same_signature(case, count, ipv6=count == 4)
+        sizes = [56] * 20 if count == 4 else [80] * 20
+        datagrams = [datagram(flow, sizes, rng.getrandbits(16)) for flow in flows]
+        # Four beats and four idle cycles each
+        for index in range(20):
+            for fragments in datagrams:
+                assert case.send(fragments[index][2], gap=4, pace=False) == "INSERTED"
+        case.settle()
+        case.counters()
+        case.idle_state()
+
 
 RUNS = {
     "workload": run_workload,
@@ -1651,6 +1688,7 @@ RUNS = {
     "padding": run_padding,
     "line_rate": run_line_rate,
     "completions": run_completions,
+    "signatures": run_signatures,
 }
 
 
