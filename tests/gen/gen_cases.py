@@ -1668,6 +1668,27 @@ def run_signatures(case):
         case.counters()
         case.idle_state()
 
+def run_interleaved(case):
+    rng = case.random
+
+    for count, number in ((24, 15), (32, 15)):
+        case.scenario("%d IPv6 datagrams of %d fragments of 104 bytes in turn at 200 Gb/s, each shuffled"
+                      % (count, number))
+        used = {}
+        flows = []
+        for _ in range(count):
+            flow = new_flow(rng, True, avoid=lambda set_index: used.get(set_index, 0) >= 2)
+            used[flow.set_index] = used.get(flow.set_index, 0) + 1
+            flows.append(flow)
+        datagrams = [shuffled(case, datagram(flow, [56] * number, rng.getrandbits(16))) for flow in flows]
+        packets = []
+        for index in range(number):
+            packets += [fragments[index][2] for fragments in datagrams]
+        send_at_line_rate(case, packets)
+        case.settle()
+        case.counters()
+        case.idle_state()
+
 
 RUNS = {
     "workload": run_workload,
@@ -1689,6 +1710,7 @@ RUNS = {
     "line_rate": run_line_rate,
     "completions": run_completions,
     "signatures": run_signatures,
+    "interleaved": run_interleaved,
 }
 
 
