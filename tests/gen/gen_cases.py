@@ -1348,6 +1348,7 @@ def run_descriptors(case):
         case.settle()
     case.idle_state()
 
+
 def run_admission(case):
     rng = case.random
 
@@ -1413,6 +1414,7 @@ def run_admission(case):
     case.settle()
     case.counters()
     case.idle_state()
+
 
 def full_sets(case, count, ipv6_share=0.5):
     """Sets made full by four live datagrams each, one 84-byte fragment apiece."""
@@ -1518,10 +1520,11 @@ def run_padding(case):
     case.counters()
     case.idle_state()
 
+
 def run_line_rate(case):
     rng = case.random
 
-    case.scenario("a datagram streams out without gaps while a 7,996-byte fragment is stored")
+    case.scenario("a datagram streams out without gaps while a fragment of about 8,000 bytes is stored")
     for ipv6 in (False, False, True):
         flow = new_flow(rng, ipv6)
         for _, _, packet in datagram(flow, [512, 200], rng.getrandbits(16)):
@@ -1583,6 +1586,7 @@ def run_line_rate(case):
     case.counters()
     case.idle_state()
 
+
 def send_at_line_rate(case, packets):
     """104-byte fragments at 200 Gb/s: four idle cycles after every 25."""
     for index, packet in enumerate(packets):
@@ -1631,6 +1635,7 @@ def run_completions(case):
     case.counters()
     case.idle_state()
 
+
 def same_signature(case, count, ipv6=False):
     """Flows whose keys fall in one set with one signature."""
     first = new_flow(case.random, ipv6)
@@ -1667,6 +1672,7 @@ def run_signatures(case):
         case.settle()
         case.counters()
         case.idle_state()
+
 
 def run_interleaved(case):
     rng = case.random
