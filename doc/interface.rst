@@ -367,8 +367,9 @@ pin rises.
 
 Core reset alone:
 
-* every context, fragment, queued job and partial output is lost, the free
-  lists and descriptors return to empty, and every counter returns to 0;
+* every context, fragment, queued job, partial output, refused key and
+  refusing mark is lost, the free lists and descriptors return to empty,
+  and every counter returns to 0;
 * ``s_axis_tready`` is low from the first cycle after ``rst_n`` is sampled low
   until 4 cycles after it is sampled high, and ``m_axis_tvalid`` is low while
   the core is in reset;
