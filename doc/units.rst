@@ -85,7 +85,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cycle after the previous verdict's reserve pulse, so the free list must
    show a reserve in its counts in the cycle that follows it.
    ``descriptor_offer_valid``, ``descriptor_offer`` and ``queue_space`` are
-   used in the verdict's own cycle.
+   used in the verdict's own cycle. The descriptor pool honours the
+   ``descriptor_take`` that follows even when a spare take in the verdict's
+   cycle has brought its count down to the reserve, and it moves no offer
+   to its spare slot in the cycle of a take. The split reserve can
+   therefore be one short for a while.
 
    A header goes through a period of three cycles. In the first cycle its set
    and signature are registered, in the second the four ways of the set are

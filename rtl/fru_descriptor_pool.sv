@@ -11,7 +11,8 @@ module fru_descriptor_pool
   input  logic                  clk,
   input  logic                  reset_n,
 
-  // Admission: offered only while more than DESC_RESERVE are free
+  // Admission: offered only while more than DESC_RESERVE are free, taken in
+  // the cycle after the offer
   output logic                  admit_valid,
   output logic [DESC_BITS-1:0]  admit_descriptor,
   input  logic                  admit_take,
@@ -62,7 +63,9 @@ module fru_descriptor_pool
   logic admit_taken;
   logic spare_taken;
 
-  assign admit_taken = admit_valid & admit_take;
+  // The lookup decides on the offer and takes it a cycle later, so its take
+  // stands even when a spare take has since brought the count to the reserve
+  assign admit_taken = admit_take;
   assign spare_taken = spare_valid & spare_take;
 
   // Search, first stage: a group with a free descriptor
@@ -150,8 +153,9 @@ module fru_descriptor_pool
   assign deliver_admit = search_busy && spare_full;
 
   // Descriptors held for admission move to the spare slot once admission
-  // stops, so the last free descriptors still reach a split.
-  assign move_to_spare = !spare_full && !search_busy && (admit_count != 2'd0) && !admit_valid;
+  // stops, so the last free descriptors still reach a split. The offer taken
+  // in this cycle stays with the lookup.
+  assign move_to_spare = !spare_full && !search_busy && (admit_count != 2'd0) && !admit_valid && !admit_take;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -161,6 +165,12 @@ module fru_descriptor_pool
       spare_full <= (spare_full && !spare_taken) || deliver_spare || move_to_spare;
       admit_count <= admit_count - 2'(admit_taken) - 2'(move_to_spare) + 2'(deliver_admit);
     end
+  end
+
+  // A take always finds the offer that it was decided on
+  always_ff @(posedge clk) begin
+    assert (!(reset_n && admit_take && admit_count == 2'd0))
+      else $error("descriptor take without an offer");
   end
 
   always_ff @(posedge clk) begin

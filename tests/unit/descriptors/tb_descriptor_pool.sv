@@ -39,7 +39,15 @@ module tb_descriptor_pool;
   int       starved_spare = 0;
   bit       spare_take_last = 1'b0;
   int       take_rate = 50;
+  int       spare_rate = 12;
   int       free_rate = 50;
+
+  // The lookup takes an admission offer in the cycle after it decided on it,
+  // and decides at most once every 3 cycles
+  bit       admit_decided = 1'b0;
+  int       admit_pending = 0;
+  int       admit_wait = 0;
+  int       races = 0;
 
   function automatic int expected_level(int d, int level);
     int granted = 0;
@@ -81,25 +89,34 @@ module tb_descriptor_pool;
     if (starved_admit > 4) fail($sformatf("admit offer missing, held %0d count %0d busy %0d spare %0d", held_count, dut.admit_count, dut.search_busy, dut.spare_full));
     if (starved_spare > 4) fail("spare offer missing");
 
-    // Takes
-    if (admit_valid && $urandom_range(99) < take_rate) begin
+    // Takes. An admission decided in the last cycle is taken now, whatever
+    // the offer shows.
+    if (admit_decided) begin
       admit_take = 1'b1;
-      held[admit_descriptor] = 1'b1;
+      held[admit_pending] = 1'b1;
       held_count++;
       admits++;
     end
-    if (spare_valid && $urandom_range(99) < take_rate / 4) begin
+    admit_decided = 1'b0;
+    admit_wait = admit_wait > 0 ? admit_wait - 1 : 0;
+    if (admit_valid && admit_wait == 0 && $urandom_range(99) < take_rate) begin
+      admit_decided = 1'b1;
+      admit_pending = int'(admit_descriptor);
+      admit_wait = 2;
+    end
+    if (spare_valid && $urandom_range(99) < spare_rate) begin
       spare_take = 1'b1;
       spare_take_last = 1'b1;
       held[spare_descriptor] = 1'b1;
       held_count++;
       spares++;
+      if (admit_decided && (DESCRIPTORS - held_count) == DESC_RESERVE) races++;
     end
 
     // Level claim on a held, unclaimed descriptor
     pick.delete();
     for (int i = 0; i < DESCRIPTORS; i++) begin
-      if (held[i] && !claimed[i] && !(admit_take && admit_descriptor == i) && !(spare_take && spare_descriptor == i))
+      if (held[i] && !claimed[i] && !(admit_take && admit_pending == i) && !(spare_take && spare_descriptor == i))
         pick.push_back(i);
     end
     if (pick.size() > 0 && $urandom_range(99) < 60) begin
@@ -158,13 +175,22 @@ module tb_descriptor_pool;
     take_rate = 60;
     free_rate = 45;
     repeat (20000) step();
+
+    // Hover at the reserve, where a spare take can meet an admission decided
+    // with one descriptor above it
+    take_rate = 90;
+    spare_rate = 40;
+    free_rate = 8;
+    repeat (20000) step();
+    spare_rate = 12;
     take_rate = 0;
     free_rate = 100;
     repeat (800) step();
     repeat (8) step();
     if (descriptors_free != 10'(DESCRIPTORS)) fail("not all free at the end");
 
-    $display("admits %0d, spares %0d", admits, spares);
+    $display("admits %0d, spares %0d, spare takes beside an admission at the reserve %0d", admits, spares, races);
+    if (races == 0) fail("no spare take met an admission at the reserve");
     if (errors == 0) begin
       $display("descriptor pool: 1 passed, 0 failed");
     end else begin
