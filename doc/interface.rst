@@ -314,6 +314,14 @@ and counted in ``DROP_ERROR``. Datagrams already
 being reassembled complete or time out as usual, but their new fragments pass
 through.
 
+A packet takes the value of ``ENABLE`` that the lookup samples for its
+header, 4 cycles after the packet's deciding beat. The deciding beat is the
+first beat of an IPv4 packet or of another version, and the fourth beat of
+an IPv6 packet, or its last beat when it is shorter. For example, with
+``ENABLE`` written 1 and the write response accepted in cycle t, a fragment
+whose deciding beat comes in cycle t - 2 or later is looked up as enabled,
+and one whose deciding beat comes in cycle t - 5 or earlier passes through.
+
 Limits
 ~~~~~~
 

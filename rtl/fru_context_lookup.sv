@@ -74,6 +74,7 @@ module fru_context_lookup
     header_t     header;
     logic [5:0]  set;
     logic [7:0]  signature;
+    logic        enabled;
   } entry_t;
 
   assign events = '0;
@@ -119,6 +120,9 @@ module fru_context_lookup
     incoming.header = header;
     incoming.set = fold[5:0] ^ fold[21:16];
     incoming.signature = fold[15:8] ^ fold[31:24];
+    // ENABLE is sampled here once for the header, because its probe, its
+    // decision and any retry must all see the same value
+    incoming.enabled = settings.enable;
   end
 
   // Period of three cycles
@@ -217,7 +221,7 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
       probe_second <= decide_busy;
-      probe_wants <= settings.enable && !reader.header.unsupported && !reader.header.malformed;
+      probe_wants <= reader.enabled && !reader.header.unsupported && !reader.header.malformed;
       probe_ipv6 <= reader.header.ipv6;
       probe_set <= reader.set;
       probe_signature <= reader.signature;
@@ -576,7 +580,7 @@ module fru_context_lookup
       stores = 1'b1;
     end else if (subject.malformed) begin
       base_reason = DROP_MALFORMED;
-    end else if (!settings.enable) begin
+    end else if (!oldest.enabled) begin
       kind = VERDICT_PASS_UNSUPPORTED;
       base_reason = DROP_DISABLED;
       stores = 1'b1;
@@ -884,7 +888,7 @@ module fru_context_lookup
       key_read_claim <= 1'b0;
     end else begin
       scan_load <= phase == 2'd2 && scan_due_next && !expire_valid_next;
-      key_read_claim <= probe_start && settings.enable && reader.header.ipv6 &&
+      key_read_claim <= probe_start && reader.enabled && reader.header.ipv6 &&
                         !reader.header.unsupported && !reader.header.malformed;
     end
   end

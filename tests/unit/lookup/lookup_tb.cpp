@@ -85,6 +85,7 @@ struct Header {
   unsigned frag_header_at = 0;
   bool unsupported = false;
   bool malformed = false;
+  bool enabled = true;  // ENABLE as driven in the cycle of the header
   uint64_t sent = 0;
 };
 
@@ -255,7 +256,7 @@ class Bench {
       stores = true;
     } else if (h.malformed) {
       e.drop = MALFORMED;
-    } else if (!enable) {
+    } else if (!h.enabled) {
       e.kind = PASS_UNSUPPORTED;
       e.drop = DISABLED;
       stores = true;
@@ -477,6 +478,7 @@ class Bench {
       dut.h_unsupported = h.unsupported;
       dut.h_malformed = h.malformed;
       h.sent = cycle;
+      h.enabled = enable;
       in_flight.push_back(h);
       to_send.pop_front();
       gap = fixed_gap ? max_gap : max_gap ? static_cast<int>(pick(0, max_gap)) : 0;
@@ -904,6 +906,43 @@ void shared_low_word_case(Bench& bench) {
   bench.accept_expires = true;
 }
 
+// ENABLE changing while headers wait: each header keeps the value driven in
+// its own cycle, for its probe and its decision alike, so a live key never
+// gets a second context
+void enable_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  bench.enable = true;
+  bench.max_gap = 3;
+  std::vector<Key> pool = make_pool(2, 4, 3, 10);
+  bench.send_all(pool);
+  unsigned long before = bench.verdicts;
+  for (int round = 0; round < 8; round++) {
+    for (int id = 0; id < kContexts; id++) {
+      for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+    }
+    while (!bench.releases.empty()) bench.step();
+    bench.replenish();
+    bench.max_gap = round % 2 ? 0 : 2;
+    for (int i = 0; i < 24; i++) {
+      Header h = fragment(pool[pick(0, static_cast<unsigned>(pool.size() - 1))]);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    int guard = 0;
+    while ((!bench.to_send.empty() || !bench.in_flight.empty()) && guard++ < 2000) {
+      bench.enable = chance(50);
+      bench.step();
+    }
+    bench.enable = true;
+    bench.drain();
+  }
+  printf("lookup: %lu headers decided while ENABLE changed every cycle\n",
+         bench.verdicts - before);
+  bench.settle(true);
+}
+
 // With more insert jobs outstanding than the lookup can track, the next
 // insert waits for a release and is then decided as usual
 void job_limit_case(Bench& bench) {
@@ -969,6 +1008,7 @@ int main(int argc, char** argv) {
     refusal_case(bench);
     shared_low_word_case(bench);
     job_limit_case(bench);
+    enable_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
