@@ -443,8 +443,10 @@ table covers fragments still being written. An insert that finds the table
 full is decided again in the lookup's next period. An expired context goes to the
 insert engine as a job. The engine issues the discard from its current bank C
 word, which may be newer than the copy in the memory, and drops that context
-from its cache, as it also does at a completion. A context is freed only by
-its completion or discard job, and only when none of its jobs is pending.
+from its cache, as it also does at a completion. A context is freed by its
+completion or discard job when none of its jobs is pending. A context that
+nothing has been linked into is also freed when the writer drops its last
+pending job, so a dropped fragment of a new key leaves no context behind.
 
 A refused key stays in the 16-entry table until one timeout after its last
 fragment. When the table is full, the set of the key that could not be

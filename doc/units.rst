@@ -46,7 +46,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    or before it, only for an admitted packet), allocation, the refused-key
    table and the timeout scanner. For an insert verdict it records a pending
    job of the context, and each ``pending_release`` from the insert engine
-   removes one. At most 32 jobs can be pending. An insert that finds 32
+   removes one (``pending_release_dropped`` marks a job that the writer
+   dropped). At most 32 jobs can be pending. An insert that finds 32
    pending is not decided yet, and its header is decided again in the next
    period. Every verdict waits in the same way while the writer's
    ``verdict_room`` is low, so a held writer loses no verdict. Headers that
@@ -72,7 +73,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cycles after the grant.
 
    A context can be freed only when the gather has sent ``context_free`` for
-   it and none of its jobs is pending. ``close`` from the insert engine marks
+   it and none of its jobs is pending, or when the writer has dropped every
+   job of it so far and the last one is released. A verdict that matches
+   such a context in the two cycles after that release is decided again in
+   the next period. ``close`` from the insert engine marks
    a context closing. The scanner sends ``expire`` for a live, not closing
    context with no pending job whose age has reached the timeout.
 
@@ -128,6 +132,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
       * - Signature and version tags
         - 9 bits per context
         - Written only at allocation, behind a clock gate for each context.
+      * - Empty flags
+        - 1 bit per context
+        - Set at allocation and cleared by the release of a linked job, so
+          that a context whose jobs were all dropped can be freed.
 
 3. ``fru_cell_writer`` holds beats (22 in its buffer) until the packet's
    verdict arrives. For every insert or pass verdict it pops the reserved
@@ -234,7 +242,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first whose context is not busy, and expiries from the
    scanner. It gives ``pending_release`` exactly once for each job that had
-   an insert verdict, when the job is linked or dropped. For a pass job it
+   an insert verdict, when the job is linked or dropped, with
+   ``pending_release_dropped`` high for a ``JOB_DROP``. For a pass job it
    sends a ``GATHER_PASS`` entry at once. For a job of a closing context it
    drops the job, frees its run and descriptor, and counts ``DROP_LATE``. It
    marks contexts closing (``close``) when it queues a completion or a

@@ -194,6 +194,7 @@ module fru
   logic [CTX_BITS-1:0]  close_context;
   logic                 pending_release_valid;
   logic [CTX_BITS-1:0]  pending_release_context;
+  logic                 pending_release_dropped;
   logic                 context_free_valid;
   logic [CTX_BITS-1:0]  context_free_id;
 
@@ -232,6 +233,7 @@ module fru
     .close_context           (close_context),
     .pending_release_valid   (pending_release_valid),
     .pending_release_context (pending_release_context),
+    .pending_release_dropped (pending_release_dropped),
     .context_free_valid      (context_free_valid),
     .context_free_id         (context_free_id),
     .events                  (lookup_events),
@@ -439,6 +441,7 @@ module fru
     .close_context           (close_context),
     .pending_release_valid   (pending_release_valid),
     .pending_release_context (pending_release_context),
+    .pending_release_dropped (pending_release_dropped),
     .spare_valid             (spare_valid),
     .spare_descriptor        (spare_descriptor),
     .spare_take              (spare_take),

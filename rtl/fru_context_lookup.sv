@@ -55,6 +55,7 @@ module fru_context_lookup
   input  logic [CTX_BITS-1:0]   close_context,
   input  logic                  pending_release_valid,
   input  logic [CTX_BITS-1:0]   pending_release_context,
+  input  logic                  pending_release_dropped,
   input  logic                  context_free_valid,
   input  logic [CTX_BITS-1:0]   context_free_id,
 
@@ -181,6 +182,7 @@ module fru_context_lookup
   logic [CONTEXTS-1:0]      live_next;
   logic [CONTEXTS-1:0]      closing_next;
   logic [CONTEXTS-1:0]      freed;
+  logic [CONTEXTS-1:0]      empty;
 
   // Period state used ahead of its logic
   logic                decide_busy;
@@ -194,6 +196,9 @@ module fru_context_lookup
   logic [3:0]          scan_age_pointer;
   logic [5:0]          scan_timer;
   logic                expires;
+  logic                last_release;
+  logic [CTX_BITS-1:0] release_target;
+  logic                release_guard;
 
   // Probe: the set and signature of the header to read, registered in phase 0
   entry_t          reader;
@@ -691,7 +696,7 @@ module fru_context_lookup
   end
 
   assign jobs_wait = inserts && jobs_full;
-  assign retry = retry_way || jobs_wait || !verdict_room_seen;
+  assign retry = retry_way || jobs_wait || !verdict_room_seen || release_guard;
 
   // The verdict's changes to the refused keys are made in phase 2, while the
   // header is still the oldest
@@ -969,6 +974,7 @@ module fru_context_lookup
   // Events of the insert engine and the gather, registered on entry
   logic                event_release;
   logic [CTX_BITS-1:0] event_release_context;
+  logic                event_release_dropped;
   logic                event_close;
   logic [CTX_BITS-1:0] event_close_context;
   logic                event_free;
@@ -988,6 +994,7 @@ module fru_context_lookup
 
   always_ff @(posedge clk) begin
     event_release_context <= pending_release_context;
+    event_release_dropped <= pending_release_dropped;
     event_close_context <= close_context;
     event_free_context <= context_free_id;
   end
@@ -1079,6 +1086,7 @@ module fru_context_lookup
 
   assign expires = scan_check && scan_expirable && !scan_pending &&
                    !(event_close && event_close_context == scan_pointer) &&
+                   !(last_release && release_target == scan_pointer) &&
                    scan_age >= timeout;
 
   always_ff @(posedge clk) begin
@@ -1191,21 +1199,30 @@ module fru_context_lookup
                      !(update_count && update_context == event_free_context);
   assign scan_pending = |scan_match;
 
+  // A context that no job has been linked into is empty. When the writer
+  // drops its last pending job, the context is freed like one that the
+  // gather has asked for, so a dropped fragment of a new key leaves no
+  // context behind.
+  logic [CONTEXTS-1:0] release_hot;
+  logic                release_empty;
+
   // Frees are decided from the job table a cycle after the event and made in
-  // the next. The context is closing by then, so no verdict adds a job to it
-  // in between.
-  logic                free_ready;
-  logic                last_release;
+  // the next. A context that the gather frees is closing by then, so no
+  // verdict adds a job to it in between.
+  logic free_ready;
+  logic release_dropped_seen;
   logic [CTX_BITS-1:0] free_target;
-  logic [CTX_BITS-1:0] release_target;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free_ready <= 1'b0;
       last_release <= 1'b0;
+      release_dropped_seen <= 1'b0;
     end else begin
       free_ready <= event_free && free_idle;
-      last_release <= event_release && release_idle && |(release_slot & job_marked);
+      last_release <= event_release && release_idle &&
+                      (|(release_slot & job_marked) || (event_release_dropped && release_empty));
+      release_dropped_seen <= event_release && event_release_dropped;
     end
   end
 
@@ -1214,9 +1231,18 @@ module fru_context_lookup
     release_target <= event_release_context;
   end
 
+  // An empty context is not closing when its dropped job frees it, so a
+  // verdict that matches it while the free is being decided is taken again
+  // in the next period, when the context is gone. The job table covers
+  // verdicts older than these two cycles.
+  assign release_guard = matched &&
+      ((event_release && event_release_dropped && matched_context == event_release_context) ||
+       (release_dropped_seen && matched_context == release_target));
+
   // Context state. A context is closing once the engine has closed it or the
   // gather has asked for it to be freed. It is freed by the gather's request
-  // when it has no job pending, or else by the release of its last job.
+  // when it has no job pending, or else by the release of its last job. An
+  // empty context is also freed by the dropped release of its last job.
   // The strobe enters at the 16 high lines of the decode, not at its 256
   // outputs
   function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index,
@@ -1244,6 +1270,8 @@ module fru_context_lookup
   assign free_hot = decode(event_free_context, event_free);
   assign ready_hot = decode(free_target, free_ready);
   assign last_release_hot = decode(release_target, last_release);
+  assign release_hot = decode(event_release_context, event_release);
+  assign release_empty = |(release_hot & empty);
 
   // The context state takes the core reset through registers of its own,
   // one per 32 contexts, since the last stage of the reset tree can't reach
@@ -1263,6 +1291,7 @@ module fru_context_lookup
     logic       allocate;
     logic       state_live;
     logic       state_closing;
+    logic       state_empty;
     logic       tag_clk;
     logic [8:0] tag;
 
@@ -1276,11 +1305,16 @@ module fru_context_lookup
       if (!context_reset_n[index / 32]) begin
         state_live <= 1'b0;
         state_closing <= 1'b0;
+        state_empty <= 1'b0;
       end else begin
         state_live <= live_next[index];
         state_closing <= closing_next[index];
+        state_empty <= allocate ||
+                       (state_empty && !freed[index] && !(release_hot[index] && !event_release_dropped));
       end
     end
+
+    assign empty[index] = state_empty;
 
     // Signature and version change only at allocation
     fru_clock_gate u_tag_gate (

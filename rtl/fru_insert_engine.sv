@@ -39,6 +39,7 @@ module fru_insert_engine
   output logic [CTX_BITS-1:0]   close_context,
   output logic                  pending_release_valid,
   output logic [CTX_BITS-1:0]   pending_release_context,
+  output logic                  pending_release_dropped,
 
   // Descriptor pool
   input  logic                  spare_valid,
@@ -134,6 +135,7 @@ module fru_insert_engine
     logic                  entry_release;
     logic                  wait_writes;
     logic                  pending_release;
+    logic                  dropped;
     logic                  close;
     logic                  expire;
     logic                  gather_valid;
@@ -1595,6 +1597,7 @@ module fru_insert_engine
       commit_record.release_valid = apply_job.first_cell != NO_CELL;
       commit_record.free_valid = apply_late || apply_job.user == 2'b00;
       commit_record.pending_release = apply_late || apply_job.user == 2'b00;
+      commit_record.dropped = apply_drop;
       commit_record.events[COUNT_DROP_LATE] = apply_late;
     end
 
@@ -1946,6 +1949,7 @@ module fru_insert_engine
   always_ff @(posedge clk) begin
     close_context <= retire_head.context_id;
     pending_release_context <= retire_head.context_id;
+    pending_release_dropped <= retire_head.dropped;
     free_descriptor <= retire_head.free_descriptor;
   end
 

@@ -57,6 +57,7 @@ module lookup_harness
   input  logic [7:0]           close_context,
   input  logic                 pending_release_valid,
   input  logic [7:0]           pending_release_context,
+  input  logic                 pending_release_dropped,
   input  logic                 context_free_valid,
   input  logic [7:0]           context_free_id,
 
@@ -122,6 +123,7 @@ module lookup_harness
     .close_context           (close_context),
     .pending_release_valid   (pending_release_valid),
     .pending_release_context (pending_release_context),
+    .pending_release_dropped (pending_release_dropped),
     .context_free_valid      (context_free_valid),
     .context_free_id         (context_free_id),
     .events                  (events),

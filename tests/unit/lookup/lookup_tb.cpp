@@ -121,6 +121,7 @@ struct Context {
   bool closing = false;
   bool free_wanted = false;
   int pending = 0;
+  bool linked = false;  // a job has been linked, not dropped
   Key key;
   std::array<uint32_t, 4> word{};
   bool expired = false;
@@ -166,8 +167,9 @@ class Bench {
   unsigned long back_to_back_verdicts = 0;
   unsigned long interval_sum = 0;
 
-  // Events toward the lookup, one of each kind per cycle
-  std::deque<int> releases, closes, frees;
+  // Events toward the lookup, one of each kind per cycle. A dropped release
+  // is a job that the writer dropped at its last beat.
+  std::deque<int> releases, dropped_releases, closes, frees;
   bool accept_expires = true;
   std::vector<int> expired_list;
 
@@ -201,6 +203,7 @@ class Bench {
     now = 0;
     tick_count = 0;
     releases.clear();
+    dropped_releases.clear();
     closes.clear();
     frees.clear();
     reads.clear();
@@ -214,6 +217,7 @@ class Bench {
     dut.context_request = 0;
     dut.close_valid = 0;
     dut.pending_release_valid = 0;
+    dut.pending_release_dropped = 0;
     dut.context_free_valid = 0;
     dut.expire_ready = 0;
     // Settings come from the register domain, which a core reset leaves alone
@@ -487,13 +491,21 @@ class Bench {
     }
 
     dut.pending_release_valid = 0;
-    if (!releases.empty()) {
-      int id = releases.front();
-      releases.pop_front();
+    dut.pending_release_dropped = 0;
+    if (!releases.empty() || !dropped_releases.empty()) {
+      bool dropped = releases.empty();
+      std::deque<int>& from = dropped ? dropped_releases : releases;
+      int id = from.front();
+      from.pop_front();
       dut.pending_release_valid = 1;
       dut.pending_release_context = id;
-      context[id].pending--;
+      dut.pending_release_dropped = dropped;
+      Context& c = context[id];
+      c.pending--;
       queue_used--;
+      if (!dropped) c.linked = true;
+      // An empty context goes with its last pending job
+      if (dropped && !c.linked && c.pending == 0) c.live = false;
     }
     dut.close_valid = 0;
     if (!closes.empty()) {
@@ -585,7 +597,7 @@ class Bench {
     for (int id = 0; id < kContexts; id++) {
       Context& c = context[id];
       for (int i = 0; i < c.pending; i++) {
-        if (chance(85)) releases.push_back(id);
+        if (chance(85)) (chance(30) ? dropped_releases : releases).push_back(id);
       }
       if (complete_some && c.live && !c.closing && chance(25)) {
         closes.push_back(id);
@@ -593,8 +605,9 @@ class Bench {
       }
     }
     std::shuffle(releases.begin(), releases.end(), rng);
+    std::shuffle(dropped_releases.begin(), dropped_releases.end(), rng);
     // Frees must follow the close of the same context
-    while (!releases.empty() || !closes.empty() || !frees.empty()) step();
+    while (!releases.empty() || !dropped_releases.empty() || !closes.empty() || !frees.empty()) step();
     run(300);
     if (chance(30)) queue_used = static_cast<int>(pick(0, kQueue));
     if (chance(20)) fresh = pick(0, 200), list0 = pick(0, 300), list1 = pick(0, 300);
