@@ -331,7 +331,9 @@ How a fragment moves
 
 6. At the last beat the writer queues the insert job (context, descriptor,
    offset, end, more-fragments flag, first and last cell, header units). The
-   engine takes the oldest job whose context is not busy.
+   engine takes the oldest job that may start: a pass or drop job at any
+   time, and an insert job once its context is not busy. Pass-through
+   packets therefore keep their arrival order.
 
 7. The insert engine keeps 20 recent contexts in a cache, each with its bank C
    word and the last node on every level. A job that starts at or past its

@@ -240,8 +240,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    tail is never read that way, so the release sets the end directly.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
-   queue, the oldest first whose context is not busy, and expiries from the
-   scanner. It gives ``pending_release`` exactly once for each job that had
+   queue, the oldest first among pass and drop jobs and the insert jobs
+   whose context is not busy, and expiries from the scanner. It gives ``pending_release`` exactly once for each job that had
    an insert verdict, when the job is linked or dropped, with
    ``pending_release_dropped`` high for a ``JOB_DROP``. For a pass job it
    sends a ``GATHER_PASS`` entry at once. For a job of a closing context it

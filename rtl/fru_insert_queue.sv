@@ -1,4 +1,7 @@
 // Insert queue: credit-reserved slots, oldest job first among free contexts.
+// Only insert jobs wait for their context. Pass and drop jobs name a context
+// that they don't use, so they leave in arrival order, as pass-through
+// packets must.
 // A job stays in the slot it was written to until it is taken, and an age
 // matrix gives the order. The slot for the next arrival is picked a cycle
 // ahead, so that slot loads depend on flops only and never on the take.
@@ -39,6 +42,7 @@ module fru_insert_queue
   logic [SLOTS-1:0]               taken;
   insert_job_t                    slot_job [SLOTS];
   logic [SLOTS-1:0][CTX_BITS-1:0] slot_context;
+  logic [SLOTS-1:0]               slot_ordered;
 
   assign load = job_valid ? free_pick : '0;
 
@@ -108,14 +112,17 @@ module fru_insert_queue
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [CTX_BITS-1:0] context_next;
+      logic                ordered_next;
 
       context_next = load[slot] ? job.context_id : slot_context[slot];
+      ordered_next = load[slot] ? job.kind == JOB_INSERT : slot_ordered[slot];
       blocked_next[slot] = 1'b0;
       for (int blocker = 0; blocker < BLOCKERS; blocker++) begin
         if (blocked_valid[blocker] && blocked_context[blocker] == context_next) begin
           blocked_next[slot] = 1'b1;
         end
       end
+      blocked_next[slot] = blocked_next[slot] && ordered_next;
     end
   end
 
@@ -134,7 +141,7 @@ module fru_insert_queue
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       eligible[slot] = slot_valid[slot] && !held_blocked[slot]
-          && !(now_blocked_valid && now_blocked_context == slot_context[slot]);
+          && !(now_blocked_valid && slot_ordered[slot] && now_blocked_context == slot_context[slot]);
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       chosen[slot] = eligible[slot] && !(|(eligible & ahead[slot]));
@@ -195,6 +202,7 @@ module fru_insert_queue
 
     assign slot_job[slot] = slot_value;
     assign slot_context[slot] = slot_value.context_id;
+    assign slot_ordered[slot] = slot_value.kind == JOB_INSERT;
   end
 
 endmodule
