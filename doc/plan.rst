@@ -291,9 +291,10 @@ How a fragment moves
 2. The lookup folds the key to 32 bits and takes a set (one of 64) and an
    8-bit signature from it, as the port and register specification gives
    (section Reassembly). Only the way whose signature matches is read and its
-   full key compared. A signature that matches another key costs a second
-   read. A new key takes a free way, or, when all four ways are live, passes
-   through and enters the refused-key table. The lookup gives at most one
+   full key compared. When two or more live keys of a set share a signature,
+   a way hint picks the way to read (see Lookup under Budgets), and a wrong
+   way costs another read. A new key takes a free way, or, when all four ways
+   are live, passes through and enters the refused-key table. The lookup gives at most one
    verdict every 3 cycles. It claims context bank C in fixed phases of that
    period (scanner reads, IPv6 identification reads and allocation writes),
    and the insert engine has the port in every other cycle.
@@ -527,6 +528,32 @@ path. It reads bank C and takes a full search. The workload's 32 datagrams
 in flight round robin rarely all have a job waiting at once, so the cache
 of 20 holds the interval at 3.965 cycles per insert against the goal of 4
 (see Limits).
+
+Lookup
+~~~~~~
+
+The lookup takes a verdict every 3 cycles, one read of the key banks per
+header, against a header every 4 cycles at the design point. The one cycle in
+hand covers an IPv6 header followed closely by an IPv4 one. A read of the
+wrong way costs a whole period, because the header is decided again. So two
+live keys that share a set and signature and arrive in turn cost 1.5 periods
+a header (4.5 cycles) when the lower way is always read first, and the
+header queue and the ingress buffer fill.
+
+We therefore keep 8 way hints in flip-flops, each a full key (289 bits) and
+the way that it was found in, 2,336 flip-flops in all. A verdict writes a
+hint when its key met another live key of its signature (a wrong way read,
+or another candidate beside its own). It rewrites the entry that the header
+hit, or else the next entry in turn. The header being probed is compared with
+every hint in the first cycle of its period, and a hit reads that way first.
+The key compare still decides, so a stale hint only costs a period. A header
+with the same key as the header ahead takes the context that one found,
+without a compare. With these, every header of up to 8 keys of shared
+signatures (two sets of four, or four pairs) is decided in one period,
+whatever the order, once each key has been seen beside another key of its
+signature. Until then its header reads the ways from the lowest, one period
+for each wrong way. A new key whose set holds c live keys of its signature
+takes c periods (at least one) to be allocated, as before.
 
 Gather read latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1256,6 +1283,10 @@ specification (section Limits). Their causes in the design are these:
   descriptors until the datagram times out. Under sustained load a loss can
   therefore spread to descriptor exhaustion and more drops (design review,
   row S8).
+* Keys of one signature. More than 8 live keys that share their set and
+  signature with another live key, in turn, lose their way hints, and each
+  wrong way read costs a period. At line rate the lookup's queue can then
+  overflow.
 * Free counts. The inner cells of a released run are credited only as the
   count walk reaches them, so during traffic admission and ``CELLS_FREE`` see
   fewer cells than are free.

@@ -99,8 +99,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    and signature are registered, in the second the four ways of the set are
    matched by signature and the one candidate is read from banks A and B
    (and C for IPv6), and one period later its key is compared and the
-   verdict taken while the header behind it does its own reads. A signature
-   that matches another key costs the header another period.
+   verdict taken while the header behind it does its own reads. The way read
+   is the lowest candidate, or the way hint of the key when it has one. A
+   wrong way costs the header another period. A header whose key equals that
+   of the header ahead takes the context that one found or allocated.
 
    The sizes of the lookup's own state, and why:
 
@@ -132,6 +134,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
       * - Signature and version tags
         - 9 bits per context
         - Written only at allocation, behind a clock gate for each context.
+      * - Way hints
+        - 8 keys of 289 bits, each with a way
+        - Two sets of four keys of one signature, or four pairs, read their
+          own way first in any order. Written by a verdict whose key met
+          another live key of its signature.
       * - Empty flags
         - 1 bit per context
         - Set at allocation and cleared by the release of a linked job, so

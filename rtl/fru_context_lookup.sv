@@ -1,11 +1,12 @@
 // Context lookup.
 // Headers wait in a short queue and move through a period of three cycles: a
 // header's set and signature are registered, its ways are matched by signature
-// and the one candidate is read from the key banks, and in the next period its
-// key is compared and the verdict taken while the header behind it does its
-// reads. Every change to the context flags comes from flip-flops, a cycle or
-// two after the verdict or the event that causes it. Bank C is shared with the
-// insert engine, which gets every cycle that we don't claim one cycle ahead.
+// and one candidate is read from the key banks (the way that a hint names for
+// its key, else the lowest), and in the next period its key is compared and
+// the verdict taken while the header behind it does its reads. Every change to
+// the context flags comes from flip-flops, a cycle or two after the verdict or
+// the event that causes it. Bank C is shared with the insert engine, which
+// gets every cycle that we don't claim one cycle ahead.
 module fru_context_lookup
   import fru_pkg::*;
 (
@@ -70,6 +71,8 @@ module fru_context_lookup
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int REFUSED = 16;
   localparam int JOBS = 32;
+  localparam int HINTS = 8;
+  localparam int HINT_BITS = $clog2(HINTS);
 
   typedef struct packed {
     header_t     header;
@@ -244,16 +247,52 @@ module fru_context_lookup
     end
   end
 
-  // Signature match in phase 1, one way to read
+  // Way hints. A key that shares its set and signature with another live key
+  // is remembered with the way it was found in, and its next header reads
+  // that way first unless a retry has already read it. The key compare still
+  // decides, so a stale hint costs a period and nothing else. The table is
+  // matched against the header being probed, registered in phase 0, and
+  // written in phase 2 by the verdict.
+  logic [HINTS-1:0]       hint_valid;
+  logic [KEY_BITS:0]      hint_key [HINTS];
+  logic [HINTS-1:0][1:0]  hint_way;
+  logic [HINTS-1:0]       hint_match;
+  logic [1:0]             hint_match_way;
+  logic [HINTS-1:0]       probe_hint_hit;
+  logic                   probe_hinted;
+  logic [1:0]             probe_hint_way;
+  logic [3:0]             tried;
+
+  always_comb begin
+    hint_match_way = '0;
+    for (int entry = 0; entry < HINTS; entry++) begin
+      hint_match[entry] = hint_valid[entry] &&
+                          hint_key[entry] == {reader.header.ipv6, reader.header.key};
+      hint_match_way = hint_match_way | ({2{hint_match[entry]}} & hint_way[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      probe_hint_hit <= hint_match;
+      probe_hinted <= |hint_match && (decide_busy || !tried[hint_match_way]);
+      probe_hint_way <= hint_match_way;
+    end
+  end
+
+  // Signature match in phase 1, and one way to read. A hinted way that is no
+  // longer a candidate is read all the same, to keep the candidates off the
+  // address path, but its compare is ignored and the retry goes through the
+  // candidates.
   logic       read_busy;
   logic       read_has;
   logic [1:0] read_way;
   logic [3:0] read_candidates;
   logic       read_overlap;
   logic       read_same_key;
-  logic [3:0] tried;
   logic [3:0] candidates;
   logic [1:0] first_way;
+  logic [HINTS-1:0] read_hint_hit;
 
   logic [WAYS-1:0]      way_live;
   logic [WAYS-1:0]      way_version6;
@@ -283,6 +322,9 @@ module fru_context_lookup
         first_way = 2'(way);
       end
     end
+    if (probe_hinted) begin
+      first_way = probe_hint_way;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -295,11 +337,12 @@ module fru_context_lookup
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      read_has <= |candidates;
+      read_has <= probe_hinted ? candidates[probe_hint_way] : |candidates;
       read_way <= first_way;
       read_candidates <= candidates;
       read_overlap <= probe_second;
       read_same_key <= probe_same_key;
+      read_hint_hit <= probe_hint_hit;
     end
   end
 
@@ -491,6 +534,7 @@ module fru_context_lookup
 
   // Decision in phase 1
   logic                 previous_allocate;
+  logic                 previous_found;
   logic [CTX_BITS-1:0]  previous_context;
   logic                 forwarded;
   logic                 way_reused;
@@ -553,12 +597,12 @@ module fru_context_lookup
     end
   end
 
-  // The header ahead decided after our signature match: take its new context
-  // when the key is the same, and ignore a read of the way it just reused.
-  // Both are known in phase 0.
+  // The header ahead decided after our signature match: take the context that
+  // it found or allocated when the key is the same, and ignore a read of the
+  // way it just reused. Both are known in phase 0.
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      forwarded <= read_overlap && read_same_key && previous_allocate;
+      forwarded <= read_overlap && read_same_key && previous_found;
       way_reused <= read_overlap && previous_allocate &&
                     previous_context == {oldest.set, read_way};
     end
@@ -712,6 +756,65 @@ module fru_context_lookup
     end
   end
 
+  // Hint of a verdict whose key met another live key of its signature: the
+  // entry that the header hit, else the next in turn. A header that follows
+  // one of the same key leaves the entry to it.
+  logic             collision;
+  logic             hint_record;
+  logic [HINTS-1:0] hint_load;
+  logic [HINT_BITS-1:0] hint_victim;
+
+  assign collision = tried != '0 || (read_candidates != '0 && (allocating || untried != '0));
+  assign hint_record = decide && !retry && admit && inserts && collision &&
+                       !(read_overlap && read_same_key);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hint_load <= '0;
+      hint_victim <= '0;
+    end else begin
+      hint_load <= '0;
+      if (hint_record) begin
+        if (read_hint_hit != '0) begin
+          hint_load <= read_hint_hit;
+        end else begin
+          hint_load <= HINTS'(1) << hint_victim;
+          hint_victim <= hint_victim + HINT_BITS'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hint_valid <= '0;
+    end else begin
+      hint_valid <= hint_valid | hint_load;
+    end
+  end
+
+  // Written in phase 2, while the header is still the oldest
+  for (genvar entry = 0; entry < HINTS; entry++) begin : g_hint
+    logic              hint_clk;
+    logic [KEY_BITS:0] key_value;
+    logic [1:0]        way_value;
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hint_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (hint_clk)
+    );
+
+    always_ff @(posedge hint_clk) begin
+      key_value <= {subject.ipv6, subject.key};
+      way_value <= update_context[1:0];
+    end
+
+    assign hint_key[entry] = key_value;
+    assign hint_way[entry] = way_value;
+  end
+
   // Retry in the next period
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -767,11 +870,13 @@ module fru_context_lookup
       update_count <= 1'b0;
       allocate_pending <= 1'b0;
       previous_allocate <= 1'b0;
+      previous_found <= 1'b0;
     end else begin
       update_count <= decide && !retry && admit && inserts;
       allocate_pending <= decide && !retry && admit && allocating;
       if (decide) begin
         previous_allocate <= !retry && admit && allocating;
+        previous_found <= !retry && (matched || (admit && allocating));
       end
     end
   end

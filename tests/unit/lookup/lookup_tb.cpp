@@ -956,6 +956,56 @@ void enable_case(Bench& bench) {
   bench.settle(true);
 }
 
+// Keys of one set and signature, four of them live, in any order at one
+// header every 4 cycles: after the first lookup of each key its header reads
+// its own way first, so the queue never overflows
+void signature_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  for (int version = 0; version < 2; version++) {
+    std::vector<Key> keys;
+    keys.push_back(random_key(version == 1));
+    while (keys.size() < 4) {
+      Key other = keys[0];
+      if (other.ipv6) {
+        other.word[0] = static_cast<uint32_t>(rng());
+      } else {
+        other.word[0] = (keys[0].word[0] & 0xffff0000u) | (rng() & 0xffff);
+        other.word[1] = static_cast<uint32_t>(rng());
+      }
+      if (other.set() == keys[0].set() && other.signature() == keys[0].signature() &&
+          std::find(keys.begin(), keys.end(), other) == keys.end()) {
+        keys.push_back(other);
+      }
+    }
+    bench.max_gap = 3;
+    bench.send_all(keys);
+    unsigned long overflow = bench.tally["drop overflow"];
+    unsigned long before = bench.verdicts;
+    for (int round = 0; round < 6; round++) {
+      for (int id = 0; id < kContexts; id++) {
+        for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+      }
+      while (!bench.releases.empty()) bench.step();
+      bench.replenish();
+      bench.max_gap = 3;
+      bench.fixed_gap = true;
+      for (int i = 0; i < 24; i++) {
+        Header h = fragment(keys[round % 2 ? i % 4 : pick(0, 3)]);
+        h.payload_bytes = 64;
+        bench.send(h);
+      }
+      bench.drain();
+      bench.fixed_gap = false;
+    }
+    printf("lookup: %lu headers of four %s keys of one signature, one every 4 cycles, %lu overflowed\n",
+           bench.verdicts - before, version ? "IPv6" : "IPv4", bench.tally["drop overflow"] - overflow);
+    if (bench.tally["drop overflow"] != overflow) bench.miss("overflow with keys of one signature");
+    bench.settle(true);
+  }
+}
+
 // With more insert jobs outstanding than the lookup can track, the next
 // insert waits for a release and is then decided as usual
 void job_limit_case(Bench& bench) {
@@ -1022,6 +1072,7 @@ int main(int argc, char** argv) {
     shared_low_word_case(bench);
     job_limit_case(bench);
     enable_case(bench);
+    signature_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
