@@ -543,17 +543,24 @@ header queue and the ingress buffer fill.
 We therefore keep 8 way hints in flip-flops, each a full key (289 bits) and
 the way that it was found in, 2,336 flip-flops in all. A verdict writes a
 hint when its key met another live key of its signature (a wrong way read,
-or another candidate beside its own). It rewrites the entry that the header
-hit, or else the next entry in turn. The header being probed is compared with
-every hint in the first cycle of its period, and a hit reads that way first.
-The key compare still decides, so a stale hint only costs a period. A header
-with the same key as the header ahead takes the context that one found,
-without a compare. With these, every header of up to 8 keys of shared
-signatures (two sets of four, or four pairs) is decided in one period,
-whatever the order, once each key has been seen beside another key of its
-signature. Until then its header reads the ways from the lowest, one period
-for each wrong way. A new key whose set holds c live keys of its signature
-takes c periods (at least one) to be allocated, as before.
+another candidate beside its own, or such a key that the header ahead has
+just allocated). It rewrites the entry that the header hit, or else the next
+entry in turn. The header being probed is compared with every hint in the
+first cycle of its period, and a hit reads that way first. The key compare
+still decides, so a stale hint only costs a period. A header with the same
+key as the header ahead takes the context that one found, without a
+compare. With these, every header of up to 8 keys of shared signatures (two
+sets of four, or four pairs) is decided in one period, whatever the order,
+once each key has been seen beside another key of its signature. Until then
+its header reads the ways from the lowest, one period for each wrong way. A
+new key whose set holds c live keys of its signature takes c periods (at
+least one) to be allocated, as before.
+
+The hints cost about 7,100 cells. Unit synthesis at the slow corner
+(estimate, without placement) puts the lookup at 43,988 cells with them and
+36,908 without, with 194.8 ps of slack at 1,000 ps. The hint compare ends in
+flip-flops in the first cycle, and the hinted way enters the bank address
+through one select, so no new logic follows the key banks' read data.
 
 Gather read latency
 ~~~~~~~~~~~~~~~~~~~

@@ -535,6 +535,7 @@ module fru_context_lookup
   // Decision in phase 1
   logic                 previous_allocate;
   logic                 previous_found;
+  logic [8:0]           previous_tag;
   logic [CTX_BITS-1:0]  previous_context;
   logic                 forwarded;
   logic                 way_reused;
@@ -758,13 +759,19 @@ module fru_context_lookup
 
   // Hint of a verdict whose key met another live key of its signature: the
   // entry that the header hit, else the next in turn. A header that follows
-  // one of the same key leaves the entry to it.
+  // one of the same key leaves the entry to it. A key of the signature that
+  // the header ahead has just allocated was no candidate in our match, so it
+  // is checked here.
+  logic             ahead_collision;
   logic             collision;
   logic             hint_record;
   logic [HINTS-1:0] hint_load;
   logic [HINT_BITS-1:0] hint_victim;
 
-  assign collision = tried != '0 || (read_candidates != '0 && (allocating || untried != '0));
+  assign ahead_collision = read_overlap && previous_allocate && previous_context[7:2] == oldest.set &&
+                           previous_tag == {subject.ipv6, oldest.signature};
+  assign collision = tried != '0 || (read_candidates != '0 && (allocating || untried != '0)) ||
+                     ahead_collision;
   assign hint_record = decide && !retry && admit && inserts && collision &&
                        !(read_overlap && read_same_key);
 
@@ -912,6 +919,7 @@ module fru_context_lookup
     if (decide) begin
       update_context <= chosen_context;
       previous_context <= chosen_context;
+      previous_tag <= {subject.ipv6, oldest.signature};
     end
   end
 

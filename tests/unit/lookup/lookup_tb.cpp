@@ -979,8 +979,20 @@ void signature_case(Bench& bench) {
         keys.push_back(other);
       }
     }
-    bench.max_gap = 3;
-    bench.send_all(keys);
+    // Each key once, well apart, so that all four are live and each has met
+    // the others
+    bench.replenish();
+    bench.max_gap = 8;
+    bench.fixed_gap = true;
+    for (int pass = 0; pass < 2; pass++) {
+      for (const Key& key : keys) {
+        Header h = fragment(key);
+        h.payload_bytes = 64;
+        bench.send(h);
+      }
+    }
+    bench.drain();
+    bench.fixed_gap = false;
     unsigned long overflow = bench.tally["drop overflow"];
     unsigned long before = bench.verdicts;
     for (int round = 0; round < 6; round++) {
