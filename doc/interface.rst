@@ -325,6 +325,14 @@ header, 9 to 11 cycles after the packet's deciding beat (the first beat, or
 for IPv6 the fourth or last) in an idle block, and later while headers wait
 in the lookup's queue.
 
+A packet takes the value of ``ENABLE`` that the lookup samples for its
+header, 4 cycles after the packet's deciding beat. The deciding beat is the
+first beat of an IPv4 packet or of another version, and the fourth beat of
+an IPv6 packet, or its last beat when it is shorter. For example, with
+``ENABLE`` written 1 and the write response accepted in cycle t, a fragment
+whose deciding beat comes in cycle t - 2 or later is looked up as enabled,
+and one whose deciding beat comes in cycle t - 5 or earlier passes through.
+
 Limits
 ~~~~~~
 
@@ -333,6 +341,9 @@ Limits
 * Fragments under 100 bytes at line rate ask for more than one insert per 4
   cycles. They wait in the insert queue and, when it is full, are dropped
   and counted in ``DROP_QUEUE_FULL``.
+* More than 8 live datagrams whose keys share their set and signature with
+  another live key, with fragments in turn at line rate, can overflow the
+  lookup's queue. The fragments lost are counted in ``DROP_OVERFLOW``.
 * Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
   ends between 65,529 and 65,535 bytes is dropped as malformed.
 * A datagram needs a cell for every started 64 bytes that each of its

@@ -46,7 +46,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    or before it, only for an admitted packet), allocation, the refused-key
    table and the timeout scanner. For an insert verdict it records a pending
    job of the context, and each ``pending_release`` from the insert engine
-   removes one. At most 32 jobs can be pending. An insert that finds 32
+   removes one (``pending_release_dropped`` marks a job that the writer
+   dropped). At most 32 jobs can be pending. An insert that finds 32
    pending is not decided yet, and its header is decided again in the next
    period. Every verdict waits in the same way while the writer's
    ``verdict_room`` is low, so a held writer loses no verdict. Headers that
@@ -72,7 +73,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cycles after the grant.
 
    A context can be freed only when the gather has sent ``context_free`` for
-   it and none of its jobs is pending. ``close`` from the insert engine marks
+   it and none of its jobs is pending, or when the writer has dropped every
+   job of it so far and the last one is released. A verdict that matches
+   such a context in the two cycles after that release is decided again in
+   the next period. ``close`` from the insert engine marks
    a context closing. The scanner sends ``expire`` for a live, not closing
    context with no pending job whose age has reached the timeout.
 
@@ -85,14 +89,20 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cycle after the previous verdict's reserve pulse, so the free list must
    show a reserve in its counts in the cycle that follows it.
    ``descriptor_offer_valid``, ``descriptor_offer`` and ``queue_space`` are
-   used in the verdict's own cycle.
+   used in the verdict's own cycle. The descriptor pool honours the
+   ``descriptor_take`` that follows even when a spare take in the verdict's
+   cycle has brought its count down to the reserve, and it moves no offer
+   to its spare slot in the cycle of a take. The split reserve can
+   therefore be one short for a while.
 
    A header goes through a period of three cycles. In the first cycle its set
    and signature are registered, in the second the four ways of the set are
    matched by signature and the one candidate is read from banks A and B
    (and C for IPv6), and one period later its key is compared and the
-   verdict taken while the header behind it does its own reads. A signature
-   that matches another key costs the header another period.
+   verdict taken while the header behind it does its own reads. The way read
+   is the lowest candidate, or the way hint of the key when it has one. A
+   wrong way costs the header another period. A header whose key equals that
+   of the header ahead takes the context that one found or allocated.
 
    The sizes of the lookup's own state, and why:
 
@@ -124,6 +134,15 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
       * - Signature and version tags
         - 9 bits per context
         - Written only at allocation, behind a clock gate for each context.
+      * - Way hints
+        - 8 keys of 289 bits, each with a way
+        - Two sets of four keys of one signature, or four pairs, read their
+          own way first in any order. Written by a verdict whose key met
+          another live key of its signature.
+      * - Empty flags
+        - 1 bit per context
+        - Set at allocation and cleared by the release of a linked job, so
+          that a context whose jobs were all dropped can be freed.
 
 3. ``fru_cell_writer`` holds beats (22 in its buffer) until the packet's
    verdict arrives. For every insert or pass verdict it pops the reserved
@@ -228,9 +247,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    tail is never read that way, so the release sets the end directly.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
-   queue, the oldest first whose context is not busy, and expiries from the
-   scanner. It gives ``pending_release`` exactly once for each job that had
-   an insert verdict, when the job is linked or dropped. For a pass job it
+   queue, the oldest first among pass and drop jobs and the insert jobs
+   whose context is not busy, and expiries from the scanner. It gives ``pending_release`` exactly once for each job that had
+   an insert verdict, when the job is linked or dropped, with
+   ``pending_release_dropped`` high for a ``JOB_DROP``. For a pass job it
    sends a ``GATHER_PASS`` entry at once. For a job of a closing context it
    drops the job, frees its run and descriptor, and counts ``DROP_LATE``. It
    marks contexts closing (``close``) when it queues a completion or a

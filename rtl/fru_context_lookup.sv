@@ -1,11 +1,12 @@
 // Context lookup.
 // Headers wait in a short queue and move through a period of three cycles: a
 // header's set and signature are registered, its ways are matched by signature
-// and the one candidate is read from the key banks, and in the next period its
-// key is compared and the verdict taken while the header behind it does its
-// reads. Every change to the context flags comes from flip-flops, a cycle or
-// two after the verdict or the event that causes it. Bank C is shared with the
-// insert engine, which gets every cycle that we don't claim one cycle ahead.
+// and one candidate is read from the key banks (the way that a hint names for
+// its key, else the lowest), and in the next period its key is compared and
+// the verdict taken while the header behind it does its reads. Every change to
+// the context flags comes from flip-flops, a cycle or two after the verdict or
+// the event that causes it. Bank C is shared with the insert engine, which
+// gets every cycle that we don't claim one cycle ahead.
 module fru_context_lookup
   import fru_pkg::*;
 (
@@ -55,6 +56,7 @@ module fru_context_lookup
   input  logic [CTX_BITS-1:0]   close_context,
   input  logic                  pending_release_valid,
   input  logic [CTX_BITS-1:0]   pending_release_context,
+  input  logic                  pending_release_dropped,
   input  logic                  context_free_valid,
   input  logic [CTX_BITS-1:0]   context_free_id,
 
@@ -69,11 +71,14 @@ module fru_context_lookup
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int REFUSED = 16;
   localparam int JOBS = 32;
+  localparam int HINTS = 8;
+  localparam int HINT_BITS = $clog2(HINTS);
 
   typedef struct packed {
     header_t     header;
     logic [5:0]  set;
     logic [7:0]  signature;
+    logic        enabled;
   } entry_t;
 
   assign events = '0;
@@ -119,6 +124,9 @@ module fru_context_lookup
     incoming.header = header;
     incoming.set = fold[5:0] ^ fold[21:16];
     incoming.signature = fold[15:8] ^ fold[31:24];
+    // ENABLE is sampled here once for the header, because its probe, its
+    // decision and any retry must all see the same value
+    incoming.enabled = settings.enable;
   end
 
   // Period of three cycles
@@ -177,6 +185,7 @@ module fru_context_lookup
   logic [CONTEXTS-1:0]      live_next;
   logic [CONTEXTS-1:0]      closing_next;
   logic [CONTEXTS-1:0]      freed;
+  logic [CONTEXTS-1:0]      empty;
 
   // Period state used ahead of its logic
   logic                decide_busy;
@@ -190,6 +199,9 @@ module fru_context_lookup
   logic [3:0]          scan_age_pointer;
   logic [5:0]          scan_timer;
   logic                expires;
+  logic                last_release;
+  logic [CTX_BITS-1:0] release_target;
+  logic                release_guard;
 
   // Probe: the set and signature of the header to read, registered in phase 0
   entry_t          reader;
@@ -217,7 +229,7 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
       probe_second <= decide_busy;
-      probe_wants <= settings.enable && !reader.header.unsupported && !reader.header.malformed;
+      probe_wants <= reader.enabled && !reader.header.unsupported && !reader.header.malformed;
       probe_ipv6 <= reader.header.ipv6;
       probe_set <= reader.set;
       probe_signature <= reader.signature;
@@ -235,16 +247,52 @@ module fru_context_lookup
     end
   end
 
-  // Signature match in phase 1, one way to read
+  // Way hints. A key that shares its set and signature with another live key
+  // is remembered with the way it was found in, and its next header reads
+  // that way first unless a retry has already read it. The key compare still
+  // decides, so a stale hint costs a period and nothing else. The table is
+  // matched against the header being probed, registered in phase 0, and
+  // written in phase 2 by the verdict.
+  logic [HINTS-1:0]       hint_valid;
+  logic [KEY_BITS:0]      hint_key [HINTS];
+  logic [HINTS-1:0][1:0]  hint_way;
+  logic [HINTS-1:0]       hint_match;
+  logic [1:0]             hint_match_way;
+  logic [HINTS-1:0]       probe_hint_hit;
+  logic                   probe_hinted;
+  logic [1:0]             probe_hint_way;
+  logic [3:0]             tried;
+
+  always_comb begin
+    hint_match_way = '0;
+    for (int entry = 0; entry < HINTS; entry++) begin
+      hint_match[entry] = hint_valid[entry] &&
+                          hint_key[entry] == {reader.header.ipv6, reader.header.key};
+      hint_match_way = hint_match_way | ({2{hint_match[entry]}} & hint_way[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) begin
+      probe_hint_hit <= hint_match;
+      probe_hinted <= |hint_match && (decide_busy || !tried[hint_match_way]);
+      probe_hint_way <= hint_match_way;
+    end
+  end
+
+  // Signature match in phase 1, and one way to read. A hinted way that is no
+  // longer a candidate is read all the same, to keep the candidates off the
+  // address path, but its compare is ignored and the retry goes through the
+  // candidates.
   logic       read_busy;
   logic       read_has;
   logic [1:0] read_way;
   logic [3:0] read_candidates;
   logic       read_overlap;
   logic       read_same_key;
-  logic [3:0] tried;
   logic [3:0] candidates;
   logic [1:0] first_way;
+  logic [HINTS-1:0] read_hint_hit;
 
   logic [WAYS-1:0]      way_live;
   logic [WAYS-1:0]      way_version6;
@@ -274,6 +322,9 @@ module fru_context_lookup
         first_way = 2'(way);
       end
     end
+    if (probe_hinted) begin
+      first_way = probe_hint_way;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -286,11 +337,12 @@ module fru_context_lookup
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      read_has <= |candidates;
+      read_has <= probe_hinted ? candidates[probe_hint_way] : |candidates;
       read_way <= first_way;
       read_candidates <= candidates;
       read_overlap <= probe_second;
       read_same_key <= probe_same_key;
+      read_hint_hit <= probe_hint_hit;
     end
   end
 
@@ -482,6 +534,8 @@ module fru_context_lookup
 
   // Decision in phase 1
   logic                 previous_allocate;
+  logic                 previous_found;
+  logic [8:0]           previous_tag;
   logic [CTX_BITS-1:0]  previous_context;
   logic                 forwarded;
   logic                 way_reused;
@@ -544,12 +598,12 @@ module fru_context_lookup
     end
   end
 
-  // The header ahead decided after our signature match: take its new context
-  // when the key is the same, and ignore a read of the way it just reused.
-  // Both are known in phase 0.
+  // The header ahead decided after our signature match: take the context that
+  // it found or allocated when the key is the same, and ignore a read of the
+  // way it just reused. Both are known in phase 0.
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      forwarded <= read_overlap && read_same_key && previous_allocate;
+      forwarded <= read_overlap && read_same_key && previous_found;
       way_reused <= read_overlap && previous_allocate &&
                     previous_context == {oldest.set, read_way};
     end
@@ -576,7 +630,7 @@ module fru_context_lookup
       stores = 1'b1;
     end else if (subject.malformed) begin
       base_reason = DROP_MALFORMED;
-    end else if (!settings.enable) begin
+    end else if (!oldest.enabled) begin
       kind = VERDICT_PASS_UNSUPPORTED;
       base_reason = DROP_DISABLED;
       stores = 1'b1;
@@ -687,7 +741,7 @@ module fru_context_lookup
   end
 
   assign jobs_wait = inserts && jobs_full;
-  assign retry = retry_way || jobs_wait || !verdict_room_seen;
+  assign retry = retry_way || jobs_wait || !verdict_room_seen || release_guard;
 
   // The verdict's changes to the refused keys are made in phase 2, while the
   // header is still the oldest
@@ -701,6 +755,71 @@ module fru_context_lookup
       refused_touch <= decide && !retry && kind == VERDICT_PASS_REFUSED;
       refusal_mark <= decide && !retry && records && refused_full;
     end
+  end
+
+  // Hint of a verdict whose key met another live key of its signature: the
+  // entry that the header hit, else the next in turn. A header that follows
+  // one of the same key leaves the entry to it. A key of the signature that
+  // the header ahead has just allocated was no candidate in our match, so it
+  // is checked here.
+  logic             ahead_collision;
+  logic             collision;
+  logic             hint_record;
+  logic [HINTS-1:0] hint_load;
+  logic [HINT_BITS-1:0] hint_victim;
+
+  assign ahead_collision = read_overlap && previous_allocate && previous_context[7:2] == oldest.set &&
+                           previous_tag == {subject.ipv6, oldest.signature};
+  assign collision = tried != '0 || (read_candidates != '0 && (allocating || untried != '0)) ||
+                     ahead_collision;
+  assign hint_record = decide && !retry && admit && inserts && collision &&
+                       !(read_overlap && read_same_key);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hint_load <= '0;
+      hint_victim <= '0;
+    end else begin
+      hint_load <= '0;
+      if (hint_record) begin
+        if (read_hint_hit != '0) begin
+          hint_load <= read_hint_hit;
+        end else begin
+          hint_load <= HINTS'(1) << hint_victim;
+          hint_victim <= hint_victim + HINT_BITS'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hint_valid <= '0;
+    end else begin
+      hint_valid <= hint_valid | hint_load;
+    end
+  end
+
+  // Written in phase 2, while the header is still the oldest
+  for (genvar entry = 0; entry < HINTS; entry++) begin : g_hint
+    logic              hint_clk;
+    logic [KEY_BITS:0] key_value;
+    logic [1:0]        way_value;
+
+    fru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hint_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (hint_clk)
+    );
+
+    always_ff @(posedge hint_clk) begin
+      key_value <= {subject.ipv6, subject.key};
+      way_value <= update_context[1:0];
+    end
+
+    assign hint_key[entry] = key_value;
+    assign hint_way[entry] = way_value;
   end
 
   // Retry in the next period
@@ -758,11 +877,13 @@ module fru_context_lookup
       update_count <= 1'b0;
       allocate_pending <= 1'b0;
       previous_allocate <= 1'b0;
+      previous_found <= 1'b0;
     end else begin
       update_count <= decide && !retry && admit && inserts;
       allocate_pending <= decide && !retry && admit && allocating;
       if (decide) begin
         previous_allocate <= !retry && admit && allocating;
+        previous_found <= !retry && (matched || (admit && allocating));
       end
     end
   end
@@ -798,6 +919,7 @@ module fru_context_lookup
     if (decide) begin
       update_context <= chosen_context;
       previous_context <= chosen_context;
+      previous_tag <= {subject.ipv6, oldest.signature};
     end
   end
 
@@ -884,7 +1006,7 @@ module fru_context_lookup
       key_read_claim <= 1'b0;
     end else begin
       scan_load <= phase == 2'd2 && scan_due_next && !expire_valid_next;
-      key_read_claim <= probe_start && settings.enable && reader.header.ipv6 &&
+      key_read_claim <= probe_start && reader.enabled && reader.header.ipv6 &&
                         !reader.header.unsupported && !reader.header.malformed;
     end
   end
@@ -965,6 +1087,7 @@ module fru_context_lookup
   // Events of the insert engine and the gather, registered on entry
   logic                event_release;
   logic [CTX_BITS-1:0] event_release_context;
+  logic                event_release_dropped;
   logic                event_close;
   logic [CTX_BITS-1:0] event_close_context;
   logic                event_free;
@@ -984,6 +1107,7 @@ module fru_context_lookup
 
   always_ff @(posedge clk) begin
     event_release_context <= pending_release_context;
+    event_release_dropped <= pending_release_dropped;
     event_close_context <= close_context;
     event_free_context <= context_free_id;
   end
@@ -1075,6 +1199,7 @@ module fru_context_lookup
 
   assign expires = scan_check && scan_expirable && !scan_pending &&
                    !(event_close && event_close_context == scan_pointer) &&
+                   !(last_release && release_target == scan_pointer) &&
                    scan_age >= timeout;
 
   always_ff @(posedge clk) begin
@@ -1187,21 +1312,30 @@ module fru_context_lookup
                      !(update_count && update_context == event_free_context);
   assign scan_pending = |scan_match;
 
+  // A context that no job has been linked into is empty. When the writer
+  // drops its last pending job, the context is freed like one that the
+  // gather has asked for, so a dropped fragment of a new key leaves no
+  // context behind.
+  logic [CONTEXTS-1:0] release_hot;
+  logic                release_empty;
+
   // Frees are decided from the job table a cycle after the event and made in
-  // the next. The context is closing by then, so no verdict adds a job to it
-  // in between.
-  logic                free_ready;
-  logic                last_release;
+  // the next. A context that the gather frees is closing by then, so no
+  // verdict adds a job to it in between.
+  logic free_ready;
+  logic release_dropped_seen;
   logic [CTX_BITS-1:0] free_target;
-  logic [CTX_BITS-1:0] release_target;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free_ready <= 1'b0;
       last_release <= 1'b0;
+      release_dropped_seen <= 1'b0;
     end else begin
       free_ready <= event_free && free_idle;
-      last_release <= event_release && release_idle && |(release_slot & job_marked);
+      last_release <= event_release && release_idle &&
+                      (|(release_slot & job_marked) || (event_release_dropped && release_empty));
+      release_dropped_seen <= event_release && event_release_dropped;
     end
   end
 
@@ -1210,9 +1344,18 @@ module fru_context_lookup
     release_target <= event_release_context;
   end
 
+  // An empty context is not closing when its dropped job frees it, so a
+  // verdict that matches it while the free is being decided is taken again
+  // in the next period, when the context is gone. The job table covers
+  // verdicts older than these two cycles.
+  assign release_guard = matched &&
+      ((event_release && event_release_dropped && matched_context == event_release_context) ||
+       (release_dropped_seen && matched_context == release_target));
+
   // Context state. A context is closing once the engine has closed it or the
   // gather has asked for it to be freed. It is freed by the gather's request
-  // when it has no job pending, or else by the release of its last job.
+  // when it has no job pending, or else by the release of its last job. An
+  // empty context is also freed by the dropped release of its last job.
   // The strobe enters at the 16 high lines of the decode, not at its 256
   // outputs
   function automatic logic [CONTEXTS-1:0] decode(input logic [CTX_BITS-1:0] index,
@@ -1240,6 +1383,8 @@ module fru_context_lookup
   assign free_hot = decode(event_free_context, event_free);
   assign ready_hot = decode(free_target, free_ready);
   assign last_release_hot = decode(release_target, last_release);
+  assign release_hot = decode(event_release_context, event_release);
+  assign release_empty = |(release_hot & empty);
 
   // The context state takes the core reset through registers of its own,
   // one per 32 contexts, since the last stage of the reset tree can't reach
@@ -1259,6 +1404,7 @@ module fru_context_lookup
     logic       allocate;
     logic       state_live;
     logic       state_closing;
+    logic       state_empty;
     logic       tag_clk;
     logic [8:0] tag;
 
@@ -1272,11 +1418,16 @@ module fru_context_lookup
       if (!context_reset_n[index / 32]) begin
         state_live <= 1'b0;
         state_closing <= 1'b0;
+        state_empty <= 1'b0;
       end else begin
         state_live <= live_next[index];
         state_closing <= closing_next[index];
+        state_empty <= allocate ||
+                       (state_empty && !freed[index] && !(release_hot[index] && !event_release_dropped));
       end
     end
+
+    assign empty[index] = state_empty;
 
     // Signature and version change only at allocation
     fru_clock_gate u_tag_gate (

@@ -85,6 +85,7 @@ struct Header {
   unsigned frag_header_at = 0;
   bool unsupported = false;
   bool malformed = false;
+  bool enabled = true;  // ENABLE as driven in the cycle of the header
   uint64_t sent = 0;
 };
 
@@ -120,6 +121,7 @@ struct Context {
   bool closing = false;
   bool free_wanted = false;
   int pending = 0;
+  bool linked = false;  // a job has been linked, not dropped
   Key key;
   std::array<uint32_t, 4> word{};
   bool expired = false;
@@ -165,8 +167,9 @@ class Bench {
   unsigned long back_to_back_verdicts = 0;
   unsigned long interval_sum = 0;
 
-  // Events toward the lookup, one of each kind per cycle
-  std::deque<int> releases, closes, frees;
+  // Events toward the lookup, one of each kind per cycle. A dropped release
+  // is a job that the writer dropped at its last beat.
+  std::deque<int> releases, dropped_releases, closes, frees;
   bool accept_expires = true;
   std::vector<int> expired_list;
 
@@ -200,6 +203,7 @@ class Bench {
     now = 0;
     tick_count = 0;
     releases.clear();
+    dropped_releases.clear();
     closes.clear();
     frees.clear();
     reads.clear();
@@ -213,6 +217,7 @@ class Bench {
     dut.context_request = 0;
     dut.close_valid = 0;
     dut.pending_release_valid = 0;
+    dut.pending_release_dropped = 0;
     dut.context_free_valid = 0;
     dut.expire_ready = 0;
     // Settings come from the register domain, which a core reset leaves alone
@@ -255,7 +260,7 @@ class Bench {
       stores = true;
     } else if (h.malformed) {
       e.drop = MALFORMED;
-    } else if (!enable) {
+    } else if (!h.enabled) {
       e.kind = PASS_UNSUPPORTED;
       e.drop = DISABLED;
       stores = true;
@@ -477,6 +482,7 @@ class Bench {
       dut.h_unsupported = h.unsupported;
       dut.h_malformed = h.malformed;
       h.sent = cycle;
+      h.enabled = enable;
       in_flight.push_back(h);
       to_send.pop_front();
       gap = fixed_gap ? max_gap : max_gap ? static_cast<int>(pick(0, max_gap)) : 0;
@@ -485,13 +491,21 @@ class Bench {
     }
 
     dut.pending_release_valid = 0;
-    if (!releases.empty()) {
-      int id = releases.front();
-      releases.pop_front();
+    dut.pending_release_dropped = 0;
+    if (!releases.empty() || !dropped_releases.empty()) {
+      bool dropped = releases.empty();
+      std::deque<int>& from = dropped ? dropped_releases : releases;
+      int id = from.front();
+      from.pop_front();
       dut.pending_release_valid = 1;
       dut.pending_release_context = id;
-      context[id].pending--;
+      dut.pending_release_dropped = dropped;
+      Context& c = context[id];
+      c.pending--;
       queue_used--;
+      if (!dropped) c.linked = true;
+      // An empty context goes with its last pending job
+      if (dropped && !c.linked && c.pending == 0) c.live = false;
     }
     dut.close_valid = 0;
     if (!closes.empty()) {
@@ -583,7 +597,7 @@ class Bench {
     for (int id = 0; id < kContexts; id++) {
       Context& c = context[id];
       for (int i = 0; i < c.pending; i++) {
-        if (chance(85)) releases.push_back(id);
+        if (chance(85)) (chance(30) ? dropped_releases : releases).push_back(id);
       }
       if (complete_some && c.live && !c.closing && chance(25)) {
         closes.push_back(id);
@@ -591,8 +605,9 @@ class Bench {
       }
     }
     std::shuffle(releases.begin(), releases.end(), rng);
+    std::shuffle(dropped_releases.begin(), dropped_releases.end(), rng);
     // Frees must follow the close of the same context
-    while (!releases.empty() || !closes.empty() || !frees.empty()) step();
+    while (!releases.empty() || !dropped_releases.empty() || !closes.empty() || !frees.empty()) step();
     run(300);
     if (chance(30)) queue_used = static_cast<int>(pick(0, kQueue));
     if (chance(20)) fresh = pick(0, 200), list0 = pick(0, 300), list1 = pick(0, 300);
@@ -904,6 +919,105 @@ void shared_low_word_case(Bench& bench) {
   bench.accept_expires = true;
 }
 
+// ENABLE changing while headers wait: each header keeps the value driven in
+// its own cycle, for its probe and its decision alike, so a live key never
+// gets a second context
+void enable_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  bench.enable = true;
+  bench.max_gap = 3;
+  std::vector<Key> pool = make_pool(2, 4, 3, 10);
+  bench.send_all(pool);
+  unsigned long before = bench.verdicts;
+  for (int round = 0; round < 8; round++) {
+    for (int id = 0; id < kContexts; id++) {
+      for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+    }
+    while (!bench.releases.empty()) bench.step();
+    bench.replenish();
+    bench.max_gap = round % 2 ? 0 : 2;
+    for (int i = 0; i < 24; i++) {
+      Header h = fragment(pool[pick(0, static_cast<unsigned>(pool.size() - 1))]);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    int guard = 0;
+    while ((!bench.to_send.empty() || !bench.in_flight.empty()) && guard++ < 2000) {
+      bench.enable = chance(50);
+      bench.step();
+    }
+    bench.enable = true;
+    bench.drain();
+  }
+  printf("lookup: %lu headers decided while ENABLE changed every cycle\n",
+         bench.verdicts - before);
+  bench.settle(true);
+}
+
+// Keys of one set and signature, four of them live, in any order at one
+// header every 4 cycles: after the first lookup of each key its header reads
+// its own way first, so the queue never overflows
+void signature_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  for (int version = 0; version < 2; version++) {
+    std::vector<Key> keys;
+    keys.push_back(random_key(version == 1));
+    while (keys.size() < 4) {
+      Key other = keys[0];
+      if (other.ipv6) {
+        other.word[0] = static_cast<uint32_t>(rng());
+      } else {
+        other.word[0] = (keys[0].word[0] & 0xffff0000u) | (rng() & 0xffff);
+        other.word[1] = static_cast<uint32_t>(rng());
+      }
+      if (other.set() == keys[0].set() && other.signature() == keys[0].signature() &&
+          std::find(keys.begin(), keys.end(), other) == keys.end()) {
+        keys.push_back(other);
+      }
+    }
+    // Each key once, well apart, so that all four are live and each has met
+    // the others
+    bench.replenish();
+    bench.max_gap = 8;
+    bench.fixed_gap = true;
+    for (int pass = 0; pass < 2; pass++) {
+      for (const Key& key : keys) {
+        Header h = fragment(key);
+        h.payload_bytes = 64;
+        bench.send(h);
+      }
+    }
+    bench.drain();
+    bench.fixed_gap = false;
+    unsigned long overflow = bench.tally["drop overflow"];
+    unsigned long before = bench.verdicts;
+    for (int round = 0; round < 6; round++) {
+      for (int id = 0; id < kContexts; id++) {
+        for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+      }
+      while (!bench.releases.empty()) bench.step();
+      bench.replenish();
+      bench.max_gap = 3;
+      bench.fixed_gap = true;
+      for (int i = 0; i < 24; i++) {
+        Header h = fragment(keys[round % 2 ? i % 4 : pick(0, 3)]);
+        h.payload_bytes = 64;
+        bench.send(h);
+      }
+      bench.drain();
+      bench.fixed_gap = false;
+    }
+    printf("lookup: %lu headers of four %s keys of one signature, one every 4 cycles, %lu overflowed\n",
+           bench.verdicts - before, version ? "IPv6" : "IPv4", bench.tally["drop overflow"] - overflow);
+    if (bench.tally["drop overflow"] != overflow) bench.miss("overflow with keys of one signature");
+    bench.settle(true);
+  }
+}
+
 // With more insert jobs outstanding than the lookup can track, the next
 // insert waits for a release and is then decided as usual
 void job_limit_case(Bench& bench) {
@@ -969,6 +1083,8 @@ int main(int argc, char** argv) {
     refusal_case(bench);
     shared_low_word_case(bench);
     job_limit_case(bench);
+    enable_case(bench);
+    signature_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
