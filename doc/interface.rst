@@ -321,11 +321,6 @@ and counted in ``DROP_ERROR``. Datagrams already being reassembled complete
 or time out as usual, but their new fragments pass through.
 
 A packet takes the value of ``ENABLE`` that the lookup samples for its
-header, 9 to 11 cycles after the packet's deciding beat (the first beat, or
-for IPv6 the fourth or last) in an idle block, and later while headers wait
-in the lookup's queue.
-
-A packet takes the value of ``ENABLE`` that the lookup samples for its
 header, 4 cycles after the packet's deciding beat. The deciding beat is the
 first beat of an IPv4 packet or of another version, and the fourth beat of
 an IPv6 packet, or its last beat when it is shorter. For example, with
