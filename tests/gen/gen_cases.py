@@ -1415,6 +1415,27 @@ def run_admission(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("a first fragment dropped at its last beat, its partner at every gap, then a new key of the set")
+    # The partner may come while the dropped fragment's context is being
+    # freed. It must then open or join a context that lives on, and the new
+    # key of the same set must not take that context.
+    for gap in range(0, 48):
+        for ipv6 in (False, True):
+            flow = new_flow(rng, ipv6)
+            other = new_flow(rng, not ipv6, set_index=flow.set_index)
+            pieces = datagram(flow, [64, rng.choice([24, 40, 56])], rng.getrandbits(16))
+            others = datagram(other, [64, 40], rng.getrandbits(16))
+            case.send(pieces[0][2], rx_error=True, pace=False)
+            case.send(pieces[1][2], gap=gap, pace=False)
+            case.send(others[0][2], gap=rng.randint(0, 3), pace=False)
+            case.wait(60)
+            case.send(others[1][2], gap=2)
+            case.send(pieces[0][2], gap=2)
+            case.wait(60)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 def full_sets(case, count, ipv6_share=0.5):
     """Sets made full by four live datagrams each, one 84-byte fragment apiece."""
