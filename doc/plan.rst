@@ -360,9 +360,10 @@ How a fragment moves
    cycle, aligns bytes on 4-byte lanes and emits a full beat every cycle. It
    rewrites the header of the offset-0 fragment (IPv4 total length, flags,
    offset and checksum, IPv6 payload length and the Next Header ahead of the
-   removed Fragment header). It frees each node's run and descriptor as soon
-   as the node's last cell is back, and the context after the job's last
-   release.
+   removed Fragment header). Up to four datagrams' head cells can be between
+   their read and their beat, so one datagram's reads follow the last read of
+   the one before. It frees each node's run and descriptor as soon as the
+   node's last cell is back, and the context after the job's last release.
 
 Overlaps and trims
 ~~~~~~~~~~~~~~~~~~
@@ -502,6 +503,33 @@ last cells come from the node, and middle cells from the link walk. The walk
 gives one cell per 2 cycles, which is one beat a cycle for full cells. The
 level-0 walk gives one node per 2 cycles, so for short fragments it has to run
 ahead of the stream, which is why the gather waits until it can't run dry.
+
+Gather rate
+~~~~~~~~~~~
+
+The smallest datagram of the design point is two fragments of 100 bytes or
+more. It arrives in 8 cycles (200 bytes at 25 bytes a cycle) and leaves in
+5 or 6 beats, one a cycle. For example, an IPv6 datagram of a 104-byte and
+a 100-byte fragment is 148 bytes out, and an IPv4 datagram of two 100-byte
+fragments is 180 bytes. So the gather has to start a datagram as soon as
+the egress has taken the one before, and the start-up of a datagram has to
+overlap the previous one's beats.
+
+A datagram takes about 20 cycles from its job to its first beat: a level-0
+step of 1 or 2 cycles a node, the 5 planner stages, the 5-cycle read and 3
+more cycles for the head cell's checksum. The level-0 walk and the planner
+run ahead of the reads, so only the read and the checksum have to be
+covered by the ring of returned cells. A head cell's beat can leave 9
+cycles after its read is issued, against 6 for other cells, so 9 beats must
+be queued ahead of a head read for the egress to stay busy across the
+boundary. The ring holds 96 lanes (12 cells) for that, and the unit
+interfaces derive the size. The head cell's new length, version and
+checksum are held in one of four patch places from its read until its beat
+leaves, so a head read never waits for an earlier datagram's beat.
+Datagrams of 5 and 6 beats then follow each other at the egress with no
+idle cycle. In a backlog of datagrams of 8 nodes, about every other one
+starts a cycle late, because its first read also waits for its nodes to be
+planned.
 
 Search
 ~~~~~~

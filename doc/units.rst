@@ -272,17 +272,26 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    does the same without output. A pass job streams ``stored_bytes`` from
    its run and releases it. It counts ``DATAGRAMS_OUT`` and ``PASS_OUT``.
 
-   Returned cells go into a ring of 80 lanes of 4 bytes. Each read reserves
+   Returned cells go into a ring of 96 lanes of 4 bytes. Each read reserves
    its lanes when it is issued, and the last read of a packet also reserves
    the rest of its beat, so the next packet starts on lane 0. A read waits
    until its lanes are sure of a place, which makes the ring the read credit
    as well as the beat packer. The size follows from the read loop. Lanes
    reserved at issue are free again 7 cycles later (1 cycle to the crossbar,
-   4 through it, 1 into the ring and 1 out to the egress register), which is
-   56 lanes at one beat a cycle, and the read that asks may need 16 more.
-   That gives 72 lanes, and the ring is a whole number of cells, so 80. With
-   64 lanes the unit bench loses about one beat in eight in its gap-free
-   mode.
+   4 through it, 1 into the ring and 1 out to the egress register), and 10
+   for a head cell, whose beat also waits 3 cycles for its checksum. So 9
+   beats (72 lanes) must be queued ahead of a head read for the next
+   datagram to follow without an idle beat, and the read that asks may need
+   16 lanes more. That gives 88 lanes, and the ring is a whole number of
+   cells, so 96. With 80 lanes a backlog of 6-beat datagrams leaves about
+   one idle cycle ahead of each head beat.
+
+   The head cell's new length and version go with its read into one of four
+   patch places in the aligner, which also take its checksum as the three
+   checksum stages finish. The place is free again when the head beat
+   leaves. A head read waits only while all four places are taken
+   (``rewrite_full``), so the next datagram's reads follow the last read of
+   the one before.
 
    The other buffers are sized from their peaks in the 12 bench runs
    (commit 1157a89) and from the unit bench, where the egress must stay
@@ -330,10 +339,14 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
       * - Head queue
         - 4
         - 2 (several)
-        - New length and version of each head cell until it is read. Head
-          cells are read one at a time, each after the last one's beat has
-          left, so a full queue only holds the planner at the next
-          datagram.
+        - New length and version of each head cell until it is read. A full
+          queue only holds the planner at the next datagram.
+      * - Patch places
+        - 4
+        - 3 (collision)
+        - Head cells between their read and their beat. A datagram of the
+          design point takes 5 beats or more, so at most 3 fit in the
+          ring's 12 beats.
 
    The walk port chooses its lane from flip-flops only. A waiting lane
    counts as ready two cycles after its walk was taken, when the free list

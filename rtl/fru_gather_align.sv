@@ -7,7 +7,7 @@
 module fru_gather_align
   import fru_pkg::*;
 #(
-  parameter int RING_SLOTS = 10
+  parameter int RING_SLOTS = 12
 ) (
   input  logic                clk,
   input  logic                reset_n,
@@ -26,7 +26,7 @@ module fru_gather_align
   input  logic [1:0]          tag_user,
   output logic                read_credit,
   output logic                read_credit_last,
-  output logic                rewrite_busy,
+  output logic                rewrite_full,
 
   // Crossbar return
   input  logic                read_data_valid,
@@ -286,45 +286,90 @@ module fru_gather_align
     end
   end
 
-  // Header patch of the head cell. Its fields are taken before the rotation,
-  // at fixed places. The IPv4 checksum is updated incrementally over three
-  // cycles, and the head beat waits in the ring until it is done.
+  // Header patches of the head cells. Each head read takes a patch place at
+  // issue, with the datagram's new length and version. The old fields are
+  // taken from the returning cell before the rotation, at fixed places, and
+  // the IPv4 checksum is updated incrementally over three cycles into the
+  // same place. A head beat waits in the ring until its patch is done. The
+  // four places let the next datagram's head read go out while earlier head
+  // beats are still in the ring.
+  localparam int PATCHES = 4;
+  localparam int PATCH_BITS = $clog2(PATCHES);
+
+  logic [PATCHES-1:0]           patch_ipv6;
+  logic [PATCHES-1:0][15:0]     patch_length;
+  logic [PATCHES-1:0][1:0]      patch_flags;
+  logic [PATCHES-1:0][15:0]     patch_checksum;
+  logic [PATCH_BITS-1:0]        patch_issue;
+  logic [PATCH_BITS-1:0]        patch_load_place;
+  logic [PATCH_BITS-1:0]        patch_done_place;
+  logic [PATCH_BITS-1:0]        patch_emit;
+  logic [PATCH_BITS:0]          patches_open;
+  logic [PATCH_BITS:0]          patches_done;
+  logic                         patch_issued;
+  logic                         patch_load;
+  logic [2:0]                   check_step;
+
+  assign patch_issued = tag_push & tag_rewrite;
+  assign patch_load = read_data_valid & return_rewrite;
+
+  // Places taken from the head read's issue until its beat has gone out.
+  // Counts are formed with and without the beat leaving, and patch_taken,
+  // which follows m_axis_tready, only picks one.
+  logic [PATCH_BITS:0] open_stay;
+  logic [PATCH_BITS:0] open_leave;
+  logic [PATCH_BITS:0] done_stay;
+
+  assign open_stay = patches_open + (PATCH_BITS + 1)'(patch_issued);
+  assign open_leave = open_stay - (PATCH_BITS + 1)'(1);
+  assign done_stay = patches_done + (PATCH_BITS + 1)'(check_step[2]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      patch_issue <= '0;
+      patch_load_place <= '0;
+      patch_done_place <= '0;
+      patch_emit <= '0;
+      patches_open <= '0;
+      patches_done <= '0;
+      rewrite_full <= 1'b0;
+      check_step <= '0;
+    end else begin
+      patch_issue <= patch_issue + PATCH_BITS'(patch_issued);
+      patch_load_place <= patch_load_place + PATCH_BITS'(patch_load);
+      patch_done_place <= patch_done_place + PATCH_BITS'(check_step[2]);
+      patch_emit <= patch_emit + PATCH_BITS'(patch_taken);
+      patches_open <= patch_taken ? open_leave : open_stay;
+      patches_done <= patch_taken ? done_stay - (PATCH_BITS + 1)'(1) : done_stay;
+      rewrite_full <= !patch_taken && open_stay == (PATCH_BITS + 1)'(PATCHES);
+      check_step <= {check_step[1:0], patch_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (patch_issued) begin
+      patch_ipv6[patch_issue] <= tag_ipv6;
+      patch_length[patch_issue] <= tag_length;
+    end
+  end
+
+  // Checksum, one stage a cycle, so that head cells can follow each other
   logic [15:0] old_total;
   logic [15:0] old_flags;
   logic [15:0] old_checksum;
+  logic [15:0] new_length;
   logic [17:0] check_sum;
   logic [16:0] check_fold;
   logic [15:0] check_final;
-  logic [15:0] patch_flags;
-  logic [2:0]  check_step;
-  logic        patch_ready;
-  logic        patch_load;
-  logic [15:0] head_length;
-  logic        head_ipv6;
-
-  assign patch_load = read_data_valid & return_rewrite;
+  logic [1:0]  sum_flags;
+  logic [1:0]  fold_flags;
 
   always_ff @(posedge clk) begin
     if (patch_load) begin
       old_total <= {return_lanes_in[0][23:16], return_lanes_in[0][31:24]};
       old_flags <= {return_lanes_in[1][23:16], return_lanes_in[1][31:24]};
       old_checksum <= {return_lanes_in[2][23:16], return_lanes_in[2][31:24]};
-    end
-  end
-
-  assign patch_flags = old_flags & 16'hC000;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      check_step <= '0;
-      patch_ready <= 1'b0;
-    end else begin
-      check_step <= {check_step[1:0], patch_load};
-      if (check_step[2]) begin
-        patch_ready <= 1'b1;
-      end else if (patch_taken) begin
-        patch_ready <= 1'b0;
-      end
+      new_length <= patch_length[patch_load_place];
     end
   end
 
@@ -340,31 +385,21 @@ module fru_gather_align
 
   always_ff @(posedge clk) begin
     if (check_step[0]) begin
-      check_sum <= 18'(inverted_checksum) + 18'(inverted_total) + 18'(head_length) + 18'(inverted_offset);
+      check_sum <= 18'(inverted_checksum) + 18'(inverted_total) + 18'(new_length) + 18'(inverted_offset);
+      sum_flags <= old_flags[15:14];
     end
     if (check_step[1]) begin
       check_fold <= 17'(check_sum[15:0]) + 17'(check_sum[17:16]);
+      fold_flags <= sum_flags;
     end
   end
 
   assign check_final = ~(check_fold[15:0] + 16'(check_fold[16]));
 
-  // One head cell at a time, from its read until its beat has gone out, so
-  // its new length and version are held here rather than in every tag
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      rewrite_busy <= 1'b0;
-    end else if (tag_push && tag_rewrite) begin
-      rewrite_busy <= 1'b1;
-    end else if (patch_taken) begin
-      rewrite_busy <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_push && tag_rewrite) begin
-      head_length <= tag_length;
-      head_ipv6 <= tag_ipv6;
+    if (check_step[2]) begin
+      patch_flags[patch_done_place] <= fold_flags;
+      patch_checksum[patch_done_place] <= check_final;
     end
   end
 
@@ -404,8 +439,8 @@ module fru_gather_align
   assign rewrite_stay = slot_rewrite[emit_slot] | (read_data_valid & return_rewrite & return_slot == emit_slot);
   assign rewrite_leave = slot_rewrite[emit_slot_next]
                        | (read_data_valid & return_rewrite & return_slot == emit_slot_next);
-  assign patch_stay = check_step[2] | patch_ready;
-  assign patch_leave = check_step[2] | (patch_ready & ~emit_rewrite);
+  assign patch_stay = check_step[2] | (patches_done != '0);
+  assign patch_leave = check_step[2] | (patches_done > (PATCH_BITS + 1)'(emit_rewrite));
   assign ready_stay = beat_stay & ~(rewrite_stay & ~patch_stay);
   assign ready_leave = beat_leave & ~(rewrite_leave & ~patch_leave);
 
@@ -468,19 +503,29 @@ module fru_gather_align
   end
 
   // Egress registers
+  logic        emit_ipv6;
+  logic [15:0] emit_length;
+  logic [1:0]  emit_flags;
+  logic [15:0] emit_checksum;
+
+  assign emit_ipv6 = patch_ipv6[patch_emit];
+  assign emit_length = patch_length[patch_emit];
+  assign emit_flags = patch_flags[patch_emit];
+  assign emit_checksum = patch_checksum[patch_emit];
+
   always_comb begin
     beat_data = beat_selected;
-    if (emit_rewrite && !head_ipv6) begin
-      beat_data[23:16] = head_length[15:8];
-      beat_data[31:24] = head_length[7:0];
-      beat_data[55:48] = patch_flags[15:8];
-      beat_data[63:56] = patch_flags[7:0];
-      beat_data[87:80] = check_final[15:8];
-      beat_data[95:88] = check_final[7:0];
+    if (emit_rewrite && !emit_ipv6) begin
+      beat_data[23:16] = emit_length[15:8];
+      beat_data[31:24] = emit_length[7:0];
+      beat_data[55:48] = {emit_flags, 6'd0};
+      beat_data[63:56] = 8'd0;
+      beat_data[87:80] = emit_checksum[15:8];
+      beat_data[95:88] = emit_checksum[7:0];
     end
-    if (emit_rewrite && head_ipv6) begin
-      beat_data[39:32] = head_length[15:8];
-      beat_data[47:40] = head_length[7:0];
+    if (emit_rewrite && emit_ipv6) begin
+      beat_data[39:32] = emit_length[15:8];
+      beat_data[47:40] = emit_length[7:0];
     end
   end
 

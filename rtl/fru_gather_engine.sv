@@ -622,8 +622,7 @@ module fru_gather_engine
   assign head_push = four_push & four_data & four_segment.rewrite;
 
   // New length and version of each head cell, in the order the head cells
-  // are read. Only one head cell is read at a time, so a few places are
-  // enough, and a full queue holds the planner at the next datagram.
+  // are read. A full queue holds the planner at the next datagram.
   logic        head_pop;
   logic [16:0] head_out;
 
@@ -904,7 +903,7 @@ module fru_gather_engine
   cell_entry_t issue_entry;
   logic        read_credit;
   logic        read_credit_last;
-  logic        rewrite_busy;
+  logic        rewrite_full;
   logic        gate_closed;
   logic        issue;
   logic        credit;
@@ -925,7 +924,8 @@ module fru_gather_engine
   assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
                      & ~(plan_stall & walk_ahead);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
-  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
+
+  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full);
   assign head_pop = issue & issue_entry.rewrite;
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
@@ -982,7 +982,7 @@ module fru_gather_engine
     .tag_user          (issue_entry.user),
     .read_credit       (read_credit),
     .read_credit_last  (read_credit_last),
-    .rewrite_busy      (rewrite_busy),
+    .rewrite_full      (rewrite_full),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
     .node_returned     (node_returned),
