@@ -347,10 +347,12 @@ How a fragment moves
 
 8. When the byte count reaches the total and the last fragment has been seen,
    the engine marks the context closing and sends a completion (context,
-   level-0 head, total length, version) to the gather queue. Pass-through and
-   discard jobs use the same queue. The word of a completed or discarded
-   context carries the closed mark (``spare[0]``), so a job that reads it
-   later is dropped as late.
+   level-0 head, total length, version) to the gather queue of 32 jobs.
+   Pass-through and discard jobs use the same queue. Completions that come
+   faster than the egress wait there while the engine goes on with other
+   datagrams' inserts. The word of a completed or discarded context carries
+   the closed mark (``spare[0]``), so a job that reads it later is dropped as
+   late.
 
 9. The gather walks level 0 and each node's cell chain ahead of its reads. A
    planner turns every node into a segment of stored bytes, and two chain
@@ -530,6 +532,15 @@ Datagrams of 5 and 6 beats then follow each other at the egress with no
 idle cycle. In a backlog of datagrams of 8 nodes, about every other one
 starts a cycle late, because its first read also waits for its nodes to be
 planned.
+
+Completions can still come faster than the egress for a while. With 32
+datagrams in flight in turn, the round that completes them all gives one
+completion per insert, every 4 cycles at the design point, while each
+datagram takes its beats at the egress. For 8 fragments of 104 bytes that is
+16 beats a datagram, and about 24 datagrams are waiting when the round
+ends. The gather queue holds 32 jobs, 8 in the level-0 walk and planner and
+24 waiting ahead of them, so the insert engine never waits for the gather
+to take these completions.
 
 Search
 ~~~~~~
@@ -1280,6 +1291,10 @@ specification (section Limits). Their causes in the design are these:
   descriptors until the datagram times out. Under sustained load a loss can
   therefore spread to descriptor exhaustion and more drops (design review,
   row S8).
+* Completions waiting. The gather queue holds 32 jobs. With more completed
+  datagrams waiting than that, for example while ``m_axis_tready`` is held
+  low, the insert engine stops at its next completion until the gather
+  takes a job.
 * Free counts. The inner cells of a released run are credited only as the
   count walk reaches them, so during traffic admission and ``CELLS_FREE`` see
   fewer cells than are free.

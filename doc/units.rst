@@ -304,11 +304,17 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - Entries
         - Peak (run)
         - Reason
-      * - Gather queue
+      * - Job queue
         - 8
-        - 8 (workload)
-        - Completions wait here, and in the insert engine's own queue behind
-          it, while the egress is busy.
+        - 8 (several)
+        - Jobs between the level-0 walk and the planner.
+      * - Waiting queue
+        - 24
+        - 21 (exhaust)
+        - Completions wait here while the egress is busy. A job goes
+          straight to the job queue when nothing waits and it has room. With
+          the job queue this holds the completions of 32 datagrams in
+          flight in turn (plan, section Gather rate).
       * - Node queue
         - 16
         - 15 (workload)
@@ -419,10 +425,11 @@ goal of the workload run at the sizes below.
      - All four were busy at once in the workload and overlap runs.
    * - Retire queues
      - 4 each
-     - The workload peaked at 3 records in each queue. Only the collision
-       run, with the egress held back, reached 6 in the gather queue, and
-       there a full queue only stalls the engine. One place is kept for the
-       record of the job in the apply stage.
+     - The workload peaked at 3 records in one queue and 2 in the other.
+       The gather takes a job in every cycle while its own queue of 32 has
+       room, so a record for it waits only for bank C and for its job's
+       level writes. One place is kept for the record of the job in the
+       apply stage.
    * - Level write queues
      - 8 each
      - The workload peaked at 5 writes for a level-0 bank. A queue stops

@@ -64,6 +64,7 @@ module fru_gather_engine
 );
 
   localparam int JOBS = 8;
+  localparam int WAITING = 24;
   localparam int NODES = 16;
   localparam int SEGMENTS = 2;
   localparam int CELL_QUEUE = 4;
@@ -177,7 +178,43 @@ module fru_gather_engine
     return job;
   endfunction
 
-  // Gather queue: the walk pointer runs ahead, the plan pointer frees slots
+  // Waiting jobs. A job goes straight to the job queue when nothing waits
+  // and the queue has room, so an idle gather starts without delay.
+  job_entry_t             arriving;
+  job_entry_t             waiting_head;
+  logic                   waiting_ready;
+  logic                   waiting_full;
+  logic                   waiting_push;
+  logic                   waiting_pop;
+  logic                   job_room;
+  logic                   direct;
+
+  assign arriving = job_pack(gather_job);
+  assign gather_ready = ~waiting_full;
+  assign direct = gather_valid & ~waiting_ready & job_room;
+  assign waiting_push = gather_valid & ~waiting_full & ~direct;
+  assign waiting_pop = waiting_ready & job_room;
+
+  fru_gather_fifo #(
+    .WIDTH   ($bits(job_entry_t)),
+    .DEPTH   (WAITING),
+    .GATED   (1'b1),
+    .ONE_HOT (1'b1)
+  ) u_waiting (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (waiting_push),
+    .push_data (arriving),
+    .pop       (waiting_pop),
+    .pop_data  (waiting_head),
+    .fast_data (),
+    .not_empty (waiting_ready),
+    .full      (waiting_full),
+    .count     ()
+  );
+
+  // Job queue: the walk pointer runs ahead, the plan pointer frees slots
   job_entry_t [JOBS-1:0]  jobs;
   job_entry_t             job_in;
   logic [3:0]             job_write;
@@ -189,9 +226,9 @@ module fru_gather_engine
   gather_job_t            walk_job;
   gather_job_t            plan_job;
 
-  assign gather_ready = (job_write - job_plan) != 4'(JOBS);
-  assign job_push = gather_valid & gather_ready;
-  assign job_in = job_pack(gather_job);
+  assign job_room = (job_write - job_plan) != 4'(JOBS);
+  assign job_push = waiting_pop | direct;
+  assign job_in = waiting_ready ? waiting_head : arriving;
   assign walk_job = job_unpack(jobs[job_walk[2:0]]);
   assign plan_job = job_unpack(jobs[job_plan[2:0]]);
 

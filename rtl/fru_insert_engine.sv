@@ -1839,7 +1839,7 @@ module fru_insert_engine
     assign queue_head[queue] = head;
     assign queue_ready[queue] = retire_count[queue] != '0
         && (!head.wait_writes || !tag_pending[head.entry])
-        && (!head.gather_valid || !gather_out_valid)
+        && (!head.gather_valid || !gather_out_valid || gather_ready)
         && (!head.release_valid || !release_out_valid);
     assign queue_pop[queue] = retire_go && retire_pick == PICK;
 
