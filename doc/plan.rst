@@ -481,7 +481,8 @@ rate, and that is our design point.
      - 1 beat a cycle
    * - Buffer writes
      - 80 bytes of IPv4 payload, 3 word writes every 4 cycles (0.75)
-     - 1 word a cycle, a write waits only while its pair is read
+     - 1 word a cycle, a write waits only while its pair is read by a read
+       that is less than 9 beats ahead of the egress
    * - Buffer reads
      - 32 bytes a cycle for the egress beat
      - 64 bytes a cycle (one cell)
@@ -532,6 +533,13 @@ Datagrams of 5 and 6 beats then follow each other at the egress with no
 idle cycle. In a backlog of datagrams of 8 nodes, about every other one
 starts a cycle late, because its first read also waits for its nodes to be
 planned.
+
+Once the gather keeps up with the egress, its reads come at the egress rate
+during a backlog, which is also when fragments arrive fastest. A read wins
+its bank pair over a word write of the writer, whose 22-beat buffer has
+little room left during back-to-back trains. So a read that has 9 beats
+queued ahead of it gives way for a cycle to a write on its pair, and it is
+still back before the egress needs it.
 
 Completions can still come faster than the egress for a while. With 32
 datagrams in flight in turn, the round that completes them all gives one

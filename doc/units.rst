@@ -286,6 +286,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    cells, so 96. With 80 lanes a backlog of 6-beat datagrams leaves about
    one idle cycle ahead of each head beat.
 
+   The gather also sees the writer's word write (``write_valid``,
+   ``write_cell``). A read that has 9 beats queued ahead of it gives way for
+   a cycle to a write on its bank pair, because the crossbar would hold the
+   write back instead, and the read still returns in time.
+
    The head cell's new length and version go with its read into one of four
    patch places in the aligner, which also take its checksum as the three
    checksum stages finish. The place is free again when the head beat

@@ -487,6 +487,8 @@ module fru
     .walk_ready             (walk_ready),
     .walk_result_valid      (walk_result_valid),
     .walk_result_next       (walk_result_next),
+    .write_valid            (write_valid),
+    .write_cell             (write_cell),
     .read_valid             (read_valid),
     .read_cell              (read_cell),
     .read_data_valid        (read_data_valid),

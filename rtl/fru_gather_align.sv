@@ -27,6 +27,7 @@ module fru_gather_align
   output logic                read_credit,
   output logic                read_credit_last,
   output logic                rewrite_full,
+  output logic                read_ahead,
 
   // Crossbar return
   input  logic                read_data_valid,
@@ -101,6 +102,11 @@ module fru_gather_align
   // read, are sure of their ring places
   assign read_credit = used <= (PLACE_BITS + 1)'(RING - 16);
   assign read_credit_last = used <= (PLACE_BITS + 1)'(RING - 23);
+
+  // With 9 beats queued ahead, a read that issues a cycle late still returns
+  // before the egress needs it. Only a head read, whose beat also waits for
+  // its checksum, can then leave an idle cycle between two datagrams.
+  assign read_ahead = used >= (PLACE_BITS + 1)'(72);
 
   // Tags ride along with their reads, whose latency is fixed
   logic [TAG_BITS-1:0]              tag_in;

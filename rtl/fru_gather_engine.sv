@@ -35,6 +35,10 @@ module fru_gather_engine
   input  logic                  walk_result_valid,
   input  logic [CELL_BITS-1:0]  walk_result_next,
 
+  // The writer's word write, for giving way on its bank pair
+  input  logic                  write_valid,
+  input  logic [CELL_BITS-1:0]  write_cell,
+
   // Cell reads
   output logic                  read_valid,
   output logic [CELL_BITS-1:0]  read_cell,
@@ -941,6 +945,7 @@ module fru_gather_engine
   logic        read_credit;
   logic        read_credit_last;
   logic        rewrite_full;
+  logic        read_ahead;
   logic        gate_closed;
   logic        issue;
   logic        credit;
@@ -962,7 +967,15 @@ module fru_gather_engine
                      & ~(plan_stall & walk_ahead);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
 
-  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full);
+  // A read that is well ahead of the egress gives way to a word write on its
+  // bank pair, which the crossbar would hold back instead. The writer stays
+  // on its pair into the next cycle, when the read would reach the crossbar,
+  // for the second word of a cell and for a write that waits.
+  logic write_clash;
+
+  assign write_clash = write_valid & (write_cell[10:8] == issue_entry.address[10:8]) & read_ahead;
+  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full)
+               & ~write_clash;
   assign head_pop = issue & issue_entry.rewrite;
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
@@ -1020,6 +1033,7 @@ module fru_gather_engine
     .read_credit       (read_credit),
     .read_credit_last  (read_credit_last),
     .rewrite_full      (rewrite_full),
+    .read_ahead        (read_ahead),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
     .node_returned     (node_returned),
