@@ -1275,6 +1275,427 @@ def run_registers(case):
     case.idle_state()
 
 
+def whole_datagram(flow, payload):
+    """The datagram that a flow's fragments rebuild, as the model writes it."""
+    model = fm.Model()
+    model.receive(fragment_packet(flow, 0, False, payload))
+    packet = model.take_outputs()[0].packet
+    fm.check_datagram(packet)
+    return packet
+
+
+def run_descriptors(case):
+    rng = case.random
+    tick_cycles, timeout = 99, 100
+    configure_timeout(case, tick_cycles, timeout)
+    slots = Slots(case, linger=0)
+
+    case.scenario("a new key admitted with five descriptors free while a covering fragment splits")
+    # Nine datagrams of 8-byte pieces hold all but eight descriptors. Each
+    # step stores a head and an inner piece of a datagram and ends it with a
+    # cover that splits around the inner piece, taking a kept-back
+    # descriptor. A new key arrives after the cover, one cycle later at each
+    # step, so that its admission meets the split in some step. Whether the
+    # new key then finds a descriptor depends on that timing, so these
+    # datagrams may or may not leave, and the counts are checked once the
+    # block is idle.
+    holders = [slots.pick(False, 0) for _ in range(9)]
+    held = 0
+    pieces = []
+    for index, flow in enumerate(holders):
+        count = 56 if index < 8 else fm.DESCRIPTORS - 8 - 8 * 56
+        pieces.append([(flow, 16 * step + 8) for step in range(count)])
+        held += count
+    assert held == fm.DESCRIPTORS - 8
+    for flow, start in interleave(case, pieces):
+        case.send(piece_packet(flow, start, start + 8, True, rng.getrandbits(16)), gap=8, model=False)
+    case.wait_ingress()
+    case.wait(200)
+    case.read(fm.ADDRESS_DESCRIPTORS_FREE, 8)
+
+    for delay in range(48):
+        cover = slots.pick(False, 0)
+        newcomer = slots.pick(False, 0)
+        cover_payload = fm.pattern(48, rng.getrandbits(16))
+        newcomer_payload = fm.pattern(rng.randint(65, 120), rng.getrandbits(16))
+        for flow, payload in ((cover, cover_payload), (newcomer, newcomer_payload)):
+            packet = whole_datagram(flow, payload)
+            for _ in range(2):
+                case.expect(packet, fm.USER_DATAGRAM, gap_free=False, optional=True)
+        case.send(fragment_packet(cover, 0, True, cover_payload[:8]), gap=4, model=False)
+        case.send(fragment_packet(cover, 16, True, cover_payload[16:24]), gap=4, model=False)
+        case.send(fragment_packet(cover, 8, False, cover_payload[8:]), gap=30, model=False)
+        case.send(fragment_packet(newcomer, 0, True, newcomer_payload[:64]), gap=delay, model=False, pace=False)
+        case.wait_ingress()
+        case.wait(150)
+        case.send(fragment_packet(newcomer, 64, False, newcomer_payload[64:]), model=False)
+        case.wait_ingress()
+        case.wait(150)
+        slots.release(cover, 0)
+    offered = case.sent
+
+    case.wait(expiry_wait(tick_cycles, timeout))
+    case.wait_expiry(expiry_wait(tick_cycles, timeout))
+    case.wait(3000)
+    case.check(timeout=100, quiet=100)
+    case.model.counters["FRAGMENTS_IN"] = offered
+    case.counters(any_of=[name for name in fm.COUNTER_NAMES if name != "FRAGMENTS_IN"], show=True)
+    case.idle_state()
+
+    case.scenario("checked traffic on the same block afterwards")
+    for _ in range(3):
+        mixed_traffic(case, 12, passes=4)
+        case.settle()
+    case.idle_state()
+
+
+def run_admission(case):
+    rng = case.random
+
+    case.scenario("the block enabled again around the last fragment of a live datagram")
+    # The last fragment's first beat comes from 24 cycles before the write
+    # of ENABLE starts to 16 cycles after. It may pass through or complete
+    # the datagram, but it never opens a second context for the key, so at
+    # most one context is live afterwards. A core reset clears each step.
+    for start in range(-24, 17):
+        flow = new_flow(rng, start % 2 == 0)
+        sizes = [64, 64] if not flow.ipv6 else [56, 72]
+        (_, _, first), (_, _, last) = datagram(flow, sizes, rng.getrandbits(16))
+        assert case.send(first) == "INSERTED"
+        case.settle()
+        case.write(fm.ADDRESS_CONTROL, 0)
+        case.wait(30)
+        joined = fm.Model()
+        joined.receive(first)
+        joined.receive(last)
+        case.expect(joined.take_outputs()[0].packet, fm.USER_DATAGRAM, optional=True)
+        case.expect(last, fm.USER_PASS, optional=True)
+        if start < 0:
+            case.send(last, model=False)
+            case.wait(-start)
+            case.write(fm.ADDRESS_CONTROL, 1, flags=BACKGROUND)
+        else:
+            case.write(fm.ADDRESS_CONTROL, 1, flags=BACKGROUND)
+            case.wait(start)
+            case.send(last, model=False)
+        case.wait_axi()
+        case.wait_ingress()
+        case.wait(100)
+        case.check(quiet=100)
+        case.read(fm.ADDRESS_CONTEXTS_LIVE, 0, flags=TOLERANT, alternative=1)
+        case.model.counters["FRAGMENTS_IN"] += 1
+        case.counters(any_of=("INSERTED", "DATAGRAMS_OUT", "PASS_DISABLED", "PASS_OUT"))
+        case.reset_core(4)
+        case.wait(20)
+
+    case.scenario("fragments of new keys dropped at their last beat, then a datagram in each of their sets")
+    # Each kind of drop found only at the last beat fills one set, four keys
+    # of it, unless the drop leaves no context behind
+    kinds = [
+        ("receive error", False, lambda flow: piece_packet(flow, 8, 40, True, rng.getrandbits(16)), True),
+        ("receive error", True, lambda flow: piece_packet(flow, 8, 40, True, rng.getrandbits(16)), True),
+        ("3 bytes short", True, lambda flow: piece_packet(flow, 64, 120, True, rng.getrandbits(16))[:-3], False),
+        ("3 bytes short", False, lambda flow: piece_packet(flow, 64, 120, True, rng.getrandbits(16))[:-3], False),
+        ("longer than 9,600 bytes", False,
+         lambda flow: fragment_packet(flow, 8, True, fm.pattern(64, 1), padding=bytes(9608 - 84)), False),
+    ]
+    sets = rng.sample(range(fm.SETS), len(kinds))
+    for (_, ipv6, make, rx_error), set_index in zip(kinds, sets):
+        for _ in range(fm.WAYS):
+            flow = new_flow(rng, ipv6, set_index=set_index)
+            assert case.send(make(flow), rx_error=rx_error) == "DROP_ERROR"
+    case.wait_ingress()
+    case.wait(100)
+    case.read(fm.ADDRESS_CONTEXTS_LIVE, 0)
+    for set_index in sets:
+        flow = new_flow(rng, rng.random() < 0.5, set_index=set_index)
+        for _, _, packet in datagram(flow, [64, 40], rng.getrandbits(16)):
+            assert case.send(packet) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def full_sets(case, count, ipv6_share=0.5):
+    """Sets made full by four live datagrams each, one 84-byte fragment apiece."""
+    rng = case.random
+    sets = rng.sample(range(fm.SETS), count)
+    live = []
+    for set_index in sets:
+        for _ in range(fm.WAYS):
+            flow = new_flow(rng, rng.random() < ipv6_share, set_index=set_index)
+            fragments = datagram(flow, [64, rng.randint(20, 60)], rng.getrandbits(16))
+            assert case.send(fragments[0][2], gap=4) == "INSERTED"
+            live.append(fragments[1][2])
+    return sets, live
+
+
+def run_passthrough(case):
+    rng = case.random
+
+    case.scenario("fragments of new keys of full sets pass through in arrival order under long egress stalls")
+    sets, endings = full_sets(case, 4, ipv6_share=0.0)
+    case.settle()
+    case.optional = True
+    start = case.sent
+    for _ in range(300):
+        flow = new_flow(rng, rng.random() < 0.3, set_index=rng.choice(sets))
+        offset = 8 * rng.randint(1, 100)
+        gap = 0 if rng.random() < 0.7 else rng.randint(1, 8)
+        case.send(piece_packet(flow, offset, offset + 8 * rng.randint(1, 8), True, rng.getrandbits(16)),
+                  gap=gap, pace=False)
+    # Egress stalls of up to 400 cycles while the fragments come in
+    case.wait_sent(start + 1)
+    for _ in range(4):
+        case.tready(0)
+        case.wait(rng.randint(100, 400))
+        case.tready(1)
+        case.wait(rng.randint(5, 60))
+    case.optional = False
+    case.wait_ingress()
+    case.tready(1)
+    case.wait(500)
+    case.check(timeout=100, quiet=100)
+    case.counters(any_of=("PASS_ROOM", "PASS_REFUSED", "PASS_OUT", "DROP_QUEUE_FULL", "DROP_NO_CELLS",
+                          "DROP_OVERFLOW"), show=True)
+
+    case.scenario("the full sets' datagrams completed")
+    for packet in endings:
+        assert case.send(packet, gap=4) == "INSERTED"
+    case.settle()
+    case.idle_state()
+
+
+def run_padding(case):
+    rng = case.random
+
+    def padded(packet, length):
+        return packet + fm.pattern(length - len(packet), len(packet))
+
+    case.scenario("unsupported packets with padding past the cells of their stated length")
+    source, destination = rng.getrandbits(32), rng.getrandbits(32)
+    v6source, v6destination = rng.getrandbits(128), rng.getrandbits(128)
+    unsupported = [
+        padded(fm.ipv4_packet(source, destination, 17, 1, 0, False, fm.pattern(20, 1)), 71),
+        padded(fm.ipv4_packet(source, destination, 6, 2, 0, False, fm.pattern(44, 2)), 65),
+        padded(fm.ipv4_packet(source, destination, 6, 3, 0, False, fm.pattern(100, 3)), 300),
+        padded(fm.ipv4_packet(source, destination, 17, 4, 0, False, fm.pattern(12, 4)), 60),
+        padded(fm.ipv6_packet(v6source, v6destination, 5, 0, False, fm.pattern(20, 5), fragment=False), 129),
+        padded(fm.ipv6_packet(v6source, v6destination, 6, 0, False, fm.pattern(30, 6)), 200),
+    ]
+    for packet in unsupported:
+        assert case.send(packet, gap=rng.randint(0, 4)) == "PASS_UNSUPPORTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("fragments passed through with padding while the block is disabled")
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.wait(4)
+    for ipv6, payload, length in ((False, 32, 65), (False, 40, 130), (True, 16, 200), (True, 56, 129),
+                                  (False, 8, 64)):
+        flow = new_flow(rng, ipv6)
+        packet = padded(piece_packet(flow, 8, 8 + payload, True, rng.getrandbits(16)), length)
+        assert case.send(packet, gap=rng.randint(0, 4)) == "PASS_DISABLED"
+    case.settle()
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    case.counters()
+    case.idle_state()
+
+    case.scenario("fragments of full sets passed through with padding")
+    sets, endings = full_sets(case, 1)
+    refused = []
+    for length in (65, 100, 129, 300):
+        flow = new_flow(rng, length % 2 == 0, set_index=sets[0])
+        packet = padded(piece_packet(flow, 64, 96, True, rng.getrandbits(16)), length)
+        assert case.send(packet, gap=2) == "PASS_ROOM"
+        refused.append(flow)
+    for flow, length in zip(refused, (70, 97, 160, 257)):
+        packet = padded(piece_packet(flow, 0, 40, True, rng.getrandbits(16)), length)
+        assert case.send(packet, gap=2) == "PASS_REFUSED"
+    for packet in endings:
+        assert case.send(packet, gap=4) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def run_line_rate(case):
+    rng = case.random
+
+    case.scenario("a datagram streams out without gaps while a fragment of about 8,000 bytes is stored")
+    for ipv6 in (False, False, True):
+        flow = new_flow(rng, ipv6)
+        for _, _, packet in datagram(flow, [512, 200], rng.getrandbits(16)):
+            assert case.send(packet, pace=False) == "INSERTED"
+        large = new_flow(rng, ipv6)
+        fragments = datagram(large, [7976 if not ipv6 else 7952, 40], rng.getrandbits(16))
+        assert case.send(fragments[0][2], pace=False) == "INSERTED"
+        case.wait_ingress()
+        case.wait(300)
+        assert case.send(fragments[1][2]) == "INSERTED"
+        case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv4 datagrams of 16 fragments of 100 bytes, in order, back to back")
+    for _ in range(60):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [80] * 16, rng.getrandbits(16)):
+            assert case.send(packet, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv4 datagrams of 2, 3, 4 and 8 fragments of 100 bytes, in order, back to back")
+    for number in range(200):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [80] * (2, 3, 4, 8)[number % 4], rng.getrandbits(16)):
+            assert case.send(packet, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv6 datagrams of four 4,000-byte fragments, in order, a fragment every 160 cycles")
+    for _ in range(30):
+        flow = new_flow(rng, True)
+        for _, _, packet in datagram(flow, [3952] * 4, rng.getrandbits(16)):
+            assert len(packet) == 4000
+            assert case.send(packet, gap=35, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("every context live, then 400 fragments of 100 bytes of new keys back to back")
+    live = []
+    for set_index in range(fm.SETS):
+        for _ in range(fm.WAYS):
+            flow = new_flow(rng, False, set_index=set_index)
+            live.append(datagram(flow, [64, 40], rng.getrandbits(16)))
+    for fragments in shuffled(case, live):
+        assert case.send(fragments[0][2], gap=4) == "INSERTED"
+    case.settle()
+    for _ in range(400):
+        flow = new_flow(rng, False)
+        assert case.send(piece_packet(flow, 80, 160, True, rng.getrandbits(16)), pace=False) == "PASS_ROOM"
+    case.settle()
+    for fragments in shuffled(case, live):
+        assert case.send(fragments[1][2], gap=8) == "INSERTED"
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
+
+def send_at_line_rate(case, packets):
+    """104-byte fragments at 200 Gb/s: four idle cycles after every 25."""
+    for index, packet in enumerate(packets):
+        gap = 4 if index % 25 == 0 and index > 0 else 0
+        assert case.send(packet, gap=gap, pace=False) == "INSERTED"
+
+
+def run_completions(case):
+    rng = case.random
+
+    case.scenario("IPv6 datagrams of two 104-byte fragments, in order, at 200 Gb/s")
+    packets = []
+    for _ in range(300):
+        flow = new_flow(rng, True)
+        packets += [packet for _, _, packet in datagram(flow, [56, 56], rng.getrandbits(16))]
+    send_at_line_rate(case, packets)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("32 IPv6 datagrams of eight 104-byte fragments in flight in turn at 200 Gb/s, six rounds")
+    # Each round takes one set in each half of the table, the halves in
+    # turn, so no set is full while the last round's datagrams leave
+    packets = []
+    for number in range(6):
+        half = number % 2
+        sets = rng.sample(range(half * fm.SETS // 2, (half + 1) * fm.SETS // 2), 32)
+        flows = [new_flow(rng, True, set_index=set_index) for set_index in sets]
+        rounds = [datagram(flow, [56] * 8, rng.getrandbits(16)) for flow in flows]
+        for index in range(8):
+            packets += [fragments[index][2] for fragments in rounds]
+    send_at_line_rate(case, packets)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("128 datagrams holding one 100-byte IPv4 fragment, completed in turn one every 6 cycles")
+    flows = [new_flow(rng, False, set_index=index // 2) for index in range(128)]
+    held = [datagram(flow, [80, 80], rng.getrandbits(16)) for flow in flows]
+    for fragments in held:
+        assert case.send(fragments[0][2], gap=4) == "INSERTED"
+    case.settle()
+    for fragments in shuffled(case, held):
+        assert case.send(fragments[1][2], gap=2, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def same_signature(case, count, ipv6=False):
+    """Flows whose keys fall in one set with one signature."""
+    first = new_flow(case.random, ipv6)
+    flows = [first]
+    while len(flows) < count:
+        flow = new_flow(case.random, ipv6, set_index=first.set_index)
+        if fm.key_signature(flow.key) == fm.key_signature(first.key):
+            flows.append(flow)
+    return flows
+
+
+def run_signatures(case):
+    rng = case.random
+
+    case.scenario("two live keys with one set and signature, 1,600-byte datagrams alternately back to back")
+    flows = same_signature(case, 2)
+    pair = [datagram(flow, [80] * 20, rng.getrandbits(16)) for flow in flows]
+    for one, two in zip(*pair):
+        assert case.send(one[2], pace=False) == "INSERTED"
+        assert case.send(two[2], pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    for count in (3, 4):
+        case.scenario("%d live keys with one set and signature, a fragment every 8 cycles" % count)
+        flows = same_signature(case, count, ipv6=count == 4)
+        sizes = [56] * 20 if count == 4 else [80] * 20
+        datagrams = [datagram(flow, sizes, rng.getrandbits(16)) for flow in flows]
+        # Four beats and four idle cycles each
+        for index in range(20):
+            for fragments in datagrams:
+                assert case.send(fragments[index][2], gap=4, pace=False) == "INSERTED"
+        case.settle()
+        case.counters()
+        case.idle_state()
+
+
+def run_interleaved(case):
+    rng = case.random
+
+    for count, number in ((24, 15), (32, 15)):
+        case.scenario("%d IPv6 datagrams of %d fragments of 104 bytes in turn at 200 Gb/s, each shuffled"
+                      % (count, number))
+        used = {}
+        flows = []
+        for _ in range(count):
+            flow = new_flow(rng, True, avoid=lambda set_index: used.get(set_index, 0) >= 2)
+            used[flow.set_index] = used.get(flow.set_index, 0) + 1
+            flows.append(flow)
+        datagrams = [shuffled(case, datagram(flow, [56] * number, rng.getrandbits(16))) for flow in flows]
+        packets = []
+        for index in range(number):
+            packets += [fragments[index][2] for fragments in datagrams]
+        send_at_line_rate(case, packets)
+        case.settle()
+        case.counters()
+        case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -1288,6 +1709,14 @@ RUNS = {
     "reset_both": run_reset_both,
     "train": run_train,
     "registers": run_registers,
+    "descriptors": run_descriptors,
+    "admission": run_admission,
+    "passthrough": run_passthrough,
+    "padding": run_padding,
+    "line_rate": run_line_rate,
+    "completions": run_completions,
+    "signatures": run_signatures,
+    "interleaved": run_interleaved,
 }
 
 
