@@ -293,10 +293,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 
    The head cell's new length and version go with its read into one of four
    patch places in the aligner, which also take its checksum as the three
-   checksum stages finish. The place is free again when the head beat
-   leaves. A head read waits only while all four places are taken
-   (``rewrite_full``), so the next datagram's reads follow the last read of
-   the one before.
+   checksum stages finish. The place is free again in the cycle after the
+   head beat leaves, which is counted from a register so that the place
+   counts stay off ``m_axis_tready``. A head read waits only while all four
+   places are taken (``rewrite_full``), so the next datagram's reads follow
+   the last read of the one before.
 
    The other buffers are sized from their peaks in the 12 bench runs
    (commit 1157a89) and from the unit bench, where the egress must stay

@@ -319,16 +319,20 @@ module fru_gather_align
   assign patch_issued = tag_push & tag_rewrite;
   assign patch_load = read_data_valid & return_rewrite;
 
-  // Places taken from the head read's issue until its beat has gone out.
-  // Counts are formed with and without the beat leaving, and patch_taken,
-  // which follows m_axis_tready, only picks one.
-  logic [PATCH_BITS:0] open_stay;
-  logic [PATCH_BITS:0] open_leave;
-  logic [PATCH_BITS:0] done_stay;
+  // Places taken from the head read's issue until its beat has gone out. A
+  // head beat that leaves is counted a cycle later, from patch_left, to keep
+  // these counts off m_axis_tready, so a full set of places frees a cycle
+  // late.
+  logic                  patch_left;
+  logic [PATCH_BITS-1:0] emit_place;
+  logic [PATCH_BITS:0]   open_now;
+  logic [PATCH_BITS:0]   open_next;
+  logic [PATCH_BITS:0]   done_now;
 
-  assign open_stay = patches_open + (PATCH_BITS + 1)'(patch_issued);
-  assign open_leave = open_stay - (PATCH_BITS + 1)'(1);
-  assign done_stay = patches_done + (PATCH_BITS + 1)'(check_step[2]);
+  assign emit_place = patch_emit + PATCH_BITS'(patch_left);
+  assign open_now = patches_open - (PATCH_BITS + 1)'(patch_left);
+  assign open_next = open_now + (PATCH_BITS + 1)'(patch_issued);
+  assign done_now = patches_done - (PATCH_BITS + 1)'(patch_left);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -336,6 +340,7 @@ module fru_gather_align
       patch_load_place <= '0;
       patch_done_place <= '0;
       patch_emit <= '0;
+      patch_left <= 1'b0;
       patches_open <= '0;
       patches_done <= '0;
       rewrite_full <= 1'b0;
@@ -344,10 +349,11 @@ module fru_gather_align
       patch_issue <= patch_issue + PATCH_BITS'(patch_issued);
       patch_load_place <= patch_load_place + PATCH_BITS'(patch_load);
       patch_done_place <= patch_done_place + PATCH_BITS'(check_step[2]);
-      patch_emit <= patch_emit + PATCH_BITS'(patch_taken);
-      patches_open <= patch_taken ? open_leave : open_stay;
-      patches_done <= patch_taken ? done_stay - (PATCH_BITS + 1)'(1) : done_stay;
-      rewrite_full <= !patch_taken && open_stay == (PATCH_BITS + 1)'(PATCHES);
+      patch_emit <= emit_place;
+      patch_left <= patch_taken;
+      patches_open <= open_next;
+      patches_done <= done_now + (PATCH_BITS + 1)'(check_step[2]);
+      rewrite_full <= open_next == (PATCH_BITS + 1)'(PATCHES);
       check_step <= {check_step[1:0], patch_load};
     end
   end
@@ -445,8 +451,8 @@ module fru_gather_align
   assign rewrite_stay = slot_rewrite[emit_slot] | (read_data_valid & return_rewrite & return_slot == emit_slot);
   assign rewrite_leave = slot_rewrite[emit_slot_next]
                        | (read_data_valid & return_rewrite & return_slot == emit_slot_next);
-  assign patch_stay = check_step[2] | (patches_done != '0);
-  assign patch_leave = check_step[2] | (patches_done > (PATCH_BITS + 1)'(emit_rewrite));
+  assign patch_stay = check_step[2] | (done_now != '0);
+  assign patch_leave = check_step[2] | (done_now > (PATCH_BITS + 1)'(emit_rewrite));
   assign ready_stay = beat_stay & ~(rewrite_stay & ~patch_stay);
   assign ready_leave = beat_leave & ~(rewrite_leave & ~patch_leave);
 
@@ -514,10 +520,10 @@ module fru_gather_align
   logic [1:0]  emit_flags;
   logic [15:0] emit_checksum;
 
-  assign emit_ipv6 = patch_ipv6[patch_emit];
-  assign emit_length = patch_length[patch_emit];
-  assign emit_flags = patch_flags[patch_emit];
-  assign emit_checksum = patch_checksum[patch_emit];
+  assign emit_ipv6 = patch_ipv6[emit_place];
+  assign emit_length = patch_length[emit_place];
+  assign emit_flags = patch_flags[emit_place];
+  assign emit_checksum = patch_checksum[emit_place];
 
   always_comb begin
     beat_data = beat_selected;
