@@ -538,8 +538,9 @@ Once the gather keeps up with the egress, its reads come at the egress rate
 during a backlog, which is also when fragments arrive fastest. A read wins
 its bank pair over a word write of the writer, whose 22-beat buffer has
 little room left during back-to-back trains. So a read that has 9 beats
-queued ahead of it gives way for a cycle to a write on its pair, and it is
-still back before the egress needs it.
+queued ahead of it gives way for a cycle to a write on its pair. It is still
+back before the egress needs it, except that a head read can then start its
+datagram a cycle late.
 
 Completions can still come faster than the egress for a while. With 32
 datagrams in flight in turn, the round that completes them all gives one

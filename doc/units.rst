@@ -289,7 +289,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    The gather also sees the writer's word write (``write_valid``,
    ``write_cell``). A read that has 9 beats queued ahead of it gives way for
    a cycle to a write on its bank pair, because the crossbar would hold the
-   write back instead, and the read still returns in time.
+   write back instead. The read still returns in time, but for a head read,
+   whose datagram can then start a cycle late.
 
    The head cell's new length and version go with its read into one of four
    patch places in the aligner, which also take its checksum as the three
