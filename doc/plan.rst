@@ -350,10 +350,12 @@ How a fragment moves
 
 8. When the byte count reaches the total and the last fragment has been seen,
    the engine marks the context closing and sends a completion (context,
-   level-0 head, total length, version) to the gather queue. Pass-through and
-   discard jobs use the same queue. The word of a completed or discarded
-   context carries the closed mark (``spare[0]``), so a job that reads it
-   later is dropped as late.
+   level-0 head, total length, version) to the gather queue of 32 jobs.
+   Pass-through and discard jobs use the same queue. Completions that come
+   faster than the egress wait there while the engine goes on with other
+   datagrams' inserts. The word of a completed or discarded context carries
+   the closed mark (``spare[0]``), so a job that reads it later is dropped as
+   late.
 
 9. The gather walks level 0 and each node's cell chain ahead of its reads. A
    planner turns every node into a segment of stored bytes, and two chain
@@ -363,9 +365,10 @@ How a fragment moves
    cycle, aligns bytes on 4-byte lanes and emits a full beat every cycle. It
    rewrites the header of the offset-0 fragment (IPv4 total length, flags,
    offset and checksum, IPv6 payload length and the Next Header ahead of the
-   removed Fragment header). It frees each node's run and descriptor as soon
-   as the node's last cell is back, and the context after the job's last
-   release.
+   removed Fragment header). Up to four datagrams' head cells can be between
+   their read and their beat, so one datagram's reads follow the last read of
+   the one before. It frees each node's run and descriptor as soon as the
+   node's last cell is back, and the context after the job's last release.
 
 Overlaps and trims
 ~~~~~~~~~~~~~~~~~~
@@ -492,7 +495,8 @@ rate, and that is our design point.
      - 1 beat a cycle
    * - Buffer writes
      - 80 bytes of IPv4 payload, 3 word writes every 4 cycles (0.75)
-     - 1 word a cycle, a write waits only while its pair is read
+     - 1 word a cycle, a write waits only while its pair is read by a read
+       that is less than 9 beats ahead of the egress
    * - Buffer reads
      - 32 bytes a cycle for the egress beat
      - 64 bytes a cycle (one cell)
@@ -516,6 +520,50 @@ last cells come from the node, and middle cells from the link walk. The walk
 gives one cell per 2 cycles, which is one beat a cycle for full cells. The
 level-0 walk gives one node per 2 cycles, so for short fragments it has to run
 ahead of the stream, which is why the gather waits until it can't run dry.
+
+Gather rate
+~~~~~~~~~~~
+
+The smallest datagram of the design point is two fragments of 100 bytes or
+more. It arrives in 8 cycles (200 bytes at 25 bytes a cycle) and leaves in
+5 or 6 beats, one a cycle. For example, an IPv6 datagram of a 104-byte and
+a 100-byte fragment is 148 bytes out, and an IPv4 datagram of two 100-byte
+fragments is 180 bytes. So the gather has to start a datagram as soon as
+the egress has taken the one before, and the start-up of a datagram has to
+overlap the previous one's beats.
+
+A datagram takes about 20 cycles from its job to its first beat: a level-0
+step of 1 or 2 cycles a node, the 5 planner stages, the 5-cycle read and 3
+more cycles for the head cell's checksum. The level-0 walk and the planner
+run ahead of the reads, so only the read and the checksum have to be
+covered by the ring of returned cells. A head cell's beat can leave 9
+cycles after its read is issued, against 6 for other cells, so 9 beats must
+be queued ahead of a head read for the egress to stay busy across the
+boundary. The ring holds 96 lanes (12 cells) for that, and the unit
+interfaces derive the size. The head cell's new length, version and
+checksum are held in one of four patch places from its read until its beat
+leaves, so a head read never waits for an earlier datagram's beat.
+Datagrams of 5 and 6 beats then follow each other at the egress with no
+idle cycle. In a backlog of datagrams of 8 nodes, about every other one
+starts a cycle late, because its first read also waits for its nodes to be
+planned.
+
+Once the gather keeps up with the egress, its reads come at the egress rate
+during a backlog, which is also when fragments arrive fastest. A read wins
+its bank pair over a word write of the writer, whose 22-beat buffer has
+little room left during back-to-back trains. So a read that has 9 beats
+queued ahead of it gives way for a cycle to a write on its pair. It is still
+back before the egress needs it, except that a head read can then start its
+datagram a cycle late.
+
+Completions can still come faster than the egress for a while. With 32
+datagrams in flight in turn, the round that completes them all gives one
+completion per insert, every 4 cycles at the design point, while each
+datagram takes its beats at the egress. For 8 fragments of 104 bytes that is
+16 beats a datagram, and about 24 datagrams are waiting when the round
+ends. The gather queue holds 32 jobs, 8 in the level-0 walk and planner and
+24 waiting ahead of them, so the insert engine never waits for the gather
+to take these completions.
 
 Search
 ~~~~~~
@@ -1306,6 +1354,10 @@ specification (section Limits). Their causes in the design are these:
   signature with another live key, in turn, lose their way hints, and each
   wrong way read costs a period. At line rate the lookup's queue can then
   overflow.
+* Completions waiting. The gather queue holds 32 jobs. With more completed
+  datagrams waiting than that, for example while ``m_axis_tready`` is held
+  low, the insert engine stops at its next completion until the gather
+  takes a job.
 * Free counts. The inner cells of a released run are credited only as the
   count walk reaches them, so during traffic admission and ``CELLS_FREE`` see
   fewer cells than are free.

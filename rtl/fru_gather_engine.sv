@@ -35,6 +35,10 @@ module fru_gather_engine
   input  logic                  walk_result_valid,
   input  logic [CELL_BITS-1:0]  walk_result_next,
 
+  // The writer's word write, for giving way on its bank pair
+  input  logic                  write_valid,
+  input  logic [CELL_BITS-1:0]  write_cell,
+
   // Cell reads
   output logic                  read_valid,
   output logic [CELL_BITS-1:0]  read_cell,
@@ -64,6 +68,7 @@ module fru_gather_engine
 );
 
   localparam int JOBS = 8;
+  localparam int WAITING = 24;
   localparam int NODES = 16;
   localparam int SEGMENTS = 2;
   localparam int CELL_QUEUE = 4;
@@ -177,7 +182,43 @@ module fru_gather_engine
     return job;
   endfunction
 
-  // Gather queue: the walk pointer runs ahead, the plan pointer frees slots
+  // Waiting jobs. A job goes straight to the job queue when nothing waits
+  // and the queue has room, so an idle gather starts without delay.
+  job_entry_t             arriving;
+  job_entry_t             waiting_head;
+  logic                   waiting_ready;
+  logic                   waiting_full;
+  logic                   waiting_push;
+  logic                   waiting_pop;
+  logic                   job_room;
+  logic                   direct;
+
+  assign arriving = job_pack(gather_job);
+  assign gather_ready = ~waiting_full;
+  assign direct = gather_valid & ~waiting_ready & job_room;
+  assign waiting_push = gather_valid & ~waiting_full & ~direct;
+  assign waiting_pop = waiting_ready & job_room;
+
+  fru_gather_fifo #(
+    .WIDTH   ($bits(job_entry_t)),
+    .DEPTH   (WAITING),
+    .GATED   (1'b1),
+    .ONE_HOT (1'b1)
+  ) u_waiting (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (waiting_push),
+    .push_data (arriving),
+    .pop       (waiting_pop),
+    .pop_data  (waiting_head),
+    .fast_data (),
+    .not_empty (waiting_ready),
+    .full      (waiting_full),
+    .count     ()
+  );
+
+  // Job queue: the walk pointer runs ahead, the plan pointer frees slots
   job_entry_t [JOBS-1:0]  jobs;
   job_entry_t             job_in;
   logic [3:0]             job_write;
@@ -189,9 +230,9 @@ module fru_gather_engine
   gather_job_t            walk_job;
   gather_job_t            plan_job;
 
-  assign gather_ready = (job_write - job_plan) != 4'(JOBS);
-  assign job_push = gather_valid & gather_ready;
-  assign job_in = job_pack(gather_job);
+  assign job_room = (job_write - job_plan) != 4'(JOBS);
+  assign job_push = waiting_pop | direct;
+  assign job_in = waiting_ready ? waiting_head : arriving;
   assign walk_job = job_unpack(jobs[job_walk[2:0]]);
   assign plan_job = job_unpack(jobs[job_plan[2:0]]);
 
@@ -622,8 +663,7 @@ module fru_gather_engine
   assign head_push = four_push & four_data & four_segment.rewrite;
 
   // New length and version of each head cell, in the order the head cells
-  // are read. Only one head cell is read at a time, so a few places are
-  // enough, and a full queue holds the planner at the next datagram.
+  // are read. A full queue holds the planner at the next datagram.
   logic        head_pop;
   logic [16:0] head_out;
 
@@ -904,7 +944,8 @@ module fru_gather_engine
   cell_entry_t issue_entry;
   logic        read_credit;
   logic        read_credit_last;
-  logic        rewrite_busy;
+  logic        rewrite_full;
+  logic        read_ahead;
   logic        gate_closed;
   logic        issue;
   logic        credit;
@@ -925,7 +966,16 @@ module fru_gather_engine
   assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
                      & ~(plan_stall & walk_ahead);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
-  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_busy);
+
+  // A read that is well ahead of the egress gives way to a word write on its
+  // bank pair, which the crossbar would hold back instead. The writer stays
+  // on its pair into the next cycle, when the read would reach the crossbar,
+  // for the second word of a cell and for a write that waits.
+  logic write_clash;
+
+  assign write_clash = write_valid & (write_cell[10:8] == issue_entry.address[10:8]) & read_ahead;
+  assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full)
+               & ~write_clash;
   assign head_pop = issue & issue_entry.rewrite;
   assign cell_pop[0] = issue & ~issue_lane;
   assign cell_pop[1] = issue & issue_lane;
@@ -982,7 +1032,8 @@ module fru_gather_engine
     .tag_user          (issue_entry.user),
     .read_credit       (read_credit),
     .read_credit_last  (read_credit_last),
-    .rewrite_busy      (rewrite_busy),
+    .rewrite_full      (rewrite_full),
+    .read_ahead        (read_ahead),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
     .node_returned     (node_returned),
