@@ -1694,6 +1694,87 @@ def run_signatures(case):
         case.counters()
         case.idle_state()
 
+    for warm in (True, False):
+        start = "after two slower rounds" if warm else "from their first fragments"
+        case.scenario("two sets of four keys with one signature each, in turn at 200 Gb/s %s, "
+                      "completed keys replaced by new keys of the set and signature" % start)
+        groups = [same_signature(case, 12), same_signature(case, 12, ipv6=True)]
+        churn_in_turn(case, groups, [0, 1, 2, 3, 4, 5, 6, 7], warm)
+
+        case.scenario("four pairs of keys with one set and signature, in turn at 200 Gb/s %s, "
+                      "completed keys replaced by new keys of the pair's set and signature" % start)
+        groups = [same_signature(case, 6, ipv6=index % 2 == 1) for index in range(4)]
+        churn_in_turn(case, groups, shuffled(case, range(8)), warm)
+
+
+def send_paced(case, packets):
+    """Back to back, with an idle cycle whenever the bytes run ahead of 25 a
+    cycle. None stands for 4 idle cycles."""
+    cycles = 0
+    volume = 0
+    hold = 0
+    outcomes = []
+    for packet in packets:
+        if packet is None:
+            hold += 4
+            continue
+        beats = -(-len(packet) // 32)
+        volume += len(packet)
+        gap = max(hold, -(-volume // 25) - cycles - beats)
+        cycles += gap + beats
+        hold = 0
+        outcomes.append(case.send(packet, gap=gap, pace=False))
+    return outcomes
+
+
+def churn_in_turn(case, groups, order, warm):
+    """Keys of each group share a set and signature. Each group keeps its first
+    keys live at once, one fragment of each live key in turn, and a key that
+    completes is replaced by the group's next key. With warm set, the first
+    round comes one fragment every 16 cycles and the second every 8."""
+    rng = case.random
+    live_per_group = len(order) // len(groups)
+    queues = []
+    for group in groups:
+        for index in range(live_per_group):
+            queues.append((group, []))
+    slots = [queues[index] for index in order]
+    pending = {id(group): list(group) for group in groups}
+
+    def fragments_of(flow):
+        size = 56 if flow.ipv6 else 80
+        count = rng.randint(12, 24)
+        return [packet for _, _, packet in datagram(flow, [size] * count, rng.getrandbits(16))]
+
+    for group, queue in slots:
+        queue.extend(fragments_of(pending[id(group)].pop(0)))
+
+    # A completed key's way is taken again only after its datagram has had
+    # 64 fragment times (256 cycles) to leave, so that the set has room
+    resume = {}
+    packets = []
+    while any(queue for _, queue in slots) or resume:
+        sent = len(packets)
+        for index, (group, queue) in enumerate(slots):
+            if index in resume and resume[index][0] <= len(packets):
+                queue.extend(fragments_of(resume.pop(index)[1]))
+            if queue:
+                packets.append(queue.pop(0))
+                if not queue and pending[id(group)]:
+                    resume[index] = (len(packets) + 64, pending[id(group)].pop(0))
+        if len(packets) == sent:
+            packets.append(None)
+    outcomes = []
+    if warm:
+        for index, packet in enumerate(packets[:2 * len(slots)]):
+            outcomes.append(case.send(packet, gap=12 if index < len(slots) else 4, pace=False))
+        packets = packets[2 * len(slots):]
+    outcomes += send_paced(case, packets)
+    assert outcomes == ["INSERTED"] * len(outcomes), outcomes
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 def run_interleaved(case):
     rng = case.random
