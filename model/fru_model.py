@@ -545,7 +545,8 @@ class Model:
             if any(piece.start < end and start < piece.end for piece in context.pieces):
                 self._mark(context, "DISCARD_OVERLAP")
                 context.uncertain = True
-        kept = [(start, end)]
+        # A last fragment with no payload brings its total and keeps nothing
+        kept = [(start, end)] if end > start else []
         for piece in sorted(context.pieces, key=lambda item: item.start):
             trimmed = []
             for low, high in kept:

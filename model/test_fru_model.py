@@ -131,6 +131,17 @@ class Overlaps(unittest.TestCase):
         self.assertEqual(outputs[0].packet[20:84], fm.pattern(64, 1))
         fm.check_identity(model.counters)
 
+    def test_empty_last_fragment(self):
+        model = fm.Model()
+        self.assertEqual(model.receive(fm.ipv4_packet(SOURCE, DESTINATION, 6, 0x77, 128, False, b"")), "DUPLICATES")
+        self.assertEqual(model.read(fm.ADDRESS_CONTEXTS_LIVE), 1)
+        self.assertEqual(model.receive(ipv4(0, 128, True, 1)), "INSERTED")
+        outputs = model.take_outputs()
+        self.assertEqual(len(outputs), 1)
+        self.assertEqual(outputs[0].packet[20:], fm.pattern(128, 1))
+        self.assertEqual(model.descriptors_free, fm.DESCRIPTORS)
+        fm.check_identity(model.counters)
+
     def test_ipv6_overlap_discards(self):
         model = fm.Model()
         model.receive(fm.ipv6_packet(SOURCE, DESTINATION, 3, 0, True, bytes(64)))
