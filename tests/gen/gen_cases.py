@@ -1436,6 +1436,164 @@ def run_admission(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("a dropped first fragment of a key with live keys of its set and signature, its next fragment "
+                  "at small gaps, with and without a header between, then a new key of the set")
+    # The live keys of the signature make the lookup keep a way hint for the
+    # dropped key, so its next fragment may be steered to the way just freed.
+    # Each step takes a set that the two steps before left alone, since a
+    # datagram's context is freed some time after it has completed.
+    recent = []
+    for gap in list(range(10)) + [16, 32]:
+        for between in (None, "other set", "same signature"):
+            for short in (False, True):
+                flow = new_flow(rng, rng.random() < 0.5, avoid=lambda index: index in recent)
+                recent = [flow.set_index] + recent[:1]
+                live = [twin(rng, flow, flow.ipv6) for _ in range(1 + (gap + short) % 2)]
+                held = [datagram(other, [64, 64, 40], rng.getrandbits(16)) for other in live]
+                for fragments in held:
+                    assert case.send(fragments[0][2], gap=4) == "INSERTED"
+                case.wait(20)
+
+                pieces = datagram(flow, [64, 64, rng.choice([24, 40, 56])], rng.getrandbits(16))
+                rest = [pieces[0][2], pieces[2][2]]
+                first = pieces[0][2][:-3] if short else pieces[0][2]
+                assert case.send(first, rx_error=not short, pace=False) == "DROP_ERROR"
+                if between == "other set":
+                    unrelated = new_flow(rng, rng.random() < 0.5, avoid=lambda index: index == flow.set_index)
+                    fragments = datagram(unrelated, [64, 40], rng.getrandbits(16))
+                    assert case.send(fragments[0][2], pace=False) == "INSERTED"
+                    rest.append(fragments[1][2])
+                elif between == "same signature":
+                    assert case.send(held[0].pop(1)[2], pace=False) == "INSERTED"
+                assert case.send(pieces[1][2], gap=gap, pace=False) == "INSERTED"
+
+                if rng.random() < 0.5:
+                    newcomer = twin(rng, flow, rng.random() < 0.5)
+                else:
+                    newcomer = new_flow(rng, rng.random() < 0.5, set_index=flow.set_index)
+                fragments = datagram(newcomer, [64, 40], rng.getrandbits(16))
+                if len(live) == 2:
+                    case.wait(60)
+                assert case.send(fragments[0][2], gap=rng.randint(0, 3), pace=False) == "INSERTED"
+                rest.append(fragments[1][2])
+                case.wait(60)
+
+                for fragments in held:
+                    rest += [packet for _, _, packet in fragments[1:]]
+                for packet in shuffled(case, rest):
+                    assert case.send(packet, gap=2) == "INSERTED"
+                case.wait(60)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("a new key's first fragment stored and its second dropped at its last beat, "
+                  "at every gap of 0 to 31 cycles")
+    recent = []
+    for gap in range(32):
+        for ipv6 in (False, True):
+            flow = new_flow(rng, ipv6, avoid=lambda index: index in recent)
+            recent = [flow.set_index] + recent[:1]
+            sizes = [rng.choice([32, 64, 96]), rng.choice([8, 40, 72]), rng.choice([24, 40])]
+            pieces = datagram(flow, sizes, rng.getrandbits(16))
+            assert case.send(pieces[0][2], gap=4, pace=False) == "INSERTED"
+            short = gap % 2 == 1
+            second = pieces[1][2][:-3] if short else pieces[1][2]
+            assert case.send(second, rx_error=not short, gap=gap, pace=False) == "DROP_ERROR"
+            case.wait(40)
+
+            newcomer = new_flow(rng, not ipv6, set_index=flow.set_index)
+            fragments = datagram(newcomer, [64, 40], rng.getrandbits(16))
+            assert case.send(fragments[0][2], gap=4) == "INSERTED"
+            assert case.send(pieces[1][2], gap=2) == "INSERTED"
+            assert case.send(pieces[2][2], gap=2) == "INSERTED"
+            assert case.send(fragments[1][2], gap=2) == "INSERTED"
+            case.wait(40)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("a last fragment with no payload opens a datagram, then the key's first fragment is dropped "
+                  "at its last beat and its next follows at small gaps, then a new key of the set")
+    recent = []
+    for gap in range(12):
+        for ipv6 in (False, True):
+            flow = new_flow(rng, ipv6, avoid=lambda index: index in recent)
+            recent = [flow.set_index] + recent[:1]
+            total = 8 * rng.randint(16, 24)
+            payload = fm.pattern(total, rng.getrandbits(16))
+            empty = fragment_packet(flow, total, False, b"")
+            first = fragment_packet(flow, 0, True, payload[:64])
+            second = fragment_packet(flow, 64, True, payload[64:])
+            assert case.send(empty, gap=4, pace=False) == "DUPLICATES"
+            case.wait(20)
+            short = gap % 2 == 1
+            assert case.send(first[:-3] if short else first, rx_error=not short, pace=False) == "DROP_ERROR"
+            assert case.send(second, gap=gap, pace=False) == "INSERTED"
+
+            newcomer = new_flow(rng, not ipv6, set_index=flow.set_index)
+            fragments = datagram(newcomer, [64, 40], rng.getrandbits(16))
+            assert case.send(fragments[0][2], gap=rng.randint(0, 3), pace=False) == "INSERTED"
+            case.wait(60)
+            assert case.send(first, gap=2) == "INSERTED"
+            assert case.send(fragments[1][2], gap=2) == "INSERTED"
+            case.wait(60)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("new keys whose only fragment is dropped, in every set, then new keys of those sets "
+                  "through a whole round of the timeout scan")
+    # A way freed by a drop must never be taken for an expired datagram, nor
+    # expire the datagram of the key that takes it next. The traffic lasts a
+    # timeout plus a whole scan round, so that the scan meets every such way
+    # while it is free, just taken or held.
+    tick_cycles, timeout = 15, 40
+    configure_timeout(case, tick_cycles, timeout)
+    for number, set_index in enumerate(shuffled(case, range(fm.SETS))):
+        flow = new_flow(rng, number % 2 == 1, set_index=set_index)
+        packet = piece_packet(flow, 64, 64 + rng.choice([40, 80, 120]), True, rng.getrandbits(16))
+        short = number % 4 >= 2
+        assert case.send(packet[:-3] if short else packet, rx_error=not short, gap=4) == "DROP_ERROR"
+    # Each round of 28 fragments takes at least 196 cycles
+    waiting = []
+    for _ in range((timeout * (tick_cycles + 1) + 16384 + 1000) // 196 + 1):
+        sets = rng.sample(range(fm.SETS), 16)
+        started = []
+        for set_index in sets[:12]:
+            flow = new_flow(rng, rng.random() < 0.5, set_index=set_index)
+            fragments = datagram(flow, [64, rng.choice([24, 40, 56])], rng.getrandbits(16))
+            assert case.send(fragments[0][2], gap=4) == "INSERTED"
+            started.append(fragments[1][2])
+        for set_index in sets[12:]:
+            flow = new_flow(rng, rng.random() < 0.5, set_index=set_index)
+            packet = piece_packet(flow, 64, 64 + rng.choice([40, 80]), True, rng.getrandbits(16))
+            assert case.send(packet, rx_error=True, gap=4) == "DROP_ERROR"
+        for packet in waiting:
+            assert case.send(packet, gap=4) == "INSERTED"
+        waiting = started
+    for packet in waiting:
+        assert case.send(packet, gap=4) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+    configure_timeout(case, 0xF423F, 0x3E8)
+
+
+def twin(rng, flow, ipv6):
+    """A new flow in the set of another and with its signature."""
+    # The low 16 bits of the identification enter the fold alone, in bits
+    # 15:0, so they are chosen to give the set and signature
+    other = new_flow(rng, ipv6)
+    other.identification &= ~0xFFFF
+    base = fm.fold(other.key)
+    low = (flow.set_index ^ base ^ (base >> 16)) & 0x3F
+    high = (fm.key_signature(flow.key) ^ (base >> 8) ^ (base >> 24)) & 0xFF
+    other.identification |= (high << 8) | (rng.getrandbits(2) << 6) | low
+    assert other.set_index == flow.set_index
+    assert fm.key_signature(other.key) == fm.key_signature(flow.key)
+    return other
+
 
 def full_sets(case, count, ipv6_share=0.5):
     """Sets made full by four live datagrams each, one 84-byte fragment apiece."""
