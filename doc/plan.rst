@@ -549,8 +549,9 @@ live keys that share a set and signature and arrive in turn cost 1.5 periods
 a header (4.5 cycles) when the lower way is always read first, and the
 header queue and the ingress buffer fill.
 
-We therefore keep 8 way hints in flip-flops, each a full key (289 bits) and
-the way that it was found in, 2,336 flip-flops in all. A verdict writes a
+We therefore keep 8 way hints in flip-flops, each a full key with its
+version bit (289 bits, the version being kept in the context's tag and not
+in its word) and the way that it was found in, 2,336 flip-flops in all. A verdict writes a
 hint when its key met another live key of its signature (a wrong way read,
 another candidate beside its own, or such a key that the header ahead has
 just allocated). It rewrites the entry that the header hit, or else the next
