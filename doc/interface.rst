@@ -336,9 +336,9 @@ Limits
 * Fragments under 100 bytes at line rate ask for more than one insert per 4
   cycles. They wait in the insert queue and, when it is full, are dropped
   and counted in ``DROP_QUEUE_FULL``.
-* More than 8 live datagrams whose keys share their set and signature with
-  another live key, with fragments in turn at line rate, can overflow the
-  lookup's queue. The fragments lost are counted in ``DROP_OVERFLOW``.
+* More than 8 live datagrams whose keys share, or have shared since they
+  were allocated, their set and signature with another live key, with
+  fragments in turn at line rate, can overflow the lookup's queue. The fragments lost are counted in ``DROP_OVERFLOW``.
 * Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
   ends between 65,529 and 65,535 bytes is dropped as malformed.
 * A datagram needs a cell for every started 64 bytes that each of its

@@ -549,28 +549,32 @@ live keys that share a set and signature and arrive in turn cost 1.5 periods
 a header (4.5 cycles) when the lower way is always read first, and the
 header queue and the ingress buffer fill.
 
-We therefore keep 8 way hints in flip-flops, each a full key with its
+We therefore keep 8 way hints in flip-flops. Each holds a full key with its
 version bit (289 bits, the version being kept in the context's tag and not
-in its word) and the way that it was found in, 2,336 flip-flops in all. A verdict writes a
-hint when its key met another live key of its signature (a wrong way read,
-another candidate beside its own, or such a key that the header ahead has
-just allocated). It rewrites the entry that the header hit, or else the next
-entry in turn. The header being probed is compared with every hint in the
-first cycle of its period, and a hit reads that way first. The key compare
-still decides, so a stale hint only costs a period. A header with the same
-key as the header ahead takes the context that one found, without a
-compare. With these, every header of up to 8 keys of shared signatures (two
-sets of four, or four pairs) is decided in one period, whatever the order,
-once each key has been seen beside another key of its signature. Until then
-its header reads the ways from the lowest, one period for each wrong way. A
-new key whose set holds c live keys of its signature takes c periods (at
-least one) to be allocated, as before.
+in its word), the context that the key was found in (8 bits) and a valid
+bit, 2,384 flip-flops in all. A verdict writes a hint when its key met
+another live key of its signature (a wrong way read, another candidate
+beside its own, or such a key that the header ahead has just allocated). It
+rewrites the entry that the header hit, or else an empty entry, or else the
+next entry in turn. A hint is cleared when its context is freed, so a new
+key that takes the way of a completed one takes its entry too, and no live
+key loses its hint. The header being probed is compared with every hint in
+the first cycle of its period, and a hit reads that way first. The key
+compare still decides, so a stale hint only costs a period. A header with
+the same key as the header ahead takes the context that one found, without
+a compare. With these, every header of up to 8 keys of shared signatures
+(two sets of four, or four pairs) is decided in one period, whatever the
+order, once each key has been seen beside another key of its signature.
+Until then its header reads the ways from the lowest, one period for each
+wrong way. A new key whose set holds c live keys of its signature takes c
+periods (at least one) to be allocated, as before.
 
-The hints cost about 7,100 cells. Unit synthesis at the slow corner
-(estimate, without placement) puts the lookup at 43,988 cells with them and
-36,908 without, with 194.8 ps of slack at 1,000 ps. The hint compare ends in
+The hints cost about 7,400 cells. Unit synthesis at the slow corner
+(estimate, without placement) puts the lookup at 44,322 cells with them and
+36,908 without, with 172.0 ps of slack at 1,000 ps. The hint compare ends in
 flip-flops in the first cycle, and the hinted way enters the bank address
-through one select, so no new logic follows the key banks' read data.
+through one select, so no new logic follows the key banks' read data. The
+clears compare each entry's context with the registered frees.
 
 Gather read latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1303,9 +1307,10 @@ specification (section Limits). Their causes in the design are these:
   descriptors until the datagram times out. Under sustained load a loss can
   therefore spread to descriptor exhaustion and more drops (design review,
   row S8).
-* Keys of one signature. More than 8 live keys that share their set and
-  signature with another live key, in turn, lose their way hints, and each
-  wrong way read costs a period. At line rate the lookup's queue can then
+* Keys of one signature. The 8 way hints are held by live keys that have
+  shared their set and signature with another live key. With more than 8
+  such keys in turn, a new hint replaces that of a live key, and each wrong
+  way read costs a period. At line rate the lookup's queue can then
   overflow.
 * Free counts. The inner cells of a released run are credited only as the
   count walk reaches them, so during traffic admission and ``CELLS_FREE`` see

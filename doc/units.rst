@@ -135,10 +135,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - 9 bits per context
         - Written only at allocation, behind a clock gate for each context.
       * - Way hints
-        - 8 keys of 289 bits, each with a way
+        - 8 keys of 289 bits, each with its context
         - Two sets of four keys of one signature, or four pairs, read their
           own way first in any order. Written by a verdict whose key met
-          another live key of its signature.
+          another live key of its signature, and cleared when the context
+          is freed.
       * - Empty flags
         - 1 bit per context
         - Set at allocation and cleared by the release of a linked job, so

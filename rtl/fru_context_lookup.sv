@@ -199,6 +199,8 @@ module fru_context_lookup
   logic [3:0]          scan_age_pointer;
   logic [5:0]          scan_timer;
   logic                expires;
+  logic                free_ready;
+  logic [CTX_BITS-1:0] free_target;
   logic                last_release;
   logic [CTX_BITS-1:0] release_target;
   logic                release_guard;
@@ -248,13 +250,14 @@ module fru_context_lookup
   end
 
   // Way hints. A key that shares its set and signature with another live key
-  // is remembered with the way it was found in, and its next header reads
+  // is remembered with the context it was found in, and its next header reads
   // that way first unless a retry has already read it. The key compare still
   // decides, so a stale hint costs a period and nothing else. The table is
   // matched against the header being probed, registered in phase 0, and
-  // written in phase 2 by the verdict.
+  // written in phase 2 by the verdict. A hint goes when its context is freed.
   logic [HINTS-1:0]       hint_valid;
   logic [KEY_BITS:0]      hint_key [HINTS];
+  logic [HINTS-1:0][CTX_BITS-1:0] hint_context;
   logic [HINTS-1:0][1:0]  hint_way;
   logic [HINTS-1:0]       hint_match;
   logic [1:0]             hint_match_way;
@@ -758,15 +761,17 @@ module fru_context_lookup
   end
 
   // Hint of a verdict whose key met another live key of its signature: the
-  // entry that the header hit, else the next in turn. A header that follows
-  // one of the same key leaves the entry to it. A key of the signature that
-  // the header ahead has just allocated was no candidate in our match, so it
-  // is checked here.
+  // entry that the header hit, else an empty entry, else the next in turn. A
+  // header that follows one of the same key leaves the entry to it. A key of
+  // the signature that the header ahead has just allocated was no candidate
+  // in our match, so it is checked here.
   logic             ahead_collision;
   logic             collision;
   logic             hint_record;
   logic [HINTS-1:0] hint_load;
+  logic [HINTS-1:0] hint_clear;
   logic [HINT_BITS-1:0] hint_victim;
+  logic [HINT_BITS-1:0] hint_empty;
 
   assign ahead_collision = read_overlap && previous_allocate && previous_context[7:2] == oldest.set &&
                            previous_tag == {subject.ipv6, oldest.signature};
@@ -774,6 +779,15 @@ module fru_context_lookup
                      ahead_collision;
   assign hint_record = decide && !retry && admit && inserts && collision &&
                        !(read_overlap && read_same_key);
+
+  always_comb begin
+    hint_empty = '0;
+    for (int entry = HINTS - 1; entry >= 0; entry--) begin
+      if (!hint_valid[entry]) begin
+        hint_empty = HINT_BITS'(entry);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -784,6 +798,8 @@ module fru_context_lookup
       if (hint_record) begin
         if (read_hint_hit != '0) begin
           hint_load <= read_hint_hit;
+        end else if (!(&hint_valid)) begin
+          hint_load <= HINTS'(1) << hint_empty;
         end else begin
           hint_load <= HINTS'(1) << hint_victim;
           hint_victim <= hint_victim + HINT_BITS'(1);
@@ -792,19 +808,28 @@ module fru_context_lookup
     end
   end
 
+  // The frees are registered, so the clear compares start at flip-flops. A
+  // hint loaded in the cycle of a clear keeps its entry.
+  always_comb begin
+    for (int entry = 0; entry < HINTS; entry++) begin
+      hint_clear[entry] = (free_ready && hint_context[entry] == free_target) ||
+                          (last_release && hint_context[entry] == release_target);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hint_valid <= '0;
     end else begin
-      hint_valid <= hint_valid | hint_load;
+      hint_valid <= (hint_valid & ~hint_clear) | hint_load;
     end
   end
 
   // Written in phase 2, while the header is still the oldest
   for (genvar entry = 0; entry < HINTS; entry++) begin : g_hint
     logic              hint_clk;
-    logic [KEY_BITS:0] key_value;
-    logic [1:0]        way_value;
+    logic [KEY_BITS:0]   key_value;
+    logic [CTX_BITS-1:0] context_value;
 
     fru_clock_gate u_gate (
       .clk         (clk),
@@ -815,11 +840,12 @@ module fru_context_lookup
 
     always_ff @(posedge hint_clk) begin
       key_value <= {subject.ipv6, subject.key};
-      way_value <= update_context[1:0];
+      context_value <= update_context;
     end
 
     assign hint_key[entry] = key_value;
-    assign hint_way[entry] = way_value;
+    assign hint_context[entry] = context_value;
+    assign hint_way[entry] = context_value[1:0];
   end
 
   // Retry in the next period
@@ -1322,9 +1348,7 @@ module fru_context_lookup
   // Frees are decided from the job table a cycle after the event and made in
   // the next. A context that the gather frees is closing by then, so no
   // verdict adds a job to it in between.
-  logic free_ready;
   logic release_dropped_seen;
-  logic [CTX_BITS-1:0] free_target;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -1018,6 +1018,106 @@ void signature_case(Bench& bench) {
   }
 }
 
+// Keys of one set and signature, count of them, with a set other than avoid
+std::vector<Key> signature_crowd(bool ipv6, size_t count, int avoid) {
+  std::vector<Key> keys;
+  Key base;
+  do {
+    base = random_key(ipv6);
+  } while (static_cast<int>(base.set()) == avoid);
+  keys.push_back(base);
+  while (keys.size() < count) {
+    Key other = base;
+    if (ipv6) {
+      other.word[0] = static_cast<uint32_t>(rng());
+    } else {
+      other.word[0] = (base.word[0] & 0xffff0000u) | (rng() & 0xffff);
+      other.word[1] = static_cast<uint32_t>(rng());
+    }
+    if (other.set() == base.set() && other.signature() == base.signature() &&
+        std::find(keys.begin(), keys.end(), other) == keys.end()) {
+      keys.push_back(other);
+    }
+  }
+  return keys;
+}
+
+// Eight live keys in two full sets, each set of one signature, after one key
+// has been freed and a new key of its signature has taken the way: the freed
+// key's hint goes with its context, so the new key's hint takes its entry and
+// every header is still decided in one period at one header every 4 cycles
+void hint_reuse_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  std::vector<Key> first = signature_crowd(false, 4, -1);
+  std::vector<Key> second = signature_crowd(false, 5, static_cast<int>(first[0].set()));
+  std::vector<Key> keys(first);
+  keys.insert(keys.end(), second.begin(), second.begin() + 4);
+
+  // Each key twice, well apart, so that every key has met the others
+  bench.replenish();
+  bench.max_gap = 8;
+  bench.fixed_gap = true;
+  for (int pass = 0; pass < 2; pass++) {
+    for (const Key& key : keys) {
+      Header h = fragment(key);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+  }
+  bench.drain();
+
+  // The last key of the second set completes, and a new key of its signature
+  // takes its way
+  int freed = -1;
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    for (int i = 0; i < c.pending; i++) bench.releases.push_back(id);
+    if (c.live && c.key == keys[7]) freed = id;
+  }
+  while (!bench.releases.empty()) bench.step();
+  bench.closes.push_back(freed);
+  bench.frees.push_back(freed);
+  while (!bench.closes.empty() || !bench.frees.empty()) bench.step();
+  bench.run(10);
+  keys[7] = second[4];
+  bench.replenish();
+  for (int pass = 0; pass < 2; pass++) {
+    Header h = fragment(keys[7]);
+    h.payload_bytes = 64;
+    bench.send(h);
+  }
+  bench.drain();
+  if (!bench.context[freed].live || !(bench.context[freed].key == keys[7])) {
+    bench.miss("new key not in the freed way");
+  }
+  bench.fixed_gap = false;
+
+  unsigned long overflow = bench.tally["drop overflow"];
+  unsigned long before = bench.verdicts;
+  for (int round = 0; round < 6; round++) {
+    for (int id = 0; id < kContexts; id++) {
+      for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+    }
+    while (!bench.releases.empty()) bench.step();
+    bench.replenish();
+    bench.max_gap = 3;
+    bench.fixed_gap = true;
+    for (int i = 0; i < 24; i++) {
+      Header h = fragment(keys[round % 2 ? pick(0, 7) : i % 8]);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+    bench.fixed_gap = false;
+  }
+  printf("lookup: %lu headers of eight keys of two signatures after a way was reused, %lu overflowed\n",
+         bench.verdicts - before, bench.tally["drop overflow"] - overflow);
+  if (bench.tally["drop overflow"] != overflow) bench.miss("overflow after a way was reused");
+  bench.settle(true);
+}
+
 // With more insert jobs outstanding than the lookup can track, the next
 // insert waits for a release and is then decided as usual
 void job_limit_case(Bench& bench) {
@@ -1085,6 +1185,7 @@ int main(int argc, char** argv) {
     job_limit_case(bench);
     enable_case(bench);
     signature_case(bench);
+    hint_reuse_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
