@@ -544,10 +544,12 @@ Lookup
 The lookup takes a verdict every 3 cycles, one read of the key banks per
 header, against a header every 4 cycles at the design point. The one cycle in
 hand covers an IPv6 header followed closely by an IPv4 one. A read of the
-wrong way costs a whole period, because the header is decided again. So two
-live keys that share a set and signature and arrive in turn cost 1.5 periods
-a header (4.5 cycles) when the lower way is always read first, and the
-header queue and the ingress buffer fill.
+wrong way costs the header one more period. In the cycle of its decision it
+reads its next candidate, in place of the probe of the header behind, which
+is probed again in the next period. So two live keys that share a set and
+signature and arrive in turn would cost 1.5 periods a header (4.5 cycles) if
+the lower way were always read first, and the header queue and the ingress
+buffer would fill.
 
 We therefore keep 8 way hints in flip-flops. Each holds a full key with its
 version bit (289 bits, the version being kept in the context's tag and not
@@ -556,25 +558,39 @@ bit, 2,384 flip-flops in all. A verdict writes a hint when its key met
 another live key of its signature (a wrong way read, another candidate
 beside its own, or such a key that the header ahead has just allocated). It
 rewrites the entry that the header hit, or else an empty entry, or else the
-next entry in turn. A hint is cleared when its context is freed, so a new
-key that takes the way of a completed one takes its entry too, and no live
-key loses its hint. The header being probed is compared with every hint in
-the first cycle of its period, and a hit reads that way first. The key
-compare still decides, so a stale hint only costs a period. A header with
-the same key as the header ahead takes the context that one found, without
-a compare. With these, every header of up to 8 keys of shared signatures
-(two sets of four, or four pairs) is decided in one period, whatever the
-order, once each key has been seen beside another key of its signature.
-Until then its header reads the ways from the lowest, one period for each
-wrong way. A new key whose set holds c live keys of its signature takes c
-periods (at least one) to be allocated, as before.
+next entry in turn. A hint is cleared in the cycle its context is freed, and
+a hint written in that cycle for the same context is not kept. So a valid
+hint always names the context that holds its key, and a new key that takes
+the way of a completed one takes its entry, so no live key loses its hint.
 
-The hints cost about 7,400 cells. Unit synthesis at the slow corner
-(estimate, without placement) puts the lookup at 44,322 cells with them and
-36,908 without, with 172.0 ps of slack at 1,000 ps. The hint compare ends in
-flip-flops in the first cycle, and the hinted way enters the bank address
-through one select, so no new logic follows the key banks' read data. The
-clears compare each entry's context with the registered frees.
+The header being probed is compared with every hint in the first cycle of
+its period, and a hit reads that way first. A header that hits no hint need
+not read a candidate way that a hint names, since another key lives there.
+It still reads the lowest candidate first, which keeps the hints off the
+bank address, but it retries only on ways that no hint names. A header with
+the same key as the header ahead takes the context that one found without a
+key compare, once that context's valid flag shows it still live.
+
+With these, every header of up to 8 keys of shared signatures (two sets of
+four, or four pairs) is decided in one period, whatever the order, once each
+key has been seen beside another key of its signature. A new key is
+allocated in one period when no candidate way but the lowest lacks a hint.
+That holds when keys of a signature arrive one after another, since the
+first key takes the lowest way, and when a completed key is replaced. Each
+further way without a hint costs one period. For example, with K0 to K3 of
+one signature live and hinted in ways 0 to 3, K2 completes and a new key M
+of the signature arrives. M hits no hint, reads way 0 and finds K0, and
+skips ways 1 and 3, which hints name. It is allocated way 2 in its first
+period and writes its hint into the entry that K2's free emptied.
+
+The hints cost about 7,600 cells. Unit synthesis at the slow corner
+(estimate, without placement) puts the lookup at 44,516 cells with them and
+36,908 without, with 167.4 ps of slack at 1,000 ps. The hint and cover
+compares end in flip-flops in the first cycle, and the hinted way enters the
+bank address through one select, so no new logic follows the key banks' read
+data. A retry's way enters the same address through one more select, from
+the decision, with 341 ps in hand. The clears compare each entry's context
+with the registered frees.
 
 Gather read latency
 ~~~~~~~~~~~~~~~~~~~

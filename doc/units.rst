@@ -101,8 +101,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    (and C for IPv6), and one period later its key is compared and the
    verdict taken while the header behind it does its own reads. The way read
    is the lowest candidate, or the way hint of the key when it has one. A
-   wrong way costs the header another period. A header whose key equals that
-   of the header ahead takes the context that one found or allocated.
+   wrong way costs the header another period, in which it reads its next
+   candidate in place of the probe of the header behind. A header whose key
+   hits no hint does not retry on ways that hints name. A header whose key
+   equals that of the header ahead takes the context that one found or
+   allocated.
 
    The sizes of the lookup's own state, and why:
 
@@ -139,7 +142,7 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - Two sets of four keys of one signature, or four pairs, read their
           own way first in any order. Written by a verdict whose key met
           another live key of its signature, and cleared when the context
-          is freed.
+          is freed, so a valid hint names the context of its key.
       * - Empty flags
         - 1 bit per context
         - Set at allocation and cleared by the release of a linked job, so

@@ -190,6 +190,10 @@ module fru_context_lookup
   // Period state used ahead of its logic
   logic                decide_busy;
   logic                retry_pending;
+  logic                reread;
+  logic [1:0]          next_way;
+  logic                retry_way;
+  logic [3:0]          untried;
   logic                allocate_pending;
   logic                update_count;
   logic [CTX_BITS-1:0] update_context;
@@ -251,10 +255,12 @@ module fru_context_lookup
 
   // Way hints. A key that shares its set and signature with another live key
   // is remembered with the context it was found in, and its next header reads
-  // that way first unless a retry has already read it. The key compare still
-  // decides, so a stale hint costs a period and nothing else. The table is
-  // matched against the header being probed, registered in phase 0, and
-  // written in phase 2 by the verdict. A hint goes when its context is freed.
+  // that way first unless a retry has already read it. The table is matched
+  // against the header being probed, registered in phase 0, and written in
+  // phase 2 by the verdict. A hint goes in the cycle its context is freed, so
+  // a valid hint always names the context that holds its key. A header that
+  // hits no hint need not read a way that a hint names, since another key
+  // lives there.
   logic [HINTS-1:0]       hint_valid;
   logic [KEY_BITS:0]      hint_key [HINTS];
   logic [HINTS-1:0][CTX_BITS-1:0] hint_context;
@@ -264,6 +270,8 @@ module fru_context_lookup
   logic [HINTS-1:0]       probe_hint_hit;
   logic                   probe_hinted;
   logic [1:0]             probe_hint_way;
+  logic [3:0]             hint_cover;
+  logic [3:0]             probe_cover;
   logic [3:0]             tried;
 
   always_comb begin
@@ -275,8 +283,19 @@ module fru_context_lookup
     end
   end
 
+  // Ways of the probed set that a hint names
+  always_comb begin
+    hint_cover = '0;
+    for (int entry = 0; entry < HINTS; entry++) begin
+      if (hint_valid[entry] && hint_context[entry][CTX_BITS-1:2] == reader.set) begin
+        hint_cover = hint_cover | (4'b0001 << hint_way[entry]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
+      probe_cover <= hint_cover;
       probe_hint_hit <= hint_match;
       probe_hinted <= |hint_match && (decide_busy || !tried[hint_match_way]);
       probe_hint_way <= hint_match_way;
@@ -286,13 +305,17 @@ module fru_context_lookup
   // Signature match in phase 1, and one way to read. A hinted way that is no
   // longer a candidate is read all the same, to keep the candidates off the
   // address path, but its compare is ignored and the retry goes through the
-  // candidates.
+  // candidates. A header whose way was wrong reads its next candidate in the
+  // cycle of its decision, in place of the probe of the header behind, so a
+  // wrong way costs it one period.
   logic       read_busy;
   logic       read_has;
   logic [1:0] read_way;
   logic [3:0] read_candidates;
   logic       read_overlap;
   logic       read_same_key;
+  logic [3:0] read_skip;
+  logic [3:0] others;
   logic [3:0] candidates;
   logic [1:0] first_way;
   logic [HINTS-1:0] read_hint_hit;
@@ -334,18 +357,37 @@ module fru_context_lookup
     if (!reset_n) begin
       read_busy <= 1'b0;
     end else if (phase == 2'd1) begin
-      read_busy <= probe_busy;
+      read_busy <= probe_busy || reread;
+    end
+  end
+
+  always_comb begin
+    next_way = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (untried[way]) begin
+        next_way = 2'(way);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      read_has <= probe_hinted ? candidates[probe_hint_way] : |candidates;
-      read_way <= first_way;
-      read_candidates <= candidates;
-      read_overlap <= probe_second;
-      read_same_key <= probe_same_key;
-      read_hint_hit <= probe_hint_hit;
+      if (reread) begin
+        read_has <= 1'b1;
+        read_way <= next_way;
+        read_candidates <= untried;
+        read_overlap <= 1'b0;
+        read_same_key <= 1'b0;
+        read_skip <= '0;
+      end else begin
+        read_has <= probe_hinted ? candidates[probe_hint_way] : |candidates;
+        read_way <= first_way;
+        read_candidates <= candidates;
+        read_overlap <= probe_second;
+        read_same_key <= probe_same_key;
+        read_skip <= (probe_hint_hit == '0) ? probe_cover : 4'b0000;
+        read_hint_hit <= probe_hint_hit;
+      end
     end
   end
 
@@ -374,8 +416,8 @@ module fru_context_lookup
       bank_b_enable <= 1'b0;
       bank_write <= 1'b0;
     end else if (phase == 2'd1) begin
-      bank_enable <= probe_busy && |candidates;
-      bank_b_enable <= probe_busy && |candidates && probe_ipv6;
+      bank_enable <= (probe_busy && |candidates) || reread;
+      bank_b_enable <= (probe_busy && |candidates && probe_ipv6) || (reread && subject.ipv6);
       bank_write <= 1'b0;
     end else if (phase == 2'd2) begin
       bank_enable <= allocate_pending;
@@ -390,7 +432,7 @@ module fru_context_lookup
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      bank_address <= {probe_set, first_way};
+      bank_address <= reread ? {oldest.set, next_way} : {probe_set, first_way};
     end else if (phase == 2'd2) begin
       bank_address <= update_context;
     end
@@ -549,9 +591,7 @@ module fru_context_lookup
   logic [1:0]           free_way;
   logic                 refused;
   logic                 decide;
-  logic [3:0]           untried;
   logic                 retry;
-  logic                 retry_way;
   logic                 jobs_wait;
   logic                 jobs_full;
 
@@ -617,7 +657,9 @@ module fru_context_lookup
   assign matched_context = forwarded ? previous_context : {oldest.set, read_way};
   assign room = !(&set_live);
   assign refused = |(refused_hit & refused_live);
-  assign untried = read_candidates & ~(4'b0001 << read_way);
+  assign others = read_candidates & ~(4'b0001 << read_way);
+  assign untried = others & ~read_skip;
+  assign reread = decide && retry_way;
 
   always_comb begin
     kind = VERDICT_DROP;
@@ -770,12 +812,13 @@ module fru_context_lookup
   logic             hint_record;
   logic [HINTS-1:0] hint_load;
   logic [HINTS-1:0] hint_clear;
+  logic             hint_load_freed;
   logic [HINT_BITS-1:0] hint_victim;
   logic [HINT_BITS-1:0] hint_empty;
 
   assign ahead_collision = read_overlap && previous_allocate && previous_context[7:2] == oldest.set &&
                            previous_tag == {subject.ipv6, oldest.signature};
-  assign collision = tried != '0 || (read_candidates != '0 && (allocating || untried != '0)) ||
+  assign collision = tried != '0 || (read_candidates != '0 && (allocating || others != '0)) ||
                      ahead_collision;
   assign hint_record = decide && !retry && admit && inserts && collision &&
                        !(read_overlap && read_same_key);
@@ -809,7 +852,7 @@ module fru_context_lookup
   end
 
   // The frees are registered, so the clear compares start at flip-flops. A
-  // hint loaded in the cycle of a clear keeps its entry.
+  // hint loaded in the cycle that its own context is freed is not kept.
   always_comb begin
     for (int entry = 0; entry < HINTS; entry++) begin
       hint_clear[entry] = (free_ready && hint_context[entry] == free_target) ||
@@ -817,11 +860,14 @@ module fru_context_lookup
     end
   end
 
+  assign hint_load_freed = (free_ready && update_context == free_target) ||
+                           (last_release && update_context == release_target);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hint_valid <= '0;
     end else begin
-      hint_valid <= (hint_valid & ~hint_clear) | hint_load;
+      hint_valid <= (hint_valid & ~hint_clear) | (hint_load & {HINTS{!hint_load_freed}});
     end
   end
 
@@ -853,7 +899,7 @@ module fru_context_lookup
     if (!reset_n) begin
       retry_pending <= 1'b0;
     end else if (decide) begin
-      retry_pending <= retry;
+      retry_pending <= retry && !retry_way;
     end else if (phase == 2'd2) begin
       retry_pending <= 1'b0;
     end
@@ -1003,7 +1049,9 @@ module fru_context_lookup
 
   // Bank C: our own accesses are planned a cycle ahead, so the grant comes
   // from flip-flops alone. Scanner reads load in phase 0, key reads of IPv6
-  // probes in phase 1 and allocation writes in phase 2. Each claim is a
+  // probes in phase 1 and allocation writes in phase 2. An IPv6 header that
+  // may read its next way claims phase 1 too, since its retry is known only
+  // in that cycle. Each claim is a
   // register that is high in its own phase only, set from the next state of
   // its inputs.
   logic                 scan_load;
@@ -1032,8 +1080,9 @@ module fru_context_lookup
       key_read_claim <= 1'b0;
     end else begin
       scan_load <= phase == 2'd2 && scan_due_next && !expire_valid_next;
-      key_read_claim <= probe_start && reader.enabled && reader.header.ipv6 &&
-                        !reader.header.unsupported && !reader.header.malformed;
+      key_read_claim <= (probe_start && reader.enabled && reader.header.ipv6 &&
+                         !reader.header.unsupported && !reader.header.malformed) ||
+                        (phase == 2'd0 && decide_busy && oldest.header.ipv6 && untried != '0);
     end
   end
 
@@ -1065,7 +1114,7 @@ module fru_context_lookup
     if (scan_load) begin
       c_address <= scan_pointer;
     end else if (key_read_claim) begin
-      c_address <= {probe_set, first_way};
+      c_address <= reread ? {oldest.set, next_way} : {probe_set, first_way};
     end else if (allocate_pending) begin
       c_address <= update_context;
     end else begin

@@ -1083,12 +1083,19 @@ void hint_reuse_case(Bench& bench) {
   bench.run(10);
   keys[7] = second[4];
   bench.replenish();
+  // The new key reads the three live ways of its signature, one period each
+  bench.max_latency = 0;
   for (int pass = 0; pass < 2; pass++) {
     Header h = fragment(keys[7]);
     h.payload_bytes = 64;
     bench.send(h);
+    bench.drain();
+    if (pass == 0) {
+      printf("lookup: a new key beside three live keys of its signature, verdict after %u cycles\n",
+             bench.max_latency);
+      if (bench.max_latency > 13) bench.miss("allocation after %u cycles", bench.max_latency);
+    }
   }
-  bench.drain();
   if (!bench.context[freed].live || !(bench.context[freed].key == keys[7])) {
     bench.miss("new key not in the freed way");
   }
@@ -1116,6 +1123,100 @@ void hint_reuse_case(Bench& bench) {
          bench.verdicts - before, bench.tally["drop overflow"] - overflow);
   if (bench.tally["drop overflow"] != overflow) bench.miss("overflow after a way was reused");
   bench.settle(true);
+}
+
+// A key's hint names a context that its dropped first fragment left, which
+// was freed while banks A and B still hold the key. The next header of the
+// key must allocate again (counted in contexts_live), whether the way is
+// still free or has gone to another key of the set.
+void freed_hint_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  bench.max_gap = 8;
+  bench.fixed_gap = true;
+  for (int round = 0; round < 8; round++) {
+    bool ipv6 = round % 2;
+    std::vector<Key> keys = signature_crowd(ipv6, 2, -1);
+    bench.replenish();
+    for (const Key& key : keys) {
+      Header h = fragment(key);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+    int freed = -1;
+    for (int id = 0; id < kContexts; id++) {
+      Context& c = bench.context[id];
+      if (!c.live) continue;
+      bool dropped = c.key == keys[1];
+      if (dropped) freed = id;
+      for (int i = 0; i < c.pending; i++) (dropped ? bench.dropped_releases : bench.releases).push_back(id);
+    }
+    while (!bench.releases.empty() || !bench.dropped_releases.empty()) bench.step();
+    bench.run(10);
+    if (freed < 0 || bench.context[freed].live) bench.miss("dropped key's context not freed");
+    if (round >= 4) {
+      // Another key of the set, of a different signature, takes the way
+      Key other;
+      do {
+        other = random_key(!ipv6);
+      } while (other.set() != keys[0].set() || other.signature() == keys[0].signature());
+      Header h = fragment(other);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    Header unrelated = fragment(random_key(ipv6));
+    unrelated.payload_bytes = 64;
+    bench.send(unrelated);
+    for (int i = 0; i < 2; i++) {
+      Header h = fragment(keys[1]);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+    bench.settle(true);
+  }
+
+  // Hints of freed keys must not stand for a way that a key without a hint
+  // has since taken. K0 and K1 of one signature are freed, K2 of their
+  // signature takes way 1 while way 0 holds a key of another signature, so
+  // it meets no other key and gets no hint. Then K3 of the signature takes
+  // way 0, and K2 is looked up again past K3's way.
+  auto send_keys = [&bench](const std::vector<Key>& list) {
+    for (const Key& key : list) {
+      Header h = fragment(key);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+  };
+  auto release = [&bench](const std::vector<Key>& dropped) {
+    for (int id = 0; id < kContexts; id++) {
+      Context& c = bench.context[id];
+      if (!c.live) continue;
+      bool drop = std::find(dropped.begin(), dropped.end(), c.key) != dropped.end();
+      for (int i = 0; i < c.pending; i++) (drop ? bench.dropped_releases : bench.releases).push_back(id);
+    }
+    while (!bench.releases.empty() || !bench.dropped_releases.empty()) bench.step();
+    bench.run(10);
+  };
+  for (int round = 0; round < 4; round++) {
+    std::vector<Key> keys = signature_crowd(round % 2, 4, -1);
+    Key other;
+    do {
+      other = random_key(round % 2);
+    } while (other.set() != keys[0].set() || other.signature() == keys[0].signature());
+    bench.replenish();
+    send_keys({keys[0], keys[1], keys[0], keys[1]});
+    release({keys[0], keys[1]});
+    send_keys({other, keys[2]});
+    release({other});
+    send_keys({keys[3], keys[2], keys[2]});
+    bench.settle(true);
+  }
+  bench.fixed_gap = false;
+  printf("lookup: 12 hinted keys whose context a dropped fragment freed, looked up again\n");
 }
 
 // With more insert jobs outstanding than the lookup can track, the next
@@ -1186,6 +1287,7 @@ int main(int argc, char** argv) {
     enable_case(bench);
     signature_case(bench);
     hint_reuse_case(bench);
+    freed_hint_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
