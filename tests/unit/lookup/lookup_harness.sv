@@ -62,7 +62,8 @@ module lookup_harness
   input  logic [7:0]           context_free_id,
 
   output logic [8:0]           contexts_live,
-  output logic                 events_quiet
+  output logic                 events_quiet,
+  output logic [7:0]           scan_position
 );
 
   settings_t             settings;
@@ -138,5 +139,8 @@ module lookup_harness
   assign v_cells = verdict.cells;
   assign v_payload_bytes = verdict.fragment.payload_bytes;
   assign events_quiet = events == '0;
+
+  // The scanner's place, so that the bench can time releases against its visits
+  assign scan_position = u_lookup.scan_pointer;
 
 endmodule

@@ -834,6 +834,53 @@ void timeout_case(Bench& bench) {
          bench.expired_list.size(), held.size());
 }
 
+// Dropped fragments of new keys release their contexts while the scanner
+// goes round with a timeout of 0, at every offset from the scanner's visit
+// to the context. A context freed by its dropped job is never expired,
+// before or after the free.
+void drop_timeout_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 7;
+  bench.timeout = 0;
+  bench.max_gap = 4;
+  bench.expired_list.clear();
+  size_t dropped = 0, bad = 0;
+  for (int batch = 0; batch < 6; batch++) {
+    // Fewer new keys than the job table holds, each with one pending job
+    std::vector<Key> pool = make_pool(0, 0, 0, 30);
+    bench.send_all(pool);
+    std::vector<int> held;
+    for (int id = 0; id < kContexts; id++) {
+      if (bench.context[id].live && bench.context[id].pending == 1) held.push_back(id);
+    }
+    // The scanner checks a context in the last cycle of the 64 in which it
+    // points at it. Each context is dropped at its own offset from the first
+    // of those cycles, 32 to 95, so over the batches the drops fall at every
+    // cycle from half a step before the check to half a step after it.
+    for (size_t i = 0; i < held.size(); i++) {
+      int id = held[i];
+      int offset = static_cast<int>((batch * 30 + i) % 64) + 32;
+      unsigned target = static_cast<unsigned>(id);
+      int guard = 0;
+      while (bench.dut.scan_position == target && guard++ < 40000) bench.step();
+      while (bench.dut.scan_position != target && guard++ < 40000) bench.step();
+      bench.run(offset);
+      bench.dropped_releases.push_back(id);
+      dropped++;
+    }
+    bench.run(200);
+    for (int id : bench.expired_list) {
+      if (std::find(held.begin(), held.end(), id) != held.end()) bad++;
+    }
+    bench.expired_list.clear();
+  }
+  printf("lookup: %zu dropped contexts released beside the scanner's visits, %zu expired\n",
+         dropped, bad);
+  if (bad) bench.miss("%zu contexts expired around their dropped release", bad);
+  bench.timeout = 4000;
+  bench.settle(false);
+}
+
 // Refused keys and refusing sets, with ageing
 void refusal_case(Bench& bench) {
   bench.reset();
@@ -1281,6 +1328,7 @@ int main(int argc, char** argv) {
     overflow_case(bench);
     held_writer_case(bench);
     timeout_case(bench);
+    drop_timeout_case(bench);
     refusal_case(bench);
     shared_low_word_case(bench);
     job_limit_case(bench);
