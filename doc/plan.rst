@@ -457,6 +457,17 @@ from its cache, as it also does at a completion. A context is freed by its
 completion or discard job when none of its jobs is pending. A context that
 nothing has been linked into is also freed when the writer drops its last
 pending job, so a dropped fragment of a new key leaves no context behind.
+The engine sends at most one release a cycle, and a linked release marks the
+context at once, so a dropped release in a later cycle never frees a context
+that holds a node, and one in an earlier cycle still finds the linked job
+pending. Such a context is never in the engine's cache, because only an
+insert job or an expiry loads a context there, and the release of an insert
+job is never a dropped one, even when the job links nothing (a last fragment
+with no payload). Nor does the scanner expire it. While its job is pending
+the job table holds it, in the cycle of its last release the scanner skips
+it, and after that it is no longer live. A verdict that matches the context
+while its free is being decided is taken again in the next period, and a
+header that follows one of its key takes the context only while it is live.
 
 A refused key stays in the 16-entry table until the scanner's visit to its
 entry, one every 1,024 cycles, finds ``TIMEOUT`` ticks or more since the tick
@@ -564,10 +575,12 @@ hint always names the context that holds its key, and a new key that takes
 the way of a completed one takes its entry, so no live key loses its hint.
 
 The header being probed is compared with every hint in the first cycle of
-its period, and a hit reads that way first. A header that hits no hint need
-not read a candidate way that a hint names, since another key lives there.
-It still reads the lowest candidate first, which keeps the hints off the
-bank address, but it retries only on ways that no hint names. A header with
+its period, and a hit reads that way first. The read counts only when that
+way is still a live candidate of the key's signature and version, and the
+key compare decides. A header that hits no hint need not read a candidate
+way that a hint names, since another key lives there. It still reads the
+lowest candidate first, which keeps the hints off the bank address, but it
+retries only on ways that no hint names. A header with
 the same key as the header ahead takes the context that one found without a
 key compare, once that context's valid flag shows it still live.
 
