@@ -834,6 +834,53 @@ void timeout_case(Bench& bench) {
          bench.expired_list.size(), held.size());
 }
 
+// Dropped fragments of new keys release their contexts while the scanner
+// goes round with a timeout of 0, at every offset from the scanner's visit
+// to the context. A context freed by its dropped job is never expired,
+// before or after the free.
+void drop_timeout_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 7;
+  bench.timeout = 0;
+  bench.max_gap = 4;
+  bench.expired_list.clear();
+  size_t dropped = 0, bad = 0;
+  for (int batch = 0; batch < 6; batch++) {
+    // Fewer new keys than the job table holds, each with one pending job
+    std::vector<Key> pool = make_pool(0, 0, 0, 30);
+    bench.send_all(pool);
+    std::vector<int> held;
+    for (int id = 0; id < kContexts; id++) {
+      if (bench.context[id].live && bench.context[id].pending == 1) held.push_back(id);
+    }
+    // The scanner checks a context in the last cycle of the 64 in which it
+    // points at it. Each context is dropped at its own offset from the first
+    // of those cycles, 32 to 95, so over the batches the drops fall at every
+    // cycle from half a step before the check to half a step after it.
+    for (size_t i = 0; i < held.size(); i++) {
+      int id = held[i];
+      int offset = static_cast<int>((batch * 30 + i) % 64) + 32;
+      unsigned target = static_cast<unsigned>(id);
+      int guard = 0;
+      while (bench.dut.scan_position == target && guard++ < 40000) bench.step();
+      while (bench.dut.scan_position != target && guard++ < 40000) bench.step();
+      bench.run(offset);
+      bench.dropped_releases.push_back(id);
+      dropped++;
+    }
+    bench.run(200);
+    for (int id : bench.expired_list) {
+      if (std::find(held.begin(), held.end(), id) != held.end()) bad++;
+    }
+    bench.expired_list.clear();
+  }
+  printf("lookup: %zu dropped contexts released beside the scanner's visits, %zu expired\n",
+         dropped, bad);
+  if (bad) bench.miss("%zu contexts expired around their dropped release", bad);
+  bench.timeout = 4000;
+  bench.settle(false);
+}
+
 // Refused keys and refusing sets, with ageing
 void refusal_case(Bench& bench) {
   bench.reset();
@@ -1018,6 +1065,207 @@ void signature_case(Bench& bench) {
   }
 }
 
+// Keys of one set and signature, count of them, with a set other than avoid
+std::vector<Key> signature_crowd(bool ipv6, size_t count, int avoid) {
+  std::vector<Key> keys;
+  Key base;
+  do {
+    base = random_key(ipv6);
+  } while (static_cast<int>(base.set()) == avoid);
+  keys.push_back(base);
+  while (keys.size() < count) {
+    Key other = base;
+    if (ipv6) {
+      other.word[0] = static_cast<uint32_t>(rng());
+    } else {
+      other.word[0] = (base.word[0] & 0xffff0000u) | (rng() & 0xffff);
+      other.word[1] = static_cast<uint32_t>(rng());
+    }
+    if (other.set() == base.set() && other.signature() == base.signature() &&
+        std::find(keys.begin(), keys.end(), other) == keys.end()) {
+      keys.push_back(other);
+    }
+  }
+  return keys;
+}
+
+// Eight live keys in two full sets, each set of one signature, after one key
+// has been freed and a new key of its signature has taken the way: the freed
+// key's hint goes with its context, so the new key's hint takes its entry and
+// every header is still decided in one period at one header every 4 cycles
+void hint_reuse_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  std::vector<Key> first = signature_crowd(false, 4, -1);
+  std::vector<Key> second = signature_crowd(false, 5, static_cast<int>(first[0].set()));
+  std::vector<Key> keys(first);
+  keys.insert(keys.end(), second.begin(), second.begin() + 4);
+
+  // Each key twice, well apart, so that every key has met the others
+  bench.replenish();
+  bench.max_gap = 8;
+  bench.fixed_gap = true;
+  for (int pass = 0; pass < 2; pass++) {
+    for (const Key& key : keys) {
+      Header h = fragment(key);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+  }
+  bench.drain();
+
+  // The last key of the second set completes, and a new key of its signature
+  // takes its way
+  int freed = -1;
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    for (int i = 0; i < c.pending; i++) bench.releases.push_back(id);
+    if (c.live && c.key == keys[7]) freed = id;
+  }
+  while (!bench.releases.empty()) bench.step();
+  bench.closes.push_back(freed);
+  bench.frees.push_back(freed);
+  while (!bench.closes.empty() || !bench.frees.empty()) bench.step();
+  bench.run(10);
+  keys[7] = second[4];
+  bench.replenish();
+  // The new key reads the three live ways of its signature, one period each
+  bench.max_latency = 0;
+  for (int pass = 0; pass < 2; pass++) {
+    Header h = fragment(keys[7]);
+    h.payload_bytes = 64;
+    bench.send(h);
+    bench.drain();
+    if (pass == 0) {
+      printf("lookup: a new key beside three live keys of its signature, verdict after %u cycles\n",
+             bench.max_latency);
+      if (bench.max_latency > 13) bench.miss("allocation after %u cycles", bench.max_latency);
+    }
+  }
+  if (!bench.context[freed].live || !(bench.context[freed].key == keys[7])) {
+    bench.miss("new key not in the freed way");
+  }
+  bench.fixed_gap = false;
+
+  unsigned long overflow = bench.tally["drop overflow"];
+  unsigned long before = bench.verdicts;
+  for (int round = 0; round < 6; round++) {
+    for (int id = 0; id < kContexts; id++) {
+      for (int i = 0; i < bench.context[id].pending; i++) bench.releases.push_back(id);
+    }
+    while (!bench.releases.empty()) bench.step();
+    bench.replenish();
+    bench.max_gap = 3;
+    bench.fixed_gap = true;
+    for (int i = 0; i < 24; i++) {
+      Header h = fragment(keys[round % 2 ? pick(0, 7) : i % 8]);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+    bench.fixed_gap = false;
+  }
+  printf("lookup: %lu headers of eight keys of two signatures after a way was reused, %lu overflowed\n",
+         bench.verdicts - before, bench.tally["drop overflow"] - overflow);
+  if (bench.tally["drop overflow"] != overflow) bench.miss("overflow after a way was reused");
+  bench.settle(true);
+}
+
+// A key's hint names a context that its dropped first fragment left, which
+// was freed while banks A and B still hold the key. The next header of the
+// key must allocate again (counted in contexts_live), whether the way is
+// still free or has gone to another key of the set.
+void freed_hint_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  bench.max_gap = 8;
+  bench.fixed_gap = true;
+  for (int round = 0; round < 8; round++) {
+    bool ipv6 = round % 2;
+    std::vector<Key> keys = signature_crowd(ipv6, 2, -1);
+    bench.replenish();
+    for (const Key& key : keys) {
+      Header h = fragment(key);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+    int freed = -1;
+    for (int id = 0; id < kContexts; id++) {
+      Context& c = bench.context[id];
+      if (!c.live) continue;
+      bool dropped = c.key == keys[1];
+      if (dropped) freed = id;
+      for (int i = 0; i < c.pending; i++) (dropped ? bench.dropped_releases : bench.releases).push_back(id);
+    }
+    while (!bench.releases.empty() || !bench.dropped_releases.empty()) bench.step();
+    bench.run(10);
+    if (freed < 0 || bench.context[freed].live) bench.miss("dropped key's context not freed");
+    if (round >= 4) {
+      // Another key of the set, of a different signature, takes the way
+      Key other;
+      do {
+        other = random_key(!ipv6);
+      } while (other.set() != keys[0].set() || other.signature() == keys[0].signature());
+      Header h = fragment(other);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    Header unrelated = fragment(random_key(ipv6));
+    unrelated.payload_bytes = 64;
+    bench.send(unrelated);
+    for (int i = 0; i < 2; i++) {
+      Header h = fragment(keys[1]);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+    bench.settle(true);
+  }
+
+  // Hints of freed keys must not stand for a way that a key without a hint
+  // has since taken. K0 and K1 of one signature are freed, K2 of their
+  // signature takes way 1 while way 0 holds a key of another signature, so
+  // it meets no other key and gets no hint. Then K3 of the signature takes
+  // way 0, and K2 is looked up again past K3's way.
+  auto send_keys = [&bench](const std::vector<Key>& list) {
+    for (const Key& key : list) {
+      Header h = fragment(key);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.drain();
+  };
+  auto release = [&bench](const std::vector<Key>& dropped) {
+    for (int id = 0; id < kContexts; id++) {
+      Context& c = bench.context[id];
+      if (!c.live) continue;
+      bool drop = std::find(dropped.begin(), dropped.end(), c.key) != dropped.end();
+      for (int i = 0; i < c.pending; i++) (drop ? bench.dropped_releases : bench.releases).push_back(id);
+    }
+    while (!bench.releases.empty() || !bench.dropped_releases.empty()) bench.step();
+    bench.run(10);
+  };
+  for (int round = 0; round < 4; round++) {
+    std::vector<Key> keys = signature_crowd(round % 2, 4, -1);
+    Key other;
+    do {
+      other = random_key(round % 2);
+    } while (other.set() != keys[0].set() || other.signature() == keys[0].signature());
+    bench.replenish();
+    send_keys({keys[0], keys[1], keys[0], keys[1]});
+    release({keys[0], keys[1]});
+    send_keys({other, keys[2]});
+    release({other});
+    send_keys({keys[3], keys[2], keys[2]});
+    bench.settle(true);
+  }
+  bench.fixed_gap = false;
+  printf("lookup: 12 hinted keys whose context a dropped fragment freed, looked up again\n");
+}
+
 // With more insert jobs outstanding than the lookup can track, the next
 // insert waits for a release and is then decided as usual
 void job_limit_case(Bench& bench) {
@@ -1080,11 +1328,14 @@ int main(int argc, char** argv) {
     overflow_case(bench);
     held_writer_case(bench);
     timeout_case(bench);
+    drop_timeout_case(bench);
     refusal_case(bench);
     shared_low_word_case(bench);
     job_limit_case(bench);
     enable_case(bench);
     signature_case(bench);
+    hint_reuse_case(bench);
+    freed_hint_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
