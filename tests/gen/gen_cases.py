@@ -1908,7 +1908,9 @@ def churn_in_turn(case, groups, order, warm):
         queue.extend(fragments_of(pending[id(group)].pop(0)))
 
     # A completed key's way is taken again only after its datagram has had
-    # 64 fragment times (256 cycles) to leave, so that the set has room
+    # 160 fragment times (640 cycles) to leave, so that the set has room.
+    # From a cold start all eight datagrams can complete within a few dozen
+    # cycles, and up to 8 x 61 beats then wait for the egress.
     resume = {}
     packets = []
     while any(queue for _, queue in slots) or resume:
@@ -1919,7 +1921,7 @@ def churn_in_turn(case, groups, order, warm):
             if queue:
                 packets.append(queue.pop(0))
                 if not queue and pending[id(group)]:
-                    resume[index] = (len(packets) + 64, pending[id(group)].pop(0))
+                    resume[index] = (len(packets) + 160, pending[id(group)].pop(0))
         if len(packets) == sent:
             packets.append(None)
     outcomes = []
