@@ -73,7 +73,15 @@
       "+test=reset_axil",
       "+test=reset_both",
       "+test=train",
-      "+test=registers"
+      "+test=registers",
+      "+test=descriptors",
+      "+test=admission",
+      "+test=passthrough",
+      "+test=padding",
+      "+test=line_rate",
+      "+test=completions",
+      "+test=signatures",
+      "+test=interleaved"
     ]
   },
   "spec": "doc/interface.rst",
