@@ -5,10 +5,13 @@ check_start utilization
 set block [read_database]
 set dbu [$block getDbUnitsPerMicron]
 
-# The outline is sized for 50% and rounded to the site and row grid, and the
-# taps come after it, so we allow one point either way.
+# The outline was sized for 50% of the frozen netlist and rounded to the site
+# and row grid, and the taps come after it, so one point below is allowed.
+# Later RTL changes keep the outline, so the start may rise up to 55%, where
+# the placed design's band in check_floorplan ends.
 set target 50.0
-set tolerance 1.0
+set lowest 49.0
+set highest 55.0
 
 # Areas by kind
 set areas {macros 0.0 logic 0.0 physical 0.0}
@@ -38,9 +41,9 @@ say [format "core: %.2f x %.2f um, %.0f um2" [expr {[$core dx] / double($dbu)}] 
 foreach kind {macros logic physical} {
   say [format "%-9s %7d instances %9.0f um2" $kind: [dict get $counts $kind] [dict get $areas $kind]]
 }
-say [format "utilization: %.2f%% (target %.0f%%, %.0f to %.0f%% accepted)" $utilization $target \
-  [expr {$target - $tolerance}] [expr {$target + $tolerance}]]
-if {abs($utilization - $target) > $tolerance} {
-  miss [format "starting utilization %.2f%% is more than %.0f point from %.0f%%" $utilization $tolerance $target]
+say [format "utilization: %.2f%% (target %.0f%% at RTL freeze, %.0f to %.0f%% accepted)" $utilization $target \
+  $lowest $highest]
+if {$utilization < $lowest || $utilization > $highest} {
+  miss [format "starting utilization %.2f%% is outside %.0f%% to %.0f%%" $utilization $lowest $highest]
 }
 check_finish
