@@ -539,8 +539,8 @@ run ahead of the reads, so only the read and the checksum have to be
 covered by the ring of returned cells. A head cell's beat can leave 9
 cycles after its read is issued, against 6 for other cells, so 9 beats must
 be queued ahead of a head read for the egress to stay busy across the
-boundary. The ring holds 96 lanes (12 cells) for that, and the unit
-interfaces derive the size. The head cell's new length, version and
+boundary. The ring holds 96 lanes (12 beats, 6 cells) for that, and the
+unit interfaces derive the size. The head cell's new length, version and
 checksum are held in one of four patch places from its read until its beat
 leaves, so a head read never waits for an earlier datagram's beat.
 Datagrams of 5 and 6 beats then follow each other at the egress with no
@@ -1354,10 +1354,11 @@ specification (section Limits). Their causes in the design are these:
   signature with another live key, in turn, lose their way hints, and each
   wrong way read costs a period. At line rate the lookup's queue can then
   overflow.
-* Completions waiting. The gather queue holds 32 jobs. With more completed
-  datagrams waiting than that, for example while ``m_axis_tready`` is held
-  low, the insert engine stops at its next completion until the gather
-  takes a job.
+* Gather jobs waiting. The gather queue holds 32 jobs, completions,
+  discards and pass-through packets alike. With more waiting than that, for
+  example while ``m_axis_tready`` is held low, the insert engine holds the
+  next gather jobs in its retire queue and stops once three wait there,
+  until the gather takes a job.
 * Free counts. The inner cells of a released run are credited only as the
   count walk reaches them, so during traffic admission and ``CELLS_FREE`` see
   fewer cells than are free.
