@@ -494,9 +494,10 @@ rate, and that is our design point.
      - 100 bytes in 4 beats every 4 cycles
      - 1 beat a cycle
    * - Buffer writes
-     - 80 bytes of IPv4 payload, 3 word writes every 4 cycles (0.75)
-     - 1 word a cycle, a write waits only while its pair is read by a read
-       that is less than 9 beats ahead of the egress
+     - 3 word writes every 4 cycles (0.75), and 4 (1.0) for IPv4 fragments
+       at offset 0, which keep their header
+     - 1 word a cycle, less the reads of its pair that can't give way (see
+       Bank pairs)
    * - Buffer reads
      - 32 bytes a cycle for the egress beat
      - 64 bytes a cycle (one cell)
@@ -512,8 +513,12 @@ rate, and that is our design point.
        search of about 16 to 20 cycles (estimate) with up to four in flight
 
 A fragment costs one word write for each started 32 bytes that we store,
-never more than the beats it took to arrive. So the write path keeps a quarter
-of its cycles in hand at the design point, which covers waits for bank reads.
+never more than the beats it took to arrive. A 100-byte fragment with 80
+bytes of payload takes 3 word writes, so most of the design point leaves a
+quarter of the write cycles in hand. A first fragment of a 100-byte IPv4
+datagram keeps its 20-byte header and takes 4 (64 and 36 bytes in two
+cells), so a round of such first fragments leaves no cycle in hand, and
+the reads must give way to the writes (see Bank pairs).
 On the read side a cell gives the aligner up to 64 bytes, so a fragment with
 more than 32 bytes of payload supplies at least a beat per read. First and
 last cells come from the node, and middle cells from the link walk. The walk
@@ -539,22 +544,15 @@ run ahead of the reads, so only the read and the checksum have to be
 covered by the ring of returned cells. A head cell's beat can leave 9
 cycles after its read is issued, against 6 for other cells, so 9 beats must
 be queued ahead of a head read for the egress to stay busy across the
-boundary. The ring holds 96 lanes (12 beats, 6 cells) for that, and the
-unit interfaces derive the size. The head cell's new length, version and
+boundary. The ring also gives the lead that lets a read give way to the
+writer (see Bank pairs), and holds 112 lanes (14 beats, 7 cells). The unit
+interfaces derive the size. The head cell's new length, version and
 checksum are held in one of four patch places from its read until its beat
 leaves, so a head read never waits for an earlier datagram's beat.
 Datagrams of 5 and 6 beats then follow each other at the egress with no
 idle cycle. In a backlog of datagrams of 8 nodes, about every other one
 starts a cycle late, because its first read also waits for its nodes to be
 planned.
-
-Once the gather keeps up with the egress, its reads come at the egress rate
-during a backlog, which is also when fragments arrive fastest. A read wins
-its bank pair over a word write of the writer, whose 22-beat buffer has
-little room left during back-to-back trains. So a read that has 9 beats
-queued ahead of it gives way for a cycle to a write on its pair. It is still
-back before the egress needs it, except that a head read can then start its
-datagram a cycle late.
 
 Completions can still come faster than the egress for a while. With 32
 datagrams in flight in turn, the round that completes them all gives one
@@ -564,6 +562,44 @@ datagram takes its beats at the egress. For 8 fragments of 104 bytes that is
 ends. The gather queue holds 32 jobs, 8 in the level-0 walk and planner and
 24 waiting ahead of them, so the insert engine never waits for the gather
 to take these completions.
+
+Bank pairs
+~~~~~~~~~~
+
+A gather read takes both banks of a pair for a cycle, and a word write
+takes one of them. The read always wins in the crossbar, because its
+latency is fixed, and the write waits. Once the gather keeps up with the
+egress, its reads come at the egress rate during a backlog, which is also
+when fragments arrive fastest. In a round of first fragments of 100-byte
+IPv4 datagrams the writer has no cycle in hand, so a write cycle lost to a
+read leaves a beat more in its 22-beat buffer until the round ends.
+Back-to-back fragments of 100 bytes already hold about 14 beats there while
+they wait for their verdicts, which leaves 8. For example, 32 such
+datagrams in flight in turn, their last fragments sent first, complete a
+datagram every 4 cycles while the writer takes 4 word writes every 4
+cycles. The gather then reads 4 cells for each datagram's 6 beats, and
+about a quarter of these reads meet the writer's pair.
+
+So a read gives way to the word write that it would meet, as long as it can
+still be back before the egress needs it. A word write first enters a port
+register in the crossbar and goes to its bank in the next cycle, unless a
+read of its pair is in the crossbar then. A read issued now reaches the
+crossbar in the next cycle, so the gather knows exactly which write it
+would meet: the word in the port register if that word stays there, and
+otherwise the writer's word. The read waits while that write is on its pair
+and 72 lanes (9 beats) are queued ahead of it, or 80 lanes (10 beats) for a
+head read. A read never waits after it is issued, so its latency stays
+fixed.
+
+A lone read other than a head read would be back in time with 6 beats
+ahead, but the reads behind it wait too, and a run of small cells gives
+less than a beat a read. So we keep the 9 beats of a head read for every
+read, and one more beat for a head read that gives way. A read can wait for
+both words of a cell, 2 cycles, so a head read that gives way may need 11
+beats ahead, and the read itself asks for up to 16 lanes. That is 104 lanes,
+and the ring takes whole cells, so 112. With 96 lanes the reads ran too
+close to the egress to give way, and the case above overflowed the writer's
+buffer.
 
 Search
 ~~~~~~
@@ -869,10 +905,10 @@ channel 0, banks 2 and 3 across channel 1, and their partners below). The
 left bank of each two is mirrored, so both face the channel, and the south
 row is flipped so its data outputs also face the middle band. Each channel
 serves four banks (two bank pairs) and holds their station flops, the read
-mux and the 512-bit channel register. The middle band carries the write path
-east from the writer and the two channel read paths east to the gather. Bank
-rows sit flush with the core edge, because a short row beside a macro gets no
-taps.
+mux and the 512-bit channel register. The middle band carries the write
+path, with the crossbar's port register, east from the writer and the two
+channel read paths east to the gather. Bank rows sit flush with the core
+edge, because a short row beside a macro gets no taps.
 
 Zones
 ~~~~~

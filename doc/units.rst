@@ -292,7 +292,7 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    does the same without output. A pass job streams ``stored_bytes`` from
    its run and releases it. It counts ``DATAGRAMS_OUT`` and ``PASS_OUT``.
 
-   Returned cells go into a ring of 96 lanes of 4 bytes. Each read reserves
+   Returned cells go into a ring of 112 lanes of 4 bytes. Each read reserves
    its lanes when it is issued, and the last read of a packet also reserves
    the rest of its beat, so the next packet starts on lane 0. A read waits
    until its lanes are sure of a place, which makes the ring the read credit
@@ -301,16 +301,21 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    4 through it, 1 into the ring and 1 out to the egress register), and 10
    for a head cell, whose beat also waits 3 cycles for its checksum. So 9
    beats (72 lanes) must be queued ahead of a head read for the next
-   datagram to follow without an idle beat, and the read that asks may need
-   16 lanes more. That gives 88 lanes, and the ring is a whole number of
-   cells, so 96. With 80 lanes a backlog of 6-beat datagrams leaves about
-   one idle cycle ahead of each head beat.
+   datagram to follow without an idle beat. A head read that gives way to
+   the writer (below) may wait 2 cycles, which takes 2 beats more, and the
+   read that asks may need 16 lanes. That gives 104 lanes, and the ring is a
+   whole number of cells, so 112. With 96 lanes the reads were too close to
+   the egress to give way during a backlog, and with 80 a backlog of 6-beat
+   datagrams left about one idle cycle ahead of each head beat.
 
-   The gather also sees the writer's word write (``write_valid``,
-   ``write_cell``). A read that has 9 beats queued ahead of it gives way for
-   a cycle to a write on its bank pair, because the crossbar would hold the
-   write back instead. The read still returns in time, but for a head read,
-   whose datagram can then start a cycle late.
+   The gather also sees the writer's word (``write_valid``, ``write_cell``)
+   and the crossbar's port register (``write_held_valid``,
+   ``write_held_pair``). A read gives way to the write that it would meet in
+   the crossbar in the next cycle: the held word if the read now in the
+   crossbar keeps it there, and else the writer's word. It waits while that
+   write is on its bank pair and the ring holds 72 lanes ahead of it (80 for
+   a head read), so a read that gives way is still back before the egress
+   needs it, and no read waits after issue.
 
    The head cell's new length and version go with its read into one of four
    patch places in the aligner, which also take its checksum as the three
@@ -379,7 +384,7 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - 3 (collision)
         - Head cells between their read and their beat. A datagram of the
           design point takes 5 beats or more, so at most 3 fit in the
-          ring's 12 beats.
+          ring's 14 beats.
 
    The walk port chooses its lane from flip-flops only. A waiting lane
    counts as ready two cycles after its walk was taken, when the free list
@@ -405,15 +410,18 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 
 7. ``fru_crossbar`` stripes cell ``c`` over bank pair ``p = c[10:8]``: word 0 in
    bank ``p`` (north row), word 1 in bank ``p + BANKS/2`` (south row), both at
-   address ``c[7:0]``. Reads always win a bank. A write waits
-   (``write_ready`` low) only while its bank is being read.
+   address ``c[7:0]``. A word write is taken into the port register and
+   goes to its bank in the next cycle. While a read of its pair is in the
+   crossbar it waits there, with ``write_ready`` low, because reads always
+   win. The port register's valid and pair go to the gather
+   (``write_held_*``).
 
-   Every station is needed for the fixed latency and has the width of the
-   data it carries: a 256-bit write station per channel, a 512-bit channel
-   register per channel and the 512-bit output register. The pair select
-   and the late read flag of a channel are kept as eight copies, one per
-   64-bit slice of the channel register, so that no single flop drives 512
-   mux inputs across the channel. The copies carry a ``keep`` attribute,
+   Every register on the two paths has the width of the data it carries:
+   the 256-bit port register, a 256-bit write station per channel, a 512-bit
+   channel register per channel and the 512-bit output register. The pair
+   select and the late read flag of a channel are kept as eight copies, one
+   per 64-bit slice of the channel register, so that no single flop drives
+   512 mux inputs across the channel. The copies carry a ``keep`` attribute,
    since synthesis would otherwise merge them.
 
 8. ``fru_registers`` holds the settings in the register domain and the

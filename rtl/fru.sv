@@ -352,6 +352,8 @@ module fru
   logic                 write_word;
   logic [255:0]         write_data;
   logic                 write_ready;
+  logic                 write_held_valid;
+  logic [2:0]           write_held_pair;
   logic                 job_valid;
   insert_job_t          job;
 
@@ -402,6 +404,8 @@ module fru
     .write_word      (write_word),
     .write_data      (write_data),
     .write_ready     (write_ready),
+    .write_held_valid (write_held_valid),
+    .write_held_pair (write_held_pair),
     .read_valid      (read_valid),
     .read_cell       (read_cell),
     .read_data_valid (read_data_valid),
@@ -492,6 +496,8 @@ module fru
     .walk_result_next       (walk_result_next),
     .write_valid            (write_valid),
     .write_cell             (write_cell),
+    .write_held_valid       (write_held_valid),
+    .write_held_pair        (write_held_pair),
     .read_valid             (read_valid),
     .read_cell              (read_cell),
     .read_data_valid        (read_data_valid),

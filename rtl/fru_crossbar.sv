@@ -4,7 +4,9 @@
 // channel register, and the channel registers meet in one 3-to-1 mux at the
 // output register. Every bank sees the same four stages, so a read returns
 // exactly GATHER_LATENCY cycles after it is issued, and a read always wins
-// its pair: a write to that pair waits a cycle with write_ready low.
+// its pair. A word write first waits in the port register, where the gather
+// can see it before it issues a read, and it stays there while its pair is
+// read.
 module fru_crossbar
   import fru_pkg::*;
 #(
@@ -20,6 +22,8 @@ module fru_crossbar
   input  logic                  write_word,
   input  logic [255:0]          write_data,
   output logic                  write_ready,
+  output logic                  write_held_valid,
+  output logic [2:0]            write_held_pair,
 
   // Cell reads from the gather; data follows GATHER_LATENCY cycles later
   input  logic                  read_valid,
@@ -37,10 +41,42 @@ module fru_crossbar
   logic [2:0] write_pair;
   logic       write_accept;
 
+  // Port register
+  logic                 held_valid;
+  logic [CELL_BITS-1:0] held_cell;
+  logic                 held_word;
+  logic [255:0]         held_data;
+  logic                 held_clk;
+  logic                 write_take;
+
   assign read_pair = read_cell[10:8];
-  assign write_pair = write_cell[10:8];
-  assign write_ready = ~(read_valid & (read_pair == write_pair));
-  assign write_accept = write_valid & write_ready;
+  assign write_pair = held_cell[10:8];
+  assign write_accept = held_valid & ~(read_valid & (read_pair == write_pair));
+  assign write_ready = ~held_valid | write_accept;
+  assign write_take = write_valid & write_ready;
+  assign write_held_valid = held_valid;
+  assign write_held_pair = write_pair;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+    end else if (write_ready) begin
+      held_valid <= write_valid;
+    end
+  end
+
+  fru_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (write_take),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_cell <= write_cell;
+    held_word <= write_word;
+    held_data <= write_data;
+  end
 
   // Channels
   logic [512*CHANNELS-1:0]     channel_data;
@@ -65,7 +101,7 @@ module fru_crossbar
     );
 
     always_ff @(posedge write_data_clk) begin
-      write_station <= write_data;
+      write_station <= held_data;
     end
 
     // Banks, each driven from its own station flops
@@ -84,7 +120,7 @@ module fru_crossbar
         logic       write;
         logic [7:0] address;
 
-        assign write_hit = write_accept & (write_pair == PAIR) & (write_word == row[0]);
+        assign write_hit = write_accept & (write_pair == PAIR) & (held_word == row[0]);
 
         always_ff @(posedge clk) begin
           if (!reset_n) begin
@@ -97,7 +133,7 @@ module fru_crossbar
         end
 
         always_ff @(posedge clk) begin
-          address <= read_hit ? read_cell[7:0] : write_cell[7:0];
+          address <= read_hit ? read_cell[7:0] : held_cell[7:0];
         end
 
         fru_sram #(

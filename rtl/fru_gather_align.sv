@@ -7,7 +7,7 @@
 module fru_gather_align
   import fru_pkg::*;
 #(
-  parameter int RING_SLOTS = 12
+  parameter int RING_SLOTS = 14
 ) (
   input  logic                clk,
   input  logic                reset_n,
@@ -28,6 +28,7 @@ module fru_gather_align
   output logic                read_credit_last,
   output logic                rewrite_full,
   output logic                read_ahead,
+  output logic                read_ahead_head,
 
   // Crossbar return
   input  logic                read_data_valid,
@@ -103,10 +104,11 @@ module fru_gather_align
   assign read_credit = used <= (PLACE_BITS + 1)'(RING - 16);
   assign read_credit_last = used <= (PLACE_BITS + 1)'(RING - 23);
 
-  // With 9 beats queued ahead, a read that issues a cycle late still returns
-  // before the egress needs it. Only a head read, whose beat also waits for
-  // its checksum, can then leave an idle cycle between two datagrams.
+  // Lead that a read needs to give way to the writer for a cycle and still
+  // be back before the egress needs it. A head read, whose beat also waits
+  // for its checksum, needs a beat more.
   assign read_ahead = used >= (PLACE_BITS + 1)'(72);
+  assign read_ahead_head = used >= (PLACE_BITS + 1)'(80);
 
   // Tags ride along with their reads, whose latency is fixed
   logic [TAG_BITS-1:0]              tag_in;

@@ -35,9 +35,12 @@ module fru_gather_engine
   input  logic                  walk_result_valid,
   input  logic [CELL_BITS-1:0]  walk_result_next,
 
-  // The writer's word write, for giving way on its bank pair
+  // The writer's word and the crossbar's port register, for giving way on a
+  // bank pair
   input  logic                  write_valid,
   input  logic [CELL_BITS-1:0]  write_cell,
+  input  logic                  write_held_valid,
+  input  logic [2:0]            write_held_pair,
 
   // Cell reads
   output logic                  read_valid,
@@ -946,6 +949,7 @@ module fru_gather_engine
   logic        read_credit_last;
   logic        rewrite_full;
   logic        read_ahead;
+  logic        read_ahead_head;
   logic        gate_closed;
   logic        issue;
   logic        credit;
@@ -967,13 +971,20 @@ module fru_gather_engine
                      & ~(plan_stall & walk_ahead);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
 
-  // A read that is well ahead of the egress gives way to a word write on its
-  // bank pair, which the crossbar would hold back instead. The writer stays
-  // on its pair into the next cycle, when the read would reach the crossbar,
-  // for the second word of a cell and for a write that waits.
-  logic write_clash;
+  // A read that is far enough ahead of the egress gives way to the word write
+  // that it would meet in the crossbar's port register in the next cycle. That
+  // is the word held there if the read now in the crossbar keeps it, and else
+  // the writer's word.
+  logic       write_stays;
+  logic       write_next_valid;
+  logic [2:0] write_next_pair;
+  logic       write_clash;
 
-  assign write_clash = write_valid & (write_cell[10:8] == issue_entry.address[10:8]) & read_ahead;
+  assign write_stays = write_held_valid & read_valid & (read_cell[10:8] == write_held_pair);
+  assign write_next_valid = write_stays | write_valid;
+  assign write_next_pair = write_stays ? write_held_pair : write_cell[10:8];
+  assign write_clash = write_next_valid & (write_next_pair == issue_entry.address[10:8])
+                     & (issue_entry.rewrite ? read_ahead_head : read_ahead);
   assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full)
                & ~write_clash;
   assign head_pop = issue & issue_entry.rewrite;
@@ -1034,6 +1045,7 @@ module fru_gather_engine
     .read_credit_last  (read_credit_last),
     .rewrite_full      (rewrite_full),
     .read_ahead        (read_ahead),
+    .read_ahead_head   (read_ahead_head),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
     .node_returned     (node_returned),

@@ -18,6 +18,8 @@ module gather_latency_tb;
   logic                 write_word = 1'b0;
   logic [255:0]         write_data = '0;
   logic                 write_ready;
+  logic                 write_held_valid;
+  logic [2:0]           write_held_pair;
   logic                 read_valid = 1'b0;
   logic [CELL_BITS-1:0] read_cell = '0;
   logic                 read_data_valid;

@@ -15,6 +15,8 @@ module crossbar_tb;
   logic                 write_word = 1'b0;
   logic [255:0]         write_data = '0;
   logic                 write_ready;
+  logic                 write_held_valid;
+  logic [2:0]           write_held_pair;
   logic                 read_valid = 1'b0;
   logic [CELL_BITS-1:0] read_cell = '0;
   logic                 read_data_valid;
@@ -30,6 +32,12 @@ module crossbar_tb;
   int           reads_checked = 0;
   int           writes_done = 0;
   int           write_waits = 0;
+
+  // The word in the port register, as the bench expects it
+  logic         held_valid = 1'b0;
+  int           held_cell;
+  logic         held_word;
+  logic [255:0] held_data;
 
   typedef struct {
     int           issued;
@@ -63,9 +71,14 @@ module crossbar_tb;
   always @(posedge clk) begin
     if (reset_n) begin
       logic expect_ready;
-      expect_ready = !(read_valid && (read_cell[10:8] == write_cell[10:8]));
+      logic held_stays;
+      held_stays = held_valid && read_valid && (read_cell[10:8] == 3'(held_cell >> 8));
+      expect_ready = !held_stays;
       if (write_ready !== expect_ready) begin
         fail($sformatf("write_ready %b, expected %b", write_ready, expect_ready));
+      end
+      if (write_held_valid !== held_valid || (held_valid && write_held_pair !== 3'(held_cell >> 8))) begin
+        fail("port register seen by the gather differs from the word held");
       end
 
       if (read_data_valid) begin
@@ -97,11 +110,19 @@ module crossbar_tb;
         entry.address = int'(read_cell);
         pending.push_back(entry);
       end
-      if (write_valid && write_ready) begin
-        model[write_cell][write_word] = write_data;
+      // The held word reaches its bank when no read of its pair is in the
+      // crossbar, and the writer's word then takes its place
+      if (held_valid && !held_stays) begin
+        model[held_cell][held_word] = held_data;
         writes_done++;
-      end else if (write_valid) begin
+      end
+      if (held_stays) begin
         write_waits++;
+      end else begin
+        held_valid = write_valid;
+        held_cell = int'(write_cell);
+        held_word = write_word;
+        held_data = write_data;
       end
     end
     cycle++;
@@ -135,14 +156,17 @@ module crossbar_tb;
       end
       read_valid = ($urandom_range(99) < 90);
       read_cell = CELL_BITS'(random_cell());
-      if (write_valid && $urandom_range(99) < 10) begin
-        read_cell = write_cell;
+      if (held_valid && $urandom_range(99) < 10) begin
+        read_cell = CELL_BITS'(held_cell);
       end
     end
     @(negedge clk);
     write_valid = 1'b0;
     read_valid = 1'b0;
     repeat (8) @(negedge clk);
+    if (held_valid) begin
+      fail("a word is still held at the end");
+    end
 
     if (pending.size() != 0) begin
       fail($sformatf("%0d reads outstanding at the end", pending.size()));

@@ -64,6 +64,8 @@ module gather_tb;
   logic                 write_word = 1'b0;
   logic [255:0]         write_data = '0;
   logic                 write_ready;
+  logic                 write_held_valid;
+  logic [2:0]           write_held_pair;
 
   fru_gather_engine dut (.*);
 
@@ -76,6 +78,8 @@ module gather_tb;
     .write_word      (write_word),
     .write_data      (write_data),
     .write_ready     (write_ready),
+    .write_held_valid (write_held_valid),
+    .write_held_pair (write_held_pair),
     .read_valid      (read_valid),
     .read_cell       (read_cell),
     .read_data_valid (read_data_valid),
