@@ -366,9 +366,10 @@ How a fragment moves
    rewrites the header of the offset-0 fragment (IPv4 total length, flags,
    offset and checksum, IPv6 payload length and the Next Header ahead of the
    removed Fragment header). Up to four datagrams' head cells can be between
-   their read and their beat, so one datagram's reads follow the last read of
-   the one before. It frees each node's run and descriptor as soon as the
-   node's last cell is back, and the context after the job's last release.
+   their read and their beat, so the reads of datagrams of 4 beats or more
+   follow the last read of the datagram before. It frees each node's run and
+   descriptor as soon as the node's last cell is back, and the context after
+   the job's last release.
 
 Overlaps and trims
 ~~~~~~~~~~~~~~~~~~
@@ -548,9 +549,11 @@ boundary. The ring also gives the lead that lets a read give way to the
 writer (see Bank pairs), and holds 112 lanes (14 beats, 7 cells). The unit
 interfaces derive the size. The head cell's new length, version and
 checksum are held in one of four patch places from its read until its beat
-leaves, so a head read never waits for an earlier datagram's beat.
-Datagrams of 5 and 6 beats then follow each other at the egress with no
-idle cycle. In a backlog of datagrams of 8 nodes, about every other one
+leaves. The ring's 14 beats hold at most four head cells of datagrams of 4
+beats or more, so their head reads never wait for an earlier datagram's
+beat, and datagrams of 5 and 6 beats follow each other at the egress with
+no idle cycle. The head read of a shorter datagram can wait for a place
+(see Limits). In a backlog of datagrams of 8 nodes, about every other one
 starts a cycle late, because its first read also waits for its nodes to be
 planned.
 
@@ -1390,6 +1393,10 @@ specification (section Limits). Their causes in the design are these:
   signature with another live key, in turn, lose their way hints, and each
   wrong way read costs a period. At line rate the lookup's queue can then
   overflow.
+* Short datagrams. Four patch places cover the head cells of datagrams of
+  4 beats or more in the ring. In a backlog of datagrams of 1 or 2 beats,
+  head reads wait for a place, which leaves idle cycles between those
+  packets, never inside one.
 * Gather jobs waiting. The gather queue holds 32 jobs, completions,
   discards and pass-through packets alike. With more waiting than that, for
   example while ``m_axis_tready`` is held low, the insert engine holds the

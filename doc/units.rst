@@ -322,8 +322,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    checksum stages finish. The place is free again in the cycle after the
    head beat leaves, which is counted from a register so that the place
    counts stay off ``m_axis_tready``. A head read waits only while all four
-   places are taken (``rewrite_full``), so the next datagram's reads follow
-   the last read of the one before.
+   places are taken (``rewrite_full``), which datagrams of 4 beats or more
+   never fill, so the next datagram's reads follow the last read of the one
+   before.
 
    The other buffers are sized from their peaks in the 12 bench runs
    (commit 1157a89) and from the unit bench, where the egress must stay
@@ -384,7 +385,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - 3 (collision)
         - Head cells between their read and their beat. A datagram of the
           design point takes 5 beats or more, so at most 3 fit in the
-          ring's 14 beats.
+          ring's 14 beats, and 4 of 4 beats. A backlog of datagrams of 1 or
+          2 beats makes head reads wait for a place.
 
    The walk port chooses its lane from flip-flops only. A waiting lane
    counts as ready two cycles after its walk was taken, when the free list
