@@ -361,11 +361,14 @@ How a fragment moves
    planner turns every node into a segment of stored bytes, and two chain
    lanes walk alternate segments, so one long node never holds up the next.
    A datagram's first read waits until all its nodes are planned, so the
-   stream can't run dry once it has started. The gather then reads one cell a
-   cycle, aligns bytes on 4-byte lanes and emits a full beat every cycle. It
-   rewrites the header of the offset-0 fragment (IPv4 total length, flags,
-   offset and checksum, IPv6 payload length and the Next Header ahead of the
-   removed Fragment header). Up to four datagrams' head cells can be between
+   level-0 walk can't hold up the stream once it has started. The gather
+   then reads at most one cell a cycle, aligns bytes on 4-byte lanes and
+   emits a beat a cycle. A cell of a fragment that keeps more than 32 bytes
+   gives at least a beat, so the reads of such a datagram keep up with the
+   egress. Shorter fragments give less than a beat a read and can leave gaps
+   (see Limits). The gather rewrites the header of the offset-0 fragment
+   (IPv4 total length, flags, offset and checksum, IPv6 payload length and
+   the Next Header ahead of the removed Fragment header). Up to four datagrams' head cells can be between
    their read and their beat, so the reads of datagrams of 4 beats or more
    follow the last read of the datagram before. It frees each node's run and
    descriptor as soon as the node's last cell is back, and the context after
@@ -525,7 +528,8 @@ more than 32 bytes of payload supplies at least a beat per read. First and
 last cells come from the node, and middle cells from the link walk. The walk
 gives one cell per 2 cycles, which is one beat a cycle for full cells. The
 level-0 walk gives one node per 2 cycles, so for short fragments it has to run
-ahead of the stream, which is why the gather waits until it can't run dry.
+ahead of the stream, which is why a datagram's first read waits until all
+its nodes are planned.
 
 Gather rate
 ~~~~~~~~~~~

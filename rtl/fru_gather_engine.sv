@@ -5,8 +5,8 @@
 // alternate segments and walk their cell chains, so one long node never
 // waits on the link memory for another. Reads go out in node order, at most
 // one a cycle, and a datagram's first read waits until its level-0 walk is
-// done, so that the stream can't run dry once it has started. The aligner
-// packs the returning cells into full beats. Each node's cells and
+// done, so that the walk can't hold up the stream once it has started. The
+// aligner packs the returning cells into full beats. Each node's cells and
 // descriptor are freed once its last cell is back, and the context after the
 // job's last node.
 module fru_gather_engine
