@@ -1815,6 +1815,38 @@ def run_completions(case):
     case.idle_state()
 
 
+    case.scenario("32 IPv4 datagrams in turn, the round of last fragments before the round of first "
+                  "fragments, back to back")
+    # The first fragments keep their headers, so the writer writes a word
+    # every cycle while the gather still streams the datagrams before them
+    for number in range(6):
+        half = number % 2
+        sets = rng.sample(range(half * fm.SETS // 2, (half + 1) * fm.SETS // 2), 32)
+        flows = [new_flow(rng, False, set_index=set_index) for set_index in sets]
+        rounds = [datagram(flow, [80, 80], rng.getrandbits(16)) for flow in flows]
+        for index in (1, 0):
+            for fragments in rounds:
+                assert case.send(fragments[index][2], pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("runs of eight IPv6 datagrams discarded for overlaps, each followed by eight good datagrams")
+    for _ in range(6):
+        for _ in range(8):
+            flow = new_flow(rng, True)
+            seed = rng.getrandbits(16)
+            case.send(piece_packet(flow, 0, 64, True, seed), gap=2)
+            case.send(piece_packet(flow, 32, 96, True, seed), gap=2)
+            case.send(piece_packet(flow, 64, 120, False, seed), gap=2)
+        for _ in range(8):
+            flow = new_flow(rng, rng.random() < 0.5)
+            for _, _, packet in datagram(flow, [80, 80, 40], rng.getrandbits(16)):
+                assert case.send(packet, gap=2) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 def same_signature(case, count, ipv6=False):
     """Flows whose keys fall in one set with one signature."""
     first = new_flow(case.random, ipv6)
