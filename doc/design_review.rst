@@ -442,3 +442,155 @@ tests named below will be written when the change is built.
      - ``train``, shuffled train (24 dropped at the queue of 24)
      - Fixed in the documents, since the queue size of 24 is now stated in
        the specification and plan
+
+Review of the release 1.2 changes
+---------------------------------
+
+Release 1.2 mends faults found at the ports, and four of the mends change
+the architecture: way hints in the lookup, the context of a dropped new key
+freed at once, the gather's patch places, job queue and bank-pair give-way,
+and eight search lanes in the insert engine, with the link memory's new
+schedule. Each was reviewed apart from its design, from the requirements and
+the plan alone, and each fault was then checked against the RTL. A fault
+that the plan invited but the RTL does not have is kept with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - M1
+     - Eight live keys of two sets share signatures and have way hints.
+       One completes, a new key of its signature takes the way, and its
+       hint evicts a live key's hint, which then evicts the next. Six
+       headers take 2 to 4 periods and the writer's buffer passes 22
+       beats at 100-byte fragments.
+     - Moderate
+     - A hint holds its context and is cleared when that context is freed,
+       and a new hint takes an empty entry first. A wrong way now costs
+       one period, and a key without a hint skips the ways that hints
+       name.
+     - ``signatures``, scenarios 4 to 7 (eight keys churning, warm and
+       cold); lookup unit bench, ``hint_reuse_case``
+     - Fixed
+   * - M2
+     - A new key's first fragment is dropped and its context freed, and
+       its next fragment, right behind, takes that context through the
+       same-key rule while a new key of the set is allocated into it.
+     - Serious
+     - Not in the RTL. A header that follows one of its own key takes the
+       context only while its live flag still shows it, and a verdict
+       that meets a dropped release in its decision cycle or the one
+       before is decided again.
+     - ``admission``, scenarios 3 and 4
+     - Not a fault
+   * - M3
+     - A hint names a context freed by a drop, and the key compare matches
+       the stale key that the banks still hold.
+     - Serious
+     - Not in the RTL. A hinted read counts only when the way is still a
+       live candidate of the same signature and version.
+     - ``admission``, scenario 4; lookup unit bench, ``freed_hint_case``
+     - Not a fault
+   * - M4
+     - One job of a context is linked in the cycle that the writer drops
+       its other, last pending job.
+     - Serious
+     - Not in the RTL. A linked release clears the context's empty flag
+       in the cycle it arrives, and an earlier drop still finds the linked
+       job in the job table, so nothing is freed.
+     - ``admission``, scenario 5
+     - Not a fault
+   * - M5
+     - A context freed by a drop is also expired by the scanner, after a
+       new key has taken it.
+     - Serious
+     - Not in the RTL. The scanner skips a context with a job in the table
+       or being freed in that cycle, and a free context is not live.
+     - ``admission``, scenario 7; lookup unit bench,
+       ``drop_timeout_case``
+     - Not a fault
+   * - M6
+     - A last fragment with no payload sets a context's total, the context
+       is freed by a drop but stays in the engine's cache, and the next key
+       there starts from the old word.
+     - Serious
+     - Not in the RTL. Only insert jobs and expiries put a context in the
+       cache, and the drop rule never frees a context that an insert job
+       has reached.
+     - ``admission``, scenario 6
+     - Not a fault
+   * - M7
+     - The plan gave a hint 289 bits of key against a context's 288.
+     - Minor
+     - The 289th bit is the IP version, kept in the context's tag flops.
+     - None (a figure)
+     - Fixed in the plan
+   * - M8
+     - A gather read that gives way at its bank pair after issue would
+       reach the output-side register a cycle late, in the cycle of the
+       next read.
+     - Serious
+     - Not in the RTL. The gather decides before issue and a read always
+       wins its pair, so every read takes exactly its fixed latency. The
+       plan now says so (Bank pairs).
+     - ``tests/latency/gather_latency.sh`` (4 cycles on every bank at 8
+       and 14 banks); the aligner's read-return assertion
+     - Not a fault
+   * - M9
+     - Four discarded datagrams in a row hold the four patch places, which
+       free only when a head beat leaves, and the egress stops.
+     - Serious
+     - Not in the RTL. A discard issues no read, reserves no lanes and
+       takes no patch place.
+     - ``completions``, scenario 5 (runs of eight discards between good
+       datagrams); gather unit bench, mode 5
+     - Not a fault
+   * - M10
+     - In a round of first fragments an IPv4 fragment keeps its header and
+       costs 4 word writes, so the writer has no cycle in hand while the
+       gather streams the round before. With the last fragments sent first
+       the writer's buffer reached 22 beats and lost 3.
+     - Moderate
+     - The crossbar holds each word write in a port register whose pair
+       the gather sees, and a read with 72 lanes queued ahead (80 for a
+       head read) gives way to it. The ring grows to 112 lanes. Peak 16
+       beats in that case.
+     - ``completions``, scenario 4
+     - Fixed in the gather; scenario 4 also needs the link memory's rate
+   * - M11
+     - The plan gave the give-way as once for a cycle in one place and as
+       a state rule in another.
+     - Minor
+     - One rule, stated once (Bank pairs).
+     - None (text)
+     - Fixed in the plan
+   * - M12
+     - Datagrams of 1 or 2 beats queued behind a held egress: a fifth head
+       cell waits for a patch place, with idle cycles between packets.
+     - Minor
+     - Kept at four places, since more would only serve traffic far below
+       the design point. The plan's Limits says so.
+     - None (no rule is broken)
+     - Listed in Limits
+   * - M13
+     - The plan said the gather's stream can't run dry, but a datagram of
+       ten 8-byte fragments leaves with idle cycles inside it.
+     - Moderate
+     - The plan now says the reads keep up only for fragments that keep
+       more than 32 bytes, as the specification's Limits allows.
+     - None (the model marks such datagrams as not gap-free)
+     - Fixed in the plan
+   * - M14
+     - "96 lanes (12 cells)" is 12 beats, and the Limits item named only
+       completions as gather jobs that stop the engine.
+     - Minor
+     - Figures and wording corrected (pass-through and discard jobs share
+       the queue).
+     - None (text)
+     - Fixed in the plan
