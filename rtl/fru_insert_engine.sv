@@ -2,8 +2,8 @@
 // four-level skip list. Jobs leave the queue oldest first among free contexts
 // and pass a lookup and a dispatch stage. An in-order fragment of a cached
 // context goes straight to the shared settle stage, which links it after the
-// cached tails. Other fragments go to one of four search lanes, two per phase
-// of the level memories, and come back to the same settle stage. An apply
+// cached tails. Other fragments go to one of eight search lanes, four per
+// phase of the level memories, and come back to the same settle stage. An apply
 // stage then claims levels, writes nodes and the cache, and hands frees,
 // counts, completions and context write-backs to a retire stage.
 module fru_insert_engine
@@ -78,7 +78,9 @@ module fru_insert_engine
   output logic [COUNTERS-1:0]   events
 );
 
-  localparam int LANES = 4;
+  localparam int LANES = 8;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int PEERS = LANES / 2;
   localparam int ENTRIES = 20;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int RETIRE_DEPTH = 4;
@@ -266,13 +268,15 @@ module fru_insert_engine
     queue_blocked_valid[BLOCKERS-2] = d2_valid && (!d2_settle || d2_may_close);
   end
 
+  logic queue_room;
+
   fru_insert_queue #(
     .BLOCKERS (BLOCKERS)
   ) u_queue (
     .clk                 (clk),
     .reset_n             (reset_n),
     .scan_en             (scan_en),
-    .queue_space         (queue_space),
+    .queue_space         (queue_room),
     .queue_reserve       (queue_reserve),
     .job_valid           (job_valid),
     .job                 (job),
@@ -313,6 +317,32 @@ module fru_insert_engine
 
   assign expire_ready = !d1_ready_valid && expire_valid && expire_checked && expire_clear;
   assign take = select_ready && !expire_ready && take_valid;
+
+  // Queued and searched jobs together are held to JOBS_HELD. A full queue
+  // and eight busy lanes would otherwise pass the lookup's 32 pending jobs,
+  // and the lookup would stall its verdicts instead of dropping for a full
+  // queue. The counts are a cycle late, which the jobs in the lookup and
+  // dispatch stages cover.
+  localparam int JOBS_HELD = INSERT_QUEUE + 4;
+  localparam int HELD_BITS = $clog2(JOBS_HELD + LANES + 1);
+
+  logic [HELD_BITS-1:0] jobs_admitted;
+  logic [HELD_BITS-1:0] lanes_busy;
+  logic                 jobs_room;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      jobs_admitted <= '0;
+      lanes_busy <= '0;
+      jobs_room <= 1'b1;
+    end else begin
+      jobs_admitted <= jobs_admitted + HELD_BITS'(queue_reserve) - HELD_BITS'(take);
+      lanes_busy <= HELD_BITS'($countones(~lane_idle));
+      jobs_room <= jobs_admitted + lanes_busy < HELD_BITS'(JOBS_HELD);
+    end
+  end
+
+  assign queue_space = queue_room && jobs_room;
 
   always_comb begin
     expire_job = '0;
@@ -535,7 +565,7 @@ module fru_insert_engine
   // Dispatch stage: to the settle stage, or to a lane
 
   logic             lane_free;
-  logic [1:0]       lane_pick;
+  logic [LANE_BITS-1:0] lane_pick;
   logic [ENTRIES-1:0] victim_candidate;
   logic             victim_found;
   logic [ENTRY_BITS-1:0]       victim;
@@ -557,7 +587,7 @@ module fru_insert_engine
     lane_pick = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_idle[lane]) begin
-        lane_pick = 2'(lane);
+        lane_pick = LANE_BITS'(lane);
       end
     end
   end
@@ -729,7 +759,7 @@ module fru_insert_engine
   context_word_t lane_words [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_start[lane] = d2_lane_start && lane_pick == 2'(lane);
+    assign lane_start[lane] = d2_lane_start && lane_pick == LANE_BITS'(lane);
 
     // Own copy of the entry's word, so the lane needs no read port on the
     // cache. It follows the fetch and every apply to the entry. An idle lane
@@ -749,24 +779,33 @@ module fru_insert_engine
 
     assign lane_words[lane] = lane_word;
 
-    // Lanes 0 and 1 come first in their phase, lanes 2 and 3 yield to them
     insert_job_t job_copy;
 
     assign job_copy = lane_job[lane];
     assign lane_context[lane] = job_copy.context_id;
 
-    localparam int PARTNER = lane ^ 2;
-    localparam logic YIELDING = lane >= 2;
+    // Even lanes read in one phase and odd lanes in the other, and the lower
+    // numbers of a phase come first
     localparam logic PARITY = lane % 2;
+    localparam int RANK = lane / 2;
 
-    logic partner_issue;
+    logic [PEERS-1:0]      peer_held_valid;
+    logic [PEERS-1:0][1:0] peer_held_level;
+    logic [PEERS-1:0]      peer_issue_valid;
+    logic [PEERS-1:0][1:0] peer_issue_level;
 
-    assign partner_issue = YIELDING && lane_issue_valid[PARTNER];
+    for (genvar peer = 0; peer < PEERS; peer++) begin : g_peer
+      assign peer_held_valid[peer] = lane_held_valid[2*peer+PARITY];
+      assign peer_held_level[peer] = lane_held_level[2*peer+PARITY];
+      assign peer_issue_valid[peer] = peer < RANK && lane_issue_valid[2*peer+PARITY];
+      assign peer_issue_level[peer] = lane_issue_level[2*peer+PARITY];
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     fru_insert_lane #(
       .PARITY     (PARITY),
-      .YIELD      (YIELDING),
+      .RANK       (RANK),
+      .PEERS      (PEERS),
       .ENTRY_BITS (ENTRY_BITS)
     ) u_lane (
       .clk                    (clk),
@@ -791,10 +830,10 @@ module fru_insert_engine
       .held_level             (lane_held_level[lane]),
       .issue_valid            (lane_issue_valid[lane]),
       .issue_level            (lane_issue_level[lane]),
-      .partner_held_valid     (lane_held_valid[PARTNER]),
-      .partner_held_level     (lane_held_level[PARTNER]),
-      .partner_issue_valid    (partner_issue),
-      .partner_issue_level    (lane_issue_level[PARTNER]),
+      .peer_held_valid        (peer_held_valid),
+      .peer_held_level        (peer_held_level),
+      .peer_issue_valid       (peer_issue_valid),
+      .peer_issue_level       (peer_issue_level),
       .read_valid             (lane_read_valid[lane]),
       .read_level             (lane_read_level[lane]),
       .read_descriptor        (lane_read_descriptor[lane]),
@@ -856,14 +895,14 @@ module fru_insert_engine
 
   // Split walks, one lane at a time
   logic       walk_locked;
-  logic [1:0] walk_owner;
-  logic [1:0] walk_first;
+  logic [LANE_BITS-1:0] walk_owner;
+  logic [LANE_BITS-1:0] walk_first;
 
   always_comb begin
     walk_first = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_walking[lane]) begin
-        walk_first = 2'(lane);
+        walk_first = LANE_BITS'(lane);
       end
     end
   end
@@ -887,8 +926,8 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_walk_ready[lane] = walk_locked && walk_owner == 2'(lane) && split_walk_ready;
-      lane_walk_result_valid[lane] = walk_locked && walk_owner == 2'(lane) && split_walk_result_valid;
+      lane_walk_ready[lane] = walk_locked && walk_owner == LANE_BITS'(lane) && split_walk_ready;
+      lane_walk_result_valid[lane] = walk_locked && walk_owner == LANE_BITS'(lane) && split_walk_result_valid;
     end
   end
 
@@ -898,7 +937,7 @@ module fru_insert_engine
   logic                       write_space;
   logic                       retire_space;
   logic                       pick_valid;
-  logic [1:0]                 pick_lane;
+  logic [LANE_BITS-1:0]       pick_lane;
   logic                       settle_valid;
   logic                       settle_from_lane;
 
@@ -906,7 +945,7 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_commit_grant[lane] = pick_valid && pick_lane == 2'(lane) && commit_ready
+      lane_commit_grant[lane] = pick_valid && pick_lane == LANE_BITS'(lane) && commit_ready
           && !(d2_valid && d2_route_commit);
     end
   end
@@ -915,7 +954,7 @@ module fru_insert_engine
   assign settle_valid = d2_settle || settle_from_lane;
 
   logic                       pick_found;
-  logic [1:0]                 pick_next;
+  logic [LANE_BITS-1:0]       pick_next;
 
   always_comb begin
     pick_found = 1'b0;
@@ -923,7 +962,7 @@ module fru_insert_engine
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_commit_request[lane] && !lane_commit_grant[lane]) begin
         pick_found = 1'b1;
-        pick_next = 2'(lane);
+        pick_next = LANE_BITS'(lane);
       end
     end
   end
@@ -1336,7 +1375,7 @@ module fru_insert_engine
   // Apply stage registers
 
   logic                       apply_from_lane;
-  logic [1:0]                 apply_lane;
+  logic [LANE_BITS-1:0]       apply_lane;
   logic                       apply_piece;
   logic                       apply_late;
   logic                       apply_closed;
@@ -1556,7 +1595,7 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_apply_valid[lane] = apply_valid && apply_from_lane && apply_lane == 2'(lane);
+      lane_apply_valid[lane] = apply_valid && apply_from_lane && apply_lane == LANE_BITS'(lane);
     end
   end
 
@@ -1624,12 +1663,13 @@ module fru_insert_engine
   // and held until granted, so no deep logic reaches the lookup's bank mux.
 
   localparam int REQUESTERS = 2 + LANES;
+  localparam int REQUESTER_BITS = $clog2(REQUESTERS);
 
   logic                       retire_ready;
   retire_t                    retire_head;
   logic [REQUESTERS-1:0]      bank_requests;
-  logic [2:0]                 bank_next;
-  logic [2:0]                 bank_owner;
+  logic [REQUESTER_BITS-1:0]  bank_next;
+  logic [REQUESTER_BITS-1:0]  bank_owner;
   logic [ENTRY_BITS-1:0]                 bank_entry;
   logic                       bank_granted;
   logic                       bank_load;
@@ -1649,11 +1689,11 @@ module fru_insert_engine
     bank_next = '0;
     for (int requester = REQUESTERS - 1; requester >= 0; requester--) begin
       if (bank_requests[requester]) begin
-        bank_next = 3'(requester);
+        bank_next = REQUESTER_BITS'(requester);
       end
     end
     if (bank_requests[1]) begin
-      bank_next = 3'd1;
+      bank_next = REQUESTER_BITS'(1);
     end
   end
 
@@ -1706,20 +1746,20 @@ module fru_insert_engine
     if (bank_load) begin
       bank_owner <= bank_next;
       case (bank_next)
-        3'd0: begin
+        REQUESTER_BITS'(0): begin
           context_write <= 1'b1;
           context_address <= retire_head.context_id;
           bank_entry <= retire_head.entry;
         end
-        3'd1: begin
+        REQUESTER_BITS'(1): begin
           context_write <= 1'b1;
           context_address <= cache_context[victim_chosen];
           bank_entry <= victim_chosen;
         end
         default: begin
           context_write <= 1'b0;
-          context_address <= lane_context[2'(bank_next - 3'd2)];
-          bank_entry <= lane_entry[2'(bank_next - 3'd2)];
+          context_address <= lane_context[LANE_BITS'(bank_next - REQUESTER_BITS'(2))];
+          bank_entry <= lane_entry[LANE_BITS'(bank_next - REQUESTER_BITS'(2))];
         end
       endcase
     end
@@ -1746,12 +1786,12 @@ module fru_insert_engine
   end
 
   // What the staged request stands for
-  assign retire_staged = bank_valid && bank_owner == 3'd0;
-  assign evict_staged = bank_valid && bank_owner == 3'd1;
+  assign retire_staged = bank_valid && bank_owner == REQUESTER_BITS'(0);
+  assign evict_staged = bank_valid && bank_owner == REQUESTER_BITS'(1);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_fetch_staged[lane] = bank_valid && bank_owner == 3'(lane + 2);
+      lane_fetch_staged[lane] = bank_valid && bank_owner == REQUESTER_BITS'(lane + 2);
     end
   end
 
@@ -1760,7 +1800,7 @@ module fru_insert_engine
 
   // Read data returns 2 cycles after the grant
   logic [1:0]       fetch_pending;
-  logic [1:0][1:0]  fetch_lane;
+  logic [1:0][LANE_BITS-1:0] fetch_lane;
   logic [1:0][ENTRY_BITS-1:0]  fetch_entry;
 
   always_ff @(posedge clk) begin
@@ -1772,13 +1812,13 @@ module fru_insert_engine
   end
 
   always_ff @(posedge clk) begin
-    fetch_lane <= {fetch_lane[0], 2'(bank_owner - 3'd2)};
+    fetch_lane <= {fetch_lane[0], LANE_BITS'(bank_owner - REQUESTER_BITS'(2))};
     fetch_entry <= {fetch_entry[0], bank_entry};
   end
 
   // The macro's read data arrives late, so it goes straight into a register,
   // and the lane and the cache take the word a cycle later.
-  logic [1:0] load_lane;
+  logic [LANE_BITS-1:0] load_lane;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1796,7 +1836,7 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_fetch_valid[lane] = load_valid && load_lane == 2'(lane);
+      lane_fetch_valid[lane] = load_valid && load_lane == LANE_BITS'(lane);
     end
   end
 

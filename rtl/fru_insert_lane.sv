@@ -3,13 +3,16 @@
 // the heads and then offers its neighbours to the engine's shared settle stage.
 // Every level memory is read by this lane only in cycles of its own phase, so
 // a step (address, read register, compare, next address) takes exactly 2
-// cycles and the other lane fills the cycles between. The apply stage answers
-// each offer: done, next piece of a split, walk the cell chain first, or retry.
+// cycles and the lanes of the other phase fill the cycles between. Lanes of
+// one phase keep to different levels, and RANK orders them when they meet.
+// The apply stage answers each offer: done, next piece of a split, walk the
+// cell chain first, or retry.
 module fru_insert_lane
   import fru_pkg::*;
 #(
   parameter logic PARITY = 1'b0,
-  parameter logic YIELD = 1'b0,
+  parameter int RANK = 0,
+  parameter int PEERS = 2,
   parameter int ENTRY_BITS = 3
 ) (
   input  logic                       clk,
@@ -37,15 +40,16 @@ module fru_insert_lane
   input  logic                       fetch_grant,
   input  logic                       fetch_valid,
 
-  // Level stage shared with the other lane of this phase
+  // Level stage shared with the other lanes of this phase, by rank. A lane
+  // reads the held levels of the others and the issues of those ahead of it.
   output logic                       held_valid,
   output logic [1:0]                 held_level,
   output logic                       issue_valid,
   output logic [1:0]                 issue_level,
-  input  logic                       partner_held_valid,
-  input  logic [1:0]                 partner_held_level,
-  input  logic                       partner_issue_valid,
-  input  logic [1:0]                 partner_issue_level,
+  input  logic [PEERS-1:0]           peer_held_valid,
+  input  logic [PEERS-1:0][1:0]      peer_held_level,
+  input  logic [PEERS-1:0]           peer_issue_valid,
+  input  logic [PEERS-1:0][1:0]      peer_issue_level,
 
   // Level memory reads
   output logic                       read_valid,
@@ -255,10 +259,10 @@ module fru_insert_lane
   assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
   assign cursor_step = state == STATE_SEARCH && outstanding && !read_held && result_valid;
 
-  // Next read: a lane may not enter the level that its partner holds. The
-  // second lane of a phase also keeps out of the level below the first lane's,
-  // and of the level the first lane starts on, so that no lane waits for the
-  // other lane's compare in the same cycle.
+  // Next read: a lane may not enter the level that another lane of its phase
+  // holds. It also keeps out of the level below that of each lane ranked
+  // ahead of it, and of the level such a lane starts on, so that no lane waits
+  // for another lane's compare in the same cycle.
   logic       search_ready;
   logic       starting;
   logic       start_read;
@@ -275,13 +279,26 @@ module fru_insert_lane
   assign starting = search_ready || (state == STATE_SEARCH && !outstanding);
   assign start_read = starting && phase != PARITY;
   assign level_below = level - 2'd1;
-  assign start_blocked = (partner_held_valid && partner_held_level == start_level)
-      || (partner_issue_valid && partner_issue_level == start_level)
-      || (YIELD && partner_held_valid && 3'(partner_held_level) == 3'(start_level) + 3'd1);
-  assign stay_blocked = (partner_held_valid && partner_held_level == level)
-      || (partner_issue_valid && partner_issue_level == level);
-  assign down_blocked = (partner_held_valid && partner_held_level == level_below)
-      || (partner_issue_valid && partner_issue_level == level_below);
+
+  always_comb begin
+    start_blocked = 1'b0;
+    stay_blocked = 1'b0;
+    down_blocked = 1'b0;
+    for (int peer = 0; peer < PEERS; peer++) begin
+      if (peer != RANK) begin
+        start_blocked |= peer_held_valid[peer] && peer_held_level[peer] == start_level;
+        stay_blocked |= peer_held_valid[peer] && peer_held_level[peer] == level;
+        down_blocked |= peer_held_valid[peer] && peer_held_level[peer] == level_below;
+      end
+      if (peer < RANK) begin
+        start_blocked |= peer_issue_valid[peer] && peer_issue_level[peer] == start_level;
+        start_blocked |= peer_held_valid[peer] && 3'(peer_held_level[peer]) == 3'(start_level) + 3'd1;
+        stay_blocked |= peer_issue_valid[peer] && peer_issue_level[peer] == level;
+        down_blocked |= peer_issue_valid[peer] && peer_issue_level[peer] == level_below;
+      end
+    end
+  end
+
   assign issue_valid = start_read && !start_blocked;
 
   // A step's next read is settled in the cycle after the compare, which is

@@ -3,6 +3,9 @@
 package formal_pkg;
   import fru_pkg::*;
 
+  // Search lanes of the insert engine, half in each phase
+  localparam int LANES = 8;
+
   typedef struct packed {
     logic [6:0]           fragment_limit;
     logic                 start_valid;
@@ -45,16 +48,16 @@ package formal_pkg;
   } level_inputs_t;
 
   typedef struct packed {
-    logic [3:0]                valid;
-    logic [3:0][1:0]           level;
-    logic [3:0][DESC_BITS-1:0] descriptor;
+    logic [LANES-1:0]                valid;
+    logic [LANES-1:0][1:0]           level;
+    logic [LANES-1:0][DESC_BITS-1:0] descriptor;
   } lane_reads_t;
 
   typedef struct packed {
     logic                      phase;
-    logic [3:0]                result_valid;
-    logic [3:0][63:0]          result_data;
-    logic [3:0][4:0]           result_select;
+    logic [LANES-1:0]          result_valid;
+    logic [LANES-1:0][63:0]    result_data;
+    logic [LANES-1:0][4:0]     result_select;
     logic [4:0][OFF8_BITS-1:0] memory_start8;
     logic                      write_space;
     logic [19:0]               tag_pending;

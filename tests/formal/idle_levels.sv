@@ -8,9 +8,9 @@ module formal_idle_levels
 (
   input logic                        clk,
   input logic                        reset_n,
-  input logic [3:0]                  read_valid,
-  input logic [3:0][1:0]             read_level,
-  input logic [3:0][DESC_BITS-1:0]   read_descriptor,
+  input logic [LANES-1:0]                 read_valid,
+  input logic [LANES-1:0][1:0]            read_level,
+  input logic [LANES-1:0][DESC_BITS-1:0]  read_descriptor,
   input level_inputs_t               levels_in
 );
 
@@ -21,7 +21,7 @@ module formal_idle_levels
   // The mutation is made after elaboration, on u_mutant alone
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     fru_insert_levels #(
-      .LANES (4),
+      .LANES (LANES),
       .TAGS  (20)
     ) u_levels (
       .clk                    (clk),
@@ -95,7 +95,7 @@ module formal_idle_levels
     end
   end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     `SAME(g_result[lane].memory_last)
   end
 

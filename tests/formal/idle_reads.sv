@@ -10,7 +10,7 @@ module formal_idle_reads
   input logic               clk,
   input logic               reset_n,
   input level_inputs_t      levels_in,
-  input lane_inputs_t [3:0] lanes_in
+  input lane_inputs_t [LANES-1:0] lanes_in
 );
 
   logic started;
@@ -30,7 +30,7 @@ module formal_idle_reads
   `SAME(u_memories.u_levels.gather_bank_last)
 
   // Lanes: every register, less the held compares of the level-3 memory
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     `SAME(reads.valid[lane])
     `SAME(reads.level[lane])
     `SAME(reads.descriptor[lane])
@@ -98,7 +98,7 @@ module formal_idle_reads
   end
 
   // The lanes' held compares start alike as well
-  for (genvar lane = 0; lane < 4; lane++) begin : g_start
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_start
     always_comb begin
       if (!started) begin
         assume (u_original.g_lane[lane].u_lane.upper_less_held == u_mutant.g_lane[lane].u_lane.upper_less_held);

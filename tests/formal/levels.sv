@@ -10,7 +10,7 @@ module formal_levels
 );
 
   fru_insert_levels #(
-    .LANES (4),
+    .LANES (LANES),
     .TAGS  (20)
   ) u_levels (
     .clk                    (clk),

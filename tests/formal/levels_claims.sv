@@ -49,10 +49,12 @@ module formal_levels_claims
   endfunction
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      assume (!(reads.valid[lane] && reads.valid[lane + 2] && levels_out.phase == lane[0]
-          && memory_of(reads.level[lane], reads.descriptor[lane])
-             == memory_of(reads.level[lane + 2], reads.descriptor[lane + 2])));
+    for (int first = 0; first < LANES; first++) begin
+      for (int second = first + 2; second < LANES; second += 2) begin
+        assume (!(reads.valid[first] && reads.valid[second] && levels_out.phase == first[0]
+            && memory_of(reads.level[first], reads.descriptor[first])
+               == memory_of(reads.level[second], reads.descriptor[second])));
+      end
     end
   end
 

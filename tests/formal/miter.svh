@@ -30,7 +30,7 @@
       `SAME(levels.g_queue[memory].u_queue.g_slice[1].data_select) \
     end \
   end \
-  for (genvar lane = 0; lane < 4; lane++) begin : g_result \
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_result \
     `SAME(levels.g_result[lane].memory_last) \
   end \
   always_comb begin \

@@ -1,5 +1,5 @@
-// The level memories and the four search lanes, wired as in the insert
-// engine, with every input from the rest of the engine free
+// The level memories and the search lanes, wired as in the insert engine,
+// with every input from the rest of the engine free
 module formal_search
   import fru_pkg::*;
   import formal_pkg::*;
@@ -8,10 +8,10 @@ module formal_search
   input logic                reset_n,
   input logic                started,
   input level_inputs_t       levels_in,
-  input lane_inputs_t [3:0]  lanes_in
+  input lane_inputs_t [LANES-1:0] lanes_in
 );
 
-  localparam int LANES = 4;
+  localparam int PEERS = LANES / 2;
 
   lane_reads_t                reads;
   level_outputs_t             levels_out;
@@ -23,13 +23,20 @@ module formal_search
   formal_levels u_memories (.*);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam int PARTNER = lane ^ 2;
-    localparam logic YIELDING = lane >= 2;
     localparam logic PARITY = lane % 2;
+    localparam int RANK = lane / 2;
 
-    logic partner_issue;
+    logic [PEERS-1:0]      peer_held_valid;
+    logic [PEERS-1:0][1:0] peer_held_level;
+    logic [PEERS-1:0]      peer_issue_valid;
+    logic [PEERS-1:0][1:0] peer_issue_level;
 
-    assign partner_issue = YIELDING && issue_valid[PARTNER];
+    for (genvar peer = 0; peer < PEERS; peer++) begin : g_peer
+      assign peer_held_valid[peer] = held_valid[2*peer+PARITY];
+      assign peer_held_level[peer] = held_level[2*peer+PARITY];
+      assign peer_issue_valid[peer] = peer < RANK && issue_valid[2*peer+PARITY];
+      assign peer_issue_level[peer] = issue_level[2*peer+PARITY];
+    end
 
     lane_inputs_t free;
 
@@ -37,7 +44,8 @@ module formal_search
 
     fru_insert_lane #(
       .PARITY     (PARITY),
-      .YIELD      (YIELDING),
+      .RANK       (RANK),
+      .PEERS      (PEERS),
       .ENTRY_BITS (5)
     ) u_lane (
       .clk                    (clk),
@@ -62,10 +70,10 @@ module formal_search
       .held_level             (held_level[lane]),
       .issue_valid            (issue_valid[lane]),
       .issue_level            (issue_level[lane]),
-      .partner_held_valid     (held_valid[PARTNER]),
-      .partner_held_level     (held_level[PARTNER]),
-      .partner_issue_valid    (partner_issue),
-      .partner_issue_level    (issue_level[PARTNER]),
+      .peer_held_valid        (peer_held_valid),
+      .peer_held_level        (peer_held_level),
+      .peer_issue_valid       (peer_issue_valid),
+      .peer_issue_level       (peer_issue_level),
       .read_valid             (reads.valid[lane]),
       .read_level             (reads.level[lane]),
       .read_descriptor        (reads.descriptor[lane]),
@@ -132,10 +140,12 @@ module formal_search
     end
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_partners
-    always_comb begin
-      if (started) begin
-        assert (!(held_valid[lane] && held_valid[lane + 2] && held_level[lane] == held_level[lane + 2]));
+  for (genvar first = 0; first < LANES; first++) begin : g_peers
+    for (genvar second = first + 2; second < LANES; second += 2) begin : g_pair
+      always_comb begin
+        if (started) begin
+          assert (!(held_valid[first] && held_valid[second] && held_level[first] == held_level[second]));
+        end
       end
     end
   end
