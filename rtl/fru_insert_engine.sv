@@ -998,7 +998,6 @@ module fru_insert_engine
 
   logic [GROUPS-1:0][LANES-1:0] pick_select;
   logic [GROUPS-1:0]            route_select;
-  logic [GROUPS-1:0][LANES-1:0] lane_select;
   logic                         d2_commit_next;
 
   assign d2_commit_next = d1_advance ? d1_valid && d1_route_commit : d2_valid && d2_route_commit;
@@ -1021,8 +1020,6 @@ module fru_insert_engine
         route_select[group] <= d2_commit_next;
       end
     end
-
-    assign lane_select[group] = route_select[group] ? '0 : pick_select[group];
   end
 
   // Settle inputs
@@ -1110,7 +1107,9 @@ module fru_insert_engine
   assign settle_tail_start8 = d2_tail_start8;
   assign settle_tail0 = d2_tail0;
 
-  // Lane values and dispatcher values, each group under its own selects
+  // Lane values first, each group under its own selects, and the dispatcher's
+  // values over them last. The dispatcher's append path is the late one, so it
+  // meets only a two-way select, however many lanes there are.
   localparam int JOB_BITS = $bits(insert_job_t);
 
   logic [JOB_BITS-1:0] job_bits;
@@ -1118,75 +1117,66 @@ module fru_insert_engine
   assign settle_job = job_bits;
 
   always_comb begin
-    settle_entry = route_select[GROUP_WORD_LOW] ? d2_index : '0;
-    settle_word[63:0] = route_select[GROUP_WORD_LOW] ? d2_word[63:0] : '0;
-    settle_word[127:64] = route_select[GROUP_WORD_HIGH] ? d2_word[127:64] : '0;
-    job_bits[63:0] = route_select[GROUP_JOB_LOW] ? d2_job[63:0] : '0;
-    job_bits[JOB_BITS-1:64] = route_select[GROUP_JOB_HIGH] ? d2_job[JOB_BITS-1:64] : '0;
-
-    settle_piece = route_select[GROUP_JOB_HIGH] && d2_fast;
+    settle_entry = '0;
+    settle_word = '0;
+    job_bits = '0;
+    settle_piece = 1'b0;
     settle_late = 1'b0;
     settle_closed = 1'b0;
-    settle_expire = route_select[GROUP_JOB_HIGH] && d2_expire;
-    settle_pass = route_select[GROUP_JOB_HIGH] && !d2_expire && d2_job.kind == JOB_PASS;
-    settle_drop = route_select[GROUP_JOB_HIGH] && !d2_expire && d2_job.kind == JOB_DROP;
-
-    settle_end8 = route_select[GROUP_PIECE] ? d2_end8 : '0;
-    settle_start8 = route_select[GROUP_PIECE] ? d2_job.start8 : '0;
-    settle_first_cell = route_select[GROUP_PIECE] ? d2_job.first_cell : '0;
-    settle_header_units = route_select[GROUP_PIECE] ? d2_job.header_units : '0;
-    settle_first_piece = route_select[GROUP_PIECE];
+    settle_expire = 1'b0;
+    settle_pass = 1'b0;
+    settle_drop = 1'b0;
+    settle_end8 = '0;
+    settle_start8 = '0;
+    settle_first_cell = '0;
+    settle_header_units = '0;
+    settle_first_piece = 1'b0;
     settle_sets_total = 1'b0;
     settle_linked_any = 1'b0;
     settle_trimmed_any = 1'b0;
-    settle_at_limit = route_select[GROUP_PIECE] && d2_at_limit;
-    settle_bounds = route_select[GROUP_PIECE] ? d2_bounds : '0;
-
+    settle_at_limit = 1'b0;
+    settle_bounds = '0;
     settle_owner_valid = 1'b0;
     settle_owner_descriptor = '0;
     settle_owner_node = '0;
-
-    settle_pred0_valid = route_select[GROUP_PRED0] && d2_word.head_valid[0];
-    settle_pred0_descriptor = route_select[GROUP_PRED0] ? d2_tail_descriptor[0] : '0;
-    settle_pred0_node = route_select[GROUP_PRED0] ? d2_tail0 : '0;
-
+    settle_pred0_valid = 1'b0;
+    settle_pred0_descriptor = '0;
+    settle_pred0_node = '0;
     settle_succ0_valid = 1'b0;
     settle_succ0_node = '0;
-
-    settle_pred_valid = route_select[GROUP_UPPER] ? d2_word.head_valid[3:1] : '0;
-    settle_pred_descriptor = route_select[GROUP_UPPER] ? d2_tail_descriptor[3:1] : '0;
-    settle_pred_start8 = route_select[GROUP_UPPER] ? d2_tail_start8 : '0;
+    settle_pred_valid = '0;
+    settle_pred_descriptor = '0;
+    settle_pred_start8 = '0;
     settle_pred_next_valid = '0;
     settle_pred_next = '0;
     settle_succ_valid = '0;
-
     settle_walked = 1'b0;
-    settle_walk_before = route_select[GROUP_WALK] ? NO_CELL : '0;
-    settle_walk_first = route_select[GROUP_WALK] ? NO_CELL : '0;
+    settle_walk_before = '0;
+    settle_walk_first = '0;
     settle_remainder_offset = '0;
 
     for (int lane = 0; lane < LANES; lane++) begin
       insert_job_t lane_job_value;
 
       lane_job_value = lane_job[lane];
-      if (lane_select[GROUP_WORD_LOW][lane]) begin
+      if (pick_select[GROUP_WORD_LOW][lane]) begin
         settle_entry = settle_entry | lane_entry[lane];
         settle_word[63:0] = settle_word[63:0] | lane_words[lane][63:0];
       end
-      if (lane_select[GROUP_WORD_HIGH][lane]) begin
+      if (pick_select[GROUP_WORD_HIGH][lane]) begin
         settle_word[127:64] = settle_word[127:64] | lane_words[lane][127:64];
       end
-      if (lane_select[GROUP_JOB_LOW][lane]) begin
+      if (pick_select[GROUP_JOB_LOW][lane]) begin
         job_bits[63:0] = job_bits[63:0] | lane_job_value[63:0];
       end
-      if (lane_select[GROUP_JOB_HIGH][lane]) begin
+      if (pick_select[GROUP_JOB_HIGH][lane]) begin
         job_bits[JOB_BITS-1:64] = job_bits[JOB_BITS-1:64] | lane_job_value[JOB_BITS-1:64];
         settle_piece = settle_piece | lane_commit_kind[lane] == COMMIT_PIECE;
         settle_late = settle_late | lane_commit_kind[lane] == COMMIT_LATE;
         settle_closed = settle_closed | lane_commit_kind[lane] == COMMIT_CLOSED;
         settle_expire = settle_expire | lane_commit_kind[lane] == COMMIT_EXPIRE;
       end
-      if (lane_select[GROUP_PIECE][lane]) begin
+      if (pick_select[GROUP_PIECE][lane]) begin
         settle_end8 = settle_end8 | lane_end8[lane];
         settle_start8 = settle_start8 | lane_piece_start8[lane];
         settle_first_cell = settle_first_cell | lane_piece_first_cell[lane];
@@ -1198,21 +1188,21 @@ module fru_insert_engine
         settle_at_limit = settle_at_limit | lane_at_limit[lane];
         settle_bounds = settle_bounds | lane_bounds[lane];
       end
-      if (lane_select[GROUP_OWNER][lane]) begin
+      if (pick_select[GROUP_OWNER][lane]) begin
         settle_owner_valid = settle_owner_valid | lane_owner_valid[lane];
         settle_owner_descriptor = settle_owner_descriptor | lane_owner_descriptor[lane];
         settle_owner_node = settle_owner_node | lane_owner_node[lane];
       end
-      if (lane_select[GROUP_PRED0][lane]) begin
+      if (pick_select[GROUP_PRED0][lane]) begin
         settle_pred0_valid = settle_pred0_valid | lane_pred0_valid[lane];
         settle_pred0_descriptor = settle_pred0_descriptor | lane_pred0_descriptor[lane];
         settle_pred0_node = settle_pred0_node | lane_pred0_node[lane];
       end
-      if (lane_select[GROUP_SUCC0][lane]) begin
+      if (pick_select[GROUP_SUCC0][lane]) begin
         settle_succ0_valid = settle_succ0_valid | lane_succ0_valid[lane];
         settle_succ0_node = settle_succ0_node | lane_succ0_node[lane];
       end
-      if (lane_select[GROUP_UPPER][lane]) begin
+      if (pick_select[GROUP_UPPER][lane]) begin
         settle_pred_valid = settle_pred_valid | lane_pred_valid[lane];
         settle_pred_descriptor = settle_pred_descriptor | lane_pred_descriptor[lane];
         settle_pred_start8 = settle_pred_start8 | lane_pred_start8[lane];
@@ -1220,12 +1210,73 @@ module fru_insert_engine
         settle_pred_next = settle_pred_next | lane_pred_next[lane];
         settle_succ_valid = settle_succ_valid | lane_succ_valid[lane];
       end
-      if (lane_select[GROUP_WALK][lane]) begin
+      if (pick_select[GROUP_WALK][lane]) begin
         settle_walked = settle_walked | lane_walked[lane];
         settle_walk_before = settle_walk_before | lane_walk_before[lane];
         settle_walk_first = settle_walk_first | lane_walk_cell[lane];
         settle_remainder_offset = settle_remainder_offset | lane_remainder_offset[lane];
       end
+    end
+
+    // Dispatcher
+    if (route_select[GROUP_WORD_LOW]) begin
+      settle_entry = d2_index;
+      settle_word[63:0] = d2_word[63:0];
+    end
+    if (route_select[GROUP_WORD_HIGH]) begin
+      settle_word[127:64] = d2_word[127:64];
+    end
+    if (route_select[GROUP_JOB_LOW]) begin
+      job_bits[63:0] = d2_job[63:0];
+    end
+    if (route_select[GROUP_JOB_HIGH]) begin
+      job_bits[JOB_BITS-1:64] = d2_job[JOB_BITS-1:64];
+      settle_piece = d2_fast;
+      settle_late = 1'b0;
+      settle_closed = 1'b0;
+      settle_expire = d2_expire;
+      settle_pass = !d2_expire && d2_job.kind == JOB_PASS;
+      settle_drop = !d2_expire && d2_job.kind == JOB_DROP;
+    end
+    if (route_select[GROUP_PIECE]) begin
+      settle_end8 = d2_end8;
+      settle_start8 = d2_job.start8;
+      settle_first_cell = d2_job.first_cell;
+      settle_header_units = d2_job.header_units;
+      settle_first_piece = 1'b1;
+      settle_sets_total = 1'b0;
+      settle_linked_any = 1'b0;
+      settle_trimmed_any = 1'b0;
+      settle_at_limit = d2_at_limit;
+      settle_bounds = d2_bounds;
+    end
+    if (route_select[GROUP_OWNER]) begin
+      settle_owner_valid = 1'b0;
+      settle_owner_descriptor = '0;
+      settle_owner_node = '0;
+    end
+    if (route_select[GROUP_PRED0]) begin
+      settle_pred0_valid = d2_word.head_valid[0];
+      settle_pred0_descriptor = d2_tail_descriptor[0];
+      settle_pred0_node = d2_tail0;
+    end
+    if (route_select[GROUP_SUCC0]) begin
+      settle_succ0_valid = 1'b0;
+      settle_succ0_node = '0;
+    end
+    if (route_select[GROUP_UPPER]) begin
+      settle_pred_valid = d2_word.head_valid[3:1];
+      settle_pred_descriptor = d2_tail_descriptor[3:1];
+      settle_pred_start8 = d2_tail_start8;
+      settle_pred_next_valid = '0;
+      settle_pred_next = '0;
+      settle_succ_valid = '0;
+    end
+    if (route_select[GROUP_WALK]) begin
+      settle_walked = 1'b0;
+      settle_walk_before = NO_CELL;
+      settle_walk_first = NO_CELL;
+      settle_remainder_offset = '0;
     end
   end
 
