@@ -1007,7 +1007,8 @@ int run_case(const std::string& name, uint32_t seed) {
       bench.add_raw(false, list, index % 2 == 1);
     }
     bench.schedule(3, false);
-  } else if (name == "rate_train" || name == "rate_shuffled" || name == "rate_ordered" || name == "rate_mixed") {
+  } else if (name == "rate_train" || name == "rate_shuffled" || name == "rate_ordered" || name == "rate_mixed" ||
+             name == "rate_interleaved") {
     // Insert rate with ideal neighbours: cycles per insert job
     Bench rate(seed, 127);
     rate.grant_rate = 1.0;
@@ -1018,6 +1019,11 @@ int run_case(const std::string& name, uint32_t seed) {
       for (int index = 0; index < 8; index++)
         rate.add_datagram(false, 100 * 60 + 20, 60, name == "rate_shuffled", 0, false);
       rate.schedule(1, true);
+    } else if (name == "rate_interleaved") {
+      // IPv6 datagrams of 840 bytes in 15 fragments, each shuffled, 24 in
+      // flight and picked at random
+      for (int index = 0; index < 72; index++) rate.add_datagram(true, 15 * 56, 15, true, 0, false);
+      rate.schedule(24, false);
     } else {
       for (int index = 0; index < 96; index++)
         rate.add_datagram(index % 3 == 0, 80 * 12 + 8 * (index % 7), 4 + index % 21,
@@ -1057,7 +1063,7 @@ int main(int argc, char** argv) {
   uint32_t seed = argc > 2 ? std::atoi(argv[2]) : 1;
   std::vector<std::string> cases = {"in_order", "shuffled",  "interleaved", "overlap_v4", "overlap_v6", "split",
                                     "busy_bank", "invalid",  "limit",     "expire_late", "pass_drop",  "stress",
-                                    "rate_train", "rate_shuffled", "rate_ordered", "rate_mixed"};
+                                    "rate_train", "rate_shuffled", "rate_ordered", "rate_mixed", "rate_interleaved"};
   if (which != "all") cases = {which};
   int passed = 0;
   int failed = 0;
