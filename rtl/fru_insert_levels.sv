@@ -61,9 +61,11 @@ module fru_insert_levels
     endcase
   endfunction
 
-  // Lane reads of this cycle; lanes that share a phase never share a memory.
-  // Each memory shifts the descriptor by its own level, which keeps the
-  // lane's level select off the address path.
+  // Lane reads of this cycle. Lanes that share a phase never share a memory
+  // (asserted below), so each memory ORs the addresses of its lanes instead of
+  // choosing by priority, which keeps eight lanes to a shallow tree on the
+  // level step's path. Each memory shifts the descriptor by its own level,
+  // which keeps the lane's level select off the address path.
   logic [LANES-1:0] lane_active;
 
   always_comb begin
@@ -83,7 +85,7 @@ module fru_insert_levels
       for (int memory = 0; memory < MEMORIES; memory++) begin
         if (lane_active[lane] && memory_of(read_level[lane], read_descriptor[lane]) == 3'(memory)) begin
           lane_here[memory] = 1'b1;
-          lane_address[memory] = address_of(memory < 2 ? 2'd0 : 2'(memory - 1), read_descriptor[lane]);
+          lane_address[memory] = lane_address[memory] | address_of(memory < 2 ? 2'd0 : 2'(memory - 1), read_descriptor[lane]);
         end
       end
     end
