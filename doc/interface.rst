@@ -273,7 +273,9 @@ Admission
 A fragment is admitted when its verdict is known, within its first four
 beats. The fragment buffer holds 1,024 cells of 64 bytes (8 banks of 128
 cells). A fragment to be stored needs cells for its stored bytes, a descriptor, and a place in the insert queue of 24 jobs. A
-pass-through packet needs cells and a queue place. When one of these can't be
+pass-through packet needs cells and a queue place. Admission also refuses a
+place while the queued jobs and the fragments still being searched number 28
+together. When one of these can't be
 reserved the packet is dropped whole and counted in ``DROP_NO_CELLS``,
 ``DROP_NO_DESC`` or ``DROP_QUEUE_FULL``, checked in that order. A dropped
 fragment with a new key gets no context. Four descriptors are kept back from
@@ -330,9 +332,9 @@ Limits
   apart fill the insert queue, and past its 24 jobs they are dropped.
 * With more than 20 datagrams in flight in turn, inserts miss the insert
   engine's cache of 20 recent contexts and each takes a search of its
-  datagram's list. Four searches run at once, so the rate falls as the lists
+  datagram's list. Eight searches run at once, so the rate falls as the lists
   grow. With 32 datagrams of up to 24 fragments in flight in turn it is about
-  one insert per 3.4 cycles.
+  one insert per 3.2 cycles.
 * ``CELLS_FREE``, and the cells that admission sees, count a released run's
   inner cells only once the free list has walked them, one cell every 2
   cycles when the link memory is idle. During traffic the count can be

@@ -67,7 +67,7 @@ Units
    * - Insert engine
      - ``fru_insert_engine``
      - east
-     - Owns the level memories. Appends, or searches in one of four lanes,
+     - Owns the level memories. Appends, or searches in one of eight lanes,
        trims and splits, counts bytes, detects completion and issues
        discards.
    * - Gather engine
@@ -301,9 +301,10 @@ How a fragment moves
 3. Admission is decided at the verdict, within the first four beats, when the
    payload length is known. The fragment needs its cells, a descriptor and a
    place in the 24-job insert queue, and it is dropped whole and counted when
-   any of them is missing. Four descriptors are kept back for splits. The
-   block doesn't stall the port in operation, and ``s_axis_tready`` is low
-   only around a core reset.
+   any of them is missing. The queue also admits a job only while it and the
+   search lanes hold fewer than 28 jobs together (section Search). Four
+   descriptors are kept back for splits. The block doesn't stall the port in
+   operation, and ``s_axis_tready`` is low only around a core reset.
 
 4. The writer holds beats in a 22-beat buffer until the verdict. For a stored
    fragment it strips the IP header and packs the payload from byte 0 of its
@@ -339,7 +340,7 @@ How a fragment moves
    links it after the tails with writes alone, and the next job of that
    context can follow at once. This append path carries fragments that
    arrive in order, which is the common case. Any other job goes to one of
-   four search lanes. A lane reads bank C when the cache misses, searches
+   eight search lanes. A lane reads bank C when the cache misses, searches
    levels 3 to 0 and offers the neighbours it found to the same settle stage,
    which works out the trim and the links. An apply stage then claims the
    levels, writes the nodes and the cache, and passes frees, counts and
@@ -491,7 +492,7 @@ rate, and that is our design point.
    * - Insert engine
      - 1 job every 4 cycles
      - append with writes only, the next job of the context at once, or a
-       search of about 16 to 20 cycles (estimate) with up to four in flight
+       search of about 16 to 20 cycles with up to eight in flight
 
 A fragment costs one word write for each started 32 bytes that we store,
 never more than the beats it took to arrive. So the write path keeps a quarter
@@ -508,15 +509,77 @@ Search
 
 With one half per level, a search takes about two steps on each of levels 0
 to 2 and, on level 3, about one step for every eight fragments already
-stored. Each level has its own memory, shared by four search lanes, two in
+stored. Each level has its own memory, shared by eight search lanes, four in
 each phase of the two-cycle step. A lane reads the level memories only in
 cycles of its own phase, so its step takes exactly 2 cycles and the lanes of
-the other phase fill the cycles between. When both lanes of a phase want the
-same level in one cycle, lanes 0 and 1 come first. Searches of different
-datagrams in the lanes hide the dependent read chain as fine-grained
-round-robin interleaving of hardware threads does (B. Lavigueur,
-"Multitraitement et processeurs configurables sur une plate-forme de haut
-niveau", section 1.2.3).
+the other phase fill the cycles between. The lanes of one phase keep to
+different levels, and the two level-0 banks count as one level here. A step
+along a level therefore never waits. A start or a move down waits for the
+next cycle of its phase when another lane of the phase holds that level, and
+lower-numbered lanes come first. Searches of different datagrams in the lanes
+hide the dependent read chain as fine-grained round-robin interleaving of
+hardware threads does (B. Lavigueur, "Multitraitement et processeurs
+configurables sur une plate-forme de haut niveau", section 1.2.3).
+
+A lane holds its job from the handover to the apply stage's answer. For a job
+whose context misses the cache that takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Handover from the dispatch stage
+     - 1
+   * - Bank C fetch, grant and read data (cache miss only)
+     - 4 to 5
+   * - Word check, and the wait for the lane's phase
+     - 1 to 2
+   * - Search steps, 4 to 6 of them for 8 to 24 fragments stored
+     - 8 to 12
+   * - Settle offer, grant and apply
+     - 2
+
+That is 16 to 20 cycles, the figure of the throughput table, before any wait
+for a level. One insert every 4 cycles therefore needs five searches in
+flight, and six once a search takes 24 cycles. Four lanes gave one insert
+every 4.5 cycles at best. We run eight, which is as many as one phase can
+keep on different levels at once. The waits for levels then grow, so the
+gain is less than twofold. In the insert unit bench, with ideal neighbours:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Traffic (cycles per insert)
+     - 4 lanes
+     - 8 lanes
+   * - 24 IPv6 datagrams of 15 shuffled fragments in flight, picked at random
+     - 4.48
+     - 3.56
+   * - 32 datagrams of 4 to 24 fragments in flight in turn, in order
+     - 3.47
+     - 3.20
+   * - The same, a third of them shuffled and picked at random
+     - 3.38
+     - 3.01
+
+Six lanes give 3.70, 3.21 and 3.03. Every step is one read of one level
+memory, and the lanes' reads come before the gather's level-0 reads and the
+queued node writes. In the bench run of shuffled datagrams in flight in turn
+at 200 Gb/s, an insert costs on each level-0 bank about 1.1 lane reads, 0.5
+gather reads and 0.9 writes, and on level 1 about 1.5 lane reads and 0.6
+writes. At one insert every 4 cycles that keeps each of these ports 0.5 to
+0.65 busy, so the writes and the gather get the cycles that the lanes leave.
+
+With eight lanes, a full queue of 24 and a job in every lane would leave more
+jobs pending than the lookup's table of 32 holds, and the lookup would then
+hold back its verdicts instead of dropping a fragment for a full queue. So
+the engine counts the jobs admitted and not yet taken together with the jobs
+in the lanes, and lowers ``queue_space`` when they reach 28, as many as four
+lanes and a full queue held. The counts come from flops a cycle late, which
+the jobs in the lookup and dispatch stages cover.
 
 A job whose context is not among the 20 in the cache can't take the append
 path. It reads bank C and takes a full search. The workload's 32 datagrams
@@ -1245,7 +1308,7 @@ specification (section Limits). Their causes in the design are these:
   workload's 32 datagrams in flight (3.98 cycles per insert and no loss in
   the workload run), since not every datagram has a job waiting at once. With
   more than 20 datagrams in flight in turn, jobs miss and each takes a
-  search, and the insert unit bench measures about 3.4 cycles per insert for
+  search, and the insert unit bench measures about 3.2 cycles per insert for
   32 datagrams in turn. The 8 contexts of the first plan were not enough, and 16 lost 123
   fragments in the workload (design review, row S8).
 * Descriptors held after a loss. A lost fragment keeps its datagram's

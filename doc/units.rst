@@ -402,8 +402,16 @@ goal of the workload run at the sizes below.
        the previous design all filled in the workload, collision and exhaust
        runs.
    * - Search lanes
-     - 4
-     - All four were busy at once in the workload and overlap runs.
+     - 8
+     - Four in each phase of the level memories, as many as a phase can keep
+       on different levels. With four lanes, 24 shuffled datagrams in flight
+       in turn at 200 Gb/s lost 15 to 30 fragments to a full queue. The
+       insert unit bench's interleaved rate case takes 4.48 cycles an insert
+       with four lanes, 3.70 with six and 3.56 with eight.
+   * - Jobs held
+     - 28
+     - Jobs admitted and not yet taken, with the jobs in the lanes. A full
+       queue and eight busy lanes would pass the lookup's 32 pending jobs.
    * - Retire queues
      - 4 each
      - The workload peaked at 3 records in each queue. Only the collision
@@ -455,3 +463,5 @@ eligible one cycle after its lane, its closing record or an apply stage that
 may close it lets it go. A job that goes from the dispatch stage straight to
 the settle stage and can't close its context releases it at once, so
 in-order fragments of one datagram can still start every 3 cycles.
+``queue_space`` is also low while the jobs admitted and not yet taken and the
+jobs in the search lanes number 28, counted from flops a cycle late.
