@@ -2,8 +2,8 @@
 // four-level skip list. Jobs leave the queue oldest first among free contexts
 // and pass a lookup and a dispatch stage. An in-order fragment of a cached
 // context goes straight to the shared settle stage, which links it after the
-// cached tails. Other fragments go to one of four search lanes, two per phase
-// of the level memories, and come back to the same settle stage. An apply
+// cached tails. Other fragments go to one of eight search lanes, four per
+// phase of the level memories, and come back to the same settle stage. An apply
 // stage then claims levels, writes nodes and the cache, and hands frees,
 // counts, completions and context write-backs to a retire stage.
 module fru_insert_engine
@@ -79,7 +79,9 @@ module fru_insert_engine
   output logic [COUNTERS-1:0]   events
 );
 
-  localparam int LANES = 4;
+  localparam int LANES = 8;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int PEERS = LANES / 2;
   localparam int ENTRIES = 20;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int RETIRE_DEPTH = 4;
@@ -268,13 +270,15 @@ module fru_insert_engine
     queue_blocked_valid[BLOCKERS-2] = d2_valid && (!d2_settle || d2_may_close);
   end
 
+  logic queue_room;
+
   fru_insert_queue #(
     .BLOCKERS (BLOCKERS)
   ) u_queue (
     .clk                 (clk),
     .reset_n             (reset_n),
     .scan_en             (scan_en),
-    .queue_space         (queue_space),
+    .queue_space         (queue_room),
     .queue_reserve       (queue_reserve),
     .job_valid           (job_valid),
     .job                 (job),
@@ -315,6 +319,32 @@ module fru_insert_engine
 
   assign expire_ready = !d1_ready_valid && expire_valid && expire_checked && expire_clear;
   assign take = select_ready && !expire_ready && take_valid;
+
+  // Queued and searched jobs together are held to JOBS_HELD. A full queue
+  // and eight busy lanes would otherwise pass the lookup's 32 pending jobs,
+  // and the lookup would stall its verdicts instead of dropping for a full
+  // queue. The counts are a cycle late, which the jobs in the lookup and
+  // dispatch stages cover.
+  localparam int JOBS_HELD = INSERT_QUEUE + 4;
+  localparam int HELD_BITS = $clog2(JOBS_HELD + LANES + 1);
+
+  logic [HELD_BITS-1:0] jobs_admitted;
+  logic [HELD_BITS-1:0] lanes_busy;
+  logic                 jobs_room;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      jobs_admitted <= '0;
+      lanes_busy <= '0;
+      jobs_room <= 1'b1;
+    end else begin
+      jobs_admitted <= jobs_admitted + HELD_BITS'(queue_reserve) - HELD_BITS'(take);
+      lanes_busy <= HELD_BITS'($countones(~lane_idle));
+      jobs_room <= jobs_admitted + lanes_busy < HELD_BITS'(JOBS_HELD);
+    end
+  end
+
+  assign queue_space = queue_room && jobs_room;
 
   always_comb begin
     expire_job = '0;
@@ -537,7 +567,7 @@ module fru_insert_engine
   // Dispatch stage: to the settle stage, or to a lane
 
   logic             lane_free;
-  logic [1:0]       lane_pick;
+  logic [LANE_BITS-1:0] lane_pick;
   logic [ENTRIES-1:0] victim_candidate;
   logic             victim_found;
   logic [ENTRY_BITS-1:0]       victim;
@@ -559,7 +589,7 @@ module fru_insert_engine
     lane_pick = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_idle[lane]) begin
-        lane_pick = 2'(lane);
+        lane_pick = LANE_BITS'(lane);
       end
     end
   end
@@ -731,7 +761,7 @@ module fru_insert_engine
   context_word_t lane_words [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_start[lane] = d2_lane_start && lane_pick == 2'(lane);
+    assign lane_start[lane] = d2_lane_start && lane_pick == LANE_BITS'(lane);
 
     // Own copy of the entry's word, so the lane needs no read port on the
     // cache. It follows the fetch and every apply to the entry. An idle lane
@@ -751,24 +781,33 @@ module fru_insert_engine
 
     assign lane_words[lane] = lane_word;
 
-    // Lanes 0 and 1 come first in their phase, lanes 2 and 3 yield to them
     insert_job_t job_copy;
 
     assign job_copy = lane_job[lane];
     assign lane_context[lane] = job_copy.context_id;
 
-    localparam int PARTNER = lane ^ 2;
-    localparam logic YIELDING = lane >= 2;
+    // Even lanes read in one phase and odd lanes in the other, and the lower
+    // numbers of a phase come first
     localparam logic PARITY = lane % 2;
+    localparam int RANK = lane / 2;
 
-    logic partner_issue;
+    logic [PEERS-1:0]      peer_held_valid;
+    logic [PEERS-1:0][1:0] peer_held_level;
+    logic [PEERS-1:0]      peer_issue_valid;
+    logic [PEERS-1:0][1:0] peer_issue_level;
 
-    assign partner_issue = YIELDING && lane_issue_valid[PARTNER];
+    for (genvar peer = 0; peer < PEERS; peer++) begin : g_peer
+      assign peer_held_valid[peer] = lane_held_valid[2*peer+PARITY];
+      assign peer_held_level[peer] = lane_held_level[2*peer+PARITY];
+      assign peer_issue_valid[peer] = peer < RANK && lane_issue_valid[2*peer+PARITY];
+      assign peer_issue_level[peer] = lane_issue_level[2*peer+PARITY];
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     fru_insert_lane #(
       .PARITY     (PARITY),
-      .YIELD      (YIELDING),
+      .RANK       (RANK),
+      .PEERS      (PEERS),
       .ENTRY_BITS (ENTRY_BITS)
     ) u_lane (
       .clk                    (clk),
@@ -793,10 +832,10 @@ module fru_insert_engine
       .held_level             (lane_held_level[lane]),
       .issue_valid            (lane_issue_valid[lane]),
       .issue_level            (lane_issue_level[lane]),
-      .partner_held_valid     (lane_held_valid[PARTNER]),
-      .partner_held_level     (lane_held_level[PARTNER]),
-      .partner_issue_valid    (partner_issue),
-      .partner_issue_level    (lane_issue_level[PARTNER]),
+      .peer_held_valid        (peer_held_valid),
+      .peer_held_level        (peer_held_level),
+      .peer_issue_valid       (peer_issue_valid),
+      .peer_issue_level       (peer_issue_level),
       .read_valid             (lane_read_valid[lane]),
       .read_level             (lane_read_level[lane]),
       .read_descriptor        (lane_read_descriptor[lane]),
@@ -858,14 +897,14 @@ module fru_insert_engine
 
   // Split walks, one lane at a time
   logic       walk_locked;
-  logic [1:0] walk_owner;
-  logic [1:0] walk_first;
+  logic [LANE_BITS-1:0] walk_owner;
+  logic [LANE_BITS-1:0] walk_first;
 
   always_comb begin
     walk_first = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_walking[lane]) begin
-        walk_first = 2'(lane);
+        walk_first = LANE_BITS'(lane);
       end
     end
   end
@@ -889,8 +928,8 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_walk_ready[lane] = walk_locked && walk_owner == 2'(lane) && split_walk_ready;
-      lane_walk_result_valid[lane] = walk_locked && walk_owner == 2'(lane) && split_walk_result_valid;
+      lane_walk_ready[lane] = walk_locked && walk_owner == LANE_BITS'(lane) && split_walk_ready;
+      lane_walk_result_valid[lane] = walk_locked && walk_owner == LANE_BITS'(lane) && split_walk_result_valid;
     end
   end
 
@@ -900,7 +939,7 @@ module fru_insert_engine
   logic                       write_space;
   logic                       retire_space;
   logic                       pick_valid;
-  logic [1:0]                 pick_lane;
+  logic [LANE_BITS-1:0]       pick_lane;
   logic                       settle_valid;
   logic                       settle_from_lane;
 
@@ -908,7 +947,7 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_commit_grant[lane] = pick_valid && pick_lane == 2'(lane) && commit_ready
+      lane_commit_grant[lane] = pick_valid && pick_lane == LANE_BITS'(lane) && commit_ready
           && !(d2_valid && d2_route_commit);
     end
   end
@@ -917,7 +956,7 @@ module fru_insert_engine
   assign settle_valid = d2_settle || settle_from_lane;
 
   logic                       pick_found;
-  logic [1:0]                 pick_next;
+  logic [LANE_BITS-1:0]       pick_next;
 
   always_comb begin
     pick_found = 1'b0;
@@ -925,7 +964,7 @@ module fru_insert_engine
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_commit_request[lane] && !lane_commit_grant[lane]) begin
         pick_found = 1'b1;
-        pick_next = 2'(lane);
+        pick_next = LANE_BITS'(lane);
       end
     end
   end
@@ -961,7 +1000,6 @@ module fru_insert_engine
 
   logic [GROUPS-1:0][LANES-1:0] pick_select;
   logic [GROUPS-1:0]            route_select;
-  logic [GROUPS-1:0][LANES-1:0] lane_select;
   logic                         d2_commit_next;
 
   assign d2_commit_next = d1_advance ? d1_valid && d1_route_commit : d2_valid && d2_route_commit;
@@ -984,8 +1022,6 @@ module fru_insert_engine
         route_select[group] <= d2_commit_next;
       end
     end
-
-    assign lane_select[group] = route_select[group] ? '0 : pick_select[group];
   end
 
   // Settle inputs
@@ -1073,7 +1109,9 @@ module fru_insert_engine
   assign settle_tail_start8 = d2_tail_start8;
   assign settle_tail0 = d2_tail0;
 
-  // Lane values and dispatcher values, each group under its own selects
+  // Lane values first, each group under its own selects, and the dispatcher's
+  // values over them last. The dispatcher's append path is the late one, so it
+  // meets only a two-way select, however many lanes there are.
   localparam int JOB_BITS = $bits(insert_job_t);
 
   logic [JOB_BITS-1:0] job_bits;
@@ -1081,75 +1119,66 @@ module fru_insert_engine
   assign settle_job = job_bits;
 
   always_comb begin
-    settle_entry = route_select[GROUP_WORD_LOW] ? d2_index : '0;
-    settle_word[63:0] = route_select[GROUP_WORD_LOW] ? d2_word[63:0] : '0;
-    settle_word[127:64] = route_select[GROUP_WORD_HIGH] ? d2_word[127:64] : '0;
-    job_bits[63:0] = route_select[GROUP_JOB_LOW] ? d2_job[63:0] : '0;
-    job_bits[JOB_BITS-1:64] = route_select[GROUP_JOB_HIGH] ? d2_job[JOB_BITS-1:64] : '0;
-
-    settle_piece = route_select[GROUP_JOB_HIGH] && d2_fast;
+    settle_entry = '0;
+    settle_word = '0;
+    job_bits = '0;
+    settle_piece = 1'b0;
     settle_late = 1'b0;
     settle_closed = 1'b0;
-    settle_expire = route_select[GROUP_JOB_HIGH] && d2_expire;
-    settle_pass = route_select[GROUP_JOB_HIGH] && !d2_expire && d2_job.kind == JOB_PASS;
-    settle_drop = route_select[GROUP_JOB_HIGH] && !d2_expire && d2_job.kind == JOB_DROP;
-
-    settle_end8 = route_select[GROUP_PIECE] ? d2_end8 : '0;
-    settle_start8 = route_select[GROUP_PIECE] ? d2_job.start8 : '0;
-    settle_first_cell = route_select[GROUP_PIECE] ? d2_job.first_cell : '0;
-    settle_header_units = route_select[GROUP_PIECE] ? d2_job.header_units : '0;
-    settle_first_piece = route_select[GROUP_PIECE];
+    settle_expire = 1'b0;
+    settle_pass = 1'b0;
+    settle_drop = 1'b0;
+    settle_end8 = '0;
+    settle_start8 = '0;
+    settle_first_cell = '0;
+    settle_header_units = '0;
+    settle_first_piece = 1'b0;
     settle_sets_total = 1'b0;
     settle_linked_any = 1'b0;
     settle_trimmed_any = 1'b0;
-    settle_at_limit = route_select[GROUP_PIECE] && d2_at_limit;
-    settle_bounds = route_select[GROUP_PIECE] ? d2_bounds : '0;
-
+    settle_at_limit = 1'b0;
+    settle_bounds = '0;
     settle_owner_valid = 1'b0;
     settle_owner_descriptor = '0;
     settle_owner_node = '0;
-
-    settle_pred0_valid = route_select[GROUP_PRED0] && d2_word.head_valid[0];
-    settle_pred0_descriptor = route_select[GROUP_PRED0] ? d2_tail_descriptor[0] : '0;
-    settle_pred0_node = route_select[GROUP_PRED0] ? d2_tail0 : '0;
-
+    settle_pred0_valid = 1'b0;
+    settle_pred0_descriptor = '0;
+    settle_pred0_node = '0;
     settle_succ0_valid = 1'b0;
     settle_succ0_node = '0;
-
-    settle_pred_valid = route_select[GROUP_UPPER] ? d2_word.head_valid[3:1] : '0;
-    settle_pred_descriptor = route_select[GROUP_UPPER] ? d2_tail_descriptor[3:1] : '0;
-    settle_pred_start8 = route_select[GROUP_UPPER] ? d2_tail_start8 : '0;
+    settle_pred_valid = '0;
+    settle_pred_descriptor = '0;
+    settle_pred_start8 = '0;
     settle_pred_next_valid = '0;
     settle_pred_next = '0;
     settle_succ_valid = '0;
-
     settle_walked = 1'b0;
-    settle_walk_before = route_select[GROUP_WALK] ? NO_CELL : '0;
-    settle_walk_first = route_select[GROUP_WALK] ? NO_CELL : '0;
+    settle_walk_before = '0;
+    settle_walk_first = '0;
     settle_remainder_offset = '0;
 
     for (int lane = 0; lane < LANES; lane++) begin
       insert_job_t lane_job_value;
 
       lane_job_value = lane_job[lane];
-      if (lane_select[GROUP_WORD_LOW][lane]) begin
+      if (pick_select[GROUP_WORD_LOW][lane]) begin
         settle_entry = settle_entry | lane_entry[lane];
         settle_word[63:0] = settle_word[63:0] | lane_words[lane][63:0];
       end
-      if (lane_select[GROUP_WORD_HIGH][lane]) begin
+      if (pick_select[GROUP_WORD_HIGH][lane]) begin
         settle_word[127:64] = settle_word[127:64] | lane_words[lane][127:64];
       end
-      if (lane_select[GROUP_JOB_LOW][lane]) begin
+      if (pick_select[GROUP_JOB_LOW][lane]) begin
         job_bits[63:0] = job_bits[63:0] | lane_job_value[63:0];
       end
-      if (lane_select[GROUP_JOB_HIGH][lane]) begin
+      if (pick_select[GROUP_JOB_HIGH][lane]) begin
         job_bits[JOB_BITS-1:64] = job_bits[JOB_BITS-1:64] | lane_job_value[JOB_BITS-1:64];
         settle_piece = settle_piece | lane_commit_kind[lane] == COMMIT_PIECE;
         settle_late = settle_late | lane_commit_kind[lane] == COMMIT_LATE;
         settle_closed = settle_closed | lane_commit_kind[lane] == COMMIT_CLOSED;
         settle_expire = settle_expire | lane_commit_kind[lane] == COMMIT_EXPIRE;
       end
-      if (lane_select[GROUP_PIECE][lane]) begin
+      if (pick_select[GROUP_PIECE][lane]) begin
         settle_end8 = settle_end8 | lane_end8[lane];
         settle_start8 = settle_start8 | lane_piece_start8[lane];
         settle_first_cell = settle_first_cell | lane_piece_first_cell[lane];
@@ -1161,21 +1190,21 @@ module fru_insert_engine
         settle_at_limit = settle_at_limit | lane_at_limit[lane];
         settle_bounds = settle_bounds | lane_bounds[lane];
       end
-      if (lane_select[GROUP_OWNER][lane]) begin
+      if (pick_select[GROUP_OWNER][lane]) begin
         settle_owner_valid = settle_owner_valid | lane_owner_valid[lane];
         settle_owner_descriptor = settle_owner_descriptor | lane_owner_descriptor[lane];
         settle_owner_node = settle_owner_node | lane_owner_node[lane];
       end
-      if (lane_select[GROUP_PRED0][lane]) begin
+      if (pick_select[GROUP_PRED0][lane]) begin
         settle_pred0_valid = settle_pred0_valid | lane_pred0_valid[lane];
         settle_pred0_descriptor = settle_pred0_descriptor | lane_pred0_descriptor[lane];
         settle_pred0_node = settle_pred0_node | lane_pred0_node[lane];
       end
-      if (lane_select[GROUP_SUCC0][lane]) begin
+      if (pick_select[GROUP_SUCC0][lane]) begin
         settle_succ0_valid = settle_succ0_valid | lane_succ0_valid[lane];
         settle_succ0_node = settle_succ0_node | lane_succ0_node[lane];
       end
-      if (lane_select[GROUP_UPPER][lane]) begin
+      if (pick_select[GROUP_UPPER][lane]) begin
         settle_pred_valid = settle_pred_valid | lane_pred_valid[lane];
         settle_pred_descriptor = settle_pred_descriptor | lane_pred_descriptor[lane];
         settle_pred_start8 = settle_pred_start8 | lane_pred_start8[lane];
@@ -1183,12 +1212,73 @@ module fru_insert_engine
         settle_pred_next = settle_pred_next | lane_pred_next[lane];
         settle_succ_valid = settle_succ_valid | lane_succ_valid[lane];
       end
-      if (lane_select[GROUP_WALK][lane]) begin
+      if (pick_select[GROUP_WALK][lane]) begin
         settle_walked = settle_walked | lane_walked[lane];
         settle_walk_before = settle_walk_before | lane_walk_before[lane];
         settle_walk_first = settle_walk_first | lane_walk_cell[lane];
         settle_remainder_offset = settle_remainder_offset | lane_remainder_offset[lane];
       end
+    end
+
+    // Dispatcher
+    if (route_select[GROUP_WORD_LOW]) begin
+      settle_entry = d2_index;
+      settle_word[63:0] = d2_word[63:0];
+    end
+    if (route_select[GROUP_WORD_HIGH]) begin
+      settle_word[127:64] = d2_word[127:64];
+    end
+    if (route_select[GROUP_JOB_LOW]) begin
+      job_bits[63:0] = d2_job[63:0];
+    end
+    if (route_select[GROUP_JOB_HIGH]) begin
+      job_bits[JOB_BITS-1:64] = d2_job[JOB_BITS-1:64];
+      settle_piece = d2_fast;
+      settle_late = 1'b0;
+      settle_closed = 1'b0;
+      settle_expire = d2_expire;
+      settle_pass = !d2_expire && d2_job.kind == JOB_PASS;
+      settle_drop = !d2_expire && d2_job.kind == JOB_DROP;
+    end
+    if (route_select[GROUP_PIECE]) begin
+      settle_end8 = d2_end8;
+      settle_start8 = d2_job.start8;
+      settle_first_cell = d2_job.first_cell;
+      settle_header_units = d2_job.header_units;
+      settle_first_piece = 1'b1;
+      settle_sets_total = 1'b0;
+      settle_linked_any = 1'b0;
+      settle_trimmed_any = 1'b0;
+      settle_at_limit = d2_at_limit;
+      settle_bounds = d2_bounds;
+    end
+    if (route_select[GROUP_OWNER]) begin
+      settle_owner_valid = 1'b0;
+      settle_owner_descriptor = '0;
+      settle_owner_node = '0;
+    end
+    if (route_select[GROUP_PRED0]) begin
+      settle_pred0_valid = d2_word.head_valid[0];
+      settle_pred0_descriptor = d2_tail_descriptor[0];
+      settle_pred0_node = d2_tail0;
+    end
+    if (route_select[GROUP_SUCC0]) begin
+      settle_succ0_valid = 1'b0;
+      settle_succ0_node = '0;
+    end
+    if (route_select[GROUP_UPPER]) begin
+      settle_pred_valid = d2_word.head_valid[3:1];
+      settle_pred_descriptor = d2_tail_descriptor[3:1];
+      settle_pred_start8 = d2_tail_start8;
+      settle_pred_next_valid = '0;
+      settle_pred_next = '0;
+      settle_succ_valid = '0;
+    end
+    if (route_select[GROUP_WALK]) begin
+      settle_walked = 1'b0;
+      settle_walk_before = NO_CELL;
+      settle_walk_first = NO_CELL;
+      settle_remainder_offset = '0;
     end
   end
 
@@ -1338,7 +1428,7 @@ module fru_insert_engine
   // Apply stage registers
 
   logic                       apply_from_lane;
-  logic [1:0]                 apply_lane;
+  logic [LANE_BITS-1:0]       apply_lane;
   logic                       apply_piece;
   logic                       apply_late;
   logic                       apply_closed;
@@ -1558,7 +1648,7 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_apply_valid[lane] = apply_valid && apply_from_lane && apply_lane == 2'(lane);
+      lane_apply_valid[lane] = apply_valid && apply_from_lane && apply_lane == LANE_BITS'(lane);
     end
   end
 
@@ -1627,12 +1717,13 @@ module fru_insert_engine
   // and held until granted, so no deep logic reaches the lookup's bank mux.
 
   localparam int REQUESTERS = 2 + LANES;
+  localparam int REQUESTER_BITS = $clog2(REQUESTERS);
 
   logic                       retire_ready;
   retire_t                    retire_head;
   logic [REQUESTERS-1:0]      bank_requests;
-  logic [2:0]                 bank_next;
-  logic [2:0]                 bank_owner;
+  logic [REQUESTER_BITS-1:0]  bank_next;
+  logic [REQUESTER_BITS-1:0]  bank_owner;
   logic [ENTRY_BITS-1:0]                 bank_entry;
   logic                       bank_granted;
   logic                       bank_load;
@@ -1652,11 +1743,11 @@ module fru_insert_engine
     bank_next = '0;
     for (int requester = REQUESTERS - 1; requester >= 0; requester--) begin
       if (bank_requests[requester]) begin
-        bank_next = 3'(requester);
+        bank_next = REQUESTER_BITS'(requester);
       end
     end
     if (bank_requests[1]) begin
-      bank_next = 3'd1;
+      bank_next = REQUESTER_BITS'(1);
     end
   end
 
@@ -1709,20 +1800,20 @@ module fru_insert_engine
     if (bank_load) begin
       bank_owner <= bank_next;
       case (bank_next)
-        3'd0: begin
+        REQUESTER_BITS'(0): begin
           context_write <= 1'b1;
           context_address <= retire_head.context_id;
           bank_entry <= retire_head.entry;
         end
-        3'd1: begin
+        REQUESTER_BITS'(1): begin
           context_write <= 1'b1;
           context_address <= cache_context[victim_chosen];
           bank_entry <= victim_chosen;
         end
         default: begin
           context_write <= 1'b0;
-          context_address <= lane_context[2'(bank_next - 3'd2)];
-          bank_entry <= lane_entry[2'(bank_next - 3'd2)];
+          context_address <= lane_context[LANE_BITS'(bank_next - REQUESTER_BITS'(2))];
+          bank_entry <= lane_entry[LANE_BITS'(bank_next - REQUESTER_BITS'(2))];
         end
       endcase
     end
@@ -1749,12 +1840,12 @@ module fru_insert_engine
   end
 
   // What the staged request stands for
-  assign retire_staged = bank_valid && bank_owner == 3'd0;
-  assign evict_staged = bank_valid && bank_owner == 3'd1;
+  assign retire_staged = bank_valid && bank_owner == REQUESTER_BITS'(0);
+  assign evict_staged = bank_valid && bank_owner == REQUESTER_BITS'(1);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_fetch_staged[lane] = bank_valid && bank_owner == 3'(lane + 2);
+      lane_fetch_staged[lane] = bank_valid && bank_owner == REQUESTER_BITS'(lane + 2);
     end
   end
 
@@ -1763,7 +1854,7 @@ module fru_insert_engine
 
   // Read data returns 2 cycles after the grant
   logic [1:0]       fetch_pending;
-  logic [1:0][1:0]  fetch_lane;
+  logic [1:0][LANE_BITS-1:0] fetch_lane;
   logic [1:0][ENTRY_BITS-1:0]  fetch_entry;
 
   always_ff @(posedge clk) begin
@@ -1775,13 +1866,13 @@ module fru_insert_engine
   end
 
   always_ff @(posedge clk) begin
-    fetch_lane <= {fetch_lane[0], 2'(bank_owner - 3'd2)};
+    fetch_lane <= {fetch_lane[0], LANE_BITS'(bank_owner - REQUESTER_BITS'(2))};
     fetch_entry <= {fetch_entry[0], bank_entry};
   end
 
   // The macro's read data arrives late, so it goes straight into a register,
   // and the lane and the cache take the word a cycle later.
-  logic [1:0] load_lane;
+  logic [LANE_BITS-1:0] load_lane;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1799,7 +1890,7 @@ module fru_insert_engine
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_fetch_valid[lane] = load_valid && load_lane == 2'(lane);
+      lane_fetch_valid[lane] = load_valid && load_lane == LANE_BITS'(lane);
     end
   end
 
