@@ -281,7 +281,9 @@ admission for the split of covering fragments.
 
 The stored bytes of a fragment are its payload, plus its header when its
 offset is 0 (an IPv6 header without its Fragment header). A pass-through
-packet stores every byte.
+packet stores every byte. Its cells are reserved for its stated length (9,600
+bytes when that can't be read), and padding past them takes more cells as its
+beats arrive.
 
 A fragment whose context is closing (complete or being discarded) is a late
 duplicate. It is dropped and counted in ``DROP_LATE``.
@@ -322,6 +324,11 @@ Limits
 * Fragments under 100 bytes at line rate ask for more than one insert per 4
   cycles. They wait in the insert queue and, when it is full, are dropped
   and counted in ``DROP_QUEUE_FULL``.
+* Padding of a pass-through packet past the cells of its stated length takes
+  its cells from where the first ones came from (the never-used cells or one
+  of the two free lists) and only while that source holds more than 151
+  cells, so that no admission already decided can find it short. Otherwise
+  the packet is dropped and counted in ``DROP_NO_CELLS``.
 * Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
   ends between 65,529 and 65,535 bytes is dropped as malformed.
 * A datagram of many fragments that arrive out of order back to back waits on

@@ -131,10 +131,17 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    been written. Reserved cells that it has not popped by then go back to
    the source's count at once, in one ``cell_return_*`` pulse (source and
    count, from registers), so the run is the cells popped, at most the
-   reservation and sometimes a few cells without bytes. It sends exactly one
+   reservation and sometimes a few cells without bytes. A pass-through
+   packet's padding can need more cells than its stated length reserved. The
+   writer then stays on that packet's run until its last beat and pops one
+   more cell of the same source for each two beats, one beat ahead, while the
+   free list shows that source spare in ``cells_spare`` (more than 151 cells
+   counted). Each such pop is taken off the source's count a cycle later by a
+   ``cell_extra_*`` pulse. A beat whose cell is missing waits, and without a
+   spare source the packet is dropped. It sends exactly one
    job to the insert engine at the end of the packet: ``JOB_INSERT``,
-   ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet or overflow
-   after admission). A drop verdict produces no job.
+   ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet, padding without
+   spare cells or overflow after admission). A drop verdict produces no job.
    For a stored fragment it removes ``header_bytes`` in front of the payload
    and writes the payload from byte 0 of its first cell, except at offset 0,
    where the header is kept (IPv6: without the Fragment header, and with the
@@ -204,7 +211,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    list 1 or the never-used counter. ``cells_available_*`` count cells not
    yet reserved. A reserve takes cells off the count at once, and
    ``return_*`` puts back the cells that the writer did not pop, in the
-   cycle after the writer's pulse. Pops then take
+   cycle after the writer's pulse, and ``extra_*`` takes off a cell popped
+   past its reservation. Pops then take
    them in order: ``pop_first`` marks the first pop of a run, and a run's
    cells are always linked in pop order when its last cell is popped (for
    counter cells the free list writes the links). A released run (first,

@@ -284,6 +284,9 @@ module fru
   logic                 cell_return_valid;
   logic [1:0]           cell_return_source;
   logic [7:0]           cell_return_cells;
+  logic [2:0]           cells_spare;
+  logic                 cell_extra_valid;
+  logic [1:0]           cell_extra_source;
   logic                 walk_valid;
   logic [CELL_BITS-1:0] walk_cell;
   logic                 walk_ready;
@@ -323,6 +326,9 @@ module fru
     .return_valid            (cell_return_valid),
     .return_source           (cell_return_source),
     .return_cells            (cell_return_cells),
+    .cells_spare             (cells_spare),
+    .extra_valid             (cell_extra_valid),
+    .extra_source            (cell_extra_source),
     .walk_valid              (walk_valid),
     .walk_cell               (walk_cell),
     .walk_ready              (walk_ready),
@@ -373,6 +379,9 @@ module fru
     .cell_return_valid  (cell_return_valid),
     .cell_return_source (cell_return_source),
     .cell_return_cells  (cell_return_cells),
+    .cells_spare        (cells_spare),
+    .cell_extra_valid   (cell_extra_valid),
+    .cell_extra_source  (cell_extra_source),
     .write_valid   (write_valid),
     .write_cell    (write_cell),
     .write_word    (write_word),

@@ -36,6 +36,11 @@ module fru_cell_writer
   output logic [1:0]            cell_return_source,
   output logic [7:0]            cell_return_cells,
 
+  // Cells past the reservation for a pass-through packet's padding
+  input  logic [2:0]            cells_spare,
+  output logic                  cell_extra_valid,
+  output logic [1:0]            cell_extra_source,
+
   // Word writes into the crossbar
   output logic                  write_valid,
   output logic [CELL_BITS-1:0]  write_cell,
@@ -223,12 +228,12 @@ module fru_cell_writer
     incoming.next_header_byte = arriving.fragment.next_header_at[4:0];
     incoming.next_header_value = arriving.fragment.frag_next_header;
 
-    // Words to write, capped at the run. More than two words a cell is the
-    // same as more than 64 bytes a cell, which is compared without the round up.
+    // Words of a stored fragment, capped at the run. More than two words a
+    // cell is the same as more than 64 bytes a cell, which is compared without
+    // the round up. A pass-through packet is written whole instead, padding
+    // included, so its words are counted against its cells as they arrive.
     incoming_words = 12'((incoming.stored_bytes + 17'd31) >> 5);
-    if (incoming_pass) begin
-      incoming.word_limit = incoming_capacity;
-    end else if (incoming.stored_bytes > {3'b000, arriving.cells, 6'b000000}) begin
+    if (incoming.stored_bytes > {3'b000, arriving.cells, 6'b000000} && !incoming_pass) begin
       incoming.word_limit = incoming_capacity;
       incoming.too_long = 1'b1;
     end else begin
@@ -442,6 +447,19 @@ module fru_cell_writer
   // Sequencer: the packet whose beats are read next
   plan_t       plan;
   logic        plan_valid;
+  logic [VERDICT_BITS:0] plan_index;
+
+  // Padding of a pass-through packet past its reserved cells. The popper
+  // stays on the packet and takes one more cell from the same source for
+  // each two beats, so the run stays linked. A beat waits until its cell is
+  // taken, and when the source has no spare cells the packet is dropped.
+  logic [7:0]  plan_extended;
+  logic [8:0]  plan_cells_held;
+  logic        plan_short;
+  logic        padding_wait;
+  logic        extra_want;
+  logic        extra_refused;
+  logic        extra_take;
   logic [7:0]  packet_sequence;
   logic [11:0] beat_index;
   logic [16:0] received;
@@ -475,7 +493,7 @@ module fru_cell_writer
   assign room = word_count <= 4'(WORDS - 2) && ending_count <= 4'(ENDINGS - 2);
   assign head_ours = head_valid && head_sequence == packet_sequence;
   assign more_coming = in_packet && ingress_sequence == packet_sequence && !ingress_lost;
-  assign load_beat = plan_valid && head_ours && room;
+  assign load_beat = plan_valid && head_ours && room && !padding_wait;
 
   // A packet that lost beats ends with a ghost beat that carries no data
   assign load_ghost = plan_valid && !head_ours && !more_coming && room;
@@ -498,8 +516,9 @@ module fru_cell_writer
   logic [7:0]  load_shifted;
 
   assign load_word_index = beat_index - 12'(plan.skip_beats);
-  assign load_word = plan.store && beat_index >= 12'(plan.skip_beats)
-                     && load_word_index < 12'(plan.word_limit);
+  assign load_word = plan.pass ? beat_index[11:1] < 11'(plan_cells_held)
+                               : plan.store && beat_index >= 12'(plan.skip_beats)
+                                 && load_word_index < 12'(plan.word_limit);
   assign load_final = packet_done;
 
   // A last beat that has no word of its own hands its end to the word before it
@@ -531,7 +550,7 @@ module fru_cell_writer
   always_comb begin
     ending_planned = '0;
     ending_planned.has_job = plan.store;
-    ending_planned.cells = plan.store ? plan.cells : 8'd0;
+    ending_planned.cells = plan.store ? 8'(plan_cells_held) + 8'(extra_take) : 8'd0;
     ending_planned.count = plan.count;
     ending_planned.counter = plan.counter;
     ending_planned.kind = plan.kind;
@@ -552,6 +571,7 @@ module fru_cell_writer
   // ending enters its queue then.
   ending_t     staged;
   logic        staged_valid;
+  logic        staged_short;
   logic        staged_store;
   logic        staged_ghost;
   logic        staged_user;
@@ -587,6 +607,7 @@ module fru_cell_writer
     staged_user_drop <= load_beat && head_user && plan.check_length;
     staged_check_length <= plan.check_length;
     staged_too_long <= plan.too_long;
+    staged_short <= plan_short;
     staged_pass <= plan.pass;
     staged_received <= load_received;
     staged_stated <= plan.stated_bytes;
@@ -595,13 +616,15 @@ module fru_cell_writer
   logic short_packet;
   logic long_packet;
 
+  // A run counts its cells in 8 bits, so a pass-through packet of more than
+  // 255 cells is too long whatever its header says
   assign short_packet = staged_check_length && staged_received < staged_stated;
-  assign long_packet = staged_too_long || (staged_pass && staged_received > {3'b000, staged.cells, 6'b000000})
+  assign long_packet = staged_too_long || (staged_pass && staged_received > 17'(255 * 64))
                        || (staged_check_length && staged_received > 17'(MAX_PACKET_BYTES));
 
   always_comb begin
     ending_new = staged;
-    if (staged_store && (staged_ghost || staged_user_drop || short_packet || long_packet)) begin
+    if (staged_store && (staged_ghost || staged_user_drop || short_packet || long_packet || staged_short)) begin
       ending_new.kind = JOB_DROP;
       ending_new.stored_bytes = '0;
       ending_new.header_units = '0;
@@ -614,8 +637,11 @@ module fru_cell_writer
         ending_new.drop = DROP_RX_ERROR;
       end else if (short_packet) begin
         ending_new.drop = DROP_MALFORMED;
-      end else begin
+      end else if (long_packet) begin
         ending_new.drop = DROP_TOO_LONG;
+      end else begin
+        ending_new.drop = DROP_NO_CELLS;
+        ending_new.counter = 5'(COUNT_DROP_NO_CELLS);
       end
     end
   end
@@ -632,6 +658,8 @@ module fru_cell_writer
   logic       plan_read;
 
   assign plan_step = packet_done && plan_repeat == plan.repeats;
+  assign plan_cells_held = 9'(plan.cells) + 9'(plan_extended);
+  assign padding_wait = plan.pass && !plan_short && beat_index[11:1] >= 11'(plan_cells_held);
   assign plan_count_after_step = plan_count - 2'(plan_step);
   assign plan_push = arriving_valid;
   assign plan_read = decode_read != plan_write && 2'(plan_count_after_step + 2'(arriving_valid)) < 2'd2;
@@ -643,10 +671,21 @@ module fru_cell_writer
       decode_read <= '0;
       arriving_valid <= 1'b0;
       plan_repeat <= '0;
+      plan_index <= '0;
+      plan_extended <= '0;
+      plan_short <= 1'b0;
       packet_sequence <= 8'd1;
       beat_index <= '0;
       received <= '0;
     end else begin
+      plan_index <= plan_index + (VERDICT_BITS + 1)'(plan_step);
+      if (packet_done) begin
+        plan_extended <= '0;
+        plan_short <= 1'b0;
+      end else begin
+        plan_extended <= plan_extended + 8'(extra_take);
+        plan_short <= plan_short || extra_refused;
+      end
       decode_read <= decode_read + plan_read;
       arriving_valid <= plan_read;
       plan_count <= plan_count_after_step + 2'(plan_push);
@@ -940,6 +979,7 @@ module fru_cell_writer
   verdict_t              pop_next_verdict;
   logic                  pop_head_valid;
   logic                  pop_head_store;
+  logic                  pop_head_pass;
   logic [7:0]            pop_head_cells;
   logic [1:0]            pop_head_source;
 
@@ -968,16 +1008,51 @@ module fru_cell_writer
 
   always_ff @(posedge clk) begin
     pop_head_store <= pop_next_verdict.kind != VERDICT_DROP && pop_next_verdict.cells != 8'd0;
+    pop_head_pass <= pop_next_verdict.kind == VERDICT_PASS_ROOM || pop_next_verdict.kind == VERDICT_PASS_REFUSED
+                     || pop_next_verdict.kind == VERDICT_PASS_UNSUPPORTED;
     pop_head_cells <= pop_next_verdict.cells;
     pop_head_source <= pop_next_verdict.source;
   end
 
+  // A pass-through packet's verdict is left only once the sequencer has read
+  // the packet's last beat, since padding can still ask for cells until then
+  logic [VERDICT_BITS:0] pop_lead;
+  logic [11:0]           look_index;
+  logic                  pop_reserved_left;
+  logic                  sequencer_past;
+
+  assign pop_lead = plan_pop - plan_index;
+  assign sequencer_past = pop_lead[VERDICT_BITS];
+  assign pop_reserved_left = popped < pop_head_cells;
+
+  // The beat after the last one read always comes, and the one after that
+  // is looked at too, so that a cell is there before its first beat
+  assign look_index = beat_index + 12'(head_ours && !head_last);
+  assign extra_want = pop_head_valid && pop_head_pass && !pop_reserved_left && plan_valid && pop_lead == '0
+                      && !plan_short && look_index[11:1] >= 11'(popped);
+  assign extra_refused = extra_want && padding_wait && (!cells_spare[pop_head_source] || popped == 8'hFF);
+  assign extra_take = pop_take && pop_head_pass && !pop_reserved_left;
+
   assign pop_skip = pop_head_valid && !pop_head_store;
-  assign pop_valid = pop_head_valid && pop_head_store && cell_count != 3'(QUEUE);
+  assign pop_valid = pop_head_valid && pop_head_store && cell_count != 3'(QUEUE)
+                     && (pop_reserved_left || (extra_want && cells_spare[pop_head_source] && popped != 8'hFF));
   assign pop_source = pop_head_source;
   assign pop_first = popped == 8'd0;
   assign pop_take = pop_valid && pop_ready;
-  assign pop_done = pop_skip || cut_now || (pop_take && popped + 8'd1 == pop_head_cells);
+  assign pop_done = pop_skip || cut_now || (pop_take && popped + 8'd1 == pop_head_cells && !pop_head_pass)
+                    || (pop_head_pass && !pop_reserved_left && sequencer_past);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cell_extra_valid <= 1'b0;
+    end else begin
+      cell_extra_valid <= extra_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cell_extra_source <= pop_head_source;
+  end
 
   // A run that ends with reserved cells not yet popped stops here, and the
   // rest go straight back to their source's count. Popping them one a cycle

@@ -36,6 +36,11 @@ module fru_free_list
   input  logic [1:0]            return_source,
   input  logic [7:0]            return_cells,
 
+  // Cells popped past a reservation, a cycle after their pop
+  output logic [2:0]            cells_spare,
+  input  logic                  extra_valid,
+  input  logic [1:0]            extra_source,
+
   // Chain walk of the gather (first claim on the link memory)
   input  logic                  walk_valid,
   input  logic [CELL_BITS-1:0]  walk_cell,
@@ -141,6 +146,13 @@ module fru_free_list
   assign cells_available_list0 = available[0];
   assign cells_available_list1 = available[1];
   assign cells_available_fresh = fresh_available;
+
+  // A source can give cells past a reservation while it keeps enough for
+  // the largest reservation that admission may already have decided on.
+  // The margin of two covers an extra pop not yet taken off the count.
+  assign cells_spare[0] = available[0] > 12'(MAX_PACKET_CELLS + 1);
+  assign cells_spare[1] = available[1] > 12'(MAX_PACKET_CELLS + 1);
+  assign cells_spare[2] = fresh_available > 12'(MAX_PACKET_CELLS + 1);
 
   // Pops
   logic                 pop_list [2];
@@ -563,7 +575,8 @@ module fru_free_list
       available_credited[i] = available[i]
                               + (credit[i] ? (credit_two ? 12'd2 : 12'd1) : 12'd0)
                               + 12'(check_valid && check_list == 1'(i) && !check_marked)
-                              + ((return_valid && return_source == 2'(i)) ? 12'(return_cells) : 12'd0);
+                              + ((return_valid && return_source == 2'(i)) ? 12'(return_cells) : 12'd0)
+                              - 12'(extra_valid && extra_source == 2'(i));
     end
   end
 
@@ -694,6 +707,7 @@ module fru_free_list
     end else begin
       fresh_available <= fresh_available
                          + ((return_valid && return_source == SOURCE_FRESH) ? 12'(return_cells) : 12'd0)
+                         - 12'(extra_valid && extra_source == SOURCE_FRESH)
                          - ((reserve_valid && reserve_source == SOURCE_FRESH) ? 12'(reserve_cells) : 12'd0);
       fresh_write_count <= fresh_write_count + 2'(fresh_queue) - 2'(grant_fresh);
     end

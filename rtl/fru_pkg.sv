@@ -13,6 +13,7 @@ package fru_pkg;
   localparam int KEY_BITS = 288;
   localparam int TIME_BITS = 12;
   localparam int MAX_PACKET_BYTES = 9600;
+  localparam int MAX_PACKET_CELLS = (MAX_PACKET_BYTES + 63) / 64;
   localparam int GATHER_LATENCY = 4;
   localparam int INSERT_QUEUE = 24;
 

@@ -23,6 +23,9 @@ module tb_free_list;
   logic                 return_valid = 1'b0;
   logic [1:0]           return_source = '0;
   logic [7:0]           return_cells = '0;
+  logic [2:0]           cells_spare;
+  logic                 extra_valid = 1'b0;
+  logic [1:0]           extra_source = '0;
   logic                 walk_valid = 1'b0;
   logic [CELL_BITS-1:0] walk_cell = '0;
   logic                 walk_ready;
@@ -66,6 +69,10 @@ module tb_free_list;
   int    job_source [$];
   int    job_cells [$];
   int    job_take [$];
+  int    job_extra [$];
+  int    extras = 0;
+  int    extra_rate = 0;
+  bit    extra_popped = 1'b0;
   int    returns = 0;
   int    return_rate = 0;
   int    popped_in_job = 0;
@@ -199,13 +206,22 @@ module tb_free_list;
         job_source.push_back(source);
         job_cells.push_back(cells);
         job_take.push_back($urandom_range(99) < return_rate ? $urandom_range(0, cells - 1) : cells);
+        job_extra.push_back(job_take[$] == cells && $urandom_range(99) < extra_rate ? $urandom_range(1, 12) : 0);
       end
+    end
+
+    // Cells popped past a reservation are reported a cycle after their pop
+    extra_valid = extra_popped;
+    extra_popped = 1'b0;
+    for (int source = 0; source < 3; source++) begin
+      if (available(source) > CELLS) fail($sformatf("source %0d counts %0d cells", source, available(source)));
     end
 
     // Pops of the oldest admitted run, and the return of its cells not taken
     popped = 1'b0;
     return_valid = 1'b0;
-    if (job_source.size() > 0 && popped_in_job == job_take[0] && $urandom_range(99) < 70) begin
+    if (job_source.size() > 0 && popped_in_job == job_take[0] && job_take[0] < job_cells[0]
+        && $urandom_range(99) < 70) begin
       return_valid = 1'b1;
       return_source = 2'(job_source[0]);
       return_cells = 8'(job_cells[0] - job_take[0]);
@@ -219,7 +235,19 @@ module tb_free_list;
       void'(job_source.pop_front());
       void'(job_cells.pop_front());
       void'(job_take.pop_front());
-    end else if (job_source.size() > 0 && popped_in_job < job_take[0] && $urandom_range(99) < 70) begin
+      void'(job_extra.pop_front());
+    end else if (job_source.size() > 0 && popped_in_job >= job_cells[0] && !cells_spare[job_source[0]]) begin
+      // No spare cells: the run ends with the extra cells it has
+      job_extra[0] = popped_in_job - job_cells[0];
+      runs.push_back(current);
+      run_age.push_back(cycle);
+      current.delete();
+      popped_in_job = 0;
+      void'(job_source.pop_front());
+      void'(job_cells.pop_front());
+      void'(job_take.pop_front());
+      void'(job_extra.pop_front());
+    end else if (job_source.size() > 0 && popped_in_job < job_take[0] + job_extra[0] && $urandom_range(99) < 70) begin
       pop_valid = 1'b1;
       pop_source = 2'(job_source[0]);
       pop_first = popped_in_job == 0;
@@ -286,8 +314,13 @@ module tb_free_list;
         end
         pops++;
         current.push_back(c);
+        if (popped_in_job >= job_cells[0]) begin
+          extra_popped = 1'b1;
+          extra_source = 2'(job_source[0]);
+          extras++;
+        end
         popped_in_job++;
-        if (popped_in_job == job_cells[0]) begin
+        if (popped_in_job == job_cells[0] + job_extra[0]) begin
           runs.push_back(current);
           run_age.push_back(cycle);
           current.delete();
@@ -295,6 +328,7 @@ module tb_free_list;
           void'(job_source.pop_front());
           void'(job_cells.pop_front());
           void'(job_take.pop_front());
+          void'(job_extra.pop_front());
         end
       end else begin
         pop_wait++;
@@ -398,9 +432,21 @@ module tb_free_list;
     repeat (10000) step();
     drain(20000);
     settle("after returns");
+
+    // Runs that take cells past their reservation while their source has
+    // spare ones, with the buffer nearly full
+    return_rate = 0;
+    extra_rate = 40;
+    hold_cycles = 400;
+    max_cells = 30;
+    admit_rate = 60;
+    repeat (10000) step();
+    drain(20000);
+    settle("after extra cells");
     if (used_count != 0) fail($sformatf("%0d cells still in use", used_count));
 
-    $display("pops %0d, walks %0d, releases %0d, returns %0d, longest pop wait %0d", pops, walks_checked, releases, returns, longest_pop_wait);
+    $display("pops %0d, walks %0d, releases %0d, returns %0d, extra cells %0d, longest pop wait %0d", pops, walks_checked,
+             releases, returns, extras, longest_pop_wait);
     $display("cells free but not yet credited: mean %0d, most %0d", deficit_sum / cycle, deficit_max);
     if (errors == 0) begin
       $display("free list: 1 passed, 0 failed");

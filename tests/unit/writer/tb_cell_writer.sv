@@ -22,6 +22,9 @@ module tb_cell_writer;
   logic                 cell_return_valid;
   logic [1:0]           cell_return_source;
   logic [7:0]           cell_return_cells;
+  logic [2:0]           cells_spare = 3'b111;
+  logic                 cell_extra_valid;
+  logic [1:0]           cell_extra_source;
   logic                 write_valid;
   logic [CELL_BITS-1:0] write_cell;
   logic                 write_word;
@@ -48,6 +51,7 @@ module tb_cell_writer;
     int        bytes [$];
     int        first_cycle;
     bit        may_overflow;
+    int        extra;
   } packet_t;
 
   packet_t packets [$];
@@ -72,6 +76,8 @@ module tb_cell_writer;
   int      return_log_cells [$];
   int      run_cells [int][$];
   int      next_cell = 0;
+  int      extra_log_source [$];
+
 
   // Written words and jobs
   logic [255:0] memory [int];
@@ -161,7 +167,15 @@ module tb_cell_writer;
     end else if (kind == VERDICT_DROP) begin
       p.verdict.cells = 8'd0;
     end else begin
-      p.verdict.cells = 8'(cells_for(stated + pad) + cells_adjust);
+      p.verdict.cells = 8'(cells_for(stated) + cells_adjust);
+    end
+
+    // Padding past a pass-through packet's reserved cells takes more cells
+    // from the same source while it has spare ones
+    p.extra = 0;
+    if (kind != VERDICT_INSERT && kind != VERDICT_DROP && !user && cells_for(p.length) > int'(p.verdict.cells)
+        && (kind == VERDICT_PASS_UNSUPPORTED || p.length >= stated) && cells_spare[p.verdict.source]) begin
+      p.extra = cells_for(p.length) - int'(p.verdict.cells);
     end
 
     // Outcome
@@ -184,10 +198,14 @@ module tb_cell_writer;
       p.expect_kind = JOB_DROP;
       p.expect_drop = DROP_MALFORMED;
       p.expect_counter = COUNT_DROP_ERROR;
-    end else if (cells_for(p.stored.size()) > p.verdict.cells) begin
+    end else if (kind == VERDICT_INSERT && cells_for(p.stored.size()) > p.verdict.cells) begin
       p.expect_kind = JOB_DROP;
       p.expect_drop = DROP_TOO_LONG;
       p.expect_counter = COUNT_DROP_ERROR;
+    end else if (kind != VERDICT_INSERT && cells_for(p.stored.size()) > int'(p.verdict.cells) + p.extra) begin
+      p.expect_kind = JOB_DROP;
+      p.expect_drop = DROP_NO_CELLS;
+      p.expect_counter = COUNT_DROP_NO_CELLS;
     end else if (kind == VERDICT_INSERT) begin
       p.expect_kind = JOB_INSERT;
     end else begin
@@ -300,6 +318,7 @@ module tb_cell_writer;
       return_log_source.push_back(cell_return_source);
       return_log_cells.push_back(cell_return_cells);
     end
+    if (cell_extra_valid) extra_log_source.push_back(cell_extra_source);
 
     // Writes
     if (write_valid && write_ready) begin
@@ -392,6 +411,7 @@ module tb_cell_writer;
     expect_count[COUNT_FRAGMENTS_IN] = packets.size();
     if (pop_log_cell.size() != 0) fail($sformatf("%0d popped cells in no job", pop_log_cell.size()));
     if (return_log_cells.size() != 0) fail($sformatf("%0d returns for no run", return_log_cells.size()));
+    if (extra_log_source.size() != 0) fail($sformatf("%0d extra cells for no run", extra_log_source.size()));
     for (int c = 0; c < COUNTERS; c++)
       if (event_count[c] != expect_count[c]) fail($sformatf("counter %0d: %0d events, expected %0d", c, event_count[c], expect_count[c]));
   endtask
@@ -401,6 +421,15 @@ module tb_cell_writer;
   task automatic check_run(int pi, insert_job_t j);
     int reserved = packets[pi].verdict.cells;
     int named = 0;
+    for (int e = 0; e < packets[pi].extra; e++) begin
+      if (extra_log_source.size() == 0) begin
+        fail($sformatf("packet %0d: %0d cells past the reservation, %0d reported", pi, packets[pi].extra, e));
+        break;
+      end
+      if (extra_log_source[0] != int'(packets[pi].verdict.source)) fail($sformatf("packet %0d: extra cell source", pi));
+      void'(extra_log_source.pop_front());
+    end
+    reserved += packets[pi].extra;
     if (reserved == 0) begin
       if (j.first_cell != CELL_BITS'(CELL_NONE) || j.last_cell != CELL_BITS'(CELL_NONE)) fail($sformatf("packet %0d: empty run names cells", pi));
       return;
@@ -492,6 +521,7 @@ module tb_cell_writer;
     pop_log_first.delete();
     return_log_source.delete();
     return_log_cells.delete();
+    extra_log_source.delete();
     run_cells.delete();
     memory.delete();
     writes_to.delete();
@@ -559,6 +589,37 @@ module tb_cell_writer;
     verdict_gap = 1;
     packet_spacing = 0;
     verdict_spread = 12;
+
+    // Padding past the reserved cells of pass-through packets among 100-byte
+    // fragments at about 200 Gb/s: the run grows by one cell every two beats
+    // without holding up the packets behind it
+    restart();
+    gap_rate = 22;
+    pop_rate = 100;
+    write_rate = 100;
+    repeat (300) begin
+      if ($urandom_range(99) < 20)
+        add_packet(VERDICT_PASS_ROOM + $urandom_range(2), 1'b0, $urandom_range(1, 5000), 20, 8 * $urandom_range(0, 10),
+                   $urandom_range(1, 2000), 0, 1'b0, 0, DROP_NONE);
+      else
+        add_packet(VERDICT_INSERT, 1'b0, $urandom_range(1, 5000), 20, 80, 0, 0, 1'b0, 0, DROP_NONE);
+    end
+    run_until_idle();
+    check_all();
+    if (overflows != 0) fail("padding held up the ingress");
+    $display("padding at line rate: %0d packets, %0d jobs", packets.size(), jobs.size());
+
+    // No spare cells: padding past the reservation drops the packet
+    restart();
+    gap_rate = 30;
+    pop_rate = 90;
+    write_rate = 90;
+    cells_spare = 3'b010;
+    repeat (200) add_random();
+    run_until_idle();
+    check_all();
+    cells_spare = 3'b111;
+    $display("no spare cells: %0d packets, %0d jobs", packets.size(), jobs.size());
 
     // Design point: 100-byte IPv4 fragments back to back, with write stalls of
     // one or two cycles (7.5% of cycles)
