@@ -478,7 +478,7 @@ rate, and that is our design point.
      - 1 beat a cycle
    * - Buffer writes
      - 80 bytes of IPv4 payload, 3 word writes every 4 cycles (0.75)
-     - 1 word a cycle, a write waits only while its pair is read
+     - 1 word a cycle, a write that loses its pair to a read parked
    * - Buffer reads
      - 32 bytes a cycle for the egress beat
      - 64 bytes a cycle (one cell)
@@ -495,7 +495,14 @@ rate, and that is our design point.
 
 A fragment costs one word write for each started 32 bytes that we store,
 never more than the beats it took to arrive. So the write path keeps a quarter
-of its cycles in hand at the design point, which covers waits for bank reads.
+of its cycles in hand at the design point. A pass-through packet is written
+whole and keeps none, and neither does a long fragment that arrives one beat
+a cycle. A gather read of the pair that a write wants therefore must not
+stall the writer. With cells from the free lists the pairs fall at random,
+and about one write in eight meets such a read while a datagram streams out.
+The crossbar parks that write in one of two 256-bit places and writes it in
+the next cycle that its pair is free, while later writes go to other pairs.
+The writer waits only while both parked words still wait for their pairs.
 On the read side a cell gives the aligner up to 64 bytes, so a fragment with
 more than 32 bytes of payload supplies at least a beat per read. First and
 last cells come from the node, and middle cells from the link walk. The walk

@@ -367,12 +367,18 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 
 7. ``fru_crossbar`` stripes cell ``c`` over bank pair ``p = c[10:8]``: word 0 in
    bank ``p`` (north row), word 1 in bank ``p + BANKS/2`` (south row), both at
-   address ``c[7:0]``. Reads always win a bank. A write waits
-   (``write_ready`` low) only while its bank is being read.
+   address ``c[7:0]``. Reads always win a bank. A write whose bank is being
+   read is parked in one of two places and written in a later cycle when
+   its pair is not read, ahead of a new write to its channel. A write waits
+   (``write_ready`` low) only while both places are taken and neither can be
+   written in that cycle. A parked word lands within a few cycles, long
+   before the gather can read its cell, which takes at least the insert of
+   the fragment's job.
 
    Every station is needed for the fixed latency and has the width of the
    data it carries: a 256-bit write station per channel, a 512-bit channel
-   register per channel and the 512-bit output register. The pair select
+   register per channel and the 512-bit output register. The two parking
+   places hold a 256-bit word each. The pair select
    and the late read flag of a channel are kept as eight copies, one per
    64-bit slice of the channel register, so that no single flop drives 512
    mux inputs across the channel. The copies carry a ``keep`` attribute,

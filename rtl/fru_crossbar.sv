@@ -4,7 +4,9 @@
 // channel register, and the channel registers meet in one 3-to-1 mux at the
 // output register. Every bank sees the same four stages, so a read returns
 // exactly GATHER_LATENCY cycles after it is issued, and a read always wins
-// its pair: a write to that pair waits a cycle with write_ready low.
+// its pair. A write that loses its pair is parked and written in a later
+// cycle, while the writes behind it go on to other pairs, so write_ready
+// falls only while both parking places are taken.
 module fru_crossbar
   import fru_pkg::*;
 #(
@@ -39,8 +41,79 @@ module fru_crossbar
 
   assign read_pair = read_cell[10:8];
   assign write_pair = write_cell[10:8];
-  assign write_ready = ~(read_valid & (read_pair == write_pair));
-  assign write_accept = write_valid & write_ready;
+
+  // Parked writes, two so that both words of a cell can wait out reads of
+  // their pair in a row. One drains a cycle, ahead of a new write to its
+  // channel, since the two share the channel's data station.
+  localparam int PARKS = 2;
+
+  logic [PARKS-1:0]                 park_valid;
+  logic [PARKS-1:0][CELL_BITS-1:0]  park_cell;
+  logic [PARKS-1:0]                 park_word;
+  logic [PARKS-1:0][255:0]          park_data;
+  logic [PARKS-1:0]                 park_ready;
+  logic [PARKS-1:0]                 park_free;
+  logic [PARKS-1:0]                 park_load;
+  logic                 drain;
+  logic                 drain_index;
+  logic [CELL_BITS-1:0] drain_cell;
+  logic                 drain_word;
+  logic [255:0]         drain_data;
+  logic [2:0]           drain_pair;
+  logic                 write_blocked;
+
+  always_comb begin
+    for (int k = 0; k < PARKS; k++) begin
+      park_ready[k] = park_valid[k] & ~(read_valid & (read_pair == park_cell[k][10:8]));
+    end
+    drain = park_ready[0] | park_ready[1];
+    drain_index = !park_ready[0];
+    drain_cell = park_cell[drain_index];
+    drain_word = park_word[drain_index];
+    drain_data = park_data[drain_index];
+  end
+
+  // A new write is taken while a parking place is free or one drains in
+  // this cycle, so write_ready does not wait for the choice of drain. With
+  // both places stuck behind a read of their pair a write to another pair
+  // waits a cycle too, which is rare.
+  assign drain_pair = drain_cell[10:8];
+  assign write_blocked = (read_valid & (read_pair == write_pair)) | (drain & (drain_pair[2:1] == write_pair[2:1]));
+  assign write_ready = ~(park_valid[0] & park_valid[1]) | park_ready[0] | park_ready[1];
+  assign write_accept = write_valid & write_ready & ~write_blocked;
+
+  always_comb begin
+    for (int k = 0; k < PARKS; k++) begin
+      park_free[k] = !park_valid[k] | (drain & drain_index == 1'(k));
+    end
+    park_load[0] = write_valid & write_ready & write_blocked & park_free[0];
+    park_load[1] = write_valid & write_ready & write_blocked & !park_free[0] & park_free[1];
+  end
+
+  for (genvar k = 0; k < PARKS; k++) begin : g_park
+    logic park_clk;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        park_valid[k] <= 1'b0;
+      end else begin
+        park_valid[k] <= park_load[k] | (park_valid[k] & !(drain & drain_index == 1'(k)));
+      end
+    end
+
+    fru_clock_gate u_park_gate (
+      .clk         (clk),
+      .enable      (park_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      park_cell[k] <= write_cell;
+      park_word[k] <= write_word;
+      park_data[k] <= write_data;
+    end
+  end
 
   // Channels
   logic [512*CHANNELS-1:0]     channel_data;
@@ -50,22 +123,24 @@ module fru_crossbar
     localparam int PAIRS_HERE = (2 * channel + 1 < PAIRS) ? 2 : 1;
     localparam logic [1:0] CHANNEL_ID = channel;
 
-    // Write data station
+    // Write data station, for a new write or the parked one
     logic         write_here;
+    logic         drain_here;
     logic         write_data_clk;
     logic [255:0] write_station;
 
     assign write_here = write_accept & (write_pair[2:1] == CHANNEL_ID);
+    assign drain_here = drain & (drain_pair[2:1] == CHANNEL_ID);
 
     fru_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_here),
+      .enable      (write_here | drain_here),
       .test_enable (scan_en),
       .gated_clk   (write_data_clk)
     );
 
     always_ff @(posedge write_data_clk) begin
-      write_station <= write_data;
+      write_station <= drain_here ? drain_data : write_data;
     end
 
     // Banks, each driven from its own station flops
@@ -80,11 +155,13 @@ module fru_crossbar
 
       for (genvar row = 0; row < 2; row++) begin : g_bank
         logic       write_hit;
+        logic       drain_hit;
         logic       enable;
         logic       write;
         logic [7:0] address;
 
-        assign write_hit = write_accept & (write_pair == PAIR) & (write_word == row[0]);
+        assign drain_hit = drain & (drain_pair == PAIR) & (drain_word == row[0]);
+        assign write_hit = (write_accept & (write_pair == PAIR) & (write_word == row[0])) | drain_hit;
 
         always_ff @(posedge clk) begin
           if (!reset_n) begin
@@ -97,7 +174,7 @@ module fru_crossbar
         end
 
         always_ff @(posedge clk) begin
-          address <= read_hit ? read_cell[7:0] : write_cell[7:0];
+          address <= read_hit ? read_cell[7:0] : drain_hit ? drain_cell[7:0] : write_cell[7:0];
         end
 
         fru_sram #(

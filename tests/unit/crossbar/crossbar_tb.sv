@@ -1,4 +1,7 @@
-// Random reads and writes against a model of the buffer
+// Random reads and writes against a model of the buffer. A write that loses
+// its pair to a read may land some cycles after it is taken, so a read checks
+// only the words that were last written at least 16 cycles before it, and a
+// final sweep reads every cell.
 module crossbar_tb;
   import fru_pkg::*;
 
@@ -25,6 +28,7 @@ module crossbar_tb;
   always #5 clk = ~clk;
 
   logic [255:0] model [CELLS][2];
+  int           written_at [CELLS][2];
   int           cycle = 0;
   int           errors = 0;
   int           reads_checked = 0;
@@ -34,6 +38,7 @@ module crossbar_tb;
   typedef struct {
     int           issued;
     logic [511:0] data;
+    logic [1:0]   settled;
     int           address;
   } pending_t;
 
@@ -59,13 +64,14 @@ module crossbar_tb;
     end
   endtask
 
-  // Checks at each rising edge, before the stimulus changes
+  // Checks at each rising edge, before the stimulus changes. A write is
+  // taken while a parking place is free or draining.
   always @(posedge clk) begin
     if (reset_n) begin
-      logic expect_ready;
-      expect_ready = !(read_valid && (read_cell[10:8] == write_cell[10:8]));
-      if (write_ready !== expect_ready) begin
-        fail($sformatf("write_ready %b, expected %b", write_ready, expect_ready));
+      if (write_valid && !write_ready && (!(dut.park_valid[0] && dut.park_valid[1])
+          || !(read_valid && read_cell[10:8] == dut.park_cell[0][10:8])
+          || !(read_valid && read_cell[10:8] == dut.park_cell[1][10:8]))) begin
+        fail("write refused with a parking place free or draining");
       end
 
       if (read_data_valid) begin
@@ -76,8 +82,10 @@ module crossbar_tb;
           if (cycle - head.issued != GATHER_LATENCY) begin
             fail($sformatf("cell %0d returned after %0d cycles", head.address, cycle - head.issued));
           end
-          if (read_data !== head.data) begin
-            fail($sformatf("cell %0d data mismatch", head.address));
+          for (int word = 0; word < 2; word++) begin
+            if (head.settled[word] && read_data[256*word +: 256] !== head.data[256*word +: 256]) begin
+              fail($sformatf("cell %0d word %0d data mismatch", head.address, word));
+            end
           end
           reads_checked++;
         end
@@ -94,11 +102,14 @@ module crossbar_tb;
         pending_t entry;
         entry.issued = cycle;
         entry.data = {model[read_cell][1], model[read_cell][0]};
+        entry.settled[0] = cycle - written_at[read_cell][0] >= 16;
+        entry.settled[1] = cycle - written_at[read_cell][1] >= 16;
         entry.address = int'(read_cell);
         pending.push_back(entry);
       end
       if (write_valid && write_ready) begin
         model[write_cell][write_word] = write_data;
+        written_at[write_cell][write_word] = cycle;
         writes_done++;
       end else if (write_valid) begin
         write_waits++;
@@ -142,12 +153,22 @@ module crossbar_tb;
     @(negedge clk);
     write_valid = 1'b0;
     read_valid = 1'b0;
+    repeat (20) @(negedge clk);
+
+    // Every write has landed
+    for (int number = 0; number < CELLS; number++) begin
+      @(negedge clk);
+      read_valid = 1'b1;
+      read_cell = CELL_BITS'(number);
+    end
+    @(negedge clk);
+    read_valid = 1'b0;
     repeat (8) @(negedge clk);
 
     if (pending.size() != 0) begin
       fail($sformatf("%0d reads outstanding at the end", pending.size()));
     end
-    if (reads_checked < CYCLES / 2) begin
+    if (reads_checked < CYCLES / 2 + CELLS) begin
       fail($sformatf("only %0d reads checked", reads_checked));
     end
     $display("BANKS %0d: %0d reads checked, %0d writes, %0d write waits", BANKS, reads_checked,
