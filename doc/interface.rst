@@ -326,7 +326,7 @@ Limits
   and counted in ``DROP_QUEUE_FULL``.
 * Padding of a pass-through packet past the cells of its stated length takes
   its cells from where the first ones came from (the never-used cells or one
-  of the two free lists) and only while that source holds more than 151
+  of the two free lists) and only while that source holds more than 152
   cells, so that no admission already decided can find it short. Otherwise
   the packet is dropped and counted in ``DROP_NO_CELLS``.
 * Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
@@ -340,11 +340,11 @@ Limits
   datagram's list. Four searches run at once, so the rate falls as the lists
   grow. With 32 datagrams of up to 24 fragments in flight in turn it is about
   one insert per 3.4 cycles.
-* ``CELLS_FREE``, and the cells that admission sees, count a released run's
-  inner cells only once the free list has walked them, one cell every 2
-  cycles when the link memory is idle. During traffic the count can be
-  several hundred cells short; it is exact once the block has been idle for
-  the walk to finish.
+* ``CELLS_FREE``, and the cells that admission sees, count a released run
+  once it is back on a free list. A run of a trimmed fragment, a discarded
+  datagram or a dropped fragment is first walked by the free list, one cell
+  every 2 cycles, so ``CELLS_FREE`` is exact once the block has been idle
+  that long.
 
 Clocks and resets
 -----------------

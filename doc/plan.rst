@@ -116,7 +116,7 @@ read-modify-write by that owner.
      - 1
      - 20.33 x 166.6
      - free lists
-     - about 0.8, gather walk first
+     - 0.75 (section Link memory of Budgets), gather walk first
    * - Contexts, banks A and B (key)
      - ``fakeram_256x128``
      - 2
@@ -167,8 +167,10 @@ Link memory
 ~~~~~~~~~~~
 
 Entry ``c`` holds, in bits 10:0, the cell after ``c`` in its run or free list.
-Entries 1,024 to 2,047 and bits 38:11 are not used. We take the 2048x39 macro
-because it is the only one in the kit deep enough for 1,024 entries.
+When ``c`` ends a run in a free list, bits 21:11 hold the next run's last
+cell and bits 29:22 its length in cells. Entries 1,024 to 2,047 and bits
+38:30 are not used. We take the 2048x39 macro because it is the only one in
+the kit deep enough for 1,024 entries.
 
 Skip-list nodes
 ~~~~~~~~~~~~~~~
@@ -313,21 +315,26 @@ How a fragment moves
 
 5. The fragment's cells are a run taken from one source that can supply it, so
    they are already linked. After reset, cells that were never used come from
-   a counter, so nothing waits for the lists to be threaded. The counter hands
-   them out across the bank pairs in turn (pair first, then address). Handed
-   out one pair at a time, they would put a whole datagram in one pair, and
-   its gather reads would hold that pair while the writer waits to write
-   there. Once the counter runs short, a run comes from the free list with
-   more cells. Each list keeps its next cells prefetched, so the two-cycle
-   read of a list head doesn't stall the writer. A released run goes back on a
-   list's tail in one write.
+   a counter, which hands them out across the bank pairs in turn (pair first,
+   then address). Handed out one pair at a time, they would put a whole
+   datagram in one pair, and its gather reads would hold that pair while the
+   writer waits to write there. After reset the free list uses the spare
+   cycles of the link memory to write each never-used cell's link to the
+   cell handed out after it (1,024 writes), so a run of such cells is linked
+   without a write per pop. Once
+   the counter runs short, a run comes from the free list with more cells.
+   Each list keeps its next cells prefetched, so the two-cycle read of a
+   list head doesn't stall the writer. A released run goes back whole on the
+   tail of the list with fewer cells in one write, which records the run's
+   last cell and length beside the link. Both counts then stay exact, and
+   the chase that fills the prefetch reads no run's last cell.
 
    The gather's walks have first claim on the link memory. They give way for
-   one cycle only when a pop of the writer would otherwise stall. A release
-   names only the first and last cell of a run, so the free counts are lower
-   bounds until the block is idle. The first and last cell are credited at
-   once, and the cells between as a count walk reaches them. ``CELLS_FREE``
-   is back at 1,024 only once those walks have finished.
+   one cycle only when a pop of the writer would otherwise stall. The gather
+   names only the first and last cell of a run when it frees it, but it has
+   just walked the run, and the free list takes the length from those walk
+   reads. The few runs that were not walked to their end (trimmed, discarded
+   or dropped) are counted by a walk of the free list before they go back.
 
 6. At the last beat the writer queues the insert job (context, descriptor,
    offset, end, more-fragments flag, first and last cell, header units). The
@@ -509,6 +516,72 @@ last cells come from the node, and middle cells from the link walk. The walk
 gives one cell per 2 cycles, which is one beat a cycle for full cells. The
 level-0 walk gives one node per 2 cycles, so for short fragments it has to run
 ahead of the stream, which is why the gather waits until it can't run dry.
+
+Link memory
+~~~~~~~~~~~
+
+The link memory is one single-port 2048x39 macro and gives one access a
+cycle. A fragment whose run has ``n`` cells costs these accesses (``n`` of
+2 or more):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Requester
+     - Release 1.1
+     - Now
+   * - Prefetch chase of a list pop
+     - ``n`` reads
+     - ``n - 1`` reads, and 1 for ``n = 2``
+   * - Links of never-used cells
+     - ``n - 1`` writes
+     - none (1,024 writes once after reset)
+   * - Gather chain walk
+     - ``n - 1`` reads
+     - ``n - 1`` reads
+   * - Release append
+     - 1 write
+     - 1 write
+   * - Count walk
+     - ``n`` reads, last claim on the port
+     - none when the gather walked the run to its end, else ``n - 1``
+
+The chase saves a read per run because the appended word brings the run's
+last cell and length, so the run's last cell is pushed without reading the
+cell before it. The count walk goes because the release is credited whole.
+Its length comes from the gather's own walk reads of the run, which the
+free list tracks as chains (first cell, cell reached, steps) in 16 places.
+The bench runs need at most 11 at once. A run whose chain is not found is
+walked before its append, which costs what the count walk cost before.
+
+At the design point (100-byte IPv4 fragments, one every 4 cycles, ``n = 2``)
+release 1.1 asked for 2 + 1 + 1 + 2 = 6 accesses every 4 cycles, 1.5 a
+cycle, or 1.25 while never-used cells lasted (1 link write instead of 2
+chase reads). Now it asks for 1 + 1 + 1 = 3, 0.75 a cycle. The 4,000-byte
+IPv6 fragments of the large-fragment case (one every 160 cycles, ``n`` of 62
+or 63) asked for about 62 + 61 + 1 + 62 = 186 accesses, 1.16 a cycle, and
+now 61 + 61 + 1 = 123, 0.77 a cycle. For any ``n`` the shortest fragment
+that needs ``n`` cells arrives in ``(64 (n - 1) + 28) / 25`` cycles at
+200 Gb/s, so the demand ``(2 (n - 1) + 1)`` accesses per fragment is at most
+0.82 a cycle and tends to 50 / 64 = 0.78 for long runs. The gather's walk
+can run at 32 bytes a cycle, 1.28 times the input, for a datagram at a time,
+which raises the peak to about 0.9. The gap is taken by the split walks,
+the few count walks and the link pass after reset.
+
+Latency sets a second limit. A chase step is a dependent read of 2 cycles,
+so inside a run one list gives at most one cell every 2 cycles, the writer's
+whole demand when a long packet arrives one beat a cycle. A release
+therefore goes to the list with fewer cells, and admission, which takes the
+larger list, alternates between them, so each chase feeds every other run.
+A two-cell run passes in 2 cycles, since the read of its last cell's link
+goes out with the push of its first cell.
+
+The gather's walk comes first and yields one cycle after it has won when a
+pop would otherwise stall. With the links of never-used cells written ahead
+of time, the writer needs the port only for chase reads, so a chain that
+one gather lane walks at one read every 2 cycles is not held up, and the
+stream keeps one beat a cycle.
 
 Search
 ~~~~~~
@@ -1259,6 +1332,11 @@ specification (section Limits). Their causes in the design are these:
   descriptors until the datagram times out. Under sustained load a loss can
   therefore spread to descriptor exhaustion and more drops (design review,
   row S8).
-* Free counts. The inner cells of a released run are credited only as the
-  count walk reaches them, so during traffic admission and ``CELLS_FREE`` see
-  fewer cells than are free.
+* Free counts. A run that the gather did not walk to its end (trimmed,
+  discarded, dropped or a duplicate) is credited only after the free list
+  has walked it, one cell every 2 cycles and one run at a time, and the
+  releases behind it wait meanwhile.
+* Padding. A pass-through packet's padding past the cells of its stated
+  length takes cells only while their source holds more than 152, which
+  covers the 150 of the largest reservation that admission may already
+  have decided on and the extra pops not yet taken off the count.

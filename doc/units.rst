@@ -135,9 +135,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    packet's padding can need more cells than its stated length reserved. The
    writer then stays on that packet's run until its last beat and pops one
    more cell of the same source for each two beats, one beat ahead, while the
-   free list shows that source spare in ``cells_spare`` (more than 151 cells
-   counted). Each such pop is taken off the source's count a cycle later by a
-   ``cell_extra_*`` pulse. A beat whose cell is missing waits, and without a
+   free list shows that source spare in ``cells_spare`` (more than 152 cells
+   counted). Each such pop is reported a cycle later by a ``cell_extra_*``
+   pulse, and the free list takes it off the source's count a cycle after
+   that. A beat whose cell is missing waits, and without a
    spare source the packet is dropped. It sends exactly one
    job to the insert engine at the end of the packet: ``JOB_INSERT``,
    ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet, padding without
@@ -207,33 +208,35 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - workload, ordered, exhaust
 
 4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,023) holds the
-   cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
-   list 1 or the never-used counter. ``cells_available_*`` count cells not
-   yet reserved. A reserve takes cells off the count at once, and
-   ``return_*`` puts back the cells that the writer did not pop, in the
-   cycle after the writer's pulse, and ``extra_*`` takes off a cell popped
-   past its reservation. Pops then take
-   them in order: ``pop_first`` marks the first pop of a run, and a run's
-   cells are always linked in pop order when its last cell is popped (for
-   counter cells the free list writes the links). A released run (first,
-   last) goes back onto a list's tail in one write. A walk read returns the
-   entry's next cell, in order, 2 cycles or more after it is taken. The link
-   memory serves, in this order: gather walks, links of never-used cells, a
-   prefetch chase down to one cell, gather releases, other chases, insert
-   releases, split walks and the count walk. Never-used cells are handed out across the
-   bank pairs in turn (pair first, then address), so that one datagram's
-   reads don't hold one pair against the writer. The first and last cell of
-   a released run are credited to ``cells_available_*`` one cycle after the
-   release is granted, and a cell that a walk reaches one cycle after the
-   read data returns, so both counts stay lower bounds.
+   cell after ``c`` in its run or list, in bits 10:0. At the end of a run in
+   a list, bits 21:11 hold the next run's last cell and bits 29:22 its
+   length. Cells come from list 0, list 1 or the never-used counter.
+   ``cells_available_*`` count cells not yet reserved. A reserve takes cells
+   off the count at once. ``return_*`` puts back the cells that the writer
+   did not pop, and ``extra_*`` takes off a cell popped past its
+   reservation, both two cycles after the writer's pulse. Pops then take them in order, and
+   a run's cells are linked in pop order when its last cell is popped. After
+   a core reset the free list writes ``link[c]``, for every cell in hand-out
+   order, the cell handed out after it, and a never-used cell can be popped
+   once its own link is written. A walk read returns the entry's next cell,
+   in order, 2 cycles or more after it is taken.
 
-   The walk must not credit the first and last cell of a run a second time.
-   The release that appends a run writes its last cell into bits 21:11 of
-   the old tail's entry, next to the link, and each list keeps the end of
-   the run that its count walk is in. A walk that reads the entry of a run's
-   last cell has reached the next run's first cell and learns that run's end
-   from the same word. A run appended to a list whose chase waits at the
-   tail is never read that way, so the release sets the end directly.
+   A released run (first, last) goes onto the tail of the list with fewer
+   cells in one write, and its whole length is credited to ``cells_free`` a
+   cycle later and to ``cells_available_*`` two cycles later. The length is
+   known when the run has one cell, or when the gather's walk reads of the
+   same run form a chain from its first to its last cell. A tracker of 16
+   chains keeps, for every chain of walk reads, its first cell, the cell
+   reached and the number of steps, and a gather release is looked up there
+   in the cycle before it is taken. Any other run is first walked by the
+   free list itself, one run at a time, and appended when its last cell is
+   reached. The link memory serves, in this order: gather walks, the link
+   pass when the pops come within 8 cells of it, a prefetch chase down to
+   one cell, appends, other chases, split walks, the count walk and the rest
+   of the link pass. The gather's walk yields one cycle after it has won
+   while a pop would otherwise stall. Never-used cells are handed out across
+   the bank pairs in turn (pair first, then address), so that one
+   datagram's reads don't hold one pair against the writer.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first whose context is not busy, and expiries from the

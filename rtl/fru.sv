@@ -278,7 +278,6 @@ module fru
   // Cell links and free lists
   logic                 pop_valid;
   logic [1:0]           pop_source;
-  logic                 pop_first;
   logic                 pop_ready;
   logic [CELL_BITS-1:0] pop_cell;
   logic                 cell_return_valid;
@@ -320,7 +319,6 @@ module fru
     .reserve_cells           (cell_reserve_cells),
     .pop_valid               (pop_valid),
     .pop_source              (pop_source),
-    .pop_first               (pop_first),
     .pop_ready               (pop_ready),
     .pop_cell                (pop_cell),
     .return_valid            (cell_return_valid),
@@ -373,7 +371,6 @@ module fru
     .verdict_room  (verdict_room),
     .pop_valid     (pop_valid),
     .pop_source    (pop_source),
-    .pop_first     (pop_first),
     .pop_ready     (pop_ready),
     .pop_cell      (pop_cell),
     .cell_return_valid  (cell_return_valid),

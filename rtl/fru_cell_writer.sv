@@ -27,7 +27,6 @@ module fru_cell_writer
   // Cells from the free lists
   output logic                  pop_valid,
   output logic [1:0]            pop_source,
-  output logic                  pop_first,
   input  logic                  pop_ready,
   input  logic [CELL_BITS-1:0]  pop_cell,
 
@@ -1037,7 +1036,6 @@ module fru_cell_writer
   assign pop_valid = pop_head_valid && pop_head_store && cell_count != 3'(QUEUE)
                      && (pop_reserved_left || (extra_want && cells_spare[pop_head_source] && popped != 8'hFF));
   assign pop_source = pop_head_source;
-  assign pop_first = popped == 8'd0;
   assign pop_take = pop_valid && pop_ready;
   assign pop_done = pop_skip || cut_now || (pop_take && popped + 8'd1 == pop_head_cells && !pop_head_pass)
                     || (pop_head_pass && !pop_reserved_left && sequencer_past);

@@ -1,12 +1,11 @@
-// Cell links, the two free lists threaded through them and the never-used counter.
-// Each list keeps up to four of its front cells in a prefetch queue, chasing the
-// links one read at a time, so pops are answered from registers. Released runs are
-// appended at a list's tail with one write, and we credit their first and last
-// cells at once. The cells in between are credited as a low-priority count walk,
-// or the prefetch chase, first reaches them, because a release does not say how
-// long its run is. The append write also stores the run's last cell beside the
-// link, so the walk knows where each run ends and skips the two cells already
-// credited.
+// Cell links, the two free lists threaded through them and the never-used cells.
+// A list holds whole released runs, and the link word at the end of each run
+// names the next run's first and last cell and its length, so a release is
+// credited in full when it is appended and the prefetch chase never reads a
+// run's last cell. The length of a released run comes from the gather's own
+// chain walk when that reached the run's last cell, or else from a walk of
+// ours before the append. Never-used cells are linked in hand-out order by a
+// background pass after reset, so their pops need no link writes.
 module fru_free_list
   import fru_pkg::*;
 #(
@@ -27,7 +26,6 @@ module fru_free_list
   // Pops by the cell writer
   input  logic                  pop_valid,
   input  logic [1:0]            pop_source,
-  input  logic                  pop_first,
   output logic                  pop_ready,
   output logic [CELL_BITS-1:0]  pop_cell,
 
@@ -71,6 +69,15 @@ module fru_free_list
   localparam int CELLS = BANKS * 128;
   localparam int PAIRS = BANKS / 2;
   localparam int PREFETCH = 4;
+  localparam int TRACKS = 16;
+
+  // Link word. The run fields are read only at the end of a run in a list.
+  typedef struct packed {
+    logic [8:0]           unused;
+    logic [7:0]           run_cells;
+    logic [CELL_BITS-1:0] run_last;
+    logic [CELL_BITS-1:0] next;
+  } link_t;
 
   typedef enum logic [2:0] {
     TAG_NONE,
@@ -78,49 +85,14 @@ module fru_free_list
     TAG_SPLIT,
     TAG_CHASE0,
     TAG_CHASE1,
-    TAG_COUNT0,
-    TAG_COUNT1
+    TAG_COUNT
   } tag_t;
 
-  // List state
-  logic [CELL_BITS-1:0] prefetch [2][PREFETCH];
-  logic [2:0]           prefetch_count [2];
-  logic [CELL_BITS-1:0] last [2];
-  logic                 at_tail [2];
-  logic                 next_known [2];
-  logic [CELL_BITS-1:0] next_cell [2];
-  logic                 chase_busy [2];
-  logic [CELL_BITS-1:0] tail [2];
-  logic [CELL_BITS-1:0] cursor [2];
-  logic                 cursor_busy [2];
-  logic [11:0]          available [2];
-
-  // Link memory port, driven from flip-flops
-  logic                 memory_enable;
-  logic                 memory_write;
-  logic [10:0]          memory_address;
-  logic [38:0]          memory_write_data;
-  logic [38:0]          memory_read_data;
-  tag_t                 tag_granted;
-  tag_t                 tag_access;
-  logic                 result_walk;
-  logic                 result_split;
-  logic [1:0]           result_chase;
-  logic [1:0]           result_count;
-  logic                 result_second;
-  logic                 append [2];
-
-  // Never-used cells. They are handed out across the bank pairs in turn
-  // (pair 0 address 0, pair 1 address 0, and so on), so that a run and the
-  // datagram built from it spread over every pair. In pair order a gather read
-  // of a datagram would hold one pair for its whole length and stall the
-  // writer, whose fresh cells then sit in the same pair.
-  logic [11:0]          fresh_available;
-  logic [2:0]           fresh_pair;
-  logic [7:0]           fresh_address;
-  logic [CELL_BITS-1:0] fresh_following;
-
-  // The never-used cell handed out after this one
+  // Never-used cells are handed out across the bank pairs in turn (pair 0
+  // address 0, pair 1 address 0, and so on), so that a run and the datagram
+  // built from it spread over every pair. In pair order a gather read of a
+  // datagram would hold one pair for its whole length and stall the writer,
+  // whose fresh cells then sit in the same pair.
   function automatic logic [CELL_BITS-1:0] fresh_after(input logic [CELL_BITS-1:0] earlier);
     if (earlier[10:8] == 3'(PAIRS - 1)) begin
       return {3'd0, earlier[7:0] + 8'd1};
@@ -128,20 +100,54 @@ module fru_free_list
     return {earlier[10:8] + 3'd1, earlier[7:0]};
   endfunction
 
-  // The never-used cell popped just before this one
-  function automatic logic [CELL_BITS-1:0] fresh_before(input logic [CELL_BITS-1:0] later);
-    if (later[10:8] == 3'd0) begin
-      return {3'(PAIRS - 1), later[7:0] - 8'd1};
-    end
-    return {later[10:8] - 3'd1, later[7:0]};
-  endfunction
-
-  // Last cell of the released run that each count walk is in
+  // List state. The frontier is the newest cell pushed into the prefetch,
+  // run_end the last cell of its run and run_left the cells between them.
+  logic [CELL_BITS-1:0] prefetch [2][PREFETCH];
+  logic [2:0]           prefetch_count [2];
+  logic [CELL_BITS-1:0] frontier [2];
   logic [CELL_BITS-1:0] run_end [2];
+  logic [7:0]           run_left [2];
+  logic                 at_tail [2];
+  logic [CELL_BITS-1:0] tail [2];
+  logic                 chase_busy [2];
+  logic                 chase_boundary [2];
+  logic [11:0]          available [2];
 
-  // Fresh link writes, link[c - 1] = c for every pop after the first of a run
-  logic [CELL_BITS-1:0] fresh_write [2];
-  logic [1:0]           fresh_write_count;
+  // A run appended while the chase waits at the tail, taken without a read
+  logic                 next_valid [2];
+  logic [CELL_BITS-1:0] next_first [2];
+  logic [CELL_BITS-1:0] next_last [2];
+  logic [7:0]           next_cells [2];
+
+  // Never-used cells and the pass that links them
+  logic [11:0]          fresh_available;
+  logic [2:0]           fresh_pair;
+  logic [7:0]           fresh_address;
+  logic [CELL_BITS-1:0] fresh_following;
+  logic [11:0]          fresh_used;
+  logic                 fresh_ready;
+  logic                 init_done;
+  logic [CELL_BITS-1:0] init_cell;
+  logic [11:0]          init_count;
+  logic                 init_urgent;
+
+  // Link memory port, driven from flip-flops
+  logic                 memory_enable;
+  logic                 memory_write;
+  logic [10:0]          memory_address;
+  logic [38:0]          memory_write_data;
+  logic [38:0]          memory_read_data;
+  link_t                result_word;
+  logic [CELL_BITS-1:0] result_next;
+  tag_t                 tag_access;
+  logic [CELL_BITS-1:0] access_address;
+  logic                 result_walk;
+  logic                 result_split;
+  logic [1:0]           result_chase;
+  logic                 result_count;
+
+  assign result_word = memory_read_data;
+  assign result_next = result_word.next;
 
   assign cells_available_list0 = available[0];
   assign cells_available_list1 = available[1];
@@ -149,10 +155,10 @@ module fru_free_list
 
   // A source can give cells past a reservation while it keeps enough for
   // the largest reservation that admission may already have decided on.
-  // The margin of two covers an extra pop not yet taken off the count.
-  assign cells_spare[0] = available[0] > 12'(MAX_PACKET_CELLS + 1);
-  assign cells_spare[1] = available[1] > 12'(MAX_PACKET_CELLS + 1);
-  assign cells_spare[2] = fresh_available > 12'(MAX_PACKET_CELLS + 1);
+  // The margin of three covers the extra pops not yet taken off the count.
+  assign cells_spare[0] = available[0] > 12'(MAX_PACKET_CELLS + 2);
+  assign cells_spare[1] = available[1] > 12'(MAX_PACKET_CELLS + 2);
+  assign cells_spare[2] = fresh_available > 12'(MAX_PACKET_CELLS + 2);
 
   // Pops
   logic                 pop_list [2];
@@ -171,7 +177,7 @@ module fru_free_list
         pop_cell = prefetch[1][0];
       end
       default: begin
-        pop_ready = fresh_write_count != 2'd2;
+        pop_ready = fresh_ready;
       end
     endcase
   end
@@ -180,167 +186,267 @@ module fru_free_list
   // because the request comes late
   assign pop_list[0] = pop_valid && pop_source == SOURCE_LIST0 && prefetch_count[0] != 3'd0;
   assign pop_list[1] = pop_valid && pop_source == SOURCE_LIST1 && prefetch_count[1] != 3'd0;
-  assign pop_fresh = pop_valid && pop_source == SOURCE_FRESH && fresh_write_count != 2'd2;
+  assign pop_fresh = pop_valid && pop_source == SOURCE_FRESH && fresh_ready;
 
-  // Requests for the link memory. A chase or count walk steps on from its own
-  // read data, so a step takes 2 cycles, not 3, and stops at the list's tail.
-  // Whether the data is the tail is the one late input of the arbitration,
-  // so the grants are worked out for both answers and chosen by it at the end.
-  logic                 chase_waiting [2];
-  logic                 chase_may_follow [2];
-  logic                 count_may_follow [2];
-  logic                 writer_request;
-  logic [CELL_BITS-1:0] result_next;
-  logic [CELL_BITS-1:0] result_tail;
-  logic                 result_at_tail;
-
-  assign result_tail = result_second ? tail[1] : tail[0];
-  assign result_at_tail = result_next == result_tail;
+  // Chase steps. Each read is followed from its own data, so a step takes 2
+  // cycles. A run's last cell is pushed without a read, in the cycle after
+  // the chase has sent the read of its link, which keeps the pushes in list
+  // order and lets a two-cell run go by in 2 cycles. Only the follow at a
+  // run's end waits on the read data, through the length and last cell that
+  // the word brings.
+  logic chase_read [2];
+  logic chase_follow [2];
+  logic chase_wants [2];
+  logic chase_urgent [2];
+  logic free_push [2];
+  logic direct_push [2];
+  logic boundary_follow [2];
+  logic inner_follow [2];
+  logic [CELL_BITS-1:0] chase_address [2];
+  logic [CELL_BITS-1:0] follow_address [2];
+  logic                 follow_boundary [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      chase_waiting[i] = !at_tail[i] && !next_known[i] && !chase_busy[i]
-                         && prefetch_count[i] != 3'(PREFETCH);
-      chase_may_follow[i] = result_chase[i]
-                            && prefetch_count[i] < 3'(PREFETCH - 1);
-      count_may_follow[i] = result_count[i];
+      free_push[i] = !result_chase[i] && !next_valid[i] && run_left[i] == 8'd1 && prefetch_count[i] != 3'(PREFETCH);
+      direct_push[i] = next_valid[i] && !chase_busy[i] && prefetch_count[i] != 3'(PREFETCH);
+
+      // From the registers: at the frontier, or at the run's end while that
+      // is pushed
+      chase_read[i] = !chase_busy[i] && !at_tail[i] && !next_valid[i]
+                      && (run_left[i] == 8'd1 ? run_end[i] != tail[i] && prefetch_count[i] < 3'(PREFETCH - 1)
+                                              : prefetch_count[i] != 3'(PREFETCH));
+      chase_address[i] = run_left[i] == 8'd1 ? run_end[i] : frontier[i];
+
+      // From a result: a run's first cell is read unless the run has two
+      // cells, whose last cell is read instead, or the run ends at the tail.
+      // Inside a run the next cell is read, or the run's end when the next
+      // cell is the last but one.
+      boundary_follow[i] = !(result_word.run_cells <= 8'd2 && result_word.run_last == tail[i])
+                           && (result_word.run_cells == 8'd2 ? prefetch_count[i] < 3'(PREFETCH - 2)
+                                                             : prefetch_count[i] < 3'(PREFETCH - 1));
+      inner_follow[i] = run_left[i] > 8'd2 ? prefetch_count[i] < 3'(PREFETCH - 1)
+                                           : run_end[i] != tail[i] && prefetch_count[i] < 3'(PREFETCH - 2);
+      chase_follow[i] = result_chase[i] && (chase_boundary[i] ? boundary_follow[i] : inner_follow[i]);
+      if (chase_boundary[i]) begin
+        follow_address[i] = result_word.run_cells == 8'd2 ? result_word.run_last : result_word.next;
+        follow_boundary[i] = result_word.run_cells <= 8'd2;
+      end else begin
+        follow_address[i] = run_left[i] > 8'd2 ? result_next : run_end[i];
+        follow_boundary[i] = run_left[i] <= 8'd2;
+      end
+      chase_wants[i] = chase_read[i] || result_chase[i];
+      chase_urgent[i] = chase_wants[i] && prefetch_count[i] < 3'd2;
     end
   end
 
-  // The writer counts as waiting only when a pop would stall: both fresh link
-  // writes queued, or a list's prefetch down to its last cell
-  assign writer_request = fresh_write_count == 2'd2
-                          || (chase_waiting[0] && prefetch_count[0] < 3'd2)
-                          || (chase_waiting[1] && prefetch_count[1] < 3'd2);
+  // Chain walk tracker. Every gather walk read is kept as a step of a chain
+  // that began at the first cell read, so that a release whose first and last
+  // cell are the ends of a tracked chain has a known length. A chain is only
+  // made of in-use links, which don't change until the run is released.
+  logic                 track_valid [TRACKS];
+  logic [CELL_BITS-1:0] track_first [TRACKS];
+  logic [CELL_BITS-1:0] track_reached [TRACKS];
+  logic [7:0]           track_steps [TRACKS];
+  logic [$clog2(TRACKS)-1:0] track_turn;
+  logic                 step_valid;
+  logic [CELL_BITS-1:0] step_address;
+  logic [CELL_BITS-1:0] step_next;
+  logic                 gather_tracked;
+  logic [7:0]           gather_tracked_cells;
+  logic                 gather_held;
+  logic                 gather_single;
+  logic                 insert_held;
+  logic                 insert_single;
 
-  // Arbitration: gather walk, writer needs, releases, split walks, count walks.
-  // The gather's walk request is late too, so the other grants are worked out
-  // without it and the walk overrides them at the end.
-  // The gather yields one cycle after it has won if the writer is waiting, so
-  // pops are never starved. The gather's two chain lanes can use a read every
-  // cycle, which its stream needs when short cells come in a row. A chase
-  // goes ahead of the gather's releases only while its prefetch is down to
-  // one cell, because a chase that only tops up the prefetch held releases
-  // back long enough to stall the gather's planner.
-  typedef struct packed {
-    logic       walk;
-    logic       fresh;
-    logic [1:0] chase;
-    logic       release_gather;
-    logic       release_insert;
-    logic       split;
-    logic [1:0] count;
-  } grants_t;
+  // A release is looked at a cycle before it can be taken, which keeps the
+  // compares off the readies, so it is taken only once it has been offered
+  // for a cycle. The release holds its cells while it waits, and a chain
+  // that ends at its last cell can't change meanwhile.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gather_held <= 1'b0;
+      insert_held <= 1'b0;
+    end else begin
+      gather_held <= release_gather_valid && !release_gather_ready;
+      insert_held <= release_insert_valid && !release_insert_ready;
+    end
+  end
 
-  logic    walk_won_last;
-  logic    walk_granted;
+  always_ff @(posedge clk) begin
+    insert_single <= release_insert_first == release_insert_last;
+    gather_single <= release_gather_first == release_gather_last;
+    gather_tracked <= 1'b0;
+    gather_tracked_cells <= '0;
+    for (int k = 0; k < TRACKS; k++) begin
+      if (track_valid[k] && track_first[k] == release_gather_first && track_reached[k] == release_gather_last
+          && track_steps[k] != 8'hFF) begin
+        gather_tracked <= 1'b1;
+        gather_tracked_cells <= track_steps[k] + 8'd1;
+      end
+    end
+  end
 
-  // Kept, so that synthesis leaves the tail compare at the final select
-  (* keep *) grants_t grants_on [2];
+  // Count walk of a run whose length is not known, before it is appended.
+  // It follows its own read data until that is the run's last cell.
+  logic                 count_busy;
+  logic                 count_done;
+  logic                 count_reading;
+  logic [CELL_BITS-1:0] count_first;
+  logic [CELL_BITS-1:0] count_last;
+  logic [CELL_BITS-1:0] count_cursor;
+  logic [7:0]           count_cells;
+  logic                 count_ends;
+  logic                 count_follow;
+  logic                 count_request;
 
-  grants_t grants;
-  logic    grant_walk;
-  logic    grant_fresh;
-  logic    grant_chase [2];
-  logic    grant_release_gather;
-  logic    grant_release_insert;
-  logic    grant_split;
-  logic    grant_count [2];
+  assign count_ends = result_next == count_last;
+  assign count_follow = result_count && !count_ends;
+  assign count_request = (count_busy && !count_done && !count_reading) || count_follow;
+
+  // Releases. One is taken a cycle: appended when its length is known, or
+  // handed to the count walk. The list with fewer cells takes the run. Then
+  // admission, which takes the larger list, turns from one list to the other,
+  // and each chase, which can't give more than a cell every 2 cycles inside
+  // a run, feeds only every other run.
+  logic                 gather_known;
+  logic                 insert_known;
+  logic [7:0]           gather_cells;
+  logic                 take_gather;
+  logic                 take_count;
+  logic                 take_insert;
+  logic                 append_want;
+  logic [CELL_BITS-1:0] append_first;
+  logic [CELL_BITS-1:0] append_last;
+  logic [7:0]           append_cells;
+  logic                 append_list;
+  logic                 append_direct;
+  logic                 append_write;
+
+  assign gather_known = gather_single || gather_tracked;
+  assign gather_cells = gather_single ? 8'd1 : gather_tracked_cells;
+  assign insert_known = insert_single;
+  assign take_gather = release_gather_valid && gather_held && (gather_known || !count_busy);
+  assign take_count = !take_gather && count_done;
+  assign take_insert = !take_gather && !take_count && release_insert_valid && insert_held
+                       && (insert_known || !count_busy);
 
   always_comb begin
-    logic [1:0] chase_request;
-    logic [1:0] count_request;
-    grants_t    granted;
-
-    for (int stop = 0; stop < 2; stop++) begin
-      for (int i = 0; i < 2; i++) begin
-        chase_request[i] = chase_waiting[i] || (chase_may_follow[i] && stop == 0);
-
-        // The count walk runs ahead of the chase; at the chase point it reads
-        // only while the chase itself is waiting for room
-        count_request[i] = (count_may_follow[i] && stop == 0)
-                           || (!cursor_busy[i] && cursor[i] != tail[i]
-                               && (cursor[i] != last[i]
-                                   || (!chase_request[i] && !chase_busy[i] && !next_known[i])));
-      end
-
-      granted = '0;
-      if (fresh_write_count != 2'd0) begin
-        granted.fresh = 1'b1;
-      end else if (chase_request[0] && prefetch_count[0] < 3'd2) begin
-        granted.chase[0] = 1'b1;
-      end else if (chase_request[1] && prefetch_count[1] < 3'd2) begin
-        granted.chase[1] = 1'b1;
-      end else if (release_gather_valid) begin
-        granted.release_gather = 1'b1;
-      end else if (chase_request[0]) begin
-        granted.chase[0] = 1'b1;
-      end else if (chase_request[1]) begin
-        granted.chase[1] = 1'b1;
-      end else if (release_insert_valid) begin
-        granted.release_insert = 1'b1;
-      end else if (split_walk_valid) begin
-        granted.split = 1'b1;
-      end else if (count_request[0]) begin
-        granted.count[0] = 1'b1;
-      end else if (count_request[1]) begin
-        granted.count[1] = 1'b1;
-      end
-      grants_on[stop] = granted;
+    append_want = 1'b0;
+    append_first = release_insert_first;
+    append_last = release_insert_last;
+    append_cells = 8'd1;
+    if (take_gather) begin
+      append_want = gather_known;
+      append_first = release_gather_first;
+      append_last = release_gather_last;
+      append_cells = gather_cells;
+    end else if (take_count) begin
+      append_want = 1'b1;
+      append_first = count_first;
+      append_last = count_last;
+      append_cells = count_cells;
+    end else if (take_insert) begin
+      append_want = insert_known;
     end
   end
 
+  // A run appended while the chase waits at the tail is taken directly. The
+  // tail's link is still written while the tail cell is in the prefetch,
+  // since a writer's run can go on from it into the new run. In an empty list
+  // the tail cell is already back in use and is left alone.
+  assign append_list = available[0] > available[1];
+  assign append_direct = at_tail[append_list];
+  assign append_write = append_want && !(append_direct && prefetch_count[append_list] == 3'd0);
+
+  // The never-used cells' pass goes first only when the pops are close behind
+  assign init_urgent = !init_done && init_count < fresh_used + 12'd8;
+
+  // Arbitration: the gather walk, then the link pass when pops catch up, a
+  // chase down to one cell, appends, other chases, split walks, the count
+  // walk and the link pass. The gather's walk request is late, so the other
+  // grants are worked out without it and the walk overrides them at the end.
+  // A chase holds its place from its registers alone, and whether it follows
+  // its read data only decides its own grant, so that the data stays off the
+  // other grants and the readies.
+  // The gather yields one cycle after it has won if a pop would otherwise
+  // stall, so pops are never starved. The gather's two chain lanes can use a
+  // read every cycle, which its stream needs when short cells come in a row.
+  logic    writer_request;
+  logic    walk_won_last;
+  logic    walk_granted;
+  logic    grant_init;
+  logic    grant_chase [2];
+  logic    grant_append;
+  logic    grant_split;
+  logic    grant_count;
+  logic    port_init;
+  logic    port_chase [2];
+  logic    port_append;
+  logic    port_split;
+  logic    port_count;
+
+  assign writer_request = init_urgent || chase_urgent[0] || chase_urgent[1];
   assign walk_granted = walk_valid && !(walk_won_last && writer_request);
 
   always_comb begin
-    grants = result_at_tail ? grants_on[1] : grants_on[0];
-    if (walk_granted) begin
-      grants = '0;
-      grants.walk = 1'b1;
+    port_init = 1'b0;
+    port_chase[0] = 1'b0;
+    port_chase[1] = 1'b0;
+    port_append = 1'b0;
+    port_split = 1'b0;
+    port_count = 1'b0;
+    if (init_urgent) begin
+      port_init = 1'b1;
+    end else if (chase_urgent[0]) begin
+      port_chase[0] = 1'b1;
+    end else if (chase_urgent[1]) begin
+      port_chase[1] = 1'b1;
+    end else if (append_write) begin
+      port_append = 1'b1;
+    end else if (chase_wants[0]) begin
+      port_chase[0] = 1'b1;
+    end else if (chase_wants[1]) begin
+      port_chase[1] = 1'b1;
+    end else if (split_walk_valid) begin
+      port_split = 1'b1;
+    end else if (count_request) begin
+      port_count = 1'b1;
+    end else if (!init_done) begin
+      port_init = 1'b1;
     end
   end
-  assign grant_walk = grants.walk;
-  assign grant_fresh = grants.fresh;
-  assign grant_chase[0] = grants.chase[0];
-  assign grant_chase[1] = grants.chase[1];
-  assign grant_release_gather = grants.release_gather;
-  assign grant_release_insert = grants.release_insert;
-  assign grant_split = grants.split;
-  assign grant_count[0] = grants.count[0];
-  assign grant_count[1] = grants.count[1];
 
-  assign walk_ready = grant_walk;
+  assign grant_init = port_init && !walk_granted;
+  assign grant_chase[0] = port_chase[0] && (chase_read[0] || chase_follow[0]) && !walk_granted;
+  assign grant_chase[1] = port_chase[1] && (chase_read[1] || chase_follow[1]) && !walk_granted;
+  assign grant_append = append_want && (!append_write || (port_append && !walk_granted));
+  assign grant_split = port_split && !walk_granted;
+  assign grant_count = port_count && !walk_granted;
+
+  // A release that goes to the count walk needs no port
+  logic release_taken;
+  logic count_load;
+
+  assign count_load = (take_gather && !gather_known) || (take_insert && !insert_known);
+  assign release_taken = grant_append || count_load;
+  assign release_gather_ready = take_gather && release_taken;
+  assign release_insert_ready = take_insert && release_taken;
+
+  assign walk_ready = walk_granted;
   assign split_walk_ready = grant_split;
-  assign release_gather_ready = grant_release_gather;
-  assign release_insert_ready = grant_release_insert;
 
-  // Release bookkeeping. The list with fewer marks still to be reached takes
-  // the run, so both count walks have about the same way to go and drain
-  // together once traffic stops.
-  logic                 release_now;
-  logic [CELL_BITS-1:0] release_first;
-  logic [CELL_BITS-1:0] release_last;
-  logic                 release_list;
-  logic                 release_empty;
-  logic                 release_direct;
-  logic [CELL_BITS-1:0] pending_marks [2];
+  logic append [2];
 
-  assign release_now = grant_release_gather || grant_release_insert;
-  assign release_first = grant_release_gather ? release_gather_first : release_insert_first;
-  assign release_last = grant_release_gather ? release_gather_last : release_insert_last;
-  assign release_list = pending_marks[1] < pending_marks[0];
+  assign append[0] = grant_append && !append_list;
+  assign append[1] = grant_append && append_list;
 
-  // A list whose chase waits at its tail learns the first cell directly. When
-  // the list is empty its old tail may already be back in use, so that tail's
-  // link must not be written.
-  assign release_direct = at_tail[release_list];
-  assign release_empty = at_tail[release_list] && prefetch_count[release_list] == 3'd0;
-  assign append[0] = release_now && !release_list;
-  assign append[1] = release_now && release_list;
+  // Port registers
+  tag_t tag_granted;
 
   always_comb begin
     tag_granted = TAG_NONE;
-    if (grant_walk) begin
+    if (walk_granted) begin
       tag_granted = TAG_WALK;
     end else if (grant_split) begin
       tag_granted = TAG_SPLIT;
@@ -348,10 +454,8 @@ module fru_free_list
       tag_granted = TAG_CHASE0;
     end else if (grant_chase[1]) begin
       tag_granted = TAG_CHASE1;
-    end else if (grant_count[0]) begin
-      tag_granted = TAG_COUNT0;
-    end else if (grant_count[1]) begin
-      tag_granted = TAG_COUNT1;
+    end else if (grant_count) begin
+      tag_granted = TAG_COUNT;
     end
   end
 
@@ -363,63 +467,41 @@ module fru_free_list
       result_walk <= 1'b0;
       result_split <= 1'b0;
       result_chase <= '0;
-      result_count <= '0;
-      result_second <= 1'b0;
+      result_count <= 1'b0;
       walk_won_last <= 1'b0;
     end else begin
-      memory_enable <= (tag_granted != TAG_NONE) || grant_fresh || (release_now && !release_empty);
-      memory_write <= grant_fresh || release_now;
+      memory_enable <= tag_granted != TAG_NONE || grant_init || (grant_append && append_write);
+      memory_write <= grant_init || (grant_append && append_write);
       tag_access <= tag_granted;
       result_walk <= tag_access == TAG_WALK;
       result_split <= tag_access == TAG_SPLIT;
       result_chase <= {tag_access == TAG_CHASE1, tag_access == TAG_CHASE0};
-      result_count <= {tag_access == TAG_COUNT1, tag_access == TAG_COUNT0};
-      result_second <= tag_access == TAG_CHASE1 || tag_access == TAG_COUNT1;
-      walk_won_last <= grant_walk;
+      result_count <= tag_access == TAG_COUNT;
+      walk_won_last <= walk_granted;
     end
   end
 
-  // Address and write data for both answers of the tail compare
-  logic [CELL_BITS-1:0] address_on [2];
-  logic [2*CELL_BITS-1:0] write_next_on [2];
-
-  always_comb begin
-    grants_t granted;
-
-    for (int stop = 0; stop < 2; stop++) begin
-      granted = grants_on[stop];
-      write_next_on[stop] = '0;
-      if (granted.fresh) begin
-        address_on[stop] = fresh_before(fresh_write[0]);
-        write_next_on[stop] = {CELL_BITS'(0), fresh_write[0]};
-      end else if (granted.chase[0]) begin
-        address_on[stop] = (chase_may_follow[0] && stop == 0) ? result_next : last[0];
-      end else if (granted.chase[1]) begin
-        address_on[stop] = (chase_may_follow[1] && stop == 0) ? result_next : last[1];
-      end else if (granted.release_gather) begin
-        address_on[stop] = tail[release_list];
-        write_next_on[stop] = {release_gather_last, release_gather_first};
-      end else if (granted.release_insert) begin
-        address_on[stop] = tail[release_list];
-        write_next_on[stop] = {release_insert_last, release_insert_first};
-      end else if (granted.split) begin
-        address_on[stop] = split_walk_cell;
-      end else if (granted.count[0]) begin
-        address_on[stop] = (count_may_follow[0] && stop == 0) ? result_next : cursor[0];
-      end else begin
-        address_on[stop] = (count_may_follow[1] && stop == 0) ? result_next : cursor[1];
-      end
-    end
-  end
-
+  // A chase that follows its own result takes the address from the read data
   always_ff @(posedge clk) begin
     memory_write_data <= '0;
     if (walk_granted) begin
       memory_address <= walk_cell;
+    end else if (grant_chase[0]) begin
+      memory_address <= chase_follow[0] ? follow_address[0] : chase_address[0];
+    end else if (grant_chase[1]) begin
+      memory_address <= chase_follow[1] ? follow_address[1] : chase_address[1];
+    end else if (grant_split) begin
+      memory_address <= split_walk_cell;
+    end else if (grant_count) begin
+      memory_address <= count_follow ? result_next : count_cursor;
+    end else if (grant_init) begin
+      memory_address <= init_cell;
+      memory_write_data[CELL_BITS-1:0] <= fresh_after(init_cell);
     end else begin
-      memory_address <= result_at_tail ? address_on[1] : address_on[0];
-      memory_write_data[2*CELL_BITS-1:0] <= result_at_tail ? write_next_on[1] : write_next_on[0];
+      memory_address <= tail[append_list];
+      memory_write_data <= {9'd0, append_cells, append_last, append_first};
     end
+    access_address <= memory_address;
   end
 
   fru_sram #(
@@ -435,148 +517,173 @@ module fru_free_list
     .read_data  (memory_read_data)
   );
 
-  // Read results
-  logic                 chase_result [2];
-  logic                 count_result [2];
-
-  assign result_next = memory_read_data[CELL_BITS-1:0];
   assign walk_result_valid = result_walk;
   assign walk_result_next = result_next;
   assign split_walk_result_valid = result_split;
   assign split_walk_result_next = result_next;
-  assign chase_result[0] = result_chase[0];
-  assign chase_result[1] = result_chase[1];
-  assign count_result[0] = result_count[0];
-  assign count_result[1] = result_count[1];
 
-  // A release is credited a cycle after its grant, because the grant depends
-  // on the link read data through the arbitration. No walk can reach a
-  // released cell that early.
-  logic                 credit [2];
-  logic                 credit_two;
-  logic                 credit_direct;
+  // Tracker steps, a cycle after the walk result. A step from a cell that
+  // ends a chain extends it, any other step opens a chain and closes older
+  // ones that began at the same cell. A chain also closes when its run is
+  // released, and when its first or last cell is popped again, so that no
+  // chain outlives the links it was made of.
+  logic [TRACKS-1:0] step_extends;
+  logic [TRACKS-1:0] step_same_first;
+  logic [TRACKS-1:0] track_free;
+  logic [$clog2(TRACKS)-1:0] track_open;
+  logic [TRACKS-1:0] release_closes;
+  logic [TRACKS-1:0] pop_closes;
+  logic              release_event;
+  logic [CELL_BITS-1:0] release_event_first;
+  logic              popped_valid;
+  logic [CELL_BITS-1:0] popped_cell;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credit[0] <= 1'b0;
-      credit[1] <= 1'b0;
+      popped_valid <= 1'b0;
     end else begin
-      credit[0] <= append[0];
-      credit[1] <= append[1];
+      popped_valid <= pop_valid && pop_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    credit_two <= grant_release_gather ? release_gather_last != release_gather_first
-                                       : release_insert_last != release_insert_first;
-    credit_direct <= release_direct;
-  end
-
-  // Cells reached beyond the counted region are credited a cycle later unless
-  // their release credited them. That is the first cell of a run, read from
-  // the word of the run before it, or the run's last cell.
-  logic                 check_valid;
-  logic                 check_list;
-  logic                 check_boundary;
-  logic [CELL_BITS-1:0] check_cell;
-  logic [CELL_BITS-1:0] check_end;
-  logic                 check_marked;
-  logic                 learn_beyond [2];
-  logic                 run_boundary [2];
-  logic [CELL_BITS-1:0] result_run_end;
-
-  assign result_run_end = memory_read_data[2*CELL_BITS-1:CELL_BITS];
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      learn_beyond[i] = count_result[i] || (chase_result[i] && cursor[i] == last[i]);
-      run_boundary[i] = cursor[i] == run_end[i];
-    end
+    popped_cell <= pop_cell;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      check_valid <= 1'b0;
+      step_valid <= 1'b0;
     end else begin
-      check_valid <= learn_beyond[0] || learn_beyond[1];
+      step_valid <= result_walk;
     end
   end
 
-  // The compare waits a cycle to keep the link read data's fanout low
   always_ff @(posedge clk) begin
-    check_list <= learn_beyond[1];
-    check_cell <= result_next;
-    check_boundary <= learn_beyond[1] ? run_boundary[1] : run_boundary[0];
-    check_end <= learn_beyond[1] ? run_end[1] : run_end[0];
+    step_address <= access_address;
+    step_next <= result_next;
   end
 
-  assign check_marked = check_boundary || check_cell == check_end;
-
-  // A walk that leaves a run's last cell learns the next run's end from the
-  // same word. A direct release is never walked into, so it sets the end
-  // itself. Both answers of the tail compare are worked out, and the keep
-  // holds the compare to the final select.
-  logic                 appended_on [2][2];
-
-  (* keep *) logic [CELL_BITS-1:0] run_end_on [2][2];
+  assign release_event = release_gather_ready || release_insert_ready;
+  assign release_event_first = release_gather_ready ? release_gather_first : release_insert_first;
 
   always_comb begin
-    grants_t granted;
+    track_open = track_turn;
+    for (int k = TRACKS - 1; k >= 0; k--) begin
+      track_free[k] = !track_valid[k];
+      if (!track_valid[k]) begin
+        track_open = ($clog2(TRACKS))'(k);
+      end
+    end
+    for (int k = 0; k < TRACKS; k++) begin
+      step_extends[k] = track_valid[k] && track_reached[k] == step_address;
+      step_same_first[k] = track_valid[k] && track_first[k] == step_address;
+      release_closes[k] = release_event && track_first[k] == release_event_first;
+      pop_closes[k] = popped_valid && (track_first[k] == popped_cell || track_reached[k] == popped_cell);
+    end
+  end
 
-    for (int stop = 0; stop < 2; stop++) begin
-      granted = grants_on[stop];
-      for (int i = 0; i < 2; i++) begin
-        appended_on[stop][i] = !walk_granted && release_list == 1'(i)
-            && (granted.release_gather || granted.release_insert);
-        if (learn_beyond[i] && run_boundary[i]) begin
-          run_end_on[stop][i] = result_run_end;
-        end else if (appended_on[stop][i] && release_direct) begin
-          run_end_on[stop][i] = granted.release_gather ? release_gather_last : release_insert_last;
-        end else begin
-          run_end_on[stop][i] = run_end[i];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int k = 0; k < TRACKS; k++) begin
+        track_valid[k] <= 1'b0;
+      end
+      track_turn <= '0;
+    end else begin
+      for (int k = 0; k < TRACKS; k++) begin
+        if (release_closes[k] || pop_closes[k]) begin
+          track_valid[k] <= 1'b0;
+        end
+        if (step_valid && step_extends != '0) begin
+          if (step_extends[k]) begin
+            track_reached[k] <= step_next;
+            track_steps[k] <= track_steps[k] == 8'hFF ? 8'hFF : track_steps[k] + 8'd1;
+          end
+        end else if (step_valid) begin
+          if (track_open == ($clog2(TRACKS))'(k)) begin
+            track_valid[k] <= 1'b1;
+            track_first[k] <= step_address;
+            track_reached[k] <= step_next;
+            track_steps[k] <= 8'd1;
+          end else if (step_same_first[k]) begin
+            track_valid[k] <= 1'b0;
+          end
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      run_end[0] <= '0;
-      run_end[1] <= '0;
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        run_end[i] <= result_at_tail ? run_end_on[1][i] : run_end_on[0][i];
+      if (step_valid && step_extends == '0 && track_free == '0) begin
+        track_turn <= track_turn + 1'b1;
       end
     end
   end
 
-  // Marks
+  // Count walk steps
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending_marks[0] <= '0;
-      pending_marks[1] <= '0;
+      count_busy <= 1'b0;
+      count_done <= 1'b0;
+      count_reading <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        pending_marks[i] <= pending_marks[i]
-                            + CELL_BITS'(credit[i] && !credit_direct)
-                            + CELL_BITS'(credit[i] && credit_two)
-                            - CELL_BITS'(check_valid && check_marked && check_list == 1'(i));
+      if (count_load) begin
+        count_busy <= 1'b1;
+        count_done <= 1'b0;
+      end else if (take_count && grant_append) begin
+        count_busy <= 1'b0;
+        count_done <= 1'b0;
+      end else if (result_count && count_ends) begin
+        count_done <= 1'b1;
+      end
+      if (grant_count) begin
+        count_reading <= 1'b1;
+      end else if (result_count) begin
+        count_reading <= 1'b0;
       end
     end
   end
 
-  // Credits. A pop takes a cell that was reserved, so it leaves the
-  // available count alone. The reserve is subtracted last because it comes
-  // from the lookup late in the cycle.
-  logic [11:0] available_credited [2];
+  always_ff @(posedge clk) begin
+    if (count_load) begin
+      count_first <= take_gather ? release_gather_first : release_insert_first;
+      count_last <= take_gather ? release_gather_last : release_insert_last;
+      count_cursor <= take_gather ? release_gather_first : release_insert_first;
+      count_cells <= 8'd1;
+    end else if (result_count) begin
+      count_cursor <= result_next;
+      count_cells <= count_cells + 8'd1;
+    end
+  end
 
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      available_credited[i] = available[i]
-                              + (credit[i] ? (credit_two ? 12'd2 : 12'd1) : 12'd0)
-                              + 12'(check_valid && check_list == 1'(i) && !check_marked)
-                              + ((return_valid && return_source == 2'(i)) ? 12'(return_cells) : 12'd0)
-                              - 12'(extra_valid && extra_source == 2'(i));
+  // Credits, a cycle after the append
+  logic                 credit_valid;
+  logic                 credit_list;
+  logic [7:0]           credit_cells;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_valid <= 1'b0;
+    end else begin
+      credit_valid <= grant_append;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_list <= append_list;
+    credit_cells <= append_cells;
+  end
+
+  // Every change of a source's count but the reserve is summed a cycle
+  // ahead, so that the count register adds one term and the late reserve
+  logic [11:0] adjust [3];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int k = 0; k < 3; k++) begin
+        adjust[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        adjust[k] <= ((credit_valid && k < 2 && credit_list == 1'(k)) ? 12'(credit_cells) : 12'd0)
+                     + ((return_valid && return_source == 2'(k)) ? 12'(return_cells) : 12'd0)
+                     - 12'(extra_valid && extra_source == 2'(k));
+      end
     end
   end
 
@@ -584,15 +691,35 @@ module fru_free_list
   // which only picks one at the end.
   logic                 push [2];
   logic [CELL_BITS-1:0] push_cell [2];
+  logic                 push_run [2];
+  logic [CELL_BITS-1:0] push_run_end [2];
+  logic [7:0]           push_run_cells [2];
+  logic [7:0]           push_left [2];
+  logic [CELL_BITS-1:0] push_end [2];
   logic [2:0]           count_after_pop [2];
   logic [2:0]           count_popped [2];
   logic [CELL_BITS-1:0] prefetch_kept [2][PREFETCH];
   logic [CELL_BITS-1:0] prefetch_popped [2][PREFETCH];
+  logic [11:0]          available_credited [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      push[i] = chase_result[i] || (next_known[i] && prefetch_count[i] != 3'(PREFETCH));
-      push_cell[i] = chase_result[i] ? result_next : next_cell[i];
+      // What is pushed: a read result, the run's last cell, or a run that was
+      // appended while the chase waited at the tail
+      push[i] = result_chase[i] || free_push[i] || direct_push[i];
+      push_run[i] = (result_chase[i] && chase_boundary[i]) || (!result_chase[i] && direct_push[i]);
+      push_run_end[i] = result_chase[i] ? result_word.run_last : next_last[i];
+      push_run_cells[i] = result_chase[i] ? result_word.run_cells : next_cells[i];
+      if (result_chase[i]) begin
+        push_cell[i] = chase_boundary[i] ? result_word.next : result_next;
+      end else if (free_push[i]) begin
+        push_cell[i] = run_end[i];
+      end else begin
+        push_cell[i] = next_first[i];
+      end
+      push_left[i] = push_run[i] ? push_run_cells[i] - 8'd1 : run_left[i] - 8'd1;
+      push_end[i] = push_run[i] ? push_run_end[i] : run_end[i];
+
       count_after_pop[i] = prefetch_count[i] - 3'(pop_list[i]);
       count_popped[i] = prefetch_count[i] - 3'd1;
       for (int e = 0; e < PREFETCH; e++) begin
@@ -600,6 +727,11 @@ module fru_free_list
         prefetch_popped[i][e] = push[i] && count_popped[i][1:0] == 2'(e) ? push_cell[i]
             : prefetch[i][e < PREFETCH - 1 ? e + 1 : e];
       end
+
+      // A pop takes a cell that was reserved, so it leaves the count alone.
+      // The reserve is subtracted last because it comes from the lookup late
+      // in the cycle.
+      available_credited[i] = available[i] + adjust[i];
     end
   end
 
@@ -607,66 +739,51 @@ module fru_free_list
     if (!reset_n) begin
       for (int i = 0; i < 2; i++) begin
         prefetch_count[i] <= 3'd0;
-        last[i] <= '0;
+        run_left[i] <= '0;
         at_tail[i] <= 1'b1;
-        next_known[i] <= 1'b0;
-        next_cell[i] <= '0;
+        next_valid[i] <= 1'b0;
         chase_busy[i] <= 1'b0;
-        tail[i] <= '0;
-        cursor[i] <= '0;
-        cursor_busy[i] <= 1'b0;
+        chase_boundary[i] <= 1'b0;
         available[i] <= '0;
       end
     end else begin
       for (int i = 0; i < 2; i++) begin
-        // Prefetch queue
         for (int e = 0; e < PREFETCH; e++) begin
           prefetch[i][e] <= pop_list[i] ? prefetch_popped[i][e] : prefetch_kept[i][e];
         end
         prefetch_count[i] <= count_after_pop[i] + 3'(push[i]);
 
-        // Chase
         if (grant_chase[i]) begin
           chase_busy[i] <= 1'b1;
-        end else if (chase_result[i]) begin
+          if (chase_follow[i]) begin
+            chase_boundary[i] <= follow_boundary[i];
+          end else begin
+            chase_boundary[i] <= run_left[i] <= 8'd1;
+          end
+        end else if (result_chase[i]) begin
           chase_busy[i] <= 1'b0;
         end
 
+        // The chase waits at the tail once it has pushed the tail cell
         if (push[i]) begin
-          last[i] <= push_cell[i];
-          at_tail[i] <= push_cell[i] == tail[i] && !append[i];
-          if (!chase_result[i]) begin
-            next_known[i] <= 1'b0;
-          end
-        end else if (append[i] && !release_direct) begin
+          frontier[i] <= push_cell[i];
+          run_end[i] <= push_end[i];
+          run_left[i] <= push_left[i];
+          at_tail[i] <= push_left[i] == 8'd0 && push_end[i] == tail[i] && !append[i];
+        end else if (append[i]) begin
           at_tail[i] <= 1'b0;
         end
-
+        if (direct_push[i] && !result_chase[i]) begin
+          next_valid[i] <= 1'b0;
+        end
         if (append[i]) begin
-          tail[i] <= release_last;
-          if (release_direct) begin
-            at_tail[i] <= 1'b0;
-            next_known[i] <= 1'b1;
-            next_cell[i] <= release_first;
+          tail[i] <= append_last;
+          if (append_direct) begin
+            next_valid[i] <= 1'b1;
+            next_first[i] <= append_first;
+            next_last[i] <= append_last;
+            next_cells[i] <= append_cells;
           end
-        end
-
-        // Count walk cursor
-        if (grant_count[i]) begin
-          cursor_busy[i] <= 1'b1;
-        end else if (count_result[i]) begin
-          cursor_busy[i] <= 1'b0;
-        end
-
-        if (count_result[i]) begin
-          cursor[i] <= result_next;
-        end else if (push[i] && cursor[i] == last[i]) begin
-          cursor[i] <= push_cell[i];
-        end else if (!cursor_busy[i] && cursor[i] == last[i] && next_known[i]) begin
-          // A full prefetch holds a directly learned next cell back, and a
-          // read at the chase point would credit that cell twice, so the
-          // cursor steps over it to keep counting the run behind it
-          cursor[i] <= next_cell[i];
         end
 
         available[i] <= (reserve_valid && reserve_source == 2'(i)) ? available_credited[i] - 12'(reserve_cells)
@@ -677,7 +794,6 @@ module fru_free_list
 
   // Never-used cells. The next one is kept ready and the counter runs on a
   // gated clock, so a pop, which comes late from the writer, only enables it.
-  logic fresh_queue;
   logic fresh_clk;
 
   fru_clock_gate u_fresh_gate (
@@ -692,46 +808,34 @@ module fru_free_list
       fresh_pair <= '0;
       fresh_address <= '0;
       fresh_following <= fresh_after('0);
+      fresh_used <= '0;
     end else begin
       {fresh_pair, fresh_address} <= fresh_following;
       fresh_following <= fresh_after(fresh_following);
+      fresh_used <= fresh_used + 12'd1;
     end
   end
 
-  assign fresh_queue = pop_fresh && !pop_first;
-
+  // The link pass writes link[c] = the cell handed out after c, in hand-out
+  // order, so a pop is ready once its cell's link is written. The ready flag
+  // keeps a margin of two so that it can come from flip-flops.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      init_done <= 1'b0;
+      init_cell <= '0;
+      init_count <= '0;
+      fresh_ready <= 1'b0;
       fresh_available <= 12'(CELLS);
-      fresh_write_count <= 2'd0;
     end else begin
-      fresh_available <= fresh_available
-                         + ((return_valid && return_source == SOURCE_FRESH) ? 12'(return_cells) : 12'd0)
-                         - 12'(extra_valid && extra_source == SOURCE_FRESH)
+      if (grant_init) begin
+        init_cell <= fresh_after(init_cell);
+        init_count <= init_count + 12'd1;
+        init_done <= init_count == 12'(CELLS - 1);
+      end
+      fresh_ready <= init_done || init_count > fresh_used + 12'd2;
+      fresh_available <= fresh_available + adjust[SOURCE_FRESH]
                          - ((reserve_valid && reserve_source == SOURCE_FRESH) ? 12'(reserve_cells) : 12'd0);
-      fresh_write_count <= fresh_write_count + 2'(fresh_queue) - 2'(grant_fresh);
     end
-  end
-
-  // Both fresh link writes for each answer of the late pop
-  logic [CELL_BITS-1:0] fresh_write_kept [2];
-  logic [CELL_BITS-1:0] fresh_write_queued [2];
-
-  always_comb begin
-    fresh_write_kept[0] = grant_fresh ? fresh_write[1] : fresh_write[0];
-    fresh_write_kept[1] = fresh_write[1];
-    fresh_write_queued[0] = fresh_write_kept[0];
-    fresh_write_queued[1] = fresh_write_kept[1];
-    if (fresh_write_count == 2'd0 || (fresh_write_count == 2'd1 && grant_fresh)) begin
-      fresh_write_queued[0] = {fresh_pair, fresh_address};
-    end else begin
-      fresh_write_queued[1] = {fresh_pair, fresh_address};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fresh_write[0] <= fresh_queue ? fresh_write_queued[0] : fresh_write_kept[0];
-    fresh_write[1] <= fresh_queue ? fresh_write_queued[1] : fresh_write_kept[1];
   end
 
   // Cells in both lists and never used, kept as its own count so the
@@ -739,18 +843,17 @@ module fru_free_list
   // that the writer's late pop only picks one of the sums. The keep stops
   // synthesis from sharing one adder behind the pop.
   logic [CELL_BITS-1:0] cells_free_less;
-  logic [CELL_BITS-1:0] credit_cells;
+  logic [CELL_BITS-1:0] credit_total;
   logic                 pop_taken;
 
   (* keep *) logic [CELL_BITS-1:0] free_credited;
   (* keep *) logic [CELL_BITS-1:0] less_credited;
   (* keep *) logic [CELL_BITS-1:0] less_popped;
 
-  assign credit_cells = ((credit[0] || credit[1]) ? (credit_two ? CELL_BITS'(2) : CELL_BITS'(1)) : '0)
-                        + CELL_BITS'(check_valid && !check_marked);
-  assign free_credited = cells_free + credit_cells;
-  assign less_credited = cells_free_less + credit_cells;
-  assign less_popped = cells_free_less + (credit_cells - CELL_BITS'(1));
+  assign credit_total = credit_valid ? CELL_BITS'(credit_cells) : '0;
+  assign free_credited = cells_free + credit_total;
+  assign less_credited = cells_free_less + credit_total;
+  assign less_popped = cells_free_less + (credit_total - CELL_BITS'(1));
   assign pop_taken = pop_valid && pop_ready;
 
   always_ff @(posedge clk) begin

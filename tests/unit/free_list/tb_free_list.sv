@@ -17,7 +17,6 @@ module tb_free_list;
   logic [7:0]           reserve_cells = '0;
   logic                 pop_valid = 1'b0;
   logic [1:0]           pop_source = '0;
-  logic                 pop_first = 1'b0;
   logic                 pop_ready;
   logic [CELL_BITS-1:0] pop_cell;
   logic                 return_valid = 1'b0;
@@ -78,6 +77,8 @@ module tb_free_list;
   int    popped_in_job = 0;
   run_t  current;
   int    pop_wait = 0;
+  int    gather_offered = -1;
+  int    insert_offered = -1;
 
   // Runs in use, and pieces queued for release
   run_t  runs [$];
@@ -250,7 +251,6 @@ module tb_free_list;
     end else if (job_source.size() > 0 && popped_in_job < job_take[0] + job_extra[0] && $urandom_range(99) < 70) begin
       pop_valid = 1'b1;
       pop_source = 2'(job_source[0]);
-      pop_first = popped_in_job == 0;
       popped = 1'b1;
     end
 
@@ -281,19 +281,23 @@ module tb_free_list;
       end
     end
 
-    // Releases
+    // Releases. An offered piece stays offered until it is taken.
     release_gather_index = -1;
     release_insert_index = -1;
     for (int p = 0; p < pieces.size() && p < 4; p++) begin
       if (!piece_via_insert[p] && release_gather_index < 0) release_gather_index = p;
       if (piece_via_insert[p] && release_insert_index < 0) release_insert_index = p;
     end
-    if (release_gather_index >= 0 && $urandom_range(99) < 60) begin
+    foreach (pieces[p]) begin
+      if (pieces[p][0] == gather_offered) release_gather_index = p;
+      if (pieces[p][0] == insert_offered) release_insert_index = p;
+    end
+    if (release_gather_index >= 0 && (pieces[release_gather_index][0] == gather_offered || $urandom_range(99) < 60)) begin
       release_gather_valid = 1'b1;
       release_gather_first = CELL_BITS'(pieces[release_gather_index][0]);
       release_gather_last = CELL_BITS'(pieces[release_gather_index][$]);
     end
-    if (release_insert_index >= 0 && $urandom_range(99) < 60) begin
+    if (release_insert_index >= 0 && (pieces[release_insert_index][0] == insert_offered || $urandom_range(99) < 60)) begin
       release_insert_valid = 1'b1;
       release_insert_first = CELL_BITS'(pieces[release_insert_index][0]);
       release_insert_last = CELL_BITS'(pieces[release_insert_index][$]);
@@ -349,6 +353,8 @@ module tb_free_list;
       split_expect_cycle.push_back(cycle);
       walk_index++;
     end
+    gather_offered = release_gather_valid && !release_gather_ready ? int'(release_gather_first) : -1;
+    insert_offered = release_insert_valid && !release_insert_ready ? int'(release_insert_first) : -1;
     if (release_insert_valid && release_insert_ready) begin
       release_piece(release_insert_index);
       if (release_gather_index > release_insert_index) release_gather_index--;
@@ -393,6 +399,8 @@ module tb_free_list;
       step();
       if (int'(cells_free) == CELLS - used_count) break;
     end
+    // The source counts take a credit a cycle after cells_free
+    repeat (2) step();
     if (int'(cells_free) != CELLS - used_count)
       fail($sformatf("%s: cells_free %0d, really free %0d", phase, cells_free, CELLS - used_count));
     if (job_source.size() == 0 && available(0) + available(1) + available(2) != CELLS - used_count)

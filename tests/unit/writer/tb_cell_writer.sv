@@ -16,7 +16,6 @@ module tb_cell_writer;
   logic                 verdict_room;
   logic                 pop_valid;
   logic [1:0]           pop_source;
-  logic                 pop_first;
   logic                 pop_ready = 1'b0;
   logic [CELL_BITS-1:0] pop_cell = '0;
   logic                 cell_return_valid;
@@ -71,7 +70,6 @@ module tb_cell_writer;
   // the reserved cells it leaves must come back in one return.
   int      pop_log_cell [$];
   int      pop_log_source [$];
-  bit      pop_log_first [$];
   int      return_log_source [$];
   int      return_log_cells [$];
   int      run_cells [int][$];
@@ -311,7 +309,6 @@ module tb_cell_writer;
     if (pop_valid && pop_ready) begin
       pop_log_cell.push_back(next_cell);
       pop_log_source.push_back(pop_source);
-      pop_log_first.push_back(pop_first);
       next_cell = (next_cell + 1) % 2000;
     end
     if (cell_return_valid) begin
@@ -448,10 +445,8 @@ module tb_cell_writer;
       for (int c = 0; c < named; c++) begin
         if (pop_log_source[0] != int'(packets[pi].verdict.source))
           fail($sformatf("packet %0d: pop source %0d, expected %0d", pi, pop_log_source[0], packets[pi].verdict.source));
-        if (pop_log_first[0] != (c == 0)) fail($sformatf("packet %0d: pop_first wrong on cell %0d", pi, c));
         run_cells[pi].push_back(pop_log_cell.pop_front());
         void'(pop_log_source.pop_front());
-        void'(pop_log_first.pop_front());
       end
     end
     if (named < reserved) begin
@@ -518,7 +513,6 @@ module tb_cell_writer;
     overflows = 0;
     pop_log_cell.delete();
     pop_log_source.delete();
-    pop_log_first.delete();
     return_log_source.delete();
     return_log_cells.delete();
     extra_log_source.delete();
