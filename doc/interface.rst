@@ -288,7 +288,9 @@ admission for the split of covering fragments.
 
 The stored bytes of a fragment are its payload, plus its header when its
 offset is 0 (an IPv6 header without its Fragment header). A pass-through
-packet stores every byte.
+packet stores every byte. Its cells are reserved for its stated length (9,600
+bytes when that can't be read), and padding past them takes more cells as its
+beats arrive.
 
 A fragment whose context is closing (complete or being discarded) is a late
 duplicate. It is dropped and counted in ``DROP_LATE``.
@@ -340,7 +342,13 @@ Limits
   and counted in ``DROP_QUEUE_FULL``.
 * More than 8 live datagrams whose keys share, or have shared since they
   were allocated, their set and signature with another live key, with
-  fragments in turn at line rate, can overflow the lookup's queue. The fragments lost are counted in ``DROP_OVERFLOW``.
+  fragments in turn at line rate, can overflow the lookup's queue. The
+  fragments lost are counted in ``DROP_OVERFLOW``.
+* Padding of a pass-through packet past the cells of its stated length takes
+  its cells from where the first ones came from (the never-used cells or one
+  of the two free lists) and only while that source holds more than 152
+  cells, so that no admission already decided can find it short. Otherwise
+  the packet is dropped and counted in ``DROP_NO_CELLS``.
 * Fragment ends are kept in 8-byte units, so an IPv6 datagram whose payload
   ends between 65,529 and 65,535 bytes is dropped as malformed.
 * A datagram needs a cell for every started 64 bytes that each of its
@@ -358,11 +366,11 @@ Limits
   datagram's list. Eight searches run at once, so the rate falls as the lists
   grow. With 32 datagrams of up to 24 fragments in flight in turn it is about
   one insert per 3.2 cycles.
-* ``CELLS_FREE``, and the cells that admission sees, count a released run's
-  inner cells only once the free list has walked them, one cell every 2
-  cycles when the link memory is idle. During traffic the count can be
-  several hundred cells short; it is exact once the block has been idle for
-  the walk to finish.
+* ``CELLS_FREE``, and the cells that admission sees, count a released run
+  once it is back on a free list. A run of a trimmed fragment, a discarded
+  datagram or a dropped fragment is first walked by the free list, one cell
+  every 2 cycles, so ``CELLS_FREE`` is exact once the block has been idle
+  that long.
 
 Clocks and resets
 -----------------

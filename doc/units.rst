@@ -154,10 +154,18 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    been written. Reserved cells that it has not popped by then go back to
    the source's count at once, in one ``cell_return_*`` pulse (source and
    count, from registers), so the run is the cells popped, at most the
-   reservation and sometimes a few cells without bytes. It sends exactly one
+   reservation and sometimes a few cells without bytes. A pass-through
+   packet's padding can need more cells than its stated length reserved. The
+   writer then stays on that packet's run until its last beat and pops one
+   more cell of the same source for each two beats, one beat ahead, while the
+   free list shows that source spare in ``cells_spare`` (more than 152 cells
+   counted). Each such pop is reported a cycle later by a ``cell_extra_*``
+   pulse, and the free list takes it off the source's count a cycle after
+   that. A beat whose cell is missing waits, and without a
+   spare source the packet is dropped. It sends exactly one
    job to the insert engine at the end of the packet: ``JOB_INSERT``,
-   ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet or overflow
-   after admission). A drop verdict produces no job.
+   ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet, padding without
+   spare cells or overflow after admission). A drop verdict produces no job.
    For a stored fragment it removes ``header_bytes`` in front of the payload
    and writes the payload from byte 0 of its first cell, except at offset 0,
    where the header is kept (IPv6: without the Fragment header, and with the
@@ -223,32 +231,33 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - workload, ordered, exhaust
 
 4. ``fru_free_list`` owns the link memory. Entry ``c`` (0 to 1,023) holds the
-   cell after ``c`` in its run or list, in bits 10:0. Cells come from list 0,
-   list 1 or the never-used counter. ``cells_available_*`` count cells not
-   yet reserved. A reserve takes cells off the count at once, and
-   ``return_*`` puts back the cells that the writer did not pop, in the
-   cycle after the writer's pulse. Pops then take
-   them in order: ``pop_first`` marks the first pop of a run, and a run's
-   cells are always linked in pop order when its last cell is popped (for
-   counter cells the free list writes the links). A released run (first,
-   last) goes back onto a list's tail in one write. A walk read returns the
-   entry's next cell, in order, 2 cycles or more after it is taken. The link
-   memory serves, in this order: gather walks, links of never-used cells, a
-   prefetch chase down to one cell, gather releases, other chases, insert
-   releases, split walks and the count walk. Never-used cells are handed out across the
-   bank pairs in turn (pair first, then address), so that one datagram's
-   reads don't hold one pair against the writer. The first and last cell of
-   a released run are credited to ``cells_available_*`` one cycle after the
-   release is granted, and a cell that a walk reaches one cycle after the
-   read data returns, so both counts stay lower bounds.
+   cell after ``c`` in its run or list, in bits 10:0. At the end of a run in
+   a list, bits 21:11 hold the next run's last cell and bits 29:22 its
+   length. Cells come from list 0, list 1 or the never-used counter.
+   ``cells_available_*`` count cells not yet reserved. A reserve takes cells
+   off the count at once. ``return_*`` puts back the cells that the writer
+   did not pop, and ``extra_*`` takes off a cell popped past its
+   reservation, both two cycles after the writer's pulse. Pops then take them in order, and
+   a run's cells are linked in pop order when its last cell is popped. After
+   a core reset the free list writes ``link[c]``, for every cell in hand-out
+   order, the cell handed out after it, and a never-used cell can be popped
+   once its own link is written. A walk read returns the entry's next cell,
+   in order, 2 cycles or more after it is taken.
 
-   The walk must not credit the first and last cell of a run a second time.
-   The release that appends a run writes its last cell into bits 21:11 of
-   the old tail's entry, next to the link, and each list keeps the end of
-   the run that its count walk is in. A walk that reads the entry of a run's
-   last cell has reached the next run's first cell and learns that run's end
-   from the same word. A run appended to a list whose chase waits at the
-   tail is never read that way, so the release sets the end directly.
+   A released run (first, last) goes onto the tail of the list with fewer
+   cells in one write, and its whole length is credited to ``cells_free`` a
+   cycle later and to ``cells_available_*`` two cycles later. A gather
+   release that carries its length (``release_gather_cells`` not 0) is
+   taken in the cycle it is offered. Any other release is looked at in the
+   cycle before it is taken. A run of one cell is appended then, and a
+   longer one is first walked by the free list itself, one run at a time,
+   and appended when its last cell is reached. The link memory serves, in this order: gather walks, the link
+   pass when the pops come within 8 cells of it, a prefetch chase down to
+   one cell, appends, other chases, split walks, the count walk and the rest
+   of the link pass. The gather's walk yields one cycle after it has won
+   while a pop would otherwise stall. Never-used cells are handed out across
+   the bank pairs in turn (pair first, then address), so that one
+   datagram's reads don't hold one pair against the writer.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first among pass and drop jobs and the insert jobs
@@ -312,14 +321,19 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    the egress to give way during a backlog, and with 80 a backlog of 6-beat
    datagrams left about one idle cycle ahead of each head beat.
 
-   The gather also sees the writer's word (``write_valid``, ``write_cell``)
-   and the crossbar's port register (``write_held_valid``,
-   ``write_held_pair``). A read gives way to the write that it would meet in
+   The gather also sees the writer's word (``write_valid``, ``write_cell``),
+   the crossbar's port register (``write_held_*``) and its two parking places
+   (``write_parked_*``). A read gives way to the writes that it would meet in
    the crossbar in the next cycle: the held word if the read now in the
-   crossbar keeps it there, and else the writer's word. It waits while that
-   write is on its bank pair and the ring holds 72 lanes ahead of it (80 for
-   a head read), so a read that gives way is still back before the egress
-   needs it, and no read waits after issue.
+   crossbar keeps it there, the writer's word and the parked words. It waits
+   while one of them is on its bank pair and the ring holds 72 lanes ahead
+   of it (80 for a head read), so a read that gives way is still back before
+   the egress needs it, and no read waits after issue. A read of a cell that
+   one of them writes waits in any case, since it would return the old word.
+
+   A node whose chain walk ends on its run's last cell releases the run with
+   its length (``release_cells``, 0 when the walk stopped short), so that the
+   free list need not walk it again.
 
    The head cell's new length and version go with its read into one of four
    patch places in the aligner, which also take its checksum as the three
@@ -416,18 +430,23 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 
 7. ``fru_crossbar`` stripes cell ``c`` over bank pair ``p = c[10:8]``: word 0 in
    bank ``p`` (north row), word 1 in bank ``p + BANKS/2`` (south row), both at
-   address ``c[7:0]``. A word write is taken into the port register and
-   goes to its bank in the next cycle. While a read of its pair is in the
-   crossbar it waits there, with ``write_ready`` low, because reads always
-   win. The port register's valid and pair go to the gather
-   (``write_held_*``).
+   address ``c[7:0]``. Reads always win a bank. A word write is taken into
+   the port register and goes to its bank in the next cycle. A write whose
+   pair is being read is parked in one of two places and written in a later
+   cycle when its pair is not read, ahead of a new write to its channel. Two
+   words of one pair land in the order they came. A write waits
+   (``write_ready`` low) only while both places are taken and neither can be
+   written in that cycle. The cells of the port register and of both parking
+   places go to the gather (``write_held_*``, ``write_parked_*``), which
+   gives way to them and never reads a cell that still has a word on its way.
 
    Every register on the two paths has the width of the data it carries:
-   the 256-bit port register, a 256-bit write station per channel, a 512-bit
-   channel register per channel and the 512-bit output register. The pair
-   select and the late read flag of a channel are kept as eight copies, one
-   per 64-bit slice of the channel register, so that no single flop drives
-   512 mux inputs across the channel. The copies carry a ``keep`` attribute,
+   the 256-bit port register, two 256-bit parking places, a 256-bit write
+   station per channel, a 512-bit channel register per channel and the
+   512-bit output register. The pair select and the late read flag of a
+   channel are kept as eight copies, one per 64-bit slice of the channel
+   register, so that no single flop drives 512 mux inputs across the
+   channel. The copies carry a ``keep`` attribute,
    since synthesis would otherwise merge them.
 
 8. ``fru_registers`` holds the settings in the register domain and the

@@ -280,12 +280,14 @@ module fru
   // Cell links and free lists
   logic                 pop_valid;
   logic [1:0]           pop_source;
-  logic                 pop_first;
   logic                 pop_ready;
   logic [CELL_BITS-1:0] pop_cell;
   logic                 cell_return_valid;
   logic [1:0]           cell_return_source;
   logic [7:0]           cell_return_cells;
+  logic [2:0]           cells_spare;
+  logic                 cell_extra_valid;
+  logic [1:0]           cell_extra_source;
   logic                 walk_valid;
   logic [CELL_BITS-1:0] walk_cell;
   logic                 walk_ready;
@@ -299,6 +301,7 @@ module fru
   logic                 gather_release_valid;
   logic [CELL_BITS-1:0] gather_release_first;
   logic [CELL_BITS-1:0] gather_release_last;
+  logic [7:0]           gather_release_cells;
   logic                 gather_release_ready;
   logic                 insert_release_valid;
   logic [CELL_BITS-1:0] insert_release_first;
@@ -319,12 +322,14 @@ module fru
     .reserve_cells           (cell_reserve_cells),
     .pop_valid               (pop_valid),
     .pop_source              (pop_source),
-    .pop_first               (pop_first),
     .pop_ready               (pop_ready),
     .pop_cell                (pop_cell),
     .return_valid            (cell_return_valid),
     .return_source           (cell_return_source),
     .return_cells            (cell_return_cells),
+    .cells_spare             (cells_spare),
+    .extra_valid             (cell_extra_valid),
+    .extra_source            (cell_extra_source),
     .walk_valid              (walk_valid),
     .walk_cell               (walk_cell),
     .walk_ready              (walk_ready),
@@ -338,6 +343,7 @@ module fru
     .release_gather_valid    (gather_release_valid),
     .release_gather_first    (gather_release_first),
     .release_gather_last     (gather_release_last),
+    .release_gather_cells    (gather_release_cells),
     .release_gather_ready    (gather_release_ready),
     .release_insert_valid    (insert_release_valid),
     .release_insert_first    (insert_release_first),
@@ -353,7 +359,9 @@ module fru
   logic [255:0]         write_data;
   logic                 write_ready;
   logic                 write_held_valid;
-  logic [2:0]           write_held_pair;
+  logic [CELL_BITS-1:0] write_held_cell;
+  logic [1:0]           write_parked_valid;
+  logic [1:0][CELL_BITS-1:0] write_parked_cell;
   logic                 job_valid;
   insert_job_t          job;
 
@@ -371,12 +379,14 @@ module fru
     .verdict_room  (verdict_room),
     .pop_valid     (pop_valid),
     .pop_source    (pop_source),
-    .pop_first     (pop_first),
     .pop_ready     (pop_ready),
     .pop_cell      (pop_cell),
     .cell_return_valid  (cell_return_valid),
     .cell_return_source (cell_return_source),
     .cell_return_cells  (cell_return_cells),
+    .cells_spare        (cells_spare),
+    .cell_extra_valid   (cell_extra_valid),
+    .cell_extra_source  (cell_extra_source),
     .write_valid   (write_valid),
     .write_cell    (write_cell),
     .write_word    (write_word),
@@ -405,7 +415,9 @@ module fru
     .write_data      (write_data),
     .write_ready     (write_ready),
     .write_held_valid (write_held_valid),
-    .write_held_pair (write_held_pair),
+    .write_held_cell (write_held_cell),
+    .write_parked_valid (write_parked_valid),
+    .write_parked_cell (write_parked_cell),
     .read_valid      (read_valid),
     .read_cell       (read_cell),
     .read_data_valid (read_data_valid),
@@ -497,7 +509,9 @@ module fru
     .write_valid            (write_valid),
     .write_cell             (write_cell),
     .write_held_valid       (write_held_valid),
-    .write_held_pair        (write_held_pair),
+    .write_held_cell        (write_held_cell),
+    .write_parked_valid     (write_parked_valid),
+    .write_parked_cell      (write_parked_cell),
     .read_valid             (read_valid),
     .read_cell              (read_cell),
     .read_data_valid        (read_data_valid),
@@ -505,6 +519,7 @@ module fru
     .release_valid          (gather_release_valid),
     .release_first          (gather_release_first),
     .release_last           (gather_release_last),
+    .release_cells          (gather_release_cells),
     .release_ready          (gather_release_ready),
     .free_valid             (gather_free_valid),
     .free_descriptor        (gather_free_descriptor),

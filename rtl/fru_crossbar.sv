@@ -4,9 +4,9 @@
 // channel register, and the channel registers meet in one 3-to-1 mux at the
 // output register. Every bank sees the same four stages, so a read returns
 // exactly GATHER_LATENCY cycles after it is issued, and a read always wins
-// its pair. A word write first waits in the port register, where the gather
-// can see it before it issues a read, and it stays there while its pair is
-// read.
+// its pair. A word write first waits in the port register, and one that
+// can't go to its bank from there is parked in one of two places until its
+// pair is free, so write_ready falls only while both places stay taken.
 module fru_crossbar
   import fru_pkg::*;
 #(
@@ -23,7 +23,9 @@ module fru_crossbar
   input  logic [255:0]          write_data,
   output logic                  write_ready,
   output logic                  write_held_valid,
-  output logic [2:0]            write_held_pair,
+  output logic [CELL_BITS-1:0]  write_held_cell,
+  output logic [1:0]            write_parked_valid,
+  output logic [1:0][CELL_BITS-1:0] write_parked_cell,
 
   // Cell reads from the gather; data follows GATHER_LATENCY cycles later
   input  logic                  read_valid,
@@ -51,11 +53,7 @@ module fru_crossbar
 
   assign read_pair = read_cell[10:8];
   assign write_pair = held_cell[10:8];
-  assign write_accept = held_valid & ~(read_valid & (read_pair == write_pair));
-  assign write_ready = ~held_valid | write_accept;
   assign write_take = write_valid & write_ready;
-  assign write_held_valid = held_valid;
-  assign write_held_pair = write_pair;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -78,6 +76,100 @@ module fru_crossbar
     held_data <= write_data;
   end
 
+  // Parking places
+  localparam int PARKS = 2;
+
+  logic [PARKS-1:0]                park_valid;
+  logic [PARKS-1:0][CELL_BITS-1:0] park_cell;
+  logic [PARKS-1:0]                park_word;
+  logic [PARKS-1:0][255:0]         park_data;
+  logic [PARKS-1:0]                park_ready;
+  logic [PARKS-1:0]                park_same;
+  logic [PARKS-1:0]                park_stays;
+  logic [PARKS-1:0]                park_load;
+  logic                 park_older;
+  logic                 park_room;
+  logic                 drain;
+  logic                 drain_index;
+  logic [CELL_BITS-1:0] drain_cell;
+  logic                 drain_word;
+  logic [255:0]         drain_data;
+  logic [2:0]           drain_pair;
+  logic                 held_read;
+  logic                 held_park;
+
+  // The older of two parked words on one pair must land first, and a held
+  // word waits behind a parked word of its pair, so that a later write to a
+  // cell never overtakes an earlier one. Words on different pairs go in any
+  // order.
+  always_comb begin
+    for (int k = 0; k < PARKS; k++) begin
+      park_ready[k] = park_valid[k] & ~(read_valid & (read_pair == park_cell[k][10:8]));
+      park_same[k] = park_valid[k] & (park_cell[k][10:8] == write_pair);
+    end
+    drain = park_ready[0] | park_ready[1];
+    drain_index = (park_ready[0] & park_ready[1]) ? park_older : park_ready[1];
+    drain_cell = park_cell[drain_index];
+    drain_word = park_word[drain_index];
+    drain_data = park_data[drain_index];
+  end
+
+  // Held word: to its bank, to a parking place, or it stays
+  assign drain_pair = drain_cell[10:8];
+  assign held_read = read_valid & (read_pair == write_pair);
+  assign write_accept = held_valid & ~held_read & ~(park_same[0] | park_same[1])
+                      & ~(drain & (drain_pair[2:1] == write_pair[2:1]));
+  assign park_room = ~park_valid[0] | ~park_valid[1] | drain;
+  assign held_park = held_valid & ~write_accept & park_room;
+  assign write_ready = ~held_valid | write_accept | park_room;
+
+  always_comb begin
+    for (int k = 0; k < PARKS; k++) begin
+      park_stays[k] = park_valid[k] & ~(drain & (drain_index == 1'(k)));
+    end
+    park_load[0] = held_park & ~park_stays[0];
+    park_load[1] = held_park & park_stays[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      park_older <= 1'b0;
+    end else if (park_load[0] | park_load[1]) begin
+      park_older <= park_load[0];
+    end
+  end
+
+  for (genvar k = 0; k < PARKS; k++) begin : g_park
+    logic park_clk;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        park_valid[k] <= 1'b0;
+      end else begin
+        park_valid[k] <= park_load[k] | park_stays[k];
+      end
+    end
+
+    fru_clock_gate u_park_gate (
+      .clk         (clk),
+      .enable      (park_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      park_cell[k] <= held_cell;
+      park_word[k] <= held_word;
+      park_data[k] <= held_data;
+    end
+  end
+
+  // Waiting words, for the gather's choice to give way
+  assign write_held_valid = held_valid;
+  assign write_held_cell = held_cell;
+  assign write_parked_valid = park_valid;
+  assign write_parked_cell = park_cell;
+
   // Channels
   logic [512*CHANNELS-1:0]     channel_data;
   logic [SLICES*CHANNELS-1:0]  channel_read_late;
@@ -86,22 +178,24 @@ module fru_crossbar
     localparam int PAIRS_HERE = (2 * channel + 1 < PAIRS) ? 2 : 1;
     localparam logic [1:0] CHANNEL_ID = channel;
 
-    // Write data station
+    // Write data station, for the held word or a parked one
     logic         write_here;
+    logic         drain_here;
     logic         write_data_clk;
     logic [255:0] write_station;
 
     assign write_here = write_accept & (write_pair[2:1] == CHANNEL_ID);
+    assign drain_here = drain & (drain_pair[2:1] == CHANNEL_ID);
 
     fru_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_here),
+      .enable      (write_here | drain_here),
       .test_enable (scan_en),
       .gated_clk   (write_data_clk)
     );
 
     always_ff @(posedge write_data_clk) begin
-      write_station <= held_data;
+      write_station <= drain_here ? drain_data : held_data;
     end
 
     // Banks, each driven from its own station flops
@@ -116,11 +210,13 @@ module fru_crossbar
 
       for (genvar row = 0; row < 2; row++) begin : g_bank
         logic       write_hit;
+        logic       drain_hit;
         logic       enable;
         logic       write;
         logic [7:0] address;
 
-        assign write_hit = write_accept & (write_pair == PAIR) & (held_word == row[0]);
+        assign drain_hit = drain & (drain_pair == PAIR) & (drain_word == row[0]);
+        assign write_hit = (write_accept & (write_pair == PAIR) & (held_word == row[0])) | drain_hit;
 
         always_ff @(posedge clk) begin
           if (!reset_n) begin
@@ -133,7 +229,7 @@ module fru_crossbar
         end
 
         always_ff @(posedge clk) begin
-          address <= read_hit ? read_cell[7:0] : held_cell[7:0];
+          address <= read_hit ? read_cell[7:0] : drain_hit ? drain_cell[7:0] : held_cell[7:0];
         end
 
         fru_sram #(

@@ -35,12 +35,13 @@ module fru_gather_engine
   input  logic                  walk_result_valid,
   input  logic [CELL_BITS-1:0]  walk_result_next,
 
-  // The writer's word and the crossbar's port register, for giving way on a
-  // bank pair
+  // Words on their way to the banks, for giving way on a bank pair
   input  logic                  write_valid,
   input  logic [CELL_BITS-1:0]  write_cell,
   input  logic                  write_held_valid,
-  input  logic [2:0]            write_held_pair,
+  input  logic [CELL_BITS-1:0]  write_held_cell,
+  input  logic [1:0]            write_parked_valid,
+  input  logic [1:0][CELL_BITS-1:0] write_parked_cell,
 
   // Cell reads
   output logic                  read_valid,
@@ -52,6 +53,7 @@ module fru_gather_engine
   output logic                  release_valid,
   output logic [CELL_BITS-1:0]  release_first,
   output logic [CELL_BITS-1:0]  release_last,
+  output logic [7:0]            release_cells,
   input  logic                  release_ready,
   output logic                  free_valid,
   output logic [DESC_BITS-1:0]  free_descriptor,
@@ -93,6 +95,7 @@ module fru_gather_engine
 
   typedef struct packed {
     logic [CELL_BITS-1:0]  first_cell;
+    logic [CELL_BITS-1:0]  last_cell;
     logic [10:0]           first_index;
     logic [10:0]           last_index;
     logic [3:0]            lane_first;
@@ -107,6 +110,7 @@ module fru_gather_engine
 
   typedef struct packed {
     logic [CELL_BITS-1:0]  address;
+    logic [CELL_BITS-1:0]  run_last;
     logic [3:0]            lane_low;
     logic [3:0]            lane_high;
     logic                  node_end;
@@ -124,6 +128,7 @@ module fru_gather_engine
   typedef struct packed {
     logic [CELL_BITS-1:0]  first_cell;
     logic [CELL_BITS-1:0]  last_cell;
+    logic [7:0]            run_cells;
     logic                  free_node;
     logic [DESC_BITS-1:0]  descriptor;
     logic [1:0]            level;
@@ -137,6 +142,7 @@ module fru_gather_engine
     logic                  release_run;
     logic [CELL_BITS-1:0]  first_cell;
     logic [CELL_BITS-1:0]  last_cell;
+    logic [7:0]            cells;
     logic                  free_context;
     logic [CTX_BITS-1:0]   context_id;
   } release_entry_t;
@@ -637,6 +643,7 @@ module fru_gather_engine
     four_data <= three_data;
     four_job_last <= three_node.job_last;
     four_segment.first_cell <= three_node.first_cell;
+    four_segment.last_cell <= three_node.last_cell;
     four_segment.first_index <= three_skip[16:6];
     four_segment.last_index <= three_last_byte[16:6];
     four_segment.lane_first <= three_skip[5:2];
@@ -653,6 +660,7 @@ module fru_gather_engine
     four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
     four_retire.first_cell <= three_node.first_cell;
     four_retire.last_cell <= three_node.last_cell;
+    four_retire.run_cells <= three_last_byte[16:14] == '0 ? 8'(three_last_byte[13:6]) + 8'd1 : 8'd0;
     four_retire.free_node <= !three_node.marker && three_kind != GATHER_PASS;
     four_retire.descriptor <= three_node.descriptor;
     four_retire.level <= three_node.level;
@@ -781,6 +789,7 @@ module fru_gather_engine
     assign cell_push[lane] = need_push & ~cell_full[lane];
     always_comb begin
       cell_in[lane].address = cell_now;
+      cell_in[lane].run_last = segment.last_cell;
       cell_in[lane].lane_low = at_first ? segment.lane_first : 4'd0;
       cell_in[lane].lane_high = at_last ? segment.lane_last : 4'd15;
       cell_in[lane].node_end = at_last;
@@ -971,20 +980,35 @@ module fru_gather_engine
                      & ~(plan_stall & walk_ahead);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
 
-  // A read that is far enough ahead of the egress gives way to the word write
-  // that it would meet in the crossbar's port register in the next cycle. That
-  // is the word held there if the read now in the crossbar keeps it, and else
-  // the writer's word.
-  logic       write_stays;
-  logic       write_next_valid;
-  logic [2:0] write_next_pair;
-  logic       write_clash;
+  // A read that is far enough ahead of the egress gives way to a word write
+  // that it would meet on its pair in the next cycle: the writer's word, the
+  // held word if the read now in the crossbar keeps it there, or a parked
+  // word. A read of a cell that still has a word on its way waits with no
+  // lead too, because the read would win the pair and return the old word.
+  localparam int WAITING_WORDS = 4;
 
-  assign write_stays = write_held_valid & read_valid & (read_cell[10:8] == write_held_pair);
-  assign write_next_valid = write_stays | write_valid;
-  assign write_next_pair = write_stays ? write_held_pair : write_cell[10:8];
-  assign write_clash = write_next_valid & (write_next_pair == issue_entry.address[10:8])
-                     & (issue_entry.rewrite ? read_ahead_head : read_ahead);
+  logic [WAITING_WORDS-1:0]                waiting_valid;
+  logic [WAITING_WORDS-1:0][CELL_BITS-1:0] waiting_cell;
+  logic [WAITING_WORDS-1:0]                waiting_lead;
+  logic [WAITING_WORDS-1:0]                pair_hit;
+  logic [WAITING_WORDS-1:0]                cell_hit;
+  logic                                    write_stays;
+  logic                                    write_clash;
+
+  assign write_stays = read_valid & (read_cell[10:8] == write_held_cell[10:8]);
+  assign waiting_valid = {write_parked_valid, write_held_valid, write_valid};
+  assign waiting_cell = {write_parked_cell, write_held_cell, write_cell};
+  assign waiting_lead = {2'b11, write_stays, 1'b1};
+
+  always_comb begin
+    for (int k = 0; k < WAITING_WORDS; k++) begin
+      pair_hit[k] = waiting_valid[k] & (waiting_cell[k][10:8] == issue_entry.address[10:8]);
+      cell_hit[k] = pair_hit[k] & (waiting_cell[k][7:0] == issue_entry.address[7:0]);
+    end
+  end
+
+  assign write_clash = (|(pair_hit & waiting_lead) & (issue_entry.rewrite ? read_ahead_head : read_ahead))
+                     | (|cell_hit);
   assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full)
                & ~write_clash;
   assign head_pop = issue & issue_entry.rewrite;
@@ -1107,10 +1131,38 @@ module fru_gather_engine
   assign retire_pop = retire_ready & ~retire_wait & ~release_full;
   assign release_push = retire_pop & (retire_run | retire_context);
 
+  // Whether each read node's walk ended on its run's last cell, in node
+  // order. Then the run's length is known here, and the free list can append
+  // it without a walk of its own.
+  logic reached_push;
+  logic reached_in;
+  logic reached_head;
+
+  assign reached_push = issue & issue_entry.node_end;
+  assign reached_in = issue_entry.address == issue_entry.run_last;
+
+  fru_gather_fifo #(
+    .WIDTH (1),
+    .DEPTH (RETIRE_QUEUE)
+  ) u_reached (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .push      (reached_push),
+    .push_data (reached_in),
+    .pop       (retire_pop & retire_read),
+    .pop_data  (reached_head),
+    .fast_data (),
+    .not_empty (),
+    .full      (),
+    .count     ()
+  );
+
   always_comb begin
     release_in.release_run = retire_head.release_run;
     release_in.first_cell = retire_head.first_cell;
     release_in.last_cell = retire_head.last_cell;
+    release_in.cells = (retire_read & reached_head) ? retire_head.run_cells : 8'd0;
     release_in.free_context = retire_head.free_context;
     release_in.context_id = retire_head.context_id;
   end
@@ -1171,6 +1223,7 @@ module fru_gather_engine
     if (release_pop) begin
       release_first <= release_head.first_cell;
       release_last <= release_head.last_cell;
+      release_cells <= release_head.cells;
       context_next <= release_head.context_id;
     end
     if (context_pending) begin

@@ -45,6 +45,7 @@ module gather_tb;
   logic                 release_valid;
   logic [CELL_BITS-1:0] release_first;
   logic [CELL_BITS-1:0] release_last;
+  logic [7:0]           release_cells;
   logic                 release_ready = 1'b0;
   logic                 free_valid;
   logic [DESC_BITS-1:0] free_descriptor;
@@ -65,7 +66,9 @@ module gather_tb;
   logic [255:0]         write_data = '0;
   logic                 write_ready;
   logic                 write_held_valid;
-  logic [2:0]           write_held_pair;
+  logic [CELL_BITS-1:0] write_held_cell;
+  logic [1:0]           write_parked_valid;
+  logic [1:0][CELL_BITS-1:0] write_parked_cell;
 
   fru_gather_engine dut (.*);
 
@@ -79,7 +82,9 @@ module gather_tb;
     .write_data      (write_data),
     .write_ready     (write_ready),
     .write_held_valid (write_held_valid),
-    .write_held_pair (write_held_pair),
+    .write_held_cell (write_held_cell),
+    .write_parked_valid (write_parked_valid),
+    .write_parked_cell (write_parked_cell),
     .read_valid      (read_valid),
     .read_cell       (read_cell),
     .read_data_valid (read_data_valid),
@@ -117,6 +122,7 @@ module gather_tb;
   // Runs that the gather must release, keyed by first cell
   int  run_last [CELLS];
   int  run_cells [CELLS][$];
+  int  counted_releases;
   bit  run_open [CELLS];
   int  last_read [CELLS];
 
@@ -319,7 +325,13 @@ module gather_tb;
         automatic int first = release_first;
         if (first >= CELLS || !run_open[first] || run_last[first] != release_last) begin
           fail($sformatf("release of unknown run %0d..%0d", release_first, release_last));
+        end else if (release_cells != 0 && int'(release_cells) != run_cells[first].size()) begin
+          fail($sformatf("release of run %0d..%0d counted as %0d cells, not %0d", release_first, release_last,
+                         release_cells, run_cells[first].size()));
         end else begin
+          if (release_cells != 0) begin
+            counted_releases++;
+          end
           foreach (run_cells[first][i]) begin
             automatic int c = run_cells[first][i];
             if (cycle - last_read[c] <= GATHER_LATENCY) begin
@@ -744,8 +756,8 @@ module gather_tb;
   end
 
   task automatic report();
-    $display("mode %0d seed %0d: %0d jobs, %0d packets, %0d beats in %0d cycles, %0d gaps",
-             MODE, SEED, JOBS, packets_seen, beats, cycle, gaps);
+    $display("mode %0d seed %0d: %0d jobs, %0d packets, %0d beats in %0d cycles, %0d gaps, %0d runs counted",
+             MODE, SEED, JOBS, packets_seen, beats, cycle, gaps, counted_releases);
     $display("gather mode %0d seed %0d: %0d passed, %0d failed", MODE, SEED,
              errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;

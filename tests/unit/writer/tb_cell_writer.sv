@@ -16,12 +16,14 @@ module tb_cell_writer;
   logic                 verdict_room;
   logic                 pop_valid;
   logic [1:0]           pop_source;
-  logic                 pop_first;
   logic                 pop_ready = 1'b0;
   logic [CELL_BITS-1:0] pop_cell = '0;
   logic                 cell_return_valid;
   logic [1:0]           cell_return_source;
   logic [7:0]           cell_return_cells;
+  logic [2:0]           cells_spare = 3'b111;
+  logic                 cell_extra_valid;
+  logic [1:0]           cell_extra_source;
   logic                 write_valid;
   logic [CELL_BITS-1:0] write_cell;
   logic                 write_word;
@@ -48,6 +50,7 @@ module tb_cell_writer;
     int        bytes [$];
     int        first_cycle;
     bit        may_overflow;
+    int        extra;
   } packet_t;
 
   packet_t packets [$];
@@ -67,11 +70,12 @@ module tb_cell_writer;
   // the reserved cells it leaves must come back in one return.
   int      pop_log_cell [$];
   int      pop_log_source [$];
-  bit      pop_log_first [$];
   int      return_log_source [$];
   int      return_log_cells [$];
   int      run_cells [int][$];
   int      next_cell = 0;
+  int      extra_log_source [$];
+
 
   // Written words and jobs
   logic [255:0] memory [int];
@@ -161,7 +165,15 @@ module tb_cell_writer;
     end else if (kind == VERDICT_DROP) begin
       p.verdict.cells = 8'd0;
     end else begin
-      p.verdict.cells = 8'(cells_for(stated + pad) + cells_adjust);
+      p.verdict.cells = 8'(cells_for(stated) + cells_adjust);
+    end
+
+    // Padding past a pass-through packet's reserved cells takes more cells
+    // from the same source while it has spare ones
+    p.extra = 0;
+    if (kind != VERDICT_INSERT && kind != VERDICT_DROP && !user && cells_for(p.length) > int'(p.verdict.cells)
+        && (kind == VERDICT_PASS_UNSUPPORTED || p.length >= stated) && cells_spare[p.verdict.source]) begin
+      p.extra = cells_for(p.length) - int'(p.verdict.cells);
     end
 
     // Outcome
@@ -184,10 +196,14 @@ module tb_cell_writer;
       p.expect_kind = JOB_DROP;
       p.expect_drop = DROP_MALFORMED;
       p.expect_counter = COUNT_DROP_ERROR;
-    end else if (cells_for(p.stored.size()) > p.verdict.cells) begin
+    end else if (kind == VERDICT_INSERT && cells_for(p.stored.size()) > p.verdict.cells) begin
       p.expect_kind = JOB_DROP;
       p.expect_drop = DROP_TOO_LONG;
       p.expect_counter = COUNT_DROP_ERROR;
+    end else if (kind != VERDICT_INSERT && cells_for(p.stored.size()) > int'(p.verdict.cells) + p.extra) begin
+      p.expect_kind = JOB_DROP;
+      p.expect_drop = DROP_NO_CELLS;
+      p.expect_counter = COUNT_DROP_NO_CELLS;
     end else if (kind == VERDICT_INSERT) begin
       p.expect_kind = JOB_INSERT;
     end else begin
@@ -293,13 +309,13 @@ module tb_cell_writer;
     if (pop_valid && pop_ready) begin
       pop_log_cell.push_back(next_cell);
       pop_log_source.push_back(pop_source);
-      pop_log_first.push_back(pop_first);
       next_cell = (next_cell + 1) % 2000;
     end
     if (cell_return_valid) begin
       return_log_source.push_back(cell_return_source);
       return_log_cells.push_back(cell_return_cells);
     end
+    if (cell_extra_valid) extra_log_source.push_back(cell_extra_source);
 
     // Writes
     if (write_valid && write_ready) begin
@@ -392,6 +408,7 @@ module tb_cell_writer;
     expect_count[COUNT_FRAGMENTS_IN] = packets.size();
     if (pop_log_cell.size() != 0) fail($sformatf("%0d popped cells in no job", pop_log_cell.size()));
     if (return_log_cells.size() != 0) fail($sformatf("%0d returns for no run", return_log_cells.size()));
+    if (extra_log_source.size() != 0) fail($sformatf("%0d extra cells for no run", extra_log_source.size()));
     for (int c = 0; c < COUNTERS; c++)
       if (event_count[c] != expect_count[c]) fail($sformatf("counter %0d: %0d events, expected %0d", c, event_count[c], expect_count[c]));
   endtask
@@ -401,6 +418,15 @@ module tb_cell_writer;
   task automatic check_run(int pi, insert_job_t j);
     int reserved = packets[pi].verdict.cells;
     int named = 0;
+    for (int e = 0; e < packets[pi].extra; e++) begin
+      if (extra_log_source.size() == 0) begin
+        fail($sformatf("packet %0d: %0d cells past the reservation, %0d reported", pi, packets[pi].extra, e));
+        break;
+      end
+      if (extra_log_source[0] != int'(packets[pi].verdict.source)) fail($sformatf("packet %0d: extra cell source", pi));
+      void'(extra_log_source.pop_front());
+    end
+    reserved += packets[pi].extra;
     if (reserved == 0) begin
       if (j.first_cell != CELL_BITS'(CELL_NONE) || j.last_cell != CELL_BITS'(CELL_NONE)) fail($sformatf("packet %0d: empty run names cells", pi));
       return;
@@ -419,10 +445,8 @@ module tb_cell_writer;
       for (int c = 0; c < named; c++) begin
         if (pop_log_source[0] != int'(packets[pi].verdict.source))
           fail($sformatf("packet %0d: pop source %0d, expected %0d", pi, pop_log_source[0], packets[pi].verdict.source));
-        if (pop_log_first[0] != (c == 0)) fail($sformatf("packet %0d: pop_first wrong on cell %0d", pi, c));
         run_cells[pi].push_back(pop_log_cell.pop_front());
         void'(pop_log_source.pop_front());
-        void'(pop_log_first.pop_front());
       end
     end
     if (named < reserved) begin
@@ -489,9 +513,9 @@ module tb_cell_writer;
     overflows = 0;
     pop_log_cell.delete();
     pop_log_source.delete();
-    pop_log_first.delete();
     return_log_source.delete();
     return_log_cells.delete();
+    extra_log_source.delete();
     run_cells.delete();
     memory.delete();
     writes_to.delete();
@@ -559,6 +583,37 @@ module tb_cell_writer;
     verdict_gap = 1;
     packet_spacing = 0;
     verdict_spread = 12;
+
+    // Padding past the reserved cells of pass-through packets among 100-byte
+    // fragments at about 200 Gb/s: the run grows by one cell every two beats
+    // without holding up the packets behind it
+    restart();
+    gap_rate = 22;
+    pop_rate = 100;
+    write_rate = 100;
+    repeat (300) begin
+      if ($urandom_range(99) < 20)
+        add_packet(VERDICT_PASS_ROOM + $urandom_range(2), 1'b0, $urandom_range(1, 5000), 20, 8 * $urandom_range(0, 10),
+                   $urandom_range(1, 2000), 0, 1'b0, 0, DROP_NONE);
+      else
+        add_packet(VERDICT_INSERT, 1'b0, $urandom_range(1, 5000), 20, 80, 0, 0, 1'b0, 0, DROP_NONE);
+    end
+    run_until_idle();
+    check_all();
+    if (overflows != 0) fail("padding held up the ingress");
+    $display("padding at line rate: %0d packets, %0d jobs", packets.size(), jobs.size());
+
+    // No spare cells: padding past the reservation drops the packet
+    restart();
+    gap_rate = 30;
+    pop_rate = 90;
+    write_rate = 90;
+    cells_spare = 3'b010;
+    repeat (200) add_random();
+    run_until_idle();
+    check_all();
+    cells_spare = 3'b111;
+    $display("no spare cells: %0d packets, %0d jobs", packets.size(), jobs.size());
 
     // Design point: 100-byte IPv4 fragments back to back, with write stalls of
     // one or two cycles (7.5% of cycles)
