@@ -321,10 +321,12 @@ signoff:
 
 BENCH_BUILD := build/bench
 BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_RUNS := workload ordered overlap invalid collision timeout exhaust \
-  reset_core reset_axil reset_both train registers \
-  descriptors admission passthrough padding line_rate completions \
-  signatures interleaved
+# The sign-off bench takes at most twelve runs, so some runs hold several
+# tests, which run one after another from both resets (design.json has the
+# same list)
+BENCH_RUNS := workload ordered,overlap invalid,collision timeout exhaust \
+  reset_core,reset_axil,reset_both train registers,descriptors \
+  admission,passthrough,padding line_rate completions signatures,interleaved
 BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
 BENCH_FILES := tests/bench/fru_tb.sv
 BENCH_BIN := $(BENCH_BUILD)/obj/fru_tb

@@ -63,25 +63,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=ordered",
-      "+test=overlap",
-      "+test=invalid",
-      "+test=collision",
+      "+test=ordered,overlap",
+      "+test=invalid,collision",
       "+test=timeout",
       "+test=exhaust",
-      "+test=reset_core",
-      "+test=reset_axil",
-      "+test=reset_both",
+      "+test=reset_core,reset_axil,reset_both",
       "+test=train",
-      "+test=registers",
-      "+test=descriptors",
-      "+test=admission",
-      "+test=passthrough",
-      "+test=padding",
+      "+test=registers,descriptors",
+      "+test=admission,passthrough,padding",
       "+test=line_rate",
       "+test=completions",
-      "+test=signatures",
-      "+test=interleaved"
+      "+test=signatures,interleaved"
     ]
   },
   "spec": "doc/interface.rst",

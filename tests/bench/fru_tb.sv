@@ -972,8 +972,8 @@ module fru_tb;
   endtask
 
   // Main
-  initial begin
-    errors = 0;
+  // Bench state and both resets asserted, ahead of each test of the run
+  task automatic prepare();
     scenario = 0;
     cycle = 0;
     cycle_limit = 0;
@@ -1048,34 +1048,61 @@ module fru_tb;
     for (int index = 0; index < RECORDS; index++) begin
       script[index] = '0;
     end
+  endtask
 
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "ordered";
+  // A run names one test, or several separated by commas, which then run one
+  // after another, each from both resets
+  initial begin
+    string tests;
+    string names [$];
+    int start;
+
+    errors = 0;
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "ordered";
     end
-    case_file = {"tests/cases/", test, ".hex"};
-    $readmemh(case_file, script);
-    if (script[0][319:312] != OP_LIMIT) begin
-      $display("BENCH FAIL: no case file %s", case_file);
-      $finish;
+    start = 0;
+    for (int index = 0; index <= tests.len(); index++) begin
+      if (index == tests.len() || tests[index] == ",") begin
+        names.push_back(tests.substr(start, index - 1));
+        start = index + 1;
+      end
     end
 
-    // Both resets from power-up; port checks start once the reset pipelines are full
-    repeat (8) @(posedge clk);
-    checks_on = 1'b1;
-    repeat (8) @(posedge clk);
-    settle_after_edge();
-    rst_n = 1'b1;
-    s_axil_aresetn = 1'b1;
-    repeat (8) @(posedge clk);
+    foreach (names[name]) begin
+      test = names[name];
+      if (name > 0) begin
+        settle_after_edge();
+      end
+      prepare();
+      case_file = {"tests/cases/", test, ".hex"};
+      $readmemh(case_file, script);
+      if (script[0][319:312] != OP_LIMIT) begin
+        $display("BENCH FAIL: no case file %s", case_file);
+        $finish;
+      end
 
-    run_script();
+      // Port checks start once the reset pipelines are full
+      repeat (8) @(posedge clk);
+      settle_after_edge();
+      cycle = 0;
+      checks_on = 1'b1;
+      repeat (8) @(posedge clk);
+      settle_after_edge();
+      rst_n = 1'b1;
+      s_axil_aresetn = 1'b1;
+      repeat (8) @(posedge clk);
 
-    repeat (4) @(posedge clk);
-    if (test == "train" && !train_figure_printed) begin
-      fail($sformatf("no counter check in scenario %0d for the shuffled train figure", SHUFFLED_TRAIN_SCENARIO));
+      run_script();
+
+      repeat (4) @(posedge clk);
+      if (test == "train" && !train_figure_printed) begin
+        fail($sformatf("no counter check in scenario %0d for the shuffled train figure", SHUFFLED_TRAIN_SCENARIO));
+      end
+      $display("%s: %0d packets out, %0d datagrams, %0d egress gaps, %0d cycles",
+               test, packets_received, datagrams_received, egress_gaps, cycle);
     end
-    $display("%s: %0d packets out, %0d datagrams, %0d egress gaps, %0d cycles",
-             test, packets_received, datagrams_received, egress_gaps, cycle);
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
