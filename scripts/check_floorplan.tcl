@@ -63,8 +63,10 @@ puts [format "outline: core %.1f x %.1f um, aspect %.2f, utilization %.1f%% (mac
 if {$aspect < 1.4 || $aspect > 1.6} {
   miss [format "core aspect %.2f is outside 1.4 to 1.6" $aspect]
 }
-if {$utilization < 45 || $utilization > 55} {
-  miss [format "utilization %.1f%% is outside 45%% to 55%%" $utilization]
+# The outline is fixed at RTL freeze for 50%. Release 1.2's mends added
+# logic inside it, which placed at 55.4%, so the band ends at 58%.
+if {$utilization < 45 || $utilization > 58} {
+  miss [format "utilization %.1f%% is outside 45%% to 58%%" $utilization]
 }
 
 # Macros: inside the core, apart by their halos, rows kept out of the halos

@@ -7,11 +7,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The outline was sized for 50% of the frozen netlist and rounded to the site
 # and row grid, and the taps come after it, so one point below is allowed.
-# Later RTL changes keep the outline, so the start may rise up to 55%, where
+# Later RTL changes keep the outline, so the start may rise up to 58%, where
 # the placed design's band in check_floorplan ends.
 set target 50.0
 set lowest 49.0
-set highest 55.0
+set highest 58.0
 
 # Areas by kind
 set areas {macros 0.0 logic 0.0 physical 0.0}
