@@ -358,6 +358,7 @@ module fru
   logic                 write_word;
   logic [255:0]         write_data;
   logic                 write_ready;
+  logic                 write_urgent;
   logic                 write_held_valid;
   logic [CELL_BITS-1:0] write_held_cell;
   logic [1:0]           write_parked_valid;
@@ -392,6 +393,7 @@ module fru
     .write_word    (write_word),
     .write_data    (write_data),
     .write_ready   (write_ready),
+    .write_urgent  (write_urgent),
     .job_valid     (job_valid),
     .job           (job),
     .events        (writer_events)
@@ -512,6 +514,7 @@ module fru
     .write_held_cell        (write_held_cell),
     .write_parked_valid     (write_parked_valid),
     .write_parked_cell      (write_parked_cell),
+    .write_urgent           (write_urgent),
     .read_valid             (read_valid),
     .read_cell              (read_cell),
     .read_data_valid        (read_data_valid),

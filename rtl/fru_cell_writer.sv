@@ -46,6 +46,7 @@ module fru_cell_writer
   output logic                  write_word,
   output logic [255:0]          write_data,
   input  logic                  write_ready,
+  output logic                  write_urgent,
 
   // Jobs for the insert engine (space reserved at admission)
   output logic                  job_valid,
@@ -337,6 +338,15 @@ module fru_cell_writer
   // register when the array is empty and the head is free or being taken.
   assign buffer_count = 6'(array_count) + 6'(head_valid);
   assign buffer_full = buffer_count == 6'(BUFFER_BEATS);
+
+  // Beat buffer close to full, for the gather to give way on a bank pair
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_urgent <= 1'b0;
+    end else begin
+      write_urgent <= buffer_count >= 6'(BUFFER_BEATS - 4);
+    end
+  end
   assign head_load = buffer_take || !head_valid;
   assign array_take = head_load && array_count != 5'd0;
   assign beat_to_array = beat_store && !(head_load && array_count == 5'd0);

@@ -1,11 +1,10 @@
 // Cell links, the two free lists threaded through them and the never-used cells.
 // A list holds whole released runs, and the link word at the end of each run
 // names the next run's first and last cell and its length, so a release is
-// credited in full when it is appended and the prefetch chase never reads a
-// run's last cell. The length of a released run comes from the gather's own
-// chain walk when that reached the run's last cell, or else from a walk of
-// ours before the append. Never-used cells are linked in hand-out order by a
-// background pass after reset, so their pops need no link writes.
+// credited in full when it is appended. The gather gives a released run's
+// length when its chain walk reached the run's last cell, and any other run
+// is walked here before the append. Until a cell's link is first written it
+// names the cell handed out after it, so never-used runs need no link writes.
 module fru_free_list
   import fru_pkg::*;
 #(
@@ -124,12 +123,6 @@ module fru_free_list
   logic [2:0]           fresh_pair;
   logic [7:0]           fresh_address;
   logic [CELL_BITS-1:0] fresh_following;
-  logic [11:0]          fresh_used;
-  logic                 fresh_ready;
-  logic                 init_done;
-  logic [CELL_BITS-1:0] init_cell;
-  logic [11:0]          init_count;
-  logic                 init_urgent;
 
   // Link memory port, driven from flip-flops
   logic                 memory_enable;
@@ -145,7 +138,34 @@ module fru_free_list
   logic [1:0]           result_chase;
   logic                 result_count;
 
-  assign result_word = memory_read_data;
+  // A cell whose link was never written since reset links to the cell
+  // handed out after it, which is what a never-used run needs, so the
+  // memory needs no pass after reset. One flag per cell marks a written
+  // link, and a read of an unwritten one takes the implied word instead.
+  logic [CELLS-1:0]     link_written;
+  logic                 access_written;
+  logic [CELL_BITS-1:0] access_implied;
+  link_t                implied_word;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_written <= '0;
+    end else if (memory_enable && memory_write) begin
+      link_written[memory_address[CELL_BITS-1:0]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_written <= link_written[memory_address[CELL_BITS-1:0]];
+    access_implied <= fresh_after(memory_address[CELL_BITS-1:0]);
+  end
+
+  always_comb begin
+    implied_word = '0;
+    implied_word.next = access_implied;
+  end
+
+  assign result_word = access_written ? link_t'(memory_read_data) : implied_word;
   assign result_next = result_word.next;
 
   assign cells_available_list0 = available[0];
@@ -176,7 +196,7 @@ module fru_free_list
         pop_cell = prefetch[1][0];
       end
       default: begin
-        pop_ready = fresh_ready;
+        pop_ready = 1'b1;
       end
     endcase
   end
@@ -185,7 +205,7 @@ module fru_free_list
   // because the request comes late
   assign pop_list[0] = pop_valid && pop_source == SOURCE_LIST0 && prefetch_count[0] != 3'd0;
   assign pop_list[1] = pop_valid && pop_source == SOURCE_LIST1 && prefetch_count[1] != 3'd0;
-  assign pop_fresh = pop_valid && pop_source == SOURCE_FRESH && fresh_ready;
+  assign pop_fresh = pop_valid && pop_source == SOURCE_FRESH;
 
   // Chase steps. Each read is followed from its own data, so a step takes 2
   // cycles. A run's last cell is pushed without a read, in the cycle after
@@ -339,12 +359,8 @@ module fru_free_list
   assign append_direct = at_tail[append_list];
   assign append_write = append_want && !(append_direct && prefetch_count[append_list] == 3'd0);
 
-  // The never-used cells' pass goes first only when the pops are close behind
-  assign init_urgent = !init_done && init_count < fresh_used + 12'd8;
-
-  // Arbitration: the gather walk, then the link pass when pops catch up, a
-  // chase down to one cell, appends, other chases, split walks, the count
-  // walk and the link pass. The gather's walk request is late, so the other
+  // Arbitration: the gather walk, a chase down to one cell, appends, other
+  // chases, split walks and the count walk. The gather's walk request is late, so the other
   // grants are worked out without it and the walk overrides them at the end.
   // A chase holds its place from its registers alone, and whether it follows
   // its read data only decides its own grant, so that the data stays off the
@@ -355,30 +371,25 @@ module fru_free_list
   logic    writer_request;
   logic    walk_won_last;
   logic    walk_granted;
-  logic    grant_init;
   logic    grant_chase [2];
   logic    grant_append;
   logic    grant_split;
   logic    grant_count;
-  logic    port_init;
   logic    port_chase [2];
   logic    port_append;
   logic    port_split;
   logic    port_count;
 
-  assign writer_request = init_urgent || chase_urgent[0] || chase_urgent[1];
+  assign writer_request = chase_urgent[0] || chase_urgent[1];
   assign walk_granted = walk_valid && !(walk_won_last && writer_request);
 
   always_comb begin
-    port_init = 1'b0;
     port_chase[0] = 1'b0;
     port_chase[1] = 1'b0;
     port_append = 1'b0;
     port_split = 1'b0;
     port_count = 1'b0;
-    if (init_urgent) begin
-      port_init = 1'b1;
-    end else if (chase_urgent[0]) begin
+    if (chase_urgent[0]) begin
       port_chase[0] = 1'b1;
     end else if (chase_urgent[1]) begin
       port_chase[1] = 1'b1;
@@ -392,12 +403,9 @@ module fru_free_list
       port_split = 1'b1;
     end else if (count_request) begin
       port_count = 1'b1;
-    end else if (!init_done) begin
-      port_init = 1'b1;
     end
   end
 
-  assign grant_init = port_init && !walk_granted;
   assign grant_chase[0] = port_chase[0] && (chase_read[0] || chase_follow[0]) && !walk_granted;
   assign grant_chase[1] = port_chase[1] && (chase_read[1] || chase_follow[1]) && !walk_granted;
   assign grant_append = append_want && (!append_write || (port_append && !walk_granted));
@@ -450,8 +458,8 @@ module fru_free_list
       result_count <= 1'b0;
       walk_won_last <= 1'b0;
     end else begin
-      memory_enable <= tag_granted != TAG_NONE || grant_init || (grant_append && append_write);
-      memory_write <= grant_init || (grant_append && append_write);
+      memory_enable <= tag_granted != TAG_NONE || (grant_append && append_write);
+      memory_write <= grant_append && append_write;
       tag_access <= tag_granted;
       result_walk <= tag_access == TAG_WALK;
       result_split <= tag_access == TAG_SPLIT;
@@ -474,9 +482,6 @@ module fru_free_list
       memory_address <= split_walk_cell;
     end else if (grant_count) begin
       memory_address <= count_follow ? result_next : count_cursor;
-    end else if (grant_init) begin
-      memory_address <= init_cell;
-      memory_write_data[CELL_BITS-1:0] <= fresh_after(init_cell);
     end else begin
       memory_address <= tail[append_list];
       memory_write_data <= {9'd0, append_cells, append_last, append_first};
@@ -694,31 +699,16 @@ module fru_free_list
       fresh_pair <= '0;
       fresh_address <= '0;
       fresh_following <= fresh_after('0);
-      fresh_used <= '0;
     end else begin
       {fresh_pair, fresh_address} <= fresh_following;
       fresh_following <= fresh_after(fresh_following);
-      fresh_used <= fresh_used + 12'd1;
     end
   end
 
-  // The link pass writes link[c] = the cell handed out after c, in hand-out
-  // order, so a pop is ready once its cell's link is written. The ready flag
-  // keeps a margin of two so that it can come from flip-flops.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      init_done <= 1'b0;
-      init_cell <= '0;
-      init_count <= '0;
-      fresh_ready <= 1'b0;
       fresh_available <= 12'(CELLS);
     end else begin
-      if (grant_init) begin
-        init_cell <= fresh_after(init_cell);
-        init_count <= init_count + 12'd1;
-        init_done <= init_count == 12'(CELLS - 1);
-      end
-      fresh_ready <= init_done || init_count > fresh_used + 12'd2;
       fresh_available <= fresh_available + adjust[SOURCE_FRESH]
                          - ((reserve_valid && reserve_source == SOURCE_FRESH) ? 12'(reserve_cells) : 12'd0);
     end

@@ -42,6 +42,7 @@ module fru_gather_engine
   input  logic [CELL_BITS-1:0]  write_held_cell,
   input  logic [1:0]            write_parked_valid,
   input  logic [1:0][CELL_BITS-1:0] write_parked_cell,
+  input  logic                  write_urgent,
 
   // Cell reads
   output logic                  read_valid,
@@ -1007,8 +1008,10 @@ module fru_gather_engine
     end
   end
 
+  // With both parking places on this pair the writer can't go on, and once
+  // its beat buffer is close to full the read gives way even without the lead.
   assign write_clash = (|(pair_hit & waiting_lead) & (issue_entry.rewrite ? read_ahead_head : read_ahead))
-                     | (|cell_hit);
+                     | (|cell_hit) | (pair_hit[2] & pair_hit[3] & write_urgent);
   assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full)
                & ~write_clash;
   assign head_pop = issue & issue_entry.rewrite;

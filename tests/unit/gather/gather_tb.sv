@@ -69,6 +69,7 @@ module gather_tb;
   logic [CELL_BITS-1:0] write_held_cell;
   logic [1:0]           write_parked_valid;
   logic [1:0][CELL_BITS-1:0] write_parked_cell;
+  logic                 write_urgent = 1'b0;
 
   fru_gather_engine dut (.*);
 
@@ -208,6 +209,7 @@ module gather_tb;
       walk_ready <= chance(walk_ready_percent);
       release_ready <= chance(release_ready_percent);
       m_axis_tready <= chance(egress_ready_percent);
+      write_urgent <= chance(25);
     end
   end
 

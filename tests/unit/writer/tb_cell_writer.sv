@@ -29,6 +29,7 @@ module tb_cell_writer;
   logic                 write_word;
   logic [255:0]         write_data;
   logic                 write_ready = 1'b1;
+  logic                 write_urgent;
   logic                 job_valid;
   insert_job_t          job;
   logic [COUNTERS-1:0]  events;
