@@ -145,7 +145,7 @@ module fru_tb;
   );
 
   // Error reporting
-  int errors;
+  int errors = 0;
   string test;
   int scenario;
 
@@ -1057,7 +1057,6 @@ module fru_tb;
     string names [$];
     int start;
 
-    errors = 0;
     if (!$value$plusargs("test=%s", tests)) begin
       tests = "ordered";
     end
@@ -1069,7 +1068,7 @@ module fru_tb;
       end
     end
 
-    foreach (names[name]) begin
+    for (int name = 0; name < names.size(); name++) begin
       test = names[name];
       if (name > 0) begin
         settle_after_edge();

@@ -1765,6 +1765,21 @@ def run_line_rate(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("right after a core reset, with the block disabled, 132-byte IPv4 fragments at 200 Gb/s")
+    # Every cell is still unused, and each packet's three cells are read back
+    # soon after they are written
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.reset_core(4)
+    packets = []
+    for _ in range(400):
+        flow = new_flow(rng, False)
+        packets.append(datagram(flow, [112, 40], rng.getrandbits(16))[0][2])
+    assert len(packets[0]) == 132
+    send_paced(case, packets)
+    case.settle(timeout=20000)
+    case.counters()
+    case.idle_state()
+
 
 def send_at_line_rate(case, packets):
     """104-byte fragments at 200 Gb/s: four idle cycles after every 25."""
@@ -1844,6 +1859,31 @@ def run_completions(case):
             for _, _, packet in datagram(flow, [80, 80, 40], rng.getrandbits(16)):
                 assert case.send(packet, gap=2) == "INSERTED"
     case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("four datagrams of 60 one-cell fragments in turn, each on one bank pair, read back while "
+                  "100-byte IPv4 fragments arrive at 200 Gb/s")
+    # After a core reset the never-used cells go to the bank pairs in turn,
+    # so with 8 banks each of four datagrams in turn holds one pair, and the
+    # gather reads that pair every cycle without running ahead of the egress
+    case.reset_core(4)
+    case.wait(2000)
+    flows = [new_flow(rng, False, set_index=4 * index) for index in range(4)]
+    held = [datagram(flow, [32] * 60, rng.getrandbits(16)) for flow in flows]
+    for index in range(60):
+        for fragments in held:
+            assert case.send(fragments[index][2], gap=8) == "INSERTED"
+    packets = []
+    for number in range(3):
+        half = number % 2
+        sets = rng.sample(range(half * fm.SETS // 2, (half + 1) * fm.SETS // 2), 8)
+        rounds = [datagram(new_flow(rng, False, set_index=set_index), [80] * 8, rng.getrandbits(16))
+                  for set_index in sets]
+        for index in range(8):
+            packets += [fragments[index][2] for fragments in rounds]
+    assert all(outcome == "INSERTED" for outcome in send_paced(case, packets))
+    case.settle(timeout=20000)
     case.counters()
     case.idle_state()
 
