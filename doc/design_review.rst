@@ -310,12 +310,16 @@ what is known to be open.
        writer's 22-beat buffer, losing 1 or 2 packets each. The workload's
        margin rests on one draw.
      - Serious
-     - None in release 1.1, whose RTL is frozen. The release 2.0 plan sizes
-       the job table for every job that can hold an entry (48). The beat
-       buffer has no fix yet.
-     - A probe on a scratch copy of the RTL, not kept in the repository.
-       No committed run starts the draw elsewhere.
-     - Open
+     - Release 1.2's mends of the gather queue, the insert engine's lanes
+       and the link memory. At df84a33, on a scratch copy that takes the
+       start value from the command line, ``workload``, ``interleaved`` and
+       ``completions`` passed from the reset value and 30 other start
+       values (93 of 93 runs). The workload's insert interval stayed
+       between 3.965 and 3.980 cycles, the job table's peak was 27 of 32
+       (``interleaved``) and the beat buffer's 17 of 22.
+     - That probe, not kept in the repository. No committed run starts the
+       draw elsewhere.
+     - Fixed, with a thin margin on the insert interval
 
 The budgets were recomputed in the same review and held at 12 banks: the
 outline (50.6% of 390 x 260 um with the planning estimate of the logic), the
@@ -453,6 +457,10 @@ and eight search lanes in the insert engine, with the link memory's new
 schedule. Each was reviewed apart from its design, from the requirements and
 the plan alone, and each fault was then checked against the RTL. A fault
 that the plan invited but the RTL does not have is kept with the reason.
+Rows M1 to M14 cover the lookup and the gather, M15 to M18 the insert
+engine's lanes, and M19 to M24 the link memory and the crossbar's parking
+places, the last after the mends of M25. M25 came from the bench runs once
+these changes were merged, and M26 from the same review.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +570,7 @@ that the plan invited but the RTL does not have is kept with the reason.
        head read) gives way to it. The ring grows to 112 lanes. Peak 16
        beats in that case.
      - ``completions``, scenario 4
-     - Fixed in the gather; scenario 4 also needs the link memory's rate
+     - Fixed
    * - M11
      - The plan gave the give-way as once for a cycle in one place and as
        a state rule in another.
@@ -593,4 +601,111 @@ that the plan invited but the RTL does not have is kept with the reason.
      - Figures and wording corrected (pass-through and discard jobs share
        the queue).
      - None (text)
+     - Fixed in the plan
+   * - M15
+     - A search reads a node whose queued write has not landed yet, and a
+       fragment inserted right behind another of its datagram drops out
+       of the list.
+     - Serious
+     - Not in the RTL. A lane waits in ``STATE_WAIT_WRITES`` while its
+       context has level writes queued (``writes_pending``), and the
+       retire stage waits for them too.
+     - None at the ports (RTL read)
+     - Not a fault
+   * - M16
+     - A start or a move down waits for the lane of its phase that holds
+       the level below. Steps along a level take at most 2 cycles, but a
+       move down took up to 28 cycles.
+     - Moderate
+     - None. We read the requirement's search step as a step along one
+       level, and the plan says that a move down can wait. If the move
+       down counts as a step, the bound is not met.
+     - ``tests/latency/level_step.sh`` (moves down at most 28, 24 and 24
+       cycles on levels 1 to 3, at 8c1be67)
+     - Open
+   * - M17
+     - The lane budget gave 4 to 6 search steps and 16 to 20 cycles, but
+       the plan's own model gives 7 to 9 steps, and the rows added to more.
+     - Minor
+     - Figures corrected: 14 to 18 cycles of steps, 22 to 28 in all.
+     - None (text)
+     - Fixed in the plan
+   * - M18
+     - "Four lanes gave one insert every 4.5 cycles at best" contradicts
+       the table, where 4.48 is the worst case.
+     - Minor
+     - The sentence names the traffic.
+     - None (text)
+     - Fixed in the plan
+   * - M19
+     - The never-used counter overtakes the link pass after reset, and the
+       gather walks a link that was never written.
+     - Serious
+     - Not in the RTL that was reviewed (a pop waited for its link). The
+       pass is now gone, see M21.
+     - ``line_rate``, scenario 6
+     - Not a fault
+   * - M20
+     - The gather reads a cell whose word is still parked and gets its old
+       contents.
+     - Serious
+     - A read of a cell that has a word in the port register, in a parking
+       place or from the writer waits for it, whatever its lead.
+     - None that forces the case. Every run checks each byte that leaves.
+     - Fixed
+   * - M21
+     - Right after a core reset, 132-byte fragments passing through at
+       200 Gb/s need a link pass write ahead of every never-used pop. The
+       port is asked for 1.14 accesses a cycle, the releases fall behind,
+       and the gather's release queue stops its planner, which leaves idle
+       cycles inside packets.
+     - Serious
+     - A flag per cell marks a link written since reset, and an unmarked
+       link reads as the cell handed out next. No pass is needed.
+     - ``line_rate``, scenario 6 (55 errors with the pass)
+     - Fixed
+   * - M22
+     - Datagrams of one-cell fragments on one bank pair are read back to
+       back without lead, both parking places wait on that pair, and the
+       writer's buffer overflows at the design point.
+     - Serious
+     - Once the writer's buffer holds 18 beats, a read gives way whatever
+       its lead while both parked words are on its pair.
+     - ``completions``, scenario 6 (a 21-beat datagram lost without it)
+     - Fixed
+   * - M23
+     - While the gather drains a backlog, the link port is asked for about
+       1.05 accesses a cycle, not the plan's 0.9.
+     - Moderate
+     - Figure corrected. The appends wait and their releases queue in the
+       gather's release queue of 48, which held at most 15 in a drain of
+       16 datagrams of 16 fragments.
+     - A probe of df84a33 (not kept); ``completions`` and ``line_rate``
+     - Fixed in the plan
+   * - M24
+     - The plan said the chase reads no run's last cell and that the free
+       list takes a run's length from the gather's walk reads, and the
+       link table left out runs of one cell.
+     - Minor
+     - Text and table corrected.
+     - None (text)
+     - Fixed in the plan
+   * - M25
+     - The free list learnt a released run's length only from a tracker of
+       16 recent gather walks. With the releases 48 nodes behind the reads
+       it had forgotten them, every release took a count walk, and the
+       full release queue stopped the gather's planner, which left idle
+       cycles inside packets.
+     - Serious
+     - The gather counts each node's cells and gives the length with the
+       release when its walk ended on the run's last cell. The tracker is
+       gone.
+     - ``completions``, scenario 4; ``interleaved``, scenario 2
+     - Fixed
+   * - M26
+     - The insert interval of the workload was given as 3.98 and 3.965 in
+       two places.
+     - Minor
+     - One figure, 3.977, from the workload run.
+     - ``workload``
      - Fixed in the plan

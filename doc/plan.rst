@@ -320,23 +320,23 @@ How a fragment moves
    a counter, which hands them out across the bank pairs in turn (pair first,
    then address). Handed out one pair at a time, they would put a whole
    datagram in one pair, and its gather reads would hold that pair while the
-   writer waits to write there. After reset the free list uses the spare
-   cycles of the link memory to write each never-used cell's link to the
-   cell handed out after it (1,024 writes), so a run of such cells is linked
-   without a write per pop. Once
-   the counter runs short, a run comes from the free list with more cells.
+   writer waits to write there. A link that has not been written since
+   reset reads as the cell handed out after it, which one flag per cell
+   marks, so a run of never-used cells is linked without a write. Once the
+   counter runs short, a run comes from the free list with more cells.
    Each list keeps its next cells prefetched, so the two-cycle read of a
    list head doesn't stall the writer. A released run goes back whole on the
    tail of the list with fewer cells in one write, which records the run's
    last cell and length beside the link. Both counts then stay exact, and
-   the chase that fills the prefetch reads no run's last cell.
+   the chase that fills the prefetch need not read the cell before a run's
+   last cell.
 
    The gather's walks have first claim on the link memory. They give way for
    one cycle only when a pop of the writer would otherwise stall. The gather
-   names only the first and last cell of a run when it frees it, but it has
-   just walked the run, and the free list takes the length from those walk
-   reads. The few runs that were not walked to their end (trimmed, discarded
-   or dropped) are counted by a walk of the free list before they go back.
+   has just walked a run when it frees it, so it gives the run's length with
+   its first and last cell. The few runs that were not walked to their end
+   (trimmed, discarded or dropped) are counted by a walk of the free list
+   before they go back.
 
 6. At the last beat the writer queues the insert job (context, descriptor,
    offset, end, more-fragments flag, first and last cell, header units). The
@@ -533,7 +533,7 @@ rate, and that is our design point.
    * - Insert engine
      - 1 job every 4 cycles
      - append with writes only, the next job of the context at once, or a
-       search of about 16 to 20 cycles with up to eight in flight
+       search of about 22 to 28 cycles with up to eight in flight
 
 A fragment costs one word write for each started 32 bytes that we store,
 never more than the beats it took to arrive. A 100-byte fragment with 80
@@ -632,6 +632,17 @@ so the wait is a cycle or two. It happens only when a cell is read right
 after it is written, for example a short pass-through packet whose job is
 right behind the datagram that the gather is streaming.
 
+Reads without the lead come back to back only when each cell gives a beat
+or less, that is for fragments of 32 bytes of payload or less. When such a
+datagram's cells all lie on one pair, for example four datagrams whose
+one-cell fragments arrived in turn just after reset, the gather reads that
+pair in every cycle, and writes for it fill both parking places. The writer
+then stops. So once the writer's beat buffer holds 18 of its 22 beats
+(``write_urgent``), a read gives way whatever its lead while both parked
+words are on its pair, which lets one of them land. The idle cycles that
+this leaves in the egress fall in datagrams of such short fragments, as
+the specification's Limits allows.
+
 A lone read other than a head read would be back in time with 6 beats
 ahead, but the reads behind it wait too, and a run of small cells gives
 less than a beat a read. So we keep the 9 beats of a head read for every
@@ -658,10 +669,10 @@ cycle. A fragment whose run has ``n`` cells costs these accesses (``n`` of
      - Now
    * - Prefetch chase of a list pop
      - ``n`` reads
-     - ``n - 1`` reads, and 1 for ``n = 2``
+     - ``n - 1`` reads, at least 1
    * - Links of never-used cells
      - ``n - 1`` writes
-     - none (1,024 writes once after reset)
+     - none (implied until first written)
    * - Gather chain walk
      - ``n - 1`` reads
      - ``n - 1`` reads
@@ -674,7 +685,8 @@ cycle. A fragment whose run has ``n`` cells costs these accesses (``n`` of
 
 The chase saves a read per run because the appended word brings the run's
 last cell and length, so the run's last cell is pushed without reading the
-cell before it. The count walk goes because the release is credited whole.
+cell before it. It still reads the last cell's link, which names the next
+run. The count walk goes because the release is credited whole.
 The gather counts a run's cells as it reads them. When a node's walk ends on
 the run's last cell, the release carries the length, and the free list
 appends it in the cycle it is offered. A run that the gather did not read to
@@ -691,10 +703,19 @@ or 63) asked for about 62 + 61 + 1 + 62 = 186 accesses, 1.16 a cycle, and
 now 61 + 61 + 1 = 123, 0.77 a cycle. For any ``n`` the shortest fragment
 that needs ``n`` cells arrives in ``(64 (n - 1) + 28) / 25`` cycles at
 200 Gb/s, so the demand ``(2 (n - 1) + 1)`` accesses per fragment is at most
-0.82 a cycle and tends to 50 / 64 = 0.78 for long runs. The gather's walk
-can run at 32 bytes a cycle, 1.28 times the input, for a datagram at a time,
-which raises the peak to about 0.9. The gap is taken by the split walks,
-the few count walks and the link pass after reset.
+0.82 a cycle and tends to 50 / 64 = 0.78 for long runs.
+
+The gather can run ahead of the input while it drains a backlog. It sends
+32 bytes a cycle and the headers stay behind, so it takes 100-byte IPv4
+fragments (80 bytes of payload) at 0.4 a cycle, 1.6 times their arrival
+rate. Its walk and the appends of the runs that it frees then ask for 0.4
+accesses a cycle each, and with the chase of the arriving fragments (0.25)
+the port is asked for 1.05 accesses a cycle, or 1.01 to 1.03 for datagrams
+of 8 or 16 such fragments. The walk comes first, so the appends wait and their releases
+queue in the gather's release queue of 48. In a drain of 16 datagrams of 16
+such fragments the queue held at most 15 (a probe of df84a33's RTL), and the
+writer's pops waited 26 cycles in all, never long enough to fill its
+buffer. The split walks and the few count walks take what is left.
 
 Latency sets a second limit. A chase step is a dependent read of 2 cycles,
 so inside a run one list gives at most one cell every 2 cycles, the writer's
@@ -705,8 +726,8 @@ A two-cell run passes in 2 cycles, since the read of its last cell's link
 goes out with the push of its first cell.
 
 The gather's walk comes first and yields one cycle after it has won when a
-pop would otherwise stall. With the links of never-used cells written ahead
-of time, the writer needs the port only for chase reads, so a chain that
+pop would otherwise stall. With the links of never-used cells implied, the
+writer needs the port only for chase reads, so a chain that
 one gather lane walks at one read every 2 cycles is not held up, and the
 stream keeps one beat a cycle.
 
@@ -742,15 +763,15 @@ whose context misses the cache that takes:
      - 4 to 5
    * - Word check, and the wait for the lane's phase
      - 1 to 2
-   * - Search steps, 4 to 6 of them for 8 to 24 fragments stored
-     - 8 to 12
+   * - Search steps, 7 to 9 of them for 8 to 24 fragments stored
+     - 14 to 18
    * - Settle offer, grant and apply
      - 2
 
-That is 16 to 20 cycles, the figure of the throughput table, before any wait
-for a level. One insert every 4 cycles therefore needs five searches in
-flight, and six once a search takes 24 cycles. Four lanes gave one insert
-every 4.5 cycles at best. We run eight, which is as many as one phase can
+That is 22 to 28 cycles, the figure of the throughput table, before any wait
+for a level. One insert every 4 cycles therefore needs six to seven
+searches in flight. With four lanes, shuffled IPv6 datagrams in flight took
+4.48 cycles per insert (table below). We run eight, which is as many as one phase can
 keep on different levels at once. The waits for levels then grow, so the
 gain is less than twofold. In the insert unit bench, with ideal neighbours:
 
@@ -790,8 +811,8 @@ the jobs in the lookup and dispatch stages cover.
 A job whose context is not among the 20 in the cache can't take the append
 path. It reads bank C and takes a full search. The workload's 32 datagrams
 in flight round robin rarely all have a job waiting at once, so the cache
-of 20 holds the interval at 3.965 cycles per insert against the goal of 4
-(see Limits).
+of 20 holds the interval at 3.977 cycles per insert against the goal of 4
+in the workload run (see Limits).
 
 Lookup
 ~~~~~~
@@ -1570,7 +1591,7 @@ specification (section Limits). Their causes in the design are these:
   This stays open until the train run shows otherwise (design review, row
   S5).
 * Cache misses. The context cache holds 20 contexts, enough for the
-  workload's 32 datagrams in flight (3.98 cycles per insert and no loss in
+  workload's 32 datagrams in flight (3.977 cycles per insert and no loss in
   the workload run), since not every datagram has a job waiting at once. With
   more than 20 datagrams in flight in turn, jobs miss and each takes a
   search, and the insert unit bench measures about 3.2 cycles per insert for

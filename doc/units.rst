@@ -237,12 +237,12 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    ``cells_available_*`` count cells not yet reserved. A reserve takes cells
    off the count at once. ``return_*`` puts back the cells that the writer
    did not pop, and ``extra_*`` takes off a cell popped past its
-   reservation, both two cycles after the writer's pulse. Pops then take them in order, and
-   a run's cells are linked in pop order when its last cell is popped. After
-   a core reset the free list writes ``link[c]``, for every cell in hand-out
-   order, the cell handed out after it, and a never-used cell can be popped
-   once its own link is written. A walk read returns the entry's next cell,
-   in order, 2 cycles or more after it is taken.
+   reservation, both two cycles after the writer's pulse. Pops then take
+   them in order. A flag per cell, cleared by a core reset, marks an entry
+   written since. An entry that is not marked reads as the cell handed out
+   after ``c``, so a run of never-used cells is linked without a write and a
+   never-used pop is always ready. A walk read returns the entry's next
+   cell, in order, 2 cycles or more after it is taken.
 
    A released run (first, last) goes onto the tail of the list with fewer
    cells in one write, and its whole length is credited to ``cells_free`` a
@@ -251,10 +251,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    taken in the cycle it is offered. Any other release is looked at in the
    cycle before it is taken. A run of one cell is appended then, and a
    longer one is first walked by the free list itself, one run at a time,
-   and appended when its last cell is reached. The link memory serves, in this order: gather walks, the link
-   pass when the pops come within 8 cells of it, a prefetch chase down to
-   one cell, appends, other chases, split walks, the count walk and the rest
-   of the link pass. The gather's walk yields one cycle after it has won
+   and appended when its last cell is reached. The link memory serves, in
+   this order: gather walks, a prefetch chase down to one cell, appends,
+   other chases, split walks and the count walk. The gather's walk yields one cycle after it has won
    while a pop would otherwise stall. Never-used cells are handed out across
    the bank pairs in turn (pair first, then address), so that one
    datagram's reads don't hold one pair against the writer.
@@ -439,6 +438,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    written in that cycle. The cells of the port register and of both parking
    places go to the gather (``write_held_*``, ``write_parked_*``), which
    gives way to them and never reads a cell that still has a word on its way.
+   The writer's ``write_urgent`` (its beat buffer holds 18 beats or more)
+   makes a read give way, whatever its lead, while both parked words are on
+   its pair.
 
    Every register on the two paths has the width of the data it carries:
    the 256-bit port register, two 256-bit parking places, a 256-bit write

@@ -528,3 +528,33 @@ the stage does not give.
      - 0
      - 70,548
      - 024
+   * - synth-025-hints
+     - 3dd7587
+     - synthesis of release 1.2's lookup, gather and insert mends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,911
+     - 025
+   * - synth-025
+     - df84a33
+     - synthesis with the link memory's schedule and the crossbar's parking places (208,207 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65,731
+     - 025
+   * - gpl-025-ci
+     - df84a33
+     - CI rehearsal, global placement without timing: placed 55.4% of the core
+     - -10,789
+     - -57,289,453
+     - n/a
+     - n/a
+     - n/a
+     - 71,277
+     - 025
