@@ -33,6 +33,7 @@ module formal_engine_claims
   output logic [CTX_BITS-1:0]   close_context,
   output logic                  pending_release_valid,
   output logic [CTX_BITS-1:0]   pending_release_context,
+  output logic                  pending_release_dropped,
 
   // Descriptor pool
   input  logic                  spare_valid,
