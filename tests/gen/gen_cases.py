@@ -1699,6 +1699,42 @@ def run_padding(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("padding passed with 231 never-used cells left and dropped with 122")
+    # After a core reset every cell is never-used and admission takes from
+    # there first. Fragments of a held datagram bring that count to 232 and,
+    # with the first padded packet's cells gone to a free list, to 123. The
+    # model keeps one pool of cells, so the drop is written here.
+    case.reset_core()
+    case.wait(10)
+    held = new_flow(rng, False)
+    offsets = [8 + 64 * 132 * index for index in range(8)]
+    for start, end in zip(offsets[:6], offsets[1:7]):
+        fragment = piece_packet(held, start, end, True, rng.getrandbits(16))
+        assert case.send(fragment, pace=False) == "INSERTED"
+    case.wait_ingress()
+    case.wait(20)
+    case.read(fm.ADDRESS_CELLS_FREE, 1024 - 6 * 132)
+    packet = padded(fm.ipv4_packet(source, destination, 17, 7, 0, False, fm.pattern(20, 7)), 300)
+    assert case.send(packet) == "PASS_UNSUPPORTED"
+    case.settle()
+
+    fragment = piece_packet(held, offsets[6], offsets[6] + 64 * 104, True, rng.getrandbits(16))
+    assert case.send(fragment, pace=False) == "INSERTED"
+    case.wait_ingress()
+    case.wait(20)
+    case.read(fm.ADDRESS_CELLS_FREE, 1024 - 6 * 132 - 104)
+    packet = padded(fm.ipv4_packet(source, destination, 17, 8, 0, False, fm.pattern(20, 8)), 300)
+    case.send(packet, model=False)
+    case.model.counters["FRAGMENTS_IN"] += 1
+    case.model.counters["DROP_NO_CELLS"] += 1
+    packet = fm.ipv4_packet(source, destination, 6, 9, 0, False, fm.pattern(40, 9))
+    assert case.send(packet, gap=4) == "PASS_UNSUPPORTED"
+    case.settle()
+    case.counters()
+    case.read(fm.ADDRESS_CELLS_FREE, 1024 - 6 * 132 - 104)
+    case.reset_core()
+    case.wait(10)
+
 
 def run_line_rate(case):
     rng = case.random
