@@ -151,6 +151,15 @@ def run_ordered(case):
         case.send(packet + fm.pattern(21, offset), gap=1)
     case.settle()
 
+    case.scenario("a datagram of 28 fragments in reverse order, back to back")
+    # Each fragment waits for the search of the one before it, so the queue
+    # holds most of them at once. At 4 cycles apart and 20 cycles a search it
+    # stays below 24 jobs, so none is dropped.
+    flow = new_flow(rng, False)
+    sizes = [40] * 27 + [64]
+    send_all(case, reversed(datagram(flow, sizes, rng.getrandbits(16))))
+    case.settle()
+
     case.counters()
     case.idle_state()
 
