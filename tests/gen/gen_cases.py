@@ -492,6 +492,25 @@ def run_overlap(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("covering fragments of 32 datagrams in turn, each split with its rest on a stored fragment")
+    # Each datagram holds 32 to 64 and 64 to 96. Its cover, 0 to 96, keeps 0
+    # to 32, and the rest's cell goes to that piece, as the rest lies wholly
+    # on the second fragment. The covers come back to back, so that several
+    # splits run in the lanes at once. The scenario takes longer than the
+    # short timeout, so the reset values come back first.
+    configure_timeout(case, 0xF423F, 1000)
+    flows = [new_flow(rng, False) for _ in range(32)]
+    for pieces in ([(32, 64, True)], [(64, 96, True)], [(0, 96, True)]):
+        for flow in flows:
+            send_pieces(case, flow, pieces, gap=(0, 0))
+    case.wait_ingress()
+    case.wait(100)
+    for flow in flows:
+        send_pieces(case, flow, [(96, 96 + rng.randint(1, 40), False)], gap=(0, 0))
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 def run_invalid(case):
     rng = case.random
