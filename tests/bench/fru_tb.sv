@@ -145,7 +145,7 @@ module fru_tb;
   );
 
   // Error reporting
-  int errors;
+  int errors = 0;
   string test;
   int scenario;
 
@@ -1057,7 +1057,6 @@ module fru_tb;
     string names [$];
     int start;
 
-    errors = 0;
     if (!$value$plusargs("test=%s", tests)) begin
       tests = "ordered";
     end
