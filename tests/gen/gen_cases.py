@@ -151,6 +151,15 @@ def run_ordered(case):
         case.send(packet + fm.pattern(21, offset), gap=1)
     case.settle()
 
+    case.scenario("a datagram of 28 fragments in reverse order, back to back")
+    # Each fragment waits for the search of the one before it, so the queue
+    # holds most of them at once. At 4 cycles apart and 20 cycles a search it
+    # stays below 24 jobs, so none is dropped.
+    flow = new_flow(rng, False)
+    sizes = [40] * 27 + [64]
+    send_all(case, reversed(datagram(flow, sizes, rng.getrandbits(16))))
+    case.settle()
+
     case.counters()
     case.idle_state()
 
@@ -479,6 +488,25 @@ def run_overlap(case):
     case.wait(100)
     for flow in flows:
         send_pieces(case, flow, [(48, 48 + rng.randint(1, 20), False)])
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("covering fragments of 32 datagrams in turn, each split with its rest on a stored fragment")
+    # Each datagram holds 32 to 64 and 64 to 96. Its cover, 0 to 96, keeps 0
+    # to 32, and the rest's cell goes to that piece, as the rest lies wholly
+    # on the second fragment. The covers come back to back, so that several
+    # splits run in the lanes at once. The scenario takes longer than the
+    # short timeout, so the reset values come back first.
+    configure_timeout(case, 0xF423F, 1000)
+    flows = [new_flow(rng, False) for _ in range(32)]
+    for pieces in ([(32, 64, True)], [(64, 96, True)], [(0, 96, True)]):
+        for flow in flows:
+            send_pieces(case, flow, pieces, gap=(0, 0))
+    case.wait_ingress()
+    case.wait(100)
+    for flow in flows:
+        send_pieces(case, flow, [(96, 96 + rng.randint(1, 40), False)], gap=(0, 0))
     case.settle()
     case.counters()
     case.idle_state()
@@ -1698,6 +1726,42 @@ def run_padding(case):
     case.settle()
     case.counters()
     case.idle_state()
+
+    case.scenario("padding passed with 231 never-used cells left and dropped with 122")
+    # After a core reset every cell is never-used and admission takes from
+    # there first. Fragments of a held datagram bring that count to 232 and,
+    # with the first padded packet's cells gone to a free list, to 123. The
+    # model keeps one pool of cells, so the drop is written here.
+    case.reset_core()
+    case.wait(10)
+    held = new_flow(rng, False)
+    offsets = [8 + 64 * 132 * index for index in range(8)]
+    for start, end in zip(offsets[:6], offsets[1:7]):
+        fragment = piece_packet(held, start, end, True, rng.getrandbits(16))
+        assert case.send(fragment, pace=False) == "INSERTED"
+    case.wait_ingress()
+    case.wait(20)
+    case.read(fm.ADDRESS_CELLS_FREE, 1024 - 6 * 132)
+    packet = padded(fm.ipv4_packet(source, destination, 17, 7, 0, False, fm.pattern(20, 7)), 300)
+    assert case.send(packet) == "PASS_UNSUPPORTED"
+    case.settle()
+
+    fragment = piece_packet(held, offsets[6], offsets[6] + 64 * 104, True, rng.getrandbits(16))
+    assert case.send(fragment, pace=False) == "INSERTED"
+    case.wait_ingress()
+    case.wait(20)
+    case.read(fm.ADDRESS_CELLS_FREE, 1024 - 6 * 132 - 104)
+    packet = padded(fm.ipv4_packet(source, destination, 17, 8, 0, False, fm.pattern(20, 8)), 300)
+    case.send(packet, model=False)
+    case.model.counters["FRAGMENTS_IN"] += 1
+    case.model.counters["DROP_NO_CELLS"] += 1
+    packet = fm.ipv4_packet(source, destination, 6, 9, 0, False, fm.pattern(40, 9))
+    assert case.send(packet, gap=4) == "PASS_UNSUPPORTED"
+    case.settle()
+    case.counters()
+    case.read(fm.ADDRESS_CELLS_FREE, 1024 - 6 * 132 - 104)
+    case.reset_core()
+    case.wait(10)
 
 
 def run_line_rate(case):
