@@ -287,7 +287,10 @@ module fru_context_lookup
   always_comb begin
     hint_cover = '0;
     for (int entry = 0; entry < HINTS; entry++) begin
-      if (hint_valid[entry] && hint_context[entry][CTX_BITS-1:2] == reader.set) begin
+      logic [CTX_BITS-1:0] hinted;
+
+      hinted = hint_context[entry];
+      if (hint_valid[entry] && hinted[CTX_BITS-1:2] == reader.set) begin
         hint_cover = hint_cover | (4'b0001 << hint_way[entry]);
       end
     end

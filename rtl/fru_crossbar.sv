@@ -104,8 +104,11 @@ module fru_crossbar
   // order.
   always_comb begin
     for (int k = 0; k < PARKS; k++) begin
-      park_ready[k] = park_valid[k] & ~(read_valid & (read_pair == park_cell[k][10:8]));
-      park_same[k] = park_valid[k] & (park_cell[k][10:8] == write_pair);
+      logic [CELL_BITS-1:0] parked;
+
+      parked = park_cell[k];
+      park_ready[k] = park_valid[k] & ~(read_valid & (read_pair == parked[10:8]));
+      park_same[k] = park_valid[k] & (parked[10:8] == write_pair);
     end
     drain = park_ready[0] | park_ready[1];
     drain_index = (park_ready[0] & park_ready[1]) ? park_older : park_ready[1];

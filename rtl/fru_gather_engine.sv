@@ -1003,8 +1003,11 @@ module fru_gather_engine
 
   always_comb begin
     for (int k = 0; k < WAITING_WORDS; k++) begin
-      pair_hit[k] = waiting_valid[k] & (waiting_cell[k][10:8] == issue_entry.address[10:8]);
-      cell_hit[k] = pair_hit[k] & (waiting_cell[k][7:0] == issue_entry.address[7:0]);
+      logic [CELL_BITS-1:0] waiting;
+
+      waiting = waiting_cell[k];
+      pair_hit[k] = waiting_valid[k] & (waiting[10:8] == issue_entry.address[10:8]);
+      cell_hit[k] = pair_hit[k] & (waiting[7:0] == issue_entry.address[7:0]);
     end
   end
 
