@@ -179,12 +179,42 @@ At df84a33 the placed design filled 55.4% of the core fixed at RTL
 freeze, against 50.4% in run 023, so the floorplan checks now accept up to
 58%.
 
+Function checks of the sign-off command
+---------------------------------------
+
+``signoff run signoff/fru.toml --only lock,design,bench,coverage,mutants``
+at 8122a4c: every group passes. Coverage is 99.70% of lines and 99.46% of
+branches. Mutants: 27 of 30 caught (26 needed) and 19 of 20 in control
+logic (14 needed). At df84a33 the same run failed design (20 runs, twelve
+at most) and mutants (25 of 30). The bench then gained padding scenario 4,
+ordered scenario 8 and overlap scenario 7 for survivors 28, 11 and 109,
+and a fix of its error count: from 5888ea1 until df330f4 a run that
+printed an ERROR without stopping still ended in BENCH PASS, which also
+let mutants 2 and 6 through. Survivors 21, 23, 24 and 105 remain. By our
+reading they change only speed or power, or can't happen, but no test or
+proof shows it.
+
+Other checks
+------------
+
+* ``make formal`` at c2a4114: 10 of 12 as expected. The engine claims
+  proof and its demo could not elaborate, because the harness lacked the
+  insert engine's ``pending_release_dropped`` output. With it (12fad33),
+  ``sby`` run by hand gives PASS for the proof and the expected failure
+  at the claim rule for the demo. ``make formal`` was not run whole again.
+* The four-state reset check (``make reset-check``) failed at 8122a4c,
+  because Icarus could not compile three loops of the release 1.2 RTL.
+  With those rewritten (b0a42ed) it passes, and its demo fails on
+  ``s_axil_rvalid`` as it must.
+* ``scripts/unit_timing`` at 2698c75: the gather engine (+195.6 ps) and
+  the writer (+208.4 ps) meet their 150 ps margin, the free list
+  (+113.9 ps, ``release_gather_cells`` to ``release_gather_ready``) and
+  the crossbar (+128.8 ps, ``read_cell`` to ``write_ready``) do not.
+
 Not run
 -------
 
-The layout of this RTL and its sign-off have not run yet. The sign-off
-command's bench, coverage and mutants checks ran on df84a33 in a CI
-rehearsal: bench and coverage passed, and mutants caught 25 of 30 in the
-first draw (26 needed), listed in ``signoff/pending`` until better tests
-land. ``make formal`` last ran on the insert engine's own branch (43640e7),
-before the insert queue and engine took the mends of faults 2 and 4.
+The layout of the final RTL and its sign-off have not run. Run 026 is a
+trial layout of 2698c75's RTL (runs/026). The insert engine's unit bench
+and timing script were not rerun after the merges, and nor were the unit
+benches at b0a42ed other than the crossbar, gather and lookup benches.

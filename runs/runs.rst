@@ -558,3 +558,23 @@ the stage does not give.
      - n/a
      - 71,277
      - 025
+   * - cts-026
+     - 2698c75
+     - trial layout of release 1.2: placement, clock trees and their repair
+     - -35.6
+     - -3,625
+     - +1.1
+     - n/a
+     - n/a
+     - n/a
+     - 026
+   * - gr-026
+     - 2698c75
+     - global route and setup repair (hold repair still running when the work landed)
+     - -20.7
+     - -244
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 026

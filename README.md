@@ -19,31 +19,36 @@ level and link memories east. The routed layout is in
 
 ## Status
 
-The design is not signed off. Release 1.0 (tag `v1.0`, sources of commit
-c173294, run 023) misses one endpoint: `rst_n` into the core reset's first
-stage, at -58.7 ps of setup and -35.3 ps of hold at SS, on the 900 ps that
-the limits' catch-all port entry gave it. The limits now give `rst_n`
-500 ps in `func` (design review, row L1). Run 024, the first `make
-signoff` from a fresh clone with an empty build folder, built release
-1.1's database from synthesis with that budget and with each stage's
-thread count pinned: the reset stage now passes by +180.8 ps of setup and
-+106.4 ps of hold at SS in our own timing, and the routes end with no
-violation, but two egress endpoints behind `m_axis_tready` miss by up to
-12.3 ps at SS, and the sign-off command has not yet run on it (runs/024).
-Until release 1.1's closing run lands, the table below is release 1.0's,
-from run 023 and from `make signoff` in a clean checkout of the tag
-(runs/022).
+The design is not signed off. Release 1.2 mends, in the RTL and the
+constraints, ten faults that simulation at the ports found in release
+1.1 (runs/025): a descriptor given to two nodes, a context left by a
+dropped new key, `ENABLE` sampled twice, pass-through packets out of
+order, padded pass-through packets dropped, the link memory short of its
+requesters at line rate, completions faster than the gather, two live keys
+of one signature, out-of-order inserts of many datagrams, and `scan_en`
+timed in no mode. Each has a bench scenario that fails on release 1.1's
+RTL, and all 12 bench runs pass (commit 8122a4c; the RTL's last change,
+b0a42ed, only lets Icarus compile it). A first layout (run 026, of
+2698c75's RTL) reached global routing with no overflow and -20.7 ps of
+setup at SS on 56 endpoints after its repair, and was still running when
+this work landed.
+
+Until run 026 is signed off, the layout rows of the table below are
+release 1.0's, from run 023 and from `make signoff` in a clean checkout
+of the tag (runs/022). Release 1.1's database (runs/024) missed setup on
+two egress enables behind `m_axis_tready` by up to 12.3 ps at SS and was
+never signed off. The function rows are release 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check | 023 |
-| Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan | 023 |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | 022, bench `workload` |
-| Insert interval | 4 cycles at most | 3.965 cycles | 022, bench `workload` |
-| Egress gaps | 0 | 0 | 022, bench `workload` |
-| Fragments lost | 0 | 0 | 022, bench `workload` |
-| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | 022 |
-| Level step | 2 cycles at most | 2 cycles, every level | 022 |
+| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 213,678 | 023; 026 synthesis |
+| Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 places at 57.9% of the same core | 023; 026 global placement |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload` at 8122a4c |
+| Insert interval | 4 cycles at most | 3.977 cycles | bench `workload` at 8122a4c |
+| Egress gaps | 0 | 0 | bench `workload` at 8122a4c |
+| Fragments lost | 0 | 0 | bench `workload` at 8122a4c |
+| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency` at 8c1be67 (crossbar unchanged since) |
+| Level step | 2 cycles at most | 2 cycles along every level; a move down waits up to 28 cycles (review row M16) | `tests/latency` at 8c1be67 (insert engine unchanged since) |
 | Setup slack, SS / TT / FF | 0 or better | -58.7 / -31.2 / -17.4 ps (`rst_n` only; every other endpoint +3.0 ps or better at SS) | 023 |
 | Hold slack, SS / TT / FF | 0 or better | -35.3 / -31.0 / -28.8 ps (`rst_n` only) | 023 |
 | Slew, capacitance, fanout | within the kit's limits | pass at every corner | 023 |
@@ -55,31 +60,44 @@ from run 023 and from `make signoff` in a clean checkout of the tag
 | Routing | M1 to M7, bands clear | 0 opens of 212,835 nets, 0 shorts, M7 use 54.6% of allocated tracks | 023 |
 | DRC, LVS | no class beyond a stock block's | pass | 023 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
-| Coverage | 90% of lines and branches | 99.80% of lines, 99.45% of branches | CI rehearsal of commit 06889f0 |
-| Mutants | pass | 29 of 30; the survivors proved equivalent by our own proofs | 023, 005 |
+| Coverage | 90% of lines and branches | 99.70% of lines, 99.46% of branches | sign-off command at 8122a4c |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off command at 8122a4c |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
 
-Closed: the specification, plan, review and integration notes in `doc/`;
-the RTL, frozen at commit 7ac681c with two later changes that have
-reports; the reference model and the bench (12 runs); the flow to GDS with
-its ECO and threshold-swap stages; every layout, electrical and functional
-sign-off group; the project's own checks, the scan shift simulation and
-the four-state reset check on the final database; the hand-off views, read
-back with no difference (runs/023).
+Closed: the specification, plan, review (rows up to M26) and integration
+notes in `doc/`; release 1.2's RTL, whose 20 bench tests in 12 runs, unit
+benches, gather latency and level step checks, formal proofs, four-state
+reset check, coverage and mutants pass (runs/025); release 1.0's layout, with every layout,
+electrical and functional sign-off group but `slack` passing, its own
+checks and its hand-off views read back with no difference (runs/023).
 
-Open: SIGNOFF PASS, waiting for release 1.1's closing run, whose
-database misses setup on two egress enables (runs/024); the shuffled
-train of one datagram at line rate loses all 64 fragments (review row S5,
-a change to the insert engine planned for release 2.0 in
-`doc/release_2_0.rst`, reviewed in design review rows P1 to P8); the fakeram
-macros are empty boxes with a typical timing view only, so figures through
-them are estimates; the sign-off command counts 29 of 30 mutants, and the
-three survivors are shown equivalent only by `make formal`. A probe on a scratch copy of the
-RTL (review row S12) found the workload's margin thin: the context
-lookup's 32-entry job table peaks at 25 in the committed `workload` run,
-and with the level draw started from nine other values two runs filled
-it and lost 24 and 40 packets as `DROP_OVERFLOW`, and three lost 1 or 2
-packets to the writer's beat buffer.
+Open:
+
+- SIGNOFF PASS. Run 026, a trial layout of 2698c75's RTL, reached global
+  routing (-20.7 ps at SS, worst on `u_lookup.probe_hinted`), and the
+  mended RTL at b0a42ed synthesizes to a slightly different netlist, so
+  release 1.2 needs its layout from synthesis, then the sign-off command,
+  the hand-off views and the own checks. `signoff/pending` lists `slack`.
+- The placed design fills 57.9% of the core that was fixed at RTL freeze
+  for 50%, so our floorplan checks accept up to 58%.
+- Four mutants survive the bench: a wrong level-3 memory for lane 5
+  (21), a late first read of lane 4 (23), a clock-gate enable of the
+  level-2 write queue (24) and extra reads of the idle level-3 memory
+  (105). By our reading they change only speed or power, or can't
+  happen, but no test or proof shows it.
+- A move down between skip-list levels waits up to 28 cycles for the lane
+  that holds the level below (review row M16). Steps along a level take 2.
+- The bench takes about 108 s, over the 40 s that the sign-off command
+  asks for all runs together.
+- Before layout, `scripts/unit_timing` gives the free list 113.9 ps and the
+  crossbar 128.8 ps of slack, under its 150 ps margin.
+- The shuffled train of one datagram at line rate loses all 64 fragments
+  (review row S5, planned for release 2.0 in `doc/release_2_0.rst`, design
+  review rows P1 to P8).
+- The fakeram macros are empty boxes with a typical timing view only, so
+  figures through them are estimates.
+- The workload's insert interval is 3.965 to 3.980 cycles against 4 over
+  31 starts of the level draw (review row S12).
 
 ## Tools
 
