@@ -59,6 +59,12 @@ an empty home, run by ``.ci/run``. Times are wall times.
      - 484 s
      - 95 s
      - 732 s
+   * - f86ba53
+     - 10 (``taskset``, empty environment and home), beside run 026's global route on 14 threads
+     - 16 min 33 s
+     - 649 s
+     - 121 s
+     - 993 s
 
 CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
 1,315 s.
