@@ -73,7 +73,7 @@
       "+test=admission,passthrough,padding",
       "+test=line_rate",
       "+test=completions",
-      "+test=signatures,interleaved"
+      "+test=signatures,interleaved,searches"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,6 +10,7 @@ module fru_tb;
   localparam logic [7:0] OP_WAIT_INGRESS = 8'h11;
   localparam logic [7:0] OP_WAIT_SENT = 8'h12;
   localparam logic [7:0] OP_CHECK = 8'h13;
+  localparam logic [7:0] OP_LATENCY = 8'h14;
   localparam logic [7:0] OP_WRITE = 8'h20;
   localparam logic [7:0] OP_READ = 8'h21;
   localparam logic [7:0] OP_COUNTER = 8'h22;
@@ -196,6 +197,7 @@ module fru_tb;
   logic measure_started;
 
   logic packet_open;
+  longint unsigned last_beat_in;
 
   always @(posedge clk) begin
     if (ingress_abort) begin
@@ -218,6 +220,7 @@ module fru_tb;
       if (ingress_beat.last) begin
         packets_sent++;
         packet_open = 1'b0;
+        last_beat_in = cycle;
       end
       ingress_have = 1'b0;
     end
@@ -275,6 +278,7 @@ module fru_tb;
   int ordered_next;
   int ordered_last;
   int required_left;
+  longint unsigned last_start;
 
   function automatic logic [31:0] fold_beat(input logic [31:0] hash, input logic [287:0] beat);
     logic [31:0] value;
@@ -291,6 +295,7 @@ module fru_tb;
   logic [31:0] received_hash;
   logic [1:0] received_user;
   int received_gaps;
+  longint unsigned received_start;
   logic in_packet;
   longint unsigned egress_gaps;
   longint unsigned datagram_fragments;
@@ -361,6 +366,7 @@ module fru_tb;
       return;
     end
     expected[found].used = 1'b1;
+    last_start = received_start;
     if (!expected[found].optional_packet) begin
       required_left--;
     end
@@ -407,6 +413,7 @@ module fru_tb;
           received_hash = 32'h1234_5678;
           received_user = m_axis_tuser;
           received_gaps = 0;
+          received_start = cycle;
         end else if (m_axis_tuser != received_user) begin
           fail("m_axis_tuser changed inside a packet");
         end
@@ -843,6 +850,17 @@ module fru_tb;
           while (packets_sent < int'(entry[31:0])) @(posedge clk);
         end
         OP_CHECK: check_packets(int'(entry[31:0]), int'(entry[63:32]));
+        OP_LATENCY: begin
+          // The expected packets, the last of them started at most the given
+          // cycles after the last beat in
+          check_packets(int'(entry[31:0]), 0);
+          $display("- %s: scenario %0d: last packet started %0d cycles after the last beat in",
+                   test, scenario, last_start - last_beat_in);
+          if (last_start - last_beat_in > longint'(entry[63:32])) begin
+            fail($sformatf("last packet started %0d cycles after the last beat in, expected %0d at most",
+                           last_start - last_beat_in, entry[63:32]));
+          end
+        end
         OP_WRITE: begin
           while (axi_outstanding > 0) @(posedge clk);
           axi_outstanding++;
@@ -1004,6 +1022,7 @@ module fru_tb;
     ingress_abort = 1'b0;
     ingress_beat = '0;
     packet_open = 1'b0;
+    last_beat_in = 0;
     packets_sent = 0;
     measure_on = 1'b0;
     measure_bytes = 0;
@@ -1015,10 +1034,12 @@ module fru_tb;
     expected_hash = '0;
     ordered_next = 0;
     ordered_last = -1;
+    last_start = 0;
     required_left = 0;
     received_hash = '0;
     received_user = '0;
     received_gaps = 0;
+    received_start = 0;
     in_packet = 1'b0;
     egress_gaps = 0;
     datagram_fragments = 0;

@@ -20,6 +20,7 @@ OP_WAIT = 0x10
 OP_WAIT_INGRESS = 0x11
 OP_WAIT_SENT = 0x12
 OP_CHECK = 0x13
+OP_LATENCY = 0x14
 OP_WRITE = 0x20
 OP_READ = 0x21
 OP_COUNTER = 0x22
@@ -144,6 +145,11 @@ class Case:
         self.records.append(record(OP_CHECK, timeout, quiet))
         self.model.forget_closed()
 
+    def latency(self, limit, timeout=4000):
+        """Like check, and the last packet must start within limit cycles of the last beat in."""
+        self.records.append(record(OP_LATENCY, timeout, limit))
+        self.model.forget_closed()
+
     def settle(self, timeout=4000, quiet=200):
         self.wait_ingress()
         self.check(timeout, quiet)
@@ -256,7 +262,7 @@ class Case:
                 cycles += 1 + ((value >> 290) & 0xFFFF)
             elif op == OP_WAIT:
                 cycles += value & 0xFFFFFFFF
-            elif op == OP_CHECK:
+            elif op in (OP_CHECK, OP_LATENCY):
                 cycles += (value >> 32) & 0xFFFFFFFF
             elif op == OP_POLL:
                 cycles += (value >> 96) & 0xFFFFFFFF

@@ -2094,6 +2094,67 @@ def run_interleaved(case):
         case.idle_state()
 
 
+def search_piece(count, index):
+    """Fragment index of a datagram of count fragments of 104 bytes, the last one short."""
+    start = 104 * index
+    if index == count - 1:
+        return (start, start + 37, False)
+    return (start, start + 104, True)
+
+
+def run_searches(case):
+    rng = case.random
+
+    case.scenario("a search in lane 4 while lanes 0 to 3 search, held to its latency")
+    # A job goes to the lowest idle lane, so lanes 4 and 5 search only while
+    # the lanes below them are busy. Five datagrams of 40 fragments keep them
+    # busy, each with three holes that are filled one round at a time. The
+    # short datagram's context leaves the engine's cache of 20 behind 20 new
+    # keys, and its fetch from bank C then puts its word check in lane 4's own
+    # phase. The long one has nodes on level 3 ahead of its hole. Lane 2's
+    # hole in the first round and lane 3's in the second lie near the head, so
+    # that those lanes are off level 0 before lane 4 or 5 gets there. Each
+    # limit is one cycle over what the design takes, and a search that starts
+    # late or skips level 3 takes longer.
+    busy = [(new_flow(rng, False), 40, holes) for holes in
+            ([36, 30, 24], [36, 30, 24], [2, 30, 24], [36, 2, 24], [36, 30, 24])]
+    short = (new_flow(rng, False), 4, [1])
+    long = (new_flow(rng, False), 56, [50])
+    for flow, count, holes in [short] + busy + [long]:
+        pieces = [search_piece(count, index) for index in range(count) if index not in holes]
+        send_pieces(case, flow, pieces, gap=(0, 0))
+    others = [new_flow(rng, False) for _ in range(20)]
+    for flow in others:
+        send_pieces(case, flow, [(0, 104, True)], gap=(0, 0))
+    case.settle()
+
+    for flow, count, holes in busy[:4]:
+        send_pieces(case, flow, [search_piece(count, holes[0])], gap=(0, 0))
+    flow, count, holes = short
+    send_pieces(case, flow, [search_piece(count, holes[0])], gap=(5, 5))
+    case.wait_ingress()
+    case.latency(69)
+    case.wait(200)
+
+    case.scenario("a search from level 3 in lane 5 while lanes 0 to 4 search, held to its latency")
+    for flow, count, holes in busy:
+        send_pieces(case, flow, [search_piece(count, holes[1])], gap=(0, 0))
+    flow, count, holes = long
+    send_pieces(case, flow, [search_piece(count, holes[0])], gap=(0, 0))
+    case.wait_ingress()
+    case.latency(100)
+    case.wait(200)
+
+    for flow in others:
+        send_pieces(case, flow, [(104, 150, False)], gap=(0, 0))
+    for flow, count, holes in busy:
+        rest = holes[2:] if flow != busy[4][0] else [holes[0], holes[2]]
+        send_pieces(case, flow, [search_piece(count, hole) for hole in rest], gap=(0, 0))
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2115,6 +2176,7 @@ RUNS = {
     "completions": run_completions,
     "signatures": run_signatures,
     "interleaved": run_interleaved,
+    "searches": run_searches,
 }
 
 
