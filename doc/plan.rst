@@ -800,6 +800,13 @@ gather reads and 0.9 writes, and on level 1 about 1.5 lane reads and 0.6
 writes. At one insert every 4 cycles that keeps each of these ports 0.5 to
 0.65 busy, so the writes and the gather get the cycles that the lanes leave.
 
+A job goes to the lowest idle lane, so the upper lanes work only while the
+ones below are busy, and no quiet test reaches them. The bench's
+``searches`` test therefore busies lanes 0 to 3, and then 0 to 4, and holds
+a search in lane 4 and one from level 3 in lane 5 to the cycles that they
+take on the design. A lane that starts its first read late or leaves out a
+level fails it.
+
 With eight lanes, a full queue of 24 and a job in every lane would leave more
 jobs pending than the lookup's table of 32 holds, and the lookup would then
 hold back its verdicts instead of dropping a fragment for a full queue. So
