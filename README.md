@@ -61,11 +61,11 @@ never signed off. The function rows are release 1.2's.
 | DRC, LVS | no class beyond a stock block's | pass | 023 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
 | Coverage | 90% of lines and branches | 99.70% of lines, 99.46% of branches | sign-off command at 8122a4c |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off command at 8122a4c |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command at 04c9b01 (runs/027) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
 
 Closed: the specification, plan, review (rows up to M26) and integration
-notes in `doc/`; release 1.2's RTL, whose 20 bench tests in 12 runs, unit
+notes in `doc/`; release 1.2's RTL, whose 21 bench tests in 12 runs, unit
 benches, gather latency and level step checks, formal proofs, four-state
 reset check, coverage and mutants pass (runs/025); release 1.0's layout, with every layout,
 electrical and functional sign-off group but `slack` passing, its own
@@ -80,11 +80,13 @@ Open:
   the hand-off views and the own checks. `signoff/pending` lists `slack`.
 - The placed design fills 57.9% of the core that was fixed at RTL freeze
   for 50%, so our floorplan checks accept up to 58%.
-- Four mutants survive the bench: a wrong level-3 memory for lane 5
-  (21), a late first read of lane 4 (23), a clock-gate enable of the
-  level-2 write queue (24) and extra reads of the idle level-3 memory
-  (105). By our reading they change only speed or power, or can't
-  happen, but no test or proof shows it.
+- The sign-off command counts two mutants as survivors: the clock-gate
+  enable of a level-1 write queue slot without its `!slot_valid` term
+  (24), and the level-3 memory enabled in idle cycles (105). `make
+  formal` proves that neither changes an output (runs/027), but the
+  command's own prover gives up on them. Mutants 21 and 23, which slowed
+  searches in lanes 5 and 4, fail the bench's `searches` test since
+  7935eaf.
 - A move down between skip-list levels waits up to 28 cycles for the lane
   that holds the level below (review row M16). Steps along a level take 2.
 - The bench takes about 108 s, over the 40 s that the sign-off command
