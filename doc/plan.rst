@@ -801,7 +801,7 @@ writes. At one insert every 4 cycles that keeps each of these ports 0.5 to
 0.65 busy, so the writes and the gather get the cycles that the lanes leave.
 
 A job goes to the lowest idle lane, so the upper lanes work only while the
-ones below are busy, and no quiet test reaches them. The bench's
+ones below are busy, and light traffic never reaches them. The bench's
 ``searches`` test therefore busies lanes 0 to 3, and then 0 to 4, and holds
 a search in lane 4 and one from level 3 in lane 5 to the cycles that they
 take on the design. A lane that starts its first read late or leaves out a
