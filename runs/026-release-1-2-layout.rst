@@ -43,11 +43,11 @@ Stages
      - -35.6 ps / -3.6 ns, 362
      - hold +1.1 ps; 257,581 cells, 38,564 buffers, 4.6% SLVT
    * - Global route and repair
-     - 18:33 (setup repair done, hold repair running)
-     - -20.7 ps, 56 endpoints
+     - 18:59
+     - -136.6 ps / -710 ps, 70
      - 0 overflow on every layer (M2 49.0%, M3 47.2%, M4 50.7%,
        M7 13.8%); before its repair -197.8 ps / -64.3 ns, 1,375
-       endpoints
+       endpoints; -20.7 ps on 56 after the setup repair, hold +6.2 ps
 
 After the clock trees, the worst paths start at the gather aligner's
 ``flight_valid`` flops and end at the writer's event flops, with a
@@ -59,10 +59,22 @@ lookup's ``probe_hinted`` flop. The placed design fills 57.9% of the
 core (run 023: 50.4%), and the 1,024 link flags of the free list add about
 700 um2 to the synthesis.
 
+The stage's log, read after the work had landed, shows that the hold
+repair finished at 18:57. It worked 1,740 rounds, most of them at -6.7 ps
+on the scan inputs of the lookup's hint keys, and put in 21 buffers. After
+its legalisation and the incremental route, the worst setup was -136.6 ps
+on the same ``probe_hinted`` endpoint, 70 endpoints in all. On that path
+the lookup's ``decide_busy`` selects the key to compare, and one buffer
+drives nine compare gates up to 55 um apart, the farthest of which
+takes 201 ps on the slow edge at its input. A fresh global route of the
+saved database in a session of its own read -149.9 ps and -20.6 ns, so
+the estimates at this stage move by tens of ps from one route of the
+same cells to the next.
+
 Not run
 -------
 
-Detailed routing, the ECO stages, the final stage, the sign-off command,
-the hand-off views and the own checks on a final database did not run
-before the work landed. ``build/`` keeps each saved stage, so a later run
-with unchanged inputs starts from the last one.
+The detailed route started at 18:59 and was in its first round (10%
+done, 21 GB) when the session stopped it. The ECO stages, the final
+stage, the sign-off command, the hand-off views and the own checks did
+not run. Release 1.2's layout restarts from synthesis in run 028.

@@ -570,10 +570,10 @@ the stage does not give.
      - 026
    * - gr-026
      - 2698c75
-     - global route and setup repair (hold repair still running when the work landed)
-     - -20.7
-     - -244
-     - n/a
+     - global route, setup and hold repair (-20.7 ps on 56 endpoints before the hold repair)
+     - -136.6
+     - -710
+     - +6.2
      - 0
      - n/a
      - n/a
