@@ -31,6 +31,17 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion.rpt
+
+# Setup again on the legalised cells and their new routes. In run 026 the
+# legalisation and reroute after the hold repair took the lookup's hint
+# compare from -20.7 to -136.6 ps, which the repair had not seen.
+estimate_parasitics -global_routing
+report_stage global_route_legalised
+repair_timing -setup -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) \
+  -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.congestion.rpt
 global_connect
 
 estimate_parasitics -global_routing
