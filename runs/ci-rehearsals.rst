@@ -65,6 +65,12 @@ an empty home, run by ``.ci/run``. Times are wall times.
      - 649 s
      - 121 s
      - 993 s
+   * - ca50452
+     - 10 (``taskset``, empty environment and home), beside run 028's global route on 14 threads
+     - 15 min 43 s
+     - 588 s
+     - 116 s
+     - 943 s
 
 CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
 1,315 s.
