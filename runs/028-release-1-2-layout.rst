@@ -1,0 +1,88 @@
+Release 1.2: layout of the mended RTL from synthesis
+====================================================
+
+This run lays out release 1.2's RTL as it stands at b0a42ed (no RTL file
+has changed since) with ``make final`` in the main checkout, from an
+empty flow folder for every stage. It started at 19:33 on 28 December.
+At 21:05, once the clock trees were saved, the run was stopped and
+started again with one change to the global route stage (commit ca50452):
+after the hold repair's legalisation and incremental route, setup is
+repaired once more on the new routes. In run 026 that step had taken the
+lookup's hint compare from -20.7 to -136.6 ps without a repair to follow.
+No earlier stage was redone by the restart.
+
+Stages
+------
+
+Times are the dates of the stage logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 24 42
+
+   * - Stage
+     - Ended
+     - Setup at SS (WNS / TNS, endpoints)
+     - Notes
+   * - Synthesis
+     - 19:41
+     - n/a
+     - 212,789 cells, 66,383 um2
+   * - Floorplan
+     - 19:42
+     - n/a
+     - 72,002 um2 of cells and macros, 56% of the core
+   * - Global placement
+     - 20:06
+     - -160.8 ps / -46.4 ns, 1,345
+     - run 026: -75.5 ps / -28.3 ns, 1,228
+   * - Placement and repair
+     - 20:21
+     - -2.5 ps / -2 ps, 1
+     - 234,092 cells, 21,322 buffers
+   * - Clock trees and repair
+     - 21:05
+     - -51.5 ps / -11.8 ns, 932
+     - hold +6.0 ps; 259,122 cells, 40,891 buffers, 5.5% SLVT;
+       clk flops 432.5 to 469.3 ps late at SS
+   * - Global route and repair
+     - 22:41
+     - -35.8 ps / -396 ps, 70
+     - 0 overflow (M2 52.3%, M3 48.7%, M4 50.6%, M7 13.9%); hold
+       -7.3 ps; 65 slew misses; 261,547 cells, 43,316 buffers, 6.3% SLVT
+
+The global route's steps, each on the same routes as its report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Setup at SS
+     - Endpoints
+   * - Before repair
+     - -213.4 ps / -154.7 ns
+     - 3,414
+   * - After the setup repair
+     - -45.9 ps / -14.3 ns
+     - 1,325
+   * - After the hold repair, legalised and rerouted
+     - -75.1 ps / -19.5 ns
+     - 1,360
+   * - After the second setup repair, legalised and rerouted
+     - -35.8 ps / -396 ps
+     - 70
+
+Before its repair the worst paths ran inside the insert lanes (lane 3's
+``piece_start8`` into ``remainder_offset``), with flop outputs at 290 ps
+of slew on long wires and the launch clock 92 ps after the capture clock.
+After it the worst endpoints are the address pins of the level-0 memory
+(bank 0), fed from lane 7's ``lower_at_most_held``, and the insert
+engine's ``apply_write_data`` and ``apply_word``.
+
+This netlist places worse than run 026's (2698c75, 889 cells more):
+-160.8 against -75.5 ps at global placement, and -11.8 against -3.6 ns
+after the trees. The three loops that b0a42ed rewrote for Icarus are in
+the lookup, the crossbar and the gather, while the worst paths here are
+in the insert engine, so the difference is taken to come from placement
+rather than from those modules' logic. That was not checked.
