@@ -27,13 +27,18 @@ order, padded pass-through packets dropped, the link memory short of its
 requesters at line rate, completions faster than the gather, two live keys
 of one signature, out-of-order inserts of many datagrams, and `scan_en`
 timed in no mode. Each has a bench scenario that fails on release 1.1's
-RTL, and all 12 bench runs pass (commit 8122a4c; the RTL's last change,
-b0a42ed, only lets Icarus compile it). A first layout (run 026, of
-2698c75's RTL) reached global routing with no overflow and -20.7 ps of
-setup at SS on 56 endpoints after its repair, and was still running when
-this work landed.
+RTL, and all 12 bench runs pass (21 tests; commit 76de848; the RTL's last
+change, b0a42ed, only lets Icarus compile it). `make formal` passes all 12
+of its proofs and bad inputs at 834bc9d.
 
-Until run 026 is signed off, the layout rows of the table below are
+Release 1.2's layout (run 028, of b0a42ed's RTL, from synthesis) reached
+global routing with no overflow, -35.8 ps of setup at SS on 70 endpoints
+(-396 ps in all) and -7.3 ps of hold, and was in its detailed route
+when this work landed. Its ECO, threshold swap, final stage and the
+sign-off command have not run. An earlier trial (run 026, of 2698c75's
+RTL) stopped in its detailed route.
+
+Until release 1.2 is signed off, the layout rows of the table below are
 release 1.0's, from run 023 and from `make signoff` in a clean checkout
 of the tag (runs/022). Release 1.1's database (runs/024) missed setup on
 two egress enables behind `m_axis_tready` by up to 12.3 ps at SS and was
@@ -41,12 +46,12 @@ never signed off. The function rows are release 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 213,678 | 023; 026 synthesis |
-| Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 places at 57.9% of the same core | 023; 026 global placement |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload` at 8122a4c |
-| Insert interval | 4 cycles at most | 3.977 cycles | bench `workload` at 8122a4c |
-| Egress gaps | 0 | 0 | bench `workload` at 8122a4c |
-| Fragments lost | 0 | 0 | bench `workload` at 8122a4c |
+| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 212,789 | 023; 028 synthesis |
+| Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 places at 58% of the same core | 023; 028 global placement |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload` at 04c9b01 |
+| Insert interval | 4 cycles at most | 3.977 cycles | bench `workload` at 04c9b01 |
+| Egress gaps | 0 | 0 | bench `workload` at 04c9b01 |
+| Fragments lost | 0 | 0 | bench `workload` at 04c9b01 |
 | Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency` at 8c1be67 (crossbar unchanged since) |
 | Level step | 2 cycles at most | 2 cycles along every level; a move down waits up to 28 cycles (review row M16) | `tests/latency` at 8c1be67 (insert engine unchanged since) |
 | Setup slack, SS / TT / FF | 0 or better | -58.7 / -31.2 / -17.4 ps (`rst_n` only; every other endpoint +3.0 ps or better at SS) | 023 |
@@ -60,25 +65,31 @@ never signed off. The function rows are release 1.2's.
 | Routing | M1 to M7, bands clear | 0 opens of 212,835 nets, 0 shorts, M7 use 54.6% of allocated tracks | 023 |
 | DRC, LVS | no class beyond a stock block's | pass | 023 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
-| Coverage | 90% of lines and branches | 99.70% of lines, 99.46% of branches | sign-off command at 8122a4c |
+| Coverage | 90% of lines and branches | 99.70% of lines, 99.46% of branches | sign-off command at ca50452 (CI rehearsal) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command at 04c9b01 (runs/027) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
 
 Closed: the specification, plan, review (rows up to M26) and integration
 notes in `doc/`; release 1.2's RTL, whose 21 bench tests in 12 runs, unit
 benches, gather latency and level step checks, formal proofs, four-state
-reset check, coverage and mutants pass (runs/025); release 1.0's layout, with every layout,
+reset check, coverage and mutants pass (runs/025, runs/027); release 1.0's layout, with every layout,
 electrical and functional sign-off group but `slack` passing, its own
 checks and its hand-off views read back with no difference (runs/023).
 
 Open:
 
-- SIGNOFF PASS. Run 026, a trial layout of 2698c75's RTL, reached global
-  routing (-20.7 ps at SS, worst on `u_lookup.probe_hinted`), and the
-  mended RTL at b0a42ed synthesizes to a slightly different netlist, so
-  release 1.2 needs its layout from synthesis, then the sign-off command,
-  the hand-off views and the own checks. `signoff/pending` lists `slack`.
-- The placed design fills 57.9% of the core that was fixed at RTL freeze
+- SIGNOFF PASS. Run 028 lays out release 1.2 from synthesis and had
+  reached its detailed route (-35.8 ps of setup at SS on 70 endpoints at
+  global routing, worst on the level-0 memory's address from lane 7).
+  Its ECO (`make eco`, `eco-vt`, `final`), the sign-off command, the
+  hand-off views and the own checks remain. `build/` keeps each saved
+  stage, so `make signoff NUM_CORES=14` starts from the last one.
+  `signoff/pending` lists `slack`.
+- Release 1.2's netlist places worse than run 026's (-160.8 against
+  -75.5 ps at global placement, -11.8 against -3.6 ns after the trees),
+  and the clock arrivals on global-route parasitics spread more than
+  the tree stage measured (92 ps between two flops of one insert lane).
+- The placed design fills 58% of the core that was fixed at RTL freeze
   for 50%, so our floorplan checks accept up to 58%.
 - The sign-off command counts two mutants as survivors: the clock-gate
   enable of a level-1 write queue slot without its `!slot_valid` term
