@@ -86,3 +86,27 @@ after the trees. The three loops that b0a42ed rewrote for Icarus are in
 the lookup, the crossbar and the gather, while the worst paths here are
 in the insert engine, so the difference is taken to come from placement
 rather than from those modules' logic. That was not checked.
+
+Detailed route and ECO
+----------------------
+
+The detailed route on 12 threads (22:41 to 23:56, 63 min in the router,
+peak 32.8 GB) went through 99,974, 15,806, 11,851, 299, 9 and 0
+violations in rounds 0 to 5::
+
+    route: 0 router markers, 0 antenna violations, 0 unrouted nets
+
+The ECO's repair on the extracted route started from::
+
+    eco_before: slow corner, worst setup slack -44.9 ps, worst hold slack 0.5 ps
+    eco_before: fast corner, worst setup slack 126.7 ps, worst hold slack -13.6 ps
+    tns max -3321.9
+    eco_before: 584 slew and 4 capacitance violations
+
+It put 285 buffers on 225 nets over the slew limit, resized 1,250 cells
+(1,116 of them to a faster threshold) and added 770 hold buffers. On its
+own estimate, with the 30 ps margin that it repairs to, setup ended at
+-10.8 ps on 97 endpoints (worst the aligner's ``m_axis_tdata`` flops)
+and hold at +10.0 ps. 2,342 cells were new, resized or moved, and every
+signal net was unrouted for the route from the guides, which started at
+00:19.
