@@ -578,3 +578,43 @@ the stage does not give.
      - n/a
      - n/a
      - 026
+   * - synth-028
+     - b0a42ed
+     - release 1.2's layout from synthesis (212,789 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,383
+     - 028
+   * - cts-028
+     - b0a42ed
+     - placement, clock trees and their repair
+     - -51.5
+     - -11,781
+     - +6.0
+     - n/a
+     - n/a
+     - n/a
+     - 028
+   * - gr-028
+     - b0a42ed
+     - global route, setup, hold and a second setup repair (flow at ca50452)
+     - -35.8
+     - -396
+     - -7.3
+     - 0
+     - n/a
+     - 78,909
+     - 028
+   * - route-028
+     - b0a42ed
+     - detailed route, extracted for the ECO
+     - -44.9
+     - -3,322
+     - -13.6
+     - n/a
+     - 0
+     - 78,909
+     - 028
