@@ -110,3 +110,9 @@ own estimate, with the 30 ps margin that it repairs to, setup ended at
 and hold at +10.0 ps. 2,342 cells were new, resized or moved, and every
 signal net was unrouted for the route from the guides, which started at
 00:19.
+
+The placement at global route is drawn in ``doc/layout_028_global_route.png``
+(``scripts/layout_picture.py`` on ``5_global_route.odb``). Logic fills
+the middle band between the north and south banks, and the insert engine
+and level memories crowd the east side, where the worst paths of the
+global route end.
