@@ -116,3 +116,31 @@ The placement at global route is drawn in ``doc/layout_028_global_route.png``
 the middle band between the north and south banks, and the insert engine
 and level memories crowd the east side, where the worst paths of the
 global route end.
+
+The route from the guides (00:19 to 01:23) ended clean, and its
+extraction read::
+
+    eco: 0 router markers, 0 antenna violations
+    eco_after: slow corner, worst setup slack -30.7 ps, worst hold slack 12.0 ps
+    eco_after: fast corner, worst setup slack 143.4 ps, worst hold slack -14.6 ps
+    eco_after: 0 slew and 0 capacitance violations
+
+The threshold swap took 92 cells to SLVT in five passes (one undone for
+hold) and read -17.2 ps at SS on the ECO's extraction, 5.4% SLVT. The
+final stage (01:37) wrote the GDS and read, on its own extraction::
+
+    final: slow corner, worst setup slack -40.5 ps, worst hold slack 23.9 ps
+    final: fast corner, worst setup slack 143.4 ps, worst hold slack 2.6 ps
+    final: 146 slew and 0 capacitance violations
+
+Not run or open
+---------------
+
+The final database misses setup by 40.5 ps at SS and has 146 slew
+misses, so it is not a candidate for sign-off as it stands, and the
+sign-off command, the hand-off views and the own checks did not run on
+it. The hold miss of -14.6 ps at FF after the ECO route is met in the
+final stage's reading (+2.6 ps). Why the final stage reads 23 ps worse
+setup than the swap's session on the same wires, and where the slew
+misses are, was not studied before the work landed. The next step is a
+second ECO round on ``6_final.odb``'s parasitics, then ``make signoff``.

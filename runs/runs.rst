@@ -618,3 +618,23 @@ the stage does not give.
      - 0
      - 78,909
      - 028
+   * - eco-028
+     - b0a42ed
+     - ECO repair and route from the guides, then threshold swap (92 cells)
+     - -17.2
+     - n/a
+     - -14.6
+     - n/a
+     - 0
+     - n/a
+     - 028
+   * - final-028
+     - b0a42ed
+     - final stage, own extraction (146 slew misses)
+     - -40.5
+     - n/a
+     - +2.6
+     - n/a
+     - n/a
+     - n/a
+     - 028

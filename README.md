@@ -31,12 +31,12 @@ RTL, and all 12 bench runs pass (21 tests; commit 76de848; the RTL's last
 change, b0a42ed, only lets Icarus compile it). `make formal` passes all 12
 of its proofs and bad inputs at 834bc9d.
 
-Release 1.2's layout (run 028, of b0a42ed's RTL, from synthesis) reached
-global routing with no overflow, -35.8 ps of setup at SS on 70 endpoints
-(-396 ps in all) and -7.3 ps of hold, and was in its detailed route
-when this work landed. Its ECO, threshold swap, final stage and the
-sign-off command have not run. An earlier trial (run 026, of 2698c75's
-RTL) stopped in its detailed route.
+Release 1.2's layout (run 028, of b0a42ed's RTL, from synthesis) ran to
+its final GDS with a clean route (0 router markers, 0 antenna
+violations). Its final stage reads -40.5 ps of setup at SS, +2.6 ps of
+hold at FF and 146 slew misses, so the sign-off command has not run on
+it. An earlier trial (run 026, of 2698c75's RTL) stopped in its detailed
+route.
 
 Until release 1.2 is signed off, the layout rows of the table below are
 release 1.0's, from run 023 and from `make signoff` in a clean checkout
@@ -78,13 +78,11 @@ checks and its hand-off views read back with no difference (runs/023).
 
 Open:
 
-- SIGNOFF PASS. Run 028 lays out release 1.2 from synthesis and had
-  reached its detailed route (-35.8 ps of setup at SS on 70 endpoints at
-  global routing, worst on the level-0 memory's address from lane 7).
-  Its ECO (`make eco`, `eco-vt`, `final`), the sign-off command, the
-  hand-off views and the own checks remain. `build/` keeps each saved
-  stage, so `make signoff NUM_CORES=14` starts from the last one.
-  `signoff/pending` lists `slack`.
+- SIGNOFF PASS. Run 028's final database misses setup by 40.5 ps at SS
+  and has 146 slew misses on the final stage's extraction, against
+  -17.2 ps read by the threshold swap on the ECO's extraction. A second
+  ECO round, then the sign-off command, the hand-off views and the own
+  checks remain. `signoff/pending` lists `slack`.
 - Release 1.2's netlist places worse than run 026's (-160.8 against
   -75.5 ps at global placement, -11.8 against -3.6 ns after the trees),
   and the clock arrivals on global-route parasitics spread more than
