@@ -293,7 +293,10 @@ bytes when that can't be read), and padding past them takes more cells as its
 beats arrive.
 
 A fragment whose context is closing (complete or being discarded) is a late
-duplicate. It is dropped and counted in ``DROP_LATE``.
+duplicate. It is dropped and counted in ``DROP_LATE``. A complete
+datagram's context is freed once the gather has read its cells, which can be
+before its last beat leaves. A later fragment of its key is a fragment of a
+new key.
 
 When the ingress holding buffer of 22 beats or the lookup's queue of 4
 headers is full, because verdicts or buffer writes fall behind, the beats
