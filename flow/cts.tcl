@@ -713,7 +713,7 @@ proc delay_root {root_net count first} {
       }
     }
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads \
-      -buffer_name axil_clk_delay_$index -net_name axil_clk_delay_$index
+      -buffer_name axil_clk_delay_$index -net_name axil_clk_delay_net_$index
   }
   estimate_parasitics -placement
 }

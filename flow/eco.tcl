@@ -99,7 +99,7 @@ proc buffer_loads {net_name} {
     # Without a name for the buffer and its net this command crashes
     insert_buffer -buffer_cell $::slew_buffer -net $net -load_pins $pins \
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-      -buffer_name eco_slew -net_name eco_slew
+      -buffer_name eco_slew -net_name eco_slew_net
     incr count
   }
   return $count

@@ -1,6 +1,10 @@
 # Extraction and timing reports of the ECO sessions
 
 proc read_parasitics {name} {
+  set clashes [llength [clashing_nets]]
+  if {$clashes} {
+    error "$clashes nets bear an instance's name, and $name.spef would lose their wires"
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $::build/$name.spef
   }

@@ -6,23 +6,9 @@ load_stage $build/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_constraints
 
-# Verilog can't hold a wire and an instance of one name. insert_buffer
-# appends the same number to a buffer's name and its net's, so a buffer and
-# net given one base name (the axil_clk root delay chain of flow/cts.tcl)
-# come out alike, and every reader of the netlist then stops. Such nets get
-# a suffix here, before anything is written. The tree stage keeps its names,
-# so that the databases built before this step still match their keys.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[[ord::get_db_block] findInst $name] eq "NULL"} continue
-  set new ${name}_net
-  while {[[ord::get_db_block] findNet $new] ne "NULL" || [[ord::get_db_block] findInst $new] ne "NULL"} {
-    append new _
-  }
-  $net rename $new
-  incr renamed
-}
+# Verilog can't hold a wire and an instance of one name, and a SPEF loses
+# such a net's wires
+set renamed [separate_net_names]
 puts "final: $renamed nets renamed apart from instances of the same name"
 
 # Decaps and fillers were placed before detailed routing

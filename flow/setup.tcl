@@ -70,7 +70,39 @@ proc macro_size {cell} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# A net that bears an instance's name breaks the netlist and the SPEF. In a
+# SPEF such a net's inner nodes read as pins of the instance, so their
+# resistors and capacitors are dropped with a warning (STA-1652) and the net
+# times as if it had almost no wire. Every database is written without them.
+proc clashing_nets {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes $net
+    }
+  }
+  return $clashes
+}
+
+proc separate_net_names {} {
+  set block [ord::get_db_block]
+  set clashes [clashing_nets]
+  foreach net $clashes {
+    set new [$net getName]_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+  }
+  return [llength $clashes]
+}
+
 proc write_stage {name} {
+  set renamed [separate_net_names]
+  if {$renamed} {
+    puts "$name: $renamed nets renamed apart from instances of the same name"
+  }
   write_db $::build/$name.odb
   puts "wrote $::build/$name.odb"
 }

@@ -142,5 +142,44 @@ sign-off command, the hand-off views and the own checks did not run on
 it. The hold miss of -14.6 ps at FF after the ECO route is met in the
 final stage's reading (+2.6 ps). Why the final stage reads 23 ps worse
 setup than the swap's session on the same wires, and where the slew
-misses are, was not studied before the work landed. The next step is a
-second ECO round on ``6_final.odb``'s parasitics, then ``make signoff``.
+misses are, was found after the work landed (below). Release 1.2's RTL
+changed again after this run, so its layout is run again from synthesis
+with the flow mended, and this database is not taken further.
+
+Why the ECO read better than the final stage
+--------------------------------------------
+
+Both SPEFs hold the same wires (``5_eco.spef`` and ``6_final.spef`` differ
+by 1,457 bytes, all of them in net names). The difference is in the
+reading. ``insert_buffer`` in the ECO gave each slew buffer and its net
+one name (``eco_slew74008`` is both), and the clock tree's ``axil_clk``
+delay chain did the same. In a SPEF the inner nodes of such a net
+(``eco_slew74070:91``) read as pins of the instance of that name, so
+OpenSTA dropped their resistors and capacitors with STA-1652 warnings, and
+278 nets, most of them the ECO's own slew buffers' outputs, timed with
+almost no wire. The final stage renamed those nets before its extraction
+and read them whole.
+
+Both readings were repeated from the saved databases with the flow's
+settings (``make flow-script``, 2 threads)::
+
+    5_eco_vt.odb + 5_eco.spef (120 STA-1652 warnings):
+      study: slow corner, worst setup slack -17.2 ps, worst hold slack 12.0 ps
+      study: fast corner, worst setup slack 143.4 ps, worst hold slack -14.6 ps
+      study: 0 slew and 0 capacitance violations
+    6_final.odb + 6_final.spef (no warning):
+      study: slow corner, worst setup slack -40.5 ps, worst hold slack 23.9 ps
+      study: fast corner, worst setup slack 143.4 ps, worst hold slack 2.6 ps
+      study: 146 slew and 0 capacitance violations
+
+The worst path of the final reading, ``u_lookup.u_queue.oldest[108]`` to
+``u_lookup.u_refused.hit[3]``, runs through ``eco_slew74008`` and its
+fanout of 11, and reads 69.6 ps worse than on the ECO's extraction
+(+29.1 ps there). So the ECO repaired slew, setup and hold on wrong
+parasitics wherever it had buffered, and its slew buffers' own nets were
+the ones it could not see. Every stage now writes its database with such
+nets renamed (``separate_net_names`` in ``flow/setup.tcl``), the ECO and
+the tree give their new nets names of their own, and each reading of a
+SPEF in the ECO stages stops if a net still bears an instance's name. On
+this run's ``5_eco_vt.odb`` that check stops with ``278 nets bear an
+instance's name, and 5_eco.spef would lose their wires``.
