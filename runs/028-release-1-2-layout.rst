@@ -173,9 +173,9 @@ settings (``make flow-script``, 2 threads)::
       study: 146 slew and 0 capacitance violations
 
 The worst path of the final reading, ``u_lookup.u_queue.oldest[108]`` to
-``u_lookup.u_refused.hit[3]``, runs through ``eco_slew74008`` and its
-fanout of 11, and reads 69.6 ps worse than on the ECO's extraction
-(+29.1 ps there). So the ECO repaired slew, setup and hold on wrong
+``u_lookup.u_refused.hit[3]`` at -40.5 ps, runs through ``eco_slew74008``
+and its fanout of 11. On the ECO's extraction the worst path to that
+endpoint had +29.1 ps. So the ECO repaired slew, setup and hold on wrong
 parasitics wherever it had buffered, and its slew buffers' own nets were
 the ones it could not see. Every stage now writes its database with such
 nets renamed (``separate_net_names`` in ``flow/setup.tcl``), the ECO and
