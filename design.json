@@ -72,7 +72,7 @@
       "+test=registers,descriptors",
       "+test=admission,passthrough,padding",
       "+test=line_rate",
-      "+test=completions",
+      "+test=completions,freelists",
       "+test=signatures,interleaved,searches"
     ]
   },

@@ -2155,6 +2155,54 @@ def run_searches(case):
     case.idle_state()
 
 
+def run_freelists(case):
+    rng = case.random
+
+    case.scenario("IPv6 datagrams of four 1,000-byte fragments in order, 32 beats back to back and "
+                  "8 idle cycles each, past the last never-used cell")
+    # A datagram stores 61 cells, so the never-used cells last for 16 of
+    # them, and from then on every cell is popped from a free list
+    for _ in range(40):
+        flow = new_flow(rng, True)
+        for _, _, packet in datagram(flow, [952] * 4, rng.getrandbits(16)):
+            assert len(packet) == 1000
+            assert case.send(packet, gap=8, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("100 datagrams of 2 to 5 fragments of 100 to 600 bytes, 32 in flight, each shuffled, "
+                  "at 200 Gb/s")
+    slots = Slots(case, linger=96)
+
+    def new_datagram(now):
+        ipv6 = rng.random() < 0.5
+        flow = slots.pick(ipv6, now)
+        header = 48 if ipv6 else 20
+        count = rng.randint(2, 5)
+        sizes = [8 * rng.randint(-(-(100 - header) // 8), (600 - header) // 8) for _ in range(count - 1)]
+        sizes.append(rng.randint(100 - header, 600 - header))
+        return [flow, shuffled(case, datagram(flow, sizes, rng.getrandbits(16)))]
+
+    active = []
+    started = 0
+    packets = []
+    while started < 100 or active:
+        while len(active) < 32 and started < 100:
+            active.append(new_datagram(len(packets)))
+            started += 1
+        entry = rng.choice(active)
+        flow, fragments = entry
+        packets.append(fragments.pop(0)[2])
+        if not fragments:
+            active.remove(entry)
+            slots.release(flow, len(packets))
+    assert all(outcome == "INSERTED" for outcome in send_paced(case, packets))
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2177,6 +2225,7 @@ RUNS = {
     "signatures": run_signatures,
     "interleaved": run_interleaved,
     "searches": run_searches,
+    "freelists": run_freelists,
 }
 
 
