@@ -327,7 +327,7 @@ BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_RUNS := workload ordered,overlap invalid,collision timeout exhaust \
   reset_core,reset_axil,reset_both train registers,descriptors \
   admission,passthrough,padding line_rate completions,freelists \
-  signatures,interleaved,searches
+  signatures,interleaved,searches,sharedsig
 BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
 BENCH_FILES := tests/bench/fru_tb.sv
 BENCH_BIN := $(BENCH_BUILD)/obj/fru_tb

@@ -73,7 +73,7 @@
       "+test=admission,passthrough,padding",
       "+test=line_rate",
       "+test=completions,freelists",
-      "+test=signatures,interleaved,searches"
+      "+test=signatures,interleaved,searches,sharedsig"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2203,6 +2203,34 @@ def run_freelists(case):
     case.idle_state()
 
 
+def check_drops(case):
+    """Drop counters once every verdict has been given, before the egress check."""
+    case.wait_ingress()
+    case.wait(200)
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT"), identity=False)
+
+
+def run_sharedsig(case):
+    rng = case.random
+
+    case.scenario("three sets of four IPv4 keys with one signature each, 1,600-byte datagrams of "
+                  "100-byte fragments in turn, back to back")
+    groups = []
+    while len(groups) < 3:
+        flows = same_signature(case, 4)
+        if all(flows[0].set_index != group[0].set_index for group in groups):
+            groups.append(flows)
+    datagrams = [datagram(flow, [80] * 20, rng.getrandbits(16)) for group in groups for flow in group]
+    for index in range(20):
+        for fragments in datagrams:
+            assert len(fragments[index][2]) == 100
+            assert case.send(fragments[index][2], pace=False) == "INSERTED"
+    check_drops(case)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2226,6 +2254,7 @@ RUNS = {
     "interleaved": run_interleaved,
     "searches": run_searches,
     "freelists": run_freelists,
+    "sharedsig": run_sharedsig,
 }
 
 
