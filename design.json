@@ -68,7 +68,7 @@
       "+test=timeout",
       "+test=exhaust",
       "+test=reset_core,reset_axil,reset_both",
-      "+test=train",
+      "+test=train,outoforder",
       "+test=registers,descriptors",
       "+test=admission,passthrough,padding",
       "+test=line_rate",

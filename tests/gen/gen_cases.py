@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 import zlib
 
@@ -2231,6 +2232,38 @@ def run_sharedsig(case):
     case.idle_state()
 
 
+def shuffled_in_turn(rng, count, number):
+    """IPv6 datagrams of 104-byte fragments, each shuffled, fragment k of each in turn."""
+    used = {}
+    flows = []
+    for _ in range(count):
+        flow = new_flow(rng, True, avoid=lambda set_index: used.get(set_index, 0) >= 2)
+        used[flow.set_index] = used.get(flow.set_index, 0) + 1
+        flows.append(flow)
+    datagrams = []
+    for flow in flows:
+        fragments = datagram(flow, [56] * number, rng.getrandbits(16))
+        rng.shuffle(fragments)
+        datagrams.append(fragments)
+    packets = []
+    for index in range(number):
+        packets += [fragments[index][2] for fragments in datagrams]
+    return packets
+
+
+def run_outoforder(case):
+    # The second scenario's orders come from seed 7, one of the harder orders
+    # of that size for the insert engine
+    for count, number, rng in ((8, 40, case.random), (24, 21, random.Random(7))):
+        case.scenario("%d IPv6 datagrams of %d shuffled fragments of 104 bytes in turn at 200 Gb/s"
+                      % (count, number))
+        send_at_line_rate(case, shuffled_in_turn(rng, count, number))
+        check_drops(case)
+        case.settle()
+        case.counters()
+        case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2255,6 +2288,7 @@ RUNS = {
     "searches": run_searches,
     "freelists": run_freelists,
     "sharedsig": run_sharedsig,
+    "outoforder": run_outoforder,
 }
 
 
