@@ -1099,7 +1099,8 @@ module fru_tb;
       $readmemh(case_file, script);
       if (script[0][319:312] != OP_LIMIT) begin
         $display("BENCH FAIL: no case file %s", case_file);
-        $finish;
+        errors++;
+        break;
       end
 
       // Port checks start once the reset pipelines are full
