@@ -370,7 +370,7 @@ bench-cases:
 	python3 tests/gen/gen_cases.py
 
 bench-cases-check:
-	@mkdir -p $(BENCH_BUILD)/cases
+	@rm -rf $(BENCH_BUILD)/cases; mkdir -p $(BENCH_BUILD)/cases
 	python3 tests/gen/gen_cases.py --out $(BENCH_BUILD)/cases > /dev/null
 	diff -rq tests/cases $(BENCH_BUILD)/cases
 
