@@ -325,8 +325,9 @@ BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.
 # tests, which run one after another from both resets (design.json has the
 # same list)
 BENCH_RUNS := workload ordered,overlap invalid,collision timeout exhaust \
-  reset_core,reset_axil,reset_both train registers,descriptors \
-  admission,passthrough,padding line_rate completions signatures,interleaved,searches
+  reset_core,reset_axil,reset_both train,outoforder registers,descriptors \
+  admission,passthrough,padding line_rate completions,freelists \
+  signatures,interleaved,searches,sharedsig
 BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
 BENCH_FILES := tests/bench/fru_tb.sv
 BENCH_BIN := $(BENCH_BUILD)/obj/fru_tb
@@ -369,7 +370,7 @@ bench-cases:
 	python3 tests/gen/gen_cases.py
 
 bench-cases-check:
-	@mkdir -p $(BENCH_BUILD)/cases
+	@rm -rf $(BENCH_BUILD)/cases; mkdir -p $(BENCH_BUILD)/cases
 	python3 tests/gen/gen_cases.py --out $(BENCH_BUILD)/cases > /dev/null
 	diff -rq tests/cases $(BENCH_BUILD)/cases
 

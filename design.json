@@ -68,12 +68,12 @@
       "+test=timeout",
       "+test=exhaust",
       "+test=reset_core,reset_axil,reset_both",
-      "+test=train",
+      "+test=train,outoforder",
       "+test=registers,descriptors",
       "+test=admission,passthrough,padding",
       "+test=line_rate",
-      "+test=completions",
-      "+test=signatures,interleaved,searches"
+      "+test=completions,freelists",
+      "+test=signatures,interleaved,searches,sharedsig"
     ]
   },
   "spec": "doc/interface.rst",

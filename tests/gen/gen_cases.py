@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 import zlib
 
@@ -2155,6 +2156,114 @@ def run_searches(case):
     case.idle_state()
 
 
+def run_freelists(case):
+    rng = case.random
+
+    case.scenario("IPv6 datagrams of four 1,000-byte fragments in order, 32 beats back to back and "
+                  "8 idle cycles each, past the last never-used cell")
+    # A datagram stores 61 cells, so the never-used cells last for 16 of
+    # them, and from then on every cell is popped from a free list
+    for _ in range(40):
+        flow = new_flow(rng, True)
+        for _, _, packet in datagram(flow, [952] * 4, rng.getrandbits(16)):
+            assert len(packet) == 1000
+            assert case.send(packet, gap=8, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("100 datagrams of 2 to 5 fragments of 100 to 600 bytes, 32 in flight, each shuffled, "
+                  "at 200 Gb/s")
+    slots = Slots(case, linger=96)
+
+    def new_datagram(now):
+        ipv6 = rng.random() < 0.5
+        flow = slots.pick(ipv6, now)
+        header = 48 if ipv6 else 20
+        count = rng.randint(2, 5)
+        sizes = [8 * rng.randint(-(-(100 - header) // 8), (600 - header) // 8) for _ in range(count - 1)]
+        sizes.append(rng.randint(100 - header, 600 - header))
+        return [flow, shuffled(case, datagram(flow, sizes, rng.getrandbits(16)))]
+
+    active = []
+    started = 0
+    packets = []
+    while started < 100 or active:
+        while len(active) < 32 and started < 100:
+            active.append(new_datagram(len(packets)))
+            started += 1
+        entry = rng.choice(active)
+        flow, fragments = entry
+        packets.append(fragments.pop(0)[2])
+        if not fragments:
+            active.remove(entry)
+            slots.release(flow, len(packets))
+    assert all(outcome == "INSERTED" for outcome in send_paced(case, packets))
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
+
+def check_drops(case):
+    """Drop counters once every verdict has been given, before the egress check."""
+    case.wait_ingress()
+    case.wait(200)
+    case.counters(any_of=("INSERTED", "DATAGRAMS_OUT"), identity=False)
+
+
+def run_sharedsig(case):
+    rng = case.random
+
+    case.scenario("three sets of four IPv4 keys with one signature each, 1,600-byte datagrams of "
+                  "100-byte fragments in turn, back to back")
+    groups = []
+    while len(groups) < 3:
+        flows = same_signature(case, 4)
+        if all(flows[0].set_index != group[0].set_index for group in groups):
+            groups.append(flows)
+    datagrams = [datagram(flow, [80] * 20, rng.getrandbits(16)) for group in groups for flow in group]
+    for index in range(20):
+        for fragments in datagrams:
+            assert len(fragments[index][2]) == 100
+            assert case.send(fragments[index][2], pace=False) == "INSERTED"
+    check_drops(case)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def shuffled_in_turn(rng, count, number):
+    """IPv6 datagrams of 104-byte fragments, each shuffled, fragment k of each in turn."""
+    used = {}
+    flows = []
+    for _ in range(count):
+        flow = new_flow(rng, True, avoid=lambda set_index: used.get(set_index, 0) >= 2)
+        used[flow.set_index] = used.get(flow.set_index, 0) + 1
+        flows.append(flow)
+    datagrams = []
+    for flow in flows:
+        fragments = datagram(flow, [56] * number, rng.getrandbits(16))
+        rng.shuffle(fragments)
+        datagrams.append(fragments)
+    packets = []
+    for index in range(number):
+        packets += [fragments[index][2] for fragments in datagrams]
+    return packets
+
+
+def run_outoforder(case):
+    # The second scenario's orders come from seed 7, one of the harder orders
+    # of that size for the insert engine
+    for count, number, rng in ((8, 40, case.random), (24, 21, random.Random(7))):
+        case.scenario("%d IPv6 datagrams of %d shuffled fragments of 104 bytes in turn at 200 Gb/s"
+                      % (count, number))
+        send_at_line_rate(case, shuffled_in_turn(rng, count, number))
+        check_drops(case)
+        case.settle()
+        case.counters()
+        case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2177,6 +2286,9 @@ RUNS = {
     "signatures": run_signatures,
     "interleaved": run_interleaved,
     "searches": run_searches,
+    "freelists": run_freelists,
+    "sharedsig": run_sharedsig,
+    "outoforder": run_outoforder,
 }
 
 
