@@ -343,10 +343,6 @@ Limits
 * Fragments under 100 bytes at line rate ask for more than one insert per 4
   cycles. They wait in the insert queue and, when it is full, are dropped
   and counted in ``DROP_QUEUE_FULL``.
-* More than 8 live datagrams whose keys share, or have shared since they
-  were allocated, their set and signature with another live key, with
-  fragments in turn at line rate, can overflow the lookup's queue. The
-  fragments lost are counted in ``DROP_OVERFLOW``.
 * Padding of a pass-through packet past the cells of its stated length takes
   its cells from where the first ones came from (the never-used cells or one
   of the two free lists) and only while that source holds more than 152

@@ -122,7 +122,7 @@ read-modify-write by that owner.
      - 2
      - 16.72 x 84.0
      - lookup
-     - 0.25 each
+     - 0.25 each, at most 1 (section Lookup of Budgets)
    * - Contexts, bank C
      - ``fakeram_256x128``
      - 1
@@ -276,9 +276,11 @@ of the key and everything that changes while the datagram is built
      - 31:0
      - Key bits not held in banks A and B
 
-The signature, valid, busy, closing and complete flags of every context are
-flip-flops in the lookup, so a lookup reads one way only. Jobs that are still
-pending sit in a table of 32 entries beside them, each naming its context.
+The fold tag, valid, busy, closing and complete flags of every context are
+flip-flops in the lookup, so a lookup reads only the ways that can hold its
+key. The tag and banks A and B together give the whole key, so the lookup
+never reads ``key_rest``. Jobs that are still pending sit in a table of 32
+entries beside them, each naming its context.
 
 How a fragment moves
 --------------------
@@ -290,16 +292,15 @@ How a fragment moves
    reported 3 cycles after the beat that decides it (the first beat for IPv4,
    the fourth or last beat for IPv6), which keeps packets in order.
 
-2. The lookup folds the key to 32 bits and takes a set (one of 64) and an
-   8-bit signature from it, as the port and register specification gives
-   (section Reassembly). Only the way whose signature matches is read and its
-   full key compared. When two or more live keys of a set share a signature,
-   a way hint picks the way to read (see Lookup under Budgets), and a wrong
-   way costs another read. A new key takes a free way, or, when all four ways
-   are live, passes through and enters the refused-key table. The lookup gives at most one
-   verdict every 3 cycles. It claims context bank C in fixed phases of that
-   period (scanner reads, IPv6 identification reads and allocation writes),
-   and the insert engine has the port in every other cycle.
+2. The lookup folds the key to 32 bits and takes a set (one of 64) from it,
+   as the port and register specification gives (section Reassembly). Only
+   the live ways of the set whose fold tag equals the key's are read from
+   banks A and B and compared, all of them, one a cycle (see Lookup under
+   Budgets). A new key takes a free way, or, when all four ways are live,
+   passes through and enters the refused-key table. The lookup gives at most
+   one verdict every 3 cycles. It claims context bank C only for scanner
+   reads and allocation writes, and the insert engine has the port in every
+   other cycle.
 
 3. Admission is decided at the verdict, within the first four beats, when the
    payload length is known. The fragment needs its cells, a descriptor and a
@@ -465,7 +466,7 @@ The scanner reads one context's arrival time every 64 cycles, so it visits all
 has a job in the pending table. An insert verdict adds an entry for its
 context, and the entry leaves when the engine links or drops that job, so the
 table covers fragments still being written. An insert that finds the table
-full is decided again in the lookup's next period. An expired context goes to the
+full is decided again 3 cycles later. An expired context goes to the
 insert engine as a job. The engine issues the discard from its current bank C
 word, which may be newer than the copy in the memory, and drops that context
 from its cache, as it also does at a completion. A context is freed by its
@@ -481,7 +482,7 @@ job is never a dropped one, even when the job links nothing (a last fragment
 with no payload). Nor does the scanner expire it. While its job is pending
 the job table holds it, in the cycle of its last release the scanner skips
 it, and after that it is no longer live. A verdict that matches the context
-while its free is being decided is taken again in the next period, and a
+while its free is being decided is taken again 3 cycles later, and a
 header that follows one of its key takes the context only while it is live.
 
 A refused key stays in the 16-entry table until the scanner's visit to its
@@ -824,58 +825,111 @@ in the workload run (see Limits).
 Lookup
 ~~~~~~
 
-The lookup takes a verdict every 3 cycles, one read of the key banks per
-header, against a header every 4 cycles at the design point. The one cycle in
-hand covers an IPv6 header followed closely by an IPv4 one. A read of the
-wrong way costs the header one more period. In the cycle of its decision it
-reads its next candidate, in place of the probe of the header behind, which
-is probed again in the next period. So two live keys that share a set and
-signature and arrive in turn would cost 1.5 periods a header (4.5 cycles) if
-the lower way were always read first, and the header queue and the ingress
-buffer would fill.
+Each context keeps a 27-bit tag in flip-flops: its key's version and bits
+31:6 of the key's fold. With the set, which is the context's address, the tag
+gives the whole fold. A header's candidates are the live ways of its set whose
+tag equals its own, and it reads every one of them. Random keys share a fold
+once in 2^26, but a sender can choose keys that do, for example IPv4 keys
+whose identification and destination bits 23:8 change by the same value, so
+a header can have four candidates.
 
-We therefore keep 8 way hints in flip-flops. Each holds a full key with its
-version bit (289 bits, the version being kept in the context's tag and not
-in its word), the context that the key was found in (8 bits) and a valid
-bit, 2,384 flip-flops in all. A verdict writes a hint when its key met
-another live key of its signature (a wrong way read, another candidate
-beside its own, or such a key that the header ahead has just allocated). It
-rewrites the entry that the header hit, or else an empty entry, or else the
-next entry in turn. A hint is cleared in the cycle its context is freed, and
-a hint written in that cycle for the same context is not kept. So a valid
-hint always names the context that holds its key, and a new key that takes
-the way of a completed one takes its entry, so no live key loses its hint.
+An IPv4 key lies whole in bank A, and bank B holds a copy of it. For IPv6,
+bank A holds the source and bank B the destination address. The
+identification is the fold XOR the eight address words, so an IPv6
+candidate with equal addresses and an equal tag holds the same key, and
+bank C is never read for a key compare.
 
-The header being probed is compared with every hint in the first cycle of
-its period, and a hit reads that way first. The read counts only when that
-way is still a live candidate of the key's signature and version, and the
-key compare decides. A header that hits no hint need not read a candidate
-way that a hint names, since another key lives there. It still reads the
-lowest candidate first, which keeps the hints off the bank address, but it
-retries only on ways that no hint names. A header with
-the same key as the header ahead takes the context that one found without a
-key compare, once that context's valid flag shows it still live.
+A header goes through these steps, each a cycle unless noted:
 
-With these, every header of up to 8 keys of shared signatures (two sets of
-four, or four pairs) is decided in one period, whatever the order, once each
-key has been seen beside another key of its signature. A new key is
-allocated in one period when no candidate way but the lowest lacks a hint.
-That holds when keys of a signature arrive one after another, since the
-first key takes the lowest way, and when a completed key is replaced. Each
-further way without a hint costs one period. For example, with K0 to K3 of
-one signature live and hinted in ways 0 to 3, K2 completes and a new key M
-of the signature arrives. M hits no hint, reads way 0 and finds K0, and
-skips ways 1 and 3, which hints name. It is allocated way 2 in its first
-period and writes its hint into the entry that K2's free emptied.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
-The hints cost about 7,600 cells. Unit synthesis at the slow corner
-(estimate, without placement) puts the lookup at 44,516 cells with them and
-36,908 without, with 167.4 ps of slack at 1,000 ps. The hint and cover
-compares end in flip-flops in the first cycle, and the hinted way enters the
-bank address through one select, so no new logic follows the key banks' read
-data. A retry's way enters the same address through one more select, from
-the decision, with 341 ps in hand. The clears compare each entry's context
-with the registered frees.
+   * - Step
+     - Work
+   * - Probe
+     - The header's set, tag and a one-hot copy of the set are registered.
+   * - Match
+     - The set's flags and tags are selected and compared, and the first
+       read of the candidates is sent, unless the header ahead still has
+       reads to send.
+   * - Reads
+     - One cycle for each IPv6 candidate (banks A and B at one address) and
+       one for each two IPv4 candidates (the lowest from bank A, the highest
+       from bank B).
+   * - Compare
+     - The read data of each read is compared in the next cycle and marks
+       its way found.
+   * - Check
+     - In the cycle after the last read, the set's flags, the cell counts
+       and the refused-key table are registered.
+   * - Verdict
+     - The decision, at least 3 cycles after the one before.
+
+The header behind is probed as soon as at most one header ahead of it is
+undecided when it is matched, so it can be probed in the cycle that the
+oldest is decided. Its match then sees every change but the allocation of
+that decision, whose way is added to its candidates from the verdict's
+registers. Its reads follow those of the header ahead with no cycle between.
+A header whose key equals that of the header ahead takes the context that
+one found or allocated, and ignores its own read of a way that the header
+ahead allocated after its match, since that way's key may have changed
+under the read.
+
+An allocation writes banks A and B together, 2 cycles after its verdict,
+and the reads of the header behind wait a cycle for it. A header with four
+candidates finds its set full, so its own reads and write never pass 4
+cycles. For example, with four IPv6 keys K0 to K3 of one fold in ways 0 to 3
+and their headers in turn back to back, K2 is matched in cycle 0, reads ways
+0 to 3 in cycles 1 to 4 and is decided in cycle 6. K3, matched in cycle 1,
+reads in cycles 5 to 8 and is decided in cycle 10. K0 is probed in cycle 6,
+reads in cycles 9 to 12 and is decided in cycle 14. The key banks take, per
+header:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Header
+     - Cycles of banks A and B
+     - Verdict interval
+   * - IPv4, 1 or 2 candidates
+     - 1, and 1 more for an allocation
+     - 3
+   * - IPv4, 3 or 4 candidates
+     - 2, and 1 more for an allocation
+     - 3
+   * - IPv6, ``n`` candidates
+     - ``n``, and 1 more for an allocation (``n`` of 3 or less)
+     - 3, or 4 for four candidates
+   * - No candidate, or not looked up
+     - none, and 1 for an allocation
+     - 3
+
+While headers wait, the banks go from one header's reads to the next with
+no idle cycle, so over a run of headers the verdicts come at the larger of 3
+cycles and the table's bank cycles, 3 for IPv4 and 4 for IPv6 at worst. The
+write of an allocation falls among the reads of the header behind. An IPv6
+header with four candidates that follows an allocation therefore takes 5
+cycles, and the allocating header ahead of it, with three candidates at
+most, took 3. At the design point an IPv4 header comes every 4 cycles
+and an IPv6 header of 104 bytes every 4.16, so the lookup keeps up whatever
+the keys. The header queue of 4 holds an IPv6 header followed a cycle later
+by an IPv4 one. The lookup unit bench sends 64 keys, four of one fold in
+each of 16 sets, at one IPv4 header every 3 cycles, one IPv6 header every 4
+and in a random mix at 200 Gb/s, and none is lost.
+
+Bank C serves the lookup for one scanner read every 64 cycles and one write
+for each new context. In the workload run the lookup claimed 302 of its
+9,764 cycles (a probe of this design), and the insert engine had every other
+cycle.
+
+The tags take 6,912 flip-flops. Unit synthesis at the slow corner
+(estimate, without placement) puts the lookup at 48,610 cells and 15,617
+flip-flops, with 201.3 ps of slack at 1,000 ps. The match selects the tags
+through the registered one-hot select of the set, and its first read enters
+the bank addresses through one select. The compare of the banks' read data
+enters the found flip-flops through one select of the header's place.
 
 Gather read latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1608,11 +1662,6 @@ specification (section Limits). Their causes in the design are these:
   descriptors until the datagram times out. Under sustained load a loss can
   therefore spread to descriptor exhaustion and more drops (design review,
   row S8).
-* Keys of one signature. The 8 way hints are held by live keys that have
-  shared their set and signature with another live key. With more than 8
-  such keys in turn, a new hint replaces that of a live key, and each wrong
-  way read costs a period. At line rate the lookup's queue can then
-  overflow.
 * Short datagrams. Four patch places cover the head cells of datagrams of
   4 beats or more in the ring. In a backlog of datagrams of 1 or 2 beats,
   head reads wait for a place, which leaves idle cycles between those

@@ -48,8 +48,8 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    job of the context, and each ``pending_release`` from the insert engine
    removes one (``pending_release_dropped`` marks a job that the writer
    dropped). At most 32 jobs can be pending. An insert that finds 32
-   pending is not decided yet, and its header is decided again in the next
-   period. Every verdict waits in the same way while the writer's
+   pending is not decided yet, and its header is decided again 3 cycles
+   later. Every verdict waits in the same way while the writer's
    ``verdict_room`` is low, so a held writer loses no verdict. Headers that
    arrive meanwhile wait in the queue, and those that find it full are
    covered by ``DROP_OVERFLOW`` verdicts once it drains. The lookup bench
@@ -60,11 +60,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    ``DROP_DISABLED`` for a supported packet), and drop (``drop`` gives the
    reason). Cells come from the never-used counter while it has enough, else
    from the list with more cells if that is enough. Apart from overflow
-   verdicts, the lookup gives at most one verdict every 3 cycles and claims bank C in fixed phases of that
-   period (scanner reads, IPv6 identification reads, allocation writes); the
-   engine has the port otherwise. An allocation writes the whole word of bank
-   C, zero but for ``key_rest`` and ``arrival``. ``expire`` is held until
-   taken, and the engine sends ``close`` for it.
+   verdicts, the lookup gives at most one verdict every 3 cycles. It claims
+   bank C for scanner reads and allocation writes only, and the engine has
+   the port otherwise. An allocation writes the whole word of bank C, zero
+   but for ``key_rest`` and ``arrival``. ``expire`` is held until taken, and
+   the engine sends ``close`` for it.
 
    Bank C belongs to the lookup. The insert engine reaches it through the
    ``context_*`` port: a request is granted in the same cycle (``context_grant``
@@ -75,19 +75,22 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    A context can be freed only when the gather has sent ``context_free`` for
    it and none of its jobs is pending, or when the writer has dropped every
    job of it so far and the last one is released. A verdict that matches
-   such a context in the two cycles after that release is decided again in
-   the next period. ``close`` from the insert engine marks
+   such a context in the two cycles after that release is decided again 3
+   cycles later. ``close`` from the insert engine marks
    a context closing. The scanner sends ``expire`` for a live, not closing
-   context with no pending job whose age has reached the timeout.
+   context with no pending job whose age has reached the timeout. It judges
+   a context in a cycle without a verdict, so every verdict before the
+   judgement counts.
 
    The lookup registers ``close``, ``pending_release`` and ``context_free``
    as they arrive. A close or release takes effect one cycle later, and a
    free two cycles after the ``context_free`` or the last release that
    allows it. A verdict's own changes (a new context, one more pending job,
    a refused key recorded or renewed) are made in the cycle after the
-   verdict. The ``cells_available_*`` counts are sampled one
-   cycle after the previous verdict's reserve pulse, so the free list must
-   show a reserve in its counts in the cycle that follows it.
+   verdict. The ``cells_available_*`` counts are sampled in the cycle
+   before a verdict, one cycle after the previous verdict's reserve pulse at
+   the earliest, so the free list must show a reserve in its counts in the
+   cycle that follows it.
    ``descriptor_offer_valid``, ``descriptor_offer`` and ``queue_space`` are
    used in the verdict's own cycle. The descriptor pool honours the
    ``descriptor_take`` that follows even when a spare take in the verdict's
@@ -95,17 +98,17 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    to its spare slot in the cycle of a take. The split reserve can
    therefore be one short for a while.
 
-   A header goes through a period of three cycles. In the first cycle its set
-   and signature are registered, in the second the four ways of the set are
-   matched by signature and the one candidate is read from banks A and B
-   (and C for IPv6), and one period later its key is compared and the
-   verdict taken while the header behind it does its own reads. The way read
-   is the lowest candidate, or the way hint of the key when it has one. A
-   wrong way costs the header another period, in which it reads its next
-   candidate in place of the probe of the header behind. A header whose key
-   hits no hint does not retry on ways that hints name. A header whose key
-   equals that of the header ahead takes the context that one found or
-   allocated.
+   A header's set and fold tag are registered in its first cycle. In the
+   second the ways of the set are matched by tag, and its candidates are
+   read from banks A and B from then on, one a cycle for IPv6 and two a
+   cycle for IPv4, right behind the reads of the header ahead. Each read is
+   compared in the cycle after it. In the cycle after its last read the
+   header's set flags are registered, and it is decided in the next, at
+   least 3 cycles after the verdict before. The header behind is matched
+   while this one reads or waits, but never while two headers ahead of it
+   are undecided. A header whose key equals that of the header ahead takes
+   the context that one found or allocated, and a header never counts its
+   read of a way that the header ahead has allocated since its match.
 
    The sizes of the lookup's own state, and why:
 
@@ -119,11 +122,13 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - 4 headers
         - At the design point a header comes at most every 4 cycles, but an
           IPv6 header, decided at its fourth beat, can be followed by an IPv4
-          header one cycle later, and a second signature match costs a
-          period. With the queue at 8, the 12 bench runs at commit 3a596a8
-          held 3 headers at most, 4 in the collision run. Only the floods of
-          one-beat packets in the exhaust run, whose losses are allowed,
-          filled it.
+          header one cycle later, and an IPv6 header with four candidates
+          takes 4 cycles. With the queue at 8, the 12 bench runs at commit
+          3a596a8 held 3 headers at most, 4 in the collision run. Only the
+          floods of one-beat packets in the exhaust run, whose losses are
+          allowed, filled it. The lookup unit bench sends keys four of one
+          fold in 16 sets in a random IPv4 and IPv6 mix at 200 Gb/s with no
+          header lost.
       * - Pending jobs
         - 32 context numbers, each with a free mark
         - The jobs between verdict and release, over all contexts, peaked at
@@ -134,15 +139,16 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
         - Fixed by the plan. Every key is compared whole, since a screen on
           part of the key followed by one full compare needs a 16-way select
           of the rest, which costs about as much.
-      * - Signature and version tags
-        - 9 bits per context
-        - Written only at allocation, behind a clock gate for each context.
-      * - Way hints
-        - 8 keys of 289 bits, each with its context
-        - Two sets of four keys of one signature, or four pairs, read their
-          own way first in any order. Written by a verdict whose key met
-          another live key of its signature, and cleared when the context
-          is freed, so a valid hint names the context of its key.
+      * - Fold tags
+        - 27 bits per context
+        - The key's version and fold bits 31:6, which with the set give the
+          whole fold, so banks A and B settle an IPv6 key without its
+          identification in bank C. Written only at allocation, behind a
+          clock gate for each context.
+      * - Headers in flight
+        - 2, each with 4 ways to read and 4 found
+        - The oldest waits for its verdict while the header behind it
+          reads.
       * - Empty flags
         - 1 bit per context
         - Set at allocation and cleared by the release of a linked job, so

@@ -1,12 +1,12 @@
 // Context lookup.
-// Headers wait in a short queue and move through a period of three cycles: a
-// header's set and signature are registered, its ways are matched by signature
-// and one candidate is read from the key banks (the way that a hint names for
-// its key, else the lowest), and in the next period its key is compared and
-// the verdict taken while the header behind it does its reads. Every change to
-// the context flags comes from flip-flops, a cycle or two after the verdict or
-// the event that causes it. Bank C is shared with the insert engine, which
-// gets every cycle that we don't claim one cycle ahead.
+// Every context keeps beside its flags the 26 bits of its key's fold that its
+// set does not imply, and a header's candidates are the live ways of its set
+// whose fold bits and version equal its own. The key banks then tell a
+// candidate's key apart on their own, since equal addresses and an equal fold
+// give an equal identification. A header reads its candidates one a cycle,
+// the header behind it is matched and read while it waits for its verdict,
+// and verdicts are at least 3 cycles apart. Bank C is shared with the insert
+// engine, which gets every cycle that we don't claim one cycle ahead.
 module fru_context_lookup
   import fru_pkg::*;
 (
@@ -71,13 +71,12 @@ module fru_context_lookup
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int REFUSED = 16;
   localparam int JOBS = 32;
-  localparam int HINTS = 8;
-  localparam int HINT_BITS = $clog2(HINTS);
+  localparam int TAG_BITS = 27;
 
   typedef struct packed {
     header_t     header;
     logic [5:0]  set;
-    logic [7:0]  signature;
+    logic [25:0] fold;
     logic        enabled;
   } entry_t;
 
@@ -109,7 +108,7 @@ module fru_context_lookup
     end
   end
 
-  // Fold, set and signature
+  // Fold, set and fold bits
   entry_t              incoming;
   logic [KEY_BITS-1:0] incoming_key;
   logic [31:0]         fold;
@@ -123,21 +122,10 @@ module fru_context_lookup
     end
     incoming.header = header;
     incoming.set = fold[5:0] ^ fold[21:16];
-    incoming.signature = fold[15:8] ^ fold[31:24];
-    // ENABLE is sampled here once for the header, because its probe, its
+    incoming.fold = fold[31:6];
+    // ENABLE is sampled here once for the header, because its match, its
     // decision and any retry must all see the same value
     incoming.enabled = settings.enable;
-  end
-
-  // Period of three cycles
-  logic [1:0] phase;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      phase <= '0;
-    end else begin
-      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-    end
   end
 
   // Header queue. Headers that find it full are dropped in order after it
@@ -152,14 +140,18 @@ module fru_context_lookup
   logic        lost_drop;
   logic        lost_last;
   logic [7:0]  lost_cells;
+  logic        push_open;
+  logic [15:0] lost_kept;
   entry_t      oldest;
   entry_t      second;
+  entry_t      third;
   header_t     subject;
 
   assign queue_full = queue_count == QUEUE_COUNT_BITS'(QUEUE_DEPTH) && !pop;
   assign lost_last = lost[15:8] == '0;
   assign lost_cells = lost_last ? lost[7:0] : 8'd255;
-  assign push = header_valid && (lost == '0 || (lost_drop && lost_last)) && !queue_full;
+  assign push_open = (lost == '0 || (lost_drop && lost_last)) && !queue_full;
+  assign push = header_valid && push_open;
   assign subject = oldest.header;
 
   fru_lookup_queue #(
@@ -174,29 +166,34 @@ module fru_context_lookup
     .pop       (pop),
     .count     (queue_count),
     .oldest    (oldest),
-    .second    (second)
+    .second    (second),
+    .third     (third)
   );
 
-  // Context flags, their next state and the signature tags
-  logic [CONTEXTS-1:0]      live;
-  logic [CONTEXTS-1:0]      version6;
-  logic [CONTEXTS-1:0][7:0] signature;
-  logic [CONTEXTS-1:0]      expirable_next;
-  logic [CONTEXTS-1:0]      live_next;
-  logic [CONTEXTS-1:0]      closing_next;
-  logic [CONTEXTS-1:0]      freed;
-  logic [CONTEXTS-1:0]      empty;
+  // Context flags, their next state and the fold tags
+  logic [CONTEXTS-1:0]               live;
+  logic [CONTEXTS-1:0][TAG_BITS-1:0] tags;
+  logic [CONTEXTS-1:0]               expirable_next;
+  logic [CONTEXTS-1:0]               live_next;
+  logic [CONTEXTS-1:0]               closing_next;
+  logic [CONTEXTS-1:0]               freed;
+  logic [CONTEXTS-1:0]               empty;
 
-  // Period state used ahead of its logic
-  logic                decide_busy;
-  logic                retry_pending;
-  logic                reread;
-  logic [1:0]          next_way;
-  logic                retry_way;
-  logic [3:0]          untried;
+  // State used ahead of its logic
+  logic                decide;
+  logic                decided;
+  // The key banks' write data is loaded through a clock gate on
+  // allocate_pending, whose simulation model Verilator reads as an
+  // asynchronous use
+  // verilator lint_off SYNCASYNCNET
   logic                allocate_pending;
+  // verilator lint_on SYNCASYNCNET
   logic                update_count;
   logic [CTX_BITS-1:0] update_context;
+  logic                previous_allocate;
+  logic                previous_found;
+  logic [TAG_BITS-1:0] previous_tag;
+  logic [CTX_BITS-1:0] previous_context;
   logic [127:0]        bank_c_read;
   logic                scan_due;
   logic [CTX_BITS-1:0] scan_pointer;
@@ -209,204 +206,269 @@ module fru_context_lookup
   logic [CTX_BITS-1:0] release_target;
   logic                release_guard;
 
-  // Probe: the set and signature of the header to read, registered in phase 0
-  entry_t          reader;
+  function automatic logic [1:0] lowest(input logic [3:0] ways);
+    lowest = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (ways[way]) begin
+        lowest = 2'(way);
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] highest(input logic [3:0] ways);
+    highest = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (ways[way]) begin
+        highest = 2'(way);
+      end
+    end
+  endfunction
+
+  // Headers in flight are queue entries 0 and 1 once matched. Each keeps the
+  // ways that it has still to read, the ways whose key compared equal, and
+  // whether a header was ahead of it at its probe with the same key.
+  logic [1:0]      held;
+  logic [1:0][3:0] left;
+  logic [1:0][3:0] found;
+  logic [1:0]      ahead;
+  logic [1:0]      same;
+
+  // Probe: the set and fold bits of the next header, registered for its
+  // match in the next cycle. At most one header ahead of it may be undecided
+  // at its match, so the third entry is probed only in the cycle that the
+  // oldest is decided, and its match is dropped if that decision was retried.
   logic            probe_start;
   logic            probe_busy;
-  logic            probe_second;
+  logic            probe_speculative;
+  logic            matching;
+  logic [1:0]      probe_index;
+  logic [1:0]      probe_position;
   logic            probe_wants;
   logic            probe_ipv6;
+  logic            probe_ahead;
+  logic            probe_same;
   logic [5:0]      probe_set;
   logic [SETS-1:0] probe_hot;
-  logic [7:0]      probe_signature;
-  logic            probe_same_key;
+  logic [TAG_BITS-1:0] probe_tag;
+  entry_t          reader;
+  logic            front_same;
+  logic            back_same;
 
-  assign reader = decide_busy ? second : oldest;
-  assign probe_start = phase == 2'd0 && queue_count > QUEUE_COUNT_BITS'(decide_busy);
+  assign matching = probe_busy && !(probe_speculative && !decided);
+  assign probe_index = 2'(held[0]) + 2'(held[1]) + 2'(matching);
+  assign probe_start = QUEUE_COUNT_BITS'(probe_index) < queue_count &&
+                       (probe_index <= 2'd1 || (probe_index == 2'd2 && decide));
+
+  always_comb begin
+    case (probe_index)
+      2'd0: reader = oldest;
+      2'd1: reader = second;
+      default: reader = third;
+    endcase
+  end
+
+  assign front_same = second.header.ipv6 == oldest.header.ipv6 && second.header.key == oldest.header.key;
+  assign back_same = third.header.ipv6 == second.header.ipv6 && third.header.key == second.header.key;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       probe_busy <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else begin
       probe_busy <= probe_start;
     end
   end
 
+  // The match reads the set's flags and tags through a registered one-hot
+  // select, so that each select flop drives the gates of its own set rather
+  // than a binary select driving the whole 64-set read mux. A pop in this
+  // cycle moves the header one place down for its match.
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      probe_second <= decide_busy;
+    if (probe_start) begin
+      probe_speculative <= probe_index == 2'd2;
+      probe_position <= probe_index - 2'(decided);
       probe_wants <= reader.enabled && !reader.header.unsupported && !reader.header.malformed;
       probe_ipv6 <= reader.header.ipv6;
       probe_set <= reader.set;
-      probe_signature <= reader.signature;
-      probe_same_key <= decide_busy && second.header.ipv6 == oldest.header.ipv6 &&
-                        second.header.key == oldest.header.key;
-    end
-  end
-
-  // The match reads the set's flags and tags through a registered one-hot
-  // select, so that each select flop drives the 40 gates of its own set
-  // rather than a binary select driving the whole 64-set read mux
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
       probe_hot <= SETS'(1) << reader.set;
+      probe_tag <= {reader.header.ipv6, reader.fold};
+      probe_ahead <= probe_index != 2'd0;
+      probe_same <= probe_index == 2'd1 ? front_same : back_same;
     end
   end
 
-  // Way hints. A key that shares its set and signature with another live key
-  // is remembered with the context it was found in, and its next header reads
-  // that way first unless a retry has already read it. The table is matched
-  // against the header being probed, registered in phase 0, and written in
-  // phase 2 by the verdict. A hint goes in the cycle its context is freed, so
-  // a valid hint always names the context that holds its key. A header that
-  // hits no hint need not read a way that a hint names, since another key
-  // lives there.
-  logic [HINTS-1:0]       hint_valid;
-  logic [KEY_BITS:0]      hint_key [HINTS];
-  logic [HINTS-1:0][CTX_BITS-1:0] hint_context;
-  logic [HINTS-1:0][1:0]  hint_way;
-  logic [HINTS-1:0]       hint_match;
-  logic [1:0]             hint_match_way;
-  logic [HINTS-1:0]       probe_hint_hit;
-  logic                   probe_hinted;
-  logic [1:0]             probe_hint_way;
-  logic [3:0]             hint_cover;
-  logic [3:0]             probe_cover;
-  logic [3:0]             tried;
-
-  always_comb begin
-    hint_match_way = '0;
-    for (int entry = 0; entry < HINTS; entry++) begin
-      hint_match[entry] = hint_valid[entry] &&
-                          hint_key[entry] == {reader.header.ipv6, reader.header.key};
-      hint_match_way = hint_match_way | ({2{hint_match[entry]}} & hint_way[entry]);
-    end
-  end
-
-  // Ways of the probed set that a hint names
-  always_comb begin
-    hint_cover = '0;
-    for (int entry = 0; entry < HINTS; entry++) begin
-      logic [CTX_BITS-1:0] hinted;
-
-      hinted = hint_context[entry];
-      if (hint_valid[entry] && hinted[CTX_BITS-1:2] == reader.set) begin
-        hint_cover = hint_cover | (4'b0001 << hint_way[entry]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      probe_cover <= hint_cover;
-      probe_hint_hit <= hint_match;
-      probe_hinted <= |hint_match && (decide_busy || !tried[hint_match_way]);
-      probe_hint_way <= hint_match_way;
-    end
-  end
-
-  // Signature match in phase 1, and one way to read. A hinted way that is no
-  // longer a candidate is read all the same, to keep the candidates off the
-  // address path, but its compare is ignored and the retry goes through the
-  // candidates. A header whose way was wrong reads its next candidate in the
-  // cycle of its decision, in place of the probe of the header behind, so a
-  // wrong way costs it one period.
-  logic       read_busy;
-  logic       read_has;
-  logic [1:0] read_way;
-  logic [3:0] read_candidates;
-  logic       read_overlap;
-  logic       read_same_key;
-  logic [3:0] read_skip;
-  logic [3:0] others;
-  logic [3:0] candidates;
-  logic [1:0] first_way;
-  logic [HINTS-1:0] read_hint_hit;
-
-  logic [WAYS-1:0]      way_live;
-  logic [WAYS-1:0]      way_version6;
-  logic [WAYS-1:0][7:0] way_signature;
+  // Match. A context that the last verdict allocated is not in the flags
+  // until the next cycle, so its way is added from the verdict's registers.
+  logic [WAYS-1:0]                way_live;
+  logic [WAYS-1:0][TAG_BITS-1:0]  way_tag;
+  logic [3:0]                     candidates;
 
   always_comb begin
     way_live = '0;
-    way_version6 = '0;
-    way_signature = '0;
+    way_tag = '0;
     for (int set = 0; set < SETS; set++) begin
       for (int way = 0; way < WAYS; way++) begin
         way_live[way] = way_live[way] | (probe_hot[set] & live[4*set + way]);
-        way_version6[way] = way_version6[way] | (probe_hot[set] & version6[4*set + way]);
-        way_signature[way] = way_signature[way] | ({8{probe_hot[set]}} & signature[4*set + way]);
+        way_tag[way] = way_tag[way] | ({TAG_BITS{probe_hot[set]}} & tags[4*set + way]);
       end
     end
     for (int way = 0; way < WAYS; way++) begin
       candidates[way] = probe_wants &&
-                        way_live[way] &&
-                        way_signature[way] == probe_signature &&
-                        way_version6[way] == probe_ipv6 &&
-                        (probe_second || !tried[way]);
-    end
-    first_way = '0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (candidates[way]) begin
-        first_way = 2'(way);
-      end
-    end
-    if (probe_hinted) begin
-      first_way = probe_hint_way;
+                        ((way_live[way] && way_tag[way] == probe_tag) ||
+                         (allocate_pending && update_context == {probe_set, 2'(way)} &&
+                          previous_tag == probe_tag));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_busy <= 1'b0;
-    end else if (phase == 2'd1) begin
-      read_busy <= probe_busy || reread;
-    end
-  end
+  // Reads in header order. An IPv6 header reads one candidate a cycle from
+  // banks A and B together. Bank B holds a copy of an IPv4 key, so an IPv4
+  // header reads its lowest candidate from bank A and its highest from bank B
+  // in the same cycle. An allocation write takes its cycle first. A header
+  // matched with nothing ahead of it to read sends its first read from the
+  // match itself.
+  logic       issue;
+  logic       issue_match;
+  logic [1:0] issue_position;
+  logic [3:0] issue_ways;
+  logic [5:0] issue_set;
+  logic       issue_ipv6;
+  logic [1:0] issue_way_a;
+  logic [1:0] issue_way_b;
+  logic       issue_pair;
+  logic [3:0] issued;
 
   always_comb begin
-    next_way = '0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (untried[way]) begin
-        next_way = 2'(way);
-      end
+    issue = 1'b0;
+    issue_match = 1'b0;
+    issue_position = 2'd0;
+    issue_ways = left[0];
+    issue_set = oldest.set;
+    issue_ipv6 = oldest.header.ipv6;
+    if (allocate_pending) begin
+      issue = 1'b0;
+    end else if (left[0] != '0) begin
+      issue = 1'b1;
+    end else if (left[1] != '0) begin
+      issue = 1'b1;
+      issue_position = 2'd1;
+      issue_ways = left[1];
+      issue_set = second.set;
+      issue_ipv6 = second.header.ipv6;
+    end else if (matching && candidates != '0) begin
+      issue = 1'b1;
+      issue_match = 1'b1;
+      issue_position = probe_position;
+      issue_ways = candidates;
+      issue_set = probe_set;
+      issue_ipv6 = probe_ipv6;
+    end
+    issue_way_a = lowest(issue_ways);
+    issue_way_b = issue_ipv6 ? issue_way_a : highest(issue_ways);
+    issue_pair = issue_way_b != issue_way_a;
+    issued = (4'b0001 << issue_way_a) | (4'b0001 << issue_way_b);
+  end
+
+  // A read is in the banks in the cycle after its issue and compared in the
+  // one after that. Its header moves down a place when the oldest pops.
+  logic       reading;
+  logic       reading_position;
+  logic [1:0] reading_way_a;
+  logic [1:0] reading_way_b;
+  logic       reading_pair;
+  logic       comparing;
+  logic       compare_position;
+  logic [1:0] compare_way_a;
+  logic [1:0] compare_way_b;
+  logic       compare_pair;
+  logic [3:0] compare_hits;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reading <= 1'b0;
+      comparing <= 1'b0;
+    end else begin
+      reading <= issue;
+      comparing <= reading;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      if (reread) begin
-        read_has <= 1'b1;
-        read_way <= next_way;
-        read_candidates <= untried;
-        read_overlap <= 1'b0;
-        read_same_key <= 1'b0;
-        read_skip <= '0;
-      end else begin
-        read_has <= probe_hinted ? candidates[probe_hint_way] : |candidates;
-        read_way <= first_way;
-        read_candidates <= candidates;
-        read_overlap <= probe_second;
-        read_same_key <= probe_same_key;
-        read_skip <= (probe_hint_hit == '0) ? probe_cover : 4'b0000;
-        read_hint_hit <= probe_hint_hit;
-      end
+    reading_position <= issue_position != 2'(decided);
+    reading_way_a <= issue_way_a;
+    reading_way_b <= issue_way_b;
+    reading_pair <= issue_pair;
+    compare_position <= reading_position && !decided;
+    compare_way_a <= reading_way_a;
+    compare_way_b <= reading_way_b;
+    compare_pair <= reading_pair;
+  end
+
+  // Headers in flight, updated in place and then moved down on a pop
+  logic [2:0]      held_update;
+  logic [2:0][3:0] left_update;
+  logic [2:0][3:0] found_update;
+  logic [2:0]      ahead_update;
+  logic [2:0]      same_update;
+
+  always_comb begin
+    held_update = {1'b0, held};
+    left_update = {4'd0, left};
+    found_update = {4'd0, found};
+    ahead_update = {1'b0, ahead};
+    same_update = {1'b0, same};
+    if (issue && !issue_match) begin
+      left_update[issue_position] = left[issue_position[0]] & ~issued;
+    end
+    if (comparing) begin
+      found_update[compare_position] = found[compare_position] | compare_hits;
+    end
+    if (matching) begin
+      held_update[probe_position] = 1'b1;
+      left_update[probe_position] = candidates & ~({4{issue_match}} & issued);
+      found_update[probe_position] = '0;
+      ahead_update[probe_position] = probe_ahead;
+      same_update[probe_position] = probe_same;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      decide_busy <= 1'b0;
-    end else if (phase == 2'd2) begin
-      decide_busy <= read_busy && !retry_pending;
+      held <= '0;
+      left <= '0;
+      found <= '0;
+    end else if (pop) begin
+      held <= held_update[2:1];
+      left <= left_update[2:1];
+      found <= found_update[2:1];
+    end else begin
+      held <= held_update[1:0];
+      left <= left_update[1:0];
+      found <= found_update[1:0];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      ahead <= ahead_update[2:1];
+      same <= same_update[2:1];
+    end else begin
+      ahead <= ahead_update[1:0];
+      same <= same_update[1:0];
+    end
+  end
+
+  // The oldest is checked once its last read is compared and the verdict
+  // before it is 3 cycles back, and decided in the next cycle
+  logic check;
+  logic decide_gap;
+
+  assign check = held[0] && left[0] == '0 && !(reading && !reading_position) && !decide && !decide_gap;
 
   // Key banks
   logic         bank_enable;
   logic         bank_write;
   logic         bank_b_enable;
   logic [7:0]   bank_address;
+  logic [7:0]   bank_b_address;
   logic [127:0] bank_a_data;
   logic [127:0] bank_b_data;
   logic [127:0] bank_a_read;
@@ -418,39 +480,33 @@ module fru_context_lookup
       bank_enable <= 1'b0;
       bank_b_enable <= 1'b0;
       bank_write <= 1'b0;
-    end else if (phase == 2'd1) begin
-      bank_enable <= (probe_busy && |candidates) || reread;
-      bank_b_enable <= (probe_busy && |candidates && probe_ipv6) || (reread && subject.ipv6);
-      bank_write <= 1'b0;
-    end else if (phase == 2'd2) begin
-      bank_enable <= allocate_pending;
-      bank_b_enable <= allocate_pending && subject.ipv6;
-      bank_write <= 1'b1;
     end else begin
-      bank_enable <= 1'b0;
-      bank_b_enable <= 1'b0;
-      bank_write <= 1'b0;
+      bank_enable <= allocate_pending || issue;
+      bank_b_enable <= allocate_pending || (issue && (issue_ipv6 || issue_pair));
+      bank_write <= allocate_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      bank_address <= reread ? {oldest.set, next_way} : {probe_set, first_way};
-    end else if (phase == 2'd2) begin
+    if (allocate_pending) begin
       bank_address <= update_context;
+      bank_b_address <= update_context;
+    end else if (issue) begin
+      bank_address <= {issue_set, issue_way_a};
+      bank_b_address <= {issue_set, issue_way_b};
     end
   end
 
   fru_clock_gate u_key_data_gate (
     .clk         (clk),
-    .enable      (phase == 2'd2 && allocate_pending),
+    .enable      (allocate_pending),
     .test_enable (scan_en),
     .gated_clk   (key_data_clk)
   );
 
   always_ff @(posedge key_data_clk) begin
     bank_a_data <= subject.ipv6 ? subject.key[287:160] : subject.key[127:0];
-    bank_b_data <= subject.key[159:32];
+    bank_b_data <= subject.ipv6 ? subject.key[159:32] : subject.key[127:0];
   end
 
   fru_sram #(.DEPTH(256), .WIDTH(128)) u_bank_a (
@@ -468,15 +524,32 @@ module fru_context_lookup
     .scan_en    (scan_en),
     .enable     (bank_b_enable),
     .write      (bank_write),
-    .address    (bank_address),
+    .address    (bank_b_address),
     .write_data (bank_b_data),
     .read_data  (bank_b_read)
   );
 
-  // Oldest header's key compare, set flags and cell counts, registered in
-  // phase 0 for the decision in phase 1. The flags are taken from their next
-  // state, so they include every change of this cycle.
-  logic          key_match;
+  // Key compare of the ways read, against the key of their header. An IPv6
+  // way needs both banks equal. For IPv4 each bank has a way of its own, and
+  // bank B is read only when two ways were left.
+  header_t      compared;
+  logic [127:0] compare_a;
+  logic [127:0] compare_b;
+  logic         equal_a;
+  logic         equal_b;
+
+  assign compared = compare_position ? second.header : oldest.header;
+  assign compare_a = compared.ipv6 ? compared.key[287:160] : compared.key[127:0];
+  assign compare_b = compared.ipv6 ? compared.key[159:32] : compared.key[127:0];
+  assign equal_a = bank_a_read == compare_a;
+  assign equal_b = bank_b_read == compare_b;
+  assign compare_hits = compared.ipv6 ? {4{equal_a && equal_b}} & (4'b0001 << compare_way_a) :
+                                        ({4{equal_a}} & (4'b0001 << compare_way_a)) |
+                                        ({4{equal_b && compare_pair}} & (4'b0001 << compare_way_b));
+
+  // Set flags and cell counts of the oldest, registered in the check cycle
+  // for the decision in the next. The flags are taken from their next state,
+  // so they include every change of this cycle.
   logic [3:0]    set_live;
   logic [3:0]    set_closing;
   logic          set_refusing;
@@ -500,15 +573,7 @@ module fru_context_lookup
   assign pass_bytes = {1'b0, subject.payload_bytes} + {9'd0, subject.header_bytes};
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      if (subject.ipv6) begin
-        key_match <= read_has &&
-                     bank_a_read == subject.key[287:160] &&
-                     bank_b_read == subject.key[159:32] &&
-                     bank_c_read[31:0] == subject.key[31:0];
-      end else begin
-        key_match <= read_has && bank_a_read == subject.key[127:0];
-      end
+    if (check) begin
       for (int way = 0; way < WAYS; way++) begin
         set_live[way] <= live_next[{oldest.set, 2'(way)}];
         set_closing[way] <= closing_next[{oldest.set, 2'(way)}];
@@ -538,7 +603,7 @@ module fru_context_lookup
     .scan_en      (scan_en),
     .now          (now),
     .timeout      (timeout),
-    .compare      (phase == 2'd0),
+    .compare      (check),
     .compare_key  ({subject.ipv6, subject.key}),
     .hit          (refused_hit),
     .full         (refused_full),
@@ -580,20 +645,15 @@ module fru_context_lookup
     end
   end
 
-  // Decision in phase 1
-  logic                 previous_allocate;
-  logic                 previous_found;
-  logic [8:0]           previous_tag;
-  logic [CTX_BITS-1:0]  previous_context;
+  // Decision
   logic                 forwarded;
-  logic                 way_reused;
-  logic                 own_match;
+  logic [3:0]           reused;
+  logic [3:0]           hits;
   logic                 matched;
   logic [CTX_BITS-1:0]  matched_context;
   logic                 room;
   logic [1:0]           free_way;
   logic                 refused;
-  logic                 decide;
   logic                 retry;
   logic                 jobs_wait;
   logic                 jobs_full;
@@ -612,9 +672,8 @@ module fru_context_lookup
   logic                 cells_ok;
   logic                 list1_larger;
 
-  // The decision cycle is registered in phase 0, since decide_busy changes
-  // only at the end of phase 2. The verdict register has its own copy, and
-  // both are kept apart from synthesis merging.
+  // The decision cycle is registered in the check cycle. The verdict register
+  // has its own copy, and both are kept apart from synthesis merging.
   logic decide_verdict;
 
   (* keep *)
@@ -622,7 +681,7 @@ module fru_context_lookup
     if (!reset_n) begin
       decide <= 1'b0;
     end else begin
-      decide <= phase == 2'd0 && decide_busy;
+      decide <= check;
     end
   end
 
@@ -631,7 +690,15 @@ module fru_context_lookup
     if (!reset_n) begin
       decide_verdict <= 1'b0;
     end else begin
-      decide_verdict <= phase == 2'd0 && decide_busy;
+      decide_verdict <= check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decide_gap <= 1'b0;
+    end else begin
+      decide_gap <= decide;
     end
   end
 
@@ -644,25 +711,22 @@ module fru_context_lookup
     end
   end
 
-  // The header ahead decided after our signature match: take the context that
-  // it found or allocated when the key is the same, and ignore a read of the
-  // way it just reused. Both are known in phase 0.
+  // The header ahead was decided after our match: take the context that it
+  // found or allocated when the key is the same, and ignore a read of the way
+  // that it allocated, whose key may have changed under the read.
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      forwarded <= read_overlap && read_same_key && previous_found;
-      way_reused <= read_overlap && previous_allocate &&
-                    previous_context == {oldest.set, read_way};
+    if (check) begin
+      forwarded <= ahead[0] && same[0] && previous_found;
+      reused <= (ahead[0] && previous_allocate && previous_context[7:2] == oldest.set) ?
+                4'b0001 << previous_context[1:0] : 4'b0000;
     end
   end
 
-  assign own_match = key_match && set_live[read_way] && !way_reused;
-  assign matched = forwarded ? set_live[previous_context[1:0]] : own_match;
-  assign matched_context = forwarded ? previous_context : {oldest.set, read_way};
+  assign hits = found[0] & set_live & ~reused;
+  assign matched = forwarded ? set_live[previous_context[1:0]] : hits != '0;
+  assign matched_context = forwarded ? previous_context : {oldest.set, lowest(hits)};
   assign room = !(&set_live);
   assign refused = |(refused_hit & refused_live);
-  assign others = read_candidates & ~(4'b0001 << read_way);
-  assign untried = others & ~read_skip;
-  assign reread = decide && retry_way;
 
   always_comb begin
     kind = VERDICT_DROP;
@@ -671,7 +735,6 @@ module fru_context_lookup
     inserts = 1'b0;
     allocating = 1'b0;
     records = 1'b0;
-    retry_way = 1'b0;
     chosen_context = matched_context;
     if (subject.unsupported) begin
       kind = VERDICT_PASS_UNSUPPORTED;
@@ -690,8 +753,6 @@ module fru_context_lookup
         stores = 1'b1;
         inserts = 1'b1;
       end
-    end else if (!forwarded && untried != '0) begin
-      retry_way = 1'b1;
     end else if (refused) begin
       kind = VERDICT_PASS_REFUSED;
       stores = 1'b1;
@@ -721,14 +782,15 @@ module fru_context_lookup
   logic fresh_ok;
   logic larger_ok;
 
-  // The free list takes a reserve off its counts in the cycle after it, which
-  // is phase 0 at the latest, so the counts are registered then.
+  // The free list takes a reserve off its counts in the cycle after it, and
+  // the check comes a cycle later at the earliest, so the counts are
+  // registered then.
   logic [11:0] fresh_cells;
   logic [11:0] list0_cells;
   logic [11:0] list1_cells;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (check) begin
       fresh_cells <= cells_available_fresh;
       list0_cells <= cells_available_list0;
       list1_cells <= cells_available_list1;
@@ -776,8 +838,8 @@ module fru_context_lookup
   end
 
   // An insert needs a place in the job table, and every verdict a place in
-  // the writer's verdict queue, else the header is decided again in the next
-  // period
+  // the writer's verdict queue, else the header is checked and decided again
+  // 3 cycles later
   logic verdict_room_seen;
 
   always_ff @(posedge clk) begin
@@ -789,10 +851,10 @@ module fru_context_lookup
   end
 
   assign jobs_wait = inserts && jobs_full;
-  assign retry = retry_way || jobs_wait || !verdict_room_seen || release_guard;
+  assign retry = jobs_wait || !verdict_room_seen || release_guard;
 
-  // The verdict's changes to the refused keys are made in phase 2, while the
-  // header is still the oldest
+  // The verdict's changes to the refused keys are made in the next cycle,
+  // while the header is still the oldest
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       refused_record <= 1'b0;
@@ -805,121 +867,6 @@ module fru_context_lookup
     end
   end
 
-  // Hint of a verdict whose key met another live key of its signature: the
-  // entry that the header hit, else an empty entry, else the next in turn. A
-  // header that follows one of the same key leaves the entry to it. A key of
-  // the signature that the header ahead has just allocated was no candidate
-  // in our match, so it is checked here.
-  logic             ahead_collision;
-  logic             collision;
-  logic             hint_record;
-  logic [HINTS-1:0] hint_load;
-  logic [HINTS-1:0] hint_clear;
-  logic             hint_load_freed;
-  logic [HINT_BITS-1:0] hint_victim;
-  logic [HINT_BITS-1:0] hint_empty;
-
-  assign ahead_collision = read_overlap && previous_allocate && previous_context[7:2] == oldest.set &&
-                           previous_tag == {subject.ipv6, oldest.signature};
-  assign collision = tried != '0 || (read_candidates != '0 && (allocating || others != '0)) ||
-                     ahead_collision;
-  assign hint_record = decide && !retry && admit && inserts && collision &&
-                       !(read_overlap && read_same_key);
-
-  always_comb begin
-    hint_empty = '0;
-    for (int entry = HINTS - 1; entry >= 0; entry--) begin
-      if (!hint_valid[entry]) begin
-        hint_empty = HINT_BITS'(entry);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hint_load <= '0;
-      hint_victim <= '0;
-    end else begin
-      hint_load <= '0;
-      if (hint_record) begin
-        if (read_hint_hit != '0) begin
-          hint_load <= read_hint_hit;
-        end else if (!(&hint_valid)) begin
-          hint_load <= HINTS'(1) << hint_empty;
-        end else begin
-          hint_load <= HINTS'(1) << hint_victim;
-          hint_victim <= hint_victim + HINT_BITS'(1);
-        end
-      end
-    end
-  end
-
-  // The frees are registered, so the clear compares start at flip-flops. A
-  // hint loaded in the cycle that its own context is freed is not kept.
-  always_comb begin
-    for (int entry = 0; entry < HINTS; entry++) begin
-      hint_clear[entry] = (free_ready && hint_context[entry] == free_target) ||
-                          (last_release && hint_context[entry] == release_target);
-    end
-  end
-
-  assign hint_load_freed = (free_ready && update_context == free_target) ||
-                           (last_release && update_context == release_target);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hint_valid <= '0;
-    end else begin
-      hint_valid <= (hint_valid & ~hint_clear) | (hint_load & {HINTS{!hint_load_freed}});
-    end
-  end
-
-  // Written in phase 2, while the header is still the oldest
-  for (genvar entry = 0; entry < HINTS; entry++) begin : g_hint
-    logic              hint_clk;
-    logic [KEY_BITS:0]   key_value;
-    logic [CTX_BITS-1:0] context_value;
-
-    fru_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (hint_load[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (hint_clk)
-    );
-
-    always_ff @(posedge hint_clk) begin
-      key_value <= {subject.ipv6, subject.key};
-      context_value <= update_context;
-    end
-
-    assign hint_key[entry] = key_value;
-    assign hint_context[entry] = context_value;
-    assign hint_way[entry] = context_value[1:0];
-  end
-
-  // Retry in the next period
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      retry_pending <= 1'b0;
-    end else if (decide) begin
-      retry_pending <= retry && !retry_way;
-    end else if (phase == 2'd2) begin
-      retry_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      tried <= '0;
-    end else if (decide && retry_way) begin
-      tried <= tried | (4'b0001 << read_way);
-    end else if (pop) begin
-      tried <= '0;
-    end
-  end
-
-  logic decided;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       decided <= 1'b0;
@@ -930,22 +877,21 @@ module fru_context_lookup
 
   assign pop = decided;
 
-  // The verdict's change to the table, applied in phase 2. The new tag is
-  // registered once for each quarter of the contexts, loaded only for its
+  // The verdict's change to the table, applied in the next cycle. The new tag
+  // is registered once for each quarter of the contexts, loaded only for its
   // own quarter, which keeps the fanout of each copy at 64 flip-flops.
-  logic [3:0][8:0] update_tag;
+  logic [3:0][TAG_BITS-1:0] update_tag;
 
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_update_tag
     always_ff @(posedge clk) begin
       if (decide && chosen_context[7:6] == 2'(quarter)) begin
-        update_tag[quarter] <= {subject.ipv6, oldest.signature};
+        update_tag[quarter] <= {subject.ipv6, oldest.fold};
       end
     end
   end
 
-  // These follow a decision, so they are high in phase 2 only, and their
-  // users need no phase compare. The keep holds allocate_pending apart from
-  // its copies below.
+  // These follow a verdict, so they are high for one cycle after it. The
+  // keep holds allocate_pending apart from its copies below.
   (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -956,9 +902,9 @@ module fru_context_lookup
     end else begin
       update_count <= decide && !retry && admit && inserts;
       allocate_pending <= decide && !retry && admit && allocating;
-      if (decide) begin
-        previous_allocate <= !retry && admit && allocating;
-        previous_found <= !retry && (matched || (admit && allocating));
+      if (decide && !retry) begin
+        previous_allocate <= admit && allocating;
+        previous_found <= matched || (admit && allocating);
       end
     end
   end
@@ -993,20 +939,27 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (decide) begin
       update_context <= chosen_context;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide && !retry) begin
       previous_context <= chosen_context;
-      previous_tag <= {subject.ipv6, oldest.signature};
+      previous_tag <= {subject.ipv6, oldest.fold};
     end
   end
 
   // Verdict
-  assign lost_drop = lost != '0 && queue_count == '0 && !probe_busy && !read_busy && !decide_busy &&
-                     verdict_room_seen;
+  assign lost_drop = lost != '0 && queue_count == '0 && !probe_busy && verdict_room_seen;
+
+  // The header port enters the count at its last select
+  assign lost_kept = lost - (lost_drop ? 16'(lost_cells) : 16'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lost <= '0;
     end else begin
-      lost <= lost - (lost_drop ? 16'(lost_cells) : 16'd0) + 16'(header_valid && !push);
+      lost <= (header_valid && !push_open) ? lost_kept + 16'd1 : lost_kept;
     end
   end
 
@@ -1051,14 +1004,10 @@ module fru_context_lookup
   end
 
   // Bank C: our own accesses are planned a cycle ahead, so the grant comes
-  // from flip-flops alone. Scanner reads load in phase 0, key reads of IPv6
-  // probes in phase 1 and allocation writes in phase 2. An IPv6 header that
-  // may read its next way claims phase 1 too, since its retry is known only
-  // in that cycle. Each claim is a
-  // register that is high in its own phase only, set from the next state of
-  // its inputs.
+  // from flip-flops alone. We claim it only for scanner reads and allocation
+  // writes. A scanner read is not planned in a decision cycle, so that it
+  // never meets the allocation write that the decision may bring.
   logic                 scan_load;
-  logic                 key_read_claim;
   logic                 c_enable;
   logic                 c_write;
   logic [7:0]           c_address;
@@ -1080,16 +1029,12 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       scan_load <= 1'b0;
-      key_read_claim <= 1'b0;
     end else begin
-      scan_load <= phase == 2'd2 && scan_due_next && !expire_valid_next;
-      key_read_claim <= (probe_start && reader.enabled && reader.header.ipv6 &&
-                         !reader.header.unsupported && !reader.header.malformed) ||
-                        (phase == 2'd0 && decide_busy && oldest.header.ipv6 && untried != '0);
+      scan_load <= scan_due_next && !expire_valid_next && !decide;
     end
   end
 
-  assign context_grant = !scan_load && !key_read_claim && !allocate_pending;
+  assign context_grant = !scan_load && !allocate_pending;
 
   assign engine_access = context_request && context_grant;
 
@@ -1116,8 +1061,6 @@ module fru_context_lookup
   always_ff @(posedge clk) begin
     if (scan_load) begin
       c_address <= scan_pointer;
-    end else if (key_read_claim) begin
-      c_address <= reread ? {oldest.set, next_way} : {probe_set, first_way};
     end else if (allocate_pending) begin
       c_address <= update_context;
     end else begin
@@ -1191,9 +1134,10 @@ module fru_context_lookup
   end
 
   // Timeout scanner. The scanned context's arrival time is registered when
-  // its word comes in phase 2 and judged in phase 0, when the job table
-  // already holds the verdict of phase 1. A context whose close waits in the
-  // entry register counts as closed.
+  // its word comes, and judged in the next cycle that is not a decision
+  // cycle, so that the job table or the job being added holds every verdict
+  // before it. A context whose close waits in the entry register counts as
+  // closed.
   context_word_t        scanned;
   logic [TIME_BITS-1:0] scan_arrival;
   logic [TIME_BITS-1:0] scan_age;
@@ -1214,11 +1158,15 @@ module fru_context_lookup
 
   assign scanned = bank_c_read;
 
+  logic scan_waiting;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       scan_check <= 1'b0;
+      scan_waiting <= 1'b0;
     end else begin
-      scan_check <= scan_read;
+      scan_check <= (scan_read || scan_waiting) && !check;
+      scan_waiting <= (scan_read || scan_waiting) && check;
     end
   end
 
@@ -1388,7 +1336,7 @@ module fru_context_lookup
   assign free_idle = !((event_release && event_release_context == event_free_context) ?
                        several(free_match) : |free_match) &&
                      !(update_count && update_context == event_free_context);
-  assign scan_pending = |scan_match;
+  assign scan_pending = |scan_match || (update_count && update_context == scan_job_pointer);
 
   // A context that no job has been linked into is empty. When the writer
   // drops its last pending job, the context is freed like one that the
@@ -1482,7 +1430,7 @@ module fru_context_lookup
     logic       state_closing;
     logic       state_empty;
     logic       tag_clk;
-    logic [8:0] tag;
+    logic [TAG_BITS-1:0] tag;
 
     assign allocate = allocate_quarter[index / 64] && update_hot[index];
     assign freed[index] = state_live && (ready_hot[index] || last_release_hot[index]);
@@ -1505,7 +1453,7 @@ module fru_context_lookup
 
     assign empty[index] = state_empty;
 
-    // Signature and version change only at allocation
+    // The fold tag changes only at allocation
     fru_clock_gate u_tag_gate (
       .clk         (clk),
       .enable      (allocate),
@@ -1518,8 +1466,7 @@ module fru_context_lookup
     end
 
     assign live[index] = state_live;
-    assign signature[index] = tag[7:0];
-    assign version6[index] = tag[8];
+    assign tags[index] = tag;
     assign expirable_next[index] = live_next[index] && !closing_next[index];
   end
   // verilator lint_on SYNCASYNCNET

@@ -1,4 +1,4 @@
-// Header queue of the lookup: a shift register, so the two oldest entries need no read mux
+// Header queue of the lookup: a shift register, so the three oldest entries need no read mux
 module fru_lookup_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8,
@@ -14,7 +14,8 @@ module fru_lookup_queue #(
 
   output logic [COUNT_BITS-1:0] count,
   output logic [WIDTH-1:0]      oldest,
-  output logic [WIDTH-1:0]      second
+  output logic [WIDTH-1:0]      second,
+  output logic [WIDTH-1:0]      third
 );
 
   localparam int SLICE = 64;
@@ -89,5 +90,6 @@ module fru_lookup_queue #(
 
   assign oldest = entry[0];
   assign second = entry[1];
+  assign third = entry[2];
 
 endmodule

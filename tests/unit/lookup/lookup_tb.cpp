@@ -76,6 +76,18 @@ Key random_key(bool ipv6) {
   return key;
 }
 
+// A key of the same fold, so of the same set, signature and every other fold
+// bit: the low word (the identification) and the word above it take the same
+// change
+Key fold_twin(const Key& base) {
+  Key other = base;
+  uint32_t change = 0;
+  while (change == 0) change = static_cast<uint32_t>(rng()) & (base.ipv6 ? 0xffffffffu : 0xffffu);
+  other.word[0] ^= change;
+  other.word[1] ^= change;
+  return other;
+}
+
 struct Header {
   Key key;
   unsigned offset8 = 0;
@@ -87,6 +99,7 @@ struct Header {
   bool malformed = false;
   bool enabled = true;  // ENABLE as driven in the cycle of the header
   uint64_t sent = 0;
+  int gap_before = -1;  // idle cycles ahead of it, when not the bench's own
 };
 
 unsigned cells_for(unsigned bytes) { return std::min(255u, (bytes + 63) / 64); }
@@ -172,6 +185,17 @@ class Bench {
   std::deque<int> releases, dropped_releases, closes, frees;
   bool accept_expires = true;
   std::vector<int> expired_list;
+
+  // The engine takes every insert at once, one release a cycle
+  bool auto_release = false;
+
+  // Verdicts recorded without the model, for races that it can't time, with
+  // the cycles of insert verdicts and of new expiries
+  bool observe = false;
+  std::vector<std::pair<int, int>> observed;
+  std::map<int, uint64_t> inserted_at;
+  std::vector<std::pair<int, uint64_t>> expired_at;
+  bool expire_seen = false;
 
   // Bank C traffic of the engine model
   bool engine_traffic = true;
@@ -394,7 +418,13 @@ class Bench {
       }
       return;
     }
+    if (observe) {
+      observed.push_back({dut.v_kind, dut.v_context});
+      if (dut.v_kind == INSERT && !inserted_at.count(dut.v_context)) inserted_at[dut.v_context] = cycle;
+      return;
+    }
     Expected e = decide(h);
+    if (auto_release && e.kind == INSERT) releases.push_back(e.context);
     static const char* kinds[] = {"insert", "pass room", "pass refused", "pass unsupported", "drop"};
     std::string name = kinds[e.kind];
     if (e.kind == DROP) name += " " + std::to_string(e.drop);
@@ -426,6 +456,8 @@ class Bench {
 
   void check_outputs() {
     if (!dut.events_quiet) miss("events driven");
+    if (observe && dut.expire_valid && !expire_seen) expired_at.push_back({dut.expire_context, cycle});
+    expire_seen = dut.expire_valid;
     if (dut.verdict_valid) {
       if (!room_driven[1]) miss("verdict while the writer had no room");
       check_verdict();
@@ -486,6 +518,7 @@ class Bench {
       in_flight.push_back(h);
       to_send.pop_front();
       gap = fixed_gap ? max_gap : max_gap ? static_cast<int>(pick(0, max_gap)) : 0;
+      if (!to_send.empty() && to_send.front().gap_before >= 0) gap = to_send.front().gap_before;
     } else {
       gap--;
     }
@@ -659,7 +692,8 @@ class Bench {
   }
 };
 
-// Keys that crowd a few sets, with pairs that share a set and signature
+// Keys that crowd a few sets, with pairs that share a set and signature and
+// pairs that share the whole fold
 std::vector<Key> make_pool(int crowded_sets, int per_set, int twins, int scattered) {
   std::vector<Key> pool;
   for (int s = 0; s < crowded_sets; s++) {
@@ -675,6 +709,11 @@ std::vector<Key> make_pool(int crowded_sets, int per_set, int twins, int scatter
   }
   for (int t = 0; t < twins && !pool.empty(); t++) {
     Key base = pool[pick(0, static_cast<unsigned>(pool.size() - 1))];
+    if (t % 2) {
+      Key other = fold_twin(base);
+      if (std::find(pool.begin(), pool.end(), other) == pool.end()) pool.push_back(other);
+      continue;
+    }
     for (int attempt = 0; attempt < 2000000; attempt++) {
       Key other = base;
       if (base.ipv6) {
@@ -1003,31 +1042,43 @@ void enable_case(Bench& bench) {
   bench.settle(true);
 }
 
-// Keys of one set and signature, four of them live, in any order at one
-// header every 4 cycles: after the first lookup of each key its header reads
-// its own way first, so the queue never overflows
+// Keys of one set and signature, or of one fold, count of them, with a set
+// that avoid does not hold
+std::vector<Key> signature_crowd(bool ipv6, size_t count, const std::vector<unsigned>& avoid,
+                                 bool whole_fold = false) {
+  std::vector<Key> keys;
+  Key base;
+  do {
+    base = random_key(ipv6);
+  } while (std::find(avoid.begin(), avoid.end(), base.set()) != avoid.end());
+  keys.push_back(base);
+  while (keys.size() < count) {
+    Key other = base;
+    if (whole_fold) {
+      other = fold_twin(base);
+    } else if (ipv6) {
+      other.word[0] = static_cast<uint32_t>(rng());
+    } else {
+      other.word[0] = (base.word[0] & 0xffff0000u) | (rng() & 0xffff);
+      other.word[1] = static_cast<uint32_t>(rng());
+    }
+    if (other.set() == base.set() && other.signature() == base.signature() &&
+        std::find(keys.begin(), keys.end(), other) == keys.end()) {
+      keys.push_back(other);
+    }
+  }
+  return keys;
+}
+
+// Keys of one fold, four of them live, in any order at one header every 4
+// cycles: every header reads all four ways, and the queue never overflows
 void signature_case(Bench& bench) {
   bench.reset();
   bench.tick_cycles = 100000;
   bench.timeout = 4000;
   for (int version = 0; version < 2; version++) {
-    std::vector<Key> keys;
-    keys.push_back(random_key(version == 1));
-    while (keys.size() < 4) {
-      Key other = keys[0];
-      if (other.ipv6) {
-        other.word[0] = static_cast<uint32_t>(rng());
-      } else {
-        other.word[0] = (keys[0].word[0] & 0xffff0000u) | (rng() & 0xffff);
-        other.word[1] = static_cast<uint32_t>(rng());
-      }
-      if (other.set() == keys[0].set() && other.signature() == keys[0].signature() &&
-          std::find(keys.begin(), keys.end(), other) == keys.end()) {
-        keys.push_back(other);
-      }
-    }
-    // Each key once, well apart, so that all four are live and each has met
-    // the others
+    std::vector<Key> keys = signature_crowd(version == 1, 4, {}, true);
+    // Each key twice, well apart, so that all four are live
     bench.replenish();
     bench.max_gap = 8;
     bench.fixed_gap = true;
@@ -1058,51 +1109,26 @@ void signature_case(Bench& bench) {
       bench.drain();
       bench.fixed_gap = false;
     }
-    printf("lookup: %lu headers of four %s keys of one signature, one every 4 cycles, %lu overflowed\n",
+    printf("lookup: %lu headers of four %s keys of one fold, one every 4 cycles, %lu overflowed\n",
            bench.verdicts - before, version ? "IPv6" : "IPv4", bench.tally["drop overflow"] - overflow);
-    if (bench.tally["drop overflow"] != overflow) bench.miss("overflow with keys of one signature");
+    if (bench.tally["drop overflow"] != overflow) bench.miss("overflow with keys of one fold");
     bench.settle(true);
   }
 }
 
-// Keys of one set and signature, count of them, with a set other than avoid
-std::vector<Key> signature_crowd(bool ipv6, size_t count, int avoid) {
-  std::vector<Key> keys;
-  Key base;
-  do {
-    base = random_key(ipv6);
-  } while (static_cast<int>(base.set()) == avoid);
-  keys.push_back(base);
-  while (keys.size() < count) {
-    Key other = base;
-    if (ipv6) {
-      other.word[0] = static_cast<uint32_t>(rng());
-    } else {
-      other.word[0] = (base.word[0] & 0xffff0000u) | (rng() & 0xffff);
-      other.word[1] = static_cast<uint32_t>(rng());
-    }
-    if (other.set() == base.set() && other.signature() == base.signature() &&
-        std::find(keys.begin(), keys.end(), other) == keys.end()) {
-      keys.push_back(other);
-    }
-  }
-  return keys;
-}
-
-// Eight live keys in two full sets, each set of one signature, after one key
-// has been freed and a new key of its signature has taken the way: the freed
-// key's hint goes with its context, so the new key's hint takes its entry and
-// every header is still decided in one period at one header every 4 cycles
+// Eight live keys in two full sets, each set of one fold, after one key has
+// been freed and a new key of its fold has taken the way: every header is
+// still decided at one header every 4 cycles
 void hint_reuse_case(Bench& bench) {
   bench.reset();
   bench.tick_cycles = 100000;
   bench.timeout = 4000;
-  std::vector<Key> first = signature_crowd(false, 4, -1);
-  std::vector<Key> second = signature_crowd(false, 5, static_cast<int>(first[0].set()));
+  std::vector<Key> first = signature_crowd(false, 4, {}, true);
+  std::vector<Key> second = signature_crowd(false, 5, {first[0].set()}, true);
   std::vector<Key> keys(first);
   keys.insert(keys.end(), second.begin(), second.begin() + 4);
 
-  // Each key twice, well apart, so that every key has met the others
+  // Each key twice, well apart
   bench.replenish();
   bench.max_gap = 8;
   bench.fixed_gap = true;
@@ -1115,8 +1141,8 @@ void hint_reuse_case(Bench& bench) {
   }
   bench.drain();
 
-  // The last key of the second set completes, and a new key of its signature
-  // takes its way
+  // The last key of the second set completes, and a new key of its fold takes
+  // its way
   int freed = -1;
   for (int id = 0; id < kContexts; id++) {
     Context& c = bench.context[id];
@@ -1130,7 +1156,7 @@ void hint_reuse_case(Bench& bench) {
   bench.run(10);
   keys[7] = second[4];
   bench.replenish();
-  // The new key reads the three live ways of its signature, one period each
+  // The new key reads the three live ways of its fold, one a cycle
   bench.max_latency = 0;
   for (int pass = 0; pass < 2; pass++) {
     Header h = fragment(keys[7]);
@@ -1138,9 +1164,9 @@ void hint_reuse_case(Bench& bench) {
     bench.send(h);
     bench.drain();
     if (pass == 0) {
-      printf("lookup: a new key beside three live keys of its signature, verdict after %u cycles\n",
+      printf("lookup: a new key beside three live keys of its fold, verdict after %u cycles\n",
              bench.max_latency);
-      if (bench.max_latency > 13) bench.miss("allocation after %u cycles", bench.max_latency);
+      if (bench.max_latency > 8) bench.miss("allocation after %u cycles", bench.max_latency);
     }
   }
   if (!bench.context[freed].live || !(bench.context[freed].key == keys[7])) {
@@ -1166,16 +1192,16 @@ void hint_reuse_case(Bench& bench) {
     bench.drain();
     bench.fixed_gap = false;
   }
-  printf("lookup: %lu headers of eight keys of two signatures after a way was reused, %lu overflowed\n",
+  printf("lookup: %lu headers of eight keys of two folds after a way was reused, %lu overflowed\n",
          bench.verdicts - before, bench.tally["drop overflow"] - overflow);
   if (bench.tally["drop overflow"] != overflow) bench.miss("overflow after a way was reused");
   bench.settle(true);
 }
 
-// A key's hint names a context that its dropped first fragment left, which
-// was freed while banks A and B still hold the key. The next header of the
-// key must allocate again (counted in contexts_live), whether the way is
-// still free or has gone to another key of the set.
+// A key's dropped first fragment frees its context while banks A and B still
+// hold the key. The next header of the key must allocate again (counted in
+// contexts_live), whether the way is still free or has gone to another key
+// of the set.
 void freed_hint_case(Bench& bench) {
   bench.reset();
   bench.tick_cycles = 100000;
@@ -1184,7 +1210,7 @@ void freed_hint_case(Bench& bench) {
   bench.fixed_gap = true;
   for (int round = 0; round < 8; round++) {
     bool ipv6 = round % 2;
-    std::vector<Key> keys = signature_crowd(ipv6, 2, -1);
+    std::vector<Key> keys = signature_crowd(ipv6, 2, {}, true);
     bench.replenish();
     for (const Key& key : keys) {
       Header h = fragment(key);
@@ -1225,11 +1251,10 @@ void freed_hint_case(Bench& bench) {
     bench.settle(true);
   }
 
-  // Hints of freed keys must not stand for a way that a key without a hint
-  // has since taken. K0 and K1 of one signature are freed, K2 of their
-  // signature takes way 1 while way 0 holds a key of another signature, so
-  // it meets no other key and gets no hint. Then K3 of the signature takes
-  // way 0, and K2 is looked up again past K3's way.
+  // Freed keys must not be found in a way that another key has since taken.
+  // K0 and K1 of one fold are freed, K2 of their fold takes way 1 while way
+  // 0 holds a key of another signature. Then K3 of the fold takes way 0, and
+  // K2 is looked up again past K3's way.
   auto send_keys = [&bench](const std::vector<Key>& list) {
     for (const Key& key : list) {
       Header h = fragment(key);
@@ -1249,7 +1274,7 @@ void freed_hint_case(Bench& bench) {
     bench.run(10);
   };
   for (int round = 0; round < 4; round++) {
-    std::vector<Key> keys = signature_crowd(round % 2, 4, -1);
+    std::vector<Key> keys = signature_crowd(round % 2, 4, {}, true);
     Key other;
     do {
       other = random_key(round % 2);
@@ -1263,7 +1288,273 @@ void freed_hint_case(Bench& bench) {
     bench.settle(true);
   }
   bench.fixed_gap = false;
-  printf("lookup: 12 hinted keys whose context a dropped fragment freed, looked up again\n");
+  printf("lookup: 12 keys whose context a dropped fragment freed, looked up again\n");
+}
+
+// Four live keys of one fold in each of 16 sets, so that every header has
+// four candidates. IPv4 headers keep up at one every 3 cycles and IPv6
+// headers at one every 4, in turn or at random, while the engine takes every
+// job at once. A new key beside four live keys of its fold passes.
+void fold_case(Bench& bench) {
+  for (int version = 0; version < 2; version++) {
+    bool ipv6 = version == 1;
+    bench.reset();
+    bench.tick_cycles = 100000;
+    bench.timeout = 4000;
+    std::vector<unsigned> sets;
+    std::vector<Key> keys;
+    for (int crowd = 0; crowd < 16; crowd++) {
+      std::vector<Key> more = signature_crowd(ipv6, 4, sets, true);
+      sets.push_back(more[0].set());
+      keys.insert(keys.end(), more.begin(), more.end());
+    }
+    bench.replenish();
+    bench.max_gap = 8;
+    bench.fixed_gap = true;
+    bench.auto_release = true;
+    bench.send_all(keys);
+    bench.max_latency = 0;
+    Header stranger = fragment(fold_twin(keys[5]));
+    stranger.payload_bytes = 64;
+    bench.send(stranger);
+    bench.drain();
+    printf("lookup: a new key beside four live keys of its fold, verdict after %u cycles\n",
+           bench.max_latency);
+    if (bench.max_latency > 9) bench.miss("pass after %u cycles", bench.max_latency);
+    unsigned long overflow = bench.tally["drop overflow"];
+    unsigned long before = bench.verdicts;
+    bench.max_gap = ipv6 ? 3 : 2;
+    for (int round = 0; round < 4; round++) {
+      bench.replenish();
+      for (int i = 0; i < 192; i++) {
+        Header h = fragment(keys[round % 2 ? pick(0, 63) : i % 64]);
+        h.payload_bytes = 64;
+        bench.send(h);
+      }
+      bench.drain();
+    }
+    printf("lookup: %lu headers of 64 %s keys, four of one fold in each of 16 sets, one every %d cycles, "
+           "%lu overflowed\n", bench.verdicts - before, ipv6 ? "IPv6" : "IPv4", bench.max_gap + 1,
+           bench.tally["drop overflow"] - overflow);
+    if (bench.tally["drop overflow"] != overflow) bench.miss("overflow with four keys of one fold a set");
+
+    // The lowest way of each set is freed, so an IPv4 header reads a pair of
+    // ways and then one alone, and the writer's room comes and goes, so that
+    // decisions are taken again while the headers behind are read
+    for (int crowd = 0; crowd < 16; crowd++) {
+      for (int id = 0; id < kContexts; id++) {
+        Context& c = bench.context[id];
+        if (c.live && c.key == keys[4 * crowd] && id % 4 == 0) {
+          bench.closes.push_back(id);
+          bench.frees.push_back(id);
+        }
+      }
+    }
+    while (!bench.closes.empty() || !bench.frees.empty()) bench.step();
+    bench.run(10);
+    bench.replenish();
+    for (int i = 0; i < 192; i++) {
+      Header h = fragment(keys[4 * (i % 16) + 1 + pick(0, 2)]);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.max_gap = 1;
+    int guard = 0;
+    while ((!bench.to_send.empty() || !bench.in_flight.empty()) && guard++ < 4000) {
+      bench.writer_room = !chance(30);
+      bench.step();
+    }
+    bench.writer_room = true;
+    bench.drain();
+    bench.fixed_gap = false;
+    bench.auto_release = false;
+    bench.settle(true);
+  }
+}
+
+// Four live keys of one fold in each of 16 sets, eight sets IPv4 and eight
+// IPv6, with fragments of 100 and 104 bytes back to back at 200 Gb/s in a
+// random mix. Each header comes 3 cycles after the beat that decides it, the
+// first of an IPv4 packet and the fourth of an IPv6 one, so an IPv4 header
+// can follow an IPv6 one by a cycle. No header is lost.
+void mixed_fold_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  std::vector<unsigned> sets;
+  std::vector<Key> keys;
+  for (int crowd = 0; crowd < 16; crowd++) {
+    std::vector<Key> more = signature_crowd(crowd % 2, 4, sets, true);
+    sets.push_back(more[0].set());
+    keys.insert(keys.end(), more.begin(), more.end());
+  }
+  bench.replenish();
+  bench.max_gap = 8;
+  bench.fixed_gap = true;
+  bench.auto_release = true;
+  bench.send_all(keys);
+  unsigned long overflow = bench.tally["drop overflow"];
+  unsigned long before = bench.verdicts;
+  for (int round = 0; round < 4; round++) {
+    bench.replenish();
+    uint64_t bytes = 0;
+    int64_t previous = -1;
+    for (int i = 0; i < 240; i++) {
+      Header h = fragment(keys[pick(0, 63)]);
+      h.payload_bytes = 64;
+      unsigned length = h.key.ipv6 ? 104 : 100;
+      int64_t start = static_cast<int64_t>((bytes + 24) / 25);
+      bytes += length;
+      int64_t at = start + (h.key.ipv6 ? 3 : 0);
+      h.gap_before = previous < 0 ? 0 : static_cast<int>(std::max<int64_t>(0, at - previous - 1));
+      previous = std::max(at, previous + 1);
+      bench.send(h);
+    }
+    bench.drain();
+  }
+  bench.fixed_gap = false;
+  bench.auto_release = false;
+  printf("lookup: %lu headers of 64 IPv4 and IPv6 keys, four of one fold in each of 16 sets, at 200 Gb/s, "
+         "%lu overflowed\n", bench.verdicts - before, bench.tally["drop overflow"] - overflow);
+  if (bench.tally["drop overflow"] != overflow) bench.miss("overflow with mixed keys of one fold a set");
+  bench.settle(true);
+}
+
+// A way freed while the header behind the next one has it as a candidate, and
+// taken by that next header: at every offset of the free, the header behind
+// never joins the context that the next header allocated. The model can't
+// time the free, so these verdicts are only recorded.
+void reuse_race_case(Bench& bench) {
+  unsigned long shared = 0;
+  unsigned long allocated = 0;
+  for (int offset = 0; offset < 48; offset++) {
+    bool ipv6 = offset % 2;
+    bench.reset();
+    bench.tick_cycles = 100000;
+    bench.timeout = 4000;
+    std::vector<Key> keys = signature_crowd(ipv6, 5, {}, true);
+    bench.replenish();
+    bench.max_gap = 8;
+    bench.fixed_gap = true;
+    bench.send_all({keys[0], keys[1], keys[2], keys[3]});
+    int old_context = -1;
+    for (int id = 0; id < kContexts; id++) {
+      Context& c = bench.context[id];
+      for (int i = 0; i < c.pending; i++) bench.releases.push_back(id);
+      if (c.live && c.key == keys[3]) old_context = id;
+    }
+    while (!bench.releases.empty()) bench.step();
+    bench.run(10);
+    bench.closes.push_back(old_context);
+    bench.step();
+    bench.observe = true;
+    bench.observed.clear();
+    bench.max_gap = 0;
+    bench.fixed_gap = false;
+    std::vector<Key> order = {keys[4], keys[3], keys[4], keys[3]};
+    for (const Key& key : order) {
+      Header h = fragment(key);
+      h.payload_bytes = 64;
+      bench.send(h);
+    }
+    bench.run(offset / 2);
+    bench.frees.push_back(old_context);
+    int guard = 0;
+    while ((!bench.to_send.empty() || !bench.in_flight.empty()) && guard++ < 200) bench.step();
+    bench.run(8);
+    bench.observe = false;
+    std::vector<int> inserted;
+    for (auto& [kind, context] : bench.observed) {
+      if (kind == INSERT) inserted.push_back(context);
+    }
+    if (bench.observed.size() != order.size()) bench.miss("%zu verdicts for 4 headers", bench.observed.size());
+    // The new key and the freed key, each in at most one context, never the same
+    for (size_t i = 0; i < bench.observed.size() && i < order.size(); i++) {
+      for (size_t j = 0; j < bench.observed.size() && j < order.size(); j++) {
+        auto [kind_i, context_i] = bench.observed[i];
+        auto [kind_j, context_j] = bench.observed[j];
+        if (kind_i != INSERT || kind_j != INSERT) continue;
+        bool same_key = order[i] == order[j];
+        if (same_key && context_i != context_j) bench.miss("one key in contexts %d and %d", context_i, context_j);
+        if (!same_key && context_i == context_j) {
+          bench.miss("two keys in context %d at offset %d", context_i, offset);
+          shared++;
+        }
+      }
+    }
+    if (!bench.observed.empty() && bench.observed[0].first == INSERT) allocated++;
+    // The freed way is the only one, so one new context at most
+    int live = 0;
+    for (int id = 0; id < kContexts; id++) live += id != old_context && bench.context[id].live;
+    bench.run(4);
+    unsigned expected = static_cast<unsigned>(live) + (inserted.empty() ? 0 : 1);
+    if (bench.dut.contexts_live != expected) {
+      bench.miss("contexts_live %u, %u expected at offset %d", bench.dut.contexts_live, expected, offset);
+    }
+  }
+  printf("lookup: a way freed and taken by the header ahead, at 48 offsets: the new key allocated at %lu, "
+         "%lu shared contexts\n", allocated, shared);
+  bench.reset();
+}
+
+// Insert verdicts for idle contexts around the scanner's check of each, with
+// a timeout of 0: a context whose verdict comes in or before the cycle that
+// its expiry is sent must not expire
+void scan_race_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 7;
+  bench.timeout = 4000;
+  bench.max_gap = 4;
+  std::vector<Key> pool = make_pool(0, 0, 0, 30);
+  bench.send_all(pool);
+  std::vector<std::pair<int, Key>> idle;
+  for (int id = 0; id < kContexts; id++) {
+    Context& c = bench.context[id];
+    for (int i = 0; i < c.pending; i++) bench.releases.push_back(id);
+    if (c.live) idle.push_back({id, c.key});
+  }
+  while (!bench.releases.empty()) bench.step();
+  bench.run(10);
+  bench.observe = true;
+  bench.inserted_at.clear();
+  bench.expired_at.clear();
+  bench.timeout = 0;
+  bench.max_gap = 0;
+  // Each target is visited once in one round of the scanner, so targets are
+  // two contexts apart or more, and the contexts between them simply expire
+  int previous = -2;
+  size_t sent = 0;
+  for (size_t i = 0; i < idle.size(); i++) {
+    unsigned target = static_cast<unsigned>(idle[i].first);
+    if (static_cast<int>(target) - previous < 2) continue;
+    previous = static_cast<int>(target);
+    int guard = 0;
+    while (bench.dut.scan_position != target && guard++ < 40000) bench.step();
+    bench.run(48 + static_cast<int>(sent % 24));
+    Header h = fragment(idle[i].second);
+    h.payload_bytes = 64;
+    bench.send(h);
+    sent++;
+  }
+  bench.run(200);
+  bench.observe = false;
+  unsigned long late = 0;
+  unsigned long before = 0;
+  for (auto& [id, when] : bench.expired_at) {
+    auto insert = bench.inserted_at.find(id);
+    if (insert == bench.inserted_at.end()) continue;
+    if (insert->second <= when) {
+      bench.miss("context %d expired in cycle %lu after its insert verdict in cycle %lu", id,
+                 static_cast<unsigned long>(when), static_cast<unsigned long>(insert->second));
+      late++;
+    } else {
+      before++;
+    }
+  }
+  printf("lookup: %zu insert verdicts around the scanner's checks, %lu expiries ahead of them, %lu behind\n",
+         sent, before, late);
+  bench.timeout = 4000;
+  bench.reset();
 }
 
 // With more insert jobs outstanding than the lookup can track, the next
@@ -1336,6 +1627,10 @@ int main(int argc, char** argv) {
     signature_case(bench);
     hint_reuse_case(bench);
     freed_hint_case(bench);
+    fold_case(bench);
+    mixed_fold_case(bench);
+    reuse_race_case(bench);
+    scan_race_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
