@@ -365,12 +365,18 @@ module fru_free_list
   // A chase holds its place from its registers alone, and whether it follows
   // its read data only decides its own grant, so that the data stays off the
   // other grants and the readies.
-  // The gather yields one cycle after it has won if a pop would otherwise
-  // stall, so pops are never starved. The gather's two chain lanes can use a
-  // read every cycle, which its stream needs when short cells come in a row.
+  //
+  // Cycles alternate between walk cycles and chase cycles. In a chase cycle
+  // while a chase is down to one cell, walk_ready asks the gather to hold
+  // back any walk that the egress does not need yet. Every walk offered is
+  // taken. A walk and a chase both read again when their data is back, 2
+  // cycles later, so each keeps to its own cycles. When a walk that could not
+  // wait takes a chase cycle, the next cycle is a chase cycle too, so that
+  // the walk's later reads fall in walk cycles and the chase moves over.
   logic    writer_request;
-  logic    walk_won_last;
+  logic    walk_phase;
   logic    walk_granted;
+  logic    chase_first;
   logic    grant_chase [2];
   logic    grant_append;
   logic    grant_split;
@@ -381,7 +387,11 @@ module fru_free_list
   logic    port_count;
 
   assign writer_request = chase_urgent[0] || chase_urgent[1];
-  assign walk_granted = walk_valid && !(walk_won_last && writer_request);
+  assign walk_ready = walk_phase || !writer_request;
+  assign walk_granted = walk_valid;
+
+  // Of two chases down to one cell, the list that the writer pops goes first
+  assign chase_first = chase_urgent[1] && (pop_source == SOURCE_LIST1 || !chase_urgent[0]);
 
   always_comb begin
     port_chase[0] = 1'b0;
@@ -389,10 +399,10 @@ module fru_free_list
     port_append = 1'b0;
     port_split = 1'b0;
     port_count = 1'b0;
-    if (chase_urgent[0]) begin
-      port_chase[0] = 1'b1;
-    end else if (chase_urgent[1]) begin
+    if (chase_first) begin
       port_chase[1] = 1'b1;
+    end else if (chase_urgent[0]) begin
+      port_chase[0] = 1'b1;
     end else if (append_write) begin
       port_append = 1'b1;
     end else if (chase_wants[0]) begin
@@ -412,6 +422,22 @@ module fru_free_list
   assign grant_split = port_split && !walk_granted;
   assign grant_count = port_count && !walk_granted;
 
+  // A walk that can wait is held back for one cycle at most
+  logic walk_held_back;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_held_back <= 1'b0;
+    end else begin
+      walk_held_back <= !walk_ready && !walk_granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!reset_n || !walk_held_back || walk_ready)
+      else $error("walks held back two cycles in a row");
+  end
+
   // A release that goes to the count walk needs no port
   logic release_taken;
   logic count_load;
@@ -421,7 +447,6 @@ module fru_free_list
   assign release_gather_ready = take_gather && release_taken;
   assign release_insert_ready = take_insert && release_taken;
 
-  assign walk_ready = walk_granted;
   assign split_walk_ready = grant_split;
 
   logic append [2];
@@ -456,7 +481,7 @@ module fru_free_list
       result_split <= 1'b0;
       result_chase <= '0;
       result_count <= 1'b0;
-      walk_won_last <= 1'b0;
+      walk_phase <= 1'b0;
     end else begin
       memory_enable <= tag_granted != TAG_NONE || (grant_append && append_write);
       memory_write <= grant_append && append_write;
@@ -465,7 +490,7 @@ module fru_free_list
       result_split <= tag_access == TAG_SPLIT;
       result_chase <= {tag_access == TAG_CHASE1, tag_access == TAG_CHASE0};
       result_count <= tag_access == TAG_COUNT;
-      walk_won_last <= walk_granted;
+      walk_phase <= (!walk_phase && writer_request && walk_granted) ? walk_phase : !walk_phase;
     end
   end
 

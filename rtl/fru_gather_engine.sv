@@ -713,6 +713,7 @@ module fru_gather_engine
   // Chain lanes
   logic [1:0]                  lane_request;
   logic [1:0]                  lane_standing;
+  logic [1:0]                  lane_walking;
   logic [1:0]                  lane_waiting;
   logic [1:0][CELL_BITS-1:0]   lane_walk_cell;
   logic [1:0]                  lane_grant;
@@ -727,10 +728,8 @@ module fru_gather_engine
   logic                        walk_accept;
   logic                        walk_owner;
   logic                        owner_ready;
-  logic                        hold_valid;
-  logic                        hold_lane;
+  logic [1:0]                  lane_take;
   logic                        issue_lane;
-  logic                        walk_turn;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     segment_t             segment_head;
@@ -782,10 +781,12 @@ module fru_gather_engine
     assign push_done = ~need_push | ~cell_full[lane];
     assign lane_request[lane] = need_walk & push_done;
     assign lane_standing[lane] = active & walk_left & (pushed | before_first | ~cell_full[lane]);
+    assign lane_walking[lane] = active & walk_left;
     assign lane_waiting[lane] = waiting;
     assign lane_walk_cell[lane] = cell_now;
     assign finish = known & push_done & ~need_walk;
     assign segment_take = segment_ready & (~active | finish);
+    assign lane_take[lane] = segment_take;
 
     assign cell_push[lane] = need_push & ~cell_full[lane];
     always_comb begin
@@ -891,21 +892,42 @@ module fru_gather_engine
     );
   end
 
-  // Walk port: a request that was not taken is held, else the lane that is
-  // being read goes first. The lane is chosen from flops alone, counting a
-  // waiting lane as ready when its walk was taken two cycles ago, which is
-  // when the link memory answers. walk_result_valid then only gates
-  // walk_valid, and walk_cell is a short mux from walk_result_next.
-  logic [1:0] granted_once;
-  logic [1:0] granted_twice;
-  logic [1:0] lane_likely;
-  logic       walk_lane;
+  // Walk port: the lane with the older segment goes first, since its cells
+  // are read first. The lane is chosen from flops alone, counting a waiting
+  // lane as ready when its walk was taken two cycles ago, which is when the
+  // link memory answers. walk_result_valid then only gates walk_valid, and
+  // walk_cell is a short mux from walk_result_next. Every walk offered is
+  // taken. While walk_ready is low, a walk that can wait a cycle is not
+  // offered, so that the writer's chase keeps its cycles.
+  logic [1:0]        granted_once;
+  logic [1:0]        granted_twice;
+  logic [1:0]        lane_likely;
+  logic              walk_lane;
+  logic              walk_spare;
+  logic              older_lane;
+  logic signed [2:0] taken_lead;
 
+  // Segments go to the lanes in turn, so lane 1 holds the older segment
+  // when lane 0 has taken more segments than lane 1
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      taken_lead <= '0;
+    end else begin
+      taken_lead <= taken_lead + 3'(lane_take[0]) - 3'(lane_take[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!reset_n || (taken_lead >= -3'sd2 && taken_lead <= 3'sd3))
+      else $error("chain lanes more than three segments apart");
+  end
+
+  assign older_lane = taken_lead > 3'sd0;
   assign lane_likely = lane_standing & (~lane_waiting | granted_twice);
-  assign walk_lane = hold_valid ? hold_lane : lane_likely[walk_turn] ? walk_turn : ~walk_turn;
-  assign walk_valid = lane_request[walk_lane];
+  assign walk_lane = lane_likely[older_lane] ? older_lane : ~older_lane;
+  assign walk_valid = lane_request[walk_lane] & (walk_ready | ~walk_spare);
   assign walk_cell = walk_lane ? lane_walk_cell[1] : lane_walk_cell[0];
-  assign walk_accept = walk_valid & walk_ready;
+  assign walk_accept = walk_valid;
   assign lane_grant[0] = walk_accept & ~walk_lane;
   assign lane_grant[1] = walk_accept & walk_lane;
 
@@ -916,18 +938,6 @@ module fru_gather_engine
     end else begin
       granted_once <= lane_grant;
       granted_twice <= granted_once;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      hold_valid <= 1'b0;
-      hold_lane <= 1'b0;
-    end else begin
-      hold_valid <= walk_valid & ~walk_ready;
-      if (!hold_valid) begin
-        hold_lane <= walk_lane;
-      end
     end
   end
 
@@ -1011,6 +1021,11 @@ module fru_gather_engine
     end
   end
 
+  // A walk can wait a cycle while the ring holds 80 lanes, since its cell is
+  // then still back before the egress needs it, or while it walks ahead of
+  // the older lane, which is still walking
+  assign walk_spare = read_ahead_head | ((walk_lane != older_lane) & lane_walking[older_lane]);
+
   // With both parking places on this pair the writer can't go on, and once
   // its beat buffer is close to full the read gives way even without the lead.
   assign write_clash = (|(pair_hit & waiting_lead) & (issue_entry.rewrite ? read_ahead_head : read_ahead))
@@ -1032,17 +1047,6 @@ module fru_gather_engine
       if (issue && issue_entry.node_end) begin
         issue_lane <= ~issue_lane;
       end
-    end
-  end
-
-  // Copy of issue_lane for the walk port, which would otherwise share the
-  // load of the issue mux
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      walk_turn <= 1'b0;
-    end else if (issue && issue_entry.node_end) begin
-      walk_turn <= ~walk_turn;
     end
   end
 

@@ -101,6 +101,9 @@ module tb_free_list;
   int    max_cells = 6;
   int    hold_cycles = 40;
   int    walk_pressure = 0;
+  int    walk_needed = 0;
+  bit    ready_low_before = 1'b0;
+  int    phase_pop_wait = 0;
   bit    admitting = 1'b1;
 
   task automatic fail(string what);
@@ -276,9 +279,13 @@ module tb_free_list;
         split_walk_cell = CELL_BITS'(walking[walk_index]);
         split_walked = 1'b1;
       end else if ($urandom_range(99) < 50 + walk_pressure) begin
-        walk_valid = 1'b1;
-        walk_cell = CELL_BITS'(walking[walk_index]);
-        walked = 1'b1;
+        // A walk that the egress needs now is offered whatever walk_ready
+        // says, any other only while it is high
+        if (walk_ready || $urandom_range(99) < walk_needed) begin
+          walk_valid = 1'b1;
+          walk_cell = CELL_BITS'(walking[walk_index]);
+          walked = 1'b1;
+        end
       end
     end
 
@@ -308,6 +315,10 @@ module tb_free_list;
     end
 
     #0.1;
+
+    // Walks are held back for one cycle at most
+    if (ready_low_before && !walk_ready) fail("walk_ready low two cycles in a row");
+    ready_low_before = !walk_ready && !walk_valid;
 
     // Transfers at the coming edge
     if (popped) begin
@@ -341,13 +352,14 @@ module tb_free_list;
       end else begin
         pop_wait++;
         if (pop_wait > longest_pop_wait) longest_pop_wait = pop_wait;
+        if (pop_wait > phase_pop_wait) phase_pop_wait = pop_wait;
         if (pop_wait > 200) begin
           fail("pop never answered");
           pop_wait = 0;
         end
       end
     end
-    if (walked && walk_ready) begin
+    if (walked) begin
       expect_next.push_back(walking[walk_index + 1]);
       expect_cycle.push_back(cycle);
       walk_index++;
@@ -398,6 +410,8 @@ module tb_free_list;
   endtask
 
   task automatic settle(string phase);
+    $display("%s: longest pop wait %0d", phase, phase_pop_wait);
+    phase_pop_wait = 0;
     admitting = 1'b0;
     repeat (4000) begin
       step();
@@ -434,6 +448,13 @@ module tb_free_list;
     repeat (10000) step();
     drain(20000);
     settle("after walk pressure");
+
+    // The same, with a quarter of the walks needed by the egress at once
+    walk_needed = 25;
+    repeat (10000) step();
+    drain(20000);
+    settle("after needed walks");
+    walk_needed = 0;
 
     // Runs that stop short and return the cells they did not pop
     return_rate = 30;

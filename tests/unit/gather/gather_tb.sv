@@ -8,7 +8,8 @@ module gather_tb;
   // MODE 1: random waits on every port and random egress back-pressure
   // MODE 2: overlaps, splits and short fragments, random waits
   // MODE 3: design-point fragments, egress always ready, level-0 port mostly
-  //         taken by the insert engine, gaps counted
+  //         taken by the insert engine, walks held back in half the cycles
+  //         where the link memory may ask, gaps counted
   // MODE 4: as 3 with 100-byte fragments only (80 or 56 bytes of payload)
   // MODE 5: short jobs of every kind, prepared in batches and handed over
   //         back to back, ideal ports and egress always ready
@@ -179,7 +180,8 @@ module gather_tb;
         reply.node = level0[level0_read_descriptor];
         level0_replies.push_back(reply);
       end
-      if (walk_valid && walk_ready) begin
+      // Every walk offered is taken, whatever walk_ready says
+      if (walk_valid) begin
         automatic walk_reply_t reply;
         automatic int due = cycle + 2 + (chance(extra_latency_percent) ? $urandom_range(3) : 0);
         if (walk_cell >= CELLS || !cell_busy[walk_cell]) begin
@@ -206,7 +208,9 @@ module gather_tb;
       end
 
       level0_read_ready <= chance(level0_ready_percent);
-      walk_ready <= chance(walk_ready_percent);
+      // As in the free list, walk_ready is low at most one cycle in a row
+      // unless a walk was taken in that cycle
+      walk_ready <= chance(walk_ready_percent) || (!walk_ready && !walk_valid);
       release_ready <= chance(release_ready_percent);
       m_axis_tready <= chance(egress_ready_percent);
       write_urgent <= chance(25);
@@ -216,8 +220,6 @@ module gather_tb;
   // Handshake rules on the request ports
   logic                 level0_held = 1'b0;
   logic [DESC_BITS-1:0] level0_held_descriptor;
-  logic                 walk_held = 1'b0;
-  logic [CELL_BITS-1:0] walk_held_cell;
   logic                 egress_held = 1'b0;
   logic [255:0]         egress_held_data;
   logic [31:0]          egress_held_keep;
@@ -229,9 +231,6 @@ module gather_tb;
       if (level0_held && (!level0_read_valid || level0_read_descriptor != level0_held_descriptor)) begin
         fail("level-0 request changed before it was taken");
       end
-      if (walk_held && (!walk_valid || walk_cell != walk_held_cell)) begin
-        fail("walk request changed before it was taken");
-      end
       if (egress_held && (!m_axis_tvalid || m_axis_tdata != egress_held_data ||
                           m_axis_tkeep != egress_held_keep || m_axis_tlast != egress_held_last ||
                           m_axis_tuser != egress_held_user)) begin
@@ -239,8 +238,6 @@ module gather_tb;
       end
       level0_held <= level0_read_valid & ~level0_read_ready;
       level0_held_descriptor <= level0_read_descriptor;
-      walk_held <= walk_valid & ~walk_ready;
-      walk_held_cell <= walk_cell;
       egress_held <= m_axis_tvalid & ~m_axis_tready;
       egress_held_data <= m_axis_tdata;
       egress_held_keep <= m_axis_tkeep;
@@ -254,9 +251,25 @@ module gather_tb;
   logic [1:0]   received_user;
   bit           in_packet = 1'b0;
 
+  // A read gives way whatever its lead while write_urgent is high and both
+  // parked words are on its pair. The idle cycles that this leaves are
+  // allowed (in the block it happens only under floods of short fragments),
+  // so a gap up to 12 cycles after such a cycle is counted apart.
+  int urgent_cycle = -100;
+  int urgent_gaps = 0;
+
+  always @(posedge clk) begin
+    if (write_urgent && write_parked_valid == 2'b11
+        && write_parked_cell[0][10:8] == write_parked_cell[1][10:8]) begin
+      urgent_cycle <= cycle;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset_n) begin
-      if (in_packet && !m_axis_tvalid && m_axis_tready) begin
+      if (in_packet && !m_axis_tvalid && m_axis_tready && cycle - urgent_cycle <= 12) begin
+        urgent_gaps++;
+      end else if (in_packet && !m_axis_tvalid && m_axis_tready) begin
         gaps++;
         if ($test$plusargs("gaps")) begin
           $display("gap at cycle %0d in packet %0d after %0d bytes", cycle, packets_seen + 1,
@@ -758,8 +771,8 @@ module gather_tb;
   end
 
   task automatic report();
-    $display("mode %0d seed %0d: %0d jobs, %0d packets, %0d beats in %0d cycles, %0d gaps, %0d runs counted",
-             MODE, SEED, JOBS, packets_seen, beats, cycle, gaps, counted_releases);
+    $display("mode %0d seed %0d: %0d jobs, %0d packets, %0d beats in %0d cycles, %0d gaps (%0d after urgent writes), %0d runs counted",
+             MODE, SEED, JOBS, packets_seen, beats, cycle, gaps, urgent_gaps, counted_releases);
     $display("gather mode %0d seed %0d: %0d passed, %0d failed", MODE, SEED,
              errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
@@ -795,7 +808,7 @@ module gather_tb;
 
     if (MODE == 3 || MODE == 4) begin
       level0_ready_percent = 30;
-      walk_ready_percent = 100;
+      walk_ready_percent = 50;
       release_ready_percent = 50;
       egress_ready_percent = 100;
       extra_latency_percent = 0;
