@@ -203,13 +203,13 @@ module fru_descriptor_pool
 
   always_comb begin
     for (int entry = 0; entry < DESCRIPTORS / 2; entry++) begin
-      level1_select[entry] = claim_descriptor[DESC_BITS-1:1] == (DESC_BITS-1)'(entry);
+      level1_select[entry] = claim_descriptor[7:0] == 8'(entry);
     end
     for (int entry = 0; entry < DESCRIPTORS / 4; entry++) begin
-      level2_select[entry] = claim_descriptor[DESC_BITS-1:2] == (DESC_BITS-2)'(entry);
+      level2_select[entry] = claim_descriptor[6:0] == 7'(entry);
     end
     for (int entry = 0; entry < DESCRIPTORS / 8; entry++) begin
-      level3_select[entry] = claim_descriptor[DESC_BITS-1:3] == (DESC_BITS-3)'(entry);
+      level3_select[entry] = claim_descriptor[5:0] == 6'(entry);
     end
   end
 
@@ -238,12 +238,12 @@ module fru_descriptor_pool
 
   always_comb begin
     for (int entry = 0; entry < DESCRIPTORS / 4; entry++) begin
-      level2_clear[entry] = level2_select[entry] && level1_free[2*entry + 32'(claim_descriptor[1])];
+      level2_clear[entry] = level2_select[entry] && level1_free[entry + 128 * 32'(claim_descriptor[7])];
     end
     for (int entry = 0; entry < DESCRIPTORS / 8; entry++) begin
       level3_clear[entry] = level3_select[entry]
-          && level1_free[4*entry + 32'(claim_descriptor[2:1])]
-          && level2_free[2*entry + 32'(claim_descriptor[2])];
+          && level1_free[entry + 64 * 32'(claim_descriptor[7:6])]
+          && level2_free[entry + 64 * 32'(claim_descriptor[6])];
     end
   end
 
@@ -277,26 +277,26 @@ module fru_descriptor_pool
       if (free_gather_valid) begin
         free_map[free_gather_descriptor] <= 1'b1;
         if (free_gather_level >= 2'd1) begin
-          level1_free[free_gather_descriptor[DESC_BITS-1:1]] <= 1'b1;
+          level1_free[free_gather_descriptor[7:0]] <= 1'b1;
         end
         if (free_gather_level >= 2'd2) begin
-          level2_free[free_gather_descriptor[DESC_BITS-1:2]] <= 1'b1;
+          level2_free[free_gather_descriptor[6:0]] <= 1'b1;
         end
         if (free_gather_level == 2'd3) begin
-          level3_free[free_gather_descriptor[DESC_BITS-1:3]] <= 1'b1;
+          level3_free[free_gather_descriptor[5:0]] <= 1'b1;
         end
       end
 
       if (free_insert_valid) begin
         free_map[free_insert_descriptor] <= 1'b1;
         if (free_insert_level >= 2'd1) begin
-          level1_free[free_insert_descriptor[DESC_BITS-1:1]] <= 1'b1;
+          level1_free[free_insert_descriptor[7:0]] <= 1'b1;
         end
         if (free_insert_level >= 2'd2) begin
-          level2_free[free_insert_descriptor[DESC_BITS-1:2]] <= 1'b1;
+          level2_free[free_insert_descriptor[6:0]] <= 1'b1;
         end
         if (free_insert_level == 2'd3) begin
-          level3_free[free_insert_descriptor[DESC_BITS-1:3]] <= 1'b1;
+          level3_free[free_insert_descriptor[5:0]] <= 1'b1;
         end
       end
 

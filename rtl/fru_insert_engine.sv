@@ -2,10 +2,11 @@
 // four-level skip list. Jobs leave the queue oldest first among free contexts
 // and pass a lookup and a dispatch stage. An in-order fragment of a cached
 // context goes straight to the shared settle stage, which links it after the
-// cached tails. Other fragments go to one of eight search lanes, four per
-// phase of the level memories, and come back to the same settle stage. An apply
-// stage then claims levels, writes nodes and the cache, and hands frees,
-// counts, completions and context write-backs to a retire stage.
+// cached tails. Other fragments go to one of eight search lanes, which share
+// the level memories slot by slot, and come back to the same settle stage,
+// where a context's jobs settle in order. An apply stage then claims levels,
+// writes nodes and the cache, and hands frees, counts, completions and
+// context write-backs to a retire stage.
 module fru_insert_engine
   import fru_pkg::*;
 (
@@ -81,7 +82,6 @@ module fru_insert_engine
 
   localparam int LANES = 8;
   localparam int LANE_BITS = $clog2(LANES);
-  localparam int PEERS = LANES / 2;
   localparam int ENTRIES = 20;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int RETIRE_DEPTH = 4;
@@ -226,6 +226,8 @@ module fru_insert_engine
   // for one more cycle, until its record is in the retire queue. The queue
   // takes this list a cycle ahead, so a job that leaves the dispatch stage
   // for the settle stage blocks there only when it may close its context.
+  // The queue also lets a second job of a context into a lane beside the
+  // first, when the first can't close the context and its word is cached.
   localparam int BLOCKERS = LANES + RETIRE_DEPTH + 3;
 
   logic [BLOCKERS-1:0]                blocked_valid;
@@ -262,11 +264,16 @@ module fru_insert_engine
 
   logic [BLOCKERS-1:0] queue_blocked_valid;
   logic                d2_may_close;
+  logic [LANES-1:0]    lane_exclusive;
+  logic [LANES-1:0]    lane_ahead_valid;
 
   assign d2_may_close = d2_expire || (d2_fast && (d2_word.total_known || !d2_job.more));
 
   always_comb begin
     queue_blocked_valid = blocked_valid;
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_blocked_valid[lane] = !lane_idle[lane] && (lane_exclusive[lane] || lane_ahead_valid[lane]);
+    end
     queue_blocked_valid[BLOCKERS-2] = d2_valid && (!d2_settle || d2_may_close);
   end
 
@@ -434,7 +441,9 @@ module fru_insert_engine
   end
 
   // Append and limit checks, made for every entry beside the compare of its
-  // context, so that only a one-hot select follows the hit
+  // context, so that only a one-hot select follows the hit. A job whose entry
+  // a lane holds goes to a lane as well, so that it can't settle ahead of the
+  // older job.
   logic [ENTRIES-1:0] entry_append;
   logic [ENTRIES-1:0] entry_at_limit;
 
@@ -445,7 +454,7 @@ module fru_insert_engine
 
       word = cache_word[index];
       tail = cache_tail0[index];
-      entry_append[index] = cache_loaded[index] && &cache_tail_known[index]
+      entry_append[index] = cache_loaded[index] && &cache_tail_known[index] && !cache_busy[index]
           && (!word.head_valid[0] || d1_job.start8 >= tail.start8);
       entry_at_limit[index] = word.fragments >= fragment_limit;
     end
@@ -705,8 +714,19 @@ module fru_insert_engine
   logic [4:0][OFF8_BITS-1:0]               memory_start8;
   logic [LANES-1:0]                        lane_held_valid;
   logic [LANES-1:0][1:0]                   lane_held_level;
-  logic [LANES-1:0]                        lane_issue_valid;
-  logic [LANES-1:0][1:0]                   lane_issue_level;
+  logic [LANES-1:0]                        lane_held_parity;
+  logic [LANES-1:0]                        lane_start_request;
+  logic [LANES-1:0][1:0]                   lane_start_level;
+  logic [LANES-1:0]                        lane_start_grant;
+  logic [1:0][3:0]                         slots_held;
+  logic [3:0]                              levels_granted;
+  logic [LANES-1:0][LANE_BITS-1:0]         lane_ahead;
+  logic [LANES-1:0]                        lane_other_apply;
+  logic                                    apply_from_lane;
+  logic [LANE_BITS-1:0]                    apply_lane;
+  logic                                    apply_piece;
+  logic [7:0][DESC_BITS-1:0]               apply_write_descriptor;
+  logic [3:0][DESC_BITS-1:0]               other_target;
   logic [LANES-1:0]                        lane_walking;
   logic [LANES-1:0]                        lane_walk_request;
   logic [LANES-1:0][CELL_BITS-1:0]         lane_walk_cell;
@@ -786,28 +806,51 @@ module fru_insert_engine
     assign job_copy = lane_job[lane];
     assign lane_context[lane] = job_copy.context_id;
 
-    // Even lanes read in one phase and odd lanes in the other, and the lower
-    // numbers of a phase come first
-    localparam logic PARITY = lane % 2;
-    localparam int RANK = lane / 2;
+    // A job may close its context when it is an expiry, the last fragment or
+    // one of a context whose total is known. Such a job, and one whose word
+    // comes from bank C, keeps the context to itself. Another job handed over
+    // while a lane holds the entry is the younger of two, and settles only
+    // once the older lane has gone idle.
+    logic start_known;
+    logic [LANES-1:0] holders;
 
-    logic [PEERS-1:0]      peer_held_valid;
-    logic [PEERS-1:0][1:0] peer_held_level;
-    logic [PEERS-1:0]      peer_issue_valid;
-    logic [PEERS-1:0][1:0] peer_issue_level;
+    assign start_known = apply_piece_go && apply_entry == d2_lane_entry
+        ? commit_word.total_known : d2_word.total_known;
 
-    for (genvar peer = 0; peer < PEERS; peer++) begin : g_peer
-      assign peer_held_valid[peer] = lane_held_valid[2*peer+PARITY];
-      assign peer_held_level[peer] = lane_held_level[2*peer+PARITY];
-      assign peer_issue_valid[peer] = peer < RANK && lane_issue_valid[2*peer+PARITY];
-      assign peer_issue_level[peer] = lane_issue_level[2*peer+PARITY];
+    always_comb begin
+      for (int other = 0; other < LANES; other++) begin
+        holders[other] = !lane_idle[other] && lane_entry[other] == d2_lane_entry;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lane_ahead_valid[lane] <= 1'b0;
+      end else if (lane_start[lane]) begin
+        lane_ahead_valid[lane] <= |holders;
+      end else if (lane_idle[lane_ahead[lane]]) begin
+        lane_ahead_valid[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lane_start[lane]) begin
+        lane_exclusive[lane] <= d2_needs_entry || d2_expire || !d2_job.more || start_known;
+        lane_ahead[lane] <= '0;
+        for (int other = 0; other < LANES; other++) begin
+          if (holders[other]) begin
+            lane_ahead[lane] <= LANE_BITS'(other);
+          end
+        end
+      end
+    end
+
+    // Applies of other jobs to the entry, for the younger lane's check
+    assign lane_other_apply[lane] = apply_valid && apply_piece && !lane_idle[lane]
+        && apply_entry == lane_entry[lane] && !(apply_from_lane && apply_lane == LANE_BITS'(lane));
 
     /* verilator lint_off PINCONNECTEMPTY */
     fru_insert_lane #(
-      .PARITY     (PARITY),
-      .RANK       (RANK),
-      .PEERS      (PEERS),
       .ENTRY_BITS (ENTRY_BITS)
     ) u_lane (
       .clk                    (clk),
@@ -830,12 +873,17 @@ module fru_insert_engine
       .fetch_valid            (lane_fetch_valid[lane]),
       .held_valid             (lane_held_valid[lane]),
       .held_level             (lane_held_level[lane]),
-      .issue_valid            (lane_issue_valid[lane]),
-      .issue_level            (lane_issue_level[lane]),
-      .peer_held_valid        (peer_held_valid),
-      .peer_held_level        (peer_held_level),
-      .peer_issue_valid       (peer_issue_valid),
-      .peer_issue_level       (peer_issue_level),
+      .held_parity            (lane_held_parity[lane]),
+      .start_request          (lane_start_request[lane]),
+      .start_level            (lane_start_level[lane]),
+      .start_grant            (lane_start_grant[lane]),
+      .slots_held             (slots_held),
+      .levels_granted         (levels_granted),
+      .ahead                  (lane_ahead_valid[lane]),
+      .other_apply            (lane_other_apply[lane]),
+      .other_claim            (write_claim),
+      .other_target           (other_target),
+      .other_piece            (apply_write_descriptor[1]),
       .read_valid             (lane_read_valid[lane]),
       .read_level             (lane_read_level[lane]),
       .read_descriptor        (lane_read_descriptor[lane]),
@@ -1427,9 +1475,6 @@ module fru_insert_engine
 
   // Apply stage registers
 
-  logic                       apply_from_lane;
-  logic [LANE_BITS-1:0]       apply_lane;
-  logic                       apply_piece;
   logic                       apply_late;
   logic                       apply_closed;
   logic                       apply_expire;
@@ -1446,7 +1491,6 @@ module fru_insert_engine
   logic [15:0]                apply_bytes_missing;
   logic [13:0]                apply_kept_start8;
   logic [7:0]                 apply_write_valid;
-  logic [7:0][DESC_BITS-1:0]  apply_write_descriptor;
   logic [7:0][63:0]           apply_write_data;
   context_word_t              apply_word;
   logic [3:1]                 apply_head_valid_before;
@@ -1640,6 +1684,11 @@ module fru_insert_engine
     commit_write_data = apply_write_data;
     commit_write_data[1][1:0] = granted_level;
   end
+
+  // Predecessors that a commit rewrites on each level, for the lanes that
+  // search the same context
+  assign other_target = {apply_write_descriptor[6], apply_write_descriptor[4],
+                         apply_write_descriptor[2], apply_write_descriptor[0]};
 
   // Lane answers
   assign answer_done = apply_go && (!apply_piece || apply_finished);
@@ -2109,10 +2158,18 @@ module fru_insert_engine
   assign entry_free_valid = retire_go && retire_head.entry_release;
   assign entry_free = retire_head.entry;
 
-  // Cache updates
+  // Cache updates. An entry that a younger lane holds stays busy when the
+  // older lane is done.
+  logic apply_entry_shared;
 
-
-
+  always_comb begin
+    apply_entry_shared = d2_lane_start && d2_lane_entry == apply_entry;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lane_idle[lane] && lane_entry[lane] == apply_entry && apply_lane != LANE_BITS'(lane)) begin
+        apply_entry_shared = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -2154,7 +2211,7 @@ module fru_insert_engine
         cache_dirty[apply_entry] <= 1'b1;
         if (apply_complete) begin
           cache_busy[apply_entry] <= 1'b1;
-        end else if (apply_from_lane && apply_finished) begin
+        end else if (apply_from_lane && apply_finished && !apply_entry_shared) begin
           cache_busy[apply_entry] <= 1'b0;
         end
       end
@@ -2294,6 +2351,14 @@ module fru_insert_engine
     .reset_n                (reset_n),
     .scan_en                (scan_en),
     .phase                  (phase),
+    .held_valid             (lane_held_valid),
+    .held_level             (lane_held_level),
+    .held_parity            (lane_held_parity),
+    .start_request          (lane_start_request),
+    .start_level            (lane_start_level),
+    .start_grant            (lane_start_grant),
+    .slots_held             (slots_held),
+    .levels_granted         (levels_granted),
     .read_valid             (lane_read_valid),
     .read_level             (lane_read_level),
     .read_descriptor        (lane_read_descriptor),

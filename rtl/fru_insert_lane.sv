@@ -1,18 +1,16 @@
 // One search lane. A lane takes a job that can't be appended, fetches its
 // context word from bank C when the cache misses, searches levels 3 to 0 from
 // the heads and then offers its neighbours to the engine's shared settle stage.
-// Every level memory is read by this lane only in cycles of its own phase, so
-// a step (address, read register, compare, next address) takes exactly 2
-// cycles and the lanes of the other phase fill the cycles between. Lanes of
-// one phase keep to different levels, and RANK orders them when they meet.
+// On each level it holds one of the two phases of that level's memory, so a
+// step (address, read register, compare, next address) takes exactly 2 cycles
+// and another lane can use the other phase. A second job of the same context
+// may search beside the first. It offers its piece only once the first job has
+// been applied, and searches again if that apply changed a node it found.
 // The apply stage answers each offer: done, next piece of a split, walk the
 // cell chain first, or retry.
 module fru_insert_lane
   import fru_pkg::*;
 #(
-  parameter logic PARITY = 1'b0,
-  parameter int RANK = 0,
-  parameter int PEERS = 2,
   parameter int ENTRY_BITS = 3
 ) (
   input  logic                       clk,
@@ -40,16 +38,26 @@ module fru_insert_lane
   input  logic                       fetch_grant,
   input  logic                       fetch_valid,
 
-  // Level stage shared with the other lanes of this phase, by rank. A lane
-  // reads the held levels of the others and the issues of those ahead of it.
+  // Level slots. A slot is one phase of one level, granted by the level
+  // memories to a lane that starts on a level, and held while the lane steps
+  // along it or moves down into the free slot below.
   output logic                       held_valid,
   output logic [1:0]                 held_level,
-  output logic                       issue_valid,
-  output logic [1:0]                 issue_level,
-  input  logic [PEERS-1:0]           peer_held_valid,
-  input  logic [PEERS-1:0][1:0]      peer_held_level,
-  input  logic [PEERS-1:0]           peer_issue_valid,
-  input  logic [PEERS-1:0][1:0]      peer_issue_level,
+  output logic                       held_parity,
+  output logic                       start_request,
+  output logic [1:0]                 start_level,
+  input  logic                       start_grant,
+  input  logic [1:0][3:0]            slots_held,
+  input  logic [3:0]                 levels_granted,
+
+  // Older job of the same context, and the applies of other jobs to the
+  // lane's cache entry: the claimed writes, the level-0, 1, 2 and 3
+  // predecessors that they rewrite and the new node
+  input  logic                       ahead,
+  input  logic                       other_apply,
+  input  logic [7:0]                 other_claim,
+  input  logic [3:0][DESC_BITS-1:0]  other_target,
+  input  logic [DESC_BITS-1:0]       other_piece,
 
   // Level memory reads
   output logic                       read_valid,
@@ -131,7 +139,8 @@ module fru_insert_lane
     STATE_WALK,
     STATE_WALK_WAIT,
     STATE_COMMIT,
-    STATE_APPLY
+    STATE_APPLY,
+    STATE_ORDER
   } state_t;
 
   state_t state;
@@ -180,7 +189,16 @@ module fru_insert_lane
   assign walk_request = state == STATE_WALK;
   assign walking = state == STATE_WALK || state == STATE_WALK_WAIT;
 
-  assign commit_request = state == STATE_COMMIT || search_done;
+  logic in_order;
+
+  assign commit_request = state == STATE_COMMIT || (search_done && in_order);
+
+  // Only a piece that swallows its successor comes back from the apply stage,
+  // for its remainder, a walk or a retry. Any other commit is applied in the
+  // next cycle for certain, so the lane is free as soon as it is granted.
+  logic may_split;
+
+  assign may_split = succ0_valid && 14'(succ0_node.end8) < end8;
 
   // Commit kind from the fetched word
   always_comb begin
@@ -219,6 +237,23 @@ module fru_insert_lane
     assign upper_same[memory] = offset[12:6] == piece_start8[12:6];
     assign lower_at_most[memory] = offset[5:0] <= piece_start8[5:0];
   end
+
+  // Successor bound. The node found past the piece on a level is past it on
+  // every level below, so a walk that comes to it from its predecessor need
+  // not read it again. On level 0 the bound stands in for the successor only
+  // when it starts at or after the piece's end, because a successor that the
+  // piece overlaps is needed whole.
+  logic                 bound_valid;
+  logic [DESC_BITS-1:0] bound_descriptor;
+  logic [OFF8_BITS-1:0] bound_start8;
+  logic                 bound_clear;
+  logic                 bound_next;
+  logic                 bound_reached;
+  logic                 along;
+
+  assign bound_next = bound_valid && node_next_valid && node_next == bound_descriptor
+      && (level != 2'd0 || bound_clear);
+  assign along = node_next_valid && !bound_next;
 
   // Where a move down goes when the node read lies past the piece: the
   // predecessor on this level, or the head of the level below. The compare
@@ -259,47 +294,83 @@ module fru_insert_lane
   assign cursor_start = state == STATE_CHECK || (state == STATE_WAIT_WRITES && !writes_pending);
   assign cursor_step = state == STATE_SEARCH && outstanding && !read_held && result_valid;
 
-  // Next read: a lane may not enter the level that another lane of its phase
-  // holds. It also keeps out of the level below that of each lane ranked
-  // ahead of it, and of the level such a lane starts on, so that no lane waits
-  // for another lane's compare in the same cycle.
+  // Applies of other jobs to this context while the lane searches. The
+  // first is kept and checked against the nodes found once the older job is
+  // done, and a second marks the search stale. A pointer to the new node can
+  // land in its memory before the node itself, so a search that reaches the
+  // new node stops there and is stale too.
+  logic                      record_valid;
+  logic                      record_stale;
+  logic [7:0]                record_claim;
+  logic [3:0][DESC_BITS-1:0] record_target;
+  logic [DESC_BITS-1:0]      record_piece;
+  logic [DESC_BITS-1:0]      succ0_descriptor;
+  logic                      abort;
+
+  assign abort = record_stale || (record_valid && record_claim[1] && cursor == record_piece);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_valid <= 1'b0;
+      record_stale <= 1'b0;
+    end else if (other_apply) begin
+      record_valid <= 1'b1;
+      record_stale <= record_valid && !cursor_start;
+    end else if (cursor_start) begin
+      record_valid <= 1'b0;
+      record_stale <= 1'b0;
+    end else if (cursor_step && abort) begin
+      record_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (other_apply && (!record_valid || cursor_start)) begin
+      record_claim <= other_claim;
+      record_target <= other_target;
+      record_piece <= other_piece;
+    end
+  end
+
+  // The older job's apply changed a node found here when it linked its piece
+  // after the same predecessor on a level, both at the head included, or
+  // rewrote the level-0 predecessor or successor found here.
+  logic [3:0] level_changed;
+  logic       stale;
+
+  always_comb begin
+    level_changed[0] = (record_claim[0] && ((pred0_valid && record_target[0] == pred0_descriptor)
+        || (succ0_valid && record_target[0] == succ0_descriptor)))
+        || (record_claim[1] && !record_claim[0] && !pred0_valid);
+    for (int upper = 1; upper < 4; upper++) begin
+      level_changed[upper] = record_claim[2*upper+1] && (record_claim[2*upper]
+          ? pred_valid[upper] && record_target[upper] == pred_descriptor[upper]
+          : !pred_valid[upper]);
+    end
+  end
+
+  assign stale = record_stale || (record_valid && |level_changed);
+  assign in_order = !ahead && !record_valid && !record_stale;
+
+  // Next read. A lane that starts on a level asks the level memories for
+  // the slot of that level in the next cycle's phase. A move down takes the
+  // slot below in the lane's own phase, unless another lane holds it or a
+  // starting lane has just been granted it, and otherwise asks again as a
+  // start. A lane never waits while it steps along a level, because it holds
+  // that level's slot.
   logic       search_ready;
   logic       starting;
-  logic       start_read;
-  logic       start_blocked;
-  logic       stay_blocked;
   logic       down_blocked;
   logic [1:0] level_below;
-  logic [1:0] start_level;
 
   assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
       || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
       || (state == STATE_WAIT_WRITES && !writes_pending);
   assign start_level = search_ready ? top_level : level;
   assign starting = search_ready || (state == STATE_SEARCH && !outstanding);
-  assign start_read = starting && phase != PARITY;
+  assign start_request = starting;
   assign level_below = level - 2'd1;
-
-  always_comb begin
-    start_blocked = 1'b0;
-    stay_blocked = 1'b0;
-    down_blocked = 1'b0;
-    for (int peer = 0; peer < PEERS; peer++) begin
-      if (peer != RANK) begin
-        start_blocked |= peer_held_valid[peer] && peer_held_level[peer] == start_level;
-        stay_blocked |= peer_held_valid[peer] && peer_held_level[peer] == level;
-        down_blocked |= peer_held_valid[peer] && peer_held_level[peer] == level_below;
-      end
-      if (peer < RANK) begin
-        start_blocked |= peer_issue_valid[peer] && peer_issue_level[peer] == start_level;
-        start_blocked |= peer_held_valid[peer] && 3'(peer_held_level[peer]) == 3'(start_level) + 3'd1;
-        stay_blocked |= peer_issue_valid[peer] && peer_issue_level[peer] == level;
-        down_blocked |= peer_issue_valid[peer] && peer_issue_level[peer] == level_below;
-      end
-    end
-  end
-
-  assign issue_valid = start_read && !start_blocked;
+  assign down_blocked = slots_held[held_parity][level_below] || levels_granted[level_below];
 
   // A step's next read is settled in the cycle after the compare, which is
   // the lane's address cycle. The compare cycle only registers its answer
@@ -325,8 +396,7 @@ module fru_insert_lane
   logic [1:0]           settled_level;
   logic [DESC_BITS-1:0] settled_cursor;
 
-  assign issue = start_read && !start_blocked;
-  assign issue_level = start_level;
+  assign issue = starting && start_grant;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -341,14 +411,15 @@ module fru_insert_lane
       upper_less_held <= upper_less;
       upper_same_held <= upper_same;
       lower_at_most_held <= lower_at_most;
-      continue_if_before <= node_next_valid || level != 2'd0;
-      continue_if_after <= level != 2'd0;
-      issue_if_before <= node_next_valid ? !stay_blocked : level != 2'd0 && !down_blocked;
-      issue_if_after <= level != 2'd0 && !down_blocked;
-      level_if_before <= node_next_valid ? level : level_below;
+      continue_if_before <= !abort && (along || level != 2'd0);
+      continue_if_after <= !abort && level != 2'd0;
+      issue_if_before <= !abort && (along || (level != 2'd0 && !down_blocked));
+      issue_if_after <= !abort && level != 2'd0 && !down_blocked;
+      level_if_before <= along ? level : level_below;
       level_if_after <= level_below;
-      cursor_if_before <= node_next_valid ? node_next : cursor;
+      cursor_if_before <= along ? node_next : cursor;
       cursor_if_after <= down_cursor;
+      bound_reached <= bound_next;
     end
   end
 
@@ -364,6 +435,8 @@ module fru_insert_lane
   assign settled_level = settle_before ? level_if_before : level_if_after;
   assign settled_cursor = settle_before ? cursor_if_before : cursor_if_after;
 
+  // The slot is given up when the search ends and when a move down must
+  // wait, so that a waiting lane blocks no other.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held_valid <= 1'b0;
@@ -373,7 +446,8 @@ module fru_insert_lane
     end else if (issue) begin
       held_valid <= 1'b1;
       held_level <= start_level;
-    end else if (state != STATE_SEARCH || (settling && !settled_continue)) begin
+      held_parity <= !phase;
+    end else if (state != STATE_SEARCH || settling) begin
       held_valid <= 1'b0;
     end
   end
@@ -405,7 +479,7 @@ module fru_insert_lane
 
         STATE_CHECK: begin
           if (expire || word.spare[0] || word.fragments >= fragment_limit || !word.head_valid[0]) begin
-            state <= STATE_COMMIT;
+            state <= state_t'(in_order ? STATE_COMMIT : STATE_ORDER);
           end else if (writes_pending) begin
             state <= STATE_WAIT_WRITES;
           end else begin
@@ -427,7 +501,7 @@ module fru_insert_lane
           if (settling) begin
             outstanding <= settled_issue;
             if (!settled_continue) begin
-              state <= STATE_COMMIT;
+              state <= state_t'(in_order ? STATE_COMMIT : STATE_ORDER);
             end
           end else if (!outstanding) begin
             read_held <= issue;
@@ -449,9 +523,15 @@ module fru_insert_lane
           end
         end
 
+        STATE_ORDER: begin
+          if (!ahead) begin
+            state <= state_t'(stale ? STATE_CHECK : STATE_COMMIT);
+          end
+        end
+
         STATE_COMMIT: begin
           if (commit_grant) begin
-            state <= STATE_APPLY;
+            state <= state_t'(may_split ? STATE_APPLY : STATE_IDLE);
           end
         end
 
@@ -575,9 +655,26 @@ module fru_insert_lane
           pred_next_valid[candidate_level] <= candidate_node.next_valid;
           pred_next[candidate_level] <= candidate_node.next;
         end
+
+        // The bound is the successor, unread. A level-0 successor that the
+        // piece can't overlap needs only its start (the end given here makes
+        // no cut, and the next mark keeps a last fragment's check).
+        if (bound_reached) begin
+          if (candidate_level == 2'd0) begin
+            succ0_valid <= 1'b1;
+            succ0_descriptor <= bound_descriptor;
+            succ0_node <= '0;
+            succ0_node.next_valid <= 1'b1;
+            succ0_node.start8 <= bound_start8;
+            succ0_node.end8 <= bound_start8;
+          end else begin
+            succ_valid[candidate_level] <= 1'b1;
+          end
+        end
       end else begin
         if (candidate_level == 2'd0) begin
           succ0_valid <= 1'b1;
+          succ0_descriptor <= candidate_descriptor;
           succ0_node <= candidate_node0;
         end else begin
           succ_valid[candidate_level] <= 1'b1;
@@ -588,6 +685,23 @@ module fru_insert_lane
     // Next level: along this one, or down
     if (settling && settled_continue) begin
       level <= settled_level;
+    end
+  end
+
+  // The bound follows each upper level's successor, and a level that ends
+  // without one leaves the levels below unbounded
+  always_ff @(posedge clk) begin
+    if (cursor_start) begin
+      bound_valid <= 1'b0;
+    end else if (candidate_valid && candidate_level != 2'd0) begin
+      if (!settle_before) begin
+        bound_valid <= 1'b1;
+        bound_descriptor <= candidate_descriptor;
+        bound_start8 <= candidate_node.start8;
+        bound_clear <= 14'(candidate_node.start8) >= end8;
+      end else if (!candidate_node.next_valid) begin
+        bound_valid <= 1'b0;
+      end
     end
   end
 

@@ -1,4 +1,5 @@
-// Skip-list level memories with their write queues and the gather's level-0 port
+// Skip-list level memories with their write queues, the gather's level-0 port
+// and the grant of level slots to the search lanes
 module fru_insert_levels
   import fru_pkg::*;
 #(
@@ -11,7 +12,18 @@ module fru_insert_levels
   input  logic                              scan_en,
   output logic                              phase,
 
-  // Lane reads, each lane only in cycles of its own phase
+  // Level slots of the lanes: the slot each lane holds, and the level that
+  // each starting lane asks for in the next cycle's phase
+  input  logic [LANES-1:0]                  held_valid,
+  input  logic [LANES-1:0][1:0]             held_level,
+  input  logic [LANES-1:0]                  held_parity,
+  input  logic [LANES-1:0]                  start_request,
+  input  logic [LANES-1:0][1:0]             start_level,
+  output logic [LANES-1:0]                  start_grant,
+  output logic [1:0][3:0]                   slots_held,
+  output logic [3:0]                        levels_granted,
+
+  // Lane reads, each lane only in cycles of the slot it holds
   input  logic [LANES-1:0]                  read_valid,
   input  logic [LANES-1:0][1:0]             read_level,
   input  logic [LANES-1:0][DESC_BITS-1:0]   read_descriptor,
@@ -55,24 +67,69 @@ module fru_insert_levels
   function automatic logic [7:0] address_of(input logic [1:0] level, input logic [DESC_BITS-1:0] descriptor);
     case (level)
       2'd0: return descriptor[8:1];
-      2'd1: return descriptor[8:1];
-      2'd2: return {1'b0, descriptor[8:2]};
-      default: return {2'b00, descriptor[8:3]};
+      2'd1: return descriptor[7:0];
+      2'd2: return {1'b0, descriptor[6:0]};
+      default: return {2'b00, descriptor[5:0]};
     endcase
   endfunction
 
-  // Lane reads of this cycle. Lanes that share a phase never share a memory
-  // (asserted below), so each memory ORs the addresses of its lanes instead of
-  // choosing by priority, which keeps eight lanes to a shallow tree on the
-  // level step's path. Each memory shifts the descriptor by its own level,
-  // which keeps the lane's level select off the address path.
-  logic [LANES-1:0] lane_active;
-
+  // Level slots. A slot is one phase of one level (the two level-0 banks
+  // count as one level), and at most one lane holds it. A free slot of the
+  // next cycle's phase goes to one starting lane, chosen in turn from a
+  // pointer that moves every cycle, so that no lane waits behind the others
+  // for long. A lane moving down from the level above takes a slot only when
+  // no start has been granted it, so starts need not wait on compares.
   always_comb begin
+    slots_held = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_active[lane] = read_valid[lane] && phase == lane[0];
+      if (held_valid[lane]) begin
+        slots_held[held_parity[lane]][held_level[lane]] = 1'b1;
+      end
     end
   end
+
+  logic [$clog2(LANES)-1:0] turn;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 1'b1;
+    end
+  end
+
+  always_comb begin
+    start_grant = '0;
+    levels_granted = '0;
+    for (int level = 0; level < 4; level++) begin
+      logic [LANES-1:0] asking;
+      logic             found;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        asking[lane] = start_request[lane] && start_level[lane] == 2'(level) && !slots_held[!phase][level];
+      end
+      found = 1'b0;
+      for (int offset = 0; offset < LANES; offset++) begin
+        logic [$clog2(LANES)-1:0] lane;
+
+        lane = turn + $clog2(LANES)'(offset);
+        if (asking[lane] && !found) begin
+          found = 1'b1;
+          start_grant[lane] = 1'b1;
+        end
+      end
+      levels_granted[level] = found;
+    end
+  end
+
+  // Lane reads of this cycle. Lanes never share a slot (asserted below), so
+  // each memory ORs the addresses of its lanes instead of choosing by
+  // priority, which keeps eight lanes to a shallow tree on the level step's
+  // path. Each memory shifts the descriptor by its own level, which keeps the
+  // lane's level select off the address path.
+  logic [LANES-1:0] lane_active;
+
+  assign lane_active = read_valid;
 
   logic [MEMORIES-1:0]      lane_here;
   logic [MEMORIES-1:0][7:0] lane_address;
@@ -92,7 +149,7 @@ module fru_insert_levels
     lane_served = lane_active;
   end
 
-  // Two lanes of a phase in one memory would lose a read
+  // Two lanes in one memory would lose a read
   always_ff @(posedge clk) begin
     for (int first = 0; first < LANES; first++) begin
       for (int second = first + 1; second < LANES; second++) begin

@@ -52,7 +52,7 @@ module tb_descriptor_pool;
   function automatic int expected_level(int d, int level);
     int granted = 0;
     for (int l = 1; l <= level; l++) begin
-      if (level_used[l][d >> l]) break;
+      if (level_used[l][d % (DESCRIPTORS >> l)]) break;
       granted = l;
     end
     return granted;
@@ -130,7 +130,7 @@ module tb_descriptor_pool;
         fail($sformatf("claim %0d level %0d granted %0d, model %0d", d, level, claim_granted_level, expected_level(d, level)));
       claimed[d] = 1'b1;
       held_level[d] = int'(claim_granted_level);
-      for (int l = 1; l <= held_level[d]; l++) level_used[l][d >> l] = 1'b1;
+      for (int l = 1; l <= held_level[d]; l++) level_used[l][d % (DESCRIPTORS >> l)] = 1'b1;
     end
 
     // Frees of claimed descriptors, on both ports
@@ -156,7 +156,7 @@ module tb_descriptor_pool;
   endtask
 
   task automatic release_model(int d);
-    for (int l = 1; l <= held_level[d]; l++) level_used[l][d >> l] = 1'b0;
+    for (int l = 1; l <= held_level[d]; l++) level_used[l][d % (DESCRIPTORS >> l)] = 1'b0;
     held[d] = 1'b0;
     claimed[d] = 1'b0;
     held_count--;

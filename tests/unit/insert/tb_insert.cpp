@@ -148,6 +148,9 @@ struct Datagram {
   bool done = false;
 };
 
+// Entry of a descriptor's node on level 1, 2 or 3: its low 8, 7 or 6 bits
+int level_entry(int descriptor, int level) { return descriptor & ((DESCRIPTORS >> level) - 1); }
+
 int header_bytes(bool ipv6, int units) { return ipv6 ? (units + 1) * 8 : units * 4; }
 
 int header_extra(bool ipv6, int units) { return ipv6 ? (units >= 4 ? (units + 1) * 8 - 40 : 0) : units * 4; }
@@ -466,7 +469,7 @@ class Bench {
     }
     descriptor_free_[descriptor] = true;
     for (int upper = 1; upper <= level; upper++) {
-      int entry = descriptor >> upper;
+      int entry = level_entry(descriptor, upper);
       if (!level_taken_[upper].count(entry)) fail("%s freed unclaimed level %d entry %d", who, upper, entry);
       level_taken_[upper].erase(entry);
     }
@@ -576,7 +579,7 @@ class Bench {
     if (top_->claim_valid) {
       int descriptor = top_->claim_descriptor;
       int level = 0;
-      while (level < top_->claim_level && level < level_limit && !level_taken_[level + 1].count(descriptor >> (level + 1))) level++;
+      while (level < top_->claim_level && level < level_limit && !level_taken_[level + 1].count(level_entry(descriptor, level + 1))) level++;
       top_->claim_granted_level = level;
       top_->eval();
     }
@@ -660,7 +663,7 @@ class Bench {
     if (top_->claim_valid) {
       int descriptor = top_->claim_descriptor;
       if (descriptor_free_[descriptor]) fail("claim of free descriptor %d", descriptor);
-      for (int level = 1; level <= top_->claim_granted_level; level++) level_taken_[level].insert(descriptor >> level);
+      for (int level = 1; level <= top_->claim_granted_level; level++) level_taken_[level].insert(level_entry(descriptor, level));
     }
 
     if (top_->free_valid) free_descriptor(top_->free_descriptor, top_->free_level, "engine");
