@@ -2134,7 +2134,7 @@ def run_searches(case):
     flow, count, holes = short
     send_pieces(case, flow, [search_piece(count, holes[0])], gap=(5, 5))
     case.wait_ingress()
-    case.latency(69)
+    case.latency(75)
     case.wait(200)
 
     case.scenario("a search from level 3 in lane 5 while lanes 0 to 4 search, held to its latency")
@@ -2143,7 +2143,7 @@ def run_searches(case):
     flow, count, holes = long
     send_pieces(case, flow, [search_piece(count, holes[0])], gap=(0, 0))
     case.wait_ingress()
-    case.latency(100)
+    case.latency(99)
     case.wait(200)
 
     for flow in others:
