@@ -20,6 +20,7 @@ lint:
 	  --top-module fru_context_lookup
 
 $(BUILD)/Vlookup_harness: $(RTL) $(MODELS) lookup_harness.sv lookup_tb.cpp
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
 	  --top-module lookup_harness -Mdir $(BUILD) -o Vlookup_harness \
 	  $(RTL) $(MODELS) lookup_harness.sv lookup_tb.cpp
