@@ -355,9 +355,9 @@ Limits
   reassembled and times out (with 8 banks, an IPv4 datagram of 65,535 bytes
   is one).
 * A datagram of many fragments that arrive out of order back to back waits on
-  the insert engine's searches, one at a time for each datagram, about 20
-  cycles each. Out-of-order fragments of one datagram closer than 24 cycles
-  apart fill the insert queue, and past its 24 jobs they are dropped.
+  the insert engine's searches, two at a time for each datagram, about 20
+  cycles each. Out-of-order fragments of one datagram closer than 20 cycles
+  apart can fill the insert queue, and past its 24 jobs they are dropped.
 * A fragment split around more stored fragments than there are spare
   descriptors waits in the insert engine until descriptors are freed.
 * With more than 20 datagrams in flight in turn, inserts miss the insert

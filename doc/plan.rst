@@ -177,12 +177,14 @@ Skip-list nodes
 
 Descriptor ``d`` (0 to 511) is one fragment, or one piece of a split fragment.
 Its level-0 node is entry ``d[8:1]`` of level-0 bank ``d[0]``, and its node on
-level 1, 2 or 3 is entry ``d >> L`` of that level's memory. Nodes therefore
-need no pools of their own. Descriptors that share an entry on a level can't
-both be on it, so the level drawn for a new descriptor (one half per level) is
-capped by the pool at the first level whose entry is taken. For example,
-descriptor 37 draws level 2, but descriptor 36 holds level-1 entry 18, so 37
-goes in on level 0 only.
+level 1, 2 or 3 is entry ``d[7:0]``, ``d[6:0]`` or ``d[5:0]`` of that level's
+memory. Nodes therefore need no pools of their own. Descriptors that share an
+entry on a level can't both be on it, so the level drawn for a new descriptor
+(one half per level) is capped by the pool at the first level whose entry is
+taken. For example, descriptor 37 draws level 2, but descriptor 293 holds
+level-1 entry 37, so 37 goes in on level 0 only. The pool hands out
+descriptors in order, and the low bits give descriptors handed out one after
+another different entries.
 
 The level-0 node fills its 64-bit word exactly (``level0_node_t``):
 
@@ -332,8 +334,9 @@ How a fragment moves
    the chase that fills the prefetch need not read the cell before a run's
    last cell.
 
-   The gather's walks have first claim on the link memory. They give way for
-   one cycle only when a pop of the writer would otherwise stall. The gather
+   The gather's walks have first claim on the link memory. Walk cycles and
+   chase cycles alternate, and in a chase cycle that a pop needs, the gather
+   holds back any walk that the egress does not need yet. The gather
    has just walked a run when it frees it, so it gives the run's length with
    its first and last cell. The few runs that were not walked to their end
    (trimmed, discarded or dropped) are counted by a walk of the free list
@@ -726,31 +729,45 @@ larger list, alternates between them, so each chase feeds every other run.
 A two-cell run passes in 2 cycles, since the read of its last cell's link
 goes out with the push of its first cell.
 
-The gather's walk comes first and yields one cycle after it has won when a
-pop would otherwise stall. With the links of never-used cells implied, the
-writer needs the port only for chase reads, so a chain that
-one gather lane walks at one read every 2 cycles is not held up, and the
-stream keeps one beat a cycle.
+With the links of never-used cells implied, the writer needs the port only
+for chase reads, and both a walk and a chase read again 2 cycles after their
+last read. So the port's cycles alternate between walks and chases. A walk
+is never refused. In a chase cycle while a list's prefetch is down to one
+cell, the gather holds back a walk that can wait a cycle, which is one that
+walks ahead of the lane being read or one whose ring already holds 80 lanes.
+A walk that can't wait takes the chase cycle, and the next cycle is then a
+chase cycle too, so the walk's later reads fall in walk cycles. The chain
+that feeds the egress therefore keeps one read every 2 cycles, which is one
+beat a cycle for full cells, and the chase keeps one read every 2 cycles,
+the writer's whole demand when a long packet arrives one beat a cycle. A
+walk is held back one cycle at most.
 
 Search
 ~~~~~~
 
 With one half per level, a search takes about two steps on each of levels 0
 to 2 and, on level 3, about one step for every eight fragments already
-stored. Each level has its own memory, shared by eight search lanes, four in
-each phase of the two-cycle step. A lane reads the level memories only in
-cycles of its own phase, so its step takes exactly 2 cycles and the lanes of
-the other phase fill the cycles between. The lanes of one phase keep to
-different levels, and the two level-0 banks count as one level here. A step
-along a level therefore never waits. A start or a move down waits for the
-next cycle of its phase when another lane of the phase holds that level, and
-lower-numbered lanes come first. Searches of different datagrams in the lanes
+stored. Each level has its own memory, shared by eight search lanes. A step
+(address, read register, compare, next address) takes 2 cycles, so each
+level memory has two slots, one in each phase of the step, and the two
+level-0 banks count as one level here. A lane holds one slot while it steps
+along a level, so a step along a level never waits. A lane that starts on a
+level asks for that level's slot in the next cycle's phase, and the level
+memories grant each free slot to one asking lane, taken in turn from a
+pointer that moves every cycle. A move down takes the slot below in the
+lane's own phase when no lane holds it and no start has just been granted
+it. Otherwise the lane gives up its slot and asks again as a start, so a
+waiting lane blocks no other. Searches of different datagrams in the lanes
 hide the dependent read chain as fine-grained round-robin interleaving of
 hardware threads does (B. Lavigueur, "Multitraitement et processeurs
 configurables sur une plate-forme de haut niveau", section 1.2.3).
 
-A lane holds its job from the handover to the apply stage's answer. For a job
-whose context misses the cache that takes:
+A lane holds its job from the handover until its commit is granted. Only a
+piece that swallows its successor waits for the apply stage's answer, for its
+remainder, a chain walk or a retry. A successor found on an upper level is
+past the piece on every level below, so a step that reaches it from its
+predecessor is not read again. For a job whose context misses the cache a
+lane takes:
 
 .. list-table::
    :header-rows: 1
@@ -762,38 +779,43 @@ whose context misses the cache that takes:
      - 1
    * - Bank C fetch, grant and read data (cache miss only)
      - 4 to 5
-   * - Word check, and the wait for the lane's phase
+   * - Word check, and the wait for a slot
      - 1 to 2
    * - Search steps, 7 to 9 of them for 8 to 24 fragments stored
      - 14 to 18
-   * - Settle offer, grant and apply
-     - 2
+   * - Settle offer and grant
+     - 1 to 2
 
-That is 22 to 28 cycles, the figure of the throughput table, before any wait
-for a level. One insert every 4 cycles therefore needs six to seven
-searches in flight. With four lanes, shuffled IPv6 datagrams in flight took
-4.48 cycles per insert (table below). We run eight, which is as many as one phase can
-keep on different levels at once. The waits for levels then grow, so the
-gain is less than twofold. In the insert unit bench, with ideal neighbours:
+That is 21 to 28 cycles, the figure of the throughput table, before any wait
+for a slot. One insert every 4 cycles therefore needs six to seven searches
+in flight, and we run eight lanes. With one search per datagram, a datagram
+whose out-of-order fragments come every 32 cycles falls behind once its
+searches grow past that, so a second job of a context may search beside the
+first. It offers its piece only once the first job has been applied, and
+searches again if that apply rewrote a predecessor or successor that it
+found, if a second apply came, or if its search reached the new node, whose
+pointer can land before the node itself. In the insert unit bench, with
+ideal neighbours, on seeds 1 to 8 (the earlier engine, with lanes tied to a
+phase and one search per datagram, at seed 1):
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - Traffic (cycles per insert)
-     - 4 lanes
-     - 8 lanes
+     - Earlier engine
+     - Level slots
    * - 24 IPv6 datagrams of 15 shuffled fragments in flight, picked at random
-     - 4.48
-     - 3.56
+     - 3.60
+     - 3.25 to 3.48
    * - 32 datagrams of 4 to 24 fragments in flight in turn, in order
-     - 3.47
-     - 3.20
+     - 3.22
+     - 3.17 to 3.20
    * - The same, a third of them shuffled and picked at random
-     - 3.38
-     - 3.01
+     - 2.98
+     - 2.93 to 3.02
 
-Six lanes give 3.70, 3.21 and 3.03. Every step is one read of one level
+Every step is one read of one level
 memory, and the lanes' reads come before the gather's level-0 reads and the
 queued node writes. In the bench run of shuffled datagrams in flight in turn
 at 200 Gb/s, an insert costs on each level-0 bank about 1.1 lane reads, 0.5
@@ -1647,8 +1669,9 @@ specification (section Limits). Their causes in the design are these:
   a beat per cell read, so it can leave gaps in the egress. Fragments under
   100 bytes at line rate ask for more than one insert every 4 cycles. They
   wait in the insert queue, and once it is full they are dropped.
-* One search per datagram. Shuffled fragments of one datagram wait on one
-  search at a time, so a shuffled train at line rate fills the 24-job queue.
+* Two searches per datagram. Shuffled fragments of one datagram wait on at
+  most two searches at a time, so a shuffled train at line rate still fills
+  the 24-job queue.
   This stays open until the train run shows otherwise (design review, row
   S5).
 * Cache misses. The context cache holds 20 contexts, enough for the

@@ -259,8 +259,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    longer one is first walked by the free list itself, one run at a time,
    and appended when its last cell is reached. The link memory serves, in
    this order: gather walks, a prefetch chase down to one cell, appends,
-   other chases, split walks and the count walk. The gather's walk yields one cycle after it has won
-   while a pop would otherwise stall. Never-used cells are handed out across
+   other chases, split walks and the count walk. Walk and chase cycles
+   alternate. In a chase cycle while a chase is down to one cell,
+   ``walk_ready`` is low and the gather offers only a walk that can't wait.
+   Every walk offered is taken, and one that takes a chase cycle makes the
+   next cycle a chase cycle too. Never-used cells are handed out across
    the bank pairs in turn (pair first, then address), so that one
    datagram's reads don't hold one pair against the writer.
 
@@ -395,9 +398,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
       * - Cell queues
         - 4 per lane
         - 4
-        - A lane walks one cell every 2 cycles, and the lanes take turns
-          node by node, so 4 cells cover the walk of the next node while
-          the other lane is read.
+        - A lane walks one cell every 2 cycles, and the older lane walks
+          first, so 4 cells cover the walk of the next node while the
+          other lane is read.
       * - Head queue
         - 4
         - 2 (several)
@@ -411,11 +414,13 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
           ring's 14 beats, and 4 of 4 beats. A backlog of datagrams of 1 or
           2 beats makes head reads wait for a place.
 
-   The walk port chooses its lane from flip-flops only. A waiting lane
+   The walk port chooses its lane from flip-flops only, the lane with the
+   older segment first, since its cells are read first. A waiting lane
    counts as ready two cycles after its walk was taken, when the free list
-   answers, so ``walk_result_valid`` only gates ``walk_valid``. A later
-   answer costs a walk cycle but is still correct. The walk port has its own
-   copies of the lane turn and of each lane's waiting flag.
+   answers, so ``walk_result_valid`` only gates ``walk_valid``. While
+   ``walk_ready`` is low, a walk is offered only if it can't wait a cycle:
+   one of the older lane while the ring holds fewer than 80 lanes ahead of
+   the egress.
 
    A few selects steer hundreds of flops, and we register them ahead of use.
    The rotation selects and the ring's write mask are decoded from a read's
@@ -490,11 +495,10 @@ goal of the workload run at the sizes below.
        runs.
    * - Search lanes
      - 8
-     - Four in each phase of the level memories, as many as a phase can keep
-       on different levels. With four lanes, 24 shuffled datagrams in flight
-       in turn at 200 Gb/s lost 15 to 30 fragments to a full queue. The
-       insert unit bench's interleaved rate case takes 4.48 cycles an insert
-       with four lanes, 3.70 with six and 3.56 with eight.
+     - One insert every 4 cycles needs six to seven searches of 21 to 28
+       cycles in flight. Each lane takes a level slot, one phase of one
+       level memory, as it starts, and two of them may search for one
+       context.
    * - Jobs held
      - 28
      - Jobs admitted and not yet taken, with the jobs in the lanes. A full
