@@ -709,3 +709,70 @@ these changes were merged, and M26 from the same review.
      - One figure, 3.977, from the workload run.
      - ``workload``
      - Fixed in the plan
+
+Faults found before release 1.2's layout
+----------------------------------------
+
+Simulation at the ports of release 1.2's RTL found three more faults of the
+causes of its items on the link memory, two live keys of one signature and
+out-of-order inserts. Rows P1 to P3 hold them. Each mend changes the
+architecture: the link memory's schedule, the lookup's tags and reads, and
+the insert engine's lanes. The mends have not been reviewed apart from their
+design as the release 1.2 changes were. What checks them is the bench (every
+run passes, with a test for each row that fails on the RTL before the mend),
+the unit benches of the free list, gather, lookup, insert engine and
+descriptor pool, and scratch runs recorded in the commit messages. The way
+hints of rows M1 and M3 are gone with the mend of P2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - P1
+     - Once cells come from the free lists, every pop needs a chase read,
+       and the gather's walk gave way every other cycle while a pop would
+       stall. A chain walked by one lane got a cell every 3 cycles, and
+       datagrams left with idle cycles inside them (IPv6 datagrams of four
+       1,000-byte fragments after the never-used cells ran out, and mixed
+       datagrams of 100 to 600-byte fragments at 200 Gb/s).
+     - Serious
+     - Walk and chase cycles alternate. A walk is never refused, and only a
+       walk that the egress does not need yet is held back, one cycle at
+       most, so the egress chain and the writer's chase each keep one read
+       every 2 cycles.
+     - ``freelists`` (30 idle cycles in 22 datagrams before the mend);
+       free list unit bench
+     - Fixed
+   * - P2
+     - More than eight live keys of one set and signature overflowed the 8
+       way hints, and each wrong way read cost its header a 3-cycle
+       period. Twelve IPv4 keys in three sets at 200 Gb/s lost 98 of 240
+       fragments as ``DROP_OVERFLOW``. The keys follow from the published
+       fold, so a sender can choose them.
+     - Serious
+     - Each context keeps its key's whole fold, so the candidates of a
+       header are the ways whose fold equals its own, and an IPv6 key is
+       settled by banks A and B alone. A header reads all its candidates,
+       one a cycle, whatever their number. The hints are gone.
+     - ``sharedsig`` (98 fragments lost before the mend); lookup unit
+       bench, 64 keys four of a fold in 16 sets
+     - Fixed
+   * - P3
+     - Out-of-order fragments of many datagrams fell below one insert
+       every 4 cycles. A lane held a job for 29 to 30 cycles on average,
+       one datagram had one search at a time, and eight datagrams of 40
+       shuffled IPv6 fragments in turn lost 15 fragments as
+       ``DROP_QUEUE_FULL`` and 7 datagrams.
+     - Serious
+     - Lanes take level slots in place of fixed phases, a second job of a
+       context searches beside the first and is linked after it, and a
+       lane is freed once its commit is granted.
+     - ``outoforder`` (15 fragments lost before the mend); insert unit
+       bench
+     - Fixed
