@@ -727,6 +727,7 @@ module fru_insert_engine
   logic                                    apply_piece;
   logic [7:0][DESC_BITS-1:0]               apply_write_descriptor;
   logic [3:0][DESC_BITS-1:0]               other_target;
+  logic [7:0]                              write_claim;
   logic [LANES-1:0]                        lane_walking;
   logic [LANES-1:0]                        lane_walk_request;
   logic [LANES-1:0][CELL_BITS-1:0]         lane_walk_cell;
@@ -1589,7 +1590,6 @@ module fru_insert_engine
   logic        apply_complete;
 
   logic [7:0]    commit_write_valid;
-  logic [7:0]    write_claim;
   logic [7:0][63:0] commit_write_data;
 
   assign apply_retry = apply_piece && apply_split && apply_linked
