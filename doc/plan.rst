@@ -334,9 +334,9 @@ How a fragment moves
    the chase that fills the prefetch need not read the cell before a run's
    last cell.
 
-   The gather's walks have first claim on the link memory. Walk cycles and
-   chase cycles alternate, and in a chase cycle that a pop needs, the gather
-   holds back any walk that the egress does not need yet. The gather
+   The gather's walks and the chases that refill the lists share the link
+   memory in alternate cycles, so that neither the egress nor the writer
+   waits on the other (see Link memory under Budgets). The gather
    has just walked a run when it frees it, so it gives the run's length with
    its first and last cell. The few runs that were not walked to their end
    (trimmed, discarded or dropped) are counted by a walk of the free list
@@ -530,7 +530,7 @@ rate, and that is our design point.
      - 64 bytes a cycle (one cell)
    * - Link walk
      - middle cells of a fragment, 64 bytes every 2 cycles at full rate
-     - 1 read every 2 cycles for one chain, walk reads first
+     - 1 read every 2 cycles for one chain, in walk cycles
    * - Level-0 walk
      - one node per fragment
      - 1 node every 2 cycles
@@ -729,18 +729,61 @@ larger list, alternates between them, so each chase feeds every other run.
 A two-cell run passes in 2 cycles, since the read of its last cell's link
 goes out with the push of its first cell.
 
-With the links of never-used cells implied, the writer needs the port only
-for chase reads, and both a walk and a chase read again 2 cycles after their
-last read. So the port's cycles alternate between walks and chases. A walk
-is never refused. In a chase cycle while a list's prefetch is down to one
-cell, the gather holds back a walk that can wait a cycle, which is one that
-walks ahead of the lane being read or one whose ring already holds 80 lanes.
-A walk that can't wait takes the chase cycle, and the next cycle is then a
-chase cycle too, so the walk's later reads fall in walk cycles. The chain
-that feeds the egress therefore keeps one read every 2 cycles, which is one
-beat a cycle for full cells, and the chase keeps one read every 2 cycles,
-the writer's whole demand when a long packet arrives one beat a cycle. A
-walk is held back one cycle at most.
+At its peak the port is asked for exactly one access a cycle. The lane that
+feeds the egress walks full cells at one read every 2 cycles, which gives
+one beat a cycle. A long packet that arrives one beat a cycle fills a cell
+every 2 cycles, and each cell popped from inside a run costs a chase read.
+Both are chains of dependent reads of 2 cycles, so neither can use more
+than every other cycle, and together they fill the port. With the links of
+never-used cells implied, the writer needs the port only for these chase
+reads. The other lane's walk ahead, the other list's chase, the appends and
+the split and count walks take the cycles that the two chains leave, which
+the averages above show to be enough. At 200 Gb/s at most 25 of every 32
+cycles carry an ingress beat, and the egress runs at its own rate.
+
+So cycles alternate between walk cycles and chase cycles, and each chain
+keeps to its own, since it reads again exactly 2 cycles after its grant:
+
+* Every walk that the gather offers is taken. In a chase cycle, while a
+  chase is down to one prefetched cell, ``walk_ready`` is low and the
+  gather offers only a walk that the egress needs at once.
+* A walk can wait when the ring holds 80 lanes or more, or when it walks
+  ahead of the older lane while that lane is still walking. A walk taken
+  in cycle t returns at t + 2 and its cell is read at t + 3, so its first
+  beat leaves at t + 9, or t + 10 if it waited a cycle. 80 lanes are 10
+  beats, which keep the egress busy up to t + 10. Behind a walking older
+  lane, the older lane's next cell and the younger lane's first cell are
+  read before the walked cell.
+* ``walk_ready`` is low for one cycle at most, since a walk cycle follows.
+  The exception is a chase cycle taken by a walk that could not wait. The
+  next cycle is then a chase cycle too, so that the walk's later reads fall
+  in walk cycles and the chase, which lost one read, takes the next.
+* Of two chases down to one cell, the list that the writer pops goes first.
+
+The egress therefore loses nothing to the writer. A walk that it needs is
+never refused, and any other waits one cycle at most and is still in time.
+The chase of the popped list gets every chase cycle once it is down to one
+cell. It loses a read only when a walk that could not wait starts a chain
+in a chase cycle, which happens at the start of a node while the ring is
+short, once per chain at most. The writer covers such losses with the 4
+cells prefetched per list, the 4 cells it pops ahead and the room in its
+beat buffer. In probes of 634cbe5's RTL with the never-used cells gone, 500
+mixed datagrams of 100 to 600-byte fragments at 200 Gb/s with 32 in flight
+held at most 17 beats in the writer's buffer of 22, and completions of
+2-cell datagrams beside 8,000-byte fragments that arrive one beat a cycle
+held 14. About 14 beats already wait there for their verdicts. With the
+walk never yielding, the second case filled the buffer and lost a
+fragment's beats.
+
+The budget assumes, as the averages above do, that the runs on a list are
+about as long as the runs popped from it. A list of one-cell runs costs a
+chase read for every cell. When 100-byte IPv4 fragments (2 cells) are
+popped from such lists while a backlog of such datagrams drains, the port
+is asked for 0.5 + 0.4 + 0.4 = 1.3 accesses a cycle. No order serves that.
+The appends fall behind, the release queue fills and stops the planner,
+and the egress can idle inside a datagram. A probe with the lists first
+filled by one-cell IPv6 fragments gave 2 idle cycles inside 16-beat
+datagrams.
 
 Search
 ~~~~~~

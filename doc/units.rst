@@ -259,13 +259,23 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    longer one is first walked by the free list itself, one run at a time,
    and appended when its last cell is reached. The link memory serves, in
    this order: gather walks, a prefetch chase down to one cell, appends,
-   other chases, split walks and the count walk. Walk and chase cycles
-   alternate. In a chase cycle while a chase is down to one cell,
-   ``walk_ready`` is low and the gather offers only a walk that can't wait.
-   Every walk offered is taken, and one that takes a chase cycle makes the
-   next cycle a chase cycle too. Never-used cells are handed out across
-   the bank pairs in turn (pair first, then address), so that one
-   datagram's reads don't hold one pair against the writer.
+   other chases, split walks and the count walk. Of two chases down to one
+   cell, the list named by ``pop_source`` goes first, so ``pop_source``
+   holds the source of the writer's next pop even while ``pop_valid`` is
+   low.
+
+   The walk port is an exception to the handshake rule above. Every walk
+   offered is taken, and ``walk_ready`` only asks the gather to hold back
+   the walks that can wait. It comes from registers and is low in a chase
+   cycle while a chase is down to one cell. Cycles alternate between walk
+   cycles and chase cycles, except that a chase cycle that a walk takes
+   while a chase is down to one cell is followed by another chase cycle. ``walk_ready`` is therefore never low
+   in two cycles in a row unless a walk was taken in the first, which an
+   assertion checks (plan, section Link memory).
+
+   Never-used cells are handed out across the bank pairs in turn (pair
+   first, then address), so that one datagram's reads don't hold one pair
+   against the writer.
 
 5. ``fru_insert_engine`` owns the level memories. It takes jobs from its
    queue, the oldest first among pass and drop jobs and the insert jobs
@@ -414,13 +424,20 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
           ring's 14 beats, and 4 of 4 beats. A backlog of datagrams of 1 or
           2 beats makes head reads wait for a place.
 
-   The walk port chooses its lane from flip-flops only, the lane with the
-   older segment first, since its cells are read first. A waiting lane
-   counts as ready two cycles after its walk was taken, when the free list
-   answers, so ``walk_result_valid`` only gates ``walk_valid``. While
-   ``walk_ready`` is low, a walk is offered only if it can't wait a cycle:
-   one of the older lane while the ring holds fewer than 80 lanes ahead of
-   the egress.
+   The walk port offers the lane with the older segment first, since its
+   cells are read first. Segments go to the lanes in turn, so the lane that
+   has taken fewer segments holds the older one. The difference of the two
+   counts stays within -2 and 3, because each lane's segment queue holds 2,
+   and an assertion checks it. While ``walk_ready`` is low the port offers
+   only a walk that the egress needs at once: one of the older lane while
+   the ring holds fewer than 80 lanes, or one of the younger lane once the
+   older lane has nothing left to walk and the ring holds fewer than 80
+   lanes. Any other walk then waits one cycle, and its cell is still read
+   in time. The lane is chosen from flip-flops only. A waiting lane counts
+   as ready two cycles after its walk was taken, when the free list
+   answers, so ``walk_result_valid`` only gates ``walk_valid``. A later
+   answer costs a walk cycle but is still correct. The walk port has its own
+   copy of each lane's waiting flag.
 
    A few selects steer hundreds of flops, and we register them ahead of use.
    The rotation selects and the ring's write mask are decoded from a read's
