@@ -767,7 +767,7 @@ cell. It loses a read only when a walk that could not wait starts a chain
 in a chase cycle, which happens at the start of a node while the ring is
 short, once per chain at most. The writer covers such losses with the 4
 cells prefetched per list, the 4 cells it pops ahead and the room in its
-beat buffer. In probes of 634cbe5's RTL with the never-used cells gone, 500
+beat buffer. In probes of 6a330f8's RTL with the never-used cells gone, 500
 mixed datagrams of 100 to 600-byte fragments at 200 Gb/s with 32 in flight
 held at most 17 beats in the writer's buffer of 22, and completions of
 2-cell datagrams beside 8,000-byte fragments that arrive one beat a cycle
