@@ -1,0 +1,167 @@
+Release 1.2: three more faults mended before its layout
+=======================================================
+
+Simulation at the ports of release 1.2's RTL (commit 2234bca, ``BANKS`` of 8
+and 14) found three faults of the same causes as three of the release's
+items, in cases that its tests did not reach. This record covers the RTL,
+bench and document work. The layout of the mended RTL is run 030.
+
+Faults and tests
+----------------
+
+Each fault got a bench test, written from the specification, that fails on
+commit 0f125fb (2234bca with a change to the specification's text only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Fault
+     - Run
+     - First failing line on 0f125fb
+   * - Idle cycles inside packets once cells come from the free lists
+     - ``completions,freelists``
+     - ``cycle 3228, scenario 1: 3 idle cycles inside a 121-beat packet``
+       (30 idle cycles inside 22 datagrams)
+   * - More than eight live keys of one set and signature lose fragments
+     - ``signatures,interleaved,searches,sharedsig``
+     - ``cycle 1337, scenario 1: counter 12 is 98, expected 0`` (98
+       fragments ``DROP_OVERFLOW``, no datagram leaves)
+   * - Out-of-order fragments of many datagrams fall below one insert every
+       4 cycles
+     - ``train,outoforder``
+     - ``cycle 1705, scenario 1: counter 9 is 15, expected 0`` (15 fragments
+       ``DROP_QUEUE_FULL``, 7 of 8 datagrams lost)
+
+``freelists`` sends 40 IPv6 datagrams of four 1,000-byte fragments in
+order, past the 16 datagrams that the never-used cells hold with 8 banks,
+then 100 datagrams of 2 to 5 fragments of 100 to 600 bytes, shuffled, at
+200 Gb/s. ``sharedsig`` sends twelve IPv4 datagrams of 1,600 bytes in three
+sets, the four keys of each set with one fold signature, in turn back to
+back. ``outoforder`` sends 8 IPv6 datagrams of 40 shuffled fragments of 104
+bytes in turn at 200 Gb/s, then 24 of 21. The bench also now fails a run
+whose case file is missing (it printed BENCH FAIL and then BENCH PASS).
+
+Mends
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Fault
+     - Commit
+     - Mend
+   * - Idle cycles inside packets
+     - 6a330f8
+     - Walk cycles and chase cycles of the link memory alternate. A walk
+       is never refused, and the gather holds back, for one cycle at most,
+       only a walk that the egress does not need yet, so the chain that
+       feeds the egress and the writer's chase each keep one read every 2
+       cycles.
+   * - Keys of one set and signature
+     - 261adf9
+     - Each context keeps its key's fold bits 31:6 and version, so a
+       header's candidates are the ways of its whole fold, and an IPv6
+       key's identification is implied by the fold and banks A and B. A
+       header reads all its candidates, one a cycle. The way hints are
+       gone. Verdicts are at least 3 cycles apart, and at most 3 cycles
+       for IPv4 and 4 for IPv6 on average, whatever the keys.
+   * - Out-of-order inserts of many datagrams
+     - e7222c4, 37fea27
+     - Lanes take level slots (one phase of one level memory) in place
+       of fixed phases and ranks, a second job of a context searches beside
+       the first and is linked after it, a lane is freed once its commit
+       is granted, and an upper level's entry is the descriptor's low
+       bits.
+
+The lookup's mend takes bank C reads for keys away: in the workload the
+lookup claimed bank C in 302 of 9,764 cycles, against 1,500 of 9,762
+before. The documents (plan, units, interface Limits) and the design
+review (rows P1 to P3) follow the mends. The Limits entry on keys of one
+signature is gone, and the one on out-of-order fragments of one datagram
+now gives 20 cycles in place of 24.
+
+Results
+-------
+
+``make bench`` at f23ee31, 12 runs holding the 24 tests::
+
+    pass workload
+    ...
+    pass train,outoforder
+    pass completions,freelists
+    pass signatures,interleaved,searches,sharedsig
+    bench: 112.462265603 s for all runs
+    12 passed, 0 failed
+
+The workload's figures are 228.96 Gb/s, 3.974 cycles an insert, 0 egress
+gaps and 0 fragments lost, and the shuffled train still loses 64 of 64.
+The unit benches of the free list, gather (5 modes), lookup (14,096
+checks), insert engine (17 cases on seeds 1 to 8) and descriptor pool pass
+on the same RTL.
+
+Scratch runs of the bench, whose case files were not committed, at the
+mended RTL: 8 datagrams of 40 shuffled fragments in turn (8 orders), 24 of
+21 (13 orders), 16 of 30, 12 of 36 and 32 of 15 (6 orders each) all pass.
+One datagram's shuffled fragments 20 and 24 cycles apart pass in 3 of 3
+orders, and 12 and 16 cycles apart in 2 of 3. On the previous RTL, 8 of 30
+of these orders passed. For the lookup, 12 and 64 IPv4 keys four of a
+signature in 3 and 16 sets, 12 and 64 IPv6 keys differing only in
+identification, and keys four of one whole fold passed at 200 Gb/s.
+
+The first CI rehearsal of the mends (at 98a2b8e) failed the sign-off
+command's mutants group before any mutant: with no mutant on, the workload
+failed on the RTL as Yosys reads it (``unexpected egress packet: 48 beats``
+at cycle 3390), while the bench on the RTL passed. The engine's lanes named
+``write_claim`` in a port connection ahead of its declaration. Verilator took
+the module's signal, but slang read it as an implicit net of each lane's
+generate block, with no driver, so the synthesized engine never saw another
+job's claims. Yosys readings of the level memories, the lanes and the
+descriptor pool alone, each simulated in the bench in place of its RTL,
+passed, and the engine's failed the same way. With the declaration moved
+(37fea27) the engine's reading passes ``workload`` and ``train,outoforder``,
+and ``check`` after ``read_slang`` of the whole block finds no undriven
+wire. The layout that had started from that netlist was stopped in its
+global placement and run again.
+
+The ``searches`` test holds two searches to one cycle over what the design
+takes. The mends took them from 68 and 99 cycles to 74 and 98, so its
+limits are now 75 and 99.
+
+Unit timing at SS (``scripts/unit_timing``, 150 ps margin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Unit
+     - Before
+     - After
+   * - ``fru_context_lookup``
+     - 167.4 ps, 44,516 cells
+     - 201.3 ps, 48,610 cells
+   * - ``fru_free_list``
+     - 113.9 ps (port path)
+     - 117.0 ps (port path)
+   * - ``fru_gather_engine``
+     - 195.6 ps
+     - 164.9 ps
+   * - ``fru_insert_engine``
+     - 35.2 ps (port path), 135.6 ps between registers
+     - 49.0 ps (port path), 59.7 ps between registers
+
+The insert engine's worst register path, ``retire_read`` to
+``closing_select``, is logic that the mend did not change, mapped
+differently. Synthesis of the whole block (run 030) gives 218,533 cells and
+67,365 um2, against 212,789 and 66,383 at b0a42ed.
+
+Not run or open
+---------------
+
+The three mends change the architecture and were not reviewed apart from
+their design. ``make formal`` was written for the lanes' fixed phases and
+ranks, and its proofs have not yet been brought to the level slots. The
+scratch cases above are not in the bench. The per-lane cycles of a search
+were not measured on the mended RTL, so the plan's lane table gives the
+steps, not a measurement.
