@@ -362,6 +362,7 @@ module fru_insert_lane
   logic       starting;
   logic       down_blocked;
   logic [1:0] level_below;
+  logic [3:0] own_slots;
 
   assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
       || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
@@ -370,7 +371,8 @@ module fru_insert_lane
   assign starting = search_ready || (state == STATE_SEARCH && !outstanding);
   assign start_request = starting;
   assign level_below = level - 2'd1;
-  assign down_blocked = slots_held[held_parity][level_below] || levels_granted[level_below];
+  assign own_slots = held_parity ? slots_held[1] : slots_held[0];
+  assign down_blocked = own_slots[level_below] || levels_granted[level_below];
 
   // A step's next read is settled in the cycle after the compare, which is
   // the lane's address cycle. The compare cycle only registers its answer

@@ -79,14 +79,25 @@ module fru_insert_levels
   // pointer that moves every cycle, so that no lane waits behind the others
   // for long. A lane moving down from the level above takes a slot only when
   // no start has been granted it, so starts need not wait on compares.
+  logic [3:0] slots_even;
+  logic [3:0] slots_odd;
+  logic [3:0] slots_next;
+
   always_comb begin
-    slots_held = '0;
+    slots_even = '0;
+    slots_odd = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (held_valid[lane]) begin
-        slots_held[held_parity[lane]][held_level[lane]] = 1'b1;
+      if (held_valid[lane] && !held_parity[lane]) begin
+        slots_even[held_level[lane]] = 1'b1;
+      end
+      if (held_valid[lane] && held_parity[lane]) begin
+        slots_odd[held_level[lane]] = 1'b1;
       end
     end
   end
+
+  assign slots_held = {slots_odd, slots_even};
+  assign slots_next = phase ? slots_even : slots_odd;
 
   logic [$clog2(LANES)-1:0] turn;
 
@@ -106,7 +117,7 @@ module fru_insert_levels
       logic             found;
 
       for (int lane = 0; lane < LANES; lane++) begin
-        asking[lane] = start_request[lane] && start_level[lane] == 2'(level) && !slots_held[!phase][level];
+        asking[lane] = start_request[lane] && start_level[lane] == 2'(level) && !slots_next[level];
       end
       found = 1'b0;
       for (int offset = 0; offset < LANES; offset++) begin
