@@ -620,8 +620,9 @@ these changes were merged, and M26 from the same review.
      - None. We read the requirement's search step as a step along one
        level, and the plan says that a move down can wait. If the move
        down counts as a step, the bound is not met.
-     - ``tests/latency/level_step.sh`` (moves down at most 28, 24 and 24
-       cycles on levels 1 to 3, at 8c1be67)
+     - ``tests/latency/level_step.sh`` (moves down at most 43, 14 and 7
+       cycles on levels 1 to 3 with level slots, CI rehearsal of 03e5dca;
+       28, 24 and 24 with lanes tied to a phase, at 8c1be67)
      - Open
    * - M17
      - The lane budget gave 4 to 6 search steps and 16 to 20 cycles, but

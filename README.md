@@ -26,17 +26,21 @@ dropped new key, `ENABLE` sampled twice, pass-through packets out of
 order, padded pass-through packets dropped, the link memory short of its
 requesters at line rate, completions faster than the gather, two live keys
 of one signature, out-of-order inserts of many datagrams, and `scan_en`
-timed in no mode. Each has a bench scenario that fails on release 1.1's
-RTL, and all 12 bench runs pass (21 tests; commit 76de848; the RTL's last
-change, b0a42ed, only lets Icarus compile it). `make formal` passes all 12
-of its proofs and bad inputs at 834bc9d.
+timed in no mode. Before its layout, three more faults of the same causes
+were mended (runs/029): idle cycles inside packets once cells come from
+the free lists (the link memory's walk and chase cycles now alternate),
+more than eight live keys of one set and signature (each context keeps
+its key's whole fold, and a header reads all its candidates), and
+out-of-order inserts of many datagrams (the search lanes take level slots,
+and two searches of one datagram can run at once). Each fault has a bench
+test that fails on the RTL before its mend, and all 12 bench runs pass (24
+tests; CI rehearsal of 03e5dca).
 
-Release 1.2's layout (run 028, of b0a42ed's RTL, from synthesis) ran to
-its final GDS with a clean route (0 router markers, 0 antenna
-violations). Its final stage reads -40.5 ps of setup at SS, +2.6 ps of
-hold at FF and 146 slew misses, so the sign-off command has not run on
-it. An earlier trial (run 026, of 2698c75's RTL) stopped in its detailed
-route.
+Release 1.2's layout is run 030, from synthesis at 03e5dca (221,717
+cells). It has not reached the sign-off command. Run 028, of the RTL
+before the three mends, ran to a final GDS and showed that the ECO had
+timed 278 nets without their wires (runs/028); the flow now keeps every
+net's name apart from the instances'.
 
 Until release 1.2 is signed off, the layout rows of the table below are
 release 1.0's, from run 023 and from `make signoff` in a clean checkout
@@ -46,14 +50,14 @@ never signed off. The function rows are release 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 212,789 | 023; 028 synthesis |
-| Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 places at 58% of the same core | 023; 028 global placement |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload` at 04c9b01 |
-| Insert interval | 4 cycles at most | 3.977 cycles | bench `workload` at 04c9b01 |
-| Egress gaps | 0 | 0 | bench `workload` at 04c9b01 |
-| Fragments lost | 0 | 0 | bench `workload` at 04c9b01 |
-| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency` at 8c1be67 (crossbar unchanged since) |
-| Level step | 2 cycles at most | 2 cycles along every level; a move down waits up to 28 cycles (review row M16) | `tests/latency` at 8c1be67 (insert engine unchanged since) |
+| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 221,717 | 023; 030 synthesis |
+| Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 fills 56.9% of the same core at its floorplan | 023; 030 floorplan |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 03e5dca |
+| Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 03e5dca |
+| Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 03e5dca |
+| Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of 03e5dca |
+| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of 03e5dca |
+| Level step | 2 cycles at most | 2 cycles along every level; a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency`, CI rehearsal of 03e5dca |
 | Setup slack, SS / TT / FF | 0 or better | -58.7 / -31.2 / -17.4 ps (`rst_n` only; every other endpoint +3.0 ps or better at SS) | 023 |
 | Hold slack, SS / TT / FF | 0 or better | -35.3 / -31.0 / -28.8 ps (`rst_n` only) | 023 |
 | Slew, capacitance, fanout | within the kit's limits | pass at every corner | 023 |
@@ -65,46 +69,49 @@ never signed off. The function rows are release 1.2's.
 | Routing | M1 to M7, bands clear | 0 opens of 212,835 nets, 0 shorts, M7 use 54.6% of allocated tracks | 023 |
 | DRC, LVS | no class beyond a stock block's | pass | 023 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
-| Coverage | 90% of lines and branches | 99.70% of lines, 99.46% of branches | sign-off command at ca50452 (CI rehearsal) |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command at 04c9b01 (runs/027) |
+| Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of 03e5dca |
+| Mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (not met), 17 of 20 | sign-off command, CI rehearsal of 03e5dca |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
 
-Closed: the specification, plan, review (rows up to M26) and integration
-notes in `doc/`; release 1.2's RTL, whose 21 bench tests in 12 runs, unit
-benches, gather latency and level step checks, formal proofs, four-state
-reset check, coverage and mutants pass (runs/025, runs/027); release 1.0's layout, with every layout,
-electrical and functional sign-off group but `slack` passing, its own
-checks and its hand-off views read back with no difference (runs/023).
+Closed: the specification, plan, review (rows up to M26, P1 to P3) and
+integration notes in `doc/`; release 1.2's RTL as a function, whose 24
+bench tests in 12 runs, unit benches, gather latency and level step
+checks and coverage pass (runs/029, CI rehearsal of 03e5dca); release
+1.0's layout, with every layout, electrical and functional sign-off group
+but `slack` passing, its own checks and its hand-off views read back with
+no difference (runs/023).
 
 Open:
 
-- SIGNOFF PASS. Run 028's final database misses setup by 40.5 ps at SS
-  and has 146 slew misses on the final stage's extraction, against
-  -17.2 ps read by the threshold swap on the ECO's extraction. A second
-  ECO round, then the sign-off command, the hand-off views and the own
-  checks remain. `signoff/pending` lists `slack`.
-- Release 1.2's netlist places worse than run 026's (-160.8 against
-  -75.5 ps at global placement, -11.8 against -3.6 ns after the trees),
-  and the clock arrivals on global-route parasitics spread more than
-  the tree stage measured (92 ps between two flops of one insert lane).
-- The placed design fills 58% of the core that was fixed at RTL freeze
-  for 50%, so our floorplan checks accept up to 58%.
-- The sign-off command counts two mutants as survivors: the clock-gate
-  enable of a level-1 write queue slot without its `!slot_valid` term
-  (24), and the level-3 memory enabled in idle cycles (105). `make
-  formal` proves that neither changes an output (runs/027), but the
-  command's own prover gives up on them. Mutants 21 and 23, which slowed
-  searches in lanes 5 and 4, fail the bench's `searches` test since
-  7935eaf.
-- A move down between skip-list levels waits up to 28 cycles for the lane
-  that holds the level below (review row M16). Steps along a level take 2.
-- The bench takes about 108 s, over the 40 s that the sign-off command
+- SIGNOFF PASS. Release 1.2's layout (run 030) started from synthesis
+  at 03e5dca and has not reached the sign-off command, the hand-off views
+  or the own checks. `signoff/pending` lists `slack`.
+- Mutants: the sign-off command catches 24 of 30 in its full draw of
+  03e5dca's RTL (26 needed) and 17 of 20 in control logic. Survivors 0,
+  3, 11, 23 and 25 lie in the descriptor pool's level entries and the
+  insert engine's new lane rules, and need better tests. Survivor 26 (a
+  level-2 write queue slot's clock-gate enable without its `!slot_valid`
+  term) and 106 (the level-3 memory enabled in idle cycles) are the
+  mutations that `make formal` proved to change no output on the earlier
+  engine.
+- `make formal` was written for search lanes tied to a phase and a rank,
+  and has not been run on the level slots.
+- The three mends of runs/029 change the architecture and were not
+  reviewed apart from their design (review rows P1 to P3).
+- A move down between skip-list levels waits up to 43 cycles for its
+  slot (review row M16). Steps along a level take 2.
+- The `searches` test's limits are one cycle over the design's own
+  latency, not a figure of the specification.
+- The bench takes about 110 s, over the 40 s that the sign-off command
   asks for all runs together.
-- Before layout, `scripts/unit_timing` gives the free list 113.9 ps and the
-  crossbar 128.8 ps of slack, under its 150 ps margin.
+- Before layout, `scripts/unit_timing` gives the free list 117.0 ps, the
+  crossbar 128.8 ps and the insert engine 49.0 ps (port path) and 59.7 ps
+  (between registers) of slack, under its 150 ps margin.
 - The shuffled train of one datagram at line rate loses all 64 fragments
-  (review row S5, planned for release 2.0 in `doc/release_2_0.rst`, design
-  review rows P1 to P8).
+  (review row S5, planned for release 2.0 in `doc/release_2_0.rst`).
+- Free lists of one-cell runs feeding two-cell fragments while such
+  datagrams drain ask the link memory for 1.3 accesses a cycle, which
+  leaves idle cycles inside datagrams (a Limits entry).
 - The fakeram macros are empty boxes with a typical timing view only, so
   figures through them are estimates.
 - The workload's insert interval is 3.965 to 3.980 cycles against 4 over
