@@ -123,7 +123,7 @@ passed, and the engine's failed the same way. With the declaration moved
 (37fea27) the engine's reading passes ``workload`` and ``train,outoforder``,
 and ``check`` after ``read_slang`` of the whole block finds no undriven
 wire. The layout that had started from that netlist was stopped in its
-global placement and run again.
+global placement, and run 030 started again from synthesis at c4ae071.
 
 The ``searches`` test holds two searches to one cycle over what the design
 takes. The mends took them from 68 and 99 cycles to 74 and 98, so its
@@ -153,8 +153,16 @@ Unit timing at SS (``scripts/unit_timing``, 150 ps margin):
 
 The insert engine's worst register path, ``retire_read`` to
 ``closing_select``, is logic that the mend did not change, mapped
-differently. Synthesis of the whole block (run 030) gives 218,533 cells and
-67,365 um2, against 212,789 and 66,383 at b0a42ed.
+differently. Synthesis of the whole block (run 030, at c4ae071) gives
+221,041 cells and 67,726 um2, against 212,789 and 66,383 at b0a42ed.
+
+``make reset-check`` then failed to compile: Icarus rejects a variable
+first index into a packed two-dimensional vector, which the lanes and the
+level memories used for the slots of a phase. The slots of each phase are
+now picked as a whole vector (c4ae071), with the same logic: the bench, the
+insert unit bench, the reset check and a Yosys reading of the engine in the
+bench (``workload``, ``train,outoforder`` and
+``signatures,interleaved,searches,sharedsig``) pass.
 
 Not run or open
 ---------------

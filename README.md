@@ -36,7 +36,7 @@ and two searches of one datagram can run at once). Each fault has a bench
 test that fails on the RTL before its mend, and all 12 bench runs pass (24
 tests; CI rehearsal of 03e5dca).
 
-Release 1.2's layout is run 030, from synthesis at 03e5dca (221,717
+Release 1.2's layout is run 030, from synthesis at c4ae071 (221,041
 cells). It has not reached the sign-off command. Run 028, of the RTL
 before the three mends, ran to a final GDS and showed that the ECO had
 timed 278 nets without their wires (runs/028); the flow now keeps every
@@ -50,7 +50,7 @@ never signed off. The function rows are release 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 221,717 | 023; 030 synthesis |
+| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 221,041 | 023; 030 synthesis |
 | Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 fills 56.9% of the same core at its floorplan | 023; 030 floorplan |
 | Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 03e5dca |
 | Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 03e5dca |
@@ -84,7 +84,7 @@ no difference (runs/023).
 Open:
 
 - SIGNOFF PASS. Release 1.2's layout (run 030) started from synthesis
-  at 03e5dca and has not reached the sign-off command, the hand-off views
+  at c4ae071 and has not reached the sign-off command, the hand-off views
   or the own checks. `signoff/pending` lists `slack`.
 - Mutants: the sign-off command catches 24 of 30 in its full draw of
   03e5dca's RTL (26 needed) and 17 of 20 in control logic. Survivors 0,
