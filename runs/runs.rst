@@ -638,3 +638,13 @@ the stage does not give.
      - n/a
      - n/a
      - 028
+   * - synth-030
+     - c4ae071
+     - release 1.2 after its last three mends, from synthesis (221,041 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67,726
+     - 030
