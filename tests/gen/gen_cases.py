@@ -2103,6 +2103,38 @@ def search_piece(count, index):
     return (start, start + 104, True)
 
 
+def lane_six_search(case, gap, limit):
+    """Six datagrams search in lanes 0 to 5, and a third datagram's hole then goes to lane 6."""
+    rng = case.random
+    busy = [new_flow(rng, False) for _ in range(6)]
+    short = new_flow(rng, False)
+    holes = [36, 30, 24]
+    for flow in busy:
+        send_pieces(case, flow, [search_piece(40, index) for index in range(40) if index not in holes], gap=(0, 0))
+    send_pieces(case, short, [(0, 104, True), (128, 232, True), (232, 269, False)], gap=(0, 0))
+    others = [new_flow(rng, False) for _ in range(20)]
+    for flow in others:
+        send_pieces(case, flow, [(0, 104, True)], gap=(0, 0))
+    case.settle()
+
+    # Two-beat pieces of the holes reach the lanes a few cycles apart
+    for flow in busy:
+        send_pieces(case, flow, [(104 * holes[0], 104 * holes[0] + 24, True)], gap=(0, 0))
+    send_pieces(case, short, [(104, 128, True)], gap=(gap, gap))
+    case.wait_ingress()
+    case.latency(limit)
+    case.wait(200)
+
+    for flow in others:
+        send_pieces(case, flow, [(104, 150, False)], gap=(0, 0))
+    for flow in busy:
+        rest = [(104 * holes[0] + 24, 104 * holes[0] + 104, True)]
+        send_pieces(case, flow, rest + [search_piece(40, hole) for hole in holes[1:]], gap=(0, 0))
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
 def run_searches(case):
     rng = case.random
 
@@ -2154,6 +2186,11 @@ def run_searches(case):
     case.settle()
     case.counters()
     case.idle_state()
+
+    for gap, limit in ((2, 61), (3, 55)):
+        case.scenario("a search in lane 6 while lanes 0 to 5 search, %d idle cycles behind them, "
+                      "held to its latency" % gap)
+        lane_six_search(case, gap, limit)
 
 
 def run_freelists(case):
