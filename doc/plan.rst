@@ -868,10 +868,13 @@ writes. At one insert every 4 cycles that keeps each of these ports 0.5 to
 
 A job goes to the lowest idle lane, so the upper lanes work only while the
 ones below are busy, and light traffic never reaches them. The bench's
-``searches`` test therefore busies lanes 0 to 3, and then 0 to 4, and holds
-a search in lane 4 and one from level 3 in lane 5 to the cycles that they
-take on the design. A lane that starts its first read late or leaves out a
-level fails it.
+``searches`` test therefore busies lanes 0 to 3, and holds a search in lane
+4 to the cycles that it takes on the design, then a search from level 3
+(which runs in lane 4 too, since lanes are freed at their commit), and
+then, with lanes 0 to 5 busy, two searches in lane 6. A lane that starts
+its first read late, commits late or leaves out a level fails it. The
+limits are one cycle over the design's own, not figures of the
+specification.
 
 With eight lanes, a full queue of 24 and a job in every lane would leave more
 jobs pending than the lookup's table of 32 holds, and the lookup would then

@@ -2139,16 +2139,16 @@ def run_searches(case):
     rng = case.random
 
     case.scenario("a search in lane 4 while lanes 0 to 3 search, held to its latency")
-    # A job goes to the lowest idle lane, so lanes 4 and 5 search only while
-    # the lanes below them are busy. Five datagrams of 40 fragments keep them
-    # busy, each with three holes that are filled one round at a time. The
-    # short datagram's context leaves the engine's cache of 20 behind 20 new
-    # keys, and its fetch from bank C then puts its word check in lane 4's own
-    # phase. The long one has nodes on level 3 ahead of its hole. Lane 2's
-    # hole in the first round and lane 3's in the second lie near the head, so
-    # that those lanes are off level 0 before lane 4 or 5 gets there. Each
-    # limit is one cycle over what the design takes, and a search that starts
-    # late or skips level 3 takes longer.
+    # A job goes to the lowest idle lane, so lane 4 searches only while the
+    # lanes below it are busy. Five datagrams of 40 fragments keep them busy,
+    # each with three holes that are filled one round at a time. The short
+    # datagram's context leaves the engine's cache of 20 behind 20 new keys,
+    # so its word comes from bank C. The long one has nodes on level 3 ahead
+    # of its hole, and its search runs in lane 4 too, since lanes are freed at
+    # their commit. Lane 2's hole in the first round and lane 3's in the second
+    # lie near the head, so that those lanes are off level 0 before lane 4
+    # gets there. Each limit is one cycle over what the design takes, and a
+    # search that starts late or skips level 3 takes longer.
     busy = [(new_flow(rng, False), 40, holes) for holes in
             ([36, 30, 24], [36, 30, 24], [2, 30, 24], [36, 2, 24], [36, 30, 24])]
     short = (new_flow(rng, False), 4, [1])
@@ -2169,7 +2169,7 @@ def run_searches(case):
     case.latency(75)
     case.wait(200)
 
-    case.scenario("a search from level 3 in lane 5 while lanes 0 to 4 search, held to its latency")
+    case.scenario("a search from level 3 while lanes 0 to 4 search, held to its latency")
     for flow, count, holes in busy:
         send_pieces(case, flow, [search_piece(count, holes[1])], gap=(0, 0))
     flow, count, holes = long
