@@ -129,6 +129,20 @@ The ``searches`` test holds two searches to one cycle over what the design
 takes. The mends took them from 68 and 99 cycles to 74 and 98, so its
 limits are now 75 and 99.
 
+The sign-off command's mutants group on the mended RTL (03e5dca) caught 24
+of 30 in its full draw, under the 26 needed, and 17 of 20 in control
+logic. Survivors 0 (the descriptor pool's level-1 entry select), 23 (lane
+4's first read a cycle late) and 25 (lane 6's early commit lost) change
+only how long a search takes, and two new scenarios of ``searches`` hold
+two searches in lane 6, behind six busy lanes, to one cycle over the
+design's 60 and 54 cycles (904c30f). The group then caught 27 of 30 and 18
+of 20 (676 s). Survivors 3 (a last fragment not kept to its lane) and 11 (a
+queue slot's blocked term) have no test. Applied to every lane's or slot's
+copy, 11 loses datagrams in ``train`` and ``exhaust``, so a test needs a
+deep queue that reaches the drawn slot. Survivor 26 is the write queue
+clock-gate mutation that ``make formal`` proved to change no output on the
+earlier engine.
+
 Unit timing at SS (``scripts/unit_timing``, 150 ps margin):
 
 .. list-table::

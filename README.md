@@ -70,7 +70,7 @@ never signed off. The function rows are release 1.2's.
 | DRC, LVS | no class beyond a stock block's | pass | 023 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
 | Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of 03e5dca |
-| Mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (not met), 17 of 20 | sign-off command, CI rehearsal of 03e5dca |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off command at 904c30f (RTL of 03e5dca) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
 
 Closed: the specification, plan, review (rows up to M26, P1 to P3) and
@@ -86,14 +86,13 @@ Open:
 - SIGNOFF PASS. Release 1.2's layout (run 030) started from synthesis
   at c4ae071 and has not reached the sign-off command, the hand-off views
   or the own checks. `signoff/pending` lists `slack`.
-- Mutants: the sign-off command catches 24 of 30 in its full draw of
-  03e5dca's RTL (26 needed) and 17 of 20 in control logic. Survivors 0,
-  3, 11, 23 and 25 lie in the descriptor pool's level entries and the
-  insert engine's new lane rules, and need better tests. Survivor 26 (a
-  level-2 write queue slot's clock-gate enable without its `!slot_valid`
-  term) and 106 (the level-3 memory enabled in idle cycles) are the
-  mutations that `make formal` proved to change no output on the earlier
-  engine.
+- Mutants: survivors 3 (a last fragment not kept to its lane) and 11 (a
+  queue slot's blocked term) have no test that catches them. Survivors 26
+  (a level-2 write queue slot's clock-gate enable without its
+  `!slot_valid` term) and 106 (the level-3 memory enabled in idle cycles)
+  are the mutations that `make formal` proved to change no output on the
+  earlier engine. Mutants 0, 23 and 25 are caught only by the `searches`
+  test's latency limits.
 - `make formal` was written for search lanes tied to a phase and a rank,
   and has not been run on the level slots.
 - The three mends of runs/029 change the architecture and were not
