@@ -3,7 +3,7 @@
 package formal_pkg;
   import fru_pkg::*;
 
-  // Search lanes of the insert engine, half in each phase
+  // Search lanes of the insert engine
   localparam int LANES = 8;
 
   typedef struct packed {
@@ -15,6 +15,8 @@ package formal_pkg;
     logic [4:0]           start_entry;
     context_word_t        word;
     logic                 writes_pending;
+    logic                 ahead;
+    logic                 other_apply;
     logic                 fetch_grant;
     logic                 fetch_valid;
     logic                 walk_ready;
@@ -54,7 +56,18 @@ package formal_pkg;
   } lane_reads_t;
 
   typedef struct packed {
+    logic [LANES-1:0]      held_valid;
+    logic [LANES-1:0][1:0] held_level;
+    logic [LANES-1:0]      held_parity;
+    logic [LANES-1:0]      start_request;
+    logic [LANES-1:0][1:0] start_level;
+  } lane_slots_t;
+
+  typedef struct packed {
     logic                      phase;
+    logic [LANES-1:0]          start_grant;
+    logic [1:0][3:0]           slots_held;
+    logic [3:0]                levels_granted;
     logic [LANES-1:0]          result_valid;
     logic [LANES-1:0][63:0]    result_data;
     logic [LANES-1:0][4:0]     result_select;

@@ -1,8 +1,6 @@
 // Bound into every search lane: the order of its issue, read, compare and
-// settle cycles, and the level it holds, relative to its phase
-module formal_lane_checks #(
-  parameter logic PARITY = 1'b0
-) (
+// settle cycles, and the slot it holds
+module formal_lane_checks (
   input logic       clk,
   input logic       reset_n,
   input logic       phase,
@@ -13,6 +11,9 @@ module formal_lane_checks #(
   input logic       result_valid,
   input logic       held_valid,
   input logic [1:0] held_level,
+  input logic       held_parity,
+  input logic       read_valid,
+  input logic [1:0] read_level,
   input logic [1:0] level
 );
 
@@ -31,31 +32,28 @@ module formal_lane_checks #(
 
   always_comb begin
     if (reset_seen) begin
-      // A read goes out in a cycle of the lane's phase, from the issue
-      // register or from the settle
-      assert (!read_held || (searching && outstanding && phase == PARITY));
-      assert (!settling || (searching && outstanding && !read_held && phase == PARITY));
+      // A slot is held exactly while a read is in flight, and on the level
+      // of that read
+      assert (held_valid == (searching && outstanding));
+      assert (!held_valid || held_level == level);
 
-      // The result follows in the next cycle
-      assert (!waiting || (phase != PARITY && result_valid));
+      // Reads go out in cycles of the slot's phase, from the issue register
+      // or from the settle, and the result follows in the next cycle
+      assert (!read_held || (searching && outstanding && phase == held_parity));
+      assert (!settling || (searching && outstanding && !read_held && phase == held_parity));
+      assert (!waiting || (phase != held_parity && result_valid));
       assert (!result_valid || waiting);
 
-      // Outside a search nothing is held
-      assert (searching || (!outstanding && !read_held && !settling && !held_valid));
-
-      // A read in flight holds its own level; a step that waits holds the
-      // level it came from
-      assert (!(searching && outstanding) || (held_valid && held_level == level));
-      assert (!(searching && !outstanding && held_valid)
-          || held_level == level || 3'(held_level) == 3'(level) + 3'd1);
+      // A read is on the held level, or on the level below at a settle
+      assert (!read_valid || (held_valid && (read_held || settling)));
+      assert (!read_valid || read_level == held_level
+          || (settling && read_level == held_level - 2'd1 && held_level != 2'd0));
     end
   end
 
 endmodule
 
-bind fru_insert_lane formal_lane_checks #(
-  .PARITY (PARITY)
-) u_formal_checks (
+bind fru_insert_lane formal_lane_checks u_formal_checks (
   .clk          (clk),
   .reset_n      (reset_n),
   .phase        (phase),
@@ -66,5 +64,8 @@ bind fru_insert_lane formal_lane_checks #(
   .result_valid (result_valid),
   .held_valid   (held_valid),
   .held_level   (held_level),
+  .held_parity  (held_parity),
+  .read_valid   (read_valid),
+  .read_level   (read_level),
   .level        (level)
 );

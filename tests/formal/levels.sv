@@ -4,6 +4,7 @@ module formal_levels
 (
   input  logic           clk,
   input  logic           reset_n,
+  input  lane_slots_t    slots,
   input  lane_reads_t    reads,
   input  level_inputs_t  levels_in,
   output level_outputs_t levels_out
@@ -17,6 +18,14 @@ module formal_levels
     .reset_n                (reset_n),
     .scan_en                (1'b0),
     .phase                  (levels_out.phase),
+    .held_valid             (slots.held_valid),
+    .held_level             (slots.held_level),
+    .held_parity            (slots.held_parity),
+    .start_request          (slots.start_request),
+    .start_level            (slots.start_level),
+    .start_grant            (levels_out.start_grant),
+    .slots_held             (levels_out.slots_held),
+    .levels_granted         (levels_out.levels_granted),
     .read_valid             (reads.valid),
     .read_level             (reads.level),
     .read_descriptor        (reads.descriptor),

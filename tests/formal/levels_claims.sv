@@ -8,6 +8,7 @@ module formal_levels_claims
 ) (
   input logic          clk,
   input logic          reset_n,
+  input lane_slots_t   slots,
   input lane_reads_t   reads,
   input level_inputs_t levels_in
 );
@@ -43,15 +44,16 @@ module formal_levels_claims
     end
   end
 
-  // Two lanes of a phase never read one memory (Shantou-FRU design, Search)
+  // No two lanes read one memory in a cycle, which the slots proof shows of
+  // the lanes
   function automatic logic [2:0] memory_of(input logic [1:0] level, input logic [DESC_BITS-1:0] descriptor);
     return level == 2'd0 ? {2'b00, descriptor[0]} : 3'(level) + 3'd1;
   endfunction
 
   always_comb begin
     for (int first = 0; first < LANES; first++) begin
-      for (int second = first + 2; second < LANES; second += 2) begin
-        assume (!(reads.valid[first] && reads.valid[second] && levels_out.phase == first[0]
+      for (int second = first + 1; second < LANES; second++) begin
+        assume (!(reset_n && reads.valid[first] && reads.valid[second]
             && memory_of(reads.level[first], reads.descriptor[first])
                == memory_of(reads.level[second], reads.descriptor[second])));
       end

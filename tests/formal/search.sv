@@ -11,41 +11,24 @@ module formal_search
   input lane_inputs_t [LANES-1:0] lanes_in
 );
 
-  localparam int PEERS = LANES / 2;
-
-  lane_reads_t                reads;
-  level_outputs_t             levels_out;
-  logic [LANES-1:0]           held_valid;
-  logic [LANES-1:0][1:0]      held_level;
-  logic [LANES-1:0]           issue_valid;
-  logic [LANES-1:0][1:0]      issue_level;
+  lane_slots_t    slots;
+  lane_reads_t    reads;
+  level_outputs_t levels_out;
 
   formal_levels u_memories (.*);
 
+  // Applies of other jobs, from the commit port as in the engine
+  logic [3:0][DESC_BITS-1:0] other_target;
+
+  assign other_target = {levels_in.write_descriptor[6], levels_in.write_descriptor[4],
+                         levels_in.write_descriptor[2], levels_in.write_descriptor[0]};
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam logic PARITY = lane % 2;
-    localparam int RANK = lane / 2;
-
-    logic [PEERS-1:0]      peer_held_valid;
-    logic [PEERS-1:0][1:0] peer_held_level;
-    logic [PEERS-1:0]      peer_issue_valid;
-    logic [PEERS-1:0][1:0] peer_issue_level;
-
-    for (genvar peer = 0; peer < PEERS; peer++) begin : g_peer
-      assign peer_held_valid[peer] = held_valid[2*peer+PARITY];
-      assign peer_held_level[peer] = held_level[2*peer+PARITY];
-      assign peer_issue_valid[peer] = peer < RANK && issue_valid[2*peer+PARITY];
-      assign peer_issue_level[peer] = issue_level[2*peer+PARITY];
-    end
-
     lane_inputs_t free;
 
     assign free = lanes_in[lane];
 
     fru_insert_lane #(
-      .PARITY     (PARITY),
-      .RANK       (RANK),
-      .PEERS      (PEERS),
       .ENTRY_BITS (5)
     ) u_lane (
       .clk                    (clk),
@@ -66,14 +49,19 @@ module formal_search
       .fetch_request          (),
       .fetch_grant            (free.fetch_grant),
       .fetch_valid            (free.fetch_valid),
-      .held_valid             (held_valid[lane]),
-      .held_level             (held_level[lane]),
-      .issue_valid            (issue_valid[lane]),
-      .issue_level            (issue_level[lane]),
-      .peer_held_valid        (peer_held_valid),
-      .peer_held_level        (peer_held_level),
-      .peer_issue_valid       (peer_issue_valid),
-      .peer_issue_level       (peer_issue_level),
+      .held_valid             (slots.held_valid[lane]),
+      .held_level             (slots.held_level[lane]),
+      .held_parity            (slots.held_parity[lane]),
+      .start_request          (slots.start_request[lane]),
+      .start_level            (slots.start_level[lane]),
+      .start_grant            (levels_out.start_grant[lane]),
+      .slots_held             (levels_out.slots_held),
+      .levels_granted         (levels_out.levels_granted),
+      .ahead                  (free.ahead),
+      .other_apply            (free.other_apply),
+      .other_claim            (levels_in.write_claim),
+      .other_target           (other_target),
+      .other_piece            (levels_in.write_descriptor[1]),
       .read_valid             (reads.valid[lane]),
       .read_level             (reads.level[lane]),
       .read_descriptor        (reads.descriptor[lane]),
@@ -133,18 +121,33 @@ module formal_search
   end
 
   // Needed by the induction: the lanes' own checks start after the reset of
-  // the first cycle, and lanes of one phase never hold one level
+  // the first cycle, no two lanes hold one slot, and a move down reads a slot
+  // that no other lane holds
   for (genvar lane = 0; lane < LANES; lane++) begin : g_started
     always_comb begin
       assert (g_lane[lane].u_lane.u_formal_checks.reset_seen == started);
     end
   end
 
-  for (genvar first = 0; first < LANES; first++) begin : g_peers
-    for (genvar second = first + 2; second < LANES; second += 2) begin : g_pair
-      always_comb begin
-        if (started) begin
-          assert (!(held_valid[first] && held_valid[second] && held_level[first] == held_level[second]));
+  for (genvar first = 0; first < LANES; first++) begin : g_slots
+    for (genvar second = 0; second < LANES; second++) begin : g_pair
+      if (second > first) begin : g_held
+        always_comb begin
+          if (started) begin
+            assert (!(slots.held_valid[first] && slots.held_valid[second]
+                && slots.held_parity[first] == slots.held_parity[second]
+                && slots.held_level[first] == slots.held_level[second]));
+          end
+        end
+      end
+
+      if (second != first) begin : g_down
+        always_comb begin
+          if (started && reads.valid[first] && reads.level[first] != slots.held_level[first]) begin
+            assert (!(slots.held_valid[second]
+                && slots.held_parity[second] == slots.held_parity[first]
+                && slots.held_level[second] == reads.level[first]));
+          end
         end
       end
     end
