@@ -1,17 +1,18 @@
 // The level memories alone against a copy whose level-3 memory is enabled in
 // every cycle, with the write queues' slots and tag_pending, which the miter
-// of the levels and lanes leaves out. Lane reads, commits and gather reads are
-// free and the same for both. Only the level-3 output may differ.
+// of the levels and lanes leaves out. Lane slots and reads, commits and gather
+// reads are free and the same for both. Only the level-3 output may differ.
 module formal_idle_levels
   import fru_pkg::*;
   import formal_pkg::*;
 (
-  input logic                        clk,
-  input logic                        reset_n,
-  input logic [LANES-1:0]                 read_valid,
-  input logic [LANES-1:0][1:0]            read_level,
-  input logic [LANES-1:0][DESC_BITS-1:0]  read_descriptor,
-  input level_inputs_t               levels_in
+  input logic                            clk,
+  input logic                            reset_n,
+  input lane_slots_t                     slots,
+  input logic [LANES-1:0]                read_valid,
+  input logic [LANES-1:0][1:0]           read_level,
+  input logic [LANES-1:0][DESC_BITS-1:0] read_descriptor,
+  input level_inputs_t                   levels_in
 );
 
   logic started;
@@ -28,6 +29,14 @@ module formal_idle_levels
       .reset_n                (reset_n),
       .scan_en                (1'b0),
       .phase                  (),
+      .held_valid             (slots.held_valid),
+      .held_level             (slots.held_level),
+      .held_parity            (slots.held_parity),
+      .start_request          (slots.start_request),
+      .start_level            (slots.start_level),
+      .start_grant            (),
+      .slots_held             (),
+      .levels_granted         (),
       .read_valid             (read_valid),
       .read_level             (read_level),
       .read_descriptor        (read_descriptor),
@@ -50,14 +59,19 @@ module formal_idle_levels
     );
   end
 
-  // Equal at the start, and checked from then on
+  // Equal at the start, and checked from then on, each in a block of its own
+  // as in miter.svh
 `define SAME(path) \
-  always_comb begin \
-    if (!started) assume (g_copy[0].u_levels.path == g_copy[1].u_levels.path); \
-    else assert (g_copy[0].u_levels.path == g_copy[1].u_levels.path); \
+  if (1) begin \
+    always_comb begin \
+      if (!started) assume (g_copy[0].u_levels.path == g_copy[1].u_levels.path); \
+      else copies_equal: assert (g_copy[0].u_levels.path == g_copy[1].u_levels.path); \
+    end \
   end
 
   `SAME(phase)
+  `SAME(turn)
+  `SAME(start_grant)
   `SAME(write_space)
   `SAME(tag_pending)
   `SAME(result_valid)

@@ -34,10 +34,11 @@ module formal_idle_reads
     `SAME(reads.valid[lane])
     `SAME(reads.level[lane])
     `SAME(reads.descriptor[lane])
-    `SAME(held_valid[lane])
-    `SAME(held_level[lane])
-    `SAME(issue_valid[lane])
-    `SAME(issue_level[lane])
+    `SAME(slots.held_valid[lane])
+    `SAME(slots.held_level[lane])
+    `SAME(slots.held_parity[lane])
+    `SAME(slots.start_request[lane])
+    `SAME(slots.start_level[lane])
     `SAME(g_lane[lane].u_lane.idle)
     `SAME(g_lane[lane].u_lane.fetch_request)
     `SAME(g_lane[lane].u_lane.walk_request)
@@ -69,6 +70,11 @@ module formal_idle_reads
     `SAME(g_lane[lane].u_lane.walk_cell)
     `SAME(g_lane[lane].u_lane.walk_before)
     `SAME(g_lane[lane].u_lane.remainder_offset)
+    `SAME(g_lane[lane].u_lane.record_valid)
+    `SAME(g_lane[lane].u_lane.record_stale)
+    `SAME(g_lane[lane].u_lane.record_claim)
+    `SAME(g_lane[lane].u_lane.record_target)
+    `SAME(g_lane[lane].u_lane.record_piece)
     `SAME(g_lane[lane].u_lane.upper_less_held[3:0])
     `SAME(g_lane[lane].u_lane.upper_same_held[3:0])
     `SAME(g_lane[lane].u_lane.lower_at_most_held[3:0])
@@ -80,6 +86,7 @@ module formal_idle_reads
     `SAME(g_lane[lane].u_lane.level_if_after)
     `SAME(g_lane[lane].u_lane.cursor_if_before)
     `SAME(g_lane[lane].u_lane.cursor_if_after)
+    `SAME(g_lane[lane].u_lane.bound_reached)
     `SAME(g_lane[lane].u_lane.candidate_valid)
     `SAME(g_lane[lane].u_lane.candidate_level)
     `SAME(g_lane[lane].u_lane.candidate_descriptor)
@@ -88,6 +95,7 @@ module formal_idle_reads
     `SAME(g_lane[lane].u_lane.pred0_descriptor)
     `SAME(g_lane[lane].u_lane.pred0_node)
     `SAME(g_lane[lane].u_lane.succ0_valid)
+    `SAME(g_lane[lane].u_lane.succ0_descriptor)
     `SAME(g_lane[lane].u_lane.succ0_node)
     `SAME(g_lane[lane].u_lane.pred_valid)
     `SAME(g_lane[lane].u_lane.pred_descriptor)
@@ -95,6 +103,10 @@ module formal_idle_reads
     `SAME(g_lane[lane].u_lane.pred_next_valid)
     `SAME(g_lane[lane].u_lane.pred_next)
     `SAME(g_lane[lane].u_lane.succ_valid)
+    `SAME(g_lane[lane].u_lane.bound_valid)
+    `SAME(g_lane[lane].u_lane.bound_descriptor)
+    `SAME(g_lane[lane].u_lane.bound_start8)
+    `SAME(g_lane[lane].u_lane.bound_clear)
   end
 
   // The lanes' held compares start alike as well
@@ -106,6 +118,25 @@ module formal_idle_reads
         assume (u_original.g_lane[lane].u_lane.lower_at_most_held == u_mutant.g_lane[lane].u_lane.lower_at_most_held);
       end
     end
+  end
+
+  // Where a lane takes the level-3 word, both copies read it: the output
+  // register after a lane's read of that memory, and the lane's held
+  // compares of it at the settle. They are stated for the induction, which
+  // would otherwise have to look back to the read.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_level3
+    `SAME_WHEN(u_original.u_memories.u_levels.lane_read_last[lane]
+        && u_original.levels_out.result_select[lane][4],
+        u_memories.u_levels.u_level3.g_64x28.u_macro.rd_out)
+    `SAME_WHEN(u_original.g_lane[lane].u_lane.candidate_valid
+        && u_original.levels_out.result_select[lane][4],
+        g_lane[lane].u_lane.upper_less_held[4])
+    `SAME_WHEN(u_original.g_lane[lane].u_lane.candidate_valid
+        && u_original.levels_out.result_select[lane][4],
+        g_lane[lane].u_lane.upper_same_held[4])
+    `SAME_WHEN(u_original.g_lane[lane].u_lane.candidate_valid
+        && u_original.levels_out.result_select[lane][4],
+        g_lane[lane].u_lane.lower_at_most_held[4])
   end
 
 endmodule

@@ -1,15 +1,28 @@
 // Registers of the two copies of a miter, u_original and u_mutant: equal at
-// the start, and checked from then on
+// the start, and checked from then on. Each check stands in a block of its
+// own, so that every failure is reported as copies_equal.
 `define SAME(path) \
-  always_comb begin \
-    if (!started) assume (u_original.path == u_mutant.path); \
-    else assert (u_original.path == u_mutant.path); \
+  if (1) begin \
+    always_comb begin \
+      if (!started) assume (u_original.path == u_mutant.path); \
+      else copies_equal: assert (u_original.path == u_mutant.path); \
+    end \
+  end
+
+// A register that must be equal only while a condition holds, given in
+// full with its copy's prefix
+`define SAME_WHEN(condition, path) \
+  if (1) begin \
+    always_comb begin \
+      if (started && (condition)) copies_equal: assert (u_original.path == u_mutant.path); \
+    end \
   end
 
 // What both miters of the level-3 enable compare in the level memories. The
 // level-3 output register is left out, because it differs once running.
 `define SAME_LEVELS(levels) \
   `SAME(levels.phase) \
+  `SAME(levels.turn) \
   `SAME(levels.write_space) \
   `SAME(levels.level0_read_ready) \
   `SAME(levels.level0_result) \
