@@ -154,6 +154,7 @@ class Bench {
   Key refused_key[kRefused];
   bool refusing[64] = {};
   unsigned fresh = 1536, list0 = 0, list1 = 0;
+  unsigned shown_cells[3] = {1536, 0, 0};
   std::vector<unsigned> descriptors;
   int queue_used = 0;
   int queue_limit = kQueue;
@@ -490,9 +491,14 @@ class Bench {
     dut.enable = enable;
     dut.timeout = timeout;
     dut.tick_cycles = tick_cycles;
-    dut.cells_available_fresh = fresh;
-    dut.cells_available_list0 = list0;
-    dut.cells_available_list1 = list1;
+    // The free list shows a reserve in its counts in the cycle after the
+    // reserve pulse, which comes with the verdict
+    dut.cells_available_fresh = shown_cells[0];
+    dut.cells_available_list0 = shown_cells[1];
+    dut.cells_available_list1 = shown_cells[2];
+    shown_cells[0] = fresh;
+    shown_cells[1] = list0;
+    shown_cells[2] = list1;
     dut.descriptor_offer_valid = descriptors.size() > kReserve;
     dut.descriptor_offer = descriptors.empty() ? 0 : descriptors.back();
     dut.queue_space = queue_used < queue_limit;
@@ -1557,6 +1563,36 @@ void scan_race_case(Bench& bench) {
   bench.reset();
 }
 
+// Few cells and one header every 3 cycles: each verdict must see the cells
+// that the one before reserved, which the free list shows a cycle after the
+// reserve
+void scarce_cells_case(Bench& bench) {
+  bench.reset();
+  bench.tick_cycles = 100000;
+  bench.timeout = 4000;
+  std::vector<Key> pool = make_pool(0, 0, 0, 24);
+  unsigned long before = bench.tally["drop 2"];
+  for (int round = 0; round < 6; round++) {
+    bench.replenish();
+    bench.fresh = pick(4, 12);
+    bench.list0 = pick(0, 8);
+    bench.list1 = pick(0, 8);
+    bench.max_gap = 2;
+    bench.fixed_gap = true;
+    for (int i = 0; i < 12; i++) {
+      Header h = fragment(pool[pick(0, 23)]);
+      h.payload_bytes = static_cast<unsigned>(pick(40, 180));
+      bench.send(h);
+    }
+    bench.drain();
+    bench.fixed_gap = false;
+    bench.settle(false);
+  }
+  printf("lookup: headers every 3 cycles with few cells, %lu dropped for cells\n",
+         bench.tally["drop 2"] - before);
+  if (bench.tally["drop 2"] == before) bench.miss("no header short of cells");
+}
+
 // With more insert jobs outstanding than the lookup can track, the next
 // insert waits for a release and is then decided as usual
 void job_limit_case(Bench& bench) {
@@ -1631,6 +1667,7 @@ int main(int argc, char** argv) {
     mixed_fold_case(bench);
     reuse_race_case(bench);
     scan_race_case(bench);
+    scarce_cells_case(bench);
     for (int e = 0; e < episodes; e++) random_episode(bench, 150);
   }
 
