@@ -47,6 +47,7 @@ for case in shuffled interleaved overlap_v4; do
 done
 
 awk '
+  /^level restart:/ { restarts += $3; if ($5 > restart_worst) restart_worst = $5 }
   /^level step:/ {
     level = $4; steps[level] += $6; if ($8 > worst[level]) worst[level] = $8
     down[level] += $10; if ($12 > down_worst[level]) down_worst[level] = $12
@@ -60,6 +61,7 @@ awk '
       if (steps[level] == 0) { print "FAIL: no search step measured on level " level; status = 1 }
       else if (worst[level] > 2) { print "FAIL: a level " level " step takes " worst[level] " cycles, over the 2-cycle bound"; status = 1 }
     }
+    printf "searches started again for the same piece: %d, at most %d cycles after the last read of the search before\n", restarts, restart_worst
     if (status == 0) print "level step: every level within 2 cycles"
     exit status
   }' "$build/run.log"
