@@ -181,14 +181,13 @@ Reassembly
 
 A fragment whose key has a live context joins that datagram. A fragment with
 a new key gets a new context, when its set has room. Contexts are held in 64
-sets of 4. The set and an 8-bit signature come from the 32-bit fold
-``h`` of the key, the exclusive OR of its nine 32-bit words (an IPv4 key
-stands in bits 87 to 0, as source 87:56, destination 55:24, protocol 23:16
-and identification 15:0; an IPv6 key as source 287:160, destination 159:32
-and identification 31:0)::
+sets of 4. The set comes from the 32-bit fold ``h`` of the key, the
+exclusive OR of its nine 32-bit words (an IPv4 key stands in bits 87 to 0,
+as source 87:56, destination 55:24, protocol 23:16 and identification 15:0;
+an IPv6 key as source 287:160, destination 159:32 and identification
+31:0)::
 
-    set       = h[5:0]  ^ h[21:16]
-    signature = h[15:8] ^ h[31:24]
+    set = h[5:0] ^ h[21:16]
 
 Each fragment is stored, with its payload, and the datagram's fragments are
 kept sorted by offset. The datagram is complete when the last fragment (MF or M

@@ -178,6 +178,27 @@ insert unit bench, the reset check and a Yosys reading of the engine in the
 bench (``workload``, ``train,outoforder`` and
 ``signatures,interleaved,searches,sharedsig``) pass.
 
+The level step check (``tests/latency/level_step.sh``) failed in every CI
+run from the level slots on, at level 0 with 39 cycles, and the CI
+rehearsals of 03e5dca and 040c039 were read wrongly as passing it. Its
+monitor took any two reads of a lane for the same descriptor and piece
+start as one step, so the first read of a search again, after an apply
+changed a node that the search had found or after a start that waited for
+its slot, counted as a step. A search now begins at the lane's
+``cursor_start``, and the gap to the first read of the next search of the
+same piece is reported apart (6427466):
+
+.. code-block:: text
+
+   level 0: 804 steps, at most 2 cycles from read address to next address
+   level 1: 311 steps, at most 2 cycles from read address to next address (641 moves down, at most 43 cycles)
+   level 2: 125 steps, at most 2 cycles from read address to next address (482 moves down, at most 14 cycles)
+   level 3: 58 steps, at most 2 cycles from read address to next address (304 moves down, at most 7 cycles)
+   searches started again for the same piece: 50, at most 306 cycles after the last read of the search before
+
+The broken copy, with one extra stage on the read data, still fails on
+every level (27, 24, 18 and 12 cycles).
+
 Not run or open
 ---------------
 
