@@ -199,12 +199,27 @@ same piece is reported apart (6427466):
 The broken copy, with one extra stage on the read data, still fails on
 every level (27, 24, 18 and 12 cycles).
 
+``make formal`` now proves the level slots in place of the lanes' fixed
+phases: no two lanes read one level memory in a cycle (``slots``, induction
+at depth 3), with two bad inputs, a start granted a held slot and a move
+down into a slot just granted to a start, that fail. Its claim proofs run
+on the new engine, and the miters show again that the level-3 memory's
+idle-cycle enable and the write queues' clock-gate terms change no output.
+On f915181 all 13 runs passed as expected in 25 minutes:
+
+.. code-block:: text
+
+   PASS slots: PASS as expected, 79 s
+   PASS slots_demo: FAIL as expected, 6 s (failed assertion formal_slots._witness_.check_856 at fru_insert_levels.sv:167.9-170.99 step 6)
+   PASS slots_down_demo: FAIL as expected, 6 s (failed assertion formal_slots._witness_.check_1141 at fru_insert_levels.sv:167.9-170.99 step 6)
+   PASS idle_levels: PASS as expected, 408 s
+   PASS idle_reads: PASS as expected, 674 s
+   formal: all 13 passed
+
 Not run or open
 ---------------
 
 The three mends change the architecture and were not reviewed apart from
-their design. ``make formal`` was written for the lanes' fixed phases and
-ranks, and its proofs have not yet been brought to the level slots. The
-scratch cases above are not in the bench. The per-lane cycles of a search
+their design. The scratch cases above are not in the bench. The per-lane cycles of a search
 were not measured on the mended RTL, so the plan's lane table gives the
 steps, not a measurement.
