@@ -203,8 +203,10 @@ every level (27, 24, 18 and 12 cycles).
 phases: no two lanes read one level memory in a cycle (``slots``, induction
 at depth 3), with two bad inputs, a start granted a held slot and a move
 down into a slot just granted to a start, that fail. Its claim proofs run
-on the new engine, and the miters show again that the level-3 memory's
-idle-cycle enable and the write queues' clock-gate terms change no output.
+on the new engine and show that a claimed write-queue slot is never in
+use, so the slot clock gate's ``!slot_valid`` term (mutant 26) changes
+nothing. Its miters show that the level-3 memory's enable in idle cycles
+(mutant 106) changes no output of the level memories or the search stage.
 On f915181 all 13 runs passed as expected in 25 minutes:
 
 .. code-block:: text
