@@ -18,6 +18,19 @@ found.
      - 221,041 cells, 67,726 um2 (run 028: 212,789 and 66,383)
    * - Floorplan
      - 73,125 um2 of instances, 56.9% of the core fixed at RTL freeze
+   * - Global placement
+     - 241,967 cells, -168.7 ps worst setup, 1,920 failing endpoints (run
+       028: -160.8 ps, 1,345)
+   * - Placement after repair
+     - 242,692 cells, +0.2 ps worst setup (run 028: -2.5 ps)
+   * - Clock tree and hold repair
+     - 270,285 cells, 43,062 buffers, -46.0 ps worst setup over 1,333
+       endpoints, -0.2 ps worst hold (run 028: -51.5 ps over 932, +6.0 ps)
+   * - Global route
+     - no overflow; -122.9 ps before repair, -30.5 ps after the hold repair
+       and legalisation, then -1.5 ps over 3 endpoints, hold +7.0 ps, 69
+       slew misses left for the ECO (run 028: -35.8 ps over 70 endpoints,
+       hold -7.3 ps)
 
 Not run or open
 ---------------
