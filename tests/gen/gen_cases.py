@@ -1673,6 +1673,31 @@ def run_passthrough(case):
     case.settle()
     case.idle_state()
 
+    case.scenario("a datagram's fragments held in the insert queue behind pass-through packets, "
+                  "then inserted in order")
+    # With the egress held, the gather's queues and the insert engine's
+    # retire queue take about 54 pass-through jobs before the engine stops,
+    # so the fragments behind them wait in the insert queue, up to its
+    # slot 19. They must still be inserted one after another once the
+    # egress runs again. The core reset clears the counts that the first
+    # scenario leaves open.
+    case.reset_core()
+    case.wait(10)
+    case.tready(0)
+    source, destination = rng.getrandbits(32), rng.getrandbits(32)
+    for index in range(56):
+        packet = fm.ipv4_packet(source, destination, 17, index, 0, False, fm.pattern(40, index))
+        assert case.send(packet, gap=4) == "PASS_UNSUPPORTED"
+    flow = new_flow(rng, False)
+    for _, _, packet in datagram(flow, [80] * 18, rng.getrandbits(16)):
+        assert case.send(packet, gap=4) == "INSERTED"
+    case.wait_ingress()
+    case.wait(100)
+    case.tready(1)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 def run_padding(case):
     rng = case.random
@@ -2191,6 +2216,41 @@ def run_searches(case):
         case.scenario("a search in lane 6 while lanes 0 to 5 search, %d idle cycles behind them, "
                       "held to its latency" % gap)
         lane_six_search(case, gap, limit)
+
+    case.scenario("a last fragment searched in lane 7 beside an older job while lanes 0 to 6 search, "
+                  "and a late duplicate behind it")
+    # Six datagrams of 56 fragments keep lanes 0 to 5 busy with a search for
+    # the hole at fragment 50, and 20 new keys behind them take most of the
+    # engine's cache, so that the first of those searches fetch their words
+    # from bank C. The seventh datagram's hole piece goes to lane 6 and its
+    # last fragment, which completes it, to lane 7 beside it. The repeated
+    # bytes of fragment 10 then come after the completing fragment, so they
+    # are a late duplicate.
+    busy = [new_flow(rng, False) for _ in range(6)]
+    for flow in busy:
+        send_pieces(case, flow, [search_piece(56, index) for index in range(56) if index != 50], gap=(0, 0))
+    target = new_flow(rng, False)
+    pieces = [search_piece(40, index) for index in range(39) if index != 36]
+    send_pieces(case, target, pieces + [(104 * 36 + 24, 104 * 37, True)], gap=(0, 0))
+    others = [new_flow(rng, False) for _ in range(20)]
+    for flow in others:
+        send_pieces(case, flow, [(0, 104, True)], gap=(0, 0))
+    case.settle()
+
+    for flow in busy:
+        send_pieces(case, flow, [(104 * 50, 104 * 50 + 24, True)], gap=(0, 0))
+    outcomes = send_pieces(case, target, [(104 * 36, 104 * 36 + 24, True), search_piece(40, 39), (1040, 1064, True)],
+                           gap=(0, 0))
+    assert outcomes == ["INSERTED", "INSERTED", "DROP_LATE"], outcomes
+    case.settle()
+
+    for flow in others:
+        send_pieces(case, flow, [(104, 150, False)], gap=(0, 0))
+    for flow in busy:
+        send_pieces(case, flow, [(104 * 50 + 24, 104 * 51, True)], gap=(0, 0))
+    case.settle()
+    case.counters()
+    case.idle_state()
 
 
 def run_freelists(case):
