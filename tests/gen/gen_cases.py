@@ -2328,6 +2328,37 @@ def run_sharedsig(case):
     case.counters()
     case.idle_state()
 
+    case.scenario("three sets of four IPv4 keys with one whole fold each, 1,600-byte datagrams of "
+                  "100-byte fragments in turn, back to back")
+    groups = []
+    while len(groups) < 3:
+        flows = same_fold(case, 4)
+        if all(flows[0].set_index != group[0].set_index for group in groups):
+            groups.append(flows)
+    datagrams = [datagram(flow, [80] * 20, rng.getrandbits(16)) for group in groups for flow in group]
+    for index in range(20):
+        for fragments in datagrams:
+            assert case.send(fragments[index][2], pace=False) == "INSERTED"
+    check_drops(case)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def same_fold(case, count):
+    """IPv4 flows whose keys share the whole 32-bit fold.
+
+    Destination bits 23:8 and the identification stand in the same fold
+    bits, so changing both by one value leaves the fold as it was.
+    """
+    first = new_flow(case.random, False)
+    flows = [first]
+    for change in case.random.sample(range(1, 1 << 16), count - 1):
+        flows.append(Flow(False, first.source, first.destination ^ (change << 8),
+                          first.identification ^ change, first.protocol))
+    assert len({fm.fold(flow.key) for flow in flows}) == 1
+    return flows
+
 
 def shuffled_in_turn(rng, count, number):
     """IPv6 datagrams of 104-byte fragments, each shuffled, fragment k of each in turn."""
