@@ -1608,6 +1608,34 @@ def run_admission(case):
     case.idle_state()
     configure_timeout(case, 0xF423F, 0x3E8)
 
+    case.scenario("two fragments decided 3 cycles apart with cells left for the first alone")
+    # A held datagram leaves 40 never-used cells. An IPv6 fragment decided at
+    # its fourth beat, and an IPv4 one right behind it, have their verdicts 3
+    # cycles apart, the closest that the lookup gives. The first takes 2
+    # cells, so the second, which needs 40, must be dropped.
+    case.reset_core()
+    case.wait(10)
+    held = new_flow(rng, False)
+    offset = 8
+    for cells in [132] * 7 + [60]:
+        fragment = piece_packet(held, offset, offset + 64 * cells, True, rng.getrandbits(16))
+        assert case.send(fragment, pace=False) == "INSERTED"
+        offset += 64 * cells
+    case.wait_ingress()
+    case.wait(20)
+    case.read(fm.ADDRESS_CELLS_FREE, 40)
+    first = piece_packet(new_flow(rng, True), 8, 88, True, rng.getrandbits(16))
+    assert len(first) == 128
+    assert case.send(first, gap=4) == "INSERTED"
+    second = piece_packet(new_flow(rng, False), 8, 8 + 64 * 40, True, rng.getrandbits(16))
+    assert case.send(second, pace=False) == "DROP_NO_CELLS"
+    case.wait_ingress()
+    case.wait(200)
+    case.counters()
+    case.read(fm.ADDRESS_CELLS_FREE, 38)
+    case.reset_core()
+    case.wait(10)
+
 
 def twin(rng, flow, ipv6):
     """A new flow in the set of another and with its signature."""
