@@ -143,6 +143,33 @@ deep queue that reaches the drawn slot. Survivor 26 is the write queue
 clock-gate mutation that ``make formal`` proved to change no output on the
 earlier engine.
 
+Three more scenarios answer survivors 3, 11 and 107 (c65d43b, fa71b81).
+In ``passthrough``, 56 pass-through packets behind a held egress stop the
+insert engine, so that 18 fragments of one datagram wait in insert queue
+slots 2 to 19. With slot 16's take compare lost (11), that slot's job
+starts a cycle behind the one before it and the datagram never leaves.
+In ``searches``, a hole piece and the completing last fragment of one
+datagram search in lanes 6 and 7 while lanes 0 to 5 search, and a repeated
+fragment follows. With lane 7's last fragment not kept to itself (3), the
+repeat is linked into the completed datagram, which leaves twice. In
+``admission``, an IPv6 fragment of 2 cells and an IPv4 fragment of 40
+cells are decided 3 cycles apart with 40 never-used cells left. With the
+never-used count sampled a cycle early (107), the second is admitted too
+and ``CELLS_FREE`` reads 0x7FE. ``sharedsig`` also sends keys four to a
+set that share their whole fold (6964b08). At fa71b81 the group caught 29
+of 30 and 19 of 20 (940 s)::
+
+    PASS  mutants      2 of 2 items passed, 940 s
+            note: survivor 26 (all): rtl/fru_insert_write_queue.sv:120: ...
+            note: survivor 106 (control): rtl/fru_insert_levels.sv:295: u_insert.u_levels.u_level3.enable stuck at 1
+
+Survivor 106 changes no output. The level-3 memory then also reads in
+cycles in which it was idle, but its write pin still comes from the write
+queue's pop, which implies the enable. A lane takes a result, and the
+offset compare at the memory's output, only in the cycle after its own read
+of that memory, so the extra reads reach no register. The command sets such
+a mutant aside when its analysis finishes, which it does not on this design.
+
 Unit timing at SS (``scripts/unit_timing``, 150 ps margin):
 
 .. list-table::
