@@ -1608,6 +1608,34 @@ def run_admission(case):
     case.idle_state()
     configure_timeout(case, 0xF423F, 0x3E8)
 
+    case.scenario("two fragments decided 3 cycles apart with cells left for the first alone")
+    # A held datagram leaves 40 never-used cells. An IPv6 fragment decided at
+    # its fourth beat, and an IPv4 one right behind it, have their verdicts 3
+    # cycles apart, the closest that the lookup gives. The first takes 2
+    # cells, so the second, which needs 40, must be dropped.
+    case.reset_core()
+    case.wait(10)
+    held = new_flow(rng, False)
+    offset = 8
+    for cells in [132] * 7 + [60]:
+        fragment = piece_packet(held, offset, offset + 64 * cells, True, rng.getrandbits(16))
+        assert case.send(fragment, pace=False) == "INSERTED"
+        offset += 64 * cells
+    case.wait_ingress()
+    case.wait(20)
+    case.read(fm.ADDRESS_CELLS_FREE, 40)
+    first = piece_packet(new_flow(rng, True), 8, 88, True, rng.getrandbits(16))
+    assert len(first) == 128
+    assert case.send(first, gap=4) == "INSERTED"
+    second = piece_packet(new_flow(rng, False), 8, 8 + 64 * 40, True, rng.getrandbits(16))
+    assert case.send(second, pace=False) == "DROP_NO_CELLS"
+    case.wait_ingress()
+    case.wait(200)
+    case.counters()
+    case.read(fm.ADDRESS_CELLS_FREE, 38)
+    case.reset_core()
+    case.wait(10)
+
 
 def twin(rng, flow, ipv6):
     """A new flow in the set of another and with its signature."""
@@ -1671,6 +1699,31 @@ def run_passthrough(case):
     for packet in endings:
         assert case.send(packet, gap=4) == "INSERTED"
     case.settle()
+    case.idle_state()
+
+    case.scenario("a datagram's fragments held in the insert queue behind pass-through packets, "
+                  "then inserted in order")
+    # With the egress held, the gather's queues and the insert engine's
+    # retire queue take about 54 pass-through jobs before the engine stops,
+    # so the fragments behind them wait in the insert queue, up to its
+    # slot 19. They must still be inserted one after another once the
+    # egress runs again. The core reset clears the counts that the first
+    # scenario leaves open.
+    case.reset_core()
+    case.wait(10)
+    case.tready(0)
+    source, destination = rng.getrandbits(32), rng.getrandbits(32)
+    for index in range(56):
+        packet = fm.ipv4_packet(source, destination, 17, index, 0, False, fm.pattern(40, index))
+        assert case.send(packet, gap=4) == "PASS_UNSUPPORTED"
+    flow = new_flow(rng, False)
+    for _, _, packet in datagram(flow, [80] * 18, rng.getrandbits(16)):
+        assert case.send(packet, gap=4) == "INSERTED"
+    case.wait_ingress()
+    case.wait(100)
+    case.tready(1)
+    case.settle()
+    case.counters()
     case.idle_state()
 
 
@@ -2192,6 +2245,41 @@ def run_searches(case):
                       "held to its latency" % gap)
         lane_six_search(case, gap, limit)
 
+    case.scenario("a last fragment searched in lane 7 beside an older job while lanes 0 to 6 search, "
+                  "and a late duplicate behind it")
+    # Six datagrams of 56 fragments keep lanes 0 to 5 busy with a search for
+    # the hole at fragment 50, and 20 new keys behind them take most of the
+    # engine's cache, so that the first of those searches fetch their words
+    # from bank C. The seventh datagram's hole piece goes to lane 6 and its
+    # last fragment, which completes it, to lane 7 beside it. The repeated
+    # bytes of fragment 10 then come after the completing fragment, so they
+    # are a late duplicate.
+    busy = [new_flow(rng, False) for _ in range(6)]
+    for flow in busy:
+        send_pieces(case, flow, [search_piece(56, index) for index in range(56) if index != 50], gap=(0, 0))
+    target = new_flow(rng, False)
+    pieces = [search_piece(40, index) for index in range(39) if index != 36]
+    send_pieces(case, target, pieces + [(104 * 36 + 24, 104 * 37, True)], gap=(0, 0))
+    others = [new_flow(rng, False) for _ in range(20)]
+    for flow in others:
+        send_pieces(case, flow, [(0, 104, True)], gap=(0, 0))
+    case.settle()
+
+    for flow in busy:
+        send_pieces(case, flow, [(104 * 50, 104 * 50 + 24, True)], gap=(0, 0))
+    outcomes = send_pieces(case, target, [(104 * 36, 104 * 36 + 24, True), search_piece(40, 39), (1040, 1064, True)],
+                           gap=(0, 0))
+    assert outcomes == ["INSERTED", "INSERTED", "DROP_LATE"], outcomes
+    case.settle()
+
+    for flow in others:
+        send_pieces(case, flow, [(104, 150, False)], gap=(0, 0))
+    for flow in busy:
+        send_pieces(case, flow, [(104 * 50 + 24, 104 * 51, True)], gap=(0, 0))
+    case.settle()
+    case.counters()
+    case.idle_state()
+
 
 def run_freelists(case):
     rng = case.random
@@ -2267,6 +2355,37 @@ def run_sharedsig(case):
     case.settle()
     case.counters()
     case.idle_state()
+
+    case.scenario("three sets of four IPv4 keys with one whole fold each, 1,600-byte datagrams of "
+                  "100-byte fragments in turn, back to back")
+    groups = []
+    while len(groups) < 3:
+        flows = same_fold(case, 4)
+        if all(flows[0].set_index != group[0].set_index for group in groups):
+            groups.append(flows)
+    datagrams = [datagram(flow, [80] * 20, rng.getrandbits(16)) for group in groups for flow in group]
+    for index in range(20):
+        for fragments in datagrams:
+            assert case.send(fragments[index][2], pace=False) == "INSERTED"
+    check_drops(case)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def same_fold(case, count):
+    """IPv4 flows whose keys share the whole 32-bit fold.
+
+    Destination bits 23:8 and the identification stand in the same fold
+    bits, so changing both by one value leaves the fold as it was.
+    """
+    first = new_flow(case.random, False)
+    flows = [first]
+    for change in case.random.sample(range(1, 1 << 16), count - 1):
+        flows.append(Flow(False, first.source, first.destination ^ (change << 8),
+                          first.identification ^ change, first.protocol))
+    assert len({fm.fold(flow.key) for flow in flows}) == 1
+    return flows
 
 
 def shuffled_in_turn(rng, count, number):
