@@ -57,7 +57,7 @@ never signed off. The function rows are release 1.2's.
 | Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 03e5dca |
 | Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of 03e5dca |
 | Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of 03e5dca |
-| Level step | 2 cycles at most | 2 cycles along every level; a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency`, CI rehearsal of 03e5dca |
+| Level step | 2 cycles at most | 2 cycles along every level (804, 311, 125 and 58 steps on levels 0 to 3); a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency` at 6427466 |
 | Setup slack, SS / TT / FF | 0 or better | -58.7 / -31.2 / -17.4 ps (`rst_n` only; every other endpoint +3.0 ps or better at SS) | 023 |
 | Hold slack, SS / TT / FF | 0 or better | -35.3 / -31.0 / -28.8 ps (`rst_n` only) | 023 |
 | Slew, capacitance, fanout | within the kit's limits | pass at every corner | 023 |
@@ -70,7 +70,7 @@ never signed off. The function rows are release 1.2's.
 | DRC, LVS | no class beyond a stock block's | pass | 023 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
 | Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of 03e5dca |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off command at 904c30f (RTL of 03e5dca) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command at b7c6f03 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
 
 Closed: the specification, plan, review (rows up to M26, P1 to P3) and
@@ -86,15 +86,22 @@ Open:
 - SIGNOFF PASS. Release 1.2's layout (run 030) started from synthesis
   at c4ae071 and has not reached the sign-off command, the hand-off views
   or the own checks. `signoff/pending` lists `slack`.
-- Mutants: survivors 3 (a last fragment not kept to its lane) and 11 (a
-  queue slot's blocked term) have no test that catches them. Survivors 26
-  (a level-2 write queue slot's clock-gate enable without its
-  `!slot_valid` term) and 106 (the level-3 memory enabled in idle cycles)
-  are the mutations that `make formal` proved to change no output on the
-  earlier engine. Mutants 0, 23 and 25 are caught only by the `searches`
-  test's latency limits.
-- `make formal` was written for search lanes tied to a phase and a rank,
-  and has not been run on the level slots.
+- Mutants: survivors 26 (a level-2 write queue slot's clock-gate enable
+  without its `!slot_valid` term) and 106 (the level-3 memory enabled in
+  idle cycles) change no output, as `make formal`'s claim proofs and
+  idle-read miters show on the current engine, but they stay survivors
+  of the sign-off command. Mutants 0, 23 and 25 are caught only by the
+  `searches` test's latency limits, and mutants 3, 11 and 107 by
+  scenarios whose timing the bench cannot confirm from the ports, so a
+  later RTL change can leave them passing without reaching the drawn case.
+- A pass-through packet's padding pops reach the never-used cell count
+  about 3 cycles late. By reasoning only, not simulated: if such a pop is
+  in flight while two verdicts 3 cycles apart take the last never-used
+  cells, the second may not see it, and admission can commit one cell more
+  than is left.
+- The lookup still writes the 32 low key bits of an IPv6 key (`key_rest`)
+  into bank C, where nothing reads them now that contexts match by fold
+  tags and the key.
 - The three mends of runs/029 change the architecture and were not
   reviewed apart from their design (review rows P1 to P3).
 - A move down between skip-list levels waits up to 43 cycles for its
