@@ -31,10 +31,27 @@ found.
        and legalisation, then -1.5 ps over 3 endpoints, hold +7.0 ps, 69
        slew misses left for the ECO (run 028: -35.8 ps over 70 endpoints,
        hold -7.3 ps)
+   * - Detailed route
+     - 0 markers, 0 antenna violations, 0 unrouted nets after 5 rounds
+       (107,968, 17,287, 13,307, 7 and 0 markers), 75 minutes on 12
+       threads, 33.9 GB peak
+   * - Extraction before the ECO
+     - -77.9 ps worst setup at SS, -7.3 ps worst hold at FF, 752 slew and
+       6 capacitance misses (run 028: -44.9 ps, -13.6 ps, 584 and 4)
+   * - ECO placement
+     - 358 nets over the slew limit, 489 buffers; 3,716 cells new, resized
+       or moved, 7,626 nets given new global routes and 269,440 left to
+       route from their guides
+
+Global route read -1.5 ps, and the first extraction of the routed
+database -77.9 ps, against run 028's gap of about 9 ps (-35.8 to -44.9). The paths behind that
+gap were not read in this run.
 
 Not run or open
 ---------------
 
-The run had reached global placement when this record was written. The
-stages after it, the sign-off command, the hand-off views and the own
-checks have not run on release 1.2's final RTL.
+The run had reached the ECO's detailed route when this record was written.
+The ECO's result, the threshold swap, the final stage and its GDS, the
+sign-off command, the hand-off views and the own checks have not run on
+release 1.2's final RTL. The stages are kept in the build folder, and a
+stage is redone only when its inputs' content changes.

@@ -648,3 +648,33 @@ the stage does not give.
      - n/a
      - 67,726
      - 030
+   * - cts-030
+     - c4ae071
+     - placement, clock trees and their repair
+     - -46.0
+     - -16,573
+     - -0.2
+     - n/a
+     - n/a
+     - 80,274
+     - 030
+   * - gr-030
+     - c4ae071
+     - global route, setup, hold and a second setup repair
+     - -1.5
+     - -2
+     - +7.0
+     - 0
+     - n/a
+     - 80,630
+     - 030
+   * - route-030
+     - c4ae071
+     - detailed route, extracted for the ECO
+     - -77.9
+     - n/a
+     - -7.3
+     - n/a
+     - 0
+     - 80,630
+     - 030
