@@ -621,8 +621,8 @@ these changes were merged, and M26 from the same review.
        level, and the plan says that a move down can wait. If the move
        down counts as a step, the bound is not met.
      - ``tests/latency/level_step.sh`` (moves down at most 43, 14 and 7
-       cycles on levels 1 to 3 with level slots, CI rehearsal of 03e5dca;
-       28, 24 and 24 with lanes tied to a phase, at 8c1be67)
+       cycles on levels 1 to 3 with level slots, at 6427466; 28, 24 and 24
+       with lanes tied to a phase, at 8c1be67)
      - Open
    * - M17
      - The lane budget gave 4 to 6 search steps and 16 to 20 cycles, but
@@ -761,8 +761,9 @@ hints of rows M1 and M3 are gone with the mend of P2.
        header are the ways whose fold equals its own, and an IPv6 key is
        settled by banks A and B alone. A header reads all its candidates,
        one a cycle, whatever their number. The hints are gone.
-     - ``sharedsig`` (98 fragments lost before the mend); lookup unit
-       bench, 64 keys four of a fold in 16 sets
+     - ``sharedsig`` (98 fragments lost before the mend), with keys four
+       to a set of one whole fold in three sets; lookup unit bench, 64 keys
+       four of a fold in 16 sets
      - Fixed
    * - P3
      - Out-of-order fragments of many datagrams fell below one insert
@@ -775,5 +776,6 @@ hints of rows M1 and M3 are gone with the mend of P2.
        context searches beside the first and is linked after it, and a
        lane is freed once its commit is granted.
      - ``outoforder`` (15 fragments lost before the mend); insert unit
-       bench
+       bench; ``make formal`` proves that no two lanes read one level
+       memory in a cycle (``slots``)
      - Fixed
