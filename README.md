@@ -34,13 +34,18 @@ its key's whole fold, and a header reads all its candidates), and
 out-of-order inserts of many datagrams (the search lanes take level slots,
 and two searches of one datagram can run at once). Each fault has a bench
 test that fails on the RTL before its mend, and all 12 bench runs pass (24
-tests; CI rehearsal of 03e5dca).
+tests; CI rehearsal of 334d6e4).
 
 Release 1.2's layout is run 030, from synthesis at c4ae071 (221,041
-cells). It has not reached the sign-off command. Run 028, of the RTL
-before the three mends, ran to a final GDS and showed that the ECO had
-timed 278 nets without their wires (runs/028); the flow now keeps every
-net's name apart from the instances'.
+cells). Its global route met setup within 1.5 ps with no overflow, and
+its detailed route ended with no marker, but the first extraction of the
+routed database read -77.9 ps at SS, and the ECO's route was still
+running when these figures were taken (runs/030). It has not reached the
+final stage or the sign-off command. Run 028, of the RTL before the three
+mends, ran to a final GDS and showed that the ECO had timed 278 nets
+without their wires (runs/028); the flow now keeps every net's name apart
+from the instances'. No ECO or metal-change script of an earlier layout
+stands outside the flow: the ECO is a stage of it.
 
 Until release 1.2 is signed off, the layout rows of the table below are
 release 1.0's, from run 023 and from `make signoff` in a clean checkout
@@ -52,11 +57,11 @@ never signed off. The function rows are release 1.2's.
 |---|---|---|---|
 | Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 221,041 | 023; 030 synthesis |
 | Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 fills 56.9% of the same core at its floorplan | 023; 030 floorplan |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 03e5dca |
-| Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 03e5dca |
-| Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 03e5dca |
-| Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of 03e5dca |
-| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of 03e5dca |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 334d6e4 |
+| Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 334d6e4 |
+| Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 334d6e4 |
+| Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of 334d6e4 |
+| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of 334d6e4 |
 | Level step | 2 cycles at most | 2 cycles along every level (804, 311, 125 and 58 steps on levels 0 to 3); a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency` at 6427466 |
 | Setup slack, SS / TT / FF | 0 or better | -58.7 / -31.2 / -17.4 ps (`rst_n` only; every other endpoint +3.0 ps or better at SS) | 023 |
 | Hold slack, SS / TT / FF | 0 or better | -35.3 / -31.0 / -28.8 ps (`rst_n` only) | 023 |
@@ -69,23 +74,28 @@ never signed off. The function rows are release 1.2's.
 | Routing | M1 to M7, bands clear | 0 opens of 212,835 nets, 0 shorts, M7 use 54.6% of allocated tracks | 023 |
 | DRC, LVS | no class beyond a stock block's | pass | 023 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
-| Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of 03e5dca |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command at b7c6f03 |
+| Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of 334d6e4 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command, CI rehearsal of 334d6e4 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
 
 Closed: the specification, plan, review (rows up to M26, P1 to P3) and
 integration notes in `doc/`; release 1.2's RTL as a function, whose 24
 bench tests in 12 runs, unit benches, gather latency and level step
-checks and coverage pass (runs/029, CI rehearsal of 03e5dca); release
+checks, coverage and the mutants group pass (runs/029, CI rehearsal of
+334d6e4), and `make formal` proves the level slots and the claim rules
+(13 runs at f915181); release
 1.0's layout, with every layout, electrical and functional sign-off group
 but `slack` passing, its own checks and its hand-off views read back with
 no difference (runs/023).
 
 Open:
 
-- SIGNOFF PASS. Release 1.2's layout (run 030) started from synthesis
-  at c4ae071 and has not reached the sign-off command, the hand-off views
-  or the own checks. `signoff/pending` lists `slack`.
+- SIGNOFF PASS. Release 1.2's layout (run 030, from synthesis at
+  c4ae071) is in its ECO stage and has not reached the final stage, the
+  sign-off command, the hand-off views or the own checks. Its routed
+  database read -77.9 ps of setup at SS before the ECO, against -1.5 ps
+  at global route, and the paths behind that gap have not been read.
+  `signoff/pending` lists `slack`.
 - Mutants: survivors 26 (a level-2 write queue slot's clock-gate enable
   without its `!slot_valid` term) and 106 (the level-3 memory enabled in
   idle cycles) change no output, as `make formal`'s claim proofs and
