@@ -118,8 +118,8 @@ Open:
   slot (review row M16). Steps along a level take 2.
 - The `searches` test's limits are one cycle over the design's own
   latency, not a figure of the specification.
-- The bench takes about 110 s, over the 40 s that the sign-off command
-  asks for all runs together.
+- The bench takes about 95 s (93.4 s at b7c6f03), over the 40 s that
+  the sign-off command asks for all runs together.
 - Before layout, `scripts/unit_timing` gives the free list 117.0 ps, the
   crossbar 128.8 ps and the insert engine 49.0 ps (port path) and 59.7 ps
   (between registers) of slack, under its 150 ps margin.
