@@ -71,6 +71,16 @@ an empty home, run by ``.ci/run``. Times are wall times.
      - 588 s
      - 116 s
      - 943 s
+   * - 334d6e4
+     - 10 (``taskset``, empty environment and home), beside run 030's ECO route on 12 threads
+     - 25 min 24 s
+     - 764 s
+     - 99 s
+     - 1,523 s
 
 CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
-1,315 s.
+1,315 s. The rehearsals of 03e5dca and 040c039 failed in ``ci-own``, where
+the level step check counted the first read of a search again as a step,
+and CI's machine failed the landing of 040c039 the same way after 1,116 s.
+The rehearsal of 334d6e4 took longer than the others because the ECO's
+route held 12 of the machine's 15 cores.
