@@ -44,14 +44,38 @@ found.
        route from their guides
 
 Global route read -1.5 ps, and the first extraction of the routed
-database -77.9 ps, against run 028's gap of about 9 ps (-35.8 to -44.9). The paths behind that
-gap were not read in this run.
+database -77.9 ps, against run 028's gap of about 9 ps (-35.8 to -44.9).
+We read the worst paths at SS on the routed database with the ECO's own
+extraction, in an OpenROAD session of the flow's setup that loaded
+``5_route.odb``, called ``read_parasitics 5_eco_routed`` of
+``flow/eco_common.tcl`` and ran ``report_checks -path_delay max -corner
+slow``. TNS is -2,268.3 ps. The worst endpoints are in the lookup:
+
+.. code-block:: text
+
+   u_lookup.u_refused.hit[3]$_DFFE_PP_/D           -77.9 (VIOLATED)
+   u_lookup.found[0]$_SDFF_PN0_/D                  -55.1 (VIOLATED)
+   u_lookup.found[3]$_SDFF_PN0_/D                  -55.0 (VIOLATED)
+   u_insert.u_levels.u_level0_bank0...addr_in[1]   -53.5 (VIOLATED)
+
+The worst path starts at a lookup queue register (``u_queue.oldest[104]``)
+whose scan flop (``SDFHx1``, the kit's only scan flop) drives 15.3 fF at
+197 ps of slew. A buffer and an ``INVx2`` with a fanout of 11 and 39 fF
+follow at 200 and 240 ps, and an ``OR4x1`` drives 19.5 fF at 187 ps just
+ahead of the endpoint. Those stages take about 370 ps of the path. The
+path to ``found[0]`` starts the same way (``oldest[171]``, 357 ps of slew
+on 28.2 fF). These nets are among the 752 slew misses that the ECO
+buffers, so the gap comes from wires that placement estimated short and
+extraction found long behind a few weak drivers. Buffering the lookup
+queue's outputs, or a slew margin at global route that buffers such nets
+before routing, are the fixes to try next.
 
 Not run or open
 ---------------
 
-The run had reached the ECO's detailed route when this record was written.
-The ECO's result, the threshold swap, the final stage and its GDS, the
+The ECO's detailed route was stopped in its first round, to free the
+memory for reading the paths above, since the session's end would have
+stopped it before it finished. The ECO's result, the threshold swap, the final stage and its GDS, the
 sign-off command, the hand-off views and the own checks have not run on
 release 1.2's final RTL. The stages are kept in the build folder, and a
 stage is redone only when its inputs' content changes.

@@ -39,9 +39,10 @@ tests; CI rehearsal of 334d6e4).
 Release 1.2's layout is run 030, from synthesis at c4ae071 (221,041
 cells). Its global route met setup within 1.5 ps with no overflow, and
 its detailed route ended with no marker, but the first extraction of the
-routed database read -77.9 ps at SS, and the ECO's route was still
-running when these figures were taken (runs/030). It has not reached the
-final stage or the sign-off command. Run 028, of the RTL before the three
+routed database read -77.9 ps at SS, behind slow edges on long lookup
+nets that the ECO buffers. The ECO's route was stopped in its first
+round (runs/030), so the run has not reached the final stage or the
+sign-off command. Run 028, of the RTL before the three
 mends, ran to a final GDS and showed that the ECO had timed 278 nets
 without their wires (runs/028); the flow now keeps every net's name apart
 from the instances'. No ECO or metal-change script of an earlier layout
@@ -94,7 +95,8 @@ Open:
   c4ae071) is in its ECO stage and has not reached the final stage, the
   sign-off command, the hand-off views or the own checks. Its routed
   database read -77.9 ps of setup at SS before the ECO, against -1.5 ps
-  at global route, and the paths behind that gap have not been read.
+  at global route. The worst paths start at lookup queue registers whose
+  scan flops drive long nets at 200 to 360 ps of slew (runs/030).
   `signoff/pending` lists `slack`.
 - Mutants: survivors 26 (a level-2 write queue slot's clock-gate enable
   without its `!slot_valid` term) and 106 (the level-3 memory enabled in
