@@ -306,11 +306,14 @@ include scripts/signoff.mk
 # hand-off views, their read-back, the project's own checks, the scan shift
 # simulation and the reset and latency checks. Every step runs whatever the
 # ones before gave, and the target fails at the end if any failed. Only
-# SIGNOFF PASS counts for the command, which writes its figures to
-# runs/signoff.csv. build/signoff-logs keeps each step's log and a line with
+# SIGNOFF PASS counts for the command. The command compares a release run's
+# figures with runs/signoff.csv and writes that record only in a run of its
+# own: after a change that moves the figures, run
+# make signoff SIGNOFF_FLAGS=--record, commit the record, then run the
+# release bars. build/signoff-logs keeps each step's log and a line with
 # its start, end and peak memory. It takes hours and CI never calls it.
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 signoff:
 	SIGNOFF_LOGS=$(SIGNOFF_LOGS) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	  MAKE="$(MAKE)" scripts/make_signoff

@@ -42,6 +42,19 @@ found.
      - 358 nets over the slew limit, 489 buffers; 3,716 cells new, resized
        or moved, 7,626 nets given new global routes and 269,440 left to
        route from their guides
+   * - ECO route
+     - every net routed again from its guides: 0 markers and 0 antenna
+       violations after 7 rounds (109,726 markers after the first), 79
+       minutes of routing on 12 threads, 33.8 GB peak; -132.1 ps worst
+       setup at SS (``u_lookup.u_refused.hit[6]``), -9.6 ps worst hold at
+       FF, 111 slew misses
+   * - Threshold swap
+     - 221 cells to SLVT in 5 passes, none undone for hold; -38.2 ps at
+       SS, hold unchanged, 110 slew misses; 5.6% of the cells SLVT
+   * - Final stage
+     - 80,806 um2 of instances, 63% of the core; -38.2 ps worst setup
+       and -121.5 ps TNS at SS, +12.2 ps hold at SS, +134.3 ps setup and
+       -9.6 ps hold at FF, 110 slew misses; GDS of 439 MB
 
 Global route read -1.5 ps, and the first extraction of the routed
 database -77.9 ps, against run 028's gap of about 9 ps (-35.8 to -44.9).

@@ -678,3 +678,23 @@ the stage does not give.
      - 0
      - 80,630
      - 030
+   * - eco-030
+     - c4ae071
+     - ECO buffers and sizing, every net routed again from its guides
+     - -132.1
+     - n/a
+     - -9.6
+     - n/a
+     - 0
+     - n/a
+     - 030
+   * - final-030
+     - c4ae071
+     - threshold swap (221 cells to SLVT) and the final stage
+     - -38.2
+     - -122
+     - -9.6
+     - n/a
+     - 0
+     - 80,806
+     - 030
