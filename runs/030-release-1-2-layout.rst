@@ -83,12 +83,86 @@ extraction found long behind a few weak drivers. Buffering the lookup
 queue's outputs, or a slew margin at global route that buffers such nets
 before routing, are the fixes to try next.
 
+The ECO and the final stage
+---------------------------
+
+``make final NUM_CORES=14`` went on from ``5_eco_placed.odb``, whose
+stage keys were unchanged. The ECO's route routes every net again from
+its guides, and that route moved setup at SS from -77.9 ps before the ECO
+to -132.1 ps (``u_lookup.u_refused.hit[6]``), with 111 slew misses left,
+most of them new long wires on the lookup's refused-key cache. The
+threshold swap took 221 cells on the worst paths to SLVT and reached
+-38.2 ps. In run 028 the same stages gave -44.9, -30.7 and -17.2 ps, so
+here the ECO's own route cost what its buffers gained. An ECO that keeps
+the routed wires of untouched nets, and a repair of the slew misses that
+the route leaves, are the next steps.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` ran from 22:58 on the
+final database (every stage up to date). The first start, with the
+default ``--release --record``, stopped at once: the sign-off command now
+compares a release run's figures with ``runs/signoff.csv`` and writes
+that record only in a run of its own, so this run writes the record and
+the Makefile's default is now ``--release`` alone.
+
+The command gave no verdict. At 02:26, 3 h 28 min after its start, its
+``routing`` group was still checking the layout window by window: the
+first windows (``tile17`` and its parts, ``tile21``) held 3 to 54 markers
+each (end-of-line keep-out, metal and corner spacing, minimum width on
+M1 to M3), which the group was checking again in shifted windows, while
+the router itself had ended with 0 markers. The session's end stopped
+it there, before ``routing``, ``levels``, ``goals``, ``faults`` and
+``record`` reported, so ``runs/signoff.csv`` still holds release 1.0's
+figures. The groups that reported:
+
+.. code-block:: text
+
+   PASS  lock, size, bench, design, structure, coverage, placement, equiv,
+         mutants (survivors 26 and 106), gatesim, rtl, crossings, grid,
+         parasitics, corners, drc, power, lvs, ir, exceptions, constrained,
+         clocks, sdc, macros
+   N/A   rebuilt, frozen, antenna
+   FAIL  electrical   slew/func and slew/shift: 101 pins over 0.32 ns at SS,
+                      68 at TT, 70 at FF; worst _328600_/B1 and
+                      u_lookup.u_refused.g_key[6].value[11]/D at 0.718 ns
+   OPEN  slack        setup/func/SS -38.2 ps, gather_bank_last to the
+                      level-0 memory's addr_in[0], 10 of 142,457 endpoints,
+                      TNS -121.5 ps; hold/func/FF and hold/shift/FF -9.6 ps,
+                      cache_word[78] to cache_word[790]/SI
+
+Worst slack by corner in the func mode (the timing group's tables):
+setup -38.2 / +109.5 / +153.0 ps and hold +12.2 / +11.2 / -9.6 ps at
+SS / TT / FF. Static drop: ``VDD`` 1.98%, ``VSS`` 1.40%. Of the slew
+misses, most lie on the refused-key registers' inputs, whose key bits
+fan out to 16 entries, and on the compare logic behind them.
+
+The own steps of ``make signoff``:
+
+.. code-block:: text
+
+   views        pass  48 min  Liberty, LEF, netlist, SPEF, SDC; each corner's
+                              timing view in an OpenROAD session of its own
+   views-check  pass  40 min  every view read back without a difference
+   own-checks   FAIL  10 min  utilization 62.9% of the final core is outside
+                              the floorplan check's 45% to 58%; SLVT 6.91%,
+                              M7 bands, LEF bands and clock tree pass
+   scan         pass  95 min  SCAN PASS: 8 chains of 8,377 and 8,378 flops,
+                              8,634 cycles
+   reset, reset-netlist, reset-netlist-demo, gather-latency, level-step: pass
+
+The clock tree check (on the clock tree stage's database) reads for
+``clk`` an insertion of 442.6 to 473.0 ps and a skew of 30.4 ps at SS,
+265.0 to 293.0 ps and 28.0 ps at FF, with 10,985 tree buffers for 66,857
+flops and 17 macros.
+
 Not run or open
 ---------------
 
-The ECO's detailed route was stopped in its first round, to free the
-memory for reading the paths above, since the session's end would have
-stopped it before it finished. The ECO's result, the threshold swap, the final stage and its GDS, the
-sign-off command, the hand-off views and the own checks have not run on
-release 1.2's final RTL. The stages are kept in the build folder, and a
-stage is redone only when its inputs' content changes.
+The sign-off command's ``routing``, ``levels``, ``goals``, ``faults``
+and ``record`` groups did not report, and no run with the release bars
+was made. ``signoff/pending`` lists ``slack`` and ``electrical`` with
+this run's figures. The next run should keep the wires of the nets that
+the ECO leaves alone, repair slew after the ECO's route, and put a delay
+cell on the scan path that misses hold.

@@ -77,6 +77,12 @@ an empty home, run by ``.ci/run``. Times are wall times.
      - 764 s
      - 99 s
      - 1,523 s
+   * - a707e7b
+     - 12 (``taskset``, empty environment and home), beside the last groups of run 030's sign-off command
+     - 18 min 18 s
+     - 571 s
+     - 69 s
+     - 1,098 s
 
 CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
 1,315 s. The rehearsals of 03e5dca and 040c039 failed in ``ci-own``, where

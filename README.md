@@ -9,12 +9,12 @@ reassembled leave unchanged and flagged. The block is flat, in ASAP7, at
 1.0 GHz, with 17 SRAM macros (8 fragment-buffer banks) on a die of
 443.59 x 297.17 um.
 
-![Layout of run 023](doc/layout.png)
+![Layout of run 030](doc/layout.png)
 
-Run 023's final database (`make picture`): SRAM macros in red, logic in
+Run 030's final database (`make picture`): SRAM macros in red, logic in
 blue, the reserved M7 bands marked in yellow above and below the die. The
 banks sit on the north and south edges, the context memories west and the
-level and link memories east. The routed layout is in
+level and link memories east. The routed layout of the same run is in
 `doc/layout_route.png`.
 
 ## Status
@@ -37,47 +37,51 @@ test that fails on the RTL before its mend, and all 12 bench runs pass (24
 tests; CI rehearsal of 334d6e4).
 
 Release 1.2's layout is run 030, from synthesis at c4ae071 (221,041
-cells). Its global route met setup within 1.5 ps with no overflow, and
-its detailed route ended with no marker, but the first extraction of the
-routed database read -77.9 ps at SS, behind slow edges on long lookup
-nets that the ECO buffers. The ECO's route was stopped in its first
-round (runs/030), so the run has not reached the final stage or the
-sign-off command. Run 028, of the RTL before the three
-mends, ran to a final GDS and showed that the ECO had timed 278 nets
-without their wires (runs/028); the flow now keeps every net's name apart
-from the instances'. No ECO or metal-change script of an earlier layout
-stands outside the flow: the ECO is a stage of it.
+cells), laid out to a final GDS and through `make signoff` (runs/030).
+The sign-off command (`--record`) gave no verdict: the session ended while its `routing` group was still checking windows of the layout, some of which held router markers that the group was checking again, and before `levels`, `goals`, `faults` and `record` reported, so `runs/signoff.csv` was not written. Of the groups that reported, 24 pass, three have nothing to judge, and one fails: `electrical`: 101
+pins over the slew limit at SS (0.32 ns), up to 0.718 ns on the
+lookup's refused-key registers, which `signoff/pending` did not list
+when the run started and lists now. `slack` is open: setup misses by
+38.2 ps at SS over 10 endpoints (TNS -121.5 ps), and hold by 9.6 ps at
+FF on one scan path. The other groups pass, DRC and LVS among them. The
+hand-off views were rebuilt, each corner's timing view in a session of
+its own, and read back with no difference; the scan shift, reset and
+latency checks pass. The own checks fail on one target: the final core
+is 62.9% used, over the floorplan check's band of 45% to 58%.
+No ECO or metal-change script of an earlier layout stands outside the
+flow: the ECO is a stage of it. Run 028, of the RTL before the last three
+mends, ran to a final GDS too (runs/028).
 
-Until release 1.2 is signed off, the layout rows of the table below are
-release 1.0's, from run 023 and from `make signoff` in a clean checkout
-of the tag (runs/022). Release 1.1's database (runs/024) missed setup on
-two egress enables behind `m_axis_tready` by up to 12.3 ps at SS and was
-never signed off. The function rows are release 1.2's.
+The layout rows of the table below are run 030's and its `make signoff`
+at a707e7b (the command with `--record`, stopped before its end); the
+function rows are release 1.2's. Release 1.0
+(run 023, and `make signoff` on a clean checkout of its tag, runs/022)
+remains the last layout whose only failing sign-off group was `slack`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 by the size check; release 1.2 synthesizes to 221,041 | 023; 030 synthesis |
-| Die area | 131,824 um2 at most | 131,822 um2, core 50.41% used at the floorplan; release 1.2 fills 56.9% of the same core at its floorplan | 023; 030 floorplan |
+| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 at release 1.0; release 1.2 synthesizes to 221,041 (size group passes) | 023; 030 |
+| Die area | 131,824 um2 at most | 131,822 um2; release 1.2 fills 57.2% of the core at its floorplan and 62.9% in its final database, over the floorplan check's band of 45% to 58% | 030 |
 | Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 334d6e4 |
 | Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 334d6e4 |
 | Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 334d6e4 |
 | Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of 334d6e4 |
 | Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of 334d6e4 |
 | Level step | 2 cycles at most | 2 cycles along every level (804, 311, 125 and 58 steps on levels 0 to 3); a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency` at 6427466 |
-| Setup slack, SS / TT / FF | 0 or better | -58.7 / -31.2 / -17.4 ps (`rst_n` only; every other endpoint +3.0 ps or better at SS) | 023 |
-| Hold slack, SS / TT / FF | 0 or better | -35.3 / -31.0 / -28.8 ps (`rst_n` only) | 023 |
-| Slew, capacitance, fanout | within the kit's limits | pass at every corner | 023 |
-| Clock tree | skew 50 ps at most, SRAM clocks 40 ps ahead at FF | skew 28.8 ps at SS, 17.3 ps at FF, SRAM clocks 47.8 to 66.4 ps ahead; insertion 424.1 to 452.9 ps at SS | 023 (our check) |
-| Port-register skew, clock slew | limits' bars | 20.8 ps at SS, 46.1 ps at TT | 023 |
-| Static drop | 3% per rail | `VDD` 1.97%, `VSS` 1.39% | 023 |
-| Power | estimate | 193.3 mW | 023 |
-| SLVT share | 28% at most | 5.73% | 023 (our check) |
-| Routing | M1 to M7, bands clear | 0 opens of 212,835 nets, 0 shorts, M7 use 54.6% of allocated tracks | 023 |
-| DRC, LVS | no class beyond a stock block's | pass | 023 |
-| Scan | 8 balanced chains, shift passes | 8 chains of 6,634 and 6,635 flops, shift simulation passes (6,891 cycles) | 022 |
+| Setup slack, SS / TT / FF | 0 or better | -38.2 / +109.5 / +153.0 ps (10 endpoints miss at SS, TNS -121.5 ps) | 030 |
+| Hold slack, SS / TT / FF | 0 or better | +12.2 / +11.2 / -9.6 ps (one scan path at FF) | 030 |
+| Slew, capacitance, fanout | within the kit's limits | slew fails: 101 / 68 / 70 pins over 0.32 ns at SS / TT / FF, up to 0.718 ns; capacitance passes | 030 |
+| Clock tree | skew 50 ps at most, SRAM clocks 40 ps ahead at FF | skew 30.4 ps at SS, 28.0 ps at FF; insertion 442.6 to 473.0 ps at SS (SRAM clocks' lead not measured in this run) | 030 clock tree stage (our check) |
+| Port-register skew, clock slew | limits' bars | `clocks` group passes | 030 |
+| Static drop | 3% per rail | `VDD` 1.98%, `VSS` 1.40% | 030 |
+| Power | estimate | `power` group passes for run 030, whose figure was not written out before the run stopped; 193.3 mW at release 1.0 | 030; 023 |
+| SLVT share | 28% at most | 6.91% of 275,630 cells | 030 (our check) |
+| Routing | M1 to M7, bands clear | 277,122 routed signal nets on M1 to M7, none with wires in the M7 bands (our check); the router ended with 0 markers; the command's `routing` group had not ended | 030 |
+| DRC, LVS | no class beyond a stock block's | pass | 030 |
+| Scan | 8 balanced chains, shift passes | 8 chains of 8,377 and 8,378 flops, shift simulation passes (8,634 cycles) | 030 |
 | Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of 334d6e4 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command, CI rehearsal of 334d6e4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release` (`slack`: `rst_n`), 28 groups pass | 023 |
+| Sign-off | SIGNOFF PASS | no verdict (stopped in `routing`); `electrical` fails, `slack` open, 24 groups pass | 030 |
 
 Closed: the specification, plan, review (rows up to M26, P1 to P3) and
 integration notes in `doc/`; release 1.2's RTL as a function, whose 24
@@ -87,17 +91,25 @@ checks, coverage and the mutants group pass (runs/029, CI rehearsal of
 (13 runs at f915181); release
 1.0's layout, with every layout, electrical and functional sign-off group
 but `slack` passing, its own checks and its hand-off views read back with
-no difference (runs/023).
+no difference (runs/023); release 1.2's hand-off views rebuilt from run
+030's final database and read back with no difference, and its scan
+shift, reset and latency checks on that database (runs/030). CI
+rehearsal of a707e7b in a fresh clone with an empty home: every part
+passes in 18 min 18 s (runs/ci-rehearsals.rst).
 
 Open:
 
 - SIGNOFF PASS. Release 1.2's layout (run 030, from synthesis at
-  c4ae071) is in its ECO stage and has not reached the final stage, the
-  sign-off command, the hand-off views or the own checks. Its routed
-  database read -77.9 ps of setup at SS before the ECO, against -1.5 ps
-  at global route. The worst paths start at lookup queue registers whose
-  scan flops drive long nets at 200 to 360 ps of slew (runs/030).
-  `signoff/pending` lists `slack`.
+  c4ae071) has 101 slew misses at SS on the lookup's refused-key
+  registers and their compare logic, misses setup by 38.2 ps at SS and
+  hold by 9.6 ps at FF on one scan path (`signoff/pending`: `slack`,
+  `electrical`). The ECO's route of every net from its guides took setup
+  from -77.9 to -132.1 ps, and no stage repairs the slew misses that
+  route leaves (runs/030). The sign-off command's `routing`, `levels`,
+  `goals`, `faults` and `record` groups did not report before the run
+  stopped, and `runs/signoff.csv` still holds release 1.0's figures.
+- The final core is 62.9% used, over the floorplan check's band of 45%
+  to 58% (`make signoff`'s own checks fail on it alone).
 - Mutants: survivors 26 (a level-2 write queue slot's clock-gate enable
   without its `!slot_valid` term) and 106 (the level-3 memory enabled in
   idle cycles) change no output, as `make formal`'s claim proofs and
