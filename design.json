@@ -70,7 +70,7 @@
       "+test=reset_core,reset_axil,reset_both",
       "+test=train,outoforder",
       "+test=registers,descriptors",
-      "+test=admission,passthrough,padding",
+      "+test=admission,passthrough,padding,padding_pops",
       "+test=line_rate",
       "+test=completions,freelists",
       "+test=signatures,interleaved,searches,sharedsig"

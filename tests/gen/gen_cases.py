@@ -1818,6 +1818,114 @@ def run_padding(case):
     case.wait(10)
 
 
+def padded_trio(case, model_last=True):
+    """P, A and B back to back, all passed through while the block is disabled.
+
+    P states one cell and brings 8 bytes of padding, whose cell the writer
+    pops while A's 3 cells are reserved. B then asks for 150 cells, as many
+    as the source had left before that pop.
+    """
+    rng = case.random
+    small = new_flow(rng, True)
+    middle = new_flow(rng, True)
+    large = new_flow(rng, False)
+    first = piece_packet(small, 8, 20, False, rng.getrandbits(16), padding=fm.pattern(8, 5))
+    second = piece_packet(middle, 8, 89, False, rng.getrandbits(16))
+    third = piece_packet(large, 8, 9588, False, rng.getrandbits(16))
+    assert (len(first), len(second), len(third)) == (68, 129, 9600)
+    assert case.send(first, pace=False) == "PASS_DISABLED"
+    assert case.send(second, pace=False) == "PASS_DISABLED"
+    if model_last:
+        assert case.send(third, pace=False) == "PASS_DISABLED"
+    else:
+        case.send(third, pace=False, model=False)
+        case.model.counters["FRAGMENTS_IN"] += 1
+        case.model.counters["DROP_NO_CELLS"] += 1
+    case.wait_ingress()
+    case.wait(40)
+
+
+def two_fragment_traffic(case, count):
+    """IPv4 datagrams of two fragments of 5 cells each, a fragment every 13 cycles."""
+    rng = case.random
+    for _ in range(count):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [272, 276], rng.getrandbits(16)):
+            assert case.send(packet, gap=13 - len(fm.to_beats(packet)), pace=False) == "INSERTED"
+
+
+def padding_pop_fresh(case):
+    rng = case.random
+    case.scenario("a padding cell popped from the last 154 never-used cells while the next two "
+                  "packets take 153 of them")
+    # Pass-through packets of 8 cells use 870 never-used cells and go back
+    # to the free lists. Of the 154 left, P takes one and its padding one
+    # more, A takes 3, so B's 150 must come from a free list.
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.wait(4)
+    for cells in [8] * 108 + [6]:
+        flow = new_flow(rng, False)
+        packet = piece_packet(flow, 8, 64 * cells - 12, False, rng.getrandbits(16))
+        assert case.send(packet) == "PASS_DISABLED"
+    case.settle()
+    case.read(fm.ADDRESS_CELLS_FREE, fm.CELLS)
+    padded_trio(case)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    two_fragment_traffic(case, 120)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def padding_pop_list(case):
+    rng = case.random
+    case.scenario("a padding cell popped from a free list of 154 cells while the next two packets "
+                  "take 153 of them")
+    # Runs of 148, 100 and 54 cells go back to list 0, list 1 and list 1,
+    # each to the list with fewer cells. A held datagram then takes the 722
+    # never-used cells. P, A and B each take the larger list, list 1, whose
+    # 149 cells left after the padding pop can't hold B, and list 0 holds
+    # 148, so B is dropped. The model keeps one pool of cells, so the drop
+    # is written here.
+    case.reset_core()
+    case.wait(10)
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.wait(4)
+    for cells in (148, 100, 54):
+        flow = new_flow(rng, False)
+        packet = piece_packet(flow, 8, 64 * cells - 12, False, rng.getrandbits(16))
+        assert case.send(packet) == "PASS_DISABLED"
+        case.settle()
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    held = new_flow(rng, False)
+    start = 8
+    for cells in (149, 149, 149, 149, 126):
+        fragment = piece_packet(held, start, start + 64 * cells, True, rng.getrandbits(16))
+        assert case.send(fragment) == "INSERTED"
+        start += 64 * cells
+    case.wait_ingress()
+    case.wait(40)
+    case.read(fm.ADDRESS_CELLS_FREE, 148 + 154)
+    case.write(fm.ADDRESS_CONTROL, 0)
+    case.wait(4)
+    padded_trio(case, model_last=False)
+    case.write(fm.ADDRESS_CONTROL, 1)
+    case.wait(4)
+    two_fragment_traffic(case, 60)
+    case.settle()
+    case.counters()
+    case.read(fm.ADDRESS_CELLS_FREE, 148 + 154)
+    case.reset_core()
+    case.wait(10)
+
+
+def run_padding_pops(case):
+    padding_pop_fresh(case)
+    padding_pop_list(case)
+
+
 def run_line_rate(case):
     rng = case.random
 
@@ -2437,6 +2545,7 @@ RUNS = {
     "admission": run_admission,
     "passthrough": run_passthrough,
     "padding": run_padding,
+    "padding_pops": run_padding_pops,
     "line_rate": run_line_rate,
     "completions": run_completions,
     "signatures": run_signatures,
