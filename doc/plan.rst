@@ -1745,6 +1745,14 @@ specification (section Limits). Their causes in the design are these:
   has walked it, one cell every 2 cycles and one run at a time, and the
   releases behind it wait meanwhile.
 * Padding. A pass-through packet's padding past the cells of its stated
-  length takes cells only while their source holds more than 152, which
-  covers the 150 of the largest reservation that admission may already
-  have decided on and the extra pops not yet taken off the count.
+  length takes cells only while their source's count is over 152. Such a
+  pop reaches the count 3 cycles late, so admission is shown each count
+  less the pops still on their way, and a check never counts a cell that
+  has gone. A check that reads N cells reserves at most 150 of them 2
+  cycles later. In the check's cycle and the two after it the count reads
+  at most N + 2, N + 1 and N, so the pops let through in those cycles and
+  the reservation never come to more than N. For example, with 154
+  never-used cells, a packet of one cell takes one of them and its padding
+  the next while a packet of 3 cells is reserved. A packet of 150 cells
+  right behind them is then checked against 149 never-used cells and
+  takes a free list.

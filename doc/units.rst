@@ -166,8 +166,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    more cell of the same source for each two beats, one beat ahead, while the
    free list shows that source spare in ``cells_spare`` (more than 152 cells
    counted). Each such pop is reported a cycle later by a ``cell_extra_*``
-   pulse, and the free list takes it off the source's count a cycle after
-   that. A beat whose cell is missing waits, and without a
+   pulse. The free list takes it off ``cells_available_*`` in the cycle of
+   the pulse and off the count behind ``cells_spare`` two cycles later.
+   A beat whose cell is missing waits, and without a
    spare source the packet is dropped. It sends exactly one
    job to the insert engine at the end of the packet: ``JOB_INSERT``,
    ``JOB_PASS`` or ``JOB_DROP`` (receive error, short packet, padding without
@@ -242,10 +243,10 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    length. Cells come from list 0, list 1 or the never-used counter.
    ``cells_available_*`` count cells not yet reserved. A reserve takes cells
    off the count at once. ``return_*`` puts back the cells that the writer
-   did not pop, and ``extra_*`` takes off a cell popped past its
-   reservation, both two cycles after the writer's pulse. Pops then take
-   them in order. A flag per cell, cleared by a core reset, marks an entry
-   written since. An entry that is not marked reads as the cell handed out
+   did not pop two cycles after the writer's pulse, and ``extra_*`` takes
+   off a cell popped past its reservation in the cycle of its pulse. Pops
+   then take them in order. A flag per cell, cleared by a core reset, marks
+   an entry written since. An entry that is not marked reads as the cell handed out
    after ``c``, so a run of never-used cells is linked without a write and a
    never-used pop is always ready. A walk read returns the entry's next
    cell, in order, 2 cycles or more after it is taken.

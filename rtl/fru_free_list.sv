@@ -168,13 +168,44 @@ module fru_free_list
   assign result_word = access_written ? link_t'(memory_read_data) : implied_word;
   assign result_next = result_word.next;
 
-  assign cells_available_list0 = available[0];
-  assign cells_available_list1 = available[1];
-  assign cells_available_fresh = fresh_available;
+  // An extra pop reaches its source's count 3 cycles late, through
+  // extra_valid and then adjust. Admission is shown each count less the
+  // pops still on that way, so that its check never counts a cell that has
+  // gone. The counts themselves keep the late pops, so that their own adders
+  // stay as short as they are.
+  logic       extra_adjusting;
+  logic [1:0] extra_adjusting_source;
+  logic [1:0] extra_pending [3];
 
-  // A source can give cells past a reservation while it keeps enough for
-  // the largest reservation that admission may already have decided on.
-  // The margin of three covers the extra pops not yet taken off the count.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      extra_adjusting <= 1'b0;
+    end else begin
+      extra_adjusting <= extra_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    extra_adjusting_source <= extra_source;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      extra_pending[k] = 2'(extra_valid && extra_source == 2'(k))
+                         + 2'(extra_adjusting && extra_adjusting_source == 2'(k));
+    end
+  end
+
+  assign cells_available_list0 = available[0] - 12'(extra_pending[SOURCE_LIST0]);
+  assign cells_available_list1 = available[1] - 12'(extra_pending[SOURCE_LIST1]);
+  assign cells_available_fresh = fresh_available - 12'(extra_pending[SOURCE_FRESH]);
+
+  // A source gives a cell past a reservation only while its count is over
+  // MAX_PACKET_CELLS + 2. A check that reads N cells left reserves at most
+  // MAX_PACKET_CELLS of them 2 cycles later. In the check's cycle and the
+  // two after it the count reads at most N + 2, N + 1 and N, since it lacks
+  // the last two pops, so the pops let through there and the reservation
+  // never come to more than N.
   assign cells_spare[0] = available[0] > 12'(MAX_PACKET_CELLS + 2);
   assign cells_spare[1] = available[1] > 12'(MAX_PACKET_CELLS + 2);
   assign cells_spare[2] = fresh_available > 12'(MAX_PACKET_CELLS + 2);
