@@ -1818,12 +1818,14 @@ def run_padding(case):
     case.wait(10)
 
 
-def padded_trio(case, model_last=True):
-    """P, A and B back to back, all passed through while the block is disabled.
+def padded_trio(case, idle, model_last=True):
+    """P, A and B, all passed through while the block is disabled.
 
     P states one cell and brings 8 bytes of padding, whose cell the writer
     pops while A's 3 cells are reserved. B then asks for 150 cells, as many
-    as the source had left before that pop.
+    as the source had left before that pop. A comes idle cycles after P and
+    B right after A, so that B's check falls one or two cycles after the
+    pop.
     """
     rng = case.random
     small = new_flow(rng, True)
@@ -1834,7 +1836,7 @@ def padded_trio(case, model_last=True):
     third = piece_packet(large, 8, 9588, False, rng.getrandbits(16))
     assert (len(first), len(second), len(third)) == (68, 129, 9600)
     assert case.send(first, pace=False) == "PASS_DISABLED"
-    assert case.send(second, pace=False) == "PASS_DISABLED"
+    assert case.send(second, gap=idle, pace=False) == "PASS_DISABLED"
     if model_last:
         assert case.send(third, pace=False) == "PASS_DISABLED"
     else:
@@ -1869,7 +1871,7 @@ def padding_pop_fresh(case):
         assert case.send(packet) == "PASS_DISABLED"
     case.settle()
     case.read(fm.ADDRESS_CELLS_FREE, fm.CELLS)
-    padded_trio(case)
+    padded_trio(case, 0)
     case.write(fm.ADDRESS_CONTROL, 1)
     case.wait(4)
     two_fragment_traffic(case, 120)
@@ -1910,7 +1912,7 @@ def padding_pop_list(case):
     case.read(fm.ADDRESS_CELLS_FREE, 148 + 154)
     case.write(fm.ADDRESS_CONTROL, 0)
     case.wait(4)
-    padded_trio(case, model_last=False)
+    padded_trio(case, 1, model_last=False)
     case.write(fm.ADDRESS_CONTROL, 1)
     case.wait(4)
     two_fragment_traffic(case, 60)
