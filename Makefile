@@ -329,7 +329,7 @@ BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.
 # same list)
 BENCH_RUNS := workload ordered,overlap invalid,collision timeout exhaust \
   reset_core,reset_axil,reset_both train,outoforder registers,descriptors \
-  admission,passthrough,padding line_rate completions,freelists \
+  admission,passthrough,padding line_rate completions,freelists,singleruns \
   signatures,interleaved,searches,sharedsig
 BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
 BENCH_FILES := tests/bench/fru_tb.sv

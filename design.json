@@ -72,7 +72,7 @@
       "+test=registers,descriptors",
       "+test=admission,passthrough,padding",
       "+test=line_rate",
-      "+test=completions,freelists",
+      "+test=completions,freelists,singleruns",
       "+test=signatures,interleaved,searches,sharedsig"
     ]
   },

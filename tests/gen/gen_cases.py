@@ -2420,6 +2420,38 @@ def run_outoforder(case):
         case.idle_state()
 
 
+def run_singleruns(case):
+    rng = case.random
+
+    case.scenario("IPv4 datagrams of eight one-cell fragments, one every 12 cycles, until every cell "
+                  "has been used")
+    # Each 60-byte fragment goes back as a run of one cell, so once the
+    # never-used cells are gone both free lists hold one-cell runs only
+    for _ in range(132):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [40] * 8, rng.getrandbits(16)):
+            assert len(packet) == 60
+            assert case.send(packet, gap=10, pace=False) == "INSERTED"
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+    case.scenario("IPv4 datagrams of eight 100-byte fragments back to back, m_axis_tready low "
+                  "for 400 cycles from the 300th cycle")
+    for _ in range(60):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [80] * 8, rng.getrandbits(16)):
+            assert len(packet) == 100
+            assert case.send(packet, pace=False) == "INSERTED"
+    case.wait(300)
+    case.tready(0)
+    case.wait(400)
+    case.tready(1)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2443,6 +2475,7 @@ RUNS = {
     "interleaved": run_interleaved,
     "searches": run_searches,
     "freelists": run_freelists,
+    "singleruns": run_singleruns,
     "sharedsig": run_sharedsig,
     "outoforder": run_outoforder,
 }
