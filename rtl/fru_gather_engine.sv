@@ -107,6 +107,7 @@ module fru_gather_engine
     logic                  rewrite;
     logic [1:0]            user;
     logic [4:0]            sequence_id;
+    logic                  last_known;
   } segment_t;
 
   typedef struct packed {
@@ -155,6 +156,7 @@ module fru_gather_engine
     logic [CTX_BITS-1:0]       context_id;
     logic                      ipv6;
     logic                      head_valid;
+    logic                      whole_runs;
     logic [1:0]                user;
     logic [15:0]               bytes;
     logic [2*CELL_BITS-1:0]    cells;
@@ -166,6 +168,7 @@ module fru_gather_engine
     entry.context_id = job.context_id;
     entry.ipv6 = job.ipv6;
     entry.head_valid = job.head_valid;
+    entry.whole_runs = job.whole_runs;
     entry.user = job.user;
     if (job.kind == GATHER_PASS) begin
       entry.bytes = job.stored_bytes;
@@ -183,6 +186,7 @@ module fru_gather_engine
     job.context_id = entry.context_id;
     job.ipv6 = entry.ipv6;
     job.head_valid = entry.head_valid;
+    job.whole_runs = entry.whole_runs;
     job.head = entry.cells[DESC_BITS-1:0];
     job.total_bytes = entry.bytes;
     job.first_cell = entry.cells[2*CELL_BITS-1:CELL_BITS];
@@ -434,6 +438,7 @@ module fru_gather_engine
   logic [1:0]    one_user;
   logic [CTX_BITS-1:0] one_context;
   logic          one_head;
+  logic          one_whole;
   logic [15:0]   one_start;
   logic [15:0]   one_high;
   logic [7:0]    one_prefix;
@@ -475,6 +480,7 @@ module fru_gather_engine
     one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
     one_context <= zero_job.context_id;
     one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
+    one_whole <= zero_job.kind == GATHER_COMPLETE && zero_job.whole_runs;
     one_start <= node_start;
     one_prefix <= node_prefix;
     one_base <= 17'(node_prefix) - 17'(node_start);
@@ -496,6 +502,7 @@ module fru_gather_engine
   logic [1:0]    two_user;
   logic [CTX_BITS-1:0] two_context;
   logic          two_head;
+  logic          two_whole;
   logic [15:0]   two_low;
   logic [15:0]   two_high;
   logic [7:0]    two_prefix;
@@ -527,6 +534,7 @@ module fru_gather_engine
     two_user <= one_user;
     two_context <= one_context;
     two_head <= one_head;
+    two_whole <= one_whole;
     two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
     two_high <= one_high;
     two_prefix <= one_prefix;
@@ -543,6 +551,7 @@ module fru_gather_engine
   logic [1:0]    three_user;
   logic [CTX_BITS-1:0] three_context;
   logic          three_head;
+  logic          three_whole;
   logic          three_data;
   logic          three_packet_start;
   logic          three_packet_end;
@@ -596,6 +605,7 @@ module fru_gather_engine
     three_user <= two_user;
     three_context <= two_context;
     three_head <= two_head;
+    three_whole <= two_whole;
     three_data <= two_data;
     three_packet_start <= two_data & ~packet_open;
     three_packet_end <= two_data & two_packet_end;
@@ -657,6 +667,9 @@ module fru_gather_engine
     four_length <= three_length;
     four_segment.user <= three_user;
     four_segment.sequence_id <= three_sequence;
+    // Only a datagram without cut or split fragments has a node whose
+    // bytes end on the run's last cell, wherever that node stands
+    four_segment.last_known <= three_whole && three_node.last_cell != CELL_BITS'(CELL_NONE);
     four_retire.wait_read <= three_data;
     four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
     four_retire.first_cell <= three_node.first_cell;
@@ -747,6 +760,8 @@ module fru_gather_engine
     logic                 at_first;
     logic                 at_last;
     logic                 walk_left;
+    logic                 known_step;
+    logic                 take_known_step;
     logic [CELL_BITS-1:0] cell_now;
     logic                 known;
     logic                 need_push;
@@ -779,9 +794,13 @@ module fru_gather_engine
     assign need_push = known & ~pushed & ~before_first;
     assign need_walk = known & walk_left;
     assign push_done = ~need_push | ~cell_full[lane];
-    assign lane_request[lane] = need_walk & push_done;
-    assign lane_standing[lane] = active & walk_left & (pushed | before_first | ~cell_full[lane]);
-    assign lane_walking[lane] = active & walk_left;
+    // The step onto the run's last cell takes that cell from the node, with
+    // no walk, when the node's bytes reach it. A two-cell node then costs
+    // the link memory nothing.
+    assign lane_request[lane] = need_walk & push_done & ~known_step;
+    assign take_known_step = need_walk & push_done & known_step;
+    assign lane_standing[lane] = active & walk_left & ~known_step & (pushed | before_first | ~cell_full[lane]);
+    assign lane_walking[lane] = active & walk_left & ~known_step;
     assign lane_waiting[lane] = waiting;
     assign lane_walk_cell[lane] = cell_now;
     assign finish = known & push_done & ~need_walk;
@@ -817,6 +836,9 @@ module fru_gather_engine
         active <= 1'b0;
       end else if (lane_grant[lane]) begin
         waiting <= 1'b1;
+        pushed <= 1'b0;
+      end else if (take_known_step) begin
+        waiting <= 1'b0;
         pushed <= 1'b0;
       end else begin
         if (lane_result[lane]) begin
@@ -859,16 +881,21 @@ module fru_gather_engine
         at_first <= segment_head.first_index == '0;
         walk_left <= segment_head.last_index != '0;
         at_last <= segment_head.last_index == '0;
+        known_step <= segment_head.last_known && segment_head.last_index == 11'd1;
       end else begin
         if (lane_result[lane]) begin
           current <= walk_result_next;
         end
-        if (lane_grant[lane]) begin
+        if (take_known_step) begin
+          current <= segment.last_cell;
+        end
+        if (lane_grant[lane] || take_known_step) begin
           index <= index_next;
           before_first <= index_next < segment.first_index;
           at_first <= index_next == segment.first_index;
           walk_left <= index_next < segment.last_index;
           at_last <= index_next == segment.last_index;
+          known_step <= segment.last_known && index_next + 11'd1 == segment.last_index;
         end
       end
     end

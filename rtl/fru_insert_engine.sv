@@ -90,7 +90,7 @@ module fru_insert_engine
   // Word with the fields that never change taken from a second copy
   function automatic context_word_t fixed_word(input context_word_t changing, input context_word_t fixed);
     fixed_word = changing;
-    fixed_word.spare[2:1] = fixed.spare[2:1];
+    fixed_word.spare[2] = fixed.spare[2];
     fixed_word.arrival = fixed.arrival;
     fixed_word.key_rest = fixed.key_rest;
   endfunction
@@ -2109,6 +2109,7 @@ module fru_insert_engine
     end else begin
       gather_next.kind = gather_kind_t'(retire_head.expire || staged_word.discard ? GATHER_DISCARD : GATHER_COMPLETE);
       gather_next.head_valid = staged_word.head_valid[0];
+      gather_next.whole_runs = !staged_word.spare[1];
       gather_next.head = staged_word.heads[DESC_BITS-1:0];
       gather_next.total_bytes = staged_word.total_bytes;
       gather_next.first_cell = NO_CELL;
@@ -2285,7 +2286,7 @@ module fru_insert_engine
     end
   end
 
-  // Cached context words. The key bits, arrival time and spare bits never
+  // Cached context words. The key bits, arrival time and spare[2] never
   // change, so they are taken from bank C at the fetch and kept apart. The
   // rest is written by the apply stage only: a fetched word reaches the
   // entry through its lane, which holds the entry busy until then.

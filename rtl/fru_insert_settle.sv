@@ -304,6 +304,10 @@ module fru_insert_settle
     if (invalid || overlap6) begin
       word_next.discard = 1'b1;
     end
+    // Mark a datagram with a node whose bytes end before its run's last cell
+    if (!limit_drop && (tail_cut || split || give_to_owner)) begin
+      word_next.spare[1] = 1'b1;
+    end
   end
 
   // Tails: a level without a successor now ends at the piece or the predecessor

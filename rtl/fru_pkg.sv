@@ -130,7 +130,7 @@ package fru_pkg;
     logic [OFF8_BITS-1:0]   start8;
   } level_node_t;
 
-  // Context bank C word (bits 127:125 spare)
+  // Context bank C word (bit 127 spare)
   typedef struct packed {
     logic [2:0]             spare;
     logic                   discard;
@@ -156,6 +156,7 @@ package fru_pkg;
     logic [CTX_BITS-1:0]    context_id;
     logic                   ipv6;
     logic                   head_valid;
+    logic                   whole_runs;
     logic [DESC_BITS-1:0]   head;
     logic [15:0]            total_bytes;
     logic [CELL_BITS-1:0]   first_cell;
