@@ -78,6 +78,9 @@ class Case:
         self.records = [record(OP_LIMIT, 0)]
         self.sent = 0
         self.optional = False
+        # The model lets a trimmed datagram leave with idle cycles, since its
+        # kept pieces can be short. A run whose pieces are all long sets this.
+        self.trimmed_gap_free = False
         self.scenarios = 0
         self.fragments_offered = 0
         self.ids = 0
@@ -117,7 +120,8 @@ class Case:
         for output in self.model.take_outputs():
             if output.user == fm.USER_DATAGRAM:
                 fm.check_datagram(output.packet)
-            self.expect(output.packet, output.user, output.fragments, output.gap_free)
+            gap_free = output.gap_free or (self.trimmed_gap_free and output.user == fm.USER_DATAGRAM)
+            self.expect(output.packet, output.user, output.fragments, gap_free)
 
     def expect(self, packet, user, fragments=1, gap_free=True, optional=None):
         optional = self.optional if optional is None else optional

@@ -2420,13 +2420,11 @@ def run_outoforder(case):
         case.idle_state()
 
 
-def run_singleruns(case):
+def one_cell_runs(case):
+    """Datagrams of eight 60-byte fragments, one every 12 cycles, past every cell."""
+    # Each fragment goes back as a run of one cell, so once every cell has
+    # been used both free lists hold one-cell runs only
     rng = case.random
-
-    case.scenario("IPv4 datagrams of eight one-cell fragments, one every 12 cycles, until every cell "
-                  "has been used")
-    # Each 60-byte fragment goes back as a run of one cell, so once the
-    # never-used cells are gone both free lists hold one-cell runs only
     for _ in range(132):
         flow = new_flow(rng, False)
         for _, _, packet in datagram(flow, [40] * 8, rng.getrandbits(16)):
@@ -2436,6 +2434,25 @@ def run_singleruns(case):
     case.counters()
     case.idle_state()
 
+
+def drain_after_stall(case):
+    """m_axis_tready low for 400 cycles from the 300th cycle of what was just queued."""
+    case.wait(300)
+    case.tready(0)
+    case.wait(400)
+    case.tready(1)
+    case.settle(timeout=10000)
+    case.counters()
+    case.idle_state()
+
+
+def run_singleruns(case):
+    rng = case.random
+
+    case.scenario("IPv4 datagrams of eight one-cell fragments, one every 12 cycles, until every cell "
+                  "has been used")
+    one_cell_runs(case)
+
     case.scenario("IPv4 datagrams of eight 100-byte fragments back to back, m_axis_tready low "
                   "for 400 cycles from the 300th cycle")
     for _ in range(60):
@@ -2443,14 +2460,29 @@ def run_singleruns(case):
         for _, _, packet in datagram(flow, [80] * 8, rng.getrandbits(16)):
             assert len(packet) == 100
             assert case.send(packet, pace=False) == "INSERTED"
-    case.wait(300)
-    case.tready(0)
-    case.wait(400)
-    case.tready(1)
-    case.settle()
-    case.counters()
-    case.idle_state()
+    drain_after_stall(case)
 
+    case.scenario("one-cell fragments again until every cell has been used")
+    one_cell_runs(case)
+
+    case.scenario("two IPv4 datagrams of 96 fragments of 100 bytes, then 30 of eight whose seventh "
+                  "fragment, sent last, is cut to 80 bytes, back to back, m_axis_tready low for 400 "
+                  "cycles from the 300th cycle")
+    # Every piece kept is 80 bytes in whole cells, so every datagram must
+    # leave without an idle cycle
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 127)
+    case.trimmed_gap_free = True
+    for _ in range(2):
+        flow = new_flow(rng, False)
+        for _, _, packet in datagram(flow, [80] * 96, rng.getrandbits(16)):
+            assert case.send(packet, pace=False) == "INSERTED"
+    for _ in range(30):
+        flow = new_flow(rng, False)
+        pieces = [(80 * k, 80 * k + 80, True) for k in range(6)] + [(560, 640, False), (480, 568, True)]
+        for start, end, more in pieces:
+            assert case.send(piece_packet(flow, start, end, more, rng.getrandbits(16)), pace=False) == "INSERTED"
+    drain_after_stall(case)
+    case.trimmed_gap_free = False
 
 RUNS = {
     "workload": run_workload,
