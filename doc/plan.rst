@@ -116,7 +116,7 @@ read-modify-write by that owner.
      - 1
      - 20.33 x 166.6
      - free lists
-     - 0.75 (section Link memory of Budgets), gather walk first
+     - 0.5 (section Link memory of Budgets), gather walk first
    * - Contexts, banks A and B (key)
      - ``fakeram_256x128``
      - 2
@@ -232,7 +232,7 @@ Context word
 A context is 384 bits over three banks at the same address. Banks A and B hold
 256 of the key's 288 bits and only change at allocation. Bank C holds the rest
 of the key and everything that changes while the datagram is built
-(``context_word_t``), in 126 of its 128 bits:
+(``context_word_t``), in 127 of its 128 bits:
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +242,12 @@ of the key and everything that changes while the datagram is built
      - Bits
      - Meaning
    * - (spare)
-     - 127:126
+     - 127
      -
+   * - ``spare[1]``
+     - 126
+     - A fragment was cut at its end or split, so a node can end before
+       its run's last cell and the gather walks every cell
    * - ``spare[0]``
      - 125
      - Context closed, so that a job that reads the word after the
@@ -373,7 +377,10 @@ How a fragment moves
    planner turns every node into a segment of stored bytes, and two chain
    lanes walk alternate segments, so one long node never holds up the next.
    A datagram's first read waits until all its nodes are planned, so the
-   level-0 walk can't hold up the stream once it has started. The gather
+   level-0 walk can't hold up the stream once it has started. It also waits
+   while the gather's release queue holds more than 4 releases, so that a
+   full queue can't stop the planner inside it (see Link memory under
+   Budgets). The gather
    then reads at most one cell a cycle, aligns bytes on 4-byte lanes and
    emits a beat a cycle. A cell of a fragment that keeps more than 32 bytes
    gives at least a beat, so the reads of such a datagram keep up with the
@@ -679,7 +686,8 @@ cycle. A fragment whose run has ``n`` cells costs these accesses (``n`` of
      - none (implied until first written)
    * - Gather chain walk
      - ``n - 1`` reads
-     - ``n - 1`` reads
+     - ``n - 2`` reads (``n - 1`` in a datagram with a cut or split
+       fragment)
    * - Release append
      - 1 write
      - 1 write
@@ -698,28 +706,55 @@ its end is walked before its append, which costs what the count walk cost
 before. The length travels with the release through the gather's release
 queue, so it is not lost however far the releases fall behind the reads.
 
+The walk saves the read before a run's last cell in the same way. The
+level-0 node holds the run's last cell, so a chain lane steps onto it
+without a read when the node's bytes reach it. They do in every node of a
+datagram in which no fragment was cut at its end or split. The settle stage
+marks a datagram that has such a fragment in its context word
+(``spare[1]``), and the gather job of its completion carries the mark
+(``whole_runs``). A two-cell node of an unmarked datagram therefore needs no
+walk.
+
 At the design point (100-byte IPv4 fragments, one every 4 cycles, ``n = 2``)
 release 1.1 asked for 2 + 1 + 1 + 2 = 6 accesses every 4 cycles, 1.5 a
 cycle, or 1.25 while never-used cells lasted (1 link write instead of 2
-chase reads). Now it asks for 1 + 1 + 1 = 3, 0.75 a cycle. The 4,000-byte
+chase reads). Now it asks for 1 + 0 + 1 = 2, 0.5 a cycle. The 4,000-byte
 IPv6 fragments of the large-fragment case (one every 160 cycles, ``n`` of 62
 or 63) asked for about 62 + 61 + 1 + 62 = 186 accesses, 1.16 a cycle, and
-now 61 + 61 + 1 = 123, 0.77 a cycle. For any ``n`` the shortest fragment
+now 61 + 60 + 1 = 122, 0.76 a cycle. For any ``n`` the shortest fragment
 that needs ``n`` cells arrives in ``(64 (n - 1) + 28) / 25`` cycles at
-200 Gb/s, so the demand ``(2 (n - 1) + 1)`` accesses per fragment is at most
-0.82 a cycle and tends to 50 / 64 = 0.78 for long runs.
+200 Gb/s, so the demand of ``2 (n - 1)`` accesses per fragment stays under
+50 / 64 = 0.78 a cycle, which it approaches for long runs.
 
 The gather can run ahead of the input while it drains a backlog. It sends
 32 bytes a cycle and the headers stay behind, so it takes 100-byte IPv4
 fragments (80 bytes of payload) at 0.4 a cycle, 1.6 times their arrival
-rate. Its walk and the appends of the runs that it frees then ask for 0.4
-accesses a cycle each, and with the chase of the arriving fragments (0.25)
-the port is asked for 1.05 accesses a cycle, or 1.01 to 1.03 for datagrams
-of 8 or 16 such fragments. The walk comes first, so the appends wait and their releases
-queue in the gather's release queue of 48. In a drain of 16 datagrams of 16
-such fragments the queue held at most 15 (a probe of df84a33's RTL), and the
-writer's pops waited 26 cycles in all, never long enough to fill its
-buffer. The split walks and the few count walks take what is left.
+rate. Its two-cell nodes need no walk, so only the appends of the runs that
+it frees ask for 0.4 accesses a cycle, and with the chase of the arriving
+fragments (0.25) the port is asked for 0.65 accesses a cycle. The split
+walks and the few count walks take what is left.
+
+The chase costs more when the runs on the lists are not about as long as
+the runs popped from them. A list of one-cell runs (left by fragments of 64
+bytes or less) costs a chase read for every cell, and so does a list of long
+runs, because inside a run each cell's link is read to find the next. When
+100-byte IPv4 fragments are popped from such lists while a backlog of such
+datagrams drains, the chase asks for 0.5 accesses a cycle and the appends
+for 0.4, 0.9 in all. A datagram with a cut or split fragment still has every
+cell of its nodes walked, since one of them can end before its run's last
+cell, and its drain asks for 0.5 + 0.4 + 0.4 = 1.3. The walk comes first, so
+the appends fall behind and their releases wait in the gather's release
+queue of 48. That queue must not fill inside a datagram, because a full
+queue holds retire and the planner behind it and the egress would run dry.
+So the gather starts a packet's reads only while the release queue holds 4
+releases or fewer (``RELEASE_START``), and when the appends fall behind, the
+idle cycles fall between packets. The packets then leave at the rate that
+the port allows. A packet started with 4 releases queued has room for the 8
+entries of the retire queue and 36 more releases. Such a drain leaves up to
+0.75 releases behind per 100-byte node. In simulation, cut datagrams of up
+to 64 such fragments left without an idle cycle inside (the bench's
+``singleruns`` run and scratch runs of 24 to 64 fragments), and cut
+datagrams of 96 did not (see Limits).
 
 Latency sets a second limit. A chase step is a dependent read of 2 cycles,
 so inside a run one list gives at most one cell every 2 cycles, the writer's
@@ -774,16 +809,6 @@ held at most 17 beats in the writer's buffer of 22, and completions of
 held 14. About 14 beats already wait there for their verdicts. With the
 walk never yielding, the second case filled the buffer and lost a
 fragment's beats.
-
-The budget assumes, as the averages above do, that the runs on a list are
-about as long as the runs popped from it. A list of one-cell runs costs a
-chase read for every cell. When 100-byte IPv4 fragments (2 cells) are
-popped from such lists while a backlog of such datagrams drains, the port
-is asked for 0.5 + 0.4 + 0.4 = 1.3 accesses a cycle. No order serves that.
-The appends fall behind, the release queue fills and stops the planner,
-and the egress can idle inside a datagram. A probe with the lists first
-filled by one-cell IPv6 fragments gave 2 idle cycles inside 16-beat
-datagrams.
 
 Search
 ~~~~~~

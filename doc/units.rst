@@ -351,7 +351,14 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 
    A node whose chain walk ends on its run's last cell releases the run with
    its length (``release_cells``, 0 when the walk stopped short), so that the
-   free list need not walk it again.
+   free list need not walk it again. In a datagram with no fragment cut at
+   its end or split (``whole_runs`` of the job, the complement of
+   ``spare[1]`` of its context word) every node's bytes end on its run's last
+   cell, so the lane takes that cell from the node and the walk stops one
+   cell early. A two-cell node then needs no walk. A packet's first read
+   also waits while more than 4 runs wait for release (``RELEASE_START``),
+   so that a packet starts with room in the release queue while the appends
+   lag on the link memory (plan, section Link memory of Budgets).
 
    The head cell's new length and version go with its read into one of four
    patch places in the aligner, which also take its checksum as the three

@@ -80,6 +80,7 @@ module fru_gather_engine
   localparam int CELL_QUEUE = 4;
   localparam int RETIRE_QUEUE = 8;
   localparam int RELEASE_QUEUE = 48;
+  localparam int RELEASE_START = 4;
   localparam int HEADS = 4;
 
   typedef struct packed {
@@ -998,6 +999,7 @@ module fru_gather_engine
   logic        read_ahead;
   logic        read_ahead_head;
   logic        gate_closed;
+  logic        release_behind;
   logic        issue;
   logic        credit;
   logic [4:0]  issue_lanes;
@@ -1011,11 +1013,16 @@ module fru_gather_engine
   // A datagram's first read waits until all of its nodes have left the
   // planner. The planner can be blocked by this very wait, so the read also
   // goes once the planner is blocked and the walk is done or can't go on.
+  // It also waits while more than RELEASE_START releases are queued: when
+  // appends fall behind on the link memory, the release queue would
+  // otherwise fill inside a datagram and hold the planner, so the idle
+  // cycles fall between packets instead.
   logic walk_ahead;
 
   assign walk_ahead = ~(walk_active & (walk_sequence == issue_entry.sequence_id)) | ~node_room;
-  assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
-                     & ~(plan_stall & walk_ahead);
+  assign gate_closed = issue_entry.packet_start
+                     & (((planned_jobs == issue_entry.sequence_id) & ~(plan_stall & walk_ahead))
+                        | release_behind);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
 
   // A read that is far enough ahead of the egress gives way to a word write
@@ -1160,6 +1167,7 @@ module fru_gather_engine
   logic           release_pending;
   logic           release_pop;
   logic           release_full;
+  logic [5:0]     release_count;
   logic           output_busy;
   logic           context_pending;
   logic [CTX_BITS-1:0] context_next;
@@ -1220,8 +1228,16 @@ module fru_gather_engine
     .fast_data (),
     .not_empty (release_pending),
     .full      (release_full),
-    .count     ()
+    .count     (release_count)
   );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_behind <= 1'b0;
+    end else begin
+      release_behind <= release_count > 6'(RELEASE_START);
+    end
+  end
 
   assign output_busy = (release_valid & ~release_ready) | context_pending;
   assign release_pop = release_pending & ~output_busy;
