@@ -152,11 +152,11 @@ package fru_pkg;
   } gather_kind_t;
 
   typedef struct packed {
+    logic                   whole_runs;
     gather_kind_t           kind;
     logic [CTX_BITS-1:0]    context_id;
     logic                   ipv6;
     logic                   head_valid;
-    logic                   whole_runs;
     logic [DESC_BITS-1:0]   head;
     logic [15:0]            total_bytes;
     logic [CELL_BITS-1:0]   first_cell;
