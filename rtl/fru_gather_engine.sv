@@ -80,6 +80,7 @@ module fru_gather_engine
   localparam int CELL_QUEUE = 4;
   localparam int RETIRE_QUEUE = 8;
   localparam int RELEASE_QUEUE = 48;
+  localparam int RELEASE_START = 4;
   localparam int HEADS = 4;
 
   typedef struct packed {
@@ -107,6 +108,7 @@ module fru_gather_engine
     logic                  rewrite;
     logic [1:0]            user;
     logic [4:0]            sequence_id;
+    logic                  last_known;
   } segment_t;
 
   typedef struct packed {
@@ -155,6 +157,7 @@ module fru_gather_engine
     logic [CTX_BITS-1:0]       context_id;
     logic                      ipv6;
     logic                      head_valid;
+    logic                      whole_runs;
     logic [1:0]                user;
     logic [15:0]               bytes;
     logic [2*CELL_BITS-1:0]    cells;
@@ -166,6 +169,7 @@ module fru_gather_engine
     entry.context_id = job.context_id;
     entry.ipv6 = job.ipv6;
     entry.head_valid = job.head_valid;
+    entry.whole_runs = job.whole_runs;
     entry.user = job.user;
     if (job.kind == GATHER_PASS) begin
       entry.bytes = job.stored_bytes;
@@ -183,6 +187,7 @@ module fru_gather_engine
     job.context_id = entry.context_id;
     job.ipv6 = entry.ipv6;
     job.head_valid = entry.head_valid;
+    job.whole_runs = entry.whole_runs;
     job.head = entry.cells[DESC_BITS-1:0];
     job.total_bytes = entry.bytes;
     job.first_cell = entry.cells[2*CELL_BITS-1:CELL_BITS];
@@ -434,6 +439,7 @@ module fru_gather_engine
   logic [1:0]    one_user;
   logic [CTX_BITS-1:0] one_context;
   logic          one_head;
+  logic          one_whole;
   logic [15:0]   one_start;
   logic [15:0]   one_high;
   logic [7:0]    one_prefix;
@@ -475,6 +481,7 @@ module fru_gather_engine
     one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
     one_context <= zero_job.context_id;
     one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
+    one_whole <= zero_job.kind == GATHER_COMPLETE && zero_job.whole_runs;
     one_start <= node_start;
     one_prefix <= node_prefix;
     one_base <= 17'(node_prefix) - 17'(node_start);
@@ -496,6 +503,7 @@ module fru_gather_engine
   logic [1:0]    two_user;
   logic [CTX_BITS-1:0] two_context;
   logic          two_head;
+  logic          two_whole;
   logic [15:0]   two_low;
   logic [15:0]   two_high;
   logic [7:0]    two_prefix;
@@ -527,6 +535,7 @@ module fru_gather_engine
     two_user <= one_user;
     two_context <= one_context;
     two_head <= one_head;
+    two_whole <= one_whole;
     two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
     two_high <= one_high;
     two_prefix <= one_prefix;
@@ -543,6 +552,7 @@ module fru_gather_engine
   logic [1:0]    three_user;
   logic [CTX_BITS-1:0] three_context;
   logic          three_head;
+  logic          three_whole;
   logic          three_data;
   logic          three_packet_start;
   logic          three_packet_end;
@@ -596,6 +606,7 @@ module fru_gather_engine
     three_user <= two_user;
     three_context <= two_context;
     three_head <= two_head;
+    three_whole <= two_whole;
     three_data <= two_data;
     three_packet_start <= two_data & ~packet_open;
     three_packet_end <= two_data & two_packet_end;
@@ -657,6 +668,9 @@ module fru_gather_engine
     four_length <= three_length;
     four_segment.user <= three_user;
     four_segment.sequence_id <= three_sequence;
+    // Only a datagram without cut or split fragments has a node whose
+    // bytes end on the run's last cell, wherever that node stands
+    four_segment.last_known <= three_whole && three_node.last_cell != CELL_BITS'(CELL_NONE);
     four_retire.wait_read <= three_data;
     four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
     four_retire.first_cell <= three_node.first_cell;
@@ -747,6 +761,8 @@ module fru_gather_engine
     logic                 at_first;
     logic                 at_last;
     logic                 walk_left;
+    logic                 known_step;
+    logic                 take_known_step;
     logic [CELL_BITS-1:0] cell_now;
     logic                 known;
     logic                 need_push;
@@ -779,9 +795,13 @@ module fru_gather_engine
     assign need_push = known & ~pushed & ~before_first;
     assign need_walk = known & walk_left;
     assign push_done = ~need_push | ~cell_full[lane];
-    assign lane_request[lane] = need_walk & push_done;
-    assign lane_standing[lane] = active & walk_left & (pushed | before_first | ~cell_full[lane]);
-    assign lane_walking[lane] = active & walk_left;
+    // The step onto the run's last cell takes that cell from the node, with
+    // no walk, when the node's bytes reach it. A two-cell node then costs
+    // the link memory nothing.
+    assign lane_request[lane] = need_walk & push_done & ~known_step;
+    assign take_known_step = need_walk & push_done & known_step;
+    assign lane_standing[lane] = active & walk_left & ~known_step & (pushed | before_first | ~cell_full[lane]);
+    assign lane_walking[lane] = active & walk_left & ~known_step;
     assign lane_waiting[lane] = waiting;
     assign lane_walk_cell[lane] = cell_now;
     assign finish = known & push_done & ~need_walk;
@@ -817,6 +837,9 @@ module fru_gather_engine
         active <= 1'b0;
       end else if (lane_grant[lane]) begin
         waiting <= 1'b1;
+        pushed <= 1'b0;
+      end else if (take_known_step) begin
+        waiting <= 1'b0;
         pushed <= 1'b0;
       end else begin
         if (lane_result[lane]) begin
@@ -859,16 +882,21 @@ module fru_gather_engine
         at_first <= segment_head.first_index == '0;
         walk_left <= segment_head.last_index != '0;
         at_last <= segment_head.last_index == '0;
+        known_step <= segment_head.last_known && segment_head.last_index == 11'd1;
       end else begin
         if (lane_result[lane]) begin
           current <= walk_result_next;
         end
-        if (lane_grant[lane]) begin
+        if (take_known_step) begin
+          current <= segment.last_cell;
+        end
+        if (lane_grant[lane] || take_known_step) begin
           index <= index_next;
           before_first <= index_next < segment.first_index;
           at_first <= index_next == segment.first_index;
           walk_left <= index_next < segment.last_index;
           at_last <= index_next == segment.last_index;
+          known_step <= segment.last_known && index_next + 11'd1 == segment.last_index;
         end
       end
     end
@@ -971,6 +999,7 @@ module fru_gather_engine
   logic        read_ahead;
   logic        read_ahead_head;
   logic        gate_closed;
+  logic        release_behind;
   logic        issue;
   logic        credit;
   logic [4:0]  issue_lanes;
@@ -984,11 +1013,16 @@ module fru_gather_engine
   // A datagram's first read waits until all of its nodes have left the
   // planner. The planner can be blocked by this very wait, so the read also
   // goes once the planner is blocked and the walk is done or can't go on.
+  // It also waits while more than RELEASE_START releases are queued: when
+  // appends fall behind on the link memory, the release queue would
+  // otherwise fill inside a datagram and hold the planner, so the idle
+  // cycles fall between packets instead.
   logic walk_ahead;
 
   assign walk_ahead = ~(walk_active & (walk_sequence == issue_entry.sequence_id)) | ~node_room;
-  assign gate_closed = issue_entry.packet_start & (planned_jobs == issue_entry.sequence_id)
-                     & ~(plan_stall & walk_ahead);
+  assign gate_closed = issue_entry.packet_start
+                     & (((planned_jobs == issue_entry.sequence_id) & ~(plan_stall & walk_ahead))
+                        | release_behind);
   assign credit = issue_entry.packet_end ? read_credit_last : read_credit;
 
   // A read that is far enough ahead of the egress gives way to a word write
@@ -1133,6 +1167,7 @@ module fru_gather_engine
   logic           release_pending;
   logic           release_pop;
   logic           release_full;
+  logic [5:0]     release_count;
   logic           output_busy;
   logic           context_pending;
   logic [CTX_BITS-1:0] context_next;
@@ -1193,8 +1228,16 @@ module fru_gather_engine
     .fast_data (),
     .not_empty (release_pending),
     .full      (release_full),
-    .count     ()
+    .count     (release_count)
   );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_behind <= 1'b0;
+    end else begin
+      release_behind <= release_count > 6'(RELEASE_START);
+    end
+  end
 
   assign output_busy = (release_valid & ~release_ready) | context_pending;
   assign release_pop = release_pending & ~output_busy;

@@ -130,7 +130,7 @@ package fru_pkg;
     logic [OFF8_BITS-1:0]   start8;
   } level_node_t;
 
-  // Context bank C word (bits 127:125 spare)
+  // Context bank C word (bit 127 spare)
   typedef struct packed {
     logic [2:0]             spare;
     logic                   discard;
@@ -152,6 +152,7 @@ package fru_pkg;
   } gather_kind_t;
 
   typedef struct packed {
+    logic                   whole_runs;
     gather_kind_t           kind;
     logic [CTX_BITS-1:0]    context_id;
     logic                   ipv6;
