@@ -72,6 +72,8 @@ KEY_eco := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_extract.tcl flo
   constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_eco)
 KEY_eco_route := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_route.tcl flow/eco_common.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_eco_route)
+KEY_eco_fix := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_fix.tcl flow/eco_common.tcl \
+  constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_eco_fix)
 KEY_eco_vt := $(call digest,flow/setup.tcl flow/checks.tcl flow/eco_vt.tcl flow/eco_common.tcl \
   constraints/*.sdc) $(SETTINGS_DIGEST) threads=$(THREADS_eco_vt)
 KEY_final := $(call digest,flow/setup.tcl flow/checks.tcl flow/final.tcl \
@@ -86,7 +88,7 @@ $(FLOW_BUILD)/%.key: FORCE
 FORCE:
 
 .PHONY: synth floorplan place-global place-repair place-resize place cts route-global \
-  route eco eco-vt final handoff signoff flow-ci early check-floorplan flow-check-tests
+  route eco eco-fix eco-vt final handoff signoff flow-ci early check-floorplan flow-check-tests
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -98,6 +100,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route-global: $(FLOW_BUILD)/5_global_route.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+eco-fix: $(FLOW_BUILD)/5_eco_fix.odb
 eco-vt: $(FLOW_BUILD)/5_eco_vt.odb
 final: $(FLOW_BUILD)/6_final.gds
 
@@ -176,7 +179,11 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_placed.odb $(FLOW_BUILD)/eco_route.
 	$(OPENROAD) $(call threads,eco_route) flow/eco_route.tcl > $(FLOW_BUILD)/logs/5_eco.log 2>&1 || $(call failed,5_eco)
 	@grep -E "^(eco|Design area)" $(FLOW_BUILD)/logs/5_eco.log
 
-$(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_vt.key
+$(FLOW_BUILD)/5_eco_fix.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/eco_fix.key
+	$(OPENROAD) $(call threads,eco_fix) flow/eco_fix.tcl > $(FLOW_BUILD)/logs/5_eco_fix.log 2>&1 || $(call failed,5_eco_fix)
+	@grep -E "^(fix|Design area)" $(FLOW_BUILD)/logs/5_eco_fix.log
+
+$(FLOW_BUILD)/5_eco_vt.odb: $(FLOW_BUILD)/5_eco_fix.odb $(FLOW_BUILD)/eco_vt.key
 	$(OPENROAD) $(call threads,eco_vt) flow/eco_vt.tcl > $(FLOW_BUILD)/logs/5_eco_vt.log 2>&1 || $(call failed,5_eco_vt)
 	@grep -E "^(vt|Design area)" $(FLOW_BUILD)/logs/5_eco_vt.log
 

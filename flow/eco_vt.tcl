@@ -1,17 +1,17 @@
-# Threshold swap on the routed ECO database: cells on the last setup misses
+# Threshold swap on the ECO's last database: cells on the last setup misses
 # take their SLVT twin, which has the same footprint and pins, so no wire
 # changes and the ECO's extraction still holds
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage $build/5_eco.odb
+load_stage $build/5_eco_fix.odb
 set ::clock_tree_built 1
 read_constraints
 source flow/eco_common.tcl
 set reports $build/reports
 
 define_process_corner -ext_model_index 0 rules
-read_parasitics 5_eco
+read_parasitics 5_eco_fix
 report_corners vt_before
 
 # The route from the guides moved a few egress endpoints behind

@@ -23,9 +23,12 @@ report_stage global_route_before_repair
 # Setup read about 30 ps worse here than after the trees in run 015, and the
 # router was started with it. Slew, setup and then hold are repaired on the
 # routed lengths, and only the nets that repair and legalisation touched are
-# routed again.
-repair_design -verbose
-repair_timing -setup -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) \
+# routed again. In run 030 the extracted wire capacitance of a net was up
+# to 25% over this estimate for one net in ten, and the detailed route
+# left 752 slew misses where this stage left 69, so slew and capacitance
+# are repaired to 75% of their limits, and setup to a margin.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) \
   -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
@@ -37,7 +40,7 @@ global_route -end_incremental -congestion_report_file $build/reports/global_rout
 # compare from -20.7 to -136.6 ps, which the repair had not seen.
 estimate_parasitics -global_routing
 report_stage global_route_legalised
-repair_timing -setup -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) \
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_SETUP_REPAIR_TNS) \
   -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 global_route -start_incremental
 detailed_placement

@@ -99,6 +99,8 @@ export THREADS_cts = 14
 # Global routing, and repair on its parasitics
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
 export ROUTE_SETUP_REPAIR_TNS = 20
+export ROUTE_SLEW_MARGIN = 25
+export ROUTE_SETUP_MARGIN = 15
 export THREADS_global_route = 14
 
 # Detailed routing
@@ -113,6 +115,7 @@ export ROUTE_ITERATIONS = 64
 export THREADS_detail_route = 12
 export THREADS_eco = 14
 export THREADS_eco_route = 12
+export THREADS_eco_fix = 12
 export THREADS_eco_vt = 14
 export THREADS_final = 14
 export THREADS_views = 4
