@@ -2594,6 +2594,17 @@ def run_singleruns(case):
     drain_after_stall(case)
     case.trimmed_gap_free = False
 
+def run_longlists(case):
+    for count in (7, 8):
+        case.scenario("%d IPv6 datagrams of 60 shuffled fragments of 104 bytes in turn at 200 Gb/s"
+                      % count)
+        send_at_line_rate(case, shuffled_in_turn(case.random, count, 60))
+        check_drops(case)
+        case.settle()
+        case.counters()
+        case.idle_state()
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2621,6 +2632,7 @@ RUNS = {
     "singleruns": run_singleruns,
     "sharedsig": run_sharedsig,
     "outoforder": run_outoforder,
+    "longlists": run_longlists,
 }
 
 

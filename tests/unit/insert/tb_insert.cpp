@@ -1011,7 +1011,7 @@ int run_case(const std::string& name, uint32_t seed) {
     }
     bench.schedule(3, false);
   } else if (name == "rate_train" || name == "rate_shuffled" || name == "rate_ordered" || name == "rate_mixed" ||
-             name == "rate_interleaved") {
+             name == "rate_interleaved" || name == "rate_long") {
     // Insert rate with ideal neighbours: cycles per insert job
     Bench rate(seed, 127);
     rate.grant_rate = 1.0;
@@ -1022,6 +1022,10 @@ int run_case(const std::string& name, uint32_t seed) {
       for (int index = 0; index < 8; index++)
         rate.add_datagram(false, 100 * 60 + 20, 60, name == "rate_shuffled", 0, false);
       rate.schedule(1, true);
+    } else if (name == "rate_long") {
+      // IPv6 datagrams of 60 shuffled fragments of 56 bytes, 8 in flight in turn
+      for (int index = 0; index < 16; index++) rate.add_datagram(true, 60 * 56, 60, true, 0, false);
+      rate.schedule(8, true);
     } else if (name == "rate_interleaved") {
       // IPv6 datagrams of 840 bytes in 15 fragments, each shuffled, 24 in
       // flight and picked at random
@@ -1066,7 +1070,8 @@ int main(int argc, char** argv) {
   uint32_t seed = argc > 2 ? std::atoi(argv[2]) : 1;
   std::vector<std::string> cases = {"in_order", "shuffled",  "interleaved", "overlap_v4", "overlap_v6", "split",
                                     "busy_bank", "invalid",  "limit",     "expire_late", "pass_drop",  "stress",
-                                    "rate_train", "rate_shuffled", "rate_ordered", "rate_mixed", "rate_interleaved"};
+                                    "rate_train", "rate_shuffled", "rate_ordered", "rate_mixed", "rate_interleaved",
+                                    "rate_long"};
   if (which != "all") cases = {which};
   int passed = 0;
   int failed = 0;
