@@ -779,3 +779,74 @@ hints of rows M1 and M3 are gone with the mend of P2.
        bench; ``make formal`` proves that no two lanes read one level
        memory in a cycle (``slots``)
      - Fixed
+
+Faults found before release 1.2's sign-off
+------------------------------------------
+
+Simulation at the ports of the RTL laid out in run 030 found three more
+faults: a padding cell that admission did not see yet, searches too slow
+for long shuffled lists, and idle cycles while the free lists hold
+one-cell runs. Rows P4 to P6 hold them. The mend of P6 changes the
+gather's use of the link memory, and P5 is not mended. As for P1 to P3,
+what checks the mends is the bench (a test for each row that fails on the
+RTL before the mend), the unit benches and ``make formal``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - P4
+     - A padding pop reached its source's count through two registers, so
+       an admission checked in the two cycles after it counted one cell
+       too many. A 150-cell fragment behind a padded one took 150 of 149
+       never-used cells, the count wrapped to 4,095 and cells were handed
+       out twice, with foreign bytes in later datagrams. The free lists'
+       counts could wrap the same way.
+     - Serious
+     - The counts that admission reads are each source's count less the
+       padding pops still on their way, so a check sees every earlier
+       pop. The margin of ``cells_spare`` then covers the pops between a
+       check and its reservation.
+     - ``padding_pops``, two scenarios, one for each pop in flight
+       (foreign bytes and a stalled writer before the mend); free list
+       unit bench
+     - Fixed
+   * - P5
+     - Out-of-order fragments of datagrams with longer lists fell below one
+       insert every 4 cycles. A search takes about one step on level 3 for
+       every eight fragments stored, so with 15 to 45 fragments a list a
+       lane held a job for 32 to 45 cycles on average. Seven IPv6
+       datagrams of 60 shuffled 104-byte fragments in turn at 200 Gb/s
+       lost 9 to 29 fragments as ``DROP_QUEUE_FULL``.
+     - Serious
+     - Not mended in this release's RTL. A change that gives each level-0
+       bank its own slot and lets a level-2 node carry its level-1
+       successor passes ``longlists`` but lengthens the ``searches``
+       latencies, and is recorded in runs/032.
+     - ``longlists``, run alone (fails: not in the sign-off bench runs);
+       insert unit bench ``rate_long``, 4.99 to 5.14 cycles per insert
+     - Open
+   * - P6
+     - With the free lists holding one-cell runs, every popped cell needs
+       a chase read, and draining 100-byte datagrams asked the link memory
+       for 1.3 accesses a cycle. Appends fell behind, the gather's release
+       queue filled and held its retire, and about 30 of 100 datagrams
+       left with idle cycles inside.
+     - Serious
+     - The gather steps onto a run's last cell from the level-0 node,
+       without a walk read, in every datagram with no cut or split
+       fragment (context bit ``spare[1]``, gather job flag
+       ``whole_runs``), which brings the drain to 0.9 accesses a cycle. A
+       packet's first read also waits while more than 4 releases are
+       queued, so a started packet has room to release its cells.
+     - ``singleruns``, with 96-fragment and trimmed datagrams (25 errors
+       before the mend); gather and free list unit benches
+     - Open in part: IPv4 datagrams of more than 64 fragments with a cut
+       or split fragment, drained from one-cell runs, still leave with a
+       few idle cycles inside (a Limits entry)
