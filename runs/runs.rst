@@ -698,3 +698,33 @@ the stage does not give.
      - 0
      - 80,806
      - 030
+   * - place-031
+     - 210f452
+     - placement after repair
+     - -3.9
+     - -21
+     - n/a
+     - n/a
+     - n/a
+     - 76,331
+     - 031
+   * - cts-031
+     - 210f452
+     - clock tree and hold repair
+     - -82.9
+     - -13,516
+     - -0.5
+     - n/a
+     - n/a
+     - 80,108
+     - 031
+   * - gr-031
+     - 210f452
+     - global route before repair, then stopped
+     - -437.9
+     - -114,864
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 031
