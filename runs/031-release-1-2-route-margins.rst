@@ -1,7 +1,7 @@
 Release 1.2's layout with its last mends: the flow's route margins and a second ECO round
 =========================================================================================
 
-Run 031 lays out release 1.2's RTL with the mends of review rows P4 to P6
+Run 031 lays out release 1.2's RTL with the mends of review rows P4 and P6
 from synthesis, with the flow changes below. It starts from run 030's
 findings: the first extraction of the routed database read setup at SS
 77.9 ps worse than global route's estimate, and the ECO's route made it
