@@ -83,6 +83,12 @@ an empty home, run by ``.ci/run``. Times are wall times.
      - 571 s
      - 69 s
      - 1,098 s
+   * - 32f3d23
+     - 12 (``taskset``, empty environment and home), on a replaced machine with nothing else running
+     - 37 min 3 s
+     - 732 s
+     - 127 s
+     - 2,222 s
 
 CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
 1,315 s. The rehearsals of 03e5dca and 040c039 failed in ``ci-own``, where
@@ -90,3 +96,8 @@ the level step check counted the first read of a search again as a step,
 and CI's machine failed the landing of 040c039 the same way after 1,116 s.
 The rehearsal of 334d6e4 took longer than the others because the ECO's
 route held 12 of the machine's 15 cores.
+
+The rehearsal of 32f3d23 passed every part but took 37 minutes, over the
+20 that CI aims at: its flow part took 2,222 s against 1,098 s at a707e7b,
+with the flow unchanged up to global placement. The cause was not looked
+into.
