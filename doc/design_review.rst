@@ -786,8 +786,9 @@ Faults found before release 1.2's sign-off
 Simulation at the ports of the RTL laid out in run 030 found three more
 faults: a padding cell that admission did not see yet, searches too slow
 for long shuffled lists, and idle cycles while the free lists hold
-one-cell runs. Rows P4 to P6 hold them. The mend of P6 changes the
-gather's use of the link memory, and P5 is not mended. As for P1 to P3,
+one-cell runs. Rows P4 to P6 hold them, and row P7 an idle cycle inside
+pass-through packets found later. The mend of P6 changes the gather's use
+of the link memory, and P5 and P7 are not mended. As for P1 to P3,
 what checks the mends is the bench (a test for each row that fails on the
 RTL before the mend), the unit benches and ``make formal``.
 
@@ -818,19 +819,26 @@ RTL before the mend), the unit benches and ``make formal``.
        unit bench
      - Fixed
    * - P5
-     - Out-of-order fragments of datagrams with longer lists fell below one
-       insert every 4 cycles. A search takes about one step on level 3 for
-       every eight fragments stored, so with 15 to 45 fragments a list a
-       lane held a job for 32 to 45 cycles on average. Seven IPv6
-       datagrams of 60 shuffled 104-byte fragments in turn at 200 Gb/s
-       lost 9 to 29 fragments as ``DROP_QUEUE_FULL``.
+     - Out-of-order fragments of datagrams with longer lists fall below one
+       insert every 4 cycles. Once the datagram's total is known, each of
+       its jobs keeps the context to itself, and with 400 or more
+       descriptors live the upper-level entries that a new node would take
+       are mostly held by other nodes, so most upper draws go in on level
+       0 and some lists keep no upper levels. Lanes then hold a job for 32
+       to 45 cycles on average. Seven IPv6 datagrams of 60 shuffled
+       104-byte fragments in turn at 200 Gb/s lose 9 to 29 fragments as
+       ``DROP_QUEUE_FULL``.
      - Serious
-     - Not mended in this release's RTL. A change that gives each level-0
-       bank its own slot and lets a level-2 node carry its level-1
-       successor passes ``longlists`` but lengthens the ``searches``
-       latencies, and is recorded in runs/032.
-     - ``longlists``, run alone (fails: not in the sign-off bench runs);
-       insert unit bench ``rate_long``, 4.99 to 5.14 cycles per insert
+     - Not mended in the RTL. The change of runs/033 (two jobs of a context
+       side by side once the total is known, a level-2 word that carries
+       its level-1 successor, a search past the cached level-3 tail that
+       starts on level 2, and a descriptor pool that hands out descriptors
+       with free upper-level entries first) passes ``longlists`` and loses
+       fragments in 4 of 200 further orders, but its 1,613 um2 of cells
+       take the floorplan to 58.5%, over the 58% band of the floorplan
+       check, so it is kept as a patch.
+     - ``longlists``, run alone (fails, 8 errors: not in the sign-off bench
+       runs)
      - Open
    * - P6
      - With the free lists holding one-cell runs, every popped cell needs
@@ -846,7 +854,22 @@ RTL before the mend), the unit benches and ``make formal``.
        packet's first read also waits while more than 4 releases are
        queued, so a started packet has room to release its cells.
      - ``singleruns``, with 96-fragment and trimmed datagrams (25 errors
-       before the mend); gather and free list unit benches
+       before the mend); gather and free list unit benches; ``cutruns``,
+       the open part (fails: not a sign-off run)
      - Open in part: IPv4 datagrams of more than 64 fragments with a cut
        or split fragment, drained from one-cell runs, still leave with a
        few idle cycles inside (a Limits entry)
+   * - P7
+     - A pass-through packet walked by one lane has no read lead, its two
+       beats a cell matching the walk's cell every 2 cycles. When its third
+       read finds both parked words on that read's bank pair and the
+       writer's beat buffer holds 18 or more beats (``write_urgent``), the
+       read gives way to the write and the egress idles for a cycle inside
+       the packet 7 cycles later. About one random run of 300 datagrams in
+       forty meets it, with both bank counts.
+     - Minor
+     - Not mended. The term ``pair_hit[2] & pair_hit[3] & write_urgent``
+       of the gather's ``write_clash`` protects the writer's buffer, so
+       dropping it is no mend, and no other change was tried.
+     - None in the bench: no directed case reproduces it yet
+     - Open

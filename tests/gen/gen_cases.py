@@ -2498,18 +2498,22 @@ def same_fold(case, count):
     return flows
 
 
-def shuffled_in_turn(rng, count, number):
-    """IPv6 datagrams of 104-byte fragments, each shuffled, fragment k of each in turn."""
+def shuffled_in_turn(rng, count, number, per_set=2, orders=None):
+    """IPv6 datagrams of 104-byte fragments, each shuffled or in the given
+    order, fragment k of each in turn."""
     used = {}
     flows = []
     for _ in range(count):
-        flow = new_flow(rng, True, avoid=lambda set_index: used.get(set_index, 0) >= 2)
+        flow = new_flow(rng, True, avoid=lambda set_index: used.get(set_index, 0) >= per_set)
         used[flow.set_index] = used.get(flow.set_index, 0) + 1
         flows.append(flow)
     datagrams = []
-    for flow in flows:
+    for index, flow in enumerate(flows):
         fragments = datagram(flow, [56] * number, rng.getrandbits(16))
-        rng.shuffle(fragments)
+        if orders:
+            fragments = [fragments[position] for position in orders[index]]
+        else:
+            rng.shuffle(fragments)
         datagrams.append(fragments)
     packets = []
     for index in range(number):
@@ -2594,15 +2598,69 @@ def run_singleruns(case):
     drain_after_stall(case)
     case.trimmed_gap_free = False
 
+
+def run_cutruns(case):
+    rng = case.random
+
+    case.scenario("IPv4 datagrams of eight one-cell fragments, one every 12 cycles, until every cell "
+                  "has been used")
+    one_cell_runs(case)
+
+    case.scenario("eight IPv4 datagrams of 96 fragments of 100 bytes back to back, the 94th sent last "
+                  "with 88 bytes of payload and cut at the 95th, m_axis_tready low for 400 cycles from "
+                  "the 300th cycle")
+    case.write(fm.ADDRESS_FRAGMENT_LIMIT, 127)
+    case.trimmed_gap_free = True
+    for _ in range(8):
+        flow = new_flow(rng, False)
+        pieces = [(80 * k, 80 * k + 80, True) for k in range(93)]
+        pieces += [(80 * 94, 80 * 95, True), (80 * 95, 80 * 96, False), (80 * 93, 80 * 93 + 88, True)]
+        for start, end, more in pieces:
+            assert case.send(piece_packet(flow, start, end, more, rng.getrandbits(16)), pace=False) == "INSERTED"
+    drain_after_stall(case)
+    case.trimmed_gap_free = False
+
+
+# One order of seven datagrams of 60 fragments, each datagram's positions in
+# sending order
+LONG_ORDERS = [[int(position) for position in line.split()] for line in """
+24 31 19 16 48 39 25 6 8 52 41 35 49 59 0 3 9 17 47 21 2 1 54 36 10 34 11 12 29 32 33 13 20 14 4 45 56 40 46 50 51 22 44 26 5 30 43 42 23 57 7 38 37 53 18 28 15 58 55 27
+40 24 28 43 33 48 58 54 11 4 56 42 9 3 15 55 53 2 7 0 39 30 27 8 13 5 31 35 37 16 12 46 59 41 38 18 23 10 34 44 22 52 21 19 36 20 6 45 57 32 47 17 29 49 14 26 1 25 50 51
+59 10 48 22 8 39 25 36 24 13 12 2 32 33 57 16 15 43 34 42 46 18 23 9 27 53 41 21 49 26 51 45 35 1 44 52 11 56 40 14 58 4 38 20 54 55 29 19 50 5 3 6 0 28 7 47 37 31 17 30
+58 13 26 35 40 59 38 44 55 4 23 31 19 29 12 57 54 27 0 43 30 46 5 2 48 41 10 21 34 42 25 32 39 50 37 47 3 7 16 18 14 17 20 24 33 8 22 6 9 45 49 36 11 56 51 52 15 1 53 28
+59 23 50 9 39 56 3 21 46 18 55 29 20 1 35 2 5 7 25 30 54 19 14 4 58 28 38 40 42 13 43 24 11 6 27 57 33 52 16 8 37 49 36 26 0 10 12 32 34 48 51 17 45 22 41 47 31 53 44 15
+41 12 10 34 37 19 56 27 23 29 31 47 28 21 16 57 1 40 11 50 8 53 2 5 22 45 32 46 38 20 17 13 15 30 7 59 26 55 48 54 4 39 3 0 35 6 24 18 52 58 33 36 51 42 49 25 43 9 14 44
+12 30 58 40 25 55 54 53 34 5 13 4 33 52 24 47 37 36 51 22 10 0 29 26 45 20 43 16 14 35 18 21 15 28 3 8 56 46 48 9 17 59 7 19 41 1 38 6 57 49 11 32 50 39 44 27 31 42 23 2
+""".strip().splitlines()]
+
+
+# Shuffled orders, each datagram in a set of its own
+SEEDS_LONG = [(7, 1003), (7, 1008), (7, 1009), (8, 2001), (8, 2002)]
+
+
+def long_lists(case, count, rng, orders=None, per_set=2):
+    if per_set == 1:
+        case.reset_core()
+        case.wait(10)
+    send_at_line_rate(case, shuffled_in_turn(rng, count, 60, per_set=per_set, orders=orders))
+    check_drops(case)
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
 def run_longlists(case):
     for count in (7, 8):
         case.scenario("%d IPv6 datagrams of 60 shuffled fragments of 104 bytes in turn at 200 Gb/s"
                       % count)
-        send_at_line_rate(case, shuffled_in_turn(case.random, count, 60))
-        check_drops(case)
-        case.settle()
-        case.counters()
-        case.idle_state()
+        long_lists(case, count, case.random)
+    case.scenario("7 IPv6 datagrams of 60 fragments of 104 bytes in turn at 200 Gb/s, each in a set "
+                  "of its own, in a fixed order, after a core reset")
+    long_lists(case, 7, random.Random(1), orders=LONG_ORDERS, per_set=1)
+    for count, seed in SEEDS_LONG:
+        case.scenario("%d IPv6 datagrams of 60 shuffled fragments of 104 bytes in turn at 200 Gb/s, "
+                      "each in a set of its own, after a core reset (seed %d)" % (count, seed))
+        long_lists(case, count, random.Random(seed), per_set=1)
 
 
 RUNS = {
@@ -2633,6 +2691,7 @@ RUNS = {
     "sharedsig": run_sharedsig,
     "outoforder": run_outoforder,
     "longlists": run_longlists,
+    "cutruns": run_cutruns,
 }
 
 
