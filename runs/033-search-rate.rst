@@ -122,7 +122,10 @@ part pays its way: without the level-3 tail start, 36 of the 200 orders
 of the last row below lose fragments, and with seven lanes in place of
 eight (about 640 um2 less) 10 of them. The band is the project's own and
 CI holds the placed design to it, so the mend waits for an area saving
-elsewhere or a leaner form of the same change.
+elsewhere or a leaner form of the same change. A lane alone synthesizes to
+505 um2 at ac140a9 and 641 um2 with the mend, and still 589 um2 with the
+level-2 shortcuts tied off, so dropping those would not bring the mend
+under the band either.
 
 Tests
 -----

@@ -89,6 +89,12 @@ an empty home, run by ``.ci/run``. Times are wall times.
      - 732 s
      - 127 s
      - 2,222 s
+   * - aaa2cad
+     - 12 (``taskset``, environment empty but for ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, empty home), beside run 034's global route and the proofs of runs/033
+     - 19 min 26 s
+     - 580 s
+     - 65 s
+     - 1,166 s
 
 CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
 1,315 s. The rehearsals of 03e5dca and 040c039 failed in ``ci-own``, where
@@ -101,3 +107,7 @@ The rehearsal of 32f3d23 passed every part but took 37 minutes, over the
 20 that CI aims at: its flow part took 2,222 s against 1,098 s at a707e7b,
 with the flow unchanged up to global placement. The cause was not looked
 into.
+
+The rehearsal of aaa2cad took 19 min 26 s, its flow part 1,166 s, near
+a707e7b's 1,098 s with the flow unchanged up to global placement. What
+made 32f3d23's flow part take 2,222 s is still not known.

@@ -728,3 +728,33 @@ the stage does not give.
      - n/a
      - n/a
      - 031
+   * - place-034
+     - ac140a9
+     - placement after repair
+     - -3.9
+     - -21
+     - n/a
+     - n/a
+     - n/a
+     - 76,331
+     - 034
+   * - cts-034
+     - ac140a9
+     - clock tree and hold repair
+     - -82.9
+     - -13,516
+     - -0.5
+     - n/a
+     - n/a
+     - 80,987
+     - 034
+   * - floorplan-033
+     - 47e4355
+     - floorplan of the search-rate mend, stopped in global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 75,231
+     - 033

@@ -2590,13 +2590,18 @@ def run_singleruns(case):
         flow = new_flow(rng, False)
         for _, _, packet in datagram(flow, [80] * 96, rng.getrandbits(16)):
             assert case.send(packet, pace=False) == "INSERTED"
-    for _ in range(30):
-        flow = new_flow(rng, False)
-        pieces = [(80 * k, 80 * k + 80, True) for k in range(6)] + [(560, 640, False), (480, 568, True)]
-        for start, end, more in pieces:
-            assert case.send(piece_packet(flow, start, end, more, rng.getrandbits(16)), pace=False) == "INSERTED"
+    pieces = [(80 * k, 80 * k + 80, True) for k in range(6)] + [(560, 640, False), (480, 568, True)]
+    send_cut_datagrams(case, rng, 30, pieces)
     drain_after_stall(case)
     case.trimmed_gap_free = False
+
+
+def send_cut_datagrams(case, rng, count, pieces):
+    """IPv4 datagrams of the given pieces, back to back, each of a new flow."""
+    for _ in range(count):
+        flow = new_flow(rng, False)
+        for start, end, more in pieces:
+            assert case.send(piece_packet(flow, start, end, more, rng.getrandbits(16)), pace=False) == "INSERTED"
 
 
 def run_cutruns(case):
@@ -2611,12 +2616,9 @@ def run_cutruns(case):
                   "the 300th cycle")
     case.write(fm.ADDRESS_FRAGMENT_LIMIT, 127)
     case.trimmed_gap_free = True
-    for _ in range(8):
-        flow = new_flow(rng, False)
-        pieces = [(80 * k, 80 * k + 80, True) for k in range(93)]
-        pieces += [(80 * 94, 80 * 95, True), (80 * 95, 80 * 96, False), (80 * 93, 80 * 93 + 88, True)]
-        for start, end, more in pieces:
-            assert case.send(piece_packet(flow, start, end, more, rng.getrandbits(16)), pace=False) == "INSERTED"
+    pieces = [(80 * k, 80 * k + 80, True) for k in range(93)]
+    pieces += [(80 * 94, 80 * 95, True), (80 * 95, 80 * 96, False), (80 * 93, 80 * 93 + 88, True)]
+    send_cut_datagrams(case, rng, 8, pieces)
     drain_after_stall(case)
     case.trimmed_gap_free = False
 

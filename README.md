@@ -38,15 +38,23 @@ more faults were mended (review rows P4 and P6, runs/031): a padding pop
 that admission saw two cycles late, so that cells could be handed out
 twice, and idle cycles inside datagrams drained from free lists of
 one-cell runs. A third, searches too slow for long shuffled lists (row
-P5), is not mended: its test `longlists` fails and is not one of the
-sign-off bench runs, and an unfinished change is recorded in runs/032.
-All 12 bench runs pass (26 tests, at 210f452 on this machine).
+P5), is not mended in the RTL. A change that mends it for all but 4 of 200
+random orders tried (runs/033) adds 1,613 um2 of cells, which takes the
+floorplan's utilization to 58.5%, over the 58% band that CI holds the
+placed design to, so it is kept as a patch at ac140a9
+(`runs/033-search-rate.patch`). The test `longlists` fails and is not one
+of the sign-off bench runs. Two faults that cost only idle cycles are open
+too: cut IPv4 datagrams of more than 64 fragments drained from one-cell
+runs (row P6, test `cutruns`, which fails) and pass-through packets
+meeting a nearly full writer buffer (row P7, no test). All 12 sign-off
+bench runs pass (26 tests, CI rehearsal of aaa2cad).
 
 The last complete layout is run 030, from synthesis at c4ae071 (221,041
 cells), laid out to a final GDS and through `make signoff` (runs/030),
 before the mends of rows P4 and P6. Run 031, of the RTL with them and the
 flow's new route margins, reached global route and was stopped there
-(runs/031), so no layout of the present RTL exists.
+(runs/031), so no layout of the present RTL exists. Run 034 laid the same
+RTL out again to global route to read its paths (runs/034).
 The sign-off command (`--record`) gave no verdict: the session ended while its `routing` group was still checking windows of the layout, some of which held router markers that the group was checking again, and before `levels`, `goals`, `faults` and `record` reported, so `runs/signoff.csv` was not written. Of the groups that reported, 24 pass, three have nothing to judge, and one fails: `electrical`: 101
 pins over the slew limit at SS (0.32 ns), up to 0.718 ns on the
 lookup's refused-key registers, which `signoff/pending` did not list
@@ -63,7 +71,7 @@ mends, ran to a final GDS too (runs/028).
 
 The layout rows of the table below are run 030's and its `make signoff`
 at a707e7b (the command with `--record`, stopped before its end); the
-function rows are release 1.2's. Release 1.0
+function rows come from the CI rehearsal of aaa2cad, whose RTL is the present one. Release 1.0
 (run 023, and `make signoff` on a clean checkout of its tag, runs/022)
 remains the last layout whose only failing sign-off group was `slack`.
 
@@ -71,12 +79,12 @@ remains the last layout whose only failing sign-off group was `slack`.
 |---|---|---|---|
 | Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 at release 1.0; release 1.2 synthesizes to 221,041 (size group passes) | 023; 030 |
 | Die area | 131,824 um2 at most | 131,822 um2; release 1.2 fills 57.2% of the core at its floorplan and 62.9% in its final database, over the floorplan check's band of 45% to 58% | 030 |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 334d6e4 |
-| Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 334d6e4 |
-| Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 334d6e4 |
-| Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of 334d6e4 |
-| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of 334d6e4 |
-| Level step | 2 cycles at most | 2 cycles along every level (804, 311, 125 and 58 steps on levels 0 to 3); a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency` at 6427466 |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of aaa2cad |
+| Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of aaa2cad |
+| Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of aaa2cad |
+| Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of aaa2cad |
+| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of aaa2cad |
+| Level step | 2 cycles at most | 2 cycles along every level (804, 311, 125 and 58 steps on levels 0 to 3); a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency`, CI rehearsal of aaa2cad |
 | Setup slack, SS / TT / FF | 0 or better | -38.2 / +109.5 / +153.0 ps (10 endpoints miss at SS, TNS -121.5 ps) | 030 |
 | Hold slack, SS / TT / FF | 0 or better | +12.2 / +11.2 / -9.6 ps (one scan path at FF) | 030 |
 | Slew, capacitance, fanout | within the kit's limits | slew fails: 101 / 68 / 70 pins over 0.32 ns at SS / TT / FF, up to 0.718 ns; capacitance passes | 030 |
@@ -88,40 +96,54 @@ remains the last layout whose only failing sign-off group was `slack`.
 | Routing | M1 to M7, bands clear | 277,122 routed signal nets on M1 to M7, none with wires in the M7 bands (our check); the router ended with 0 markers; the command's `routing` group had not ended | 030 |
 | DRC, LVS | no class beyond a stock block's | pass | 030 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 8,377 and 8,378 flops, shift simulation passes (8,634 cycles) | 030 |
-| Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of 334d6e4 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command, CI rehearsal of 334d6e4 |
+| Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of aaa2cad |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command, CI rehearsal of aaa2cad |
 | Sign-off | SIGNOFF PASS | no verdict (stopped in `routing`); `electrical` fails, `slack` open, 24 groups pass | 030 |
 
-Closed: the specification, plan, review (rows up to M26, P1 to P6) and
-integration notes in `doc/`; release 1.2's RTL as a function, apart from row P5, whose 26
+Closed: the specification, plan, review (rows up to M26, P1 to P7) and
+integration notes in `doc/`; release 1.2's RTL as a function, apart from rows P5 to P7, whose 26
 bench tests in 12 runs, unit benches, gather latency and level step
 checks, coverage and the mutants group pass (runs/029, CI rehearsal of
-334d6e4), and `make formal` proves the level slots and the claim rules
+aaa2cad), and `make formal` proves the level slots and the claim rules
 (13 runs at f915181, and again at 210f452); release
 1.0's layout, with every layout, electrical and functional sign-off group
 but `slack` passing, its own checks and its hand-off views read back with
 no difference (runs/023); release 1.2's hand-off views rebuilt from run
 030's final database and read back with no difference, and its scan
 shift, reset and latency checks on that database (runs/030). CI
-rehearsal of a707e7b in a fresh clone with an empty home: every part
-passes in 18 min 18 s (runs/ci-rehearsals.rst).
+rehearsal of aaa2cad in a fresh clone with an empty home: every part
+passes in 19 min 26 s (runs/ci-rehearsals.rst).
 
 Open:
 
 - Release 1.2's layout of the present RTL, with the mends of review rows
-  P4 and P6: run 031 reached global route, where setup read -437.9 ps
-  before repair against run 030's -122.9 ps, and was stopped there
-  without a diagnosis (runs/031). The flow's second ECO round
+  P4 and P6, and the timing of `scan_en` in the shift mode on a layout:
+  no layout of the present RTL has finished, and the last finished one is
+  run 030 (synthesis at c4ae071). Runs 031 and 034 reached global route.
+  The -437.9 ps before its repair is the unrepaired enable net of 31
+  copies of the crossbar's parking clock gate, which the route stage's
+  electrical repair buffers (runs/034). The flow's second ECO round
   (`5_eco_fix`) has not yet completed on any database.
 - Long shuffled lists (review row P5): 7 or 8 IPv6 datagrams of 60
   shuffled 104-byte fragments in turn at 200 Gb/s lose fragments as
   `DROP_QUEUE_FULL`. The test `longlists` fails (`make bench-one
-  TEST=longlists`) and is left out of the sign-off bench runs; the change
-  of runs/032 passes it but lengthens a `searches` latency and is not in
-  the RTL.
+  TEST=longlists`) and is left out of the sign-off bench runs. The mend
+  of runs/033 passes it and loses fragments in 4 of 200 further random
+  orders, but its area takes the floorplan to 58.5%, over the 58% band,
+  so it is a patch at ac140a9 and not in the RTL.
 - IPv4 datagrams of more than 64 fragments (`FRAGMENT_LIMIT` raised) with
-  a cut or split fragment, drained from free lists of one-cell runs, can
-  still leave with idle cycles inside (review row P6, a Limits entry).
+  a cut or split fragment, drained from free lists of one-cell runs, leave
+  with idle cycles inside (review row P6, a Limits entry). The test
+  `cutruns` fails (three of eight 96-fragment datagrams with 11 to 32 idle
+  cycles) and is not a sign-off bench run.
+- An idle cycle inside a pass-through packet whose third read meets both
+  parked words on its bank pair while the writer's beat buffer holds 18
+  or more beats (review row P7), about once in forty random runs of 300
+  datagrams. Not mended, and no bench test reproduces it.
+- Utilization: the present RTL's floorplan reads 57.3%, and its
+  timing-driven global placement 59.3% (run 034), over the floorplan
+  check's 58% band. CI places without timing-driven buffering and its
+  check passes.
 - SIGNOFF PASS. Release 1.2's layout (run 030, from synthesis at
   c4ae071) has 101 slew misses at SS on the lookup's refused-key
   registers and their compare logic, misses setup by 38.2 ps at SS and
@@ -152,9 +174,9 @@ Open:
   latency, not a figure of the specification.
 - The bench takes about 160 s (159.4 s at 210f452 beside a layout run),
   over the 40 s that the sign-off command asks for all runs together.
-- The mends of rows P4 and P6 were checked by simulation and `make
-  formal` only: no synthesis timing run of the changed free list and
-  gather was made before run 031 was stopped. The padding pop test's
+- The mends of rows P4 and P6 were laid out only to global route (runs
+  031 and 034: -3.9 ps after placement, -82.9 ps after the clock tree
+  stage at SS). The padding pop test's
   window is a cycle wide and depends on the bench's timing, and the
   14-bank case was run only in scratch copies. The release-start gate of
   4 queued releases was chosen by simulation.
