@@ -157,14 +157,26 @@ The patch
 ``runs/033-search-rate.patch`` (``git diff`` against ac140a9, the case
 files left out) holds the RTL, the formal harness, the unit benches, the
 level step check's bad input, the bench generator and the plan as they
-stood. It applies at ac140a9, and ``make bench-cases`` then writes the
-cases. With it, ``make bench`` passes 12 of 12 runs (27 tests, 145 s),
-``make ci-own`` passes, the insert unit bench passes 18 cases on seeds 1
-to 8 and the level step check reads 2 cycles on every level.
+stood at 94c4018. It applies at ac140a9, and ``make bench-cases`` then
+writes the cases. With it, ``make bench`` passes 12 of 12 runs (27 tests,
+145 s), ``make ci-own`` passes, the insert unit bench passes 18 cases on
+seeds 1 to 8 and the level step check reads 2 cycles on every level.
+``make formal`` passes 13 of 13 runs in 2,809 s, each bad input failing at
+its own check, with the harness brought back to the lanes' per-level slots
+and a cover for the move from level 2 straight to level 0. Its two
+idle-read miters took 1,414 and 826 s against the script's 1,800 s
+time-out (about 674 and 408 s before the change), because the level-2
+write queue's word grew from 23 to 60 bits, so on a loaded machine the
+first can time out.
 
 Not done
 --------
 
-The layout at 47e4355 was not taken past placement for this record, so the
-level-step and pool search paths have no placed timing figure, and the
-14-bank build was not run on these orders.
+The layout at 47e4355 was stopped in its global placement once the
+floorplan check had failed, so the level-step and pool search paths have no
+placed timing figure. Unit synthesis gives the insert engine 76.1 ps of
+slack between registers and 14.8 ps on a port path (89.1 and 47.4 ps at
+ac140a9), under the 150 ps margin of ``scripts/unit_timing`` as before, and
+the pool's combinational claim path -99.5 ps against -61.5 ps at ac140a9
+with the script's port budgets. The 14-bank build was not run on these
+orders.
