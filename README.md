@@ -130,7 +130,8 @@ Open:
   TEST=longlists`) and is left out of the sign-off bench runs. The mend
   of runs/033 passes it and loses fragments in 4 of 200 further random
   orders, but its area takes the floorplan to 58.5%, over the 58% band,
-  so it is a patch at ac140a9 and not in the RTL.
+  so it is a patch at ac140a9 and not in the RTL. The earlier, partial
+  change of runs/032 is a patch at d2f856d.
 - IPv4 datagrams of more than 64 fragments (`FRAGMENT_LIMIT` raised) with
   a cut or split fragment, drained from free lists of one-cell runs, leave
   with idle cycles inside (review row P6, a Limits entry). The test
