@@ -55,7 +55,7 @@ before the mends of rows P4 and P6. Run 031, of the RTL with them and the
 flow's new route margins, reached global route and was stopped there
 (runs/031), so no layout of the present RTL exists. Run 034 laid the same
 RTL out again to global route to read its paths (runs/034).
-The sign-off command (`--record`) gave no verdict: the session ended while its `routing` group was still checking windows of the layout, some of which held router markers that the group was checking again, and before `levels`, `goals`, `faults` and `record` reported, so `runs/signoff.csv` was not written. Of the groups that reported, 24 pass, three have nothing to judge, and one fails: `electrical`: 101
+On run 030, the sign-off command (`--record`) gave no verdict: the session ended while its `routing` group was still checking windows of the layout, some of which held router markers that the group was checking again, and before `levels`, `goals`, `faults` and `record` reported, so `runs/signoff.csv` was not written. Of the groups that reported, 24 pass, three have nothing to judge, and one fails: `electrical`: 101
 pins over the slew limit at SS (0.32 ns), up to 0.718 ns on the
 lookup's refused-key registers, which `signoff/pending` did not list
 when the run started and lists now. `slack` is open: setup misses by
