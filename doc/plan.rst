@@ -182,9 +182,13 @@ memory. Nodes therefore need no pools of their own. Descriptors that share an
 entry on a level can't both be on it, so the level drawn for a new descriptor
 (one half per level) is capped by the pool at the first level whose entry is
 taken. For example, descriptor 37 draws level 2, but descriptor 293 holds
-level-1 entry 37, so 37 goes in on level 0 only. The pool hands out
-descriptors in order, and the low bits give descriptors handed out one after
-another different entries.
+level-1 entry 37, so 37 goes in on level 0 only. The pool hands out a free
+descriptor whose level-1, 2 and 3 entries are all free when it has one, and
+the lowest free descriptor otherwise. With 400 or more descriptors live, the
+lowest free one mostly shares its upper entries with a live node. In a run of
+8 datagrams of 60 fragments that way, 24 of 68 nodes drawn for level 3 went
+in on level 0 only, some lists kept no upper levels, and their searches
+walked 20 to 40 nodes.
 
 The level-0 node fills its 64-bit word exactly (``level0_node_t``):
 
@@ -223,8 +227,38 @@ The level-0 node fills its 64-bit word exactly (``level0_node_t``):
 
 A node on levels 1 to 3 (``level_node_t``) is 23 bits: ``next_valid`` (22),
 ``next`` (21:13) and ``start8`` (12:0). It fits the 32-bit and 28-bit words of
-levels 1 and 3. Level 2 uses 23 of 64 bits because the kit has no narrower
-macro of 128 words.
+levels 1 and 3. The kit has no narrower macro of 128 words, so the level-2
+word (``level2_node_t``) also carries what a search needs to leave level 2
+without reading level 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``below_start8``
+     - 59:47
+     - Offset of the node's level-1 successor
+   * - ``next_start8``
+     - 46:34
+     - Offset of the node's level-2 successor
+   * - ``below_known``
+     - 33
+     - The level-1 successor fields are valid
+   * - ``below_valid``
+     - 32
+     - A level-1 successor exists
+   * - ``below``
+     - 31:23
+     - Level-1 successor descriptor
+   * - node
+     - 22:0
+     - As on levels 1 and 3
+
+A writer that rewrites a level-2 node without knowing its level-1 successor
+clears ``below_known``, and a search then reads level 1 as before.
 
 Context word
 ~~~~~~~~~~~~
@@ -362,7 +396,7 @@ How a fragment moves
    levels 3 to 0 and offers the neighbours it found to the same settle stage,
    which works out the trim and the links. An apply stage then claims the
    levels, writes the nodes and the cache, and passes frees, counts and
-   completions on. Only one search per context is in flight.
+   completions on. At most two searches per context are in flight.
 
 8. When the byte count reaches the total and the last fragment has been seen,
    the engine marks the context closing and sends a completion (context,
@@ -830,6 +864,14 @@ hide the dependent read chain as fine-grained round-robin interleaving of
 hardware threads does (B. Lavigueur, "Multitraitement et processeurs
 configurables sur une plate-forme de haut niveau", section 1.2.3).
 
+Two shortcuts save reads. A level-2 node names its level-1 successor, so a
+lane that moves down from level 2 goes straight to that successor, or on to
+level 0 when the successor lies past the piece, and a level-2 successor
+whose offset already lies past the piece ends the level without a read. A
+job whose cached context has its level-3 tail at or before the piece starts
+on level 2 at that tail, since no level-3 node follows it. Any apply to the
+entry drops the tail from the lane, which then searches from the heads.
+
 A lane holds its job from the handover until its commit is granted. Only a
 piece that swallows its successor waits for the apply stage's answer, for its
 remainder, a chain walk or a retry. A successor found on an upper level is
@@ -859,12 +901,16 @@ for a slot. One insert every 4 cycles therefore needs six to seven searches
 in flight, and we run eight lanes. With one search per datagram, a datagram
 whose out-of-order fragments come every 32 cycles falls behind once its
 searches grow past that, so a second job of a context may search beside the
-first. It offers its piece only once the first job has been applied, and
-searches again if that apply rewrote a predecessor or successor that it
-found, if a second apply came, or if its search reached the new node, whose
-pointer can land before the node itself. In the insert unit bench, with
-ideal neighbours, on seeds 1 to 8 (the earlier engine, with lanes tied to a
-phase and one search per datagram, at seed 1):
+first, also once the datagram's total is known. It offers its piece only
+once the first job has been applied, and searches again if that apply
+rewrote a predecessor or successor that it found, if a second apply came,
+or if its search reached the new node, whose pointer can land before the
+node itself. When the first job completes the datagram, the second stops
+and is dropped as late, and the entry is freed by whichever of the two
+retires last. Only an expiry, and a job whose word comes from bank C, keep
+a context to themselves. In the insert unit bench, with ideal neighbours,
+on seeds 1 to 8 (the earlier engine, with lanes tied to a phase and one
+search per datagram, at seed 1):
 
 .. list-table::
    :header-rows: 1
@@ -875,13 +921,28 @@ phase and one search per datagram, at seed 1):
      - Level slots
    * - 24 IPv6 datagrams of 15 shuffled fragments in flight, picked at random
      - 3.60
-     - 3.25 to 3.48
+     - 3.36 to 3.53
    * - 32 datagrams of 4 to 24 fragments in flight in turn, in order
      - 3.22
-     - 3.17 to 3.20
+     - 3.09 to 3.23
    * - The same, a third of them shuffled and picked at random
      - 2.98
-     - 2.93 to 3.02
+     - 2.96 to 3.05
+
+The bench's ``longlists`` run sends seven or eight IPv6 datagrams of 60
+shuffled 104-byte fragments in turn at 200 Gb/s, so that one datagram's
+fragments come 29 to 33 cycles apart while its list grows to 60 nodes. It
+holds two orders with up to two datagrams a set, and, each from a core
+reset with every datagram in a set of its own, one fixed order and five
+random ones. None loses a fragment. Of 200 more random orders of that kind
+(100 of seven datagrams and 100 of eight), four of seven datagrams still
+lose 2 to 8 fragments as ``DROP_QUEUE_FULL``, and the run ``longmisses``
+holds two of them (design review, row P5). In those a few jobs take 70 to
+110 cycles in their lane, mostly where the second job of a datagram has to
+search again after the first one's apply. The insert unit bench's
+``rate_long`` stays at 4.9 to 5.3 cycles per insert, because its
+descriptors come from the bench's own model and not from the pool, and its
+completions wait on the bench's gather.
 
 Every step is one read of one level
 memory, and the lanes' reads come before the gather's level-0 reads and the

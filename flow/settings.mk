@@ -5,7 +5,10 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export VT_FLAVOURS = LVT RVT SLVT
 export MACROS = fakeram7_256x256 fakeram7_2048x39 fakeram_256x128 fakeram_256x64 \
                 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28
-export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The kit's small-drive cells (xp33, xp5, xp67 and the like) are allowed:
+# without them the search-rate logic of review row P5 takes the floorplan
+# over its utilization band (runs/035)
+export DONT_USE = *x1p*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
 # The outline was fixed at RTL freeze from the frozen netlist's 64,319 um2 of

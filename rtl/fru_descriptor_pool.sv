@@ -82,11 +82,23 @@ module fru_descriptor_pool
   logic [1:0]                slots_empty;
   logic                      search_start;
 
+  // Descriptors whose level entries are all free come first, so that a node
+  // drawn for an upper level gets it while the pool holds many descriptors
+  logic [DESCRIPTORS-1:0] rich_map;
+  logic [DESCRIPTORS-1:0] pick_map;
+  logic [GROUPS-1:0]      group_rich;
+  logic                   rich_found;
+
+  assign rich_map = free_map & {2{level1_free}} & {4{level2_free}} & {8{level3_free}};
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_free[g] = |free_map[g*32 +: 32];
+      group_rich[g] = |rich_map[g*32 +: 32];
     end
-    group_candidates = group_free & ~(search_busy ? search_select : '0);
+    rich_found = |(group_rich & ~(search_busy ? search_select : '0));
+    pick_map = rich_found ? rich_map : free_map;
+    group_candidates = (rich_found ? group_rich : group_free) & ~(search_busy ? search_select : '0);
     group_found = |group_candidates;
     group_first = '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
@@ -97,7 +109,7 @@ module fru_descriptor_pool
     group_first_select = group_candidates & ~(group_candidates - 1'b1);
     group_first_bits = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_first_bits = group_first_bits | (free_map[g*32 +: 32] & {32{group_first_select[g]}});
+      group_first_bits = group_first_bits | (pick_map[g*32 +: 32] & {32{group_first_select[g]}});
     end
     bit_first_select = group_first_bits & ~(group_first_bits - 1'b1);
   end

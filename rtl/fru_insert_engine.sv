@@ -227,7 +227,7 @@ module fru_insert_engine
   // takes this list a cycle ahead, so a job that leaves the dispatch stage
   // for the settle stage blocks there only when it may close its context.
   // The queue also lets a second job of a context into a lane beside the
-  // first, when the first can't close the context and its word is cached.
+  // first, when the first is no expiry and its word is cached.
   localparam int BLOCKERS = LANES + RETIRE_DEPTH + 3;
 
   logic [BLOCKERS-1:0]                blocked_valid;
@@ -238,6 +238,7 @@ module fru_insert_engine
   logic [LANES-1:0][CTX_BITS-1:0]     lane_context;
   logic [RETIRE_DEPTH-1:0]            closing_valid;
   logic [RETIRE_DEPTH-1:0][CTX_BITS-1:0] closing_context;
+  logic [RETIRE_DEPTH-1:0][ENTRY_BITS-1:0] closing_entry;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -464,6 +465,7 @@ module fru_insert_engine
   level0_node_t               d1_tail0;
   logic [3:0][DESC_BITS-1:0]  d1_tail_descriptor;
   logic [3:1][OFF8_BITS-1:0]  d1_tail_start8;
+  logic                       d1_tail3_known;
   logic                       d1_at_limit;
 
   always_comb begin
@@ -471,6 +473,7 @@ module fru_insert_engine
     d1_tail0 = '0;
     d1_tail_descriptor = '0;
     d1_tail_start8 = '0;
+    d1_tail3_known = 1'b0;
     d1_append = 1'b0;
     d1_at_limit = 1'b0;
     for (int index = 0; index < ENTRIES; index++) begin
@@ -483,6 +486,7 @@ module fru_insert_engine
         for (int level = 1; level < 4; level++) begin
           d1_tail_start8[level] = d1_tail_start8[level] | cache_tail_start8[index][level];
         end
+        d1_tail3_known = d1_tail3_known | cache_tail_known[index][3];
         d1_append = d1_append | entry_append[index];
         d1_at_limit = d1_at_limit | entry_at_limit[index];
       end
@@ -532,6 +536,7 @@ module fru_insert_engine
   logic [3:0][DESC_BITS-1:0]  d2_tail_descriptor;
   logic [3:1][OFF8_BITS-1:0]  d2_tail_start8;
   level0_node_t               d2_tail0;
+  logic                       d2_tail3_known;
   logic                       d1_forward;
   logic                       d2_forward;
 
@@ -548,6 +553,7 @@ module fru_insert_engine
         d2_tail_start8[level] <= d1_tail_start8[level];
       end
       d2_tail0 <= d1_tail0;
+      d2_tail3_known <= d1_tail3_known || (d1_forward && apply_tail_write[3]);
       if (d1_forward && apply_tail_write[0]) begin
         d2_tail_descriptor[0] <= apply_tail_descriptor[0];
         d2_tail0 <= commit_tail0;
@@ -560,6 +566,7 @@ module fru_insert_engine
       end
     end else if (d2_forward) begin
       d2_word <= commit_word;
+      d2_tail3_known <= d2_tail3_known || apply_tail_write[3];
       if (apply_tail_write[0]) begin
         d2_tail_descriptor[0] <= apply_tail_descriptor[0];
         d2_tail0 <= commit_tail0;
@@ -712,6 +719,8 @@ module fru_insert_engine
   logic [LANES-1:0][63:0]                  lane_result_data;
   logic [LANES-1:0][4:0]                   lane_result_select;
   logic [4:0][OFF8_BITS-1:0]               memory_start8;
+  logic [OFF8_BITS-1:0]                    level2_next_start8;
+  logic [OFF8_BITS-1:0]                    level2_below_start8;
   logic [LANES-1:0]                        lane_held_valid;
   logic [LANES-1:0][1:0]                   lane_held_level;
   logic [LANES-1:0]                        lane_held_parity;
@@ -722,6 +731,8 @@ module fru_insert_engine
   logic [3:0]                              levels_granted;
   logic [LANES-1:0][LANE_BITS-1:0]         lane_ahead;
   logic [LANES-1:0]                        lane_other_apply;
+  logic [LANES-1:0]                        lane_other_close;
+  logic                                    apply_complete;
   logic                                    apply_from_lane;
   logic [LANE_BITS-1:0]                    apply_lane;
   logic                                    apply_piece;
@@ -758,6 +769,13 @@ module fru_insert_engine
   logic [3:1]                              lane_pred_next_valid [LANES];
   logic [3:1][DESC_BITS-1:0]               lane_pred_next [LANES];
   logic [3:1]                              lane_succ_valid [LANES];
+  logic [LANES-1:0][OFF8_BITS-1:0]         lane_succ2_start8;
+  logic [LANES-1:0][OFF8_BITS-1:0]         lane_succ1_start8;
+  logic [LANES-1:0][OFF8_BITS-1:0]         lane_pred2_below_start8;
+  logic [LANES-1:0]                        lane_pred1_upper;
+  logic [LANES-1:0]                        lane_pred2_below_known;
+  logic [LANES-1:0]                        lane_pred2_below_valid;
+  logic [LANES-1:0][DESC_BITS-1:0]         lane_pred2_below;
   logic [LANES-1:0]                        lane_walked;
   logic [LANES-1:0][CELL_BITS-1:0]         lane_walk_before;
   logic [LANES-1:0][16:0]                  lane_remainder_offset;
@@ -780,6 +798,14 @@ module fru_insert_engine
   level0_node_t               answer_owner_node;
 
   context_word_t lane_words [LANES];
+
+  // The level-3 tail of a hit lets a search past it start on level 2. It is
+  // not handed over in a cycle that applies to the entry, because the lane
+  // sees that apply only from the next cycle.
+  logic d2_tail3_start;
+
+  assign d2_tail3_start = d2_hit && d2_tail3_known && d2_word.head_valid[3]
+      && !(apply_valid && apply_entry == d2_lane_entry);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_start[lane] = d2_lane_start && lane_pick == LANE_BITS'(lane);
@@ -807,16 +833,12 @@ module fru_insert_engine
     assign job_copy = lane_job[lane];
     assign lane_context[lane] = job_copy.context_id;
 
-    // A job may close its context when it is an expiry, the last fragment or
-    // one of a context whose total is known. Such a job, and one whose word
-    // comes from bank C, keeps the context to itself. Another job handed over
-    // while a lane holds the entry is the younger of two, and settles only
-    // once the older lane has gone idle.
-    logic start_known;
+    // An expiry, and a job whose word comes from bank C, keeps the context to
+    // itself. Another job handed over while a lane holds the entry is the
+    // younger of two, and settles only once the older lane has gone idle. When
+    // the older one completes the datagram, the younger stops its search and
+    // is dropped as late.
     logic [LANES-1:0] holders;
-
-    assign start_known = apply_piece_go && apply_entry == d2_lane_entry
-        ? commit_word.total_known : d2_word.total_known;
 
     always_comb begin
       for (int other = 0; other < LANES; other++) begin
@@ -836,7 +858,7 @@ module fru_insert_engine
 
     always_ff @(posedge clk) begin
       if (lane_start[lane]) begin
-        lane_exclusive[lane] <= d2_needs_entry || d2_expire || !d2_job.more || start_known;
+        lane_exclusive[lane] <= d2_needs_entry || d2_expire;
         lane_ahead[lane] <= '0;
         for (int other = 0; other < LANES; other++) begin
           if (holders[other]) begin
@@ -849,6 +871,7 @@ module fru_insert_engine
     // Applies of other jobs to the entry, for the younger lane's check
     assign lane_other_apply[lane] = apply_valid && apply_piece && !lane_idle[lane]
         && apply_entry == lane_entry[lane] && !(apply_from_lane && apply_lane == LANE_BITS'(lane));
+    assign lane_other_close[lane] = lane_other_apply[lane] && apply_complete;
 
     /* verilator lint_off PINCONNECTEMPTY */
     fru_insert_lane #(
@@ -864,6 +887,9 @@ module fru_insert_engine
       .start_expire           (d2_expire),
       .start_fetch            (d2_needs_entry),
       .start_entry            (d2_lane_entry),
+      .start_tail_valid       (d2_tail3_start),
+      .start_tail_descriptor  (d2_tail_descriptor[3]),
+      .start_tail_start8      (d2_tail_start8[3]),
       .entry                  (lane_entry[lane]),
       .job                    (lane_job[lane]),
       .expire                 (),
@@ -882,6 +908,7 @@ module fru_insert_engine
       .levels_granted         (levels_granted),
       .ahead                  (lane_ahead_valid[lane]),
       .other_apply            (lane_other_apply[lane]),
+      .other_close            (lane_other_close[lane]),
       .other_claim            (write_claim),
       .other_target           (other_target),
       .other_piece            (apply_write_descriptor[1]),
@@ -892,6 +919,8 @@ module fru_insert_engine
       .result_data            (lane_result_data[lane]),
       .result_select          (lane_result_select[lane]),
       .memory_start8          (memory_start8),
+      .level2_next_start8     (level2_next_start8),
+      .level2_below_start8    (level2_below_start8),
       .walking                (lane_walking[lane]),
       .walk_request           (lane_walk_request[lane]),
       .walk_cell              (lane_walk_cell[lane]),
@@ -923,6 +952,13 @@ module fru_insert_engine
       .pred_next_valid        (lane_pred_next_valid[lane]),
       .pred_next              (lane_pred_next[lane]),
       .succ_valid             (lane_succ_valid[lane]),
+      .succ2_start8           (lane_succ2_start8[lane]),
+      .succ1_start8           (lane_succ1_start8[lane]),
+      .pred1_upper            (lane_pred1_upper[lane]),
+      .pred2_below_known      (lane_pred2_below_known[lane]),
+      .pred2_below_valid      (lane_pred2_below_valid[lane]),
+      .pred2_below            (lane_pred2_below[lane]),
+      .pred2_below_start8     (lane_pred2_below_start8[lane]),
       .walked                 (lane_walked[lane]),
       .walk_before            (lane_walk_before[lane]),
       .remainder_offset       (lane_remainder_offset[lane]),
@@ -1107,7 +1143,14 @@ module fru_insert_engine
   logic [3:1][OFF8_BITS-1:0]  settle_pred_start8;
   logic [3:1]                 settle_pred_next_valid;
   logic [3:1][DESC_BITS-1:0]  settle_pred_next;
+  logic                       settle_pred1_upper;
+  logic                       settle_pred2_below_known;
+  logic                       settle_pred2_below_valid;
+  logic [DESC_BITS-1:0]       settle_pred2_below;
   logic [3:1]                 settle_succ_valid;
+  logic [OFF8_BITS-1:0]       settle_succ2_start8;
+  logic [OFF8_BITS-1:0]       settle_succ1_start8;
+  logic [OFF8_BITS-1:0]       settle_pred2_below_start8;
   logic                       settle_walked;
   logic [CELL_BITS-1:0]       settle_walk_before;
   logic [CELL_BITS-1:0]       settle_walk_first;
@@ -1151,6 +1194,12 @@ module fru_insert_engine
   end
 
   assign d2_at_limit = d2_word.fragments >= fragment_limit;
+
+  // The level-1 tail is on level 2 too
+  logic d2_tail_upper;
+
+  assign d2_tail_upper = d2_word.head_valid[1] && d2_word.head_valid[2]
+      && d2_tail_descriptor[1] == d2_tail_descriptor[2];
 
   // A lane's piece updates only the tails of levels where it found no
   // successor, so the tails it passes on are never used.
@@ -1200,7 +1249,14 @@ module fru_insert_engine
     settle_pred_start8 = '0;
     settle_pred_next_valid = '0;
     settle_pred_next = '0;
+    settle_pred1_upper = 1'b0;
+    settle_pred2_below_known = 1'b0;
+    settle_pred2_below_valid = 1'b0;
+    settle_pred2_below = '0;
     settle_succ_valid = '0;
+    settle_succ2_start8 = '0;
+    settle_succ1_start8 = '0;
+    settle_pred2_below_start8 = '0;
     settle_walked = 1'b0;
     settle_walk_before = '0;
     settle_walk_first = '0;
@@ -1260,6 +1316,13 @@ module fru_insert_engine
         settle_pred_next_valid = settle_pred_next_valid | lane_pred_next_valid[lane];
         settle_pred_next = settle_pred_next | lane_pred_next[lane];
         settle_succ_valid = settle_succ_valid | lane_succ_valid[lane];
+        settle_succ2_start8 = settle_succ2_start8 | lane_succ2_start8[lane];
+        settle_succ1_start8 = settle_succ1_start8 | lane_succ1_start8[lane];
+        settle_pred2_below_start8 = settle_pred2_below_start8 | lane_pred2_below_start8[lane];
+        settle_pred1_upper = settle_pred1_upper | lane_pred1_upper[lane];
+        settle_pred2_below_known = settle_pred2_below_known | lane_pred2_below_known[lane];
+        settle_pred2_below_valid = settle_pred2_below_valid | lane_pred2_below_valid[lane];
+        settle_pred2_below = settle_pred2_below | lane_pred2_below[lane];
       end
       if (pick_select[GROUP_WALK][lane]) begin
         settle_walked = settle_walked | lane_walked[lane];
@@ -1321,7 +1384,14 @@ module fru_insert_engine
       settle_pred_start8 = d2_tail_start8;
       settle_pred_next_valid = '0;
       settle_pred_next = '0;
+      settle_pred1_upper = d2_tail_upper;
+      settle_pred2_below_known = 1'b0;
+      settle_pred2_below_valid = 1'b0;
+      settle_pred2_below = '0;
       settle_succ_valid = '0;
+      settle_succ2_start8 = '0;
+      settle_succ1_start8 = '0;
+      settle_pred2_below_start8 = '0;
     end
     if (route_select[GROUP_WALK]) begin
       settle_walked = 1'b0;
@@ -1396,6 +1466,9 @@ module fru_insert_engine
   logic                       s_spare_take;
   logic [COUNTERS-1:0]        s_events;
 
+  logic                       s_below_write;
+  logic [63:0]                s_below_data;
+
   /* verilator lint_off PINCONNECTEMPTY */
   fru_insert_settle u_settle (
     .first_piece            (settle_first_piece),
@@ -1428,6 +1501,13 @@ module fru_insert_engine
     .pred_next_valid        (settle_pred_next_valid),
     .pred_next              (settle_pred_next),
     .succ_valid             (settle_succ_valid),
+    .succ2_start8           (settle_succ2_start8),
+    .succ1_start8           (settle_succ1_start8),
+    .pred2_below_start8     (settle_pred2_below_start8),
+    .pred1_upper            (settle_pred1_upper),
+    .pred2_below_known      (settle_pred2_below_known),
+    .pred2_below_valid      (settle_pred2_below_valid),
+    .pred2_below            (settle_pred2_below),
     .tail_descriptor        (settle_tail_descriptor),
     .tail_start8            (settle_tail_start8),
     .tail0_node             (settle_tail0),
@@ -1450,6 +1530,8 @@ module fru_insert_engine
     .write_valid            (s_write_valid),
     .write_descriptor       (s_write_descriptor),
     .write_data             (s_write_data),
+    .below_write            (s_below_write),
+    .below_data             (s_below_data),
     .word_next              (s_word),
     .tail_descriptor_next   (s_tail_descriptor),
     .tail_start8_next       (s_tail_start8),
@@ -1493,6 +1575,8 @@ module fru_insert_engine
   logic [13:0]                apply_kept_start8;
   logic [7:0]                 apply_write_valid;
   logic [7:0][63:0]           apply_write_data;
+  logic                       apply_below_write;
+  logic [63:0]                apply_below_data;
   context_word_t              apply_word;
   logic [3:1]                 apply_head_valid_before;
   logic [3:1][DESC_BITS-1:0]  apply_head_before;
@@ -1551,6 +1635,8 @@ module fru_insert_engine
     apply_write_valid <= s_write_valid;
     apply_write_descriptor <= s_write_descriptor;
     apply_write_data <= s_write_data;
+    apply_below_write <= s_below_write;
+    apply_below_data <= s_below_data;
     apply_word <= settle_piece ? s_word : settle_word;
     apply_head_valid_before <= settle_word.head_valid[3:1];
     apply_head_before <= settle_word.heads[4*DESC_BITS-1:DESC_BITS];
@@ -1587,10 +1673,10 @@ module fru_insert_engine
   logic [3:1]  level_undone;
   logic [15:0] kept_bytes;
   logic [15:0] byte_count;
-  logic        apply_complete;
 
   logic [7:0]    commit_write_valid;
   logic [7:0][63:0] commit_write_data;
+  logic [7:0][DESC_BITS-1:0] commit_write_descriptor;
 
   assign apply_retry = apply_piece && apply_split && apply_linked
       && !(spare_valid && spare_descriptor == apply_spare);
@@ -1659,6 +1745,7 @@ module fru_insert_engine
 
   always_comb begin
     commit_word = apply_word;
+    commit_word.spare[0] = apply_word.spare[0] || apply_complete;
     commit_word.byte_count = byte_count;
     commit_word.heads = commit_heads;
     commit_word.head_valid = commit_head_valid;
@@ -1675,13 +1762,25 @@ module fru_insert_engine
 
     commit_write_valid = apply_piece_go ? apply_write_valid : '0;
     write_claim = apply_valid && apply_piece ? apply_write_valid : '0;
+    commit_write_data = apply_write_data;
+    commit_write_descriptor = apply_write_descriptor;
     for (int level = 1; level < 4; level++) begin
       if (!level_kept[level]) begin
         commit_write_valid[2*level] = 1'b0;
         commit_write_valid[2*level+1] = 1'b0;
       end
     end
-    commit_write_data = apply_write_data;
+
+    // A piece on level 1 alone still rewrites a level-2 predecessor that
+    // names its level-1 successor. Both level-2 writes then carry that word,
+    // because a level's claimed writes go together or not at all.
+    if (!level_kept[2] && level_kept[1] && apply_below_write) begin
+      commit_write_valid[4] = apply_piece_go && apply_write_valid[4];
+      commit_write_valid[5] = apply_piece_go && apply_write_valid[5];
+      commit_write_data[4] = apply_below_data;
+      commit_write_data[5] = apply_below_data;
+      commit_write_descriptor[5] = apply_write_descriptor[4];
+    end
     commit_write_data[1][1:0] = granted_level;
   end
 
@@ -2021,6 +2120,7 @@ module fru_insert_engine
       if (queue == 1) begin : g_closing
         assign closing_valid[slot] = slot_full && slot_value.entry_release;
         assign closing_context[slot] = slot_value.context_id;
+        assign closing_entry[slot] = slot_value.entry;
       end
 
       fru_clock_gate u_gate (
@@ -2159,6 +2259,29 @@ module fru_insert_engine
   assign entry_free_valid = retire_go && retire_head.entry_release;
   assign entry_free = retire_head.entry;
 
+  logic entry_free_held;
+  logic apply_entry_closing;
+
+  // A late job that searched beside the completing one leaves the entry to
+  // the completion's retire
+  always_comb begin
+    apply_entry_closing = 1'b0;
+    for (int slot = 0; slot < RETIRE_DEPTH; slot++) begin
+      if (closing_valid[slot] && closing_entry[slot] == apply_entry) begin
+        apply_entry_closing = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    entry_free_held = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lane_idle[lane] && lane_entry[lane] == entry_free) begin
+        entry_free_held = 1'b1;
+      end
+    end
+  end
+
   // Cache updates. An entry that a younger lane holds stays busy when the
   // older lane is done.
   logic apply_entry_shared;
@@ -2219,15 +2342,16 @@ module fru_insert_engine
       if (apply_valid && apply_expire) begin
         cache_busy[apply_entry] <= 1'b1;
       end
-      if (apply_valid && (apply_late || apply_closed)) begin
+      if (apply_valid && (apply_late || apply_closed) && !apply_entry_closing) begin
         cache_valid[apply_entry] <= 1'b0;
         cache_busy[apply_entry] <= 1'b0;
       end
 
-      // Retire
+      // Retire. A younger lane that still holds the entry frees it with its
+      // late drop.
       if (entry_free_valid) begin
         cache_valid[entry_free] <= 1'b0;
-        cache_busy[entry_free] <= 1'b0;
+        cache_busy[entry_free] <= entry_free_held;
       end
     end
   end
@@ -2367,8 +2491,10 @@ module fru_insert_engine
     .result_data            (lane_result_data),
     .result_select          (lane_result_select),
     .memory_start8          (memory_start8),
+    .level2_next_start8     (level2_next_start8),
+    .level2_below_start8    (level2_below_start8),
     .write_valid            (commit_write_valid),
-    .write_descriptor       (apply_write_descriptor),
+    .write_descriptor       (commit_write_descriptor),
     .write_data             (commit_write_data),
     .write_tag              (apply_entry),
     .write_claim            (write_claim),

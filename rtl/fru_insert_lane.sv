@@ -2,10 +2,11 @@
 // context word from bank C when the cache misses, searches levels 3 to 0 from
 // the heads and then offers its neighbours to the engine's shared settle stage.
 // On each level it holds one of the two phases of that level's memory, so a
-// step (address, read register, compare, next address) takes exactly 2 cycles
-// and another lane can use the other phase. A second job of the same context
-// may search beside the first. It offers its piece only once the first job has
-// been applied, and searches again if that apply changed a node it found.
+// step (address, read register, compare, next address) takes exactly 2
+// cycles and another lane can use the other phase. A second job of the same
+// context may search beside the first. It offers its piece only once the
+// first job has been applied, searches again if that apply changed a node it
+// found, and stops if that apply completed the datagram.
 // The apply stage answers each offer: done, next piece of a split, walk the
 // cell chain first, or retry.
 module fru_insert_lane
@@ -25,6 +26,9 @@ module fru_insert_lane
   input  logic                       start_expire,
   input  logic                       start_fetch,
   input  logic [ENTRY_BITS-1:0]      start_entry,
+  input  logic                       start_tail_valid,
+  input  logic [DESC_BITS-1:0]       start_tail_descriptor,
+  input  logic [OFF8_BITS-1:0]       start_tail_start8,
   output logic [ENTRY_BITS-1:0]      entry,
   output insert_job_t                job,
   output logic                       expire,
@@ -38,9 +42,10 @@ module fru_insert_lane
   input  logic                       fetch_grant,
   input  logic                       fetch_valid,
 
-  // Level slots. A slot is one phase of one level, granted by the level
-  // memories to a lane that starts on a level, and held while the lane steps
-  // along it or moves down into the free slot below.
+  // Level slots. A slot is one phase of one level (the two level-0 banks
+  // count as one level), granted by the level memories to a lane that starts
+  // on a level, and held while the lane steps along it or moves down into a
+  // free slot of a level below.
   output logic                       held_valid,
   output logic [1:0]                 held_level,
   output logic                       held_parity,
@@ -55,6 +60,7 @@ module fru_insert_lane
   // predecessors that they rewrite and the new node
   input  logic                       ahead,
   input  logic                       other_apply,
+  input  logic                       other_close,
   input  logic [7:0]                 other_claim,
   input  logic [3:0][DESC_BITS-1:0]  other_target,
   input  logic [DESC_BITS-1:0]       other_piece,
@@ -67,6 +73,8 @@ module fru_insert_lane
   input  logic [63:0]                result_data,
   input  logic [4:0]                 result_select,
   input  logic [4:0][OFF8_BITS-1:0]  memory_start8,
+  input  logic [OFF8_BITS-1:0]       level2_next_start8,
+  input  logic [OFF8_BITS-1:0]       level2_below_start8,
 
   // Chain walk for splits
   output logic                       walking,
@@ -102,6 +110,13 @@ module fru_insert_lane
   output logic [3:1]                 pred_next_valid,
   output logic [3:1][DESC_BITS-1:0]  pred_next,
   output logic [3:1]                 succ_valid,
+  output logic [OFF8_BITS-1:0]       succ2_start8,
+  output logic [OFF8_BITS-1:0]       succ1_start8,
+  output logic                       pred1_upper,
+  output logic                       pred2_below_known,
+  output logic                       pred2_below_valid,
+  output logic [DESC_BITS-1:0]       pred2_below,
+  output logic [OFF8_BITS-1:0]       pred2_below_start8,
   output logic                       walked,
   output logic [CELL_BITS-1:0]       walk_before,
   output logic [16:0]                remainder_offset,
@@ -238,6 +253,23 @@ module fru_insert_lane
     assign lower_at_most[memory] = offset[5:0] <= piece_start8[5:0];
   end
 
+  // The level-2 word also gives its successor's offset, compared the same way
+  logic next_upper_less;
+  logic next_upper_same;
+  logic next_lower_at_most;
+
+  assign next_upper_less = level2_next_start8[12:6] < piece_start8[12:6];
+  assign next_upper_same = level2_next_start8[12:6] == piece_start8[12:6];
+  assign next_lower_at_most = level2_next_start8[5:0] <= piece_start8[5:0];
+
+  logic below_upper_less;
+  logic below_upper_same;
+  logic below_lower_at_most;
+
+  assign below_upper_less = level2_below_start8[12:6] < piece_start8[12:6];
+  assign below_upper_same = level2_below_start8[12:6] == piece_start8[12:6];
+  assign below_lower_at_most = level2_below_start8[5:0] <= piece_start8[5:0];
+
   // Successor bound. The node found past the piece on a level is past it on
   // every level below, so a walk that comes to it from its predecessor need
   // not read it again. On level 0 the bound stands in for the successor only
@@ -254,6 +286,36 @@ module fru_insert_lane
   assign bound_next = bound_valid && node_next_valid && node_next == bound_descriptor
       && (level != 2'd0 || bound_clear);
   assign along = node_next_valid && !bound_next;
+
+  // A node read on level 2 names its own level-1 successor. Moving down from
+  // it, the lane goes straight to that successor, or on to level 0 when there
+  // is none before the bound, instead of reading the node again on level 1.
+  level2_node_t node2;
+  logic         below_jump_before;
+  logic         below_skip_before;
+  logic         below_jump_after;
+  logic         below_skip_after;
+
+  assign node2 = result_data[$bits(level2_node_t)-1:0];
+  assign below_jump_before = level == 2'd2 && node2.below_known && node2.below_valid
+      && !(node_next_valid && node2.below == bound_descriptor);
+  assign below_skip_before = level == 2'd2 && node2.below_known && !below_jump_before;
+  logic below_past_after;
+  logic below_offset_after;
+
+  assign below_past_after = 14'(pred2_below_start8) > 14'(piece_start8);
+  assign below_offset_after = level == 2'd2 && pred_valid[2] && pred2_below_known && pred2_below_valid
+      && pred2_below != cursor && below_past_after;
+  assign below_jump_after = level == 2'd2 && pred_valid[2] && pred2_below_known && pred2_below_valid
+      && pred2_below != cursor && !below_past_after;
+  assign below_skip_after = level == 2'd2 && pred_valid[2] && pred2_below_known && !below_jump_after;
+
+  // The same when the level-2 successor, known from its offset, lies past the piece
+  logic below_jump_stop;
+  logic below_skip_stop;
+
+  assign below_jump_stop = node2.below_known && node2.below_valid && node2.below != node_next;
+  assign below_skip_stop = node2.below_known && !below_jump_stop;
 
   // Where a move down goes when the node read lies past the piece: the
   // predecessor on this level, or the head of the level below. The compare
@@ -287,6 +349,33 @@ module fru_insert_lane
     end
   end
 
+  // The cached level-3 tail, as handed over. Any apply to the entry may move
+  // it, so it is dropped then. A piece at or past it needs no level-3 read,
+  // and its search starts on level 2 at the tail.
+  logic                 tail3_valid;
+  logic [DESC_BITS-1:0] tail3_descriptor;
+  logic [OFF8_BITS-1:0] tail3_start8;
+  logic                 from_tail;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tail3_valid <= 1'b0;
+    end else if (state == STATE_IDLE) begin
+      tail3_valid <= start_valid && start_tail_valid;
+    end else if (other_apply || (state == STATE_APPLY && apply_valid)) begin
+      tail3_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE && start_valid) begin
+      tail3_descriptor <= start_tail_descriptor;
+      tail3_start8 <= start_tail_start8;
+    end
+  end
+
+  assign from_tail = tail3_valid && top_level == 2'd3 && 14'(tail3_start8) <= 14'(piece_start8);
+
   // Search step boundaries
   logic cursor_start;
   logic cursor_step;
@@ -315,7 +404,7 @@ module fru_insert_lane
       record_stale <= 1'b0;
     end else if (other_apply) begin
       record_valid <= 1'b1;
-      record_stale <= record_valid && !cursor_start;
+      record_stale <= (record_valid && !cursor_start) || other_close;
     end else if (cursor_start) begin
       record_valid <= 1'b0;
       record_stale <= 1'b0;
@@ -343,9 +432,8 @@ module fru_insert_lane
         || (succ0_valid && record_target[0] == succ0_descriptor)))
         || (record_claim[1] && !record_claim[0] && !pred0_valid);
     for (int upper = 1; upper < 4; upper++) begin
-      level_changed[upper] = record_claim[2*upper+1] && (record_claim[2*upper]
-          ? pred_valid[upper] && record_target[upper] == pred_descriptor[upper]
-          : !pred_valid[upper]);
+      level_changed[upper] = (record_claim[2*upper+1] && !record_claim[2*upper] && !pred_valid[upper])
+          || (record_claim[2*upper] && pred_valid[upper] && record_target[upper] == pred_descriptor[upper]);
     end
   end
 
@@ -360,19 +448,24 @@ module fru_insert_lane
   // that level's slot.
   logic       search_ready;
   logic       starting;
-  logic       down_blocked;
+  logic       retrying;
   logic [1:0] level_below;
   logic [3:0] own_slots;
+  logic [3:0] taken;
+  logic       down_blocked;
+  logic       skip_blocked;
 
   assign search_ready = (state == STATE_CHECK && !(expire || word.spare[0]
       || word.fragments >= fragment_limit || !word.head_valid[0]) && !writes_pending)
-      || (state == STATE_WAIT_WRITES && !writes_pending);
-  assign start_level = search_ready ? top_level : level;
-  assign starting = search_ready || (state == STATE_SEARCH && !outstanding);
-  assign start_request = starting;
+      || (state == STATE_WAIT_WRITES && !writes_pending && !word.spare[0]);
   assign level_below = level - 2'd1;
   assign own_slots = held_parity ? slots_held[1] : slots_held[0];
-  assign down_blocked = own_slots[level_below] || levels_granted[level_below];
+  assign taken = own_slots | levels_granted;
+  assign down_blocked = taken[level_below];
+
+  // A lane on level 2 that goes on to level 0 yields to any lane holding
+  // level 1 in its phase, which may move down in the same cycle
+  assign skip_blocked = taken[0] || own_slots[1];
 
   // A step's next read is settled in the cycle after the compare, which is
   // the lane's address cycle. The compare cycle only registers its answer
@@ -385,6 +478,27 @@ module fru_insert_lane
   logic [4:0]           upper_less_held;
   logic [4:0]           upper_same_held;
   logic [4:0]           lower_at_most_held;
+  logic                 next_upper_less_held;
+  logic                 next_upper_same_held;
+  logic                 next_lower_at_most_held;
+  logic                 stop_possible;
+  logic                 continue_if_stop;
+  logic                 issue_if_stop;
+  logic [1:0]           level_if_stop;
+  logic [DESC_BITS-1:0] cursor_if_stop;
+  logic                 jump_if_stop;
+  logic                 skip_if_stop;
+  logic                 settle_stop;
+  logic                 along_held;
+  logic                 jump_down;
+  logic                 issue_if_offset;
+  logic                 offset_if_after;
+  logic                 below_upper_less_held;
+  logic                 below_upper_same_held;
+  logic                 below_lower_at_most_held;
+  logic                 settle_offset;
+  logic                 jump_now;
+  logic                 skip_now;
   logic                 continue_if_before;
   logic                 continue_if_after;
   logic                 issue_if_before;
@@ -393,6 +507,10 @@ module fru_insert_lane
   logic [1:0]           level_if_after;
   logic [DESC_BITS-1:0] cursor_if_before;
   logic [DESC_BITS-1:0] cursor_if_after;
+  logic                 jump_if_before;
+  logic                 skip_if_before;
+  logic                 jump_if_after;
+  logic                 skip_if_after;
   logic                 settled_continue;
   logic                 settled_issue;
   logic [1:0]           settled_level;
@@ -413,14 +531,35 @@ module fru_insert_lane
       upper_less_held <= upper_less;
       upper_same_held <= upper_same;
       lower_at_most_held <= lower_at_most;
+      next_upper_less_held <= next_upper_less;
+      next_upper_same_held <= next_upper_same;
+      next_lower_at_most_held <= next_lower_at_most;
+      stop_possible <= along && level == 2'd2;
+      along_held <= along;
+      jump_down <= along ? level == 2'd2 && below_jump_stop : below_jump_before;
+      issue_if_offset <= !abort && !skip_blocked;
+      offset_if_after <= below_offset_after;
+      below_upper_less_held <= below_upper_less;
+      below_upper_same_held <= below_upper_same;
+      below_lower_at_most_held <= below_lower_at_most;
+      continue_if_stop <= !abort;
+      issue_if_stop <= !abort && !(below_skip_stop ? skip_blocked : down_blocked);
+      jump_if_stop <= below_jump_stop;
+      skip_if_stop <= below_skip_stop;
+      level_if_stop <= below_skip_stop ? 2'd0 : level_below;
+      cursor_if_stop <= below_jump_stop ? node2.below : cursor;
       continue_if_before <= !abort && (along || level != 2'd0);
       continue_if_after <= !abort && level != 2'd0;
-      issue_if_before <= !abort && (along || (level != 2'd0 && !down_blocked));
-      issue_if_after <= !abort && level != 2'd0 && !down_blocked;
-      level_if_before <= along ? level : level_below;
-      level_if_after <= level_below;
-      cursor_if_before <= along ? node_next : cursor;
-      cursor_if_after <= down_cursor;
+      issue_if_before <= !abort && (along || (level != 2'd0 && !(below_skip_before ? skip_blocked : down_blocked)));
+      issue_if_after <= !abort && level != 2'd0 && !(below_skip_after ? skip_blocked : down_blocked);
+      jump_if_before <= !along && below_jump_before;
+      skip_if_before <= !along && below_skip_before;
+      jump_if_after <= below_jump_after;
+      skip_if_after <= below_skip_after;
+      level_if_before <= along ? level : below_skip_before ? 2'd0 : level_below;
+      level_if_after <= below_skip_after ? 2'd0 : level_below;
+      cursor_if_before <= along ? node_next : below_jump_before ? node2.below : cursor;
+      cursor_if_after <= below_jump_after ? pred2_below : down_cursor;
       bound_reached <= bound_next;
     end
   end
@@ -428,14 +567,36 @@ module fru_insert_lane
   // The read select still names the memory of this result, because it
   // changes only with the lane's next read
   assign settle_before = |((upper_less_held | (upper_same_held & lower_at_most_held)) & result_select);
-  assign settled_continue = settle_before ? continue_if_before : continue_if_after;
+
+  // A level-2 node before the piece whose successor lies past it ends the
+  // level there, as a successor that is the bound does
+  assign settle_stop = settle_before && stop_possible
+      && !(next_upper_less_held || (next_upper_same_held && next_lower_at_most_held));
+
+  // Moving down from a level-2 node whose level-1 successor lies past the
+  // piece goes on to level 0 at once, that successor being the bound
+  assign settle_offset = (settle_stop || (settle_before && !along_held)) && jump_down
+      && !(below_upper_less_held || (below_upper_same_held && below_lower_at_most_held));
+  assign settled_continue = settle_stop ? continue_if_stop : settle_before ? continue_if_before : continue_if_after;
 
   // A search that has ended offers its piece while it settles, so that the
   // registered compare costs no cycle
   assign search_done = state == STATE_SEARCH && settling && !settled_continue;
-  assign settled_issue = settle_before ? issue_if_before : issue_if_after;
-  assign settled_level = settle_before ? level_if_before : level_if_after;
-  assign settled_cursor = settle_before ? cursor_if_before : cursor_if_after;
+  assign settled_issue = settle_offset ? issue_if_offset
+      : settle_stop ? issue_if_stop : settle_before ? issue_if_before : issue_if_after;
+  assign settled_level = settle_offset ? 2'd0
+      : settle_stop ? level_if_stop : settle_before ? level_if_before : level_if_after;
+  assign settled_cursor = settle_offset ? cursor
+      : settle_stop ? cursor_if_stop : settle_before ? cursor_if_before : cursor_if_after;
+  assign jump_now = !settle_offset && (settle_stop ? jump_if_stop : jump_if_before);
+  assign skip_now = settle_offset || (settle_stop ? skip_if_stop : skip_if_before);
+
+  // A move down that finds its slot taken asks at once for the other phase of
+  // the level, so that it loses one cycle when that phase is free
+  assign retrying = state == STATE_SEARCH && settling && settled_continue && !settled_issue;
+  assign start_level = retrying ? settled_level : search_ready ? (from_tail ? 2'd2 : top_level) : level;
+  assign starting = search_ready || (state == STATE_SEARCH && !outstanding) || retrying;
+  assign start_request = starting;
 
   // The slot is given up when the search ends and when a move down must
   // wait, so that a waiting lane blocks no other.
@@ -492,7 +653,9 @@ module fru_insert_lane
         end
 
         STATE_WAIT_WRITES: begin
-          if (!writes_pending) begin
+          if (word.spare[0]) begin
+            state <= STATE_CHECK;
+          end else if (!writes_pending) begin
             state <= STATE_SEARCH;
             read_held <= issue;
             outstanding <= issue;
@@ -501,7 +664,8 @@ module fru_insert_lane
 
         STATE_SEARCH: begin
           if (settling) begin
-            outstanding <= settled_issue;
+            outstanding <= settled_issue || issue;
+            read_held <= issue;
             if (!settled_continue) begin
               state <= state_t'(in_order ? STATE_COMMIT : STATE_ORDER);
             end
@@ -635,12 +799,19 @@ module fru_insert_lane
     end
   end
 
+  level2_node_t candidate_node2;
+
+  assign candidate_node2 = candidate_data[$bits(level2_node_t)-1:0];
+
   always_ff @(posedge clk) begin
     if (cursor_start) begin
-      level <= top_level;
+      level <= from_tail ? 2'd2 : top_level;
       pred0_valid <= 1'b0;
       succ0_valid <= 1'b0;
-      pred_valid <= '0;
+      pred_valid <= {from_tail, 2'b00};
+      pred_descriptor[3] <= tail3_descriptor;
+      pred_start8[3] <= tail3_start8;
+      pred_next_valid[3] <= 1'b0;
       succ_valid <= '0;
     end
 
@@ -656,6 +827,35 @@ module fru_insert_lane
           pred_start8[candidate_level] <= candidate_node.start8;
           pred_next_valid[candidate_level] <= candidate_node.next_valid;
           pred_next[candidate_level] <= candidate_node.next;
+          if (candidate_level == 2'd1) begin
+            pred1_upper <= pred_valid[2] && candidate_descriptor == pred_descriptor[2];
+          end
+          if (candidate_level == 2'd2) begin
+            pred2_below_known <= candidate_node2.below_known;
+            pred2_below_valid <= candidate_node2.below_valid;
+            pred2_below <= candidate_node2.below;
+            pred2_below_start8 <= candidate_node2.below_start8;
+          end
+        end
+
+        // Moving down from this node on level 2 without reading it on level 1
+        if (jump_now || skip_now) begin
+          pred_valid[1] <= 1'b1;
+          pred_descriptor[1] <= candidate_descriptor;
+          pred_start8[1] <= candidate_node.start8;
+          pred_next_valid[1] <= candidate_node2.below_valid;
+          pred_next[1] <= candidate_node2.below;
+          pred1_upper <= 1'b1;
+          if (skip_now) begin
+            succ_valid[1] <= candidate_node2.below_valid;
+            succ1_start8 <= candidate_node2.below_start8;
+          end
+        end
+
+        // The level-2 successor, known by its offset
+        if (settle_stop) begin
+          succ_valid[2] <= 1'b1;
+          succ2_start8 <= candidate_node2.next_start8;
         end
 
         // The bound is the successor, unread. A level-0 successor that the
@@ -671,6 +871,12 @@ module fru_insert_lane
             succ0_node.end8 <= bound_start8;
           end else begin
             succ_valid[candidate_level] <= 1'b1;
+            if (candidate_level == 2'd2) begin
+              succ2_start8 <= bound_start8;
+            end
+            if (candidate_level == 2'd1) begin
+              succ1_start8 <= bound_start8;
+            end
           end
         end
       end else begin
@@ -680,6 +886,26 @@ module fru_insert_lane
           succ0_node <= candidate_node0;
         end else begin
           succ_valid[candidate_level] <= 1'b1;
+          if (candidate_level == 2'd2) begin
+            succ2_start8 <= candidate_node.start8;
+          end
+          if (candidate_level == 2'd1) begin
+            succ1_start8 <= candidate_node.start8;
+          end
+        end
+
+        // Moving down from the level-2 predecessor
+        if (jump_if_after || skip_if_after) begin
+          pred_valid[1] <= 1'b1;
+          pred_descriptor[1] <= pred_descriptor[2];
+          pred_start8[1] <= pred_start8[2];
+          pred_next_valid[1] <= pred2_below_valid;
+          pred_next[1] <= pred2_below;
+          pred1_upper <= 1'b1;
+          if (skip_if_after) begin
+            succ_valid[1] <= pred2_below_valid;
+            succ1_start8 <= pred2_below_start8;
+          end
         end
       end
     end
@@ -696,11 +922,26 @@ module fru_insert_lane
     if (cursor_start) begin
       bound_valid <= 1'b0;
     end else if (candidate_valid && candidate_level != 2'd0) begin
-      if (!settle_before) begin
+      if (!settle_before && offset_if_after) begin
+        bound_valid <= 1'b1;
+        bound_descriptor <= pred2_below;
+        bound_start8 <= pred2_below_start8;
+        bound_clear <= 14'(pred2_below_start8) >= end8;
+      end else if (!settle_before) begin
         bound_valid <= 1'b1;
         bound_descriptor <= candidate_descriptor;
         bound_start8 <= candidate_node.start8;
         bound_clear <= 14'(candidate_node.start8) >= end8;
+      end else if (settle_offset) begin
+        bound_valid <= 1'b1;
+        bound_descriptor <= candidate_node2.below;
+        bound_start8 <= candidate_node2.below_start8;
+        bound_clear <= 14'(candidate_node2.below_start8) >= end8;
+      end else if (settle_stop) begin
+        bound_valid <= 1'b1;
+        bound_descriptor <= candidate_node.next;
+        bound_start8 <= candidate_node2.next_start8;
+        bound_clear <= 14'(candidate_node2.next_start8) >= end8;
       end else if (!candidate_node.next_valid) begin
         bound_valid <= 1'b0;
       end
@@ -710,7 +951,7 @@ module fru_insert_lane
   // Cursor, and the read of this cycle
   always_ff @(posedge clk) begin
     if (cursor_start) begin
-      cursor <= heads[top_level];
+      cursor <= from_tail ? tail3_descriptor : heads[top_level];
     end else if (settling) begin
       cursor <= settled_cursor;
     end

@@ -31,6 +31,8 @@ module fru_insert_levels
   output logic [LANES-1:0][63:0]            result_data,
   output logic [LANES-1:0][4:0]             result_select,
   output logic [4:0][OFF8_BITS-1:0]         memory_start8,
+  output logic [OFF8_BITS-1:0]              level2_next_start8,
+  output logic [OFF8_BITS-1:0]              level2_below_start8,
 
   // Node writes of one commit: slots 2L and 2L+1 are level L
   input  logic [7:0]                        write_valid,
@@ -211,8 +213,8 @@ module fru_insert_levels
       assign second_data = write_data[2*(memory-1)+1];
     end
 
-    // Upper levels queue only the 23 bits of a level node
-    localparam int DATA_BITS = memory < 2 ? 64 : 23;
+    // Upper levels queue only the bits of their node
+    localparam int DATA_BITS = memory < 2 ? 64 : memory == 3 ? $bits(level2_node_t) : $bits(level_node_t);
     logic [DATA_BITS-1:0] head_data;
 
     assign queue_data[memory] = 64'(head_data);
@@ -430,6 +432,12 @@ module fru_insert_levels
   assign memory_start8[2] = read_data[2][12:0];
   assign memory_start8[3] = read_data[3][12:0];
   assign memory_start8[4] = read_data[4][12:0];
+
+  level2_node_t level2_word;
+
+  assign level2_word = read_data[3][$bits(level2_node_t)-1:0];
+  assign level2_next_start8 = level2_word.next_start8;
+  assign level2_below_start8 = level2_word.below_start8;
 
   assign result_valid = lane_read_last;
   assign level0_result_valid = gather_last;

@@ -44,6 +44,13 @@ module fru_insert_settle
   input  logic [3:1]                 pred_next_valid,
   input  logic [3:1][DESC_BITS-1:0]  pred_next,
   input  logic [3:1]                 succ_valid,
+  input  logic [OFF8_BITS-1:0]       succ2_start8,
+  input  logic [OFF8_BITS-1:0]       succ1_start8,
+  input  logic [OFF8_BITS-1:0]       pred2_below_start8,
+  input  logic                       pred1_upper,
+  input  logic                       pred2_below_known,
+  input  logic                       pred2_below_valid,
+  input  logic [DESC_BITS-1:0]       pred2_below,
 
   // Cached tails
   input  logic [3:0][DESC_BITS-1:0]  tail_descriptor,
@@ -77,6 +84,8 @@ module fru_insert_settle
   output logic [7:0]                 write_valid,
   output logic [7:0][DESC_BITS-1:0]  write_descriptor,
   output logic [7:0][63:0]           write_data,
+  output logic                       below_write,
+  output logic [63:0]                below_data,
 
   // Next state
   output context_word_t              word_next,
@@ -229,6 +238,10 @@ module fru_insert_settle
   always_comb begin
     level_node_t upper_pred;
     level_node_t upper_piece;
+    level_node_t piece_below;
+    level2_node_t level2_pred;
+    level2_node_t level2_kept;
+    level2_node_t level2_piece;
     level0_node_t pred_rewrite;
     logic [3:0][DESC_BITS-1:0] heads;
     logic [3:0] head_valid;
@@ -262,6 +275,9 @@ module fru_insert_settle
       write_data[0] = owner_grown;
     end
 
+    piece_below = '0;
+    below_write = 1'b0;
+    below_data = '0;
     for (int level = 1; level < 4; level++) begin
       upper_pred.next_valid = 1'b1;
       upper_pred.next = piece_descriptor;
@@ -285,6 +301,42 @@ module fru_insert_settle
         end else begin
           head_valid[level] = 1'b1;
           heads[level] = piece_descriptor;
+        end
+      end
+
+      // Level-2 words carry the level-1 successor. The predecessor's word is
+      // also written when the piece goes in right behind it on level 1 only.
+      if (level == 1) begin
+        piece_below = upper_piece;
+      end
+      if (level == 2) begin
+        level2_piece.node = upper_piece;
+        level2_piece.next_start8 = succ2_start8;
+        level2_piece.below_known = 1'b1;
+        level2_piece.below_valid = piece_below.next_valid;
+        level2_piece.below = piece_below.next;
+        level2_piece.below_start8 = succ1_start8;
+        write_data[5] = 64'(level2_piece);
+
+        level2_pred.node = upper_pred;
+        level2_pred.next_start8 = start8;
+        level2_pred.below_known = pred1_upper || pred2_below_known;
+        level2_pred.below_valid = pred1_upper || pred2_below_valid;
+        level2_pred.below = pred1_upper ? piece_descriptor : pred2_below;
+        level2_pred.below_start8 = pred1_upper ? start8 : pred2_below_start8;
+        level2_kept = level2_pred;
+        level2_kept.node.next_valid = pred_next_valid[2];
+        level2_kept.node.next = pred_next[2];
+        level2_kept.next_start8 = succ2_start8;
+        write_data[4] = drawn_level >= 2'd2 ? 64'(level2_pred) : 64'(level2_kept);
+
+        // The predecessor's word as it stands with the piece on level 1 only,
+        // for the apply stage when the pool grants level 1 alone
+        below_write = linked && pred_valid[2] && pred1_upper && drawn_level != 2'd0;
+        below_data = 64'(level2_kept);
+        if (below_write) begin
+          write_valid[4] = 1'b1;
+          write_descriptor[4] = pred_descriptor[2];
         end
       end
     end

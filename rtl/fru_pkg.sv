@@ -130,6 +130,20 @@ package fru_pkg;
     logic [OFF8_BITS-1:0]   start8;
   } level_node_t;
 
+  // Level-2 word: the node, the offset of its successor on level 2, and its
+  // own level-1 successor with that successor's offset. A search compares
+  // both offsets without reading the successors, and moving down from level 2
+  // takes the level-1 successor instead of reading level 1 again. The
+  // level-1 successor is left unknown where the writer doesn't have it.
+  typedef struct packed {
+    logic [OFF8_BITS-1:0]   below_start8;
+    logic [OFF8_BITS-1:0]   next_start8;
+    logic                   below_known;
+    logic                   below_valid;
+    logic [DESC_BITS-1:0]   below;
+    level_node_t            node;
+  } level2_node_t;
+
   // Context bank C word (bit 127 spare)
   typedef struct packed {
     logic [2:0]             spare;

@@ -44,6 +44,8 @@ module formal_idle_levels
       .result_data            (),
       .result_select          (),
       .memory_start8          (),
+      .level2_next_start8     (),
+      .level2_below_start8    (),
       .write_valid            (levels_in.write_valid),
       .write_descriptor       (levels_in.write_descriptor),
       .write_data             (levels_in.write_data),
@@ -80,6 +82,8 @@ module formal_idle_levels
   `SAME(level0_result_valid)
   `SAME(level0_result)
   `SAME(memory_start8[3:0])
+  `SAME(level2_next_start8)
+  `SAME(level2_below_start8)
   `SAME(u_level0_bank0.g_256x64.u_macro.rd_out)
   `SAME(u_level0_bank1.g_256x64.u_macro.rd_out)
   `SAME(u_level1.g_256x32.u_macro.rd_out)

@@ -44,10 +44,13 @@ module formal_lane_checks (
       assert (!waiting || (phase != held_parity && result_valid));
       assert (!result_valid || waiting);
 
-      // A read is on the held level, or on the level below at a settle
+      // A read is on the held level, or at a settle on the level below. From
+      // level 2 it may also go straight to level 0, past a level-1 successor
+      // that the level-2 word names.
       assert (!read_valid || (held_valid && (read_held || settling)));
       assert (!read_valid || read_level == held_level
-          || (settling && read_level == held_level - 2'd1 && held_level != 2'd0));
+          || (settling && read_level == held_level - 2'd1 && held_level != 2'd0)
+          || (settling && read_level == 2'd0 && held_level == 2'd2));
     end
   end
 

@@ -33,6 +33,8 @@ module formal_levels
     .result_data            (levels_out.result_data),
     .result_select          (levels_out.result_select),
     .memory_start8          (levels_out.memory_start8),
+    .level2_next_start8     (levels_out.level2_next_start8),
+    .level2_below_start8    (levels_out.level2_below_start8),
     .write_valid            (levels_in.write_valid),
     .write_descriptor       (levels_in.write_descriptor),
     .write_data             (levels_in.write_data),

@@ -41,6 +41,9 @@ module formal_search
       .start_expire           (free.start_expire),
       .start_fetch            (free.start_fetch),
       .start_entry            (free.start_entry),
+      .start_tail_valid       (free.start_tail_valid),
+      .start_tail_descriptor  (free.start_tail_descriptor),
+      .start_tail_start8      (free.start_tail_start8),
       .entry                  (),
       .job                    (),
       .expire                 (),
@@ -59,6 +62,7 @@ module formal_search
       .levels_granted         (levels_out.levels_granted),
       .ahead                  (free.ahead),
       .other_apply            (free.other_apply),
+      .other_close            (free.other_close),
       .other_claim            (levels_in.write_claim),
       .other_target           (other_target),
       .other_piece            (levels_in.write_descriptor[1]),
@@ -69,6 +73,8 @@ module formal_search
       .result_data            (levels_out.result_data[lane]),
       .result_select          (levels_out.result_select[lane]),
       .memory_start8          (levels_out.memory_start8),
+      .level2_next_start8     (levels_out.level2_next_start8),
+      .level2_below_start8    (levels_out.level2_below_start8),
       .walking                (),
       .walk_request           (),
       .walk_cell              (),
@@ -100,6 +106,13 @@ module formal_search
       .pred_next_valid        (),
       .pred_next              (),
       .succ_valid             (),
+      .succ2_start8           (),
+      .succ1_start8           (),
+      .pred1_upper            (),
+      .pred2_below_known      (),
+      .pred2_below_valid      (),
+      .pred2_below            (),
+      .pred2_below_start8     (),
       .walked                 (),
       .walk_before            (),
       .remainder_offset       (),
@@ -121,8 +134,8 @@ module formal_search
   end
 
   // Needed by the induction: the lanes' own checks start after the reset of
-  // the first cycle, no two lanes hold one slot, and a move down reads a slot
-  // that no other lane holds
+  // the first cycle, no two lanes hold one slot, and a move to a lower level
+  // at a settle reads a slot that no other lane holds
   for (genvar lane = 0; lane < LANES; lane++) begin : g_started
     always_comb begin
       assert (g_lane[lane].u_lane.u_formal_checks.reset_seen == started);

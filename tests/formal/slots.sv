@@ -17,10 +17,11 @@ module formal_slots
   formal_search u_search (.*);
 
   // Reachability: a start refused while its slot is held, a move down into
-  // the slot below, a move down that waits for it, and every slot of one
-  // phase held at once
+  // the slot below, a move from level 2 straight to level 0, a move down
+  // that waits for its slot, and every slot of one phase held at once
   logic [LANES-1:0] refused;
   logic [LANES-1:0] moving_down;
+  logic [LANES-1:0] skipping;
   logic [LANES-1:0] down_waiting;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -28,6 +29,8 @@ module formal_slots
         && u_search.levels_out.slots_held[!u_search.levels_out.phase][u_search.slots.start_level[lane]];
     assign moving_down[lane] = u_search.reads.valid[lane]
         && u_search.reads.level[lane] != u_search.slots.held_level[lane];
+    assign skipping[lane] = moving_down[lane]
+        && u_search.reads.level[lane] == 2'd0 && u_search.slots.held_level[lane] == 2'd2;
     assign down_waiting[lane] = u_search.g_lane[lane].u_lane.cursor_step
         && u_search.g_lane[lane].u_lane.down_blocked;
   end
@@ -36,6 +39,7 @@ module formal_slots
     if (started) begin
       cover (refused != '0);
       cover (moving_down != '0);
+      cover (skipping != '0);
       cover (down_waiting != '0);
       cover (u_search.levels_out.slots_held[0] == 4'hf);
     end

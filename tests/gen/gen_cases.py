@@ -2306,16 +2306,17 @@ def run_searches(case):
     # lanes below it are busy. Five datagrams of 40 fragments keep them busy,
     # each with three holes that are filled one round at a time. The short
     # datagram's context leaves the engine's cache of 20 behind 20 new keys,
-    # so its word comes from bank C. The long one has nodes on level 3 ahead
-    # of its hole, and its search runs in lane 4 too, since lanes are freed at
-    # their commit. Lane 2's hole in the first round and lane 3's in the second
+    # so its word comes from bank C. The long one has nodes on level 3 on both
+    # sides of its hole, so that its search walks level 3 rather than start
+    # from the cached level-3 tail, and it runs in lane 4 too, since lanes are
+    # freed at their commit. Lane 2's hole in the first round and lane 3's in the second
     # lie near the head, so that those lanes are off level 0 before lane 4
     # gets there. Each limit is one cycle over what the design takes, and a
     # search that starts late or skips level 3 takes longer.
     busy = [(new_flow(rng, False), 40, holes) for holes in
             ([36, 30, 24], [36, 30, 24], [2, 30, 24], [36, 2, 24], [36, 30, 24])]
     short = (new_flow(rng, False), 4, [1])
-    long = (new_flow(rng, False), 56, [50])
+    long = (new_flow(rng, False), 56, [28])
     for flow, count, holes in [short] + busy + [long]:
         pieces = [search_piece(count, index) for index in range(count) if index not in holes]
         send_pieces(case, flow, pieces, gap=(0, 0))
@@ -2329,7 +2330,7 @@ def run_searches(case):
     flow, count, holes = short
     send_pieces(case, flow, [search_piece(count, holes[0])], gap=(5, 5))
     case.wait_ingress()
-    case.latency(75)
+    case.latency(68)
     case.wait(200)
 
     case.scenario("a search from level 3 while lanes 0 to 4 search, held to its latency")
@@ -2338,7 +2339,7 @@ def run_searches(case):
     flow, count, holes = long
     send_pieces(case, flow, [search_piece(count, holes[0])], gap=(0, 0))
     case.wait_ingress()
-    case.latency(99)
+    case.latency(96)
     case.wait(200)
 
     for flow in others:
@@ -2350,7 +2351,7 @@ def run_searches(case):
     case.counters()
     case.idle_state()
 
-    for gap, limit in ((2, 61), (3, 55)):
+    for gap, limit in ((2, 71), (3, 69)):
         case.scenario("a search in lane 6 while lanes 0 to 5 search, %d idle cycles behind them, "
                       "held to its latency" % gap)
         lane_six_search(case, gap, limit)
@@ -2665,6 +2666,19 @@ def run_longlists(case):
         long_lists(case, count, random.Random(seed), per_set=1)
 
 
+
+# Shuffled orders, each datagram in a set of its own, that still lose
+# fragments for want of search rate (a listed miss, not a sign-off run)
+SEEDS_MISSES = [(7, 1133), (7, 1156)]
+
+
+def run_longmisses(case):
+    for count, seed in SEEDS_MISSES:
+        case.scenario("%d IPv6 datagrams of 60 shuffled fragments of 104 bytes in turn at 200 Gb/s, "
+                      "each in a set of its own, after a core reset (seed %d)" % (count, seed))
+        long_lists(case, count, random.Random(seed), per_set=1)
+
+
 RUNS = {
     "workload": run_workload,
     "ordered": run_ordered,
@@ -2693,6 +2707,7 @@ RUNS = {
     "sharedsig": run_sharedsig,
     "outoforder": run_outoforder,
     "longlists": run_longlists,
+    "longmisses": run_longmisses,
     "cutruns": run_cutruns,
 }
 

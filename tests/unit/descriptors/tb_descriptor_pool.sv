@@ -49,6 +49,30 @@ module tb_descriptor_pool;
   int       admit_wait = 0;
   int       races = 0;
 
+  // Offers of descriptors whose level entries are all free, counted while
+  // the model holds many such descriptors but the lowest free descriptor
+  // has an entry taken
+  int       rich_chances = 0;
+  int       rich_offers = 0;
+
+  function automatic bit rich(int d);
+    return !held[d] && !level_used[1][d % (DESCRIPTORS >> 1)] && !level_used[2][d % (DESCRIPTORS >> 2)]
+        && !level_used[3][d % (DESCRIPTORS >> 3)];
+  endfunction
+
+  function automatic int rich_count();
+    int count = 0;
+    for (int d = 0; d < DESCRIPTORS; d++) count += rich(d);
+    return count;
+  endfunction
+
+  function automatic bit lowest_free_rich();
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      if (!held[d]) return rich(d);
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int expected_level(int d, int level);
     int granted = 0;
     for (int l = 1; l <= level; l++) begin
@@ -92,6 +116,10 @@ module tb_descriptor_pool;
     // Takes. An admission decided in the last cycle is taken now, whatever
     // the offer shows.
     if (admit_decided) begin
+      if (rich_count() >= 16 && !lowest_free_rich()) begin
+        rich_chances++;
+        rich_offers += rich(admit_pending);
+      end
       admit_take = 1'b1;
       held[admit_pending] = 1'b1;
       held_count++;
@@ -191,6 +219,12 @@ module tb_descriptor_pool;
 
     $display("admits %0d, spares %0d, spare takes beside an admission at the reserve %0d", admits, spares, races);
     if (races == 0) fail("no spare take met an admission at the reserve");
+
+    // The entries can be claimed between the search and the take, so a few
+    // offers lose their free entries on the way
+    $display("offers with free level entries: %0d of %0d taken while 16 or more were free and the lowest was not", rich_offers, rich_chances);
+    if (rich_chances < 200) fail("too few takes while descriptors with free level entries were plentiful");
+    if (rich_offers * 100 < rich_chances * 95) fail("descriptors with free level entries not handed out first");
     if (errors == 0) begin
       $display("descriptor pool: 1 passed, 0 failed");
     end else begin

@@ -652,6 +652,7 @@ class Bench {
       if (datagram.pending <= 0) fail("pending release for context %d with none pending", context);
       datagram.pending--;
       last_release_ = cycle_;
+      releases_.push_back(cycle_);
     }
 
     if (top_->spare_take) {
@@ -844,6 +845,13 @@ class Bench {
 
   uint64_t cycles() const { return cycle_; }
   uint64_t busy_cycles() const { return last_release_ - first_send_; }
+  // Cycles per insert between the tenth and the ninetieth percent of the
+  // jobs, without the start and the drain
+  double middle_interval() const {
+    size_t first = releases_.size() / 10;
+    size_t last = releases_.size() - 1 - releases_.size() / 10;
+    return last > first ? double(releases_[last] - releases_[first]) / double(last - first) : 0.0;
+  }
   uint64_t sent() const { return sent_; }
   uint64_t counted(int index) const { return counted_[index]; }
   int completed() const { return completed_; }
@@ -882,6 +890,7 @@ class Bench {
   uint64_t sent_ = 0;
   uint64_t first_send_ = 0;
   uint64_t last_release_ = 0;
+  std::vector<uint64_t> releases_;
   uint64_t skipped_ = 0;
   size_t rotate_ = 0;
   // Gather state
@@ -1040,8 +1049,9 @@ int run_case(const std::string& name, uint32_t seed) {
     rate.reset();
     int errors = rate.run(2000000);
     double interval = double(rate.busy_cycles()) / double(rate.sent());
-    std::printf("%-12s %s (%lu jobs in %lu cycles: %.2f cycles per insert)\n", name.c_str(), errors ? "FAIL" : "pass",
-                (unsigned long)rate.sent(), (unsigned long)rate.busy_cycles(), interval);
+    std::printf("%-12s %s (%lu jobs in %lu cycles: %.2f cycles per insert, %.2f in the middle 80%%)\n", name.c_str(),
+                errors ? "FAIL" : "pass", (unsigned long)rate.sent(), (unsigned long)rate.busy_cycles(), interval,
+                rate.middle_interval());
     return errors;
   } else if (name == "stress") {
     bench.grant_rate = 0.5;
