@@ -2636,6 +2636,17 @@ LONG_ORDERS = [[int(position) for position in line.split()] for line in """
 12 30 58 40 25 55 54 53 34 5 13 4 33 52 24 47 37 36 51 22 10 0 29 26 45 20 43 16 14 35 18 21 15 28 3 8 56 46 48 9 17 59 7 19 41 1 38 6 57 49 11 32 50 39 44 27 31 42 23 2
 """.strip().splitlines()]
 
+# A second fixed order of seven datagrams, given the same way
+LONG_ORDERS_SECOND = [[int(position) for position in line.split()] for line in """
+27 43 3 13 12 30 55 59 58 28 15 47 14 31 38 17 10 49 26 39 2 53 42 16 25 35 45 56 18 40 46 36 37 50 44 22 34 29 54 23 7 6 1 32 19 52 0 24 8 21 41 57 4 11 5 20 51 9 48 33
+26 51 8 41 33 37 58 48 49 59 39 7 20 35 53 56 44 54 40 14 45 42 38 11 3 36 1 52 13 5 34 43 21 23 30 46 2 47 25 4 22 28 9 10 0 12 31 16 18 29 27 32 17 6 50 19 15 24 57 55
+54 16 31 55 21 45 2 19 34 43 12 53 56 3 51 20 44 28 36 48 8 9 1 15 49 10 14 0 29 5 37 30 38 52 13 18 39 24 46 22 58 35 42 27 40 26 33 6 4 57 41 59 23 50 25 32 7 47 17 11
+12 8 47 10 21 14 40 9 50 54 35 45 46 33 1 27 23 39 58 19 32 22 18 59 28 57 48 55 15 20 11 43 38 53 0 3 4 49 26 56 5 31 30 36 37 24 6 25 51 44 16 7 29 2 34 52 41 13 42 17
+5 1 56 46 7 50 24 47 8 45 36 4 17 19 54 32 40 18 39 37 22 14 16 13 51 38 15 3 9 0 21 59 11 58 57 53 49 6 42 48 34 10 2 28 26 52 43 44 23 33 12 27 30 55 20 25 31 35 29 41
+36 30 53 46 41 21 43 48 14 32 23 28 56 59 47 49 57 38 10 7 19 37 31 42 52 3 33 20 0 45 11 25 26 9 39 12 55 34 24 8 4 27 51 16 58 1 5 35 54 18 17 15 40 13 22 2 29 50 6 44
+55 7 21 23 50 57 49 53 59 44 45 41 31 58 11 32 35 54 10 6 40 33 13 26 22 19 25 12 38 37 4 8 43 5 1 30 56 29 16 27 28 24 2 17 0 3 52 51 34 20 47 48 36 18 46 14 39 9 42 15
+""".strip().splitlines()]
+
 
 # Shuffled orders, each datagram in a set of its own
 SEEDS_LONG = [(7, 1003), (7, 1008), (7, 1009), (8, 2001), (8, 2002)]
@@ -2660,6 +2671,9 @@ def run_longlists(case):
     case.scenario("7 IPv6 datagrams of 60 fragments of 104 bytes in turn at 200 Gb/s, each in a set "
                   "of its own, in a fixed order, after a core reset")
     long_lists(case, 7, random.Random(1), orders=LONG_ORDERS, per_set=1)
+    case.scenario("7 IPv6 datagrams of 60 fragments of 104 bytes in turn at 200 Gb/s, each in a set "
+                  "of its own, in a second fixed order, after a core reset")
+    long_lists(case, 7, random.Random(2), orders=LONG_ORDERS_SECOND, per_set=1)
     for count, seed in SEEDS_LONG:
         case.scenario("%d IPv6 datagrams of 60 shuffled fragments of 104 bytes in turn at 200 Gb/s, "
                       "each in a set of its own, after a core reset (seed %d)" % (count, seed))
