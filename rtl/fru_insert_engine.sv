@@ -769,6 +769,7 @@ module fru_insert_engine
   logic [3:1]                              lane_pred_next_valid [LANES];
   logic [3:1][DESC_BITS-1:0]               lane_pred_next [LANES];
   logic [3:1]                              lane_succ_valid [LANES];
+  logic [LANES-1:0]                        lane_level0_only;
   logic [LANES-1:0][OFF8_BITS-1:0]         lane_succ2_start8;
   logic [LANES-1:0][OFF8_BITS-1:0]         lane_succ1_start8;
   logic [LANES-1:0][OFF8_BITS-1:0]         lane_pred2_below_start8;
@@ -952,6 +953,7 @@ module fru_insert_engine
       .pred_next_valid        (lane_pred_next_valid[lane]),
       .pred_next              (lane_pred_next[lane]),
       .succ_valid             (lane_succ_valid[lane]),
+      .level0_only            (lane_level0_only[lane]),
       .succ2_start8           (lane_succ2_start8[lane]),
       .succ1_start8           (lane_succ1_start8[lane]),
       .pred1_upper            (lane_pred1_upper[lane]),
@@ -1148,6 +1150,7 @@ module fru_insert_engine
   logic                       settle_pred2_below_valid;
   logic [DESC_BITS-1:0]       settle_pred2_below;
   logic [3:1]                 settle_succ_valid;
+  logic                       settle_level0_only;
   logic [OFF8_BITS-1:0]       settle_succ2_start8;
   logic [OFF8_BITS-1:0]       settle_succ1_start8;
   logic [OFF8_BITS-1:0]       settle_pred2_below_start8;
@@ -1254,6 +1257,7 @@ module fru_insert_engine
     settle_pred2_below_valid = 1'b0;
     settle_pred2_below = '0;
     settle_succ_valid = '0;
+    settle_level0_only = 1'b0;
     settle_succ2_start8 = '0;
     settle_succ1_start8 = '0;
     settle_pred2_below_start8 = '0;
@@ -1316,6 +1320,7 @@ module fru_insert_engine
         settle_pred_next_valid = settle_pred_next_valid | lane_pred_next_valid[lane];
         settle_pred_next = settle_pred_next | lane_pred_next[lane];
         settle_succ_valid = settle_succ_valid | lane_succ_valid[lane];
+        settle_level0_only = settle_level0_only | lane_level0_only[lane];
         settle_succ2_start8 = settle_succ2_start8 | lane_succ2_start8[lane];
         settle_succ1_start8 = settle_succ1_start8 | lane_succ1_start8[lane];
         settle_pred2_below_start8 = settle_pred2_below_start8 | lane_pred2_below_start8[lane];
@@ -1389,6 +1394,7 @@ module fru_insert_engine
       settle_pred2_below_valid = 1'b0;
       settle_pred2_below = '0;
       settle_succ_valid = '0;
+      settle_level0_only = 1'b0;
       settle_succ2_start8 = '0;
       settle_succ1_start8 = '0;
       settle_pred2_below_start8 = '0;
@@ -1409,8 +1415,11 @@ module fru_insert_engine
     spare_held <= spare_descriptor;
   end
 
-  // Level draw: one half per level from a free-running LFSR
+  // Level draw: one half per level from a free-running LFSR. A lane's piece
+  // whose upper neighbours an older job's apply may have changed is drawn
+  // level 0.
   logic [15:0] lfsr;
+  logic [1:0]  lfsr_level;
   logic [1:0]  drawn_level;
 
   always_ff @(posedge clk) begin
@@ -1423,15 +1432,17 @@ module fru_insert_engine
 
   always_comb begin
     if (lfsr[0]) begin
-      drawn_level = 2'd0;
+      lfsr_level = 2'd0;
     end else if (lfsr[1]) begin
-      drawn_level = 2'd1;
+      lfsr_level = 2'd1;
     end else if (lfsr[2]) begin
-      drawn_level = 2'd2;
+      lfsr_level = 2'd2;
     end else begin
-      drawn_level = 2'd3;
+      lfsr_level = 2'd3;
     end
   end
+
+  assign drawn_level = settle_level0_only ? 2'd0 : lfsr_level;
 
   // Settle outputs
   logic                       s_split;
@@ -1644,7 +1655,7 @@ module fru_insert_engine
     apply_tail_start8 <= s_tail_start8;
     apply_tail0 <= s_tail0;
     apply_tail0_piece <= s_tail0_piece;
-    apply_tail_update <= s_tail_update;
+    apply_tail_update <= s_tail_update & {~{3{settle_level0_only}}, 1'b1};
     apply_owner_valid_next <= s_owner_valid_next;
     apply_owner_descriptor_next <= s_owner_descriptor_next;
     apply_owner_node_next <= s_owner_node_next;

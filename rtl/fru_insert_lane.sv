@@ -5,8 +5,9 @@
 // step (address, read register, compare, next address) takes exactly 2
 // cycles and another lane can use the other phase. A second job of the same
 // context may search beside the first. It offers its piece only once the
-// first job has been applied, searches again if that apply changed a node it
-// found, and stops if that apply completed the datagram.
+// first job has been applied, searches again if that apply changed a level-0
+// neighbour it found, goes in on level 0 alone if the apply changed only an
+// upper one, and stops if that apply completed the datagram.
 // The apply stage answers each offer: done, next piece of a split, walk the
 // cell chain first, or retry.
 module fru_insert_lane
@@ -110,6 +111,7 @@ module fru_insert_lane
   output logic [3:1]                 pred_next_valid,
   output logic [3:1][DESC_BITS-1:0]  pred_next,
   output logic [3:1]                 succ_valid,
+  output logic                       level0_only,
   output logic [OFF8_BITS-1:0]       succ2_start8,
   output logic [OFF8_BITS-1:0]       succ1_start8,
   output logic                       pred1_upper,
@@ -387,7 +389,8 @@ module fru_insert_lane
   // first is kept and checked against the nodes found once the older job is
   // done, and a second marks the search stale. A pointer to the new node can
   // land in its memory before the node itself, so a search that reaches the
-  // new node stops there and is stale too.
+  // new node stops there and is stale too, unless it read the node after
+  // every write of the apply had landed.
   logic                      record_valid;
   logic                      record_stale;
   logic [7:0]                record_claim;
@@ -395,8 +398,17 @@ module fru_insert_lane
   logic [DESC_BITS-1:0]      record_piece;
   logic [DESC_BITS-1:0]      succ0_descriptor;
   logic                      abort;
+  logic                      read_fresh;
 
-  assign abort = record_stale || (record_valid && record_claim[1] && cursor == record_piece);
+  assign abort = record_stale || (record_valid && record_claim[1] && cursor == record_piece && !read_fresh);
+
+  // A read is fresh when the apply kept in the record has no write left in
+  // the queues, so the node read already holds every change of that apply.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_fresh <= record_valid && !writes_pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -423,21 +435,31 @@ module fru_insert_lane
 
   // The older job's apply changed a node found here when it linked its piece
   // after the same predecessor on a level, both at the head included, or
-  // rewrote the level-0 predecessor or successor found here.
+  // rewrote the level-0 predecessor or successor found here. A node read
+  // fresh already shows the change.
   logic [3:0] level_changed;
+  logic       pred0_fresh;
+  logic       succ0_fresh;
+  logic [3:1] pred_fresh;
   logic       stale;
 
   always_comb begin
-    level_changed[0] = (record_claim[0] && ((pred0_valid && record_target[0] == pred0_descriptor)
-        || (succ0_valid && record_target[0] == succ0_descriptor)))
+    level_changed[0] = (record_claim[0]
+        && ((pred0_valid && !pred0_fresh && record_target[0] == pred0_descriptor)
+        || (succ0_valid && !succ0_fresh && record_target[0] == succ0_descriptor)))
         || (record_claim[1] && !record_claim[0] && !pred0_valid);
     for (int upper = 1; upper < 4; upper++) begin
       level_changed[upper] = (record_claim[2*upper+1] && !record_claim[2*upper] && !pred_valid[upper])
-          || (record_claim[2*upper] && pred_valid[upper] && record_target[upper] == pred_descriptor[upper]);
+          || (record_claim[2*upper] && pred_valid[upper] && !pred_fresh[upper]
+          && record_target[upper] == pred_descriptor[upper]);
     end
   end
 
-  assign stale = record_stale || (record_valid && |level_changed);
+  // Only a change on level 0 makes the search stale. The piece keeps its
+  // level-0 neighbours when only an upper level changed, and goes in on level
+  // 0 alone, because its upper predecessors and tails may no longer hold.
+  assign stale = record_stale || (record_valid && level_changed[0]);
+  assign level0_only = record_valid && |level_changed[3:1];
   assign in_order = !ahead && !record_valid && !record_stale;
 
   // Next read. A lane that starts on a level asks the level memories for
@@ -772,6 +794,7 @@ module fru_insert_lane
   // the compare drives a few flops only. The sort is done before the lane's
   // next compare, which comes 2 cycles after this one.
   logic                 candidate_valid;
+  logic                 candidate_fresh;
   logic [1:0]           candidate_level;
   logic [DESC_BITS-1:0] candidate_descriptor;
   logic [63:0]          candidate_data;
@@ -793,6 +816,7 @@ module fru_insert_lane
 
   always_ff @(posedge clk) begin
     if (cursor_step) begin
+      candidate_fresh <= read_fresh;
       candidate_level <= level;
       candidate_descriptor <= cursor;
       candidate_data <= result_data;
@@ -809,6 +833,7 @@ module fru_insert_lane
       pred0_valid <= 1'b0;
       succ0_valid <= 1'b0;
       pred_valid <= {from_tail, 2'b00};
+      pred_fresh[3] <= 1'b0;
       pred_descriptor[3] <= tail3_descriptor;
       pred_start8[3] <= tail3_start8;
       pred_next_valid[3] <= 1'b0;
@@ -819,10 +844,12 @@ module fru_insert_lane
       if (settle_before) begin
         if (candidate_level == 2'd0) begin
           pred0_valid <= 1'b1;
+          pred0_fresh <= candidate_fresh;
           pred0_descriptor <= candidate_descriptor;
           pred0_node <= candidate_node0;
         end else begin
           pred_valid[candidate_level] <= 1'b1;
+          pred_fresh[candidate_level] <= candidate_fresh;
           pred_descriptor[candidate_level] <= candidate_descriptor;
           pred_start8[candidate_level] <= candidate_node.start8;
           pred_next_valid[candidate_level] <= candidate_node.next_valid;
@@ -841,6 +868,7 @@ module fru_insert_lane
         // Moving down from this node on level 2 without reading it on level 1
         if (jump_now || skip_now) begin
           pred_valid[1] <= 1'b1;
+          pred_fresh[1] <= candidate_fresh;
           pred_descriptor[1] <= candidate_descriptor;
           pred_start8[1] <= candidate_node.start8;
           pred_next_valid[1] <= candidate_node2.below_valid;
@@ -864,6 +892,7 @@ module fru_insert_lane
         if (bound_reached) begin
           if (candidate_level == 2'd0) begin
             succ0_valid <= 1'b1;
+            succ0_fresh <= candidate_fresh;
             succ0_descriptor <= bound_descriptor;
             succ0_node <= '0;
             succ0_node.next_valid <= 1'b1;
@@ -882,6 +911,7 @@ module fru_insert_lane
       end else begin
         if (candidate_level == 2'd0) begin
           succ0_valid <= 1'b1;
+          succ0_fresh <= candidate_fresh;
           succ0_descriptor <= candidate_descriptor;
           succ0_node <= candidate_node0;
         end else begin
@@ -897,6 +927,7 @@ module fru_insert_lane
         // Moving down from the level-2 predecessor
         if (jump_if_after || skip_if_after) begin
           pred_valid[1] <= 1'b1;
+          pred_fresh[1] <= pred_fresh[2];
           pred_descriptor[1] <= pred_descriptor[2];
           pred_start8[1] <= pred_start8[2];
           pred_next_valid[1] <= pred2_below_valid;

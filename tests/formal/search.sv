@@ -106,6 +106,7 @@ module formal_search
       .pred_next_valid        (),
       .pred_next              (),
       .succ_valid             (),
+      .level0_only            (),
       .succ2_start8           (),
       .succ1_start8           (),
       .pred1_upper            (),
