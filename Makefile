@@ -335,7 +335,7 @@ BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.
 # tests, which run one after another from both resets (design.json has the
 # same list)
 BENCH_RUNS := workload ordered,overlap invalid,collision timeout exhaust \
-  reset_core,reset_axil,reset_both train,outoforder,longlists registers,descriptors \
+  reset_core,reset_axil,reset_both train,outoforder,longlists,longmisses registers,descriptors \
   admission,passthrough,padding,padding_pops line_rate completions,freelists,singleruns \
   signatures,interleaved,searches,sharedsig
 BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)

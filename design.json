@@ -68,7 +68,7 @@
       "+test=timeout",
       "+test=exhaust",
       "+test=reset_core,reset_axil,reset_both",
-      "+test=train,outoforder,longlists",
+      "+test=train,outoforder,longlists,longmisses",
       "+test=registers,descriptors",
       "+test=admission,passthrough,padding,padding_pops",
       "+test=line_rate",

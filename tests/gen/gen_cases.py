@@ -2681,8 +2681,8 @@ def run_longlists(case):
 
 
 
-# Shuffled orders, each datagram in a set of its own, that still lose
-# fragments for want of search rate (a listed miss, not a sign-off run)
+# Shuffled orders, each datagram in a set of its own, that lost fragments
+# while a younger search was redone after every older apply near it
 SEEDS_MISSES = [(7, 1133), (7, 1156)]
 
 
