@@ -477,6 +477,11 @@ module fru_insert_engine
     d1_append = 1'b0;
     d1_at_limit = 1'b0;
     for (int index = 0; index < ENTRIES; index++) begin
+      logic [3:0] known;
+
+      // Whole entry first, because Icarus takes no constant select after a
+      // variable one on a packed array
+      known = cache_tail_known[index];
       if (d1_match[index]) begin
         d1_word = d1_word | cache_word[index];
         d1_tail0 = d1_tail0 | cache_tail0[index];
@@ -486,7 +491,7 @@ module fru_insert_engine
         for (int level = 1; level < 4; level++) begin
           d1_tail_start8[level] = d1_tail_start8[level] | cache_tail_start8[index][level];
         end
-        d1_tail3_known = d1_tail3_known | cache_tail_known[index][3];
+        d1_tail3_known = d1_tail3_known | known[3];
         d1_append = d1_append | entry_append[index];
         d1_at_limit = d1_at_limit | entry_at_limit[index];
       end
