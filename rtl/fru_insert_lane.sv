@@ -404,10 +404,10 @@ module fru_insert_lane
 
   // A read is fresh when the apply kept in the record has no write left in
   // the queues, so the node read already holds every change of that apply.
+  // Its result comes exactly one cycle after the read, so the mark is taken
+  // in every cycle, which keeps it off the read valid.
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_fresh <= record_valid && !writes_pending;
-    end
+    read_fresh <= record_valid && !writes_pending;
   end
 
   always_ff @(posedge clk) begin
