@@ -378,7 +378,8 @@ module fru_tb;
       ordered_last = int'(expected[found].sequence_number);
     end
     if (received_gaps != 0 && expected[found].gap_free) begin
-      fail($sformatf("%0d idle cycles inside a %0d-beat packet", received_gaps, received_beats.size()), 1'b0);
+      fail($sformatf("%0d idle cycles inside a %0d-beat packet, tuser %b, first beat %h", received_gaps,
+                     received_beats.size(), received_user, received_beats[0][255:0]), 1'b0);
     end
     if (received_user == 2'b00) begin
       datagrams_received++;

@@ -93,8 +93,11 @@ class Case:
         self.comments.append("scenario %d: %s" % (self.scenarios, text))
         self.records.append(record(OP_SCENARIO, self.scenarios))
 
-    def send(self, packet, rx_error=False, gap=0, bubbles=None, model=True, pace=True):
+    def send(self, packet, rx_error=False, gap=0, bubbles=None, model=True, pace=True, cycle=None):
         """Offer a packet; gap idle cycles before it, bubbles maps beat to idle cycles.
+
+        cycle, when given, is the packet's arrival in core cycles from the
+        start of its traffic, so that the model can age its contexts.
 
         A paced packet takes, with its gap, at least 4 cycles and one cycle
         for every 25 bytes, the design point of 200 Gb/s and one fragment
@@ -112,7 +115,7 @@ class Case:
         self.sent += 1
         outcome = None
         if model:
-            outcome = self.model.receive(packet, rx_error)
+            outcome = self.model.receive(packet, rx_error, cycle)
         self.collect()
         return outcome
 

@@ -2624,6 +2624,249 @@ def run_cutruns(case):
     case.trimmed_gap_free = False
 
 
+# Random traffic of short fragments. A context or refused key this old may
+# have timed out in the block but not yet in the model with a timeout of 100
+# ticks of 100 cycles, and a context may hold its way this long after its
+# datagram closed.
+SHORT_AGED = 99 * 100 - 500
+SHORT_LINGER = 800
+
+
+class ShortTraffic:
+    """Datagrams of 8 to 607 bytes in fragments of 8 to 64 bytes, 64 in flight.
+
+    A datagram is shuffled in 60% of cases and loses one fragment in 10%, a
+    fifth of the fragments are sent again later, and a fifth are followed by
+    a fragment that repeats up to 480 of the datagram's own bytes. One packet
+    in ten is an unsupported packet or a malformed fragment. Nine packets in
+    ten follow back to back, but no packet starts sooner than 4 cycles after
+    the one before, the design point.
+
+    The outcome of every packet must not hang on timing that the model leaves
+    open: how long a closed context keeps its way, and when within its window
+    a context, a refused key or a refusing mark ages out. So a packet whose key
+    has no context goes only when its set's room, refusing mark and the
+    refused-key table are certain, and each datagram is sent out well within
+    its timeout.
+    """
+
+    def __init__(self, case, rng, count, in_flight=64):
+        self.case = case
+        self.rng = rng
+        self.count = count
+        self.in_flight = in_flight
+        self.now = 0
+        self.closed = []
+        self.freed = []
+        self.idle = 0
+
+    def plan(self, flow):
+        """The packets of one new datagram, in sending order."""
+        rng = self.rng
+        total = rng.randint(8, 607)
+        payload = fm.pattern(total, rng.getrandbits(16))
+        if total <= 64:
+            ends = [8, total] if total > 8 else [total]
+        else:
+            ends = []
+            end = 0
+            while total - end > 64:
+                end += 8 * rng.randint(1, 8)
+                ends.append(end)
+            ends.append(total)
+        pieces = list(zip([0] + ends[:-1], ends))
+        if rng.random() < 0.6:
+            rng.shuffle(pieces)
+        if rng.random() < 0.1:
+            pieces.pop(rng.randrange(len(pieces)))
+
+        def packet(start, end):
+            return fragment_packet(flow, start, end < total, payload[start:end])
+
+        sends = []
+        for start, end in pieces:
+            sends.append(packet(start, end))
+            if rng.random() < 0.2:
+                low = 8 * rng.randint(0, (total - 1) // 8)
+                sends.append(packet(low, min(total, low + 8 * rng.randint(1, 60))))
+        for start, end in pieces:
+            if rng.random() < 0.2:
+                sends.insert(rng.randint(sends.index(packet(start, end)) + 1, len(sends)),
+                             packet(start, end))
+        return {"flow": flow, "sends": sends, "first": None}
+
+    def certain(self, flow):
+        """Whether the block must give the model's outcome to a packet of this flow."""
+        model = self.case.model
+        key = (flow.ipv6, flow.key)
+        if key in model.contexts or key in model.refused:
+            return True
+        sure = 0
+        maybe = 0
+        for other, context in model.contexts.items():
+            if fm.key_set(other[1]) == flow.set_index:
+                if self.now - context.first_cycle < SHORT_AGED:
+                    sure += 1
+                else:
+                    maybe += 1
+        maybe += sum(1 for set_index, when in self.closed
+                     if set_index == flow.set_index and self.now - when < SHORT_LINGER)
+        room = sure + maybe < fm.WAYS
+        full = sure >= fm.WAYS
+        if not room and not full:
+            return False
+        refusing = flow.set_index in model.refusing
+        if refusing and self.now - model.refusing_since >= SHORT_AGED and not full:
+            return False
+        if room and not refusing:
+            return True
+        if len(model.refused) >= fm.REFUSED_KEYS:
+            return all(self.now - model.refused_since[other] < SHORT_AGED for other in model.refused)
+        return True
+
+    def send(self, packet, gap, entry=None):
+        case = self.case
+        model = case.model
+        beats = -(-len(packet) // 32)
+        gap = max(gap, 4 - beats) + self.idle
+        self.now += gap - self.idle
+        self.idle = 0
+        key = None
+        if entry is not None:
+            key = (entry["flow"].ipv6, entry["flow"].key)
+            if entry["first"] is None:
+                entry["first"] = self.now
+        assert gap < 1 << 16, gap
+        outcome = case.send(packet, gap=gap, pace=False, cycle=self.now)
+        assert outcome not in ("DROP_NO_CELLS", "DROP_NO_DESC"), outcome
+        self.now += beats
+        # The block frees a closed datagram's or a passed packet's cells and
+        # descriptors only after the gather has read them, so they count as
+        # taken for a while after the model has freed them
+        if outcome.startswith("PASS"):
+            self.freed.append((self.now, fm.cells_for(len(packet)), 0))
+        if key is not None and key in model.closed:
+            context = model.closed[key]
+            self.closed.append((entry["flow"].set_index, self.now))
+            self.freed.append((self.now, context.cells, context.descriptors))
+            entry["sends"] = []
+        # Admission takes cells from one source, so a quarter of them stay free
+        cells, descriptors = self.taken()
+        assert cells < fm.CELLS * 3 // 4 and descriptors < fm.DESCRIPTORS - 40, (cells, descriptors)
+        return outcome
+
+    def wait(self, cycles):
+        """Idle cycles ahead of the next packet, in which time runs on."""
+        self.now += cycles
+        self.idle += cycles
+        self.case.model.advance(self.now)
+
+    def taken(self):
+        """Cells and descriptors that the block may still hold."""
+        model = self.case.model
+        self.closed = [item for item in self.closed if self.now - item[1] < SHORT_LINGER]
+        self.freed = [item for item in self.freed if self.now - item[0] < SHORT_LINGER]
+        cells = fm.CELLS - model.cells_free + sum(item[1] for item in self.freed)
+        descriptors = fm.DESCRIPTORS - model.descriptors_free + sum(item[2] for item in self.freed)
+        return cells, descriptors
+
+    def odd_packet(self, gap):
+        """An unsupported packet, or a malformed fragment of a new flow."""
+        rng = self.rng
+        if rng.random() < 0.5:
+            body = fm.pattern(rng.randint(20, 580), rng.getrandbits(16))
+            if rng.random() < 0.5:
+                packet = fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 17, rng.getrandbits(16),
+                                        0, False, body)
+            else:
+                packet = fm.ipv6_packet(rng.getrandbits(128), rng.getrandbits(128), 0, 0, False, body,
+                                        fragment=False)
+            assert self.send(packet, gap) == "PASS_UNSUPPORTED"
+            return
+        flow = new_flow(rng, rng.random() < 0.5)
+        start = 8 * rng.randint(0, 70)
+        if rng.random() < 0.5:
+            packet = fragment_packet(flow, start, True, fm.pattern(rng.randint(1, 63) | 1, start))
+        else:
+            packet = fragment_packet(flow, start, True, fm.pattern(8 * rng.randint(1, 8), start))
+            packet = packet[:-rng.randint(1, 7)]
+        assert self.send(packet, gap) == "DROP_ERROR"
+
+    def run(self):
+        rng = self.rng
+        active = []
+        started = 0
+        while started < self.count or active:
+            # Datagrams that lost a fragment hold their descriptors until they
+            # time out, so new ones wait while many are taken
+            while len(active) < self.in_flight and started < self.count and self.taken()[1] < 320:
+                active.append(self.plan(self.fresh_flow()))
+                started += 1
+            gap = 0 if rng.random() < 0.9 else rng.randint(0, 60)
+            if not active:
+                # Wait for lost datagrams to time out
+                self.wait(64)
+                continue
+            if rng.random() < 0.1:
+                self.odd_packet(gap)
+                continue
+            oldest = min(active, key=lambda item: item["first"] if item["first"] is not None else 1 << 40)
+            if oldest["first"] is not None and self.now - oldest["first"] > SHORT_AGED - 3000:
+                choices = [oldest]
+            else:
+                choices = list(active)
+                rng.shuffle(choices)
+            for entry in choices:
+                if self.certain(entry["flow"]):
+                    break
+            else:
+                self.wait(gap + 4)
+                continue
+            packet = entry["sends"].pop(0)
+            self.send(packet, gap, entry)
+            if not entry["sends"]:
+                active.remove(entry)
+        return self.now
+
+    def fresh_flow(self):
+        rng = self.rng
+        while True:
+            flow = new_flow(rng, rng.random() < 0.5)
+            if self.certain(flow):
+                return flow
+
+
+def unsupported_packet(rng, low, high):
+    """An IPv4 packet that is not a fragment, of low to high bytes of payload."""
+    body = fm.pattern(rng.randint(low, high), rng.getrandbits(16))
+    return fm.ipv4_packet(rng.getrandbits(32), rng.getrandbits(32), 17, 1, 0, False, body)
+
+
+# Seeds whose stream meets a packet read with no lead, both parked words on
+# its read's pair and the writer's next word on another pair
+SEEDS_URGENT = [624, 1006]
+
+
+def run_urgentpass(case):
+    for seed in SEEDS_URGENT:
+        case.scenario("120 datagrams of 8 to 607 bytes in fragments of 8 to 64 bytes, 64 in flight, "
+                      "then 2 to 5 short and 10 to 40 long unsupported packets back to back (seed %d)" % seed)
+        rng = random.Random(seed)
+        case.reset_core()
+        case.wait(20)
+        ShortTraffic(case, rng, 120).run()
+        case.settle(timeout=20000, quiet=50)
+        # The short packets' verdicts fall behind, so the writer's beat buffer
+        # stays close to full while the long ones arrive one beat a cycle,
+        # and each long one is read with no lead as the one before leaves
+        for _ in range(rng.randint(2, 5)):
+            assert case.send(unsupported_packet(rng, 8, 40), pace=False) == "PASS_UNSUPPORTED"
+        for _ in range(rng.randint(10, 40)):
+            assert case.send(unsupported_packet(rng, 100, 580), pace=False) == "PASS_UNSUPPORTED"
+        case.settle(timeout=3000, quiet=50)
+        case.counters()
+
+
 # One order of seven datagrams of 60 fragments, each datagram's positions in
 # sending order
 LONG_ORDERS = [[int(position) for position in line.split()] for line in """
@@ -2709,6 +2952,7 @@ RUNS = {
     "longlists": run_longlists,
     "longmisses": run_longmisses,
     "cutruns": run_cutruns,
+    "urgentpass": run_urgentpass,
 }
 
 
