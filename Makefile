@@ -334,7 +334,7 @@ BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.
 # The sign-off bench takes at most twelve runs, so some runs hold several
 # tests, which run one after another from both resets (design.json has the
 # same list)
-BENCH_RUNS := workload ordered,overlap invalid,collision timeout exhaust \
+BENCH_RUNS := workload ordered,overlap invalid,collision,urgentpass timeout exhaust \
   reset_core,reset_axil,reset_both train,outoforder,longlists registers,descriptors \
   admission,passthrough,padding,padding_pops line_rate completions,freelists,singleruns \
   signatures,interleaved,searches,sharedsig

@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ordered,overlap",
-      "+test=invalid,collision",
+      "+test=invalid,collision,urgentpass",
       "+test=timeout",
       "+test=exhaust",
       "+test=reset_core,reset_axil,reset_both",

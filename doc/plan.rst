@@ -682,11 +682,32 @@ or less, that is for fragments of 32 bytes of payload or less. When such a
 datagram's cells all lie on one pair, for example four datagrams whose
 one-cell fragments arrived in turn just after reset, the gather reads that
 pair in every cycle, and writes for it fill both parking places. The writer
-then stops. So once the writer's beat buffer holds 18 of its 22 beats
-(``write_urgent``), a read gives way whatever its lead while both parked
-words are on its pair, which lets one of them land. The idle cycles that
-this leaves in the egress fall in datagrams of such short fragments, as
-the specification's Limits allows.
+then stops.
+
+A read stops the writer only when, in the cycle that it reaches the
+crossbar, both parked words and the word in the port register are all on
+its pair. That word is the held word if the read ahead keeps it there,
+which it does when both are on one pair, and otherwise the writer's word,
+which enters as the held word moves on. So a read would stop the writer
+when both parked words are on its pair and either the held word and the
+writer's word are both on it too, or the read ahead is on it with one of
+them. Once the writer's beat buffer holds 18 of its 22 beats
+(``write_urgent``), such a read gives way whatever its lead, and a parked
+word lands in its cycle. Any other read without the lead goes, since
+waiting would cost the egress a cycle and gain the writer nothing.
+
+Most idle cycles that this leaves in the egress fall in datagrams of short
+fragments, as the specification's Limits allows, but some fall in
+pass-through packets. A pass-through packet is one node, walked by one lane
+a cell every 2 cycles, and each cell gives 2 beats, so its reads have no
+lead when nothing was queued ahead of it at the egress. For example, after
+a few short packets whose verdicts fall behind, long unsupported packets
+arriving back to back keep the writer urgent, and each is read as the one
+before leaves. A read of such a packet that finds both parked words on its
+pair while the writer's next word is for another pair goes, and the packet
+leaves whole. When the writer's next word is on that pair too, the read
+gives way and the packet leaves with an idle cycle inside (the bench's
+``urgentmisses`` run, outside the sign-off runs).
 
 A lone read other than a head read would be back in time with 6 beats
 ahead, but the reads behind it wait too, and a run of small cells gives

@@ -476,7 +476,9 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    gives way to them and never reads a cell that still has a word on its way.
    The writer's ``write_urgent`` (its beat buffer holds 18 beats or more)
    makes a read give way, whatever its lead, while both parked words are on
-   its pair.
+   its pair and the port register's next word would be too: the held word
+   and the writer's word both on that pair, or the read in the crossbar on
+   it with one of them.
 
    Every register on the two paths has the width of the data it carries:
    the 256-bit port register, two 256-bit parking places, a 256-bit write

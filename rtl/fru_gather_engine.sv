@@ -1060,10 +1060,17 @@ module fru_gather_engine
   // the older lane, which is still walking
   assign walk_spare = read_ahead_head | ((walk_lane != older_lane) & lane_walking[older_lane]);
 
-  // With both parking places on this pair the writer can't go on, and once
-  // its beat buffer is close to full the read gives way even without the lead.
+  // With both parked words on this pair, the read stops the writer only if
+  // the port register's next word is on the pair too: the held word when the
+  // read now in the crossbar keeps it there, else the writer's word. Only
+  // then does a read without the lead give way to an urgent writer.
+  logic read_on_pair;
+  logic next_on_pair;
+
+  assign read_on_pair = read_valid & (read_cell[10:8] == issue_entry.address[10:8]);
+  assign next_on_pair = (pair_hit[0] & pair_hit[1]) | (read_on_pair & (pair_hit[0] | pair_hit[1]));
   assign write_clash = (|(pair_hit & waiting_lead) & (issue_entry.rewrite ? read_ahead_head : read_ahead))
-                     | (|cell_hit) | (pair_hit[2] & pair_hit[3] & write_urgent);
+                     | (|cell_hit) | (pair_hit[2] & pair_hit[3] & next_on_pair & write_urgent);
   assign issue = cell_ready[issue_lane] & credit & ~gate_closed & ~(issue_entry.rewrite & rewrite_full)
                & ~write_clash;
   assign head_pop = issue & issue_entry.rewrite;

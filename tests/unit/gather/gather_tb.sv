@@ -251,16 +251,22 @@ module gather_tb;
   logic [1:0]   received_user;
   bit           in_packet = 1'b0;
 
-  // A read gives way whatever its lead while write_urgent is high and both
-  // parked words are on its pair. The idle cycles that this leaves are
+  // A read gives way whatever its lead while write_urgent is high, both
+  // parked words are on its pair and the port register's next word is on it
+  // too (the held word and the writer's word both on it, or the read in the
+  // crossbar on it and one of them). The idle cycles that this leaves are
   // allowed (in the block it happens only under floods of short fragments),
   // so a gap up to 12 cycles after such a cycle is counted apart.
   int urgent_cycle = -100;
   int urgent_gaps = 0;
 
   always @(posedge clk) begin
-    if (write_urgent && write_parked_valid == 2'b11
-        && write_parked_cell[0][10:8] == write_parked_cell[1][10:8]) begin
+    automatic logic [2:0] pair = write_parked_cell[0][10:8];
+    automatic logic held_on = write_held_valid && write_held_cell[10:8] == pair;
+    automatic logic writer_on = write_valid && write_cell[10:8] == pair;
+    automatic logic read_on = read_valid && read_cell[10:8] == pair;
+    if (write_urgent && write_parked_valid == 2'b11 && write_parked_cell[1][10:8] == pair
+        && ((held_on && writer_on) || (read_on && (held_on || writer_on)))) begin
       urgent_cycle <= cycle;
     end
   end
