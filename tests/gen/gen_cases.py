@@ -2847,8 +2847,14 @@ def unsupported_packet(rng, low, high):
 SEEDS_URGENT = [624, 1006]
 
 
-def run_urgentpass(case):
-    for seed in SEEDS_URGENT:
+# Seeds whose stream meets such a read while the writer's next word is on
+# its pair too, so that the read still gives way (a listed miss, not a
+# sign-off run)
+SEEDS_URGENT_MISSES = [23, 110]
+
+
+def run_urgentpass(case, seeds=SEEDS_URGENT):
+    for seed in seeds:
         case.scenario("120 datagrams of 8 to 607 bytes in fragments of 8 to 64 bytes, 64 in flight, "
                       "then 2 to 5 short and 10 to 40 long unsupported packets back to back (seed %d)" % seed)
         rng = random.Random(seed)
@@ -2865,6 +2871,10 @@ def run_urgentpass(case):
             assert case.send(unsupported_packet(rng, 100, 580), pace=False) == "PASS_UNSUPPORTED"
         case.settle(timeout=3000, quiet=50)
         case.counters()
+
+
+def run_urgentmisses(case):
+    run_urgentpass(case, SEEDS_URGENT_MISSES)
 
 
 # One order of seven datagrams of 60 fragments, each datagram's positions in
@@ -2953,6 +2963,7 @@ RUNS = {
     "longmisses": run_longmisses,
     "cutruns": run_cutruns,
     "urgentpass": run_urgentpass,
+    "urgentmisses": run_urgentmisses,
 }
 
 
