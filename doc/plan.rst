@@ -902,15 +902,35 @@ in flight, and we run eight lanes. With one search per datagram, a datagram
 whose out-of-order fragments come every 32 cycles falls behind once its
 searches grow past that, so a second job of a context may search beside the
 first, also once the datagram's total is known. It offers its piece only
-once the first job has been applied, and searches again if that apply
-rewrote a predecessor or successor that it found, if a second apply came,
-or if its search reached the new node, whose pointer can land before the
-node itself. When the first job completes the datagram, the second stops
-and is dropped as late, and the entry is freed by whichever of the two
-retires last. Only an expiry, and a job whose word comes from bank C, keep
-a context to themselves. In the insert unit bench, with ideal neighbours,
-on seeds 1 to 8 (the earlier engine, with lanes tied to a phase and one
-search per datagram, at seed 1):
+once the first job has been applied. A read of the lane is fresh when none
+of that apply's writes is left in the level write queues as it is issued
+(the entry's ``tag_pending`` is low), so the node it returns already shows
+the apply. The second job searches again only in these cases:
+
+- The apply linked its piece right after a level-0 predecessor, or rewrote
+  a level-0 successor, that the lane found on a read that was not fresh.
+- The apply linked its piece at the head of level 0, and the lane found no
+  level-0 predecessor.
+- A second apply came.
+- The search reached the new node on a read that was not fresh. The pointer
+  to the new node can land before the node itself.
+
+An apply that changed only an upper level around the piece leaves its
+level-0 neighbours as they were, so the piece keeps them and goes in on
+level 0 alone. The engine then draws it level 0 and leaves the entry's
+upper tails as they are, since the upper predecessors that the lane found
+may be out of date. For example, the second job's piece at offset 1,456
+found node A (offset 1,120) as its level-2 predecessor and node B (offset
+1,400) on level 0. The first job's piece at offset 1,232 then goes in on
+levels 0 to 2 right after A. Level 0 around 1,456 has not changed, so the
+second piece goes in after B, on level 0 only.
+
+When the first job completes the datagram, the second stops and is dropped
+as late, and the entry is freed by whichever of the two retires last. Only
+an expiry, and a job whose word comes from bank C, keep a context to
+themselves. In the insert unit bench, with ideal neighbours, on seeds 1 to
+8 (the earlier engine, with lanes tied to a phase and one search per
+datagram, at seed 1):
 
 .. list-table::
    :header-rows: 1
@@ -921,28 +941,32 @@ search per datagram, at seed 1):
      - Level slots
    * - 24 IPv6 datagrams of 15 shuffled fragments in flight, picked at random
      - 3.60
-     - 3.36 to 3.53
+     - 3.22 to 3.43
    * - 32 datagrams of 4 to 24 fragments in flight in turn, in order
      - 3.22
-     - 3.09 to 3.23
+     - 3.07 to 3.23
    * - The same, a third of them shuffled and picked at random
      - 2.98
-     - 2.96 to 3.05
+     - 2.94 to 3.04
 
 The bench's ``longlists`` run sends seven or eight IPv6 datagrams of 60
 shuffled 104-byte fragments in turn at 200 Gb/s, so that one datagram's
 fragments come 29 to 33 cycles apart while its list grows to 60 nodes. It
 holds two orders with up to two datagrams a set, and, each from a core
-reset with every datagram in a set of its own, one fixed order and five
-random ones. None loses a fragment. Of 200 more random orders of that kind
-(100 of seven datagrams and 100 of eight), four of seven datagrams still
-lose 2 to 8 fragments as ``DROP_QUEUE_FULL``, and the run ``longmisses``
-holds two of them (design review, row P5). In those a few jobs take 70 to
-110 cycles in their lane, mostly where the second job of a datagram has to
-search again after the first one's apply. The insert unit bench's
-``rate_long`` stays at 4.9 to 5.3 cycles per insert, because its
-descriptors come from the bench's own model and not from the pool, and its
-completions wait on the bench's gather.
+reset with every datagram in a set of its own, two fixed orders and five
+random ones. The run ``longmisses`` holds two more random orders of seven
+datagrams, which lost 4 and 15 fragments as ``DROP_QUEUE_FULL`` while the
+second job searched again after every older apply near its piece (design
+review, row P5). None of these loses a fragment. Nor does any of 600 random
+orders of that kind (300 of seven datagrams and 300 of eight, the two of
+``longmisses`` among them). The jobs queued and in the lanes peak at 25 of
+the 28 that admission allows in the second order of ``longmisses``, and at
+20 or fewer in every other order. In the four orders that lost fragments
+before, the longest jobs take 60 to 96 cycles in their lane with 6 to 23
+reads of 2 cycles each, so much of that time is a wait for a level slot.
+The insert unit bench's ``rate_long`` is 4.9 to 5.1 cycles
+per insert, because its descriptors come from the bench's own model and not
+from the pool, and its completions wait on the bench's gather.
 
 Every step is one read of one level
 memory, and the lanes' reads come before the gather's level-0 reads and the
