@@ -194,7 +194,8 @@ the script's 1,800 s limit while the machine's load average stood at 7 to
 
 Run alone with a longer limit, side by side with the harness and RTL of
 a4a3a10, it proved in 2,137 s against 1,815 s for a4a3a10, so the freshness
-marks make the induction about a sixth longer. The lane's mark changed form
+marks make the induction about a sixth longer. A second try with the
+script's limit, at a load average of 8 to 13, timed out again (1,801 s). The lane's mark changed form
 while the runs were under way, so the six runs that read the lanes or the
 engine (``engine_claims``, ``slots`` and their covers and bad inputs) were
 repeated on the final RTL and passed.
