@@ -829,17 +829,20 @@ RTL before the mend), the unit benches and ``make formal``.
        104-byte fragments in turn at 200 Gb/s lose 9 to 29 fragments as
        ``DROP_QUEUE_FULL``.
      - Serious
-     - Not mended in the RTL. The change of runs/033 (two jobs of a context
-       side by side once the total is known, a level-2 word that carries
-       its level-1 successor, a search past the cached level-3 tail that
-       starts on level 2, and a descriptor pool that hands out descriptors
-       with free upper-level entries first) passes ``longlists`` and loses
-       fragments in 4 of 200 further orders, but its 1,613 um2 of cells
-       take the floorplan to 58.5%, over the 58% band of the floorplan
-       check, so it is kept as a patch.
-     - ``longlists``, run alone (fails, 8 errors: not in the sign-off bench
-       runs)
-     - Open
+     - Two jobs of a context search side by side also once the total is
+       known, and a younger search is redone only when the older job's
+       apply changed its level-0 neighbours. A level-2 word carries its
+       level-1 successor, and a search past the cached level-3 tail starts
+       on level 2. The descriptor pool hands out first a free descriptor
+       whose level-1 to 3 entries are all free. The kit's small-drive cells
+       keep the added logic inside the floorplan's utilization band
+       (runs/033, runs/035 and runs/037).
+     - ``longlists``, with two fixed orders and five random ones, each from
+       a core reset, and ``longmisses``, two orders that still lost
+       fragments with the first four changes; both are sign-off bench runs.
+       Descriptor pool unit bench (upper-level entries free). 200 further
+       random orders (runs/037)
+     - Fixed
    * - P6
      - With the free lists holding one-cell runs, every popped cell needs
        a chase read, and draining 100-byte datagrams asked the link memory
