@@ -2392,13 +2392,8 @@ def run_searches(case):
     case.idle_state()
 
 
-def run_freelists(case):
-    rng = case.random
-
-    case.scenario("IPv6 datagrams of four 1,000-byte fragments in order, 32 beats back to back and "
-                  "8 idle cycles each, past the last never-used cell")
-    # A datagram stores 61 cells, so the never-used cells last for 16 of
-    # them, and from then on every cell is popped from a free list
+def long_runs(case, rng):
+    """IPv6 datagrams of four 1,000-byte fragments, each stored in a run of 16 cells."""
     for _ in range(40):
         flow = new_flow(rng, True)
         for _, _, packet in datagram(flow, [952] * 4, rng.getrandbits(16)):
@@ -2407,6 +2402,16 @@ def run_freelists(case):
     case.settle()
     case.counters()
     case.idle_state()
+
+
+def run_freelists(case):
+    rng = case.random
+
+    case.scenario("IPv6 datagrams of four 1,000-byte fragments in order, 32 beats back to back and "
+                  "8 idle cycles each, past the last never-used cell")
+    # A datagram stores 61 cells, so the never-used cells last for 16 of
+    # them, and from then on every cell is popped from a free list
+    long_runs(case, rng)
 
     case.scenario("100 datagrams of 2 to 5 fragments of 100 to 600 bytes, 32 in flight, each shuffled, "
                   "at 200 Gb/s")
@@ -2618,8 +2623,19 @@ def run_cutruns(case):
     case.write(fm.ADDRESS_FRAGMENT_LIMIT, 127)
     case.trimmed_gap_free = True
     pieces = [(80 * k, 80 * k + 80, True) for k in range(93)]
-    pieces += [(80 * 94, 80 * 95, True), (80 * 95, 80 * 96, False), (80 * 93, 80 * 93 + 88, True)]
-    send_cut_datagrams(case, rng, 8, pieces)
+    cut = pieces + [(80 * 94, 80 * 95, True), (80 * 95, 80 * 96, False), (80 * 93, 80 * 93 + 88, True)]
+    send_cut_datagrams(case, rng, 8, cut)
+    drain_after_stall(case)
+
+    case.scenario("IPv6 datagrams of four 1,000-byte fragments in order, 8 idle cycles each, so that "
+                  "the free lists hold long runs")
+    long_runs(case, rng)
+
+    case.scenario("eight IPv4 datagrams of 96 fragments of 100 bytes back to back, the 94th sent last "
+                  "and split around an 8-byte fragment, m_axis_tready low for 400 cycles from the "
+                  "300th cycle")
+    split = pieces + [(7520, 7528, True), (7600, 7680, False), (7440, 7600, True)]
+    send_cut_datagrams(case, rng, 8, split)
     drain_after_stall(case)
     case.trimmed_gap_free = False
 
