@@ -336,7 +336,7 @@ BENCH_RTL := rtl/fru_pkg.sv $(filter-out rtl/fru_pkg.sv,$(sort $(wildcard rtl/*.
 # same list)
 BENCH_RUNS := workload ordered,overlap invalid,collision,urgentpass timeout exhaust \
   reset_core,reset_axil,reset_both train,outoforder,longlists registers,descriptors \
-  admission,passthrough,padding,padding_pops line_rate completions,freelists,singleruns \
+  admission,passthrough,padding,padding_pops line_rate completions,freelists,singleruns,cutruns \
   signatures,interleaved,searches,sharedsig
 BENCH_MODELS := $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v)
 BENCH_FILES := tests/bench/fru_tb.sv

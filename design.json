@@ -72,7 +72,7 @@
       "+test=registers,descriptors",
       "+test=admission,passthrough,padding,padding_pops",
       "+test=line_rate",
-      "+test=completions,freelists,singleruns",
+      "+test=completions,freelists,singleruns,cutruns",
       "+test=signatures,interleaved,searches,sharedsig"
     ]
   },

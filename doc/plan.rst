@@ -280,8 +280,8 @@ of the key and everything that changes while the datagram is built
      -
    * - ``spare[1]``
      - 126
-     - A fragment was cut at its end or split, so a node can end before
-       its run's last cell and the gather walks every cell
+     - A fragment was cut at its end or split (set, but no longer read,
+       since the gather keeps a mark of its own for each node)
    * - ``spare[0]``
      - 125
      - Context closed, so that a job that reads the word after the
@@ -741,8 +741,7 @@ cycle. A fragment whose run has ``n`` cells costs these accesses (``n`` of
      - none (implied until first written)
    * - Gather chain walk
      - ``n - 1`` reads
-     - ``n - 2`` reads (``n - 1`` in a datagram with a cut or split
-       fragment)
+     - ``n - 2`` reads (``n - 1`` for a node cut at its end or split)
    * - Release append
      - 1 write
      - 1 write
@@ -763,12 +762,15 @@ queue, so it is not lost however far the releases fall behind the reads.
 
 The walk saves the read before a run's last cell in the same way. The
 level-0 node holds the run's last cell, so a chain lane steps onto it
-without a read when the node's bytes reach it. They do in every node of a
-datagram in which no fragment was cut at its end or split. The settle stage
-marks a datagram that has such a fragment in its context word
-(``spare[1]``), and the gather job of its completion carries the mark
-(``whole_runs``). A two-cell node of an unmarked datagram therefore needs no
-walk.
+without a read when the node's bytes reach it. They do unless the node is
+cut: its end was trimmed to its successor's start, it is the piece in front
+of a split, or it owns the cells in front of a remainder. When the insert
+engine writes a level-0 node it sends the node's mark to the gather, which
+keeps one bit per descriptor (512 flip-flops) and reads it with the node in
+its level-0 walk. A two-cell node that is not cut therefore needs no walk,
+in any datagram. For example, in a datagram of 96 fragments of 100 bytes
+whose 94th fragment arrived last and was cut at the 95th, only that node's
+last step is a walk read.
 
 At the design point (100-byte IPv4 fragments, one every 4 cycles, ``n = 2``)
 release 1.1 asked for 2 + 1 + 1 + 2 = 6 accesses every 4 cycles, 1.5 a
@@ -795,21 +797,26 @@ bytes or less) costs a chase read for every cell, and so does a list of long
 runs, because inside a run each cell's link is read to find the next. When
 100-byte IPv4 fragments are popped from such lists while a backlog of such
 datagrams drains, the chase asks for 0.5 accesses a cycle and the appends
-for 0.4, 0.9 in all. A datagram with a cut or split fragment still has every
-cell of its nodes walked, since one of them can end before its run's last
-cell, and its drain asks for 0.5 + 0.4 + 0.4 = 1.3. The walk comes first, so
-the appends fall behind and their releases wait in the gather's release
-queue of 48. That queue must not fill inside a datagram, because a full
-queue holds retire and the planner behind it and the egress would run dry.
+for 0.4, 0.9 in all. Each cut node adds the walk read of its last step. A
+datagram in which every node were cut would ask for 0.5 + 0.4 + 0.4 = 1.3,
+as any datagram with a cut or split fragment did while the mark was kept
+per datagram. The walk comes first, so the appends then fall behind and
+their releases wait in the gather's release queue of 48. That queue must
+not fill inside a datagram, because a full queue holds retire and the
+planner behind it and the egress would run dry.
 So the gather starts a packet's reads only while the release queue holds 4
 releases or fewer (``RELEASE_START``), and when the appends fall behind, the
 idle cycles fall between packets. The packets then leave at the rate that
 the port allows. A packet started with 4 releases queued has room for the 8
 entries of the retire queue and 36 more releases. Such a drain leaves up to
-0.75 releases behind per 100-byte node. In simulation, cut datagrams of up
-to 64 such fragments left without an idle cycle inside (the bench's
-``singleruns`` run and scratch runs of 24 to 64 fragments), and cut
-datagrams of 96 did not (see Limits).
+0.75 releases behind per 100-byte node. In simulation, datagrams of 96 such
+fragments with one fragment cut at its end or split leave without an idle
+cycle inside, drained from one-cell runs or from long runs (the bench's
+``cutruns`` run). With the mark per datagram, three of eight cut datagrams
+drained from one-cell runs left with 11 to 32 idle cycles inside. A
+datagram in which many nodes are cut still asks for more than the port
+gives, so the specification's Limits keep their entry on cut datagrams of
+more than 64 fragments.
 
 Latency sets a second limit. A chase step is a dependent read of 2 cycles,
 so inside a run one list gives at most one cell every 2 cycles, the writer's

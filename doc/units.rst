@@ -293,6 +293,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
    released run are first offered. A spare descriptor that the engine takes
    (``spare_take``) is the one offered in the cycle before its split settles,
    and the engine retries the split when the offer has changed since.
+   In the cycle that it writes a level-0 node it tells the gather whether
+   the node's bytes can end before its run's last cell (``node_cut_valid``,
+   ``node_cut_descriptor``, ``node_cut``): a new piece is cut when it was
+   split or its end trimmed, and the owner that takes over the cells in
+   front of a remainder is cut from then on.
 
    Level-0 node ``d`` is entry ``d[8:1]`` of bank ``d[0]``. ``start8`` is the
    offset in 8-byte units at which the node's bytes would begin if nothing
@@ -352,11 +357,11 @@ cycle, to the header extractor and the cell writer together (``beat_*``).
 
    A node whose chain walk ends on its run's last cell releases the run with
    its length (``release_cells``, 0 when the walk stopped short), so that the
-   free list need not walk it again. In a datagram with no fragment cut at
-   its end or split (``whole_runs`` of the job, the complement of
-   ``spare[1]`` of its context word) every node's bytes end on its run's last
-   cell, so the lane takes that cell from the node and the walk stops one
-   cell early. A two-cell node then needs no walk. A packet's first read
+   free list need not walk it again. The gather keeps the insert engine's
+   ``node_cut`` in one bit per descriptor. A node that is not cut ends on
+   its run's last cell, so the lane takes that cell from the node and the
+   walk stops one cell early. A two-cell node then needs no walk. The
+   job's ``whole_runs`` is no longer read. A packet's first read
    also waits while more than 4 runs wait for release (``RELEASE_START``),
    so that a packet starts with room in the release queue while the appends
    lag on the link memory (plan, section Link memory of Budgets).

@@ -435,6 +435,9 @@ module fru
   logic                 level0_read_ready;
   logic                 level0_result_valid;
   level0_node_t         level0_result;
+  logic                 node_cut_valid;
+  logic [DESC_BITS-1:0] node_cut_descriptor;
+  logic                 node_cut;
 
   fru_insert_engine u_insert (
     .clk                     (clk),
@@ -487,6 +490,9 @@ module fru
     .level0_read_ready       (level0_read_ready),
     .level0_result_valid     (level0_result_valid),
     .level0_result           (level0_result),
+    .node_cut_valid          (node_cut_valid),
+    .node_cut_descriptor     (node_cut_descriptor),
+    .node_cut                (node_cut),
     .events                  (insert_events)
   );
 
@@ -503,6 +509,9 @@ module fru
     .level0_read_ready      (level0_read_ready),
     .level0_result_valid    (level0_result_valid),
     .level0_result          (level0_result),
+    .node_cut_valid         (node_cut_valid),
+    .node_cut_descriptor    (node_cut_descriptor),
+    .node_cut               (node_cut),
     .walk_valid             (walk_valid),
     .walk_cell              (walk_cell),
     .walk_ready             (walk_ready),

@@ -28,6 +28,11 @@ module fru_gather_engine
   input  logic                  level0_result_valid,
   input  level0_node_t          level0_result,
 
+  // Nodes whose bytes can end before their run's last cell, as they are linked
+  input  logic                  node_cut_valid,
+  input  logic [DESC_BITS-1:0]  node_cut_descriptor,
+  input  logic                  node_cut,
+
   // Cell chain walk
   output logic                  walk_valid,
   output logic [CELL_BITS-1:0]  walk_cell,
@@ -85,6 +90,7 @@ module fru_gather_engine
 
   typedef struct packed {
     logic                  marker;
+    logic                  whole;
     logic                  job_last;
     logic [DESC_BITS-1:0]  descriptor;
     logic [OFF8_BITS-1:0]  start8;
@@ -157,7 +163,6 @@ module fru_gather_engine
     logic [CTX_BITS-1:0]       context_id;
     logic                      ipv6;
     logic                      head_valid;
-    logic                      whole_runs;
     logic [1:0]                user;
     logic [15:0]               bytes;
     logic [2*CELL_BITS-1:0]    cells;
@@ -169,7 +174,6 @@ module fru_gather_engine
     entry.context_id = job.context_id;
     entry.ipv6 = job.ipv6;
     entry.head_valid = job.head_valid;
-    entry.whole_runs = job.whole_runs;
     entry.user = job.user;
     if (job.kind == GATHER_PASS) begin
       entry.bytes = job.stored_bytes;
@@ -187,7 +191,6 @@ module fru_gather_engine
     job.context_id = entry.context_id;
     job.ipv6 = entry.ipv6;
     job.head_valid = entry.head_valid;
-    job.whole_runs = entry.whole_runs;
     job.head = entry.cells[DESC_BITS-1:0];
     job.total_bytes = entry.bytes;
     job.first_cell = entry.cells[2*CELL_BITS-1:CELL_BITS];
@@ -310,12 +313,23 @@ module fru_gather_engine
   assign level0_read_descriptor = walk_pending ? walk_descriptor : level0_result.next;
   assign level0_accept = level0_read_valid & level0_read_ready;
 
+  // One bit per descriptor, set when its node's bytes can end before its
+  // run's last cell
+  logic [DESCRIPTORS-1:0] cut_nodes;
+
+  always_ff @(posedge clk) begin
+    if (node_cut_valid) begin
+      cut_nodes[node_cut_descriptor] <= node_cut;
+    end
+  end
+
   always_comb begin
     node_push = 1'b0;
     node_in = '0;
     job_walk_done = 1'b0;
     if (walk_active && level0_result_valid) begin
       node_push = 1'b1;
+      node_in.whole = ~cut_nodes[walk_descriptor];
       node_in.job_last = ~level0_result.next_valid;
       node_in.descriptor = walk_descriptor;
       node_in.start8 = level0_result.start8;
@@ -439,7 +453,6 @@ module fru_gather_engine
   logic [1:0]    one_user;
   logic [CTX_BITS-1:0] one_context;
   logic          one_head;
-  logic          one_whole;
   logic [15:0]   one_start;
   logic [15:0]   one_high;
   logic [7:0]    one_prefix;
@@ -481,7 +494,6 @@ module fru_gather_engine
     one_user <= zero_job.kind == GATHER_PASS ? zero_job.user : 2'b00;
     one_context <= zero_job.context_id;
     one_head <= zero_first && zero_node.start8 == '0 && zero_job.kind == GATHER_COMPLETE;
-    one_whole <= zero_job.kind == GATHER_COMPLETE && zero_job.whole_runs;
     one_start <= node_start;
     one_prefix <= node_prefix;
     one_base <= 17'(node_prefix) - 17'(node_start);
@@ -503,7 +515,6 @@ module fru_gather_engine
   logic [1:0]    two_user;
   logic [CTX_BITS-1:0] two_context;
   logic          two_head;
-  logic          two_whole;
   logic [15:0]   two_low;
   logic [15:0]   two_high;
   logic [7:0]    two_prefix;
@@ -535,7 +546,6 @@ module fru_gather_engine
     two_user <= one_user;
     two_context <= one_context;
     two_head <= one_head;
-    two_whole <= one_whole;
     two_low <= one_head ? 16'd0 : (position > one_start ? position : one_start);
     two_high <= one_high;
     two_prefix <= one_prefix;
@@ -552,7 +562,6 @@ module fru_gather_engine
   logic [1:0]    three_user;
   logic [CTX_BITS-1:0] three_context;
   logic          three_head;
-  logic          three_whole;
   logic          three_data;
   logic          three_packet_start;
   logic          three_packet_end;
@@ -606,7 +615,6 @@ module fru_gather_engine
     three_user <= two_user;
     three_context <= two_context;
     three_head <= two_head;
-    three_whole <= two_whole;
     three_data <= two_data;
     three_packet_start <= two_data & ~packet_open;
     three_packet_end <= two_data & two_packet_end;
@@ -668,9 +676,7 @@ module fru_gather_engine
     four_length <= three_length;
     four_segment.user <= three_user;
     four_segment.sequence_id <= three_sequence;
-    // Only a datagram without cut or split fragments has a node whose
-    // bytes end on the run's last cell, wherever that node stands
-    four_segment.last_known <= three_whole && three_node.last_cell != CELL_BITS'(CELL_NONE);
+    four_segment.last_known <= three_node.whole && three_node.last_cell != CELL_BITS'(CELL_NONE);
     four_retire.wait_read <= three_data;
     four_retire.release_run <= !three_node.marker && three_node.last_cell != CELL_BITS'(CELL_NONE);
     four_retire.first_cell <= three_node.first_cell;

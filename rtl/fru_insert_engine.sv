@@ -77,6 +77,11 @@ module fru_insert_engine
   output logic                  level0_result_valid,
   output level0_node_t          level0_result,
 
+  // Nodes whose bytes can end before their run's last cell, as they are linked
+  output logic                  node_cut_valid,
+  output logic [DESC_BITS-1:0]  node_cut_descriptor,
+  output logic                  node_cut,
+
   output logic [COUNTERS-1:0]   events
 );
 
@@ -1783,6 +1788,13 @@ module fru_insert_engine
     end
     commit_write_data[1][1:0] = granted_level;
   end
+
+  // A new piece is cut when it was split or its end trimmed to its
+  // successor's start. A level-0 write without a piece grows the owner's run
+  // past its bytes, so the owner is cut from then on.
+  assign node_cut_valid = commit_write_valid[1] || (commit_write_valid[0] && !apply_linked);
+  assign node_cut_descriptor = commit_write_valid[1] ? commit_write_descriptor[1] : commit_write_descriptor[0];
+  assign node_cut = !commit_write_valid[1] || apply_split || apply_kept_end != 17'(apply_job.end_bytes);
 
   // Predecessors that a commit rewrites on each level, for the lanes that
   // search the same context

@@ -70,6 +70,11 @@ module formal_engine_claims
   output logic                  level0_result_valid,
   output level0_node_t          level0_result,
 
+  // Nodes whose bytes can end before their run's last cell, as they are linked
+  output logic                  node_cut_valid,
+  output logic [DESC_BITS-1:0]  node_cut_descriptor,
+  output logic                  node_cut,
+
   output logic [COUNTERS-1:0]   events
 );
 

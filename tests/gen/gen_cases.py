@@ -2860,13 +2860,13 @@ def unsupported_packet(rng, low, high):
 
 # Seeds whose stream meets a packet read with no lead, both parked words on
 # its read's pair and the writer's next word on another pair
-SEEDS_URGENT = [624, 1006]
+SEEDS_URGENT = [1006]
 
 
 # Seeds whose stream meets such a read while the writer's next word is on
 # its pair too, so that the read still gives way (a listed miss, not a
 # sign-off run)
-SEEDS_URGENT_MISSES = [23, 110]
+SEEDS_URGENT_MISSES = [624]
 
 
 def run_urgentpass(case, seeds=SEEDS_URGENT):

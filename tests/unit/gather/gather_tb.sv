@@ -71,6 +71,9 @@ module gather_tb;
   logic [1:0]           write_parked_valid;
   logic [1:0][CELL_BITS-1:0] write_parked_cell;
   logic                 write_urgent = 1'b0;
+  logic                 node_cut_valid = 1'b0;
+  logic [DESC_BITS-1:0] node_cut_descriptor = '0;
+  logic                 node_cut = 1'b0;
 
   fru_gather_engine dut (.*);
 
@@ -494,6 +497,7 @@ module gather_tb;
     int header_units;
     int prefix;
     int descriptor;
+    bit cut;
     byte unsigned stored [$];
   } node_t;
 
@@ -533,7 +537,6 @@ module gather_tb;
     int           total = 0;
     int           count;
     int           context_id;
-    bit           whole_runs = 1'b1;
     gather_job_t  job;
     packet_t      packet;
 
@@ -661,9 +664,9 @@ module gather_tb;
           for (int k = 64 * index; k < nodes[i].stored.size(); k++) piece.stored.push_back(nodes[i].stored[k]);
           nodes[i].finish = nodes[i].start + cut;
           nodes[i].last_cell = index == 0 ? CELL_NONE : run[index - 1];
+          nodes[i].cut = 1'b1;
           if (nodes[i].last_cell != CELL_NONE) open_run(run, nodes[i].first_cell, nodes[i].last_cell);
           open_run(run, piece.first_cell, piece.last_cell);
-          whole_runs = 1'b0;
           nodes.insert(i + 1, inner);
           nodes.insert(i + 2, piece);
           i += 3;
@@ -673,6 +676,17 @@ module gather_tb;
         end
       end
     end
+
+    // Each node's cut flag as the insert engine sets it when linking. Only
+    // the piece in front of a split ends before its run's last cell.
+    foreach (nodes[i]) begin
+      @(negedge clk);
+      node_cut_valid = 1'b1;
+      node_cut_descriptor = DESC_BITS'(nodes[i].descriptor);
+      node_cut = nodes[i].cut;
+    end
+    @(negedge clk);
+    node_cut_valid = 1'b0;
 
     // Level-0 list
     foreach (nodes[i]) begin
@@ -723,7 +737,6 @@ module gather_tb;
     job.context_id = CTX_BITS'(context_id);
     job.ipv6 = ipv6;
     job.head_valid = 1'b1;
-    job.whole_runs = whole_runs;
     job.head = DESC_BITS'(nodes[0].descriptor);
     job.total_bytes = 16'(total);
     submit(job);
