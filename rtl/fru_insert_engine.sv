@@ -77,6 +77,11 @@ module fru_insert_engine
   output logic                  level0_result_valid,
   output level0_node_t          level0_result,
 
+  // Nodes whose bytes can end before their run's last cell, as they are linked
+  output logic                  node_cut_valid,
+  output logic [DESC_BITS-1:0]  node_cut_descriptor,
+  output logic                  node_cut,
+
   output logic [COUNTERS-1:0]   events
 );
 
@@ -1800,6 +1805,13 @@ module fru_insert_engine
     commit_write_data[1][1:0] = granted_level;
   end
 
+  // A new piece is cut when it was split or its end trimmed to its
+  // successor's start. A level-0 write without a piece grows the owner's run
+  // past its bytes, so the owner is cut from then on.
+  assign node_cut_valid = commit_write_valid[1] || (commit_write_valid[0] && !apply_linked);
+  assign node_cut_descriptor = commit_write_valid[1] ? commit_write_descriptor[1] : commit_write_descriptor[0];
+  assign node_cut = !commit_write_valid[1] || apply_split || apply_kept_end != 17'(apply_job.end_bytes);
+
   // Predecessors that a commit rewrites on each level, for the lanes that
   // search the same context
   assign other_target = {apply_write_descriptor[6], apply_write_descriptor[4],
@@ -2225,7 +2237,6 @@ module fru_insert_engine
     end else begin
       gather_next.kind = gather_kind_t'(retire_head.expire || staged_word.discard ? GATHER_DISCARD : GATHER_COMPLETE);
       gather_next.head_valid = staged_word.head_valid[0];
-      gather_next.whole_runs = !staged_word.spare[1];
       gather_next.head = staged_word.heads[DESC_BITS-1:0];
       gather_next.total_bytes = staged_word.total_bytes;
       gather_next.first_cell = NO_CELL;

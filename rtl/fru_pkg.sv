@@ -144,7 +144,7 @@ package fru_pkg;
     level_node_t            node;
   } level2_node_t;
 
-  // Context bank C word (bit 127 spare)
+  // Context bank C word (bits 127 and 126 spare)
   typedef struct packed {
     logic [2:0]             spare;
     logic                   discard;
@@ -166,7 +166,6 @@ package fru_pkg;
   } gather_kind_t;
 
   typedef struct packed {
-    logic                   whole_runs;
     gather_kind_t           kind;
     logic [CTX_BITS-1:0]    context_id;
     logic                   ipv6;
