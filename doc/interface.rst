@@ -339,10 +339,6 @@ Limits
 
 * Fragments, or what a trimmed or split fragment keeps, of 32 bytes of
   payload or less can leave gaps in the egress of their datagram.
-* An IPv4 datagram of more than 64 fragments (``FRAGMENT_LIMIT`` raised
-  above its default) of which one was trimmed at its end or split can leave
-  with idle cycles inside it when it leaves during a backlog of such
-  datagrams while the free lists hold mostly runs of one cell or long runs.
 * Fragments under 100 bytes at line rate ask for more than one insert per 4
   cycles. They wait in the insert queue and, when it is full, are dropped
   and counted in ``DROP_QUEUE_FULL``.

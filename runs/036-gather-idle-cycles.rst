@@ -55,7 +55,8 @@ node can end before its run's last cell (``node_cut_*``): a piece that was
 split or had its end trimmed, and an owner that takes over cells in front
 of a remainder. The gather keeps one bit per descriptor, 512 flip-flops,
 and only the cut nodes take the walk read. ``whole_runs`` and the context
-word's ``spare[1]`` are still set but no longer read.
+word's ``spare[1]``, which nothing read any more, were taken out when the
+change was merged with the search-rate mends (0da577d).
 
 ``cutruns`` also drains datagrams split around an 8-byte fragment from free
 lists of long runs now. On a4a3a10::
@@ -103,8 +104,9 @@ Not checked
 
 The area of the 512 flip-flops and the new compares is not measured, and
 neither synthesis nor the flow was run. A datagram in which many nodes are
-cut still walks them all, and the specification's Limits entry on cut
-datagrams of more than 64 fragments stays. The committed ``searches`` case
+cut still walks them all, and no test drains such a datagram from one-cell
+runs. The specification's Limits entry on cut datagrams of more than 64
+fragments went with the merge, since the case that it described passes. The committed ``searches`` case
 file had fallen behind the generator at a4a3a10 and was written again. The
 ``urgentpass`` seeds hold the case only for the RTL's present timing, as
 seed 624 showed.
