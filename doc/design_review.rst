@@ -787,10 +787,14 @@ Simulation at the ports of the RTL laid out in run 030 found three more
 faults: a padding cell that admission did not see yet, searches too slow
 for long shuffled lists, and idle cycles while the free lists hold
 one-cell runs. Rows P4 to P6 hold them, and row P7 an idle cycle inside
-pass-through packets found later. The mend of P6 changes the gather's use
-of the link memory, and P5 and P7 are not mended. As for P1 to P3,
-what checks the mends is the bench (a test for each row that fails on the
-RTL before the mend), the unit benches and ``make formal``.
+pass-through packets found later. The mends of P5 and P6 change the
+architecture: two searches of a datagram run side by side, a younger search
+survives an older apply that left its level-0 neighbours alone, the
+descriptor pool prefers descriptors with free upper-level entries, and the
+gather keeps a mark for each node whose bytes can end before its run's last
+cell. P7 is mended in part. As for P1 to P3, what checks the mends is the
+bench (a test for each row that fails on the RTL before the mend), the unit
+benches and ``make formal``.
 
 .. list-table::
    :header-rows: 1
@@ -851,17 +855,20 @@ RTL before the mend), the unit benches and ``make formal``.
        left with idle cycles inside.
      - Serious
      - The gather steps onto a run's last cell from the level-0 node,
-       without a walk read, in every datagram with no cut or split
-       fragment (context bit ``spare[1]``, gather job flag
-       ``whole_runs``), which brings the drain to 0.9 accesses a cycle. A
-       packet's first read also waits while more than 4 releases are
-       queued, so a started packet has room to release its cells.
+       without a walk read, for every node whose bytes end on its run's
+       last cell. The insert engine marks each level-0 node that was
+       split or had its end trimmed, and an owner whose run grew past its
+       bytes (``node_cut``), and the gather keeps that mark for each
+       descriptor.
+       This brings the drain to 0.9 accesses a cycle. A packet's first
+       read also waits while more than 4 releases are queued, so a started
+       packet has room to release its cells.
      - ``singleruns``, with 96-fragment and trimmed datagrams (25 errors
-       before the mend); gather and free list unit benches; ``cutruns``,
-       the open part (fails: not a sign-off run)
-     - Open in part: IPv4 datagrams of more than 64 fragments with a cut
-       or split fragment, drained from one-cell runs, still leave with a
-       few idle cycles inside (a Limits entry)
+       before the mend); ``cutruns``, cut and split 96-fragment IPv4
+       datagrams (5 errors before the per-node mark, runs/036); gather and
+       free list unit benches
+     - Fixed. Datagrams with many cut nodes still walk each of them, and
+       no test drains one from one-cell runs
    * - P7
      - A pass-through packet walked by one lane has no read lead, its two
        beats a cell matching the walk's cell every 2 cycles. When its third
@@ -871,8 +878,11 @@ RTL before the mend), the unit benches and ``make formal``.
        the packet 7 cycles later. About one random run of 300 datagrams in
        forty meets it, with both bank counts.
      - Minor
-     - Not mended. The term ``pair_hit[2] & pair_hit[3] & write_urgent``
-       of the gather's ``write_clash`` protects the writer's buffer, so
-       dropping it is no mend, and no other change was tried.
-     - None in the bench: no directed case reproduces it yet
-     - Open
+     - Both parked words stop the writer only when the port register's
+       next word is on that pair too, so a read without the lead gives way
+       to an urgent writer only then (runs/036). Where the writer's next
+       word is on the read's pair as well, the read still gives way and
+       the packet still idles.
+     - ``urgentpass`` (fails before the mend); ``urgentmisses``, the case
+       that remains (fails: not a sign-off run); gather unit bench
+     - Open in part
