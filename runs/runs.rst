@@ -758,3 +758,33 @@ the stage does not give.
      - n/a
      - 75,231
      - 033
+   * - synth-035
+     - a4a3a10
+     - synthesis with the kit's small-drive cells (228,243 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,570
+     - 035
+   * - place-035
+     - a4a3a10
+     - placement after repair
+     - -34.1
+     - -16,787
+     - n/a
+     - n/a
+     - n/a
+     - 73,937
+     - 035
+   * - cts-035
+     - a4a3a10
+     - clock tree, slew repair and setup repair, then stopped
+     - -83.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 035
