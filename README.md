@@ -15,76 +15,63 @@ Run 030's final database (`make picture`): SRAM macros in red, logic in
 blue, the reserved M7 bands marked in yellow above and below the die. The
 banks sit on the north and south edges, the context memories west and the
 level and link memories east. The routed layout of the same run is in
-`doc/layout_route.png`.
+`doc/layout_route.png`. Run 030 is of an earlier RTL (c4ae071).
 
 ## Status
 
-The design is not signed off. Release 1.2 mends, in the RTL and the
-constraints, ten faults that simulation at the ports found in release
-1.1 (runs/025): a descriptor given to two nodes, a context left by a
-dropped new key, `ENABLE` sampled twice, pass-through packets out of
-order, padded pass-through packets dropped, the link memory short of its
-requesters at line rate, completions faster than the gather, two live keys
-of one signature, out-of-order inserts of many datagrams, and `scan_en`
-timed in no mode. Before its layout, three more faults of the same causes
-were mended (runs/029): idle cycles inside packets once cells come from
-the free lists (the link memory's walk and chase cycles now alternate),
-more than eight live keys of one set and signature (each context keeps
-its key's whole fold, and a header reads all its candidates), and
-out-of-order inserts of many datagrams (the search lanes take level slots,
-and two searches of one datagram can run at once). Each fault has a bench
-test that fails on the RTL before its mend. After run 030's layout, two
-more faults were mended (review rows P4 and P6, runs/031): a padding pop
-that admission saw two cycles late, so that cells could be handed out
-twice, and idle cycles inside datagrams drained from free lists of
-one-cell runs. A third, searches too slow for long shuffled lists (row
-P5), is not mended in the RTL. A change that mends it for all but 4 of 200
-random orders tried (runs/033) adds 1,613 um2 of cells, which takes the
-floorplan's utilization to 58.5%, over the 58% band that CI holds the
-placed design to, so it is kept as a patch at ac140a9
-(`runs/033-search-rate.patch`). The test `longlists` fails and is not one
-of the sign-off bench runs. Two faults that cost only idle cycles are open
-too: cut IPv4 datagrams of more than 64 fragments drained from one-cell
-runs (row P6, test `cutruns`, which fails) and pass-through packets
-meeting a nearly full writer buffer (row P7, no test). All 12 sign-off
-bench runs pass (26 tests, CI rehearsal of aaa2cad).
+The design is not signed off, and no layout of the present RTL has
+finished.
 
-The last complete layout is run 030, from synthesis at c4ae071 (221,041
-cells), laid out to a final GDS and through `make signoff` (runs/030),
-before the mends of rows P4 and P6. Run 031, of the RTL with them and the
-flow's new route margins, reached global route and was stopped there
-(runs/031), so no layout of the present RTL exists. Run 034 laid the same
-RTL out again to global route to read its paths (runs/034).
-On run 030, the sign-off command (`--record`) gave no verdict: the session ended while its `routing` group was still checking windows of the layout, some of which held router markers that the group was checking again, and before `levels`, `goals`, `faults` and `record` reported, so `runs/signoff.csv` was not written. Of the groups that reported, 24 pass, three have nothing to judge, and one fails: `electrical`: 101
-pins over the slew limit at SS (0.32 ns), up to 0.718 ns on the
-lookup's refused-key registers, which `signoff/pending` did not list
-when the run started and lists now. `slack` is open: setup misses by
-38.2 ps at SS over 10 endpoints (TNS -121.5 ps), and hold by 9.6 ps at
-FF on one scan path. The other groups pass, DRC and LVS among them. The
-hand-off views were rebuilt, each corner's timing view in a session of
-its own, and read back with no difference; the scan shift, reset and
-latency checks pass. The own checks fail on one target: the final core
-is 62.9% used, over the floorplan check's band of 45% to 58%.
-No ECO or metal-change script of an earlier layout stands outside the
-flow: the ECO is a stage of it. Run 028, of the RTL before the last three
-mends, ran to a final GDS too (runs/028).
+The RTL of release 1.2 now holds the mends of every fault that simulation
+at the ports has found, apart from part of review row P7. Since the last
+release notes, three more went in:
+
+- Long shuffled lists (row P5): two searches of a datagram run side by
+  side also once its total is known, a younger search is redone only when
+  the older job's apply changed its level-0 neighbours, a level-2 word
+  carries its level-1 successor, a search past the cached level-3 tail
+  starts on level 2, and the descriptor pool hands out first a descriptor
+  whose upper-level entries are free (runs/033 and runs/037). In 600
+  random orders of 7 and 8 datagrams none loses a fragment. The tests
+  `longlists` and `longmisses` are sign-off bench runs.
+- Cut IPv4 datagrams of more than 64 fragments drained from one-cell runs
+  (row P6): the gather keeps a mark for each node that can end before its
+  run's last cell, so only such nodes take a walk read (runs/036). The test
+  `cutruns` is a sign-off bench run, and the Limits entry on such
+  datagrams is gone from the specification.
+- Pass-through packets meeting a nearly full writer buffer (row P7): a
+  read without the lead gives way to the urgent writer only when the
+  writer's next word is on the read's bank pair (runs/036, test
+  `urgentpass`). Where that word is on the pair too, the read still gives
+  way and the packet can idle for a cycle. That part is open.
+
+The search-rate logic would take the floorplan over its utilization band
+with the platform's default cell list, so the flow now also uses the
+kit's small-drive cells. Global placement of the mend then reads 57.4%,
+inside the band of 45% to 58% (runs/035). The clock tree stage now
+repairs the slew of the clock gates' copied enables, which run 034 found
+unrepaired until global route.
+
+LAYOUT_STATUS
+
+FUNCTION_STATUS
 
 The layout rows of the table below are run 030's and its `make signoff`
-at a707e7b (the command with `--record`, stopped before its end); the
-function rows come from the CI rehearsal of aaa2cad, whose RTL is the present one. Release 1.0
+at a707e7b (the command with `--record`, stopped before its end), of the
+RTL at c4ae071. The function rows come from FUNCTION_SOURCE. Release 1.0
 (run 023, and `make signoff` on a clean checkout of its tag, runs/022)
 remains the last layout whose only failing sign-off group was `slack`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 at release 1.0; release 1.2 synthesizes to 221,041 (size group passes) | 023; 030 |
-| Die area | 131,824 um2 at most | 131,822 um2; release 1.2 fills 57.2% of the core at its floorplan and 62.9% in its final database, over the floorplan check's band of 45% to 58% | 030 |
-| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of aaa2cad |
-| Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of aaa2cad |
-| Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of aaa2cad |
-| Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of aaa2cad |
-| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of aaa2cad |
-| Level step | 2 cycles at most | 2 cycles along every level (804, 311, 125 and 58 steps on levels 0 to 3); a move down waits up to 43, 14 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency`, CI rehearsal of aaa2cad |
+| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 at release 1.0; 221,041 at c4ae071 (size group passes); the present RTL synthesizes to CELLS_038 | 023; 030; 038 |
+| Die area | 131,824 um2 at most | 131,822 um2; run 030 filled 57.2% of the core at its floorplan and 62.9% in its final database, over the floorplan check's band of 45% to 58%; the present RTL reads 57.4% at global placement | 030; 035 |
+| Ingress rate | 200 Gb/s or more | INGRESS | bench `workload`, FUNCTION_SHORT |
+| Insert interval | 4 cycles at most | INTERVAL cycles | bench `workload`, FUNCTION_SHORT |
+| Egress gaps | 0 | 0 | bench `workload`, FUNCTION_SHORT |
+| Fragments lost | 0 | 0 | bench `workload`, FUNCTION_SHORT |
+| Gather read latency | 8 cycles at most | GATHER_LATENCY | `tests/latency`, FUNCTION_SHORT |
+| Level step | 2 cycles at most | LEVEL_STEP | `tests/latency`, FUNCTION_SHORT |
 | Setup slack, SS / TT / FF | 0 or better | -38.2 / +109.5 / +153.0 ps (10 endpoints miss at SS, TNS -121.5 ps) | 030 |
 | Hold slack, SS / TT / FF | 0 or better | +12.2 / +11.2 / -9.6 ps (one scan path at FF) | 030 |
 | Slew, capacitance, fanout | within the kit's limits | slew fails: 101 / 68 / 70 pins over 0.32 ns at SS / TT / FF, up to 0.718 ns; capacitance passes | 030 |
@@ -96,100 +83,73 @@ remains the last layout whose only failing sign-off group was `slack`.
 | Routing | M1 to M7, bands clear | 277,122 routed signal nets on M1 to M7, none with wires in the M7 bands (our check); the router ended with 0 markers; the command's `routing` group had not ended | 030 |
 | DRC, LVS | no class beyond a stock block's | pass | 030 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 8,377 and 8,378 flops, shift simulation passes (8,634 cycles) | 030 |
-| Coverage | 90% of lines and branches | 99.73% of lines, 99.41% of branches | sign-off command, CI rehearsal of aaa2cad |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off command, CI rehearsal of aaa2cad |
+| Coverage | 90% of lines and branches | COVERAGE | sign-off command, FUNCTION_SHORT |
+| Mutants | 26 of 30, 14 of 20 in control logic | MUTANTS | sign-off command, FUNCTION_SHORT |
 | Sign-off | SIGNOFF PASS | no verdict (stopped in `routing`); `electrical` fails, `slack` open, 24 groups pass | 030 |
 
-Closed: the specification, plan, review (rows up to M26, P1 to P7) and
-integration notes in `doc/`; release 1.2's RTL as a function, apart from rows P5 to P7, whose 26
-bench tests in 12 runs, unit benches, gather latency and level step
-checks, coverage and the mutants group pass (runs/029, CI rehearsal of
-aaa2cad), and `make formal` proves the level slots and the claim rules
-(13 runs at f915181, and again at 210f452); release
-1.0's layout, with every layout, electrical and functional sign-off group
-but `slack` passing, its own checks and its hand-off views read back with
-no difference (runs/023); release 1.2's hand-off views rebuilt from run
-030's final database and read back with no difference, and its scan
-shift, reset and latency checks on that database (runs/030). CI
-rehearsal of aaa2cad in a fresh clone with an empty home: every part
-passes in 19 min 26 s (runs/ci-rehearsals.rst).
+Closed: the specification, plan, review (rows up to M26, P1 to P6) and
+integration notes in `doc/`; release 1.2's RTL as a function, apart from
+the open part of row P7: its bench tests in 12 sign-off runs, unit
+benches, gather latency and level step checks, coverage and the mutants
+group pass (FUNCTION_SHORT), and `make formal` proves the level slots,
+the claim rules and the idle-read miters (FORMAL_CLOSED); release 1.0's
+layout, with every layout, electrical and functional sign-off group but
+`slack` passing, its own checks and its hand-off views read back with no
+difference (runs/023); run 030's hand-off views, rebuilt from its final
+database and read back with no difference, and its scan shift, reset and
+latency checks (runs/030). CI_CLOSED
 
 Open:
 
-- Release 1.2's layout of the present RTL, with the mends of review rows
-  P4 and P6, and the timing of `scan_en` in the shift mode on a layout:
-  no layout of the present RTL has finished, and the last finished one is
-  run 030 (synthesis at c4ae071). Runs 031 and 034 reached global route.
-  The -437.9 ps before its repair is the unrepaired enable net of 31
-  copies of the crossbar's parking clock gate, which the route stage's
-  electrical repair buffers (runs/034). The flow's second ECO round
-  (`5_eco_fix`) has not yet completed on any database.
-- Long shuffled lists (review row P5): 7 or 8 IPv6 datagrams of 60
-  shuffled 104-byte fragments in turn at 200 Gb/s lose fragments as
-  `DROP_QUEUE_FULL`. The test `longlists` fails (`make bench-one
-  TEST=longlists`) and is left out of the sign-off bench runs. The mend
-  of runs/033 passes it and loses fragments in 4 of 200 further random
-  orders, but its area takes the floorplan to 58.5%, over the 58% band,
-  so it is a patch at ac140a9 and not in the RTL. The earlier, partial
-  change of runs/032 is a patch at d2f856d.
-- IPv4 datagrams of more than 64 fragments (`FRAGMENT_LIMIT` raised) with
-  a cut or split fragment, drained from free lists of one-cell runs, leave
-  with idle cycles inside (review row P6, a Limits entry). The test
-  `cutruns` fails (three of eight 96-fragment datagrams with 11 to 32 idle
-  cycles) and is not a sign-off bench run.
-- An idle cycle inside a pass-through packet whose third read meets both
-  parked words on its bank pair while the writer's beat buffer holds 18
-  or more beats (review row P7), about once in forty random runs of 300
-  datagrams. Not mended, and no bench test reproduces it.
-- Utilization: the present RTL's floorplan reads 57.3%, and its
-  timing-driven global placement 59.3% (run 034), over the floorplan
-  check's 58% band. CI places without timing-driven buffering and its
-  check passes.
-- SIGNOFF PASS. Release 1.2's layout (run 030, from synthesis at
-  c4ae071) has 101 slew misses at SS on the lookup's refused-key
-  registers and their compare logic, misses setup by 38.2 ps at SS and
-  hold by 9.6 ps at FF on one scan path (`signoff/pending`: `slack`,
-  `electrical`). The ECO's route of every net from its guides took setup
-  from -77.9 to -132.1 ps, and no stage repairs the slew misses that
-  route leaves (runs/030). The sign-off command's `routing`, `levels`,
-  `goals`, `faults` and `record` groups did not report before the run
-  stopped, and `runs/signoff.csv` still holds release 1.0's figures.
-- The final core is 62.9% used, over the floorplan check's band of 45%
-  to 58% (`make signoff`'s own checks fail on it alone).
-- Mutants: survivors 26 (a level-2 write queue slot's clock-gate enable
-  without its `!slot_valid` term) and 106 (the level-3 memory enabled in
-  idle cycles) change no output, as `make formal`'s claim proofs and
-  idle-read miters show on the current engine, but they stay survivors
-  of the sign-off command. Mutants 0, 23 and 25 are caught only by the
-  `searches` test's latency limits, and mutants 3, 11 and 107 by
-  scenarios whose timing the bench cannot confirm from the ports, so a
-  later RTL change can leave them passing without reaching the drawn case.
-- The lookup still writes the 32 low key bits of an IPv6 key (`key_rest`)
+- SIGNOFF PASS, and a layout of the present RTL. LAYOUT_OPEN The last
+  finished layout, run 030 (RTL of c4ae071, before the mends of rows P4 to
+  P7), has 101 slew misses at SS on the lookup's refused-key registers and
+  their compare logic, misses setup by 38.2 ps at SS and hold by 9.6 ps at
+  FF on one scan path (`signoff/pending`: `slack`, `electrical`), and its
+  sign-off command's `routing`, `levels`, `goals`, `faults` and `record`
+  groups did not report before that run stopped, so `runs/signoff.csv`
+  still holds release 1.0's figures. The timing of `scan_en` in the shift
+  mode has been read on no layout. The flow's second ECO round
+  (`5_eco_fix`) has completed on no database.
+- Utilization after placement: run 030's final core was 62.9% used, and
+  run 035's clock tree stage reads 61%, both over the floorplan check's
+  band of 45% to 58%, which CI holds at global placement only.
+- Review row P7 in part: a pass-through packet read without the lead
+  still gives way to an urgent writer whose next word is on the read's
+  bank pair, and can idle for a cycle. URGENT_OPEN
+SHORT_OPEN- Datagrams in which many nodes are cut or split still take a walk read
+  for each such node, and no test drains one from one-cell runs.
+- The fixed order of seven long shuffled lists in `longlists`' second
+  scenario, reported to lose fragments, passes in our bench before and
+  after the mends of runs/037, read either way and with flows from 24
+  seeds, so no test of ours shows that loss.
+MUTANTS_OPEN- The lookup still writes the 32 low key bits of an IPv6 key (`key_rest`)
   into bank C, where nothing reads them now that contexts match by fold
   tags and the key.
-- The three mends of runs/029 change the architecture and were not
-  reviewed apart from their design (review rows P1 to P3).
+- The mends of runs/029, runs/033, runs/036 and runs/037 change the
+  architecture and were not reviewed apart from their design (review rows
+  P1 to P3, P5 and P6).
 - A move down between skip-list levels waits up to 43 cycles for its
   slot (review row M16). Steps along a level take 2.
 - The `searches` test's limits are one cycle over the design's own
   latency, not a figure of the specification.
-- The bench takes about 160 s (159.4 s at 210f452 beside a layout run),
-  over the 40 s that the sign-off command asks for all runs together.
-- The mends of rows P4 and P6 were laid out only to global route (runs
-  031 and 034: -3.9 ps after placement, -82.9 ps after the clock tree
-  stage at SS). The padding pop test's
-  window is a cycle wide and depends on the bench's timing, and the
-  14-bank case was run only in scratch copies. The release-start gate of
-  4 queued releases was chosen by simulation.
-- Before layout, `scripts/unit_timing` gives the free list 117.0 ps, the
-  crossbar 128.8 ps and the insert engine 49.0 ps (port path) and 59.7 ps
-  (between registers) of slack, under its 150 ps margin.
+- The bench takes BENCH_TIME, over the 40 s that the sign-off command asks
+  for all runs together.
+- The padding pop test's window is a cycle wide and depends on the bench's
+  timing, and `urgentpass` meets its case only at the RTL's present
+  timing. The 14-bank case was run only in scratch copies, and not on the
+  mends of runs/036 and runs/037. The release-start gate of 4 queued
+  releases was chosen by simulation.
+- Before layout, `scripts/unit_timing` gives the insert engine -31.5 ps of
+  slack (runs/037), under its 150 ps margin, as it did before the mends.
 - The shuffled train of one datagram at line rate loses all 64 fragments
   (review row S5, planned for release 2.0 in `doc/release_2_0.rst`).
 - The fakeram macros are empty boxes with a typical timing view only, so
   figures through them are estimates.
 - The workload's insert interval is 3.965 to 3.980 cycles against 4 over
   31 starts of the level draw (review row S12).
+- The patches of runs/032 (at d2f856d) and runs/033 (at ac140a9) stay in
+  `runs/`, outside the build; their change is in the RTL since a4a3a10.
 
 ## Tools
 
