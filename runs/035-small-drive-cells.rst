@@ -74,6 +74,8 @@ tree to -1.5 ps, so the release's layout goes on with the same flow.
 Not run
 -------
 
-The run stopped after the clock tree stage, to free the machine for the
-release's layout (run 038), so global route and later stages were not run
-on a4a3a10. Its RTL lacks the mends of runs/036 and runs/037.
+The run was stopped in the clock tree stage's hold repair, which had
+buffered 1,396 scan-in pins and still read -5.3 ps at FF, to free the
+machine for the release's layout (run 038). Global route and the later
+stages were not run on a4a3a10, whose RTL lacks the mends of runs/036 and
+runs/037.
