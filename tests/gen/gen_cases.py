@@ -2893,6 +2893,61 @@ def run_urgentmisses(case):
     run_urgentpass(case, SEEDS_URGENT_MISSES)
 
 
+# Seeds of the short-fragment traffic alone in which a datagram of two pieces
+# of more than 32 bytes leaves with idle cycles inside (a listed miss, not a
+# sign-off run)
+SEEDS_SHORT_GAPS = [63, 233]
+
+# Payload of the pass-through packet, then the idle cycles ahead of each of
+# the two completing fragments
+SHORT_GAP_TRIOS = [(496, 0, 0), (496, 1, 2), (520, 0, 3), (520, 1, 5), (496, 0, 5), (520, 0, 0)]
+
+
+def short_gap_trio(case, rng, length, pass_gap, last_gap):
+    """A pass-through packet, then the last fragments of a discarded IPv6
+    datagram of six nodes and of an IPv4 datagram of two, back to back."""
+    discard = new_flow(rng, True)
+    body = fm.pattern(240, rng.getrandbits(16))
+    for start in range(0, 200, 40):
+        assert case.send(fragment_packet(discard, start, True, body[start:start + 40])) == "INSERTED"
+    assert case.send(fragment_packet(discard, 16, True, body[16:56])) == "DUPLICATES"
+    flow = new_flow(rng, False)
+    payload = fm.pattern(109, rng.getrandbits(16))
+    assert case.send(fragment_packet(flow, 0, True, payload[:64])) == "INSERTED"
+    case.wait(100)
+    assert case.send(unsupported_packet(rng, length, length), pace=False) == "PASS_UNSUPPORTED"
+    assert case.send(fragment_packet(discard, 200, False, body[200:]), gap=pass_gap, pace=False) == "INSERTED"
+    assert case.send(fragment_packet(flow, 64, False, payload[64:]), gap=last_gap, pace=False) == "INSERTED"
+    case.settle(quiet=100)
+
+
+def run_shortgaps(case):
+    rng = case.random
+
+    case.scenario("a pass-through packet with 496 or 520 bytes of payload, then the last fragments of a "
+                  "discarded IPv6 datagram of six nodes and of an IPv4 datagram of 64 and 45 bytes, back "
+                  "to back, six times")
+    case.reset_core()
+    case.wait(20)
+    # The discarded datagram's six nodes fill the gather's retire queue
+    # behind the passed packet's last cell, which is still being read, when
+    # the IPv4 datagram's second node comes to be planned
+    for length, pass_gap, last_gap in SHORT_GAP_TRIOS:
+        short_gap_trio(case, rng, length, pass_gap, last_gap)
+    case.counters()
+
+    for seed in SEEDS_SHORT_GAPS:
+        case.scenario("120 datagrams of 8 to 607 bytes in fragments of 8 to 64 bytes, 64 in flight, "
+                      "at most one packet every 4 cycles (seed %d)" % seed)
+        case.reset_core()
+        case.wait(20)
+        ShortTraffic(case, random.Random(seed), 120).run()
+        # The last inserts can finish well over 50 cycles after the egress
+        # falls quiet, so the counters wait longer than in urgentpass
+        case.settle(timeout=20000, quiet=2000)
+        case.counters()
+
+
 # One order of seven datagrams of 60 fragments, each datagram's positions in
 # sending order
 LONG_ORDERS = [[int(position) for position in line.split()] for line in """
@@ -2994,6 +3049,7 @@ RUNS = {
     "cutruns": run_cutruns,
     "urgentpass": run_urgentpass,
     "urgentmisses": run_urgentmisses,
+    "shortgaps": run_shortgaps,
 }
 
 
