@@ -786,8 +786,9 @@ Faults found before release 1.2's sign-off
 Simulation at the ports of the RTL laid out in run 030 found three more
 faults: a padding cell that admission did not see yet, searches too slow
 for long shuffled lists, and idle cycles while the free lists hold
-one-cell runs. Rows P4 to P6 hold them, and row P7 an idle cycle inside
-pass-through packets found later. The mends of P5 and P6 change the
+one-cell runs. Rows P4 to P6 hold them, row P7 an idle cycle inside
+pass-through packets found later, and row P8 idle cycles inside short
+datagrams found after that. The mends of P5 and P6 change the
 architecture: two searches of a datagram run side by side, a younger search
 survives an older apply that left its level-0 neighbours alone, the
 descriptor pool prefers descriptors with free upper-level entries, and the
@@ -886,3 +887,21 @@ benches and ``make formal``.
      - ``urgentpass`` (fails before the mend); ``urgentmisses``, the case
        that remains (fails: not a sign-off run); gather unit bench
      - Open in part
+   * - P8
+     - A datagram's first read waits until all of its nodes are planned,
+       unless the planner is stalled and the level-0 walk has moved on, an
+       escape for datagrams too large to plan whole. A full retire queue
+       also stalls the planner, and its entries leave only in node order,
+       so a queue still holding an earlier packet's nodes (a pass-through
+       packet still being read and a discarded datagram of six nodes) lets
+       the first read of a two-node datagram go before its second node is
+       planned. That node's read follows 5 to 7 cycles later, and 4- and
+       5-beat datagrams whose pieces are all over 32 bytes leave with 1 to
+       3 idle cycles inside.
+     - Minor
+     - Not mended. The escape could wait while a node-end read of an
+       earlier packet has not retired (``u_reached``), which passed the
+       case and the sign-off runs in a scratch copy, but was not taken
+       into the RTL laid out in run 038.
+     - ``shortgaps`` (fails, 8 errors: not a sign-off run)
+     - Open

@@ -117,7 +117,12 @@ Open:
 - Review row P7 in part: a pass-through packet read without the lead
   still gives way to an urgent writer whose next word is on the read's
   bank pair, and can idle for a cycle. URGENT_OPEN
-SHORT_OPEN- Datagrams in which many nodes are cut or split still take a walk read
+- Idle cycles inside short datagrams (review row P8): a datagram's first
+  read can go before its second node is planned when the retire queue is
+  still full of an earlier packet's nodes, and 4- and 5-beat datagrams
+  whose pieces are all over 32 bytes leave with 1 to 3 idle cycles inside.
+  Not mended; the test `shortgaps` fails and is not a sign-off run.
+- Datagrams in which many nodes are cut or split still take a walk read
   for each such node, and no test drains one from one-cell runs.
 - The fixed order of seven long shuffled lists in `longlists`' second
   scenario, reported to lose fragments, passes in our bench before and
