@@ -2859,14 +2859,16 @@ def unsupported_packet(rng, low, high):
 
 
 # Seeds whose stream meets a packet read with no lead, both parked words on
-# its read's pair and the writer's next word on another pair
-SEEDS_URGENT = [1006]
+# its read's pair and the writer's next word on another pair. A seed meets
+# the case only at the RTL's timing when it was chosen, so a timing change
+# anywhere in the block can lose it.
+SEEDS_URGENT = [17, 185]
 
 
 # Seeds whose stream meets such a read while the writer's next word is on
 # its pair too, so that the read still gives way (a listed miss, not a
 # sign-off run)
-SEEDS_URGENT_MISSES = [624]
+SEEDS_URGENT_MISSES = [35, 571]
 
 
 def run_urgentpass(case, seeds=SEEDS_URGENT):
