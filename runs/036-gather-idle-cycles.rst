@@ -39,8 +39,29 @@ Seed 624 also met the case and passed after the mend, but after the walk
 change below its timing moved, and a read found the writer's next word on
 its pair for four cycles in a row (the held word and the writer's words
 all on pair 1). The rule then gives way, and the packet leaves with 2 idle
-cycles inside. That seed is the run ``urgentmisses``, a listed miss
+cycles inside. That seed was the first form of the run ``urgentmisses``, a listed miss
 outside the sign-off runs.
+
+Merged with the search-rate mends (6090cc5), the timing moved again, and
+seed 1006 met no give-way at all, while seed 624 passed. A new search of
+seeds 1 to 1500, each on 6090cc5 and on a copy with the term before the
+mend, found 13 that fail only before the mend and three that fail on
+6090cc5 because a read gave way with the writer's next word on its pair.
+``urgentpass`` now runs seeds 17 and 185 (2 and 1 idle cycles inside 19-
+and 17-beat pass-through packets before the mend) and ``urgentmisses``
+seeds 35 and 571::
+
+    ERROR urgentmisses: cycle 9610, scenario 1: 1 idle cycles inside a 15-beat packet, tuser 11, ...
+    ERROR urgentmisses: cycle 21742, scenario 2: 3 idle cycles inside a 19-beat packet, tuser 11, ...
+
+Of the 1500 seeds, 22 fail on 6090cc5 for other reasons. Seven lose a
+pass-through packet to lookup headers or writer beats dropped in the
+unpaced tail, which the specification allows beyond the design point but
+the model cannot foresee. Three leave 1 or 2 idle cycles inside 4- to
+6-beat datagrams (review row P8). Five miss a reassembled datagram in runs
+past 28,000 cycles, three show unexpected flagged packets and four read
+``FRAGMENTS_IN`` short by 1 or 2, with no loss seen; these twelve were not
+diagnosed.
 
 Cut datagrams drained from one-cell runs
 ----------------------------------------
@@ -77,12 +98,18 @@ Results
    * - Check
      - a4a3a10
      - After both mends
-   * - ``urgentpass`` (seed 1006)
+   * - ``urgentpass`` (seed 1006, on a4a3a10)
      - 1 error, 1 idle cycle
      - pass
-   * - ``urgentmisses`` (seed 624)
+   * - ``urgentmisses`` (seed 624, on a4a3a10)
      - 2 errors, 3 idle cycles
      - 1 error, 2 idle cycles (listed miss)
+   * - ``urgentpass`` (seeds 17 and 185, on 6090cc5)
+     - 2 errors before the mend
+     - pass
+   * - ``urgentmisses`` (seeds 35 and 571, on 6090cc5)
+     - not run
+     - 2 errors, 1 and 3 idle cycles (listed miss)
    * - ``cutruns``
      - 5 errors, 80 egress gaps
      - pass, 0 egress gaps
@@ -109,7 +136,7 @@ runs. The specification's Limits entry on cut datagrams of more than 64
 fragments went with the merge, since the case that it described passes. The committed ``searches`` case
 file had fallen behind the generator at a4a3a10 and was written again. The
 ``urgentpass`` seeds hold the case only for the RTL's present timing, as
-seed 624 showed.
+seeds 1006 and 624 showed.
 
 The ``urgentpass`` traffic does not set the review's timeout of 100 ticks of
 100 cycles, which only shapes the generator's margins. Scratch runs of the
