@@ -116,12 +116,20 @@ Open:
   band of 45% to 58%, which CI holds at global placement only.
 - Review row P7 in part: a pass-through packet read without the lead
   still gives way to an urgent writer whose next word is on the read's
-  bank pair, and can idle for a cycle. URGENT_OPEN
+  bank pair, and can idle for a cycle.
+  The test `urgentmisses` fails and is not a sign-off run.
 - Idle cycles inside short datagrams (review row P8): a datagram's first
   read can go before its second node is planned when the retire queue is
   still full of an earlier packet's nodes, and 4- and 5-beat datagrams
   whose pieces are all over 32 bytes leave with 1 to 3 idle cycles inside.
   Not mended; the test `shortgaps` fails and is not a sign-off run.
+- Random short-fragment traffic of the urgent runs' form, seeds 1 to 1500
+  on 6090cc5: besides the cases above, 12 seeds fail in ways not
+  diagnosed. Five miss a reassembled datagram in runs past 28,000 cycles,
+  three show unexpected flagged packets and four read `FRAGMENTS_IN` 1 or
+  2 short, with no loss seen (runs/036). Seven more lose pass-through
+  packets to drops in an unpaced tail, which the specification allows
+  beyond the design point but the model cannot foresee.
 - Datagrams in which many nodes are cut or split still take a walk read
   for each such node, and no test drains one from one-cell runs.
 - The fixed order of seven long shuffled lists in `longlists`' second
