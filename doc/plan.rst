@@ -978,10 +978,19 @@ ones below are busy, and light traffic never reaches them. The bench's
 ``searches`` test therefore busies lanes 0 to 3, and holds a search in lane
 4 to the cycles that it takes on the design, then a search from level 3
 (which runs in lane 4 too, since lanes are freed at their commit), and
-then, with lanes 0 to 5 busy, two searches in lane 6. A lane that starts
-its first read late, commits late or leaves out a level fails it. The
-limits are one cycle over the design's own, not figures of the
-specification.
+then, with lanes 0 to 5 busy, two searches in lane 6. Three more cases
+cover the shortcuts and restarts above: a covering fragment split in lane
+4, whose rest starts its search in the cycle its first piece's writes have
+landed, a hole searched in lane 2 whose level-2 walk ends at a successor
+known by its offset, and two holes of one datagram searched side by side
+in lanes 5 and 6, where the first apply leaves the second search valid. In
+the first of these, lanes 3 and 4 ask for level 3 in the same cycle, and
+the pointer of the level memories decides which starts first. A lane that
+starts its first read late, commits late, reads a node it could skip or
+searches again without cause fails it. The limits are one cycle over the
+design's own, not figures of the specification. Because the level of each
+new node is drawn from a free-running LFSR, a change of timing in one case
+also reshapes the lists of the later ones, whose latencies then move too.
 
 With eight lanes, a full queue of 24 and a job in every lane would leave more
 jobs pending than the lookup's table of 32 holds, and the lookup would then

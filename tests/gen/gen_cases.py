@@ -2258,6 +2258,9 @@ def run_interleaved(case):
         case.idle_state()
 
 
+BUSY_HOLES = (36, 30, 24)
+
+
 def search_piece(count, index):
     """Fragment index of a datagram of count fragments of 104 bytes, the last one short."""
     start = 104 * index
@@ -2296,6 +2299,96 @@ def lane_six_search(case, gap, limit):
     case.settle()
     case.counters()
     case.idle_state()
+
+
+def busy_lanes(case, count):
+    """Datagrams of 40 fragments whose first hole pieces keep the lowest lanes searching.
+
+    Their contexts leave the engine's cache behind 20 new keys, so that each
+    search fetches its word from bank C first. Returns the datagrams and the
+    new keys, for finish_busy_lanes.
+    """
+    rng = case.random
+    busy = [new_flow(rng, False) for _ in range(count)]
+    for flow in busy:
+        send_pieces(case, flow, [search_piece(40, index) for index in range(40) if index not in BUSY_HOLES],
+                    gap=(0, 0))
+    others = [new_flow(rng, False) for _ in range(20)]
+    for flow in others:
+        send_pieces(case, flow, [(0, 104, True)], gap=(0, 0))
+    return busy, others
+
+
+def start_busy_lanes(case, busy):
+    for flow in busy:
+        send_pieces(case, flow, [(104 * BUSY_HOLES[0], 104 * BUSY_HOLES[0] + 24, True)], gap=(0, 0))
+
+
+def finish_busy_lanes(case, busy, others):
+    for flow in others:
+        send_pieces(case, flow, [(104, 150, False)], gap=(0, 0))
+    for flow in busy:
+        rest = [(104 * BUSY_HOLES[0] + 24, 104 * BUSY_HOLES[0] + 104, True)]
+        send_pieces(case, flow, rest + [search_piece(40, hole) for hole in BUSY_HOLES[1:]], gap=(0, 0))
+    case.settle()
+    case.counters()
+    case.idle_state()
+
+
+def split_in_lane_four(case, lead, limit):
+    """A covering fragment completes its datagram in lane 4, split around a stored fragment.
+
+    lead idle cycles come before the busy lanes' pieces. They set the cycle in
+    which the rest's node writes land against the level phases and the busy
+    lanes' last reads, which the latency depends on.
+    """
+    rng = case.random
+    busy, others = busy_lanes(case, 4)
+    short = new_flow(rng, False)
+    send_pieces(case, short, [(0, 104, True), (152, 160, True), (208, 245, False)], gap=(0, 0))
+    case.settle()
+
+    # The rest, 160 to 208, searches once the first piece's node writes have landed
+    case.wait(lead)
+    start_busy_lanes(case, busy)
+    send_pieces(case, short, [(104, 208, True)], gap=(0, 0))
+    case.wait_ingress()
+    case.latency(limit)
+    case.wait(200)
+    finish_busy_lanes(case, busy, others)
+
+
+def hole_in_lane_two(case, hole, limit):
+    """The last hole of a 40-fragment datagram is searched in lane 2 while lanes 0 and 1 search."""
+    rng = case.random
+    busy, others = busy_lanes(case, 2)
+    target = new_flow(rng, False)
+    send_pieces(case, target, [search_piece(40, index) for index in range(40) if index != hole], gap=(0, 0))
+    case.settle()
+
+    start_busy_lanes(case, busy)
+    send_pieces(case, target, [search_piece(40, hole)], gap=(0, 0))
+    case.wait_ingress()
+    case.latency(limit)
+    case.wait(200)
+    finish_busy_lanes(case, busy, others)
+
+
+def two_holes_side_by_side(case, first, second, limit):
+    """Two holes of one cached datagram searched at once in lanes 5 and 6, while lanes 0 to 4 search."""
+    rng = case.random
+    busy, others = busy_lanes(case, 5)
+    target = new_flow(rng, False)
+    send_pieces(case, target, [search_piece(40, index) for index in range(40) if index not in (first, second)],
+                gap=(0, 0))
+    case.settle()
+
+    start_busy_lanes(case, busy)
+    send_pieces(case, target, [search_piece(40, first), search_piece(40, second)], gap=(0, 0))
+    case.wait_ingress()
+    case.latency(limit)
+    case.wait(200)
+    finish_busy_lanes(case, busy, others)
 
 
 def run_searches(case):
@@ -2390,6 +2483,15 @@ def run_searches(case):
     case.settle()
     case.counters()
     case.idle_state()
+
+    case.scenario("a covering fragment split in lane 4 while lanes 0 to 3 search, its rest held to its latency")
+    split_in_lane_four(case, 2, 81)
+
+    case.scenario("a hole searched in lane 2 while lanes 0 and 1 search, held to its latency")
+    hole_in_lane_two(case, 11, 87)
+
+    case.scenario("two holes of one datagram searched side by side in lanes 5 and 6, held to their latency")
+    two_holes_side_by_side(case, 5, 30, 112)
 
 
 def run_freelists(case):
