@@ -2274,7 +2274,7 @@ def lane_six_search(case, gap, limit):
     rng = case.random
     busy = [new_flow(rng, False) for _ in range(6)]
     short = new_flow(rng, False)
-    holes = [36, 30, 24]
+    holes = BUSY_HOLES
     for flow in busy:
         send_pieces(case, flow, [search_piece(40, index) for index in range(40) if index not in holes], gap=(0, 0))
     send_pieces(case, short, [(0, 104, True), (128, 232, True), (232, 269, False)], gap=(0, 0))
@@ -2290,15 +2290,7 @@ def lane_six_search(case, gap, limit):
     case.wait_ingress()
     case.latency(limit)
     case.wait(200)
-
-    for flow in others:
-        send_pieces(case, flow, [(104, 150, False)], gap=(0, 0))
-    for flow in busy:
-        rest = [(104 * holes[0] + 24, 104 * holes[0] + 104, True)]
-        send_pieces(case, flow, rest + [search_piece(40, hole) for hole in holes[1:]], gap=(0, 0))
-    case.settle()
-    case.counters()
-    case.idle_state()
+    finish_busy_lanes(case, busy, others)
 
 
 def busy_lanes(case, count):
