@@ -52,26 +52,35 @@ inside the band of 45% to 58% (runs/035). The clock tree stage now
 repairs the slew of the clock gates' copied enables, which run 034 found
 unrepaired until global route.
 
-LAYOUT_STATUS
+Run 038 lays out the present RTL (bbaddb0) from synthesis with the flow of
+this commit, and had reached LAYOUT_REACHED when these figures were written
+(runs/038). The last finished layout remains run 030, of the RTL of
+c4ae071, before the mends of rows P4 to P7.
 
-FUNCTION_STATUS
+All 12 sign-off bench runs pass, with `urgentpass`, `longlists`,
+`longmisses` and `cutruns` among them. Two bench runs are listed misses
+outside them and fail: `urgentmisses` (row P7's open part) and `shortgaps`
+(row P8, idle cycles inside short datagrams, found since).
+`make formal` passes 13 of 13 runs at bbaddb0 (5,689 s) and the three
+runs of the level-0 successor proof, and the mutants group leaves three
+survivors, each shown to change no output by a proof (runs/039).
 
 The layout rows of the table below are run 030's and its `make signoff`
 at a707e7b (the command with `--record`, stopped before its end), of the
-RTL at c4ae071. The function rows come from FUNCTION_SOURCE. Release 1.0
+RTL at c4ae071. The function rows come from the CI rehearsal of 3271a99, whose RTL, bench and case files are the present ones. Release 1.0
 (run 023, and `make signoff` on a clean checkout of its tag, runs/022)
 remains the last layout whose only failing sign-off group was `slack`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 at release 1.0; 221,041 at c4ae071 (size group passes); the present RTL synthesizes to CELLS_038 | 023; 030; 038 |
+| Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 at release 1.0; 221,041 at c4ae071 (size group passes); the present RTL synthesizes to 230,381 cells and 64,883 um2 with macros (run 038) | 023; 030; 038 |
 | Die area | 131,824 um2 at most | 131,822 um2; run 030 filled 57.2% of the core at its floorplan and 62.9% in its final database, over the floorplan check's band of 45% to 58%; the present RTL reads 57.4% at global placement | 030; 035 |
-| Ingress rate | 200 Gb/s or more | INGRESS | bench `workload`, FUNCTION_SHORT |
-| Insert interval | 4 cycles at most | INTERVAL cycles | bench `workload`, FUNCTION_SHORT |
-| Egress gaps | 0 | 0 | bench `workload`, FUNCTION_SHORT |
-| Fragments lost | 0 | 0 | bench `workload`, FUNCTION_SHORT |
-| Gather read latency | 8 cycles at most | GATHER_LATENCY | `tests/latency`, FUNCTION_SHORT |
-| Level step | 2 cycles at most | LEVEL_STEP | `tests/latency`, FUNCTION_SHORT |
+| Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 3271a99 |
+| Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 3271a99 |
+| Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 3271a99 |
+| Fragments lost | 0 | 0 | bench `workload`, CI rehearsal of 3271a99 |
+| Gather read latency | 8 cycles at most | 4 cycles on each of 8 banks | `tests/latency`, CI rehearsal of 3271a99 |
+| Level step | 2 cycles at most | 2 cycles along every level (854, 342, 93 and 49 steps on levels 0 to 3); a move down waits up to 38, 28 and 7 cycles on levels 1 to 3 (review row M16) | `tests/latency`, CI rehearsal of 3271a99 |
 | Setup slack, SS / TT / FF | 0 or better | -38.2 / +109.5 / +153.0 ps (10 endpoints miss at SS, TNS -121.5 ps) | 030 |
 | Hold slack, SS / TT / FF | 0 or better | +12.2 / +11.2 / -9.6 ps (one scan path at FF) | 030 |
 | Slew, capacitance, fanout | within the kit's limits | slew fails: 101 / 68 / 70 pins over 0.32 ns at SS / TT / FF, up to 0.718 ns; capacitance passes | 030 |
@@ -83,25 +92,28 @@ remains the last layout whose only failing sign-off group was `slack`.
 | Routing | M1 to M7, bands clear | 277,122 routed signal nets on M1 to M7, none with wires in the M7 bands (our check); the router ended with 0 markers; the command's `routing` group had not ended | 030 |
 | DRC, LVS | no class beyond a stock block's | pass | 030 |
 | Scan | 8 balanced chains, shift passes | 8 chains of 8,377 and 8,378 flops, shift simulation passes (8,634 cycles) | 030 |
-| Coverage | 90% of lines and branches | COVERAGE | sign-off command, FUNCTION_SHORT |
-| Mutants | 26 of 30, 14 of 20 in control logic | MUTANTS | sign-off command, FUNCTION_SHORT |
+| Coverage | 90% of lines and branches | 99.10% of lines, 99.01% of branches | sign-off command, CI rehearsal of 3271a99 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20; survivors 25, 29 and 108 proved equivalent (runs/039) | sign-off command, CI rehearsal of 3271a99 |
 | Sign-off | SIGNOFF PASS | no verdict (stopped in `routing`); `electrical` fails, `slack` open, 24 groups pass | 030 |
 
 Closed: the specification, plan, review (rows up to M26, P1 to P6) and
 integration notes in `doc/`; release 1.2's RTL as a function, apart from
 the open part of row P7: its bench tests in 12 sign-off runs, unit
 benches, gather latency and level step checks, coverage and the mutants
-group pass (FUNCTION_SHORT), and `make formal` proves the level slots,
-the claim rules and the idle-read miters (FORMAL_CLOSED); release 1.0's
+group pass (CI rehearsal of 3271a99), and `make formal` proves the level slots,
+the claim rules and the idle-read miters (13 runs at bbaddb0 in 5,689 s, and the level-0 successor proof's three runs at ff1d241); release 1.0's
 layout, with every layout, electrical and functional sign-off group but
 `slack` passing, its own checks and its hand-off views read back with no
 difference (runs/023); run 030's hand-off views, rebuilt from its final
 database and read back with no difference, and its scan shift, reset and
-latency checks (runs/030). CI_CLOSED
+latency checks (runs/030). CI
+rehearsal of 3271a99 in a fresh clone with an empty home: every part
+passes in CI_TIME (runs/ci-rehearsals.rst).
 
 Open:
 
-- SIGNOFF PASS, and a layout of the present RTL. LAYOUT_OPEN The last
+- SIGNOFF PASS, and a layout of the present RTL. Run 038 of the present RTL (bbaddb0) had
+  reached LAYOUT_REACHED when these figures were written (runs/038). The last
   finished layout, run 030 (RTL of c4ae071, before the mends of rows P4 to
   P7), has 101 slew misses at SS on the lookup's refused-key registers and
   their compare logic, misses setup by 38.2 ps at SS and hold by 9.6 ps at
@@ -132,22 +144,31 @@ Open:
   beyond the design point but the model cannot foresee.
 - Datagrams in which many nodes are cut or split still take a walk read
   for each such node, and no test drains one from one-cell runs.
-- The fixed order of seven long shuffled lists in `longlists`' second
-  scenario, reported to lose fragments, passes in our bench before and
-  after the mends of runs/037, read either way and with flows from 24
-  seeds, so no test of ours shows that loss.
-MUTANTS_OPEN- The lookup still writes the 32 low key bits of an IPv6 key (`key_rest`)
+- The second fixed order of seven long shuffled lists in `longlists`,
+  which was expected to lose fragments before the mends, passes in our
+  bench before and after the mends of runs/037, read either way and with
+  flows from 24 seeds, so no test of ours shows a loss for that order.
+- Mutants: survivors 25 (a level write queue slot's clock-gate enable
+  without its `!slot_valid` term), 29 (a lane's level-0 successor
+  descriptor written at an upper-level sort) and 108 (the level-3 memory
+  enabled in idle cycles) change no output, as `make formal`'s claim
+  proofs, successor proof and idle-read miters show, but they stay
+  survivors of the sign-off command, whose prover gives up on them. The
+  `searches` cases that catch mutants 24, 96, 99 and 102, like the earlier
+  ones, rest on latency limits of the design's own timing (runs/039).
+- The lookup still writes the 32 low key bits of an IPv6 key (`key_rest`)
   into bank C, where nothing reads them now that contexts match by fold
   tags and the key.
 - The mends of runs/029, runs/033, runs/036 and runs/037 change the
   architecture and were not reviewed apart from their design (review rows
   P1 to P3, P5 and P6).
-- A move down between skip-list levels waits up to 43 cycles for its
+- A move down between skip-list levels waits up to 38 cycles for its
   slot (review row M16). Steps along a level take 2.
 - The `searches` test's limits are one cycle over the design's own
   latency, not a figure of the specification.
-- The bench takes BENCH_TIME, over the 40 s that the sign-off command asks
-  for all runs together.
+- The bench's runs take 73 s in the sign-off command's bench group and
+  150 to 176 s in `make bench`, over the 40 s that the sign-off command
+  asks for all runs together.
 - The padding pop test's window is a cycle wide and depends on the bench's
   timing, and `urgentpass` meets its case only at the RTL's present
   timing. The 14-bank case was run only in scratch copies, and not on the
