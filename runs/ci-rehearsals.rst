@@ -96,6 +96,13 @@ an empty home, run by ``.ci/run``. Times are wall times.
      - 65 s
      - 1,166 s
 
+   * - 3271a99
+     - 12 (environment empty but for ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``, empty home), beside run 038's placement at 14 threads
+     - 51 min 59 s
+     - 844 s
+     - 160 s
+     - 3,119 s
+
 CI's machine passed the landings of d9888c0 in 757 s and of ef6d92c in
 1,315 s. The rehearsals of 03e5dca and 040c039 failed in ``ci-own``, where
 the level step check counted the first read of a search again as a step,
@@ -111,3 +118,8 @@ into.
 The rehearsal of aaa2cad took 19 min 26 s, its flow part 1,166 s, near
 a707e7b's 1,098 s with the flow unchanged up to global placement. What
 made 32f3d23's flow part take 2,222 s is still not known.
+
+The rehearsal of 3271a99 passed every part in 51 min 59 s, over the 20
+minutes that CI aims at, while run 038's placement held 14 threads of the
+machine's 15 cores. Its flow part took 3,119 s; on an idle machine the
+same part took 1,166 s at aaa2cad.

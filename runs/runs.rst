@@ -788,3 +788,23 @@ the stage does not give.
      - n/a
      - n/a
      - 035
+   * - synth-038
+     - bbaddb0
+     - release 1.2 with the mends of rows P5 to P7, from synthesis (230,381 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,883
+     - 038
+   * - place-038
+     - bbaddb0
+     - placement after repair
+     - -13.7
+     - -234
+     - n/a
+     - n/a
+     - n/a
+     - 74,261
+     - 038

@@ -53,7 +53,7 @@ repairs the slew of the clock gates' copied enables, which run 034 found
 unrepaired until global route.
 
 Run 038 lays out the present RTL (bbaddb0) from synthesis with the flow of
-this commit, and had reached LAYOUT_REACHED when these figures were written
+this commit, and had reached its clock tree stage, after placement at -13.7 ps (69 endpoints) and 57.7% at global placement when these figures were written
 (runs/038). The last finished layout remains run 030, of the RTL of
 c4ae071, before the mends of rows P4 to P7.
 
@@ -108,12 +108,12 @@ difference (runs/023); run 030's hand-off views, rebuilt from its final
 database and read back with no difference, and its scan shift, reset and
 latency checks (runs/030). CI
 rehearsal of 3271a99 in a fresh clone with an empty home: every part
-passes in CI_TIME (runs/ci-rehearsals.rst).
+passes, in 51 min 59 s beside run 038 (runs/ci-rehearsals.rst).
 
 Open:
 
 - SIGNOFF PASS, and a layout of the present RTL. Run 038 of the present RTL (bbaddb0) had
-  reached LAYOUT_REACHED when these figures were written (runs/038). The last
+  reached its clock tree stage, after placement at -13.7 ps (69 endpoints) and 57.7% at global placement when these figures were written (runs/038). The last
   finished layout, run 030 (RTL of c4ae071, before the mends of rows P4 to
   P7), has 101 slew misses at SS on the lookup's refused-key registers and
   their compare logic, misses setup by 38.2 ps at SS and hold by 9.6 ps at
