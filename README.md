@@ -22,9 +22,11 @@ level and link memories east. The routed layout of the same run is in
 The design is not signed off, and no layout of the present RTL has
 finished.
 
-The RTL of release 1.2 now holds the mends of every fault that simulation
-at the ports has found, apart from part of review row P7. Since the last
-release notes, three more went in:
+The RTL of release 1.2 now holds the mends of the faults that simulation
+at the ports had found before this release's layout, apart from part of
+review row P7. Row P8, idle cycles inside short datagrams, was found
+after the layout had started and is not mended. Since the last release
+notes, three mends went in:
 
 - Long shuffled lists (row P5): two searches of a datagram run side by
   side also once its total is known, a younger search is redone only when
