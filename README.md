@@ -76,7 +76,7 @@ remains the last layout whose only failing sign-off group was `slack`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | 172,000 planned at RTL freeze (size bar 516,000) | 171,632 at release 1.0; 221,041 at c4ae071 (size group passes); the present RTL synthesizes to 230,381 cells and 64,883 um2 with macros (run 038) | 023; 030; 038 |
-| Die area | 131,824 um2 at most | 131,822 um2; run 030 filled 57.2% of the core at its floorplan and 62.9% in its final database, over the floorplan check's band of 45% to 58%; the present RTL reads 57.4% at global placement | 030; 035 |
+| Die area | 131,824 um2 at most | 131,822 um2; run 030 filled 57.2% of the core at its floorplan and 62.9% in its final database, over the floorplan check's band of 45% to 58%; the present RTL reads 57.7% at global placement | 030; 038 |
 | Ingress rate | 200 Gb/s or more | 228.96 Gb/s | bench `workload`, CI rehearsal of 3271a99 |
 | Insert interval | 4 cycles at most | 3.974 cycles | bench `workload`, CI rehearsal of 3271a99 |
 | Egress gaps | 0 | 0 | bench `workload`, CI rehearsal of 3271a99 |
@@ -100,7 +100,7 @@ remains the last layout whose only failing sign-off group was `slack`.
 
 Closed: the specification, plan, review (rows up to M26, P1 to P6) and
 integration notes in `doc/`; release 1.2's RTL as a function, apart from
-the open part of row P7: its bench tests in 12 sign-off runs, unit
+the open part of row P7 and row P8: its bench tests in 12 sign-off runs, unit
 benches, gather latency and level step checks, coverage and the mutants
 group pass (CI rehearsal of 3271a99), and `make formal` proves the level slots,
 the claim rules and the idle-read miters (13 runs at bbaddb0 in 5,689 s, and the level-0 successor proof's three runs at ff1d241); release 1.0's
