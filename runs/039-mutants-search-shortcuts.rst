@@ -195,7 +195,27 @@ longer clears ``succ0_valid``, which fails at step 3.
 meets a slot in use, so mutant 25's enable equals the design's, and the
 miters ``idle_levels`` and ``idle_reads`` find no difference that mutant
 108 makes in what the rest of the engine sees (runs/005, runs/027). Neither
-RTL nor proof has changed since.
+RTL nor proof has changed since. ``make formal`` on 8643125, beside the
+mutant check and other work on the machine (76 min)::
+
+    PASS claims: PASS as expected, 6 s
+    PASS engine_claims: PASS as expected, 38 s
+    PASS slots: PASS as expected, 53 s
+    PASS successor: PASS as expected, 102 s
+    PASS successor_cover: PASS as expected, 18 s
+    PASS successor_demo: FAIL as expected, 14 s (failed assertion formal_successor._witness_.check_9821 at successor.sv:26.7-26.48 step 3)
+    PASS idle_levels: PASS as expected, 1707 s
+    FAIL idle_reads: ERROR, expected PASS, 1800 s; see build/formal/idle_reads.log
+    PASS idle_reads_demo: FAIL as expected, 704 s (failed assertion formal_idle_reads.\g_level3[0].genblk1.copies_equal at  step 4)
+    formal: 1 of 16 failed
+
+Every other run, the covers and the bad inputs among them, went as
+expected. ``idle_reads`` passed its base case after 21 minutes and was
+stopped by the script's 30-minute time-out in its induction, against 1,126 s
+in runs/027. Run again by ``sby`` with a 70-minute limit, the same proof
+passed by k-induction in 2,905 s. The script's limit is an hour on the
+merged tree, where ``make formal`` passed 13 of 13 runs at bbaddb0 with
+``idle_reads`` in 2,450 s.
 
 Mutant check
 ------------
